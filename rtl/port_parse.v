@@ -1,0 +1,144 @@
+// Header parsing of the first beat, SL-to-VL mapping and command capture.
+module port_parse (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         rx_valid,
+  input  logic [511:0] rx_data,
+  input  logic         rx_sop,
+  input  logic         rx_eop,
+  input  logic [6:0]   rx_beat,
+
+  input  logic [63:0]  reg_sl2vl,
+  input  logic [4:0]   alloc_tag,       // tag the queue hands to the next packet
+
+  // packet class, valid with rx_valid & rx_sop
+  output logic [3:0]   pkt_queue,       // 0-7 data queues, 8 the VL15 queue
+  output logic [3:0]   pkt_credit,      // credit counter, 8 for VL15
+  output logic         pkt_vl15,
+  output logic         pkt_lookup,
+  output logic         pkt_drop,
+  output logic [1:0]   pkt_drop_reason,
+
+  output logic         lk_req_valid,
+  output logic [4:0]   lk_req_tag,
+  output logic [63:0]  lk_req_key,
+
+  output logic         cmd_valid,
+  output logic         cmd_short,
+  output logic [639:0] cmd_header,
+
+  output logic         count_rx
+);
+
+  localparam logic [1:0] REASON_NO_GRH = 2'd0;
+  localparam logic [1:0] REASON_HOP_LIMIT = 2'd1;
+  localparam logic [1:0] REASON_BAD_VL = 2'd3;
+
+  logic [3:0] arrival_vl;
+  logic [3:0] sl;
+  logic [1:0] lnh;
+  logic [7:0] hop_limit;
+  logic [3:0] mapped_vl;
+  logic       is_vl15;
+  logic       is_data;
+  logic       no_grh;
+  logic       hop_expired;
+  logic       bad_vl;
+
+  // FIELDS OF THE FIRST BEAT
+  assign arrival_vl = rx_data[511:508];
+  assign sl = rx_data[503:500];
+  assign lnh = rx_data[497:496];
+  assign hop_limit = rx_data[391:384];
+  assign mapped_vl = reg_sl2vl[{sl, 2'b00} +: 4];
+
+  // CLASSIFICATION
+  assign is_vl15 = (arrival_vl == 4'd15);
+  assign is_data = ~arrival_vl[3];
+  assign no_grh = (lnh != 2'd3);
+  assign hop_expired = (hop_limit < 8'd2);
+  assign bad_vl = mapped_vl[3] | ~is_data;
+
+  assign pkt_credit = is_vl15 ? 4'd8 : {1'b0, arrival_vl[2:0]};
+  assign pkt_vl15 = is_vl15;
+  assign pkt_drop = ~is_vl15 & (no_grh | hop_expired | bad_vl);
+  assign pkt_lookup = ~is_vl15 & ~pkt_drop;
+
+  always_comb begin
+    if (no_grh)
+      pkt_drop_reason = REASON_NO_GRH;
+    else if (hop_expired)
+      pkt_drop_reason = REASON_HOP_LIMIT;
+    else
+      pkt_drop_reason = REASON_BAD_VL;
+  end
+
+  // Packets that can never be forwarded wait in their arrival VL queue.
+  always_comb begin
+    if (is_vl15)
+      pkt_queue = 4'd8;
+    else if (mapped_vl[3] | ~is_data)
+      pkt_queue = {1'b0, arrival_vl[2:0]};
+    else
+      pkt_queue = mapped_vl;
+  end
+
+  // LOOKUP REQUEST
+  assign lk_req_valid = rx_valid & rx_sop & pkt_lookup;
+  assign lk_req_tag = alloc_tag;
+  assign lk_req_key = rx_data[255:192];
+
+  // COMMAND CAPTURE
+  logic in_vl15;
+  logic capture_first;
+  logic capture_second;
+  logic first_clk;
+  logic second_clk;
+  logic [511:0] header_first;
+  logic [127:0] header_second;
+
+  assign capture_first = rx_valid & rx_sop & is_vl15;
+  assign capture_second = rx_valid & ~rx_sop & in_vl15 & (rx_beat == 7'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_vl15 <= 1'b0;
+      cmd_valid <= 1'b0;
+      cmd_short <= 1'b0;
+      count_rx <= 1'b0;
+    end else begin
+      if (rx_valid & rx_sop)
+        in_vl15 <= is_vl15 & ~rx_eop;
+      else if (rx_valid & rx_eop)
+        in_vl15 <= 1'b0;
+      cmd_valid <= (capture_first & rx_eop) | capture_second;
+      cmd_short <= capture_first & rx_eop;
+      count_rx <= rx_valid & rx_sop;
+    end
+  end
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (capture_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (capture_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk)
+    header_first <= rx_data;
+
+  always_ff @(posedge second_clk)
+    header_second <= rx_data[511:384];
+
+  assign cmd_header = {header_first, header_second};
+
+endmodule
