@@ -1,0 +1,2081 @@
+module ipp_group_tb;
+  import ipp_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  // BENCH CONSTANTS
+  localparam int PORTS = 4;
+  localparam logic [3:0] GROUP_ID = 4'd9;
+  localparam int RESET_MIN = 16;
+  localparam int OUTPUT_SETTLE = 8;         // cycles of low rst_n before outputs are judged
+  localparam int INIT_CYCLES = 256;
+  localparam int INIT_LIMIT = 300;          // reset release to link_ready, with the reset flops
+  localparam int OUTSTANDING_LIMIT = 12;
+  localparam int SHARED_REQUESTS = 3;
+  localparam int GRANT_LIMIT = 9;
+  localparam int STALL_LIMIT = 5000;
+  localparam int RETRO_WINDOW = 24;
+  localparam int RESPONSE_LIMIT = 1000;
+  localparam int BUFFER_CELLS = 256;
+  localparam int BUFFER_PACKETS = 32;
+  localparam int SHARED_CELLS = 117;
+  localparam int SHARED_PACKETS = 23;
+  localparam int SHARED_CODE = 14;
+
+  // CLOCK, RESET AND PINS
+  real period_ns;
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+
+  logic         link_valid     [PORTS];
+  logic [511:0] link_data      [PORTS];
+  logic         link_sop       [PORTS];
+  logic         link_eop       [PORTS];
+  logic [5:0]   link_mty       [PORTS];
+  logic         link_ready     [PORTS];
+  logic         credit_valid   [PORTS];
+  logic [3:0]   credit_vl      [PORTS];
+  logic [8:0]   credit_cells   [PORTS];
+  logic [5:0]   credit_packets [PORTS];
+  logic         sw_valid       [PORTS];
+  logic         sw_sop         [PORTS];
+  logic         sw_eop         [PORTS];
+  logic [511:0] sw_data        [PORTS];
+  logic [5:0]   sw_mty         [PORTS];
+  logic         req_valid      [PORTS];
+  logic [5:0]   req_dest       [PORTS];
+  logic [3:0]   req_vl         [PORTS];
+  logic [6:0]   req_beats      [PORTS];
+  logic         gnt_valid      [PORTS];
+  logic [3:0]   gnt_vl         [PORTS];
+  logic         scan_en = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
+
+  ipp_group dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .group_id(GROUP_ID),
+    .link0_valid(link_valid[0]),
+    .link0_data(link_data[0]),
+    .link0_sop(link_sop[0]),
+    .link0_eop(link_eop[0]),
+    .link0_mty(link_mty[0]),
+    .link0_ready(link_ready[0]),
+    .link0_credit_valid(credit_valid[0]),
+    .link0_credit_vl(credit_vl[0]),
+    .link0_credit_cells(credit_cells[0]),
+    .link0_credit_packets(credit_packets[0]),
+    .sw0_valid(sw_valid[0]),
+    .sw0_sop(sw_sop[0]),
+    .sw0_eop(sw_eop[0]),
+    .sw0_data(sw_data[0]),
+    .sw0_mty(sw_mty[0]),
+    .arb0_req_valid(req_valid[0]),
+    .arb0_req_dest(req_dest[0]),
+    .arb0_req_vl(req_vl[0]),
+    .arb0_req_beats(req_beats[0]),
+    .arb0_gnt_valid(gnt_valid[0]),
+    .arb0_gnt_vl(gnt_vl[0]),
+    .link1_valid(link_valid[1]),
+    .link1_data(link_data[1]),
+    .link1_sop(link_sop[1]),
+    .link1_eop(link_eop[1]),
+    .link1_mty(link_mty[1]),
+    .link1_ready(link_ready[1]),
+    .link1_credit_valid(credit_valid[1]),
+    .link1_credit_vl(credit_vl[1]),
+    .link1_credit_cells(credit_cells[1]),
+    .link1_credit_packets(credit_packets[1]),
+    .sw1_valid(sw_valid[1]),
+    .sw1_sop(sw_sop[1]),
+    .sw1_eop(sw_eop[1]),
+    .sw1_data(sw_data[1]),
+    .sw1_mty(sw_mty[1]),
+    .arb1_req_valid(req_valid[1]),
+    .arb1_req_dest(req_dest[1]),
+    .arb1_req_vl(req_vl[1]),
+    .arb1_req_beats(req_beats[1]),
+    .arb1_gnt_valid(gnt_valid[1]),
+    .arb1_gnt_vl(gnt_vl[1]),
+    .link2_valid(link_valid[2]),
+    .link2_data(link_data[2]),
+    .link2_sop(link_sop[2]),
+    .link2_eop(link_eop[2]),
+    .link2_mty(link_mty[2]),
+    .link2_ready(link_ready[2]),
+    .link2_credit_valid(credit_valid[2]),
+    .link2_credit_vl(credit_vl[2]),
+    .link2_credit_cells(credit_cells[2]),
+    .link2_credit_packets(credit_packets[2]),
+    .sw2_valid(sw_valid[2]),
+    .sw2_sop(sw_sop[2]),
+    .sw2_eop(sw_eop[2]),
+    .sw2_data(sw_data[2]),
+    .sw2_mty(sw_mty[2]),
+    .arb2_req_valid(req_valid[2]),
+    .arb2_req_dest(req_dest[2]),
+    .arb2_req_vl(req_vl[2]),
+    .arb2_req_beats(req_beats[2]),
+    .arb2_gnt_valid(gnt_valid[2]),
+    .arb2_gnt_vl(gnt_vl[2]),
+    .link3_valid(link_valid[3]),
+    .link3_data(link_data[3]),
+    .link3_sop(link_sop[3]),
+    .link3_eop(link_eop[3]),
+    .link3_mty(link_mty[3]),
+    .link3_ready(link_ready[3]),
+    .link3_credit_valid(credit_valid[3]),
+    .link3_credit_vl(credit_vl[3]),
+    .link3_credit_cells(credit_cells[3]),
+    .link3_credit_packets(credit_packets[3]),
+    .sw3_valid(sw_valid[3]),
+    .sw3_sop(sw_sop[3]),
+    .sw3_eop(sw_eop[3]),
+    .sw3_data(sw_data[3]),
+    .sw3_mty(sw_mty[3]),
+    .arb3_req_valid(req_valid[3]),
+    .arb3_req_dest(req_dest[3]),
+    .arb3_req_vl(req_vl[3]),
+    .arb3_req_beats(req_beats[3]),
+    .arb3_gnt_valid(gnt_valid[3]),
+    .arb3_gnt_vl(gnt_vl[3]),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // TRANSACTIONS
+  class outcome;
+    bytes_t bytes;
+    logic [5:0] dest;
+  endclass
+
+  // A packet the group must send on sw, from its arrival to its last beat there.
+  class flight;
+    int port;
+    int vl;
+    int arrival_vl;
+    int beats;
+    int cells;
+    bit response;
+    bit changes_state;
+    int counter = -1;                       // counter register offset of a counter Get
+    longint low;
+    longint high;
+    outcome outcomes[$];
+    longint arrival;
+    longint first_beat = -1;
+    longint requested = -1;
+    longint granted = -1;
+  endclass
+
+  // A packet offered by the link layer.
+  class offer;
+    int port;
+    bytes_t bytes;
+    int vl;
+    int beats;
+    int cells;
+    int gap_percent;
+    bit management;
+    longint first_beat = -1;
+    longint last_beat = -1;
+    int reason = -1;
+    int mapped_vl = -1;
+    flight expected;
+  endclass
+
+  // STATE
+  ipp_model model;
+  ipp_model model_before;                   // state before the oldest unanswered Set
+  int sets_pending;
+  string test_name;
+  longint now;
+  longint serial;
+  longint cycle_limit;
+  longint last_progress;
+
+  // reset sequencer
+  int reset_length_request;
+  int reset_left;
+  bit ever_reset;
+  longint reset_cycle;
+  longint release_cycle;
+  bit next_rst_n;
+
+  // link layer
+  offer data_queue[PORTS][8][$];
+  offer command_queue[PORTS][$];
+  offer current[PORTS];
+  int beat_index[PORTS];
+  int reserve_cells[PORTS][16];
+  int reserve_packets[PORTS][16];
+  int shared_cells[PORTS];
+  int shared_packets[PORTS];
+  int flight_cells[PORTS][16];
+  int flight_packets[PORTS][16];
+  longint returnable_cells[PORTS][16];
+  longint returnable_packets[PORTS][16];
+  longint returned_cells[PORTS][16];
+  longint returned_packets[PORTS][16];
+  int advertised[PORTS];
+  bit ready_seen[PORTS];
+  longint ready_cycle[PORTS];
+  bit data_paused[PORTS];
+  int command_limit[PORTS];
+  int unanswered[PORTS];
+  bit next_link_valid[PORTS];
+  logic [511:0] next_link_data[PORTS];
+  bit next_link_sop[PORTS];
+  bit next_link_eop[PORTS];
+  logic [5:0] next_link_mty[PORTS];
+
+  // traffic generators
+  bit traffic_on[PORTS];
+  int traffic_depth;
+  int traffic_vls[PORTS][$];
+  int traffic_min_bytes[PORTS][8];
+  int traffic_max_bytes[PORTS][8];
+  logic [63:0] traffic_keys[PORTS][8][$];
+  int traffic_key_next[PORTS][8];
+  int traffic_gap[PORTS];
+  int traffic_hop;
+  int traffic_retry_count;                  // lookups with a retry probe, from the model
+  int traffic_retry_probes;
+  int traffic_lookups;
+  bit count_probes;
+
+  // expectations
+  flight unrequested[PORTS][16][$];
+  flight outstanding[PORTS][$];
+  flight granted_list[PORTS][$];
+  offer recent[$];
+
+  // switch-core monitor
+  bit sw_busy[PORTS];
+  bytes_t sw_bytes[PORTS];
+  flight sw_flight[PORTS];
+  int sw_beats[PORTS];
+  longint delivered[PORTS][16];
+  longint dest_count[PORTS][64];
+
+  // arbiter model
+  bit fastest;
+  int grant_percent;
+  bit dest_blocked[64];
+  longint grant_allowed[PORTS];
+  bit next_gnt_valid[PORTS];
+  logic [3:0] next_gnt_vl[PORTS];
+
+  // counters as the bench sees them
+  longint rx_started[PORTS];
+  longint rx_done[PORTS];
+  longint tx_started[PORTS];
+  longint tx_done[PORTS];
+  longint drops[PORTS][5];
+  longint drops_idle[PORTS][5];
+  longint lookup_starts[PORTS];
+  longint beats_accepted[PORTS];
+
+  // figures
+  int latency_max;
+  int grant_to_data_max;
+  int response_max;
+
+  // CHECKS
+  function automatic void fail(string message);
+    $display("[cycle %0d] %s: %s", now, test_name, message);
+    $display("BENCH FAIL: %s", message);
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  function automatic string show_bytes(bytes_t b, int from, int count);
+    string s;
+    s = "";
+    for (int i = from; i < from + count && i < b.size(); i++)
+      s = {s, $sformatf("%02x", b[i])};
+    return s;
+  endfunction
+
+  function automatic int first_difference(bytes_t a, bytes_t b);
+    int n;
+    n = a.size() < b.size() ? a.size() : b.size();
+    for (int i = 0; i < n; i++)
+      if (a[i] != b[i])
+        return i;
+    if (a.size() != b.size())
+      return n;
+    return -1;
+  endfunction
+
+  // CREDITS
+  function automatic int reserve_size_cells(int vl);
+    return vl == 15 ? 3 : 17;
+  endfunction
+
+  function automatic bit can_send(int p, int vl, int need);
+    return reserve_cells[p][vl] + shared_cells[p] >= need && reserve_packets[p][vl] + shared_packets[p] >= 1;
+  endfunction
+
+  function automatic void spend(int p, int vl, int need);
+    int from_reserve;
+    from_reserve = need < reserve_cells[p][vl] ? need : reserve_cells[p][vl];
+    reserve_cells[p][vl] -= from_reserve;
+    shared_cells[p] -= need - from_reserve;
+    if (reserve_packets[p][vl] > 0)
+      reserve_packets[p][vl]--;
+    else
+      shared_packets[p]--;
+    flight_cells[p][vl] += need;
+    flight_packets[p][vl]++;
+  endfunction
+
+  function automatic void refill(int p, int code, int cells_in, int packets_in);
+    int room;
+    if (code == SHARED_CODE) begin
+      shared_cells[p] += cells_in;
+      shared_packets[p] += packets_in;
+    end else begin
+      room = reserve_size_cells(code) - reserve_cells[p][code];
+      room = cells_in < room ? cells_in : room;
+      reserve_cells[p][code] += room;
+      shared_cells[p] += cells_in - room;
+      room = 1 - reserve_packets[p][code];
+      room = packets_in < room ? packets_in : room;
+      reserve_packets[p][code] += room;
+      shared_packets[p] += packets_in - room;
+    end
+    if (shared_cells[p] > SHARED_CELLS || shared_packets[p] > SHARED_PACKETS)
+      fail($sformatf("port %0d shared pool holds %0d cells and %0d packets, more than the buffer has",
+                     p, shared_cells[p], shared_packets[p]));
+  endfunction
+
+  function automatic void check_conservation(int p);
+    int total_cells;
+    int total_packets;
+    total_cells = shared_cells[p];
+    total_packets = shared_packets[p];
+    for (int v = 0; v < 16; v++) begin
+      total_cells += reserve_cells[p][v] + flight_cells[p][v];
+      total_packets += reserve_packets[p][v] + flight_packets[p][v];
+    end
+    if (total_cells != BUFFER_CELLS || total_packets != BUFFER_PACKETS)
+      fail($sformatf("port %0d credits add up to %0d cells and %0d packets, not %0d and %0d",
+                     p, total_cells, total_packets, BUFFER_CELLS, BUFFER_PACKETS));
+  endfunction
+
+  function automatic void credit_message(int p, int code, int cells_in, int packets_in);
+    int expected_code;
+    int expected_cells;
+    int expected_packets;
+    last_progress = now;
+
+    // initial advertisement
+    if (advertised[p] < 10) begin
+      expected_code = advertised[p] < 8 ? advertised[p] : advertised[p] == 8 ? 15 : SHARED_CODE;
+      expected_cells = advertised[p] < 8 ? 17 : advertised[p] == 8 ? 3 : SHARED_CELLS;
+      expected_packets = advertised[p] < 9 ? 1 : SHARED_PACKETS;
+      if (code != expected_code || cells_in != expected_cells || packets_in != expected_packets)
+        fail($sformatf("port %0d advertisement message %0d is VL %0d, %0d cells, %0d packets; expected VL %0d, %0d, %0d",
+                       p, advertised[p], code, cells_in, packets_in, expected_code, expected_cells, expected_packets));
+      advertised[p]++;
+      refill(p, code, cells_in, packets_in);
+      if (advertised[p] == 10)
+        check_conservation(p);
+      return;
+    end
+
+    // returns
+    if (!(code <= 7 || code == 15))
+      fail($sformatf("port %0d returned credit on VL code %0d after its advertisement", p, code));
+    if (cells_in > flight_cells[p][code] || packets_in > flight_packets[p][code])
+      fail($sformatf("port %0d returned %0d cells and %0d packets on VL %0d, which has %0d and %0d in flight",
+                     p, cells_in, packets_in, code, flight_cells[p][code], flight_packets[p][code]));
+    returned_cells[p][code] += cells_in;
+    returned_packets[p][code] += packets_in;
+    if (returned_cells[p][code] > returnable_cells[p][code] || returned_packets[p][code] > returnable_packets[p][code])
+      fail($sformatf("port %0d returned VL %0d credit before its packet was granted or dropped (%0d of %0d cells returnable)",
+                     p, code, returned_cells[p][code], returnable_cells[p][code]));
+    flight_cells[p][code] -= cells_in;
+    flight_packets[p][code] -= packets_in;
+    refill(p, code, cells_in, packets_in);
+    check_conservation(p);
+  endfunction
+
+  function automatic bit credits_home(int p);
+    if (advertised[p] < 10)
+      return 1'b0;
+    for (int v = 0; v < 16; v++)
+      if (flight_cells[p][v] != 0 || flight_packets[p][v] != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // EXPECTATIONS
+  function automatic int counter_value(int p, int counter, bit upper);
+    case (counter)
+      0: return int'(upper ? rx_started[p] : rx_done[p]);
+      1: return int'(upper ? tx_started[p] : tx_done[p]);
+      default: return int'(upper ? drops[p][counter - 2] : drops_idle[p][counter - 2]);
+    endcase
+  endfunction
+
+  function automatic void add_outcome(flight f, bytes_t out, logic [5:0] dest);
+    outcome o;
+    foreach (f.outcomes[i])
+      if (f.outcomes[i].dest == dest && first_difference(f.outcomes[i].bytes, out) < 0)
+        return;
+    if (f.requested >= 0 && f.outcomes.size() > 0 && f.outcomes[0].dest != dest)
+      return;
+    o = new;
+    o.bytes = out;
+    o.dest = dest;
+    f.outcomes.push_back(o);
+  endfunction
+
+  function automatic void same_fate(offer o, int reason, int mapped_vl);
+    if (reason != o.reason || (reason == FORWARDED && mapped_vl != o.mapped_vl))
+      fail($sformatf("bench: port %0d packet has outcomes %0d/VL %0d and %0d/VL %0d across a configuration write",
+                     o.port, o.reason, o.mapped_vl, reason, mapped_vl));
+  endfunction
+
+  function automatic void data_arrived(int p, offer o);
+    bytes_t out;
+    int mapped_vl;
+    int reason;
+    logic [5:0] dest;
+    flight f;
+    bit found;
+    logic [15:0] dlid;
+    logic [5:0] route_dest;
+    int probes;
+
+    if (count_probes) begin
+      model.lookup(p, key_of(o.bytes), found, dlid, route_dest, probes);
+      traffic_lookups++;
+      if (probes > 1) begin
+        traffic_retry_count++;
+        traffic_retry_probes += probes - 1;
+      end
+    end
+
+    reason = model.forward(p, o.bytes, out, mapped_vl, dest);
+    o.reason = reason;
+    o.mapped_vl = mapped_vl;
+    lookup_starts[p]++;
+    if (reason == FORWARDED) begin
+      f = new;
+      f.port = p;
+      f.vl = mapped_vl;
+      f.arrival_vl = o.vl;
+      f.beats = o.beats;
+      f.cells = o.cells;
+      f.arrival = now - 1;
+      f.first_beat = now - 1;
+      add_outcome(f, out, dest);
+      o.expected = f;
+      unrequested[p][mapped_vl].push_back(f);
+    end else begin
+      drops[p][reason - 1]++;
+    end
+
+    // a Set still unanswered may or may not have reached this lookup
+    if (model_before != null) begin
+      reason = model_before.forward(p, o.bytes, out, mapped_vl, dest);
+      same_fate(o, reason, mapped_vl);
+      if (reason == FORWARDED)
+        add_outcome(o.expected, out, dest);
+    end
+    recent.push_back(o);
+  endfunction
+
+  // Packets whose lookups may start after a Set arrived take its result as a second outcome.
+  function automatic void retro(longint since);
+    ipp_model after;
+    bytes_t out;
+    int mapped_vl;
+    int reason;
+    logic [5:0] dest;
+    foreach (recent[i]) begin
+      if (recent[i].first_beat < since - RETRO_WINDOW)
+        continue;
+      if (after == null)
+        after = new model;
+      reason = after.forward(recent[i].port, recent[i].bytes, out, mapped_vl, dest);
+      same_fate(recent[i], reason, mapped_vl);
+      if (reason == FORWARDED)
+        add_outcome(recent[i].expected, out, dest);
+    end
+  endfunction
+
+  function automatic void command_arrived(int p, offer o);
+    bit answered;
+    bit is_set;
+    bytes_t response;
+    ipp_model previous;
+    flight f;
+    logic [7:0] register;
+
+    is_set = o.bytes.size() > 31 && o.bytes[31] == METHOD_SET;
+    if (is_set)
+      previous = new model;
+    response = model.command(p, o.bytes, answered);
+    if (!answered) begin
+      drops[p][4]++;
+      unanswered[p]--;
+      return;
+    end
+
+    f = new;
+    f.port = p;
+    f.vl = 15;
+    f.arrival_vl = 15;
+    f.beats = 5;
+    f.cells = 3;
+    f.response = 1'b1;
+    f.arrival = now - 1;
+    add_outcome(f, response, model.port_id(p));
+    if (is_set && response[33] == 8'h00) begin
+      f.changes_state = 1'b1;
+      if (sets_pending == 0)
+        model_before = previous;
+      sets_pending++;
+      retro(o.first_beat);
+    end
+    register = o.bytes[51];
+    if (!is_set && o.bytes[31] == METHOD_GET && {o.bytes[44], o.bytes[45]} == ATTR_REGISTER && response[33] == 8'h00 &&
+        register >= REG_RX_PACKETS && register <= REG_DROP_VL15) begin
+      f.counter = int'(register - REG_RX_PACKETS);
+      f.low = counter_value(p, f.counter, 1'b0);
+    end
+    unrequested[p][15].push_back(f);
+  endfunction
+
+  // LINK LAYER
+  function automatic void beat_accepted(int p);
+    offer o;
+    o = current[p];
+    beats_accepted[p]++;
+    last_progress = now;
+    if (beat_index[p] == 0) begin
+      o.first_beat = now - 1;
+      rx_started[p]++;
+      if (!o.management)
+        data_arrived(p, o);
+    end
+    beat_index[p]++;
+    if (beat_index[p] == o.beats) begin
+      o.last_beat = now - 1;
+      rx_done[p]++;
+      if (o.management) begin
+        returnable_cells[p][15] += o.cells;
+        returnable_packets[p][15]++;
+        command_arrived(p, o);
+      end else if (o.reason != FORWARDED) begin
+        returnable_cells[p][o.vl] += o.cells;
+        returnable_packets[p][o.vl]++;
+      end
+      current[p] = null;
+    end
+  endfunction
+
+  function automatic offer pick_offer(int p);
+    offer o;
+    int choices[$];
+    int v;
+    if (command_queue[p].size() > 0 && unanswered[p] < command_limit[p] &&
+        can_send(p, 15, command_queue[p][0].cells)) begin
+      o = command_queue[p].pop_front();
+      unanswered[p]++;
+      spend(p, 15, o.cells);
+      return o;
+    end
+    if (data_paused[p])
+      return null;
+    for (int vl = 0; vl < 8; vl++)
+      if (data_queue[p][vl].size() > 0 && can_send(p, vl, data_queue[p][vl][0].cells))
+        choices.push_back(vl);
+    if (choices.size() == 0)
+      return null;
+    v = choices[$urandom_range(choices.size() - 1)];
+    o = data_queue[p][v].pop_front();
+    spend(p, v, o.cells);
+    return o;
+  endfunction
+
+  function automatic void drive_link(int p);
+    offer o;
+    int n;
+    logic [511:0] beat;
+    next_link_valid[p] = 1'b0;
+    next_link_data[p] = {16{$urandom}};
+    next_link_sop[p] = 1'($urandom);
+    next_link_eop[p] = 1'($urandom);
+    next_link_mty[p] = 6'($urandom);
+    if (current[p] == null && ready_seen[p]) begin
+      current[p] = pick_offer(p);
+      beat_index[p] = 0;
+    end
+    if (current[p] == null)
+      return;
+    o = current[p];
+    if (beat_index[p] > 0 && o.gap_percent > 0 && $urandom_range(99) < o.gap_percent)
+      return;
+    beat = beat_data(o.bytes, beat_index[p]);
+    n = o.bytes.size() - 64 * beat_index[p];
+    for (int i = n; i < 64; i++)
+      beat[511 - 8*i -: 8] = 8'($urandom);
+    next_link_valid[p] = 1'b1;
+    next_link_data[p] = beat;
+    next_link_sop[p] = beat_index[p] == 0;
+    next_link_eop[p] = beat_index[p] == o.beats - 1;
+    next_link_mty[p] = beat_index[p] == o.beats - 1 ? 6'(last_mty(o.bytes.size())) : 6'd0;
+  endfunction
+
+  // ARBITER MODEL
+  function automatic void request_seen(int p, int vl, logic [5:0] dest, int beats);
+    flight f;
+    int count[16];
+    int total;
+    int shared;
+    outcome kept[$];
+    last_progress = now;
+    if (!(vl <= 7 || vl == 15))
+      fail($sformatf("port %0d requested VL %0d", p, vl));
+    if (unrequested[p][vl].size() == 0)
+      fail($sformatf("port %0d requested VL %0d to %0d with no packet of that VL waiting", p, vl, dest));
+    f = unrequested[p][vl].pop_front();
+    if (beats != f.beats)
+      fail($sformatf("port %0d VL %0d request names %0d beats, the packet has %0d", p, vl, beats, f.beats));
+    foreach (f.outcomes[i])
+      if (f.outcomes[i].dest == dest)
+        kept.push_back(f.outcomes[i]);
+    if (kept.size() == 0)
+      fail($sformatf("port %0d VL %0d request to destination %0d, expected %0d", p, vl, dest, f.outcomes[0].dest));
+    f.outcomes = kept;
+    f.requested = now - 1;
+    if (!f.response && f.requested - f.first_beat > latency_max)
+      latency_max = int'(f.requested - f.first_beat);
+    outstanding[p].push_back(f);
+
+    // one kept request per queue and three shared
+    total = 0;
+    shared = 0;
+    foreach (outstanding[p][i])
+      count[outstanding[p][i].vl]++;
+    foreach (count[v]) begin
+      total += count[v];
+      if (count[v] > 1)
+        shared += count[v] - 1;
+    end
+    if (total > OUTSTANDING_LIMIT || shared > SHARED_REQUESTS)
+      fail($sformatf("port %0d has %0d requests outstanding, %0d beyond one per queue", p, total, shared));
+  endfunction
+
+  function automatic void arbitrate(int p);
+    bit seen[16];
+    int choices[$];
+    int pick;
+    flight f;
+    next_gnt_valid[p] = 1'b0;
+    next_gnt_vl[p] = 4'($urandom);
+    if (outstanding[p].size() == 0 || now < grant_allowed[p])
+      return;
+    if (!fastest && $urandom_range(99) >= grant_percent)
+      return;
+    foreach (outstanding[p][i]) begin
+      if (seen[outstanding[p][i].vl])
+        continue;
+      seen[outstanding[p][i].vl] = 1'b1;
+      if (!dest_blocked[outstanding[p][i].outcomes[0].dest])
+        choices.push_back(i);
+    end
+    if (choices.size() == 0)
+      return;
+    pick = fastest ? choices[0] : choices[$urandom_range(choices.size() - 1)];
+    f = outstanding[p][pick];
+    outstanding[p].delete(pick);
+    f.granted = now;
+    granted_list[p].push_back(f);
+    grant_allowed[p] = now + f.beats;
+    if (!f.response) begin
+      returnable_cells[p][f.arrival_vl] += f.cells;
+      returnable_packets[p][f.arrival_vl]++;
+    end
+    next_gnt_valid[p] = 1'b1;
+    next_gnt_vl[p] = 4'(f.vl);
+  endfunction
+
+  // SWITCH-CORE MONITOR
+  function automatic void packet_left(int p, flight f, bytes_t actual);
+    bytes_t expected;
+    logic [63:0] value;
+    int at;
+    int match;
+    if (f.counter >= 0) begin
+      for (int i = 0; i < 8; i++)
+        value[63 - 8*i -: 8] = actual.size() > 64 + i ? actual[64 + i] : 8'h00;
+      if (value < 64'(f.low) || value > 64'(f.high))
+        fail($sformatf("port %0d counter %02x read %0d, expected %0d to %0d", p, f.counter + int'(REG_RX_PACKETS),
+                       value, f.low, f.high));
+      expected = f.outcomes[0].bytes;
+      for (int i = 0; i < 8; i++)
+        expected[64 + i] = value[63 - 8*i -: 8];
+      f.outcomes[0].bytes = seal(expected);
+    end
+    match = -1;
+    foreach (f.outcomes[i])
+      if (match < 0 && first_difference(f.outcomes[i].bytes, actual) < 0)
+        match = i;
+    if (match < 0) begin
+      at = first_difference(f.outcomes[0].bytes, actual);
+      fail($sformatf("port %0d VL %0d packet differs from byte %0d (%0d bytes, expected %0d): got %s expected %s",
+                     p, f.vl, at, actual.size(), f.outcomes[0].bytes.size(), show_bytes(actual, at - at % 16, 32),
+                     show_bytes(f.outcomes[0].bytes, at - at % 16, 32)));
+    end
+    if (!f.response)
+      dest_count[p][f.outcomes[match].dest]++;
+    if (f.response) begin
+      if (!icrc_ok(actual) || !vcrc_ok(actual))
+        fail($sformatf("port %0d response has a bad ICRC or VCRC", p));
+      if (now - 1 - f.arrival > response_max)
+        response_max = int'(now - 1 - f.arrival);
+      unanswered[p]--;
+      if (f.changes_state) begin
+        sets_pending--;
+        if (sets_pending == 0)
+          model_before = null;
+      end
+    end
+    delivered[p][f.vl]++;
+  endfunction
+
+  function automatic void sw_beat(int p);
+    flight f;
+    int count;
+    last_progress = now;
+    if (!sw_busy[p]) begin
+      if (!sw_sop[p])
+        fail($sformatf("port %0d sw beat without sop outside a packet", p));
+      if (granted_list[p].size() == 0)
+        fail($sformatf("port %0d sent a packet on sw without a grant", p));
+      f = granted_list[p].pop_front();
+      if (now - 1 - f.granted < 1 || now - 1 - f.granted > GRANT_LIMIT)
+        fail($sformatf("port %0d first beat %0d cycles after its grant", p, now - 1 - f.granted));
+      if (now - 1 - f.granted > grant_to_data_max)
+        grant_to_data_max = int'(now - 1 - f.granted);
+      if (f.counter >= 0)
+        f.high = counter_value(p, f.counter, 1'b1);
+      tx_started[p]++;
+      sw_busy[p] = 1'b1;
+      sw_flight[p] = f;
+      sw_bytes[p] = {};
+      sw_beats[p] = 0;
+    end else if (sw_sop[p]) begin
+      fail($sformatf("port %0d sw sop inside a packet", p));
+    end
+    if (!sw_eop[p] && sw_mty[p] != 6'd0)
+      fail($sformatf("port %0d sw mty %0d on a beat that is not the last", p, sw_mty[p]));
+    count = sw_eop[p] ? 64 - int'(sw_mty[p]) : 64;
+    for (int i = 0; i < count; i++)
+      sw_bytes[p].push_back(sw_data[p][511 - 8*i -: 8]);
+    sw_beats[p]++;
+    if (sw_beats[p] > sw_flight[p].beats)
+      fail($sformatf("port %0d sw packet runs past its %0d beats", p, sw_flight[p].beats));
+    if (sw_eop[p]) begin
+      if (sw_beats[p] != sw_flight[p].beats)
+        fail($sformatf("port %0d sw packet has %0d beats, expected %0d", p, sw_beats[p], sw_flight[p].beats));
+      tx_done[p]++;
+      sw_busy[p] = 1'b0;
+      packet_left(p, sw_flight[p], sw_bytes[p]);
+    end
+  endfunction
+
+  // BENCH RESET
+  function automatic void clear_bench();
+    model.reset();
+    model.group_id = GROUP_ID;
+    model_before = null;
+    sets_pending = 0;
+    recent.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < 8; v++)
+        data_queue[p][v].delete();
+      command_queue[p].delete();
+      current[p] = null;
+      beat_index[p] = 0;
+      shared_cells[p] = 0;
+      shared_packets[p] = 0;
+      for (int v = 0; v < 16; v++) begin
+        reserve_cells[p][v] = 0;
+        reserve_packets[p][v] = 0;
+        flight_cells[p][v] = 0;
+        flight_packets[p][v] = 0;
+        returnable_cells[p][v] = 0;
+        returnable_packets[p][v] = 0;
+        returned_cells[p][v] = 0;
+        returned_packets[p][v] = 0;
+        unrequested[p][v].delete();
+      end
+      advertised[p] = 0;
+      ready_seen[p] = 1'b0;
+      unanswered[p] = 0;
+      outstanding[p].delete();
+      granted_list[p].delete();
+      grant_allowed[p] = 0;
+      sw_busy[p] = 1'b0;
+      rx_started[p] = 0;
+      rx_done[p] = 0;
+      tx_started[p] = 0;
+      tx_done[p] = 0;
+      for (int c = 0; c < 5; c++) begin
+        drops[p][c] = 0;
+        drops_idle[p][c] = 0;
+      end
+    end
+  endfunction
+
+
+  // Gate-level runs fill uninitialised variables at random, so every one is set here.
+  function automatic void init_state();
+    clk = 1'b0;
+    rst_n = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    model = new;
+    model.group_id = GROUP_ID;
+    model_before = null;
+    sets_pending = 0;
+    test_name = "none";
+    now = 0;
+    serial = 0;
+    cycle_limit = 200000;
+    last_progress = 0;
+    reset_length_request = 0;
+    reset_left = 0;
+    ever_reset = 1'b0;
+    reset_cycle = 0;
+    release_cycle = 0;
+    next_rst_n = 1'b1;
+    traffic_depth = 2;
+    traffic_hop = 64;
+    traffic_retry_count = 0;
+    traffic_retry_probes = 0;
+    traffic_lookups = 0;
+    count_probes = 1'b0;
+    fastest = 1'b1;
+    grant_percent = 100;
+    latency_max = 0;
+    grant_to_data_max = 0;
+    response_max = 0;
+    recent.delete();
+    foreach (dest_blocked[d])
+      dest_blocked[d] = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      link_valid[p] = 1'b0;
+      link_data[p] = '0;
+      link_sop[p] = 1'b0;
+      link_eop[p] = 1'b0;
+      link_mty[p] = '0;
+      gnt_valid[p] = 1'b0;
+      gnt_vl[p] = '0;
+      next_link_valid[p] = 1'b0;
+      next_link_data[p] = '0;
+      next_link_sop[p] = 1'b0;
+      next_link_eop[p] = 1'b0;
+      next_link_mty[p] = '0;
+      next_gnt_valid[p] = 1'b0;
+      next_gnt_vl[p] = '0;
+      command_limit[p] = 2;
+      data_paused[p] = 1'b0;
+      ready_cycle[p] = 0;
+      traffic_on[p] = 1'b0;
+      traffic_vls[p].delete();
+      traffic_gap[p] = 0;
+      sw_flight[p] = null;
+      sw_beats[p] = 0;
+      sw_bytes[p] = {};
+      lookup_starts[p] = 0;
+      beats_accepted[p] = 0;
+      for (int v = 0; v < 8; v++) begin
+        traffic_min_bytes[p][v] = 96;
+        traffic_max_bytes[p][v] = 96;
+        traffic_keys[p][v].delete();
+        traffic_key_next[p][v] = 0;
+      end
+      for (int v = 0; v < 16; v++)
+        delivered[p][v] = 0;
+      for (int d = 0; d < 64; d++)
+        dest_count[p][d] = 0;
+    end
+    clear_bench();
+  endfunction
+
+  // TRAFFIC
+  function automatic offer data_offer(int p, int vl, int sl, logic [63:0] key, int nbytes, int hop, bit grh, int gap);
+    offer o;
+    o = new;
+    serial++;
+    o.port = p;
+    o.vl = vl;
+    o.bytes = make_data_packet(vl, sl, 16'($urandom), 16'($urandom), grh, hop, key, nbytes, int'(serial));
+    o.beats = num_beats(nbytes);
+    o.cells = cells(o.beats);
+    o.gap_percent = gap;
+    return o;
+  endfunction
+
+  function automatic offer vl15_offer(int p, bytes_t bytes);
+    offer o;
+    o = new;
+    o.port = p;
+    o.vl = 15;
+    o.bytes = bytes;
+    o.beats = num_beats(bytes.size());
+    o.cells = cells(o.beats);
+    o.management = 1'b1;
+    return o;
+  endfunction
+
+  function automatic offer command_offer(int p, bit set, logic [15:0] attribute, logic [15:0] address, logic [127:0] data);
+    serial++;
+    return vl15_offer(p, make_command(int'($urandom_range(15)), 16'hC000 | 16'(serial), model.port_lid[p],
+                                      {32'h5EED_0000, 32'(serial)}, set, attribute, address, data));
+  endfunction
+
+  function automatic void send(offer o);
+    if (o.management)
+      command_queue[o.port].push_back(o);
+    else
+      data_queue[o.port][o.vl].push_back(o);
+  endfunction
+
+  function automatic offer traffic_packet(int p, int vl);
+    int nbytes;
+    logic [63:0] key;
+    nbytes = int'($urandom_range(traffic_max_bytes[p][vl], traffic_min_bytes[p][vl]));
+    if (traffic_keys[p][vl].size() > 0) begin
+      key = traffic_keys[p][vl][traffic_key_next[p][vl] % traffic_keys[p][vl].size()];
+      traffic_key_next[p][vl]++;
+    end else begin
+      key = {$urandom, $urandom};
+    end
+    return data_offer(p, vl, vl, key, nbytes, traffic_hop, 1'b1, traffic_gap[p]);
+  endfunction
+
+  function automatic void generate_traffic();
+    int v;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!traffic_on[p])
+        continue;
+      foreach (traffic_vls[p][i]) begin
+        v = traffic_vls[p][i];
+        while (data_queue[p][v].size() < traffic_depth)
+          send(traffic_packet(p, v));
+      end
+    end
+  endfunction
+
+  // STATUS
+  function automatic bit port_quiet(int p);
+    if (current[p] != null || command_queue[p].size() > 0 || unanswered[p] != 0 || sw_busy[p])
+      return 1'b0;
+    if (outstanding[p].size() > 0 || granted_list[p].size() > 0)
+      return 1'b0;
+    for (int v = 0; v < 16; v++)
+      if (unrequested[p][v].size() > 0)
+        return 1'b0;
+    for (int v = 0; v < 8; v++)
+      if (data_queue[p][v].size() > 0)
+        return 1'b0;
+    return credits_home(p);
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int p = 0; p < PORTS; p++)
+      if (!port_quiet(p))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit work_waiting();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ready_seen[p])
+        return 1'b0;
+      if (!port_quiet(p))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // EVERY CYCLE
+  function automatic void check_outputs(int p);
+    longint t;
+    t = now - 1;
+    if (!ready_seen[p]) begin
+      if (!link_ready[p]) begin
+        if (credit_valid[p] || sw_valid[p] || req_valid[p])
+          fail($sformatf("port %0d drives credit, sw or request during reset or initialization", p));
+        if (reset_left == 0 && t - release_cycle > INIT_LIMIT)
+          fail($sformatf("port %0d link_ready still low %0d cycles after reset", p, t - release_cycle));
+        return;
+      end
+      if (t < release_cycle)
+        fail($sformatf("port %0d link_ready high while rst_n is low", p));
+      if (t - release_cycle < INIT_CYCLES || t - release_cycle > INIT_LIMIT)
+        fail($sformatf("port %0d link_ready rose %0d cycles after reset, outside %0d to %0d",
+                       p, t - release_cycle, INIT_CYCLES, INIT_LIMIT));
+      if (!credit_valid[p])
+        fail($sformatf("port %0d link_ready rose without a credit message", p));
+      ready_seen[p] = 1'b1;
+      ready_cycle[p] = t;
+    end else if (!link_ready[p]) begin
+      fail($sformatf("port %0d link_ready fell outside reset", p));
+    end
+
+    if (credit_valid[p])
+      credit_message(p, int'(credit_vl[p]), int'(credit_cells[p]), int'(credit_packets[p]));
+    if (link_valid[p] && link_ready[p]) begin
+      if (current[p] == null)
+        fail("bench: beat accepted with no packet offered");
+      beat_accepted(p);
+    end
+    if (req_valid[p])
+      request_seen(p, int'(req_vl[p]), req_dest[p], int'(req_beats[p]));
+    if (sw_valid[p])
+      sw_beat(p);
+    else if (sw_busy[p])
+      fail($sformatf("port %0d sw_valid fell inside a packet", p));
+  endfunction
+
+  function automatic void step();
+    now++;
+
+    // reset sequencer
+    if (reset_length_request > 0) begin
+      reset_left = reset_length_request;
+      reset_length_request = 0;
+      reset_cycle = now;
+      release_cycle = now + reset_left;
+      ever_reset = 1'b1;
+      last_progress = now;
+      clear_bench();
+    end
+    next_rst_n = 1'b1;
+    if (reset_left > 0) begin
+      next_rst_n = 1'b0;
+      reset_left--;
+    end
+
+    // pins of the cycle that just ended
+    if (ever_reset && now - 1 >= reset_cycle + OUTPUT_SETTLE)
+      for (int p = 0; p < PORTS; p++)
+        check_outputs(p);
+
+    // next cycle
+    generate_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      drive_link(p);
+      arbitrate(p);
+      if (ready_seen[p] && port_quiet(p))
+        for (int c = 0; c < 5; c++)
+          drops_idle[p][c] = drops[p][c];
+    end
+    while (recent.size() > 0 && recent[0].first_beat < now - 4 * RETRO_WINDOW)
+      void'(recent.pop_front());
+
+    // watchdog
+    if (now > cycle_limit)
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+    if (work_waiting() && now - last_progress > STALL_LIMIT)
+      fail($sformatf("watchdog: no beat, request or credit for %0d cycles with work waiting", STALL_LIMIT));
+  endfunction
+
+  always @(posedge clk) begin
+    step();
+    rst_n <= next_rst_n;
+    for (int p = 0; p < PORTS; p++) begin
+      link_valid[p] <= next_link_valid[p];
+      link_data[p] <= next_link_data[p];
+      link_sop[p] <= next_link_sop[p];
+      link_eop[p] <= next_link_eop[p];
+      link_mty[p] <= next_link_mty[p];
+      gnt_valid[p] <= next_gnt_valid[p];
+      gnt_vl[p] <= next_gnt_vl[p];
+    end
+  end
+
+  // MANAGEMENT SOFTWARE
+  route_loader loader;
+
+  function automatic logic [15:0] lid_of(int p);
+    return 16'h0040 + 16'(p);
+  endfunction
+
+  function automatic logic [15:0] register_address(int target, logic [7:0] register);
+    return {4'(target), 4'h0, register};
+  endfunction
+
+  function automatic void set_register(int from, int target, logic [7:0] register, logic [63:0] value);
+    send(command_offer(from, 1'b1, ATTR_REGISTER, register_address(target, register), {value, 64'h0}));
+  endfunction
+
+  function automatic void get_register(int p, logic [7:0] register);
+    send(command_offer(p, 1'b0, ATTR_REGISTER, register_address(p, register), '0));
+  endfunction
+
+  function automatic int op_port(config_op_t op);
+    return (int'(op.address) + (op.attribute == ATTR_FILTER ? 1 : 0)) % PORTS;
+  endfunction
+
+  // Entries and filter words go out in the loader's order, so a route is never seen before its entry.
+  function automatic void send_ops(int first, int only_port);
+    for (int i = first; i < loader.ops.size(); i++)
+      send(command_offer(only_port >= 0 ? only_port : op_port(loader.ops[i]), 1'b1, loader.ops[i].attribute,
+                         loader.ops[i].address, loader.ops[i].data));
+  endfunction
+
+  function automatic void force_false_positive(int slot, logic [63:0] key);
+    logic [25:0] h;
+    int len;
+    len = loader.lengths[slot];
+    loader.filter_set(slot, key, 7'(len));
+    h = filter_hash(slot, key, 7'(len));
+    loader.ops.push_back('{ATTR_FILTER, 16'((slot << 8) | int'(h[7:0])), {loader.filter[slot][h[7:0]], 64'h0}});
+  endfunction
+
+  function automatic void compare_tables();
+    foreach (loader.route[i])
+      if (model.route[i] != loader.route[i])
+        fail($sformatf("bench: route entry %0d of the model differs from the loader's", i));
+    foreach (loader.filter[f, w])
+      if (model.filter[f][w] != loader.filter[f][w])
+        fail($sformatf("bench: filter %0d word %0d of the model differs from the loader's", f, w));
+  endfunction
+
+  task automatic wait_commands();
+    bit busy;
+    do begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (command_queue[p].size() > 0 || unanswered[p] > 0)
+          busy = 1'b1;
+    end while (busy);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain();
+    for (int p = 0; p < PORTS; p++)
+      traffic_on[p] = 1'b0;
+    do
+      @(posedge clk);
+    while (!all_quiet());
+  endtask
+
+  // Returns once the bench has taken the request, so packets queued after it survive.
+  task automatic start_reset(int length);
+    reset_length_request = length;
+    do
+      @(posedge clk);
+    while (reset_length_request != 0);
+  endtask
+
+  task automatic reset_group(int length);
+    bit ready;
+    start_reset(length);
+    do begin
+      @(posedge clk);
+      ready = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (!ready_seen[p] || advertised[p] < 10)
+          ready = 1'b0;
+    end while (!ready);
+  endtask
+
+  task automatic configure(logic [63:0] prefix_len, logic [63:0] default_route);
+    for (int p = 1; p < PORTS; p++)
+      set_register(0, p, REG_PORT_LID, 64'(lid_of(p)));
+    wait_commands();
+    set_register(1, 0, REG_PORT_LID, 64'(lid_of(0)));
+    set_register(1, 15, REG_PREFIX_LEN, prefix_len);
+    set_register(1, 15, REG_DEFAULT_ROUTE, default_route);
+    wait_commands();
+  endtask
+
+  task automatic load_routes(int first);
+    send_ops(first, -1);
+    wait_commands();
+    compare_tables();
+  endtask
+
+  task automatic check_counters();
+    drain();
+    for (int p = 0; p < PORTS; p++)
+      for (int r = int'(REG_RX_PACKETS); r <= int'(REG_DROP_VL15); r++)
+        get_register(p, 8'(r));
+    wait_commands();
+    drain();
+  endtask
+
+  function automatic void traffic_setup(int vls[$], int min_bytes, int max_bytes);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_vls[p] = vls;
+      for (int v = 0; v < 8; v++) begin
+        traffic_min_bytes[p][v] = min_bytes;
+        traffic_max_bytes[p][v] = max_bytes;
+      end
+    end
+  endfunction
+
+  function automatic void keys_for_all(int p, logic [63:0] keys[$]);
+    for (int v = 0; v < 8; v++) begin
+      traffic_keys[p][v] = keys;
+      traffic_key_next[p][v] = int'($urandom_range(keys.size() > 0 ? keys.size() - 1 : 0));
+    end
+  endfunction
+
+  // Keys inside random routes of the loader, one per route picked.
+  function automatic void route_keys(int count, output logic [63:0] keys[$]);
+    keys = {};
+    for (int i = 0; i < count; i++)
+      keys.push_back(loader.key_for(int'($urandom_range(loader.num_routes() - 1))));
+  endfunction
+
+  function automatic void start_traffic();
+    for (int p = 0; p < PORTS; p++)
+      traffic_on[p] = 1'b1;
+  endfunction
+
+  task automatic poll_commands(int cycles, int registers[$]);
+    for (int c = 0; c < cycles; c++) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++)
+        if (command_queue[p].size() == 0 && unanswered[p] < command_limit[p] && $urandom_range(15) == 0)
+          get_register(p, 8'(registers[$urandom_range(registers.size() - 1)]));
+    end
+  endtask
+
+  function automatic longint delivered_sum(int p, int vls[$]);
+    longint sum;
+    sum = 0;
+    foreach (vls[i])
+      sum += delivered[p][vls[i]];
+    return sum;
+  endfunction
+
+  task automatic finish_run();
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < 16; v++)
+        if ((v <= 7 || v == 15) && (reserve_cells[p][v] != reserve_size_cells(v) || reserve_packets[p][v] != 1))
+          fail($sformatf("port %0d VL %0d reserve not refilled at the end", p, v));
+      if (shared_cells[p] != SHARED_CELLS || shared_packets[p] != SHARED_PACKETS)
+        fail($sformatf("port %0d shared pool not refilled at the end", p));
+    end
+    if (response_max > RESPONSE_LIMIT)
+      fail($sformatf("a response took %0d cycles after its command", response_max));
+    $display("info: %0d cycles, %0d packets received, %0d sent, longest response %0d cycles", now,
+             rx_done[0] + rx_done[1] + rx_done[2] + rx_done[3], tx_done[0] + tx_done[1] + tx_done[2] + tx_done[3],
+             response_max);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // RUN: UNLOADED LOOKUPS
+  task automatic run_unloaded();
+    logic [63:0] keys[$];
+    int retries[$];
+    logic [63:0] key;
+    loader = new(11);
+    loader.set_lengths('{48, 40, 32, 24});
+    configure(loader.prefix_len_value(), 64'h0);
+    void'(loader.load_random(32));
+
+    // zero retries on the first slot, one retry behind a forced false positive in slot 0
+    for (int r = 0; r < loader.num_routes(); r++) begin
+      key = loader.key_for(r);
+      if (loader.route_len[r] == 48) begin
+        keys.push_back(key);
+        retries.push_back(0);
+      end else if (loader.route_len[r] == 40) begin
+        force_false_positive(0, key);
+        keys.push_back(key);
+        retries.push_back(1);
+      end
+    end
+    load_routes(0);
+    foreach (keys[i])
+      if (loader.probes_for(keys[i]) != retries[i] + 1)
+        fail($sformatf("bench: key %0d takes %0d probes, planned %0d", i, loader.probes_for(keys[i]), retries[i] + 1));
+
+    // one packet at a time
+    foreach (keys[i]) begin
+      send(data_offer(i % PORTS, i % 8, i % 8, keys[i], 96, 64, 1'b1, 0));
+      drain();
+    end
+    check_counters();
+    $display("FIGURE lookup_latency_cycles %0d", latency_max);
+    $display("FIGURE grant_to_data_cycles %0d", grant_to_data_max);
+    finish_run();
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    int placed;
+    int order[$];
+    logic [63:0] keys[PORTS][8][$];
+    logic [63:0] key;
+    longint start[PORTS];
+    longint slowest;
+    bit ok;
+    real retry_pct;
+
+    loader = new(21);
+    loader.set_lengths('{56, 48, 40, 32});
+    configure(loader.prefix_len_value(), 64'h0);
+    placed = loader.load_random(768);
+    if (placed != 768)
+      fail($sformatf("bench: the loader placed %0d of 768 routes", placed));
+    loader.add_decoy_words(0, 16);
+    loader.add_decoy_words(1, 8);
+    $display("info: 768 routes, %0d placed by relocation with %0d moves, %0d Sets", loader.relocated_routes,
+             loader.moves, loader.ops.size());
+    load_routes(0);
+
+    // every route on every port, with a retry key every sixteenth
+    for (int p = 0; p < PORTS; p++) begin
+      order = {};
+      for (int r = 0; r < 768; r++)
+        order.push_back(r);
+      order.shuffle();
+      foreach (order[i]) begin
+        key = loader.key_for(order[i]);
+        if (i % 16 == 0) begin
+          key = loader.retry_key_for(order[i], 64, ok);
+          if (!ok)
+            key = loader.key_for(order[i]);
+        end
+        keys[p][i % 8].push_back(key);
+      end
+      for (int v = 0; v < 8; v++) begin
+        traffic_keys[p][v] = keys[p][v];
+        traffic_key_next[p][v] = 0;
+      end
+    end
+
+    // back-to-back 96-byte packets, fastest grants
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 96, 96);
+    fastest = 1'b1;
+    count_probes = 1'b1;
+    start_traffic();
+    wait_cycles(2000);
+    for (int p = 0; p < PORTS; p++)
+      start[p] = lookup_starts[p];
+    wait_cycles(10000);
+    slowest = lookup_starts[0] - start[0];
+    for (int p = 0; p < PORTS; p++)
+      if (lookup_starts[p] - start[p] < slowest)
+        slowest = lookup_starts[p] - start[p];
+    drain();
+    count_probes = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < 8; v++)
+        if (traffic_key_next[p][v] < traffic_keys[p][v].size())
+          fail($sformatf("bench: port %0d VL %0d did not reach every route", p, v));
+    retry_pct = 100.0 * real'(traffic_retry_probes) / real'(traffic_lookups);
+    if (retry_pct < 5.0)
+      fail($sformatf("bench: workload keys gave %0.2f%% retry probes, below 5%%", retry_pct));
+    check_counters();
+    $display("FIGURE lookups_per_kcycle %0.1f", real'(slowest) / 10.0);
+    $display("FIGURE retry_probe_pct %0.2f", retry_pct);
+    $display("FIGURE grant_to_data_cycles %0d", grant_to_data_max);
+    finish_run();
+  endtask
+
+  // RUN: LINE RATE
+  task automatic run_line_rate();
+    logic [63:0] keys[$];
+    longint start[PORTS];
+    int window;
+    int sizes[4][2];
+    sizes = '{'{160, 160}, '{300, 300}, '{66, 4224}, '{4224, 4224}};
+    window = 1600;
+    loader = new(31);
+    loader.set_lengths('{48, 32});
+    configure(loader.prefix_len_value(), 64'h0);
+    void'(loader.load_random(64));
+    load_routes(0);
+    for (int p = 0; p < PORTS; p++) begin
+      route_keys(256, keys);
+      keys_for_all(p, keys);
+    end
+    traffic_depth = 1;
+    fastest = 1'b1;
+
+    foreach (sizes[phase]) begin
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, sizes[phase][0], sizes[phase][1]);
+      start_traffic();
+      wait_cycles(400);
+      for (int p = 0; p < PORTS; p++)
+        start[p] = beats_accepted[p];
+      wait_cycles(window);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("info: %0d to %0d bytes, port %0d took %0d beats in %0d cycles", sizes[phase][0], sizes[phase][1], p,
+                 beats_accepted[p] - start[p], window);
+        if (beats_accepted[p] - start[p] < window * 98 / 100)
+          fail($sformatf("port %0d took %0d beats in %0d cycles of %0d to %0d byte packets", p,
+                         beats_accepted[p] - start[p], window, sizes[phase][0], sizes[phase][1]));
+      end
+    end
+    check_counters();
+    finish_run();
+  endtask
+
+  // RUN: LINK GAPS
+  task automatic run_link_gaps();
+    logic [63:0] keys[$];
+    int p;
+    loader = new(41);
+    loader.set_lengths('{48, 32});
+    configure(loader.prefix_len_value(), 64'h1_0007_0777);
+    void'(loader.load_random(64));
+    load_routes(0);
+    for (int q = 0; q < PORTS; q++) begin
+      route_keys(96, keys);
+      for (int i = 0; i < 32; i++)
+        keys.push_back({$urandom, $urandom});
+      keys.shuffle();
+      keys_for_all(q, keys);
+      traffic_gap[q] = 30;
+    end
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 4224);
+    traffic_depth = 1;
+    fastest = 1'b0;
+    grant_percent = 40;
+    start_traffic();
+    for (int i = 0; i < 20; i++) begin
+      wait_cycles(200);
+      p = i % PORTS;
+      send(data_offer(p, i % 8, i % 8, {$urandom, $urandom}, int'($urandom_range(64, 26)), 64, 1'b0, 30));
+      send(data_offer(p, (i + 3) % 8, (i + 3) % 8, keys[i], int'($urandom_range(4224, 66)), i % 2, 1'b1, 30));
+    end
+    check_counters();
+    finish_run();
+  endtask
+
+  // Routes with chosen destinations; returns their keys.
+  function automatic void routes_to(int count, int len, int dests[$], output logic [63:0] keys[$]);
+    logic [63:0] value;
+    int placed;
+    keys = {};
+    placed = 0;
+    while (placed < count) begin
+      value = {$urandom, $urandom};
+      if (loader.insert(len, value & prefix_mask(len), 16'($urandom), 6'(dests[placed % dests.size()]))) begin
+        keys.push_back(value);
+        placed++;
+      end
+    end
+  endfunction
+
+  // RUN: ONE OUTPUT BLOCKED
+  task automatic run_blocked_output();
+    localparam int BLOCKED = 5;
+    logic [63:0] blocked_keys[$];
+    logic [63:0] free_keys[$];
+    longint before_other[PORTS];
+    longint before_blocked[PORTS];
+    longint before_vl15[PORTS];
+    int others[$];
+    int free_dests[$];
+    for (int d = 0; d < 64; d++)
+      if (d != BLOCKED)
+        free_dests.push_back(d);
+    others = '{1, 2, 3, 4, 5, 6, 7};
+    loader = new(51);
+    loader.set_lengths('{48, 32});
+    configure(loader.prefix_len_value(), 64'h0);
+    routes_to(16, 48, '{BLOCKED}, blocked_keys);
+    routes_to(48, 32, free_dests, free_keys);
+    load_routes(0);
+    for (int p = 0; p < PORTS; p++) begin
+      keys_for_all(p, free_keys);
+      traffic_keys[p][0] = blocked_keys;
+    end
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 300);
+    fastest = 1'b1;
+    dest_blocked[BLOCKED] = 1'b1;
+    start_traffic();
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      before_other[p] = delivered_sum(p, others);
+      before_blocked[p] = delivered[p][0];
+      before_vl15[p] = delivered[p][15];
+    end
+    poll_commands(2000, '{REG_PORT_ID, REG_PORT_LID, REG_RX_PACKETS, REG_TX_PACKETS});
+    for (int p = 0; p < PORTS; p++) begin
+      $display("info: port %0d with destination %0d blocked: %0d packets on VL 1 to 7, %0d responses", p, BLOCKED,
+               delivered_sum(p, others) - before_other[p], delivered[p][15] - before_vl15[p]);
+      if (delivered[p][0] != before_blocked[p])
+        fail("bench: a packet to the blocked destination left");
+      if (delivered_sum(p, others) - before_other[p] < 100 || delivered[p][15] - before_vl15[p] < 10)
+        fail($sformatf("port %0d stalled behind blocked destination %0d", p, BLOCKED));
+    end
+    dest_blocked[BLOCKED] = 1'b0;
+    check_counters();
+    finish_run();
+  endtask
+
+  // RUN: BLOCKED VLS
+  task automatic run_blocked_vls();
+    logic [63:0] blocked_keys[7][$];
+    logic [63:0] free_keys[$];
+    longint earlier[PORTS][16];
+    int free_dests[$];
+    for (int d = 20; d < 40; d++)
+      free_dests.push_back(d);
+    loader = new(61);
+    loader.set_lengths('{48});
+    configure(loader.prefix_len_value(), 64'h0);
+    for (int v = 0; v < 7; v++)
+      routes_to(4, 48, '{10 + v}, blocked_keys[v]);
+    routes_to(32, 48, free_dests, free_keys);
+    load_routes(0);
+    fastest = 1'b1;
+
+    // four VLs blocked, 12 requests outstanding at most
+    for (int p = 0; p < PORTS; p++) begin
+      keys_for_all(p, free_keys);
+      for (int v = 0; v < 4; v++)
+        traffic_keys[p][v] = blocked_keys[v];
+    end
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 600);
+    for (int d = 10; d < 14; d++)
+      dest_blocked[d] = 1'b1;
+    start_traffic();
+    wait_cycles(300);
+    foreach (earlier[p, v])
+      earlier[p][v] = delivered[p][v];
+    poll_commands(1500, '{REG_PORT_ID, REG_SL2VL});
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 4; v < 16; v++)
+        if ((v < 8 || v == 15) && delivered[p][v] - earlier[p][v] < 10)
+          fail($sformatf("port %0d VL %0d stalled with VL 0 to 3 blocked (%0d packets)", p, v,
+                         delivered[p][v] - earlier[p][v]));
+    for (int d = 10; d < 14; d++)
+      dest_blocked[d] = 1'b0;
+    drain();
+
+    // seven VLs blocked with 4 KB packets, VL 7 at 17 cells or fewer
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < 7; v++) begin
+        traffic_keys[p][v] = blocked_keys[v];
+        traffic_min_bytes[p][v] = 4224;
+        traffic_max_bytes[p][v] = 4224;
+      end
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_min_bytes[p][7] = 1024;
+      traffic_max_bytes[p][7] = 2176;
+    end
+    for (int d = 10; d < 17; d++)
+      dest_blocked[d] = 1'b1;
+    start_traffic();
+    wait_cycles(600);
+    foreach (earlier[p, v])
+      earlier[p][v] = delivered[p][v];
+    poll_commands(1500, '{REG_PORT_ID, REG_PORT_LID});
+    for (int p = 0; p < PORTS; p++)
+      if (delivered[p][7] - earlier[p][7] < 10 || delivered[p][15] - earlier[p][15] < 5)
+        fail($sformatf("port %0d VL 7 or VL 15 stalled with VL 0 to 6 blocked (%0d and %0d packets)", p,
+                       delivered[p][7] - earlier[p][7], delivered[p][15] - earlier[p][15]));
+    for (int d = 10; d < 17; d++)
+      dest_blocked[d] = 1'b0;
+    check_counters();
+    finish_run();
+  endtask
+
+  // RUN: HEAVY FLOWS ON ONE BANK
+  task automatic run_bank_flows();
+    logic [63:0] flow_keys[$];
+    logic [63:0] value;
+    logic [63:0] prefix;
+    logic [63:0] ignore[$];
+    int address_a;
+    int address_b;
+    int rows[$];
+    int plan[3][PORTS];
+    longint start[PORTS];
+    int window;
+    window = 2000;
+    loader = new(71);
+    loader.set_lengths('{48});
+    configure(loader.prefix_len_value(), 64'h0);
+
+    // four prefixes in bank 1 of A and bank 2 of B, each in its own rows
+    while (flow_keys.size() < 4) begin
+      value = {$urandom, $urandom};
+      prefix = value & prefix_mask(48);
+      address_a = bucket_address(1'b0, prefix, 7'd48);
+      address_b = bucket_address(1'b1, prefix, 7'd48);
+      if (((address_a >> 7) & 3) != 1 || ((address_b >> 7) & 3) != 2)
+        continue;
+      if (((address_a >> 1) & 63) inside {rows} || (((address_b >> 1) & 63) + 64) inside {rows})
+        continue;
+      if (!loader.insert(48, prefix, 16'($urandom), 6'(20 + flow_keys.size())))
+        continue;
+      rows.push_back((address_a >> 1) & 63);
+      rows.push_back(((address_b >> 1) & 63) + 64);
+      flow_keys.push_back(value);
+    end
+    routes_to(28, 48, '{30, 31, 32}, ignore);
+    load_routes(0);
+
+    // three flows, four flows, then two ports on each of two buckets
+    plan = '{'{0, 1, 2, -1}, '{0, 1, 2, 3}, '{0, 0, 1, 1}};
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 96, 96);
+    fastest = 1'b1;
+    foreach (plan[phase]) begin
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_on[p] = plan[phase][p] >= 0;
+        if (plan[phase][p] >= 0)
+          keys_for_all(p, '{flow_keys[plan[phase][p]]});
+      end
+      wait_cycles(300);
+      for (int p = 0; p < PORTS; p++)
+        start[p] = lookup_starts[p];
+      wait_cycles(window);
+      for (int p = 0; p < PORTS; p++) begin
+        if (plan[phase][p] < 0)
+          continue;
+        $display("info: flows %0d, port %0d started %0d lookups in %0d cycles", phase, p, lookup_starts[p] - start[p], window);
+        if (lookup_starts[p] - start[p] < window / 2 * 98 / 100)
+          fail($sformatf("port %0d started %0d lookups in %0d cycles with heavy flows on one bank", p,
+                         lookup_starts[p] - start[p], window));
+      end
+      drain();
+    end
+    check_counters();
+    finish_run();
+  endtask
+
+  // RUN: SL2VL REWRITTEN WITH PACKETS QUEUED
+  task automatic run_sl2vl_change();
+    localparam int BLOCKED = 20;
+    logic [63:0] blocked_keys[$];
+    logic [63:0] free_keys[$];
+    logic [63:0] map;
+    logic [63:0] new_map;
+    int free_dests[$];
+    longint earlier[16];
+    for (int d = 30; d < 40; d++)
+      free_dests.push_back(d);
+    loader = new(81);
+    loader.set_lengths('{48});
+    configure(loader.prefix_len_value(), 64'h0);
+    routes_to(8, 48, '{BLOCKED}, blocked_keys);
+    routes_to(24, 48, free_dests, free_keys);
+    load_routes(0);
+
+    // every SL maps away from its arrival VL
+    for (int s = 0; s < 16; s++)
+      map[4*s +: 4] = 4'(s < 8 ? (s + 3) % 8 : s % 8);
+    set_register(0, 15, REG_SL2VL, map);
+    wait_commands();
+    for (int p = 0; p < PORTS; p++)
+      keys_for_all(p, free_keys);
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 400);
+    traffic_vls[1] = '{4};
+    fastest = 1'b1;
+    dest_blocked[BLOCKED] = 1'b1;
+    start_traffic();
+    wait_cycles(100);
+    foreach (earlier[v])
+      earlier[v] = delivered[1][v];
+
+    // six packets queued on mapped VL 0, arriving on VL 2 with SL 5
+    for (int i = 0; i < 6; i++)
+      send(data_offer(1, 2, 5, blocked_keys[i], 200, 64, 1'b1, 0));
+    wait_cycles(300);
+
+    // new map for port 1 only while its link is paused
+    data_paused[1] = 1'b1;
+    while (current[1] != null)
+      @(posedge clk);
+    wait_cycles(2 * RETRO_WINDOW);
+    new_map = map;
+    new_map[4*5 +: 4] = 4'd6;
+    set_register(0, 1, REG_SL2VL, new_map);
+    wait_commands();
+    wait_cycles(2 * RETRO_WINDOW);
+    data_paused[1] = 1'b0;
+    for (int i = 0; i < 6; i++)
+      send(data_offer(1, 2, 5, blocked_keys[i + 2], 200, 64, 1'b1, 0));
+    wait_cycles(400);
+    dest_blocked[BLOCKED] = 1'b0;
+    get_register(1, REG_SL2VL);
+    get_register(2, REG_SL2VL);
+    drain();
+    if (delivered[1][0] - earlier[0] != 6 || delivered[1][6] - earlier[6] != 6)
+      fail($sformatf("bench: port 1 sent %0d packets on VL 0 and %0d on VL 6, planned 6 and 6",
+                     delivered[1][0] - earlier[0], delivered[1][6] - earlier[6]));
+    check_counters();
+    finish_run();
+  endtask
+
+  // RUN: COMMANDS UNDER FULL LOAD
+  task automatic run_management_load();
+    logic [63:0] keys[$];
+    logic [63:0] misses[$];
+    int free_entries[$];
+    int registers[$];
+    int filter_index;
+    int word;
+    int address;
+    logic [127:0] entry;
+    registers = '{REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE, REG_PORT_ID, REG_RX_PACKETS, REG_TX_PACKETS};
+    loader = new(91);
+    loader.set_lengths('{48, 40, 32});
+    configure(loader.prefix_len_value(), 64'h1_0011_0999);
+    void'(loader.load_random(128));
+    load_routes(0);
+    for (int a = 0; a < 512; a++)
+      if (!loader.route[a][127])
+        free_entries.push_back(a);
+    free_entries.shuffle();
+    for (int p = 0; p < PORTS; p++) begin
+      route_keys(200, keys);
+      for (int i = 0; i < 20; i++)
+        keys.push_back({$urandom, $urandom});
+      keys.shuffle();
+      keys_for_all(p, keys);
+    end
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 320);
+    fastest = 1'b1;
+    start_traffic();
+
+    // Gets on every port, filter Sets from port 3 only and entry Sets from port 2 only, so each keeps its order
+    for (int c = 0; c < 4000; c++) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (command_queue[p].size() > 0 || unanswered[p] >= command_limit[p])
+          continue;
+        case ($urandom_range(3))
+          0: get_register(p, 8'(registers[$urandom_range(registers.size() - 1)]));
+          1: send(command_offer(p, 1'b0, ATTR_ROUTE, 16'($urandom_range(1023, 512)), '0));
+          default: begin
+            if (p == 3) begin
+              filter_index = int'($urandom_range(3));
+              word = int'($urandom_range(255));
+              loader.filter[filter_index][word][$urandom_range(63)] = 1'b1;
+              send(command_offer(p, 1'b1, ATTR_FILTER, 16'((filter_index << 8) | word),
+                                 {loader.filter[filter_index][word], 64'h0}));
+            end else if (p == 2 && free_entries.size() > 0) begin
+              address = free_entries.pop_front();
+              entry = {1'b1, 7'd100, $urandom, $urandom, $urandom, 2'($urandom)};
+              loader.route[address] = entry;
+              send(command_offer(p, 1'b1, ATTR_ROUTE, 16'(address), entry));
+            end else begin
+              get_register(p, REG_RX_PACKETS);
+            end
+          end
+        endcase
+      end
+    end
+    drain();
+    compare_tables();
+    check_counters();
+    finish_run();
+  endtask
+
+  function automatic offer reseal_command(offer o, int index, byte unsigned value);
+    o.bytes[index] = value;
+    o.bytes = seal(o.bytes);
+    return o;
+  endfunction
+
+  // RUN: CONFIGURATION AND DROPS
+  task automatic run_config_and_drops();
+    logic [7:0] every_register[$];
+    logic [63:0] keys[$];
+    logic [63:0] map;
+    offer o;
+    bytes_t short_bytes;
+    logic [127:0] entry;
+    every_register = '{REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE, REG_PORT_ID, REG_RX_PACKETS,
+                       REG_TX_PACKETS, REG_DROP_NO_GRH, REG_DROP_HOP_LIMIT, REG_DROP_NO_ROUTE, REG_DROP_BAD_VL,
+                       REG_DROP_VL15, 8'h05, 8'h0F, 8'h17, 8'h80, 8'hFF};
+
+    // reset values and absent registers
+    for (int p = 0; p < PORTS; p++)
+      foreach (every_register[i])
+        get_register(p, every_register[i]);
+    wait_commands();
+
+    // Sets with unused bits, read back on every port
+    for (int p = 1; p < PORTS; p++)
+      set_register(0, p, REG_PORT_LID, {48'hDEAD_BEEF_A5A5, lid_of(p)});
+    wait_commands();
+    set_register(1, 0, REG_PORT_LID, {48'h1234_5678_9ABC, lid_of(0)});
+    set_register(1, 15, REG_SL2VL, 64'hFEDC_BA98_7654_3210);
+    set_register(2, 15, REG_PREFIX_LEN, 64'h0000_0000_9CA0_B0C0);
+    set_register(3, 2, REG_DEFAULT_ROUTE, 64'hFFFF_FFFF_FFFF_FFFF);
+    wait_commands();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 5; i++)
+        get_register(p, every_register[i]);
+    wait_commands();
+
+    // statuses
+    set_register(0, 0, REG_PORT_ID, 64'h1);
+    set_register(0, 1, REG_RX_PACKETS, 64'h1);
+    set_register(1, 2, REG_DROP_VL15, 64'h1);
+    set_register(1, 3, 8'h05, 64'h1);
+    set_register(2, 4, REG_PORT_LID, 64'h7);
+    set_register(2, 14, REG_PORT_LID, 64'h7);
+    send(command_offer(3, 1'b0, ATTR_FILTER, 16'h0105, '0));
+    send(command_offer(3, 1'b1, ATTR_FILTER, 16'h0400, {64'hFFFF_0000_FFFF_0000, 64'h0}));
+    send(command_offer(0, 1'b1, ATTR_FILTER, 16'h07FF, {64'h1, 64'h0}));
+    send(command_offer(0, 1'b1, ATTR_FILTER, 16'h02A7, {64'h8000_0000_0000_0001, 64'h0}));
+    send(command_offer(1, 1'b1, ATTR_ROUTE, 16'd5, {$urandom, $urandom, $urandom, $urandom}));
+    entry = {$urandom, $urandom, $urandom, $urandom};
+    entry[127:120] = {1'b1, 7'd64};
+    send(command_offer(1, 1'b1, ATTR_ROUTE, 16'd1023, entry));
+    send(command_offer(2, 1'b0, ATTR_ROUTE, 16'd1024, '0));
+    send(command_offer(2, 1'b1, ATTR_ROUTE, 16'hFFFF, '1));
+    send(command_offer(3, 1'b0, 16'hFF13, 16'd0, '0));
+    send(command_offer(3, 1'b0, 16'h0011, 16'd0, '0));
+    wait_commands();
+    send(command_offer(0, 1'b0, ATTR_ROUTE, 16'd5, '0));
+    send(command_offer(1, 1'b0, ATTR_ROUTE, 16'd1023, '0));
+    send(reseal_command(command_offer(2, 1'b0, ATTR_REGISTER, register_address(2, REG_PORT_ID), '0), 31, 8'h03));
+    send(reseal_command(command_offer(3, 1'b1, ATTR_REGISTER, register_address(3, REG_PORT_LID), '1), 31, 8'h81));
+    wait_commands();
+
+    // VL 15 packets that are dropped, and a command of exactly two beats
+    o = command_offer(0, 1'b0, ATTR_REGISTER, register_address(0, REG_PORT_ID), '0);
+    short_bytes = o.bytes[0:63];
+    send(vl15_offer(0, seal(short_bytes)));
+    send(reseal_command(command_offer(1, 1'b0, ATTR_REGISTER, register_address(1, REG_PORT_ID), '0), 1, 8'h03));
+    send(reseal_command(command_offer(2, 1'b0, ATTR_REGISTER, register_address(2, REG_PORT_ID), '0), 29, 8'h81));
+    o = command_offer(3, 1'b0, ATTR_REGISTER, register_address(3, REG_PORT_LID), '0);
+    short_bytes = o.bytes[0:127];
+    send(vl15_offer(3, seal(short_bytes)));
+    wait_commands();
+    check_counters();
+
+    // every drop reason, then the default route
+    reset_group(RESET_MIN);
+    loader = new(111);
+    loader.set_lengths('{48, 32});
+    configure(loader.prefix_len_value(), 64'h0);
+    void'(loader.load_random(16));
+    load_routes(0);
+    for (int s = 0; s < 16; s++)
+      map[4*s +: 4] = 4'(s == 9 ? 8 : s == 10 ? 15 : s % 8);
+    set_register(0, 15, REG_SL2VL, map);
+    wait_commands();
+    route_keys(16, keys);
+    for (int p = 0; p < PORTS; p++) begin
+      send(data_offer(p, 0, 0, keys[p], 26, 64, 1'b0, 0));
+      send(data_offer(p, 1, 1, keys[p], 200, 64, 1'b0, 0));
+      send(reseal_command(data_offer(p, 2, 2, keys[p], 120, 64, 1'b1, 0), 1, 8'h21));
+      send(data_offer(p, 3, 3, keys[p], 96, 0, 1'b1, 0));
+      send(data_offer(p, 4, 4, keys[p], 96, 1, 1'b1, 0));
+      send(data_offer(p, 5, 5, keys[p], 96, 2, 1'b1, 0));
+      send(data_offer(p, 6, 6, {$urandom, $urandom}, 96, 64, 1'b1, 0));
+      send(data_offer(p, 7, 9, keys[p + 4], 96, 64, 1'b1, 0));
+      send(data_offer(p, 0, 10, keys[p + 8], 300, 64, 1'b1, 0));
+      send(data_offer(p, 1, 1, keys[p + 12], 4224, 255, 1'b1, 0));
+    end
+    check_counters();
+    set_register(3, 15, REG_DEFAULT_ROUTE, 64'h1_0023_4567);
+    wait_commands();
+    for (int p = 0; p < PORTS; p++) begin
+      send(data_offer(p, 6, 6, {$urandom, $urandom}, 96, 64, 1'b1, 0));
+      send(data_offer(p, 2, 2, {$urandom, $urandom}, 1000, 3, 1'b1, 0));
+      send(data_offer(p, 7, 9, {$urandom, $urandom}, 96, 64, 1'b1, 0));
+    end
+    check_counters();
+    finish_run();
+  endtask
+
+  // RUN: RESET
+  task automatic run_reset();
+    logic [63:0] keys[$];
+    offer first[PORTS];
+    logic [63:0] random_keys[$];
+
+    // a packet in the first cycle after initialization, after a reset of minimum length
+    start_reset(RESET_MIN);
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = data_offer(p, 0, 0, {$urandom, $urandom}, 96, 64, 1'b1, 0);
+      send(first[p]);
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++)
+      if (first[p].first_beat != ready_cycle[p] + 1)
+        fail($sformatf("bench: port %0d first packet went in cycle %0d, link_ready rose in %0d", p,
+                       first[p].first_beat, ready_cycle[p]));
+    check_counters();
+
+    // reset in mid-traffic with retries in flight
+    loader = new(121);
+    loader.set_lengths('{48, 40, 32, 24});
+    configure(loader.prefix_len_value(), 64'h0);
+    void'(loader.load_random(64));
+    loader.add_decoy_words(0, 32);
+    loader.add_decoy_words(1, 32);
+    load_routes(0);
+    for (int p = 0; p < PORTS; p++) begin
+      route_keys(64, keys);
+      keys_for_all(p, keys);
+    end
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 640);
+    fastest = 1'b1;
+    start_traffic();
+    poll_commands(600, '{REG_PORT_ID, REG_RX_PACKETS});
+
+    // The same keys keep coming after the reset; with empty tables every one must be dropped.
+    start_reset(RESET_MIN);
+    do
+      @(posedge clk);
+    while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]));
+    poll_commands(400, '{REG_PORT_ID, REG_DROP_NO_ROUTE});
+    check_counters();
+
+    // reset while routes load, with traffic that misses
+    configure(loader.prefix_len_value(), 64'h0);
+    for (int i = 0; i < 64; i++)
+      random_keys.push_back({$urandom, $urandom});
+    for (int p = 0; p < PORTS; p++)
+      keys_for_all(p, random_keys);
+    start_traffic();
+    send_ops(0, -1);
+    wait_cycles(int'($urandom_range(300, 150)));
+    reset_group(RESET_MIN);
+    wait_cycles(200);
+    drain();
+
+    // a longer reset in mid-traffic, then a full load and traffic
+    configure(loader.prefix_len_value(), 64'h1_0003_0333);
+    for (int p = 0; p < PORTS; p++)
+      keys_for_all(p, random_keys);
+    start_traffic();
+    wait_cycles(int'($urandom_range(500, 300)));
+    reset_group(40);
+    drain();
+    configure(loader.prefix_len_value(), 64'h1_0003_0333);
+    load_routes(0);
+    for (int p = 0; p < PORTS; p++) begin
+      route_keys(64, keys);
+      keys_for_all(p, keys);
+    end
+    start_traffic();
+    poll_commands(1000, '{REG_PORT_ID, REG_TX_PACKETS});
+    check_counters();
+    finish_run();
+  endtask
+
+  // RUN: MORE LENGTHS THAN FILTERS, AND THE RESULT CACHE
+  task automatic run_lengths_and_cache();
+    logic [63:0] keys[$];
+    logic [63:0] flow_key;
+    int first;
+    longint earlier[64];
+    loader = new(131);
+    loader.set_lengths('{60, 52, 44, 36, 28, 20});
+    configure(loader.prefix_len_value(), 64'h1_0009_0099);
+    void'(loader.load_random(144));
+    load_routes(0);
+    for (int p = 0; p < PORTS; p++) begin
+      route_keys(300, keys);
+      for (int i = 0; i < 30; i++)
+        keys.push_back({$urandom, $urandom});
+      keys.shuffle();
+      keys_for_all(p, keys);
+    end
+    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 400);
+    fastest = 1'b1;
+    start_traffic();
+    wait_cycles(2500);
+    drain();
+
+    // a steady flow of one key on port 1, first on its length-20 route
+    flow_key = {$urandom, $urandom};
+    first = loader.ops.size();
+    if (!loader.insert(20, flow_key & prefix_mask(20), 16'h2020, 6'd40))
+      fail("bench: the flow's first route did not fit");
+    send_ops(first, 0);
+    wait_commands();
+    for (int p = 0; p < PORTS; p++)
+      traffic_on[p] = 1'b0;
+    traffic_vls[1] = '{3};
+    traffic_keys[1][3] = '{flow_key};
+    traffic_min_bytes[1][3] = 96;
+    traffic_max_bytes[1][3] = 96;
+    traffic_on[1] = 1'b1;
+    wait_cycles(300);
+
+    // a longer unfiltered length, then a longer filtered one, each added during the flow
+    foreach (earlier[d])
+      earlier[d] = dest_count[1][d];
+    first = loader.ops.size();
+    if (!loader.insert(28, flow_key & prefix_mask(28), 16'h2828, 6'd41))
+      fail("bench: the flow's second route did not fit");
+    send_ops(first, 0);
+    wait_commands();
+    wait_cycles(300);
+    first = loader.ops.size();
+    if (!loader.insert(52, flow_key & prefix_mask(52), 16'h5252, 6'd42))
+      fail("bench: the flow's third route did not fit");
+    send_ops(first, 0);
+    wait_commands();
+    wait_cycles(300);
+    drain();
+    $display("info: flow packets to destinations 40, 41, 42: %0d, %0d, %0d", dest_count[1][40] - earlier[40],
+             dest_count[1][41] - earlier[41], dest_count[1][42] - earlier[42]);
+    if (dest_count[1][41] - earlier[41] < 100 || dest_count[1][42] - earlier[42] < 100)
+      fail("bench: the flow did not reach its new routes");
+    check_counters();
+    finish_run();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    init_state();
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941176;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    reset_group(RESET_MIN);
+    case (test_name)
+      "workload": run_workload();
+      "unloaded": run_unloaded();
+      "line_rate": run_line_rate();
+      "link_gaps": run_link_gaps();
+      "blocked_output": run_blocked_output();
+      "blocked_vls": run_blocked_vls();
+      "bank_flows": run_bank_flows();
+      "sl2vl_change": run_sl2vl_change();
+      "management_load": run_management_load();
+      "config_and_drops": run_config_and_drops();
+      "reset": run_reset();
+      "lengths_and_cache": run_lengths_and_cache();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
