@@ -154,12 +154,13 @@ Forwarding
 ----------
 
 A data packet is forwarded when it has a GRH, its ``HopLmt`` is 2 or more,
-and its lookup gives a route. Otherwise it is dropped and counted in one of
-the counters below, in that order of checks. The packet leaves with these
+its mapped VL (``SL2VL[SL]``, read when the first beat is received) is
+below 8, and its lookup gives a route. Otherwise it is dropped and counted in
+one of the counters below, by the first of these checks that fails. Only
+packets that pass the first three are looked up. The packet leaves with these
 changes and no other:
 
-- LRH ``VL`` becomes the mapped VL, ``SL2VL[SL]``, read when the first beat
-  is received. A mapped VL of 8 or more drops the packet (``DROP_BAD_VL``).
+- LRH ``VL`` becomes the mapped VL.
 - LRH ``DLID`` becomes the route's DLID, LRH ``SLID`` becomes ``PORT_LID``.
 - GRH ``HopLmt`` is decremented by one.
 - The VCRC is computed anew over the rewritten packet.

@@ -1,0 +1,228 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it and recomputing its budgets. Rows R1 to R15
+are their findings. Rows R16 to R21 come from a second reading of the plan
+after those fixes. Each row gives the failing case, its severity, the fix in
+this design (or the reason for none) and the testbench run or flow run that
+covers it. The runs are those of the specification, section Verification.
+None of them has passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A port keeps one request and holds ``req_valid`` high until the
+       grant. With a request-grant loop of about 5 cycles it sends one
+       96-byte packet in 5 cycles, 40% of line rate, and a request still
+       high when the grant lands can be granted twice.
+     - serious
+     - A request is a one-cycle pulse for one packet, with several
+       outstanding (12, see R16). The grant names its VL and serves that
+       VL's oldest request. The arbiter spaces a port's grants by the
+       previous packet's beats.
+     - ``workload``: back-to-back 96-byte packets with the arbiter at its
+       fastest. The scoreboard fails on a packet sent twice or a grant with
+       no request.
+   * - R2
+     - Cells of two beats written and read on alternate cycles. Back-to-back
+       3-beat packets need two cell slots per 3 cycles each way against 1.5,
+       so both directions run at 75%, and the link RAM needs 4 accesses per
+       3 cycles against 3.
+     - serious
+     - Two buffer halves with their own addresses, the odd last beat as a
+       half cell in the half chosen by a toggle, VL queues as tag lists in
+       flops, the link RAM only for chains within a packet, and freed and
+       needed cells paired in flops. The schedule for 2 to 66 beats is
+       derived in the specification, section Memories.
+     - Line-rate run at 3, 5 and mixed beats and at 4 KB: ``link_ready``
+       stays high and no beat is lost.
+   * - R3
+     - Greedy d-left insertion of 768 routes into two buckets of two slots
+       loses about 34 routes a table, and most tables overflow even at 512.
+     - serious
+     - Entries are written by slot. Software places each route and moves an
+       entry to its other bucket when both of a new route's buckets are
+       full. A route standing in both sub-tables carries one result, and A
+       wins.
+     - ``workload``: 768 routes loaded by VL 15 Sets with relocation, and
+       every route looked up.
+   * - R4
+     - A false positive retried from the port. The miss is known at edge 10
+       and the retry's request reaches the pins at edge 18, over the limit
+       of 16.
+     - serious
+     - The probe carries every candidate and the spine tries the next one
+       itself, for two cycles a retry. One retry reaches the pins at edge 14.
+     - ``unloaded``: ``lookup_latency_cycles`` with no retry and with one
+       forced false positive.
+   * - R5
+     - 32 tags shared by every VL, and ``link_ready`` dropped when they run
+       out. One VL blocked at its output takes every tag within 64 cycles,
+       and VL 15 and the other VLs stop with it.
+     - serious
+     - One tag reserved for each of the nine queues, the rest shared.
+       Packets are credited per VL like cells. ``link_ready`` is low only in
+       reset and initialization.
+     - Blocked-output run: one output blocked for 2,000 cycles while the
+       other VLs and VL 15 keep flowing.
+   * - R6
+     - Reset leaves every SRAM random. About half the route entries read
+       valid, the filters pass one key in 8, and a random free list hands
+       out one cell twice. The kit's simulation models OR each write into
+       the old word.
+     - serious
+     - A 256-cycle sweep after reset clears the filters and the route rows
+       and builds the free list, with no credits and ``link_ready`` low
+       until it ends. The project's own simulation models replace the word
+       on a write.
+     - Reset runs at the minimum length, in mid-traffic and with a packet
+       in the first cycle after initialization. Gate-level simulation from
+       random start states.
+   * - R7
+     - Three ports each sending one prefix, the prefixes in one bank but
+       different rows. The bank is asked for 1.5 reads a cycle, and each
+       port gets 333 lookups per 1,000 cycles.
+     - serious
+     - A result cache of eight entries per port serves repeated prefixes,
+       cleared by every configuration write. The same-row merge stays.
+     - Heavy-flow run: three and four flows on one bank, lookup rate
+       checked.
+   * - R8
+     - ``SL2VL`` read at arrival and again at the rewrite. A map write in
+       between sends the packet on a VL other than the one it was requested
+       and credited on.
+     - serious
+     - The VL is mapped once from the first beat and carried in the tag to
+       the request and the rewrite.
+     - ``SL2VL`` run: the map rewritten with packets queued, each packet's
+       LRH VL checked.
+   * - R9
+     - ``req_vl`` of three bits cannot name VL 15, so a management response
+       is requested as data and can wait behind data credits.
+     - serious
+     - ``req_vl`` and ``gnt_vl`` have four bits. VL 15 has its own kept
+       request and is served first.
+     - VL 15 run: commands under full data load.
+   * - R10
+     - The response is a new packet but only its VCRC was to be computed, so
+       its ICRC is wrong. VL 15 packets without a GRH would also be dropped
+       by the data rule.
+     - moderate
+     - The response builder computes the ICRC and egress the VCRC. VL 15
+       packets need no GRH.
+     - VL 15 run: every response's ICRC and VCRC checked against the model.
+   * - R11
+     - Reset reaches the spine two flops before the ports, so a probe
+       launched in the last cycles of a short reset returns a stale result
+       after it.
+     - moderate
+     - Four reset flops to every unit, so all leave reset in one cycle. The
+       minimum length of 16 cycles covers the reset flops and every probe
+       in flight.
+     - Reset run at 16 cycles with probes in flight.
+   * - R12
+     - With three filters, an unfiltered length longer than the filtered
+       ones is probed by every lookup, 2.05 probes a lookup and 105% bank
+       load.
+     - moderate
+     - The filters serve the longest lengths, and the shorter unfiltered
+       lengths are probed last. The rate with more lengths than filters is
+       stated in the specification, section Bank load.
+     - Six-lengths run: six enabled lengths on four filters. The testbench
+       does not change ``NUM_FILTERS``, so the case of three filters is
+       covered by the same ordering rule, not by its own run.
+   * - R13
+     - Budget figures of the first plan. The spine's cell area was
+       understated, the strip width was off the common track grid, the M6
+       crossing was taken as 50 ps, and the 1,500 SRAM hold buffers of a port
+       were missing from the area.
+     - moderate
+     - Figures corrected. The spine's cells take 2,720 um2 and the spine is
+       104 um wide. The strip is 126.144 um wide, on the 0.432 um grid. The M6
+       crossing is about 80 ps, and the cell area includes hold buffers.
+     - Floorplan run and the project's floorplan check.
+   * - R14
+     - The partition fed along its whole M5 pins. The drop along those pins
+       between the top's via landings is then seen by neither level.
+     - moderate
+     - The partition's IR run is fed at the top's landing points.
+     - Partition and top IR runs with the landing points.
+   * - R15
+     - Cut-through with a link that may pause inside a packet. A cell read
+       can overtake its write, and the switch core has no backpressure to
+       hold the packet.
+     - moderate
+     - Store and forward: a packet is requested only once its last beat is
+       in the buffer.
+     - Gap run: ``link_valid`` gaps inside long packets.
+   * - R16
+     - Four outstanding requests per port, shared by all queues. Four
+       packets to blocked outputs hold all four, and every other VL of the
+       port stops, VL 15 included.
+     - serious
+     - 12 outstanding requests per port: one kept for each of the nine
+       queues (VL 0 to 7 and the management response) and three shared.
+     - Four-blocked-VLs run: VL 4 to 7 and VL 15 keep flowing.
+   * - R17
+     - Credits returned on the mapped VL. When ``SL2VL`` maps the arrivals
+       of one VL onto another, the arrival VL never gets its credits back
+       and starves.
+     - serious
+     - Credits are counted and returned on the arrival VL, the VL the link
+       layer spent them on.
+     - Credit-VL run: ``SL2VL`` maps to other VLs, and the link-layer
+       model's balance is checked per VL.
+   * - R18
+     - Fixed per-VL credit shares. 256 cells over nine queues give about 28
+       cells each, short of the 33 cells of a 4 KB packet, so no VL could
+       send one.
+     - moderate
+     - Reserves of 17 cells per data VL and 3 for VL 15, and a shared pool
+       of 117 cells (code 14). A VL whose packets are 17 cells or fewer (IBA
+       MTU 2,048) progresses on its own reserve. Longer packets also need
+       the shared pool and can wait while blocked VLs hold it, which we
+       accept.
+     - 17-cell run: one VL of 17-cell packets progresses while the other
+       seven are blocked.
+   * - R19
+     - A lookup in flight when the cache is cleared returns the old route
+       and stores it. After a longer route is added for a flowing prefix,
+       the cache keeps serving the old one.
+     - serious
+     - A lookup in flight at a clear serves its own packet but is not
+       stored.
+     - Cache run: a longer route added for the same prefix during a steady
+       flow, later packets checked.
+   * - R20
+     - A reset of the group alone. The arbiter still holds requests for
+       packets that no longer exist, and the link layer still holds credits
+       on top of the new advertisement.
+     - serious
+     - The arbiter's and the link layer's state for this group are reset by
+       the same ``rst_n`` and stay reset until initialization ends, an
+       integration rule (integration notes, section Reset).
+     - Reset runs, with the testbench's link-layer and arbiter models reset
+       by the same ``rst_n``. The rule itself is checked at integration.
+   * - R21
+     - The group does not know its place in the router, so a management
+       response cannot be addressed back to the port the command came in
+       on.
+     - moderate
+     - A static input ``group_id[3:0]``. Port ``i`` uses ``PORT_ID =
+       {group_id, i}`` as ``req_dest`` of its responses.
+     - Get and Set run: ``PORT_ID`` read by Get and every response's
+       ``req_dest`` checked.
+
+The review also left smaller points to the specification, each settled there:
+credits in reserved and shared parts (R18), the result RAM at exactly one
+access a cycle at 96 bytes (section Memories), the lookup rate with more
+lengths than filters (section Bank load), and the order of filter and length
+changes (section Management ordering).

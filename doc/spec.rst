@@ -1,0 +1,1110 @@
+Anglesey-IPP specification
+==========================
+
+Anglesey-IPP is the ingress group of a 64-port NDR InfiniBand router. It
+takes packets from four links, looks up each packet's route by its DGID
+subnet prefix, queues it by VL in a shared buffer, asks the router's central
+arbiter for a path and, once granted, sends the rewritten packet north to the
+switch core. Sixteen groups stand around the switch core. The group runs on
+one clock of 1.0625 GHz (941.176 ps) in ASAP7, and is about 117,000 cells and
+64 SRAM macros as placed.
+
+The group has two levels. The port partition ``ipp_port`` holds one port and
+is hardened once and placed four times (``u_port0`` to ``u_port3``, west to
+east). The spine (``ipp_spine``) holds the route table shared by the four
+ports and the configuration engine. It is flattened into the top
+``ipp_group``, which also holds the boundary flops. Everything seen at the
+pins, with the packet formats, the registers, the hashes and the CRCs, is
+given in the interface note (Anglesey-IPP interface, ``interface.rst``),
+which this document follows and does not repeat.
+
+A packet passes these steps:
+
+- Its beats enter ``port_rx`` at the south edge, one 512-bit beat a cycle,
+  and are written into the buffer two beats to a cell.
+- ``port_parse`` reads the LRH and GRH from the first beat, maps SL to VL
+  once, and starts a lookup for a data packet with a GRH.
+- ``port_filter`` tests the masked key against the Bloom filters, and
+  ``port_lookup`` sends one probe with the candidate lengths to the spine, or
+  answers from its cache of recent results.
+- The spine reads one bucket in each sub-table, compares at the bank, tries
+  the next candidate itself on a miss, and returns the route by tag.
+- Once the route is known and the packet's last beat is stored,
+  ``port_egress`` raises one request to the arbiter. On the grant it reads
+  the packet, rewrites DLID, SLID, hop limit and VL, regenerates the VCRC and
+  sends it north, one beat a cycle.
+- The cells and the tag go back to the free lists and the credit returns to
+  the link layer on the packet's arrival VL.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 46 20
+
+   * - Unit
+     - Level
+     - Function
+     - Macros
+   * - ``port_rx``
+     - port
+     - Input flops at the south pins, ``link_ready``, beat numbering
+     -
+   * - ``port_parse``
+     - port
+     - LRH and GRH fields, SL to VL, drop class known at arrival, lookup
+       start, capture of VL 15 commands
+     -
+   * - ``port_queue``
+     - port
+     - Buffer, cell chains and free list, 32 packet tags, VL queues, route
+       results, credit returns, free-list sweep
+     - 8 x 256x128, 1 x 256x32, 1 x 32x46
+   * - ``port_filter``
+     - port
+     - Key masks, filter and bucket hashes, filter words, filter sweep
+     - 4 x 256x64
+   * - ``port_lookup``
+     - port
+     - Candidate set, result cache, probe credits, ``lk_done`` with the
+       default route
+     -
+   * - ``port_egress``
+     - port
+     - VL arbitration, requests and grants, buffer read, rewrite, VCRC,
+       north output flops
+     -
+   * - ``port_config``
+     - port
+     - Port registers and counters, command FIFO, local Gets, commands to the
+       spine, response builder with ICRC
+     -
+   * - request network (``spine_subtable``, ``spine_bank``)
+     - spine
+     - Two 4x4 crossbars (sub-tables A and B), round-robin arbitration at
+       each bank, same-row merge
+     -
+   * - bank compare (``spine_bank``, ``spine_slot_compare``)
+     - spine
+     - Bank read and the compare of both slots against every probe served
+       by that read
+     - 8 x 64x256
+   * - response merge (``spine_context``)
+     - spine
+     - Six probe contexts a port, merge of A and B per probe, retry of the
+       next candidate, response by tag
+     -
+   * - configuration engine (``spine_config``)
+     - spine
+     - Commands from the four ports in turn, route entry read-modify-write,
+       broadcast writes, route sweep
+     -
+   * - boundary flops (``ipp_group``)
+     - top
+     - Reset flops, grant capture and request flops beside the arbiter pins
+     -
+
+Port partition
+~~~~~~~~~~~~~~
+
+``port_rx`` registers every link pin in a flop at the south edge and numbers
+the beats of each packet. ``link_ready`` is low only in reset and
+initialization, because a low ready would stop every VL at once. The link
+layer never offers a beat without credit for its packet, so the port never
+needs to refuse one.
+
+``port_parse`` takes VL, SL, LNH, DLID and SLID from the LRH and, when LNH is
+3, ``HopLmt`` and the DGID subnet prefix from the GRH, all from the first
+beat. It maps SL to VL with ``SL2VL`` in that cycle and carries the mapped
+VL in the tag to the request and to the rewrite, so a later map write never
+splits one packet between two VLs. Packets without a GRH, with ``HopLmt``
+below 2 or with a mapped VL of 8 or more are marked for a drop at the head of
+their queue. A data packet that needs a lookup raises ``lk_req`` with its tag
+and key in the cycle its header is parsed. For a VL 15 packet, bytes 0 to 79
+go to ``port_config`` as a command at the end of its second beat.
+
+``port_queue`` holds the 32 KB buffer (256 cells of 128 bytes), the link RAM
+with the cell chains and the free list, and the 32 packet tags. A tag holds
+the packet's first and last cell, beat count, the half of an odd last beat,
+arrival VL, mapped VL and status. One tag is reserved for each of the nine
+queues (VL 0 to 7 and VL 15) and 23 are shared, matching the packet credits.
+The VL queues are linked lists of tags in flops. The route result of a tag is
+written into the result RAM when its lookup is done and read when the packet
+is requested. Cells and tags are freed, and credit is returned on the arrival
+VL, when the last beat has left the buffer or the packet has been dropped.
+
+``port_filter`` masks the key to each slot's length and computes, in one
+stage, the filter hash of each filtered slot and the two bucket indices of all
+eight slots. Each filter is one 256x64 macro. A lookup reads one word in each
+filter and ANDs the three addressed bits.
+
+``port_lookup`` forms the candidate set (a slot that is enabled and either
+has no filter or hits in it) and sends one probe with the key, the candidate
+slots, their lengths and their bucket indices. A port holds six probe
+credits. A credit is taken when a lookup enters the pipeline and comes back
+with its ``lk_done``. The result cache holds the last eight routes found,
+keyed by the whole 64-bit prefix, and serves a repeated prefix without a
+probe. A lookup with no candidates ends at once. ``lk_done`` is driven
+straight from the input flops of ``probe_rsp`` through the default-route mux,
+so the request can leave in the next cycle.
+
+``port_egress`` serves the response of ``port_config`` first, then VL 0 to 7
+in round robin over queues whose head is looked up and stored. It raises one
+request per packet and keeps at most 12 outstanding: one for each of the nine
+queues and three shared. On a grant it reads the head packet of the granted
+VL, rewrites the header, recomputes the VCRC over the whole rewritten packet
+and sends the beats on consecutive cycles.
+
+``port_config`` holds the port registers and counters. It queues up to two
+commands, checks them, answers Gets of port registers itself and sends every
+other command to the spine, one at a time. It takes the broadcast writes of
+the spine and builds the 290-byte response with its ICRC. The VCRC of the
+response is written by ``port_egress``, like that of any packet.
+
+Helper modules hold the hash (``port_hash``), the VCRC (``port_vcrc``), the
+write queues of the buffer halves (``port_write_queue``) and small queues in
+flops (``port_fifo``).
+
+The packet path and the lookup side of the port meet at these signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``lk_req_valid``, ``lk_req_tag``, ``lk_req_key``
+     - ``port_parse``
+     - Start a lookup for this tag and key
+   * - ``lk_done_valid``, ``lk_done_tag``, ``lk_done_route``,
+       ``lk_done_dlid``, ``lk_done_dest``
+     - ``port_lookup``
+     - Result of one lookup, exactly one per ``lk_req``, in any order
+   * - ``cmd_valid``, ``cmd_short``, ``cmd_header``
+     - ``port_parse``
+     - Bytes 0 to 79 of a VL 15 packet
+   * - ``resp_pending``, ``resp_beat_req``, ``resp_beat_index``,
+       ``resp_beat_data``, ``resp_done``
+     - both
+     - Response waiting, beat fetch (data one cycle after the request),
+       slot freed
+   * - ``count_rx``, ``count_tx``, ``drop_valid``, ``drop_reason``
+     - packet path
+     - Counter events
+   * - ``reg_sl2vl``, ``reg_port_lid``, ``reg_port_id``
+     - ``port_config``
+     - Register values
+   * - ``queue_init_done``, ``lookup_init_done``
+     - both
+     - End of the two sweeps. Credits wait for both
+
+Spine
+~~~~~
+
+The route table is two sub-tables, A (banks 0 to 3) and B (banks 4 to 7), of
+one 64x256 macro a bank. A bucket is one 256-bit word of two 128-bit slots,
+so the table holds 1,024 entries. A probe for one candidate reads one bucket
+in each sub-table.
+
+The request network is one 4x4 crossbar per sub-table. Probes wait in their
+contexts, and each bank picks one port a cycle in round robin among those
+waiting for it. Accesses of the configuration engine go ahead of probes. All
+probes of different ports waiting for the same bank and row are served by one
+read, and the bank has one comparator per port. Two probes of one port on one
+bucket take two reads, with the same results. The spine keeps six probe
+contexts per port, matching the port's credits, so a probe never waits for a
+context.
+
+Bank compare checks both slots of the bucket against the probe's masked key
+and length. Response merge takes A over B and slot 0 over slot 1. On a miss
+in both with candidates left, the probe re-enters bank arbitration for the
+next candidate in slot order, without a round trip to the port. On a hit, or
+with no candidates left, the result goes back to its port by tag.
+
+The configuration engine takes commands from the four ports in turn, one
+outstanding per port, and runs them one at a time. A route entry Set is a
+read-modify-write of its bucket and takes two bank slots, arbitrated with
+lookups. Once the bank write is done, the engine broadcasts a route-written
+notice (``cfg_wr`` space 2) that clears every port's cache. Filter word Sets
+and port register Sets are broadcast on ``cfg_wr`` to all four ports. The
+engine answers on ``cfg_rsp`` one cycle after its last write has been sent.
+After reset it clears the 64 rows of every bank in 64 cycles.
+
+Group top
+~~~~~~~~~
+
+``ipp_group`` holds the four ports, the spine and the boundary flops.
+``rst_n`` passes two flops at its pin, then two more inside each port and
+inside the spine, so every unit sees the same reset in the same cycle.
+``arb<i>_gnt_*`` is captured in a flop beside its pins and passed to port
+``i``, and ``arb<i>_req_*`` leave from flops beside their pins. The link and
+switch-core buses go straight to the partition pins, without top flops.
+Port ``i`` gets ``cfg_port_id = {group_id, i}``, which is also its
+``PORT_ID`` register and the ``req_dest`` of its management responses.
+
+Pipeline
+--------
+
+Lookup
+~~~~~~
+
+Edges count from the first beat at the link pins (edge 0), for an unloaded
+lookup of a 96-byte packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Step
+     - Unit
+   * - 1
+     - Input flop
+     - ``port_rx``
+   * - 2
+     - Key, mask and hash flop
+     - ``port_parse``, ``port_filter``
+   * - 3
+     - Filter SRAM address
+     - ``port_filter``
+   * - 4
+     - Filter bits
+     - ``port_filter``
+   * - 5
+     - Candidate set and probe flop at the partition edge
+     - ``port_lookup``
+   * - 6
+     - Spine input flop
+     - request network
+   * - 7
+     - Bank arbitration, bank SRAM address
+     - request network
+   * - 8
+     - Bank read and compare, result flop
+     - bank compare
+   * - 9
+     - Merge, spine output flop
+     - response merge
+   * - 10
+     - ``probe_rsp`` input flop in the port, ``lk_done``
+     - ``port_lookup``
+   * - 11
+     - Request flop in the port
+     - ``port_egress``
+   * - 12
+     - Request flop beside the arbiter pins, ``arb<i>_req_valid`` at the pins
+     - top
+
+A miss on a candidate is known at edge 8. The next candidate's bank address
+is set at edge 9, its compare is done at 10, and the merged response leaves
+the spine at 11, so each retry adds two cycles (three were budgeted). The
+arbiter request of a lookup with one retry then reaches the pins at edge
+12 + 2 = 14, two cycles inside the limit of 16, and one with two retries at
+16. A lookup without a retry has four cycles in hand. A cache hit or
+an empty candidate set skips the spine. The limit is measured at the pins by
+the unloaded run, from the first beat to ``arb<i>_req_valid``, because the
+testbench cannot see inside.
+
+The last beat of a 96-byte packet is at the pins at edge 1 and in the buffer
+well before edge 10, so store and forward does not delay its request. For a
+longer packet the request waits for the last beat, and the latency counts
+from there.
+
+Grant
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Step
+     - Unit
+   * - 0
+     - ``arb<i>_gnt_*`` at the pins
+     - top
+   * - 1
+     - Grant capture flop beside the pins
+     - top
+   * - 2
+     - Grant input flop in the port
+     - ``port_egress``
+   * - 3
+     - Reader loaded with the packet, first cell taken from the tag, buffer
+       address of beat 0
+     - ``port_egress``
+   * - 4
+     - Buffer read of beat 0
+     - ``port_queue``
+   * - 5
+     - Read data flop, half select and header rewrite
+     - ``port_egress``
+   * - 6
+     - Partial VCRC of the beat
+     - ``port_vcrc``
+   * - 7
+     - Running VCRC, coarse trim of the last beat
+     - ``port_vcrc``
+   * - 8
+     - North output flop with the VCRC in place, first beat at the pins
+     - ``port_egress``
+
+The first beat leaves at edge 8 against the limit of 9. Every beat passes the
+same VCRC stages, so the beats stay on consecutive cycles. The one cycle in
+hand absorbs one stall of the buffer read in a run of back-to-back grants, and
+a second stall in the same run would reach 10 (section Buffer halves). The
+grant arrives 610 ps into the cycle, which leaves 941 - 610 - 30 = 301 ps for
+the path from the pin to the capture flop, so that flop must stand beside the
+pins. The flop at edge 1 then has a full cycle to reach the far port,
+including the crossing of the inner strip (section Floorplan).
+
+Requests, tags and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Back-to-back 96-byte packets bring one packet every two cycles, so a port
+must start a lookup, raise a request and accept a grant every two cycles.
+
+- Lookups. Six probe credits, each held for 9 cycles on an unloaded lookup,
+  give 6 / 9 = 0.67 lookups a cycle. The rate of 0.5 holds while the mean
+  time a credit is held stays under 12 cycles, which leaves three cycles for
+  bank queueing and retries (section Bank load).
+- Requests. One VL can hold four requests (its own and the three shared).
+  At one packet every two cycles that covers a loop of 8 cycles from the
+  request flop in the port to the grant in the port. Three of these cycles
+  are the group's own flops, so a single VL keeps line rate while the arbiter
+  answers within about 5 cycles of the request at the pins. With several VLs
+  active, 12 requests cover a loop of 24 cycles.
+- Tags. A packet holds its tag from its first beat until its credit is back
+  with the link layer. Of this, the group takes about 20 cycles for a
+  96-byte packet (12 to the request at the pins, about 5 from the grant to
+  the read of its last beat, and about 3 to return the credit and make it
+  usable). One VL can reach 24 tags (its own and the 23 shared), so it keeps
+  line rate while the tag is held for at most 48 cycles, which leaves about
+  28 cycles for the arbiter.
+- Cells. One VL can reach 134 cells (17 reserved and 117 shared). A
+  packet's cells are credited back once its last beat has left the buffer,
+  about ``2n + L`` cycles after its first beat, where ``L`` is the time from
+  its last beat's arrival to its first read. At line rate a VL then holds
+  about ``n + L/2`` cells, and at ``n`` = 66 this allows ``L`` up to
+  2 x (134 - 66) = 136 cycles.
+
+These figures assume the arbiter grants at a steady rate, and are not yet
+measured. The workload run measures the lookup rate with the testbench's
+arbiter granting at its fastest.
+
+Credits are returned on the arrival VL, which is the VL the link layer spent
+them on. The reserves and the shared pool follow the interface note, section
+Credits. Eight reserves of 17 cells, 3 for VL 15 and a shared pool of 117
+make up the 256 cells (136 + 3 + 117), and one packet each with 23 shared
+make up the 32 tags. Seventeen cells (2,176 bytes) hold a packet with an IBA
+MTU of 2,048 bytes and its 66 bytes of headers and CRCs, so such a VL
+progresses on its own reserve whatever the others hold. Three cells hold one
+290-byte command.
+
+Memories
+--------
+
+Every macro is single ported and serves one access a cycle, a read or a
+write, with the read data in the next cycle. The access schedules below
+count demand at line rate in and out, one beat a cycle each way, for every
+packet length from 2 to 66 beats (66 to 4,224 bytes). Data packets are at
+least 66 bytes long, so no data packet is shorter than 2 beats.
+
+Buffer halves
+~~~~~~~~~~~~~
+
+The eight 256x128 macros form two halves of four. A half stores one 512-bit
+beat at each of its 256 addresses, has its own address and serves one access
+a cycle. A cell is one address in both halves. Beat ``2k`` of a packet goes
+to half 0 and beat ``2k+1`` to half 1 of the packet's cell ``k``, each
+written and read on its own. The odd last beat of a packet is a lone beat in
+one half, named by a toggle that flips with every odd-length packet and is
+kept in the tag.
+
+At line rate every beat is written once and read once, so the two halves
+must serve two accesses a cycle, which is exactly their capacity. The buffer
+has no spare access at full rate in both directions, so the schedule must use
+both halves in every cycle.
+
+- Even ``n``. Each half takes ``n/2`` writes and ``n/2`` reads per ``n``
+  cycles, one access a cycle.
+- Odd ``n``, with the toggle. Two packets put ``n`` beats into each half, so
+  each half again takes one access a cycle on average.
+- Odd ``n`` without the toggle. Half 0 would take ``(n+1)/2`` beats of every
+  packet, which for ``n`` = 3 is 2/3 of a write and 2/3 of a read a cycle
+  (4/3 accesses), and both directions would fall to 75% of line rate.
+
+The egress has the first claim on a half, because the beats of a granted
+packet leave on consecutive cycles with no backpressure. It reads one beat a
+cycle in packet order. Within a packet the halves alternate, so the egress
+takes one half for at most two cycles in a row (a lone beat next to a beat of
+the same half). An incoming beat is written in the cycle it leaves the
+receive flops when its half is not being read and nothing of that half waits
+before it. Otherwise it waits in the write queue of its half, which writes
+its oldest beat in every cycle in which the egress does not read that half.
+Each queue holds ``WRITE_DEPTH`` beats (4), and each extra entry costs 1,040
+flops for both halves.
+
+For a steady stream of one length, read in arrival order at any phase
+between the two directions, each write queue holds at most 2 beats, for every
+length from 1 to 66 beats. The toggle is what bounds it for back-to-back odd
+lengths, since the lone beats of consecutive odd packets then alternate halves
+in both the write and the read stream.
+
+When the egress serves the VLs in another order than the packets arrived,
+the lone beats of the read stream no longer alternate and the backlog has no
+fixed bound. For example, egress reading back-to-back 3-beat packets whose
+lone beats are all in half 0 takes 2/3 of a read a cycle from half 0, while
+the ingress writes 1/2 a cycle to it with even lengths, 7/6 accesses a cycle
+in all. When a write queue is full, the egress may not read that half in
+that cycle, so no beat is lost, but the read waits one cycle. The packet on
+``sw`` then has a one-cycle gap, and later back-to-back packets leave one
+cycle later after their grant until the egress is idle once. The interface
+note gives consecutive beats and at most 9 cycles from grant to data, so this
+case is an open point (section Open points). In unit simulation of
+``port_queue`` and ``port_egress`` with random lengths on 3 to 8 VLs, 4-entry
+queues stalled about once in 10,000 cycles with round-robin grants, and
+6-entry queues did not stall in eight runs with a random VL at every grant.
+
+Link RAM
+~~~~~~~~
+
+The 256x32 link RAM holds the next-cell pointer of every cell in bits 7:0.
+The same pointers chain the cells of a packet and the free list. The VL
+queues are lists of tags in flops, and a tag holds its packet's first and
+last cell, so a one-cell packet never touches the link RAM.
+
+New cells come from a cache of eight cells in flops, and the cells that the
+egress reads go back into that cache. In steady traffic in both directions a
+freed cell and a needed cell therefore pair up without a RAM access. A cell
+freed while the cache is full starts a segment of its chain, which returns to
+the free list in one write (a splice) once the cache has room or the packet
+ends. A dropped packet or a VL 15 command returns its whole chain in one
+splice. Pops refill the cache back to back, since the word just read names
+the next head, so the cache refills at one cell a cycle when the RAM is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - User, in order of priority
+     - Access
+     - Rate at line rate
+   * - Initialization sweep
+     - write ``link[i] = i + 1``
+     - 256 cycles after reset
+   * - Egress chain read
+     - read the pointer of every cell but the last
+     - at most one in 2 cycles
+   * - Ingress chain write
+     - write the pointer of every cell but the first, through a 4-entry queue
+     - at most one in 2 cycles
+   * - Free-list pop
+     - read the head to refill the cache
+     - while the cache holds fewer than 4 cells
+   * - Splice
+     - write the free list's tail to a returned chain, through an 8-entry
+       queue
+     - one per dropped packet or returned segment
+
+A packet of ``n`` beats takes ``c = ceil(n/2)`` cells and costs ``2(c - 1)``
+accesses at line rate both ways. Since ``2(c - 1) <= n - 1`` for every
+``n``, each packet leaves at least one slot for pops and splices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``n`` (beats)
+     - 2
+     - 3
+     - 4
+     - 5
+     - 17
+     - 65
+     - 66
+   * - Accesses
+     - 0
+     - 2
+     - 2
+     - 4
+     - 16
+     - 64
+     - 64
+   * - Cycles
+     - 2
+     - 3
+     - 4
+     - 5
+     - 17
+     - 65
+     - 66
+
+The tightest length is 65 beats, with one free slot in 65 cycles. Without
+the cache, pushing and popping the free list would add ``2c`` accesses a
+packet and the RAM would fall behind for every packet of more than one cell.
+
+A chain read never meets a chain write that is still queued. A packet is
+marked stored only once both write queues and the chain-write queue have
+passed the counts taken at its last beat, and requests and drops wait for
+that mark.
+
+Result RAM
+~~~~~~~~~~
+
+The 32x46 result RAM holds one word per tag, the DLID in bits 21:6 and the
+destination in bits 5:0. It is written once per lookup, from ``lk_done``, and
+read once per packet when the packet's request is decided. Responses and VL
+15 commands do not use it. At 96 bytes (2 beats) a port takes one packet
+every two cycles, so the RAM takes one write and one read every two cycles,
+exactly one access a cycle. Longer packets leave room (2/3 of an access a
+cycle at 3 beats).
+
+Writes always win, and a read that meets a write waits one cycle. A request
+that is decided in the cycle of its own ``lk_done`` takes the DLID and
+destination from ``lk_done`` directly (the bypass) and leaves the port in
+the next cycle, edge 11 for an unloaded lookup. This is the normal case for
+an unloaded lookup, and the RAM then sees only the writes, half an access a
+cycle at 96 bytes. Requests and lookups are each at most one in two cycles
+sustained, so the RAM is never short of slots over time. The DLID of a
+request waits with its tag in a queue of outstanding requests of its VL (four
+a VL), where the grant finds it.
+
+Filters and route banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup reads one word in every filter, so each filter macro takes at most
+0.5 reads a cycle from lookups. A filter word write takes its macro for one
+cycle, in which no lookup enters the pipeline. The route banks are covered in
+section Bank load.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After reset three sweeps run at once. ``port_filter`` writes zero into the
+256 words of every filter, one word a cycle in all four macros together.
+``port_queue`` writes the 256 entries of the free list into the link RAM, one
+a cycle. The spine writes zero into the 64 rows of every bank. The longest
+sweep is 256 cycles, set by the 256-word macros. The buffer and the result
+RAM need no clearing, since every word is written before it is read. When
+both sweeps of a port have ended, it advertises its credits in ten messages
+and ``link_ready`` rises with the first, so ``link_ready`` rises at least 260
+cycles (4 reset flops and 256) after ``rst_n`` rises.
+
+Bank load
+---------
+
+Each port starts at most 0.5 lookups a cycle. A lookup on four filtered
+lengths makes one probe plus a retry for each false positive on a longer
+length, up to 5% of lookups. A probe reads one bucket in each sub-table, so
+each sub-table sees 4 x 0.5 x 1.05 = 2.1 requests a cycle over its four
+banks, 2.1 / 4 = 52.5% of their rate, for random keys.
+
+In unit simulation of ``ipp_spine`` with random keys offered at 0.525 probes
+a cycle by every port, every probe was issued and each sub-table read 2.07 to
+2.19 buckets a cycle. A probe took 6.24 cycles on average from the port's
+probe flop to its input flop (5 unloaded), and 6.85 with 5.2% retries, at
+most 26. A port's credits are then held about 9 + 1.85 = 10.9 cycles, which
+gives 6 / 10.9 = 0.55 lookups a cycle, 10% above the rate needed. With a probe
+offered every cycle, the spine served 0.636 probes a cycle to each port. That
+bounds the probes a lookup at 0.636 / 0.5 = 1.27 for line rate at 96 bytes.
+
+Lengths in slots at or above ``NUM_FILTERS`` have no filter. They are the
+shortest lengths and are probed last, so a lookup reaches an unfiltered slot
+only when no filtered slot hit. It then probes every unfiltered slot down to
+its hit. A lookup whose route is in the ``k``-th unfiltered slot takes ``k``
+probes, and one with no route (or the default route) takes one probe for
+each unfiltered slot, where filters alone would give it none. Each probe
+beyond the first adds two cycles in the spine.
+
+With six enabled lengths on four filters, a lookup routed by slot 0 to 4
+takes one probe, and one routed by slot 5 or by the default route takes two.
+Line rate at 96 bytes therefore holds while fewer than about a fifth of the
+lookups end in slot 5 or without a route (1.05 + 0.2 = 1.25 probes a lookup).
+When all lookups of all four ports end there (2.05 probes a lookup), a port
+gets at most 0.636 / 2.05 = 0.31 lookups a cycle. This is the specification's
+statement of the rate with more lengths than filters. The run with six
+lengths measures it, and has not run yet.
+
+A few heavy flows whose prefixes share a bank in different rows would load
+that bank beyond its rate (three ports at 0.5 lookups a cycle ask for 1.5
+reads a cycle). The result cache serves repeated prefixes without a probe, so
+such flows reach the banks only on their first lookup after a clear.
+
+Clocking and timing
+-------------------
+
+One clock, ``clk``, drives the whole group and is shared with the link layer
+and the arbiter, so nothing is asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Mode ``func``
+     - 941.176 ps (1.0625 GHz, the 106.25 Gb/s lane rate over 100)
+   * - Mode ``shift``
+     - 5.000 ns (200 MHz), functional ports keep their ``func`` budgets
+   * - Uncertainty
+     - setup 30 ps, hold 8 ps
+   * - On-chip variation
+     - 5% early and late on cells and nets, 10% on the SRAMs
+   * - Corners
+     - SS (0.63 V, 100 C) and FF, setup and hold at both
+   * - Budgets
+     - from the mean clock arrival at the registers, minimum delays 0,
+       driver ``BUFx4_ASAP7_75t_L``, load 5 fF
+
+The SRAM macros have only a typical timing view (clock to output 218 ps,
+setup and hold 50 ps), so they are timed with the 10% derate, and every
+figure that rests on them is an estimate. A path from an SRAM output has
+about 941 - 30 - 240 = 671 ps (estimate) for logic and the capture flop's
+setup, which is why an SRAM output feeds only a few levels of logic before a
+flop. Against a fast-corner flop output of about 30 ps, the 55 ps of derated
+hold (estimate) takes one or two hold buffers on each SRAM input, about 1,500
+inputs in a port and 2,100 in the spine.
+
+The top's clock tree starts at the ``clk`` pin on the south edge under the
+spine. It drives the spine's flops and macros and the four partition clock
+pins, which stand at mid-height of each partition's spine-facing edge. The
+SRAM clock pins join the register tree, not a tree of their own. The
+partition's insertion delay is taken from the routed partition's views, and
+the top balances its own flops against it. Insertion delays and skew are not
+yet measured.
+
+The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way,
+301 ps after uncertainty, so requests leave from flops beside the north pins
+and grants are captured there. The link budgets leave 531 ps and the
+switch-core output 441 ps after uncertainty, which the partitions' own edge
+flops meet without top flops. No timing exception is planned. Any later one
+gets its written reason beside it in the constraints.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It passes two flops at the group pin
+and two more in each port and in the spine, so every unit enters reset four
+cycles after ``rst_n`` is sampled low and leaves it four cycles after
+``rst_n`` is sampled high, all in the same cycle. A reset clears every
+register to its reset value, empties the buffer and the queues, and loses
+every lookup, probe and command in flight. Registers that carry no control
+state (data paths) are not reset. The link layer and the arbiter are reset by
+the same ``rst_n``, so no credit, request or grant from before the reset
+survives it on either side. While the units are in reset and until
+initialization ends, ``link_ready``, ``link_credit_valid``, ``sw_valid`` and
+``arb_req_valid`` are low and grants are ignored. A packet that is leaving on
+``sw<i>`` when the reset takes effect is cut.
+
+``rst_n`` must be low for at least 16 cycles. The first four pass the reset
+flops, and the internal reset then holds every unit for at least 12 cycles.
+Every stage that can hold a probe, a request or a grant (probe flops, spine
+contexts, boundary flops, probe credits) has a reset valid bit, and the ports
+and the spine leave reset together, so no probe launched before the reset
+returns after it. A reset that reached the spine before the ports would let a
+probe launched in the last cycles of the reset return a stale result. The 12
+cycles exceed the longest probe in the spine with one retry (7 cycles from
+the probe flop at edge 5 to the port's input flop at edge 12) and the two
+flops each way to the arbiter, so everything launched before the reset took
+effect has also left the data path flops while the reset is held.
+
+After reset the three sweeps run for 256 cycles (section Initialization).
+No credit is advertised and ``link_ready`` stays low until both sweeps of the
+port have ended.
+
+Scan
+----
+
+The group has full scan with eight chains in each partition and eight at the
+top, 40 in all. Chains 0 to 7 of the group pins are the top's, and chains
+``8+8i`` to ``15+8i`` are port ``i``'s. Scan is inserted by the project's own
+script on the database, because the stock replacement fails on this kit.
+Each plain flop (``DFFHQNx1``) is swapped for ``SDFHx1`` after the floorplan,
+with its scan enable on ``scan_en``. After global placement the flops are
+stitched by location into eight chains a level, balanced within 10%. The
+scan flop has only an inverted output, so every stage of a chain inverts, and
+the shift simulation expects that. No scan flop has an asynchronous reset,
+which is one reason the design uses none.
+
+Large register banks with an enable sit behind ``clock_gate``, an
+integrated clock gate whose test enable is tied to ``scan_en``, so every
+gated register shifts. The SRAM wrappers hold each chip enable off while
+``scan_en`` is high, so shifting never writes a macro. In the RTL the scan
+outputs are tied to 0 and the ports stand in the netlist from the start, so
+the RTL and the partition's abstract agree. In shift mode the scan ports have
+2.0 ns in and out at 200 MHz. The chains stay within their level, so no
+chain crosses a partition edge.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+Cells are taken at 0.16 um2 each on average, after scan flops, hold buffers
+and repair. Macro areas come from the kit's SRAM abstracts. Utilization is
+the area of macros and cells over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Macros (um2)
+     - Cells
+     - Cells (um2)
+     - Area at 52% (um2)
+     - Outline (um)
+     - Utilization
+   * - ``ipp_port``
+     - 14,464
+     - 25,000
+     - 4,000
+     - 35,500
+     - 126.144 x 281
+     - 52.1%
+   * - spine
+     - 12,449
+     - 17,000
+     - 2,720
+     - 29,170
+     - 104 x 281
+     - 51.9%
+   * - ``ipp_group``
+     -
+     -
+     -
+     - 183,000
+     - 649 x 282
+     -
+
+A port's macros are 4 x 702.24 (256x64, 16.72 x 42 um), 8 x 1,404.48
+(256x128, 16.72 x 84 um), 351.12 (256x32, 8.36 x 42 um) and 68.10 (32x46,
+6.08 x 11.2 um), 14,464 um2 in all. The spine's eight 64x256 macros (33.25 x
+46.8 um) are 12,449 um2. A port's area at 52% is (14,464 + 4,000) / 0.52 =
+35,508 um2, the spine's (12,449 + 2,720) / 0.52 = 29,171 um2.
+
+The strips share one height ``H``. With four ports, the spine and four 10 um
+channels in a row at 2.3:1, ``(4 x 35,500 + 29,170) / H + 40 = 2.3 H``, so
+``H`` = 281.6 um. We take ``H`` = 281 um, which makes a port 35,500 / 281 =
+126.3 um wide and the spine 29,170 / 281 = 103.8 um. The port is trimmed to
+126.144 um, the nearest multiple of 0.432 um below, and the spine is 104 um.
+The group is then 4 x 126.144 + 104 + 4 x 10 = 648.6 um wide, taken as 649
+um, and 282 um high, which leaves 0.5 um above and below the strips. 649 /
+282 is 2.30:1.
+
+Each extra 10% of cell area adds 400 um2 to a port, 1.1 points of
+utilization. At twice the estimated cell count a port would stand at
+(14,464 + 8,000) / 35,446 = 63%. The first generic synthesis of the spine gave
+about 33,000 gates, twice its estimate, mostly in the 24 probe contexts and
+64 slot comparators. At 34,000 cells the spine would stand at
+(12,449 + 5,440) / 29,224 = 61%.
+
+Strips and grid
+~~~~~~~~~~~~~~~
+
+West to east the group holds ``u_port0`` (R0), ``u_port1`` (R0), the spine,
+``u_port2`` (MY) and ``u_port3`` (MY), each a full-height strip, with
+channels of 10 um at most. The east pair is the same abstract mirrored about
+the spine, so one netlist and one abstract serve both orientations. Mirroring
+moves every x coordinate, so the port's width and its pin offsets lie on the
+0.432 um grid, the least common multiple of the site width (0.054 um, 8
+sites) and the pitches of the vertical layers M1 and M3 (0.036 um, 12
+tracks) and M5 (0.048 um, 9 tracks). 126.144 um is 292 steps of that grid,
+so both orientations land on the site and on every vertical track.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The port's macros are placed from the data flow, with R0 as drawn (the
+spine-facing edge east). Every macro of the kit has its pins on its west edge
+on M4 and blocks M1 to M4, so M5 passes over it.
+
+- South band. The link pins, ``port_rx``, ``port_parse`` and the four filter
+  macros (42 um high), which the key reaches two cycles after the pins.
+- Middle. The eight buffer macros in two rows of face-to-face pairs (one MY
+  and one R0, pins facing a shared channel), 4 x 16.72 = 66.9 um wide and 2
+  x 84 = 168 um high. The 512-bit beats run north over the macros on M5,
+  which offers about 1,390 tracks across the column (66.9 um at 0.048 um),
+  less the power straps.
+- North band. ``port_egress`` with the rewrite, the VCRC and the output flops
+  under the ``sw`` pins.
+- East column, along the spine-facing edge. ``port_lookup``, the queue
+  control and ``port_config``, with the link RAM (8.36 x 42 um) and the
+  result RAM (6.08 x 11.2 um), next to the probe and configuration pins.
+
+The filters and the buffer take 42 + 168 = 210 um of the 281 um height,
+which leaves 71 um for the receive logic, the north band and the halos. The
+buffer column takes 66.9 um of the 126.144 um width, which leaves 59.3 um for
+the pin channels, halos and the east column.
+
+In the spine, sub-table A stands in a west column mirrored (MY) and B in an
+east column (R0), so every bank's pins face a central channel that holds the
+compares and the crossbars. Each column is 4 x 46.8 = 187.2 um high and 33.25
+um wide, which leaves 104 - 66.5 = 37.5 um for the channel and 93.8 um of
+height at the ends. The configuration engine and the boundary flops stand at
+the north end under the arbiter pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``ipp_port`` (R0)
+     - Pins
+     - Count
+   * - South
+     - ``link_*`` in and out, ``scan_in``, ``scan_out``
+     - 558
+   * - North
+     - ``sw_*``
+     - 521
+   * - East (spine-facing)
+     - ``probe_*``, ``cfg_*``, ``arb_*``, ``clk``, ``rst_n``, ``scan_en``
+     - 685
+   * - West
+     - none
+     - 0
+
+On the south edge 558 pins share 126.144 um, one every 0.226 um or 4.7 M5
+tracks. On the north edge 521 pins get one every 0.242 um. The 685 pins of
+the east edge take about 131 um at four M4 tracks (0.192 um) a pin, under
+half the height. The partition's clock pin stands at mid-height of its east
+edge. The group's pins are listed in the integration notes, which give the
+north pin order. No signal pin stands on the group's east or west edge,
+because the neighbouring groups abut there.
+
+Crossings
+~~~~~~~~~
+
+The probe, configuration and grant buses of ``u_port0`` and ``u_port3`` cross
+the inner strip on M6 to reach the spine, about 150 um (126.144 um and two
+channels). Unbuffered, that is 1.7 kohm and 26 fF, an Elmore delay of 0.5 x
+1.7 kohm x 26 fF = 22 ps in the wire, and about 80 ps with the driving
+``BUFx4`` at SS. Each of these paths runs from a flop to a flop in one full
+cycle. The whole path, about 300 um with the runs inside the spine and along
+the edges, takes about 160 ps with repeaters, under a fifth of the cycle
+(section Partition port budgets).
+
+Power grid
+----------
+
+The partitions use M1 to M5, with M1 rails, straps up to M5 and their power
+pins on the M5 straps. The top routes signals up to M7 and carries power on
+an M8 and M9 mesh, with the first M8 pitch of 10.8 um. Stacked vias join the
+mesh to the partitions' M5 pins and to the spine's M5 straps at every
+crossing of a top M8 strap with an M5 strap.
+
+The static IR limit of 3% per rail is shared between the levels, because
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Path
+   * - ``ipp_port``
+     - 0.5%
+     - 3.5 mV
+     - from the top's via landings to every cell and macro
+   * - ``ipp_group``
+     - 2.5%
+     - 17.5 mV
+     - from the feed points to the landings and to the spine's cells
+
+The partition's IR run is fed at the top's landing points, not along its
+whole pins, so the drop along the M5 pins between two landings is counted in
+the partition's share. The top's run is fed at points that model the
+router's bump array, VDD and VSS each on a 50 um grid on M9, the two grids
+offset by 25 um. Over 649 x 282 um that is about 75 points a rail.
+
+Macro power is taken as 3 mW for each 64x256 and 256x128, 2 mW for each
+256x64 and 1 mW for the rest. A port's macros draw 8 x 3 + 4 x 2 + 2 x 1 =
+34 mW, the spine's 24 mW and the group's 4 x 34 + 24 = 160 mW. The cells'
+power comes from the workload's activity and is not yet measured. Every IR
+figure rests on these macro powers and is an estimate.
+
+Partition port budgets
+----------------------
+
+The link, ``sw`` and scan ports of ``ipp_port`` reach a group pin over a stub
+under 1 um long, so they keep the group's budgets unchanged (link 380 in and
+out, ``sw`` 470 out, scan 2,000 in shift and 380 in ``func``). The
+spine-facing ports (``probe_*``, ``cfg_*``, ``arb_*``, ``rst_n``) run from a
+flop on one side of the group to a flop on the other in one cycle. The path
+is longest for ``u_port0`` and ``u_port3``, about 146 um across the inner
+strip and its two channels and up to 150 um more inside the spine and along
+the edges, about 300 um in all. The top owns the crossing, and the partition
+keeps what lies between its flop and its pin.
+
+The figures are at SS in LVT with the 5% late derate. A ``DFFHQNx1`` takes
+about 50 ps from clock to output, a ``BUFx4`` stage about 30 ps, a buffered
+M6 route about 80 ps per 150 um, and ``SDFHx1`` setup 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ps)
+     - Output (port flop to spine flop)
+     - Input (spine flop to port flop)
+   * - Period
+     - 941
+     - 941
+   * - Setup uncertainty
+     - 30
+     - 30
+   * - Launch clock to output
+     - 50 (port)
+     - 50 (spine)
+   * - Wire and buffers on the launching side
+     - 110 (port, up to 150 um of M4 and M5)
+     - 50 (spine)
+   * - Crossing, 300 um of M6 with repeaters
+     - 160 (top)
+     - 160 (top)
+   * - Wire, buffers and logic on the capturing side
+     - 40 (spine)
+     - 260 (port, wire and about 150 of logic)
+   * - Capture setup
+     - 30 (spine)
+     - 30 (port)
+   * - Left over
+     - 521
+     - 361
+   * - Budget in the partition's constraints
+     - output delay 740
+     - input delay 600
+
+- The output delay of 740 ps is 941 - 30 - 50 - 110 less 11 ps of margin.
+  The partition must therefore launch every spine-facing output from a flop
+  within about 150 um of its pin.
+- The input delay of 600 ps leaves the partition 941 - 600 - 30 = 311 ps
+  after its pin, for the wire to the input flop, its setup and a few gates of
+  decode (the port match of ``cfg_wr``, for example).
+- The top needs about 240 ps of the 740 on outputs and about 270 of the 600
+  on inputs, so flat timing has at least 300 ps to spare on each crossing.
+- ``rst_n`` comes from the group's reset flops and takes the input budget.
+  ``scan_en`` takes the input budget in ``func``, where it is held low, and
+  2,300 ps in shift (the group's 2,000 and up to 300 for its route from the
+  south pin to the partition's edge).
+- Minimum delays are 0, with the group's driver and load.
+
+These budgets are the partition's own and are not locked. Flat timing over
+both levels checks them against the placed crossings.
+
+Management ordering
+-------------------
+
+Commands are handled in this order.
+
+- A port queues up to two commands in arrival order. A third that arrives
+  while two wait is dropped and counted in ``DROP_VL15``.
+- A port answers its commands in arrival order, one at a time, and has one
+  response slot. Gets of port registers are answered in the port. Every
+  other command goes to the spine, and the port sends no further command
+  until the spine has answered.
+- The spine takes commands from the four ports in turn and executes one at a
+  time. The order between ports is free.
+- The spine answers a command only after its writes are done and sent on
+  ``cfg_wr``, so by the time a command's response leaves, every later
+  lookup sees its effect.
+- A route entry Set is a read-modify-write of its bucket. A probe granted the
+  bank before the write sees the old bucket, and one granted after sees the
+  new. Every port's cache is cleared once the bank write is done.
+- A filter word write takes the filter macro for one cycle. Lookups that
+  read the word later see the new word. Lookups in flight keep the bit they
+  read and their results are not cached.
+- Any configuration write that a port takes clears that port's cache. A
+  lookup in flight at the clear serves its own packet but is not stored, so
+  the cache never refills with a route from before the write.
+
+Software keeps routing correct during traffic by this order.
+
+- A route's filter bits and its entry are both written before the route is
+  relied on. A filter hit without the entry only costs a probe, and an entry
+  without its filter bits is not found yet, so neither state routes a packet
+  wrongly.
+- A route moved to its other bucket is written there before it is cleared
+  from the first. While it stands in both, both carry the same result, and A
+  wins.
+- A filter is filled with ones before its slot's length changes, and
+  rewritten for the new length after. While it holds ones every lookup
+  probes that slot, which is correct but costs a probe.
+
+Verification
+------------
+
+The self-checking testbench of ``ipp_group`` is written from this
+specification and the interface note by engineers who do not write the RTL,
+against a transaction-level reference model (``tb/ipp_model_pkg.sv``). It
+runs under Verilator, checks every packet leaving on ``sw`` (bytes, ``sop``,
+``eop``, ``mty``, order per port and mapped VL), every drop through the
+counters read by Get, every response, the credits (the link-layer model never
+goes negative and gets every credit back when the group is idle) and the
+requests (at most 12 outstanding, destination, VL and beats). Gate-level
+simulation runs the same testbench on the netlists from random start states,
+so no output is judged before reset and initialization have ended. All runs
+together stay under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Run
+     - Load and checks
+     - Figures
+   * - ``workload``
+     - 768 routes loaded through VL 15 Sets with relocating insertion, then
+       back-to-back 96-byte packets on all four ports with at least 5% retry
+       probes, arbiter at its fastest
+     - ``lookups_per_kcycle``, ``retry_probe_pct``,
+       ``grant_to_data_cycles``
+   * - ``unloaded``
+     - One packet at a time, lookups with no retry and with one forced false
+       positive
+     - ``lookup_latency_cycles``, ``grant_to_data_cycles``
+   * - further runs
+     - Line rate at 3, 5 and mixed beats and at 4 KB, ``link_valid`` gaps
+       inside long packets, one output blocked for 2,000 cycles while the
+       other VLs and VL 15 flow, four blocked VLs, heavy flows on one bank,
+       an ``SL2VL`` write with packets queued, credits returned on the
+       arrival VL, a VL of 17-cell packets with the others blocked, six
+       lengths on four filters, the cache after a longer route is added,
+       VL 15 under full load with response CRCs checked, Get and Set of
+       every space, every drop and its counter, reset alone, in mid-traffic
+       and at 16 cycles with probes in flight, and a packet in the first
+       cycle after initialization
+     - ``grant_to_data_cycles``
+
+``lookups_per_kcycle`` counts the slowest port's lookup starts per 1,000
+cycles over the last 10,000 cycles, and must be at least 500.
+``lookup_latency_cycles`` is the largest time from a first beat at the link
+pins to ``arb<i>_req_valid`` and must be at most 16. ``grant_to_data_cycles``
+is the largest time from a grant at the pins to the first beat and must be at
+most 9. ``retry_probe_pct`` must be at least 5. None of these is measured yet.
+The runs and what each covers are listed against the review's findings in the
+design review table.
+
+The project's own scripts cover what the sign-off command does not: a shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing over both levels with each copy's
+parasitics, and the floorplan targets (utilization, channels, SLVT share,
+clock-gating share, pin sides, macro orientation).
+
+Open points
+-----------
+
+- The buffer halves carry exactly one access a cycle each at line rate both
+  ways. When the egress order differs from the arrival order, the write
+  queues have no fixed bound, and a full queue makes the egress wait a cycle
+  (section Buffer halves). That gap breaks the consecutive beats and, over a
+  run of back-to-back grants, the 9 cycles from grant to data that the
+  interface note gives. No placement of the lone beats alone removes it,
+  since the egress can read lone beats of one half faster than the ingress
+  writes any. Deeper queues make it rarer but do not bound it. Either the
+  interface note allows such a gap and a later first beat, or the buffer
+  needs spare bandwidth, and this is not yet decided.
+- Insertion delay, skew, cell counts, utilization after placement, IR drop
+  and every bench figure are not yet measured.
