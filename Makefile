@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 6
+OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+
+# DFFHQx4 has no scan twin. The platform's own list is repeated because a
+# list given on make's command line replaces it.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+PORT := build/ipp_port
+GROUP := build/ipp_group
+PORT_RTL ?= rtl/ipp_port.v $(sort $(wildcard rtl/port_*.v)) $(sort $(wildcard rtl/sram_*.v)) rtl/clock_gate.v
+GROUP_RTL ?= $(sort $(wildcard rtl/*.v))
+
+.PHONY: synth-port place-port abstract-port synth-group place-group check-port check-group check-cases clean FORCE
+
+synth-port: $(PORT)/synth.v
+place-port: $(PORT)/placed.odb $(PORT)/placed.png
+abstract-port: $(PORT)/views/ipp_port.lef
+synth-group: $(GROUP)/synth.v
+place-group: $(GROUP)/placed.odb $(GROUP)/placed.png
+
+# Every stage has a key: the hash of its inputs' content, rewritten only when
+# that hash changes. A stage reruns when its key is newer than its output, so
+# a new date alone never redoes it.
+KEY = flow/key.sh
+
+# SYNTHESIS
+# $(1) level, $(2) sources, $(3) set where the partition is a black box. Yosys
+# writes the box's parameters on each instance, which OpenROAD can't read, and
+# the box has none that matter, so they are dropped.
+define synthesis
+build/$(1)/synth.key: FORCE
+	@echo "$(DONT_USE_CELLS)" | $(KEY) $$@ $(2) flow/$(1)/config.mk constraints/$(1).func.sdc
+
+build/$(1)/synth.v: build/$(1)/synth.key
+	rm -rf build/flow/$(1)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(1) \
+	  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  VERILOG_FILES="$(abspath $(2))" \
+	  $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+	cp build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp build/flow/$(1)/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+	$$(if $(3),$$(UNBOX) $$@)
+endef
+
+UNBOX := perl -0pi -e 's/\bipp_port \#\((?:[^()]|\([^()]*\))*\)\s*/ipp_port /g'
+
+$(eval $(call synthesis,ipp_port,$(PORT_RTL),))
+$(eval $(call synthesis,ipp_group,$(GROUP_RTL),blackbox))
+
+# PHYSICAL STAGES
+# $(1) level, $(2) stage, $(3) database or netlist it starts from, $(4) scripts and other inputs
+define stage
+build/$(1)/$(2).key: $(3) FORCE
+	@echo "$(NUM_CORES)" | $(KEY) $$@ $(3) flow/common.tcl flow/$(1)/settings.tcl $(4)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).key
+	LEVEL=$(1) $(OPENROAD) $(firstword $(4)) 2>&1 | tee build/$(1)/$(2).log
+endef
+
+$(eval $(call stage,ipp_port,floorplan,$(PORT)/synth.v,flow/ipp_port/floorplan.tcl flow/scan.tcl constraints/ipp_port.func.sdc))
+$(eval $(call stage,ipp_port,pdn,$(PORT)/floorplan.odb,flow/ipp_port/pdn.tcl))
+$(eval $(call stage,ipp_port,placed,$(PORT)/pdn.odb,flow/place.tcl flow/scan.tcl constraints/ipp_port.func.sdc))
+
+$(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
+$(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))
+$(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
+
+# PARTITION ABSTRACT
+# One session a corner, because with several corners loaded every view gets
+# the slow clock-to-output. The views are written from the SDC without the
+# clock's driving cell, which write_timing_model would count into every arc.
+$(PORT)/views.key: $(PORT)/placed.odb FORCE
+	@echo "$(NUM_CORES)" | $(KEY) $@ $(PORT)/placed.odb flow/common.tcl flow/ipp_port/settings.tcl flow/abstract.tcl constraints/ipp_port.func.sdc
+
+$(PORT)/views/ipp_port.lef: $(PORT)/views.key
+	mkdir -p $(PORT)/views
+	sed '/set_driving_cell.*get_ports clk\]/d' constraints/ipp_port.func.sdc > $(PORT)/views/ipp_port.sdc
+	test $$(diff constraints/ipp_port.func.sdc $(PORT)/views/ipp_port.sdc | grep -c '^<') -eq 1
+	for corner in SS TT FF; do \
+	  LEVEL=ipp_port CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PORT)/views/abstract_$$corner.log; \
+	done
+
+$(PORT)/views/ipp_port_SS.lib: $(PORT)/views/ipp_port.lef
+
+# LAYOUT PICTURES
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46 fakeram7_64x256,$(KIT_LEF)/$(ram).lef) \
+  $(wildcard $(PORT)/views/ipp_port.lef)
+
+build/%/placed.png: build/%/placed.odb flow/layout_image.py
+	klayout -zz -rd def_file=build/$*/placed.def -rd out=$@ -rd width=1200 -rd lefs="$(PICTURE_LEFS)" -r flow/layout_image.py
+
+# CHECKS
+check-port: $(PORT)/placed.odb
+	LEVEL=ipp_port $(OPENROAD) scripts/check_floorplan.tcl
+
+check-group: $(GROUP)/placed.odb
+	LEVEL=ipp_group $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must refuse a partition whose link pin was moved to the east edge.
+check-cases: $(PORT)/placed.odb
+	! LEVEL=ipp_port PATCH=tests/cases/port_pin_east.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(PORT) $(GROUP) build/flow/ipp_port build/flow/ipp_group
+
+FORCE:

@@ -1,0 +1,28 @@
+# FLOORPLAN
+# Partitions west to east: u_port0 and u_port1 in R0, the spine, u_port2 and
+# u_port3 mirrored. The channel and the spine width keep every partition on the
+# 0.432 um grid, and the mirrored ones a half grid off, so that their M5 pins
+# land on the group's tracks.
+set channel 9.936
+set spine_width 103.896
+set partition_y 0.54
+set die_height 282.15
+set core_rows {0.27 281.88}
+set macro_halo 2.0
+set partition_halo 1.08
+set pin_layers {M5}
+
+# PLACEMENT
+set routing_layers M2-M7
+set place_density 0.60
+set utilization_range {40 80}
+
+# SCAN
+set scan_chains 8
+set scan_flop DFFHQNx1_ASAP7_75t_L
+set scan_cell SDFHx1_ASAP7_75t_L
+
+# VIEWS
+set vt_flavors {LVT}
+set macros {fakeram7_64x256}
+set blocks {ipp_port}

@@ -1,0 +1,130 @@
+source flow/common.tcl
+
+# NETLIST
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $vt_flavors {
+  read_lef $platform/lef/asap7sc7p5t_28_[string range $flavor 0 end-2]_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+read_verilog $build/synth.v
+link_design $level
+read_sdc constraints/$level.func.sdc
+
+# OUTLINE
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACROS
+# Columns 0 to 3 hold the filters and the buffer lanes. Each even column is
+# mirrored so that its pins face those of the next column across a channel.
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc grid {value step} {
+  return [expr {round(ceil($value / $step - 1e-6)) * $step}]
+}
+
+set column_x {}
+set x 2.16
+foreach gap {12 4 12 4} orient {MY R0 MY R0} {
+  set x [grid $x 0.432]
+  lappend column_x $x
+  set x [expr {$x + 16.72 + $gap}]
+}
+set column_orient {MY R0 MY R0}
+
+set filters [macros_of fakeram_256x64]
+set buffers [macros_of fakeram_256x128]
+if {[llength $filters] != 4 || [llength $buffers] != 8} {
+  error "expected 4 filter and 8 buffer macros, found [llength $filters] and [llength $buffers]"
+}
+
+# Filters in the south band, above the receive flops.
+foreach name $filters x $column_x orient $column_orient {
+  place_macro -macro_name $name -location [list $x 12.96] -orientation $orient
+}
+
+# Buffer halves in two rows, one lane a column, so that each lane's slice of the
+# beat passes both of its macros on the way north.
+foreach name $buffers index {0 1 2 3 4 5 6 7} {
+  set column [expr {$index % 4}]
+  set y [expr {$index < 4 ? 62.64 : 149.04}]
+  place_macro -macro_name $name -location [list [lindex $column_x $column] $y] -orientation [lindex $column_orient $column]
+}
+
+# Link and result RAMs back to back with lane 3, pins towards the queue control
+# along the spine-facing edge.
+set control_x [grid [expr {[lindex $column_x 3] + 16.72 + 4}] 0.432]
+foreach name [macros_of fakeram7_256x32] {
+  place_macro -macro_name $name -location [list $control_x 101.52] -orientation MY
+}
+foreach name [macros_of fakeram_32x46] {
+  place_macro -macro_name $name -location [list $control_x 166.32] -orientation MY
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    set halo [expr {round($macro_halo * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
+
+# ROWS AND TAPS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# PINS
+# Link and scan on the south edge, the switch core on the north edge and
+# everything towards the spine on the east edge. Buses keep their bit order,
+# byte 0 of a beat at the west end.
+set width [lindex $die_area 2]
+
+proc bus {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary -decreasing $names]
+}
+
+set_io_pin_constraint -region bottom:0.5-100 -group -order -pin_names [bus link_data*]
+set_io_pin_constraint -region bottom:101-[expr {$width - 0.5}] -group -order -pin_names [concat \
+  {link_valid link_sop link_eop} [bus link_mty*] {link_ready link_credit_valid} \
+  [bus link_credit_vl*] [bus link_credit_cells*] [bus link_credit_packets*] [bus scan_in*] [bus scan_out*]]
+
+set_io_pin_constraint -region top:0.5-100 -group -order -pin_names [bus sw_data*]
+set_io_pin_constraint -region top:101-[expr {$width - 0.5}] -group -order -pin_names [concat {sw_valid sw_sop sw_eop} [bus sw_mty*]]
+
+set_io_pin_constraint -region right:262-279 -group -order -pin_names [concat \
+  arb_req_valid [bus arb_req_dest*] [bus arb_req_vl*] [bus arb_req_beats*] arb_gnt_valid [bus arb_gnt_vl*]]
+set_io_pin_constraint -region right:150-259 -group -order -pin_names [concat \
+  {cfg_req_valid cfg_req_write} [bus cfg_req_space*] [bus cfg_req_addr*] [bus cfg_req_data*] \
+  cfg_rsp_valid [bus cfg_rsp_status*] [bus cfg_rsp_data*] \
+  cfg_wr_valid [bus cfg_wr_space*] [bus cfg_wr_addr*] [bus cfg_wr_data*] [bus cfg_port_id*]]
+set_io_pin_constraint -region right:136-146 -pin_names {rst_n scan_en}
+set_io_pin_constraint -region right:2-133 -group -order -pin_names [concat \
+  probe_req_valid [bus probe_req_tag*] [bus probe_req_key*] [bus probe_req_cand*] \
+  [bus probe_req_len*] [bus probe_req_idx_a*] [bus probe_req_idx_b*] \
+  {probe_rsp_valid probe_rsp_hit} [bus probe_rsp_tag*] [bus probe_rsp_dlid*] [bus probe_rsp_dest*]]
+
+# The clock enters at mid-height of the spine-facing edge, where the group's tree ends.
+place_pin -pin_name clk -layer M4 -location [list $width 140.508] -pin_size {0.084 0.024} -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+# SCAN FLOPS
+source flow/scan.tcl
+swap_scan_flops $scan_flop $scan_cell scan_en
+
+write_db $build/floorplan.odb

@@ -1,0 +1,110 @@
+# Plain flops become scan flops after the floorplan and are stitched by
+# location after global placement. SDFHx1 has no Q output, so every chain
+# inverts at each flop. The kit has no scan flop with an asynchronous reset.
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc swap_scan_flops {plain scan enable} {
+  set block [ord::get_db_block]
+  set scan_master [[ord::get_db] findMaster $scan]
+  set enable_net [port_net $enable]
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne $plain} {
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        error "scan: register [$inst getName] is a [$master getName], which has no scan twin"
+      }
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach term {CLK D QN} {
+      dict set nets $term [[$inst findITerm $term] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $scan_master $name]
+    dict for {term net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $term] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $enable_net
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to $scan"
+  if {$swapped == 0} {
+    error "scan: no $plain flops found"
+  }
+}
+
+proc stitch_scan_chains {scan chains} {
+  set block [ord::get_db_block]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan} {
+      set box [$inst getBBox]
+      lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set total [llength $flops]
+  if {$total < $chains} {
+    error "scan: $total scan flops for $chains chains"
+  }
+
+  # Each chain takes a vertical strip of equal count, up its west half and
+  # back down its east half, so that it starts and ends at the south edge.
+  set flops [lsort -integer -index 1 $flops]
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat \
+      [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+
+    set net [port_net "scan_in\[$chain\]"]
+    foreach entry $order {
+      set flop [lindex $entry 0]
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${chain}_[llength $lengths]_[$flop getId]"]
+        [$flop findITerm QN] connect $net
+      }
+    }
+
+    # The RTL ties scan_out low, so the port leaves its constant for the chain.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+      $port disconnect
+      if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+    $port connect $net
+    lappend lengths [llength $order]
+  }
+  puts "scan: $chains chains of [join $lengths {, }] flops"
+}
