@@ -7,7 +7,7 @@ are their findings. Rows R16 to R21 come from a second reading of the plan
 after those fixes. Each row gives the failing case, its severity, the fix in
 this design (or the reason for none) and the testbench run or flow run that
 covers it. The runs are those of the specification, section Verification.
-None of them has passed yet.
+None of them is recorded as passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +28,9 @@ None of them has passed yet.
        outstanding (12, see R16). The grant names its VL and serves that
        VL's oldest request. The arbiter spaces a port's grants by the
        previous packet's beats.
-     - ``workload``: back-to-back 96-byte packets with the arbiter at its
-       fastest. The scoreboard fails on a packet sent twice or a grant with
-       no request.
+     - ``workload`` (back-to-back 96-byte packets, arbiter at its fastest).
+       The scoreboard fails on a packet sent twice or a grant with no
+       request.
    * - R2
      - Cells of two beats written and read on alternate cycles. Back-to-back
        3-beat packets need two cell slots per 3 cycles each way against 1.5,
@@ -42,8 +42,8 @@ None of them has passed yet.
        flops, the link RAM only for chains within a packet, and freed and
        needed cells paired in flops. The schedule for 2 to 66 beats is
        derived in the specification, section Memories.
-     - Line-rate run at 3, 5 and mixed beats and at 4 KB: ``link_ready``
-       stays high and no beat is lost.
+     - ``line_rate`` (3, 5 and mixed beats and 4 KB, ``link_ready`` high
+       throughout, no beat lost)
    * - R3
      - Greedy d-left insertion of 768 routes into two buckets of two slots
        loses about 34 routes a table, and most tables overflow even at 512.
@@ -52,29 +52,29 @@ None of them has passed yet.
        entry to its other bucket when both of a new route's buckets are
        full. A route standing in both sub-tables carries one result, and A
        wins.
-     - ``workload``: 768 routes loaded by VL 15 Sets with relocation, and
-       every route looked up.
+     - ``workload`` (768 routes loaded by VL 15 Sets with relocation, every
+       route looked up)
    * - R4
      - A false positive retried from the port. The miss is known at edge 10
        and the retry's request reaches the pins at edge 18, over the limit
        of 16.
      - serious
-     - The probe carries every candidate and the spine tries the next one
+     - The probe carries all candidates and the spine tries the next one
        itself, for two cycles a retry. One retry reaches the pins at edge 14.
-     - ``unloaded``: ``lookup_latency_cycles`` with no retry and with one
-       forced false positive.
+     - ``unloaded`` (``lookup_latency_cycles`` with no retry and with one
+       forced false positive)
    * - R5
-     - 32 tags shared by every VL, and ``link_ready`` dropped when they run
-       out. One VL blocked at its output takes every tag within 64 cycles,
+     - 32 tags shared by all VLs, and ``link_ready`` dropped when they run
+       out. One VL blocked at its output takes all tags within 64 cycles,
        and VL 15 and the other VLs stop with it.
      - serious
      - One tag reserved for each of the nine queues, the rest shared.
        Packets are credited per VL like cells. ``link_ready`` is low only in
        reset and initialization.
-     - Blocked-output run: one output blocked for 2,000 cycles while the
-       other VLs and VL 15 keep flowing.
+     - ``blocked_output`` (one output blocked for 2,000 cycles while the
+       other VLs and VL 15 keep flowing)
    * - R6
-     - Reset leaves every SRAM random. About half the route entries read
+     - Reset leaves the SRAMs random. About half the route entries read
        valid, the filters pass one key in 8, and a random free list hands
        out one cell twice. The kit's simulation models OR each write into
        the old word.
@@ -83,18 +83,18 @@ None of them has passed yet.
        and builds the free list, with no credits and ``link_ready`` low
        until it ends. The project's own simulation models replace the word
        on a write.
-     - Reset runs at the minimum length, in mid-traffic and with a packet
-       in the first cycle after initialization. Gate-level simulation from
-       random start states.
+     - ``reset`` (minimum length, mid-traffic, a packet in the first cycle
+       after initialization), and gate-level simulation from random start
+       states
    * - R7
      - Three ports each sending one prefix, the prefixes in one bank but
        different rows. The bank is asked for 1.5 reads a cycle, and each
        port gets 333 lookups per 1,000 cycles.
      - serious
      - A result cache of eight entries per port serves repeated prefixes,
-       cleared by every configuration write. The same-row merge stays.
-     - Heavy-flow run: three and four flows on one bank, lookup rate
-       checked.
+       cleared by any configuration write. The same-row merge stays.
+     - ``bank_flows`` (three and four flows on one bank, lookup rate
+       checked)
    * - R8
      - ``SL2VL`` read at arrival and again at the rewrite. A map write in
        between sends the packet on a VL other than the one it was requested
@@ -102,15 +102,15 @@ None of them has passed yet.
      - serious
      - The VL is mapped once from the first beat and carried in the tag to
        the request and the rewrite.
-     - ``SL2VL`` run: the map rewritten with packets queued, each packet's
-       LRH VL checked.
+     - ``sl2vl_change`` (the map rewritten with packets queued, each
+       packet's LRH VL checked)
    * - R9
      - ``req_vl`` of three bits cannot name VL 15, so a management response
        is requested as data and can wait behind data credits.
      - serious
      - ``req_vl`` and ``gnt_vl`` have four bits. VL 15 has its own kept
        request and is served first.
-     - VL 15 run: commands under full data load.
+     - ``management_load`` (commands under full data load)
    * - R10
      - The response is a new packet but only its VCRC was to be computed, so
        its ICRC is wrong. VL 15 packets without a GRH would also be dropped
@@ -118,16 +118,17 @@ None of them has passed yet.
      - moderate
      - The response builder computes the ICRC and egress the VCRC. VL 15
        packets need no GRH.
-     - VL 15 run: every response's ICRC and VCRC checked against the model.
+     - ``management_load`` and ``config_and_drops`` (every response's ICRC
+       and VCRC checked against the model)
    * - R11
      - Reset reaches the spine two flops before the ports, so a probe
        launched in the last cycles of a short reset returns a stale result
        after it.
      - moderate
-     - Four reset flops to every unit, so all leave reset in one cycle. The
-       minimum length of 16 cycles covers the reset flops and every probe
+     - Four reset flops to each unit, and all leave reset in one cycle. The
+       minimum length of 16 cycles covers the reset flops and each probe
        in flight.
-     - Reset run at 16 cycles with probes in flight.
+     - ``reset`` (16 cycles with probes and retries in flight)
    * - R12
      - With three filters, an unfiltered length longer than the filtered
        ones is probed by every lookup, 2.05 probes a lookup and 105% bank
@@ -136,9 +137,9 @@ None of them has passed yet.
      - The filters serve the longest lengths, and the shorter unfiltered
        lengths are probed last. The rate with more lengths than filters is
        stated in the specification, section Bank load.
-     - Six-lengths run: six enabled lengths on four filters. The testbench
-       does not change ``NUM_FILTERS``, so the case of three filters is
-       covered by the same ordering rule, not by its own run.
+     - ``lengths_and_cache`` (six enabled lengths on four filters). The
+       testbench does not change ``NUM_FILTERS``, so the case of three
+       filters is covered by the same ordering rule, not by its own run.
    * - R13
      - Budget figures of the first plan. The spine's cell area was
        understated, the strip width was off the common track grid, the M6
@@ -162,15 +163,15 @@ None of them has passed yet.
      - moderate
      - Store and forward: a packet is requested only once its last beat is
        in the buffer.
-     - Gap run: ``link_valid`` gaps inside long packets.
+     - ``link_gaps`` (``link_valid`` gaps inside long packets)
    * - R16
      - Four outstanding requests per port, shared by all queues. Four
-       packets to blocked outputs hold all four, and every other VL of the
-       port stops, VL 15 included.
+       packets to blocked outputs hold all four, and all other VLs of the
+       port stop, VL 15 included.
      - serious
      - 12 outstanding requests per port: one kept for each of the nine
        queues (VL 0 to 7 and the management response) and three shared.
-     - Four-blocked-VLs run: VL 4 to 7 and VL 15 keep flowing.
+     - ``blocked_vls`` (VL 4 to 7 and VL 15 keep flowing)
    * - R17
      - Credits returned on the mapped VL. When ``SL2VL`` maps the arrivals
        of one VL onto another, the arrival VL never gets its credits back
@@ -178,8 +179,8 @@ None of them has passed yet.
      - serious
      - Credits are counted and returned on the arrival VL, the VL the link
        layer spent them on.
-     - Credit-VL run: ``SL2VL`` maps to other VLs, and the link-layer
-       model's balance is checked per VL.
+     - ``sl2vl_change`` (every SL mapped away from its arrival VL), with the
+       link-layer model's balance checked per VL in every run
    * - R18
      - Fixed per-VL credit shares. 256 cells over nine queues give about 28
        cells each, short of the 33 cells of a 4 KB packet, so no VL could
@@ -190,8 +191,8 @@ None of them has passed yet.
        MTU 2,048) progresses on its own reserve. Longer packets also need
        the shared pool and can wait while blocked VLs hold it, which we
        accept.
-     - 17-cell run: one VL of 17-cell packets progresses while the other
-       seven are blocked.
+     - ``blocked_vls`` (a VL of packets of 17 cells or fewer progresses
+       while the other seven are blocked with 4 KB packets)
    * - R19
      - A lookup in flight when the cache is cleared returns the old route
        and stores it. After a longer route is added for a flowing prefix,
@@ -199,8 +200,8 @@ None of them has passed yet.
      - serious
      - A lookup in flight at a clear serves its own packet but is not
        stored.
-     - Cache run: a longer route added for the same prefix during a steady
-       flow, later packets checked.
+     - ``lengths_and_cache`` (longer routes added for the key of a steady
+       flow, later packets checked)
    * - R20
      - A reset of the group alone. The arbiter still holds requests for
        packets that no longer exist, and the link layer still holds credits
@@ -209,8 +210,8 @@ None of them has passed yet.
      - The arbiter's and the link layer's state for this group are reset by
        the same ``rst_n`` and stay reset until initialization ends, an
        integration rule (integration notes, section Reset).
-     - Reset runs, with the testbench's link-layer and arbiter models reset
-       by the same ``rst_n``. The rule itself is checked at integration.
+     - ``reset``, with the testbench's link-layer and arbiter models reset by
+       the same ``rst_n``. The rule itself is checked at integration.
    * - R21
      - The group does not know its place in the router, so a management
        response cannot be addressed back to the port the command came in
@@ -218,8 +219,8 @@ None of them has passed yet.
      - moderate
      - A static input ``group_id[3:0]``. Port ``i`` uses ``PORT_ID =
        {group_id, i}`` as ``req_dest`` of its responses.
-     - Get and Set run: ``PORT_ID`` read by Get and every response's
-       ``req_dest`` checked.
+     - ``config_and_drops`` (``PORT_ID`` read by Get), and ``req_dest`` of
+       every request checked in every run
 
 The review also left smaller points to the specification, each settled there:
 credits in reserved and shared parts (R18), the result RAM at exactly one

@@ -135,7 +135,7 @@ Timing at the pins
 
 Budgets are the external delays that the group assumes, counted from the
 mean clock arrival at the group's registers. Minimum delays are 0, every
-input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF. The
+input is driven by a ``BUFx4_ASAP7_75t_L`` and each output sees 5 fF. The
 group keeps the rest of the 941.176 ps cycle, less 30 ps of setup
 uncertainty.
 
@@ -200,7 +200,7 @@ Power
 VDD and VSS arrive on an M8 and M9 mesh. The group is designed for feeds from
 the router's bump array, each rail on a 50 um grid on M9, the two grids
 offset by 25 um, about 75 points a rail over the block. The static IR limit
-of 3% per rail holds from those points to every cell, 2.5% in the top and
+of 3% per rail holds from those points to each cell, 2.5% in the top and
 0.5% inside each partition. The drop of the router's own grid up to the bumps
 is not included. The macros take 160 mW (estimate), and the cells' power is
 not yet measured.
@@ -243,5 +243,8 @@ Not yet delivered
 
 - Every layout view above, and the placed north pin coordinates.
 - The clock insertion delay and skew of the group.
+- A bound on gaps inside a packet on ``sw<i>``. The buffer can make the read
+  of a packet wait a cycle when the egress order differs much from the
+  arrival order (the specification, section Open points).
 - Timing, IR drop and power figures, which will come from the routed group
   and the workload's activity.

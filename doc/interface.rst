@@ -119,8 +119,10 @@ both high. The link layer never offers a beat without credit for its packet.
 Packets
 -------
 
-Packets are 1 to 66 beats long. Bytes are numbered from the first byte of the
-first beat. The fields used here are those of the InfiniBand local route
+Packets are 1 to 66 beats long, and 4n+2 bytes long as every InfiniBand
+packet is (LRH ``PktLen`` words, then the VCRC), so the last beat holds 2 to
+62 bytes or all 64. Bytes are numbered from the first byte of the first
+beat. The fields used here are those of the InfiniBand local route
 header (LRH, bytes 0 to 7) and, when LRH ``LNH`` is 3, the global route header
 (GRH, bytes 8 to 47).
 
@@ -227,9 +229,9 @@ Filter ``f`` holds 256 words of 64 bits. For slot ``f`` with length ``len``,
 ``h = hash(seed_f, 26)`` over the masked key and the length gives the word
 ``h[7:0]`` and the bit positions ``h[13:8]``, ``h[19:14]`` and ``h[25:20]``.
 The filter hits when all three bits of that word are 1. Software must set
-these three bits for every route of that length before or together with the
-route's entry, and must fill a filter with ones before its slot's length
-changes.
+these three bits for every route of that length. It writes a route's entry
+before its filter bits, so that a lookup that sees the bits also finds the
+entry, and it fills a filter with ones before its slot's length changes.
 
 Hash
 ~~~~
@@ -527,9 +529,9 @@ Where requests meet
      - The write is a read-modify-write. A probe whose bucket read is granted
        before the write sees the old bucket, and one granted after sees the
        new. The cache is cleared after the write.
-   * - Two ports, or two lookups, on one bucket
-     - One read serves every probe queued for that bucket, and each is
-       compared on its own.
+   * - Two ports on one bucket
+     - One read serves the probes of every port queued for that bucket, and
+       each is compared on its own. Two probes of one port take two reads.
    * - A filter write during a lookup
      - The write takes the filter for one cycle. A lookup that reads the
        word later sees the new word. Lookups in flight keep the bit they
@@ -551,11 +553,15 @@ Where requests meet
 Reset and initialization
 ------------------------
 
-``rst_n`` must be low for at least 16 cycles. While it is low, and until
+``rst_n`` must be low for at least 16 cycles. Reset passes four flops to
+every part of the group, so it takes effect four cycles after ``rst_n``
+falls and holds until four cycles after it rises. From then until
 initialization ends, ``link_ready``, ``link_credit_valid``, ``sw_valid`` and
-``arb_req_valid`` are low, and grants are ignored. Registers return to their
+``arb_req_valid`` are low, and grants are ignored. A packet leaving on ``sw``
+when reset takes effect is cut short, so the switch core's input for this
+group is reset with it. Registers return to their
 reset values, the buffer is emptied and every lookup and command in flight is
-lost. Reset passes four flops to every part of the group. Initialization then
+lost. Initialization then
 takes 256 cycles, in which the filters, the route table and the free list are
 cleared, after which credits are advertised. The link layer and the arbiter
 are reset by the same ``rst_n``, so no credit or request from before the reset

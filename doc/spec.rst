@@ -87,7 +87,7 @@ Units
      -
    * - bank compare (``spine_bank``, ``spine_slot_compare``)
      - spine
-     - Bank read and the compare of both slots against every probe served
+     - Bank read and the compare of both slots against each probe served
        by that read
      - 8 x 64x256
    * - response merge (``spine_context``)
@@ -108,21 +108,21 @@ Units
 Port partition
 ~~~~~~~~~~~~~~
 
-``port_rx`` registers every link pin in a flop at the south edge and numbers
+``port_rx`` registers each link pin in a flop at the south edge and numbers
 the beats of each packet. ``link_ready`` is low only in reset and
-initialization, because a low ready would stop every VL at once. The link
-layer never offers a beat without credit for its packet, so the port never
-needs to refuse one.
+initialization, because a low ready would stop all VLs at once. The link layer
+offers a beat only with credit for its packet, and the port has no reason to
+refuse one.
 
 ``port_parse`` takes VL, SL, LNH, DLID and SLID from the LRH and, when LNH is
 3, ``HopLmt`` and the DGID subnet prefix from the GRH, all from the first
-beat. It maps SL to VL with ``SL2VL`` in that cycle and carries the mapped
-VL in the tag to the request and to the rewrite, so a later map write never
-splits one packet between two VLs. Packets without a GRH, with ``HopLmt``
-below 2 or with a mapped VL of 8 or more are marked for a drop at the head of
-their queue. A data packet that needs a lookup raises ``lk_req`` with its tag
-and key in the cycle its header is parsed. For a VL 15 packet, bytes 0 to 79
-go to ``port_config`` as a command at the end of its second beat.
+beat. It maps SL to VL with ``SL2VL`` in that cycle and carries the mapped VL
+in the tag to the request and to the rewrite. A later map write cannot split
+one packet between two VLs. Packets without a GRH, with ``HopLmt`` below 2 or
+with a mapped VL of 8 or more are marked for a drop at the head of their
+queue. A data packet that needs a lookup raises ``lk_req`` with its tag and
+key in the cycle its header is parsed. For a VL 15 packet, bytes 0 to 79 go to
+``port_config`` as a command at the end of its second beat.
 
 ``port_queue`` holds the 32 KB buffer (256 cells of 128 bytes), the link RAM
 with the cell chains and the free list, and the 32 packet tags. A tag holds
@@ -214,8 +214,8 @@ waiting for it. Accesses of the configuration engine go ahead of probes. All
 probes of different ports waiting for the same bank and row are served by one
 read, and the bank has one comparator per port. Two probes of one port on one
 bucket take two reads, with the same results. The spine keeps six probe
-contexts per port, matching the port's credits, so a probe never waits for a
-context.
+contexts per port, one for each of the port's credits, and a probe does not
+wait for a context.
 
 Bank compare checks both slots of the bucket against the probe's masked key
 and length. Response merge takes A over B and slot 0 over slot 1. On a miss
@@ -227,17 +227,17 @@ The configuration engine takes commands from the four ports in turn, one
 outstanding per port, and runs them one at a time. A route entry Set is a
 read-modify-write of its bucket and takes two bank slots, arbitrated with
 lookups. Once the bank write is done, the engine broadcasts a route-written
-notice (``cfg_wr`` space 2) that clears every port's cache. Filter word Sets
-and port register Sets are broadcast on ``cfg_wr`` to all four ports. The
-engine answers on ``cfg_rsp`` one cycle after its last write has been sent.
-After reset it clears the 64 rows of every bank in 64 cycles.
+notice (``cfg_wr`` space 2) that clears the cache of all four ports. Filter
+word Sets and port register Sets are broadcast on ``cfg_wr`` to all four
+ports. The engine answers on ``cfg_rsp`` one cycle after its last write has
+been sent. After reset it clears the 64 rows of each bank in 64 cycles.
 
 Group top
 ~~~~~~~~~
 
 ``ipp_group`` holds the four ports, the spine and the boundary flops.
 ``rst_n`` passes two flops at its pin, then two more inside each port and
-inside the spine, so every unit sees the same reset in the same cycle.
+inside the spine. All units see the reset in the same cycle.
 ``arb<i>_gnt_*`` is captured in a flop beside its pins and passed to port
 ``i``, and ``arb<i>_req_*`` leave from flops beside their pins. The link and
 switch-core buses go straight to the partition pins, without top flops.
@@ -308,7 +308,7 @@ the unloaded run, from the first beat to ``arb<i>_req_valid``, because the
 testbench cannot see inside.
 
 The last beat of a 96-byte packet is at the pins at edge 1 and in the buffer
-well before edge 10, so store and forward does not delay its request. For a
+well before edge 10, and store and forward does not delay its request. For a
 longer packet the request waits for the last beat, and the latency counts
 from there.
 
@@ -351,44 +351,44 @@ Grant
      - North output flop with the VCRC in place, first beat at the pins
      - ``port_egress``
 
-The first beat leaves at edge 8 against the limit of 9. Every beat passes the
-same VCRC stages, so the beats stay on consecutive cycles. The one cycle in
-hand absorbs one stall of the buffer read in a run of back-to-back grants, and
-a second stall in the same run would reach 10 (section Buffer halves). The
-grant arrives 610 ps into the cycle, which leaves 941 - 610 - 30 = 301 ps for
-the path from the pin to the capture flop, so that flop must stand beside the
-pins. The flop at edge 1 then has a full cycle to reach the far port,
-including the crossing of the inner strip (section Floorplan).
+The first beat leaves at edge 8 against the limit of 9. All beats pass the
+same VCRC stages and stay on consecutive cycles. The one cycle in hand absorbs
+one stall of the buffer read in a run of back-to-back grants, and a second
+stall in the same run would reach 10 (section Buffer halves). The grant
+arrives 610 ps into the cycle, which leaves 941 - 610 - 30 = 301 ps for the
+path from the pin to the capture flop. That flop must stand beside the pins.
+The flop at edge 1 then has a full cycle to reach the far port, including the
+crossing of the inner strip (section Floorplan).
 
 Requests, tags and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Back-to-back 96-byte packets bring one packet every two cycles, so a port
-must start a lookup, raise a request and accept a grant every two cycles.
+Back-to-back 96-byte packets bring one packet every two cycles. A port must
+then start a lookup, raise a request and accept a grant every two cycles.
 
 - Lookups. Six probe credits, each held for 9 cycles on an unloaded lookup,
-  give 6 / 9 = 0.67 lookups a cycle. The rate of 0.5 holds while the mean
-  time a credit is held stays under 12 cycles, which leaves three cycles for
-  bank queueing and retries (section Bank load).
-- Requests. One VL can hold four requests (its own and the three shared).
-  At one packet every two cycles that covers a loop of 8 cycles from the
-  request flop in the port to the grant in the port. Three of these cycles
-  are the group's own flops, so a single VL keeps line rate while the arbiter
+  give 6 / 9 = 0.67 lookups a cycle. The rate of 0.5 holds while the mean time
+  a credit is held stays under 12 cycles, which leaves three cycles for bank
+  queueing and retries (section Bank load).
+- Requests. One VL can hold four requests (its own and the three shared). At
+  one packet every two cycles that covers a loop of 8 cycles from the request
+  flop in the port to the grant in the port. Three of these cycles are the
+  group's flops. A single VL therefore keeps line rate while the arbiter
   answers within about 5 cycles of the request at the pins. With several VLs
   active, 12 requests cover a loop of 24 cycles.
 - Tags. A packet holds its tag from its first beat until its credit is back
-  with the link layer. Of this, the group takes about 20 cycles for a
-  96-byte packet (12 to the request at the pins, about 5 from the grant to
-  the read of its last beat, and about 3 to return the credit and make it
-  usable). One VL can reach 24 tags (its own and the 23 shared), so it keeps
-  line rate while the tag is held for at most 48 cycles, which leaves about
-  28 cycles for the arbiter.
-- Cells. One VL can reach 134 cells (17 reserved and 117 shared). A
-  packet's cells are credited back once its last beat has left the buffer,
-  about ``2n + L`` cycles after its first beat, where ``L`` is the time from
-  its last beat's arrival to its first read. At line rate a VL then holds
-  about ``n + L/2`` cells, and at ``n`` = 66 this allows ``L`` up to
-  2 x (134 - 66) = 136 cycles.
+  with the link layer. Of this, the group takes about 20 cycles for a 96-byte
+  packet (12 to the request at the pins, about 5 from the grant to the read of
+  its last beat, and about 3 to return the credit and make it usable). One VL
+  can reach 24 tags (its reserved one and the 23 shared), enough for line rate
+  while the tag is held for at most 48 cycles, which leaves about 28 cycles
+  for the arbiter.
+- Cells. One VL can reach 134 cells (17 reserved and 117 shared). A packet's
+  cells are credited back once its last beat has left the buffer, about ``2n +
+  L`` cycles after its first beat, where ``L`` is the time from its last
+  beat's arrival to its first read. At line rate a VL then holds about ``n +
+  L/2`` cells, and at ``n`` = 66 this allows ``L`` up to 2 x (134 - 66) = 136
+  cycles.
 
 These figures assume the arbiter grants at a steady rate, and are not yet
 measured. The workload run measures the lookup rate with the testbench's
@@ -396,21 +396,21 @@ arbiter granting at its fastest.
 
 Credits are returned on the arrival VL, which is the VL the link layer spent
 them on. The reserves and the shared pool follow the interface note, section
-Credits. Eight reserves of 17 cells, 3 for VL 15 and a shared pool of 117
-make up the 256 cells (136 + 3 + 117), and one packet each with 23 shared
-make up the 32 tags. Seventeen cells (2,176 bytes) hold a packet with an IBA
-MTU of 2,048 bytes and its 66 bytes of headers and CRCs, so such a VL
-progresses on its own reserve whatever the others hold. Three cells hold one
+Credits. Eight reserves of 17 cells, 3 for VL 15 and a shared pool of 117 make
+up the 256 cells (136 + 3 + 117), and one packet each with 23 shared make up
+the 32 tags. Seventeen cells (2,176 bytes) hold a packet with an IBA MTU of
+2,048 bytes and its 66 bytes of headers and CRCs. A VL with such packets
+progresses on its reserve whatever the others hold. Three cells hold one
 290-byte command.
 
 Memories
 --------
 
-Every macro is single ported and serves one access a cycle, a read or a
-write, with the read data in the next cycle. The access schedules below
-count demand at line rate in and out, one beat a cycle each way, for every
-packet length from 2 to 66 beats (66 to 4,224 bytes). Data packets are at
-least 66 bytes long, so no data packet is shorter than 2 beats.
+Every macro is single ported and serves one access a cycle, a read or a write,
+with the read data in the next cycle. The access schedules below count demand
+at line rate in and out, one beat a cycle each way, for every packet length
+from 2 to 66 beats (66 to 4,224 bytes). Data packets are at least 66 bytes
+long, which is 2 beats.
 
 Buffer halves
 ~~~~~~~~~~~~~
@@ -423,10 +423,9 @@ written and read on its own. The odd last beat of a packet is a lone beat in
 one half, named by a toggle that flips with every odd-length packet and is
 kept in the tag.
 
-At line rate every beat is written once and read once, so the two halves
-must serve two accesses a cycle, which is exactly their capacity. The buffer
-has no spare access at full rate in both directions, so the schedule must use
-both halves in every cycle.
+At line rate each beat is written once and read once. The two halves must then
+serve two accesses a cycle, which is all they have. With no spare access at
+full rate in both directions, the schedule must use both halves in each cycle.
 
 - Even ``n``. Each half takes ``n/2`` writes and ``n/2`` reads per ``n``
   cycles, one access a cycle.
@@ -438,14 +437,14 @@ both halves in every cycle.
 
 The egress has the first claim on a half, because the beats of a granted
 packet leave on consecutive cycles with no backpressure. It reads one beat a
-cycle in packet order. Within a packet the halves alternate, so the egress
+cycle in packet order. Within a packet the halves alternate, and the egress
 takes one half for at most two cycles in a row (a lone beat next to a beat of
-the same half). An incoming beat is written in the cycle it leaves the
-receive flops when its half is not being read and nothing of that half waits
-before it. Otherwise it waits in the write queue of its half, which writes
-its oldest beat in every cycle in which the egress does not read that half.
-Each queue holds ``WRITE_DEPTH`` beats (4), and each extra entry costs 1,040
-flops for both halves.
+the same half). An incoming beat is written in the cycle it leaves the receive
+flops when its half is not being read and nothing of that half waits before
+it. Otherwise it waits in the write queue of its half, which writes its oldest
+beat in each cycle in which the egress does not read that half. Each queue
+holds ``WRITE_DEPTH`` beats (4), and each extra entry costs 1,040 flops for
+both halves.
 
 For a steady stream of one length, read in arrival order at any phase
 between the two directions, each write queue holds at most 2 beats, for every
@@ -471,10 +470,10 @@ queues stalled about once in 10,000 cycles with round-robin grants, and
 Link RAM
 ~~~~~~~~
 
-The 256x32 link RAM holds the next-cell pointer of every cell in bits 7:0.
-The same pointers chain the cells of a packet and the free list. The VL
-queues are lists of tags in flops, and a tag holds its packet's first and
-last cell, so a one-cell packet never touches the link RAM.
+The 256x32 link RAM holds the next-cell pointer of each cell in bits 7:0. The
+same pointers chain the cells of a packet and the free list. The VL queues are
+lists of tags in flops, and a tag holds its packet's first and last cell. A
+one-cell packet does not touch the link RAM.
 
 New cells come from a cache of eight cells in flops, and the cells that the
 egress reads go back into that cache. In steady traffic in both directions a
@@ -482,8 +481,8 @@ freed cell and a needed cell therefore pair up without a RAM access. A cell
 freed while the cache is full starts a segment of its chain, which returns to
 the free list in one write (a splice) once the cache has room or the packet
 ends. A dropped packet or a VL 15 command returns its whole chain in one
-splice. Pops refill the cache back to back, since the word just read names
-the next head, so the cache refills at one cell a cycle when the RAM is free.
+splice. Pops refill the cache back to back, since the word just read names the
+next head. The cache then refills at one cell a cycle when the RAM is free.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +494,10 @@ the next head, so the cache refills at one cell a cycle when the RAM is free.
      - write ``link[i] = i + 1``
      - 256 cycles after reset
    * - Egress chain read
-     - read the pointer of every cell but the last
+     - read the pointer of each cell but the last
      - at most one in 2 cycles
    * - Ingress chain write
-     - write the pointer of every cell but the first, through a 4-entry queue
+     - write the pointer of each cell but the first, through a 4-entry queue
      - at most one in 2 cycles
    * - Free-list pop
      - read the head to refill the cache
@@ -542,7 +541,7 @@ accesses at line rate both ways. Since ``2(c - 1) <= n - 1`` for every
 
 The tightest length is 65 beats, with one free slot in 65 cycles. Without
 the cache, pushing and popping the free list would add ``2c`` accesses a
-packet and the RAM would fall behind for every packet of more than one cell.
+packet and the RAM would fall behind for any packet of more than one cell.
 
 A chain read never meets a chain write that is still queued. A packet is
 marked stored only once both write queues and the chain-write queue have
@@ -554,42 +553,42 @@ Result RAM
 
 The 32x46 result RAM holds one word per tag, the DLID in bits 21:6 and the
 destination in bits 5:0. It is written once per lookup, from ``lk_done``, and
-read once per packet when the packet's request is decided. Responses and VL
-15 commands do not use it. At 96 bytes (2 beats) a port takes one packet
-every two cycles, so the RAM takes one write and one read every two cycles,
-exactly one access a cycle. Longer packets leave room (2/3 of an access a
-cycle at 3 beats).
+read once per packet when the packet's request is decided. Responses and VL 15
+commands do not use it. At 96 bytes (2 beats) a port takes one packet every
+two cycles. The RAM then takes one write and one read every two cycles, one
+access a cycle. Longer packets leave room (2/3 of an access a cycle at 3
+beats).
 
 Writes always win, and a read that meets a write waits one cycle. A request
 that is decided in the cycle of its own ``lk_done`` takes the DLID and
-destination from ``lk_done`` directly (the bypass) and leaves the port in
-the next cycle, edge 11 for an unloaded lookup. This is the normal case for
-an unloaded lookup, and the RAM then sees only the writes, half an access a
-cycle at 96 bytes. Requests and lookups are each at most one in two cycles
-sustained, so the RAM is never short of slots over time. The DLID of a
-request waits with its tag in a queue of outstanding requests of its VL (four
-a VL), where the grant finds it.
+destination from ``lk_done`` directly (the bypass) and leaves the port in the
+next cycle, edge 11 for an unloaded lookup. This is the normal case for an
+unloaded lookup, and the RAM then sees only the writes, half an access a cycle
+at 96 bytes. Requests and lookups are each at most one in two cycles
+sustained, and the RAM is not short of slots over time. The DLID of a request
+waits with its tag in a queue of outstanding requests of its VL (four a VL),
+where the grant finds it.
 
 Filters and route banks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lookup reads one word in every filter, so each filter macro takes at most
-0.5 reads a cycle from lookups. A filter word write takes its macro for one
-cycle, in which no lookup enters the pipeline. The route banks are covered in
-section Bank load.
+A lookup reads one word in each filter. A filter macro takes at most 0.5 reads
+a cycle from lookups. A filter word write takes its macro for one cycle, in
+which no lookup enters the pipeline. The route banks are covered in section
+Bank load.
 
 Initialization
 ~~~~~~~~~~~~~~
 
-After reset three sweeps run at once. ``port_filter`` writes zero into the
-256 words of every filter, one word a cycle in all four macros together.
+After reset three sweeps run at once. ``port_filter`` writes zero into the 256
+words of each filter, one word a cycle in all four macros together.
 ``port_queue`` writes the 256 entries of the free list into the link RAM, one
-a cycle. The spine writes zero into the 64 rows of every bank. The longest
-sweep is 256 cycles, set by the 256-word macros. The buffer and the result
-RAM need no clearing, since every word is written before it is read. When
-both sweeps of a port have ended, it advertises its credits in ten messages
-and ``link_ready`` rises with the first, so ``link_ready`` rises at least 260
-cycles (4 reset flops and 256) after ``rst_n`` rises.
+a cycle. The spine writes zero into the 64 rows of each bank. The longest
+sweep is 256 cycles, set by the 256-word macros. The buffer and the result RAM
+need no clearing, since each word is written before it is read. When both
+sweeps of a port have ended, it advertises its credits in ten messages and
+``link_ready`` rises with the first, at least 260 cycles (4 reset flops and
+256) after ``rst_n`` rises.
 
 Bank load
 ---------
@@ -601,7 +600,7 @@ each sub-table sees 4 x 0.5 x 1.05 = 2.1 requests a cycle over its four
 banks, 2.1 / 4 = 52.5% of their rate, for random keys.
 
 In unit simulation of ``ipp_spine`` with random keys offered at 0.525 probes
-a cycle by every port, every probe was issued and each sub-table read 2.07 to
+a cycle by each port, all probes were issued and each sub-table read 2.07 to
 2.19 buckets a cycle. A probe took 6.24 cycles on average from the port's
 probe flop to its input flop (5 unloaded), and 6.85 with 5.2% retries, at
 most 26. A port's credits are then held about 9 + 1.85 = 10.9 cycles, which
@@ -610,10 +609,10 @@ offered every cycle, the spine served 0.636 probes a cycle to each port. That
 bounds the probes a lookup at 0.636 / 0.5 = 1.27 for line rate at 96 bytes.
 
 Lengths in slots at or above ``NUM_FILTERS`` have no filter. They are the
-shortest lengths and are probed last, so a lookup reaches an unfiltered slot
-only when no filtered slot hit. It then probes every unfiltered slot down to
-its hit. A lookup whose route is in the ``k``-th unfiltered slot takes ``k``
-probes, and one with no route (or the default route) takes one probe for
+shortest lengths and are probed last. A lookup reaches an unfiltered slot only
+when no filtered slot hit, and then probes the unfiltered slots in turn down
+to its hit. A lookup whose route is in the ``k``-th unfiltered slot takes
+``k`` probes, and one with no route (or the default route) takes one probe for
 each unfiltered slot, where filters alone would give it none. Each probe
 beyond the first adds two cycles in the spine.
 
@@ -635,7 +634,7 @@ Clocking and timing
 -------------------
 
 One clock, ``clk``, drives the whole group and is shared with the link layer
-and the arbiter, so nothing is asynchronous.
+and the arbiter. Nothing is asynchronous.
 
 .. list-table::
    :header-rows: 1
@@ -656,14 +655,14 @@ and the arbiter, so nothing is asynchronous.
      - from the mean clock arrival at the registers, minimum delays 0,
        driver ``BUFx4_ASAP7_75t_L``, load 5 fF
 
-The SRAM macros have only a typical timing view (clock to output 218 ps,
-setup and hold 50 ps), so they are timed with the 10% derate, and every
-figure that rests on them is an estimate. A path from an SRAM output has
-about 941 - 30 - 240 = 671 ps (estimate) for logic and the capture flop's
-setup, which is why an SRAM output feeds only a few levels of logic before a
-flop. Against a fast-corner flop output of about 30 ps, the 55 ps of derated
-hold (estimate) takes one or two hold buffers on each SRAM input, about 1,500
-inputs in a port and 2,100 in the spine.
+The SRAM macros have only a typical timing view (clock to output 218 ps, setup
+and hold 50 ps). They are timed with the 10% derate, and the figures that rest
+on them are estimates. A path from an SRAM output has about 941 - 30 - 240 =
+671 ps (estimate) for logic and the capture flop's setup, which is why an SRAM
+output feeds only a few levels of logic before a flop. Against a fast-corner
+flop output of about 30 ps, the 55 ps of derated hold (estimate) takes one or
+two hold buffers on each SRAM input, about 1,500 inputs in a port and 2,100 in
+the spine.
 
 The top's clock tree starts at the ``clk`` pin on the south edge under the
 spine. It drives the spine's flops and macros and the four partition clock
@@ -673,9 +672,9 @@ partition's insertion delay is taken from the routed partition's views, and
 the top balances its own flops against it. Insertion delays and skew are not
 yet measured.
 
-The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way,
-301 ps after uncertainty, so requests leave from flops beside the north pins
-and grants are captured there. The link budgets leave 531 ps and the
+The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way, 301
+ps after uncertainty. Requests therefore leave from flops beside the north
+pins, and grants are captured there. The link budgets leave 531 ps and the
 switch-core output 441 ps after uncertainty, which the partitions' own edge
 flops meet without top flops. No timing exception is planned. Any later one
 gets its written reason beside it in the constraints.
@@ -684,29 +683,29 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low. It passes two flops at the group pin
-and two more in each port and in the spine, so every unit enters reset four
-cycles after ``rst_n`` is sampled low and leaves it four cycles after
-``rst_n`` is sampled high, all in the same cycle. A reset clears every
-register to its reset value, empties the buffer and the queues, and loses
-every lookup, probe and command in flight. Registers that carry no control
-state (data paths) are not reset. The link layer and the arbiter are reset by
-the same ``rst_n``, so no credit, request or grant from before the reset
-survives it on either side. While the units are in reset and until
-initialization ends, ``link_ready``, ``link_credit_valid``, ``sw_valid`` and
-``arb_req_valid`` are low and grants are ignored. A packet that is leaving on
-``sw<i>`` when the reset takes effect is cut.
+and two more in each port and in the spine. All units enter reset four cycles
+after ``rst_n`` is sampled low and leaves it four cycles after ``rst_n`` is
+sampled high, all in the same cycle. A reset clears every register to its
+reset value, empties the buffer and the queues, and loses every lookup, probe
+and command in flight. Registers that carry no control state (data paths) are
+not reset. The link layer and the arbiter are reset by the same ``rst_n``, and
+no credit, request or grant from before the reset survives it on either side.
+While the units are in reset and until initialization ends, ``link_ready``,
+``link_credit_valid``, ``sw_valid`` and ``arb_req_valid`` are low and grants
+are ignored. A packet that is leaving on ``sw<i>`` when the reset takes effect
+is cut.
 
 ``rst_n`` must be low for at least 16 cycles. The first four pass the reset
-flops, and the internal reset then holds every unit for at least 12 cycles.
+flops, and the internal reset then holds all units for at least 12 cycles.
 Every stage that can hold a probe, a request or a grant (probe flops, spine
 contexts, boundary flops, probe credits) has a reset valid bit, and the ports
-and the spine leave reset together, so no probe launched before the reset
-returns after it. A reset that reached the spine before the ports would let a
+and the spine leave reset together. A probe launched before the reset cannot
+return after it. A reset that reached the spine before the ports would let a
 probe launched in the last cycles of the reset return a stale result. The 12
-cycles exceed the longest probe in the spine with one retry (7 cycles from
-the probe flop at edge 5 to the port's input flop at edge 12) and the two
-flops each way to the arbiter, so everything launched before the reset took
-effect has also left the data path flops while the reset is held.
+cycles exceed the longest probe in the spine with one retry (7 cycles from the
+probe flop at edge 5 to the port's input flop at edge 12) and the two flops
+each way to the arbiter. Whatever was launched before the reset took effect
+has also left the data path flops while the reset is held.
 
 After reset the three sweeps run for 256 cycles (section Initialization).
 No credit is advertised and ``link_ready`` stays low until both sweeps of the
@@ -718,22 +717,22 @@ Scan
 The group has full scan with eight chains in each partition and eight at the
 top, 40 in all. Chains 0 to 7 of the group pins are the top's, and chains
 ``8+8i`` to ``15+8i`` are port ``i``'s. Scan is inserted by the project's own
-script on the database, because the stock replacement fails on this kit.
-Each plain flop (``DFFHQNx1``) is swapped for ``SDFHx1`` after the floorplan,
-with its scan enable on ``scan_en``. After global placement the flops are
-stitched by location into eight chains a level, balanced within 10%. The
-scan flop has only an inverted output, so every stage of a chain inverts, and
-the shift simulation expects that. No scan flop has an asynchronous reset,
-which is one reason the design uses none.
+script on the database, because the stock replacement fails on this kit. Each
+plain flop (``DFFHQNx1``) is swapped for ``SDFHx1`` after the floorplan, with
+its scan enable on ``scan_en``. After global placement the flops are stitched
+by location into eight chains a level, balanced within 10%. The scan flop has
+only an inverted output. Each stage of a chain inverts, and the shift
+simulation expects that. No scan flop has an asynchronous reset, which is one
+reason the design uses none.
 
-Large register banks with an enable sit behind ``clock_gate``, an
-integrated clock gate whose test enable is tied to ``scan_en``, so every
-gated register shifts. The SRAM wrappers hold each chip enable off while
-``scan_en`` is high, so shifting never writes a macro. In the RTL the scan
-outputs are tied to 0 and the ports stand in the netlist from the start, so
-the RTL and the partition's abstract agree. In shift mode the scan ports have
-2.0 ns in and out at 200 MHz. The chains stay within their level, so no
-chain crosses a partition edge.
+Large register banks with an enable sit behind ``clock_gate``, an integrated
+clock gate whose test enable is tied to ``scan_en``, and gated registers shift
+with the rest. The SRAM wrappers hold each chip enable off while ``scan_en``
+is high, to avoid writing a macro during shift. In the RTL the scan outputs
+are tied to 0. The ports stand in the netlist from the start, and the RTL and
+the partition's abstract agree. In shift mode the scan ports have 2.0 ns in
+and out at 200 MHz. The chains stay within their level and do not cross a
+partition edge.
 
 Floorplan
 ---------
@@ -803,21 +802,21 @@ Strips and grid
 ~~~~~~~~~~~~~~~
 
 West to east the group holds ``u_port0`` (R0), ``u_port1`` (R0), the spine,
-``u_port2`` (MY) and ``u_port3`` (MY), each a full-height strip, with
-channels of 10 um at most. The east pair is the same abstract mirrored about
-the spine, so one netlist and one abstract serve both orientations. Mirroring
-moves every x coordinate, so the port's width and its pin offsets lie on the
-0.432 um grid, the least common multiple of the site width (0.054 um, 8
-sites) and the pitches of the vertical layers M1 and M3 (0.036 um, 12
-tracks) and M5 (0.048 um, 9 tracks). 126.144 um is 292 steps of that grid,
-so both orientations land on the site and on every vertical track.
+``u_port2`` (MY) and ``u_port3`` (MY), each a full-height strip, with channels
+of 10 um at most. The east pair is the same abstract mirrored about the spine,
+and one netlist and one abstract serve both orientations. Mirroring moves the
+x coordinates, and the port's width and its pin offsets therefore lie on the
+0.432 um grid, the least common multiple of the site width (0.054 um, 8 sites)
+and the pitches of the vertical layers M1 and M3 (0.036 um, 12 tracks) and M5
+(0.048 um, 9 tracks). 126.144 um is 292 steps of that grid, so both
+orientations land on the site and on all vertical tracks.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The port's macros are placed from the data flow, with R0 as drawn (the
-spine-facing edge east). Every macro of the kit has its pins on its west edge
-on M4 and blocks M1 to M4, so M5 passes over it.
+spine-facing edge east). The kit's macros have their pins on their west edge
+on M4 and block M1 to M4, so M5 passes over it.
 
 - South band. The link pins, ``port_rx``, ``port_parse`` and the four filter
   macros (42 um high), which the key reaches two cycles after the pins.
@@ -838,11 +837,11 @@ buffer column takes 66.9 um of the 126.144 um width, which leaves 59.3 um for
 the pin channels, halos and the east column.
 
 In the spine, sub-table A stands in a west column mirrored (MY) and B in an
-east column (R0), so every bank's pins face a central channel that holds the
-compares and the crossbars. Each column is 4 x 46.8 = 187.2 um high and 33.25
-um wide, which leaves 104 - 66.5 = 37.5 um for the channel and 93.8 um of
-height at the ends. The configuration engine and the boundary flops stand at
-the north end under the arbiter pins.
+east column (R0), and the pins of all eight banks face a central channel that
+holds the compares and the crossbars. Each column is 4 x 46.8 = 187.2 um high
+and 33.25 um wide, which leaves 104 - 66.5 = 37.5 um for the channel and 93.8
+um of height at the ends. The configuration engine and the boundary flops
+stand at the north end under the arbiter pins.
 
 Pins
 ~~~~
@@ -908,29 +907,29 @@ their drops add.
    * - ``ipp_port``
      - 0.5%
      - 3.5 mV
-     - from the top's via landings to every cell and macro
+     - from the top's via landings to each cell and macro
    * - ``ipp_group``
      - 2.5%
      - 17.5 mV
      - from the feed points to the landings and to the spine's cells
 
-The partition's IR run is fed at the top's landing points, not along its
-whole pins, so the drop along the M5 pins between two landings is counted in
-the partition's share. The top's run is fed at points that model the
-router's bump array, VDD and VSS each on a 50 um grid on M9, the two grids
-offset by 25 um. Over 649 x 282 um that is about 75 points a rail.
+The partition's IR run is fed at the top's landing points, not along its whole
+pins. The drop along the M5 pins between two landings is then counted in the
+partition's share. The top's run is fed at points that model the router's bump
+array, VDD and VSS each on a 50 um grid on M9, the two grids offset by 25 um.
+Over 649 x 282 um that is about 75 points a rail.
 
-Macro power is taken as 3 mW for each 64x256 and 256x128, 2 mW for each
-256x64 and 1 mW for the rest. A port's macros draw 8 x 3 + 4 x 2 + 2 x 1 =
-34 mW, the spine's 24 mW and the group's 4 x 34 + 24 = 160 mW. The cells'
-power comes from the workload's activity and is not yet measured. Every IR
-figure rests on these macro powers and is an estimate.
+Macro power is taken as 3 mW for each 64x256 and 256x128, 2 mW for each 256x64
+and 1 mW for the rest. A port's macros draw 8 x 3 + 4 x 2 + 2 x 1 = 34 mW, the
+spine's 24 mW and the group's 4 x 34 + 24 = 160 mW. The cells' power comes
+from the workload's activity and is not yet measured. The IR figures rest on
+these macro powers and are estimates.
 
 Partition port budgets
 ----------------------
 
 The link, ``sw`` and scan ports of ``ipp_port`` reach a group pin over a stub
-under 1 um long, so they keep the group's budgets unchanged (link 380 in and
+under 1 um long and keep the group's budgets unchanged (link 380 in and
 out, ``sw`` 470 out, scan 2,000 in shift and 380 in ``func``). The
 spine-facing ports (``probe_*``, ``cfg_*``, ``arb_*``, ``rst_n``) run from a
 flop on one side of the group to a flop on the other in one cycle. The path
@@ -978,13 +977,13 @@ M6 route about 80 ps per 150 um, and ``SDFHx1`` setup 30 ps.
      - input delay 600
 
 - The output delay of 740 ps is 941 - 30 - 50 - 110 less 11 ps of margin.
-  The partition must therefore launch every spine-facing output from a flop
+  The partition must therefore launch each spine-facing output from a flop
   within about 150 um of its pin.
 - The input delay of 600 ps leaves the partition 941 - 600 - 30 = 311 ps
   after its pin, for the wire to the input flop, its setup and a few gates of
   decode (the port match of ``cfg_wr``, for example).
 - The top needs about 240 ps of the 740 on outputs and about 270 of the 600
-  on inputs, so flat timing has at least 300 ps to spare on each crossing.
+  on inputs, and flat timing has at least 300 ps to spare on each crossing.
 - ``rst_n`` comes from the group's reset flops and takes the input budget.
   ``scan_en`` takes the input budget in ``func``, where it is held low, and
   2,300 ps in shift (the group's 2,000 and up to 300 for its route from the
@@ -1008,11 +1007,10 @@ Commands are handled in this order.
 - The spine takes commands from the four ports in turn and executes one at a
   time. The order between ports is free.
 - The spine answers a command only after its writes are done and sent on
-  ``cfg_wr``, so by the time a command's response leaves, every later
-  lookup sees its effect.
+  ``cfg_wr``. Once a command's response has left, later lookups see its effect.
 - A route entry Set is a read-modify-write of its bucket. A probe granted the
   bank before the write sees the old bucket, and one granted after sees the
-  new. Every port's cache is cleared once the bank write is done.
+  new. The caches of all ports are cleared once the bank write is done.
 - A filter word write takes the filter macro for one cycle. Lookups that
   read the word later see the new word. Lookups in flight keep the bit they
   read and their results are not cached.
@@ -1024,25 +1022,24 @@ Software keeps routing correct during traffic by this order.
 
 - A route's filter bits and its entry are both written before the route is
   relied on. A filter hit without the entry only costs a probe, and an entry
-  without its filter bits is not found yet, so neither state routes a packet
+  without its filter bits is not found yet. Neither state routes a packet
   wrongly.
-- A route moved to its other bucket is written there before it is cleared
-  from the first. While it stands in both, both carry the same result, and A
-  wins.
-- A filter is filled with ones before its slot's length changes, and
-  rewritten for the new length after. While it holds ones every lookup
-  probes that slot, which is correct but costs a probe.
+- A route moved to its other bucket is written there before it is cleared from
+  the first. While it stands in both, both carry the same result, and A wins.
+- A filter is filled with ones before its slot's length changes, and rewritten
+  for the new length after. While it holds ones every lookup probes that slot,
+  which is correct but costs a probe.
 
 Verification
 ------------
 
 The self-checking testbench of ``ipp_group`` is written from this
 specification and the interface note by engineers who do not write the RTL,
-against a transaction-level reference model (``tb/ipp_model_pkg.sv``). It
-runs under Verilator, checks every packet leaving on ``sw`` (bytes, ``sop``,
-``eop``, ``mty``, order per port and mapped VL), every drop through the
-counters read by Get, every response, the credits (the link-layer model never
-goes negative and gets every credit back when the group is idle) and the
+against a transaction-level reference model (``tb/ipp_model_pkg.sv``). It runs
+under Verilator, checks each packet leaving on ``sw`` (bytes, ``sop``,
+``eop``, ``mty``, order per port and mapped VL), each drop through the
+counters read by Get, each response, the credits (the link-layer model never
+goes negative and gets all credits back when the group is idle) and the
 requests (at most 12 outstanding, destination, VL and beats). Gate-level
 simulation runs the same testbench on the netlists from random start states,
 so no output is judged before reset and initialization have ended. All runs
@@ -1065,17 +1062,42 @@ together stay under 40 s.
      - One packet at a time, lookups with no retry and with one forced false
        positive
      - ``lookup_latency_cycles``, ``grant_to_data_cycles``
-   * - further runs
-     - Line rate at 3, 5 and mixed beats and at 4 KB, ``link_valid`` gaps
-       inside long packets, one output blocked for 2,000 cycles while the
-       other VLs and VL 15 flow, four blocked VLs, heavy flows on one bank,
-       an ``SL2VL`` write with packets queued, credits returned on the
-       arrival VL, a VL of 17-cell packets with the others blocked, six
-       lengths on four filters, the cache after a longer route is added,
-       VL 15 under full load with response CRCs checked, Get and Set of
-       every space, every drop and its counter, reset alone, in mid-traffic
-       and at 16 cycles with probes in flight, and a packet in the first
-       cycle after initialization
+   * - ``line_rate``
+     - 3-beat, 5-beat, mixed and 4 KB packets at line rate, ``link_ready``
+       high throughout and no beat lost
+     - ``grant_to_data_cycles``
+   * - ``link_gaps``
+     - ``link_valid`` gaps inside long packets
+     - ``grant_to_data_cycles``
+   * - ``blocked_output``
+     - One destination blocked for 2,000 cycles while the other VLs and
+       VL 15 flow
+     - ``grant_to_data_cycles``
+   * - ``blocked_vls``
+     - Four blocked VLs while VL 4 to 7 and VL 15 flow, and a VL of packets
+       of 17 cells or fewer beside seven VLs blocked with 4 KB packets
+     - ``grant_to_data_cycles``
+   * - ``bank_flows``
+     - Three and four heavy flows on one bank, lookup rate
+     - ``grant_to_data_cycles``
+   * - ``sl2vl_change``
+     - ``SL2VL`` rewritten with packets queued, every SL mapped away from
+       its arrival VL
+     - ``grant_to_data_cycles``
+   * - ``management_load``
+     - VL 15 commands under full data load, responses and their CRCs
+     - ``grant_to_data_cycles``
+   * - ``config_and_drops``
+     - Get and Set of every space and status, dropped commands, every drop
+       reason with its counter, the default route
+     - ``grant_to_data_cycles``
+   * - ``reset``
+     - Reset of 16 cycles with probes in flight, in mid-traffic and while
+       routes load, and a packet in the first cycle after initialization
+     - ``grant_to_data_cycles``
+   * - ``lengths_and_cache``
+     - Six enabled lengths on four filters, and longer routes added for the
+       key of a steady flow
      - ``grant_to_data_cycles``
 
 ``lookups_per_kcycle`` counts the slowest port's lookup starts per 1,000
@@ -1088,7 +1110,7 @@ The runs and what each covers are listed against the review's findings in the
 design review table.
 
 The project's own scripts cover what the sign-off command does not: a shift
-simulation through every chain, a four-state simulation in which no control
+simulation through each chain, a four-state simulation in which no control
 output is unknown after reset, flat timing over both levels with each copy's
 parasitics, and the floorplan targets (utilization, channels, SLVT share,
 clock-gating share, pin sides, macro orientation).
@@ -1107,4 +1129,5 @@ Open points
   interface note allows such a gap and a later first beat, or the buffer
   needs spare bandwidth, and this is not yet decided.
 - Insertion delay, skew, cell counts, utilization after placement, IR drop
-  and every bench figure are not yet measured.
+  and the bench figures are not yet measured.
+
