@@ -81,6 +81,7 @@ module ipp_port #(
   // SPINE INPUT FLOPS
   logic         rsp_valid;
   logic [4:0]   rsp_tag;
+  logic [31:0]  rsp_select;
   logic         rsp_hit;
   logic [15:0]  rsp_dlid;
   logic [5:0]   rsp_dest;
@@ -93,6 +94,7 @@ module ipp_port #(
   logic [15:0]  write_addr;
   logic [63:0]  write_data;
   logic         write_clk;
+  logic [5:0]   port_id;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -108,6 +110,7 @@ module ipp_port #(
 
   always_ff @(posedge clk) begin
     rsp_tag <= probe_rsp_tag;
+    rsp_select <= 32'd1 << probe_rsp_tag;
     rsp_hit <= probe_rsp_hit;
     rsp_dlid <= probe_rsp_dlid;
     rsp_dest <= probe_rsp_dest;
@@ -137,6 +140,9 @@ module ipp_port #(
     write_addr <= cfg_wr_addr;
     write_data <= cfg_wr_data;
   end
+
+  always_ff @(posedge clk)
+    port_id <= cfg_port_id;
 
   // RECEIVE AND PARSE
   logic         link_open;
@@ -233,7 +239,7 @@ module ipp_port #(
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .cfg_port_id     (cfg_port_id),
+    .cfg_port_id     (port_id),
     .count_rx        (count_rx),
     .count_tx        (count_tx),
     .drop_valid      (drop_valid),
@@ -273,6 +279,7 @@ module ipp_port #(
   logic         lookup_init_done;
   logic         lookup_valid;
   logic [63:0]  lookup_key;
+  logic [63:0]  stage_key;
   logic [7:0]   stage_cand;
   logic [55:0]  stage_len;
   logic [63:0]  stage_idx_a;
@@ -303,6 +310,7 @@ module ipp_port #(
     .filter_write_addr  (write_addr[10:0]),
     .filter_write_data  (write_data),
     .init_done          (lookup_init_done),
+    .stage_key          (stage_key),
     .stage_cand         (stage_cand),
     .stage_len          (stage_len),
     .stage_idx_a        (stage_idx_a),
@@ -329,6 +337,7 @@ module ipp_port #(
     .default_dlid       (default_dlid),
     .lookup_valid       (lookup_valid),
     .lookup_key         (lookup_key),
+    .stage_key          (stage_key),
     .stage_cand         (stage_cand),
     .stage_len          (stage_len),
     .stage_idx_a        (stage_idx_a),
@@ -342,6 +351,7 @@ module ipp_port #(
     .probe_req_idx_b    (probe_idx_b),
     .probe_rsp_valid    (rsp_valid),
     .probe_rsp_tag      (rsp_tag),
+    .probe_rsp_select   (rsp_select),
     .probe_rsp_hit      (rsp_hit),
     .probe_rsp_dlid     (rsp_dlid),
     .probe_rsp_dest     (rsp_dest)
@@ -396,9 +406,13 @@ module ipp_port #(
   logic [7:0]   candidate_bypass;
   logic [39:0]  candidate_tag;
   logic [55:0]  candidate_beats;
-  logic         take_valid;
-  logic [2:0]   take_vl;
-  logic         result_read_ok;
+  logic [4:0]   bypass_tag;
+  logic [6:0]   bypass_beats;
+  logic [7:0]   take_onehot;
+  logic         take_read;
+  logic [4:0]   read_tag;
+  logic         result_busy;
+  logic         result_valid;
   logic [15:0]  result_dlid;
   logic [5:0]   result_dest;
   logic [4:0]   record_tag;
@@ -465,9 +479,13 @@ module ipp_port #(
     .candidate_bypass    (candidate_bypass),
     .candidate_tag       (candidate_tag),
     .candidate_beats     (candidate_beats),
-    .take_valid          (take_valid),
-    .take_vl             (take_vl),
-    .result_read_ok      (result_read_ok),
+    .bypass_tag          (bypass_tag),
+    .bypass_beats        (bypass_beats),
+    .take_onehot         (take_onehot),
+    .take_read           (take_read),
+    .read_tag            (read_tag),
+    .result_busy         (result_busy),
+    .result_valid        (result_valid),
     .result_dlid         (result_dlid),
     .result_dest         (result_dest),
     .record_tag          (record_tag),
@@ -528,9 +546,13 @@ module ipp_port #(
     .candidate_bypass  (candidate_bypass),
     .candidate_tag     (candidate_tag),
     .candidate_beats   (candidate_beats),
-    .take_valid        (take_valid),
-    .take_vl           (take_vl),
-    .result_read_ok    (result_read_ok),
+    .bypass_tag        (bypass_tag),
+    .bypass_beats      (bypass_beats),
+    .take_onehot       (take_onehot),
+    .take_read         (take_read),
+    .read_tag          (read_tag),
+    .result_busy       (result_busy),
+    .result_valid      (result_valid),
     .result_dlid       (result_dlid),
     .result_dest       (result_dest),
     .record_tag        (record_tag),

@@ -89,40 +89,46 @@ module port_config #(
   assign reg_port_id = cfg_port_id;
 
   // COUNTERS
-  logic [31:0] rx_packets;
-  logic [31:0] tx_packets;
-  logic [31:0] drop_no_grh;
-  logic [31:0] drop_hop_limit;
-  logic [31:0] drop_no_route;
-  logic [31:0] drop_bad_vl;
-  logic [31:0] drop_vl15;
-  logic        command_drop;
+  // Events are counted one cycle after they occur. Each counter is split into
+  // bytes whose carries come from all-ones flags, to keep the increment shallow.
+  localparam int COUNTERS = 7;
+
+  logic [COUNTERS-1:0] count_event;
+  logic [31:0]         counter [COUNTERS];
+  logic                command_drop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rx_packets <= 32'd0;
-      tx_packets <= 32'd0;
-      drop_no_grh <= 32'd0;
-      drop_hop_limit <= 32'd0;
-      drop_no_route <= 32'd0;
-      drop_bad_vl <= 32'd0;
-      drop_vl15 <= 32'd0;
-    end else begin
-      if (count_rx)
-        rx_packets <= rx_packets + 32'd1;
-      if (count_tx)
-        tx_packets <= tx_packets + 32'd1;
-      if (drop_valid && drop_reason == 2'd0)
-        drop_no_grh <= drop_no_grh + 32'd1;
-      if (drop_valid && drop_reason == 2'd1)
-        drop_hop_limit <= drop_hop_limit + 32'd1;
-      if (drop_valid && drop_reason == 2'd2)
-        drop_no_route <= drop_no_route + 32'd1;
-      if (drop_valid && drop_reason == 2'd3)
-        drop_bad_vl <= drop_bad_vl + 32'd1;
-      if (command_drop)
-        drop_vl15 <= drop_vl15 + 32'd1;
+    if (!rst_n)
+      count_event <= '0;
+    else
+      count_event <= {command_drop,
+                      drop_valid & (drop_reason == 2'd3),
+                      drop_valid & (drop_reason == 2'd2),
+                      drop_valid & (drop_reason == 2'd1),
+                      drop_valid & (drop_reason == 2'd0),
+                      count_tx,
+                      count_rx};
+  end
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic [31:0] value;
+    logic [3:0]  carry;
+
+    assign carry[0] = count_event[c];
+    for (genvar b = 0; b < 3; b++) begin : g_carry
+      assign carry[b+1] = carry[b] & (&value[8*b +: 8]);
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        value <= 32'd0;
+      else
+        for (int b = 0; b < 4; b++)
+          if (carry[b])
+            value[8*b +: 8] <= value[8*b +: 8] + 8'd1;
+    end
+
+    assign counter[c] = value;
   end
 
   // COMMAND CHECK
@@ -180,7 +186,7 @@ module port_config #(
   logic         entry_set [2];
   logic [3:0]   entry_sl [2];
   logic [15:0]  entry_slid [2];
-  logic [191:0] entry_bth [2];
+  logic [175:0] entry_bth [2];
   logic [143:0] entry_tail [2];
   logic [127:0] entry_data [2];
 
@@ -209,7 +215,7 @@ module port_config #(
     logic         set;
     logic [3:0]   sl;
     logic [15:0]  slid;
-    logic [191:0] bth;
+    logic [175:0] bth;
     logic [143:0] tail;
     logic [127:0] data;
 
@@ -227,7 +233,7 @@ module port_config #(
       set <= cmd_set;
       sl <= cmd_sl;
       slid <= cmd_header[591:576];
-      bth <= cmd_header[575:384];
+      bth <= {cmd_header[575:408], cmd_header[399:392]};
       tail <= cmd_header[367:224];
       data <= cmd_header[127:0];
     end
@@ -285,13 +291,13 @@ module port_config #(
       8'h02: register_value = reg_prefix_len;
       8'h03: register_value = {31'd0, default_valid, 10'd0, default_dest, default_dlid};
       8'h04: register_value = {58'd0, cfg_port_id};
-      8'h10: register_value = {32'd0, rx_packets};
-      8'h11: register_value = {32'd0, tx_packets};
-      8'h12: register_value = {32'd0, drop_no_grh};
-      8'h13: register_value = {32'd0, drop_hop_limit};
-      8'h14: register_value = {32'd0, drop_no_route};
-      8'h15: register_value = {32'd0, drop_bad_vl};
-      8'h16: register_value = {32'd0, drop_vl15};
+      8'h10: register_value = {32'd0, counter[0]};
+      8'h11: register_value = {32'd0, counter[1]};
+      8'h12: register_value = {32'd0, counter[2]};
+      8'h13: register_value = {32'd0, counter[3]};
+      8'h14: register_value = {32'd0, counter[4]};
+      8'h15: register_value = {32'd0, counter[5]};
+      8'h16: register_value = {32'd0, counter[6]};
       default: register_value = 64'd0;
     endcase
   end
@@ -316,7 +322,7 @@ module port_config #(
   logic [3:0]   slot_sl;
   logic [15:0]  slot_slid;
   logic [15:0]  slot_lid;
-  logic [183:0] slot_bth;
+  logic [175:0] slot_bth;
   logic [1:0]   slot_status;
   logic [143:0] slot_tail;
   logic [127:0] slot_data;
@@ -333,7 +339,7 @@ module port_config #(
     slot_sl <= entry_sl[fifo_head];
     slot_slid <= entry_slid[fifo_head];
     slot_lid <= reg_port_lid;
-    slot_bth <= entry_bth[fifo_head][191:8];
+    slot_bth <= entry_bth[fifo_head];
     slot_status <= fill_status;
     slot_tail <= head_tail;
     slot_data <= fill_data;
@@ -341,7 +347,7 @@ module port_config #(
 
   // Bytes 0 to 79 of the response. Every later byte up to the ICRC is zero.
   assign response_head = {8'hF0, slot_sl, 4'b0010, slot_slid, 16'd72, slot_lid,
-                          slot_bth, 8'h81, 14'd0, slot_status, slot_tail, 96'd0, slot_data};
+                          slot_bth[175:8], 8'h0A, slot_bth[7:0], 8'h81, 14'd0, slot_status, slot_tail, 96'd0, slot_data};
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -38,9 +38,13 @@ module port_egress (
   input  logic [7:0]   candidate_bypass,
   input  logic [39:0]  candidate_tag,
   input  logic [55:0]  candidate_beats,
-  output logic         take_valid,
-  output logic [2:0]   take_vl,
-  input  logic         result_read_ok,
+  input  logic [4:0]   bypass_tag,
+  input  logic [6:0]   bypass_beats,
+  output logic [7:0]   take_onehot,
+  output logic         take_read,
+  output logic [4:0]   read_tag,
+  input  logic         result_busy,
+  input  logic         result_valid,
   input  logic [15:0]  result_dlid,
   input  logic [5:0]   result_dest,
 
@@ -81,110 +85,201 @@ module port_egress (
 
   // REQUESTS
   logic [2:0]  outstanding [8];
+  logic [7:0]  has_outstanding;
+  logic [7:0]  has_shared;
   logic        resp_requested;
-  logic [2:0]  shared_used;
+  logic [1:0]  shared_used;
   logic [7:0]  can_request;
-  logic [7:0]  eligible;
-  logic [2:0]  rr_pointer;
+  logic        shared_room;
+  logic [7:0]  take_last;
+  logic [7:0]  nonzero;
+  logic [7:0]  read_open;
+  logic [7:0]  eligible_bypass;
+  logic [7:0]  eligible_normal;
+  logic [1:0]  shared_next;
+  logic        take_valid;
+  logic        take_normal;
+  logic [2:0]  bypass_vl;
+  logic [7:0]  rr_mask;
+  logic [7:0]  upper;
+  logic [7:0]  pick_normal;
+  logic [7:0]  take;
   logic        launch_resp;
   logic        take_bypass;
   logic [4:0]  take_tag;
   logic [6:0]  take_beats;
-  logic        pending_valid;
   logic [2:0]  pending_vl;
   logic [4:0]  pending_tag;
   logic [6:0]  pending_beats;
+  logic [15:0] done_dlid;
+  logic [5:0]  done_dest;
   logic        grant_pop;
   logic [2:0]  grant_vl;
   logic        fifo_push;
   logic [2:0]  fifo_push_vl;
   logic [20:0] fifo_push_data;
 
-  always_comb begin
-    shared_used = 3'd0;
-    for (int v = 0; v < 8; v++) begin
-      if (outstanding[v] > 3'd1)
-        shared_used = shared_used + outstanding[v] - 3'd1;
-    end
+  // The decision sees only flops. A bypass candidate had its lookup done in
+  // the previous cycle, and its route, tag and beats come from copies made
+  // then. Only one VL can hold a bypass. Other candidates read the result
+  // RAM in the cycle after the decision and leave two cycles later, one read
+  // at a time. A bypass waits while a read of its own VL is open, to keep
+  // the order of the VL.
+  always_ff @(posedge clk) begin
+    done_dlid <= lk_done_dlid;
+    done_dest <= lk_done_dest;
   end
 
   for (genvar v = 0; v < 8; v++) begin : g_eligible
-    assign can_request[v] = (outstanding[v] == 3'd0) | (shared_used < 3'(SHARED_REQUESTS));
-    assign eligible[v] = candidate_valid[v] & can_request[v] &
-                         (candidate_bypass[v] ? ~pending_valid : result_read_ok);
+    assign has_outstanding[v] = nonzero[v] | take_last[v];
+    assign has_shared[v] = (outstanding[v] > 3'd1);
+    assign can_request[v] = ~has_outstanding[v] | shared_room;
+    assign eligible_bypass[v] = candidate_bypass[v] & can_request[v] & ~read_open[v];
+    assign eligible_normal[v] = candidate_valid[v] & can_request[v];
   end
 
-  assign launch_resp = resp_pending & ~resp_requested & ~pending_valid;
+  assign launch_resp = resp_pending & ~resp_requested & ~result_valid;
 
-  // round robin over the data VLs, after the response
+  function automatic logic [7:0] first_one(input logic [7:0] bits);
+    for (int i = 0; i < 8; i++)
+      first_one[i] = bits[i] & ((bits & 8'((1 << i) - 1)) == 8'd0);
+  endfunction
+
+  function automatic logic [7:0] above(input logic [7:0] one_hot);
+    for (int i = 0; i < 8; i++)
+      above[i] = ((one_hot & 8'((1 << i) - 1)) != 8'd0);
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] one_hot);
+    encode = 3'd0;
+    for (int i = 0; i < 8; i++)
+      encode = encode | (one_hot[i] ? 3'(i) : 3'd0);
+  endfunction
+
+  // The response goes first, then the lookup done in the previous cycle,
+  // then round robin over the other VLs. A bypass comes at most every other
+  // cycle over time, so the others are never starved. The round robin mask
+  // follows the decision one cycle late.
+  assign upper = eligible_normal & rr_mask;
+  assign pick_normal = (upper != 8'd0) ? first_one(upper) : first_one(eligible_normal);
+  assign take_bypass = ~launch_resp & ~result_valid & (eligible_bypass != 8'd0);
+  assign take_normal = ~launch_resp & ~take_bypass & ~result_busy & (eligible_normal != 8'd0);
+  assign take_valid = take_bypass | take_normal;
+  assign take = take_bypass ? eligible_bypass : (take_normal ? pick_normal : 8'd0);
+  assign take_onehot = take;
+  assign take_read = take_normal;
+  assign read_tag = pending_tag;
+  assign bypass_vl = encode(eligible_bypass);
+
   always_comb begin
-    take_valid = 1'b0;
-    take_vl = 3'd0;
-    for (int k = 7; k >= 0; k--) begin
-      logic [2:0] index;
-      index = rr_pointer + 3'(k);
-      if (eligible[index] & ~launch_resp) begin
-        take_valid = 1'b1;
-        take_vl = index;
-      end
+    take_tag = 5'd0;
+    take_beats = 7'd0;
+    for (int v = 0; v < 8; v++) begin
+      take_tag = take_tag | (pick_normal[v] ? candidate_tag[5*v +: 5] : 5'd0);
+      take_beats = take_beats | (pick_normal[v] ? candidate_beats[7*v +: 7] : 7'd0);
     end
   end
 
-  assign take_bypass = candidate_bypass[take_vl];
-  assign take_tag = candidate_tag[5*take_vl +: 5];
-  assign take_beats = candidate_beats[7*take_vl +: 7];
-
-  // A bypass request leaves one cycle after the decision. A request whose
-  // result is read from the RAM leaves one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arb_req_valid <= 1'b0;
-      pending_valid <= 1'b0;
-      rr_pointer <= 3'd0;
+      rr_mask <= 8'hFF;
     end else begin
-      arb_req_valid <= launch_resp | (take_valid & take_bypass) | pending_valid;
-      pending_valid <= take_valid & ~take_bypass;
-      if (take_valid)
-        rr_pointer <= take_vl + 3'd1;
+      arb_req_valid <= launch_resp | take_bypass | result_valid;
+      if (take_last != 8'd0)
+        rr_mask <= above(take_last);
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_vl <= take_vl;
-    pending_tag <= take_tag;
-    pending_beats <= take_beats;
+    if (take_normal) begin
+      pending_vl <= encode(pick_normal);
+      pending_tag <= take_tag;
+      pending_beats <= take_beats;
+    end
     if (launch_resp) begin
       arb_req_dest <= reg_port_id;
       arb_req_vl <= 4'd15;
       arb_req_beats <= 7'd5;
-    end else if (take_valid & take_bypass) begin
-      arb_req_dest <= lk_done_dest;
-      arb_req_vl <= {1'b0, take_vl};
-      arb_req_beats <= take_beats;
-    end else begin
+    end else if (result_valid) begin
       arb_req_dest <= result_dest;
       arb_req_vl <= {1'b0, pending_vl};
       arb_req_beats <= pending_beats;
+    end else begin
+      arb_req_dest <= done_dest;
+      arb_req_vl <= {1'b0, bypass_vl};
+      arb_req_beats <= bypass_beats;
     end
   end
 
-  assign fifo_push = (take_valid & take_bypass) | pending_valid;
-  assign fifo_push_vl = pending_valid ? pending_vl : take_vl;
-  assign fifo_push_data = pending_valid ? {pending_tag, result_dlid} : {take_tag, lk_done_dlid};
+  // The order entry is written one cycle after the request leaves, which is
+  // still before any grant for it can reach the grant input flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fifo_push <= 1'b0;
+    else
+      fifo_push <= take_bypass | result_valid;
+  end
 
-  // outstanding requests
+  always_ff @(posedge clk) begin
+    fifo_push_vl <= result_valid ? pending_vl : bypass_vl;
+    fifo_push_data <= result_valid ? {pending_tag, result_dlid} : {bypass_tag, done_dlid};
+  end
+
+  // Outstanding requests, and how many of them use the shared three. The
+  // counters take a decision one cycle late, from take_last. The registered
+  // room check counts a decision of the previous cycle as shared, which can
+  // hold a VL back for one cycle but never lets more than three through.
+  logic shared_pending;
+  logic take_same;
+  logic shared_up;
+  logic shared_down;
+
+  assign shared_pending = ((take_last & nonzero) != 8'd0);
+  assign shared_next = shared_used + 2'(shared_up) - 2'(shared_down);
+  assign take_same = grant_pop & take_last[grant_vl];
+  assign shared_up = shared_pending & ~take_same;
+  assign shared_down = grant_pop & has_shared[grant_vl] & ~take_same;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_last <= 8'd0;
+      read_open <= 8'd0;
+    end else begin
+      take_last <= take;
+      if (take_valid & ~take_bypass)
+        read_open <= take;
+      else if (result_valid)
+        read_open <= 8'd0;
+    end
+  end
+
   for (genvar v = 0; v < 8; v++) begin : g_outstanding
-    logic up;
-    logic down;
+    logic       down;
+    logic [2:0] count;
 
-    assign up = take_valid & (take_vl == 3'(v));
     assign down = grant_pop & (grant_vl == 3'(v));
+    assign count = outstanding[v] + 3'(take_last[v]) - 3'(down);
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         outstanding[v] <= 3'd0;
-      else
-        outstanding[v] <= outstanding[v] + 3'(up) - 3'(down);
+        nonzero[v] <= 1'b0;
+      end else begin
+        outstanding[v] <= count;
+        nonzero[v] <= (count != 3'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shared_used <= 2'd0;
+      shared_room <= 1'b1;
+    end else begin
+      shared_used <= shared_next;
+      shared_room <= (shared_next != 2'(SHARED_REQUESTS)) &
+                     ~(take_valid & (shared_next == 2'(SHARED_REQUESTS - 1)));
     end
   end
 
@@ -240,7 +335,7 @@ module port_egress (
 
   assign grant_vl = gnt_vl[2:0];
   assign grant_resp = (gnt_vl == 4'd15);
-  assign grant_pop = gnt_valid & ~gnt_vl[3] & (outstanding[grant_vl] != 3'd0);
+  assign grant_pop = gnt_valid & ~gnt_vl[3] & nonzero[grant_vl];
   assign grant_accept = grant_pop | (gnt_valid & grant_resp & resp_requested);
   assign grant_entry = order_entry[grant_vl][order_read[grant_vl]];
   assign record_tag = grant_entry[20:16];
@@ -270,7 +365,8 @@ module port_egress (
   logic [4:0]  rd_tag;
   logic [2:0]  rd_vl;
   logic [15:0] rd_dlid;
-  logic [6:0]  rd_beats;
+  logic [6:0]  rd_left;       // beats still to read, this one included
+  logic        rd_last;
   logic [5:0]  rd_mty;
   logic        rd_lone;
   logic [6:0]  rd_beat;
@@ -302,7 +398,7 @@ module port_egress (
   logic        load_grant;
   logic        load_hold;
 
-  assign last_beat = (rd_beat == rd_beats - 7'd1);
+  assign last_beat = rd_last;
   assign lone_now = last_beat & ~rd_beat[0];
   assign rd_half = lone_now ? rd_lone : rd_beat[0];
   assign issue = rd_active & (rd_resp | ~rd_block[rd_half]);
@@ -310,7 +406,10 @@ module port_egress (
   assign rd_cell = rd_cell_reg;
   assign resp_beat_req = issue & rd_resp;
   assign resp_beat_index = rd_beat[2:0];
-  assign chain_rd_valid = rd_valid & ~rd_beat[0] & ((rd_beat + 7'd2) < rd_beats);
+  // The next cell is read at every even beat with cells after it, also in
+  // a cycle in which the beat itself waits, so the link RAM slot does not
+  // depend on the buffer halves.
+  assign chain_rd_valid = rd_active & ~rd_resp & ~rd_beat[0] & (rd_left > 7'd2);
   assign chain_rd_cell = rd_cell_reg;
   assign cell_end = rd_valid & (rd_beat[0] | last_beat);
   assign rd_finish = issue & last_beat;
@@ -390,10 +489,13 @@ module port_egress (
     if (chain_pending)
       next_cell_reg <= chain_rd_next;
     if (load_hold | load_grant) begin
-      {rd_resp, rd_tag, rd_vl, rd_dlid, rd_cell_reg, rd_beats, rd_mty, rd_lone} <= load_context;
+      {rd_resp, rd_tag, rd_vl, rd_dlid, rd_cell_reg, rd_left, rd_mty, rd_lone} <= load_context;
+      rd_last <= (load_context[13:7] == 7'd1);
       rd_beat <= 7'd0;
     end else if (issue) begin
       rd_beat <= rd_beat + 7'd1;
+      rd_left <= rd_left - 7'd1;
+      rd_last <= (rd_left == 7'd2);
       if (cell_end & ~last_beat)
         rd_cell_reg <= next_cell_value;
       if (spill_open) begin

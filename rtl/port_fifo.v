@@ -18,7 +18,6 @@ module port_fifo #(
   logic [PTR-1:0]   read_ptr;
   logic [PTR-1:0]   write_ptr;
 
-  assign empty = (count == '0);
   assign head_data = entry[read_ptr];
 
   always_ff @(posedge clk) begin
@@ -26,12 +25,19 @@ module port_fifo #(
       read_ptr <= '0;
       write_ptr <= '0;
       count <= '0;
+      empty <= 1'b1;
     end else begin
       if (push)
         write_ptr <= write_ptr + 1'b1;
       if (pop)
         read_ptr <= read_ptr + 1'b1;
-      count <= count + {{PTR{1'b0}}, push} - {{PTR{1'b0}}, pop};
+      if (push & ~pop) begin
+        count <= count + 1'b1;
+        empty <= 1'b0;
+      end else if (pop & ~push) begin
+        count <= count - 1'b1;
+        empty <= (count == (PTR+1)'(1));
+      end
     end
   end
 

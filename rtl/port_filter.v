@@ -16,6 +16,7 @@ module port_filter #(
 
   output logic        init_done,
 
+  input  logic [63:0] stage_key,            // key of the lookup in the stage flops
   output logic [7:0]  stage_cand,
   output logic [55:0] stage_len,
   output logic [63:0] stage_idx_a,
@@ -26,36 +27,23 @@ module port_filter #(
   localparam logic [63:0] SEED_B = 64'hC2B2_AE3D_27D4_EB4F;
   localparam logic [63:0] SEED_F = 64'h1656_67B1_9E37_79F9;
 
-  // MASK AND HASH
+  // MASK AND FILTER HASH
   logic [6:0]  slot_len [8];
-  logic [63:0] slot_key [8];
   logic [25:0] filter_hash [NUM_FILTERS];
-  logic [63:0] idx_a;
-  logic [63:0] idx_b;
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
     assign slot_len[s] = prefix_len[8*s +: 7];
-
-    for (genvar i = 0; i < 64; i++) begin : g_mask
-      assign slot_key[s][i] = lookup_key[i] & (slot_len[s] > 7'(63 - i));
-    end
-
-    port_hash #(.SEED(SEED_A), .WIDTH(8)) u_hash_a (
-      .key  (slot_key[s]),
-      .len  (slot_len[s]),
-      .hash (idx_a[8*s +: 8])
-    );
-
-    port_hash #(.SEED(SEED_B), .WIDTH(8)) u_hash_b (
-      .key  (slot_key[s]),
-      .len  (slot_len[s]),
-      .hash (idx_b[8*s +: 8])
-    );
   end
 
   for (genvar f = 0; f < NUM_FILTERS; f++) begin : g_filter_hash
+    logic [63:0] key;
+
+    for (genvar i = 0; i < 64; i++) begin : g_mask
+      assign key[i] = lookup_key[i] & (slot_len[f] > 7'(63 - i));
+    end
+
     port_hash #(.SEED(SEED_F + 64'(f)), .WIDTH(26)) u_hash_f (
-      .key  (slot_key[f]),
+      .key  (key),
       .len  (slot_len[f]),
       .hash (filter_hash[f])
     );
@@ -70,11 +58,9 @@ module port_filter #(
   // HASH STAGE
   logic        hash_valid;
   logic        hash_clk;
-  logic [25:0] hash_filter [NUM_FILTERS];
+  logic [17:0] hash_position [NUM_FILTERS];
   logic [7:0]  hash_enable;
   logic [55:0] hash_len;
-  logic [63:0] hash_idx_a;
-  logic [63:0] hash_idx_b;
 
   clock_gate u_hash_gate (
     .clk         (clk),
@@ -92,38 +78,15 @@ module port_filter #(
 
   always_ff @(posedge hash_clk) begin
     for (int f = 0; f < NUM_FILTERS; f++)
-      hash_filter[f] <= filter_hash[f];
+      hash_position[f] <= filter_hash[f][25:8];
     for (int s = 0; s < 8; s++)
       hash_enable[s] <= prefix_len[8*s+7];
     hash_len <= len_packed;
-    hash_idx_a <= idx_a;
-    hash_idx_b <= idx_b;
   end
 
-  // WRITE AND CLEARING SWEEP
-  // A filter write is performed one cycle after it arrives. The lookup side
-  // admits no lookup in the arrival cycle, so the SRAM is then free.
-  logic        write_pending;
-  logic [2:0]  write_filter;
-  logic [7:0]  write_word;
-  logic [63:0] write_data;
-  logic        sweep_active;
-  logic [7:0]  sweep_word;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      write_pending <= 1'b0;
-    else
-      write_pending <= filter_write_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (filter_write_valid) begin
-      write_filter <= filter_write_addr[10:8];
-      write_word <= filter_write_addr[7:0];
-      write_data <= filter_write_data;
-    end
-  end
+  // CLEARING SWEEP
+  logic       sweep_active;
+  logic [7:0] sweep_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,27 +102,59 @@ module port_filter #(
   assign init_done = ~sweep_active;
 
   // FILTER MACROS
+  // Every macro input comes from a flop loaded the cycle before, the address
+  // through one mux. A filter write is loaded in the cycle it arrives, in
+  // which no lookup is admitted, so it reaches the macro when the lookup hash
+  // would have.
   logic [63:0] filter_word [NUM_FILTERS];
+  logic        pin_write;
+  logic [7:0]  pin_write_addr;
+  logic [63:0] pin_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pin_write <= 1'b0;
+    else
+      pin_write <= sweep_active | filter_write_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_active) begin
+      pin_write_addr <= sweep_word;
+      pin_wdata <= 64'd0;
+    end else if (filter_write_valid) begin
+      pin_write_addr <= filter_write_addr[7:0];
+      pin_wdata <= filter_write_data;
+    end
+  end
 
   for (genvar f = 0; f < NUM_FILTERS; f++) begin : g_macro
-    logic       write_now;
-    logic       ce;
-    logic       we;
-    logic [7:0] addr;
-    logic [63:0] wdata;
+    logic       write_next;
+    logic       pin_ce;
+    logic       pin_we;
+    logic [7:0] pin_hash;
 
-    assign write_now = write_pending & (write_filter == 3'(f));
-    assign we = sweep_active | write_now;
-    assign ce = we | hash_valid;
-    assign addr = sweep_active ? sweep_word : write_now ? write_word : hash_filter[f][7:0];
-    assign wdata = sweep_active ? 64'd0 : write_data;
+    assign write_next = sweep_active | (filter_write_valid & (filter_write_addr[10:8] == 3'(f)));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pin_ce <= 1'b0;
+        pin_we <= 1'b0;
+      end else begin
+        pin_ce <= write_next | lookup_valid;
+        pin_we <= write_next;
+      end
+    end
+
+    always_ff @(posedge hash_clk)
+      pin_hash <= filter_hash[f][7:0];
 
     sram_256x64 u_sram (
       .clk     (clk),
-      .ce      (ce),
-      .we      (we),
-      .addr    (addr),
-      .wdata   (wdata),
+      .ce      (pin_ce),
+      .we      (pin_we),
+      .addr    (pin_write ? pin_write_addr : pin_hash),
+      .wdata   (pin_wdata),
       .rdata   (filter_word[f]),
       .scan_en (scan_en)
     );
@@ -171,8 +166,6 @@ module port_filter #(
   logic [17:0] read_position [NUM_FILTERS];
   logic [7:0]  read_enable;
   logic [55:0] read_len;
-  logic [63:0] read_idx_a;
-  logic [63:0] read_idx_b;
 
   clock_gate u_read_gate (
     .clk         (clk),
@@ -190,11 +183,9 @@ module port_filter #(
 
   always_ff @(posedge read_clk) begin
     for (int f = 0; f < NUM_FILTERS; f++)
-      read_position[f] <= hash_filter[f][25:8];
+      read_position[f] <= hash_position[f];
     read_enable <= hash_enable;
     read_len <= hash_len;
-    read_idx_a <= hash_idx_a;
-    read_idx_b <= hash_idx_b;
   end
 
   // FILTER BITS AND CANDIDATES
@@ -225,8 +216,32 @@ module port_filter #(
   always_ff @(posedge stage_clk) begin
     stage_cand <= cand;
     stage_len <= read_len;
-    stage_idx_a <= read_idx_a;
-    stage_idx_b <= read_idx_b;
+  end
+
+  // BUCKET HASHES
+  // Both bucket indices of every slot are hashed from the key held in the
+  // lookup's stage flops rather than carried through the filter stages.
+  for (genvar s = 0; s < 8; s++) begin : g_bucket
+    logic [6:0]  len;
+    logic [63:0] key;
+
+    assign len = stage_len[7*s +: 7];
+
+    for (genvar i = 0; i < 64; i++) begin : g_mask
+      assign key[i] = stage_key[i] & (len > 7'(63 - i));
+    end
+
+    port_hash #(.SEED(SEED_A), .WIDTH(8)) u_hash_a (
+      .key  (key),
+      .len  (len),
+      .hash (stage_idx_a[8*s +: 8])
+    );
+
+    port_hash #(.SEED(SEED_B), .WIDTH(8)) u_hash_b (
+      .key  (key),
+      .len  (len),
+      .hash (stage_idx_b[8*s +: 8])
+    );
   end
 
 endmodule

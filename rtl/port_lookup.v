@@ -23,6 +23,7 @@ module port_lookup (
 
   output logic        lookup_valid,
   output logic [63:0] lookup_key,
+  output logic [63:0] stage_key,
   input  logic [7:0]  stage_cand,
   input  logic [55:0] stage_len,
   input  logic [63:0] stage_idx_a,
@@ -38,6 +39,7 @@ module port_lookup (
 
   input  logic        probe_rsp_valid,
   input  logic [4:0]  probe_rsp_tag,
+  input  logic [31:0] probe_rsp_select,     // probe_rsp_tag, one-hot
   input  logic        probe_rsp_hit,
   input  logic [15:0] probe_rsp_dlid,
   input  logic [5:0]  probe_rsp_dest
@@ -68,12 +70,20 @@ module port_lookup (
   end
 
   // PENDING QUEUE
+  // Every term that does not depend on lk_req_valid comes from flops, so the
+  // late request signal passes at most two gates before the queue and admission.
   logic [4:0] queue_tag [32];
   logic [4:0] queue_head;
   logic [4:0] queue_tail;
-  logic [5:0] queue_count;
+  logic       queue_empty;
   logic       queue_push;
   logic       queue_pop;
+
+  logic        fetch_valid;
+  logic [4:0]  fetch_tag;
+  logic [31:0] fetch_select;
+  logic        fetch_move;
+  logic [63:0] fetch_key;
 
   logic        replay_valid;
   logic [4:0]  replay_tag;
@@ -83,31 +93,37 @@ module port_lookup (
   logic [2:0] credits;
   logic       credit_release;
   logic       admit_open;
+  logic       admit_direct;
   logic       admit;
   logic [4:0] admit_tag;
 
   assign credit_release = lk_done_valid;
   assign admit_open = init_done & ~filter_write_valid & ((credits != 3'd0) | credit_release);
-  assign admit = admit_open & (replay_valid | (lk_req_valid & (queue_count == 6'd0)));
+  assign admit_direct = admit_open & ~replay_valid & ~fetch_valid & queue_empty;
+  assign admit = (admit_open & replay_valid) | (lk_req_valid & admit_direct);
   assign admit_tag = replay_valid ? replay_tag : lk_req_tag;
 
   assign lookup_valid = admit;
   assign lookup_key = replay_valid ? replay_key : lk_req_key;
 
-  assign queue_push = lk_req_valid & ~(admit & ~replay_valid);
-  assign queue_pop = (queue_count != 6'd0) & (~replay_valid | admit);
+  assign queue_push = lk_req_valid & ~admit_direct;
+  assign fetch_move = fetch_valid & (~replay_valid | admit_open);
+  assign queue_pop = ~queue_empty & (~fetch_valid | fetch_move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= 5'd0;
       queue_tail <= 5'd0;
-      queue_count <= 6'd0;
+      queue_empty <= 1'b1;
     end else begin
       if (queue_push)
         queue_tail <= queue_tail + 5'd1;
       if (queue_pop)
         queue_head <= queue_head + 5'd1;
-      queue_count <= queue_count + 6'(queue_push) - 6'(queue_pop);
+      if (queue_push)
+        queue_empty <= 1'b0;
+      else if (queue_pop)
+        queue_empty <= (queue_head + 5'd1 == queue_tail);
     end
   end
 
@@ -116,41 +132,79 @@ module port_lookup (
       queue_tag[queue_tail] <= lk_req_tag;
   end
 
+  // REPLAY
+  // A queued lookup is replayed in two steps, the tag from the queue and then
+  // its key, to keep both reads within one cycle each.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fetch_valid <= 1'b0;
+    else if (queue_pop)
+      fetch_valid <= 1'b1;
+    else if (fetch_move)
+      fetch_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      fetch_tag <= queue_tag[queue_head];
+      fetch_select <= 32'd1 << queue_tag[queue_head];
+    end
+  end
+
+  always_comb begin
+    fetch_key = 64'd0;
+    for (int t = 0; t < 32; t++)
+      fetch_key = fetch_key | (tag_key[t] & {64{fetch_select[t]}});
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       replay_valid <= 1'b0;
-    else if (queue_pop)
+    else if (fetch_move)
       replay_valid <= 1'b1;
     else if (admit)
       replay_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      replay_tag <= queue_tag[queue_head];
-      replay_key <= tag_key[queue_tag[queue_head]];
+    if (fetch_move) begin
+      replay_tag <= fetch_tag;
+      replay_key <= fetch_key;
     end
   end
+
+  logic [2:0] credits_up;
+  logic [2:0] credits_down;
+
+  assign credits_up = credits + 3'd1;
+  assign credits_down = credits - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       credits <= 3'(PROBE_CREDITS);
-    else
-      credits <= credits + 3'(credit_release) - 3'(admit);
+    else if (credit_release & ~admit)
+      credits <= credits_up;
+    else if (admit & ~credit_release)
+      credits <= credits_down;
   end
 
   // STALE TAGS
   // A cache clear marks every lookup already started, so that its result is
-  // used for its own packet but never stored.
+  // used for its own packet but never stored. A clear in the cycle of the
+  // admission wins.
   logic [31:0] stale;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       stale <= '0;
-    else if (cache_clear)
+    end else if (cache_clear) begin
       stale <= '1;
-    else if (admit)
-      stale[admit_tag] <= 1'b0;
+    end else begin
+      if (admit_open & replay_valid)
+        stale[replay_tag] <= 1'b0;
+      if (lk_req_valid & admit_direct)
+        stale[lk_req_tag] <= 1'b0;
+    end
   end
 
   // RESULT CACHE
@@ -162,7 +216,15 @@ module port_lookup (
   logic        fill;
   logic [7:0]  fill_last;
 
-  assign fill = probe_rsp_valid & probe_rsp_hit & ~stale[probe_rsp_tag] & ~cache_clear;
+  logic [63:0] fill_key;
+
+  assign fill = probe_rsp_valid & probe_rsp_hit & ~|(stale & probe_rsp_select) & ~cache_clear;
+
+  always_comb begin
+    fill_key = 64'd0;
+    for (int t = 0; t < 32; t++)
+      fill_key = fill_key | (tag_key[t] & {64{probe_rsp_select[t]}});
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,7 +257,7 @@ module port_lookup (
     );
 
     always_ff @(posedge entry_clk) begin
-      key <= tag_key[probe_rsp_tag];
+      key <= fill_key;
       dlid <= probe_rsp_dlid;
       dest <= probe_rsp_dest;
     end
@@ -314,6 +376,8 @@ module port_lookup (
     decide_dlid <= select_dlid;
     decide_dest <= select_dest;
   end
+
+  assign stage_key = decide_key;
 
   assign finish_local = decide_valid & (decide_hit | (stage_cand == 8'd0));
 

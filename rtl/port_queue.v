@@ -44,9 +44,13 @@ module port_queue #(
   output logic [7:0]   candidate_bypass,
   output logic [39:0]  candidate_tag,
   output logic [55:0]  candidate_beats,
-  input  logic         take_valid,
-  input  logic [2:0]   take_vl,
-  output logic         result_read_ok,
+  output logic [4:0]   bypass_tag,
+  output logic [6:0]   bypass_beats,
+  input  logic [7:0]   take_onehot,
+  input  logic         take_read,
+  input  logic [4:0]   read_tag,
+  output logic         result_busy,
+  output logic         result_valid,
   output logic [15:0]  result_dlid,
   output logic [5:0]   result_dest,
 
@@ -85,7 +89,6 @@ module port_queue #(
 
   localparam int QUEUES = 9;
   localparam int CACHE = 8;
-  localparam int SPLICES = 8;
   localparam logic [1:0] REASON_NO_ROUTE = 2'd2;
 
   // INITIALIZATION SWEEP
@@ -132,11 +135,11 @@ module port_queue #(
   logic        record_vl15 [32];
   logic [4:0]  next_tag [32];
 
-  logic        head_fire;
-  logic [3:0]  head_queue;
-  logic [4:0]  head_tag;
   logic        head_cache_push;
   logic        head_splice_push;
+  logic [25:0] head_splice_data;
+  logic        act_valid;
+  logic [4:0]  act_tag;
 
   // TAG, CELL AND HALF OF EACH BEAT
   logic [4:0] current_tag;
@@ -325,14 +328,21 @@ module port_queue #(
   logic [7:0] list_head;
   logic [7:0] list_tail;
   logic [8:0] list_count;
+  logic [8:0] list_in;
+  logic [8:0] list_out;
+  logic [8:0] list_in_next;
+  logic [8:0] list_out_next;
+  logic       list_some;    // list_count is 1 or more
+  logic       list_more;    // list_count is 2 or more
+  logic       list_three;   // list_count is 3 or more
   logic       pop_wait;
   logic [7:0] list_head_now;
   logic       pop_fire;
   logic       pop_read;
   logic       splice_fire;
-  logic       splice_empty;
-  logic [38:0] splice_head;
-  logic [3:0] splice_count;
+  logic       splice_ready;
+  logic       splice_load;
+  logic       splice_from_head;
   logic [7:0] splice_first;
   logic [7:0] splice_last;
   logic [5:0] splice_cells;
@@ -342,15 +352,6 @@ module port_queue #(
   logic       splice_clear;
   logic [4:0] splice_clear_tag;
   logic [7:0] link_rdata;
-
-  assign splice_first = splice_head[38:31];
-  assign splice_last = splice_head[30:23];
-  assign splice_cells = splice_head[22:17];
-  assign splice_credit = splice_head[16:13];
-  assign splice_credit_cells = splice_head[12:7];
-  assign splice_credit_packet = splice_head[6];
-  assign splice_clear = splice_head[5];
-  assign splice_clear_tag = splice_head[4:0];
 
   // link RAM slot, in order of priority
   logic       link_ce;
@@ -364,10 +365,10 @@ module port_queue #(
   assign slot_free_for_pop = ~sweep_active & ~chain_rd_valid & chain_empty;
   // Pops run back to back, because the word just read names the next head.
   assign list_head_now = pop_wait ? link_rdata : list_head;
-  assign pop_fire = slot_free_for_pop & (list_count != 9'd0) & (cache_level < 4'd4);
-  assign pop_read = pop_fire & (list_count != 9'd1);
+  assign pop_fire = slot_free_for_pop & list_some & (cache_level < 4'd4);
+  assign pop_read = pop_fire & list_more;
   assign slot_free_for_splice = slot_free_for_pop & ~pop_fire;
-  assign splice_fire = slot_free_for_splice & ~splice_empty;
+  assign splice_fire = slot_free_for_splice & splice_ready;
 
   always_comb begin
     link_ce = 1'b1;
@@ -411,20 +412,38 @@ module port_queue #(
   assign unused_link_bits = link_rdata_word[31:8];
   assign chain_rd_next = link_rdata;
 
+  // The free list counts cells spliced in and cells popped in two counters
+  // of one adder each, and the flags below are their difference.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_count <= 9'd0;
+      list_in <= 9'd0;
+      list_out <= 9'd0;
+      list_some <= 1'b0;
+      list_more <= 1'b0;
       pop_wait <= 1'b0;
     end else begin
       pop_wait <= pop_read;
-      if (sweep_last)
-        list_count <= 9'd248;
-      else if (pop_fire)
-        list_count <= list_count - 9'd1;
-      else if (splice_fire)
-        list_count <= list_count + 9'(splice_cells);
+      if (sweep_last) begin
+        list_in <= 9'd248;
+        list_out <= 9'd0;
+        list_some <= 1'b1;
+        list_more <= 1'b1;
+      end else if (pop_fire) begin
+        list_out <= list_out_next;
+        list_some <= list_more;
+        list_more <= list_three;
+      end else if (splice_fire) begin
+        list_in <= list_in_next;
+        list_some <= 1'b1;
+        list_more <= list_some | (splice_cells > 6'd1);
+      end
     end
   end
+
+  assign list_in_next = list_in + 9'(splice_cells);
+  assign list_out_next = list_out + 9'd1;
+  assign list_count = list_in - list_out;
+  assign list_three = (list_count > 9'd2);
 
   always_ff @(posedge clk) begin
     if (sweep_last) begin
@@ -433,7 +452,7 @@ module port_queue #(
     end else begin
       if (pop_wait)
         list_head <= link_rdata;
-      else if (splice_fire & (list_count == 9'd0))
+      else if (splice_fire & ~list_some)
         list_head <= splice_first;
       if (splice_fire)
         list_tail <= splice_last;
@@ -454,7 +473,16 @@ module port_queue #(
   assign cache_cell_a = free_valid ? free_cell : (pop_fire ? list_head_now : head_cell);
   assign cache_push_b = (free_valid & pop_fire) | ((free_valid | pop_fire) & head_cache_push);
   assign cache_cell_b = (free_valid & pop_fire) ? list_head_now : head_cell;
-  assign cache_pushes = {1'b0, cache_push_a} + {1'b0, cache_push_b};
+  assign cache_pushes = {cache_push_a & cache_push_b, cache_push_a ^ cache_push_b};
+
+  // level after each possible change, ready before the pushes are known
+  logic [3:0] level_down;
+  logic [3:0] level_up;
+  logic [3:0] level_up2;
+
+  assign level_down = cache_level - 4'd1;
+  assign level_up = cache_level + 4'd1;
+  assign level_up2 = cache_level + 4'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -466,7 +494,13 @@ module port_queue #(
     end else begin
       cache_read <= cache_read + 3'(need_cell);
       cache_write <= cache_write + 3'(cache_pushes);
-      cache_level <= cache_level + 4'(cache_pushes) - 4'(need_cell);
+      case ({cache_pushes, need_cell})
+        3'b001:  cache_level <= level_down;
+        3'b010:  cache_level <= level_up;
+        3'b100:  cache_level <= level_up2;
+        3'b101:  cache_level <= level_up;
+        default: cache_level <= cache_level;
+      endcase
     end
   end
 
@@ -482,60 +516,122 @@ module port_queue #(
   end
 
   // SPLICES TO THE FREE LIST
-  logic        splice_push;
-  logic [38:0] splice_data;
-  logic [38:0] head_splice_data;
+  // Segments from the egress and chains released at the queue heads wait in
+  // queues of their own, so both can be pushed in one cycle.
+  logic        segment_empty;
+  logic [26:0] segment_head;
+  logic [2:0]  segment_count;
+  logic        head_splice_empty;
+  logic [25:0] head_splice_head;
+  logic [2:0]  head_splice_count;
+  logic        splice_turn;
 
-  // The egress returns a run of cells that found the cache full as one
-  // segment. Its tag keeps a count of segments not yet spliced, so that the
-  // credits of the packet wait for them.
-  assign splice_push = segment_valid | head_splice_push;
-  assign splice_data = segment_valid ?
-      {segment_first, segment_last, segment_cells, 4'd0, 6'd0, 1'b0, 1'b1, segment_tag} :
-      head_splice_data;
-  assign segment_room = (splice_count <= 4'(SPLICES - 2));
+  assign segment_room = (segment_count <= 3'd2);
 
   port_fifo #(
-    .WIDTH (39),
-    .DEPTH (SPLICES)
-  ) u_splice_fifo (
+    .WIDTH (27),
+    .DEPTH (4)
+  ) u_segment_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (splice_push),
-    .push_data (splice_data),
-    .pop       (splice_fire),
-    .head_data (splice_head),
-    .empty     (splice_empty),
-    .count     (splice_count)
+    .push      (segment_valid),
+    .push_data ({segment_first, segment_last, segment_cells, segment_tag}),
+    .pop       (splice_load & ~splice_from_head),
+    .head_data (segment_head),
+    .empty     (segment_empty),
+    .count     (segment_count)
   );
+
+  port_fifo #(
+    .WIDTH (26),
+    .DEPTH (4)
+  ) u_head_splice_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (head_splice_push),
+    .push_data (head_splice_data),
+    .pop       (splice_load & splice_from_head),
+    .head_data (head_splice_head),
+    .empty     (head_splice_empty),
+    .count     (head_splice_count)
+  );
+
+  // The next splice waits in a register, so the link RAM and the list
+  // counters see it from flops.
+  assign splice_load = (~splice_ready | splice_fire) & ~(segment_empty & head_splice_empty);
+  assign splice_from_head = ~head_splice_empty & (segment_empty | splice_turn);
+  assign splice_credit_cells = splice_cells;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      splice_ready <= 1'b0;
+      splice_turn <= 1'b0;
+    end else begin
+      if (splice_load) begin
+        splice_ready <= 1'b1;
+        splice_turn <= ~splice_from_head;
+      end else if (splice_fire) begin
+        splice_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (splice_load) begin
+      splice_first <= splice_from_head ? head_splice_head[25:18] : segment_head[26:19];
+      splice_last <= splice_from_head ? head_splice_head[17:10] : segment_head[18:11];
+      splice_cells <= splice_from_head ? head_splice_head[9:4] : segment_head[10:5];
+      splice_credit <= head_splice_head[3:0];
+      splice_credit_packet <= splice_from_head;
+      splice_clear <= ~splice_from_head;
+      splice_clear_tag <= segment_head[4:0];
+    end
+  end
 
   // TAGS
   logic [31:0] alloc_mask;
+  logic [31:0] alloc_onehot;
   logic [31:0] head_mask;
   logic [31:0] tag_free_next;
   logic [4:0]  lowest_free;
 
-  assign alloc_mask = sop_fire ? (32'd1 << alloc_tag) : 32'd0;
-  assign head_mask = head_fire ? (32'd1 << head_tag) : 32'd0;
+  assign alloc_mask = sop_fire ? alloc_onehot : 32'd0;
+  assign head_mask = act_valid ? (32'd1 << act_tag) : 32'd0;
   assign tag_free_next = (tag_free & ~alloc_mask) | head_mask;
 
   // A tag freed in this cycle is handed out one cycle later. Its credit
   // leaves later still, so the link layer never counts on it too early.
-  always_comb begin
-    lowest_free = 5'd0;
-    for (int t = 31; t >= 0; t--) begin
-      if (tag_free[t] & ~alloc_mask[t])
-        lowest_free = 5'(t);
-    end
-  end
+  // lowest free tag, with and without the tag handed out in this cycle
+  function automatic logic [31:0] lowest_one(input logic [31:0] bits);
+    lowest_one[0] = bits[0];
+    for (int t = 1; t < 32; t++)
+      lowest_one[t] = bits[t] & ((bits & ((32'd1 << t) - 32'd1)) == 32'd0);
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [31:0] one_hot);
+    encode = 5'd0;
+    for (int t = 0; t < 32; t++)
+      encode = encode | (one_hot[t] ? 5'(t) : 5'd0);
+  endfunction
+
+  logic [31:0] lowest_kept;
+  logic [31:0] lowest_taken;
+  logic [31:0] lowest_onehot;
+
+  assign lowest_kept = lowest_one(tag_free);
+  assign lowest_taken = lowest_one(tag_free & ~alloc_onehot);
+  assign lowest_onehot = sop_fire ? lowest_taken : lowest_kept;
+  assign lowest_free = sop_fire ? encode(lowest_taken) : encode(lowest_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_free <= '1;
       alloc_tag <= 5'd0;
+      alloc_onehot <= 32'd1;
     end else begin
       tag_free <= tag_free_next;
       alloc_tag <= lowest_free;
+      alloc_onehot <= lowest_onehot;
     end
   end
 
@@ -640,15 +736,34 @@ module port_queue #(
   assign record_lone_half = record_lone[record_tag];
 
   // VL QUEUES
+  // A packet joins its queue in the cycle after its first beat, from flops.
+  logic              enqueue_valid;
+  logic [3:0]        enqueue_queue;
+  logic [4:0]        enqueue_tag;
   logic [QUEUES-1:0] queue_valid;
   logic [4:0]        queue_head [QUEUES];
   logic [4:0]        queue_tail [QUEUES];
   logic [7:0]        request_valid;
   logic [4:0]        request_tag [8];
+  logic [QUEUES-1:0] head_pick;
 
   always_ff @(posedge clk) begin
-    if (sop_fire & queue_valid[pkt_queue])
-      next_tag[queue_tail[pkt_queue]] <= alloc_tag;
+    if (!rst_n)
+      enqueue_valid <= 1'b0;
+    else
+      enqueue_valid <= sop_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sop_fire) begin
+      enqueue_queue <= pkt_queue;
+      enqueue_tag <= alloc_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue_valid & queue_valid[enqueue_queue])
+      next_tag[queue_tail[enqueue_queue]] <= enqueue_tag;
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
@@ -656,8 +771,8 @@ module port_queue #(
     logic unlink;
     logic single;
 
-    assign enqueue = sop_fire & (pkt_queue == 4'(q));
-    assign unlink = head_fire & (head_queue == 4'(q));
+    assign enqueue = enqueue_valid & (enqueue_queue == 4'(q));
+    assign unlink = head_pick[q];
     assign single = (queue_head[q] == queue_tail[q]);
 
     always_ff @(posedge clk) begin
@@ -673,9 +788,9 @@ module port_queue #(
 
     always_ff @(posedge clk) begin
       if (enqueue)
-        queue_tail[q] <= alloc_tag;
+        queue_tail[q] <= enqueue_tag;
       if (enqueue & (~queue_valid[q] | (unlink & single)))
-        queue_head[q] <= alloc_tag;
+        queue_head[q] <= enqueue_tag;
       else if (unlink & ~single)
         queue_head[q] <= next_tag[queue_head[q]];
     end
@@ -683,14 +798,16 @@ module port_queue #(
     // first packet not yet requested or skipped
     if (q < 8) begin : g_request
       logic [4:0] pointer;
+      logic       found;
       logic       skip;
       logic       take;
       logic       advance;
       logic       at_tail;
 
       assign pointer = request_tag[q];
+      assign found = lk_done_valid & (lk_done_tag == pointer);
       assign skip = tag_stored[pointer] & tag_resolved[pointer] & ~tag_route[pointer];
-      assign take = take_valid & (take_vl == 3'(q));
+      assign take = take_onehot[q];
       assign advance = request_valid[q] & (skip | take);
       assign at_tail = (pointer == queue_tail[q]);
 
@@ -705,103 +822,190 @@ module port_queue #(
 
       always_ff @(posedge clk) begin
         if (~request_valid[q] | (advance & at_tail))
-          request_tag[q] <= alloc_tag;
+          request_tag[q] <= enqueue_tag;
         else if (advance)
           request_tag[q] <= next_tag[pointer];
       end
 
-      assign candidate_valid[q] = request_valid[q] & tag_stored[pointer] &
-                                  ((tag_resolved[pointer] & tag_route[pointer]) |
-                                   (~tag_resolved[pointer] & lk_done_valid &
-                                    (lk_done_tag == pointer) & lk_done_route));
-      assign candidate_bypass[q] = ~tag_resolved[pointer];
+      // The flags are one cycle old, so a VL just taken is left out for a
+      // cycle while its pointer moves on. A bypass candidate had its lookup
+      // done in the previous cycle, and the egress still holds its route.
+      logic ready;
+
+      assign ready = request_valid[q] & ~take & tag_stored[pointer];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          candidate_valid[q] <= 1'b0;
+          candidate_bypass[q] <= 1'b0;
+        end else begin
+          candidate_valid[q] <= ready & tag_resolved[pointer] & tag_route[pointer];
+          candidate_bypass[q] <= ready & found & lk_done_route;
+        end
+      end
+
       assign candidate_tag[5*q +: 5] = pointer;
       assign candidate_beats[7*q +: 7] = record_count[pointer];
     end
   end
 
   // QUEUE HEADS
-  logic [QUEUES-1:0] head_ready;
-  logic [3:0]        head_pointer;
-  logic              head_release;
-  logic [5:0]        head_cells;
-  logic              head_room_cache;
-  logic              head_room_splice;
-  logic              head_credit_valid;
-  logic [3:0]        head_credit_index;
-  logic [5:0]        head_credit_cells;
+  function automatic logic [QUEUES-1:0] first_one(input logic [QUEUES-1:0] bits);
+    for (int i = 0; i < QUEUES; i++)
+      first_one[i] = bits[i] & ((bits & QUEUES'((1 << i) - 1)) == '0);
+  endfunction
 
-  assign head_room_cache = (cache_level <= 4'd6) & ~(free_valid & pop_fire);
-  assign head_room_splice = (splice_count <= 4'(SPLICES - 3)) & ~segment_valid;
+  function automatic logic [QUEUES-1:0] above(input logic [QUEUES-1:0] one_hot);
+    for (int i = 0; i < QUEUES; i++)
+      above[i] = ((one_hot & QUEUES'((1 << i) - 1)) != '0);
+  endfunction
+
+  // Readiness is registered, the pick is registered, and the released tag
+  // acts in the cycle after its pick. A queue just picked is left out for a
+  // cycle while its head moves on.
+  logic [31:0]       tag_release;
+  logic [31:0]       tag_finished;
+  logic [31:0]       tag_one_cell;
+  logic [QUEUES-1:0] head_finished_now;
+  logic [QUEUES-1:0] head_one_now;
+  logic [QUEUES-1:0] head_finished;
+  logic [QUEUES-1:0] head_one;
+  logic              head_room;
+  logic [QUEUES-1:0] head_ready_now;
+  logic [QUEUES-1:0] head_ready;
+  logic [QUEUES-1:0] head_mask_rr;
+  logic [QUEUES-1:0] head_upper;
+  logic [QUEUES-1:0] head_upper_first;
+  logic [QUEUES-1:0] head_lower_first;
+  logic [4:0]        head_pick_tag;
+  logic [QUEUES-1:0] act_pick;
+  logic              act_release;
+  logic              act_one_cell;
+
+  // three releases can be on their way to the splice queue
+  assign head_room = (head_splice_count <= 3'd1);
+
+  for (genvar t = 0; t < 32; t++) begin : g_status
+    assign tag_release[t] = tag_stored[t] & tag_resolved[t] & ~tag_route[t];
+    assign tag_finished[t] = tag_done[t] & (tag_splices[t] == 3'd0);
+    assign tag_one_cell[t] = (record_count[t] <= 7'd2);
+  end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_head
     logic [4:0] h;
-    logic       release_ready;
-    logic       done_ready;
-    logic       one_cell;
 
     assign h = queue_head[q];
-    assign one_cell = (record_count[h] <= 7'd2);
-    assign release_ready = tag_stored[h] & tag_resolved[h] & ~tag_route[h] &
-                           ((one_cell & head_room_cache) | head_room_splice);
-    assign done_ready = tag_done[h] & (tag_splices[h] == 3'd0);
-    assign head_ready[q] = queue_valid[q] & (release_ready | done_ready);
+    assign head_ready_now[q] = queue_valid[q] & (tag_finished[h] | (tag_release[h] & head_room));
+    assign head_finished_now[q] = tag_finished[h];
+    assign head_one_now[q] = tag_one_cell[h];
   end
+
+  assign head_upper = head_ready & head_mask_rr;
+  assign head_upper_first = first_one(head_upper);
+  assign head_lower_first = first_one(head_ready);
+  assign head_pick = (head_upper != 9'd0) ? head_upper_first : head_lower_first;
 
   always_comb begin
-    head_fire = 1'b0;
-    head_queue = 4'd0;
-    for (int k = QUEUES - 1; k >= 0; k--) begin
-      int index;
-      index = int'(head_pointer) + k;
-      if (index >= QUEUES)
-        index = index - QUEUES;
-      if (head_ready[index]) begin
-        head_fire = 1'b1;
-        head_queue = 4'(index);
-      end
-    end
+    head_pick_tag = 5'd0;
+    for (int q = 0; q < QUEUES; q++)
+      head_pick_tag = head_pick_tag | (head_pick[q] ? queue_head[q] : 5'd0);
   end
-
-  assign head_tag = queue_head[head_queue];
-  assign head_release = ~tag_done[head_tag];
-  assign head_cells = 6'((record_count[head_tag] + 7'd1) >> 1);
-  assign head_cell = record_first[head_tag];
-  assign head_cache_push = head_fire & head_release & (head_cells == 6'd1) & head_room_cache;
-  assign head_splice_push = head_fire & head_release & ~head_cache_push;
-  assign head_splice_data = {record_first[head_tag], record_last[head_tag], head_cells,
-                           record_credit[head_tag], head_cells, 1'b1, 1'b0, 5'd0};
-
-  // credits of a spliced packet wait for the splice
-  assign head_credit_valid = head_fire & ~head_splice_push;
-  assign head_credit_index = record_credit[head_tag];
-  assign head_credit_cells = head_cells;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_pointer <= 4'd0;
-      drop_valid <= 1'b0;
-      drop_reason <= 2'd0;
+      head_ready <= '0;
+      head_mask_rr <= '1;
+      act_pick <= '0;
+      act_valid <= 1'b0;
     end else begin
-      if (head_fire)
-        head_pointer <= (head_queue == 4'(QUEUES - 1)) ? 4'd0 : head_queue + 4'd1;
-      drop_valid <= head_fire & head_release & ~record_vl15[head_tag];
-      drop_reason <= record_drop[head_tag] ? record_reason[head_tag] : REASON_NO_ROUTE;
+      head_ready <= head_ready_now & ~head_pick;
+      if (act_pick != 9'd0)
+        head_mask_rr <= above(act_pick);
+      act_pick <= head_pick;
+      act_valid <= (head_ready != 9'd0);
     end
   end
 
+  always_ff @(posedge clk) begin
+    head_finished <= head_finished_now;
+    head_one <= head_one_now;
+    act_tag <= head_pick_tag;
+    act_release <= ((head_pick & head_finished) == '0);
+    act_one_cell <= ((head_pick & head_one) != '0);
+  end
+
+  // release or retirement of the picked tag
+  logic [6:0] act_count;
+  logic [5:0] act_cells;
+  logic       head_room_cache;
+  logic       head_credit_valid;
+  logic [QUEUES-1:0] credit_add;
+  logic [5:0]        credit_add_cells;
+  logic [QUEUES-1:0] splice_add;
+  logic [5:0]        splice_add_cells;
+
+  assign act_count = record_count[act_tag];
+  assign act_cells = 6'((act_count + 7'd1) >> 1);
+  assign head_room_cache = (cache_level <= 4'd6) & ~(free_valid & pop_fire);
+  assign head_cell = record_first[act_tag];
+  assign head_cache_push = act_valid & act_release & act_one_cell & head_room_cache;
+  assign head_splice_push = act_valid & act_release & ~head_cache_push;
+  assign head_splice_data = {record_first[act_tag], record_last[act_tag], act_cells, record_credit[act_tag]};
+
+  // credits of a spliced packet wait for the splice
+  assign head_credit_valid = act_valid & ~head_splice_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_add <= '0;
+      splice_add <= '0;
+      drop_valid <= 1'b0;
+      drop_reason <= 2'd0;
+    end else begin
+      credit_add <= head_credit_valid ? (QUEUES'(1) << record_credit[act_tag]) : '0;
+      splice_add <= (splice_fire & splice_credit_packet) ? (QUEUES'(1) << splice_credit) : '0;
+      drop_valid <= act_valid & act_release & ~record_vl15[act_tag];
+      drop_reason <= record_drop[act_tag] ? record_reason[act_tag] : REASON_NO_ROUTE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_add_cells <= act_cells;
+    splice_add_cells <= splice_credit_cells;
+  end
+
   // RESULT RAM
+  // A request reads its word in the cycle after the decision, or later when
+  // lk_done writes, and the word reaches the egress one cycle after the read.
   logic        result_read;
   logic [45:0] result_word;
 
-  assign result_read_ok = ~lk_done_valid;
-  assign result_read = take_valid & ~candidate_bypass[take_vl];
+  assign result_read = result_busy & ~lk_done_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_busy <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= result_read;
+      if (take_read)
+        result_busy <= 1'b1;
+      else if (result_read)
+        result_busy <= 1'b0;
+    end
+  end
+
+  // tag and beats of a lookup just done, for a bypass request
+  always_ff @(posedge clk) begin
+    bypass_tag <= lk_done_tag;
+    bypass_beats <= record_count[lk_done_tag];
+  end
 
   sram_32x46 u_result_ram (
     .clk     (clk),
-    .ce      (lk_done_valid | result_read),
+    .ce      (lk_done_valid | result_busy),
     .we      (lk_done_valid),
-    .addr    (lk_done_valid ? lk_done_tag : candidate_tag[5*take_vl +: 5]),
+    .addr    (lk_done_valid ? lk_done_tag : read_tag),
     .wdata   ({24'd0, lk_done_dlid, lk_done_dest}),
     .rdata   (result_word),
     .scan_en (scan_en)
@@ -814,57 +1018,71 @@ module port_queue #(
   assign result_dest = result_word[5:0];
 
   // CREDITS
-  logic [8:0] credit_cells [QUEUES];
-  logic [5:0] credit_packets [QUEUES];
-  logic [3:0] advert_index;
-  logic       advert_active;
-  logic       advert_start;
-  logic [3:0] send_pointer;
-  logic       send_fire;
-  logic [3:0] send_index;
+  // The queue to send is picked one cycle ahead and left out of the next
+  // pick, because its counters clear only when the message leaves. The
+  // round robin mask follows the message.
+  logic [8:0]        credit_cells [QUEUES];
+  logic [5:0]        credit_packets [QUEUES];
+  logic [3:0]        advert_index;
+  logic              advert_active;
+  logic              advert_start;
+  logic              advert_over;
   logic [QUEUES-1:0] credit_owed;
+  logic [QUEUES-1:0] send_mask;
+  logic [QUEUES-1:0] send_upper;
+  logic [QUEUES-1:0] send_pick;
+  logic [QUEUES-1:0] send_chosen;
+  logic              send_fire;
+  logic [3:0]        send_index;
 
   assign advert_start = queue_init_done & lookup_init_done & ~advert_active & (advert_index == 4'd0);
   assign link_open = advert_start;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_credit
-    logic       add_hp;
+    logic       add_head;
     logic       add_splice;
     logic       sent;
     logic [8:0] base_cells;
     logic [5:0] base_packets;
 
-    assign add_hp = head_credit_valid & (head_credit_index == 4'(q));
-    assign add_splice = splice_fire & splice_credit_packet & (splice_credit == 4'(q));
-    assign sent = send_fire & (send_index == 4'(q));
+    assign add_head = credit_add[q];
+    assign add_splice = splice_add[q];
+    assign sent = send_chosen[q];
     assign base_cells = sent ? 9'd0 : credit_cells[q];
     assign base_packets = sent ? 6'd0 : credit_packets[q];
-    assign credit_owed[q] = (credit_packets[q] != 6'd0);
+
+    assign credit_owed[q] = (credit_packets[q] != 6'd0) & ~send_chosen[q] & advert_over;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_cells[q] <= 9'd0;
         credit_packets[q] <= 6'd0;
       end else begin
-        credit_cells[q] <= base_cells + (add_hp ? 9'(head_credit_cells) : 9'd0)
-                                      + (add_splice ? 9'(splice_credit_cells) : 9'd0);
-        credit_packets[q] <= base_packets + 6'(add_hp) + 6'(add_splice);
+        credit_cells[q] <= base_cells + (add_head ? 9'(credit_add_cells) : 9'd0)
+                                      + (add_splice ? 9'(splice_add_cells) : 9'd0);
+        credit_packets[q] <= base_packets + 6'(add_head) + 6'(add_splice);
       end
     end
   end
 
+  assign send_upper = credit_owed & send_mask;
+  assign send_pick = (send_upper != 9'd0) ? first_one(send_upper) : first_one(credit_owed);
+  assign send_fire = (send_chosen != 9'd0);
+
   always_comb begin
-    send_fire = 1'b0;
     send_index = 4'd0;
-    for (int k = QUEUES - 1; k >= 0; k--) begin
-      int index;
-      index = int'(send_pointer) + k;
-      if (index >= QUEUES)
-        index = index - QUEUES;
-      if (credit_owed[index] & ~advert_active & (advert_index != 4'd0)) begin
-        send_fire = 1'b1;
-        send_index = 4'(index);
-      end
+    for (int q = 0; q < QUEUES; q++)
+      send_index = send_index | (send_chosen[q] ? 4'(q) : 4'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_chosen <= '0;
+      send_mask <= '1;
+    end else begin
+      send_chosen <= send_pick;
+      if (send_chosen != 9'd0)
+        send_mask <= above(send_chosen);
     end
   end
 
@@ -873,7 +1091,7 @@ module port_queue #(
     if (!rst_n) begin
       advert_index <= 4'd0;
       advert_active <= 1'b0;
-      send_pointer <= 4'd0;
+      advert_over <= 1'b0;
       link_credit_valid <= 1'b0;
       link_credit_vl <= 4'd0;
       link_credit_cells <= 9'd0;
@@ -883,6 +1101,7 @@ module port_queue #(
       if (advert_start | advert_active) begin
         link_credit_valid <= 1'b1;
         advert_active <= (advert_index != 4'd9);
+        advert_over <= (advert_index == 4'd9);
         advert_index <= advert_index + 4'd1;
         if (advert_index < 4'd8) begin
           link_credit_vl <= advert_index;
@@ -902,7 +1121,6 @@ module port_queue #(
         link_credit_vl <= (send_index == 4'd8) ? 4'd15 : send_index;
         link_credit_cells <= credit_cells[send_index];
         link_credit_packets <= credit_packets[send_index];
-        send_pointer <= (send_index == 4'(QUEUES - 1)) ? 4'd0 : send_index + 4'd1;
       end
     end
   end

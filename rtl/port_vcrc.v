@@ -72,6 +72,14 @@ module port_vcrc (
       apply[r] = ^(state & rows[r*16 +: 16]);
   endfunction
 
+  function automatic logic [255:0] compose(input logic [255:0] outer, input logic [255:0] inner);
+    compose = '0;
+    for (int r = 0; r < 16; r++)
+      for (int c = 0; c < 16; c++)
+        for (int k = 0; k < 16; k++)
+          compose[r*16 + c] = compose[r*16 + c] ^ (outer[r*16 + k] & inner[k*16 + c]);
+  endfunction
+
   function automatic logic [15:0] initial_beat();
     logic [15:0] state;
     state = 16'hFFFF;
@@ -121,9 +129,14 @@ module port_vcrc (
 
   assign state_next = (partial_first ? INIT_BEAT : apply(BEAT_ROWS, state)) ^ partial;
 
+  // Each trim is applied to the old state and to the partial separately,
+  // with the beat step folded into the trim, to keep the path short.
   for (genvar n = 0; n < 9; n++) begin : g_coarse
     localparam logic [255:0] ROWS = backward_rows(64 * n);
-    assign coarse[n] = apply(ROWS, state_next);
+    localparam logic [255:0] STEP_ROWS = compose(ROWS, BEAT_ROWS);
+    localparam logic [15:0] FIRST = apply(ROWS, INIT_BEAT);
+
+    assign coarse[n] = (partial_first ? FIRST : apply(STEP_ROWS, state)) ^ apply(ROWS, partial);
   end
 
   always_ff @(posedge clk) begin

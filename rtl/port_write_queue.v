@@ -18,19 +18,27 @@ module port_write_queue #(
 
   logic [CW-1:0] count;
   logic [CW-1:0] slot;
+  logic [CW-1:0] count_next;
 
-  assign empty = (count == '0);
-  assign full = (count == CW'(DEPTH));
   assign slot = count - CW'(pop);
   assign head_data = g_entry[0].data[519:8];
   assign head_cell = g_entry[0].data[7:0];
 
   // OCCUPANCY
+  // Full and empty are flops, because full stops the egress read of the
+  // half in the same cycle.
+  assign count_next = count + CW'(push) - CW'(pop);
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       count <= '0;
-    else
-      count <= count + CW'(push) - CW'(pop);
+      empty <= 1'b1;
+      full <= 1'b0;
+    end else begin
+      count <= count_next;
+      empty <= (count_next == '0);
+      full <= (count_next == CW'(DEPTH));
+    end
   end
 
   // ENTRIES

@@ -16,7 +16,7 @@ module ipp_group_tb;
   localparam int GRANT_LIMIT = 9;
   localparam int STALL_LIMIT = 5000;
   localparam int RETRO_WINDOW = 24;
-  localparam int RESPONSE_LIMIT = 1000;
+  localparam int RESPONSE_LIMIT = 1000;     // command to response under load, with the arbiter granting at once
   localparam int BUFFER_CELLS = 256;
   localparam int BUFFER_PACKETS = 32;
   localparam int SHARED_CELLS = 117;
@@ -147,44 +147,46 @@ module ipp_group_tb;
   );
 
   // TRANSACTIONS
+  // Members start from stated values, because gate-level runs fill the bench's variables at random.
   class outcome;
-    bytes_t bytes;
-    logic [5:0] dest;
+    bytes_t bytes = {};
+    logic [5:0] dest = '0;
   endclass
 
   // A packet the group must send on sw, from its arrival to its last beat there.
   class flight;
-    int port;
-    int vl;
-    int arrival_vl;
-    int beats;
-    int cells;
-    bit response;
-    bit changes_state;
+    int port = 0;
+    int vl = 0;
+    int arrival_vl = 0;
+    int beats = 0;
+    int cells = 0;
+    bit response = 1'b0;
+    bit changes_state = 1'b0;
     int counter = -1;                       // counter register offset of a counter Get
-    longint low;
-    longint high;
-    outcome outcomes[$];
-    longint arrival;
+    longint low = 0;
+    longint high = 0;
+    outcome outcomes[$] = {};
+    longint arrival = -1;
     longint first_beat = -1;
+    longint last_beat = -1;
     longint requested = -1;
     longint granted = -1;
   endclass
 
   // A packet offered by the link layer.
   class offer;
-    int port;
-    bytes_t bytes;
-    int vl;
-    int beats;
-    int cells;
-    int gap_percent;
-    bit management;
+    int port = 0;
+    bytes_t bytes = {};
+    int vl = 0;
+    int beats = 0;
+    int cells = 0;
+    int gap_percent = 0;
+    bit management = 1'b0;
     longint first_beat = -1;
     longint last_beat = -1;
     int reason = -1;
     int mapped_vl = -1;
-    flight expected;
+    flight expected = null;
   endclass
 
   // STATE
@@ -242,7 +244,6 @@ module ipp_group_tb;
   int traffic_key_next[PORTS][8];
   int traffic_gap[PORTS];
   int traffic_hop;
-  int traffic_retry_count;                  // lookups with a retry probe, from the model
   int traffic_retry_probes;
   int traffic_lookups;
   bit count_probes;
@@ -283,6 +284,7 @@ module ipp_group_tb;
   int latency_max;
   int grant_to_data_max;
   int response_max;
+  int response_limit;                       // 0 while the arbiter may hold responses back
 
   // CHECKS
   function automatic void fail(string message);
@@ -456,10 +458,8 @@ module ipp_group_tb;
     if (count_probes) begin
       model.lookup(p, key_of(o.bytes), found, dlid, route_dest, probes);
       traffic_lookups++;
-      if (probes > 1) begin
-        traffic_retry_count++;
+      if (probes > 1)
         traffic_retry_probes += probes - 1;
-      end
     end
 
     reason = model.forward(p, o.bytes, out, mapped_vl, dest);
@@ -499,6 +499,7 @@ module ipp_group_tb;
     int mapped_vl;
     int reason;
     logic [5:0] dest;
+    after = null;
     foreach (recent[i]) begin
       if (recent[i].first_beat < since - RETRO_WINDOW)
         continue;
@@ -519,6 +520,7 @@ module ipp_group_tb;
     flight f;
     logic [7:0] register;
 
+    previous = null;
     is_set = o.bytes.size() > 31 && o.bytes[31] == METHOD_SET;
     if (is_set)
       previous = new model;
@@ -569,6 +571,8 @@ module ipp_group_tb;
     beat_index[p]++;
     if (beat_index[p] == o.beats) begin
       o.last_beat = now - 1;
+      if (o.expected != null)
+        o.expected.last_beat = now - 1;
       rx_done[p]++;
       if (o.management) begin
         returnable_cells[p][15] += o.cells;
@@ -643,6 +647,8 @@ module ipp_group_tb;
     int shared;
     outcome kept[$];
     last_progress = now;
+    foreach (count[v])
+      count[v] = 0;
     if (!(vl <= 7 || vl == 15))
       fail($sformatf("port %0d requested VL %0d", p, vl));
     if (unrequested[p][vl].size() == 0)
@@ -657,6 +663,8 @@ module ipp_group_tb;
       fail($sformatf("port %0d VL %0d request to destination %0d, expected %0d", p, vl, dest, f.outcomes[0].dest));
     f.outcomes = kept;
     f.requested = now - 1;
+    if (!f.response && (f.last_beat < 0 || f.requested <= f.last_beat))
+      fail($sformatf("port %0d VL %0d request came before the packet's last beat was in", p, vl));
     if (!f.response && f.requested - f.first_beat > latency_max)
       latency_max = int'(f.requested - f.first_beat);
     outstanding[p].push_back(f);
@@ -680,6 +688,8 @@ module ipp_group_tb;
     int choices[$];
     int pick;
     flight f;
+    foreach (seen[v])
+      seen[v] = 1'b0;
     next_gnt_valid[p] = 1'b0;
     next_gnt_vl[p] = 4'($urandom);
     if (outstanding[p].size() == 0 || now < grant_allowed[p])
@@ -732,8 +742,9 @@ module ipp_group_tb;
         match = i;
     if (match < 0) begin
       at = first_difference(f.outcomes[0].bytes, actual);
-      fail($sformatf("port %0d VL %0d packet differs from byte %0d (%0d bytes, expected %0d): got %s expected %s",
-                     p, f.vl, at, actual.size(), f.outcomes[0].bytes.size(), show_bytes(actual, at - at % 16, 32),
+      fail($sformatf("port %0d VL %0d packet differs from byte %0d (%0d bytes, expected %0d, own ICRC %0s, own VCRC %0s): got %s expected %s",
+                     p, f.vl, at, actual.size(), f.outcomes[0].bytes.size(), icrc_ok(actual) ? "right" : "wrong",
+                     vcrc_ok(actual) ? "right" : "wrong", show_bytes(actual, at - at % 16, 32),
                      show_bytes(f.outcomes[0].bytes, at - at % 16, 32)));
     end
     if (!f.response)
@@ -838,7 +849,6 @@ module ipp_group_tb;
     end
   endfunction
 
-
   // Gate-level runs fill uninitialised variables at random, so every one is set here.
   function automatic void init_state();
     clk = 1'b0;
@@ -862,7 +872,6 @@ module ipp_group_tb;
     next_rst_n = 1'b1;
     traffic_depth = 2;
     traffic_hop = 64;
-    traffic_retry_count = 0;
     traffic_retry_probes = 0;
     traffic_lookups = 0;
     count_probes = 1'b0;
@@ -871,6 +880,7 @@ module ipp_group_tb;
     latency_max = 0;
     grant_to_data_max = 0;
     response_max = 0;
+    response_limit = 0;
     recent.delete();
     foreach (dest_blocked[d])
       dest_blocked[d] = 1'b0;
@@ -901,8 +911,8 @@ module ipp_group_tb;
       lookup_starts[p] = 0;
       beats_accepted[p] = 0;
       for (int v = 0; v < 8; v++) begin
-        traffic_min_bytes[p][v] = 96;
-        traffic_max_bytes[p][v] = 96;
+        traffic_min_bytes[p][v] = 98;
+        traffic_max_bytes[p][v] = 98;
         traffic_keys[p][v].delete();
         traffic_key_next[p][v] = 0;
       end
@@ -915,8 +925,15 @@ module ipp_group_tb;
   endfunction
 
   // TRAFFIC
+  // Every InfiniBand packet is 4n+2 bytes long.
+  function automatic int length_below(int nbytes);
+    return nbytes - (nbytes - 2) % 4;
+  endfunction
+
   function automatic offer data_offer(int p, int vl, int sl, logic [63:0] key, int nbytes, int hop, bit grh, int gap);
     offer o;
+    if (nbytes % 4 != 2)
+      fail($sformatf("bench: data packet of %0d bytes", nbytes));
     o = new;
     serial++;
     o.port = p;
@@ -956,7 +973,7 @@ module ipp_group_tb;
   function automatic offer traffic_packet(int p, int vl);
     int nbytes;
     logic [63:0] key;
-    nbytes = int'($urandom_range(traffic_max_bytes[p][vl], traffic_min_bytes[p][vl]));
+    nbytes = length_below(int'($urandom_range(traffic_max_bytes[p][vl], traffic_min_bytes[p][vl])));
     if (traffic_keys[p][vl].size() > 0) begin
       key = traffic_keys[p][vl][traffic_key_next[p][vl] % traffic_keys[p][vl].size()];
       traffic_key_next[p][vl]++;
@@ -1108,948 +1125,1070 @@ module ipp_group_tb;
     end
   end
 
-  // MANAGEMENT SOFTWARE
-  route_loader loader;
+  // RUNS
+  class bench_runs;
 
-  function automatic logic [15:0] lid_of(int p);
-    return 16'h0040 + 16'(p);
-  endfunction
+    // MANAGEMENT SOFTWARE
+    route_loader loader;
 
-  function automatic logic [15:0] register_address(int target, logic [7:0] register);
-    return {4'(target), 4'h0, register};
-  endfunction
+    function offer data(int p, int vl, int sl, logic [63:0] key, int nbytes, int hop, bit grh, int gap);
+      return data_offer(p, vl, sl, key, nbytes, hop, grh, gap);
+    endfunction
 
-  function automatic void set_register(int from, int target, logic [7:0] register, logic [63:0] value);
-    send(command_offer(from, 1'b1, ATTR_REGISTER, register_address(target, register), {value, 64'h0}));
-  endfunction
+    function offer command(int p, bit set, logic [15:0] attribute, logic [15:0] address, logic [127:0] value);
+      return command_offer(p, set, attribute, address, value);
+    endfunction
 
-  function automatic void get_register(int p, logic [7:0] register);
-    send(command_offer(p, 1'b0, ATTR_REGISTER, register_address(p, register), '0));
-  endfunction
+    function logic [15:0] lid_of(int p);
+      return 16'h0040 + 16'(p);
+    endfunction
 
-  function automatic int op_port(config_op_t op);
-    return (int'(op.address) + (op.attribute == ATTR_FILTER ? 1 : 0)) % PORTS;
-  endfunction
+    function logic [15:0] register_address(int target, logic [7:0] register);
+      return {4'(target), 4'h0, register};
+    endfunction
 
-  // Entries and filter words go out in the loader's order, so a route is never seen before its entry.
-  function automatic void send_ops(int first, int only_port);
-    for (int i = first; i < loader.ops.size(); i++)
-      send(command_offer(only_port >= 0 ? only_port : op_port(loader.ops[i]), 1'b1, loader.ops[i].attribute,
-                         loader.ops[i].address, loader.ops[i].data));
-  endfunction
+    function void set_register(int from, int target, logic [7:0] register, logic [63:0] value);
+      send(command(from, 1'b1, ATTR_REGISTER, register_address(target, register), {value, 64'h0}));
+    endfunction
 
-  function automatic void force_false_positive(int slot, logic [63:0] key);
-    logic [25:0] h;
-    int len;
-    len = loader.lengths[slot];
-    loader.filter_set(slot, key, 7'(len));
-    h = filter_hash(slot, key, 7'(len));
-    loader.ops.push_back('{ATTR_FILTER, 16'((slot << 8) | int'(h[7:0])), {loader.filter[slot][h[7:0]], 64'h0}});
-  endfunction
+    function void get_register(int p, logic [7:0] register);
+      send(command(p, 1'b0, ATTR_REGISTER, register_address(p, register), '0));
+    endfunction
 
-  function automatic void compare_tables();
-    foreach (loader.route[i])
-      if (model.route[i] != loader.route[i])
-        fail($sformatf("bench: route entry %0d of the model differs from the loader's", i));
-    foreach (loader.filter[f, w])
-      if (model.filter[f][w] != loader.filter[f][w])
-        fail($sformatf("bench: filter %0d word %0d of the model differs from the loader's", f, w));
-  endfunction
+    function int op_port(config_op_t op);
+      return (int'(op.address) + (op.attribute == ATTR_FILTER ? 1 : 0)) % PORTS;
+    endfunction
 
-  task automatic wait_commands();
-    bit busy;
-    do begin
-      @(posedge clk);
-      busy = 1'b0;
+    // Writes to one address always leave from one port, so they keep the loader's order. With only_port every
+    // write does, which keeps a route's entry ahead of its filter bits while traffic runs.
+    function void send_ops(int first, int only_port);
+      for (int i = first; i < loader.ops.size(); i++)
+        send(command(only_port >= 0 ? only_port : op_port(loader.ops[i]), 1'b1, loader.ops[i].attribute,
+                           loader.ops[i].address, loader.ops[i].data));
+    endfunction
+
+    function void force_false_positive(int slot, logic [63:0] key);
+      logic [25:0] h;
+      int len;
+      len = loader.lengths[slot];
+      loader.filter_set(slot, key, 7'(len));
+      h = filter_hash(slot, key, 7'(len));
+      loader.ops.push_back('{ATTR_FILTER, 16'((slot << 8) | int'(h[7:0])), {loader.filter[slot][h[7:0]], 64'h0}});
+    endfunction
+
+    function void compare_tables();
+      foreach (loader.route[i])
+        if (model.route[i] != loader.route[i])
+          fail($sformatf("bench: route entry %0d of the model differs from the loader's", i));
+      foreach (loader.filter[f, w])
+        if (model.filter[f][w] != loader.filter[f][w])
+          fail($sformatf("bench: filter %0d word %0d of the model differs from the loader's", f, w));
+    endfunction
+
+    task wait_commands();
+      bit busy;
+      do begin
+        @(posedge clk);
+        busy = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (command_queue[p].size() > 0 || unanswered[p] > 0)
+            busy = 1'b1;
+      end while (busy);
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task drain();
       for (int p = 0; p < PORTS; p++)
-        if (command_queue[p].size() > 0 || unanswered[p] > 0)
-          busy = 1'b1;
-    end while (busy);
-  endtask
+        traffic_on[p] = 1'b0;
+      do
+        @(posedge clk);
+      while (!all_quiet());
+    endtask
 
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
+    // Returns once the bench has taken the request, so packets queued after it survive.
+    task start_reset(int length);
+      reset_length_request = length;
+      do
+        @(posedge clk);
+      while (reset_length_request != 0);
+    endtask
 
-  task automatic drain();
-    for (int p = 0; p < PORTS; p++)
-      traffic_on[p] = 1'b0;
-    do
-      @(posedge clk);
-    while (!all_quiet());
-  endtask
+    task reset_group(int length);
+      bit ready;
+      start_reset(length);
+      do begin
+        @(posedge clk);
+        ready = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (!ready_seen[p] || advertised[p] < 10)
+            ready = 1'b0;
+      end while (!ready);
+    endtask
 
-  // Returns once the bench has taken the request, so packets queued after it survive.
-  task automatic start_reset(int length);
-    reset_length_request = length;
-    do
-      @(posedge clk);
-    while (reset_length_request != 0);
-  endtask
+    task configure(logic [63:0] prefix_len, logic [63:0] default_route);
+      for (int p = 1; p < PORTS; p++)
+        set_register(0, p, REG_PORT_LID, 64'(lid_of(p)));
+      wait_commands();
+      set_register(1, 0, REG_PORT_LID, 64'(lid_of(0)));
+      set_register(1, 15, REG_PREFIX_LEN, prefix_len);
+      set_register(1, 15, REG_DEFAULT_ROUTE, default_route);
+      wait_commands();
+    endtask
 
-  task automatic reset_group(int length);
-    bit ready;
-    start_reset(length);
-    do begin
-      @(posedge clk);
-      ready = 1'b1;
-      for (int p = 0; p < PORTS; p++)
-        if (!ready_seen[p] || advertised[p] < 10)
-          ready = 1'b0;
-    end while (!ready);
-  endtask
+    task load_routes(int first);
+      send_ops(first, -1);
+      wait_commands();
+      compare_tables();
+    endtask
 
-  task automatic configure(logic [63:0] prefix_len, logic [63:0] default_route);
-    for (int p = 1; p < PORTS; p++)
-      set_register(0, p, REG_PORT_LID, 64'(lid_of(p)));
-    wait_commands();
-    set_register(1, 0, REG_PORT_LID, 64'(lid_of(0)));
-    set_register(1, 15, REG_PREFIX_LEN, prefix_len);
-    set_register(1, 15, REG_DEFAULT_ROUTE, default_route);
-    wait_commands();
-  endtask
-
-  task automatic load_routes(int first);
-    send_ops(first, -1);
-    wait_commands();
-    compare_tables();
-  endtask
-
-  task automatic check_counters();
-    drain();
-    for (int p = 0; p < PORTS; p++)
-      for (int r = int'(REG_RX_PACKETS); r <= int'(REG_DROP_VL15); r++)
-        get_register(p, 8'(r));
-    wait_commands();
-    drain();
-  endtask
-
-  function automatic void traffic_setup(int vls[$], int min_bytes, int max_bytes);
-    for (int p = 0; p < PORTS; p++) begin
-      traffic_vls[p] = vls;
-      for (int v = 0; v < 8; v++) begin
-        traffic_min_bytes[p][v] = min_bytes;
-        traffic_max_bytes[p][v] = max_bytes;
-      end
-    end
-  endfunction
-
-  function automatic void keys_for_all(int p, logic [63:0] keys[$]);
-    for (int v = 0; v < 8; v++) begin
-      traffic_keys[p][v] = keys;
-      traffic_key_next[p][v] = int'($urandom_range(keys.size() > 0 ? keys.size() - 1 : 0));
-    end
-  endfunction
-
-  // Keys inside random routes of the loader, one per route picked.
-  function automatic void route_keys(int count, output logic [63:0] keys[$]);
-    keys = {};
-    for (int i = 0; i < count; i++)
-      keys.push_back(loader.key_for(int'($urandom_range(loader.num_routes() - 1))));
-  endfunction
-
-  function automatic void start_traffic();
-    for (int p = 0; p < PORTS; p++)
-      traffic_on[p] = 1'b1;
-  endfunction
-
-  task automatic poll_commands(int cycles, int registers[$]);
-    for (int c = 0; c < cycles; c++) begin
-      @(posedge clk);
-      for (int p = 0; p < PORTS; p++)
-        if (command_queue[p].size() == 0 && unanswered[p] < command_limit[p] && $urandom_range(15) == 0)
-          get_register(p, 8'(registers[$urandom_range(registers.size() - 1)]));
-    end
-  endtask
-
-  function automatic longint delivered_sum(int p, int vls[$]);
-    longint sum;
-    sum = 0;
-    foreach (vls[i])
-      sum += delivered[p][vls[i]];
-    return sum;
-  endfunction
-
-  task automatic finish_run();
-    drain();
-    for (int p = 0; p < PORTS; p++) begin
-      for (int v = 0; v < 16; v++)
-        if ((v <= 7 || v == 15) && (reserve_cells[p][v] != reserve_size_cells(v) || reserve_packets[p][v] != 1))
-          fail($sformatf("port %0d VL %0d reserve not refilled at the end", p, v));
-      if (shared_cells[p] != SHARED_CELLS || shared_packets[p] != SHARED_PACKETS)
-        fail($sformatf("port %0d shared pool not refilled at the end", p));
-    end
-    if (response_max > RESPONSE_LIMIT)
-      fail($sformatf("a response took %0d cycles after its command", response_max));
-    $display("info: %0d cycles, %0d packets received, %0d sent, longest response %0d cycles", now,
-             rx_done[0] + rx_done[1] + rx_done[2] + rx_done[3], tx_done[0] + tx_done[1] + tx_done[2] + tx_done[3],
-             response_max);
-    $display("BENCH PASS");
-    $finish;
-  endtask
-
-  // RUN: UNLOADED LOOKUPS
-  task automatic run_unloaded();
-    logic [63:0] keys[$];
-    int retries[$];
-    logic [63:0] key;
-    loader = new(11);
-    loader.set_lengths('{48, 40, 32, 24});
-    configure(loader.prefix_len_value(), 64'h0);
-    void'(loader.load_random(32));
-
-    // zero retries on the first slot, one retry behind a forced false positive in slot 0
-    for (int r = 0; r < loader.num_routes(); r++) begin
-      key = loader.key_for(r);
-      if (loader.route_len[r] == 48) begin
-        keys.push_back(key);
-        retries.push_back(0);
-      end else if (loader.route_len[r] == 40) begin
-        force_false_positive(0, key);
-        keys.push_back(key);
-        retries.push_back(1);
-      end
-    end
-    load_routes(0);
-    foreach (keys[i])
-      if (loader.probes_for(keys[i]) != retries[i] + 1)
-        fail($sformatf("bench: key %0d takes %0d probes, planned %0d", i, loader.probes_for(keys[i]), retries[i] + 1));
-
-    // one packet at a time
-    foreach (keys[i]) begin
-      send(data_offer(i % PORTS, i % 8, i % 8, keys[i], 96, 64, 1'b1, 0));
+    task check_counters();
       drain();
-    end
-    check_counters();
-    $display("FIGURE lookup_latency_cycles %0d", latency_max);
-    $display("FIGURE grant_to_data_cycles %0d", grant_to_data_max);
-    finish_run();
-  endtask
-
-  // RUN: WORKLOAD
-  task automatic run_workload();
-    int placed;
-    int order[$];
-    logic [63:0] keys[PORTS][8][$];
-    logic [63:0] key;
-    longint start[PORTS];
-    longint slowest;
-    bit ok;
-    real retry_pct;
-
-    loader = new(21);
-    loader.set_lengths('{56, 48, 40, 32});
-    configure(loader.prefix_len_value(), 64'h0);
-    placed = loader.load_random(768);
-    if (placed != 768)
-      fail($sformatf("bench: the loader placed %0d of 768 routes", placed));
-    loader.add_decoy_words(0, 16);
-    loader.add_decoy_words(1, 8);
-    $display("info: 768 routes, %0d placed by relocation with %0d moves, %0d Sets", loader.relocated_routes,
-             loader.moves, loader.ops.size());
-    load_routes(0);
-
-    // every route on every port, with a retry key every sixteenth
-    for (int p = 0; p < PORTS; p++) begin
-      order = {};
-      for (int r = 0; r < 768; r++)
-        order.push_back(r);
-      order.shuffle();
-      foreach (order[i]) begin
-        key = loader.key_for(order[i]);
-        if (i % 16 == 0) begin
-          key = loader.retry_key_for(order[i], 64, ok);
-          if (!ok)
-            key = loader.key_for(order[i]);
-        end
-        keys[p][i % 8].push_back(key);
-      end
-      for (int v = 0; v < 8; v++) begin
-        traffic_keys[p][v] = keys[p][v];
-        traffic_key_next[p][v] = 0;
-      end
-    end
-
-    // back-to-back 96-byte packets, fastest grants
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 96, 96);
-    fastest = 1'b1;
-    count_probes = 1'b1;
-    start_traffic();
-    wait_cycles(2000);
-    for (int p = 0; p < PORTS; p++)
-      start[p] = lookup_starts[p];
-    wait_cycles(10000);
-    slowest = lookup_starts[0] - start[0];
-    for (int p = 0; p < PORTS; p++)
-      if (lookup_starts[p] - start[p] < slowest)
-        slowest = lookup_starts[p] - start[p];
-    drain();
-    count_probes = 1'b0;
-    for (int p = 0; p < PORTS; p++)
-      for (int v = 0; v < 8; v++)
-        if (traffic_key_next[p][v] < traffic_keys[p][v].size())
-          fail($sformatf("bench: port %0d VL %0d did not reach every route", p, v));
-    retry_pct = 100.0 * real'(traffic_retry_probes) / real'(traffic_lookups);
-    if (retry_pct < 5.0)
-      fail($sformatf("bench: workload keys gave %0.2f%% retry probes, below 5%%", retry_pct));
-    check_counters();
-    $display("FIGURE lookups_per_kcycle %0.1f", real'(slowest) / 10.0);
-    $display("FIGURE retry_probe_pct %0.2f", retry_pct);
-    $display("FIGURE grant_to_data_cycles %0d", grant_to_data_max);
-    finish_run();
-  endtask
-
-  // RUN: LINE RATE
-  task automatic run_line_rate();
-    logic [63:0] keys[$];
-    longint start[PORTS];
-    int window;
-    int sizes[4][2];
-    sizes = '{'{160, 160}, '{300, 300}, '{66, 4224}, '{4224, 4224}};
-    window = 1600;
-    loader = new(31);
-    loader.set_lengths('{48, 32});
-    configure(loader.prefix_len_value(), 64'h0);
-    void'(loader.load_random(64));
-    load_routes(0);
-    for (int p = 0; p < PORTS; p++) begin
-      route_keys(256, keys);
-      keys_for_all(p, keys);
-    end
-    traffic_depth = 1;
-    fastest = 1'b1;
-
-    foreach (sizes[phase]) begin
-      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, sizes[phase][0], sizes[phase][1]);
-      start_traffic();
-      wait_cycles(400);
       for (int p = 0; p < PORTS; p++)
-        start[p] = beats_accepted[p];
-      wait_cycles(window);
+        for (int r = int'(REG_RX_PACKETS); r <= int'(REG_DROP_VL15); r++)
+          get_register(p, 8'(r));
+      wait_commands();
+      drain();
+    endtask
+
+    function void traffic_setup(int vls[$], int min_bytes, int max_bytes);
       for (int p = 0; p < PORTS; p++) begin
-        $display("info: %0d to %0d bytes, port %0d took %0d beats in %0d cycles", sizes[phase][0], sizes[phase][1], p,
-                 beats_accepted[p] - start[p], window);
-        if (beats_accepted[p] - start[p] < window * 98 / 100)
-          fail($sformatf("port %0d took %0d beats in %0d cycles of %0d to %0d byte packets", p,
-                         beats_accepted[p] - start[p], window, sizes[phase][0], sizes[phase][1]));
+        traffic_vls[p] = vls;
+        for (int v = 0; v < 8; v++) begin
+          traffic_min_bytes[p][v] = min_bytes;
+          traffic_max_bytes[p][v] = max_bytes;
+        end
       end
-    end
-    check_counters();
-    finish_run();
-  endtask
+    endfunction
 
-  // RUN: LINK GAPS
-  task automatic run_link_gaps();
-    logic [63:0] keys[$];
-    int p;
-    loader = new(41);
-    loader.set_lengths('{48, 32});
-    configure(loader.prefix_len_value(), 64'h1_0007_0777);
-    void'(loader.load_random(64));
-    load_routes(0);
-    for (int q = 0; q < PORTS; q++) begin
-      route_keys(96, keys);
-      for (int i = 0; i < 32; i++)
-        keys.push_back({$urandom, $urandom});
-      keys.shuffle();
-      keys_for_all(q, keys);
-      traffic_gap[q] = 30;
-    end
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 4224);
-    traffic_depth = 1;
-    fastest = 1'b0;
-    grant_percent = 40;
-    start_traffic();
-    for (int i = 0; i < 20; i++) begin
-      wait_cycles(200);
-      p = i % PORTS;
-      send(data_offer(p, i % 8, i % 8, {$urandom, $urandom}, int'($urandom_range(64, 26)), 64, 1'b0, 30));
-      send(data_offer(p, (i + 3) % 8, (i + 3) % 8, keys[i], int'($urandom_range(4224, 66)), i % 2, 1'b1, 30));
-    end
-    check_counters();
-    finish_run();
-  endtask
-
-  // Routes with chosen destinations; returns their keys.
-  function automatic void routes_to(int count, int len, int dests[$], output logic [63:0] keys[$]);
-    logic [63:0] value;
-    int placed;
-    keys = {};
-    placed = 0;
-    while (placed < count) begin
-      value = {$urandom, $urandom};
-      if (loader.insert(len, value & prefix_mask(len), 16'($urandom), 6'(dests[placed % dests.size()]))) begin
-        keys.push_back(value);
-        placed++;
+    function void keys_for_all(int p, logic [63:0] keys[$]);
+      for (int v = 0; v < 8; v++) begin
+        traffic_keys[p][v] = keys;
+        traffic_key_next[p][v] = int'($urandom_range(keys.size() > 0 ? keys.size() - 1 : 0));
       end
-    end
-  endfunction
+    endfunction
 
-  // RUN: ONE OUTPUT BLOCKED
-  task automatic run_blocked_output();
-    localparam int BLOCKED = 5;
-    logic [63:0] blocked_keys[$];
-    logic [63:0] free_keys[$];
-    longint before_other[PORTS];
-    longint before_blocked[PORTS];
-    longint before_vl15[PORTS];
-    int others[$];
-    int free_dests[$];
-    for (int d = 0; d < 64; d++)
-      if (d != BLOCKED)
-        free_dests.push_back(d);
-    others = '{1, 2, 3, 4, 5, 6, 7};
-    loader = new(51);
-    loader.set_lengths('{48, 32});
-    configure(loader.prefix_len_value(), 64'h0);
-    routes_to(16, 48, '{BLOCKED}, blocked_keys);
-    routes_to(48, 32, free_dests, free_keys);
-    load_routes(0);
-    for (int p = 0; p < PORTS; p++) begin
-      keys_for_all(p, free_keys);
-      traffic_keys[p][0] = blocked_keys;
-    end
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 300);
-    fastest = 1'b1;
-    dest_blocked[BLOCKED] = 1'b1;
-    start_traffic();
-    wait_cycles(200);
-    for (int p = 0; p < PORTS; p++) begin
-      before_other[p] = delivered_sum(p, others);
-      before_blocked[p] = delivered[p][0];
-      before_vl15[p] = delivered[p][15];
-    end
-    poll_commands(2000, '{REG_PORT_ID, REG_PORT_LID, REG_RX_PACKETS, REG_TX_PACKETS});
-    for (int p = 0; p < PORTS; p++) begin
-      $display("info: port %0d with destination %0d blocked: %0d packets on VL 1 to 7, %0d responses", p, BLOCKED,
-               delivered_sum(p, others) - before_other[p], delivered[p][15] - before_vl15[p]);
-      if (delivered[p][0] != before_blocked[p])
-        fail("bench: a packet to the blocked destination left");
-      if (delivered_sum(p, others) - before_other[p] < 100 || delivered[p][15] - before_vl15[p] < 10)
-        fail($sformatf("port %0d stalled behind blocked destination %0d", p, BLOCKED));
-    end
-    dest_blocked[BLOCKED] = 1'b0;
-    check_counters();
-    finish_run();
-  endtask
+    // Keys inside random routes of the loader, one per route picked.
+    function void route_keys(int count, output logic [63:0] keys[$]);
+      keys = {};
+      for (int i = 0; i < count; i++)
+        keys.push_back(loader.key_for(int'($urandom_range(loader.num_routes() - 1))));
+    endfunction
 
-  // RUN: BLOCKED VLS
-  task automatic run_blocked_vls();
-    logic [63:0] blocked_keys[7][$];
-    logic [63:0] free_keys[$];
-    longint earlier[PORTS][16];
-    int free_dests[$];
-    for (int d = 20; d < 40; d++)
-      free_dests.push_back(d);
-    loader = new(61);
-    loader.set_lengths('{48});
-    configure(loader.prefix_len_value(), 64'h0);
-    for (int v = 0; v < 7; v++)
-      routes_to(4, 48, '{10 + v}, blocked_keys[v]);
-    routes_to(32, 48, free_dests, free_keys);
-    load_routes(0);
-    fastest = 1'b1;
+    function void start_traffic();
+      for (int p = 0; p < PORTS; p++)
+        traffic_on[p] = 1'b1;
+    endfunction
 
-    // four VLs blocked, 12 requests outstanding at most
-    for (int p = 0; p < PORTS; p++) begin
-      keys_for_all(p, free_keys);
-      for (int v = 0; v < 4; v++)
-        traffic_keys[p][v] = blocked_keys[v];
-    end
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 600);
-    for (int d = 10; d < 14; d++)
-      dest_blocked[d] = 1'b1;
-    start_traffic();
-    wait_cycles(300);
-    foreach (earlier[p, v])
-      earlier[p][v] = delivered[p][v];
-    poll_commands(1500, '{REG_PORT_ID, REG_SL2VL});
-    for (int p = 0; p < PORTS; p++)
-      for (int v = 4; v < 16; v++)
-        if ((v < 8 || v == 15) && delivered[p][v] - earlier[p][v] < 10)
-          fail($sformatf("port %0d VL %0d stalled with VL 0 to 3 blocked (%0d packets)", p, v,
-                         delivered[p][v] - earlier[p][v]));
-    for (int d = 10; d < 14; d++)
-      dest_blocked[d] = 1'b0;
-    drain();
-
-    // seven VLs blocked with 4 KB packets, VL 7 at 17 cells or fewer
-    for (int p = 0; p < PORTS; p++)
-      for (int v = 0; v < 7; v++) begin
-        traffic_keys[p][v] = blocked_keys[v];
-        traffic_min_bytes[p][v] = 4224;
-        traffic_max_bytes[p][v] = 4224;
+    task poll_commands(int cycles, int registers[$]);
+      for (int c = 0; c < cycles; c++) begin
+        @(posedge clk);
+        for (int p = 0; p < PORTS; p++)
+          if (command_queue[p].size() == 0 && unanswered[p] < command_limit[p] && $urandom_range(15) == 0)
+            get_register(p, 8'(registers[$urandom_range(registers.size() - 1)]));
       end
-    for (int p = 0; p < PORTS; p++) begin
-      traffic_min_bytes[p][7] = 1024;
-      traffic_max_bytes[p][7] = 2176;
-    end
-    for (int d = 10; d < 17; d++)
-      dest_blocked[d] = 1'b1;
-    start_traffic();
-    wait_cycles(600);
-    foreach (earlier[p, v])
-      earlier[p][v] = delivered[p][v];
-    poll_commands(1500, '{REG_PORT_ID, REG_PORT_LID});
-    for (int p = 0; p < PORTS; p++)
-      if (delivered[p][7] - earlier[p][7] < 10 || delivered[p][15] - earlier[p][15] < 5)
-        fail($sformatf("port %0d VL 7 or VL 15 stalled with VL 0 to 6 blocked (%0d and %0d packets)", p,
-                       delivered[p][7] - earlier[p][7], delivered[p][15] - earlier[p][15]));
-    for (int d = 10; d < 17; d++)
-      dest_blocked[d] = 1'b0;
-    check_counters();
-    finish_run();
-  endtask
+    endtask
 
-  // RUN: HEAVY FLOWS ON ONE BANK
-  task automatic run_bank_flows();
-    logic [63:0] flow_keys[$];
-    logic [63:0] value;
-    logic [63:0] prefix;
-    logic [63:0] ignore[$];
-    int address_a;
-    int address_b;
-    int rows[$];
-    int plan[3][PORTS];
-    longint start[PORTS];
-    int window;
-    window = 2000;
-    loader = new(71);
-    loader.set_lengths('{48});
-    configure(loader.prefix_len_value(), 64'h0);
+    function longint delivered_sum(int p, int vls[$]);
+      longint sum;
+      sum = 0;
+      foreach (vls[i])
+        sum += delivered[p][vls[i]];
+      return sum;
+    endfunction
 
-    // four prefixes in bank 1 of A and bank 2 of B, each in its own rows
-    while (flow_keys.size() < 4) begin
-      value = {$urandom, $urandom};
-      prefix = value & prefix_mask(48);
-      address_a = bucket_address(1'b0, prefix, 7'd48);
-      address_b = bucket_address(1'b1, prefix, 7'd48);
-      if (((address_a >> 7) & 3) != 1 || ((address_b >> 7) & 3) != 2)
-        continue;
-      if (((address_a >> 1) & 63) inside {rows} || (((address_b >> 1) & 63) + 64) inside {rows})
-        continue;
-      if (!loader.insert(48, prefix, 16'($urandom), 6'(20 + flow_keys.size())))
-        continue;
-      rows.push_back((address_a >> 1) & 63);
-      rows.push_back(((address_b >> 1) & 63) + 64);
-      flow_keys.push_back(value);
-    end
-    routes_to(28, 48, '{30, 31, 32}, ignore);
-    load_routes(0);
-
-    // three flows, four flows, then two ports on each of two buckets
-    plan = '{'{0, 1, 2, -1}, '{0, 1, 2, 3}, '{0, 0, 1, 1}};
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 96, 96);
-    fastest = 1'b1;
-    foreach (plan[phase]) begin
+    task finish_run();
+      drain();
       for (int p = 0; p < PORTS; p++) begin
-        traffic_on[p] = plan[phase][p] >= 0;
-        if (plan[phase][p] >= 0)
-          keys_for_all(p, '{flow_keys[plan[phase][p]]});
+        for (int v = 0; v < 16; v++)
+          if ((v <= 7 || v == 15) && (reserve_cells[p][v] != reserve_size_cells(v) || reserve_packets[p][v] != 1))
+            fail($sformatf("port %0d VL %0d reserve not refilled at the end", p, v));
+        if (shared_cells[p] != SHARED_CELLS || shared_packets[p] != SHARED_PACKETS)
+          fail($sformatf("port %0d shared pool not refilled at the end", p));
       end
-      wait_cycles(300);
+      if (response_limit > 0 && response_max > response_limit)
+        fail($sformatf("a response took %0d cycles after its command", response_max));
+      $display("info: %0d cycles, %0d packets received, %0d sent, longest response %0d cycles", now,
+               rx_done[0] + rx_done[1] + rx_done[2] + rx_done[3], tx_done[0] + tx_done[1] + tx_done[2] + tx_done[3],
+               response_max);
+      $display("FIGURE grant_to_data_cycles %0d", grant_to_data_max);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // RUN: UNLOADED LOOKUPS
+    task run_unloaded();
+      logic [63:0] keys[$];
+      int retries[$];
+      logic [63:0] key;
+      loader = new(11);
+      loader.set_lengths('{48, 40, 32, 24});
+      configure(loader.prefix_len_value(), 64'h0);
+      void'(loader.load_random(32));
+
+      // zero retries on the first slot, one retry behind a forced false positive in slot 0
+      for (int r = 0; r < loader.num_routes(); r++) begin
+        key = loader.key_for(r);
+        if (loader.route_len[r] == 48) begin
+          keys.push_back(key);
+          retries.push_back(0);
+        end else if (loader.route_len[r] == 40) begin
+          force_false_positive(0, key);
+          keys.push_back(key);
+          retries.push_back(1);
+        end
+      end
+      load_routes(0);
+      foreach (keys[i])
+        if (loader.probes_for(keys[i]) != retries[i] + 1)
+          fail($sformatf("bench: key %0d takes %0d probes, planned %0d", i, loader.probes_for(keys[i]), retries[i] + 1));
+
+      // one packet at a time
+      foreach (keys[i]) begin
+        send(data(i % PORTS, i % 8, i % 8, keys[i], 98, 64, 1'b1, 0));
+        drain();
+      end
+      check_counters();
+      $display("FIGURE lookup_latency_cycles %0d", latency_max);
+      finish_run();
+    endtask
+
+    // RUN: WORKLOAD
+    task run_workload();
+      int placed;
+      int order[$];
+      logic [63:0] keys[PORTS][8][$];
+      logic [63:0] key;
+      longint start[PORTS];
+      longint slowest;
+      bit ok;
+      real retry_pct;
+
+      loader = new(21);
+      loader.set_lengths('{56, 48, 40, 32});
+      configure(loader.prefix_len_value(), 64'h0);
+      placed = loader.load_random(768);
+      if (placed != 768)
+        fail($sformatf("bench: the loader placed %0d of 768 routes", placed));
+      loader.add_decoy_words(0, 16);
+      loader.add_decoy_words(1, 8);
+      $display("info: 768 routes, %0d placed by relocation with %0d moves, %0d Sets", loader.relocated_routes,
+               loader.moves, loader.ops.size());
+      load_routes(0);
+
+      // every route on every port, with a retry key every sixteenth
+      for (int p = 0; p < PORTS; p++) begin
+        order = {};
+        for (int r = 0; r < 768; r++)
+          order.push_back(r);
+        order.shuffle();
+        foreach (order[i]) begin
+          key = loader.key_for(order[i]);
+          if (i % 16 == 0) begin
+            key = loader.retry_key_for(order[i], 64, ok);
+            if (!ok)
+              key = loader.key_for(order[i]);
+          end
+          keys[p][i % 8].push_back(key);
+        end
+        for (int v = 0; v < 8; v++) begin
+          traffic_keys[p][v] = keys[p][v];
+          traffic_key_next[p][v] = 0;
+        end
+      end
+
+      // back-to-back two-beat packets, fastest grants
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 98, 98);
+      fastest = 1'b1;
+      count_probes = 1'b1;
+      start_traffic();
+      wait_cycles(2000);
       for (int p = 0; p < PORTS; p++)
         start[p] = lookup_starts[p];
-      wait_cycles(window);
+      wait_cycles(10000);
+      slowest = lookup_starts[0] - start[0];
+      for (int p = 0; p < PORTS; p++)
+        if (lookup_starts[p] - start[p] < slowest)
+          slowest = lookup_starts[p] - start[p];
+      drain();
+      count_probes = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < 8; v++)
+          if (traffic_key_next[p][v] < traffic_keys[p][v].size())
+            fail($sformatf("bench: port %0d VL %0d did not reach every route", p, v));
+      retry_pct = 100.0 * real'(traffic_retry_probes) / real'(traffic_lookups);
+      if (retry_pct < 5.0)
+        fail($sformatf("bench: workload keys gave %0.2f%% retry probes, below 5%%", retry_pct));
+      check_counters();
+      $display("FIGURE lookups_per_kcycle %0.1f", real'(slowest) / 10.0);
+      $display("FIGURE retry_probe_pct %0.2f", retry_pct);
+      finish_run();
+    endtask
+
+    // RUN: LINE RATE
+    task run_line_rate();
+      logic [63:0] keys[$];
+      longint start[PORTS];
+      int window;
+      int sizes[4][2];
+      sizes = '{'{162, 162}, '{302, 302}, '{66, 4222}, '{4222, 4222}};
+      window = 1600;
+      loader = new(31);
+      loader.set_lengths('{48, 32});
+      configure(loader.prefix_len_value(), 64'h0);
+      void'(loader.load_random(64));
+      load_routes(0);
       for (int p = 0; p < PORTS; p++) begin
-        if (plan[phase][p] < 0)
+        route_keys(256, keys);
+        keys_for_all(p, keys);
+      end
+      traffic_depth = 1;
+      fastest = 1'b1;
+
+      foreach (sizes[phase]) begin
+        traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, sizes[phase][0], sizes[phase][1]);
+        start_traffic();
+        wait_cycles(400);
+        for (int p = 0; p < PORTS; p++)
+          start[p] = beats_accepted[p];
+        wait_cycles(window);
+        for (int p = 0; p < PORTS; p++) begin
+          $display("info: %0d to %0d bytes, port %0d took %0d beats in %0d cycles", sizes[phase][0], sizes[phase][1], p,
+                   beats_accepted[p] - start[p], window);
+          if (beats_accepted[p] - start[p] < window * 98 / 100)
+            fail($sformatf("port %0d took %0d beats in %0d cycles of %0d to %0d byte packets", p,
+                           beats_accepted[p] - start[p], window, sizes[phase][0], sizes[phase][1]));
+        end
+      end
+      check_counters();
+      finish_run();
+    endtask
+
+    // RUN: LINK GAPS
+    task run_link_gaps();
+      logic [63:0] keys[$];
+      int p;
+      loader = new(41);
+      loader.set_lengths('{48, 32});
+      configure(loader.prefix_len_value(), 64'h1_0007_0777);
+      void'(loader.load_random(64));
+      load_routes(0);
+      for (int q = 0; q < PORTS; q++) begin
+        route_keys(96, keys);
+        for (int i = 0; i < 32; i++)
+          keys.push_back({$urandom, $urandom});
+        keys.shuffle();
+        keys_for_all(q, keys);
+        traffic_gap[q] = 30;
+      end
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 4222);
+      traffic_depth = 1;
+      fastest = 1'b0;
+      grant_percent = 40;
+      start_traffic();
+      for (int i = 0; i < 20; i++) begin
+        wait_cycles(200);
+        p = i % PORTS;
+        send(data(p, i % 8, i % 8, {$urandom, $urandom}, length_below(int'($urandom_range(62, 26))), 64, 1'b0, 30));
+        send(data(p, (i + 3) % 8, (i + 3) % 8, keys[i], length_below(int'($urandom_range(4222, 66))), i % 2, 1'b1, 30));
+      end
+      check_counters();
+
+      // one-beat and two-beat packets back to back, every one-beat packet dropped
+      fastest = 1'b1;
+      for (int q = 0; q < PORTS; q++) begin
+        for (int i = 0; i < 160; i++)
+          if ($urandom_range(1) == 0)
+            send(data(q, i % 8, i % 8, keys[i % keys.size()], length_below(int'($urandom_range(62, 26))), 64, 1'b0, 0));
+          else
+            send(data(q, i % 8, i % 8, keys[i % keys.size()], length_below(int'($urandom_range(126, 66))), 64, 1'b1, 0));
+        send(vl15_offer(q, seal(command(q, 1'b0, ATTR_REGISTER, register_address(q, REG_PORT_ID), '0).bytes[0:61])));
+      end
+      check_counters();
+      finish_run();
+    endtask
+
+    // Routes with chosen destinations; returns their keys.
+    function void routes_to(int count, int len, int dests[$], output logic [63:0] keys[$]);
+      logic [63:0] value;
+      int placed;
+      keys = {};
+      placed = 0;
+      while (placed < count) begin
+        value = {$urandom, $urandom};
+        if (loader.insert(len, value & prefix_mask(len), 16'($urandom), 6'(dests[placed % dests.size()]))) begin
+          keys.push_back(value);
+          placed++;
+        end
+      end
+    endfunction
+
+    // RUN: ONE OUTPUT blocked_dest
+    task run_blocked_output();
+      int blocked_dest = 5;
+      logic [63:0] blocked_keys[$];
+      logic [63:0] free_keys[$];
+      longint before_other[PORTS];
+      longint before_blocked[PORTS];
+      longint before_vl15[PORTS];
+      int others[$];
+      int free_dests[$];
+      for (int d = 0; d < 64; d++)
+        if (d != blocked_dest)
+          free_dests.push_back(d);
+      others = '{1, 2, 3, 4, 5, 6, 7};
+      loader = new(51);
+      loader.set_lengths('{48, 32});
+      configure(loader.prefix_len_value(), 64'h0);
+      routes_to(16, 48, '{blocked_dest}, blocked_keys);
+      routes_to(48, 32, free_dests, free_keys);
+      load_routes(0);
+      for (int p = 0; p < PORTS; p++) begin
+        keys_for_all(p, free_keys);
+        traffic_keys[p][0] = blocked_keys;
+      end
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 300);
+      fastest = 1'b1;
+      dest_blocked[blocked_dest] = 1'b1;
+      start_traffic();
+      wait_cycles(200);
+      for (int p = 0; p < PORTS; p++) begin
+        before_other[p] = delivered_sum(p, others);
+        before_blocked[p] = delivered[p][0];
+        before_vl15[p] = delivered[p][15];
+      end
+      poll_commands(2000, '{REG_PORT_ID, REG_PORT_LID, REG_RX_PACKETS, REG_TX_PACKETS});
+      for (int p = 0; p < PORTS; p++) begin
+        $display("info: port %0d with destination %0d blocked: %0d packets on VL 1 to 7, %0d responses", p, blocked_dest,
+                 delivered_sum(p, others) - before_other[p], delivered[p][15] - before_vl15[p]);
+        if (delivered[p][0] != before_blocked[p])
+          fail("bench: a packet to the blocked destination left");
+        if (delivered_sum(p, others) - before_other[p] < 100 || delivered[p][15] - before_vl15[p] < 10)
+          fail($sformatf("port %0d stalled behind blocked destination %0d", p, blocked_dest));
+      end
+      dest_blocked[blocked_dest] = 1'b0;
+      check_counters();
+      finish_run();
+    endtask
+
+    // RUN: blocked_dest VLS
+    task run_blocked_vls();
+      logic [63:0] blocked_keys[7][$];
+      logic [63:0] free_keys[$];
+      longint earlier[PORTS][16];
+      int free_dests[$];
+      for (int d = 20; d < 40; d++)
+        free_dests.push_back(d);
+      loader = new(61);
+      loader.set_lengths('{48});
+      configure(loader.prefix_len_value(), 64'h0);
+      for (int v = 0; v < 7; v++)
+        routes_to(4, 48, '{10 + v}, blocked_keys[v]);
+      routes_to(32, 48, free_dests, free_keys);
+      load_routes(0);
+      fastest = 1'b1;
+
+      // four VLs blocked, 12 requests outstanding at most
+      for (int p = 0; p < PORTS; p++) begin
+        keys_for_all(p, free_keys);
+        for (int v = 0; v < 4; v++)
+          traffic_keys[p][v] = blocked_keys[v];
+      end
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 602);
+      for (int d = 10; d < 14; d++)
+        dest_blocked[d] = 1'b1;
+      start_traffic();
+      wait_cycles(300);
+      foreach (earlier[p, v])
+        earlier[p][v] = delivered[p][v];
+      poll_commands(1500, '{REG_PORT_ID, REG_SL2VL});
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 4; v < 16; v++)
+          if ((v < 8 || v == 15) && delivered[p][v] - earlier[p][v] < 10)
+            fail($sformatf("port %0d VL %0d stalled with VL 0 to 3 blocked (%0d packets)", p, v,
+                           delivered[p][v] - earlier[p][v]));
+      for (int d = 10; d < 14; d++)
+        dest_blocked[d] = 1'b0;
+      drain();
+
+      // seven VLs blocked with 4 KB packets, VL 7 at 17 cells or fewer
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < 7; v++) begin
+          traffic_keys[p][v] = blocked_keys[v];
+          traffic_min_bytes[p][v] = 4222;
+          traffic_max_bytes[p][v] = 4222;
+        end
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_min_bytes[p][7] = 1026;
+        traffic_max_bytes[p][7] = 2174;
+      end
+      for (int d = 10; d < 17; d++)
+        dest_blocked[d] = 1'b1;
+      start_traffic();
+      wait_cycles(600);
+      foreach (earlier[p, v])
+        earlier[p][v] = delivered[p][v];
+      poll_commands(1500, '{REG_PORT_ID, REG_PORT_LID});
+      for (int p = 0; p < PORTS; p++)
+        if (delivered[p][7] - earlier[p][7] < 10 || delivered[p][15] - earlier[p][15] < 5)
+          fail($sformatf("port %0d VL 7 or VL 15 stalled with VL 0 to 6 blocked (%0d and %0d packets)", p,
+                         delivered[p][7] - earlier[p][7], delivered[p][15] - earlier[p][15]));
+      for (int d = 10; d < 17; d++)
+        dest_blocked[d] = 1'b0;
+      check_counters();
+      finish_run();
+    endtask
+
+    // RUN: HEAVY FLOWS ON ONE BANK
+    task run_bank_flows();
+      logic [63:0] flow_keys[$];
+      logic [63:0] value;
+      logic [63:0] prefix;
+      logic [63:0] ignore[$];
+      int address_a;
+      int address_b;
+      int rows[$];
+      int plan[3][PORTS];
+      longint start[PORTS];
+      int window;
+      window = 2000;
+      loader = new(71);
+      loader.set_lengths('{48});
+      configure(loader.prefix_len_value(), 64'h0);
+
+      // four prefixes in bank 1 of A and bank 2 of B, each in its own rows
+      while (flow_keys.size() < 4) begin
+        value = {$urandom, $urandom};
+        prefix = value & prefix_mask(48);
+        address_a = bucket_address(1'b0, prefix, 7'd48);
+        address_b = bucket_address(1'b1, prefix, 7'd48);
+        if (((address_a >> 7) & 3) != 1 || ((address_b >> 7) & 3) != 2)
           continue;
-        $display("info: flows %0d, port %0d started %0d lookups in %0d cycles", phase, p, lookup_starts[p] - start[p], window);
-        if (lookup_starts[p] - start[p] < window / 2 * 98 / 100)
-          fail($sformatf("port %0d started %0d lookups in %0d cycles with heavy flows on one bank", p,
-                         lookup_starts[p] - start[p], window));
+        if (((address_a >> 1) & 63) inside {rows} || (((address_b >> 1) & 63) + 64) inside {rows})
+          continue;
+        if (!loader.insert(48, prefix, 16'($urandom), 6'(20 + flow_keys.size())))
+          continue;
+        rows.push_back((address_a >> 1) & 63);
+        rows.push_back(((address_b >> 1) & 63) + 64);
+        flow_keys.push_back(value);
+      end
+      routes_to(28, 48, '{30, 31, 32}, ignore);
+      load_routes(0);
+
+      // three flows, four flows, then two ports on each of two buckets
+      plan = '{'{0, 1, 2, -1}, '{0, 1, 2, 3}, '{0, 0, 1, 1}};
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 98, 98);
+      fastest = 1'b1;
+      foreach (plan[phase]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          traffic_on[p] = plan[phase][p] >= 0;
+          if (plan[phase][p] >= 0)
+            keys_for_all(p, '{flow_keys[plan[phase][p]]});
+        end
+        wait_cycles(300);
+        for (int p = 0; p < PORTS; p++)
+          start[p] = lookup_starts[p];
+        wait_cycles(window);
+        for (int p = 0; p < PORTS; p++) begin
+          if (plan[phase][p] < 0)
+            continue;
+          $display("info: flows %0d, port %0d started %0d lookups in %0d cycles", phase, p, lookup_starts[p] - start[p], window);
+          if (lookup_starts[p] - start[p] < window / 2 * 98 / 100)
+            fail($sformatf("port %0d started %0d lookups in %0d cycles with heavy flows on one bank", p,
+                           lookup_starts[p] - start[p], window));
+        end
+        drain();
+      end
+      check_counters();
+      finish_run();
+    endtask
+
+    // RUN: SL2VL REWRITTEN WITH PACKETS QUEUED
+    task run_sl2vl_change();
+      int blocked_dest = 20;
+      logic [63:0] blocked_keys[$];
+      logic [63:0] free_keys[$];
+      logic [63:0] map;
+      logic [63:0] new_map;
+      int free_dests[$];
+      longint earlier[16];
+      for (int d = 30; d < 40; d++)
+        free_dests.push_back(d);
+      loader = new(81);
+      loader.set_lengths('{48});
+      configure(loader.prefix_len_value(), 64'h0);
+      routes_to(8, 48, '{blocked_dest}, blocked_keys);
+      routes_to(24, 48, free_dests, free_keys);
+      load_routes(0);
+
+      // every SL maps away from its arrival VL
+      for (int s = 0; s < 16; s++)
+        map[4*s +: 4] = 4'(s < 8 ? (s + 3) % 8 : s % 8);
+      set_register(0, 15, REG_SL2VL, map);
+      wait_commands();
+      for (int p = 0; p < PORTS; p++)
+        keys_for_all(p, free_keys);
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 402);
+      traffic_vls[1] = '{4};
+      fastest = 1'b1;
+      dest_blocked[blocked_dest] = 1'b1;
+      start_traffic();
+      wait_cycles(100);
+      foreach (earlier[v])
+        earlier[v] = delivered[1][v];
+
+      // six packets queued on mapped VL 0, arriving on VL 2 with SL 5
+      for (int i = 0; i < 6; i++)
+        send(data(1, 2, 5, blocked_keys[i], 202, 64, 1'b1, 0));
+      wait_cycles(300);
+
+      // new map for port 1 only while its link is paused
+      data_paused[1] = 1'b1;
+      while (current[1] != null)
+        @(posedge clk);
+      wait_cycles(2 * RETRO_WINDOW);
+      new_map = map;
+      new_map[4*5 +: 4] = 4'd6;
+      set_register(0, 1, REG_SL2VL, new_map);
+      wait_commands();
+      wait_cycles(2 * RETRO_WINDOW);
+      data_paused[1] = 1'b0;
+      for (int i = 0; i < 6; i++)
+        send(data(1, 2, 5, blocked_keys[i + 2], 202, 64, 1'b1, 0));
+      wait_cycles(400);
+      dest_blocked[blocked_dest] = 1'b0;
+      get_register(1, REG_SL2VL);
+      get_register(2, REG_SL2VL);
+      drain();
+      if (delivered[1][0] - earlier[0] != 6 || delivered[1][6] - earlier[6] != 6)
+        fail($sformatf("bench: port 1 sent %0d packets on VL 0 and %0d on VL 6, planned 6 and 6",
+                       delivered[1][0] - earlier[0], delivered[1][6] - earlier[6]));
+      check_counters();
+      finish_run();
+    endtask
+
+    // RUN: COMMANDS UNDER FULL LOAD
+    task run_management_load();
+      logic [63:0] keys[$];
+      logic [63:0] misses[$];
+      int free_entries[$];
+      int registers[$];
+      int filter_index;
+      int word;
+      int address;
+      logic [127:0] entry;
+      registers = '{REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE, REG_PORT_ID, REG_RX_PACKETS, REG_TX_PACKETS};
+      loader = new(91);
+      loader.set_lengths('{48, 40, 32});
+      configure(loader.prefix_len_value(), 64'h1_0011_0999);
+      void'(loader.load_random(128));
+      load_routes(0);
+      for (int a = 0; a < 512; a++)
+        if (!loader.route[a][127])
+          free_entries.push_back(a);
+      free_entries.shuffle();
+      for (int p = 0; p < PORTS; p++) begin
+        route_keys(200, keys);
+        for (int i = 0; i < 20; i++)
+          keys.push_back({$urandom, $urandom});
+        keys.shuffle();
+        keys_for_all(p, keys);
+      end
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 318);
+      fastest = 1'b1;
+      response_max = 0;
+      response_limit = RESPONSE_LIMIT;
+      start_traffic();
+
+      // Gets on every port, filter Sets from port 3 only and entry Sets from port 2 only, so each keeps its order
+      for (int c = 0; c < 4000; c++) begin
+        @(posedge clk);
+        for (int p = 0; p < PORTS; p++) begin
+          if (command_queue[p].size() > 0 || unanswered[p] >= command_limit[p])
+            continue;
+          case ($urandom_range(3))
+            0: get_register(p, 8'(registers[$urandom_range(registers.size() - 1)]));
+            1: send(command(p, 1'b0, ATTR_ROUTE, 16'($urandom_range(1023, 512)), '0));
+            default: begin
+              if (p == 3) begin
+                filter_index = int'($urandom_range(3));
+                word = int'($urandom_range(255));
+                loader.filter[filter_index][word][$urandom_range(63)] = 1'b1;
+                send(command(p, 1'b1, ATTR_FILTER, 16'((filter_index << 8) | word),
+                                   {loader.filter[filter_index][word], 64'h0}));
+              end else if (p == 2 && free_entries.size() > 0) begin
+                address = free_entries.pop_front();
+                entry = {1'b1, 7'd100, $urandom, $urandom, $urandom, 2'($urandom)};
+                loader.route[address] = entry;
+                send(command(p, 1'b1, ATTR_ROUTE, 16'(address), entry));
+              end else begin
+                get_register(p, REG_RX_PACKETS);
+              end
+            end
+          endcase
+        end
       end
       drain();
-    end
-    check_counters();
-    finish_run();
-  endtask
+      compare_tables();
+      check_counters();
+      finish_run();
+    endtask
 
-  // RUN: SL2VL REWRITTEN WITH PACKETS QUEUED
-  task automatic run_sl2vl_change();
-    localparam int BLOCKED = 20;
-    logic [63:0] blocked_keys[$];
-    logic [63:0] free_keys[$];
-    logic [63:0] map;
-    logic [63:0] new_map;
-    int free_dests[$];
-    longint earlier[16];
-    for (int d = 30; d < 40; d++)
-      free_dests.push_back(d);
-    loader = new(81);
-    loader.set_lengths('{48});
-    configure(loader.prefix_len_value(), 64'h0);
-    routes_to(8, 48, '{BLOCKED}, blocked_keys);
-    routes_to(24, 48, free_dests, free_keys);
-    load_routes(0);
+    function offer reseal_command(offer o, int index, byte unsigned value);
+      o.bytes[index] = value;
+      o.bytes = seal(o.bytes);
+      return o;
+    endfunction
 
-    // every SL maps away from its arrival VL
-    for (int s = 0; s < 16; s++)
-      map[4*s +: 4] = 4'(s < 8 ? (s + 3) % 8 : s % 8);
-    set_register(0, 15, REG_SL2VL, map);
-    wait_commands();
-    for (int p = 0; p < PORTS; p++)
-      keys_for_all(p, free_keys);
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 400);
-    traffic_vls[1] = '{4};
-    fastest = 1'b1;
-    dest_blocked[BLOCKED] = 1'b1;
-    start_traffic();
-    wait_cycles(100);
-    foreach (earlier[v])
-      earlier[v] = delivered[1][v];
+    // RUN: CONFIGURATION AND DROPS
+    task run_config_and_drops();
+      logic [7:0] every_register[$];
+      logic [63:0] keys[$];
+      logic [63:0] map;
+      offer o;
+      bytes_t short_bytes;
+      logic [127:0] entry;
+      logic [63:0] key;
+      int address_a;
+      int address_b;
+      every_register = '{REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE, REG_PORT_ID, REG_RX_PACKETS,
+                         REG_TX_PACKETS, REG_DROP_NO_GRH, REG_DROP_HOP_LIMIT, REG_DROP_NO_ROUTE, REG_DROP_BAD_VL,
+                         REG_DROP_VL15, 8'h05, 8'h0F, 8'h17, 8'h80, 8'hFF};
 
-    // six packets queued on mapped VL 0, arriving on VL 2 with SL 5
-    for (int i = 0; i < 6; i++)
-      send(data_offer(1, 2, 5, blocked_keys[i], 200, 64, 1'b1, 0));
-    wait_cycles(300);
-
-    // new map for port 1 only while its link is paused
-    data_paused[1] = 1'b1;
-    while (current[1] != null)
-      @(posedge clk);
-    wait_cycles(2 * RETRO_WINDOW);
-    new_map = map;
-    new_map[4*5 +: 4] = 4'd6;
-    set_register(0, 1, REG_SL2VL, new_map);
-    wait_commands();
-    wait_cycles(2 * RETRO_WINDOW);
-    data_paused[1] = 1'b0;
-    for (int i = 0; i < 6; i++)
-      send(data_offer(1, 2, 5, blocked_keys[i + 2], 200, 64, 1'b1, 0));
-    wait_cycles(400);
-    dest_blocked[BLOCKED] = 1'b0;
-    get_register(1, REG_SL2VL);
-    get_register(2, REG_SL2VL);
-    drain();
-    if (delivered[1][0] - earlier[0] != 6 || delivered[1][6] - earlier[6] != 6)
-      fail($sformatf("bench: port 1 sent %0d packets on VL 0 and %0d on VL 6, planned 6 and 6",
-                     delivered[1][0] - earlier[0], delivered[1][6] - earlier[6]));
-    check_counters();
-    finish_run();
-  endtask
-
-  // RUN: COMMANDS UNDER FULL LOAD
-  task automatic run_management_load();
-    logic [63:0] keys[$];
-    logic [63:0] misses[$];
-    int free_entries[$];
-    int registers[$];
-    int filter_index;
-    int word;
-    int address;
-    logic [127:0] entry;
-    registers = '{REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE, REG_PORT_ID, REG_RX_PACKETS, REG_TX_PACKETS};
-    loader = new(91);
-    loader.set_lengths('{48, 40, 32});
-    configure(loader.prefix_len_value(), 64'h1_0011_0999);
-    void'(loader.load_random(128));
-    load_routes(0);
-    for (int a = 0; a < 512; a++)
-      if (!loader.route[a][127])
-        free_entries.push_back(a);
-    free_entries.shuffle();
-    for (int p = 0; p < PORTS; p++) begin
-      route_keys(200, keys);
-      for (int i = 0; i < 20; i++)
-        keys.push_back({$urandom, $urandom});
-      keys.shuffle();
-      keys_for_all(p, keys);
-    end
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 320);
-    fastest = 1'b1;
-    start_traffic();
-
-    // Gets on every port, filter Sets from port 3 only and entry Sets from port 2 only, so each keeps its order
-    for (int c = 0; c < 4000; c++) begin
-      @(posedge clk);
+      // reset values and absent registers, one command at a time
       for (int p = 0; p < PORTS; p++) begin
-        if (command_queue[p].size() > 0 || unanswered[p] >= command_limit[p])
-          continue;
-        case ($urandom_range(3))
-          0: get_register(p, 8'(registers[$urandom_range(registers.size() - 1)]));
-          1: send(command_offer(p, 1'b0, ATTR_ROUTE, 16'($urandom_range(1023, 512)), '0));
-          default: begin
-            if (p == 3) begin
-              filter_index = int'($urandom_range(3));
-              word = int'($urandom_range(255));
-              loader.filter[filter_index][word][$urandom_range(63)] = 1'b1;
-              send(command_offer(p, 1'b1, ATTR_FILTER, 16'((filter_index << 8) | word),
-                                 {loader.filter[filter_index][word], 64'h0}));
-            end else if (p == 2 && free_entries.size() > 0) begin
-              address = free_entries.pop_front();
-              entry = {1'b1, 7'd100, $urandom, $urandom, $urandom, 2'($urandom)};
-              loader.route[address] = entry;
-              send(command_offer(p, 1'b1, ATTR_ROUTE, 16'(address), entry));
-            end else begin
-              get_register(p, REG_RX_PACKETS);
-            end
-          end
-        endcase
+        command_limit[p] = 1;
+        foreach (every_register[i])
+          get_register(p, every_register[i]);
       end
-    end
-    drain();
-    compare_tables();
-    check_counters();
-    finish_run();
-  endtask
+      wait_commands();
+      for (int p = 0; p < PORTS; p++)
+        command_limit[p] = 2;
 
-  function automatic offer reseal_command(offer o, int index, byte unsigned value);
-    o.bytes[index] = value;
-    o.bytes = seal(o.bytes);
-    return o;
-  endfunction
+      // Sets with unused bits, read back on every port
+      for (int p = 1; p < PORTS; p++)
+        set_register(0, p, REG_PORT_LID, {48'hDEAD_BEEF_A5A5, lid_of(p)});
+      wait_commands();
+      set_register(1, 0, REG_PORT_LID, {48'h1234_5678_9ABC, lid_of(0)});
+      set_register(1, 15, REG_SL2VL, 64'hFEDC_BA98_7654_3210);
+      set_register(2, 15, REG_PREFIX_LEN, 64'h0000_0000_9CA0_B0C0);
+      set_register(3, 2, REG_DEFAULT_ROUTE, 64'hFFFF_FFFF_FFFF_FFFF);
+      wait_commands();
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 5; i++)
+          get_register(p, every_register[i]);
+      wait_commands();
+      send(command(0, 1'b0, ATTR_REGISTER, register_address(2, REG_PORT_LID), '0));
+      send(command(3, 1'b0, ATTR_REGISTER, register_address(15, REG_PORT_ID), '0));
+      wait_commands();
 
-  // RUN: CONFIGURATION AND DROPS
-  task automatic run_config_and_drops();
-    logic [7:0] every_register[$];
-    logic [63:0] keys[$];
-    logic [63:0] map;
-    offer o;
-    bytes_t short_bytes;
-    logic [127:0] entry;
-    every_register = '{REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE, REG_PORT_ID, REG_RX_PACKETS,
-                       REG_TX_PACKETS, REG_DROP_NO_GRH, REG_DROP_HOP_LIMIT, REG_DROP_NO_ROUTE, REG_DROP_BAD_VL,
-                       REG_DROP_VL15, 8'h05, 8'h0F, 8'h17, 8'h80, 8'hFF};
+      // statuses
+      set_register(0, 0, REG_PORT_ID, 64'h1);
+      set_register(0, 1, REG_RX_PACKETS, 64'h1);
+      set_register(1, 2, REG_DROP_VL15, 64'h1);
+      set_register(1, 3, 8'h05, 64'h1);
+      set_register(2, 4, REG_PORT_LID, 64'h7);
+      set_register(2, 14, REG_PORT_LID, 64'h7);
+      send(command(3, 1'b0, ATTR_FILTER, 16'h0105, '0));
+      send(command(3, 1'b1, ATTR_FILTER, 16'h0400, {64'hFFFF_0000_FFFF_0000, 64'h0}));
+      send(command(0, 1'b1, ATTR_FILTER, 16'h07FF, {64'h1, 64'h0}));
+      send(command(0, 1'b1, ATTR_FILTER, 16'h02A7, {64'h8000_0000_0000_0001, 64'h0}));
+      send(command(1, 1'b1, ATTR_ROUTE, 16'd5, {$urandom, $urandom, $urandom, $urandom}));
+      entry = {$urandom, $urandom, $urandom, $urandom};
+      entry[127:120] = {1'b1, 7'd64};
+      send(command(1, 1'b1, ATTR_ROUTE, 16'd1023, entry));
+      send(command(2, 1'b0, ATTR_ROUTE, 16'd1024, '0));
+      send(command(2, 1'b1, ATTR_ROUTE, 16'hFFFF, '1));
+      send(command(3, 1'b0, 16'hFF13, 16'd0, '0));
+      send(command(3, 1'b0, 16'h0011, 16'd0, '0));
+      wait_commands();
+      send(command(0, 1'b0, ATTR_ROUTE, 16'd5, '0));
+      send(command(1, 1'b0, ATTR_ROUTE, 16'd1023, '0));
+      send(reseal_command(command(2, 1'b0, ATTR_REGISTER, register_address(2, REG_PORT_ID), '0), 31, 8'h03));
+      send(reseal_command(command(3, 1'b1, ATTR_REGISTER, register_address(3, REG_PORT_LID), '1), 31, 8'h81));
+      wait_commands();
 
-    // reset values and absent registers
-    for (int p = 0; p < PORTS; p++)
-      foreach (every_register[i])
-        get_register(p, every_register[i]);
-    wait_commands();
+      // VL 15 packets that are dropped, and a command of exactly two beats
+      o = command(0, 1'b0, ATTR_REGISTER, register_address(0, REG_PORT_ID), '0);
+      short_bytes = o.bytes[0:61];
+      send(vl15_offer(0, seal(short_bytes)));
+      send(reseal_command(command(1, 1'b0, ATTR_REGISTER, register_address(1, REG_PORT_ID), '0), 1, 8'h03));
+      send(reseal_command(command(2, 1'b0, ATTR_REGISTER, register_address(2, REG_PORT_ID), '0), 29, 8'h81));
+      o = command(3, 1'b0, ATTR_REGISTER, register_address(3, REG_PORT_LID), '0);
+      short_bytes = o.bytes[0:125];
+      send(vl15_offer(3, seal(short_bytes)));
+      wait_commands();
+      check_counters();
 
-    // Sets with unused bits, read back on every port
-    for (int p = 1; p < PORTS; p++)
-      set_register(0, p, REG_PORT_LID, {48'hDEAD_BEEF_A5A5, lid_of(p)});
-    wait_commands();
-    set_register(1, 0, REG_PORT_LID, {48'h1234_5678_9ABC, lid_of(0)});
-    set_register(1, 15, REG_SL2VL, 64'hFEDC_BA98_7654_3210);
-    set_register(2, 15, REG_PREFIX_LEN, 64'h0000_0000_9CA0_B0C0);
-    set_register(3, 2, REG_DEFAULT_ROUTE, 64'hFFFF_FFFF_FFFF_FFFF);
-    wait_commands();
-    for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 5; i++)
-        get_register(p, every_register[i]);
-    wait_commands();
+      // one key matched by entries in both buckets: slot 0 wins over slot 1, and A over B
+      reset_group(RESET_MIN);
+      loader = new(101);
+      loader.set_lengths('{48});
+      configure(loader.prefix_len_value(), 64'h0);
+      key = {$urandom, $urandom};
+      force_false_positive(0, key);
+      send_ops(0, 0);
+      address_a = bucket_address(1'b0, key, 7'd48);
+      address_b = bucket_address(1'b1, key, 7'd48);
+      entry = route_entry(7'd48, key & prefix_mask(48), 16'h0B00, 6'd50);
+      send(command(1, 1'b1, ATTR_ROUTE, 16'(address_b + 1), entry));
+      wait_commands();
+      send(data(2, 3, 3, key, 98, 64, 1'b1, 0));
+      drain();
+      entry = route_entry(7'd48, key & prefix_mask(48), 16'h0A01, 6'd51);
+      send(command(1, 1'b1, ATTR_ROUTE, 16'(address_a + 1), entry));
+      wait_commands();
+      send(data(2, 3, 3, key, 98, 64, 1'b1, 0));
+      drain();
+      entry = route_entry(7'd48, key & prefix_mask(48), 16'h0A00, 6'd52);
+      send(command(1, 1'b1, ATTR_ROUTE, 16'(address_a), entry));
+      entry = route_entry(7'd48, key & prefix_mask(48), 16'h0B01, 6'd53);
+      send(command(1, 1'b1, ATTR_ROUTE, 16'(address_b), entry));
+      wait_commands();
+      send(data(3, 4, 4, key, 98, 64, 1'b1, 0));
+      drain();
+      if (dest_count[2][50] != 1 || dest_count[2][51] != 1 || dest_count[3][52] != 1)
+        fail("bench: the entry priority packets went elsewhere");
 
-    // statuses
-    set_register(0, 0, REG_PORT_ID, 64'h1);
-    set_register(0, 1, REG_RX_PACKETS, 64'h1);
-    set_register(1, 2, REG_DROP_VL15, 64'h1);
-    set_register(1, 3, 8'h05, 64'h1);
-    set_register(2, 4, REG_PORT_LID, 64'h7);
-    set_register(2, 14, REG_PORT_LID, 64'h7);
-    send(command_offer(3, 1'b0, ATTR_FILTER, 16'h0105, '0));
-    send(command_offer(3, 1'b1, ATTR_FILTER, 16'h0400, {64'hFFFF_0000_FFFF_0000, 64'h0}));
-    send(command_offer(0, 1'b1, ATTR_FILTER, 16'h07FF, {64'h1, 64'h0}));
-    send(command_offer(0, 1'b1, ATTR_FILTER, 16'h02A7, {64'h8000_0000_0000_0001, 64'h0}));
-    send(command_offer(1, 1'b1, ATTR_ROUTE, 16'd5, {$urandom, $urandom, $urandom, $urandom}));
-    entry = {$urandom, $urandom, $urandom, $urandom};
-    entry[127:120] = {1'b1, 7'd64};
-    send(command_offer(1, 1'b1, ATTR_ROUTE, 16'd1023, entry));
-    send(command_offer(2, 1'b0, ATTR_ROUTE, 16'd1024, '0));
-    send(command_offer(2, 1'b1, ATTR_ROUTE, 16'hFFFF, '1));
-    send(command_offer(3, 1'b0, 16'hFF13, 16'd0, '0));
-    send(command_offer(3, 1'b0, 16'h0011, 16'd0, '0));
-    wait_commands();
-    send(command_offer(0, 1'b0, ATTR_ROUTE, 16'd5, '0));
-    send(command_offer(1, 1'b0, ATTR_ROUTE, 16'd1023, '0));
-    send(reseal_command(command_offer(2, 1'b0, ATTR_REGISTER, register_address(2, REG_PORT_ID), '0), 31, 8'h03));
-    send(reseal_command(command_offer(3, 1'b1, ATTR_REGISTER, register_address(3, REG_PORT_LID), '1), 31, 8'h81));
-    wait_commands();
+      // every drop reason, then the default route
+      reset_group(RESET_MIN);
+      loader = new(111);
+      loader.set_lengths('{48, 32});
+      configure(loader.prefix_len_value(), 64'h0);
+      void'(loader.load_random(16));
+      load_routes(0);
+      for (int s = 0; s < 16; s++)
+        map[4*s +: 4] = 4'(s == 9 ? 8 : s == 10 ? 15 : s % 8);
+      set_register(0, 15, REG_SL2VL, map);
+      wait_commands();
+      route_keys(16, keys);
+      for (int p = 0; p < PORTS; p++) begin
+        send(data(p, 0, 0, keys[p], 26, 64, 1'b0, 0));
+        send(data(p, 1, 1, keys[p], 202, 64, 1'b0, 0));
+        send(reseal_command(data(p, 2, 2, keys[p], 122, 64, 1'b1, 0), 1, 8'h21));
+        send(data(p, 3, 3, keys[p], 98, 0, 1'b1, 0));
+        send(data(p, 4, 4, keys[p], 98, 1, 1'b1, 0));
+        send(data(p, 5, 5, keys[p], 98, 2, 1'b1, 0));
+        send(data(p, 6, 6, {$urandom, $urandom}, 98, 64, 1'b1, 0));
+        send(data(p, 7, 9, keys[p + 4], 98, 64, 1'b1, 0));
+        send(data(p, 0, 10, keys[p + 8], 302, 64, 1'b1, 0));
+        send(data(p, 1, 1, keys[p + 12], 4222, 255, 1'b1, 0));
+      end
+      check_counters();
+      set_register(3, 15, REG_DEFAULT_ROUTE, 64'h1_0023_4567);
+      wait_commands();
+      for (int p = 0; p < PORTS; p++) begin
+        send(data(p, 6, 6, {$urandom, $urandom}, 98, 64, 1'b1, 0));
+        send(data(p, 2, 2, {$urandom, $urandom}, 1002, 3, 1'b1, 0));
+        send(data(p, 7, 9, {$urandom, $urandom}, 98, 64, 1'b1, 0));
+      end
+      check_counters();
+      finish_run();
+    endtask
 
-    // VL 15 packets that are dropped, and a command of exactly two beats
-    o = command_offer(0, 1'b0, ATTR_REGISTER, register_address(0, REG_PORT_ID), '0);
-    short_bytes = o.bytes[0:63];
-    send(vl15_offer(0, seal(short_bytes)));
-    send(reseal_command(command_offer(1, 1'b0, ATTR_REGISTER, register_address(1, REG_PORT_ID), '0), 1, 8'h03));
-    send(reseal_command(command_offer(2, 1'b0, ATTR_REGISTER, register_address(2, REG_PORT_ID), '0), 29, 8'h81));
-    o = command_offer(3, 1'b0, ATTR_REGISTER, register_address(3, REG_PORT_LID), '0);
-    short_bytes = o.bytes[0:127];
-    send(vl15_offer(3, seal(short_bytes)));
-    wait_commands();
-    check_counters();
+    // RUN: RESET
+    task run_reset();
+      logic [63:0] keys[$];
+      offer first[PORTS];
+      logic [63:0] random_keys[$];
 
-    // every drop reason, then the default route
-    reset_group(RESET_MIN);
-    loader = new(111);
-    loader.set_lengths('{48, 32});
-    configure(loader.prefix_len_value(), 64'h0);
-    void'(loader.load_random(16));
-    load_routes(0);
-    for (int s = 0; s < 16; s++)
-      map[4*s +: 4] = 4'(s == 9 ? 8 : s == 10 ? 15 : s % 8);
-    set_register(0, 15, REG_SL2VL, map);
-    wait_commands();
-    route_keys(16, keys);
-    for (int p = 0; p < PORTS; p++) begin
-      send(data_offer(p, 0, 0, keys[p], 26, 64, 1'b0, 0));
-      send(data_offer(p, 1, 1, keys[p], 200, 64, 1'b0, 0));
-      send(reseal_command(data_offer(p, 2, 2, keys[p], 120, 64, 1'b1, 0), 1, 8'h21));
-      send(data_offer(p, 3, 3, keys[p], 96, 0, 1'b1, 0));
-      send(data_offer(p, 4, 4, keys[p], 96, 1, 1'b1, 0));
-      send(data_offer(p, 5, 5, keys[p], 96, 2, 1'b1, 0));
-      send(data_offer(p, 6, 6, {$urandom, $urandom}, 96, 64, 1'b1, 0));
-      send(data_offer(p, 7, 9, keys[p + 4], 96, 64, 1'b1, 0));
-      send(data_offer(p, 0, 10, keys[p + 8], 300, 64, 1'b1, 0));
-      send(data_offer(p, 1, 1, keys[p + 12], 4224, 255, 1'b1, 0));
-    end
-    check_counters();
-    set_register(3, 15, REG_DEFAULT_ROUTE, 64'h1_0023_4567);
-    wait_commands();
-    for (int p = 0; p < PORTS; p++) begin
-      send(data_offer(p, 6, 6, {$urandom, $urandom}, 96, 64, 1'b1, 0));
-      send(data_offer(p, 2, 2, {$urandom, $urandom}, 1000, 3, 1'b1, 0));
-      send(data_offer(p, 7, 9, {$urandom, $urandom}, 96, 64, 1'b1, 0));
-    end
-    check_counters();
-    finish_run();
-  endtask
+      // a packet in the first cycle after initialization, after a reset of minimum length
+      start_reset(RESET_MIN);
+      for (int p = 0; p < PORTS; p++) begin
+        first[p] = data(p, 0, 0, {$urandom, $urandom}, 98, 64, 1'b1, 0);
+        send(first[p]);
+      end
+      drain();
+      for (int p = 0; p < PORTS; p++)
+        if (first[p].first_beat != ready_cycle[p] + 1)
+          fail($sformatf("bench: port %0d first packet went in cycle %0d, link_ready rose in %0d", p,
+                         first[p].first_beat, ready_cycle[p]));
+      check_counters();
 
-  // RUN: RESET
-  task automatic run_reset();
-    logic [63:0] keys[$];
-    offer first[PORTS];
-    logic [63:0] random_keys[$];
+      // reset in mid-traffic with retries in flight
+      loader = new(121);
+      loader.set_lengths('{48, 40, 32, 24});
+      configure(loader.prefix_len_value(), 64'h0);
+      void'(loader.load_random(64));
+      loader.add_decoy_words(0, 32);
+      loader.add_decoy_words(1, 32);
+      load_routes(0);
+      for (int p = 0; p < PORTS; p++) begin
+        route_keys(64, keys);
+        keys_for_all(p, keys);
+      end
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 642);
+      fastest = 1'b1;
+      start_traffic();
+      poll_commands(600, '{REG_PORT_ID, REG_RX_PACKETS});
 
-    // a packet in the first cycle after initialization, after a reset of minimum length
-    start_reset(RESET_MIN);
-    for (int p = 0; p < PORTS; p++) begin
-      first[p] = data_offer(p, 0, 0, {$urandom, $urandom}, 96, 64, 1'b1, 0);
-      send(first[p]);
-    end
-    drain();
-    for (int p = 0; p < PORTS; p++)
-      if (first[p].first_beat != ready_cycle[p] + 1)
-        fail($sformatf("bench: port %0d first packet went in cycle %0d, link_ready rose in %0d", p,
-                       first[p].first_beat, ready_cycle[p]));
-    check_counters();
+      // The same keys keep coming after the reset; with empty tables every one must be dropped.
+      start_reset(RESET_MIN);
+      do
+        @(posedge clk);
+      while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]));
+      poll_commands(400, '{REG_PORT_ID, REG_DROP_NO_ROUTE});
+      check_counters();
+      for (int p = 0; p < PORTS; p++)
+        for (int r = 0; r < 5; r++)
+          get_register(p, 8'(r));
+      wait_commands();
 
-    // reset in mid-traffic with retries in flight
-    loader = new(121);
-    loader.set_lengths('{48, 40, 32, 24});
-    configure(loader.prefix_len_value(), 64'h0);
-    void'(loader.load_random(64));
-    loader.add_decoy_words(0, 32);
-    loader.add_decoy_words(1, 32);
-    load_routes(0);
-    for (int p = 0; p < PORTS; p++) begin
-      route_keys(64, keys);
-      keys_for_all(p, keys);
-    end
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 640);
-    fastest = 1'b1;
-    start_traffic();
-    poll_commands(600, '{REG_PORT_ID, REG_RX_PACKETS});
+      // reset while routes load, with traffic that misses
+      configure(loader.prefix_len_value(), 64'h0);
+      for (int i = 0; i < 64; i++)
+        random_keys.push_back({$urandom, $urandom});
+      for (int p = 0; p < PORTS; p++)
+        keys_for_all(p, random_keys);
+      start_traffic();
+      send_ops(0, -1);
+      wait_cycles(int'($urandom_range(300, 150)));
+      reset_group(RESET_MIN);
+      wait_cycles(200);
+      drain();
 
-    // The same keys keep coming after the reset; with empty tables every one must be dropped.
-    start_reset(RESET_MIN);
-    do
-      @(posedge clk);
-    while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]));
-    poll_commands(400, '{REG_PORT_ID, REG_DROP_NO_ROUTE});
-    check_counters();
+      // a longer reset in mid-traffic, then a full load and traffic
+      configure(loader.prefix_len_value(), 64'h1_0003_0333);
+      for (int p = 0; p < PORTS; p++)
+        keys_for_all(p, random_keys);
+      start_traffic();
+      wait_cycles(int'($urandom_range(500, 300)));
+      reset_group(40);
+      drain();
+      configure(loader.prefix_len_value(), 64'h1_0003_0333);
+      load_routes(0);
+      for (int p = 0; p < PORTS; p++) begin
+        route_keys(64, keys);
+        keys_for_all(p, keys);
+      end
+      start_traffic();
+      poll_commands(1000, '{REG_PORT_ID, REG_TX_PACKETS});
+      check_counters();
+      finish_run();
+    endtask
 
-    // reset while routes load, with traffic that misses
-    configure(loader.prefix_len_value(), 64'h0);
-    for (int i = 0; i < 64; i++)
-      random_keys.push_back({$urandom, $urandom});
-    for (int p = 0; p < PORTS; p++)
-      keys_for_all(p, random_keys);
-    start_traffic();
-    send_ops(0, -1);
-    wait_cycles(int'($urandom_range(300, 150)));
-    reset_group(RESET_MIN);
-    wait_cycles(200);
-    drain();
+    // RUN: MORE LENGTHS THAN FILTERS, AND THE RESULT CACHE
+    task run_lengths_and_cache();
+      logic [63:0] keys[$];
+      logic [63:0] flow_key;
+      int first;
+      longint earlier[64];
+      int route;
+      int address;
+      logic [127:0] entry;
+      longint moved;
+      loader = new(131);
+      loader.set_lengths('{60, 52, 44, 36, 28, 20});
+      configure(loader.prefix_len_value(), 64'h1_0009_0099);
+      void'(loader.load_random(144));
+      load_routes(0);
+      for (int p = 0; p < PORTS; p++) begin
+        route_keys(300, keys);
+        for (int i = 0; i < 30; i++)
+          keys.push_back({$urandom, $urandom});
+        keys.shuffle();
+        keys_for_all(p, keys);
+      end
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 402);
+      fastest = 1'b1;
+      start_traffic();
+      wait_cycles(2500);
+      drain();
 
-    // a longer reset in mid-traffic, then a full load and traffic
-    configure(loader.prefix_len_value(), 64'h1_0003_0333);
-    for (int p = 0; p < PORTS; p++)
-      keys_for_all(p, random_keys);
-    start_traffic();
-    wait_cycles(int'($urandom_range(500, 300)));
-    reset_group(40);
-    drain();
-    configure(loader.prefix_len_value(), 64'h1_0003_0333);
-    load_routes(0);
-    for (int p = 0; p < PORTS; p++) begin
-      route_keys(64, keys);
-      keys_for_all(p, keys);
-    end
-    start_traffic();
-    poll_commands(1000, '{REG_PORT_ID, REG_TX_PACKETS});
-    check_counters();
-    finish_run();
-  endtask
+      // a steady flow of one key on port 1, first on its length-20 route
+      flow_key = {$urandom, $urandom};
+      first = loader.ops.size();
+      if (!loader.insert(20, flow_key & prefix_mask(20), 16'h2020, 6'd40))
+        fail("bench: the flow's first route did not fit");
+      send_ops(first, 0);
+      wait_commands();
+      for (int p = 0; p < PORTS; p++)
+        traffic_on[p] = 1'b0;
+      traffic_vls[1] = '{3};
+      traffic_keys[1][3] = '{flow_key};
+      traffic_min_bytes[1][3] = 98;
+      traffic_max_bytes[1][3] = 98;
+      traffic_on[1] = 1'b1;
+      wait_cycles(300);
 
-  // RUN: MORE LENGTHS THAN FILTERS, AND THE RESULT CACHE
-  task automatic run_lengths_and_cache();
-    logic [63:0] keys[$];
-    logic [63:0] flow_key;
-    int first;
-    longint earlier[64];
-    loader = new(131);
-    loader.set_lengths('{60, 52, 44, 36, 28, 20});
-    configure(loader.prefix_len_value(), 64'h1_0009_0099);
-    void'(loader.load_random(144));
-    load_routes(0);
-    for (int p = 0; p < PORTS; p++) begin
-      route_keys(300, keys);
-      for (int i = 0; i < 30; i++)
-        keys.push_back({$urandom, $urandom});
-      keys.shuffle();
-      keys_for_all(p, keys);
-    end
-    traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 400);
-    fastest = 1'b1;
-    start_traffic();
-    wait_cycles(2500);
-    drain();
+      // a longer unfiltered length, then a longer filtered one, each added during the flow
+      foreach (earlier[d])
+        earlier[d] = dest_count[1][d];
+      first = loader.ops.size();
+      if (!loader.insert(28, flow_key & prefix_mask(28), 16'h2828, 6'd41))
+        fail("bench: the flow's second route did not fit");
+      send_ops(first, 0);
+      wait_commands();
+      wait_cycles(300);
+      first = loader.ops.size();
+      if (!loader.insert(52, flow_key & prefix_mask(52), 16'h5252, 6'd42))
+        fail("bench: the flow's third route did not fit");
+      send_ops(first, 0);
+      wait_commands();
+      wait_cycles(300);
+      drain();
+      $display("info: flow packets to destinations 40, 41, 42: %0d, %0d, %0d", dest_count[1][40] - earlier[40],
+               dest_count[1][41] - earlier[41], dest_count[1][42] - earlier[42]);
+      if (dest_count[1][41] - earlier[41] < 100 || dest_count[1][42] - earlier[42] < 100)
+        fail("bench: the flow did not reach its new routes");
 
-    // a steady flow of one key on port 1, first on its length-20 route
-    flow_key = {$urandom, $urandom};
-    first = loader.ops.size();
-    if (!loader.insert(20, flow_key & prefix_mask(20), 16'h2020, 6'd40))
-      fail("bench: the flow's first route did not fit");
-    send_ops(first, 0);
-    wait_commands();
-    for (int p = 0; p < PORTS; p++)
-      traffic_on[p] = 1'b0;
-    traffic_vls[1] = '{3};
-    traffic_keys[1][3] = '{flow_key};
-    traffic_min_bytes[1][3] = 96;
-    traffic_max_bytes[1][3] = 96;
-    traffic_on[1] = 1'b1;
-    wait_cycles(300);
+      // three cached flows whose entries are rewritten in place, one Set at a time
+      for (int q = 1; q < PORTS; q++) begin
+        traffic_vls[q] = '{q};
+        traffic_keys[q][q] = '{loader.key_for(q - 1)};
+        traffic_min_bytes[q][q] = 98;
+        traffic_max_bytes[q][q] = 98;
+        traffic_on[q] = 1'b1;
+      end
+      command_limit[0] = 1;
+      wait_cycles(200);
+      for (int n = 0; n < 24; n++) begin
+        route = n % 3;
+        address = loader.route_address[route];
+        entry = route_entry(loader.route_len[route], loader.route_prefix[route], 16'(n), 6'(44 + n % 8));
+        loader.route[address] = entry;
+        send(command(0, 1'b1, ATTR_ROUTE, 16'(address), entry));
+        wait_commands();
+        wait_cycles(int'($urandom_range(60, 20)));
+      end
+      command_limit[0] = 2;
+      drain();
+      for (int q = 1; q < PORTS; q++) begin
+        moved = 0;
+        for (int d = 44; d < 52; d++)
+          moved += dest_count[q][d];
+        if (moved < 100)
+          fail($sformatf("bench: port %0d flow saw only %0d packets on rewritten routes", q, moved));
+      end
+      check_counters();
+      finish_run();
+    endtask
 
-    // a longer unfiltered length, then a longer filtered one, each added during the flow
-    foreach (earlier[d])
-      earlier[d] = dest_count[1][d];
-    first = loader.ops.size();
-    if (!loader.insert(28, flow_key & prefix_mask(28), 16'h2828, 6'd41))
-      fail("bench: the flow's second route did not fit");
-    send_ops(first, 0);
-    wait_commands();
-    wait_cycles(300);
-    first = loader.ops.size();
-    if (!loader.insert(52, flow_key & prefix_mask(52), 16'h5252, 6'd42))
-      fail("bench: the flow's third route did not fit");
-    send_ops(first, 0);
-    wait_commands();
-    wait_cycles(300);
-    drain();
-    $display("info: flow packets to destinations 40, 41, 42: %0d, %0d, %0d", dest_count[1][40] - earlier[40],
-             dest_count[1][41] - earlier[41], dest_count[1][42] - earlier[42]);
-    if (dest_count[1][41] - earlier[41] < 100 || dest_count[1][42] - earlier[42] < 100)
-      fail("bench: the flow did not reach its new routes");
-    check_counters();
-    finish_run();
-  endtask
+    task run(string name);
+      case (name)
+        "workload": run_workload();
+        "unloaded": run_unloaded();
+        "line_rate": run_line_rate();
+        "link_gaps": run_link_gaps();
+        "blocked_output": run_blocked_output();
+        "blocked_vls": run_blocked_vls();
+        "bank_flows": run_bank_flows();
+        "sl2vl_change": run_sl2vl_change();
+        "management_load": run_management_load();
+        "config_and_drops": run_config_and_drops();
+        "reset": run_reset();
+        "lengths_and_cache": run_lengths_and_cache();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+  endclass
 
   // MAIN
   initial begin
     int seed;
+    bench_runs runs;
     init_state();
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941176;
@@ -2060,22 +2199,9 @@ module ipp_group_tb;
     join_none
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
-    reset_group(RESET_MIN);
-    case (test_name)
-      "workload": run_workload();
-      "unloaded": run_unloaded();
-      "line_rate": run_line_rate();
-      "link_gaps": run_link_gaps();
-      "blocked_output": run_blocked_output();
-      "blocked_vls": run_blocked_vls();
-      "bank_flows": run_bank_flows();
-      "sl2vl_change": run_sl2vl_change();
-      "management_load": run_management_load();
-      "config_and_drops": run_config_and_drops();
-      "reset": run_reset();
-      "lengths_and_cache": run_lengths_and_cache();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    runs = new;
+    runs.reset_group(RESET_MIN);
+    runs.run(test_name);
   end
 
 endmodule
