@@ -57,7 +57,7 @@ $(eval $(call synthesis,ipp_group,$(GROUP_RTL),blackbox))
 # $(1) level, $(2) stage, $(3) database or netlist it starts from, $(4) scripts and other inputs
 define stage
 build/$(1)/$(2).key: $(3) FORCE
-	@echo "$(NUM_CORES)" | $(KEY) $$@ $(3) flow/common.tcl flow/$(1)/settings.tcl $(4)
+	@echo "$(NUM_CORES) $(DONT_USE_CELLS)" | $(KEY) $$@ $(3) flow/common.tcl flow/$(1)/settings.tcl $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key
 	LEVEL=$(1) $(OPENROAD) $(firstword $(4)) 2>&1 | tee build/$(1)/$(2).log
@@ -76,7 +76,7 @@ $(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.t
 # the slow clock-to-output. The views are written from the SDC without the
 # clock's driving cell, which write_timing_model would count into every arc.
 $(PORT)/views.key: $(PORT)/placed.odb FORCE
-	@echo "$(NUM_CORES)" | $(KEY) $@ $(PORT)/placed.odb flow/common.tcl flow/ipp_port/settings.tcl flow/abstract.tcl constraints/ipp_port.func.sdc
+	@echo "$(NUM_CORES) $(DONT_USE_CELLS)" | $(KEY) $@ $(PORT)/placed.odb flow/common.tcl flow/ipp_port/settings.tcl flow/abstract.tcl constraints/ipp_port.func.sdc
 
 $(PORT)/views/ipp_port.lef: $(PORT)/views.key
 	mkdir -p $(PORT)/views
@@ -92,7 +92,7 @@ $(PORT)/views/ipp_port_SS.lib: $(PORT)/views/ipp_port.lef
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46 fakeram7_64x256,$(KIT_LEF)/$(ram).lef) \
-  $(wildcard $(PORT)/views/ipp_port.lef)
+  $(abspath $(wildcard $(PORT)/views/ipp_port.lef))
 
 build/%/placed.png: build/%/placed.odb flow/layout_image.py
 	klayout -zz -rd def_file=build/$*/placed.def -rd out=$@ -rd width=1200 -rd lefs="$(PICTURE_LEFS)" -r flow/layout_image.py
@@ -112,3 +112,5 @@ clean:
 	rm -rf $(PORT) $(GROUP) build/flow/ipp_port build/flow/ipp_group
 
 FORCE:
+
+include ci.mk

@@ -14,6 +14,49 @@ sdc = ["constraints/ipp_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/ipp_port.shift.sdc"]
 
+# PORT BUDGETS
+# Derived from the floorplan in the specification, section Partition port
+# budgets. The south and north pins take the group's budgets unchanged; the
+# spine-facing pins keep what lies between their flop and the pin.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "link*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "sw*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.740]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
