@@ -4,6 +4,9 @@
 # floorplan check, and the early constraint checks of both levels.
 CI_OUT := build/signoff
 
+# A comma inside a call argument would split it.
+CI_CHECKS := lock,design,bench,mutants
+
 .PHONY: ci ci-function ci-port ci-group
 
 ci:
@@ -19,7 +22,7 @@ endef
 
 ci-function:
 	$(call ci_step,lock,signoff lock)
-	$(call ci_step,function,signoff run signoff/ipp_group.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/ci-function)
+	$(call ci_step,function,signoff run signoff/ipp_group.toml --only $(CI_CHECKS) -j 6 --out $(CI_OUT)/ci-function)
 
 ci-port:
 	$(call ci_step,place-port,$(MAKE) --no-print-directory place-port check-port check-cases)
