@@ -36,11 +36,12 @@ module spine_bank (
   logic [3:0]   match1;
 
   // ARBITRATION
+  // Maintenance blocks probes at the served output, not ahead of the arbiter.
   spine_rr_arbiter #(.WIDTH(4)) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (request & {4{~maint_valid}}),
-    .advance (1'b1),
+    .request (request),
+    .advance (~maint_valid),
     .grant   (grant)
   );
 

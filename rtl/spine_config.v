@@ -177,6 +177,7 @@ module spine_config #(
   // STATE MACHINE
   logic [1:0]   status_q;
   logic [7:0]   bank_q;              // bank of a route access, one-hot
+  logic [7:0]   bank_next;
   logic         route_access;
 
   assign route_access = route_space & (status == 2'd0);
@@ -209,11 +210,15 @@ module spine_config #(
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      bank_next[b] = route_access & (active_addr[9:7] == b[2:0]);
+  end
+
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       status_q <= status;
-      for (int b = 0; b < 8; b++)
-        bank_q[b] <= route_access & (active_addr[9:7] == b[2:0]);
+      bank_q <= bank_next;
     end
   end
 
@@ -225,14 +230,26 @@ module spine_config #(
   assign route_write = state == WRITE;
   assign merged = active_addr[0] ? {active_data, bucket_half} : {bucket_half, active_data};
 
+  // Bank requests for the READ and WRITE states and the sweep, set on entry
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      maint_valid <= 8'hFF;
+    else if (state == SWEEP && sweep_row != 6'd63)
+      maint_valid <= 8'hFF;
+    else if (state == DECODE && route_access)
+      maint_valid <= bank_next;
+    else if (state == CAPTURE && active_write)
+      maint_valid <= bank_q;
+    else
+      maint_valid <= '0;
+  end
+
   always_comb begin
     if (state == SWEEP) begin
-      maint_valid = 8'hFF;
       maint_write = 1'b1;
       maint_row = sweep_row;
       maint_wdata = '0;
     end else begin
-      maint_valid = bank_q & {8{(state == READ) | route_write}};
       maint_write = route_write;
       maint_row = active_addr[6:1];
       maint_wdata = merged;

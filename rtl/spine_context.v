@@ -28,7 +28,7 @@ module spine_context #(
   output logic [13:0]  req_len,
   input  logic [1:0]   served,
 
-  // Key of the granted context in the compare cycle
+  // Key of each request, registered at the sub-table for the compare
   output logic [127:0] compare_key,
 
   // Compare results, two cycles after the request
@@ -62,7 +62,8 @@ module spine_context #(
 
   always_comb begin
     for (int c = 0; c < C; c++) begin
-      cur_onehot[c] = todo[c] & (~todo[c] + 8'd1);
+      for (int s = 0; s < 8; s++)
+        cur_onehot[c][s] = todo[c][s] & ((todo[c] & 8'((1 << s) - 1)) == 8'd0);
       cur_len[c] = '0;
       cur_idx[0][c] = '0;
       cur_idx[1][c] = '0;
@@ -81,10 +82,17 @@ module spine_context #(
   logic [7:0]   first_onehot;
   logic [6:0]   first_len;
   logic [7:0]   first_idx [2];
+  logic [3:0]   first_bank [2];      // one-hot, zero without a new probe
 
-  assign alloc_onehot = ~busy & (busy + 1'b1);
   assign alloc = probe_req_valid;
-  assign first_onehot = probe_req_cand & (~probe_req_cand + 8'd1);
+
+  // Lowest set bits as prefix masks, to avoid a carry chain
+  always_comb begin
+    for (int c = 0; c < C; c++)
+      alloc_onehot[c] = ~busy[c] & ((~busy & C'((1 << c) - 1)) == '0);
+    for (int s = 0; s < 8; s++)
+      first_onehot[s] = probe_req_cand[s] & ((probe_req_cand & 8'((1 << s) - 1)) == 8'd0);
+  end
 
   always_comb begin
     first_len = '0;
@@ -94,6 +102,16 @@ module spine_context #(
       first_len = first_len | (probe_req_len[7*s +: 7] & {7{first_onehot[s]}});
       first_idx[0] = first_idx[0] | (probe_req_idx_a[8*s +: 8] & {8{first_onehot[s]}});
       first_idx[1] = first_idx[1] | (probe_req_idx_b[8*s +: 8] & {8{first_onehot[s]}});
+    end
+  end
+
+  // The bank is decoded per slot ahead of the select, to keep the port's path short
+  always_comb begin
+    first_bank[0] = '0;
+    first_bank[1] = '0;
+    for (int s = 0; s < 8; s++) begin
+      first_bank[0] = first_bank[0] | ((4'b0001 << probe_req_idx_a[8*s +: 2]) & {4{first_onehot[s] & alloc}});
+      first_bank[1] = first_bank[1] | ((4'b0001 << probe_req_idx_b[8*s +: 2]) & {4{first_onehot[s] & alloc}});
     end
   end
 
@@ -189,7 +207,7 @@ module spine_context #(
   assign finish_b = event_b & s2_partner_done[1] & (res_hit[1] | ~s2_more[1]);
   assign store_b = event_b & ~s2_partner_done[1] & res_hit[1];
 
-  // One retry a cycle takes the fast lane; a second one queues as a waiting context
+  // One retry a cycle takes the presented registers; a second one queues as a waiting context
   assign fast = fast_a | fast_b;
   assign fast_ctx = fast_a ? s2_ctx[0] : s2_ctx[1];
   assign fast_row[0] = fast_a ? s2_next_row[0][0] : s2_next_row[1][0];
@@ -247,35 +265,52 @@ module spine_context #(
   end
 
   // RESPONSE
-  logic [C-1:0] out_request;
+  // Contexts already waiting go first, then the result of A, then B. The
+  // waiting choice comes from flops, so the compare result only steers the
+  // last mux ahead of the output flop.
+  logic [C-1:0] ready_onehot;
+  logic         ready_any;
+  logic         ready_hit_out;
+  logic [21:0]  ready_route;
+  logic [4:0]   ready_tag;
+  logic [4:0]   tag_a;
+  logic [4:0]   tag_b;
   logic [C-1:0] out_onehot;
   logic [C-1:0] final_hit;
   logic [21:0]  final_route [C];
-  logic         out_hit;
-  logic [21:0]  out_route;
-  logic [4:0]   out_tag;
-
-  assign out_request = ready | finish_now;
-  assign out_onehot = out_request & (~out_request + 1'b1);
 
   always_comb begin
-    out_hit = 1'b0;
-    out_route = '0;
-    out_tag = '0;
+    for (int c = 0; c < C; c++)
+      ready_onehot[c] = ready[c] & ((ready & C'((1 << c) - 1)) == '0);
+  end
+  assign ready_any = ready != '0;
+
+  always_comb begin
+    ready_hit_out = 1'b0;
+    ready_route = '0;
+    ready_tag = '0;
+    tag_a = '0;
+    tag_b = '0;
     for (int c = 0; c < C; c++) begin
-      if (ready[c]) begin
-        final_hit[c] = ready_hit[c];
-        final_route[c] = ctx_route[c];
-      end else if (s2_ctx[0][c] & finish_a) begin
+      ready_hit_out = ready_hit_out | (ready_hit[c] & ready_onehot[c]);
+      ready_route = ready_route | (ctx_route[c] & {22{ready_onehot[c]}});
+      ready_tag = ready_tag | (ctx_tag[c] & {5{ready_onehot[c]}});
+      tag_a = tag_a | (ctx_tag[c] & {5{s2_ctx[0][c]}});
+      tag_b = tag_b | (ctx_tag[c] & {5{s2_ctx[1][c]}});
+    end
+  end
+
+  assign out_onehot = ready_any ? ready_onehot : (finish_a ? s2_ctx[0] : (s2_ctx[1] & {C{finish_b}}));
+
+  always_comb begin
+    for (int c = 0; c < C; c++) begin
+      if (s2_ctx[0][c] & finish_a) begin
         final_hit[c] = finish_a_hit;
         final_route[c] = finish_a_route;
       end else begin
         final_hit[c] = res_hit[1];
         final_route[c] = route_b;
       end
-      out_hit = out_hit | (final_hit[c] & out_onehot[c]);
-      out_route = out_route | (final_route[c] & {22{out_onehot[c]}});
-      out_tag = out_tag | (ctx_tag[c] & {5{out_onehot[c]}});
     end
   end
 
@@ -283,19 +318,33 @@ module spine_context #(
     if (!rst_n)
       probe_rsp_valid <= 1'b0;
     else
-      probe_rsp_valid <= out_request != '0;
+      probe_rsp_valid <= ready_any | finish_a | finish_b;
   end
 
   always_ff @(posedge clk) begin
-    probe_rsp_tag <= out_tag;
-    probe_rsp_hit <= out_hit;
-    probe_rsp_dlid <= out_route[21:6];
-    probe_rsp_dest <= out_route[5:0];
+    if (ready_any) begin
+      probe_rsp_tag <= ready_tag;
+      probe_rsp_hit <= ready_hit_out;
+      probe_rsp_dlid <= ready_route[21:6];
+      probe_rsp_dest <= ready_route[5:0];
+    end else if (finish_a) begin
+      probe_rsp_tag <= tag_a;
+      probe_rsp_hit <= finish_a_hit;
+      probe_rsp_dlid <= finish_a_route[21:6];
+      probe_rsp_dest <= finish_a_route[5:0];
+    end else begin
+      probe_rsp_tag <= tag_b;
+      probe_rsp_hit <= res_hit[1];
+      probe_rsp_dlid <= route_b[21:6];
+      probe_rsp_dest <= route_b[5:0];
+    end
   end
 
   // REQUESTS
   // The presented request of each sub-table is held in a flop so that
-  // arbitration starts from registers; a retry bypasses it.
+  // arbitration starts from registers. A retry overwrites it in the cycle after
+  // the miss, and the displaced context simply waits again, since its want bit
+  // is still set.
   logic [1:0]   present_valid;
   logic [C-1:0] present_ctx [2];
   logic [5:0]   present_row [2];
@@ -313,32 +362,35 @@ module spine_context #(
     logic [63:0] side_key;
     logic        present_used;
     logic        present_kill;
+    logic        pick_drop;
     logic [7:0]  pick_idx;
     logic [6:0]  pick_len;
 
-    assign req_ctx[x] = fast ? fast_ctx : present_ctx[x];
-    assign req_valid[x] = fast | present_valid[x];
-    assign side_row = fast ? fast_row[x] : present_row[x];
-    assign req_bank[4*x +: 4] = fast ? fast_bank[x] : present_bank[x];
+    assign req_ctx[x] = present_ctx[x];
+    assign req_valid[x] = present_valid[x];
+    assign side_row = present_row[x];
+    assign req_bank[4*x +: 4] = present_bank[x];
     assign req_row[6*x +: 6] = side_row;
-    assign req_len[7*x +: 7] = fast ? fast_len : present_len[x];
+    assign req_len[7*x +: 7] = present_len[x];
 
-    // The key is taken from the context store during the SRAM read, selected by
-    // stage 1, since a context keeps its key until its response has left.
     always_comb begin
       side_key = '0;
       for (int c = 0; c < C; c++)
-        side_key = side_key | (ctx_key[c] & {64{s1_ctx[x][c]}});
+        side_key = side_key | (ctx_key[c] & {64{req_ctx[x][c]}});
     end
 
     assign compare_key[64*x +: 64] = side_key;
     assign served_ctx[x] = req_ctx[x] & {C{served[x] & req_valid[x]}};
 
     // Next presented request
-    assign present_used = present_valid[x] & ~fast & served[x];
+    assign present_used = present_valid[x] & served[x];
+    assign present_free[x] = ~present_valid[x] | present_used;
+    assign waiting[x] = want[x] & busy & ~(present_ctx[x] & {C{present_valid[x]}});
+
+    // A context that finishes now is dropped at the flop, not kept out of the
+    // pick, so the compare result stays off the round robin.
+    assign pick_drop = (waiting[x] != '0) & ((pick[x] & finish_now) != '0);
     assign present_kill = present_valid[x] & ((present_ctx[x] & finish_now) != '0);
-    assign present_free[x] = ~present_valid[x] | present_used | present_kill;
-    assign waiting[x] = want[x] & busy & ~(present_ctx[x] & {C{present_valid[x]}}) & ~finish_now;
 
     spine_rr_arbiter #(.WIDTH(C)) u_pick (
       .clk     (clk),
@@ -357,32 +409,56 @@ module spine_context #(
       end
     end
 
+    // Both outcomes are prepared from flops, and the grant only selects between them
+    logic        load_valid;
+    logic [3:0]  load_bank;
+    logic [C-1:0] load_ctx;
+    logic [5:0]  load_row;
+    logic [6:0]  load_len;
+    logic        hold_valid;
+    logic [3:0]  hold_bank;
+
+    always_comb begin
+      if (waiting[x] != '0) begin
+        load_valid = 1'b1;
+        load_bank = 4'b0001 << pick_idx[1:0];
+        load_ctx = pick[x];
+        load_row = pick_idx[7:2];
+        load_len = pick_len;
+      end else begin
+        load_valid = alloc & (probe_req_cand != 8'd0);
+        load_bank = first_bank[x];
+        load_ctx = alloc_onehot;
+        load_row = first_idx[x][7:2];
+        load_len = first_len;
+      end
+      if (pick_drop) begin
+        load_valid = 1'b0;
+        load_bank = '0;
+      end
+      hold_valid = present_valid[x] & ~present_kill;
+      hold_bank = present_bank[x] & {4{~present_kill}};
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         present_valid[x] <= 1'b0;
         present_bank[x] <= '0;
-      end else if (present_free[x]) begin
-        present_valid[x] <= (waiting[x] != '0) | (alloc & (probe_req_cand != 8'd0));
-        if (waiting[x] != '0)
-          present_bank[x] <= 4'b0001 << pick_idx[1:0];
-        else if (alloc & (probe_req_cand != 8'd0))
-          present_bank[x] <= 4'b0001 << first_idx[x][1:0];
-        else
-          present_bank[x] <= '0;
+      end else begin
+        present_valid[x] <= fast | (present_free[x] ? load_valid : hold_valid);
+        present_bank[x] <= fast ? fast_bank[x] : (present_free[x] ? load_bank : hold_bank);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (present_free[x]) begin
-        if (waiting[x] != '0) begin
-          present_ctx[x] <= pick[x];
-          present_row[x] <= pick_idx[7:2];
-          present_len[x] <= pick_len;
-        end else begin
-          present_ctx[x] <= alloc_onehot;
-          present_row[x] <= first_idx[x][7:2];
-          present_len[x] <= first_len;
-        end
+      if (fast) begin
+        present_ctx[x] <= fast_ctx;
+        present_row[x] <= fast_row[x];
+        present_len[x] <= fast_len;
+      end else if (present_free[x]) begin
+        present_ctx[x] <= load_ctx;
+        present_row[x] <= load_row;
+        present_len[x] <= load_len;
       end
     end
 
@@ -391,7 +467,7 @@ module spine_context #(
       if (!rst_n)
         s1_valid[x] <= 1'b0;
       else
-        s1_valid[x] <= (served_ctx[x] & ~finish_now) != '0;
+        s1_valid[x] <= served[x] & req_valid[x] & ((req_ctx[x] & finish_now) == '0);
     end
 
     always_ff @(posedge clk) begin
@@ -440,7 +516,8 @@ module spine_context #(
     assign want_b = want[1][c] | retry_now[c];
     assign next_want_a = want_a & ~served_ctx[0][c];
     assign next_want_b = want_b & ~served_ctx[1][c];
-    assign advance = (want_a | want_b) & ~next_want_a & ~next_want_b;
+    assign advance = (want[0][c] | want[1][c]) & (~want[0][c] | served_ctx[0][c]) &
+                     (~want[1][c] | served_ctx[1][c]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

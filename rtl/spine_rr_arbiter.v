@@ -9,34 +9,38 @@ module spine_rr_arbiter #(
   output logic [WIDTH-1:0] grant
 );
 
-  logic [WIDTH-1:0] first;           // one-hot, requester with the highest priority
+  // The order is kept decoded: ahead[i][j] is set when requester j goes before i,
+  // so a grant is a single AND over the other requests.
+  logic [WIDTH-1:0] ahead [WIDTH];
+  logic [WIDTH-1:0] first_next;      // one-hot, next holder of the highest priority
+  logic [WIDTH-1:0] ahead_next [WIDTH];
 
-  // Two levels of logic: every grant term names the priority holder and the
-  // requesters that it passes over, so no carry chain is needed.
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++)
+      grant[i] = request[i] & ((request & ahead[i]) == '0);
+  end
+
+  assign first_next = {grant[WIDTH-2:0], grant[WIDTH-1]};
+
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
-      grant[i] = 1'b0;
-      for (int k = 0; k < WIDTH; k++) begin
-        logic passed;
-        passed = 1'b0;
-        for (int j = 0; j < WIDTH; j++) begin
-          int distance_j;
-          int distance_i;
-          distance_j = (j - k + WIDTH) % WIDTH;
-          distance_i = (i - k + WIDTH) % WIDTH;
-          if (distance_j < distance_i)
-            passed = passed | request[j];
-        end
-        grant[i] = grant[i] | (first[k] & request[i] & ~passed);
-      end
+      ahead_next[i] = '0;
+      for (int j = 0; j < WIDTH; j++)
+        for (int k = 0; k < WIDTH; k++)
+          if ((j - k + WIDTH) % WIDTH < (i - k + WIDTH) % WIDTH)
+            ahead_next[i][j] = ahead_next[i][j] | first_next[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      first <= WIDTH'(1);
-    else if (advance && request != '0)
-      first <= {grant[WIDTH-2:0], grant[WIDTH-1]};
+    if (!rst_n) begin
+      for (int i = 0; i < WIDTH; i++)
+        for (int j = 0; j < WIDTH; j++)
+          ahead[i][j] <= j < i;
+    end else if (advance && request != '0) begin
+      for (int i = 0; i < WIDTH; i++)
+        ahead[i] <= ahead_next[i];
+    end
   end
 
 endmodule

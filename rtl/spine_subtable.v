@@ -10,7 +10,7 @@ module spine_subtable (
   input  logic [27:0]  req_len,
   output logic [3:0]   served,
 
-  // Keys of the served ports, in the cycle after the request
+  // Key of each port's request, with the request
   input  logic [255:0] compare_key,
 
   // Compare results, one cycle after the read
@@ -35,6 +35,8 @@ module spine_subtable (
   logic [255:0] bank_rdata [4];
   logic [15:0]  row_equal;
   logic [27:0]  len_q;
+  logic [255:0] key_q;
+  logic [255:0] mask_q;
   logic [255:0] mask;
   logic [3:0]   read_select;
   logic [3:0]   hit;
@@ -61,16 +63,36 @@ module spine_subtable (
       served = served | bank_served[b];
   end
 
-  // Length of each port for the compare cycle
+  // Length, key and mask of each port for the compare cycle
   always_ff @(posedge clk) begin
     len_q <= req_len;
   end
 
   // mask(len) keeps the top len bits
   for (genvar p = 0; p < 4; p++) begin : g_mask
-    for (genvar i = 0; i < 64; i++) begin : g_bit
-      assign mask[64*p+i] = len_q[7*p +: 7] >= 7'(64 - i);
+    assign mask[64*p +: 64] = req_len[7*p+6] ? '1 : ~({64{1'b1}} >> req_len[7*p +: 6]);
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_key
+    logic key_clk;
+
+    clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (req_bank[4*p +: 4] != 4'd0),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    logic [63:0] key_port;
+    logic [63:0] mask_port;
+
+    always_ff @(posedge key_clk) begin
+      key_port <= compare_key[64*p +: 64];
+      mask_port <= mask[64*p +: 64];
     end
+
+    assign key_q[64*p +: 64] = key_port;
+    assign mask_q[64*p +: 64] = mask_port;
   end
 
   // BANKS
@@ -87,8 +109,8 @@ module spine_subtable (
       .maint_write    (maint_write),
       .maint_row      (maint_row),
       .maint_wdata    (maint_wdata),
-      .compare_key    (compare_key),
-      .compare_mask   (mask),
+      .compare_key    (key_q),
+      .compare_mask   (mask_q),
       .compare_length (len_q),
       .active         (bank_active[b]),
       .slot0_match    (bank_match0[b]),

@@ -8,9 +8,9 @@ module ipp_group_tb;
   localparam int PORTS = 4;
   localparam logic [3:0] GROUP_ID = 4'd9;
   localparam int RESET_MIN = 16;
-  localparam int OUTPUT_SETTLE = 8;         // cycles of low rst_n before outputs are judged
-  localparam int INIT_CYCLES = 256;
-  localparam int INIT_LIMIT = 300;          // reset release to link_ready, with the reset flops
+  localparam int OUTPUT_SETTLE = 5;         // four reset flops, then the output flops
+  localparam int INIT_EARLIEST = 260;       // reset release to link_ready: four flops and 256 cycles
+  localparam int INIT_LATEST = 264;
   localparam int OUTSTANDING_LIMIT = 12;
   localparam int SHARED_REQUESTS = 3;
   localparam int GRANT_LIMIT = 9;
@@ -692,6 +692,14 @@ module ipp_group_tb;
       seen[v] = 1'b0;
     next_gnt_valid[p] = 1'b0;
     next_gnt_vl[p] = 4'($urandom);
+
+    // stray grants while reset holds the group, which must ignore them
+    if (!ready_seen[p]) begin
+      if (ever_reset && now >= reset_cycle + OUTPUT_SETTLE && now < release_cycle + INIT_EARLIEST - 8)
+        next_gnt_valid[p] = $urandom_range(3) == 0;
+      return;
+    end
+
     if (outstanding[p].size() == 0 || now < grant_allowed[p])
       return;
     if (!fastest && $urandom_range(99) >= grant_percent)
@@ -849,7 +857,7 @@ module ipp_group_tb;
     end
   endfunction
 
-  // Gate-level runs fill uninitialised variables at random, so every one is set here.
+  // Gate-level runs fill uninitialized variables at random, so every one is set here.
   function automatic void init_state();
     clk = 1'b0;
     rst_n = 1'b1;
@@ -1036,15 +1044,15 @@ module ipp_group_tb;
       if (!link_ready[p]) begin
         if (credit_valid[p] || sw_valid[p] || req_valid[p])
           fail($sformatf("port %0d drives credit, sw or request during reset or initialization", p));
-        if (reset_left == 0 && t - release_cycle > INIT_LIMIT)
+        if (reset_left == 0 && t - release_cycle > INIT_LATEST)
           fail($sformatf("port %0d link_ready still low %0d cycles after reset", p, t - release_cycle));
         return;
       end
       if (t < release_cycle)
         fail($sformatf("port %0d link_ready high while rst_n is low", p));
-      if (t - release_cycle < INIT_CYCLES || t - release_cycle > INIT_LIMIT)
+      if (t - release_cycle < INIT_EARLIEST || t - release_cycle > INIT_LATEST)
         fail($sformatf("port %0d link_ready rose %0d cycles after reset, outside %0d to %0d",
-                       p, t - release_cycle, INIT_CYCLES, INIT_LIMIT));
+                       p, t - release_cycle, INIT_EARLIEST, INIT_LATEST));
       if (!credit_valid[p])
         fail($sformatf("port %0d link_ready rose without a credit message", p));
       ready_seen[p] = 1'b1;
@@ -1525,7 +1533,7 @@ module ipp_group_tb;
       end
     endfunction
 
-    // RUN: ONE OUTPUT blocked_dest
+    // RUN: ONE OUTPUT BLOCKED
     task run_blocked_output();
       int blocked_dest = 5;
       logic [63:0] blocked_keys[$];
@@ -1573,7 +1581,7 @@ module ipp_group_tb;
       finish_run();
     endtask
 
-    // RUN: blocked_dest VLS
+    // RUN: BLOCKED VLS
     task run_blocked_vls();
       logic [63:0] blocked_keys[7][$];
       logic [63:0] free_keys[$];
