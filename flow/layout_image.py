@@ -29,7 +29,7 @@ for instance in top.each_inst():
     kind = macros if box.width() > large and box.height() > large else cells
     top.shapes(kind).insert(box)
 
-colours = { "CELLS": 0xb0b0b0, "MACROS": 0x505078, "M5": 0x2060d0, "M8": 0xc02020,
+colours = { "CELLS": 0xb0b0b0, "MACROS": 0x505078, "M5": 0x2060d0,
            "M4.PIN": 0x20a020, "M5.PIN": 0x20a020}
 for index in layout.layer_indexes():
     name = layout.get_info(index).name
@@ -40,7 +40,7 @@ for index in layout.layer_indexes():
     props.source_cellview = 0
     props.fill_color = colours[name]
     props.frame_color = 0x303030 if name == "MACROS" else colours[name]
-    props.dither_pattern = 1 if name in ("OUTLINE", "M5", "M8") else 0
+    props.dither_pattern = 1 if name == "M5" else 0
     view.insert_layer(view.end_layers(), props)
 
 view.min_hier_levels = 0

@@ -1,6 +1,11 @@
 source flow/common.tcl
 read_db $build/pdn.odb
 read_sdc constraints/$level.func.sdc
+# The flow leaves the scan enable free, so that its tree is built and the
+# shift paths are repaired too. Sign-off holds it in each mode. Its setup to
+# the scan flops belongs to shift at 5 ns and is not repaired at this period.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_global_routing_layer_adjustment $routing_layers 0.25
@@ -20,8 +25,6 @@ foreach port [$block getBTerms] {
 }
 remove_buffers
 buffer_ports -inputs -outputs
-# buffer_ports skips an input under case analysis, so the scan enable gets its buffer here.
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer -net_name scan_en_buffered
 global_placement -density $place_density -timing_driven -routability_driven
 
 # SCAN CHAINS
@@ -41,6 +44,8 @@ check_placement -verbose
 write_db $build/placed.odb
 
 # REPORTS
+# Figures are those of mode func, with the scan enable held low again.
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/hold.rpt

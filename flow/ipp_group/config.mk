@@ -16,6 +16,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(foreach ram,fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
 # SYNTHESIS
+# As for the partition.
 export CORNER = WC
 export ASAP7_USE_VT = LVT
 export ADDER_MAP_FILE =

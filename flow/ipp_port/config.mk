@@ -15,6 +15,9 @@ export ADDITIONAL_LEFS = $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_2
 export ADDITIONAL_LIBS = $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
 # SYNTHESIS
+# Without the kit's adder map and yosys's own ABC pass, the partition kept
+# 42 ps more slack for the same area. ABC_AREA gave the same slack with 2,000
+# more cells, so it stays off.
 export CORNER = WC
 export ASAP7_USE_VT = LVT
 export ADDER_MAP_FILE =
