@@ -90,7 +90,7 @@ $(PORT)/views/ipp_port_SS.lib: $(PORT)/views/ipp_port.lef
 
 # LAYOUT PICTURES
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46 fakeram7_64x256,$(KIT_LEF)/$(ram).lef) \
   $(abspath $(wildcard $(PORT)/views/ipp_port.lef))
 

@@ -23,6 +23,7 @@ set scan_flop DFFHQNx1_ASAP7_75t_L
 set scan_cell SDFHx1_ASAP7_75t_L
 
 # VIEWS
-set vt_flavors {LVT}
+# SLVT serves only where repair_timing swaps a cell on the spine's cross-port paths.
+set vt_flavors {LVT SLVT}
 set macros {fakeram7_64x256}
 set blocks {ipp_port}
