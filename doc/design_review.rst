@@ -7,17 +7,19 @@ are their findings. Rows R16 to R21 come from a second reading of the plan
 after those fixes. Each row gives the failing case, its severity, the fix in
 this design (or the reason for none) and the testbench run or flow run that
 covers it. The runs are those of the specification, section Verification.
-None of them is recorded as passed yet.
+The last column gives the outcome of the function run on commit 4a2f09d, in
+which all twelve testbench runs passed, and of the flow runs P1 to P4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 31 22
+   :widths: 5 30 8 28 17 12
 
    * - #
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Result
    * - R1
      - A port keeps one request and holds ``req_valid`` high until the
        grant. With a request-grant loop of about 5 cycles it sends one
@@ -28,9 +30,10 @@ None of them is recorded as passed yet.
        outstanding (12, see R16). The grant names its VL and serves that
        VL's oldest request. The arbiter spaces a port's grants by the
        previous packet's beats.
-     - ``workload`` (back-to-back 96-byte packets, arbiter at its fastest).
+     - ``workload`` (back-to-back 98-byte packets, arbiter at its fastest).
        The scoreboard fails on a packet sent twice or a grant with no
        request.
+     - Passed.
    * - R2
      - Cells of two beats written and read on alternate cycles. Back-to-back
        3-beat packets need two cell slots per 3 cycles each way against 1.5,
@@ -44,6 +47,7 @@ None of them is recorded as passed yet.
        derived in the specification, section Memories.
      - ``line_rate`` (3, 5 and mixed beats and 4 KB, ``link_ready`` high
        throughout, no beat lost)
+     - Passed.
    * - R3
      - Greedy d-left insertion of 768 routes into two buckets of two slots
        loses about 34 routes a table, and most tables overflow even at 512.
@@ -54,15 +58,18 @@ None of them is recorded as passed yet.
        wins.
      - ``workload`` (768 routes loaded by VL 15 Sets with relocation, every
        route looked up)
+     - Passed.
    * - R4
      - A false positive retried from the port. The miss is known at edge 10
        and the retry's request reaches the pins at edge 18, over the limit
        of 16.
      - serious
      - The probe carries all candidates and the spine tries the next one
-       itself, for two cycles a retry. One retry reaches the pins at edge 14.
+       itself, for at most three cycles a retry. One retry reaches the pins at
+       edge 16, the limit.
      - ``unloaded`` (``lookup_latency_cycles`` with no retry and with one
        forced false positive)
+     - Passed, 15 cycles. The re-pipelined spine gives 16.
    * - R5
      - 32 tags shared by all VLs, and ``link_ready`` dropped when they run
        out. One VL blocked at its output takes all tags within 64 cycles,
@@ -72,7 +79,8 @@ None of them is recorded as passed yet.
        Packets are credited per VL like cells. ``link_ready`` is low only in
        reset and initialization.
      - ``blocked_output`` (one output blocked for 2,000 cycles while the
-       other VLs and VL 15 keep flowing)
+       other VLs and VL 15 keep flowing) and ``blocked_vls``
+     - Passed.
    * - R6
      - Reset leaves the SRAMs random. About half the route entries read
        valid, the filters pass one key in 8, and a random free list hands
@@ -86,6 +94,7 @@ None of them is recorded as passed yet.
      - ``reset`` (minimum length, mid-traffic, a packet in the first cycle
        after initialization), and gate-level simulation from random start
        states
+     - Passed. Gate-level simulation not run.
    * - R7
      - Three ports each sending one prefix, the prefixes in one bank but
        different rows. The bank is asked for 1.5 reads a cycle, and each
@@ -95,6 +104,7 @@ None of them is recorded as passed yet.
        cleared by any configuration write. The same-row merge stays.
      - ``bank_flows`` (three and four flows on one bank, lookup rate
        checked)
+     - Passed.
    * - R8
      - ``SL2VL`` read at arrival and again at the rewrite. A map write in
        between sends the packet on a VL other than the one it was requested
@@ -104,13 +114,16 @@ None of them is recorded as passed yet.
        the request and the rewrite.
      - ``sl2vl_change`` (the map rewritten with packets queued, each
        packet's LRH VL checked)
+     - Passed.
    * - R9
      - ``req_vl`` of three bits cannot name VL 15, so a management response
        is requested as data and can wait behind data credits.
      - serious
      - ``req_vl`` and ``gnt_vl`` have four bits. VL 15 has its own kept
        request and is served first.
-     - ``management_load`` (commands under full data load)
+     - ``management_load`` (commands under full data load) and
+       ``blocked_output`` (VL 15 responses during the block)
+     - Passed.
    * - R10
      - The response is a new packet but only its VCRC was to be computed, so
        its ICRC is wrong. VL 15 packets without a GRH would also be dropped
@@ -120,6 +133,7 @@ None of them is recorded as passed yet.
        packets need no GRH.
      - ``management_load`` and ``config_and_drops`` (every response's ICRC
        and VCRC checked against the model)
+     - Passed.
    * - R11
      - Reset reaches the spine two flops before the ports, so a probe
        launched in the last cycles of a short reset returns a stale result
@@ -129,6 +143,7 @@ None of them is recorded as passed yet.
        minimum length of 16 cycles covers the reset flops and each probe
        in flight.
      - ``reset`` (16 cycles with probes and retries in flight)
+     - Passed.
    * - R12
      - With three filters, an unfiltered length longer than the filtered
        ones is probed by every lookup, 2.05 probes a lookup and 105% bank
@@ -140,6 +155,7 @@ None of them is recorded as passed yet.
      - ``lengths_and_cache`` (six enabled lengths on four filters). The
        testbench does not change ``NUM_FILTERS``, so the case of three
        filters is covered by the same ordering rule, not by its own run.
+     - Passed. Three filters not simulated.
    * - R13
      - Budget figures of the first plan. The spine's cell area was
        understated, the strip width was off the common track grid, the M6
@@ -149,13 +165,18 @@ None of them is recorded as passed yet.
      - Figures corrected. The spine's cells take 2,720 um2 and the spine is
        104 um wide. The strip is 126.144 um wide, on the 0.432 um grid. The M6
        crossing is about 80 ps, and the cell area includes hold buffers.
-     - Floorplan run and the project's floorplan check.
+       The synthesized port is three times the estimated cell area, so the
+       strip was widened to 144.288 um, still on the grid (specification,
+       section Outline in use).
+     - Placement runs P1 to P4 and the project's floorplan check
+     - Open. P1 failed at 126.144 um, and P4 placed at 144.288 um and 71%.
    * - R14
      - The partition fed along its whole M5 pins. The drop along those pins
        between the top's via landings is then seen by neither level.
      - moderate
      - The partition's IR run is fed at the top's landing points.
-     - Partition and top IR runs with the landing points.
+     - Partition and top IR runs with the landing points
+     - Not run.
    * - R15
      - Cut-through with a link that may pause inside a packet. A cell read
        can overtake its write, and the switch core has no backpressure to
@@ -164,6 +185,7 @@ None of them is recorded as passed yet.
      - Store and forward: a packet is requested only once its last beat is
        in the buffer.
      - ``link_gaps`` (``link_valid`` gaps inside long packets)
+     - Passed.
    * - R16
      - Four outstanding requests per port, shared by all queues. Four
        packets to blocked outputs hold all four, and all other VLs of the
@@ -172,6 +194,7 @@ None of them is recorded as passed yet.
      - 12 outstanding requests per port: one kept for each of the nine
        queues (VL 0 to 7 and the management response) and three shared.
      - ``blocked_vls`` (VL 4 to 7 and VL 15 keep flowing)
+     - Passed.
    * - R17
      - Credits returned on the mapped VL. When ``SL2VL`` maps the arrivals
        of one VL onto another, the arrival VL never gets its credits back
@@ -181,6 +204,7 @@ None of them is recorded as passed yet.
        layer spent them on.
      - ``sl2vl_change`` (every SL mapped away from its arrival VL), with the
        link-layer model's balance checked per VL in every run
+     - Passed.
    * - R18
      - Fixed per-VL credit shares. 256 cells over nine queues give about 28
        cells each, short of the 33 cells of a 4 KB packet, so no VL could
@@ -193,6 +217,7 @@ None of them is recorded as passed yet.
        accept.
      - ``blocked_vls`` (a VL of packets of 17 cells or fewer progresses
        while the other seven are blocked with 4 KB packets)
+     - Passed.
    * - R19
      - A lookup in flight when the cache is cleared returns the old route
        and stores it. After a longer route is added for a flowing prefix,
@@ -202,6 +227,7 @@ None of them is recorded as passed yet.
        stored.
      - ``lengths_and_cache`` (longer routes added for the key of a steady
        flow, later packets checked)
+     - Passed.
    * - R20
      - A reset of the group alone. The arbiter still holds requests for
        packets that no longer exist, and the link layer still holds credits
@@ -212,6 +238,7 @@ None of them is recorded as passed yet.
        integration rule (integration notes, section Reset).
      - ``reset``, with the testbench's link-layer and arbiter models reset by
        the same ``rst_n``. The rule itself is checked at integration.
+     - Passed. The integration rule is not checked.
    * - R21
      - The group does not know its place in the router, so a management
        response cannot be addressed back to the port the command came in
@@ -221,9 +248,20 @@ None of them is recorded as passed yet.
        {group_id, i}`` as ``req_dest`` of its responses.
      - ``config_and_drops`` (``PORT_ID`` read by Get), and ``req_dest`` of
        every request checked in every run
+     - Passed.
 
 The review also left smaller points to the specification, each settled there:
 credits in reserved and shared parts (R18), the result RAM at exactly one
-access a cycle at 96 bytes (section Memories), the lookup rate with more
-lengths than filters (section Bank load), and the order of filter and length
-changes (section Management ordering).
+access a cycle with two-beat packets (section Memories), the lookup rate with
+more lengths than filters (section Bank load), and the order of filter and
+length changes (section Management ordering).
+
+The first runs found three weaknesses that no review row covers. They are
+listed with their figures in the specification, section Known misses:
+
+- Egress gaps on ``sw<i>`` when the arbiter reorders odd-length packets
+  across VLs, seen only in unit simulation.
+- Nine mutant survivors of the function run, each waiting for a better
+  test.
+- The size of ``ipp_port``, over the sign-off size limit, and of the group,
+  about 3.5 times the requirements' estimate.

@@ -1,14 +1,15 @@
 Anglesey-IPP integration notes
 ==============================
 
-The group is a hard block of 649 x 282 um with its long edges north and
-south. Neighbouring groups abut its east and west edges, which carry no
-signal pins. It takes its four links on the south edge and drives the switch
-core and the arbiter from the north edge. Signals are routed up to M7 inside
-the block, and M8 and M9 carry its power mesh. It runs on the router's one
-clock at 1.0625 GHz and needs nothing asynchronous. The pins, the packet
-formats, the credit and arbiter protocols and the registers are given in the
-interface note (Anglesey-IPP interface), and the design in the specification.
+The group is a hard block of 720.792 x 282.15 um with its long edges north and
+south, the outline the flow now uses. Neighbouring groups abut its east and
+west edges, which carry no signal pins. It takes its four links on the south
+edge and drives the switch core and the arbiter from the north edge. Signals
+are routed up to M7 inside the block, and M8 and M9 carry its power mesh. It
+runs on the router's one clock at 1.0625 GHz and needs nothing asynchronous.
+The pins, the packet formats, the credit and arbiter protocols and the
+registers are given in the interface specification (Anglesey-IPP interface),
+and the design in the specification.
 
 Pins
 ----
@@ -59,9 +60,9 @@ North pin order
 ~~~~~~~~~~~~~~~
 
 The pin groups of the north edge stand in this order from west to east. The x
-ranges follow from the outline (strips of 126.144 um, a spine of 104 um and
-channels of 10 um). The first and last pin of each group will be taken from
-the placed group and added here.
+ranges follow from the outline in use (strips of 144.288 um, a spine of
+103.896 um and channels of 9.936 um). The first and last pin of each group
+will be taken from the placed group and added here.
 
 .. list-table::
    :header-rows: 1
@@ -75,27 +76,27 @@ the placed group and added here.
    * - 1
      - ``sw0_*``
      - 521
-     - ``u_port0``, 0 to 126
+     - ``u_port0``, 0 to 144.3
      - as drawn in the partition
    * - 2
      - ``sw1_*``
      - 521
-     - ``u_port1``, 136 to 262
+     - ``u_port1``, 154.2 to 298.5
      - as drawn in the partition
    * - 3
      - ``arb0_*`` to ``arb3_*``
      - 92
-     - spine, 272 to 376
+     - spine, 308.4 to 412.3
      - port 0 westmost, then 1, 2 and 3
    * - 4
      - ``sw2_*``
      - 521
-     - ``u_port2``, 386 to 512
+     - ``u_port2``, 422.3 to 566.6
      - mirrored, the reverse of ``sw0_*``
    * - 5
      - ``sw3_*``
      - 521
-     - ``u_port3``, 522 to 649
+     - ``u_port3``, 576.5 to 720.8
      - mirrored, the reverse of ``sw0_*``
 
 The east pair is the same partition abstract as the west pair, mirrored about
@@ -107,8 +108,8 @@ Reset
 -----
 
 ``rst_n`` is synchronous to ``clk`` and active low. It must be held low for
-at least 16 cycles. It takes effect inside the group four cycles after it is
-sampled low and is released four cycles after it is sampled high. After that,
+at least 16 cycles. It takes effect inside the group four cycles after it
+falls and is released four cycles after it rises. After that,
 the group clears its memories for 256 cycles and then advertises its credits,
 raising ``link<i>_ready`` with the first credit message.
 
@@ -176,11 +177,15 @@ uncertainty.
 The arbiter's budget leaves it most of the period for its own logic at the
 die's centre, and the group answers with flops beside its north pins. A grant
 at the pins is followed by the packet's first beat on ``sw<i>`` within 9
-cycles, and the beats follow on consecutive cycles. An unloaded lookup puts
-its request on ``arb<i>`` within 16 cycles of the first beat on ``link<i>``.
-One VL of a port keeps line rate with 96-byte packets while the arbiter
-grants within about 5 cycles of the request at the pins, since a VL has four
-requests to use (the specification, section Requests, tags and credits).
+cycles, and the beats follow on consecutive cycles, with the exception given
+in section Known misses. An unloaded lookup puts its request on ``arb<i>``
+within 16 cycles of the first beat on ``link<i>``. The testbench measured 8
+cycles from grant to data and 15 cycles from first beat to request with one
+retry (function run on commit 4a2f09d), and 16 cycles, at the limit, once the
+spine was re-pipelined (commit f4d0c90). One VL of a port keeps line rate
+with two-beat packets while the arbiter grants within about 5 cycles of the
+request at the pins, since a VL has four requests to use (the specification,
+section Requests, tags and credits).
 
 Clocking
 --------
@@ -199,7 +204,7 @@ Power
 
 VDD and VSS arrive on an M8 and M9 mesh. The group is designed for feeds from
 the router's bump array, each rail on a 50 um grid on M9, the two grids
-offset by 25 um, about 75 points a rail over the block. The static IR limit
+offset by 25 um, about 81 points a rail over the block. The static IR limit
 of 3% per rail holds from those points to each cell, 2.5% in the top and
 0.5% inside each partition. The drop of the router's own grid up to the bumps
 is not included. The macros take 160 mW (estimate), and the cells' power is
@@ -238,13 +243,35 @@ The views will be built by the Makefile from a clean checkout. The
 partition's abstract and its budgets are handed over as well, since the top
 and flat timing use them.
 
+Known misses
+------------
+
+The group is not signed off. These misses are known, and the specification,
+section Known misses, gives their figures.
+
+- Gaps on ``sw<i>``. When the arbiter reorders odd-length packets across
+  VLs, a full write queue of the buffer can hold an egress read for a cycle.
+  The packet then has a one-cycle gap, and later back-to-back packets leave
+  a cycle later after their grant. Unit simulation saw up to 10 cycles from
+  grant to data at the port pins. The top-level testbench has not seen it.
+  Until it is fixed, the switch core's input should accept a gap inside a
+  packet.
+- Outline. The block is 720.792 um wide (2.55:1), not the 649 um (2.30:1) of
+  the first plan, because the port strip grew from 126.144 to 144.288 um.
+  The router's floorplan must reserve that width until the outline is
+  settled.
+- Size. The port partition exceeds its sign-off size limit, and the group is
+  about 3.5 times the requirements' estimate of 117,000 cells.
+- Timing. The port partition meets 941.176 ps as placed (run P4, WNS +3.8
+  ps). The latest group placement misses it by 25.2 ps in the spine (run
+  G5). No clock tree or routing has been run.
+- Tests. Nine mutants survived the function run and each needs a better
+  test.
+
 Not yet delivered
 -----------------
 
 - Every layout view above, and the placed north pin coordinates.
 - The clock insertion delay and skew of the group.
-- A bound on gaps inside a packet on ``sw<i>``. The buffer can make the read
-  of a packet wait a cycle when the egress order differs much from the
-  arrival order (the specification, section Open points).
 - Timing, IR drop and power figures, which will come from the routed group
   and the workload's activity.

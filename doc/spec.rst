@@ -6,8 +6,9 @@ takes packets from four links, looks up each packet's route by its DGID
 subnet prefix, queues it by VL in a shared buffer, asks the router's central
 arbiter for a path and, once granted, sends the rewritten packet north to the
 switch core. Sixteen groups stand around the switch core. The group runs on
-one clock of 1.0625 GHz (941.176 ps) in ASAP7, and is about 117,000 cells and
-64 SRAM macros as placed.
+one clock of 1.0625 GHz (941.176 ps) in ASAP7 and holds 64 SRAM macros. The
+requirements estimated about 117,000 cells. The design as synthesized is about
+407,000, three and a half times that (section Area).
 
 The group has two levels. The port partition ``ipp_port`` holds one port and
 is hardened once and placed four times (``u_port0`` to ``u_port3``, west to
@@ -15,8 +16,8 @@ east). The spine (``ipp_spine``) holds the route table shared by the four
 ports and the configuration engine. It is flattened into the top
 ``ipp_group``, which also holds the boundary flops. Everything seen at the
 pins, with the packet formats, the registers, the hashes and the CRCs, is
-given in the interface note (Anglesey-IPP interface, ``interface.rst``),
-which this document follows and does not repeat.
+given in the interface specification (Anglesey-IPP interface), which this
+document follows and does not repeat.
 
 A packet passes these steps:
 
@@ -118,11 +119,19 @@ refuse one.
 3, ``HopLmt`` and the DGID subnet prefix from the GRH, all from the first
 beat. It maps SL to VL with ``SL2VL`` in that cycle and carries the mapped VL
 in the tag to the request and to the rewrite. A later map write cannot split
-one packet between two VLs. Packets without a GRH, with ``HopLmt`` below 2 or
-with a mapped VL of 8 or more are marked for a drop at the head of their
-queue. A data packet that needs a lookup raises ``lk_req`` with its tag and
-key in the cycle its header is parsed. For a VL 15 packet, bytes 0 to 79 go to
-``port_config`` as a command at the end of its second beat.
+one packet between two VLs. A data packet is checked in this order, and the
+first check that fails gives its drop reason and counter:
+
+- no GRH (``DROP_NO_GRH``),
+- ``HopLmt`` below 2 (``DROP_HOP_LIMIT``),
+- mapped VL of 8 or more (``DROP_BAD_VL``),
+- no route and no valid default route (``DROP_NO_ROUTE``).
+
+The first three are known at the first beat. Such a packet is not looked up
+and is marked for a drop at the head of its queue. Every other data packet
+raises ``lk_req`` with its tag and key in the cycle its header is parsed, and
+the last check follows from its lookup. For a VL 15 packet, bytes 0 to 79 go
+to ``port_config`` as a command at the end of its second beat.
 
 ``port_queue`` holds the 32 KB buffer (256 cells of 128 bytes), the link RAM
 with the cell chains and the free list, and the 32 packet tags. A tag holds
@@ -147,7 +156,8 @@ with its ``lk_done``. The result cache holds the last eight routes found,
 keyed by the whole 64-bit prefix, and serves a repeated prefix without a
 probe. A lookup with no candidates ends at once. ``lk_done`` is driven
 straight from the input flops of ``probe_rsp`` through the default-route mux,
-so the request can leave in the next cycle.
+so the request is decided in the next cycle and leaves in the one after
+(section Result RAM).
 
 ``port_egress`` serves the response of ``port_config`` first, then VL 0 to 7
 in round robin over queues whose head is looked up and stored. It raises one
@@ -162,7 +172,7 @@ other command to the spine, one at a time. It takes the broadcast writes of
 the spine and builds the 290-byte response with its ICRC. The VCRC of the
 response is written by ``port_egress``, like that of any packet.
 
-Helper modules hold the hash (``port_hash``), the VCRC (``port_vcrc``), the
+Common modules hold the hash (``port_hash``), the VCRC (``port_vcrc``), the
 write queues of the buffer halves (``port_write_queue``) and small queues in
 flops (``port_fifo``).
 
@@ -218,10 +228,16 @@ contexts per port, one for each of the port's credits, and a probe does not
 wait for a context.
 
 Bank compare checks both slots of the bucket against the probe's masked key
-and length. Response merge takes A over B and slot 0 over slot 1. On a miss
-in both with candidates left, the probe re-enters bank arbitration for the
-next candidate in slot order, without a round trip to the port. On a hit, or
-with no candidates left, the result goes back to its port by tag.
+and length. The key and the mask are registered at the sub-table with the
+request, so the compare starts from the SRAM and local flops only. Response
+merge takes A over B and slot 0 over slot 1. On a miss in both with
+candidates left, the next candidate in slot order takes the presented
+request registers of both sub-tables in the cycle after the miss, without a
+round trip to the port. A request that it displaces is not lost, because its
+context still wants the bank and is picked again. On a hit, or with no
+candidates left, the result goes back to its port by tag. A context that is
+already ready is sent first, so responses can leave in another order than
+the probes came, which the partition ports allow.
 
 The configuration engine takes commands from the four ports in turn, one
 outstanding per port, and runs them one at a time. A route entry Set is a
@@ -251,7 +267,7 @@ Lookup
 ~~~~~~
 
 Edges count from the first beat at the link pins (edge 0), for an unloaded
-lookup of a 96-byte packet.
+lookup of a two-beat packet.
 
 .. list-table::
    :header-rows: 1
@@ -291,23 +307,32 @@ lookup of a 96-byte packet.
      - ``probe_rsp`` input flop in the port, ``lk_done``
      - ``port_lookup``
    * - 11
+     - Bypass candidate flag and copy of ``lk_done``, request decision
+     - ``port_queue``, ``port_egress``
+   * - 12
      - Request flop in the port
      - ``port_egress``
-   * - 12
+   * - 13
      - Request flop beside the arbiter pins, ``arb<i>_req_valid`` at the pins
      - top
 
-A miss on a candidate is known at edge 8. The next candidate's bank address
-is set at edge 9, its compare is done at 10, and the merged response leaves
-the spine at 11, so each retry adds two cycles (three were budgeted). The
-arbiter request of a lookup with one retry then reaches the pins at edge
-12 + 2 = 14, two cycles inside the limit of 16, and one with two retries at
-16. A lookup without a retry has four cycles in hand. A cache hit or
-an empty candidate set skips the spine. The limit is measured at the pins by
-the unloaded run, from the first beat to ``arb<i>_req_valid``, because the
-testbench cannot see inside.
+The request is decided from flops only, which costs edge 11 (section Result
+RAM). A miss on a candidate is known at edge 8. The next candidate takes the
+presented registers at edge 9, its bank address is set at 10, its compare is
+done at 11, and the merged response leaves the spine at 12, so each retry
+adds three cycles, the budget. The arbiter request of a lookup with one retry
+then reaches the pins at edge 13 + 3 = 16, exactly at the limit, and one with
+two retries at 19, over it. A lookup without a retry has three cycles in
+hand. A cache hit or an
+empty candidate set skips the spine. The function run on commit 4a2f09d,
+whose spine still retried in two cycles, measured 15 cycles for the unloaded
+run with one forced false positive. The testbench measured 16 on the
+re-pipelined spine, which was committed as f4d0c90 and has no sign-off run
+yet. The
+limit is measured at the pins by the unloaded run, from the first beat to
+``arb<i>_req_valid``, because the testbench cannot see inside.
 
-The last beat of a 96-byte packet is at the pins at edge 1 and in the buffer
+The last beat of a two-beat packet is at the pins at edge 1 and in the buffer
 well before edge 10, and store and forward does not delay its request. For a
 longer packet the request waits for the last beat, and the latency counts
 from there.
@@ -351,7 +376,8 @@ Grant
      - North output flop with the VCRC in place, first beat at the pins
      - ``port_egress``
 
-The first beat leaves at edge 8 against the limit of 9. All beats pass the
+The first beat leaves at edge 8 against the limit of 9, and the function run
+on commit 4a2f09d measured 8. All beats pass the
 same VCRC stages and stay on consecutive cycles. The one cycle in hand absorbs
 one stall of the buffer read in a run of back-to-back grants, and a second
 stall in the same run would reach 10 (section Buffer halves). The grant
@@ -363,7 +389,7 @@ crossing of the inner strip (section Floorplan).
 Requests, tags and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Back-to-back 96-byte packets bring one packet every two cycles. A port must
+Back-to-back two-beat packets bring one packet every two cycles. A port must
 then start a lookup, raise a request and accept a grant every two cycles.
 
 - Lookups. Six probe credits, each held for 9 cycles on an unloaded lookup,
@@ -377,8 +403,8 @@ then start a lookup, raise a request and accept a grant every two cycles.
   answers within about 5 cycles of the request at the pins. With several VLs
   active, 12 requests cover a loop of 24 cycles.
 - Tags. A packet holds its tag from its first beat until its credit is back
-  with the link layer. Of this, the group takes about 20 cycles for a 96-byte
-  packet (12 to the request at the pins, about 5 from the grant to the read of
+  with the link layer. Of this, the group takes about 21 cycles for a two-beat
+  packet (13 to the request at the pins, about 5 from the grant to the read of
   its last beat, and about 3 to return the credit and make it usable). One VL
   can reach 24 tags (its reserved one and the 23 shared), enough for line rate
   while the tag is held for at most 48 cycles, which leaves about 28 cycles
@@ -390,18 +416,19 @@ then start a lookup, raise a request and accept a grant every two cycles.
   L/2`` cells, and at ``n`` = 66 this allows ``L`` up to 2 x (134 - 66) = 136
   cycles.
 
-These figures assume the arbiter grants at a steady rate, and are not yet
-measured. The workload run measures the lookup rate with the testbench's
-arbiter granting at its fastest.
+These figures assume the arbiter grants at a steady rate. The workload run
+measures the lookup rate with the testbench's arbiter granting at its
+fastest, and gave 500 lookups per 1,000 cycles on commit 4a2f09d (section
+Verification).
 
 Credits are returned on the arrival VL, which is the VL the link layer spent
-them on. The reserves and the shared pool follow the interface note, section
-Credits. Eight reserves of 17 cells, 3 for VL 15 and a shared pool of 117 make
-up the 256 cells (136 + 3 + 117), and one packet each with 23 shared make up
-the 32 tags. Seventeen cells (2,176 bytes) hold a packet with an IBA MTU of
-2,048 bytes and its 66 bytes of headers and CRCs. A VL with such packets
-progresses on its reserve whatever the others hold. Three cells hold one
-290-byte command.
+them on. The reserves and the shared pool follow the interface specification,
+section Credits. Eight reserves of 17 cells, 3 for VL 15 and a shared pool of
+117 make up the 256 cells (136 + 3 + 117), and one packet each with 23 shared
+make up the 32 tags. Seventeen cells (2,176 bytes) hold a packet with an IBA
+MTU of 2,048 bytes and its 66 bytes of headers and CRCs. A VL with such
+packets progresses on its reserve whatever the others hold. Three cells hold
+one 290-byte command.
 
 Memories
 --------
@@ -409,8 +436,11 @@ Memories
 Every macro is single ported and serves one access a cycle, a read or a write,
 with the read data in the next cycle. The access schedules below count demand
 at line rate in and out, one beat a cycle each way, for every packet length
-from 2 to 66 beats (66 to 4,224 bytes). Data packets are at least 66 bytes
-long, which is 2 beats.
+from 2 to 66 beats (66 to 4,222 bytes). Every packet is 4n+2 bytes long, so a
+last beat holds 2 to 62 bytes or all 64, never one byte, and the VCRC never
+straddles two beats. Data packets are at least 66 bytes long, which is 2
+beats. The requirements' line rate from 96 bytes is therefore the two-beat
+class, which the workload runs with 98-byte packets.
 
 Buffer halves
 ~~~~~~~~~~~~~
@@ -452,20 +482,20 @@ length from 1 to 66 beats. The toggle is what bounds it for back-to-back odd
 lengths, since the lone beats of consecutive odd packets then alternate halves
 in both the write and the read stream.
 
-When the egress serves the VLs in another order than the packets arrived,
-the lone beats of the read stream no longer alternate and the backlog has no
-fixed bound. For example, egress reading back-to-back 3-beat packets whose
-lone beats are all in half 0 takes 2/3 of a read a cycle from half 0, while
-the ingress writes 1/2 a cycle to it with even lengths, 7/6 accesses a cycle
-in all. When a write queue is full, the egress may not read that half in
-that cycle, so no beat is lost, but the read waits one cycle. The packet on
-``sw`` then has a one-cycle gap, and later back-to-back packets leave one
-cycle later after their grant until the egress is idle once. The interface
-note gives consecutive beats and at most 9 cycles from grant to data, so this
-case is an open point (section Open points). In unit simulation of
-``port_queue`` and ``port_egress`` with random lengths on 3 to 8 VLs, 4-entry
-queues stalled about once in 10,000 cycles with round-robin grants, and
-6-entry queues did not stall in eight runs with a random VL at every grant.
+When the egress serves the VLs in another order than the packets arrived, the
+lone beats of the read stream no longer alternate and the backlog has no fixed
+bound. For example, egress reading back-to-back 3-beat packets whose lone
+beats are all in half 0 takes 2/3 of a read a cycle from half 0, while the
+ingress writes 1/2 a cycle to it with even lengths, 7/6 accesses a cycle in
+all. When a write queue is full, the egress may not read that half in that
+cycle, so no beat is lost, but the read waits one cycle. The packet on ``sw``
+then has a one-cycle gap, and later back-to-back packets leave one cycle later
+after their grant until the egress is idle once. The interface specification
+gives consecutive beats and at most 9 cycles from grant to data, so this case
+is a known miss (section Known misses). In unit simulation of ``port_queue``
+and ``port_egress`` with random lengths on 3 to 8 VLs, 4-entry queues stalled
+about once in 10,000 cycles with round-robin grants, and 6-entry queues did
+not stall in eight runs with a random VL at every grant.
 
 Link RAM
 ~~~~~~~~
@@ -554,20 +584,24 @@ Result RAM
 The 32x46 result RAM holds one word per tag, the DLID in bits 21:6 and the
 destination in bits 5:0. It is written once per lookup, from ``lk_done``, and
 read once per packet when the packet's request is decided. Responses and VL 15
-commands do not use it. At 96 bytes (2 beats) a port takes one packet every
+commands do not use it. With two-beat packets a port takes one packet every
 two cycles. The RAM then takes one write and one read every two cycles, one
 access a cycle. Longer packets leave room (2/3 of an access a cycle at 3
 beats).
 
-Writes always win, and a read that meets a write waits one cycle. A request
-that is decided in the cycle of its own ``lk_done`` takes the DLID and
-destination from ``lk_done`` directly (the bypass) and leaves the port in the
-next cycle, edge 11 for an unloaded lookup. This is the normal case for an
+Writes always win, and a read that meets a write waits one cycle. The request
+decision sees only flops. A lookup done in cycle ``t`` makes its packet a
+bypass candidate in cycle ``t+1`` (one VL at most), with a copy of the DLID
+and destination of ``lk_done``, and the request leaves the port at edge
+``t+2``, edge 12 for an unloaded lookup. This is the normal case for an
 unloaded lookup, and the RAM then sees only the writes, half an access a cycle
-at 96 bytes. Requests and lookups are each at most one in two cycles
-sustained, and the RAM is not short of slots over time. The DLID of a request
-waits with its tag in a queue of outstanding requests of its VL (four a VL),
-where the grant finds it.
+with two-beat packets. Any other candidate reads the RAM in the cycle after
+its decision and leaves two cycles after the read, with one read open at a
+time. A bypass waits while a read of its own VL is open, so the requests of
+one VL keep their order. Requests and lookups are each at most one in two
+cycles sustained, and the RAM is not short of slots over time. The DLID of a
+request waits with its tag in a queue of outstanding requests of its VL (four
+a VL), where the grant finds it.
 
 Filters and route banks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,14 +633,15 @@ length, up to 5% of lookups. A probe reads one bucket in each sub-table, so
 each sub-table sees 4 x 0.5 x 1.05 = 2.1 requests a cycle over its four
 banks, 2.1 / 4 = 52.5% of their rate, for random keys.
 
-In unit simulation of ``ipp_spine`` with random keys offered at 0.525 probes
-a cycle by each port, all probes were issued and each sub-table read 2.07 to
-2.19 buckets a cycle. A probe took 6.24 cycles on average from the port's
-probe flop to its input flop (5 unloaded), and 6.85 with 5.2% retries, at
-most 26. A port's credits are then held about 9 + 1.85 = 10.9 cycles, which
-gives 6 / 10.9 = 0.55 lookups a cycle, 10% above the rate needed. With a probe
-offered every cycle, the spine served 0.636 probes a cycle to each port. That
-bounds the probes a lookup at 0.636 / 0.5 = 1.27 for line rate at 96 bytes.
+In unit simulation of the re-pipelined ``ipp_spine`` with random keys
+offered at 0.525 probes a cycle by each port, 0.521 were issued and each
+sub-table read 2.03 to 2.19 buckets a cycle. A probe took 6.25 cycles on
+average from the port's probe flop to its input flop (5 unloaded), and 6.92
+with 5.2% retries, at most 29. A port's credits are then held about 9 + 1.92
+= 10.9 cycles, which gives 6 / 10.9 = 0.55 lookups a cycle, 10% above the
+rate needed. With a probe offered every cycle, the spine served 0.639 probes
+a cycle to each port. That bounds the probes a lookup at 0.639 / 0.5 = 1.28
+for line rate with two-beat packets.
 
 Lengths in slots at or above ``NUM_FILTERS`` have no filter. They are the
 shortest lengths and are probed last. A lookup reaches an unfiltered slot only
@@ -614,16 +649,17 @@ when no filtered slot hit, and then probes the unfiltered slots in turn down
 to its hit. A lookup whose route is in the ``k``-th unfiltered slot takes
 ``k`` probes, and one with no route (or the default route) takes one probe for
 each unfiltered slot, where filters alone would give it none. Each probe
-beyond the first adds two cycles in the spine.
+beyond the first adds three cycles in the spine.
 
-With six enabled lengths on four filters, a lookup routed by slot 0 to 4
-takes one probe, and one routed by slot 5 or by the default route takes two.
-Line rate at 96 bytes therefore holds while fewer than about a fifth of the
-lookups end in slot 5 or without a route (1.05 + 0.2 = 1.25 probes a lookup).
-When all lookups of all four ports end there (2.05 probes a lookup), a port
-gets at most 0.636 / 2.05 = 0.31 lookups a cycle. This is the specification's
-statement of the rate with more lengths than filters. The run with six
-lengths measures it, and has not run yet.
+With six enabled lengths on four filters, a lookup routed by slot 0 to 4 takes
+one probe, and one routed by slot 5 or by the default route takes two. Line
+rate with two-beat packets therefore holds while fewer than about a fifth of
+the lookups end in slot 5 or without a route (1.05 + 0.2 = 1.25 probes a
+lookup). When all lookups of all four ports end there (2.05 probes a lookup),
+a port gets at most 0.639 / 2.05 = 0.31 lookups a cycle. This is the
+specification's statement of the rate with more lengths than filters. The
+``lengths_and_cache`` run checks every route with six lengths and passed on
+commit 4a2f09d, but it does not measure this rate.
 
 A few heavy flows whose prefixes share a bank in different rows would load
 that bank beyond its rate (three ports at 0.5 lookups a cycle ask for 1.5
@@ -676,16 +712,19 @@ The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way, 301
 ps after uncertainty. Requests therefore leave from flops beside the north
 pins, and grants are captured there. The link budgets leave 531 ps and the
 switch-core output 441 ps after uncertainty, which the partitions' own edge
-flops meet without top flops. No timing exception is planned. Any later one
-gets its written reason beside it in the constraints.
+flops meet without top flops. The constraints hold no timing exception. Any
+later one gets its written reason beside it in the constraints. The placement
+script alone frees ``scan_en`` from its case analysis, so that its tree is
+built, and leaves out its setup paths at this period, since they belong to
+mode ``shift`` at 5 ns. Sign-off times each mode with its own constraints.
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low. It passes two flops at the group pin
-and two more in each port and in the spine. All units enter reset four cycles
-after ``rst_n`` is sampled low and leaves it four cycles after ``rst_n`` is
-sampled high, all in the same cycle. A reset clears every register to its
+and two more in each port and in the spine. The reset takes effect in every
+unit four cycles after ``rst_n`` falls and ends four cycles after it rises,
+in the same cycle for all units. A reset clears every register to its
 reset value, empties the buffer and the queues, and loses every lookup, probe
 and command in flight. Registers that carry no control state (data paths) are
 not reset. The link layer and the arbiter are reset by the same ``rst_n``, and
@@ -702,8 +741,8 @@ contexts, boundary flops, probe credits) has a reset valid bit, and the ports
 and the spine leave reset together. A probe launched before the reset cannot
 return after it. A reset that reached the spine before the ports would let a
 probe launched in the last cycles of the reset return a stale result. The 12
-cycles exceed the longest probe in the spine with one retry (7 cycles from the
-probe flop at edge 5 to the port's input flop at edge 12) and the two flops
+cycles exceed the longest probe in the spine with one retry (8 cycles from the
+probe flop at edge 5 to the port's input flop at edge 13) and the two flops
 each way to the arbiter. Whatever was launched before the reset took effect
 has also left the data path flops while the reset is held.
 
@@ -744,7 +783,7 @@ Cells are taken at 0.16 um2 each on average, after scan flops, hold buffers
 and repair. Macro areas come from the kit's SRAM abstracts. Utilization is
 the area of macros and cells over the core area.
 
-.. list-table::
+.. list-table:: First cut from the estimates
    :header-rows: 1
 
    * - Region
@@ -791,12 +830,66 @@ The group is then 4 x 126.144 + 104 + 4 x 10 = 648.6 um wide, taken as 649
 um, and 282 um high, which leaves 0.5 um above and below the strips. 649 /
 282 is 2.30:1.
 
-Each extra 10% of cell area adds 400 um2 to a port, 1.1 points of
-utilization. At twice the estimated cell count a port would stand at
-(14,464 + 8,000) / 35,446 = 63%. The first generic synthesis of the spine gave
-about 33,000 gates, twice its estimate, mostly in the 24 probe contexts and
-64 slot comparators. At 34,000 cells the spine would stand at
-(12,449 + 5,440) / 29,224 = 61%.
+The table above is the first cut, made from the requirements' estimates. The
+RTL synthesizes to far more, and the flow now uses a wider strip (section
+Outline in use).
+
+.. list-table:: Size as synthesized (LVT, before placement)
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Synthesized (cells)
+     - Flops
+     - Cells (um2)
+   * - ``ipp_port``, first synthesis (run P0)
+     - 25,000
+     - 95,182
+     - 18,321
+     - 12,400
+   * - ``ipp_port``, after the timing rework (run P4)
+     - 25,000
+     - 90,482
+     - 18,204
+     - 12,160
+   * - ``ipp_group`` own logic, spine and boundary flops (run G1)
+     - 17,000
+     - 45,015
+     - 9,411
+     - 6,700
+   * - ``ipp_group`` own logic, re-pipelined spine (run G4)
+     - 17,000
+     - 46,322
+     - 10,725
+     -
+   * - ``ipp_group`` with four ports
+     - 117,000
+     - 406,943
+     -
+     -
+
+The design is about 3.5 times the estimate (4 x 90,482 + 45,015 = 406,943
+cells, and 408,250 with the re-pipelined spine). Nothing was added to reach a
+size, and the excess is in storage and width that the function needs:
+
+- Data stages 512 bits wide. The receive flops, the read data, the rewrite and
+  the two VCRC stages each hold a whole beat (1,536 flops in the data stages
+  of ``port_egress`` and 536 in ``port_rx``), and the VCRC is a 512-bit XOR
+  tree per beat.
+- The write queues of the buffer halves, 4 beats each (4,166 flops).
+- The 32 tag records (1,184 flops) and the VL queues of tags in flops.
+- The key store of ``port_lookup`` (32 x 64 bits, 2,048 flops), which keeps
+  the key of every queued lookup and fills the cache.
+- In the spine, 24 probe contexts of 253 stored bits each and 64 slot
+  comparators of 64 bits.
+
+The sign-off size limit of ``ipp_port`` is 1.5 x 50,000 = 75,000 logic cells,
+buffers and ties aside, and the port exceeds it (section Known misses).
+We keep ``NUM_FILTERS`` at 4 and do not trade a filter for cells. With 3
+filters and four configured lengths, every lookup that ends on the fourth
+length or without a route probes that length unfiltered. When most lookups do
+(2.05 probes a lookup and 105% bank load) the lookup rate breaks (section
+Bank load), and a filter saves only about 2% of the port's cells.
 
 Strips and grid
 ~~~~~~~~~~~~~~~
@@ -808,8 +901,59 @@ and one netlist and one abstract serve both orientations. Mirroring moves the
 x coordinates, and the port's width and its pin offsets therefore lie on the
 0.432 um grid, the least common multiple of the site width (0.054 um, 8 sites)
 and the pitches of the vertical layers M1 and M3 (0.036 um, 12 tracks) and M5
-(0.048 um, 9 tracks). 126.144 um is 292 steps of that grid, so both
-orientations land on the site and on all vertical tracks.
+(0.048 um, 9 tracks). The first cut's 126.144 um is 292 steps of that grid,
+and the strip in use, 144.288 um, is 334 steps, so both orientations land on
+the site and on all vertical tracks.
+
+Outline in use
+~~~~~~~~~~~~~~
+
+At 126.144 um detailed placement of the port failed, with the movable cells
+asking for 94% of the free area (run P1). The flow therefore uses a strip of
+144.288 x 281 um, 18.144 um wider, at the same height. The group's die is
+derived from the partition's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First cut
+     - In use
+   * - ``ipp_port`` strip (um)
+     - 126.144 x 281
+     - 144.288 x 281
+   * - Spine width (um)
+     - 104
+     - 103.896
+   * - Channels (um)
+     - 10
+     - 9.936
+   * - ``ipp_group`` die (um)
+     - 649 x 282
+     - 720.792 x 282.15
+   * - Aspect ratio
+     - 2.30:1
+     - 2.55:1
+   * - ``ipp_port`` utilization
+     - 52% (estimate)
+     - 71% (run P4)
+   * - ``ipp_group`` utilization outside the partitions
+     - 51.9% (spine, estimate)
+     - 51.8% (run G4)
+
+The channel is 23 steps of 0.432 um and the spine 240.5 steps, which keeps the
+west pair on the grid and the mirrored pair half a step off, so that the M5
+pins of both land on the group's tracks. The group's own cells are held in an
+inclusive region over the spine column, and only repeaters may stand in the
+channels. The spine's input flops then stay in the spine, and each crossing
+from an outer partition gets the whole cycle that the partition port budgets
+give it (run G4).
+
+The partition at 71% is far above the starting utilization of 52%, and its
+placement congestion estimate of 1.66 says it may not route. Growing the strip
+in height to reach about 55 to 60% would keep the width and the pin grid and
+bring the group back toward 2.3:1, and has not been run. Both misses are
+listed in section Known misses.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -833,7 +977,7 @@ on M4 and block M1 to M4, so M5 passes over it.
 
 The filters and the buffer take 42 + 168 = 210 um of the 281 um height,
 which leaves 71 um for the receive logic, the north band and the halos. The
-buffer column takes 66.9 um of the 126.144 um width, which leaves 59.3 um for
+buffer column takes 66.9 um of the 144.288 um width, which leaves 77.4 um for
 the pin channels, halos and the east column.
 
 In the spine, sub-table A stands in a west column mirrored (MY) and B in an
@@ -865,8 +1009,8 @@ Pins
      - none
      - 0
 
-On the south edge 558 pins share 126.144 um, one every 0.226 um or 4.7 M5
-tracks. On the north edge 521 pins get one every 0.242 um. The 685 pins of
+On the south edge 558 pins share 144.288 um, one every 0.259 um or 5.4 M5
+tracks. On the north edge 521 pins get one every 0.277 um. The 685 pins of
 the east edge take about 131 um at four M4 tracks (0.192 um) a pin, under
 half the height. The partition's clock pin stands at mid-height of its east
 edge. The group's pins are listed in the integration notes, which give the
@@ -877,12 +1021,14 @@ Crossings
 ~~~~~~~~~
 
 The probe, configuration and grant buses of ``u_port0`` and ``u_port3`` cross
-the inner strip on M6 to reach the spine, about 150 um (126.144 um and two
-channels). Unbuffered, that is 1.7 kohm and 26 fF, an Elmore delay of 0.5 x
-1.7 kohm x 26 fF = 22 ps in the wire, and about 80 ps with the driving
-``BUFx4`` at SS. Each of these paths runs from a flop to a flop in one full
-cycle. The whole path, about 300 um with the runs inside the spine and along
-the edges, takes about 160 ps with repeaters, under a fifth of the cycle
+the inner strip on M6 to reach the spine. In the first cut that was about 150
+um (126.144 um and two channels). Unbuffered, that is 1.7 kohm and 26 fF, an
+Elmore delay of 0.5 x 1.7 kohm x 26 fF = 22 ps in the wire, and about 80 ps
+with the driving ``BUFx4`` at SS. With the strip in use the crossing is about
+164 um (144.288 um and two channels of 9.936 um), a tenth longer, which the
+margins below absorb. Each of these paths runs from a flop to a flop in one
+full cycle. The whole path, about 300 um with the runs inside the spine and
+along the edges, takes about 160 ps with repeaters, under a fifth of the cycle
 (section Partition port budgets).
 
 Power grid
@@ -917,7 +1063,7 @@ The partition's IR run is fed at the top's landing points, not along its whole
 pins. The drop along the M5 pins between two landings is then counted in the
 partition's share. The top's run is fed at points that model the router's bump
 array, VDD and VSS each on a 50 um grid on M9, the two grids offset by 25 um.
-Over 649 x 282 um that is about 75 points a rail.
+Over the die in use, 720.792 x 282.15 um, that is about 81 points a rail.
 
 Macro power is taken as 3 mW for each 64x256 and 256x128, 2 mW for each 256x64
 and 1 mW for the rest. A port's macros draw 8 x 3 + 4 x 2 + 2 x 1 = 34 mW, the
@@ -929,14 +1075,14 @@ Partition port budgets
 ----------------------
 
 The link, ``sw`` and scan ports of ``ipp_port`` reach a group pin over a stub
-under 1 um long and keep the group's budgets unchanged (link 380 in and
-out, ``sw`` 470 out, scan 2,000 in shift and 380 in ``func``). The
-spine-facing ports (``probe_*``, ``cfg_*``, ``arb_*``, ``rst_n``) run from a
-flop on one side of the group to a flop on the other in one cycle. The path
-is longest for ``u_port0`` and ``u_port3``, about 146 um across the inner
-strip and its two channels and up to 150 um more inside the spine and along
-the edges, about 300 um in all. The top owns the crossing, and the partition
-keeps what lies between its flop and its pin.
+under 1 um long and keep the group's budgets unchanged (link 380 in and out,
+``sw`` 470 out, scan 2,000 in shift and 380 in ``func``). The spine-facing
+ports (``probe_*``, ``cfg_*``, ``arb_*``, ``rst_n``) run from a flop on one
+side of the group to a flop on the other in one cycle. The path is longest for
+``u_port0`` and ``u_port3``, about 164 um across the inner strip and its two
+channels and up to 150 um more inside the spine and along the edges, a little
+over 300 um in all. The top owns the crossing, and the partition keeps what
+lies between its flop and its pin.
 
 The figures are at SS in LVT with the 5% late derate. A ``DFFHQNx1`` takes
 about 50 ps from clock to output, a ``BUFx4`` stage about 30 ps, a buffered
@@ -1020,10 +1166,11 @@ Commands are handled in this order.
 
 Software keeps routing correct during traffic by this order.
 
-- A route's filter bits and its entry are both written before the route is
-  relied on. A filter hit without the entry only costs a probe, and an entry
-  without its filter bits is not found yet. Neither state routes a packet
-  wrongly.
+- A route's entry is written before its filter bits, so that a lookup that
+  sees the bits also finds the entry. Until the bits are written the entry is
+  not found, and the lookup ends on a shorter length or the default route as
+  it did before the route existed. A route is relied on only once both are
+  written.
 - A route moved to its other bucket is written there before it is cleared from
   the first. While it stands in both, both carry the same result, and A wins.
 - A filter is filled with ones before its slot's length changes, and rewritten
@@ -1034,16 +1181,16 @@ Verification
 ------------
 
 The self-checking testbench of ``ipp_group`` is written from this
-specification and the interface note by engineers who do not write the RTL,
-against a transaction-level reference model (``tb/ipp_model_pkg.sv``). It runs
-under Verilator, checks each packet leaving on ``sw`` (bytes, ``sop``,
-``eop``, ``mty``, order per port and mapped VL), each drop through the
-counters read by Get, each response, the credits (the link-layer model never
-goes negative and gets all credits back when the group is idle) and the
-requests (at most 12 outstanding, destination, VL and beats). Gate-level
-simulation runs the same testbench on the netlists from random start states,
-so no output is judged before reset and initialization have ended. All runs
-together stay under 40 s.
+specification and the interface specification by engineers who do not write
+the RTL, against a transaction-level reference model
+(``tb/ipp_model_pkg.sv``). It runs under Verilator, checks each packet leaving
+on ``sw`` (bytes, ``sop``, ``eop``, ``mty``, order per port and mapped VL),
+each drop through the counters read by Get, each response, the credits (the
+link-layer model never goes negative and gets all credits back when the group
+is idle) and the requests (at most 12 outstanding, destination, VL and beats).
+Gate-level simulation runs the same testbench on the netlists from random
+start states, so no output is judged before reset and initialization have
+ended. All runs together stay under 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -1054,7 +1201,7 @@ together stay under 40 s.
      - Figures
    * - ``workload``
      - 768 routes loaded through VL 15 Sets with relocating insertion, then
-       back-to-back 96-byte packets on all four ports with at least 5% retry
+       back-to-back 98-byte packets on all four ports with at least 5% retry
        probes, arbiter at its fastest
      - ``lookups_per_kcycle``, ``retry_probe_pct``,
        ``grant_to_data_cycles``
@@ -1105,9 +1252,37 @@ cycles over the last 10,000 cycles, and must be at least 500.
 ``lookup_latency_cycles`` is the largest time from a first beat at the link
 pins to ``arb<i>_req_valid`` and must be at most 16. ``grant_to_data_cycles``
 is the largest time from a grant at the pins to the first beat and must be at
-most 9. ``retry_probe_pct`` must be at least 5. None of these is measured yet.
-The runs and what each covers are listed against the review's findings in the
-design review table.
+most 9. ``retry_probe_pct`` must be at least 5. The runs and what each covers
+are listed against the review's findings in the design review.
+
+.. list-table:: Function run on commit 4a2f09d, all twelve runs passed
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured
+   * - ``lookups_per_kcycle``
+     - at least 500
+     - 500
+   * - ``retry_probe_pct``
+     - at least 5
+     - 11.15
+   * - ``lookup_latency_cycles``
+     - at most 16
+     - 15
+   * - ``grant_to_data_cycles``
+     - at most 9
+     - 8
+
+The workload offers exactly one two-beat packet every two cycles on each
+port, so a lookup rate of 500 is the whole offered load and shows no margin.
+The margin comes from the spine's unit simulation (section Bank load). The
+mutant check on the same commit caught 26 of 30 mutants over all modules and
+15 of 20 in control logic, which passes its thresholds, and left nine
+survivors (section Known misses). The testbench's own runs on the
+re-pipelined spine (commit f4d0c90) gave 500, 11.3, 16 and 8, so
+``lookup_latency_cycles`` rose to 16, at the limit. Gate-level
+simulation, coverage and the project's own scripts have not been run.
 
 The project's own scripts cover what the sign-off command does not: a shift
 simulation through each chain, a four-state simulation in which no control
@@ -1115,19 +1290,49 @@ output is unknown after reset, flat timing over both levels with each copy's
 parasitics, and the floorplan targets (utilization, channels, SLVT share,
 clock-gating share, pin sides, macro orientation).
 
-Open points
------------
+Known misses
+------------
 
-- The buffer halves carry exactly one access a cycle each at line rate both
-  ways. When the egress order differs from the arrival order, the write
-  queues have no fixed bound, and a full queue makes the egress wait a cycle
-  (section Buffer halves). That gap breaks the consecutive beats and, over a
-  run of back-to-back grants, the 9 cycles from grant to data that the
-  interface note gives. No placement of the lone beats alone removes it,
-  since the egress can read lone beats of one half faster than the ingress
-  writes any. Deeper queues make it rarer but do not bound it. Either the
-  interface note allows such a gap and a later first beat, or the buffer
-  needs spare bandwidth, and this is not yet decided.
-- Insertion delay, skew, cell counts, utilization after placement, IR drop
-  and the bench figures are not yet measured.
+These are the known weaknesses of the design as it stands. Each is open.
 
+- Egress gaps. The buffer halves carry exactly one access a cycle each at
+  line rate both ways. When the arbiter reorders odd-length packets across
+  VLs, the lone beats of the read stream stop alternating, the write queues
+  have no fixed bound, and a full queue makes the egress read wait a cycle
+  (section Buffer halves). The packet on ``sw<i>`` then has a one-cycle gap,
+  and later back-to-back packets leave a cycle later after their grant. Unit
+  simulation of ``port_queue`` and ``port_egress`` saw grant to data of up to
+  10 cycles at the port pins, against the interface specification's 9 at
+  the group pins and its consecutive beats. The top-level testbench has not
+  seen it. Deeper queues make it rarer but do not bound it, so either the
+  interface specification allows such a gap or the buffer needs spare
+  bandwidth.
+- Mutant survivors. Nine mutants survived the function run on commit
+  4a2f09d, and each needs a better test: ``spine_bank.v:102``
+  (``active[0]`` stuck at 1), ``port_fifo.v:24`` (reset inverted in the egress
+  hold queue), ``spine_subtable.v:72`` (a mask constant bit inverted),
+  ``port_queue.v:493`` (``sweep_last`` stuck at 0), ``port_write_queue.v:50``
+  (slot compare inverted), ``port_config.v:64`` (``cache_clear`` stuck at 1),
+  ``port_egress.v:404`` (``rd_block`` stuck at 0), ``port_egress.v:266``
+  (reset of the outstanding counts inverted) and ``spine_context.v:443``
+  (``next_want_b`` inverted).
+- Size. ``ipp_port`` synthesizes to 90,482 cells (run P4), of which the
+  placer removed 7,367 buffers, so about 83,100 logic cells stand against the
+  sign-off size limit of 75,000. The group is about 3.5 times the
+  requirements' estimate (section Area).
+- Outline. The strip in use is 144.288 um wide at 71% utilization (run P4),
+  against the starting utilization of 52%, and the group is 2.55:1 instead of
+  about 2.3:1 (section Outline in use).
+- Lookup latency. With the re-pipelined spine a retry takes its budget of
+  three cycles, so a lookup with one retry reaches the arbiter pins at
+  exactly 16 cycles, the limit, with no margin (section Lookup).
+- Group timing. The first group placement missed setup by 167.8 ps in the
+  spine's cross-port arbitration loop (run G1). With the spine re-pipelined
+  and the group's own cells held in the spine column, the group missed by
+  103.0 ps (run G4), and by 25.2 ps once the repair could use SLVT cells
+  (run G5, 502 SLVT cells, under 1%). The worst paths are the same-row
+  compare of every port's presented row against the other ports', which
+  crosses the spine twice in one cycle.
+- Not yet run. Clock tree, routing, insertion delay and skew, IR drop, power,
+  DRC, LVS, flat timing over both levels, mode ``shift`` on a placed
+  database, and the full sign-off.

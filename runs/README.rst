@@ -1,0 +1,269 @@
+Runs
+====
+
+Every flow run below was made at the SS corner (0.63 V, 100 C) with LVT
+cells only, an ideal clock, placement parasitics, 5% OCV on cells and nets,
+10% on the SRAMs and 30 ps of setup uncertainty. WNS and TNS are those of
+mode ``func`` at 941.176 ps. No run has reached global routing, so the
+overflow column gives the placer's routability congestion estimate, and no
+DRC count exists yet. Cells count standard cells without the tap cells unless
+stated. The SRAM timing views are typical only, so every timing figure here
+is an estimate.
+
+Flow runs
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 8 14 12 6 6 6 11 5 12 11 8
+
+   * - Run
+     - Level
+     - Date
+     - Commit or RTL state
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Utilization
+   * - P0
+     - ``ipp_port``
+     - 2026-12-22
+     - RTL of 21:13
+     - synthesis
+     -
+     -
+     -
+     -
+     - not run
+     - 26,900 (12,400 cells, 14,464 macros)
+     - 95,182 (18,321 flops)
+     -
+   * - P1
+     - ``ipp_port``
+     - 2026-12-22
+     - RTL of 21:13
+     - detailed placement failed (DPL-0036)
+     -
+     -
+     -
+     -
+     - not run
+     - outline 126.144 x 281 um
+     - 95,182 from synthesis
+     - 94% of the free area
+   * - P2
+     - ``ipp_port``
+     - 2026-12-22
+     - RTL of 21:13
+     - placed
+     - -1,845
+     - -1,088
+     - -5.1
+     - congestion 1.46, 38% of tiles over
+     - not run
+     - 29,126
+     - 104,961
+     - 73%
+   * - P3
+     - ``ipp_port``
+     - 2026-12-22
+     - RTL of 21:13
+     - placed
+     - -862.8
+     - -924.8
+     - -9.4
+     - congestion 1.94
+     - not run
+     - 29,156
+     - 98,941 (105,260 with taps)
+     - 72.7%
+   * - G1
+     - ``ipp_group``
+     - 2026-12-22
+     - RTL of 21:13, port abstract of P3
+     - placed
+     - -167.8
+     - -38.0
+     - -9.5
+     - 0.190 (placer diverged and reverted)
+     - not run
+     - 182,964 (instances, partitions as blocks)
+     - 50,336 (60,534 with taps)
+     - 50.9% outside the partitions
+   * - P4
+     - ``ipp_port``
+     - 2026-12-22
+     - RTL of 22:18 (re-pipelined port)
+     - placed
+     - +3.8
+     - 0
+     - -10.1
+     - congestion 1.66
+     - not run
+     - 28,569
+     - 90,623 (96,942 with taps)
+     - 71%
+   * - P5
+     - ``ipp_port``
+     - 2026-12-22
+     - as P4
+     - placed
+     - +3.8
+     - 0
+     - -10.1
+     - congestion 1.66
+     - not run
+     - 28,569
+     - 90,623
+     - 71%
+   * - G2
+     - ``ipp_group``
+     - 2026-12-22
+     - spine RTL of 22:22, port abstract of P5
+     - placed
+     - -203.8
+     - -46.1
+     - -9.4
+     - 0.195 (placer diverged and reverted)
+     - not run
+     - 182,945 (instances, partitions as blocks)
+     - 50,210
+     - 50.9% outside the partitions
+   * - G2b
+     - ``ipp_group``
+     - 2026-12-22
+     - spine RTL of 22:55, soft blockages over the outer channels
+     - global placement diverged, stopped at iteration 3300
+     -
+     -
+     -
+     - 0.80
+     - not run
+     -
+     -
+     -
+   * - G3
+     - ``ipp_group``
+     - 2026-12-22
+     - spine RTL of 22:55, port abstract of P5
+     - placed
+     - -169.9
+     - -36.1
+     - -10.5
+     - 0.195 (placer diverged and reverted)
+     - not run
+     - 183,162 (instances, partitions as blocks)
+     - 49,593 (10,443 flops)
+     - 51.4% outside the partitions
+   * - G4
+     - ``ipp_group``
+     - 2026-12-22
+     - spine RTL of commit f4d0c90, port abstract of P5, top cells in a
+       spine region
+     - placed
+     - -103.0
+     - -21.6
+     - -10.6
+     - 0.190 (placer diverged and reverted)
+     - not run
+     - 183,296 (instances, partitions as blocks)
+     - 50,459 (10,725 flops)
+     - 51.8% outside the partitions
+   * - G5
+     - ``ipp_group``
+     - 2026-12-22
+     - as G4, with SLVT cells open to the timing repair
+     - placed
+     - -25.2
+     - -1.13
+     - -9.8
+     - 0.193 (placer diverged and reverted)
+     - not run
+     - 183,297 (instances, partitions as blocks)
+     - 50,508 (10,725 flops, 502 SLVT)
+     - 51.8% outside the partitions
+
+P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
+um. P4 synthesized to 90,482 cells and 18,204 flops. P5 repeats P4 with the
+same inputs, after the stage keys began to cover the list of cells not to
+use, and gave identical figures. The group runs place the four partitions as
+blocks on a die of 720.792 x 282.15 um. G2b tried soft blockages over the
+outer channels, and they were taken out after it diverged. G4 holds the
+top's own cells in an inclusive region over the spine column, while the
+repeaters stay free for the outer channels. G5 lets the timing repair of the
+group use SLVT cells, and it swapped 505 cells, under 1% of the group's own.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Run
+     - Design state
+     - Command
+     - Result
+   * - function
+     - commit 4a2f09d
+     - ``signoff run signoff/ipp_group.toml --only lock,design,bench``
+     - lock PASS, design PASS (14 of 14), bench PASS (15 of 15 items, all
+       twelve runs), 40 s of simulation
+   * - mutants
+     - commit 4a2f09d
+     - ``signoff run signoff/ipp_group.toml --only mutants``
+     - PASS, 26 of 30 caught over all modules and 15 of 20 in control
+       logic, 1,010 s at 6 threads, 9 survivors
+   * - early, port
+     - placed database of P4
+     - ``signoff run signoff/ipp_port.toml --early``
+     - lock, placement (taps), exceptions, constrained and sdc PASS
+   * - early, group
+     - synthesized netlist of ``ipp_group``
+     - ``signoff run signoff/ipp_group.toml --early``
+     - lock, exceptions, constrained and sdc PASS, placement not applicable
+   * - early, group
+     - placed database of G4
+     - ``signoff run signoff/ipp_group.toml --early``
+     - lock, placement, exceptions, constrained and sdc PASS
+
+.. list-table:: Figures of the function run against the specification's goals
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured
+   * - ``bench_lookups_per_kcycle``
+     - at least 500
+     - 500
+   * - ``bench_retry_probe_pct``
+     - at least 5.0
+     - 11.15
+   * - ``bench_lookup_latency_cycles``
+     - at most 16
+     - 15
+   * - ``bench_grant_to_data_cycles``
+     - at most 9
+     - 8
+
+Records
+-------
+
+- ``2026-12-22-p1-strip-width.rst``: detailed placement of the first-cut
+  strip fails, and the strip is widened.
+- ``2026-12-22-p3-scan-enable.rst``: the unbuffered scan enable of P2, and
+  the flow's constraint that builds its tree.
+- ``2026-12-22-p4-repipeline.rst``: the re-pipelined port meets the period
+  as placed.
+- ``2026-12-22-g1-group.rst``: the first group placements (G1 to G5) and
+  the spine's cross-port paths.
+- ``2026-12-22-function-and-mutants.rst``: the twelve testbench runs and the
+  mutant survivors.
+
+Report excerpts are kept in ``excerpts/``. The layout pictures are
+``ipp_port_placed.png`` and ``ipp_group_placed.png``.

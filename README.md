@@ -12,12 +12,68 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 ![ipp_port placed](runs/ipp_port_placed.png)
 
 The design is not signed off. This revision carries the full RTL, its
-testbench and both levels through placement. The tables below give the
+testbench and both levels through placement. The table below gives the
 state of each target.
 
 ## Targets
 
-RESULTS_TABLE
+Placement figures are at SS (0.63 V, 100 C) with 5% OCV, an ideal clock and
+placement parasitics, from the flow runs named in `runs/`. The SRAM views are
+typical only, so every timing figure is an estimate. Function figures come
+from `signoff run` on commit 4a2f09d.
+
+| Target | Measured | Run |
+| --- | --- | --- |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS +3.8 ps, TNS 0, placed | P4 |
+| Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -25.2 ps, TNS -1.13 ns, placed | G5 |
+| Hold, 8 ps uncertainty | -10.1 ps in `ipp_port`, -9.8 ps in `ipp_group`, before hold repair, SS only | P4, G5 |
+| `lookups_per_kcycle` at least 500 | 500 | commit 4a2f09d |
+| `retry_probe_pct` at least 5 | 11.15 | commit 4a2f09d |
+| `lookup_latency_cycles` at most 16 | 15, and 16 with the re-pipelined spine (testbench run, no sign-off run yet) | commit 4a2f09d, f4d0c90 |
+| `grant_to_data_cycles` at most 9 | 8 | commit 4a2f09d |
+| Cells, estimate 25,000 per port | 90,482 (18,204 flops) from synthesis | P4 |
+| Cells, estimate 17,000 for the spine | 45,015 (9,411 flops) from synthesis, with the boundary flops, and 46,322 (10,725 flops) with the re-pipelined spine | G1, G4 |
+| Cells, estimate 117,000 in all | 406,943, about 3.5 times the estimate | P4, G1 |
+| Sign-off size limit of `ipp_port`, 75,000 logic cells | exceeded, about 83,100 without the 7,367 buffers | P4 |
+| 64 SRAM macros | 64 (14 per port, 8 in the spine) | P4, G1 |
+| Starting utilization 52% | 71% in `ipp_port` | P4 |
+| Outline about 2.3:1 | 720.792 x 282.15 um, 2.55:1 | G5 |
+| SLVT at most 28% of cells | 0% in `ipp_port`, under 1% in the group's own cells (502 SLVT) | P4, G5 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | not yet run | |
+| Routing, GDS, DRC and LVS | not yet run | |
+| Sign-off (`SIGNOFF PASS` at every level) | not run in full | |
+
+## What is closed and what is open
+
+Closed:
+
+- The full RTL of both levels, with all twelve testbench runs passing and
+  the four throughput and latency goals met (commit 4a2f09d).
+- The mutant check, with 26 of 30 mutants caught and 15 of 20 in control
+  logic.
+- The port partition placed at 941.176 ps with a positive slack (P4), and
+  the early sign-off checks of both levels.
+
+Open:
+
+- The group's timing. The first placement missed by 167.8 ps in the
+  spine's cross-port arbitration loop (G1). With the spine re-pipelined, its
+  cells held in the spine column and SLVT open to the repair it misses by
+  25.2 ps (G5), still in that loop, the same-row compare of every port's
+  presented row against the others.
+- The lookup latency with one retry is exactly at its limit of 16 cycles
+  with the re-pipelined spine.
+- Size and outline. The port exceeds its sign-off size limit and stands at
+  71% utilization in a strip widened to 144.288 um, so the group is 2.55:1.
+- Gaps on `sw` when the arbiter reorders odd-length packets across VLs,
+  seen in unit simulation only, with grant to data up to 10 cycles at the
+  port pins.
+- Nine mutant survivors, each waiting for a better test.
+- Clock tree, routing, hold repair, IR drop, flat timing, DRC, LVS, the
+  hand-off views and the full sign-off.
+
+The specification, section Known misses, gives each of these with its
+figures.
 
 ## Layout of the repository
 
