@@ -25,8 +25,8 @@ module ipp_group_tb;
 
   // CLOCK, RESET AND PINS
   real period_ns;
-  logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic clk;
+  logic rst_n;
 
   logic         link_valid     [PORTS];
   logic [511:0] link_data      [PORTS];
@@ -49,8 +49,8 @@ module ipp_group_tb;
   logic [6:0]   req_beats      [PORTS];
   logic         gnt_valid      [PORTS];
   logic [3:0]   gnt_vl         [PORTS];
-  logic         scan_en = 1'b0;
-  logic [39:0]  scan_in = '0;
+  logic         scan_en;
+  logic [39:0]  scan_in;
   logic [39:0]  scan_out;
 
   ipp_group dut (
@@ -502,6 +502,11 @@ module ipp_group_tb;
     after = null;
     foreach (recent[i]) begin
       if (recent[i].first_beat < since - RETRO_WINDOW)
+        continue;
+
+      // settled already: requested, or dropped with every credit of its VL back
+      if (recent[i].expected != null ? recent[i].expected.requested >= 0 :
+          recent[i].last_beat >= 0 && flight_packets[recent[i].port][recent[i].vl] == 0)
         continue;
       if (after == null)
         after = new model;
@@ -1440,8 +1445,8 @@ module ipp_group_tb;
       logic [63:0] keys[$];
       longint start[PORTS];
       int window;
-      int sizes[4][2];
-      sizes = '{'{162, 162}, '{302, 302}, '{66, 4222}, '{4222, 4222}};
+      int sizes[5][2];
+      sizes = '{'{162, 162}, '{302, 302}, '{130, 574}, '{66, 4222}, '{4222, 4222}};
       window = 1600;
       loader = new(31);
       loader.set_lengths('{48, 32});
@@ -1661,6 +1666,12 @@ module ipp_group_tb;
       int plan[3][PORTS];
       longint start[PORTS];
       int window;
+      int bucket;
+      int foreign;
+      int first;
+      logic [63:0] prefixes[$];
+      logic [63:0] keys[$];
+      logic [127:0] entry;
       window = 2000;
       loader = new(71);
       loader.set_lengths('{48});
@@ -1709,6 +1720,50 @@ module ipp_group_tb;
         end
         drain();
       end
+
+      // Every port probes with fresh keys, so the cache never helps: the first flow's bucket holds a second
+      // route in slot 1 and is probed by a prefix that misses in it, among the other flows' prefixes.
+      bucket = bucket_address(1'b0, flow_keys[0], 7'd48);
+      first = loader.ops.size();
+      prefixes = '{flow_keys[0], flow_keys[1], flow_keys[2], flow_keys[3]};
+      while (prefixes.size() < 6) begin
+        value = {$urandom, $urandom};
+        if (bucket_address(1'b0, value, 7'd48) != bucket)
+          continue;
+        force_false_positive(0, value);
+        prefixes.push_back(value);
+      end
+      entry = route_entry(7'd48, prefixes[4] & prefix_mask(48), 16'h0C01, 6'd34);
+      loader.route[bucket + 1] = entry;
+      loader.ops.push_back('{ATTR_ROUTE, 16'(bucket + 1), entry});
+
+      // An entry for the missing prefix, written into a bucket of bank 0 that is not its own, must never be
+      // found, although that bucket is read all the time for another prefix.
+      do
+        value = {$urandom, $urandom};
+      while (((bucket_address(1'b0, value, 7'd48) >> 7) & 3) != 0);
+      force_false_positive(0, value);
+      prefixes.push_back(value);
+      foreign = bucket_address(1'b0, value, 7'd48);
+      entry = route_entry(7'd48, prefixes[5] & prefix_mask(48), 16'h0D00, 6'd35);
+      loader.route[foreign] = entry;
+      loader.ops.push_back('{ATTR_ROUTE, 16'(foreign), entry});
+      entry = route_entry(7'd48, value & prefix_mask(48), 16'h0D01, 6'd36);
+      loader.route[foreign + 1] = entry;
+      loader.ops.push_back('{ATTR_ROUTE, 16'(foreign + 1), entry});
+      set_register(0, 15, REG_DEFAULT_ROUTE, 64'h1_0021_0C21);
+      send_ops(first, 0);
+      wait_commands();
+      for (int p = 0; p < PORTS; p++) begin
+        keys = {};
+        foreach (prefixes[i])
+          for (int k = 0; k < (i >= 5 ? 24 : 8); k++)
+            keys.push_back(prefixes[i] ^ 64'($urandom_range(65535)));
+        keys.shuffle();
+        keys_for_all(p, keys);
+      end
+      start_traffic();
+      wait_cycles(1500);
       check_counters();
       finish_run();
     endtask
@@ -1859,6 +1914,7 @@ module ipp_group_tb;
       bytes_t short_bytes;
       logic [127:0] entry;
       logic [63:0] key;
+      logic [63:0] near[$];
       int address_a;
       int address_b;
       every_register = '{REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE, REG_PORT_ID, REG_RX_PACKETS,
@@ -1960,6 +2016,22 @@ module ipp_group_tb;
       if (dest_count[2][50] != 1 || dest_count[2][51] != 1 || dest_count[3][52] != 1)
         fail("bench: the entry priority packets went elsewhere");
 
+      // lengths at the end of the key, with keys that differ from their routes in the last bits
+      reset_group(RESET_MIN);
+      loader = new(103);
+      loader.set_lengths('{64, 63, 62, 61});
+      configure(loader.prefix_len_value(), 64'h1_0036_0036);
+      keys = {};
+      for (int len = 61; len <= 64; len++) begin
+        routes_to(2, len, '{len - 20, len - 10}, near);
+        keys = {keys, near};
+      end
+      load_routes(0);
+      foreach (keys[i])
+        for (int b = -1; b < 4; b++)
+          send(data(i % PORTS, b + 1, b + 1, b < 0 ? keys[i] : keys[i] ^ (64'h1 << b), 98, 64, 1'b1, 0));
+      drain();
+
       // every drop reason, then the default route
       reset_group(RESET_MIN);
       loader = new(111);
@@ -2013,6 +2085,24 @@ module ipp_group_tb;
         if (first[p].first_beat != ready_cycle[p] + 1)
           fail($sformatf("bench: port %0d first packet went in cycle %0d, link_ready rose in %0d", p,
                          first[p].first_beat, ready_cycle[p]));
+
+      // every cell taken soon after initialization: 7 x 33 + 22 data cells and a command's 3, then released
+      set_register(0, 15, REG_DEFAULT_ROUTE, 64'h1_0015_0021);
+      wait_commands();
+      dest_blocked[21] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < 7; v++)
+          send(data(p, v, v, {$urandom, $urandom}, 4222, 64, 1'b1, 0));
+        send(data(p, 7, 7, {$urandom, $urandom}, 2814, 64, 1'b1, 0));
+      end
+      wait_cycles(800);
+      for (int p = 0; p < PORTS; p++) begin
+        if (shared_cells[p] != 0 || data_queue[p][7].size() != 0)
+          fail($sformatf("bench: port %0d still holds %0d shared cells", p, shared_cells[p]));
+        get_register(p, REG_PORT_ID);
+      end
+      wait_commands();
+      dest_blocked[21] = 1'b0;
       check_counters();
 
       // reset in mid-traffic with retries in flight
@@ -2029,11 +2119,20 @@ module ipp_group_tb;
       end
       traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 642);
       fastest = 1'b1;
+      for (int d = 0; d < 32; d++)
+        dest_blocked[d] = 1'b1;
       start_traffic();
       poll_commands(600, '{REG_PORT_ID, REG_RX_PACKETS});
 
-      // The same keys keep coming after the reset; with empty tables every one must be dropped.
+      // Reset falls while port 0 sends a packet and requests wait at the arbiter. The same keys keep
+      // coming after it, and with empty tables every one must be dropped.
+      for (int c = 0; c < 2000 && !(sw_busy[0] && sw_beats[0] >= 2); c++)
+        @(posedge clk);
+      if (!(sw_busy[0] && sw_beats[0] >= 2) || outstanding[0].size() == 0)
+        fail("bench: no packet leaving or no request waiting when reset falls");
       start_reset(RESET_MIN);
+      for (int d = 0; d < 32; d++)
+        dest_blocked[d] = 1'b0;
       do
         @(posedge clk);
       while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]));
