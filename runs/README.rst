@@ -219,6 +219,25 @@ Sign-off runs
      - ``signoff run signoff/ipp_group.toml --only mutants``
      - PASS, 26 of 30 caught over all modules and 15 of 20 in control
        logic, 1,010 s at 6 threads, 9 survivors
+   * - CI
+     - commit fcf4c05, clean clone
+     - ``bash .ci/run``
+     - lock, synth-group, early-group, place-port (P4 figures again: WNS
+       +3.8 ps), the floorplan check and its bad case, early-port PASS;
+       function FAIL: bench PASS (54 s) but mutants 24 of 30 caught over all
+       modules (80%, at least 85%) on the new draw of the re-pipelined
+       spine, with the bench of commit f4d0c90; 21 minutes in all
+   * - function
+     - commit da88f67
+     - ``signoff run signoff/ipp_group.toml --only lock,design,bench``
+     - lock PASS, design PASS (14 of 14), bench PASS (15 of 15 items), 41 s
+       of simulation; lookups_per_kcycle 500, retry_probe_pct 10.01,
+       lookup_latency_cycles 16, grant_to_data_cycles 8
+   * - mutants
+     - commit da88f67
+     - ``signoff run signoff/ipp_group.toml --only mutants``
+     - FAIL on all modules, 25 of 30 caught (83.3%, at least 85%); control
+       logic PASS; 854 s at 8 threads; listed in the open items
    * - early, port
      - placed database of P4
      - ``signoff run signoff/ipp_port.toml --early``
@@ -243,10 +262,10 @@ Sign-off runs
      - 500
    * - ``bench_retry_probe_pct``
      - at least 5.0
-     - 11.15
+     - 11.15 (commit 4a2f09d), 10.01 (commit da88f67)
    * - ``bench_lookup_latency_cycles``
      - at most 16
-     - 15
+     - 15 (commit 4a2f09d), 16 (commit da88f67)
    * - ``bench_grant_to_data_cycles``
      - at most 9
      - 8

@@ -20,17 +20,17 @@ state of each target.
 Placement figures are at SS (0.63 V, 100 C) with 5% OCV, an ideal clock and
 placement parasitics, from the flow runs named in `runs/`. The SRAM views are
 typical only, so every timing figure is an estimate. Function figures come
-from `signoff run` on commit 4a2f09d.
+from `signoff run --only lock,design,bench` on commit da88f67.
 
 | Target | Measured | Run |
 | --- | --- | --- |
 | Clock 941.176 ps at SS with OCV, `ipp_port` | WNS +3.8 ps, TNS 0, placed | P4 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -25.2 ps, TNS -1.13 ns, placed | G5 |
 | Hold, 8 ps uncertainty | -10.1 ps in `ipp_port`, -9.8 ps in `ipp_group`, before hold repair, SS only | P4, G5 |
-| `lookups_per_kcycle` at least 500 | 500 | commit 4a2f09d |
-| `retry_probe_pct` at least 5 | 11.15 | commit 4a2f09d |
-| `lookup_latency_cycles` at most 16 | 15, and 16 with the re-pipelined spine (testbench run, no sign-off run yet) | commit 4a2f09d, f4d0c90 |
-| `grant_to_data_cycles` at most 9 | 8 | commit 4a2f09d |
+| `lookups_per_kcycle` at least 500 | 500 | commit da88f67 |
+| `retry_probe_pct` at least 5 | 10.01 | commit da88f67 |
+| `lookup_latency_cycles` at most 16 | 16, with no margin (15 before the spine's retry took its 3-cycle budget, commit 4a2f09d) | commit da88f67 |
+| `grant_to_data_cycles` at most 9 | 8 | commit da88f67 |
 | Cells, estimate 25,000 per port | 90,482 (18,204 flops) from synthesis | P4 |
 | Cells, estimate 17,000 for the spine | 45,015 (9,411 flops) from synthesis, with the boundary flops, and 46,322 (10,725 flops) with the re-pipelined spine | G1, G4 |
 | Cells, estimate 117,000 in all | 406,943, about 3.5 times the estimate | P4, G1 |
@@ -48,9 +48,7 @@ from `signoff run` on commit 4a2f09d.
 Closed:
 
 - The full RTL of both levels, with all twelve testbench runs passing and
-  the four throughput and latency goals met (commit 4a2f09d).
-- The mutant check, with 26 of 30 mutants caught and 15 of 20 in control
-  logic.
+  the four throughput and latency goals met (commit da88f67).
 - The port partition placed at 941.176 ps with a positive slack (P4), and
   the early sign-off checks of both levels.
 
@@ -68,7 +66,10 @@ Open:
 - Gaps on `sw` when the arbiter reorders odd-length packets across VLs,
   seen in unit simulation only, with grant to data up to 10 cycles at the
   port pins.
-- Nine mutant survivors, each waiting for a better test.
+- Mutants. The first draw passed (26 of 30 over all modules, 15 of 20 in
+  control logic, commit 4a2f09d). The re-pipelined spine changed the draw,
+  and on commit da88f67 the benches catch 25 of 30 against a bar of 26,
+  while control logic passes. Nine survivors wait for tests of their own.
 - Clock tree, routing, hold repair, IR drop, flat timing, DRC, LVS, the
   hand-off views and the full sign-off.
 
