@@ -261,7 +261,7 @@ listed with their figures in the specification, section Known misses:
 
 - Egress gaps on ``sw<i>`` when the arbiter reorders odd-length packets
   across VLs, seen only in unit simulation.
-- Nine mutant survivors of the function run, each waiting for a better
-  test.
+- Mutant survivors, each waiting for a better test. On commit da88f67 the
+  benches catch 25 of 30 mutants over all modules, one short of the bar.
 - The size of ``ipp_port``, over the sign-off size limit, and of the group,
   about 3.5 times the requirements' estimate.

@@ -265,8 +265,8 @@ section Known misses, gives their figures.
 - Timing. The port partition meets 941.176 ps as placed (run P4, WNS +3.8
   ps). The latest group placement misses it by 25.2 ps in the spine (run
   G5). No clock tree or routing has been run.
-- Tests. Nine mutants survived the function run and each needs a better
-  test.
+- Tests. On commit da88f67 the benches catch 25 of 30 mutants over all
+  modules, one short of the bar, and each survivor needs a better test.
 
 Not yet delivered
 -----------------

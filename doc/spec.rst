@@ -1281,7 +1281,10 @@ mutant check on the same commit caught 26 of 30 mutants over all modules and
 15 of 20 in control logic, which passes its thresholds, and left nine
 survivors (section Known misses). The testbench's own runs on the
 re-pipelined spine (commit f4d0c90) gave 500, 11.3, 16 and 8, so
-``lookup_latency_cycles`` rose to 16, at the limit. Gate-level
+``lookup_latency_cycles`` rose to 16, at the limit. On commit da88f67,
+with that spine and the testbench's new checks, the runs gave 500, 10.01,
+16 and 8, and the new draw of mutants caught 25 of 30 over all modules,
+one short of the bar, while control logic passed. Gate-level
 simulation, coverage and the project's own scripts have not been run.
 
 The project's own scripts cover what the sign-off command does not: a shift
@@ -1307,8 +1310,10 @@ These are the known weaknesses of the design as it stands. Each is open.
   seen it. Deeper queues make it rarer but do not bound it, so either the
   interface specification allows such a gap or the buffer needs spare
   bandwidth.
-- Mutant survivors. Nine mutants survived the function run on commit
-  4a2f09d, and each needs a better test: ``spine_bank.v:102``
+- Mutant survivors. On commit da88f67 the benches catch 25 of 30 mutants
+  over all modules, against a bar of 26, and the survivors are listed in
+  the open items. Nine mutants survived the first draw on commit 4a2f09d,
+  and each needed a better test: ``spine_bank.v:102``
   (``active[0]`` stuck at 1), ``port_fifo.v:24`` (reset inverted in the egress
   hold queue), ``spine_subtable.v:72`` (a mask constant bit inverted),
   ``port_queue.v:493`` (``sweep_last`` stuck at 0), ``port_write_queue.v:50``
