@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python
 NUM_CORES := 6
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
@@ -15,13 +16,19 @@ GROUP := build/ipp_group
 PORT_RTL ?= rtl/ipp_port.v $(sort $(wildcard rtl/port_*.v)) $(sort $(wildcard rtl/sram_*.v)) rtl/clock_gate.v
 GROUP_RTL ?= $(sort $(wildcard rtl/*.v))
 
-.PHONY: synth-port place-port abstract-port synth-group place-group check-port check-group check-cases clean FORCE
+.PHONY: synth-port place-port cts-port route-port gds-port abstract-port synth-group place-group cts-group route-group gds-group check-port check-group check-cases clean FORCE
 
 synth-port: $(PORT)/synth.v
 place-port: $(PORT)/placed.odb $(PORT)/placed.png
+cts-port: $(PORT)/cts.odb
+route-port: $(PORT)/final.odb
+gds-port: $(PORT)/final.gds
 abstract-port: $(PORT)/views/ipp_port.lef
 synth-group: $(GROUP)/synth.v
 place-group: $(GROUP)/placed.odb $(GROUP)/placed.png
+cts-group: $(GROUP)/cts.odb
+route-group: $(GROUP)/final.odb
+gds-group: $(GROUP)/final.gds
 
 # Every stage has a key: the hash of its inputs' content, rewritten only when
 # that hash changes. A stage reruns when its key is newer than its output, so
@@ -54,39 +61,83 @@ $(eval $(call synthesis,ipp_port,$(PORT_RTL),))
 $(eval $(call synthesis,ipp_group,$(GROUP_RTL),blackbox))
 
 # PHYSICAL STAGES
-# $(1) level, $(2) stage, $(3) database or netlist it starts from, $(4) scripts and other inputs
+# $(1) level, $(2) stage, $(3) database or netlist it starts from, $(4) scripts
+# and other inputs, $(5) corners loaded together (the first is the default).
+# Stages up to placement read the settings above the clock tree's section
+# only, and the later stages name the whole file among their inputs.
 define stage
 build/$(1)/$(2).key: $(3) FORCE
-	@echo "$(NUM_CORES) $(DONT_USE_CELLS)" | $(KEY) $$@ $(3) flow/common.tcl flow/$(1)/settings.tcl $(4)
+	@{ echo "$(NUM_CORES) $(DONT_USE_CELLS) $(5)"; sed -n '1,/^# CLOCK TREE/p' flow/$(1)/settings.tcl; } | \
+	  $(KEY) $$@ $(3) flow/common.tcl $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key
-	LEVEL=$(1) $(OPENROAD) $(firstword $(4)) 2>&1 | tee build/$(1)/$(2).log
+	LEVEL=$(1) CORNERS="$(or $(5),SS)" $(OPENROAD) $(firstword $(4)) 2>&1 | tee build/$(1)/$(2).log
 endef
+
+SESSION := flow/session.tcl flow/reports.tcl
 
 $(eval $(call stage,ipp_port,floorplan,$(PORT)/synth.v,flow/ipp_port/floorplan.tcl flow/scan.tcl constraints/ipp_port.func.sdc))
 $(eval $(call stage,ipp_port,pdn,$(PORT)/floorplan.odb,flow/ipp_port/pdn.tcl))
-$(eval $(call stage,ipp_port,placed,$(PORT)/pdn.odb,flow/place.tcl flow/scan.tcl constraints/ipp_port.func.sdc))
+$(eval $(call stage,ipp_port,placed,$(PORT)/pdn.odb,flow/place.tcl flow/scan.tcl $(SESSION) constraints/ipp_port.func.sdc))
+$(eval $(call stage,ipp_port,cts,$(PORT)/placed.odb,flow/cts.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
+$(eval $(call stage,ipp_port,grt,$(PORT)/cts.odb,flow/route.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
+$(eval $(call stage,ipp_port,routed,$(PORT)/grt.odb,flow/detail_route.tcl flow/ipp_port/settings.tcl))
+$(eval $(call stage,ipp_port,final,$(PORT)/routed.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc))
 
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))
-$(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
+$(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.tcl $(SESSION) constraints/ipp_group.func.sdc))
+$(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc,SS FF))
+$(eval $(call stage,ipp_group,grt,$(GROUP)/cts.odb,flow/route.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc,SS FF))
+$(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow/ipp_group/settings.tcl))
+$(eval $(call stage,ipp_group,final,$(GROUP)/routed.odb,flow/finish.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc))
 
 # PARTITION ABSTRACT
 # One session a corner, because with several corners loaded every view gets
 # the slow clock-to-output. The views are written from the SDC without the
 # clock's driving cell, which write_timing_model would count into every arc.
-$(PORT)/views.key: $(PORT)/placed.odb FORCE
-	@echo "$(NUM_CORES) $(DONT_USE_CELLS)" | $(KEY) $@ $(PORT)/placed.odb flow/common.tcl flow/ipp_port/settings.tcl flow/abstract.tcl constraints/ipp_port.func.sdc
+# ABSTRACT_SOURCE=placed gives early views for a trial of the group.
+ABSTRACT_SOURCE ?= final
+ABSTRACT_INPUTS := $(PORT)/$(ABSTRACT_SOURCE).odb $(if $(filter final,$(ABSTRACT_SOURCE)),$(PORT)/views/ipp_port.spef)
+
+$(PORT)/views.key: $(ABSTRACT_INPUTS) FORCE
+	@echo "$(NUM_CORES) $(DONT_USE_CELLS) $(ABSTRACT_SOURCE)" | $(KEY) $@ $(ABSTRACT_INPUTS) flow/common.tcl flow/ipp_port/settings.tcl flow/abstract.tcl constraints/ipp_port.func.sdc
 
 $(PORT)/views/ipp_port.lef: $(PORT)/views.key
 	mkdir -p $(PORT)/views
 	sed '/set_driving_cell.*get_ports clk\]/d' constraints/ipp_port.func.sdc > $(PORT)/views/ipp_port.sdc
 	test $$(diff constraints/ipp_port.func.sdc $(PORT)/views/ipp_port.sdc | grep -c '^<') -eq 1
 	for corner in SS TT FF; do \
-	  LEVEL=ipp_port CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PORT)/views/abstract_$$corner.log; \
+	  LEVEL=ipp_port CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PORT)/views/abstract_$$corner.log; \
 	done
 
 $(PORT)/views/ipp_port_SS.lib: $(PORT)/views/ipp_port.lef
+$(PORT)/views/ipp_port.spef: $(PORT)/final.odb
+
+# GDS
+# The technology file's LEF paths count from the DEF's folder, so it is made
+# for each level. The kit's SRAMs have no layout and stay empty cells.
+KIT := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+build/%/final.gds: build/%/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46 fakeram7_64x256,$(KIT_LEF)/$(ram).lef) \
+	  $(if $(filter ipp_group,$*),$(abspath $(PORT)/views/ipp_port.lef))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
+	  -rd in_files="$(CELL_GDS) $(if $(filter ipp_group,$*),$(abspath $(PORT)/final.gds))" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$*/gds.log
+
+$(GROUP)/final.gds: $(PORT)/final.gds
+
+# POWER SOURCES
+# The feed points of both levels' IR checks follow the group's grid. They are
+# committed, because sign-off reads them from the configuration.
+.PHONY: power-sources
+power-sources: $(GROUP)/pdn.odb
+	LEVEL=ipp_group $(OPENROAD) scripts/power_sources.tcl
 
 # LAYOUT PICTURES
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -114,3 +165,4 @@ clean:
 FORCE:
 
 include ci.mk
+include checks.mk

@@ -1,8 +1,16 @@
 source flow/common.tcl
-read_db $build/placed.odb
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "final"}]
+read_db $build/$source.odb
+if {$source ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_sdc $build/views/$level.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef $build/views/$level.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The LEF is written once, the Liberty once for each corner's session.
 if {$corner eq "SS"} {

@@ -1,20 +1,31 @@
 set level $::env(LEVEL)
 set build build/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corner [lindex $corners 0]
 source flow/$level/settings.tcl
 
 # LIBERTY
+# The cells' libraries come first, so that the session works in ps and fF like
+# the SDC. The SRAMs have one view, which serves every corner.
 source $platform/liberty_suppressions.tcl
-# The cells' libraries come first, so that the session works in ps and fF like the SDC.
-foreach flavor $vt_flavors {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] 0]
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner_name $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner_name]
   }
-}
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach block $blocks {
-  read_liberty build/$block/views/${block}_$corner.lib
+  foreach flavor $vt_flavors {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$corner_option [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner_name}_nldm_*.lib*] 0]
+    }
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  foreach block $blocks {
+    read_liberty {*}$corner_option build/$block/views/${block}_$corner_name.lib
+  }
 }

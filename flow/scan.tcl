@@ -58,7 +58,8 @@ proc stitch_scan_chains {scan chains} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $scan} {
       set box [$inst getBBox]
-      lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
     }
   }
   set total [llength $flops]
@@ -68,16 +69,39 @@ proc stitch_scan_chains {scan chains} {
 
   # Each chain takes a vertical strip of equal count, up its west half and
   # back down its east half, so that it starts and ends at the south edge.
+  # Flops behind one clock gate follow each other, because every shift path
+  # between two gated branches has the skew of the two subtrees to hold.
   set flops [lsort -integer -index 1 $flops]
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-      [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+    set middle [lindex $strip [expr {[llength $strip] / 2}] 1]
+    set groups {}
+    foreach entry $strip {
+      dict lappend groups [lindex $entry 3] $entry
+    }
+    set west {}
+    set east {}
+    dict for {clock members} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $members {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set count [llength $members]
+      if {$sum_x / $count < $middle} {
+        lappend west [list [expr {$sum_y / $count}] [lsort -integer -index 2 $members]]
+      } else {
+        lappend east [list [expr {$sum_y / $count}] [lsort -integer -decreasing -index 2 $members]]
+      }
+    }
+    set order {}
+    foreach group [concat [lsort -integer -index 0 $west] [lsort -integer -decreasing -index 0 $east]] {
+      lappend order {*}[lindex $group 1]
+    }
 
     set net [port_net "scan_in\[$chain\]"]
     foreach entry $order {
@@ -91,6 +115,8 @@ proc stitch_scan_chains {scan chains} {
     }
 
     # The RTL ties scan_out low, so the port leaves its constant for the chain.
+    # A constant net that keeps other loads is renamed, because a netlist
+    # written with the port's name on it would drive the port twice.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     if {$old ne "NULL"} {
@@ -101,6 +127,8 @@ proc stitch_scan_chains {scan chains} {
           odb::dbInst_destroy $driver
         }
         odb::dbNet_destroy $old
+      } else {
+        $old rename "scan_out_tie_$chain"
       }
     }
     $port connect $net

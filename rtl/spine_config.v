@@ -197,11 +197,17 @@ module spine_config #(
           if (take)
             state <= DECODE;
         DECODE:
-          state <= route_access ? READ : RESPOND;
+          if (route_access)
+            state <= READ;
+          else
+            state <= RESPOND;
         READ:
           state <= CAPTURE;
         CAPTURE:
-          state <= active_write ? WRITE : RESPOND;
+          if (active_write)
+            state <= WRITE;
+          else
+            state <= RESPOND;
         WRITE:
           state <= RESPOND;
         default:

@@ -1,7 +1,7 @@
 set level $::env(LEVEL)
 set build build/$level
 source flow/$level/settings.tcl
-read_db $build/placed.odb
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/placed.odb"}]
 
 # A test case can move something in the database before it is judged.
 if {[info exists ::env(PATCH)]} {

@@ -6,13 +6,14 @@
 set channel 9.936
 set spine_width 103.896
 set partition_y 0.54
-set die_height 282.15
-set core_rows {0.27 281.88}
+set die_height 341.55
+set core_rows {0.27 341.28}
 set macro_halo 2.0
 set partition_halo 1.08
 set pin_layers {M5}
 
 # PLACEMENT
+set clock_layers M5-M7
 set routing_layers M2-M7
 set place_density 0.60
 set utilization_range {40 80}
@@ -27,3 +28,13 @@ set scan_cell SDFHx1_ASAP7_75t_L
 set vt_flavors {LVT SLVT}
 set macros {fakeram7_64x256}
 set blocks {ipp_port}
+
+# CLOCK TREE
+# Every SRAM input needs about 50 ps of hold at each corner, so hold is
+# repaired with a margin at SS and FF together.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -37,7 +37,7 @@ proc grid {value step} {
 
 set column_x {}
 set x 2.16
-foreach gap {12 4 12 4} orient {MY R0 MY R0} {
+foreach gap {14 4 14 4} orient {MY R0 MY R0} {
   set x [grid $x 0.432]
   lappend column_x $x
   set x [expr {$x + 16.72 + $gap}]
@@ -52,14 +52,14 @@ if {[llength $filters] != 4 || [llength $buffers] != 8} {
 
 # Filters in the south band, above the receive flops.
 foreach name $filters x $column_x orient $column_orient {
-  place_macro -macro_name $name -location [list $x 12.96] -orientation $orient
+  place_macro -macro_name $name -location [list $x 21.6] -orientation $orient
 }
 
 # Buffer halves in two rows, one lane a column, so that each lane's slice of the
 # beat passes both of its macros on the way north.
 foreach name $buffers index {0 1 2 3 4 5 6 7} {
   set column [expr {$index % 4}]
-  set y [expr {$index < 4 ? 62.64 : 149.04}]
+  set y [expr {$index < 4 ? 84.24 : 170.64}]
   place_macro -macro_name $name -location [list [lindex $column_x $column] $y] -orientation [lindex $column_orient $column]
 }
 
@@ -67,10 +67,10 @@ foreach name $buffers index {0 1 2 3 4 5 6 7} {
 # along the spine-facing edge.
 set control_x [grid [expr {[lindex $column_x 3] + 16.72 + 4}] 0.432]
 foreach name [macros_of fakeram7_256x32] {
-  place_macro -macro_name $name -location [list $control_x 101.52] -orientation MY
+  place_macro -macro_name $name -location [list $control_x 123.12] -orientation MY
 }
 foreach name [macros_of fakeram_32x46] {
-  place_macro -macro_name $name -location [list $control_x 166.32] -orientation MY
+  place_macro -macro_name $name -location [list $control_x 187.92] -orientation MY
 }
 
 foreach inst [$block getInsts] {
@@ -107,20 +107,20 @@ set_io_pin_constraint -region bottom:101-[expr {$width - 0.5}] -group -order -pi
 set_io_pin_constraint -region top:0.5-100 -group -order -pin_names [bus sw_data*]
 set_io_pin_constraint -region top:101-[expr {$width - 0.5}] -group -order -pin_names [concat {sw_valid sw_sop sw_eop} [bus sw_mty*]]
 
-set_io_pin_constraint -region right:262-279 -group -order -pin_names [concat \
+set_io_pin_constraint -region right:318-338 -group -order -pin_names [concat \
   arb_req_valid [bus arb_req_dest*] [bus arb_req_vl*] [bus arb_req_beats*] arb_gnt_valid [bus arb_gnt_vl*]]
-set_io_pin_constraint -region right:150-259 -group -order -pin_names [concat \
+set_io_pin_constraint -region right:182-315 -group -order -pin_names [concat \
   {cfg_req_valid cfg_req_write} [bus cfg_req_space*] [bus cfg_req_addr*] [bus cfg_req_data*] \
   cfg_rsp_valid [bus cfg_rsp_status*] [bus cfg_rsp_data*] \
   cfg_wr_valid [bus cfg_wr_space*] [bus cfg_wr_addr*] [bus cfg_wr_data*] [bus cfg_port_id*]]
-set_io_pin_constraint -region right:136-146 -pin_names {rst_n scan_en}
-set_io_pin_constraint -region right:2-133 -group -order -pin_names [concat \
+set_io_pin_constraint -region right:165-176 -pin_names {rst_n scan_en}
+set_io_pin_constraint -region right:2-161 -group -order -pin_names [concat \
   probe_req_valid [bus probe_req_tag*] [bus probe_req_key*] [bus probe_req_cand*] \
   [bus probe_req_len*] [bus probe_req_idx_a*] [bus probe_req_idx_b*] \
   {probe_rsp_valid probe_rsp_hit} [bus probe_rsp_tag*] [bus probe_rsp_dlid*] [bus probe_rsp_dest*]]
 
 # The clock enters at mid-height of the spine-facing edge, where the group's tree ends.
-place_pin -pin_name clk -layer M4 -location [list $width 140.508] -pin_size {0.084 0.024} -force_to_die_boundary
+place_pin -pin_name clk -layer M4 -location [list $width 170.124] -pin_size {0.084 0.024} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 # SCAN FLOPS

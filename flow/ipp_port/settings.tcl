@@ -1,15 +1,16 @@
 # FLOORPLAN
-# The first synthesis gave 12,400 um2 of cells against the 4,000 planned, so the
-# strip is 18 um wider than the first cut, still on the 0.432 um grid.
-set die_area {0 0 144.288 281.0}
-set core_area {0.432 0.54 143.856 280.44}
+# The strip is sized for the starting utilization of 52% with the placed cell
+# area of run P4, and kept on the 0.432 um grid.
+set die_area {0 0 161.568 340.2}
+set core_area {0.432 0.54 161.136 339.66}
 set macro_halo 2.0
 set pin_layers {M4 M5}
 
 # PLACEMENT
+set clock_layers M4-M5
 set routing_layers M2-M5
-set place_density 0.78
-set utilization_range {40 75}
+set place_density 0.65
+set utilization_range {40 65}
 
 # SCAN
 set scan_chains 8
@@ -20,3 +21,13 @@ set scan_cell SDFHx1_ASAP7_75t_L
 set vt_flavors {LVT}
 set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46}
 set blocks {}
+
+# CLOCK TREE
+# Every SRAM input needs about 50 ps of hold at each corner, so hold is
+# repaired with a margin at SS and FF together.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
