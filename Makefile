@@ -111,7 +111,7 @@ $(PORT)/views/ipp_port.lef: $(PORT)/views.key
 	  LEVEL=ipp_port CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PORT)/views/abstract_$$corner.log; \
 	done
 
-$(PORT)/views/ipp_port_SS.lib: $(PORT)/views/ipp_port.lef
+$(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib: $(PORT)/views/ipp_port.lef
 $(PORT)/views/ipp_port.spef: $(PORT)/final.odb
 
 # GDS
@@ -132,6 +132,7 @@ build/%/final.gds: build/%/final.odb
 
 $(GROUP)/final.gds: $(PORT)/final.gds
 
+
 # POWER SOURCES
 # The feed points of both levels' IR checks follow the group's grid. They are
 # committed, because sign-off reads them from the configuration.
@@ -147,6 +148,30 @@ PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1
 
 build/%/placed.png: build/%/placed.odb flow/layout_image.py
 	klayout -zz -rd def_file=build/$*/placed.def -rd out=$@ -rd width=1200 -rd lefs="$(PICTURE_LEFS)" -r flow/layout_image.py
+
+# SIGN-OFF
+# Both levels from their sources to GDS and views, then the sign-off command
+# on each level and the project's own checks. Every step runs, and the target
+# fails if any of them fails.
+SIGNOFF_JOBS := 6
+SIGNOFF_STEPS := signoff-port signoff-group flat-timing scan-shift-port scan-shift-group four-state \
+  check-targets-port check-targets-group check-script-cases
+
+.PHONY: signoff views-port $(SIGNOFF_STEPS)
+
+views-port: $(PORT)/views/ipp_port.lef $(PORT)/final.gds
+
+signoff-port: views-port
+	signoff run signoff/ipp_port.toml -j $(SIGNOFF_JOBS)
+
+signoff-group: views-port $(GROUP)/final.gds
+	signoff run signoff/ipp_group.toml -j $(SIGNOFF_JOBS)
+
+signoff: views-port $(GROUP)/final.gds
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # CHECKS
 check-port: $(PORT)/placed.odb
@@ -166,3 +191,4 @@ FORCE:
 
 include ci.mk
 include checks.mk
+include flat.mk

@@ -374,9 +374,10 @@ response.
      - not supported
      - writes the word in all four ports
    * - ``FF11`` port register
-     - ``addr[15:12]`` port (0 to 3, or 15 for all), ``addr[7:0]`` register
-     - reads the register of the receiving port
-     - writes the named ports
+     - ``addr[15:12]`` port (0 to 3, or 15 for all), ``addr[11:8]`` zero,
+       ``addr[7:0]`` register
+     - reads the register of the receiving port, ``addr[15:8]`` ignored
+     - writes the named ports, status 2 if ``addr[11:8]`` is not zero
    * - ``FF12`` route entry
      - ``addr[9]`` sub-table, ``addr[8:7]`` bank, ``addr[6:1]`` row,
        ``addr[0]`` slot

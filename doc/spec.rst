@@ -451,7 +451,8 @@ a cycle. A cell is one address in both halves. Beat ``2k`` of a packet goes
 to half 0 and beat ``2k+1`` to half 1 of the packet's cell ``k``, each
 written and read on its own. The odd last beat of a packet is a lone beat in
 one half, named by a toggle that flips with every odd-length packet and is
-kept in the tag.
+kept in the tag. The toggle is 0 after reset, so the first odd-length packet
+puts its lone beat in half 0.
 
 At line rate each beat is written once and read once. The two halves must then
 serve two accesses a cycle, which is all they have. With no spare access at
@@ -703,10 +704,19 @@ the spine.
 The top's clock tree starts at the ``clk`` pin on the south edge under the
 spine. It drives the spine's flops and macros and the four partition clock
 pins, which stand at mid-height of each partition's spine-facing edge. The
-SRAM clock pins join the register tree, not a tree of their own. The
-partition's insertion delay is taken from the routed partition's views, and
-the top balances its own flops against it. Insertion delays and skew are not
-yet measured.
+partition's insertion delay is taken from the partition's views, and the top
+balances its own flops against it.
+
+At both levels the SRAM clock pins are taken off the clock before the tree is
+built, because the tree builder would give them a macro tree of their own,
+clocked well ahead of the flops. Afterwards each SRAM gets a ``BUFx8`` beside
+its clock pin, driven from the net that feeds the nearest leaf buffer of the
+flops on its clock, so that it is clocked at the level of the leaves. The
+tree builder balances the branches behind the clock gates against the free
+register tree only coarsely, and the registers' clock arrivals in the
+partition spread over about 125 ps (run P9). Scan chains therefore follow
+the clock gates (section Scan), and hold is repaired at SS and FF together
+with the kit's delay cells (run P12).
 
 The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way, 301
 ps after uncertainty. Requests therefore leave from flops beside the north
@@ -759,7 +769,9 @@ top, 40 in all. Chains 0 to 7 of the group pins are the top's, and chains
 script on the database, because the stock replacement fails on this kit. Each
 plain flop (``DFFHQNx1``) is swapped for ``SDFHx1`` after the floorplan, with
 its scan enable on ``scan_en``. After global placement the flops are stitched
-by location into eight chains a level, balanced within 10%. The scan flop has
+by location into eight chains a level, balanced within 10%. Within the
+vertical strip of each chain the flops behind one clock gate follow each
+other, so that few shift paths cross between gated branches of the tree. The scan flop has
 only an inverted output. Each stage of a chain inverts, and the shift
 simulation expects that. No scan flop has an asynchronous reset, which is one
 reason the design uses none.
@@ -909,37 +921,64 @@ Outline in use
 ~~~~~~~~~~~~~~
 
 At 126.144 um detailed placement of the port failed, with the movable cells
-asking for 94% of the free area (run P1). The flow therefore uses a strip of
-144.288 x 281 um, 18.144 um wider, at the same height. The group's die is
-derived from the partition's abstract.
+asking for 94% of the free area (run P1). A strip of 144.288 x 281 um then
+placed at 71% (run P4), but global routing of that placement ended with
+71,617 overflowing edges after 44 minutes, 87.9% of M3 in use (run P6). The
+outline is therefore sized again for the starting utilization of 52% from the
+placed areas of run P4: 14,464 um2 of macros and about 14,100 um2 of cells,
+28,569 um2 in all, need a core of 54,940 um2.
+
+With four strips of width ``W`` and height ``H``, the spine of 103.896 um and
+four channels of 9.936 um, the group is ``4 W + 143.64`` um wide. At 2.3:1 and
+``W H`` = 54,940 um2 that gives ``H`` = 342 um and ``W`` = 161 um. We take a
+strip of 161.568 x 340.2 um (374 steps of the 0.432 um grid, and 1,256 rows in
+its core), whose core of 160.704 x 339.12 um holds the placed area at 52.4%.
+The group's die is 789.912 x 341.55 um, 2.31:1.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - First cut
+     - Run P4
      - In use
    * - ``ipp_port`` strip (um)
      - 126.144 x 281
      - 144.288 x 281
+     - 161.568 x 340.2
    * - Spine width (um)
      - 104
+     - 103.896
      - 103.896
    * - Channels (um)
      - 10
      - 9.936
+     - 9.936
    * - ``ipp_group`` die (um)
      - 649 x 282
      - 720.792 x 282.15
+     - 789.912 x 341.55
    * - Aspect ratio
      - 2.30:1
      - 2.55:1
+     - 2.31:1
    * - ``ipp_port`` utilization
      - 52% (estimate)
-     - 71% (run P4)
-   * - ``ipp_group`` utilization outside the partitions
-     - 51.9% (spine, estimate)
-     - 51.8% (run G4)
+     - 71%
+     - 52.4% placed (run P7)
+
+The extra height goes to the bands around the macros. The filters stand at
+21.6 um and the buffer rows at 84.24 and 180.36 um, which leaves the north band
+75.8 um for the egress. The macros block M1 to M4, and the partition routes on
+M2 to M5 only, so a net that runs east or west can cross the macro rows only
+between them, where 12 um are kept free. The face-to-face channels are 20 um
+wide. Each takes the 538 signal pins of two 256x128 macros on M4, which must
+leave upwards on M3 and M5, and 20 um offer about 700 tracks of those layers
+after the router's derating of 25% (14 um overflowed, run P11). The
+spine-facing pin groups keep their order and move up in proportion, and the
+partition's clock pin stays at mid-height (170.124 um). The spine's banks keep
+their pitch of 49.68 um from the south end, because spreading them over the
+taller column lengthened the cross-port loop of the spine (run G7).
 
 The channel is 23 steps of 0.432 um and the spine 240.5 steps, which keeps the
 west pair on the grid and the mirrored pair half a step off, so that the M5
@@ -948,12 +987,6 @@ inclusive region over the spine column, and only repeaters may stand in the
 channels. The spine's input flops then stay in the spine, and each crossing
 from an outer partition gets the whole cycle that the partition port budgets
 give it (run G4).
-
-The partition at 71% is far above the starting utilization of 52%, and its
-placement congestion estimate of 1.66 says it may not route. Growing the strip
-in height to reach about 55 to 60% would keep the width and the pin grid and
-bring the group back toward 2.3:1, and has not been run. Both misses are
-listed in section Known misses.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1325,9 +1358,6 @@ These are the known weaknesses of the design as it stands. Each is open.
   placer removed 7,367 buffers, so about 83,100 logic cells stand against the
   sign-off size limit of 75,000. The group is about 3.5 times the
   requirements' estimate (section Area).
-- Outline. The strip in use is 144.288 um wide at 71% utilization (run P4),
-  against the starting utilization of 52%, and the group is 2.55:1 instead of
-  about 2.3:1 (section Outline in use).
 - Lookup latency. With the re-pipelined spine a retry takes its budget of
   three cycles, so a lookup with one retry reaches the arbiter pins at
   exactly 16 cycles, the limit, with no margin (section Lookup).

@@ -5,9 +5,12 @@ source flow/session.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# Overflow stops the stage here, before any repair.
+# The router's overflow at the macro edges stays after its extra iterations,
+# so the stage goes on with it, and the congestion report and the detailed
+# router's violations show what is left.
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations $congestion_iterations \
+  -allow_congestion -verbose
 
 # REPAIR AT GLOBAL ROUTE
 estimate_parasitics -global_routing
@@ -18,7 +21,8 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt

@@ -116,6 +116,15 @@ module ipp_group (
 
   assign group_rst_n = reset_pipe[1];
 
+  // GROUP NUMBER
+  // The static pin is registered beside it, so that its route to the four
+  // partitions starts from a flop and not from the input budget.
+  logic [3:0] group_id_q;
+
+  always_ff @(posedge clk) begin
+    group_id_q <= group_id;
+  end
+
   assign scan_out[7:0] = 8'd0;
 
   // SPINE
@@ -247,7 +256,7 @@ module ipp_group (
     .cfg_wr_space        (cfg_wr_space),
     .cfg_wr_addr         (cfg_wr_addr),
     .cfg_wr_data         (cfg_wr_data),
-    .cfg_port_id         ({group_id, 2'd0}),
+    .cfg_port_id         ({group_id_q, 2'd0}),
     .scan_en             (scan_en),
     .scan_in             (scan_in[15:8]),
     .scan_out            (scan_out[15:8])
@@ -326,7 +335,7 @@ module ipp_group (
     .cfg_wr_space        (cfg_wr_space),
     .cfg_wr_addr         (cfg_wr_addr),
     .cfg_wr_data         (cfg_wr_data),
-    .cfg_port_id         ({group_id, 2'd1}),
+    .cfg_port_id         ({group_id_q, 2'd1}),
     .scan_en             (scan_en),
     .scan_in             (scan_in[23:16]),
     .scan_out            (scan_out[23:16])
@@ -405,7 +414,7 @@ module ipp_group (
     .cfg_wr_space        (cfg_wr_space),
     .cfg_wr_addr         (cfg_wr_addr),
     .cfg_wr_data         (cfg_wr_data),
-    .cfg_port_id         ({group_id, 2'd2}),
+    .cfg_port_id         ({group_id_q, 2'd2}),
     .scan_en             (scan_en),
     .scan_in             (scan_in[31:24]),
     .scan_out            (scan_out[31:24])
@@ -484,7 +493,7 @@ module ipp_group (
     .cfg_wr_space        (cfg_wr_space),
     .cfg_wr_addr         (cfg_wr_addr),
     .cfg_wr_data         (cfg_wr_data),
-    .cfg_port_id         ({group_id, 2'd3}),
+    .cfg_port_id         ({group_id_q, 2'd3}),
     .scan_en             (scan_en),
     .scan_in             (scan_in[39:32]),
     .scan_out            (scan_out[39:32])

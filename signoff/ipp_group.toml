@@ -1,10 +1,15 @@
-include = "signoff/ipp_group.limits.toml"
+include = ["signoff/ipp_group.limits.toml", "signoff/ipp_group.power.toml"]
 design = "designs/ipp_group.json"
 
 [files]
 synth = "build/ipp_group/synth.v"
 odb = "build/ipp_group/final.odb"
 gds = "build/ipp_group/final.gds"
+
+# MACRO POWER
+# The kit's SRAM views carry no power, so each gets the figure of the specification, section Power grid.
+[power]
+macro_mw.fakeram7_64x256 = 3
 
 [[mode]]
 name = "func"

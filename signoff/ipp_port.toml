@@ -1,10 +1,18 @@
-include = "signoff/ipp_port.limits.toml"
+include = ["signoff/ipp_port.limits.toml", "signoff/ipp_port.power.toml"]
 design = "designs/ipp_port.json"
 
 [files]
 synth = "build/ipp_port/synth.v"
 odb = "build/ipp_port/final.odb"
 gds = "build/ipp_port/final.gds"
+
+# MACRO POWER
+# The kit's SRAM views carry no power, so each gets the figure of the specification, section Power grid.
+[power]
+macro_mw.fakeram_256x128 = 3
+macro_mw.fakeram_256x64 = 2
+macro_mw.fakeram7_256x32 = 1
+macro_mw.fakeram_32x46 = 1
 
 [[mode]]
 name = "func"
@@ -72,6 +80,12 @@ model = ["sim/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram_32x46"
 model = ["sim/fakeram_32x46.v"]
+
+# The partition is tested where it stands, in the group's bench, which also
+# needs the spine's macro.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

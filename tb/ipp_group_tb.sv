@@ -22,6 +22,7 @@ module ipp_group_tb;
   localparam int SHARED_CELLS = 117;
   localparam int SHARED_PACKETS = 23;
   localparam int SHARED_CODE = 14;
+  localparam int LONE_HEAVY = 8;            // heavy packets that fill a write queue once
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -267,6 +268,7 @@ module ipp_group_tb;
   int grant_percent;
   bit dest_blocked[64];
   longint grant_allowed[PORTS];
+  int grant_order[PORTS][$];               // VLs to grant in this order, whatever their destinations
   bit next_gnt_valid[PORTS];
   logic [3:0] next_gnt_vl[PORTS];
 
@@ -279,6 +281,7 @@ module ipp_group_tb;
   longint drops_idle[PORTS][5];
   longint lookup_starts[PORTS];
   longint beats_accepted[PORTS];
+  longint odd_packets[PORTS];               // packets of an odd beat count since reset, each with a lone beat
 
   // figures
   int latency_max;
@@ -579,6 +582,8 @@ module ipp_group_tb;
       if (o.expected != null)
         o.expected.last_beat = now - 1;
       rx_done[p]++;
+      if (o.beats % 2 == 1)
+        odd_packets[p]++;
       if (o.management) begin
         returnable_cells[p][15] += o.cells;
         returnable_packets[p][15]++;
@@ -709,12 +714,21 @@ module ipp_group_tb;
       return;
     if (!fastest && $urandom_range(99) >= grant_percent)
       return;
-    foreach (outstanding[p][i]) begin
-      if (seen[outstanding[p][i].vl])
-        continue;
-      seen[outstanding[p][i].vl] = 1'b1;
-      if (!dest_blocked[outstanding[p][i].outcomes[0].dest])
-        choices.push_back(i);
+    if (grant_order[p].size() > 0) begin
+      foreach (outstanding[p][i])
+        if (choices.size() == 0 && outstanding[p][i].vl == grant_order[p][0])
+          choices.push_back(i);
+      if (choices.size() == 0)
+        return;
+      void'(grant_order[p].pop_front());
+    end else begin
+      foreach (outstanding[p][i]) begin
+        if (seen[outstanding[p][i].vl])
+          continue;
+        seen[outstanding[p][i].vl] = 1'b1;
+        if (!dest_blocked[outstanding[p][i].outcomes[0].dest])
+          choices.push_back(i);
+      end
     end
     if (choices.size() == 0)
       return;
@@ -849,10 +863,12 @@ module ipp_group_tb;
       unanswered[p] = 0;
       outstanding[p].delete();
       granted_list[p].delete();
+      grant_order[p].delete();
       grant_allowed[p] = 0;
       sw_busy[p] = 1'b0;
       rx_started[p] = 0;
       rx_done[p] = 0;
+      odd_packets[p] = 0;
       tx_started[p] = 0;
       tx_done[p] = 0;
       for (int c = 0; c < 5; c++) begin
@@ -1336,6 +1352,8 @@ module ipp_group_tb;
       logic [63:0] keys[$];
       int retries[$];
       logic [63:0] key;
+      offer first;
+      offer again;
       loader = new(11);
       loader.set_lengths('{48, 40, 32, 24});
       configure(loader.prefix_len_value(), 64'h0);
@@ -1358,10 +1376,19 @@ module ipp_group_tb;
         if (loader.probes_for(keys[i]) != retries[i] + 1)
           fail($sformatf("bench: key %0d takes %0d probes, planned %0d", i, loader.probes_for(keys[i]), retries[i] + 1));
 
-      // one packet at a time
+      // One packet at a time. The same prefix again right after is served by the result cache, without a
+      // probe, so its request must come sooner than the first one's.
       foreach (keys[i]) begin
-        send(data(i % PORTS, i % 8, i % 8, keys[i], 98, 64, 1'b1, 0));
+        first = data(i % PORTS, i % 8, i % 8, keys[i], 98, 64, 1'b1, 0);
+        send(first);
         drain();
+        again = data(i % PORTS, i % 8, i % 8, keys[i], 98, 64, 1'b1, 0);
+        send(again);
+        drain();
+        if (again.expected.requested - again.expected.first_beat >= first.expected.requested - first.expected.first_beat)
+          fail($sformatf("port %0d repeated prefix %016x took %0d cycles to its request, no sooner than the first lookup's %0d",
+                         i % PORTS, keys[i], again.expected.requested - again.expected.first_beat,
+                         first.expected.requested - first.expected.first_beat));
       end
       check_counters();
       $display("FIGURE lookup_latency_cycles %0d", latency_max);
@@ -1440,9 +1467,58 @@ module ipp_group_tb;
       finish_run();
     endtask
 
+    // Three-beat packets whose lone beats all lie in half 0 are read back to back while the link writes two-beat
+    // packets at line rate. Half 0 is then asked for 7 accesses in 6 cycles, its write queue fills, and the read
+    // of the last heavy packet's first beat waits one cycle, which its 9 cycles from grant to data allow. The
+    // response granted right after it finds the read still busy. The lone half is taken to be half 0 for the
+    // first odd packet after reset, so the heavy packets are every other odd one and the others are dropped.
+    task lone_beats_in_one_half(logic [63:0] heavy_keys[$], logic [63:0] stream_keys[$]);
+      bit busy;
+      drain();
+      dest_blocked[60] = 1'b1;
+      dest_blocked[61] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        dest_blocked[36 + p] = 1'b1;
+        get_register(p, REG_PORT_ID);
+      end
+      for (int i = 0; i < 2 * LONE_HEAVY; i++) begin
+        do begin
+          @(posedge clk);
+          busy = 1'b0;
+          for (int p = 0; p < PORTS; p++)
+            if (current[p] != null || command_queue[p].size() > 0 || data_queue[p][1].size() > 0 ||
+                data_queue[p][2].size() > 0)
+              busy = 1'b1;
+        end while (busy);
+        for (int p = 0; p < PORTS; p++)
+          if (odd_packets[p] % 2 == 0)
+            send(data(p, 1, 1, heavy_keys[i % heavy_keys.size()], 162, 64, 1'b1, 0));
+          else
+            send(data(p, 2, 2, heavy_keys[i % heavy_keys.size()], 162, 1, 1'b1, 0));
+      end
+      wait_cycles(60);
+
+      // the written stream starts with dropped packets, so that the forwarded ones meet the full queue
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 18; i++)
+          send(data(p, 5, 5, stream_keys[i % stream_keys.size()], 98, i < 8 ? 1 : 64, 1'b1, 0));
+        for (int i = 0; i < LONE_HEAVY; i++)
+          grant_order[p].push_back(1);
+        grant_order[p].push_back(15);
+      end
+      wait_cycles(3 * LONE_HEAVY + 80);
+      dest_blocked[60] = 1'b0;
+      dest_blocked[61] = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        dest_blocked[36 + p] = 1'b0;
+      drain();
+    endtask
+
     // RUN: LINE RATE
     task run_line_rate();
       logic [63:0] keys[$];
+      logic [63:0] heavy_keys[$];
+      logic [63:0] stream_keys[$];
       longint start[PORTS];
       int window;
       int sizes[5][2];
@@ -1452,6 +1528,8 @@ module ipp_group_tb;
       loader.set_lengths('{48, 32});
       configure(loader.prefix_len_value(), 64'h0);
       void'(loader.load_random(64));
+      routes_to(4, 48, '{60}, heavy_keys);
+      routes_to(4, 48, '{61}, stream_keys);
       load_routes(0);
       for (int p = 0; p < PORTS; p++) begin
         route_keys(256, keys);
@@ -1475,6 +1553,7 @@ module ipp_group_tb;
                            beats_accepted[p] - start[p], window, sizes[phase][0], sizes[phase][1]));
         end
       end
+      lone_beats_in_one_half(heavy_keys, stream_keys);
       check_counters();
       finish_run();
     endtask
@@ -1654,6 +1733,10 @@ module ipp_group_tb;
       finish_run();
     endtask
 
+    function int bank_of(int sub_table, logic [63:0] key);
+      return (bucket_address(sub_table[0], key, 7'd48) >> 7) & 3;
+    endfunction
+
     // RUN: HEAVY FLOWS ON ONE BANK
     task run_bank_flows();
       logic [63:0] flow_keys[$];
@@ -1672,6 +1755,9 @@ module ipp_group_tb;
       logic [63:0] prefixes[$];
       logic [63:0] keys[$];
       logic [127:0] entry;
+      logic [63:0] other;
+      logic [63:0] missing;
+      int carriers;
       window = 2000;
       loader = new(71);
       loader.set_lengths('{48});
@@ -1751,13 +1837,44 @@ module ipp_group_tb;
       entry = route_entry(7'd48, value & prefix_mask(48), 16'h0D01, 6'd36);
       loader.route[foreign + 1] = entry;
       loader.ops.push_back('{ATTR_ROUTE, 16'(foreign + 1), entry});
+
+      // The same in every bank and slot of both sub-tables. A second missing prefix stands in for the banks of
+      // the first one's own buckets, since a foreign entry there would share their reads.
+      do
+        other = {$urandom, $urandom};
+      while (bank_of(0, other) == bank_of(0, prefixes[5]) || bank_of(1, other) == bank_of(1, prefixes[5]));
+      force_false_positive(0, other);
+      prefixes.push_back(other);
+      carriers = 0;
+      for (int sub_table = 0; sub_table < 2; sub_table++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int slot = 0; slot < 2; slot++) begin
+            if (sub_table == 0 && bank == 0 && slot == 0)
+              continue;
+            missing = bank_of(sub_table, prefixes[5]) == bank ? other : prefixes[5];
+            do begin
+              value = {$urandom, $urandom};
+              foreign = bucket_address(sub_table[0], value, 7'd48);
+            end while (bank_of(sub_table, value) != bank || loader.route[foreign][127] || loader.route[foreign + 1][127] ||
+                       foreign == bucket_address(sub_table[0], prefixes[5], 7'd48) ||
+                       foreign == bucket_address(sub_table[0], other, 7'd48));
+            force_false_positive(0, value);
+            prefixes.push_back(value);
+            entry = route_entry(7'd48, missing & prefix_mask(48), 16'h0E00 + 16'(carriers), 6'd35);
+            loader.route[foreign + slot] = entry;
+            loader.ops.push_back('{ATTR_ROUTE, 16'(foreign + slot), entry});
+            entry = route_entry(7'd48, value & prefix_mask(48), 16'h0F00 + 16'(carriers), 6'(40 + carriers));
+            loader.route[foreign + 1 - slot] = entry;
+            loader.ops.push_back('{ATTR_ROUTE, 16'(foreign + 1 - slot), entry});
+            carriers++;
+          end
       set_register(0, 15, REG_DEFAULT_ROUTE, 64'h1_0021_0C21);
       send_ops(first, 0);
       wait_commands();
       for (int p = 0; p < PORTS; p++) begin
         keys = {};
         foreach (prefixes[i])
-          for (int k = 0; k < (i >= 5 ? 24 : 8); k++)
+          for (int k = 0; k < (i == 5 || i == 7 ? 32 : i >= 6 ? 12 : 8); k++)
             keys.push_back(prefixes[i] ^ 64'($urandom_range(65535)));
         keys.shuffle();
         keys_for_all(p, keys);

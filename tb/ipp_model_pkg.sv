@@ -496,6 +496,8 @@ package ipp_model_pkg;
           target = address[15:12];
           if (target > 4'd3 && target != 4'd15)
             return STATUS_BAD_ADDRESS;
+          if (address[11:8] != 4'd0)
+            return STATUS_BAD_ADDRESS;
           if (!(address[7:0] inside {REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE}))
             return STATUS_BAD_ADDRESS;
           for (int p = 0; p < NUM_PORTS; p++)

@@ -77,7 +77,7 @@ set bank_width [expr {[[[ord::get_db] findMaster fakeram7_64x256] getWidth] / do
 set west_x [grid [expr {$spine_x + 1.08}] 0.432]
 set east_x [expr {[grid [expr {$spine_x + $spine_width - 1.08 - $bank_width}] 0.432] - 0.432}]
 foreach name $banks index {0 1 2 3 4 5 6 7} {
-  set y [expr {2.16 + ($index % 4) * 60.48}]
+  set y [expr {2.16 + ($index % 4) * 49.68}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation MY
   } else {

@@ -35,9 +35,13 @@ proc grid {value step} {
   return [expr {round(ceil($value / $step - 1e-6)) * $step}]
 }
 
+# A shared channel takes the 538 signal pins of two facing buffer macros on
+# M4, which leave it upwards on M3 and M5. At 20 um it offers about 700
+# tracks of those layers after the router's derating, where 14 um overflowed.
+# The backs of two columns need no more than the halos.
 set column_x {}
 set x 2.16
-foreach gap {14 4 14 4} orient {MY R0 MY R0} {
+foreach gap {20 4 20 4} orient {MY R0 MY R0} {
   set x [grid $x 0.432]
   lappend column_x $x
   set x [expr {$x + 16.72 + $gap}]
@@ -56,10 +60,11 @@ foreach name $filters x $column_x orient $column_orient {
 }
 
 # Buffer halves in two rows, one lane a column, so that each lane's slice of the
-# beat passes both of its macros on the way north.
+# beat passes both of its macros on the way north. The macros block M1 to M4,
+# so nets that run east and west cross the rows only in the 12 um between them.
 foreach name $buffers index {0 1 2 3 4 5 6 7} {
   set column [expr {$index % 4}]
-  set y [expr {$index < 4 ? 84.24 : 170.64}]
+  set y [expr {$index < 4 ? 84.24 : 180.36}]
   place_macro -macro_name $name -location [list [lindex $column_x $column] $y] -orientation [lindex $column_orient $column]
 }
 
