@@ -126,10 +126,10 @@ if {$level eq "ipp_port"} {
       if {$other eq $inst} continue
       set facing [$other getBBox]
       if {abs([$facing yMin] - [$box yMin]) > $dbu} continue
-      if {$side eq "east" && [pin_side $other] eq "west" && [$facing xMin] >= [$box xMax] && [$facing xMin] - [$box xMax] < 20 * $dbu} {
+      if {$side eq "east" && [pin_side $other] eq "west" && [$facing xMin] >= [$box xMax] && [$facing xMin] - [$box xMax] <= 24 * $dbu} {
         incr partners
       }
-      if {$side eq "west" && [pin_side $other] eq "east" && [$facing xMax] <= [$box xMin] && [$box xMin] - [$facing xMax] < 20 * $dbu} {
+      if {$side eq "west" && [pin_side $other] eq "east" && [$facing xMax] <= [$box xMin] && [$box xMin] - [$facing xMax] <= 24 * $dbu} {
         incr partners
       }
     }

@@ -15,7 +15,7 @@ set pin_layers {M5}
 # PLACEMENT
 set clock_layers M5-M7
 set routing_layers M2-M7
-set place_density 0.80
+set place_density 0.60
 set utilization_range {40 80}
 
 # SCAN
