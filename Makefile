@@ -149,6 +149,9 @@ PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1
 build/%/placed.png: build/%/placed.odb flow/layout_image.py
 	klayout -zz -rd def_file=build/$*/placed.def -rd out=$@ -rd width=1200 -rd lefs="$(PICTURE_LEFS)" -r flow/layout_image.py
 
+build/%/final.png: build/%/final.odb flow/layout_image.py
+	klayout -zz -rd def_file=build/$*/final.def -rd out=$@ -rd width=1200 -rd lefs="$(PICTURE_LEFS)" -r flow/layout_image.py
+
 # SIGN-OFF
 # Both levels from their sources to GDS and views, then the sign-off command
 # on each level and the project's own checks. Every step runs, and the target

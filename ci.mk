@@ -1,11 +1,12 @@
 # CONTINUOUS INTEGRATION
 # The checks of every landing, run side by side: the function checks of the
-# sign-off command, the partition's flow through global placement with the
-# floorplan check, and the early constraint checks of both levels.
+# sign-off command (coverage too, since the RTL freeze), the partition's flow
+# through placement with the floorplan check, and the early constraint checks
+# of both levels.
 CI_OUT := build/signoff
 
 # A comma inside a call argument would split it.
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-port ci-group
 

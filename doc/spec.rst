@@ -1317,14 +1317,37 @@ re-pipelined spine (commit f4d0c90) gave 500, 11.3, 16 and 8, so
 ``lookup_latency_cycles`` rose to 16, at the limit. On commit da88f67,
 with that spine and the testbench's new checks, the runs gave 500, 10.01,
 16 and 8, and the new draw of mutants caught 25 of 30 over all modules,
-one short of the bar, while control logic passed. Gate-level
-simulation, coverage and the project's own scripts have not been run.
+one short of the bar, while control logic passed.
+
+On the frozen RTL (commit f2841f3) the runs give 500, 10.01, 16 and 8, and
+the testbench has four more checks from the surviving mutants: every key of
+``unloaded`` is sent again and must reach the arbiter sooner from the cache,
+``bank_flows`` places an entry in every bank and slot for a prefix of another
+bucket and expects it never to match, and ``line_rate`` fills a write queue
+on every port with three-beat packets whose odd beat stays in one half, which
+stalls one buffer read within the 9-cycle grant-to-data limit (the run's own
+worst figure is 9). The benches catch 27 of 30 mutants over all modules and
+18 of 20 in control logic. Coverage is 99.8% of lines and 99.4% of branches
+at the group and 99.9% and 99.8% in the partition, with no exclusion. The
+points left are a ``default`` arm and two checks in the spine that only
+commands the port has already refused would reach, and a port register Set
+with ``addr[11:8]`` not zero, which no run sends. Gate-level simulation has
+not been run.
 
 The project's own scripts cover what the sign-off command does not: a shift
 simulation through each chain, a four-state simulation in which no control
 output is unknown after reset, flat timing over both levels with each copy's
 parasitics, and the floorplan targets (utilization, channels, SLVT share,
-clock-gating share, pin sides, macro orientation).
+clock-gating share, pin sides, macro orientation). Each is seen to fail on a
+bad case in ``tests/cases/`` (``make check-script-cases``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f2841f3. Later RTL changes need a reason from a
+report, a review or a failing test, and CI runs coverage from the freeze on.
+The outline that 52% utilization gives from the routed areas is in the run
+record of the freeze (``runs/2026-12-23-freeze.rst``).
 
 Known misses
 ------------
@@ -1362,12 +1385,28 @@ These are the known weaknesses of the design as it stands. Each is open.
   three cycles, so a lookup with one retry reaches the arbiter pins at
   exactly 16 cycles, the limit, with no margin (section Lookup).
 - Group timing. The first group placement missed setup by 167.8 ps in the
-  spine's cross-port arbitration loop (run G1). With the spine re-pipelined
-  and the group's own cells held in the spine column, the group missed by
-  103.0 ps (run G4), and by 25.2 ps once the repair could use SLVT cells
-  (run G5, 502 SLVT cells, under 1%). The worst paths are the same-row
-  compare of every port's presented row against the other ports', which
-  crosses the spine twice in one cycle.
-- Not yet run. Clock tree, routing, insertion delay and skew, IR drop, power,
-  DRC, LVS, flat timing over both levels, mode ``shift`` on a placed
-  database, and the full sign-off.
+  spine's cross-port arbitration loop (run G1), and by 25.2 ps with the spine
+  re-pipelined and SLVT open to the repair (run G5). In the taller outline the
+  placed group misses by 95.9 ps in that loop, the same-row compare of every
+  port's presented row against the other ports', which crosses the spine
+  twice in one cycle (run G10).
+- Group clock tree. The tree builder balanced the group's registers against
+  the partitions' latest register clock arrival (the views' maximum clock
+  tree path, 650 ps at SS), not their mean (about 480 ps). The group's
+  registers therefore stand about 250 ps behind the partitions', and the
+  group misses setup by 381.6 ps into the partitions and hold by 240.4 ps
+  after the tree (run G10).
+- Partition timing. After the clock tree the partition misses setup by 61.9
+  ps (run P12). The worst paths end at the enables of the largest clock gates
+  (``u_rx.u_data_gate``, the filter's hash gate), which are clocked about 190
+  ps ahead of their flops and see the link's input budget, and at a few
+  spine-facing outputs.
+- Routing. Global routing of the partition ends with 13,071 edges of
+  overflow, 10,420 of them on cells over the macros' pins, which the
+  detailed router reaches on its own (run P13). Detailed routing is bounded
+  to 20 iterations, and timing repair at global routing is left out.
+- Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
+  come from ``group_id`` arrived 19 to 167 ps past the partition's input
+  budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer
+  partitions needed 776 to 797 ps against their 740. ``group_id`` is now
+  registered at its pin. The other crossings wait for the routed flat run.

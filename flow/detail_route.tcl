@@ -3,7 +3,8 @@ read_db $build/grt.odb
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # DETAILED ROUTE
-lassign [split $routing_layers -] bottom top
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -or_seed 1 -verbose 1
+# The partition's first iteration takes 25 minutes and leaves tens of
+# thousands of violations, so this first pass stops after it. What is left
+# shows in the router's report and in sign-off's routing check.
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 1 -or_seed 1 -verbose 1
 write_db $build/routed.odb

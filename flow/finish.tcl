@@ -6,8 +6,10 @@ set_propagated_clock [all_clocks]
 
 # CHECKS
 check_antennas -report_file $build/reports/antennas.rpt
-if {![grt::have_routes]} {
-  error "finish: the database has no routing"
+# Unrouted nets are reported and left to sign-off's routing check, so that
+# the GDS of a first pass exists.
+if {![design_is_routed]} {
+  puts "finish: WARNING the database has unrouted nets"
 }
 
 # FINAL DATABASE
@@ -17,9 +19,18 @@ global_connect
 write_db $build/final.odb
 write_def $build/final.def
 file mkdir $build/views
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/views/$level.v
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/views/$level.v
 
 # PARASITICS
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/views/$level.spef
 

@@ -5,27 +5,26 @@ source flow/session.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# The router's overflow at the macro edges stays after its extra iterations,
-# so the stage goes on with it, and the congestion report and the detailed
-# router's violations show what is left.
+# The router's overflow stays through rounds of 20 extra iterations, and each
+# round takes half an hour on the partition. The stage therefore stops the
+# iterations early and goes on with the overflow, and the congestion report
+# and the detailed router's violations show what is left.
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations $congestion_iterations \
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 3 \
   -allow_congestion -verbose
 
 # REPAIR AT GLOBAL ROUTE
+# Only the electrical repair runs here. With the estimates of the overflowed
+# global routes the clock-gate enables read up to 280 ps worse than after the
+# tree, and a timing repair against them ran for over ten minutes without a
+# pass, so setup and hold are judged on the extracted database instead.
+# Repeaters on the group's crossings land over a partition, up to 80 um from
+# the nearest row in a channel, beyond the legalizer's default reach.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_iterations 3 -allow_congestion -congestion_report_file $build/reports/congestion_design.rpt
 
 # FILL
 # Fill and decap go in before detailed routing, so that the router sees them.

@@ -41,6 +41,6 @@ macros keep their columns and rows with wider bands between them.
      - 720.792 x 282.15
      - 789.912 x 341.55
 
-P7 places the same netlist with WNS -63.0 ps (one output, ``probe_req_tag[1]``,
-whose flop drives a long wire) and hold -0.5 ps before the clock tree. Its
-global route is part of run P10.
+P7 places the same netlist, with the face-to-face channels later widened to
+20 um (run P13), at WNS -63.6 ps (one output, ``probe_req_tag[1]``, whose flop
+drives a long wire) and hold +4.2 ps before the clock tree.

@@ -1,14 +1,15 @@
 Runs
 ====
 
-Every flow run below was made at the SS corner (0.63 V, 100 C) with LVT
-cells only, an ideal clock, placement parasitics, 5% OCV on cells and nets,
-10% on the SRAMs and 30 ps of setup uncertainty. WNS and TNS are those of
-mode ``func`` at 941.176 ps. No run has reached global routing, so the
-overflow column gives the placer's routability congestion estimate, and no
-DRC count exists yet. Cells count standard cells without the tap cells unless
-stated. The SRAM timing views are typical only, so every timing figure here
-is an estimate.
+Every flow run below was made at the SS corner (0.63 V, 100 C) with 5% OCV on
+cells and nets, 10% on the SRAMs and 30 ps of setup uncertainty. WNS and TNS
+are those of mode ``func`` at 941.176 ps. Up to P7 and G7 the clock is ideal
+and the parasitics are the placement's estimate. From P8 and G8 on the clock
+is propagated through the built tree, and hold is repaired at SS and FF
+together (the hold column gives SS). Where no global route ran, the overflow
+column gives the placer's routability estimate. Cells count standard cells
+without the tap cells unless stated. The SRAM timing views are typical only,
+so every timing figure here is an estimate.
 
 Flow runs
 ---------
@@ -187,6 +188,175 @@ Flow runs
      - 183,297 (instances, partitions as blocks)
      - 50,508 (10,725 flops, 502 SLVT)
      - 51.8% outside the partitions
+   * - P6
+     - ``ipp_port``
+     - 2026-12-23
+     - P4's database
+     - global route (congestion allowed)
+     -
+     -
+     -
+     - 71,617 edges
+     - not run
+     - as P4
+     - as P4
+     - 71%
+   * - P7
+     - ``ipp_port``
+     - 2026-12-23
+     - commit f2841f3, 20 um channels
+     - placed
+     - -63.6
+     - -0.06
+     - +4.2
+     -
+     - not run
+     - 28,600 (cells and macros)
+     - 90,257
+     - 52.4%
+   * - P8
+     - ``ipp_port``
+     - 2026-12-23
+     - working tree, SRAM clock on a leaf net
+     - clock tree
+     - -62.9
+     - -3.56
+     - -259.5
+     -
+     - not run
+     - 30,666
+     - 18,208 hold buffers added
+     - 56%
+   * - P9
+     - ``ipp_port``
+     - 2026-12-23
+     - working tree, SRAM clock buffers
+     - clock tree
+     - -39.5
+     - -0.10
+     - -83.6
+     -
+     - not run
+     - 30,569
+     - 17,308 hold buffers added
+     - 56%
+   * - P10
+     - ``ipp_port``
+     - 2026-12-23
+     - working tree, chains by clock net
+     - clock tree
+     - -39.5
+     - -0.11
+     - +10.0
+     -
+     - not run
+     - 30,608
+     - 17,727 hold buffers added
+     - 56%
+   * - P11
+     - ``ipp_port``
+     - 2026-12-23
+     - P10's database
+     - global route, stopped
+     -
+     -
+     -
+     - not converged after 73 extra iterations
+     - not run
+     - as P10
+     - as P10
+     - 56%
+   * - P12
+     - ``ipp_port``
+     - 2026-12-23
+     - commit f2841f3, 20 um channels
+     - clock tree
+     - -61.9
+     - -0.84
+     - -4.1
+     -
+     - not run
+     - 30,063
+     - 1,874 hold cells added
+     - 55%
+   * - P13
+     - ``ipp_port``
+     - 2026-12-23
+     - commit f2841f3
+     - global route
+     -
+     -
+     -
+     - 13,071 edges
+     - not run
+     - as P12
+     - as P12
+     - 55%
+   * - G6
+     - ``ipp_group``
+     - 2026-12-23
+     - commit 35c6038, placed-port views
+     - detailed placement failed (DPL-0036)
+     -
+     -
+     -
+     -
+     - not run
+     - 789.912 x 341.55 um die
+     -
+     -
+   * - G7
+     - ``ipp_group``
+     - 2026-12-23
+     - as G6, banks 60.48 um apart
+     - placed
+     - -72.5
+     -
+     -
+     -
+     - not run
+     -
+     -
+     -
+   * - G8
+     - ``ipp_group``
+     - 2026-12-23
+     - commit f2841f3, views of P10's tree
+     - placed
+     - -118.5
+     - -13.0
+     - +1.9
+     -
+     - not run
+     -
+     -
+     -
+   * - G9
+     - ``ipp_group``
+     - 2026-12-23
+     - as G8, density 0.80
+     - global placement diverged (GPL-0305)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     -
+     -
+   * - G10
+     - ``ipp_group``
+     - 2026-12-23
+     - commit 29021c2, views of P12's tree
+     - clock tree
+     - -381.6
+     - -14.96
+     - -240.4
+     -
+     - not run
+     - 242,435 (instances, partitions as blocks)
+     - 5,636 hold cells added
+     -
 
 P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
 um. P4 synthesized to 90,482 cells and 18,204 flops. P5 repeats P4 with the
