@@ -23,6 +23,9 @@ that names its fault.
      - pass on the eight chains of 2,275 and 2,276 flops
      - ``scan_chains_crossed.tcl``: ``FAIL chain 1: scan_out is 1 at cycle
        2283, expected 0 for 2275 flops``
+   * - Scan shift, ``ipp_group`` (Icarus, gate level, both netlists)
+     - pass on all 40 chains, 1,341 to 2,276 flops, 83,545 in all
+     - the partition's case above
    * - Targets, SLVT share
      - 0% in ``ipp_port``, 1% in ``ipp_group``
      - ``cells_slvt.tcl``: ``FAIL SLVT 100.00% of 53170 cells (53170),
@@ -46,6 +49,6 @@ flow and the RTL. A constant net that scan stitching left with the name
 levels shifted X. ``spine_config`` assigned an enumerated state from a
 conditional expression, which Icarus refuses.
 
-Not run in this pass: the scan shift of ``ipp_group`` on its routed
-database (8.5 minutes and 3.2 GB on the placed one, where chain 0 was the
-only failure before the fix), and every check on the routed databases.
+Not run in this pass: every check on the routed databases. The group's
+floorplan check fails its utilization (43.3% of the core outside the
+partitions, against 45 to 75%), which is listed in the open items.

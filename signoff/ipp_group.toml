@@ -1,5 +1,8 @@
 include = ["signoff/ipp_group.limits.toml", "signoff/ipp_group.power.toml"]
 design = "designs/ipp_group.json"
+# The partition holds about 100,000 cells and the group four of them, so
+# every tool gets a longer time-out.
+patience = 4
 
 [files]
 synth = "build/ipp_group/synth.v"

@@ -1,5 +1,8 @@
 include = ["signoff/ipp_port.limits.toml", "signoff/ipp_port.power.toml"]
 design = "designs/ipp_port.json"
+# The partition holds about 100,000 cells and the group four of them, so
+# every tool gets a longer time-out.
+patience = 3
 
 [files]
 synth = "build/ipp_port/synth.v"
