@@ -1403,8 +1403,12 @@ These are the known weaknesses of the design as it stands. Each is open.
   spine-facing outputs.
 - Routing. Global routing of the partition ends with 13,071 edges of
   overflow, 10,420 of them on cells over the macros' pins, which the
-  detailed router reaches on its own (run P13). Detailed routing is bounded
-  to 20 iterations, and timing repair at global routing is left out.
+  detailed router reaches on its own (run P13). Its first detailed-routing
+  iteration left 90,177 violations, and the pass ended before the second
+  finished (run P14). Timing repair at global routing is left out. The
+  group's global routing overflows by 9,139 edges, most on M6 where the
+  outer partitions' configuration and grant buses cross the inner strips
+  (run G11). Neither level has a GDS, routed views or a full sign-off run.
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer

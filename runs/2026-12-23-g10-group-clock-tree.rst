@@ -57,3 +57,22 @@ Unchecked: the fix is to balance the group's registers against the
 partitions' mean register arrival, either from a view that gives it or by
 building the tree without insertion delay and adding the difference by hand.
 Neither was run in this pass, and the group was routed with this tree.
+
+Global routing (G11). The group's global route on G10's tree ended with
+9,139 edges of overflow, 8,662 of them on M6 over the two inner partitions
+between 200 and 300 um from the south edge. That is where the outer
+partitions' configuration and grant buses cross the inner strips: their pins
+stand between 182 and 338 um on the partition's spine-facing edge, and the
+horizontal crossings have M6 alone, since M8 carries the supply mesh. The
+probe buses, whose pins spread over 2 to 161 um, left no overflow. Spreading
+the configuration pins over the lower half of the edge, or moving the mesh's
+first horizontal layer, is the next step. With the global routes' estimates
+the group read -445.5 ps of setup and -274.5 ps of hold. The group's
+detailed routing was started and stopped unfinished in this pass, to leave
+the machine's memory to the partition's router.
+
+.. code-block:: text
+
+   M6             2848038        535404           18.80%            5 /  0 / 8662
+   M7             4970286        358820            7.22%            2 /  1 / 372
+   Total         12193046       2790273           22.88%            11 /  4 / 9139

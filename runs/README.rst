@@ -357,6 +357,32 @@ Flow runs
      - 242,435 (instances, partitions as blocks)
      - 5,636 hold cells added
      -
+   * - P14
+     - ``ipp_port``
+     - 2026-12-23
+     - commit fe8cc86, P13's database
+     - detailed route, stopped in its second iteration
+     -
+     -
+     -
+     - 13,071 edges at global route
+     - 90,177 after iteration 0
+     - as P12
+     - as P12
+     - 55.5%
+   * - G11
+     - ``ipp_group``
+     - 2026-12-23
+     - commit fe8cc86, G10's tree
+     - global route
+     - -445.5
+     - -85.2
+     - -274.5
+     - 9,139 edges (8,662 on M6)
+     - not run
+     - 242,472 (instances, partitions as blocks)
+     -
+     -
 
 P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
 um. P4 synthesized to 90,482 cells and 18,204 flops. P5 repeats P4 with the

@@ -11,67 +11,73 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 
 ![ipp_port placed](runs/ipp_port_placed.png)
 
-The design is not signed off. This revision carries the full RTL, its
-testbench and both levels through placement. The table below gives the
-state of each target.
+The design is not signed off. This revision carries the first pass of both
+levels towards GDS, with the RTL frozen at commit f2841f3. The partition has
+reached detailed routing and the group global routing; neither has a GDS or a
+full sign-off run yet. The table below gives the state of each target.
 
 ## Targets
 
-Placement figures are at SS (0.63 V, 100 C) with 5% OCV, an ideal clock and
-placement parasitics, from the flow runs named in `runs/`. The SRAM views are
-typical only, so every timing figure is an estimate. Function figures come
-from `signoff run --only lock,design,bench` on commit da88f67.
+Timing figures are at SS (0.63 V, 100 C) with 5% OCV, from the flow runs
+named in `runs/`. The SRAM views are typical only, so every timing figure is
+an estimate. Function figures come from `signoff run --only
+lock,design,bench` on the frozen RTL.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS +3.8 ps, TNS 0, placed | P4 |
-| Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -25.2 ps, TNS -1.13 ns, placed | G5 |
-| Hold, 8 ps uncertainty | -10.1 ps in `ipp_port`, -9.8 ps in `ipp_group`, before hold repair, SS only | P4, G5 |
-| `lookups_per_kcycle` at least 500 | 500 | commit da88f67 |
-| `retry_probe_pct` at least 5 | 10.01 | commit da88f67 |
-| `lookup_latency_cycles` at most 16 | 16, with no margin (15 before the spine's retry took its 3-cycle budget, commit 4a2f09d) | commit da88f67 |
-| `grant_to_data_cycles` at most 9 | 8 | commit da88f67 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -61.9 ps, TNS -0.84 ns after the clock tree | P12 |
+| Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -381.6 ps after the clock tree, into the partitions | G10 |
+| Hold, 8 ps uncertainty, SS and FF | -4.1 ps at SS in `ipp_port` after its repair; -240.4 ps in `ipp_group` | P12, G10 |
+| `lookups_per_kcycle` at least 500 | 500 | commit f2841f3 |
+| `retry_probe_pct` at least 5 | 10.01 | commit f2841f3 |
+| `lookup_latency_cycles` at most 16 | 16, with no margin | commit f2841f3 |
+| `grant_to_data_cycles` at most 9 | 8 | commit f2841f3 |
+| Mutants, at least 85% | 27 of 30 over all modules, 18 of 20 in control logic | commit f2841f3 |
+| Coverage of lines and branches, 90% | 99.8% and 99.4% (`ipp_group`), 99.9% and 99.8% (`ipp_port`) | commit f2841f3 |
 | Cells, estimate 25,000 per port | 90,482 (18,204 flops) from synthesis | P4 |
-| Cells, estimate 17,000 for the spine | 45,015 (9,411 flops) from synthesis, with the boundary flops, and 46,322 (10,725 flops) with the re-pipelined spine | G1, G4 |
-| Cells, estimate 117,000 in all | 406,943, about 3.5 times the estimate | P4, G1 |
-| Sign-off size limit of `ipp_port`, 75,000 logic cells | exceeded, about 83,100 without the 7,367 buffers | P4 |
-| 64 SRAM macros | 64 (14 per port, 8 in the spine) | P4, G1 |
-| Starting utilization 52% | 71% in `ipp_port` | P4 |
-| Outline about 2.3:1 | 720.792 x 282.15 um, 2.55:1 | G5 |
-| SLVT at most 28% of cells | 0% in `ipp_port`, under 1% in the group's own cells (502 SLVT) | P4, G5 |
-| Static IR drop, 0.5% in the partition and 2.5% at the top | not yet run | |
-| Routing, GDS, DRC and LVS | not yet run | |
-| Sign-off (`SIGNOFF PASS` at every level) | not run in full | |
+| Cells, estimate 117,000 in all | about 407,000, 3.5 times the estimate | P4, G1 |
+| Sign-off size limit of `ipp_port`, 75,000 logic cells | exceeded, about 83,100 | P4 |
+| 64 SRAM macros | 64 (14 per port, 8 in the spine) | P12, G10 |
+| Starting utilization 52% | 52.4% placed, 55% after the clock tree and hold repair | P7, P12 |
+| Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
+| Channels at most 10 um | 9.936 um | G10 |
+| SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
+| Global routing without overflow | 13,071 edges in `ipp_port`, most on the macros' pin cells; 9,139 in `ipp_group`, on M6 over the inner partitions | P13, G11 |
+| Detailed routing without violations | 90,177 violations in `ipp_port` after the first iteration; not run in `ipp_group` | P14 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | not run; feed points generated | |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | not run | |
 
 ## What is closed and what is open
 
 Closed:
 
-- The full RTL of both levels, with all twelve testbench runs passing and
-  the four throughput and latency goals met (commit da88f67).
-- The port partition placed at 941.176 ps with a positive slack (P4), and
-  the early sign-off checks of both levels.
+- The full RTL of both levels, frozen at commit f2841f3, with all twelve
+  testbench runs passing, the four throughput and latency goals met, the
+  mutant bars met and coverage above 90%.
+- The outline sized for the starting utilization of 52% at 2.31:1 (run P6
+  and the specification, section Outline in use).
+- The flow's stages from synthesis to GDS and views, the project's checks
+  (scan shift, four-state reset, targets, floorplan, flat timing), each seen
+  to refuse its bad case, and the IR feed points of both levels. The scan
+  shift passes through all 40 chains and the four-state run at both levels.
 
-Open:
+Open, each in `signoff/pending` with its figure:
 
-- The group's timing. The first placement missed by 167.8 ps in the
-  spine's cross-port arbitration loop (G1). With the spine re-pipelined, its
-  cells held in the spine column and SLVT open to the repair it misses by
-  25.2 ps (G5), still in that loop, the same-row compare of every port's
-  presented row against the others.
-- The lookup latency with one retry is exactly at its limit of 16 cycles
-  with the re-pipelined spine.
-- Size and outline. The port exceeds its sign-off size limit and stands at
-  71% utilization in a strip widened to 144.288 um, so the group is 2.55:1.
-- Gaps on `sw` when the arbiter reorders odd-length packets across VLs,
-  seen in unit simulation only, with grant to data up to 10 cycles at the
-  port pins.
-- Mutants. The first draw passed (26 of 30 over all modules, 15 of 20 in
-  control logic, commit 4a2f09d). The re-pipelined spine changed the draw,
-  and on commit da88f67 the benches catch 25 of 30 against a bar of 26,
-  while control logic passes. Nine survivors wait for tests of their own.
-- Clock tree, routing, hold repair, IR drop, flat timing, DRC, LVS, the
-  hand-off views and the full sign-off.
+- Timing. The partition misses by 61.9 ps after its clock tree, on the
+  enables of its largest clock gates and on a few spine-facing outputs. The
+  group's tree balanced its own registers against the partitions' latest
+  clock arrival (650 ps) instead of their mean, and the group misses setup
+  and hold by hundreds of picoseconds at the partition pins (run G10).
+- Routing. Global routing of the partition ends with overflow, most of it
+  on the cells at the macros' pins, and its first detailed-routing iteration
+  left 90,177 violations. The group's global routing overflows on M6 where
+  the outer partitions' configuration and grant buses cross the inner
+  strips. No GDS, views of the routed partition, IR, DRC, LVS, flat timing
+  on extracted parasitics or full sign-off run exists yet.
+- The group's own cells fill only 43% of its core outside the partitions.
+- The spine's cross-port arbitration loop, the lookup latency at exactly its
+  limit, the port's size, egress gaps under cross-VL reordering, and the
+  five mutant survivors without a pin effect.
 
 The specification, section Known misses, gives each of these with its
 figures.
@@ -84,28 +90,33 @@ figures.
 | `sim/` | Simulation models of the SRAM macros (a write replaces the word) and of the clock-gate cell |
 | `tb/` | Reference model (`ipp_model_pkg`) and the self-checking testbench of `ipp_group` |
 | `constraints/` | SDC per level and mode, in ps |
-| `flow/` | Synthesis settings and the floorplan, power-grid, scan and placement stages |
-| `scripts/` | Project checks (floorplan and scan targets) |
-| `signoff/`, `designs/` | Sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
+| `flow/` | Synthesis settings and the floorplan, power-grid, scan, placement, clock-tree, routing and finishing stages, the views and the GDS |
+| `scripts/` | Project checks (floorplan, targets, scan shift, four-state reset, flat timing) and the IR feed points |
+| `signoff/`, `designs/` | Sign-off configurations, the specification's limits, the generated feed points and the list of open items (`signoff/pending`) |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | Inputs that the project's checks must refuse |
 
 ## Tools
 
-The flow needs OpenROAD, Yosys with `read_slang`, OpenROAD-flow-scripts with
-its ASAP7 platform (`FLOW_HOME`), Verilator 5, KLayout and the machine's
-`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from
-`signoff run` counts as signed off.
+The flow needs OpenROAD and OpenSTA, Yosys with `read_slang`,
+OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), Verilator 5,
+Icarus Verilog, KLayout with its Python module and the machine's `signoff`
+command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff
+run` counts as signed off.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench and mutant checks, `ipp_port` through placement with the floorplan check, early constraint checks of both levels |
-| `make place-port` | Synthesis, floorplan, power grid, scan and placement of `ipp_port` |
-| `make abstract-port` | LEF and one Liberty view per corner of the placed partition |
-| `make place-group` | The same for `ipp_group`, with the partition's abstract |
+| `make ci` | The test command: lock, design, bench, coverage and mutant checks, `ipp_port` through placement with the floorplan check, early constraint checks of both levels |
+| `make place-port`, `cts-port`, `route-port`, `gds-port` | `ipp_port` through placement, clock tree, routing (with fill, netlist and SPEF) and GDS |
+| `make abstract-port` | LEF and one Liberty view per corner of the routed partition, each corner in a session of its own |
+| `make place-group` ... `gds-group` | The same for `ipp_group`, with the partition's views |
+| `make signoff` | Both levels to GDS and views, `signoff run` on each level, flat timing and the project's checks |
+| `make flat-timing` | Flat timing over both levels at SS and FF, with each partition copy's SPEF, against the port budgets |
+| `make scan-shift-port`, `scan-shift-group`, `four-state`, `check-targets-port`, `check-targets-group`, `check-script-cases` | The project's own checks, and the bad cases that each must refuse |
+| `make power-sources` | The IR feed points of both levels from the group's power grid |
 
 `build/` holds every result. Each stage is redone when the content of its
 inputs changes.
