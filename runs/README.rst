@@ -446,6 +446,21 @@ Sign-off runs
      - placed database of G4
      - ``signoff run signoff/ipp_group.toml --early``
      - lock, placement, exceptions, constrained and sdc PASS
+   * - function
+     - commit f2841f3 (RTL freeze)
+     - ``signoff run signoff/ipp_group.toml --only lock,design,bench``
+     - lock PASS, design PASS (14 of 14), bench PASS (15 of 15 items), 77 s
+       of simulation on a loaded machine; 500, 10.01, 16 and 8
+   * - coverage
+     - commit f2841f3
+     - ``signoff run signoff/ipp_group.toml --only coverage``
+     - PASS (3 of 3 items), lines 99.8%, branches 99.4%, no exclusion, 100 s
+   * - mutants
+     - working tree of commit f2841f3's RTL with the new bench
+     - ``signoff run signoff/ipp_group.toml --only mutants``
+     - 27 of 30 caught over all modules, 18 of 20 in control logic, both
+       bars met; five survivors without a pin effect, listed in the open
+       items
 
 .. list-table:: Figures of the function run against the specification's goals
    :header-rows: 1
@@ -479,6 +494,18 @@ Records
   the spine's cross-port paths.
 - ``2026-12-22-function-and-mutants.rst``: the twelve testbench runs and the
   mutant survivors.
+- ``2026-12-23-p6-outline.rst``: the 71% strip overflows global routing, and
+  the outline is sized for 52%.
+- ``2026-12-23-p8-clock-tree.rst``: the partition's clock tree, the SRAM
+  clocks and the hold repair (P8 to P12).
+- ``2026-12-23-p13-routing.rst``: the partition's global and detailed
+  routing (P11, P13, P14).
+- ``2026-12-23-g10-group-clock-tree.rst``: the group in the taller outline,
+  its clock tree and its global routing (G6 to G11).
+- ``2026-12-23-project-checks.rst``: the project's own checks and the bad
+  cases they refuse.
+- ``2026-12-23-freeze.rst``: the RTL freeze and the outline at 52% from the
+  routed areas.
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
-``ipp_port_placed.png`` and ``ipp_group_placed.png``.
+``ipp_port_placed.png`` (run P7) and ``ipp_group_placed.png`` (run G10).
