@@ -3,7 +3,10 @@
   "files": [
     "rtl/ipp_port.v",
     "rtl/port_*.v",
-    "rtl/sram_*.v",
+    "rtl/sram_256x128.v",
+    "rtl/sram_256x32.v",
+    "rtl/sram_256x64.v",
+    "rtl/sram_32x46.v",
     "rtl/clock_gate.v"
   ],
   "inc": [],
@@ -25,6 +28,7 @@
       "rtl/ipp_group.v",
       "rtl/ipp_spine.v",
       "rtl/spine_*.v",
+      "rtl/sram_64x256.v",
       "tb/ipp_model_pkg.sv",
       "tb/ipp_group_tb.sv"
     ],

@@ -25,7 +25,10 @@ foreach corner_name $corners {
   foreach macro $macros {
     read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
   }
+  # The clock-tree stage reads the copies of the partitions' views that put
+  # the clock tree path at the mean register latency (flow/abstract.tcl).
+  set view_suffix [expr {[info exists ::block_view_suffix] ? $::block_view_suffix : ""}]
   foreach block $blocks {
-    read_liberty {*}$corner_option build/$block/views/${block}_$corner_name.lib
+    read_liberty {*}$corner_option build/$block/views/${block}_$corner_name$view_suffix.lib
   }
 }

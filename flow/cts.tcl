@@ -1,3 +1,5 @@
+# A partition's clock pin is balanced at its mean register latency.
+set block_view_suffix _cts
 source flow/common.tcl
 read_db $build/placed.odb
 source flow/session.tcl

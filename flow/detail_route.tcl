@@ -3,8 +3,20 @@ read_db $build/grt.odb
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # DETAILED ROUTE
-# The partition's first iteration takes 25 minutes and leaves tens of
-# thousands of violations, so this first pass stops after it. What is left
-# shows in the router's report and in sign-off's routing check.
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 1 -or_seed 1 -verbose 1
+# Databases written before fill moved behind this stage still hold fillers.
+remove_fillers
+
+# The partition's first iteration took 50 minutes on six threads and left
+# 90,177 violations (run P14), so the router gets twelve threads, pinned here
+# since its result depends on the count, and a fixed number of iterations.
+# The violations left show in the router's report of each iteration and in
+# sign-off's routing check.
+set_thread_count 12
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 3 -or_seed 1 -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 write_db $build/routed.odb

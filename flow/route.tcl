@@ -27,8 +27,8 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_iterations 3 -allow_congestion -congestion_report_file $build/reports/congestion_design.rpt
 
 # FILL
-# Fill and decap go in before detailed routing, so that the router sees them.
-filler_placement $fill_cells
+# Fill and decap go in after detailed routing, as in the stock flow: their
+# 160,000 instances only slowed the partition's router.
 global_connect
 check_placement -verbose
 write_db $build/grt.odb

@@ -12,5 +12,11 @@ set_false_path -setup -from [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $routing_layers -clock $clock_layers
-set_global_routing_layer_adjustment $routing_layers 0.25
+# A level may derate its layers apart; the default is the platform's 0.25.
+if {![info exists layer_adjustments]} {
+  set layer_adjustments [list $routing_layers 0.25]
+}
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]

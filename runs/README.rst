@@ -370,6 +370,19 @@ Flow runs
      - as P12
      - as P12
      - 55.5%
+   * - P15
+     - ``ipp_port``
+     - 2026-12-23
+     - RTL of f2841f3, flow of this pass, P13's database
+     - detailed route (iterations 0 to 3), finish, GDS
+     - -32.8 (finish); -287.8 at sign-off
+     - -0.18 (finish)
+     - -76.8 (finish, SS); -146.2 at FF at sign-off
+     - 13,071 edges at global route
+     - 14,825 router markers; 3,816 shorts at sign-off
+     - 30,224 (55%)
+     - 103,080 without fill and taps
+     - 55%
    * - G11
      - ``ipp_group``
      - 2026-12-23
@@ -462,6 +475,15 @@ Sign-off runs
        bars met; five survivors without a pin effect, listed in the open
        items
 
+   * - full, port
+     - P15 (RTL f2841f3)
+     - ``signoff run signoff/ipp_port.toml -j 6``
+     - SIGNOFF FAIL, 15 checks passed, size open; failed design and
+       structure (both fixed after, see the record), routing, lvs, drc, ir
+       (1.92%), slack (-287.8 ps setup at SS, -146.2 ps hold at FF),
+       clocks, electrical, rtl, mutants (23 of 30 at this level), record;
+       38 minutes; ``excerpts/p15_port_signoff.txt``
+
 .. list-table:: Figures of the function run against the specification's goals
    :header-rows: 1
 
@@ -506,6 +528,9 @@ Records
   cases they refuse.
 - ``2026-12-23-freeze.rst``: the RTL freeze and the outline at 52% from the
   routed areas.
+- ``2026-12-23-p15-routed-partition.rst``: the partition routed, finished and
+  signed off in full, and where its routing violations lie.
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
-``ipp_port_placed.png`` (run P7) and ``ipp_group_placed.png`` (run G10).
+``ipp_port_placed.png`` (run P7), ``ipp_group_placed.png`` (run G10) and
+``ipp_port_routed.png`` (run P15, routed and filled).

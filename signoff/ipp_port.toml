@@ -95,3 +95,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# UNREAD INPUTS
+# The spine answers a configuration Set whose address bits 11:8 are not zero
+# with status 2 and never forwards it (interface specification, register
+# map), so the partition decodes cfg_wr_addr without those bits. The
+# structure check of run P15 found bit 11 unread in the final netlist; why
+# bits 10:8 are not reported too has not been looked into.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wr_addr[11]"]
+reason = "the spine forwards only configuration writes with address bits 11:8 at zero, so the partition does not decode them"
