@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
     } else {
       lappend macros $inst
     }
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    # Fill and decap, which a routed database holds, are not utilization.
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
@@ -346,7 +347,9 @@ foreach inst [$block getInsts] {
 proc next_link {net chain} {
   set targets {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  # Hold repair after the tree strings up to a few dozen delay cells
+  # into a link, so the search goes 64 cells deep.
+  for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
     set following {}
     foreach current $nets {
       foreach bterm [$current getBTerms] {
