@@ -1392,25 +1392,30 @@ These are the known weaknesses of the design as it stands. Each is open.
   twice in one cycle (run G10).
 - Group clock tree. The tree builder balanced the group's registers against
   the partitions' latest register clock arrival (the views' maximum clock
-  tree path, 650 ps at SS), not their mean (about 480 ps). The group's
-  registers therefore stand about 250 ps behind the partitions', and the
-  group misses setup by 381.6 ps into the partitions and hold by 240.4 ps
-  after the tree (run G10).
-- Partition timing. After the clock tree the partition misses setup by 61.9
-  ps (run P12). The worst paths end at the enables of the largest clock gates
-  (``u_rx.u_data_gate``, the filter's hash gate), which are clocked about 190
-  ps ahead of their flops and see the link's input budget, and at a few
-  spine-facing outputs.
-- Routing. Global routing of the partition ends with 13,071 edges of
-  overflow, 10,420 of them on cells over the macros' pins, which the
-  detailed router reaches on its own (run P13). Its first detailed-routing
-  iteration left 90,177 violations, and the pass ended before the second
-  finished (run P14). Timing repair at global routing is left out. The
-  group's global routing overflows by 9,139 edges, most on M6 where the
-  outer partitions' configuration and grant buses cross the inner strips
-  (run G11). Neither level has a GDS, routed views or a full sign-off run.
+  tree path, 650 ps at SS) and left them about 250 ps behind (run G10). The
+  group's clock-tree stage now reads a copy of the views whose clock tree
+  paths hold the partition's mean register latency (482.6 ps at SS). The
+  group's registers still stand about 150 ps behind the partitions' mean,
+  and the group misses setup by 208.4 ps and hold by 132.3 ps after its
+  tree (run G13).
+- Partition timing. At sign-off the routed partition misses setup by 287.8
+  ps at SS, into the enable of a key-store clock gate, and hold by 146.2 ps
+  at FF, into the result RAM's write data (run P15), on a database whose
+  routing still has shorts. Its own flow report of the same database reads
+  -32.8 ps and -76.8 ps at SS. No timing ECO on the routed database exists
+  yet.
+- Routing. Four iterations of the partition's detailed router leave 14,825
+  violations, 10,611 of them between the filter row and the first row of
+  buffer macros (x 40 to 120 um, y 60 to 80 um), where cells stand at about
+  66% and only M2 and M4 run east and west between the macros (run P15).
+  The group routes with 259 violations left (run G13), after its global
+  routing overflow fell from 9,139 to 2,492 edges once M6 and M7 were no
+  longer derated.
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer
   partitions needed 776 to 797 ps against their 740. ``group_id`` is now
-  registered at its pin. The other crossings wait for the routed flat run.
+  registered at its pin. Over the routed netlists with extracted parasitics
+  of every copy (run F1) 5,102 of 7,036 budgeted partition pins miss their
+  budgets at SS and 4,598 at FF, the worst by 161.1 ps on the hold side of
+  ``u_port3``'s probe request outputs.

@@ -396,6 +396,32 @@ Flow runs
      - 242,472 (instances, partitions as blocks)
      -
      -
+   * - G12
+     - ``ipp_group``
+     - 2026-12-23
+     - flow of 61b8f10, views of P12's database
+     - stopped in the clock tree's repair (memory)
+     - -265.2 before repair
+     -
+     -
+     -
+     - not run
+     -
+     -
+     -
+   * - G13
+     - ``ipp_group``
+     - 2026-12-23
+     - RTL f2841f3, flow of 61b8f10, views of P15
+     - placed, tree, global and detailed route (iterations 0 to 3), finish, GDS
+     - -79.2 placed; -208.4 tree; -149.9 finish
+     - -0.55 (finish)
+     - -132.3 tree; -128.0 finish (SS)
+     - 2,492 edges (M6 2,425)
+     - 259 router markers
+     - as G10
+     -
+     -
 
 P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
 um. P4 synthesized to 90,482 cells and 18,204 flops. P5 repeats P4 with the
@@ -484,6 +510,20 @@ Sign-off runs
        clocks, electrical, rtl, mutants (23 of 30 at this level), record;
        38 minutes; ``excerpts/p15_port_signoff.txt``
 
+   * - full, group
+     - G13 (RTL f2841f3, views of P15)
+     - ``signoff run signoff/ipp_group.toml -j 10``
+     - SIGNOFF FAIL, 20 checks passed (mutants and goals among them);
+       failed rtl, routing, ir (12.2% VDD, 16.3% VSS), drc, lvs (16
+       shorts), slack (-235.5 ps setup at SS), clocks, electrical, levels,
+       record; ``excerpts/g13_group_signoff.txt``
+   * - flat, F1
+     - final netlists and SPEF of P15 and G13
+     - ``make flat-timing``
+     - fail at SS (setup -287.75 ps, hold -101.6 ps, 5,102 of 7,036 budget
+       pins missed) and FF (hold -146.2 ps, 4,598 missed);
+       ``excerpts/f1_flat_timing.txt``
+
 .. list-table:: Figures of the function run against the specification's goals
    :header-rows: 1
 
@@ -530,7 +570,11 @@ Records
   routed areas.
 - ``2026-12-23-p15-routed-partition.rst``: the partition routed, finished and
   signed off in full, and where its routing violations lie.
+- ``2026-12-23-g13-group-routed.rst``: the group's tree aimed at the
+  partitions' mean latency, its upper layers, routing and sign-off (G12,
+  G13), and flat timing over the routed levels (F1).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P7), ``ipp_group_placed.png`` (run G10) and
-``ipp_port_routed.png`` (run P15, routed and filled).
+``ipp_port_routed.png`` (run P15, routed and filled) and
+``ipp_group_routed.png`` (run G13).

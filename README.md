@@ -9,12 +9,15 @@ packet (new DLID, SLID, VL, hop limit and VCRC) north to the switch core. One
 port partition, `ipp_port`, is hardened once and placed four times around a
 spine that holds the route table and the configuration engine (`ipp_group`).
 
-![ipp_port placed](runs/ipp_port_placed.png)
+![ipp_port routed](runs/ipp_port_routed.png)
 
 The design is not signed off. This revision carries the first pass of both
-levels towards GDS, with the RTL frozen at commit f2841f3. The partition has
-reached detailed routing and the group global routing; neither has a GDS or a
-full sign-off run yet. The table below gives the state of each target.
+levels to GDS, with the RTL frozen at commit f2841f3: the partition is routed
+with 14,825 violations left in one congested band (run P15), the group with
+259 (run G13), and each level has a GDS and a full sign-off run, both with
+`SIGNOFF FAIL`. Flat timing over all four partition copies with extracted
+parasitics has run and fails (run F1). The table below gives the state of
+each target.
 
 ## Targets
 
@@ -25,9 +28,9 @@ lock,design,bench` on the frozen RTL.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -61.9 ps, TNS -0.84 ns after the clock tree | P12 |
-| Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -381.6 ps after the clock tree, into the partitions | G10 |
-| Hold, 8 ps uncertainty, SS and FF | -4.1 ps at SS in `ipp_port` after its repair; -240.4 ps in `ipp_group` | P12, G10 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -287.8 ps at sign-off on the routed, extracted partition (-32.8 ps in the flow's own report of the same database) | P15 |
+| Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | -146.2 ps at FF in `ipp_port` at sign-off; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P15, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commit f2841f3 |
 | `retry_probe_pct` at least 5 | 10.01 | commit f2841f3 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit f2841f3 |
@@ -42,10 +45,10 @@ lock,design,bench` on the frozen RTL.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 13,071 edges in `ipp_port`, most on the macros' pin cells; 9,139 in `ipp_group`, on M6 over the inner partitions | P13, G11 |
-| Detailed routing without violations | 90,177 violations in `ipp_port` after the first iteration; not run in `ipp_group` | P14 |
-| Static IR drop, 0.5% in the partition and 2.5% at the top | not run; feed points generated | |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | not run | |
+| Global routing without overflow | 13,071 edges in `ipp_port`, most on the macros' pin cells; 2,492 in `ipp_group`, on M6 over the inner partitions | P13, G13 |
+| Detailed routing without violations | 14,825 violations in `ipp_port` after four iterations, 72% of them between the filter row and the first buffer row; 259 in `ipp_group` | P15, G13 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P15, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` fails 12 checks (LVS 111 shorts), `ipp_group` 10 (LVS 16 shorts) | P15, G13 |
 
 ## What is closed and what is open
 
@@ -59,21 +62,27 @@ Closed:
 - The flow's stages from synthesis to GDS and views, the project's checks
   (scan shift, four-state reset, targets, floorplan, flat timing), each seen
   to refuse its bad case, and the IR feed points of both levels. The scan
-  shift passes through all 40 chains and the four-state run at both levels.
+  shift passes through all 40 chains (on the placed group) and through the
+  8 chains of the routed partition, and the four-state run at both levels.
+- Both levels carried to GDS with a full sign-off run each, and flat timing
+  over the four partition copies with extracted parasitics (runs P15, G13,
+  F1).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing. The partition misses by 61.9 ps after its clock tree, on the
-  enables of its largest clock gates and on a few spine-facing outputs. The
-  group's tree balanced its own registers against the partitions' latest
-  clock arrival (650 ps) instead of their mean, and the group misses setup
-  and hold by hundreds of picoseconds at the partition pins (run G10).
-- Routing. Global routing of the partition ends with overflow, most of it
-  on the cells at the macros' pins, and its first detailed-routing iteration
-  left 90,177 violations. The group's global routing overflows on M6 where
-  the outer partitions' configuration and grant buses cross the inner
-  strips. No GDS, views of the routed partition, IR, DRC, LVS, flat timing
-  on extracted parasitics or full sign-off run exists yet.
+- Routing of the partition. Four iterations of the detailed router (two
+  hours, 46.6 GB) leave 14,825 violations, 10,611 of them in the 20 um gap
+  between the filter row and the first row of buffer macros, where cells
+  stand at about 66% and only M2 and M4 run east and west (run P15). The
+  next placement needs a lower density or a wider gap there.
+- Timing. The partition misses setup by 287.8 ps at SS and hold by 146.2 ps
+  at FF at sign-off, on a database with shorts; no timing ECO on the routed
+  database exists yet. The group's tree now aims at the partitions' mean
+  latency, but leaves its registers about 150 ps late (run G13), and 5,102
+  of 7,036 partition pins miss their budgets in the flat run (F1).
+- The sign-off runs' other misses: IR drop, clocks (port skew, clock slew),
+  electrical slew, the rtl comparison, mutants at the partition's own
+  level, and no row in `runs/signoff.csv` yet.
 - The group's own cells fill only 43% of its core outside the partitions.
 - The spine's cross-port arbitration loop, the lookup latency at exactly its
   limit, the port's size, egress gaps under cross-VL reordering, and the
