@@ -396,6 +396,11 @@ module ipp_group_tb;
     // returns
     if (!(code <= 7 || code == 15))
       fail($sformatf("port %0d returned credit on VL code %0d after its advertisement", p, code));
+
+    // Cells come back only with their packet, and a message returns at least one packet.
+    if (packets_in < 1 || cells_in < packets_in)
+      fail($sformatf("port %0d credit message on VL %0d returns %0d cells and %0d packets", p, code, cells_in,
+                     packets_in));
     if (cells_in > flight_cells[p][code] || packets_in > flight_packets[p][code])
       fail($sformatf("port %0d returned %0d cells and %0d packets on VL %0d, which has %0d and %0d in flight",
                      p, cells_in, packets_in, code, flight_cells[p][code], flight_packets[p][code]));
@@ -1348,12 +1353,22 @@ module ipp_group_tb;
     endtask
 
     // RUN: UNLOADED LOOKUPS
+    function int lookup_cycles(offer o);
+      return int'(o.expected.requested - o.expected.first_beat);
+    endfunction
+
     task run_unloaded();
       logic [63:0] keys[$];
       int retries[$];
       logic [63:0] key;
+      logic [63:0] empty_keys[$];
+      logic [63:0] burst_keys[$];
       offer first;
       offer again;
+      offer lone[PORTS];
+      int probe_fastest;
+      int unloaded_latency;
+      int first_op;
       loader = new(11);
       loader.set_lengths('{48, 40, 32, 24});
       configure(loader.prefix_len_value(), 64'h0);
@@ -1371,6 +1386,15 @@ module ipp_group_tb;
           retries.push_back(1);
         end
       end
+
+      // routes found only by the last filter
+      for (int r = 0; r < loader.num_routes(); r++) begin
+        key = loader.key_for(r);
+        if (loader.route_len[r] == 24 && loader.probes_for(key) == 1) begin
+          keys.push_back(key);
+          retries.push_back(0);
+        end
+      end
       load_routes(0);
       foreach (keys[i])
         if (loader.probes_for(keys[i]) != retries[i] + 1)
@@ -1378,6 +1402,7 @@ module ipp_group_tb;
 
       // One packet at a time. The same prefix again right after is served by the result cache, without a
       // probe, so its request must come sooner than the first one's.
+      probe_fastest = 1000;
       foreach (keys[i]) begin
         first = data(i % PORTS, i % 8, i % 8, keys[i], 98, 64, 1'b1, 0);
         send(first);
@@ -1385,13 +1410,71 @@ module ipp_group_tb;
         again = data(i % PORTS, i % 8, i % 8, keys[i], 98, 64, 1'b1, 0);
         send(again);
         drain();
-        if (again.expected.requested - again.expected.first_beat >= first.expected.requested - first.expected.first_beat)
+        if (lookup_cycles(again) >= lookup_cycles(first))
           fail($sformatf("port %0d repeated prefix %016x took %0d cycles to its request, no sooner than the first lookup's %0d",
-                         i % PORTS, keys[i], again.expected.requested - again.expected.first_beat,
-                         first.expected.requested - first.expected.first_beat));
+                         i % PORTS, keys[i], lookup_cycles(again), lookup_cycles(first)));
+        if (retries[i] == 0 && lookup_cycles(first) < probe_fastest)
+          probe_fastest = lookup_cycles(first);
+      end
+      $display("info: fastest request after one probe %0d cycles", probe_fastest);
+
+      // A lookup without candidates skips the spine, so with a default route its request comes sooner than
+      // that of any lookup with a probe.
+      set_register(0, 15, REG_DEFAULT_ROUTE, 64'h1_0033_0D33);
+      wait_commands();
+      while (empty_keys.size() < 8) begin
+        key = {$urandom, $urandom};
+        if (loader.probes_for(key) == 0)
+          empty_keys.push_back(key);
+      end
+      foreach (empty_keys[i]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          lone[p] = data(p, (i + p) % 8, (i + p) % 8, empty_keys[i], 98, 64, 1'b1, 0);
+          send(lone[p]);
+        end
+        drain();
+        for (int p = 0; p < PORTS; p++)
+          if (lookup_cycles(lone[p]) >= probe_fastest)
+            fail($sformatf("port %0d prefix %016x without candidates took %0d cycles to its request, a probe takes %0d",
+                           p, empty_keys[i], lookup_cycles(lone[p]), probe_fastest));
+      end
+      unloaded_latency = latency_max;
+
+      // Eight keys with three retries each arrive back to back right after a filter write has cleared the
+      // cache. They hold the probe credits long enough that the last ones wait in the pending queue, and
+      // each must still be cached, so that the same keys one at a time skip the spine.
+      first_op = loader.ops.size();
+      for (int r = 0; r < loader.num_routes() && burst_keys.size() < 8; r++)
+        if (loader.route_len[r] == 24) begin
+          key = loader.key_for(r);
+          for (int s = 0; s < 3; s++)
+            force_false_positive(s, key);
+          burst_keys.push_back(key);
+        end
+      if (burst_keys.size() != 8)
+        fail($sformatf("bench: %0d routes of length 24 for the burst, planned 8", burst_keys.size()));
+      send_ops(first_op, -1);
+      wait_commands();
+      foreach (burst_keys[i])
+        if (loader.probes_for(burst_keys[i]) != 4)
+          fail($sformatf("bench: burst key %0d takes %0d probes, planned 4", i, loader.probes_for(burst_keys[i])));
+      for (int p = 0; p < PORTS; p++)
+        foreach (burst_keys[i])
+          send(data(p, 0, 0, burst_keys[(i + p) % burst_keys.size()], 98, 64, 1'b1, 0));
+      drain();
+      foreach (burst_keys[i]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          lone[p] = data(p, 1, 1, burst_keys[(i + p) % burst_keys.size()], 98, 64, 1'b1, 0);
+          send(lone[p]);
+        end
+        drain();
+        for (int p = 0; p < PORTS; p++)
+          if (lookup_cycles(lone[p]) >= probe_fastest)
+            fail($sformatf("port %0d prefix %016x of the burst took %0d cycles to its request, not served from the cache",
+                           p, burst_keys[(i + p) % burst_keys.size()], lookup_cycles(lone[p])));
       end
       check_counters();
-      $display("FIGURE lookup_latency_cycles %0d", latency_max);
+      $display("FIGURE lookup_latency_cycles %0d", unloaded_latency);
       finish_run();
     endtask
 
@@ -2034,6 +2117,8 @@ module ipp_group_tb;
       logic [63:0] near[$];
       int address_a;
       int address_b;
+      logic [63:0] cached[$];
+      int first;
       every_register = '{REG_PORT_LID, REG_SL2VL, REG_PREFIX_LEN, REG_DEFAULT_ROUTE, REG_PORT_ID, REG_RX_PACKETS,
                          REG_TX_PACKETS, REG_DROP_NO_GRH, REG_DROP_HOP_LIMIT, REG_DROP_NO_ROUTE, REG_DROP_BAD_VL,
                          REG_DROP_VL15, 8'h05, 8'h0F, 8'h17, 8'h80, 8'hFF};
@@ -2148,6 +2233,34 @@ module ipp_group_tb;
         for (int b = -1; b < 4; b++)
           send(data(i % PORTS, b + 1, b + 1, b < 0 ? keys[i] : keys[i] ^ (64'h1 << b), 98, 64, 1'b1, 0));
       drain();
+
+      // Eight routes of length 64 fill every entry of each port's result cache, and then all 64 neighbours of
+      // each prefix, one bit away, take the default route without touching the cache. The second round
+      // stores the complements in the same entries, so every stored bit is tried at both values. The
+      // prefixes go one at a time, because the cache fills its entries in the order the lookups end.
+      for (int i = 0; i < 8; i++)
+        cached.push_back({$urandom, $urandom});
+      for (int round = 0; round < 2; round++) begin
+        first = loader.ops.size();
+        foreach (cached[i]) begin
+          if (round == 1)
+            cached[i] = ~cached[i];
+          if (!loader.insert(64, cached[i], 16'h6400 + 16'(8 * round + i), 6'(16 + i)))
+            fail("bench: a route for a cached prefix did not fit");
+        end
+        send_ops(first, 0);
+        wait_commands();
+        foreach (cached[i]) begin
+          for (int p = 0; p < PORTS; p++)
+            send(data(p, i, i, cached[i], 98, 64, 1'b1, 0));
+          drain();
+        end
+        for (int p = 0; p < PORTS; p++)
+          foreach (cached[i])
+            for (int b = 0; b < 64; b++)
+              send(data(p, b % 8, b % 8, cached[i] ^ (64'h1 << b), 98, 64, 1'b1, 0));
+        drain();
+      end
 
       // every drop reason, then the default route
       reset_group(RESET_MIN);
@@ -2385,6 +2498,25 @@ module ipp_group_tb;
           moved += dest_count[q][d];
         if (moved < 100)
           fail($sformatf("bench: port %0d flow saw only %0d packets on rewritten routes", q, moved));
+      end
+      check_counters();
+
+      // all eight slots enabled, at lengths off the byte boundaries, every route looked up on every port
+      reset_group(RESET_MIN);
+      loader = new(137);
+      loader.set_lengths('{63, 57, 50, 46, 43, 38, 31, 12});
+      configure(loader.prefix_len_value(), 64'h1_003E_0E3E);
+      void'(loader.load_random(96));
+      load_routes(0);
+      for (int p = 0; p < PORTS; p++) begin
+        keys = {};
+        for (int r = 0; r < loader.num_routes(); r++)
+          keys.push_back(loader.key_for(r));
+        for (int i = 0; i < 16; i++)
+          keys.push_back({$urandom, $urandom});
+        keys.shuffle();
+        foreach (keys[i])
+          send(data(p, i % 8, i % 8, keys[i], 98, 64, 1'b1, 0));
       end
       check_counters();
       finish_run();
