@@ -41,7 +41,7 @@ KEY = flow/key.sh
 # the box has none that matter, so they are dropped.
 define synthesis
 build/$(1)/synth.key: FORCE
-	@echo "$(DONT_USE_CELLS)" | $(KEY) $$@ $(2) flow/$(1)/config.mk constraints/$(1).func.sdc
+	@echo "$(DONT_USE_CELLS)" | $(KEY) $$@ $(2) flow/$(1)/config.mk flow/synth_arrays.tcl constraints/$(1).func.sdc
 
 build/$(1)/synth.v: build/$(1)/synth.key
 	rm -rf build/flow/$(1)

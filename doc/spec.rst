@@ -783,7 +783,10 @@ is high, to avoid writing a macro during shift. In the RTL the scan outputs
 are tied to 0. The ports stand in the netlist from the start, and the RTL and
 the partition's abstract agree. In shift mode the scan ports have 2.0 ns in
 and out at 200 MHz. The chains stay within their level and do not cross a
-partition edge.
+partition edge. The last flop of each chain drives its ``scan_out`` pin
+through a buffer of its own. Without it the pin's wire loaded a flop that
+also drives a port output, and that output missed its budget by 63.6 ps
+(run P7).
 
 Floorplan
 ---------
@@ -874,6 +877,16 @@ Outline in use).
      - 46,322
      - 10,725
      -
+   * - ``ipp_port``, register arrays mapped before synthesis (run P18)
+     - 25,000
+     - 90,060
+     - 18,179
+     - 12,122
+   * - ``ipp_group`` own logic, register arrays mapped before synthesis
+     - 17,000
+     - 47,236
+     - 10,707
+     - 6,863
    * - ``ipp_group`` with four ports
      - 117,000
      - 406,943
@@ -881,7 +894,12 @@ Outline in use).
      -
 
 The design is about 3.5 times the estimate (4 x 90,482 + 45,015 = 406,943
-cells, and 408,250 with the re-pipelined spine). Nothing was added to reach a
+cells, and 408,250 with the re-pipelined spine). Synthesis now maps the
+RTL's register arrays to flops before its memory passes, which would pack
+several words into one wide word or move a read register behind its
+multiplexer. Every flop then keeps the name of its array word, which the
+sign-off comparison with the RTL needs, and the port loses 422 cells and the
+group's own logic 762 (4 x 90,060 + 47,236 = 407,476 cells). Nothing was added to reach a
 size, and the excess is in storage and width that the function needs:
 
 - Data stages 512 bits wide. The receive flops, the read data, the rewrite and
@@ -1008,6 +1026,10 @@ on M4 and block M1 to M4, so M5 passes over it.
   control and ``port_config``, with the link RAM (8.36 x 42 um) and the
   result RAM (6.08 x 11.2 um), next to the probe and configuration pins.
 
+The 20 um between the filter row and the first buffer row carries the
+east-west wires from the filters to the probe pins, on M2 and M4 only.
+A soft placement blockage keeps the middle 12.6 um of that gap free of cells.
+
 The filters and the buffer take 42 + 168 = 210 um of the 281 um height,
 which leaves 71 um for the receive logic, the north band and the halos. The
 buffer column takes 66.9 um of the 144.288 um width, which leaves 77.4 um for
@@ -1018,7 +1040,10 @@ east column (R0), and the pins of all eight banks face a central channel that
 holds the compares and the crossbars. Each column is 4 x 46.8 = 187.2 um high
 and 33.25 um wide, which leaves 104 - 66.5 = 37.5 um for the channel and 93.8
 um of height at the ends. The configuration engine and the boundary flops
-stand at the north end under the arbiter pins.
+stand at the north end under the arbiter pins. The outer channels carry
+only the repeaters of the outer partitions' crossings, and soft blockages
+keep the placer's other cells out of them, so that every probe context
+stays in the spine.
 
 Pins
 ~~~~
@@ -1240,7 +1265,9 @@ ended. All runs together stay under 40 s.
        ``grant_to_data_cycles``
    * - ``unloaded``
      - One packet at a time, lookups with no retry and with one forced false
-       positive
+       positive, lookups without candidates, and a burst of keys with three
+       retries each that fills the pending queue and must leave every key
+       cached
      - ``lookup_latency_cycles``, ``grant_to_data_cycles``
    * - ``line_rate``
      - 3-beat, 5-beat, mixed and 4 KB packets at line rate, ``link_ready``
@@ -1269,15 +1296,17 @@ ended. All runs together stay under 40 s.
      - ``grant_to_data_cycles``
    * - ``config_and_drops``
      - Get and Set of every space and status, dropped commands, every drop
-       reason with its counter, the default route
+       reason with its counter, the default route, and every one-bit
+       neighbour of a full result cache taking the default route
      - ``grant_to_data_cycles``
    * - ``reset``
      - Reset of 16 cycles with probes in flight, in mid-traffic and while
        routes load, and a packet in the first cycle after initialization
      - ``grant_to_data_cycles``
    * - ``lengths_and_cache``
-     - Six enabled lengths on four filters, and longer routes added for the
-       key of a steady flow
+     - Six enabled lengths on four filters, longer routes added for the
+       key of a steady flow, and all eight slots enabled at lengths off the
+       byte boundaries
      - ``grant_to_data_cycles``
 
 ``lookups_per_kcycle`` counts the slowest port's lookup starts per 1,000
@@ -1334,6 +1363,21 @@ commands the port has already refused would reach, and a port register Set
 with ``addr[11:8]`` not zero, which no run sends. Gate-level simulation has
 not been run.
 
+At the partition's own level the sign-off run of P15 caught only 23 of 30
+mutants over all modules, against the bar of 26. Five of the seven survivors
+now fail the testbench, which checks that every credit message returns at
+least one packet and no fewer cells than packets, that a lookup without
+candidates reaches its request sooner than any probed lookup, that keys
+which waited in the pending queue are still cached, that every one-bit
+neighbour of a cached prefix takes the default route, and that routes at
+eight slot lengths off the byte boundaries are found. The same RTL with this
+testbench catches 28 of 30 at the partition (17 of 20 in control logic) and
+27 of 30 at the group (18 of 20), and the twelve runs take 13.0 s. The two
+survivors left have no test: the top bit of drop counter 3 stuck at 0 shows
+only after 2^31 drops, and a wrong reset value of the credit-return mask
+changes only the order of credit messages after reset, which the interface
+specification leaves free.
+
 The project's own scripts cover what the sign-off command does not: a shift
 simulation through each chain, a four-state simulation in which no control
 output is unknown after reset, flat timing over both levels with each copy's
@@ -1366,38 +1410,32 @@ These are the known weaknesses of the design as it stands. Each is open.
   seen it. Deeper queues make it rarer but do not bound it, so either the
   interface specification allows such a gap or the buffer needs spare
   bandwidth.
-- Mutant survivors. On commit da88f67 the benches catch 25 of 30 mutants
-  over all modules, against a bar of 26, and the survivors are listed in
-  the open items. Nine mutants survived the first draw on commit 4a2f09d,
-  and each needed a better test: ``spine_bank.v:102``
-  (``active[0]`` stuck at 1), ``port_fifo.v:24`` (reset inverted in the egress
-  hold queue), ``spine_subtable.v:72`` (a mask constant bit inverted),
-  ``port_queue.v:493`` (``sweep_last`` stuck at 0), ``port_write_queue.v:50``
-  (slot compare inverted), ``port_config.v:64`` (``cache_clear`` stuck at 1),
-  ``port_egress.v:404`` (``rd_block`` stuck at 0), ``port_egress.v:266``
-  (reset of the outstanding counts inverted) and ``spine_context.v:443``
-  (``next_want_b`` inverted).
-- Size. ``ipp_port`` synthesizes to 90,482 cells (run P4), of which the
-  placer removed 7,367 buffers, so about 83,100 logic cells stand against the
-  sign-off size limit of 75,000. The group is about 3.5 times the
-  requirements' estimate (section Area).
+- Mutant survivors. The testbench of this pass catches 28 of 30 mutants at
+  the partition's own level and 27 of 30 at the group (section
+  Verification). No test catches a drop counter's top bit stuck at 0, which
+  shows only after 2^31 drops, or a wrong reset value of the credit-return
+  mask, which changes only an order that the interface specification leaves
+  free. The open items list the control-logic survivors of each level.
+- Size. ``ipp_port`` synthesizes to 90,060 cells (run P18), about 83,000
+  logic cells against the sign-off size limit of 75,000. The group is about
+  3.5 times the requirements' estimate (section Area).
 - Lookup latency. With the re-pipelined spine a retry takes its budget of
   three cycles, so a lookup with one retry reaches the arbiter pins at
   exactly 16 cycles, the limit, with no margin (section Lookup).
-- Group timing. The first group placement missed setup by 167.8 ps in the
-  spine's cross-port arbitration loop (run G1), and by 25.2 ps with the spine
-  re-pipelined and SLVT open to the repair (run G5). In the taller outline the
-  placed group misses by 95.9 ps in that loop, the same-row compare of every
-  port's presented row against the other ports', which crosses the spine
-  twice in one cycle (run G10).
-- Group clock tree. The tree builder balanced the group's registers against
-  the partitions' latest register clock arrival (the views' maximum clock
-  tree path, 650 ps at SS) and left them about 250 ps behind (run G10). The
-  group's clock-tree stage now reads a copy of the views whose clock tree
-  paths hold the partition's mean register latency (482.6 ps at SS). The
-  group's registers still stand about 150 ps behind the partitions' mean,
-  and the group misses setup by 208.4 ps and hold by 132.3 ps after its
-  tree (run G13).
+- Group timing. The spine's cross-port arbitration loop, the same-row
+  compare of every port's presented row against the other ports', missed
+  placement by 167.8 ps in the first group (run G1) and by 79.2 ps in the
+  taller outline (run G13), where the outer ports' contexts stood in the
+  outer channels. With the placer kept out of those channels it meets
+  placement at +34.1 ps (run G16). After routing, G13 missed setup by
+  149.9 ps on paths into the partitions.
+- Group clock tree. The group's clock-tree stage reads a copy of the views
+  whose clock tree paths hold the partition's mean register latency
+  (482.6 ps at SS). On the database of run G13 the group's registers have a
+  mean latency of 841.2 ps at SS and the partitions' registers 834.0 ps, so
+  the tree is balanced. The group still misses setup by 208.4 ps and hold by
+  132.3 ps after its tree (run G13), on paths into the partitions whose view
+  arcs carry the routed partition's own boundary misses.
 - Partition timing. At sign-off the routed partition misses setup by 287.8
   ps at SS, into the enable of a key-store clock gate, and hold by 146.2 ps
   at FF, into the result RAM's write data (run P15), on a database whose

@@ -99,6 +99,32 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# PARTITION LATENCY
+# The tree builder balances each partition's clock pin against the view's
+# mean register latency. The stage prints both means at the first corner, the
+# group's registers against the pin arrival plus the view's latency, midway
+# between early and late as the port budgets count them.
+if {[llength $blocks] > 0} {
+  set file [open build/[lindex $blocks 0]/views/[lindex $blocks 0]_${corner}_cts.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"} $text -> view_latency]} {
+    error "cts: no clock tree path in the view of [lindex $blocks 0]"
+  }
+  estimate_parasitics -placement
+  set group_latency [mean_clock_arrival clk $corner]
+  set times {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $blocks [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0] rise]
+    lappend times [expr {[sta::time_sta_ui [dict get $arrival clk $corner]] + $view_latency}]
+  }
+  puts [format "cts: mean register latency at %s, group %.1f ps, partitions %.1f ps" $corner \
+    $group_latency [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design

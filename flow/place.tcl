@@ -19,11 +19,11 @@ global_placement -density $place_density -timing_driven -routability_driven
 
 # SCAN CHAINS
 source flow/scan.tcl
-stitch_scan_chains $scan_cell $scan_chains
+stitch_scan_chains $scan_cell $scan_chains BUFx2_ASAP7_75t_L
 
 # DESIGN REPAIR
-# The group's own cells stay in the spine region, and a few of them need a
-# longer move than the legalizer's default to reach a free site there.
+# Repeaters on the group's crossings land over a partition and need a longer
+# move than the legalizer's default to reach a row in a channel.
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement {2000 400}

@@ -51,7 +51,7 @@ proc swap_scan_flops {plain scan enable} {
   }
 }
 
-proc stitch_scan_chains {scan chains} {
+proc stitch_scan_chains {scan chains buffer_cell} {
   set block [ord::get_db_block]
 
   set flops {}
@@ -131,6 +131,15 @@ proc stitch_scan_chains {scan chains} {
         $old rename "scan_out_tie_$chain"
       }
     }
+    # The last flop drives the port through a buffer of its own, because the
+    # port's wire would otherwise load a flop that also drives logic.
+    set last [lindex $order end 0]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
     $port connect $net
     lappend lengths [llength $order]
   }

@@ -422,6 +422,84 @@ Flow runs
      - as G10
      -
      -
+   * - P16
+     - ``ipp_port``
+     - 2026-12-23
+     - RTL f2841f3, buffer on each ``scan_out``
+     - placed
+     - +13.7
+     - 0
+     - +4.2
+     -
+     - not run
+     - 28,566
+     - 90,386
+     - 52.4%
+   * - P17
+     - ``ipp_port``
+     - 2026-12-23
+     - as P16, soft blockage in the filter gap
+     - placed
+     - +4.3
+     - 0
+     - -5.2
+     -
+     - not run
+     - 28,568
+     - 90,431
+     - 52.4%
+   * - P18
+     - ``ipp_port``
+     - 2026-12-23
+     - RTL f2841f3, register arrays mapped before synthesis, flow of this pass
+     - placed, tree, global route
+     - +3.3 placed; -11.2 tree
+     - 0 placed; -0.44 tree
+     - -7.0 placed; -41.3 tree
+     - 4,995 edges (M2 3,274)
+     - P18_DRC
+     - 28,546 placed
+     - 90,170 placed
+     - 52.4%
+   * - G14
+     - ``ipp_group``
+     - 2026-12-23
+     - RTL f2841f3, spine region with a group, views of P15
+     - detailed placement failed (DPL-0036), -3.9 after timing repair
+     -
+     -
+     -
+     -
+     - not run
+     -
+     -
+     -
+   * - G15
+     - ``ipp_group``
+     - 2026-12-23
+     - as G14, new synthesis
+     - placed
+     - -311.4
+     - -48.5
+     - +9.4
+     -
+     - not run
+     -
+     -
+     -
+   * - G16
+     - ``ipp_group``
+     - 2026-12-23
+     - new synthesis, soft blockages over the outer channels, views of P15
+     - placed
+     - +34.1
+     - 0
+     - -1.7
+     -
+     - not run
+     - 241,094 (instances, partitions as blocks)
+     - 51,566
+     - 42.9% outside the partitions
 
 P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
 um. P4 synthesized to 90,482 cells and 18,204 flops. P5 repeats P4 with the
@@ -573,8 +651,11 @@ Records
 - ``2026-12-23-g13-group-routed.rst``: the group's tree aimed at the
   partitions' mean latency, its upper layers, routing and sign-off (G12,
   G13), and flat timing over the routed levels (F1).
+- ``2026-12-23-p18-g16-placed-timing.rst``: both levels placed within the
+  period at SS (P16 to P18, G14 to G16), the buffered scan outputs, the
+  filter gap, the outer channels and the synthesis of register arrays.
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
-``ipp_port_placed.png`` (run P7), ``ipp_group_placed.png`` (run G10) and
+``ipp_port_placed.png`` (run P18), ``ipp_group_placed.png`` (run G16) and
 ``ipp_port_routed.png`` (run P15, routed and filled) and
 ``ipp_group_routed.png`` (run G13).

@@ -20,5 +20,6 @@ export ADDITIONAL_LIBS = $(foreach ram,fakeram7_64x256 fakeram_256x64 fakeram_25
 export CORNER = WC
 export ASAP7_USE_VT = LVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_arrays.tcl

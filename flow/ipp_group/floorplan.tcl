@@ -148,24 +148,19 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 source flow/scan.tcl
 swap_scan_flops $scan_flop $scan_cell scan_en
 
-# SPINE REGION
-# The top's own cells stay between the inner partitions, so that a crossing
-# ends at a spine flop and not inside spine logic. Repeaters added later join
-# no region and serve the outer channels.
-set inner [lrange [lsort -dictionary $partitions] 1 2]
-set west [[$block findInst [lindex $inner 0]] getBBox]
-set east [[$block findInst [lindex $inner 1]] getBBox]
-set region [odb::dbRegion_create $block spine]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$west xMax] [expr {round([lindex $core_rows 0] * $dbu)}] \
-  [$east xMin] [expr {round([lindex $core_rows 1] * $dbu)}]
-set members 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
-    $region addInst $inst
-    incr members
-  }
+# OUTER CHANNELS
+# The outer channels carry only the repeaters of the outer partitions'
+# crossings. Left open, they took the outer ports' probe contexts, and the
+# spine's cross-port request loop then crossed the die (run G13, -79.2 ps).
+# A region for the spine's cells packed them against the banks and left the
+# north of the spine empty (run G15). Soft blockages keep the global placer
+# out of the outer channels, and the legalizer may still put repeaters there.
+set ordered [lsort -dictionary $partitions]
+foreach {west east} [list [lindex $ordered 0] [lindex $ordered 1] [lindex $ordered 2] [lindex $ordered 3]] {
+  set blockage [odb::dbBlockage_create $block [[[$block findInst $west] getBBox] xMax] \
+    [expr {round([lindex $core_rows 0] * $dbu)}] [[[$block findInst $east] getBBox] xMin] \
+    [expr {round([lindex $core_rows 1] * $dbu)}]]
+  $blockage setSoft
 }
-puts "floorplan: $members cells in the spine region"
 
 write_db $build/floorplan.odb

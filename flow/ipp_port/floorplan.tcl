@@ -90,6 +90,19 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
+# The gap between the filter row and the first buffer row carries the east-west
+# wires from the filters to the probe pins on M2 and M4 only. With cells at
+# about 66% there, detailed routing left 10,611 of its 14,825 violations in
+# that gap (run P15), so the middle of the gap is kept free of cells by a soft
+# blockage, which the global placer honours and legalization may still use.
+# It is made after the rows are cut, so that the rows and taps run through it.
+set filter_top [expr {[[[$block findInst [lindex $filters 0]] getBBox] yMax] / double($dbu)}]
+set lane_east [expr {[lindex $column_x 3] + 16.72 + $macro_halo}]
+set blockage [odb::dbBlockage_create $block 0 [expr {round(($filter_top + $macro_halo + 2) * $dbu)}] \
+  [expr {round($lane_east * $dbu)}] [expr {round((84.24 - $macro_halo - 2) * $dbu)}]]
+$blockage setSoft
+puts "floorplan: soft blockage [expr {[[$blockage getBBox] yMin] / double($dbu)}] to [expr {[[$blockage getBBox] yMax] / double($dbu)}] um"
+
 # PINS
 # Link and scan on the south edge, the switch core on the north edge and
 # everything towards the spine on the east edge. Buses keep their bit order,

@@ -1,0 +1,189 @@
+P16 to P18 and G14 to G16: placed timing at both levels
+=======================================================
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, had
+to come within about 5% of the period, a WNS no worse than -47 ps. The
+partition stood at -63.6 ps (run P7) and the group at -79.2 ps (run G13).
+Neither miss needed an RTL change, and the RTL stays at commit f2841f3.
+
+Partition
+---------
+
+The partition missed on one endpoint only. The last flop of scan chain 7
+also drives ``probe_req_key[42]``, and the chain's ``scan_out[7]`` pin was
+joined straight to its output, 100 um away on the south edge. The flop
+(``SDFHx1``, the only scan flop the flow may use) drove 23.7 fF with a
+306.8 ps slew, and the repair could not split the load.
+
+.. code-block:: text
+
+     2   23.7  306.8  167.3  167.3 ^ probe_req_key[42]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1    0.9   58.6   24.9  192.2 v _103860_/Y (INVx1_ASAP7_75t_L)
+                             -63.6   slack (VIOLATED)
+
+The chain stitcher (``flow/scan.tcl``) now ends every chain in a buffer of
+its own beside the last flop. P16 placed the same netlist with that change
+and met timing. P17 added a soft placement blockage over the middle of the
+gap between the filter row and the first buffer row (y 67.6 to 80.24 um),
+where 10,611 of the router's 14,825 violations of run P15 lay. Cells there
+fell from about 66% to 536 cells on 105 um2 (5.5%) of the band.
+
+P18 is the partition from the new synthesis (below). Its clock tree and
+global routing followed: global routing now ends with 4,995 edges of
+overflow against 13,071 in run P13, and took 17 minutes instead of 82.
+
+Group
+-----
+
+The group's loop was the spine's cross-port request compare,
+``present_row`` of one port's context against the other ports' rows and
+back to its ``present_len``. Placement showed why it had grown from 25.2 ps
+(run G5) to 79.2 ps: the contexts of ``u_port0`` and ``u_port3`` stood in
+the outer channels, at x 167 and 620 um, and the loop crossed the die twice.
+9,106 of the spine region's 43,416 cells lay outside it. The global placer
+honours a region only through a group, and the floorplan had made none.
+
+- G14 gave the region a group. Global placement then kept the spine's cells
+  inside, and timing repair reached -3.9 ps, but the placer packed the cells
+  against the banks, and the legalizer failed on 126 of them (DPL-0036).
+- G15, the same with the new synthesis and a longer legalizer reach,
+  legalized, and its long moves left -311.4 ps. The north of the spine was
+  empty and the channel between the banks full.
+- G16 drops the region and puts soft blockages over the two outer channels,
+  so that the placer spreads the spine's cells over the whole spine as in
+  G13, while the legalizer may still place repeaters in the channels.
+
+G16 placed the spine's cells over the whole spine and left the outer
+channels to 222 repeaters and the port buffers. Timing repair found no setup
+violation and used no SLVT cell, and the worst path is the same loop, now
+inside the spine, at +34.1 ps:
+
+.. code-block:: text
+
+   0.0    0.0 ^ u_spine.g_port[0].u_context.present_row[1][1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+  0.1  840.4 ^ u_spine.g_port[0].u_context.present_row[1][2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                             34.1   slack (MET)
+
+The group's own cells fill 42.9% of the core outside the partitions, under
+the floorplan check's range of 45 to 75% (the open item group-utilization).
+
+Synthesis
+---------
+
+The sign-off comparison with the RTL failed at both levels (1,952 of 18,159
+registers in P15, 2,294 of 10,170 in G13). Yosys's memory passes packed
+several words of the RTL's register arrays into one wide word (for example
+``u_egress.outstanding``) and moved some read registers behind the read
+multiplexer, where they lost their names (``_155755_`` and 23 more). The
+comparison pairs registers by name, so about 1,900 registers that depend on
+them could not be compared. Synthesis now maps the arrays to flops before
+those passes (``flow/synth_arrays.tcl``), and the group also keeps its state
+machine's encoding (``-nofsm``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Port before
+     - Port after
+     - Group before
+     - Group after
+   * - flops
+     - 18,204
+     - 18,179
+     - 10,729
+     - 10,707
+   * - RTL register bits without a flop of the same name
+     - 285
+     - 147
+     - 450
+     - 67
+   * - flops without an RTL name
+     - 163
+     - 0
+     - 405
+     - 0
+   * - cells
+     - 90,482
+     - 90,060
+     - 47,998
+     - 47,236
+   * - area (um2, with macros)
+     - 26,623
+     - 26,586
+     - 19,370
+     - 19,312
+
+The 147 port bits left are 37 registers that synthesis merges with an
+identical twin (such as ``count_tx`` and ``sw_sop``) and 110 constant bits;
+the group's 67 are the constant diagonal of the arbiters' order matrices.
+The counts come from a comparison of names by a throwaway script; the
+sign-off check itself has not run on the new netlists, since it reads the
+final database.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Change
+     - Placed WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - P7
+     - ``ipp_port``
+     - commit f2841f3, before this pass
+     - -63.6
+     - -0.06
+     - +4.2
+   * - P16
+     - ``ipp_port``
+     - buffer on each ``scan_out``
+     - +13.7
+     - 0
+     - +4.2
+   * - P17
+     - ``ipp_port``
+     - and the soft blockage in the filter gap
+     - +4.3
+     - 0
+     - -5.2
+   * - P18
+     - ``ipp_port``
+     - and the new synthesis
+     - +3.3
+     - 0
+     - -7.0
+   * - G13
+     - ``ipp_group``
+     - commit 61b8f10, before this pass
+     - -79.2
+     - -2.95
+     - +0.1
+   * - G15
+     - ``ipp_group``
+     - spine region with a group, new synthesis
+     - -311.4
+     - -48.5
+     - +9.4
+   * - G16
+     - ``ipp_group``
+     - soft blockages over the outer channels
+     - +34.1
+     - 0
+     - -1.7
+
+Hold is judged with ideal clocks here and repaired after the tree. The
+floorplan check passes on P18 and fails on G16 only in utilization. The
+group runs use the views of the routed partition of run P15. Excerpts are in
+``runs/excerpts/p18_placed.txt`` and ``runs/excerpts/g16_placed.txt``.
+
+Not checked
+-----------
+
+The clock tree and global routing of P18 ran (setup -11.2 ps and hold
+-41.3 ps after the tree at SS); its detailed routing is recorded in the run
+table. The group has not been placed on views of P18.

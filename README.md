@@ -11,13 +11,13 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 
 ![ipp_port routed](runs/ipp_port_routed.png)
 
-The design is not signed off. This revision carries the first pass of both
-levels to GDS, with the RTL frozen at commit f2841f3: the partition is routed
-with 14,825 violations left in one congested band (run P15), the group with
-259 (run G13), and each level has a GDS and a full sign-off run, both with
-`SIGNOFF FAIL`. Flat timing over all four partition copies with extracted
-parasitics has run and fails (run F1). The table below gives the state of
-each target.
+The design is not signed off. Both levels meet the period at SS as placed
+(runs P18 and G16), with the RTL frozen at commit f2841f3. The first pass to
+GDS routed the partition with 14,825 violations left in one congested band
+(run P15) and the group with 259 (run G13), and each level has a GDS and a
+full sign-off run, both with `SIGNOFF FAIL`. Flat timing over all four
+partition copies with extracted parasitics has run and fails (run F1). The
+table below gives the state of each target.
 
 ## Targets
 
@@ -28,6 +28,7 @@ lock,design,bench` on the frozen RTL.
 
 | Target | Measured | Run |
 | --- | --- | --- |
+| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +3.3 ps, TNS 0; `ipp_group` +34.1 ps, TNS 0 | P18, G16 |
 | Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -287.8 ps at sign-off on the routed, extracted partition (-32.8 ps in the flow's own report of the same database) | P15 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
 | Hold, 8 ps uncertainty, SS and FF | -146.2 ps at FF in `ipp_port` at sign-off; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P15, G13, F1 |
@@ -35,17 +36,17 @@ lock,design,bench` on the frozen RTL.
 | `retry_probe_pct` at least 5 | 10.01 | commit f2841f3 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit f2841f3 |
 | `grant_to_data_cycles` at most 9 | 8 | commit f2841f3 |
-| Mutants, at least 85% | 27 of 30 over all modules, 18 of 20 in control logic | commit f2841f3 |
+| Mutants, at least 85% | 28 of 30 at the partition's level (17 of 20 in control logic), 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of this pass |
 | Coverage of lines and branches, 90% | 99.8% and 99.4% (`ipp_group`), 99.9% and 99.8% (`ipp_port`) | commit f2841f3 |
-| Cells, estimate 25,000 per port | 90,482 (18,204 flops) from synthesis | P4 |
-| Cells, estimate 117,000 in all | about 407,000, 3.5 times the estimate | P4, G1 |
+| Cells, estimate 25,000 per port | 90,060 (18,179 flops) from synthesis | P18 |
+| Cells, estimate 117,000 in all | 407,476, 3.5 times the estimate | P18, G16 |
 | Sign-off size limit of `ipp_port`, 75,000 logic cells | exceeded, about 83,100 | P4 |
 | 64 SRAM macros | 64 (14 per port, 8 in the spine) | P12, G10 |
-| Starting utilization 52% | 52.4% placed, 55% after the clock tree and hold repair | P7, P12 |
+| Starting utilization 52% | 52.4% placed, 55% after the clock tree and hold repair | P18, P12 |
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 13,071 edges in `ipp_port`, most on the macros' pin cells; 2,492 in `ipp_group`, on M6 over the inner partitions | P13, G13 |
+| Global routing without overflow | 4,995 edges in `ipp_port` (13,071 in P13), most on M2 and M4; 2,492 in `ipp_group`, on M6 over the inner partitions | P18, G13 |
 | Detailed routing without violations | 14,825 violations in `ipp_port` after four iterations, 72% of them between the filter row and the first buffer row; 259 in `ipp_group` | P15, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P15, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` fails 12 checks (LVS 111 shorts), `ipp_group` 10 (LVS 16 shorts) | P15, G13 |
@@ -67,6 +68,9 @@ Closed:
 - Both levels carried to GDS with a full sign-off run each, and flat timing
   over the four partition copies with extracted parasitics (runs P15, G13,
   F1).
+- Placed timing at SS within the period at both levels: +3.3 ps for the
+  partition and +34.1 ps for the group (runs P18 and G16).
+- Mutants at the partition's own level: 28 of 30 caught.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -78,15 +82,16 @@ Open, each in `signoff/pending` with its figure:
 - Timing. The partition misses setup by 287.8 ps at SS and hold by 146.2 ps
   at FF at sign-off, on a database with shorts; no timing ECO on the routed
   database exists yet. The group's tree now aims at the partitions' mean
-  latency, but leaves its registers about 150 ps late (run G13), and 5,102
-  of 7,036 partition pins miss their budgets in the flat run (F1).
+  latency and is balanced within 7 ps, but the group misses setup by 208.4
+  ps after its tree on paths into the partitions (run G13), and 5,102 of
+  7,036 partition pins miss their budgets in the flat run (F1).
 - The sign-off runs' other misses: IR drop, clocks (port skew, clock slew),
-  electrical slew, the rtl comparison, mutants at the partition's own
-  level, and no row in `runs/signoff.csv` yet.
+  electrical slew, the rtl comparison (synthesis now keeps every register's
+  RTL name, and the check has not yet run on a layout of it), and no row in
+  `runs/signoff.csv` yet.
 - The group's own cells fill only 43% of its core outside the partitions.
-- The spine's cross-port arbitration loop, the lookup latency at exactly its
-  limit, the port's size, egress gaps under cross-VL reordering, and the
-  five mutant survivors without a pin effect.
+- The lookup latency at exactly its limit, the port's size, egress gaps
+  under cross-VL reordering, and the mutant survivors without a test.
 
 The specification, section Known misses, gives each of these with its
 figures.
