@@ -1442,13 +1442,14 @@ These are the known weaknesses of the design as it stands. Each is open.
   routing still has shorts. Its own flow report of the same database reads
   -32.8 ps and -76.8 ps at SS. No timing ECO on the routed database exists
   yet.
-- Routing. Four iterations of the partition's detailed router leave 14,825
-  violations, 10,611 of them between the filter row and the first row of
-  buffer macros (x 40 to 120 um, y 60 to 80 um), where cells stand at about
-  66% and only M2 and M4 run east and west between the macros (run P15).
-  The group routes with 259 violations left (run G13), after its global
-  routing overflow fell from 9,139 to 2,492 edges once M6 and M7 were no
-  longer derated.
+- Routing. Four iterations of the partition's detailed router leave 4,563
+  violations (run P18; 14,825 in run P15 before the gap between the filter
+  row and the first buffer row was kept free of cells). 2,330 of them lie
+  at the east end of that gap (x 100 to 120 um, y 60 to 80 um), past the
+  blockage, where the filters' wires turn towards the probe pins. The group
+  routes with 259 violations left (run G13), after its global routing
+  overflow fell from 9,139 to 2,492 edges once M6 and M7 were no longer
+  derated.
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer

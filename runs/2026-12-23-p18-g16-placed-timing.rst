@@ -181,9 +181,42 @@ floorplan check passes on P18 and fails on G16 only in utilization. The
 group runs use the views of the routed partition of run P15. Excerpts are in
 ``runs/excerpts/p18_placed.txt`` and ``runs/excerpts/g16_placed.txt``.
 
+Routing of P18
+--------------
+
+P18 went on through the clock tree (setup -11.2 ps and hold -41.3 ps at
+SS), global routing (4,995 edges of overflow) and four iterations of the
+detailed router on 12 threads, to a GDS and views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P15
+     - P18
+   * - violations after iterations 0, 1, 2, 3
+     - 90,105, 25,421, 22,696, 14,825
+     - 65,320, 13,937, 12,314, 4,563
+   * - router time, peak memory
+     - 2 h 02 min, 46.6 GB
+     - 1 h 53 min, 44.4 GB
+   * - finish stage at SS, setup / hold (ps)
+     - -32.8 / -76.8
+     - +11.7 / -92.3
+   * - views' mean register latency at SS, TT, FF (ps)
+     - 482.6, 373.9, 311.3
+     - 438.1, not recorded, 276.6
+
+The violations left have moved east along the same gap: 2,330 of the 4,563
+lie in x 100 to 120 um, y 60 to 80 um, and 683 more in the tiles on either
+side, past the east end of the blockage (x 115 um) where the filters' wires
+turn towards the probe pins and the link RAM. Shorts are 1,741 of them, and
+M4 holds 2,046. The next placement extends the blockage east of the last
+column and keeps cells off the link RAM's west side. Excerpts are in
+``runs/excerpts/p18_detailed_route.txt``.
+
 Not checked
 -----------
 
-The clock tree and global routing of P18 ran (setup -11.2 ps and hold
--41.3 ps after the tree at SS); its detailed routing is recorded in the run
-table. The group has not been placed on views of P18.
+The group has not been placed on views of P18, and G16 has not gone past
+placement. No timing ECO ran on the routed partition.

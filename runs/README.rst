@@ -452,12 +452,12 @@ Flow runs
      - ``ipp_port``
      - 2026-12-23
      - RTL f2841f3, register arrays mapped before synthesis, flow of this pass
-     - placed, tree, global route
-     - +3.3 placed; -11.2 tree
-     - 0 placed; -0.44 tree
-     - -7.0 placed; -41.3 tree
+     - placed, tree, global and detailed route (iterations 0 to 3), finish, GDS
+     - +3.3 placed; -11.2 tree; +11.7 finish
+     - 0 placed; -0.44 tree; 0 finish
+     - -7.0 placed; -41.3 tree; -92.3 finish (SS)
      - 4,995 edges (M2 3,274)
-     - P18_DRC
+     - 4,563 router markers
      - 28,546 placed
      - 90,170 placed
      - 52.4%
@@ -657,5 +657,5 @@ Records
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P18), ``ipp_group_placed.png`` (run G16) and
-``ipp_port_routed.png`` (run P15, routed and filled) and
+``ipp_port_routed.png`` (run P18, routed and filled) and
 ``ipp_group_routed.png`` (run G13).

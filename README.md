@@ -12,10 +12,10 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 ![ipp_port routed](runs/ipp_port_routed.png)
 
 The design is not signed off. Both levels meet the period at SS as placed
-(runs P18 and G16), with the RTL frozen at commit f2841f3. The first pass to
-GDS routed the partition with 14,825 violations left in one congested band
-(run P15) and the group with 259 (run G13), and each level has a GDS and a
-full sign-off run, both with `SIGNOFF FAIL`. Flat timing over all four
+(runs P18 and G16), with the RTL frozen at commit f2841f3. The partition is
+routed to GDS with 4,563 violations left (run P18, the picture above) and the
+group with 259 on the views of an earlier partition (run G13). Each level
+has a full sign-off run, and both end `SIGNOFF FAIL`. Flat timing over all four
 partition copies with extracted parasitics has run and fails (run F1). The
 table below gives the state of each target.
 
@@ -47,7 +47,7 @@ lock,design,bench` on the frozen RTL.
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
 | Global routing without overflow | 4,995 edges in `ipp_port` (13,071 in P13), most on M2 and M4; 2,492 in `ipp_group`, on M6 over the inner partitions | P18, G13 |
-| Detailed routing without violations | 14,825 violations in `ipp_port` after four iterations, 72% of them between the filter row and the first buffer row; 259 in `ipp_group` | P15, G13 |
+| Detailed routing without violations | 4,563 violations in `ipp_port` after four iterations (14,825 in P15), 66% of them at the east end of the gap between the filter row and the first buffer row; 259 in `ipp_group` | P18, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P15, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` fails 12 checks (LVS 111 shorts), `ipp_group` 10 (LVS 16 shorts) | P15, G13 |
 
@@ -74,11 +74,11 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-- Routing of the partition. Four iterations of the detailed router (two
-  hours, 46.6 GB) leave 14,825 violations, 10,611 of them in the 20 um gap
-  between the filter row and the first row of buffer macros, where cells
-  stand at about 66% and only M2 and M4 run east and west (run P15). The
-  next placement needs a lower density or a wider gap there.
+- Routing of the partition. With the middle of the gap between the filter
+  row and the first buffer row kept free of cells, four iterations of the
+  detailed router (1 h 53 min, 44.4 GB) leave 4,563 violations instead of
+  14,825 (run P18). 2,330 of them lie at the east end of that gap, past the
+  blockage, where the filters' wires turn towards the probe pins.
 - Timing. The partition misses setup by 287.8 ps at SS and hold by 146.2 ps
   at FF at sign-off, on a database with shorts; no timing ECO on the routed
   database exists yet. The group's tree now aims at the partitions' mean
