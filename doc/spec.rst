@@ -1436,12 +1436,12 @@ These are the known weaknesses of the design as it stands. Each is open.
   the tree is balanced. The group still misses setup by 208.4 ps and hold by
   132.3 ps after its tree (run G13), on paths into the partitions whose view
   arcs carry the routed partition's own boundary misses.
-- Partition timing. At sign-off the routed partition misses setup by 287.8
-  ps at SS, into the enable of a key-store clock gate, and hold by 146.2 ps
-  at FF, into the result RAM's write data (run P15), on a database whose
-  routing still has shorts. Its own flow report of the same database reads
-  -32.8 ps and -76.8 ps at SS. No timing ECO on the routed database exists
-  yet.
+- Partition timing. At sign-off the routed partition misses setup by 265.9
+  ps at SS, from the gated receive stage into the lookup's queue tags, and
+  hold by 108.3 ps at FF on a scan shift path (run P18), on a database
+  whose routing still has shorts. Its own flow report of the same database
+  reads +11.7 ps setup at SS, and the gap has not been looked into. No
+  timing ECO on the routed database exists yet.
 - Routing. Four iterations of the partition's detailed router leave 4,563
   violations (run P18; 14,825 in run P15 before the gap between the filter
   row and the first buffer row was kept free of cells). 2,330 of them lie

@@ -215,6 +215,53 @@ M4 holds 2,046. The next placement extends the blockage east of the last
 column and keeps cells off the link RAM's west side. Excerpts are in
 ``runs/excerpts/p18_detailed_route.txt``.
 
+Sign-off of P18
+---------------
+
+``signoff run signoff/ipp_port.toml -j 6 --record`` on the final database
+took 41 minutes and ended SIGNOFF FAIL with 18 checks passed (15 for P15).
+The rtl comparison now passes; its only failing item was the open-item row
+kept for it, now removed, and 268 of 57,213 compare points rest on random
+cycles rather than proof. Mutants pass at this level (28 of 30). The
+figures went to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 1286 s
+           fail pending/*: nothing fails under the pending row ipp_port:rtl: remove the row
+   PASS  mutants      2 of 2 items passed, 2436 s
+   SIGNOFF FAIL ipp_port (not signed off): 18 passed; failed: rtl, record; open: size,
+     routing, ir, drc, lvs, slack, clocks, electrical
+
+Open at sign-off: LVS 92 shorts (111 in P15), routing and DRC at the east end
+of the filter gap, IR 1.92% (grid unchanged), setup -265.9 ps at SS and hold
+-108.3 ps at FF, port skew 149.6 ps, clock slew and 289 pins over the slew
+limit. The setup figure stands against +11.7 ps in the flow's finish report
+of the same database. The worst path runs from the gated receive stage,
+clocked at 507 ps, into ``u_lookup.queue_tag``, clocked at 403 ps, through
+long wires; why the flow's report does not show it has not been found.
+Excerpts are in ``runs/excerpts/p18_port_signoff.txt``.
+
+Group clock tree on the new views (G17)
+---------------------------------------
+
+G17 built the group's tree on G16's placement with the views of P18. The
+clock-tree stage now prints the mean register latency of both sides at SS:
+
+.. code-block:: text
+
+   [INFO CTS-0037] Total number of delay buffers: 117
+   cts: mean register latency at SS, group 752.8 ps, partitions 740.1 ps
+
+The same measurement on G13's database gives 841.2 and 834.0 ps, so the
+tree is balanced, and the 150 ps of the G13 record compared one late
+register with the partitions' mean. After the tree and hold repair G17 reads
+setup -189.2 ps and hold -60.4 ps at SS (G13: -208.4 and -132.3). The worst
+path is ``link3_valid`` into ``u_port3``, whose setup arc in the view holds
+the partition's own path from the pin to its registers, so it follows the
+partition's boundary timing, not the group's tree. G17 stopped after the
+tree.
+
 Not checked
 -----------
 

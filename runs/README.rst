@@ -453,11 +453,11 @@ Flow runs
      - 2026-12-23
      - RTL f2841f3, register arrays mapped before synthesis, flow of this pass
      - placed, tree, global and detailed route (iterations 0 to 3), finish, GDS
-     - +3.3 placed; -11.2 tree; +11.7 finish
+     - +3.3 placed; -11.2 tree; +11.7 finish; -265.9 at sign-off
      - 0 placed; -0.44 tree; 0 finish
-     - -7.0 placed; -41.3 tree; -92.3 finish (SS)
+     - -7.0 placed; -41.3 tree; -92.3 finish (SS); -108.3 at FF at sign-off
      - 4,995 edges (M2 3,274)
-     - 4,563 router markers
+     - 4,563 router markers; 92 shorts at sign-off
      - 28,546 placed
      - 90,170 placed
      - 52.4%
@@ -500,6 +500,19 @@ Flow runs
      - 241,094 (instances, partitions as blocks)
      - 51,566
      - 42.9% outside the partitions
+   * - G17
+     - ``ipp_group``
+     - 2026-12-23
+     - G16's placement, views of P18
+     - clock tree
+     - -189.2
+     - -1.16
+     - -60.4
+     -
+     - not run
+     - 241,835 (instances, partitions as blocks)
+     - 1,942 hold cells added
+     -
 
 P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
 um. P4 synthesized to 90,482 cells and 18,204 flops. P5 repeats P4 with the
@@ -601,6 +614,28 @@ Sign-off runs
      - fail at SS (setup -287.75 ps, hold -101.6 ps, 5,102 of 7,036 budget
        pins missed) and FF (hold -146.2 ps, 4,598 missed);
        ``excerpts/f1_flat_timing.txt``
+
+   * - mutants, port
+     - RTL f2841f3, testbench of commit bd32df9
+     - ``signoff run signoff/ipp_port.toml --only lock,design,bench,mutants``
+     - lock, design and bench PASS (bench 13.0 s); mutants 28 of 30 over all
+       modules and 17 of 20 in control logic, both bars met (23 of 30 in
+       P15); the group's mutants 27 of 30 and 18 of 20 with the same bench
+   * - CI
+     - commit 6250072, clean clone
+     - ``bash .ci/run``
+     - lock, synth-group, early-group, place-port with the floorplan check
+       and its bad case, early-port and function (lock, design, bench,
+       coverage, mutants) PASS, 6 of 6
+   * - full, port
+     - P18 (RTL f2841f3, new synthesis)
+     - ``signoff run signoff/ipp_port.toml -j 6 --record``
+     - SIGNOFF FAIL, 18 checks passed (rtl, equiv, mutants and gatesim among
+       them); open size, routing, lvs (92 shorts), drc, ir (1.92%), slack
+       (-265.9 ps setup at SS, -108.3 ps hold at FF), clocks, electrical;
+       rtl and record failed only on their stale open-item rows, since
+       removed; 41 minutes; figures in ``signoff.csv``,
+       ``excerpts/p18_port_signoff.txt``
 
 .. list-table:: Figures of the function run against the specification's goals
    :header-rows: 1

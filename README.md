@@ -29,9 +29,9 @@ lock,design,bench` on the frozen RTL.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +3.3 ps, TNS 0; `ipp_group` +34.1 ps, TNS 0 | P18, G16 |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -287.8 ps at sign-off on the routed, extracted partition (-32.8 ps in the flow's own report of the same database) | P15 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -265.9 ps at sign-off on the routed, extracted partition (+11.7 ps in the flow's own report of the same database, a gap not yet explained) | P18 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | -146.2 ps at FF in `ipp_port` at sign-off; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P15, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | -108.3 ps at FF in `ipp_port` at sign-off; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P18, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commit f2841f3 |
 | `retry_probe_pct` at least 5 | 10.01 | commit f2841f3 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit f2841f3 |
@@ -48,8 +48,8 @@ lock,design,bench` on the frozen RTL.
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
 | Global routing without overflow | 4,995 edges in `ipp_port` (13,071 in P13), most on M2 and M4; 2,492 in `ipp_group`, on M6 over the inner partitions | P18, G13 |
 | Detailed routing without violations | 4,563 violations in `ipp_port` after four iterations (14,825 in P15), 66% of them at the east end of the gap between the filter row and the first buffer row; 259 in `ipp_group` | P18, G13 |
-| Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P15, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` fails 12 checks (LVS 111 shorts), `ipp_group` 10 (LVS 16 shorts) | P15, G13 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P18, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` passes 18 checks, among them rtl, equiv, mutants and gatesim, and leaves 8 open (LVS 92 shorts, routing, DRC, IR, slack, clocks, electrical, size); `ipp_group` fails 10 (LVS 16 shorts) | P18, G13 |
 
 ## What is closed and what is open
 
@@ -70,7 +70,9 @@ Closed:
   F1).
 - Placed timing at SS within the period at both levels: +3.3 ps for the
   partition and +34.1 ps for the group (runs P18 and G16).
-- Mutants at the partition's own level: 28 of 30 caught.
+- Mutants at the partition's own level: 28 of 30 caught, and the
+  partition's rtl comparison, equiv and gate-level simulation pass at
+  sign-off (run P18, with its figures in `runs/signoff.csv`).
 
 Open, each in `signoff/pending` with its figure:
 
@@ -79,16 +81,16 @@ Open, each in `signoff/pending` with its figure:
   detailed router (1 h 53 min, 44.4 GB) leave 4,563 violations instead of
   14,825 (run P18). 2,330 of them lie at the east end of that gap, past the
   blockage, where the filters' wires turn towards the probe pins.
-- Timing. The partition misses setup by 287.8 ps at SS and hold by 146.2 ps
-  at FF at sign-off, on a database with shorts; no timing ECO on the routed
-  database exists yet. The group's tree now aims at the partitions' mean
+- Timing. The partition misses setup by 265.9 ps at SS and hold by 108.3 ps
+  at FF at sign-off, on a database with shorts, while the flow's own report
+  of the same database reads +11.7 ps setup (run P18); no timing ECO on the
+  routed database exists yet. The group's tree now aims at the partitions' mean
   latency and is balanced within 7 ps, but the group misses setup by 208.4
   ps after its tree on paths into the partitions (run G13), and 5,102 of
   7,036 partition pins miss their budgets in the flat run (F1).
 - The sign-off runs' other misses: IR drop, clocks (port skew, clock slew),
-  electrical slew, the rtl comparison (synthesis now keeps every register's
-  RTL name, and the check has not yet run on a layout of it), and no row in
-  `runs/signoff.csv` yet.
+  electrical slew, and the group's rtl comparison, which has not yet run on
+  a layout of the new synthesis (the partition's now passes, run P18).
 - The group's own cells fill only 43% of its core outside the partitions.
 - The lookup latency at exactly its limit, the port's size, egress gaps
   under cross-VL reordering, and the mutant survivors without a test.
