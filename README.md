@@ -28,15 +28,15 @@ lock,design,bench` on the frozen RTL.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +3.3 ps, TNS 0; `ipp_group` +34.1 ps, TNS 0 | P18, G16 |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -265.9 ps at sign-off on the routed, extracted partition (+11.7 ps in the flow's own report of the same database, a gap not yet explained) | P18 |
+| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +3.3 ps, TNS 0; `ipp_group` +34.1 ps, TNS 0 | P18, G16 (commit 6250072) |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -265.9 ps at sign-off on the routed, extracted partition (+11.7 ps in the flow's own report of the same database, a gap not yet explained) | P18 (commit 6250072) |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
 | Hold, 8 ps uncertainty, SS and FF | -108.3 ps at FF in `ipp_port` at sign-off; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P18, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commit f2841f3 |
 | `retry_probe_pct` at least 5 | 10.01 | commit f2841f3 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit f2841f3 |
 | `grant_to_data_cycles` at most 9 | 8 | commit f2841f3 |
-| Mutants, at least 85% | 28 of 30 at the partition's level (17 of 20 in control logic), 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of this pass |
+| Mutants, at least 85% | 28 of 30 at the partition's level (17 of 20 in control logic), 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of commit bd32df9 |
 | Coverage of lines and branches, 90% | 99.8% and 99.4% (`ipp_group`), 99.9% and 99.8% (`ipp_port`) | commit f2841f3 |
 | Cells, estimate 25,000 per port | 90,060 (18,179 flops) from synthesis | P18 |
 | Cells, estimate 117,000 in all | 407,476, 3.5 times the estimate | P18, G16 |
