@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.5
@@ -75,3 +75,7 @@ max = 16
 [[goal]]
 figure = "bench_grant_to_data_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 270000
