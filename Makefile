@@ -82,7 +82,8 @@ $(eval $(call stage,ipp_port,placed,$(PORT)/pdn.odb,flow/place.tcl flow/scan.tcl
 $(eval $(call stage,ipp_port,cts,$(PORT)/placed.odb,flow/cts.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 $(eval $(call stage,ipp_port,grt,$(PORT)/cts.odb,flow/route.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 $(eval $(call stage,ipp_port,routed,$(PORT)/grt.odb,flow/detail_route.tcl flow/ipp_port/settings.tcl))
-$(eval $(call stage,ipp_port,final,$(PORT)/routed.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
+$(eval $(call stage,ipp_port,eco,$(PORT)/routed.odb,flow/eco.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS TT FF))
+$(eval $(call stage,ipp_port,final,$(PORT)/eco.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))
@@ -90,7 +91,8 @@ $(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.t
 $(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS_cts.lib $(PORT)/views/ipp_port_FF_cts.lib,SS FF))
 $(eval $(call stage,ipp_group,grt,$(GROUP)/cts.odb,flow/route.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 $(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow/ipp_group/settings.tcl))
-$(eval $(call stage,ipp_group,final,$(GROUP)/routed.odb,flow/finish.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
+$(eval $(call stage,ipp_group,eco,$(GROUP)/routed.odb,flow/eco.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib,SS TT FF))
+$(eval $(call stage,ipp_group,final,$(GROUP)/eco.odb,flow/finish.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 
 # PARTITION ABSTRACT
 # One session a corner, because with several corners loaded every view gets
@@ -142,16 +144,35 @@ power-sources: $(GROUP)/pdn.odb
 	LEVEL=ipp_group $(OPENROAD) scripts/power_sources.tcl
 
 # LAYOUT PICTURES
+# OpenROAD lists every cell with its unit, and KLayout's Python module draws
+# the list with the signal wires of the DEF that the stage wrote beside its
+# database. The group is drawn over its partition's own cells and wires. RUN
+# names the run in the picture's title.
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46 fakeram7_64x256,$(KIT_LEF)/$(ram).lef) \
   $(abspath $(wildcard $(PORT)/views/ipp_port.lef))
+UNIT_DEPTH_ipp_port := 1
+UNIT_DEPTH_ipp_group := 2
+RUN ?=
+picture_title = $(1) $(2)$(if $(RUN), in run $(RUN)), build/$(1)/$(2).odb
 
-build/%/placed.png: build/%/placed.odb flow/layout_image.py
-	klayout -zz -rd def_file=build/$*/placed.def -rd out=$@ -rd width=1200 -rd lefs="$(PICTURE_LEFS)" -r flow/layout_image.py
+build/%.cells: build/%.odb flow/layout_cells.py
+	openroad -python -no_init -no_splash -exit flow/layout_cells.py $< $@ $(UNIT_DEPTH_$(*D)) ipp_port 2>&1 | tee build/$*_cells.log
 
-build/%/final.png: build/%/final.odb flow/layout_image.py
-	klayout -zz -rd def_file=build/$*/final.def -rd out=$@ -rd width=1200 -rd lefs="$(PICTURE_LEFS)" -r flow/layout_image.py
+build/%/placed.png: build/%/placed.cells flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py --cells $< --out $@ --title "$(call picture_title,$*,placed)" \
+	  $(if $(filter ipp_group,$*),--partition-cells $(PORT)/$(ABSTRACT_SOURCE).cells \
+	  $(if $(filter final,$(ABSTRACT_SOURCE)),--partition-def $(PORT)/final.def --lef $(PICTURE_LEFS)))
+
+build/%/final.png: build/%/final.cells flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py --cells $< --def build/$*/final.def --lef $(PICTURE_LEFS) --out $@ \
+	  --title "$(call picture_title,$*,final)" \
+	  $(if $(filter ipp_group,$*),--partition-cells $(PORT)/final.cells --partition-def $(PORT)/final.def)
+
+.PRECIOUS: build/%.cells
+$(GROUP)/placed.png: $(PORT)/$(ABSTRACT_SOURCE).cells
+$(GROUP)/final.png: $(PORT)/final.cells
 
 # SIGN-OFF
 # Both levels from their sources to GDS and views, then the sign-off command
@@ -171,7 +192,7 @@ signoff-port: views-port
 signoff-group: views-port $(GROUP)/final.gds
 	signoff run signoff/ipp_group.toml -j $(SIGNOFF_JOBS)
 
-signoff: views-port $(GROUP)/final.gds
+signoff: views
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -196,3 +217,4 @@ FORCE:
 include ci.mk
 include checks.mk
 include flat.mk
+include views.mk

@@ -484,17 +484,43 @@ lengths, since the lone beats of consecutive odd packets then alternate halves
 in both the write and the read stream.
 
 When the egress serves the VLs in another order than the packets arrived, the
-lone beats of the read stream no longer alternate and the backlog has no fixed
-bound. For example, egress reading back-to-back 3-beat packets whose lone
-beats are all in half 0 takes 2/3 of a read a cycle from half 0, while the
-ingress writes 1/2 a cycle to it with even lengths, 7/6 accesses a cycle in
-all. When a write queue is full, the egress may not read that half in that
-cycle, so no beat is lost, but the read waits one cycle. The packet on ``sw``
-then has a one-cycle gap, and later back-to-back packets leave one cycle later
-after their grant until the egress is idle once. The interface specification
-gives consecutive beats and at most 9 cycles from grant to data, so this case
-is a known miss (section Known misses). In unit simulation of ``port_queue``
-and ``port_egress`` with random lengths on 3 to 8 VLs, 4-entry queues stalled
+lone beats of the read stream no longer alternate. Every beat is written once
+and read once, in the half chosen when it arrived, so the accesses that a
+half must serve over any stretch of cycles are fixed whatever the schedule.
+Egress reading back-to-back 3-beat packets whose lone beats are all in half 0
+takes 2/3 of a read a cycle from half 0. The link meanwhile writes 1/2 a cycle
+to it, which makes 7/6 accesses a cycle. This lasts while such packets remain
+stored. Neither side can wait, because ``link_ready`` stays high and the
+arbiter may grant at the beat count. The excess therefore queues in the write
+queue of half 0, and a full queue blocks the egress read of that half for a
+cycle, so no beat is lost. The packet on ``sw`` then has a one-cycle gap, or
+its first beat leaves 10 cycles after the grant. The interface specification
+allows neither, so this case is a known miss (section Known misses).
+
+The backlog is about half the number of such packets that are read before
+their partners in the other half, plus two beats. With 32 tags, and with the
+link still writing odd lengths that keep the toggle alternating, about 31 can
+be stocked. That asks for write queues of about 33 entries, which is 29 more
+than now, or about 30,000 flops. We have not found a cheaper bound:
+
+- A start delay, a read ahead or a double read moves accesses in time but
+  leaves each half's total unchanged. The one cycle in hand at the first beat
+  absorbs one stall per busy period.
+- A toggle per VL bounds the read side to one lone beat per VL, but it lets
+  the write side drift by as much, and a packet dropped for want of a route is
+  known only after its lone beat is written.
+- Spacing grants by the beat count rounded up to even bounds each half to
+  about three entries. It also holds 3-beat packets to 3/4 of line rate.
+  With the testbench's arbiter changed to space grants that way,
+  ``line_rate`` took only 1,200 beats of 162-byte packets in 1,600 cycles.
+
+The run ``line_rate`` ends with this case (section Verification). With a copy
+of the RTL whose queues hold 48 entries, with wider store counters and a
+deeper store FIFO, the queue of half 0 peaked at 9 entries there. It peaked at
+14 when the second group of VLs was dropped rather than held. The store
+counters of 5 bits and the store FIFO of 8 entries limit ``WRITE_DEPTH`` to
+less than 16 as written. In unit simulation of ``port_queue`` and
+``port_egress`` with random lengths on 3 to 8 VLs, 4-entry queues stalled
 about once in 10,000 cycles with round-robin grants, and 6-entry queues did
 not stall in eight runs with a random VL at every grant.
 
@@ -1004,11 +1030,14 @@ taller column lengthened the cross-port loop of the spine (run G7).
 
 The channel is 23 steps of 0.432 um and the spine 240.5 steps, which keeps the
 west pair on the grid and the mirrored pair half a step off, so that the M5
-pins of both land on the group's tracks. The group's own cells are held in an
-inclusive region over the spine column, and only repeaters may stand in the
-channels. The spine's input flops then stay in the spine, and each crossing
-from an outer partition gets the whole cycle that the partition port budgets
-give it (run G4).
+pins of both land on the group's tracks. Soft placement blockages over the
+two outer channels keep the group's own cells out of them, which the global
+placer honours and legalization may still use for repeaters (run G16). A
+region over the spine column did not serve, because the global placer ignores
+a region without a group, and with a group it packed the spine against the
+banks (runs G14 and G15). The spine's input flops then stay in the spine, and
+each crossing from an outer partition gets the whole cycle that the partition
+port budgets give it.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1136,70 +1165,201 @@ these macro powers and are estimates.
 Partition port budgets
 ----------------------
 
-The link, ``sw`` and scan ports of ``ipp_port`` reach a group pin over a stub
-under 1 um long and keep the group's budgets unchanged (link 380 in and out,
-``sw`` 470 out, scan 2,000 in shift and 380 in ``func``). The spine-facing
-ports (``probe_*``, ``cfg_*``, ``arb_*``, ``rst_n``) run from a flop on one
-side of the group to a flop on the other in one cycle. The path is longest for
-``u_port0`` and ``u_port3``, about 164 um across the inner strip and its two
-channels and up to 150 um more inside the spine and along the edges, a little
-over 300 um in all. The top owns the crossing, and the partition keeps what
-lies between its flop and its pin.
+A partition pin's budget is the group's own budget at its pin, or the time
+from the spine flop for a spine-facing pin, plus the group's wire and buffers
+between there and the partition pin. The partition may use the rest of the
+period less the setup uncertainty. We derive the group's part at SS in LVT
+with the 5% late derate for the worst of the four copies, so that one
+constraint set serves ``u_port0`` and ``u_port1`` in R0 and ``u_port2`` and
+``u_port3`` in MY.
 
-The figures are at SS in LVT with the 5% late derate. A ``DFFHQNx1`` takes
-about 50 ps from clock to output, a ``BUFx4`` stage about 30 ps, a buffered
-M6 route about 80 ps per 150 um, and ``SDFHx1`` setup 30 ps.
+The group's rows are cut under the partitions, so its cells stand only in the
+channels and in the spine. That sets the length of every path.
 
-.. list-table::
+- A south or north group pin stands right over its partition pin, but the
+  group port needs a buffer of its own, and the nearest place for it is a
+  channel. The net runs on M6 from the group pin to that buffer and back to
+  the partition pin. In R0 the data pins (x 0.5 to 100 um of the edge) lie up
+  to 166 um from the channel at the spine-facing end of an outer strip, and
+  the control, credit and scan pins (x 101 to 161 um) up to 66 um. Mirroring
+  keeps these lengths, because the spine-facing end is the channel end in
+  both orientations. We add 25 um for the spread of the buffers along the
+  channel, so a leg is at most 191 um for the data and 91 um for the rest.
+- A spine-facing pin of an outer strip crosses the inner strip and its
+  channel on M6. No repeater can stand over the inner strip, which leaves
+  176.5 um between a repeater in the outer channel and one at the spine's
+  edge. Inside the spine we allow up to 180 um on M5 to or from the flop,
+  which covers half the spine's width and 130 um along it.
+- The reset and the port number (``cfg_port_id``) come from flops that may
+  stand at the group's south pins under the spine. In the spine they run
+  about 225 um to the reset pin at mid-height and 365 um to the
+  configuration pins before the crossing.
+
+Every spine-facing input of the partition leaves a spine flop through one
+inverter. Most spine-facing outputs end in a flop or a clock gate after a
+gate or two, but ``probe_req_valid``, ``probe_req_cand``, ``probe_req_len``
+and ``probe_req_idx_a`` and ``_b`` select the first candidate and its banks
+in the spine's context in the cycle they arrive. Timed in the group's
+synthesized netlist without wires, that logic takes up to 361 ps after the
+pin (``probe_req_cand[1]`` of ``u_port0`` into ``present_len``), and the
+configuration request valid reaches the clock gate of its command register
+after 22 ps.
+
+Each path was timed in OpenSTA as a chain of the kit's LVT cells at SS, with
+each wire as distributed RC in 5 um sections from the platform's layer figures
+(M5 19.3 ohm and 0.172 fF per um, M6 11.9 ohm and 0.176 fF per um). Port
+buffers and the repeaters on M6 are ``BUFx12f``, and the repeaters in the
+spine are ``BUFx6f``, one every 75 um. A group input is driven by the
+``BUFx4`` of the group's constraints, and a group output carries 5 fF. The
+spine flop is ``SDFHx1`` with a ``BUFx6f`` beside it. These figures come from
+that model, not from a placed group.
+
+.. list-table:: Group's part at SS, outer strip
    :header-rows: 1
 
-   * - Item (ps)
-     - Output (port flop to spine flop)
-     - Input (spine flop to port flop)
-   * - Period
-     - 941
-     - 941
-   * - Setup uncertainty
-     - 30
-     - 30
-   * - Launch clock to output
-     - 50 (port)
-     - 50 (spine)
-   * - Wire and buffers on the launching side
-     - 110 (port, up to 150 um of M4 and M5)
-     - 50 (spine)
-   * - Crossing, 300 um of M6 with repeaters
-     - 160 (top)
-     - 160 (top)
-   * - Wire, buffers and logic on the capturing side
-     - 40 (spine)
-     - 260 (port, wire and about 150 of logic)
-   * - Capture setup
-     - 30 (spine)
-     - 30 (port)
-   * - Left over
-     - 521
-     - 361
-   * - Budget in the partition's constraints
-     - output delay 740
-     - input delay 600
+   * - Pin group
+     - Path on the group's side
+     - Group's part (ps)
+   * - ``link_data``
+     - group pin, 191 um, port buffer, 191 um
+     - 158
+   * - ``link_valid``, ``link_sop``, ``link_eop``, ``link_mty``, ``scan_in``
+     - group pin, 91 um, port buffer, 91 um
+     - 81
+   * - ``link_ready``, ``link_credit_*``, ``sw`` control, ``scan_out``
+     - 91 um, port buffer, 91 um, group pin
+     - 60
+   * - ``sw_data``
+     - 191 um, port buffer, 191 um, group pin
+     - 129
+   * - Spine-facing inputs
+     - flop (61), 180 um in the spine, 176.5 um crossing, 5 um
+     - 287
+   * - Probe request key and tag, ``arb_req_*``, ``cfg_req_*`` except valid
+     - 5 um, 176.5 um crossing, 180 um in the spine, flop setup (37)
+     - 217
+   * - ``cfg_req_valid``
+     - as above with one gate (22), clock gate setup (41) and its clock up
+       to 100 ps ahead of the registers
+     - 343
+   * - ``probe_req_valid``, ``_cand``, ``_len``, ``_idx_a``, ``_idx_b``
+     - as above with the spine's selection logic (361) and 80 ps for its
+       wires, which the synthesized netlist does not have
+     - 658
+   * - ``rst_n``
+     - flop, 225 um in the spine, crossing
+     - 306
+   * - ``cfg_port_id``
+     - flop, 365 um in the spine, crossing
+     - 392
 
-- The output delay of 740 ps is 941 - 30 - 50 - 110 less 11 ps of margin.
-  The partition must therefore launch each spine-facing output from a flop
-  within about 150 um of its pin.
-- The input delay of 600 ps leaves the partition 941 - 600 - 30 = 311 ps
-  after its pin, for the wire to the input flop, its setup and a few gates of
-  decode (the port match of ``cfg_wr``, for example).
-- The top needs about 240 ps of the 740 on outputs and about 270 of the 600
-  on inputs, and flat timing has at least 300 ps to spare on each crossing.
-- ``rst_n`` comes from the group's reset flops and takes the input budget.
-  ``scan_en`` takes the input budget in ``func``, where it is held low, and
-  2,300 ps in shift (the group's 2,000 and up to 300 for its route from the
-  south pin to the partition's edge).
-- Minimum delays are 0, with the group's driver and load.
+For an inner strip the spine-facing parts of the wires and buffers are 206 ps
+in and 143 ps out, against 287 and 217 ps.
+
+The budget adds 20 ps to the group's part and is rounded up to 10 ps. The 20
+ps cover the difference between the group's mean register latency, from which
+the group's budgets count, and the copy's mean, from which the partition's
+count. Run G17 balanced the two within 13 ps, and the group's clock tree must
+keep them within 20 ps at SS.
+
+.. list-table:: Budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - Pin group
+     - Group's budget
+     - Group's part
+     - Partition budget
+     - Left to the partition
+     - Load
+   * - ``link_data`` in
+     - 380
+     - 158
+     - 560
+     - 351
+     -
+   * - Link control and ``scan_in``
+     - 380
+     - 81
+     - 490
+     - 421
+     -
+   * - ``link_ready``, ``link_credit_*``, ``scan_out``
+     - 380
+     - 60
+     - 470
+     - 441
+     - 18 fF
+   * - ``sw_data``
+     - 470
+     - 129
+     - 620
+     - 291
+     - 36 fF
+   * - ``sw_valid``, ``sw_sop``, ``sw_eop``, ``sw_mty``
+     - 470
+     - 60
+     - 560
+     - 351
+     - 18 fF
+   * - Spine-facing inputs
+     -
+     - 287
+     - 330
+     - 581
+     -
+   * - Other spine-facing outputs
+     -
+     - 343
+     - 370
+     - 541
+     - 5 fF
+   * - Probe selection outputs
+     -
+     - 658
+     - 680
+     - 231
+     - 5 fF
+   * - ``rst_n``, ``cfg_port_id``
+     -
+     - 392
+     - 420
+     - 491
+     -
+
+- The spine-facing inputs take 330 ps instead of 310, because the
+  configuration writes (``cfg_wr``) reach all four strips, and the branches
+  of that net add about 20 ps that the chain does not have.
+- The probe selection outputs leave the partition's probe flops beside the
+  pins, about 170 ps from the clock to the pin at run P19a's placement, so
+  the 231 ps left to the partition are enough. The spine needs the rest of
+  the cycle, and the 80 ps for its wires are an estimate that a placed
+  group must confirm.
+- A south or north output of the partition drives the wire to the port buffer
+  itself, so its load is that wire and the buffer's input (36 fF for
+  ``sw_data``, 18 fF for the rest). A spine-facing output sees a repeater
+  within 5 um and keeps 5 fF. Inputs keep the ``BUFx4`` driver.
+- In mode ``shift`` the functional pins keep these budgets. The scan chains
+  have 2,110 ps in and 2,090 ps out (the group's 2,000 ps and the parts
+  above). ``scan_en`` has 2,300 ps, since it runs from the group's south pin
+  under the spine like the reset, about 265 ps without the flop.
+- Minimum delays stay 0. At FF the group's earliest part on an input is 43
+  ps (the link control pins), more than the 20 ps allowance, so the
+  partition's inputs hold. On outputs the group's earliest part is 36 ps. The
+  spine's capture flops can be clocked later than the copy's mean by the
+  allowance and by their own port skew, and the group repairs that hold on
+  its own side.
 
 These budgets are the partition's own and are not locked. Flat timing over
-both levels checks them against the placed crossings.
+both levels (``make flat-timing``) compares the group's arrival and required
+time at every pin of the four copies with them, and any excess is a miss.
+The earlier budgets (link 380, ``sw`` 470, spine 600 in and 740 out) gave the
+group's port buffers and their wires no time on the south and north pins.
+Runs F1 and G13 were made with them, and no flat run has been made with the
+budgets above. The early sign-off checks of the constraints (sdc,
+constrained, exceptions) passed on the placed partition of run P19a and on a
+synthesis of the group from the same RTL, read with views of that placement.
+At P19a's placement, with ideal clocks and the placer's wire estimate, every
+pin group meets its budget, the worst by 3.7 ps (``sw_data[22]``).
 
 Management ordering
 -------------------
@@ -1275,7 +1435,9 @@ ended. All runs together stay under 40 s.
      - ``lookup_latency_cycles``, ``grant_to_data_cycles``
    * - ``line_rate``
      - 3-beat, 5-beat, mixed and 4 KB packets at line rate, ``link_ready``
-       high throughout and no beat lost
+       high throughout and no beat lost, one write queue filled once, then
+       odd-length packets granted out of request order across VLs at
+       minimum spacing (fails, section Known misses)
      - ``grant_to_data_cycles``
    * - ``link_gaps``
      - ``link_valid`` gaps inside long packets
@@ -1299,7 +1461,8 @@ ended. All runs together stay under 40 s.
      - VL 15 commands under full data load, responses and their CRCs
      - ``grant_to_data_cycles``
    * - ``config_and_drops``
-     - Get and Set of every space and status, dropped commands, every drop
+     - Get and Set of every space and status (port register Sets with
+       ``addr[11:8]`` not zero among them), dropped commands, every drop
        reason with its counter, the default route, and every one-bit
        neighbour of a full result cache taking the default route
      - ``grant_to_data_cycles``
@@ -1364,8 +1527,8 @@ worst figure is 9). The benches catch 27 of 30 mutants over all modules and
 at the group and 99.9% and 99.8% in the partition, with no exclusion. The
 points left are a ``default`` arm and two checks in the spine that only
 commands the port has already refused would reach, and a port register Set
-with ``addr[11:8]`` not zero, which no run sends. Gate-level simulation has
-not been run.
+with ``addr[11:8]`` not zero, which no run sent at the time. Gate-level
+simulation has not been run.
 
 At the partition's own level the sign-off run of P15 caught only 23 of 30
 mutants over all modules, against the bar of 26. Five of the seven survivors
@@ -1381,6 +1544,43 @@ survivors left have no test: the top bit of drop counter 3 stuck at 0 shows
 only after 2^31 drops, and a wrong reset value of the credit-return mask
 changes only the order of credit messages after reset, which the interface
 specification leaves free.
+
+The testbench now checks two rules of the interface specification on every
+run. A packet's first beat must leave ``sw<i>`` 1 to 9 cycles after its grant
+at the pins, and ``sw_valid`` must stay high from ``sop`` to ``eop``.
+``line_rate`` ends with the reordering case of section Buffer halves. The
+three-beat packets arrive on one VL, and their SLs map them in turn to
+VLs 1, 3 and 5 (lone beat in half 0) and to VLs 2, 4 and 6 (lone beat in
+half 1). The first group is held until each port has 20 of its packets, and
+then it is granted back to back at minimum spacing while the second group
+waits and the link keeps writing. On the frozen RTL the run fails with
+``port 0 sw_valid fell inside a packet`` at cycle 17,566. The bench check
+therefore fails. The coverage and mutant checks stop with an error too,
+because each needs every run to pass.
+
+``config_and_drops`` now also sends two port register Sets with
+``addr[11:8]`` not zero, one to port 1 and one to all ports, and reads the
+registers back. Each must get status 2 and write nothing, and the run fails
+against a reference model that accepts them. This reaches the spine's answer
+to a refused Set (``spine_config.v:304``).
+
+We also measured a copy of the testbench with the reordering case taken out,
+which is not the committed bench. In it all twelve runs pass in about 13 s.
+Coverage is 99.94% of lines and 99.68% of branches at the group (1,555 of
+1,556 and 620 of 622) and 99.91% and 99.79% in the partition. The points
+left are the ``default`` arm of ``port_config.v:84`` and the route arm of
+``spine_config.v:171``, which only a command that the port has already
+refused would reach. The mutants and their survivors are the same as before
+at both levels. The two survivors without a test stay open:
+
+- ``port_config.v:128``, the top bit of drop counter 3 (``DROP_HOP_LIMIT``)
+  stuck at 0. The counters are read-only at the pins and clear only in reset.
+  The bit therefore changes only after 2^31 drops, which is about 4 s of
+  traffic at line rate and about five days of simulation at the bench's
+  speed.
+- ``port_queue.v:1079``, bit 2 of the reset value of the credit-return mask
+  inverted. It changes only which owed queue's credit message leaves first
+  after reset, an order that the interface specification leaves free.
 
 The project's own scripts cover what the sign-off command does not: a shift
 simulation through each chain, a four-state simulation in which no control
@@ -1407,16 +1607,18 @@ These are the known weaknesses of the design as it stands. Each is open.
   VLs, the lone beats of the read stream stop alternating, the write queues
   have no fixed bound, and a full queue makes the egress read wait a cycle
   (section Buffer halves). The packet on ``sw<i>`` then has a one-cycle gap,
-  and later back-to-back packets leave a cycle later after their grant. Unit
-  simulation of ``port_queue`` and ``port_egress`` saw grant to data of up to
-  10 cycles at the port pins, against the interface specification's 9 at
-  the group pins and its consecutive beats. The top-level testbench has not
-  seen it. Deeper queues make it rarer but do not bound it, so either the
-  interface specification allows such a gap or the buffer needs spare
-  bandwidth.
-- Mutant survivors. The testbench of this pass catches 28 of 30 mutants at
-  the partition's own level and 27 of 30 at the group (section
-  Verification). No test catches a drop counter's top bit stuck at 0, which
+  or its first beat leaves 10 cycles after the grant. The interface
+  specification gives 9 cycles and consecutive beats. The run ``line_rate``
+  reproduces the case at the group pins. It grants 3-beat packets whose lone
+  beats lie in half 0 back to back at minimum spacing, ahead of older
+  requests on other VLs, and it fails with ``sw_valid`` falling inside a
+  packet. A sound bound needs write queues of about 33 entries (about 30,000
+  more flops). The alternatives are an interface specification that allows
+  the gap, or a buffer with spare bandwidth.
+- Mutant survivors. With the reordering case of ``line_rate`` taken out,
+  the testbench catches 28 of 30 mutants at the partition's own level and
+  27 of 30 at the group (section Verification). With the case in, the mutant
+  check stops, because that run fails. No test catches a drop counter's top bit stuck at 0, which
   shows only after 2^31 drops, or a wrong reset value of the credit-return
   mask, which changes only an order that the interface specification leaves
   free. The open items list the control-logic survivors of each level.

@@ -8,12 +8,12 @@ remove_fillers
 
 # The partition's first iteration took 50 minutes on six threads and left
 # 90,177 violations (run P14), so the router gets twelve threads, pinned here
-# since its result depends on the count, and a fixed number of iterations.
-# The violations left show in the router's report of each iteration and in
-# sign-off's routing check.
+# since its result depends on the count. It runs until it converges, and the
+# violations left show in its report of each iteration and in sign-off's
+# routing check.
 set_thread_count 12
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 3 -or_seed 1 -verbose 1
+  -or_seed 1 -verbose 1
 
 # FILL
 filler_placement $fill_cells

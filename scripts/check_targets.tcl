@@ -230,31 +230,37 @@ if {$level eq "ipp_group"} {
 }
 
 # MACRO ORIENTATION
-# The filter and buffer columns alternate MY and R0 from the west, so that
-# each pair faces across its channel. The link and result RAMs are mirrored,
-# with their pins towards the control column along the spine-facing edge.
+# The filter columns and the buffer columns each alternate MY and R0 from the
+# west, so that each pair faces across its channel. The link and result RAMs
+# are mirrored, with their pins towards the control column along the
+# spine-facing edge.
 if {$level eq "ipp_port"} {
   set columns {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] in {fakeram7_256x32 fakeram_32x46}} {
+    set master [[$inst getMaster] getName]
+    if {$master in {fakeram7_256x32 fakeram_32x46}} {
       verdict [expr {[$inst getOrient] eq "MY"}] "macro [$inst getName] is [$inst getOrient], expected MY"
     } else {
-      dict lappend columns [[$inst getBBox] xMin] $inst
+      dict lappend columns "$master [[$inst getBBox] xMin]" $inst
     }
   }
-  set index 0
   set wrong 0
-  foreach x [lsort -integer [dict keys $columns]] {
-    set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    foreach inst [dict get $columns $x] {
-      if {[$inst getOrient] ne $expected} {
-        incr wrong
-        verdict 0 "macro [$inst getName] in column $index is [$inst getOrient], expected $expected"
+  set counts {}
+  foreach master {fakeram_256x64 fakeram_256x128} {
+    set index 0
+    foreach key [lsort -integer -index 1 [dict keys $columns "$master *"]] {
+      set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
+      foreach inst [dict get $columns $key] {
+        if {[$inst getOrient] ne $expected} {
+          incr wrong
+          verdict 0 "macro [$inst getName] in column $index of $master is [$inst getOrient], expected $expected"
+        }
       }
+      incr index
     }
-    incr index
+    lappend counts $index
   }
-  verdict [expr {$wrong == 0 && $index == 4}] "macros: $index columns of filters and buffers, MY and R0 in turn"
+  verdict [expr {$wrong == 0 && $counts eq {4 4}}] "macros: [lindex $counts 0] columns of filters and [lindex $counts 1] of buffers, MY and R0 in turn"
 }
 
 if {$faults > 0} {

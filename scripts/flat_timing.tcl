@@ -176,12 +176,6 @@ proc budget {name key} {
   return {}
 }
 
-# A link or sw pin reaches its group pin over a stub under 1 um, with the
-# group's own budget, so it meets the partition's budget exactly. The stub's
-# delay is let through up to this amount.
-set tolerance [setting FLAT_TOLERANCE_PS 1.0]
-figure budget_tolerance_ps $tolerance
-
 # The interfaces between partition and group, each to be found in every
 # copy. Any pin that carries a timed path in the partition alone must carry
 # one here too.
@@ -314,7 +308,7 @@ foreach copy $copies {
         if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
           dict set worst $key [list $margin $name]
         }
-        if {$margin < -$tolerance} {
+        if {$margin < 0} {
           set status miss
           lappend budget_misses [list $margin "budget $copy/$name $direction $side [format %.1f $value] ps against [format %.1f $limit] ps"]
         }

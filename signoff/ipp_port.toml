@@ -26,45 +26,115 @@ name = "shift"
 sdc = ["constraints/ipp_port.shift.sdc"]
 
 # PORT BUDGETS
-# Derived from the floorplan in the specification, section Partition port
-# budgets. The south and north pins take the group's budgets unchanged; the
-# spine-facing pins keep what lies between their flop and the pin.
+# Derived from the group's floorplan in the specification, section Partition
+# port budgets. Each is the group's own budget at its pin, or the spine's
+# time from or to its flops, plus the group's wires and buffers to this pin.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 2.11]
+output_ns = [0.0, 2.09]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 18
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 18
+
+[[timing.port]]
+name = "link_data*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "link*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
+load_ff = 18
+
+[[timing.port]]
+name = "sw_data*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.620]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 36
 
 [[timing.port]]
 name = "sw*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.470]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 18
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_port_id*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "probe_req_valid"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.680]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "probe_req_cand*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.680]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "probe_req_len*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.680]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "probe_req_idx_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.680]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.740]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.370]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

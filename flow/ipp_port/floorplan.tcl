@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MACROS
-# Columns 0 to 3 hold the filters and the buffer lanes. Each even column is
+# Columns 0 to 3 hold the buffer lanes. Each even column is
 # mirrored so that its pins face those of the next column across a channel.
 proc macros_of {master} {
   set found {}
@@ -54,10 +54,24 @@ if {[llength $filters] != 4 || [llength $buffers] != 8} {
   error "expected 4 filter and 8 buffer macros, found [llength $filters] and [llength $buffers]"
 }
 
-# Filters in the south band, above the receive flops.
-foreach name $filters x $column_x orient $column_orient {
+# Filters in the south band, above the receive flops, packed to the west in
+# two face-to-face pairs. A pair has 278 signal pins, which a 12 um channel
+# takes. With the filters under the lanes (run P18), the key store of
+# port_lookup filled the channel of the east pair, and its wires to the probe
+# pins crossed the east filter through the 20 um above it, where 2,330 of the
+# router's 4,563 violations lay. Packed, they leave 24 um open beside the east
+# column for the lookup.
+set filter_x {}
+set x 2.16
+foreach gap {12 4 12 4} {
+  set x [grid $x 0.432]
+  lappend filter_x $x
+  set x [expr {$x + 16.72 + $gap}]
+}
+foreach name $filters x $filter_x orient $column_orient {
   place_macro -macro_name $name -location [list $x 21.6] -orientation $orient
 }
+set filter_east [expr {[lindex $filter_x 3] + 16.72 + $macro_halo}]
 
 # Buffer halves in two rows, one lane a column, so that each lane's slice of the
 # beat passes both of its macros on the way north. The macros block M1 to M4,
@@ -96,12 +110,22 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # that gap (run P15), so the middle of the gap is kept free of cells by a soft
 # blockage, which the global placer honours and legalization may still use.
 # It is made after the rows are cut, so that the rows and taps run through it.
+# East of the filters the band is left open.
 set filter_top [expr {[[[$block findInst [lindex $filters 0]] getBBox] yMax] / double($dbu)}]
-set lane_east [expr {[lindex $column_x 3] + 16.72 + $macro_halo}]
 set blockage [odb::dbBlockage_create $block 0 [expr {round(($filter_top + $macro_halo + 2) * $dbu)}] \
-  [expr {round($lane_east * $dbu)}] [expr {round((84.24 - $macro_halo - 2) * $dbu)}]]
+  [expr {round($filter_east * $dbu)}] [expr {round((84.24 - $macro_halo - 2) * $dbu)}]]
 $blockage setSoft
 puts "floorplan: soft blockage [expr {[[$blockage getBBox] yMin] / double($dbu)}] to [expr {[[$blockage getBBox] yMax] / double($dbu)}] um"
+
+# The 12 um between the two buffer rows is the only way across the lanes
+# between the filter gap and the north band, and cells standing in it took
+# its M2, so wires crossed over the macros where there is no track (run P19b:
+# 2,743 of 2,828 overflowed edges had no capacity). It is kept free of cells
+# in the same way.
+set lane_east [expr {[lindex $column_x 3] + 16.72 + $macro_halo}]
+set row_gap [odb::dbBlockage_create $block 0 [expr {round((84.24 + 84 + $macro_halo) * $dbu)}] \
+  [expr {round($lane_east * $dbu)}] [expr {round((180.384 - $macro_halo) * $dbu)}]]
+$row_gap setSoft
 
 # PINS
 # Link and scan on the south edge, the switch core on the north edge and

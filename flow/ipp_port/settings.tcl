@@ -9,7 +9,7 @@ set pin_layers {M4 M5}
 # PLACEMENT
 set clock_layers M4-M5
 set routing_layers M2-M5
-set place_density 0.65
+set place_density 0.55
 set utilization_range {40 65}
 
 # SCAN
