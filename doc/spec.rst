@@ -1545,8 +1545,8 @@ only after 2^31 drops, and a wrong reset value of the credit-return mask
 changes only the order of credit messages after reset, which the interface
 specification leaves free.
 
-The testbench now checks two rules of the interface specification on every
-run. A packet's first beat must leave ``sw<i>`` 1 to 9 cycles after its grant
+On every run the testbench checks two rules of the interface specification.
+A packet's first beat must leave ``sw<i>`` 1 to 9 cycles after its grant
 at the pins, and ``sw_valid`` must stay high from ``sop`` to ``eop``.
 ``line_rate`` ends with the reordering case of section Buffer halves. The
 three-beat packets arrive on one VL, and their SLs map them in turn to
@@ -1618,10 +1618,11 @@ These are the known weaknesses of the design as it stands. Each is open.
 - Mutant survivors. With the reordering case of ``line_rate`` taken out,
   the testbench catches 28 of 30 mutants at the partition's own level and
   27 of 30 at the group (section Verification). With the case in, the mutant
-  check stops, because that run fails. No test catches a drop counter's top bit stuck at 0, which
-  shows only after 2^31 drops, or a wrong reset value of the credit-return
-  mask, which changes only an order that the interface specification leaves
-  free. The open items list the control-logic survivors of each level.
+  check stops, because that run fails. No test catches a drop counter's top
+  bit stuck at 0, which shows only after 2^31 drops, or a wrong reset value
+  of the credit-return mask, which changes only an order that the interface
+  specification leaves free. The open items list the control-logic
+  survivors of each level.
 - Lookup latency. With the re-pipelined spine a retry takes its budget of
   three cycles, so a lookup with one retry reaches the arbiter pins at
   exactly 16 cycles, the limit, with no margin (section Lookup).

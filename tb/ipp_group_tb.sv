@@ -23,6 +23,7 @@ module ipp_group_tb;
   localparam int SHARED_PACKETS = 23;
   localparam int SHARED_CODE = 14;
   localparam int LONE_HEAVY = 8;            // heavy packets that fill a write queue once
+  localparam int REORDER_STOCK = 20;        // heavy packets stocked before the reordered grants
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -696,6 +697,15 @@ module ipp_group_tb;
     end
     if (total > OUTSTANDING_LIMIT || shared > SHARED_REQUESTS)
       fail($sformatf("port %0d has %0d requests outstanding, %0d beyond one per queue", p, total, shared));
+  endfunction
+
+  function automatic int outstanding_of(int p, int vl);
+    int count;
+    count = 0;
+    foreach (outstanding[p][i])
+      if (outstanding[p][i].vl == vl)
+        count++;
+    return count;
   endfunction
 
   function automatic void arbitrate(int p);
@@ -1597,6 +1607,44 @@ module ipp_group_tb;
       drain();
     endtask
 
+    // Three-beat packets arrive on one VL, and their SLs map them in turn to a VL of the heavy group (1, 3, 5),
+    // whose lone beats then all lie in half 0, and to one of the other group (2, 4, 6). The heavy group is held
+    // until it has stocked REORDER_STOCK packets and is then granted back to back while the other group waits and
+    // the link keeps writing. Half 0 is asked for 7 accesses in 6 cycles for as long as the stock lasts.
+    function int heavy_held(int p);
+      int count;
+      count = 0;
+      for (int v = 1; v <= 5; v += 2)
+        count += unrequested[p][v].size() + outstanding_of(p, v);
+      return count;
+    endfunction
+
+    task cross_vl_reorder(logic [63:0] heavy_keys[$], logic [63:0] other_keys[$]);
+      bit stocked;
+      drain();
+      dest_blocked[60] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 4 * REORDER_STOCK; i++)
+          if ((odd_packets[p] + i) % 2 == 0)
+            send(data(p, 3, 1 + 2 * (i / 2 % 3), heavy_keys[i % heavy_keys.size()], 162, 64, 1'b1, 0));
+          else
+            send(data(p, 3, 2 + 2 * (i / 2 % 3), other_keys[i % other_keys.size()], 162, 64, 1'b1, 0));
+
+      do begin
+        @(posedge clk);
+        stocked = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (heavy_held(p) < REORDER_STOCK)
+            stocked = 1'b0;
+      end while (!stocked);
+
+      dest_blocked[60] = 1'b0;
+      dest_blocked[61] = 1'b1;
+      wait_cycles(3 * REORDER_STOCK + 40);
+      dest_blocked[61] = 1'b0;
+      drain();
+    endtask
+
     // RUN: LINE RATE
     task run_line_rate();
       logic [63:0] keys[$];
@@ -1638,6 +1686,7 @@ module ipp_group_tb;
       end
       lone_beats_in_one_half(heavy_keys, stream_keys);
       check_counters();
+      cross_vl_reorder(heavy_keys, stream_keys);
       finish_run();
     endtask
 
@@ -2157,6 +2206,8 @@ module ipp_group_tb;
       set_register(1, 3, 8'h05, 64'h1);
       set_register(2, 4, REG_PORT_LID, 64'h7);
       set_register(2, 14, REG_PORT_LID, 64'h7);
+      send(command(3, 1'b1, ATTR_REGISTER, 16'h1200, {64'h0000_0000_0000_0777, 64'h0}));
+      send(command(0, 1'b1, ATTR_REGISTER, 16'hF801, {64'h0123_4567_0123_4567, 64'h0}));
       send(command(3, 1'b0, ATTR_FILTER, 16'h0105, '0));
       send(command(3, 1'b1, ATTR_FILTER, 16'h0400, {64'hFFFF_0000_FFFF_0000, 64'h0}));
       send(command(0, 1'b1, ATTR_FILTER, 16'h07FF, {64'h1, 64'h0}));
@@ -2174,6 +2225,8 @@ module ipp_group_tb;
       send(command(1, 1'b0, ATTR_ROUTE, 16'd1023, '0));
       send(reseal_command(command(2, 1'b0, ATTR_REGISTER, register_address(2, REG_PORT_ID), '0), 31, 8'h03));
       send(reseal_command(command(3, 1'b1, ATTR_REGISTER, register_address(3, REG_PORT_LID), '1), 31, 8'h81));
+      get_register(1, REG_PORT_LID);
+      get_register(2, REG_SL2VL);
       wait_commands();
 
       // VL 15 packets that are dropped, and a command of exactly two beats
