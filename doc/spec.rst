@@ -747,8 +747,10 @@ with the kit's delay cells (run P12).
 The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way, 301
 ps after uncertainty. Requests therefore leave from flops beside the north
 pins, and grants are captured there. The link budgets leave 531 ps and the
-switch-core output 441 ps after uncertainty, which the partitions' own edge
-flops meet without top flops. The constraints hold no timing exception. Any
+switch-core output 441 ps after uncertainty at the group pins, which the
+partitions' own edge flops meet without top flops. The group's wire and port
+buffer between a group pin and a partition pin take part of that, and the
+partition's pins keep the rest (section Partition port budgets). The constraints hold no timing exception. Any
 later one gets its written reason beside it in the constraints. The placement
 script alone frees ``scan_en`` from its case analysis, so that its tree is
 built, and leaves out its setup paths at this period, since they belong to
@@ -1047,7 +1049,10 @@ spine-facing edge east). The kit's macros have their pins on their west edge
 on M4 and block M1 to M4, so M5 passes over it.
 
 - South band. The link pins, ``port_rx``, ``port_parse`` and the four filter
-  macros (42 um high), which the key reaches two cycles after the pins.
+  macros (42 um high), which the key reaches two cycles after the pins. The
+  filters stand apart from the lanes above them, packed to the west in two
+  face-to-face pairs with 12 um channels (278 signal pins a pair), so that
+  the 24 um beside the east column stay open for ``port_lookup``.
 - Middle. The eight buffer macros in two rows of face-to-face pairs (one MY
   and one R0, pins facing a shared channel), 4 x 16.72 = 66.9 um wide and 2
   x 84 = 168 um high. The 512-bit beats run north over the macros on M5,
@@ -1061,7 +1066,21 @@ on M4 and block M1 to M4, so M5 passes over it.
 
 The 20 um between the filter row and the first buffer row carries the
 east-west wires from the filters to the probe pins, on M2 and M4 only.
-A soft placement blockage keeps the middle 12.6 um of that gap free of cells.
+A soft placement blockage keeps the middle 12.6 um of that gap free of cells,
+over the filters' width. The 12 um between the two buffer rows is the only
+other way across the lanes below the north band, and a second soft blockage
+keeps it free of cells between the halos.
+
+With the filters under the lanes (run P18), the key store of
+``port_lookup`` (2,048 flops) filled the channel of the east filter pair,
+and its wires to the probe pins crossed the east filter through the gap
+above it. Global routing then overflowed 4,995 edges, and 2,330 of the
+detailed router's 4,563 violations lay at the east end of that gap. With
+the filters packed west and the placement density lowered from 0.65 to
+0.55, global routing overflowed 2,997 edges (run P19b). 2,743 of the 2,828
+overflowed edges are then wires that cross the lanes over a macro, where
+M2 and M4 have no track, mostly between the two lane channels (write-queue
+clocks and enables, the parse registers' outputs).
 
 The filters and the buffer take 42 + 168 = 210 um of the 281 um height,
 which leaves 71 um for the receive logic, the north band and the halos. The
@@ -1119,8 +1138,10 @@ with the driving ``BUFx4`` at SS. With the strip in use the crossing is about
 164 um (144.288 um and two channels of 9.936 um), a tenth longer, which the
 margins below absorb. Each of these paths runs from a flop to a flop in one
 full cycle. The whole path, about 300 um with the runs inside the spine and
-along the edges, takes about 160 ps with repeaters, under a fifth of the cycle
-(section Partition port budgets).
+along the edges, took about 160 ps with repeaters in this first estimate.
+The budgets derived from the floorplan give the group 287 ps of such a path
+into the partitions and up to 658 ps for the probe selection into the spine's
+bank logic (section Partition port budgets).
 
 Power grid
 ----------
