@@ -737,12 +737,83 @@ At both levels the SRAM clock pins are taken off the clock before the tree is
 built, because the tree builder would give them a macro tree of their own,
 clocked well ahead of the flops. Afterwards each SRAM gets a ``BUFx8`` beside
 its clock pin, driven from the net that feeds the nearest leaf buffer of the
-flops on its clock, so that it is clocked at the level of the leaves. The
-tree builder balances the branches behind the clock gates against the free
-register tree only coarsely, and the registers' clock arrivals in the
-partition spread over about 125 ps (run P9). Scan chains therefore follow
-the clock gates (section Scan), and hold is repaired at SS and FF together
-with the kit's delay cells (run P12).
+flops on its clock, so that it is clocked at the level of the leaves. Scan
+chains follow the clock gates (section Scan), and hold is repaired at SS and
+FF together with the kit's delay cells (run P12).
+
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+A gate's registers can spread far from each other, because placement puts
+each bit beside its consumers. The receive stage's 525 registers cover about
+90 by 125 um behind ``u_rx.u_data_gate``, and the tree builder then hangs far
+registers straight on long level wires. Before the tree is built we therefore
+copy each clock gate once for every 40 um square that holds at least 16 of
+its registers, and fewer registers join the nearest square. The partition's
+101 gates become 224. Each gate is placed at the median of its registers and
+sized for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers behind the gate
+     - Cell
+   * - up to 64
+     - ``ICGx2``
+   * - 65 to 200
+     - ``ICGx4``
+   * - above 200
+     - ``ICGx5``
+
+The tree starts at a ``BUFx16f`` root and uses ``BUFx8`` to ``BUFx16f``.
+Leaves are ``BUFx8`` with at most 16 registers within 24 um, the gates are
+grouped four to a leaf within 40 um, and clock wires are estimated on M5. A
+clock wire longer than 50 um gets a buffer, because one such wire alone gave
+80 ps of slew at TT. The tree builder leaves whole branches up to 40 ps either
+side of the mean while each branch is tight inside. Every branch (the
+registers of one gate, or the ungated registers of one leaf net) whose mean
+arrival at SS is more than 40 ps ahead of the latest branch then gets
+``BUFx8`` buffers ahead of its gate or registers, one for each 22 ps. This
+also clocks the early gates later, which gives their enables time.
+
+The figures below are the clock-tree stage on the placement of run P19a, timed
+with the placer's parasitics. The port registers are the 1,804 registers on
+paths from inputs or to outputs, and their skew is taken against the mean of
+all registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock tree
+     - Designed tree
+   * - Port skew at SS, FF, TT (ps)
+     - 111.8, 62.4, 80.0
+     - 30.3, 17.5, 22.1
+   * - Worst clock-pin slew at TT (ps)
+     - 91.2 (183 pins over 60)
+     - 45.3
+   * - Mean register latency at SS, FF, TT (ps)
+     - 428.1, 254.5, 317.8
+     - 382.2, 233.7, 287.2
+   * - Register clock arrivals at SS (ps)
+     - 316 to 510
+     - 343 to 417
+   * - Hold cells after repair
+     - 8,049 (7.3% of cells)
+     - 4,735 (4.4% of cells)
+   * - Hold WNS after repair (ps)
+     - -41.3
+     - +5.0
+   * - Setup WNS at SS after repair (ps)
+     - -11.2
+     - -100.4
+
+Most of the hold cells sit on SRAM inputs. The setup misses are all at
+clock-gate enables. A gate now sits at its registers, away from its enable
+logic, and is clocked up to 150 ps ahead of the mean register. The worst is
+``link_valid`` into the copies of ``u_rx.u_data_gate``. These figures have
+not yet been checked after routing or by sign-off.
 
 The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way, 301
 ps after uncertainty. Requests therefore leave from flops beside the north
@@ -1146,11 +1217,11 @@ bank logic (section Partition port budgets).
 Power grid
 ----------
 
-The partitions use M1 to M5, with M1 rails, straps up to M5 and their power
-pins on the M5 straps. The top routes signals up to M7 and carries power on
-an M8 and M9 mesh, with the first M8 pitch of 10.8 um. Stacked vias join the
-mesh to the partitions' M5 pins and to the spine's M5 straps at every
-crossing of a top M8 strap with an M5 strap.
+The partitions use M1 to M5, with M1 and M2 rails under the cell rows and
+supply straps on M5 that are also their supply pins. The top routes signals up
+to M7 and carries power on an M8 and M9 mesh. Stacked vias join the mesh to
+the partitions' M5 pins and to the spine's M5 straps wherever a top M8 strap
+crosses an M5 strap. We call these points the landings.
 
 The static IR limit of 3% per rail is shared between the levels, because
 their drops add.
@@ -1165,23 +1236,203 @@ their drops add.
    * - ``ipp_port``
      - 0.5%
      - 3.5 mV
-     - from the top's via landings to each cell and macro
+     - from the top's landings to each cell and macro
    * - ``ipp_group``
      - 2.5%
      - 17.5 mV
      - from the feed points to the landings and to the spine's cells
 
-The partition's IR run is fed at the top's landing points, not along its whole
-pins. The drop along the M5 pins between two landings is then counted in the
-partition's share. The top's run is fed at points that model the router's bump
-array, VDD and VSS each on a 50 um grid on M9, the two grids offset by 25 um.
-Over the die in use, 720.792 x 282.15 um, that is about 81 points a rail.
-
 Macro power is taken as 3 mW for each 64x256 and 256x128, 2 mW for each 256x64
 and 1 mW for the rest. A port's macros draw 8 x 3 + 4 x 2 + 2 x 1 = 34 mW, the
-spine's 24 mW and the group's 4 x 34 + 24 = 160 mW. The cells' power comes
-from the workload's activity and is not yet measured. The IR figures rest on
+spine's 24 mW and the group's 4 x 34 + 24 = 160 mW. The IR figures rest on
 these macro powers and are estimates.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Tracks in a pitch
+     - Level
+   * - M1, M2 rails
+     - 0.018
+     - 0.54 (two rows)
+     -
+     - both
+   * - M5
+     - 0.12
+     - 5.376
+     - 112
+     - ``ipp_port``
+   * - M5, east column of ``ipp_port`` (x from 115.884 um)
+     - 0.216, between the 0.12 um pairs
+     - 5.376
+     - 112
+     - ``ipp_port``
+   * - M5, spine and channels
+     - 0.216
+     - 2.688
+     - 56
+     - ``ipp_group``
+   * - M8
+     - 1.2
+     - 5.44
+     - 68
+     - ``ipp_group``
+   * - M9
+     - 1.6
+     - 7.2
+     - 90
+     - ``ipp_group``
+
+Every strap is centred on a track of its layer. The kit gives M5 0.46 ohm a
+square, M8 0.34 and M9 0.4, so a 0.12 um M5 strap has 3.9 ohm/um and one of
+0.216 um 2.1 ohm/um.
+
+M5 is the partition's only vertical layer over the macros, and the beats run
+north on it, so the straps over the lanes stay narrow and sparse. A pair of
+0.216 um straps every 2.688 um everywhere cut the drop at the result RAM to a
+fifth, but took 27% of the M5 tracks, and global routing then overflowed 8,951
+edges instead of 2,997 (run P19c). The east column, with the link and result
+RAMs, gets the wider pair between each two, so that two pairs of each net
+cross the narrowest SRAM (6.08 um). The SRAMs get no straps of their own,
+because a macro grid with M5 straps cuts the core straps over the macro and
+leaves it unconnected.
+
+Between two landings a strap is fed at both ends. Under a load of i per um,
+its largest drop is i x R x L^2 / 8, with R the strap's resistance per um and
+L the landing pitch. A partition at 150 mW over 55,000 um2 loads each 0.12 um
+strap of the lanes with about 0.021 mA/um, which gives 0.3 mV with landings
+5.44 um apart and 1.2 mV with landings 10.88 um apart. Clusters of busy cells
+draw several times the average. We therefore land every 5.44 um, which is the
+M8 pair pitch.
+
+The rails reach a strap through three cuts of V2, V3 and V4, where pdngen
+would put six, so that the M3 landing of each stack stays 0.132 um wide.
+
+Landings and the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outer ports' probe, configuration and grant buses cross the inner strips
+on M6. Their pins stand on the partition's east edge at one every 0.192 um, so
+a crossing that runs straight needs one M6 track in three (pitch 0.064 um)
+over its band. A stack fills the width of its M8 strap on M6 unless it is
+limited. Under 1.6 um straps at a 10.8 um pair pitch, as in run G13, the
+stacks take 30% of the M6 height over ``u_port1``, in every band.
+
+The group's stacks from M5 to M8 are therefore one cut row high, at a cut
+pitch of 0.078 um, which keeps V6 spacing. A 0.12 um strap takes one cut a
+layer, a 0.216 um strap three. On M6 such a stack is 0.054 um tall and takes
+two tracks. Two M8 straps in each 5.44 um then block 4.9% of the M6 height
+over the inner strip, measured on the group's grid over ``u_port1``, and leave
+the crossings 95%. On M7 the stacks block 7.1% of the tracks over the strip.
+
+A one-cut stack has about 28 ohm. A partition of 100.8 mW draws 144 mA a rail
+over about 2,450 landings, 0.06 mA each, so a stack drops about 1.7 mV, which
+counts in the top's share. M8 and M9 join through arrays at a cut pitch of
+0.114 um.
+
+The partition's supply pins are cut into pieces of 5.4 um along each strap.
+The top's IR analysis draws a hardened block's current from the middle of each
+pin shape, so pins that run the whole height put all of a partition's current
+at mid-height (run G13, worst at (79.2, 170.7) um in ``u_port0``). The pieces
+spread it over the height, as the cells draw it, and leave the drop along the
+M5 straps to the partition's own share.
+
+Feed points
+~~~~~~~~~~~
+
+The partition's IR run is fed at the landings that the group's grid gives,
+2,418 for VDD and 2,457 for VSS in each partition's own frame. They are the
+same in R0 and MY, because the M8 straps run the whole width of the die.
+
+The top's run is fed at a model of the router's bump array. The VDD and VSS
+bumps each stand on a 50 um grid, the VSS grid offset by 25 um in both
+directions, the VDD grid starting at (12.5, 12.5) um. That gives each rail 112
+bumps over the die. A bump is a 16 um pad and feeds every M9 strap of its net
+whose centre lies under it, at four points 4 um apart along the pad. M9 is
+thin, and a single point at each bump overstates the drop.
+
+``make power-sources`` writes both levels' feed points from the group's grid.
+
+VDD and VSS
+~~~~~~~~~~~
+
+The rails differed for two reasons.
+
+- At the top, the bump grids of run G13 started at (25, 25) um for VDD and
+  (50, 50) um for VSS, which gave 112 VDD bumps and 90 VSS bumps and no VSS
+  bump within 50 um of the south edge, where the spine's first banks stand.
+  VSS was worst there. Both grids now start a quarter pitch in from the corner.
+  The rest follows the bumps' places. The banks of sub-table A (x 361 um)
+  stand under VDD bumps and 24 um from the nearest VSS bumps, and those of
+  sub-table B (x 429 um) the other way round, so VDD is worst at B and VSS
+  at A.
+- In a partition, VDD and VSS landings lie 2.72 um apart in y, so a local hot
+  spot sees different spans to its nearest landings on the two rails. The
+  result RAM also has eight VSS pins and seven VDD pins.
+
+Results
+~~~~~~~
+
+The figures below, except those of the sign-off runs, come from OpenROAD's
+``analyze_power_grid`` at TT with the macro powers above and the feed points
+that sign-off uses. No workload activity was available for them, so the cells
+take OpenSTA's default activity, which gives a partition 150 to 168 mW where
+the workload of run P18 gave 100.8 mW. The partition's figures were taken on
+the placements of runs P19a (earlier grid and the dense trial grid, rebuilt on
+it) and P20 (this grid). The group's were taken on its floorplan over P20's
+placed abstract, with each partition at 100.8 mW and the spine's cells not
+placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, grid and case
+     - VDD
+     - VSS
+   * - ``ipp_port``, earlier grid, sign-off of run P18
+     - 1.92%
+     - 1.79%
+   * - ``ipp_port``, earlier grid, P19a, macros only
+     - 13.4 mV, result RAM
+     - 12.5 mV, result RAM
+   * - ``ipp_port``, earlier grid, P19a, worst and 99th percentile cell pin
+     - 119.0 and 15.1 mV
+     - 105.7 and 15.6 mV
+   * - ``ipp_port``, 0.216 um pairs every 2.688 um, P19a, worst and 99th percentile cell pin
+     - 33.5 and 2.7 mV
+     - 26.2 and 2.6 mV
+   * - ``ipp_port``, this grid, P20, macros only
+     - 0.50% (3.50 mV, result RAM)
+     - 0.48% (3.35 mV, result RAM)
+   * - ``ipp_port``, this grid, P20, worst and 99th percentile cell pin
+     - 66.1 and 7.3 mV
+     - 72.5 and 7.0 mV
+   * - ``ipp_group``, earlier grid, sign-off of run G13
+     - 12.2%
+     - 16.3%
+   * - ``ipp_group``, this grid, spine cells not placed
+     - 0.66% (4.6 mV, spine bank)
+     - 0.83% (5.8 mV, spine bank)
+
+At the top the partitions' pins sit at 2.6 to 3.0 mV, and the worst points are
+the spine's banks nearest the south edge.
+
+The partition's worst cell pins lie in clusters of busy cells. The worst is
+about 430 ``XNOR2x2`` cells of the VCRC near (47, 292) um, and others stand
+at (100 to 110, 0 to 10) um and (90 to 110, 300 to 320) um. With the earlier
+grid the same activity gave 119 mV in the VCRC cluster, while P18's workload
+put the worst point at the result RAM, so the workload draws at most a ninth
+of the default activity there. That bound still leaves about 7 mV in this
+grid, so the partition is expected to miss its share until those clusters get
+more straps or a lower cell density. The group's placement diverged in our
+trial, so the spine's cells are not counted at the top. Neither grid has been
+through DRC.
 
 Partition port budgets
 ----------------------

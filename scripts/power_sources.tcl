@@ -58,10 +58,14 @@ close $file
 
 # BUMP ARRAY
 # VDD and VSS bumps each stand on a 50 um grid, the two grids offset by 25 um
-# in both directions. A bump feeds the M9 strap of its net nearest to it.
+# and starting a quarter pitch in from the die's corner, so that both rails
+# get as many bumps. A bump is a 16 um pad over the M9 straps. It feeds every
+# strap of its net whose centre lies under the pad, at points 4 um apart along
+# the pad, because M9 is thin and one point a bump overstates the drop.
 set die [$block getDieArea]
+set pad [expr {16 * $dbu}]
 set text [list $generator "\[power\]"]
-foreach name {VDD VSS} offset {25 50} {
+foreach name {VDD VSS} offset {12.5 37.5} {
   set straps {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
@@ -75,18 +79,29 @@ foreach name {VDD VSS} offset {25 50} {
     error "power sources: no M9 strap of $name"
   }
   set points {}
-  for {set y [expr {$offset * $dbu}]} {$y < [$die yMax]} {incr y [expr {50 * $dbu}]} {
-    for {set x [expr {$offset * $dbu}]} {$x < [$die xMax]} {incr x [expr {50 * $dbu}]} {
-      set nearest [lindex $straps 0]
+  set bumps 0
+  for {set y [expr {round($offset * $dbu)}]} {$y < [$die yMax]} {incr y [expr {50 * $dbu}]} {
+    for {set x [expr {round($offset * $dbu)}]} {$x < [$die xMax]} {incr x [expr {50 * $dbu}]} {
+      set under 0
       foreach strap $straps {
-        if {abs($strap - $x) < abs($nearest - $x)} {
-          set nearest $strap
+        if {abs($strap - $x) > $pad / 2} {
+          continue
+        }
+        foreach step {-6 -2 2 6} {
+          set point_y [expr {$y + $step * $dbu}]
+          if {$point_y > [$die yMin] && $point_y < [$die yMax]} {
+            lappend points [list M9 [um $strap] [um $point_y]]
+            incr under
+          }
         }
       }
-      lappend points [list M9 [um $nearest] [um $y]]
+      if {$under == 0} {
+        error "power sources: no M9 strap of $name under the bump at ([um $x], [um $y])"
+      }
+      incr bumps
     }
   }
-  puts "power sources: [llength $points] bumps of $name"
+  puts "power sources: $bumps bumps of $name fed at [llength $points] points"
   lappend text [toml_points $name $points]
 }
 set file [open signoff/ipp_group.power.toml w]

@@ -8,24 +8,29 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# Rails and M5 straps serve the spine and the channels. The M8 and M9 mesh
-# spans the die and is the group's supply pin layer.
+# Rails and M5 straps serve the spine and the channels. The spine routes up
+# to M7, so its M5 takes the wide, dense pairs that a partition keeps for its
+# east column. The M8 and M9 mesh spans the die and is the group's supply pin
+# layer. Its offsets put every strap's centre on a track of its layer.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.688 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.52 -pitch 5.44 -offset 1.926
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.036
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-# The stacked vias take the cut pitches that the kit's deck passes above M6.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
+
+# LANDINGS
+# A stack from M8 to M5 is one row of cuts high, so that on M6 it takes a few
+# tracks under each M8 strap instead of the strap's whole width. The outer
+# ports' crossings run on those M6 tracks. The cut pitch keeps V6 spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# Each crossing of an M8 strap with a partition's M5 supply pin gets a stack.
 define_pdn_grid -name partitions -macro -cells ipp_port -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 1
 
 # SRAM GRID
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo {2 2 2 2}
