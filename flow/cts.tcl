@@ -50,9 +50,218 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
-# CLOCK TREE
-clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets
+# CLOCK GATES
+# Placement leaves each gate beside the logic of its enable, and a gate's
+# registers can spread over 100 um or more (u_rx.u_data_gate, the write queue
+# entries). The tree builder then hangs far registers straight on long level
+# wires, up to 120 ps of slew and 130 ps of skew inside one branch. A gate is
+# therefore copied for each square of clock_gate_region um that holds its
+# registers, a square with fewer than clock_gate_least registers joins the
+# nearest one, and each gate is sized for its registers and placed at their
+# median. The legalizer moves it to a free site after the tree.
+proc median_location {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $iterms] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
 
+proc gate_regions {flops size least} {
+  set regions {}
+  foreach flop $flops {
+    lassign [center [[$flop getInst] getBBox]] x y
+    dict lappend regions [list [expr {$x / $size}] [expr {$y / $size}]] $flop
+  }
+  set kept {}
+  set small {}
+  dict for {key members} $regions {
+    if {[llength $members] >= $least} {
+      dict set kept $key $members
+    } else {
+      lappend small {*}$members
+    }
+  }
+  if {[dict size $kept] == 0} {
+    return [list $flops]
+  }
+  foreach flop $small {
+    lassign [center [[$flop getInst] getBBox]] x y
+    set best ""
+    set distance 1e18
+    dict for {key members} $kept {
+      lassign [median_location $members] region_x region_y
+      set d [expr {abs($region_x - $x) + abs($region_y - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best $key
+      }
+    }
+    dict lappend kept $best $flop
+  }
+  return [dict values $kept]
+}
+
+if {[info exists clock_gate_cells]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set flops [flop_clock_pins $net]
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set regions [gate_regions $flops [expr {round($clock_gate_region * $dbu)}] $clock_gate_least]
+    set index 0
+    foreach members $regions {
+      if {$index == 0} {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+        foreach term {CLK ENA SE} {
+          [$inst findITerm $term] connect [[$gate findITerm $term] getNet]
+        }
+        set copy_net [odb::dbNet_create $block [$net getName]_copy$index]
+        $copy_net setSigType CLOCK
+        [$inst findITerm GCLK] connect $copy_net
+        foreach flop $members {
+          $flop disconnect
+          $flop connect $copy_net
+        }
+        incr copies
+      }
+      foreach {limit cell} $clock_gate_cells {
+        if {[llength $members] <= $limit} {
+          break
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      $inst setLocation {*}[median_location $members]
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    puts "cts: [$gate getName] drives [llength $flops] registers through [llength $regions] gates"
+  }
+  puts "cts: $copies clock gates copied"
+}
+
+# CLOCK TREE
+set tree_options [list -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets]
+foreach {name option} {
+  clock_root_buffer -root_buf
+  clock_leaf_buffer -sink_clustering_buffer
+  clock_cluster_size -sink_clustering_size
+  clock_cluster_diameter -sink_clustering_max_diameter
+  clock_gate_cluster_size -macro_clustering_size
+  clock_gate_cluster_diameter -macro_clustering_max_diameter
+} {
+  if {[info exists $name]} {
+    lappend tree_options $option [set $name]
+  }
+}
+clock_tree_synthesis {*}$tree_options
+
+# LONG CLOCK WIRES
+# A level buffer of the tree can drive a register 40 um or more away, and
+# that wire alone gave 80 ps of slew at TT on the placement of run P19a.
+if {[info exists clock_wire_length]} {
+  repair_clock_nets -max_wire_length $clock_wire_length
+}
+
+# BRANCH BALANCE
+# Each branch comes out tight, but whole branches land up to 40 ps either
+# side of the mean, because the tree builder balances gates and leaf buffers
+# in steps of a delay buffer against its own delay estimate. A branch whose
+# registers arrive more than clock_branch_window ps ahead of the latest
+# branch at the first corner gets buffers ahead of its gate, or ahead of its
+# registers when it is ungated, one for each clock_buffer_delay ps.
+proc gate_above {net} {
+  global gates_above
+  set name [$net getName]
+  if {![info exists gates_above($name)]} {
+    set gates_above($name) ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gates_above($name) [$inst findITerm CLK]
+      } elseif {[$inst findITerm A] ne "NULL"} {
+        set gates_above($name) [gate_above [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  return $gates_above($name)
+}
+
+if {[info exists clock_branch_window]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set branches {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin times} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set head [gate_above $net]
+      if {$head eq ""} {
+        set head $net
+      }
+      set time [expr {[dict exists $times $corner] ? [dict get $times $corner] : [lindex $times 1]}]
+      dict lappend branches $head [sta::time_sta_ui $time]
+    }
+  }
+  set latest 0
+  dict for {head times} $branches {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set branches $head $mean
+    set latest [expr {max($latest, $mean)}]
+  }
+  set buffer_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  set added 0
+  dict for {head mean} $branches {
+    set count [expr {int(ceil(($latest - $clock_branch_window - $mean) / $clock_buffer_delay))}]
+    if {$count <= 0} {
+      continue
+    }
+    if {[string match *dbITerm* $head]} {
+      set loads [list $head]
+      set net [$head getNet]
+    } else {
+      set loads [flop_clock_pins $head]
+      set net $head
+    }
+    lassign [median_location $loads] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $buffer_master clkdelay_$added]
+      set delayed [odb::dbNet_create $block clkdelay_net_$added]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $delayed
+      incr added
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+  }
+  puts [format "cts: latest branch at %.1f ps, %d buffers ahead of early branches" $latest $added]
+}
+
+# SRAM CLOCK BUFFERS
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0

@@ -26,8 +26,24 @@ set blocks {}
 # Every SRAM input needs about 50 ps of hold at each corner, so hold is
 # repaired at SS and FF together.
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_cluster_size 16
+set clock_cluster_diameter 24
+set clock_wire_length 50
 set hold_margin 5
+
+# Clock gates
+set clock_gate_region 40
+set clock_gate_least 16
+set clock_gate_cells {64 ICGx2_ASAP7_75t_L 200 ICGx4_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
+set clock_gate_cluster_size 4
+set clock_gate_cluster_diameter 40
+
+# Branch balance
+set clock_branch_window 40
+set clock_buffer_delay 22
 
 # HOLD REPAIR
 # Paths between gated branches of the tree need up to 200 ps of hold, so the
