@@ -71,7 +71,7 @@ dict for {name net} $changed {
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 # INCREMENTAL ROUTE
 # Twelve threads, as in the first detailed route, since the result depends on

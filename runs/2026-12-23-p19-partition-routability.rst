@@ -71,6 +71,12 @@ Results
      - 8,951
      - 4,308 / 1,562 / 2,383 / 698
      -
+   * - P19d (P19b and the row gap only)
+     - +3.4
+     - 
+     - 2,135
+     - 1,253 / 74 / 708 / 100
+     - 1,823 of 1,953
 
 In P19b the overflow over the east filter is gone, and what is left lies
 over the middle two buffer columns (x 40 to 80 um, y 100 to 260 um): the
@@ -91,8 +97,13 @@ A fence for the parse registers was tried and failed at once: the global
 placer treats a region with a group as exclusive, and the other cells then
 filled the lanes to 222% (GPL-0301).
 
+P19d judged the row-gap blockage alone, on four threads: the overflow fell
+from 2,997 to 2,135 edges. What is left lies over the buffer rows (x 40 to
+120 um at y 100 to 140 and 200 to 240 um) and over the east filter.
+
 Not done
 --------
 
-The row-gap blockage has not been judged alone. Global routing still
-overflows in every run, so no detailed route was started from these runs.
+Global routing still overflows in every run, so no detailed route was
+started from these runs. The next run (P20) takes P19d's floorplan with the
+new grid, budgets and clock tree.

@@ -461,6 +461,58 @@ Flow runs
      - 28,546 placed
      - 90,170 placed
      - 52.4%
+   * - P19a
+     - ``ipp_port``
+     - 2026-12-23
+     - P18 repeated, commit b6682d7
+     - placed, tree, global route
+     - +3.3 placed; -11.2 tree
+     - 0 placed
+     - -7.0 placed; -41.3 tree
+     - 4,995 edges (M2 3,274)
+     - not run
+     - 28,546 placed
+     - 90,170 placed
+     - 52.4%
+   * - P19b
+     - ``ipp_port``
+     - 2026-12-23
+     - filters packed west, density 0.55
+     - placed, tree, global route
+     - +0.8 placed; -23.9 tree
+     - 0 placed; -0.11 tree
+     - -3.2 placed; -42.5 tree
+     - 2,997 edges (M2 1,652)
+     - not run
+     - 28,568 placed
+     - 
+     - 52.5%
+   * - P19c
+     - ``ipp_port``
+     - 2026-12-23
+     - P19b, row-gap blockage, M5 grid every 2.688 um, new port budgets
+     - placed, tree, global route
+     - +0.6 placed; -143.9 tree
+     - 0 placed; -3.27 tree
+     - -11.0 placed; +5.0 tree
+     - 8,951 edges (M2 4,308, M3 1,562)
+     - not run
+     - 
+     - 
+     - 52.5%
+   * - P19d
+     - ``ipp_port``
+     - 2026-12-23
+     - P19b and the row-gap blockage, four threads
+     - placed, tree, global route
+     - +3.4 placed
+     - 0 placed
+     - -8.1 placed
+     - 2,135 edges (M2 1,253, M4 708)
+     - not run
+     - 
+     - 
+     - 
    * - G14
      - ``ipp_group``
      - 2026-12-23
