@@ -12,12 +12,15 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 ![ipp_port routed](runs/ipp_port_routed.png)
 
 The design is not signed off. Both levels meet the period at SS as placed
-(runs P18 and G16), with the RTL frozen at commit f2841f3. The partition is
-routed to GDS with 4,563 violations left (run P18, the picture above) and the
-group with 259 on the views of an earlier partition (run G13). Each level
-has a full sign-off run, and both end `SIGNOFF FAIL`. Flat timing over all four
-partition copies with extracted parasitics has run and fails (run F1). The
-table below gives the state of each target.
+(runs P20 and G16), with the RTL frozen at commit f2841f3. The partition's
+clock tree now meets its skew and slew targets, but setup misses at the
+clock gates' enables after the tree (run P20). The partition was last routed
+to GDS in run P18 (the picture above) and the group in run G13, and both end
+`SIGNOFF FAIL`. Flat timing over all four partition copies with extracted
+parasitics has run and fails (run F1). The testbench's `line_rate` run now
+reproduces the egress gap at the group pins and fails, so the bench,
+coverage and mutant checks are open. The table below gives the state of each
+target.
 
 ## Targets
 
@@ -28,16 +31,17 @@ lock,design,bench` on the frozen RTL.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +3.3 ps, TNS 0; `ipp_group` +34.1 ps, TNS 0 | P18, G16 (commit 6250072) |
+| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` -0.4 ps, TNS -0.4 ps; `ipp_group` +34.1 ps, TNS 0 | P20 (commit 3ca0b14), G16 (commit 6250072) |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | port skew 30.8 ps at SS and 19.5 ps at FF, clock-pin slew 49.8 ps (flow's estimate after the tree); setup -97.5 ps at the clock gates' enables | P20 (commit 3ca0b14) |
 | Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -265.9 ps at sign-off on the routed, extracted partition (+11.7 ps in the flow's own report of the same database, a gap not yet explained) | P18 (commit 6250072) |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
 | Hold, 8 ps uncertainty, SS and FF | -108.3 ps at FF in `ipp_port` at sign-off; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P18, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commit f2841f3 |
 | `retry_probe_pct` at least 5 | 10.01 | commit f2841f3 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit f2841f3 |
-| `grant_to_data_cycles` at most 9 | 8 | commit f2841f3 |
-| Mutants, at least 85% | 28 of 30 at the partition's level (17 of 20 in control logic), 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of commit bd32df9 |
-| Coverage of lines and branches, 90% | 99.8% and 99.4% (`ipp_group`), 99.9% and 99.8% (`ipp_port`) | commit f2841f3 |
+| `grant_to_data_cycles` at most 9, consecutive beats | 8 in eleven runs; `line_rate` with cross-VL reordering of odd-length packets shows a gap inside a packet | commit f2841f3, testbench of commit c233c1e |
+| Mutants, at least 85% | open while `line_rate` fails; with the reordering case left out, 28 of 30 at the partition's level (17 of 20 in control logic) and 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of commit c233c1e |
+| Coverage of lines and branches, 90% | open while `line_rate` fails; with the reordering case left out, 99.94% and 99.68% (`ipp_group`), 99.91% and 99.79% (`ipp_port`) | testbench of commit c233c1e |
 | Cells, planned 90,000 per port (first estimate 25,000) | 90,060 (18,179 flops) from synthesis | P18 |
 | Cells, planned 408,000 in all (first estimate 117,000) | 407,476 | P18, G16 |
 | Sign-off size limit of `ipp_port`, 135,000 logic cells (1.5 x 90,000) | 82,710 at sign-off | P18 (commit 60b559e) |
@@ -46,7 +50,7 @@ lock,design,bench` on the frozen RTL.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 4,995 edges in `ipp_port` (13,071 in P13), most on M2 and M4; 2,492 in `ipp_group`, on M6 over the inner partitions | P18, G13 |
+| Global routing without overflow | 2,656 edges in `ipp_port` (4,995 in P18), most of them wires over the buffer macros; 2,492 in `ipp_group`, on M6 over the inner partitions | P20, G13 |
 | Detailed routing without violations | 4,563 violations in `ipp_port` after four iterations (14,825 in P15), 66% of them at the east end of the gap between the filter row and the first buffer row; 259 in `ipp_group` | P18, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P18, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` passes 18 checks, among them rtl, equiv, mutants and gatesim, and leaves 8 open (LVS 92 shorts, routing, DRC, IR, slack, clocks, electrical, and size, which passes under the corrected limit); `ipp_group` fails 10 (LVS 16 shorts) | P18, G13 |
