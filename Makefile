@@ -218,3 +218,4 @@ include ci.mk
 include checks.mk
 include flat.mk
 include views.mk
+include model.mk

@@ -1671,6 +1671,227 @@ Software keeps routing correct during traffic by this order.
   for the new length after. While it holds ones every lookup probes that slot,
   which is correct but costs a probe.
 
+Protocol models
+---------------
+
+The credit protocol, the arbiter's requests and grants and the result cache
+against configuration writes are ordering rules that the port must keep. We
+check them with Murphi models (``model/``) in rumur, run by ``make model``
+outside CI. Each model is sized at the smallest point where requests meet on
+a shared resource, and each takes its rules from this specification, the
+interface specification and the RTL. A run fails when a model reports an
+error or runs past five minutes, and ``make model`` then shows every case in
+``tests/cases/model_*.patch`` refused.
+
+Messages
+~~~~~~~~
+
+``model/port_messages.m`` holds one port with VL 0, VL 1 and VL 15, its link
+layer and the arbiter, and treats each packet, credit message, request and
+grant as one message. The link layer keeps the reserves and the shared pool,
+spends the reserve first and refills it first. The port holds cells and tags,
+queues packets on their mapped VL (either data VL, whatever the arrival VL),
+drops packets without a route at the queue head and owes their credit to the
+arrival VL. It advertises its pools after initialization and returns credit
+only after the advertisement. Requests follow the port's own rules: one kept
+for each queue, a shared one beside it, in order per VL, the management
+response first. Commands wait in the port and are answered through one
+response slot. ``rst_n`` can fall in any state. The link layer and the
+arbiter are reset at once, and the port a few steps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Design
+     - Model
+   * - Cells
+     - 256 (8 x 17 and 3 kept, 117 shared)
+     - 5 (1 kept for each queue, 2 shared)
+   * - Tags
+     - 32 (9 kept, 23 shared)
+     - 4 (3 kept, 1 shared)
+   * - Outstanding requests
+     - 12 (9 kept, 3 shared)
+     - 4 (3 kept, 1 shared)
+   * - Data packet
+     - 1 to 33 cells
+     - 1 or 2 cells, so that a long packet needs the shared pool
+   * - Commands waiting
+     - 2
+     - 1
+
+A message that the receiving state does not expect is an error: a packet
+without a free cell or tag (buffer overrun), a credit message that overfills
+a pool, a request over a VL's or the port's limit, and a grant for a VL
+without a counted request. The invariants are that cells and tags are
+conserved between the link layer, the port and the credits owed, that no
+reserve falls short by more than its own VL's packets hold (credit loss), and
+that the port's count of requests matches the arbiter's. A packet may leave
+only when no older packet of its mapped VL can still be forwarded. For
+deadlock the traffic can stop in any state, after which the port must drain
+and give every credit back, and a state in which no rule changes anything is
+an error.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The pipeline from ``lk_req`` to the arbiter is modelled cycle by cycle, one
+register per RTL register. A single model of it ran past 49 million states
+without finishing, so it is split at ``lk_done`` into two models.
+
+``model/lookup_pipeline.m`` covers admission with its pending queue and
+replay, the probe credits, the compare, select and decide stages of the cache
+(with the dropped match of an entry refilled at the end of the compare), the
+stale bit of each tag, local completions and the spine. A probe reaches its
+bank two cycles after the decision and may wait there for other ports. A miss
+retries three cycles after the read, and the response reaches the port four
+cycles after the read. The configuration engine runs its states as the RTL
+does. A route write blocks the bank in the read and the write cycle of its
+read-modify-write, and the port takes its ``cfg_wr`` two cycles after the
+bank write. A filter write stalls admission in the cycle the port takes it
+and reaches the macro one cycle later. The model has 3 tags, 2 probe credits
+and spine contexts, one cache entry and two keys. Key 0 has a short route and
+a long route whose entry and filter bit any write can toggle. Key 1 keeps a
+long route and has no short one, so its fills collide with key 0 in the
+single entry.
+
+``model/request_decision.m`` covers the request candidates, which are one
+cycle old, the bypass of a lookup done in the previous cycle, the result RAM
+in which writes win, one read open at a time, the bypass waiting for a read
+of its own VL, the round robin, the management response first, the
+outstanding counters that follow a decision one cycle late with the
+registered shared room, the order entries written a cycle after their
+request, and grants. It has 4 tags on two VLs, one kept and one shared
+request, so that two packets of each VL meet on the shared request. A lookup
+can end in any cycle for any tag, with or without a route, which covers every
+order the lookup model can produce. The arbiter may grant from the second
+cycle after a request, sooner than the five cycles of the real path, and at
+any time later.
+
+The properties are:
+
+- No stale route. A lookup started after the last write that the port has
+  taken returns the route of the configuration, unless a route write is in
+  the bank and not yet taken by the port. No lookup reads the filter macro
+  in the cycle it is written, and none started after the port took a filter
+  write reads the old word.
+- The cache never holds a route from before a write that the port has taken.
+- Probe credits balance, and every ``lk_req`` gets one ``lk_done``.
+- The requests of one VL leave in the order of its packets, passing only
+  dropped ones, and each carries its own packet's route.
+- Requests stay within their limits, the shared count matches the counters,
+  and a grant always finds a counted request and serves the oldest of its VL.
+- Deadlock, as in the message model.
+
+Results
+~~~~~~~
+
+Measured by ``make model`` with four threads on the RTL of commit b6682d7.
+Every model ends without an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ``port_messages``
+     - 6,121,482
+     - 24,910,934
+     - 25 s
+   * - ``lookup_pipeline``
+     - 14,717,394
+     - 47,116,200
+     - 77 s
+   * - ``request_decision``
+     - 5,974,646
+     - 37,254,886
+     - 102 s
+
+Each case breaks one rule, and its model must refuse it with the line given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Refused with
+   * - ``model_credit_mapped_vl``
+     - Credit returned on the mapped VL (design review, R17)
+     - ``no credit lost from a reserve``
+   * - ``model_response_slot_kept``
+     - Response slot never freed
+     - ``deadlock``
+   * - ``model_fill_stale``
+     - A lookup in flight at a clear fills the cache (design review, R19)
+     - ``cache holds a route from before a write the port took``
+   * - ``model_bypass_read_open``
+     - Bypass does not wait for a read of its own VL
+     - ``requests of one VL out of order``
+   * - ``model_shared_room``
+     - Shared room check leaves out the decision of the cycle
+     - ``shared requests over their limit``
+
+What we decided
+~~~~~~~~~~~~~~~
+
+- A lookup starts when it is admitted into the pipeline. A lookup that waits
+  in the pending queue while a write is taken starts after the write. A
+  lookup admitted in the cycle of a clear is in flight at it, as in the RTL.
+- A clear drops the cache's valid bits only, so a lookup that matched an
+  entry in the cycle before the clear still gets that entry's route. It is
+  in flight at the clear and its route is not stored.
+- This specification says that no lookup enters the pipeline in the cycle
+  a filter word write takes its macro. The RTL stalls admission one cycle
+  earlier, in the cycle the port takes the write. A lookup reads the macro
+  one cycle after its admission, so the two agree, and the model checks that
+  no read meets the write.
+- The RTL ignores a grant for a VL without a counted request and a grant for
+  VL 8 to 14. The interface specification does not say what the port does
+  with such a grant. The models treat it as an error, because the arbiter
+  never sends one.
+- A command is released when it arrives. In the RTL it leaves the buffer a
+  few cycles later at the head of the VL 15 queue, which the link layer sees
+  only through the credit message.
+- A packet without a route is passed by the request pointer in the cycle its
+  lookup ends and released at its queue head later, as in the RTL.
+- In the message model the arbiter's spacing of grants by beats means that
+  the previous packet has been read when the next grant arrives.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Beats. Packets are whole messages, so ``link_valid`` gaps, cut packets at
+  reset and the buffer halves with their write queues are not modelled.
+  Buffer-read stalls are left out, and with them the egress queue that holds
+  two grants while a read runs late. That queue (``port_fifo``) overwrites
+  its oldest entry when a third grant arrives, which only stalls that build up
+  over a long run of grants can bring about (section Known misses).
+- Other ports appear only as bank contention. The same-row merge, the two
+  sub-tables as separate reads and more than two candidates are left out, as
+  are port register writes (``PREFIX_LEN``, ``DEFAULT_ROUTE``). The default
+  route is taken as not valid.
+- In the lookup model a tag is freed at ``lk_done``, sooner than the egress
+  would free it. Resets are checked in the message model only.
+- The sizes are those of the tables above, not the design's.
+
+What they found
+~~~~~~~~~~~~~~~
+
+The models found no counterexample on the rules as the specification and
+the RTL give them, so no testbench run follows from them. While the lookup
+model was written, its first property asked every lookup to return the route
+that some configuration between its start and its end would give. A lookup
+in flight across a filter write and a route write broke it. It read the
+filter bit before a write cleared it and the entry after the next write set
+it, and returned the new entry, which no single configuration would have
+given because the cleared bit hides it. The entry is in the table and the
+filter only decides which lengths are probed, so the route is a true match.
+The rule for lookups in flight allows it, the route serves only that packet,
+and it is never cached. The property was then restated as above.
+
 Verification
 ------------
 
