@@ -513,6 +513,32 @@ Flow runs
      - 
      - 
      - 
+   * - P20
+     - ``ipp_port``
+     - 2026-12-24
+     - commit 3ca0b14 (budgets, filters west, row gap, new grid, designed tree)
+     - placed, tree, global route, detailed route running at the landing
+     - -0.4 placed; -97.5 tree; -257.9 global route
+     - -0.0004 placed; -3.41 tree; -83.9 global route
+     - -11.2 placed; +5.0 tree; -72.6 global route
+     - 2,656 edges (M2 1,532, M4 836)
+     - 65,941 and 14,737 router markers after iterations 0 and 1
+     - 30,410 after global route
+     - 108,740 after global route
+     - 52.5% placed, 56% after global route
+   * - P21a
+     - ``ipp_port``
+     - 2026-12-24
+     - P20 with the header bytes at the east end of the link and switch-core pins and the lanes reversed, four threads
+     - placed
+     - +0.5 placed (key-store gate enable 771.3 against 804.6 ps of arrival)
+     - 0
+     - -10.7
+     -
+     - not run
+     -
+     -
+     -
    * - G14
      - ``ipp_group``
      - 2026-12-23
@@ -741,8 +767,18 @@ Records
 - ``2026-12-23-p18-g16-placed-timing.rst``: both levels placed within the
   period at SS (P16 to P18, G14 to G16), the buffered scan outputs, the
   filter gap, the outer channels and the synthesis of register arrays.
+- ``2026-12-23-p19-partition-routability.rst``: why the partition's global
+  route overflows, and the packed filters, density and row-gap blockage
+  (P19a to P19d).
+- ``2026-12-24-egress-gap-and-tests.rst``: the egress gap reproduced at the
+  group pins, why no RTL change bounds it, and the tests left from the
+  freeze.
+- ``2026-12-24-p20-partition.rst``: the designed clock tree, the new grid and
+  budgets, and the detailed route that followed (P20, P21a).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
-``ipp_port_placed.png`` (run P18), ``ipp_group_placed.png`` (run G16) and
+``ipp_port_placed.png`` (run P20, cells coloured by unit: a register takes
+the unit in its name and every other cell the most common unit on its nets),
+``ipp_group_placed.png`` (run G16) and
 ``ipp_port_routed.png`` (run P18, routed and filled) and
 ``ipp_group_routed.png`` (run G13).
