@@ -59,45 +59,56 @@ lock,design,bench` on the frozen RTL.
 
 Closed:
 
-- The full RTL of both levels, frozen at commit f2841f3, with all twelve
-  testbench runs passing, the four throughput and latency goals met, the
-  mutant bars met and coverage above 90%.
+- The full RTL of both levels, frozen at commit f2841f3, with the four
+  throughput and latency goals met.
 - The outline sized for the starting utilization of 52% at 2.31:1 (run P6
-  and the specification, section Outline in use).
-- The flow's stages from synthesis to GDS and views, the project's checks
-  (scan shift, four-state reset, targets, floorplan, flat timing), each seen
-  to refuse its bad case, and the IR feed points of both levels. The scan
-  shift passes through all 40 chains (on the placed group) and through the
-  8 chains of the routed partition, and the four-state run at both levels.
-- Both levels carried to GDS with a full sign-off run each, and flat timing
-  over the four partition copies with extracted parasitics (runs P15, G13,
-  F1).
-- Placed timing at SS within the period at both levels: +3.3 ps for the
-  partition and +34.1 ps for the group (runs P18 and G16).
-- Mutants at the partition's own level: 28 of 30 caught, and the
-  partition's rtl comparison, equiv and gate-level simulation pass at
-  sign-off (run P18, with its figures in `runs/signoff.csv`).
+  and the specification, section Outline in use), now the specification's
+  outline goals of 55,000 and 270,000 um2, and the planned size of 90,000
+  cells a port, which the partition meets (82,710 logic cells at sign-off,
+  run P18).
+- The flow's stages from synthesis to GDS and views, with a scripted ECO
+  stage after detailed routing and a finish stage that times its own
+  extracted parasitics; `make views` for the hand-off views of both levels;
+  the project's checks (scan shift, four-state reset, targets, floorplan,
+  flat timing), each seen to refuse its bad case; and the protocol models of
+  `make model`, which find no counterexample (specification, section
+  Protocol models).
+- Partition port budgets derived from the group's floorplan for every pin
+  group (specification, section Partition port budgets).
+- The partition's clock tree: port skew 30.8 ps at SS and 19.5 ps at FF,
+  clock-pin slew 49.8 ps, 5,254 hold buffers instead of 8,049 (run P20, the
+  flow's estimates before routing).
+- Placed timing at SS within the period at both levels (runs P20 and G16).
 
 Open, each in `signoff/pending` with its figure:
 
-- Routing of the partition. With the middle of the gap between the filter
-  row and the first buffer row kept free of cells, four iterations of the
-  detailed router (1 h 53 min, 44.4 GB) leave 4,563 violations instead of
-  14,825 (run P18). 2,330 of them lie at the east end of that gap, past the
-  blockage, where the filters' wires turn towards the probe pins.
-- Timing. The partition misses setup by 265.9 ps at SS and hold by 108.3 ps
-  at FF at sign-off, on a database with shorts, while the flow's own report
-  of the same database reads +11.7 ps setup (run P18); no timing ECO on the
-  routed database exists yet. The group's tree now aims at the partitions' mean
-  latency and is balanced within 7 ps, but the group misses setup by 208.4
-  ps after its tree on paths into the partitions (run G13), and 5,102 of
-  7,036 partition pins miss their budgets in the flat run (F1).
-- The sign-off runs' other misses: IR drop, clocks (port skew, clock slew),
-  electrical slew, and the group's rtl comparison, which has not yet run on
-  a layout of the new synthesis (the partition's now passes, run P18).
-- The group's own cells fill only 43% of its core outside the partitions.
-- The lookup latency at exactly its limit, egress gaps
-  under cross-VL reordering, and the mutant survivors without a test.
+- Timing of the partition. After the new tree, setup misses by 97.5 ps at SS
+  at the clock gates' enables, and by 257.9 ps with the global routes'
+  estimates (run P20). The key store's gates take their enable through a long
+  decode of header bits that enter at the far end of the link pins, and the
+  gates are now clocked beside their registers, up to 150 ps ahead of them.
+  The group misses setup by 208.4 ps after its tree on paths into the
+  partitions (run G13), and 5,102 of 7,036 partition pins missed their old
+  budgets in the flat run (F1).
+- Routing of the partition. Global routing overflows 2,656 edges instead of
+  4,995 (run P20), and the detailed router, now run without a cap on its
+  iterations, left 14,737 violations after its second iteration, most beside
+  the east column where `port_lookup`'s key-store multiplexers stand.
+- Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
+  group pins when the arbiter reorders odd-length packets across VLs, and
+  fails; the bench, coverage, mutant and gate-level checks are open with it.
+  No RTL change within the cell budget bounds the write queues. A two-entry
+  grant FIFO of the egress that overwrites when full is listed beside it.
+- IR drop. The partition's new grid gives 0.50% on VDD at the result RAM in
+  the flow's own analysis, at the limit, with hot spots in busy cell
+  clusters; the group's new grid and bump model give 0.66% and 0.83% without
+  the spine's cells. Neither has been through sign-off.
+- The sign-off runs' other misses (clocks, electrical slew, DRC, LVS shorts,
+  the group's rtl comparison), which date from runs P18 and G13.
+- The group has not been rebuilt on this pass's partition, and its own cells
+  fill only 43% of its core outside the partitions.
+- The lookup latency at exactly its limit, and the mutant survivors without a
+  test.
 
 The specification, section Known misses, gives each of these with its
 figures.
@@ -130,13 +141,16 @@ run` counts as signed off.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks, `ipp_port` through placement with the floorplan check, early constraint checks of both levels |
-| `make place-port`, `cts-port`, `route-port`, `gds-port` | `ipp_port` through placement, clock tree, routing (with fill, netlist and SPEF) and GDS |
+| `make place-port`, `cts-port`, `route-port`, `gds-port` | `ipp_port` through placement, clock tree, routing, the ECO stage (setup, then hold at SS, TT and FF, and an incremental route), finishing (fill, netlist, SPEF) and GDS |
 | `make abstract-port` | LEF and one Liberty view per corner of the routed partition, each corner in a session of its own |
 | `make place-group` ... `gds-group` | The same for `ipp_group`, with the partition's views |
-| `make signoff` | Both levels to GDS and views, `signoff run` on each level, flat timing and the project's checks |
+| `make signoff` | Both levels to GDS and `make views`, `signoff run` on each level, flat timing and the project's checks |
 | `make flat-timing` | Flat timing over both levels at SS and FF, with each partition copy's SPEF, against the port budgets |
 | `make scan-shift-port`, `scan-shift-group`, `four-state`, `check-targets-port`, `check-targets-group`, `check-script-cases` | The project's own checks, and the bad cases that each must refuse |
 | `make power-sources` | The IR feed points of both levels from the group's power grid |
+| `make views` | The hand-off views of both levels: GDS (the group's with the partition merged), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make north-pins` | The table of the group's north pins (`doc/north_pins.rst`) from the routed group |
+| `make model` | The protocol models (rumur), outside CI, and the bad cases they must refuse |
 
 `build/` holds every result. Each stage is redone when the content of its
 inputs changes.
