@@ -2133,20 +2133,26 @@ These are the known weaknesses of the design as it stands. Each is open.
   the tree is balanced. The group still misses setup by 208.4 ps and hold by
   132.3 ps after its tree (run G13), on paths into the partitions whose view
   arcs carry the routed partition's own boundary misses.
-- Partition timing. At sign-off the routed partition misses setup by 265.9
-  ps at SS, from the gated receive stage into the lookup's queue tags, and
-  hold by 108.3 ps at FF on a scan shift path (run P18), on a database
-  whose routing still has shorts. Its own flow report of the same database
-  reads +11.7 ps setup at SS, and the gap has not been looked into. No
-  timing ECO on the routed database exists yet.
-- Routing. Four iterations of the partition's detailed router leave 4,563
-  violations (run P18; 14,825 in run P15 before the gap between the filter
-  row and the first buffer row was kept free of cells). 2,330 of them lie
-  at the east end of that gap (x 100 to 120 um, y 60 to 80 um), past the
-  blockage, where the filters' wires turn towards the probe pins. The group
-  routes with 259 violations left (run G13), after its global routing
-  overflow fell from 9,139 to 2,492 edges once M6 and M7 were no longer
-  derated.
+- Partition timing. After the designed clock tree, setup misses by 97.5 ps
+  at SS, and by 257.9 ps with the global routes' estimates, all at clock
+  gates' enables (run P20). The key store's gates take their enable through
+  about eight levels of decode of the header bits ``rx_data[511:384]``, which
+  enter at the west end of the link pins, 130 um from the key store, and the
+  receive stage's gate takes ``link_valid``, which now arrives 490 ps after
+  the mean register clock. Each gate is clocked beside its registers, 60 to
+  150 ps ahead of them. Moving the header bytes to the east end of the pins
+  gained 33 ps in a trial placement (run P21a). At sign-off the routed
+  partition of run P18 missed setup by 265.9 ps. The flow's finish stage
+  then read +11.7 ps, because it timed the routed database without reading
+  its extracted parasitics, and it now reads them at SS and FF.
+- Routing. The partition's global routing overflows 2,656 edges (run P20,
+  4,995 in P18), most of them wires that cross a buffer macro on M2 or M4.
+  The detailed router, run without a cap, left 65,941 and 14,737 violations
+  after its first two iterations, 5,912 of them beside the east column where
+  ``port_lookup``'s key-store multiplexers stand at the partition's average
+  density. The group routes with 259 violations left (run G13), after its
+  global routing overflow fell from 9,139 to 2,492 edges once M6 and M7
+  were no longer derated.
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer
