@@ -2142,9 +2142,10 @@ These are the known weaknesses of the design as it stands. Each is open.
   the mean register clock. Each gate is clocked beside its registers, 60 to
   150 ps ahead of them. Moving the header bytes to the east end of the pins
   gained 33 ps in a trial placement (run P21a). At sign-off the routed
-  partition of run P18 missed setup by 265.9 ps. The flow's finish stage
-  then read +11.7 ps, because it timed the routed database without reading
-  its extracted parasitics, and it now reads them at SS and FF.
+  partition of run P18 missed setup by 265.9 ps, where the flow's finish
+  stage read +11.7 ps. That stage extracted the parasitics but never read
+  them, so its timing left out every wire (found by reading the script, not
+  yet shown on a routed database). It now reads them at SS and FF.
 - Routing. The partition's global routing overflows 2,656 edges (run P20,
   4,995 in P18), most of them wires that cross a buffer macro on M2 or M4.
   The detailed router, run without a cap, left 65,941 and 14,737 violations
