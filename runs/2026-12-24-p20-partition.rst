@@ -79,8 +79,8 @@ the flow's agreement with sign-off.
 Detailed route
 --------------
 
-The router's first three iterations left 65,941, 14,737 and 13,376 violations (P18:
-65,320, 13,937 and 12,314), at a peak of 43.2 GB. The lower overflow at global route
+The router's first four iterations left 65,941, 14,737, 13,376 and 4,250
+violations (P18: 65,320, 13,937, 12,314 and 4,563), at a peak of 43.2 GB. The lower overflow at global route
 did not carry over into fewer violations. They moved: 5,912 of the 14,737
 markers now lie in x 100 to 120 um, y 20 to 80 um, the band beside the east
 column that the packed filters opened, and most of the rest in the east

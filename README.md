@@ -92,7 +92,7 @@ Open, each in `signoff/pending` with its figure:
   budgets in the flat run (F1).
 - Routing of the partition. Global routing overflows 2,656 edges instead of
   4,995 (run P20), and the detailed router, now run without a cap on its
-  iterations, left 13,376 violations after its third iteration, most beside
+  iterations, left 4,250 violations after its fourth iteration (4,563 in P18) and was still running, most beside
   the east column where `port_lookup`'s key-store multiplexers stand.
 - Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
   group pins when the arbiter reorders odd-length packets across VLs, and
