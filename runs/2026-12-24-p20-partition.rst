@@ -92,6 +92,9 @@ column around the result RAM (runs/excerpts/p20_detailed_route.txt):
     [('Lef58EolKeepOut', 5372), ('Short', 3468), ('Metal Spacing', 3022), ...]
     [('M3', 5553), ('M2', 4353), ('M4', 3438), ('V3', 411), ('M5', 409), ...]
 
+After the fourth iteration 3,199 of the 4,250 markers lie in that band
+(x 100 to 120 um, y 20 to 80 um), 1,817 of them on M4.
+
 The placer filled that band with 2,664 cells of ``port_lookup`` at 53%, the
 density of the rest of the partition, but the key store's read multiplexers
 (32 words of 64 bits) need far more wire a cell than the average. The next
