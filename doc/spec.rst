@@ -2148,8 +2148,8 @@ These are the known weaknesses of the design as it stands. Each is open.
   yet shown on a routed database). It now reads them at SS and FF.
 - Routing. The partition's global routing overflows 2,656 edges (run P20,
   4,995 in P18), most of them wires that cross a buffer macro on M2 or M4.
-  The detailed router, run without a cap, left 65,941, 14,737, 13,376 and
-  4,250 violations after its first four iterations, 5,912 of them beside the east column where
+  The detailed router, run without a cap, left 65,941, 14,737, 13,376, 4,250
+  and 2,965 violations after its first five iterations, 5,912 of them beside the east column where
   ``port_lookup``'s key-store multiplexers stand at the partition's average
   density. The group routes with 259 violations left (run G13), after its
   global routing overflow fell from 9,139 to 2,492 edges once M6 and M7

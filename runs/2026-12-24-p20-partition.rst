@@ -79,8 +79,8 @@ the flow's agreement with sign-off.
 Detailed route
 --------------
 
-The router's first four iterations left 65,941, 14,737, 13,376 and 4,250
-violations (P18: 65,320, 13,937, 12,314 and 4,563), at a peak of 43.2 GB. The lower overflow at global route
+The router's first five iterations left 65,941, 14,737, 13,376, 4,250 and
+2,965 violations (P18: 65,320, 13,937, 12,314 and 4,563 in four), at a peak of 43.2 GB. The lower overflow at global route
 did not carry over into fewer violations. They moved: 5,912 of the 14,737
 markers now lie in x 100 to 120 um, y 20 to 80 um, the band beside the east
 column that the packed filters opened, and most of the rest in the east
@@ -100,3 +100,7 @@ density of the rest of the partition, but the key store's read multiplexers
 (32 words of 64 bits) need far more wire a cell than the average. The next
 step is to spread ``port_lookup`` there (cell padding or a lower density in
 that band) rather than to open more room.
+
+The detailed route was still running at the landing, in its sixth
+iteration. The ECO stage, the finish stage and a sign-off run of P20 have
+not run, so no routed timing, IR, DRC or LVS figure of this run exists.

@@ -522,7 +522,7 @@ Flow runs
      - -0.0004 placed; -3.41 tree; -83.9 global route
      - -11.2 placed; +5.0 tree; -72.6 global route
      - 2,656 edges (M2 1,532, M4 836)
-     - 65,941, 14,737, 13,376 and 4,250 router markers after iterations 0 to 3
+     - 65,941, 14,737, 13,376, 4,250 and 2,965 router markers after iterations 0 to 4
      - 30,410 after global route
      - 108,740 after global route
      - 52.5% placed, 56% after global route

@@ -92,7 +92,7 @@ Open, each in `signoff/pending` with its figure:
   budgets in the flat run (F1).
 - Routing of the partition. Global routing overflows 2,656 edges instead of
   4,995 (run P20), and the detailed router, now run without a cap on its
-  iterations, left 4,250 violations after its fourth iteration (4,563 in P18) and was still running, most beside
+  iterations, left 2,965 violations after its fifth iteration (P18 stopped at 4,563 after its fourth) and was still running, most beside
   the east column where `port_lookup`'s key-store multiplexers stand.
 - Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
   group pins when the arbiter reorders odd-length packets across VLs, and
