@@ -117,9 +117,14 @@ refuse one.
 
 ``port_parse`` takes VL, SL, LNH, DLID and SLID from the LRH and, when LNH is
 3, ``HopLmt`` and the DGID subnet prefix from the GRH, all from the first
-beat. It maps SL to VL with ``SL2VL`` in that cycle and carries the mapped VL
-in the tag to the request and to the rewrite. A later map write cannot split
-one packet between two VLs. A data packet is checked in this order, and the
+beat. It classifies the first beat at the link pins, in the cycle in which
+the beat enters the input flops, maps SL to VL in that cycle with a copy of
+``SL2VL`` that it keeps beside the link pins and that follows a map write one
+cycle later, and holds the class (queue, credit counter, drop and reason, lookup) in flops
+beside ``rx_data``, so that the lookup request, the key store's write and the
+pending queue start from flops. The mapped VL goes in the tag to the request
+and to the rewrite. A later map write cannot split one packet between two
+VLs. A data packet is checked in this order, and the
 first check that fails gives its drop reason and counter:
 
 - no GRH (``DROP_NO_GRH``),

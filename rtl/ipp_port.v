@@ -191,6 +191,8 @@ module ipp_port #(
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
+    .in_accept       (link_valid & link_ready),
+    .in_header       (link_data[511:384]),
     .rx_valid        (rx_valid),
     .rx_data         (rx_data),
     .rx_sop          (rx_sop),

@@ -4,6 +4,10 @@ module port_parse (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  // the beat at the link pins, as it enters the input flops of port_rx
+  input  logic         in_accept,
+  input  logic [127:0] in_header,       // link_data[511:384]
+
   input  logic         rx_valid,
   input  logic [511:0] rx_data,
   input  logic         rx_sop,
@@ -46,13 +50,33 @@ module port_parse (
   logic       no_grh;
   logic       hop_expired;
   logic       bad_vl;
+  logic [3:0] class_queue;
+  logic [3:0] class_credit;
+  logic       class_drop;
+  logic [1:0] class_drop_reason;
+
+  // SL2VL COPY
+  // The map is copied beside the link pins, one cycle after the register, so
+  // that the map's multiplexer stands at the header's pins and not at the
+  // port's registers across the partition (run P22, second placement: 230 ps
+  // of wire from link_data[501] to the multiplexer).
+  logic [63:0] sl2vl_copy;
+
+  always_ff @(posedge clk)
+    sl2vl_copy <= reg_sl2vl;
 
   // FIELDS OF THE FIRST BEAT
-  assign arrival_vl = rx_data[511:508];
-  assign sl = rx_data[503:500];
-  assign lnh = rx_data[497:496];
-  assign hop_limit = rx_data[391:384];
-  assign mapped_vl = reg_sl2vl[{sl, 2'b00} +: 4];
+  // The beat is classified at the link pins, in the cycle in which it enters
+  // the input flops, and the class is held in flops beside rx_data. The
+  // lookup request, the key store's write and the pending queue then start
+  // from flops, where the classification from rx_data took about eight
+  // levels of logic and the wire from the header's pins to the lookup (run
+  // P20: -257.9 ps at the key store's clock gates at global route).
+  assign arrival_vl = in_header[127:124];    // link_data[511:508]
+  assign sl = in_header[119:116];            // link_data[503:500]
+  assign lnh = in_header[113:112];           // link_data[497:496]
+  assign hop_limit = in_header[7:0];         // link_data[391:384]
+  assign mapped_vl = sl2vl_copy[{sl, 2'b00} +: 4];
 
   // CLASSIFICATION
   assign is_vl15 = (arrival_vl == 4'd15);
@@ -61,29 +85,45 @@ module port_parse (
   assign hop_expired = (hop_limit < 8'd2);
   assign bad_vl = mapped_vl[3] | ~is_data;
 
-  assign pkt_credit = is_vl15 ? 4'd8 : {1'b0, arrival_vl[2:0]};
-  assign pkt_vl15 = is_vl15;
-  assign pkt_drop = ~is_vl15 & (no_grh | hop_expired | bad_vl);
-  assign pkt_lookup = ~is_vl15 & ~pkt_drop;
+  assign class_credit = is_vl15 ? 4'd8 : {1'b0, arrival_vl[2:0]};
+  assign class_drop = ~is_vl15 & (no_grh | hop_expired | bad_vl);
 
   always_comb begin
     if (no_grh)
-      pkt_drop_reason = REASON_NO_GRH;
+      class_drop_reason = REASON_NO_GRH;
     else if (hop_expired)
-      pkt_drop_reason = REASON_HOP_LIMIT;
+      class_drop_reason = REASON_HOP_LIMIT;
     else
-      pkt_drop_reason = REASON_BAD_VL;
+      class_drop_reason = REASON_BAD_VL;
   end
 
   // Packets that can never be forwarded wait in their arrival VL queue.
   always_comb begin
     if (is_vl15)
-      pkt_queue = 4'd8;
+      class_queue = 4'd8;
     else if (mapped_vl[3] | ~is_data)
-      pkt_queue = {1'b0, arrival_vl[2:0]};
+      class_queue = {1'b0, arrival_vl[2:0]};
     else
-      pkt_queue = mapped_vl;
+      class_queue = mapped_vl;
   end
+
+  // CLASS FLOPS
+  // Loaded with every accepted beat, like rx_data, so that they always
+  // describe the beat in rx_data.
+  logic       rx_vl15;
+
+  always_ff @(posedge clk) begin
+    if (in_accept) begin
+      rx_vl15 <= is_vl15;
+      pkt_queue <= class_queue;
+      pkt_credit <= class_credit;
+      pkt_drop <= class_drop;
+      pkt_drop_reason <= class_drop_reason;
+      pkt_lookup <= ~is_vl15 & ~class_drop;
+    end
+  end
+
+  assign pkt_vl15 = rx_vl15;
 
   // LOOKUP REQUEST
   assign lk_req_valid = rx_valid & rx_sop & pkt_lookup;
@@ -99,7 +139,7 @@ module port_parse (
   logic [511:0] header_first;
   logic [127:0] header_second;
 
-  assign capture_first = rx_valid & rx_sop & is_vl15;
+  assign capture_first = rx_valid & rx_sop & rx_vl15;
   assign capture_second = rx_valid & ~rx_sop & in_vl15 & (rx_beat == 7'd1);
 
   always_ff @(posedge clk) begin
@@ -110,7 +150,7 @@ module port_parse (
       count_rx <= 1'b0;
     end else begin
       if (rx_valid & rx_sop)
-        in_vl15 <= is_vl15 & ~rx_eop;
+        in_vl15 <= rx_vl15 & ~rx_eop;
       else if (rx_valid & rx_eop)
         in_vl15 <= 1'b0;
       cmd_valid <= (capture_first & rx_eop) | capture_second;
