@@ -164,6 +164,7 @@ foreach {name option} {
   clock_cluster_diameter -sink_clustering_max_diameter
   clock_gate_cluster_size -macro_clustering_size
   clock_gate_cluster_diameter -macro_clustering_max_diameter
+  clock_ndr -apply_ndr
 } {
   if {[info exists $name]} {
     lappend tree_options $option [set $name]

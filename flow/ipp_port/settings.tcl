@@ -11,6 +11,13 @@ set clock_layers M4-M5
 set routing_layers M2-M5
 set place_density 0.55
 set utilization_range {40 65}
+# The first beat's class flops and the copy of SL2VL stand at the header's
+# pins. The placer pulled them to the queue and the registers, 160 to 290 um
+# north, and the wire from link_data[501] then took 230 ps of its 380 ps
+# (run P22, second placement).
+set pin_registers {
+  {u_parse.pkt_* u_parse.rx_vl15* u_parse.sl2vl_copy*} link_data 384 511 4
+}
 
 # SCAN
 set scan_chains 8
@@ -32,6 +39,13 @@ set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_cluster_size 16
 set clock_cluster_diameter 24
 set clock_wire_length 50
+# The tree builder gives every tree's root nets double spacing by default
+# (463 clock nets in run P20), and each of the key store's 32 gated trees
+# spans the whole key store. In P20's marker report after the fourth
+# iteration of detailed routing, 2,513 of 3,421 markers lay in the key
+# store's band and 633 of those named a clock net of the key store's gates.
+# The clock nets are routed at the normal spacing.
+set clock_ndr none
 set hold_margin 5
 
 # Clock gates
