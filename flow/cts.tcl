@@ -262,6 +262,52 @@ if {[info exists clock_branch_window]} {
   puts [format "cts: latest branch at %.1f ps, %d buffers ahead of early branches" $latest $added]
 }
 
+# LATE REGISTERS
+# A level may list registers whose input comes from a pin with a short budget
+# and whose outputs have most of a cycle to spare, in clock_late_registers: a
+# pattern of register names and the time by which their clock is delayed
+# beyond their branch, in buffers of clock_buffer_delay ps on their own net.
+if {[info exists clock_late_registers]} {
+  set buffer_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  set late 0
+  foreach {pattern delay} $clock_late_registers {
+    set by_net {}
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend by_net [[$iterm getNet] getName] $iterm
+      }
+    }
+    if {[dict size $by_net] == 0} {
+      error "cts: clock_late_registers $pattern finds no register"
+    }
+    set count [expr {int(ceil($delay / double($clock_buffer_delay)))}]
+    dict for {name loads} $by_net {
+      set net [$block findNet $name]
+      lassign [median_location $loads] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $buffer_master clklate_$late]
+        set delayed [odb::dbNet_create $block clklate_net_$late]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $delayed
+        incr late
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    puts "cts: $pattern clocked $count buffers late on [dict size $by_net] nets"
+  }
+}
+
 # SRAM CLOCK BUFFERS
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]

@@ -76,11 +76,10 @@ set filter_east [expr {[lindex $filter_x 3] + 16.72 + $macro_halo}]
 # Buffer halves in two rows, one lane a column, so that each lane's slice of the
 # beat passes both of its macros on the way north. The macros block M1 to M4,
 # so nets that run east and west cross the rows only in the 12 um between them.
-# Macro m of each half holds bits 511-128m down to 384-128m, so the header's
-# lane, macro 0, stands in the east column beside the lookup, in the order of
+# Macro m of each half holds bits 511-128m down to 384-128m, in the order of
 # the link and switch-core pins below.
 foreach name $buffers index {0 1 2 3 4 5 6 7} {
-  set column [expr {3 - $index % 4}]
+  set column [expr {$index % 4}]
   set y [expr {$index < 4 ? 84.24 : 180.36}]
   place_macro -macro_name $name -location [list [lindex $column_x $column] $y] -orientation [lindex $column_orient $column]
 }
@@ -132,12 +131,11 @@ $row_gap setSoft
 
 # PINS
 # Link and scan on the south edge, the switch core on the north edge and
-# everything towards the spine on the east edge. The data buses run from bit
-# 0 at the west end to bit 511 at the east end, so that byte 0 of a beat, the
-# header, enters beside the lookup and the classification flops of
-# port_parse. With the header at the west end, the wire from link_data[500]
-# to those flops took 300 ps of its 380 ps budget (run P22, first placement).
-# The other buses keep the order in which the spine lists them.
+# everything towards the spine on the east edge. Buses keep their bit order,
+# byte 0 of a beat, the header, at the west end. With the header at the east
+# end, beside the lookup (run P22), the placer drew the key store west over
+# the filters after the key's pins, and global routing overflowed 15,016
+# edges against 2,656 in P20.
 set width [lindex $die_area 2]
 
 proc bus {pattern} {
@@ -148,12 +146,12 @@ proc bus {pattern} {
   return [lsort -dictionary -decreasing $names]
 }
 
-set_io_pin_constraint -region bottom:0.5-100 -group -order -pin_names [lreverse [bus link_data*]]
+set_io_pin_constraint -region bottom:0.5-100 -group -order -pin_names [bus link_data*]
 set_io_pin_constraint -region bottom:101-[expr {$width - 0.5}] -group -order -pin_names [concat \
   {link_valid link_sop link_eop} [bus link_mty*] {link_ready link_credit_valid} \
   [bus link_credit_vl*] [bus link_credit_cells*] [bus link_credit_packets*] [bus scan_in*] [bus scan_out*]]
 
-set_io_pin_constraint -region top:0.5-100 -group -order -pin_names [lreverse [bus sw_data*]]
+set_io_pin_constraint -region top:0.5-100 -group -order -pin_names [bus sw_data*]
 set_io_pin_constraint -region top:101-[expr {$width - 0.5}] -group -order -pin_names [concat {sw_valid sw_sop sw_eop} [bus sw_mty*]]
 
 set_io_pin_constraint -region right:318-338 -group -order -pin_names [concat \

@@ -47,6 +47,12 @@ set clock_wire_length 50
 # The clock nets are routed at the normal spacing.
 set clock_ndr none
 set hold_margin 5
+# The first beat's class flops take link_data, which arrives 560 ps after the
+# mean register clock, through the SL2VL multiplexer, and their outputs have
+# most of a cycle. Their branch is clocked 67 ps ahead of the mean, and they
+# missed by 56.5 ps after the tree (run P22), so they are clocked four
+# buffers later.
+set clock_late_registers {u_parse.pkt_* 88}
 
 # Clock gates
 set clock_gate_region 40
