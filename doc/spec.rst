@@ -781,6 +781,20 @@ arrival at SS is more than 40 ps ahead of the latest branch then gets
 ``BUFx8`` buffers ahead of its gate or registers, one for each 22 ps. This
 also clocks the early gates later, which gives their enables time.
 
+The partition's clock nets are routed at the normal spacing. The tree
+builder gives the root nets of each tree double spacing by default, 463 clock
+nets in run P20, and each of the key store's 32 gated trees spans the whole
+key store; after the fourth iteration of P20's detailed route, 633 of the
+2,513 markers in the key store's band named one of those clock nets.
+
+The first beat's class flops in ``port_parse`` take ``link_data``, which
+arrives 560 ps after the mean register clock, through the SL2VL multiplexer,
+and their outputs have most of a cycle. Their branch came out 67 ps ahead of
+the mean (run P22), so they hang on four ``BUFx8`` of their own, 88 ps late.
+Their paths from one link pin still spread wider than that pin's window
+between its budgets (run P23), which the clock alone cannot serve (the run
+record of P22 and P23 in ``runs/``).
+
 The figures below are the clock-tree stage on the placement of run P19a, timed
 with the placer's parasitics. The port registers are the 1,804 registers on
 paths from inputs or to outputs, and their skew is taken against the mean of

@@ -387,6 +387,10 @@ repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists input_hold]} {
+  source flow/input_hold.tcl
+  repair_input_hold {*}$input_hold 8 {estimate_parasitics -placement}
+}
 detailed_placement
 check_placement -verbose
 write_db $build/cts.odb

@@ -31,6 +31,13 @@ repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
+# Inputs whose own paths spread wider than their window (flow/input_hold.tcl).
+# The new nets have no parasitics until they are routed, so the passes see
+# each cell's own delay only.
+if {[info exists input_hold]} {
+  source flow/input_hold.tcl
+  repair_input_hold {*}$input_hold 8 {}
+}
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked around

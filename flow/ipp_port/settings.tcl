@@ -53,6 +53,14 @@ set hold_margin 5
 # missed by 56.5 ps after the tree (run P22), so they are clocked four
 # buffers later.
 set clock_late_registers {u_parse.pkt_* 88}
+# Those flops' paths from one link pin still spread wider than the pin's
+# window between its budgets, so an input that misses hold after the repair
+# gets BUFx2 cells (about 15 ps each at SS) behind its port buffer while its
+# own setup slack keeps 5 ps (flow/input_hold.tcl). On the tree of run P23
+# this added 16 cells and took hold from -35.7 to -12.8 ps, with setup still
+# -3.3 ps at its worst (link_data[501] fell to -1.2 ps); cells of 45 ps
+# (HB1xp67) overshot and cost 5.5 ps of setup.
+set input_hold {BUFx2_ASAP7_75t_L 15 5}
 
 # Clock gates
 set clock_gate_region 40
