@@ -5,12 +5,14 @@ source flow/session.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# The router's overflow stays through rounds of 20 extra iterations, and each
-# round takes half an hour on the partition. The stage therefore stops the
-# iterations early and goes on with the overflow, and the congestion report
-# and the detailed router's violations show what is left.
+# Each level sets the router's extra congestion iterations. With three, the
+# partition's placement of run P23 overflowed 7,311 edges, nearly all over the
+# buffer macros, where M2 to M4 have no capacity; with up to 30 the router
+# took 14 and 8 minutes to reach no overflow, for 2% more wire. What
+# overflow is left still goes on, and the congestion report and the detailed
+# router's violations show it.
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 3 \
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations $congestion_iterations \
   -allow_congestion -verbose
 
 # REPAIR AT GLOBAL ROUTE
@@ -24,7 +26,7 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_iterations 3 -allow_congestion -congestion_report_file $build/reports/congestion_design.rpt
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $build/reports/congestion_design.rpt
 
 # FILL
 # Fill and decap go in after detailed routing, as in the stock flow: their
