@@ -148,3 +148,60 @@ to 40% between the first and second. What moved these nets over the macros
 has not been found; the run changed the netlist (76 flops, the request from
 flops) and the fixed places of the class flops, and global placement is not
 stable against either.
+
+P23 routed as a test: the flow's timing against sign-off
+--------------------------------------------------------
+
+P23's global-routed database was routed in a scratch folder with the
+detailed router capped at three iterations, to give the finish stage and
+sign-off one routed database to time (issue item 2). The router left 55,142,
+8,754 and 7,576 violations after iterations 0 to 2, in 12.6, 11.6 and 8.5
+minutes, at a peak of 19.7 GB (P20: 65,941 and 14,737 after the first two,
+39.6 and 47.4 minutes, 43.2 GB). After the third, 1,218 markers lie in the key
+store's band (x 100 to 120 um, y 0 to 80 um) and about 900 over the north
+row's east columns (x 80 to 120 um, y 180 to 260 um); 2,925 are on M4.
+
+The finish stage (``flow/finish.tcl``, which now reads its own extracted
+parasitics at SS and FF) and sign-off's slack check read the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Finish stage
+     - Sign-off
+   * - Setup WNS at SS (ps)
+     - -266.0
+     - -266.0
+   * - Setup TNS at SS (ns)
+     - -92.9
+     - -91.6 (2,324 of 38,206 endpoints)
+   * - Worst setup path
+     - ``u_config.fifo_head`` to ``u_config.slot_data[64]``
+     - the same
+   * - Hold WNS at FF (ps)
+     - -65.2
+     - -65.2 (319 endpoints)
+   * - Worst hold path
+     - ``u_queue.g_half[0].u_write_queue.g_entry[3].data[6]`` to
+       ``g_entry[2].data[6]``
+     - the same
+
+The two now agree on this database to 0.1 ps on the worst path. Both path
+reports are in ``excerpts/p23_flow_vs_signoff.txt``. On P18's database the
+finish stage read +11.7 ps against sign-off's -265.9 ps because it did not
+read its parasitics; that was found by reading the script and is now shown
+fixed on a routed database. The worst setup path carries long wires
+(a ``BUFx24`` repeater and an ``AO221x1`` with 143.5 ps behind it) that no
+repair has yet seen after routing: the global-route stage repairs only the
+electrical rules, and the ECO stage did not run on this test database.
+
+Global route with more congestion iterations
+--------------------------------------------
+
+``flow/route.tcl`` stopped the global router after three extra congestion
+iterations. On P23's placed database, the same global route with up to 30
+reached no overflow after 14 iterations, in 8 minutes 47 seconds, for 2%
+more wire (1,271,064 against 1,245,184 um). The 7,311 overflowed edges of
+three iterations were therefore the router's cap, not a placement without
+room. The partition now allows 30 iterations and the group 20.
