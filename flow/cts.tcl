@@ -206,6 +206,30 @@ proc gate_above {net} {
   return $gates_above($name)
 }
 
+# A chain of count buffers from net, placed at the loads' median, that the
+# loads then hang on. Buffers and nets are named after prefix and the
+# caller's counter, which the chain advances.
+proc delay_chain {net loads count master prefix counter} {
+  upvar $counter index
+  set block [ord::get_db_block]
+  lassign [median_location $loads] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set delayed [odb::dbNet_create $block ${prefix}_net_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $delayed
+    incr index
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
 if {[info exists clock_branch_window]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -242,22 +266,7 @@ if {[info exists clock_branch_window]} {
       set loads [flop_clock_pins $head]
       set net $head
     }
-    lassign [median_location $loads] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [odb::dbInst_create $block $buffer_master clkdelay_$added]
-      set delayed [odb::dbNet_create $block clkdelay_net_$added]
-      $delayed setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $delayed
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net $delayed
-      incr added
-    }
-    foreach load $loads {
-      $load disconnect
-      $load connect $net
-    }
+    delay_chain $net $loads $count $buffer_master clkdelay added
   }
   puts [format "cts: latest branch at %.1f ps, %d buffers ahead of early branches" $latest $added]
 }
@@ -286,23 +295,7 @@ if {[info exists clock_late_registers]} {
     }
     set count [expr {int(ceil($delay / double($clock_buffer_delay)))}]
     dict for {name loads} $by_net {
-      set net [$block findNet $name]
-      lassign [median_location $loads] x y
-      for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $buffer_master clklate_$late]
-        set delayed [odb::dbNet_create $block clklate_net_$late]
-        $delayed setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $delayed
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $delayed
-        incr late
-      }
-      foreach load $loads {
-        $load disconnect
-        $load connect $net
-      }
+      delay_chain [$block findNet $name] $loads $count $buffer_master clklate late
     }
     puts "cts: $pattern clocked $count buffers late on [dict size $by_net] nets"
   }

@@ -35,7 +35,9 @@ known egress-gap case at cycle 17566, as before; lookup latency 16 cycles,
 lookups 500 per 1,000 cycles, retry probes 10.01%, grant to data 8 cycles.
 With the reordering case of ``line_rate`` left out (a scratch copy of the
 testbench, not committed), the group reads 99.94% of lines, 99.68% of
-branches and 27 of 30 mutants caught (90%), as before the change.
+branches and 27 of 30 mutants caught (18 of 20 in control logic), and the
+partition 99.91%, 99.79% and 28 of 30 (17 of 20), the figures of the open
+items before the change. The survivors are the listed ones.
 
 P22: header at the east end
 ---------------------------
