@@ -2152,27 +2152,31 @@ These are the known weaknesses of the design as it stands. Each is open.
   the tree is balanced. The group still misses setup by 208.4 ps and hold by
   132.3 ps after its tree (run G13), on paths into the partitions whose view
   arcs carry the routed partition's own boundary misses.
-- Partition timing. After the designed clock tree, setup misses by 97.5 ps
-  at SS, and by 257.9 ps with the global routes' estimates, all at clock
-  gates' enables (run P20). The key store's gates take their enable through
-  about eight levels of decode of the header bits ``rx_data[511:384]``, which
-  enter at the west end of the link pins, 130 um from the key store, and the
-  receive stage's gate takes ``link_valid``, which now arrives 490 ps after
-  the mean register clock. Each gate is clocked beside its registers, 60 to
-  150 ps ahead of them. Moving the header bytes to the east end of the pins
-  gained 33 ps in a trial placement (run P21a). At sign-off the routed
-  partition of run P18 missed setup by 265.9 ps, where the flow's finish
-  stage read +11.7 ps. That stage extracted the parasitics but never read
-  them, so its timing left out every wire (found by reading the script, not
-  yet shown on a routed database). It now reads them at SS and FF.
-- Routing. The partition's global routing overflows 2,656 edges (run P20,
-  4,995 in P18), most of them wires that cross a buffer macro on M2 or M4.
-  The detailed router, run without a cap, left 65,941, 14,737, 13,376, 4,250
-  and 2,965 violations after its first five iterations, 5,912 of them beside the east column where
-  ``port_lookup``'s key-store multiplexers stand at the partition's average
-  density. The group routes with 259 violations left (run G13), after its
-  global routing overflow fell from 9,139 to 2,492 edges once M6 and M7
-  were no longer derated.
+- Partition timing. The first beat is now classified at the link pins and
+  held in flops (commit ecb94e9), so the key store's gates and the pending
+  queue take the lookup request from flops; after the tree setup reads
+  -3.6 ps at SS (run P24), where P20 read -97.5 ps at those gates. The class
+  flops' paths from one link pin spread wider than that pin's window between
+  its budgets (the SL2VL multiplexer's selects reach its last level in one
+  gate and its first in four), and hold there is -12.2 ps after delay cells
+  behind the input buffers. On a test route of run P23 (router capped at
+  three iterations, no ECO), the finish stage and sign-off both read setup
+  -266.0 ps at SS on ``u_config.fifo_head`` into ``u_config.slot_data``, a
+  path of long wires that no repair has seen after routing, and hold
+  -65.2 ps at FF between write-queue entries. The ECO stage has not yet run
+  on a routed partition.
+- Routing. The global router was stopped after three congestion iterations,
+  which left 2,656 overflowed edges in P20 and 10,140 in P23, nearly all
+  over the buffer macros. With up to 30 iterations P23's placement routes
+  globally without overflow, and after the tree 976 edges are left (run
+  P24). P20's detailed router left 65,941, 14,737, 13,376, 4,250 and 2,965
+  violations after its first five iterations, most in the key store's band
+  beside the east column, where the 32 gated clock trees of the key store
+  had double spacing. With those nets at normal spacing, a capped test route
+  of P23 left 55,142, 8,754 and 7,576 after three iterations, at 19.7 GB
+  against 43.2 GB. The group routes with 259 violations left (run G13),
+  after its global routing overflow fell from 9,139 to 2,492 edges once M6
+  and M7 were no longer derated.
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer

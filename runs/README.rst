@@ -539,6 +539,58 @@ Flow runs
      -
      -
      -
+   * - P22
+     - ``ipp_port``
+     - 2026-12-24
+     - RTL ecb94e9 (first beat classified at the pins), header at the east end of the data pins, class flops fixed at their pins, clock nets at normal spacing
+     - placed, tree, global route (stopped)
+     - -305.4 and -199.3 placed before the flops were fixed at the pins, -4.4 after; -56.5 tree
+     - -0.008 placed; -0.25 tree
+     - -2.9 placed; -47.8 tree
+     - 15,016 edges (M4 5,699, M2 4,910), the key store over the filters
+     - not run
+     -
+     -
+     -
+   * - P23
+     - ``ipp_port``
+     - 2026-12-24
+     - commit d1ffabb (header back at the west end, class flops clocked 88 ps late)
+     - placed, tree, global route; detailed route capped at three iterations as a test
+     - +2.0 placed; -3.6 tree; -227.1 global route; -266.0 test route (finish stage and sign-off)
+     - 0 placed; -0.007 tree; -69.5 global route; -92.9 test route
+     - -8.2 placed; -34.5 tree; -75.1 global route; -65.2 at FF test route
+     - 10,140 edges with three congestion iterations; none for the placed database with 30
+     - 55,142, 8,754 and 7,576 router markers after iterations 0 to 2
+     -
+     - 108,606 after global route
+     -
+   * - P24
+     - ``ipp_port``
+     - 2026-12-24
+     - commit dba9e51 (P23's placement, input-hold cells, 30 congestion iterations)
+     - tree, global route, detailed route running at the landing
+     - -3.6 tree
+     - -0.007 tree
+     - -12.2 tree
+     - 976 edges after the tree (M2 389, M4 336)
+     - see the run record
+     -
+     -
+     -
+   * - G17
+     - ``ipp_group``
+     - 2026-12-24
+     - commit d1ffabb, P23's placed views, new budgets and grid
+     - placed
+     - +3.1
+     - 0
+     - -1.9
+     -
+     - not run
+     - 241,259 with the partitions
+     - 65,252 own cells
+     - 90% of the die
    * - G14
      - ``ipp_group``
      - 2026-12-23
@@ -775,6 +827,9 @@ Records
   freeze.
 - ``2026-12-24-p20-partition.rst``: the designed clock tree, the new grid and
   budgets, and the detailed route that followed (P20, P21a).
+- ``2026-12-24-p22-classification.rst``: the first beat classified at the
+  pins, the class flops' clock and hold, the global router's iteration cap,
+  and the finish stage against sign-off on a test route (P22 to P24, G17).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P20, cells coloured by unit: a register takes

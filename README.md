@@ -12,12 +12,16 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 ![ipp_port routed](runs/ipp_port_routed.png)
 
 The design is not signed off. Both levels meet the period at SS as placed
-(runs P20 and G16), with the RTL frozen at commit f2841f3. The partition's
-clock tree now meets its skew and slew targets, but setup misses at the
-clock gates' enables after the tree (run P20). The partition was last routed
+(runs P23 and G17). The RTL was frozen at commit f2841f3 and changed once
+since, at commit ecb94e9, which classifies the first beat at the link pins
+so that the lookup request starts from flops. The partition's setup after
+the clock tree is now -3.6 ps (run P24, 97.5 ps in P20). On a test route of
+run P23 the flow's finish stage and sign-off read the same setup slack,
+-266.0 ps, on a path that no repair after routing has yet seen; the scripted
+ECO stage has not run on a routed partition. The partition was last routed
 to GDS in run P18 (the picture above) and the group in run G13, and both end
 `SIGNOFF FAIL`. Flat timing over all four partition copies with extracted
-parasitics has run and fails (run F1). The testbench's `line_rate` run now
+parasitics has run and fails (run F1). The testbench's `line_rate` run
 reproduces the egress gap at the group pins and fails, so the bench,
 coverage and mutant checks are open. The table below gives the state of each
 target.
@@ -27,18 +31,19 @@ target.
 Timing figures are at SS (0.63 V, 100 C) with 5% OCV, from the flow runs
 named in `runs/`. The SRAM views are typical only, so every timing figure is
 an estimate. Function figures come from `signoff run --only
-lock,design,bench` on the frozen RTL.
+lock,design,bench` on the frozen RTL and again on the RTL of commit ecb94e9,
+which gave the same figures.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` -0.4 ps, TNS -0.4 ps; `ipp_group` +34.1 ps, TNS 0 | P20 (commit 3ca0b14), G16 (commit 6250072) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | port skew 30.8 ps at SS and 19.5 ps at FF, clock-pin slew 49.8 ps (flow's estimate after the tree); setup -97.5 ps at the clock gates' enables | P20 (commit 3ca0b14) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -265.9 ps at sign-off on the routed, extracted partition (+11.7 ps in the flow's own report of the same database, a gap not yet explained) | P18 (commit 6250072) |
+| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | port skew 30.8 ps at SS and 19.5 ps at FF, clock-pin slew 49.8 ps (flow's estimate after the tree, P20); after the tree setup -3.6 ps and hold -12.2 ps at SS (P24) | P20 (commit 3ca0b14), P24 (commit dba9e51) |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -266.0 ps at sign-off on a test route of P23 (router capped at three iterations, no ECO), the same in the flow's finish stage; -265.9 ps in P18 | P23 (commit d1ffabb), P18 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
 | Hold, 8 ps uncertainty, SS and FF | -108.3 ps at FF in `ipp_port` at sign-off; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P18, G13, F1 |
-| `lookups_per_kcycle` at least 500 | 500 | commit f2841f3 |
-| `retry_probe_pct` at least 5 | 10.01 | commit f2841f3 |
-| `lookup_latency_cycles` at most 16 | 16, with no margin | commit f2841f3 |
+| `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9 |
+| `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9 |
+| `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9 |
 | `grant_to_data_cycles` at most 9, consecutive beats | 8 in eleven runs; `line_rate` with cross-VL reordering of odd-length packets shows a gap inside a packet | commit f2841f3, testbench of commit c233c1e |
 | Mutants, at least 85% | open while `line_rate` fails; with the reordering case left out, 28 of 30 at the partition's level (17 of 20 in control logic) and 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of commit c233c1e |
 | Coverage of lines and branches, 90% | open while `line_rate` fails; with the reordering case left out, 99.94% and 99.68% (`ipp_group`), 99.91% and 99.79% (`ipp_port`) | testbench of commit c233c1e |
