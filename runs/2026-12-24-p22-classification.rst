@@ -207,3 +207,73 @@ reached no overflow after 14 iterations, in 8 minutes 47 seconds, for 2%
 more wire (1,271,064 against 1,245,184 um). The 7,311 overflowed edges of
 three iterations were therefore the router's cap, not a placement without
 room. The partition now allows 30 iterations and the group 20.
+
+P24: the tree with input-hold cells, global route with 30 iterations
+--------------------------------------------------------------------
+
+P24 reused P23's placement (commit dba9e51): the tree stage now adds delay
+cells behind input buffers (``flow/input_hold.tcl``, 15 cells), and the
+global router was allowed 30 congestion iterations.
+
+- After the tree: setup -3.6 ps (TNS -6.8 ps), hold -12.2 ps (TNS -51.6 ps),
+  against -34.5 ps of hold in P23.
+- Global route: after 30 iterations, in 34 minutes, 976 overflowed edges were
+  left (M2 389, M4 336, M3 125, M5 126). After the electrical repair the
+  stage read setup -656.2 ps (TNS -226.0 ns) and hold -323.5 ps. The worst
+  setup path, ``u_config.reg_port_lid[15]`` into
+  ``u_egress.rewrite_data[463]``, has one wire of 1,053.8 ps, and the worst
+  hold path a clock wire of 321.2 ps into a write-queue register: the
+  router's extra iterations had taken those nets far around the macros.
+
+The same tree database, routed globally in a measurement session and timed
+with the global routes' estimates before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Congestion iterations
+     - Overflowed edges
+     - Wire (um)
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+   * - 3
+     - 10,107
+     - 1,300,337
+     - -206.5
+     - -86.1
+     - -77.1
+   * - 10
+     - 1,393
+     - 1,351,316
+     - -305.1
+     - -173.9
+     - -215.7
+   * - 30 (flow stage, after repair)
+     - 976
+     - 
+     - -656.2
+     - -226.0
+     - -323.5
+
+More iterations buy overflow with detours that the timing cannot pay for,
+so the overflow is a shortage of room for east-west wires past the buffer
+macros, which block M2 to M4, and not of router effort. The levels are back
+at three iterations. P24's detailed route was started on the 30-iteration
+routes (48,582 and 7,612 violations after iterations 0 and 1, against
+55,142 and 8,754 on P23's routes) and was still running at the landing; its
+routed database would carry those detours.
+
+Next steps
+----------
+
+- Room for east-west wires across the lanes: the 20 um channels hold the
+  write queues of two lanes each at about the placement density, and
+  everything else that crosses must use the filter gap, the 12 um between the
+  buffer rows or the band above the north row. The floorplan needs more
+  crossings (for example a second gap in each macro column, or macros turned
+  so that their long side runs east to west), judged at global route with
+  three iterations and with the timing of the global routes.
+- The ECO stage on a routed partition, to repair the long wires of the
+  configuration and rewrite paths and the hold between write-queue entries.
+- The class flops' hold window: 12.2 ps of hold left after the tree.

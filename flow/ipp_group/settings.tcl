@@ -48,7 +48,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_buffer_percent 40
 
 # GLOBAL ROUTE
-set congestion_iterations 20
+# Extra congestion iterations of the global router (flow/route.tcl).
+set congestion_iterations 3
 
 # FILL
 # The repair's SLVT cells need fillers of their own flavour beside them.
