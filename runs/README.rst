@@ -832,8 +832,8 @@ Records
   and the finish stage against sign-off on a test route (P22 to P24, G17).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
-``ipp_port_placed.png`` (run P20, cells coloured by unit: a register takes
+``ipp_port_placed.png`` (run P23, cells coloured by unit: a register takes
 the unit in its name and every other cell the most common unit on its nets),
-``ipp_group_placed.png`` (run G16) and
+``ipp_group_placed.png`` (run G17) and
 ``ipp_port_routed.png`` (run P18, routed and filled) and
 ``ipp_group_routed.png`` (run G13).

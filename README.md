@@ -55,8 +55,8 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 2,656 edges in `ipp_port` (4,995 in P18), most of them wires over the buffer macros; 2,492 in `ipp_group`, on M6 over the inner partitions | P20, G13 |
-| Detailed routing without violations | 4,563 violations in `ipp_port` after four iterations (14,825 in P15), 66% of them at the east end of the gap between the filter row and the first buffer row; 259 in `ipp_group` | P18, G13 |
+| Global routing without overflow | 10,140 edges in `ipp_port` at three congestion iterations, nearly all over the buffer macros; 976 at 30 iterations, which detour nets by up to 1 ns; 2,492 in `ipp_group`, on M6 over the inner partitions | P23, P24, G13 |
+| Detailed routing without violations | not converged in `ipp_port`: a test route of P23 capped at three iterations left 7,576 violations (P18: 4,563 after four); 259 in `ipp_group` | P23, P18, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P18, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` passes 18 checks, among them rtl, equiv, mutants and gatesim, and leaves 8 open (LVS 92 shorts, routing, DRC, IR, slack, clocks, electrical, and size, which passes under the corrected limit); `ipp_group` fails 10 (LVS 16 shorts) | P18, G13 |
 
@@ -83,22 +83,27 @@ Closed:
 - The partition's clock tree: port skew 30.8 ps at SS and 19.5 ps at FF,
   clock-pin slew 49.8 ps, 5,254 hold buffers instead of 8,049 (run P20, the
   flow's estimates before routing).
-- Placed timing at SS within the period at both levels (runs P20 and G16).
+- Placed timing at SS within the period at both levels (runs P23 and G17).
+- The flow's finish stage and sign-off read the same worst setup and hold
+  slacks on one routed database (a test route of run P23,
+  `runs/excerpts/p23_flow_vs_signoff.txt`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing of the partition. After the new tree, setup misses by 97.5 ps at SS
-  at the clock gates' enables, and by 257.9 ps with the global routes'
-  estimates (run P20). The key store's gates take their enable through a long
-  decode of header bits that enter at the far end of the link pins, and the
-  gates are now clocked beside their registers, up to 150 ps ahead of them.
-  The group misses setup by 208.4 ps after its tree on paths into the
-  partitions (run G13), and 5,102 of 7,036 partition pins missed their old
-  budgets in the flat run (F1).
-- Routing of the partition. Global routing overflows 2,656 edges instead of
-  4,995 (run P20), and the detailed router, now run without a cap on its
-  iterations, left 2,965 violations after its fifth iteration (P18 stopped at 4,563 after its fourth) and was still running, most beside
-  the east column where `port_lookup`'s key-store multiplexers stand.
+- Timing of the partition. After the tree setup is -3.6 ps and hold
+  -12.2 ps (run P24), since the lookup request now starts from flops. On a
+  test route of run P23 (router capped at three iterations, no ECO) the
+  finish stage and sign-off both read -266.0 ps at SS and -65.2 ps of hold at
+  FF, on long configuration wires and between write-queue entries; the ECO
+  stage has not run on a routed partition. The group misses setup by
+  208.4 ps after its tree on paths into the partitions (run G13), and 5,102
+  of 7,036 partition pins missed their old budgets in the flat run (F1).
+- Routing of the partition. Global routing overflows 10,140 edges at three
+  congestion iterations (run P23), nearly all where east-west wires must
+  cross a buffer macro; more iterations clear most of it only by detours of
+  up to 1 ns (run P24). The floorplan needs more room for wires across the
+  lanes. No detailed route of this floorplan has converged; a capped test
+  route left 7,576 violations after three iterations.
 - Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
   group pins when the arbiter reorders odd-length packets across VLs, and
   fails; the bench, coverage, mutant and gate-level checks are open with it.
@@ -110,8 +115,9 @@ Open, each in `signoff/pending` with its figure:
   the spine's cells. Neither has been through sign-off.
 - The sign-off runs' other misses (clocks, electrical slew, DRC, LVS shorts,
   the group's rtl comparison), which date from runs P18 and G13.
-- The group has not been rebuilt on this pass's partition, and its own cells
-  fill only 43% of its core outside the partitions.
+- The group has been placed on the partition's placed views (run G17,
+  +3.1 ps) but not routed on them, and its own cells fill only 43% of its
+  core outside the partitions.
 - The lookup latency at exactly its limit, and the mutant survivors without a
   test.
 
