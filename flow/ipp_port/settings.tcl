@@ -16,7 +16,7 @@ set utilization_range {40 65}
 # north, and the wire from link_data[501] then took 230 ps of its 380 ps
 # (run P22, second placement).
 set pin_registers {
-  {u_parse.pkt_* u_parse.rx_vl15* u_parse.sl2vl_copy*} link_data 384 511 4
+  {u_parse.pkt_* u_parse.sl2vl_copy*} link_data 384 511 4
 }
 
 # SCAN
