@@ -259,10 +259,19 @@ with the global routes' estimates before any repair:
 More iterations buy overflow with detours that the timing cannot pay for,
 so the overflow is a shortage of room for east-west wires past the buffer
 macros, which block M2 to M4, and not of router effort. The levels are back
-at three iterations. P24's detailed route was started on the 30-iteration
-routes (48,582 and 7,612 violations after iterations 0 and 1, against
-55,142 and 8,754 on P23's routes) and was still running at the landing; its
-routed database would carry those detours.
+at three iterations.
+
+P24's detailed route was started on the 30-iteration routes, with their
+976 edges of overflow and their timing, against the rule of starting only
+with neither, to see how the router fares on routes without overflow. It
+left 48,582, 7,612, 6,756 and 516 violations after iterations 0 to 3, then
+fell slowly to 114 after iteration 16, rose to 368 and fell to 151 after
+iteration 18 (``excerpts/p24_detailed_route.txt``), at a peak of 21.1 GB,
+and was still running at the landing. Of the last 151 markers, 141 are
+shorts on M4 at the edges of the north row's buffer macros, where the
+macros' data pins and the wires that pass them meet, and against the supply
+straps. Its routed database would carry the detours, so even a finished run
+is a test of the router and not a candidate for sign-off.
 
 Next steps
 ----------
@@ -274,6 +283,8 @@ Next steps
   crossings (for example a second gap in each macro column, or macros turned
   so that their long side runs east to west), judged at global route with
   three iterations and with the timing of the global routes.
+- Detailed routing at the macros' pins on M4 in the north row, where
+  P24's router kept about 150 shorts for a dozen iterations.
 - The ECO stage on a routed partition, to repair the long wires of the
   configuration and rewrite paths and the hold between write-queue entries.
 - The class flops' hold window: 12.2 ps of hold left after the tree.

@@ -570,11 +570,11 @@ Flow runs
      - 2026-12-24
      - commit dba9e51 (P23's placement, input-hold cells, 30 congestion iterations)
      - tree, global route, detailed route running at the landing
-     - -3.6 tree
-     - -0.007 tree
-     - -12.2 tree
+     - -3.6 tree; -656.2 global route
+     - -0.007 tree; -226.0 global route
+     - -12.2 tree; -323.5 global route
      - 976 edges after the tree (M2 389, M4 336)
-     - see the run record
+     - 48,582, 7,612, 6,756 and 516 router markers after iterations 0 to 3, 114 after 16, 151 after 18, still running
      -
      -
      -

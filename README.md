@@ -102,8 +102,10 @@ Open, each in `signoff/pending` with its figure:
   congestion iterations (run P23), nearly all where east-west wires must
   cross a buffer macro; more iterations clear most of it only by detours of
   up to 1 ns (run P24). The floorplan needs more room for wires across the
-  lanes. No detailed route of this floorplan has converged; a capped test
-  route left 7,576 violations after three iterations.
+  lanes. No detailed route of this floorplan has converged: a capped test
+  route left 7,576 violations after three iterations, and a route on the
+  detoured 30-iteration routes fell to 114 after sixteen and hovered there,
+  mostly M4 shorts at the north row's macro pins (run P24).
 - Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
   group pins when the arbiter reorders odd-length packets across VLs, and
   fails; the bench, coverage, mutant and gate-level checks are open with it.
