@@ -6,14 +6,8 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # Each level sets the router's extra congestion iterations. More iterations
-# trade overflow for detours: on the partition's tree database of run P24,
-# 3 left 10,107 overflowed edges with setup -206.5 ps and hold -77.1 ps at
-# the global routes' estimates, 10 left 1,393 with -305.1 and -215.7 ps, and
-# 30 left 976, after which the stage read -656.2 and -323.5 ps, with single
-# wires, clock wires among them, of 300 ps to 1 ns. The overflow lies over the
-# buffer macros, where M2 to M4 have no tracks, and more iterations route it
-# around them at that price, so the level keeps few and the overflow is left
-# to the congestion report and the detailed router.
+# trade overflow for detours, so a level takes many only once its placement
+# leaves little to route around the macros (runs P24 and P25).
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations $congestion_iterations \
   -allow_congestion -verbose

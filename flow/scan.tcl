@@ -51,6 +51,39 @@ proc swap_scan_flops {plain scan enable} {
   }
 }
 
+# The flops behind one clock gate can stand on both sides of a macro column
+# (a write-queue entry spans all four lanes). Taken by y alone, the chain
+# crossed the column at nearly every link, over the macros where M2 to M4
+# have no tracks (run P23: 383 of the global router's overflowed edges on 41
+# such links). The group is cut where its flops leave more than 8 um free in
+# x, and the chain takes each part in turn, west to east, alternately up and
+# down, starting upwards when north is true.
+proc order_by_column {members north} {
+  set gap [expr {8 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set parts {}
+  set part {}
+  set last {}
+  foreach entry [lsort -integer -index 1 $members] {
+    if {$last ne {} && [lindex $entry 1] - $last > $gap} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $entry
+    set last [lindex $entry 1]
+  }
+  lappend parts $part
+  set order {}
+  foreach part $parts {
+    if {$north} {
+      lappend order {*}[lsort -integer -index 2 $part]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 2 $part]
+    }
+    set north [expr {!$north}]
+  }
+  return $order
+}
+
 proc stitch_scan_chains {scan chains buffer_cell} {
   set block [ord::get_db_block]
 
@@ -93,9 +126,9 @@ proc stitch_scan_chains {scan chains buffer_cell} {
       }
       set count [llength $members]
       if {$sum_x / $count < $middle} {
-        lappend west [list [expr {$sum_y / $count}] [lsort -integer -index 2 $members]]
+        lappend west [list [expr {$sum_y / $count}] [order_by_column $members 1]]
       } else {
-        lappend east [list [expr {$sum_y / $count}] [lsort -integer -decreasing -index 2 $members]]
+        lappend east [list [expr {$sum_y / $count}] [order_by_column $members 0]]
       }
     }
     set order {}

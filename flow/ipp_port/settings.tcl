@@ -18,6 +18,22 @@ set utilization_range {40 65}
 set pin_registers {
   {u_parse.pkt_* u_parse.sl2vl_copy*} link_data 384 511 4
 }
+# The placer, which sees wire length only, put the second header beat's
+# capture in lane 0's channel, from where its 128 wires ran east across three
+# columns to the command entries. It goes to the north band above lane 3.
+set place_registers {
+  {u_parse.header_second*} 95 266.5 115 272
+}
+# Write-queue entries beside their buffer macros, 2 um apart, entry 0 (which
+# drives the write data) nearest.
+set pin_column_registers {}
+foreach half {0 1} {
+  foreach lane {0 1 2 3} {
+    lappend pin_column_registers "u_queue.g_half\\\[$half\\\].g_macro\\\[$lane\\\].u_ram.u_macro" wd_in 128 \
+      [lmap entry {0 1 2 3} {string cat "u_queue.g_half\[$half\].u_write_queue.g_entry\[$entry\].data\[%d\]"}] \
+      [expr {392 - 128 * $lane}] 2.0
+  }
+}
 
 # SCAN
 set scan_chains 8
@@ -82,7 +98,7 @@ set hold_buffer_percent 40
 
 # GLOBAL ROUTE
 # Extra congestion iterations of the global router (flow/route.tcl).
-set congestion_iterations 3
+set congestion_iterations 30
 
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
