@@ -578,6 +578,84 @@ Flow runs
      -
      -
      -
+   * - P25a
+     - ``ipp_port``
+     - 2026-12-24
+     - P23 with the second header beat in the north band and scan links cut at the columns
+     - placed, global route of the placed database (three iterations)
+     - -96.1 global route, ideal clock
+     - -18.5
+     - 
+     - 5,634 edges (M2 3,207, M4 2,244)
+     - not run
+     - 
+     - 
+     - 
+   * - P25b
+     - ``ipp_port``
+     - 2026-12-24
+     - P25a with the command entries and slot data in the north band
+     - as P25a
+     - -145.9
+     - -60.5
+     - 
+     - 6,578 edges
+     - not run
+     - 
+     - 
+     - 
+   * - P25c
+     - ``ipp_port``
+     - 2026-12-24
+     - P25a with write-queue entries packed at their data pins
+     - as P25a
+     - -256.7
+     - -82.5
+     - 
+     - 91,150 edges (M3 54,676)
+     - not run
+     - 
+     - 
+     - 
+   * - P25d
+     - ``ipp_port``
+     - 2026-12-24
+     - P25a with write-queue entries spread beside their macros (commit 1afd62e)
+     - as P25a; also 10 and 30 iterations
+     - -56.0 (3), -202.6 (10), -270.3 (30)
+     - -3.4 (3), -26.4 (10), -29.7 (30)
+     - 
+     - 4,803 edges with 3 iterations, 113 with 10, none with 30
+     - not run
+     - 
+     - 
+     - 
+   * - P25e
+     - ``ipp_port``
+     - 2026-12-24
+     - P25d with the key store spread east of the filters
+     - as P25a; also 10 iterations
+     - -46.5 (3), -692.3 (10)
+     - -1.2 (3), -99.8 (10)
+     - 
+     - 4,872 edges with 3 iterations, 1,240 with 10
+     - not run
+     - 
+     - 
+     - 
+   * - P26
+     - ``ipp_port``
+     - 2026-12-24
+     - commit 1afd62e (P25d's placement, 30 congestion iterations)
+     - placed
+     - +0.5 placed
+     - 0 placed
+     - -7.5 placed
+     -
+     - not run
+     -
+     -
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -830,9 +908,12 @@ Records
 - ``2026-12-24-p22-classification.rst``: the first beat classified at the
   pins, the class flops' clock and hold, the global router's iteration cap,
   and the finish stage against sign-off on a test route (P22 to P24, G17).
+- ``2026-12-24-p25-lane-placement.rst``: the nets that crossed the lane
+  columns, the write-queue entries set beside their macros, and the global
+  route judged with three to 30 iterations (P25a to P25e).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
-``ipp_port_placed.png`` (run P23, cells coloured by unit: a register takes
+``ipp_port_placed.png`` (run P26, cells coloured by unit: a register takes
 the unit in its name and every other cell the most common unit on its nets),
 ``ipp_group_placed.png`` (run G17) and
 ``ipp_port_routed.png`` (run P18, routed and filled) and
