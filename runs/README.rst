@@ -647,11 +647,11 @@ Flow runs
      - ``ipp_port``
      - 2026-12-24
      - commit 1afd62e (P25d's placement, 30 congestion iterations)
-     - placed
-     - +0.5 placed
-     - 0 placed
-     - -7.5 placed
-     -
+     - placed, tree, global route
+     - +0.5 placed; -8.7 tree; -641.1 global route
+     - 0 placed; -0.02 tree; -204.5 global route
+     - -7.5 placed; -17.0 tree; -562.6 global route
+     - 1,003 edges after the tree (M4 505, M5 297)
      - not run
      -
      -

@@ -55,7 +55,7 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 10,140 edges in `ipp_port` at three congestion iterations, nearly all over the buffer macros; 976 at 30 iterations, which detour nets by up to 1 ns; 2,492 in `ipp_group`, on M6 over the inner partitions | P23, P24, G13 |
+| Global routing without overflow | 1,003 edges in `ipp_port` at 30 congestion iterations after the tree, with detours costing up to 640 ps; none on the placed database (P25d); 2,492 in `ipp_group`, on M6 over the inner partitions | P26, P25d, G13 |
 | Detailed routing without violations | not converged in `ipp_port`: a test route of P23 capped at three iterations left 7,576 violations (P18: 4,563 after four); 259 in `ipp_group` | P23, P18, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P18, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` passes 18 checks, among them rtl, equiv, mutants and gatesim, and leaves 8 open (LVS 92 shorts, routing, DRC, IR, slack, clocks, electrical, and size, which passes under the corrected limit); `ipp_group` fails 10 (LVS 16 shorts) | P18, G13 |
@@ -98,14 +98,15 @@ Open, each in `signoff/pending` with its figure:
   stage has not run on a routed partition. The group misses setup by
   208.4 ps after its tree on paths into the partitions (run G13), and 5,102
   of 7,036 partition pins missed their old budgets in the flat run (F1).
-- Routing of the partition. Global routing overflows 10,140 edges at three
-  congestion iterations (run P23), nearly all where east-west wires must
-  cross a buffer macro; more iterations clear most of it only by detours of
-  up to 1 ns (run P24). The floorplan needs more room for wires across the
-  lanes. No detailed route of this floorplan has converged: a capped test
-  route left 7,576 violations after three iterations, and a route on the
-  detoured 30-iteration routes fell to 114 after sixteen and hovered there,
-  mostly M4 shorts at the north row's macro pins (run P24).
+- Routing of the partition. The overflow was mostly logic that the placer
+  put in a channel while its wires ran across a buffer column (run P23:
+  10,140 edges). With the write-queue entries set beside their macros and
+  the second header beat in the north band, the placed database routes
+  without overflow at 30 iterations (P25d), but the tree database keeps
+  1,003 edges and its detours cost up to 640 ps of setup and 560 ps of hold
+  (run P26). No detailed route of this floorplan has converged: a capped
+  test route left 7,576 violations (P23), and a route on detoured routes
+  fell to 114 after sixteen iterations and hovered there (P24).
 - Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
   group pins when the arbiter reorders odd-length packets across VLs, and
   fails; the bench, coverage, mutant and gate-level checks are open with it.
