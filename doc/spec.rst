@@ -2077,22 +2077,27 @@ against a reference model that accepts them. This reaches the spine's answer
 to a refused Set (``spine_config.v:304``).
 
 We also measured a copy of the testbench with the reordering case taken out,
-which is not the committed bench. In it all twelve runs pass in about 13 s.
-Coverage is 99.94% of lines and 99.68% of branches at the group (1,555 of
-1,556 and 620 of 622) and 99.91% and 99.79% in the partition. The points
-left are the ``default`` arm of ``port_config.v:84`` and the route arm of
-``spine_config.v:171``, which only a command that the port has already
-refused would reach. The mutants and their survivors are the same as before
-at both levels. The two survivors without a test stay open:
+which is not the committed bench. On commit 4fc7bfb all twelve runs of that
+copy pass, with 19.4 s of simulation in the bench check. Coverage is 99.94%
+of lines and 99.68% of branches at the group (1,565 of 1,566 and 622 of 624)
+and 99.91% and 99.79% in the partition (1,089 of 1,090 and 485 of 486). The
+points left are the ``default`` arm of ``port_config.v:84`` and the route
+arm of ``spine_config.v:171``, which only a command that the port has
+already refused would reach. Without the two Sets above, the same copy also
+leaves ``spine_config.v:304`` and the refusal arm of ``spine_config.v:175``
+uncovered. The mutant check catches 28 of 30 (17 of 20 in control logic) at
+the partition and 27 of 30 (18 of 20) at the group, with the same survivors
+as before. The two survivors without a test stay open:
 
 - ``port_config.v:128``, the top bit of drop counter 3 (``DROP_HOP_LIMIT``)
-  stuck at 0. The counters are read-only at the pins and clear only in reset.
-  The bit therefore changes only after 2^31 drops, which is about 4 s of
-  traffic at line rate and about five days of simulation at the bench's
-  speed.
+  stuck at 0. The counters are read-only at the pins and clear only in
+  reset, so a test cannot load one near its top. The bit therefore changes
+  only after 2^31 drops, which is about 4 s of traffic at line rate and
+  about five days of simulation at the bench's speed.
 - ``port_queue.v:1079``, bit 2 of the reset value of the credit-return mask
   inverted. It changes only which owed queue's credit message leaves first
-  after reset, an order that the interface specification leaves free.
+  after reset, an order that the interface specification leaves free, so no
+  check written from it can catch the mutant.
 
 The project's own scripts cover what the sign-off command does not: a shift
 simulation through each chain, a four-state simulation in which no control

@@ -45,8 +45,8 @@ which gave the same figures.
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9 |
 | `grant_to_data_cycles` at most 9, consecutive beats | 8 in eleven runs; `line_rate` with cross-VL reordering of odd-length packets shows a gap inside a packet | commit f2841f3, testbench of commit c233c1e |
-| Mutants, at least 85% | open while `line_rate` fails; with the reordering case left out, 28 of 30 at the partition's level (17 of 20 in control logic) and 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of commit c233c1e |
-| Coverage of lines and branches, 90% | open while `line_rate` fails; with the reordering case left out, 99.94% and 99.68% (`ipp_group`), 99.91% and 99.79% (`ipp_port`) | testbench of commit c233c1e |
+| Mutants, at least 85% | open while `line_rate` fails; with the reordering case left out, 28 of 30 at the partition's level (17 of 20 in control logic) and 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of commit c233c1e, again on commit 4fc7bfb |
+| Coverage of lines and branches, 90% | open while `line_rate` fails; with the reordering case left out, 99.94% and 99.68% (`ipp_group`), 99.91% and 99.79% (`ipp_port`) | testbench of commit c233c1e, again on commit 4fc7bfb |
 | Cells, planned 90,000 per port (first estimate 25,000) | 90,060 (18,179 flops) from synthesis | P18 |
 | Cells, planned 408,000 in all (first estimate 117,000) | 407,476 | P18, G16 |
 | Sign-off size limit of `ipp_port`, 135,000 logic cells (1.5 x 90,000) | 82,710 at sign-off | P18 (commit 60b559e) |
