@@ -144,8 +144,9 @@ if {[info exists place_registers]} {
 # and entries a step apart, the first nearest the macro. Packed at the data
 # pins' own rows instead, the entries filled the strip and global routing
 # overflowed 91,000 edges. A level lists the macro, a pin that shows its
-# side, the bit count, the register names with %d for the bit, the bit at
-# the macro's foot and the step in um.
+# side, the bit count, the register names with %d for the bit, the bit of
+# the macro's first pin and the step in um. Bits run the way the pins do, so
+# in a macro flipped north to south the first bit is at the top.
 proc plain_name {name} {
   regsub {\$_.*$} [string map {\\ {}} $name] {} name
   return $name
@@ -173,9 +174,11 @@ if {[info exists pin_column_registers]} {
     set halo [expr {round($macro_halo * $dbu)}]
     set pin_box [[$macro_inst findITerm "$pin\[0\]"] getBBox]
     set west [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]}]
+    set rising [expr {[$pin_box yMin] < [[[$macro_inst findITerm "$pin\[[expr {$count - 1}]\]"] getBBox] yMin]}]
     set placed 0
     for {set index 0} {$index < $count} {incr index} {
-      set pin_y [expr {[$macro_box yMin] + round(($index + 0.5) * [$macro_box getDY] / $count)}]
+      set offset_y [expr {round(($index + 0.5) * [$macro_box getDY] / $count)}]
+      set pin_y [expr {$rising ? [$macro_box yMin] + $offset_y : [$macro_box yMax] - $offset_y}]
       set edge [expr {$west ? [$macro_box xMin] - $halo : [$macro_box xMax] + $halo}]
       set row NULL
       foreach candidate $rows {

@@ -78,10 +78,18 @@ set filter_east [expr {[lindex $filter_x 3] + 16.72 + $macro_halo}]
 # so nets that run east and west cross the rows only in the 12 um between them.
 # Macro m of each half holds bits 511-128m down to 384-128m, in the order of
 # the link and switch-core pins below.
+# The buffers are also flipped north to south, so that their read data pins
+# sit at the top of each macro, towards the egress in the north band. Upright,
+# both halves' read data left at the foot of their rows, and each channel of
+# the north row carried half 0's and half 1's read data past half 1's write
+# data (about 600 nets, against about 700 tracks). Flipped, the placed
+# database routed with 2,890 overflowed edges at three iterations against
+# 4,803, and at 30 iterations with none and -141.9 ps against -270.3 ps
+# (runs P27a and P25d).
 foreach name $buffers index {0 1 2 3 4 5 6 7} {
   set column [expr {$index % 4}]
   set y [expr {$index < 4 ? 84.24 : 180.36}]
-  place_macro -macro_name $name -location [list [lindex $column_x $column] $y] -orientation [lindex $column_orient $column]
+  place_macro -macro_name $name -location [list [lindex $column_x $column] $y] -orientation [lindex {R180 MX R180 MX} $column]
 }
 
 # Link and result RAMs back to back with lane 3, pins towards the queue control
