@@ -17,6 +17,7 @@ source flow/reports.tcl
 write_reports routed
 
 # CELLS BEFORE THE REPAIR
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -25,7 +26,6 @@ foreach inst [$block getInsts] {
 # SETUP, THEN HOLD AT EVERY LOADED CORNER
 # The hold margin of 6 ps leaves inside the partition what flat timing loses
 # against the partition alone (4 to 6 ps).
-remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
@@ -57,34 +57,33 @@ foreach inst $locked {
 }
 
 # NETS TO ROUTE AGAIN
-# Every net on a new, resized or moved cell loses its wires, so that the
-# incremental router connects it afresh.
-set changed {}
+# The global router takes the nets on new, resized or moved cells again and
+# keeps every other net's guides. The detailed router then routes the whole
+# block afresh from those guides. Run in a process of its own on a routed
+# database, it does not route incrementally: it reads every net's guides and
+# routes them all again over the old wires (5.7 million violations in its
+# first iteration on run P26), and with the unchanged nets' guides cleared it
+# stopped at a pin without an access point (DRT-1231).
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-# INCREMENTAL ROUTE
+# DETAILED ROUTE
 # Twelve threads, as in the first detailed route, since the result depends on
 # the count.
 set_thread_count 12
-detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed 1 -verbose 1
+detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
 
 # FILL
 filler_placement $fill_cells
