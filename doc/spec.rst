@@ -1143,11 +1143,13 @@ on M4 and block M1 to M4, so M5 passes over it.
   filters stand apart from the lanes above them, packed to the west in two
   face-to-face pairs with 12 um channels (278 signal pins a pair), so that
   the 24 um beside the east column stay open for ``port_lookup``.
-- Middle. The eight buffer macros in two rows of face-to-face pairs (one MY
-  and one R0, pins facing a shared channel), 4 x 16.72 = 66.9 um wide and 2
-  x 84 = 168 um high. The 512-bit beats run north over the macros on M5,
-  which offers about 1,390 tracks across the column (66.9 um at 0.048 um),
-  less the power straps.
+- Middle. The eight buffer macros in two rows of face-to-face pairs (one
+  R180 and one MX, pins facing a shared channel), 4 x 16.72 = 66.9 um wide
+  and 2 x 84 = 168 um high. The 512-bit beats run north over the macros on
+  M5, which offers about 1,390 tracks across the column (66.9 um at
+  0.048 um), less the power straps. The macros are flipped north to south so
+  that their read data pins sit at the top, towards the egress, and their
+  address pins at the foot (run P27).
 - North band. ``port_egress`` with the rewrite, the VCRC and the output flops
   under the ``sw`` pins.
 - East column, along the spine-facing edge. ``port_lookup``, the queue
@@ -2164,24 +2166,27 @@ These are the known weaknesses of the design as it stands. Each is open.
   flops' paths from one link pin spread wider than that pin's window between
   its budgets (the SL2VL multiplexer's selects reach its last level in one
   gate and its first in four), and hold there is -12.2 ps after delay cells
-  behind the input buffers. On a test route of run P23 (router capped at
-  three iterations, no ECO), the finish stage and sign-off both read setup
-  -266.0 ps at SS on ``u_config.fifo_head`` into ``u_config.slot_data``, a
-  path of long wires that no repair has seen after routing, and hold
-  -65.2 ps at FF between write-queue entries. The ECO stage has not yet run
-  on a routed partition.
-- Routing. The global router was stopped after three congestion iterations,
-  which left 2,656 overflowed edges in P20 and 10,140 in P23, nearly all
-  over the buffer macros. With up to 30 iterations P23's placement routes
-  globally without overflow, and after the tree 976 edges are left (run
-  P24). P20's detailed router left 65,941, 14,737, 13,376, 4,250 and 2,965
-  violations after its first five iterations, most in the key store's band
-  beside the east column, where the 32 gated clock trees of the key store
-  had double spacing. With those nets at normal spacing, a capped test route
-  of P23 left 55,142, 8,754 and 7,576 after three iterations, at 19.7 GB
-  against 43.2 GB. The group routes with 259 violations left (run G13),
-  after its global routing overflow fell from 9,139 to 2,492 edges once M6
-  and M7 were no longer derated.
+  behind the input buffers. After routing (run P27) the finish stage and
+  sign-off both read setup -245.1 ps at SS, from
+  ``u_queue.g_half[1].u_write_queue.full`` to the address pins of half 0's
+  macros, and hold -120.8 ps at FF inside ``u_config.g_entry``. The ECO
+  stage repairs both and routes the block again, which leaves -222.7 ps and
+  -20.9 ps in the finish stage (run P27e), since the new route gives most
+  of the setup repair back.
+- Routing. With both buffer rows upright, each channel of the north row
+  carried both halves' read data past half 1's write-queue entries, and
+  global routing kept 1,003 edges after the tree with detours of up to
+  640 ps (run P26), whose detailed route stopped at 63 violations after 64
+  iterations. With the rows flipped north to south, so that read data
+  leaves each macro at its top, the partition's global route keeps 180
+  edges and its detailed route converges to none after ten iterations (run
+  P27); sign-off's routing, DRC and LVS checks pass. The group routes with
+  259 violations left (run G13), after its global routing overflow fell
+  from 9,139 to 2,492 edges once M6 and M7 were no longer derated.
+- Partition IR and clocks. At sign-off (run P27) static IR reads 0.500% on
+  VDD and 0.521% on VSS against 0.5%, port skew 115.3 ps at SS against
+  47 ps, clock slew up to 415.4 ps at TT in the configuration entries, and
+  197 pins exceed the signal slew limit at SS.
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer

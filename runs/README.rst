@@ -652,9 +652,87 @@ Flow runs
      - 0 placed; -0.02 tree; -204.5 global route
      - -7.5 placed; -17.0 tree; -562.6 global route
      - 1,003 edges after the tree (M4 505, M5 297)
+     - 63 after 64 iterations (detailed route, 1 h 57 min)
+     -
+     -
+     -
+   * - P26e
+     - ``ipp_port``
+     - 2026-12-24
+     - P26's routed database, ECO stage of commit 8f4bb5e
+     - ECO repair; incremental route stopped
+     - -592.9 routed; -216.2 after repair
+     - -237.5 routed; -4.4 after repair
+     - -418.5 routed; -28.5 after repair
+     -
+     - 5,661,752 after the first iteration (every net routed again over its old wires)
+     -
+     - 3,125 hold buffers
+     -
+   * - P27a
+     - ``ipp_port``
+     - 2026-12-24
+     - buffer rows flipped north to south (commit 8f4bb5e)
+     - placed, global route judged at 3 and 30 iterations
+     - -87.7 (3), -141.9 (30)
+     - -26.5 (3), -41.5 (30)
+     -
+     - 2,890 edges with 3 iterations, none with 30
      - not run
      -
      -
+     -
+   * - P27b
+     - ``ipp_port``
+     - 2026-12-24
+     - P27a with the key flops spread over x 100 to 135 um, y 2 to 64 um
+     - as P27a
+     - -34.1 (3), -2,607.6 (30)
+     - -1.4 (3), -477.6 (30)
+     -
+     - 5,479 edges with 3 iterations, 3,385 with 30
+     - not run
+     -
+     -
+     -
+   * - P27c
+     - ``ipp_port``
+     - 2026-12-24
+     - P27a with the key flops spread over x 100 to 160 um, y 2 to 64 um
+     - as P27a
+     - -26.7 (3), -1,267.2 (30)
+     - -0.2 (3), -369.9 (30)
+     -
+     - 3,622 edges with 3 iterations, 787 with 30
+     - not run
+     -
+     -
+     -
+   * - P27
+     - ``ipp_port``
+     - 2026-12-24
+     - commit 8f4bb5e, from synthesis
+     - placed, tree, global route, detailed route, finish (no ECO), GDS, views, sign-off with --record
+     - +0.2 placed; +0.2 tree; -241.5 global route; -245.1 routed (flow and sign-off)
+     - 0 placed; 0 tree; -238.9 global route; -245.4 routed
+     - -3.1 placed; -45.5 tree; -179.7 global route; -120.8 routed at FF
+     - 180 edges after 30 iterations (M4 41, M5 137)
+     - 0 after iteration 10 (29 min); sign-off routing, DRC and LVS pass
+     -
+     - 90,629 synthesized
+     - 56%
+   * - P27e
+     - ``ipp_port``
+     - 2026-12-24
+     - P27's routed database, ECO stage of commit 2e48c4e
+     - ECO repair, detailed route afresh, finish
+     - -74.4 after repair (estimate); -222.7 finish
+     - -166.1 finish
+     - -42.7 after repair (estimate); -20.9 finish
+     -
+     - 0 after iteration 13 (34.6 min, 23.8 GB)
+     -
+     - 2,384 cells added
      -
    * - G17
      - ``ipp_group``
@@ -911,10 +989,15 @@ Records
 - ``2026-12-24-p25-lane-placement.rst``: the nets that crossed the lane
   columns, the write-queue entries set beside their macros, and the global
   route judged with three to 30 iterations (P25a to P25e).
+- ``2026-12-24-p27-buffer-flip.rst``: P26's detailed route, the first ECO
+  run on a routed partition, the buffer rows flipped north to south, the
+  key store boxes that were rejected, and P27 routed to sign-off (P26, P26e,
+  P27, P27a to P27c, P27e).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
-``ipp_port_placed.png`` (run P26, cells coloured by unit: a register takes
+``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes
 the unit in its name and every other cell the most common unit on its nets),
 ``ipp_group_placed.png`` (run G17) and
-``ipp_port_routed.png`` (run P18, routed and filled) and
+``ipp_port_routed.png`` (run P27, the finish stage's database, cells
+coloured by unit with M2 to M5 signal wires shaded, fill hidden) and
 ``ipp_group_routed.png`` (run G13).

@@ -12,19 +12,21 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 ![ipp_port routed](runs/ipp_port_routed.png)
 
 The design is not signed off. Both levels meet the period at SS as placed
-(runs P23 and G17). The RTL was frozen at commit f2841f3 and changed once
+(runs P27 and G17). The RTL was frozen at commit f2841f3 and changed once
 since, at commit ecb94e9, which classifies the first beat at the link pins
-so that the lookup request starts from flops. The partition's setup after
-the clock tree is now -3.6 ps (run P24, 97.5 ps in P20). On a test route of
-run P23 the flow's finish stage and sign-off read the same setup slack,
--266.0 ps, on a path that no repair after routing has yet seen; the scripted
-ECO stage has not run on a routed partition. The partition was last routed
-to GDS in run P18 (the picture above) and the group in run G13, and both end
-`SIGNOFF FAIL`. Flat timing over all four partition copies with extracted
-parasitics has run and fails (run F1). The testbench's `line_rate` run
-reproduces the egress gap at the group pins and fails, so the bench,
-coverage and mutant checks are open. The table below gives the state of each
-target.
+so that the lookup request starts from flops. With its buffer macros
+flipped north to south (commit 8f4bb5e), the partition routes without a
+violation (run P27, the picture above), and its sign-off run passes
+routing, DRC and LVS. It still misses setup by 245.1 ps at SS and hold by
+120.8 ps at FF, read alike by the flow's finish stage and by sign-off; the
+ECO stage brings that to -222.7 ps and -20.9 ps in the finish stage (run
+P27e). Static IR sits at the limit (0.500% on VDD, 0.521% on VSS), and
+clock skew, clock slew and signal slew are over their limits. The group was
+last routed in run G13, on older partition views, and ends `SIGNOFF FAIL`.
+Flat timing over all four partition copies with extracted parasitics has
+run and fails (run F1). The testbench's `line_rate` run reproduces the
+egress gap at the group pins and fails, so the bench, coverage and mutant
+checks are open. The table below gives the state of each target.
 
 ## Targets
 
@@ -38,9 +40,9 @@ which gave the same figures.
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | port skew 30.8 ps at SS and 19.5 ps at FF, clock-pin slew 49.8 ps (flow's estimate after the tree, P20); after the tree setup -3.6 ps and hold -12.2 ps at SS (P24) | P20 (commit 3ca0b14), P24 (commit dba9e51) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -266.0 ps at sign-off on a test route of P23 (router capped at three iterations, no ECO), the same in the flow's finish stage; -265.9 ps in P18 | P23 (commit d1ffabb), P18 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -245.1 ps at sign-off on the routed partition without ECO, the same in the flow's finish stage; -222.7 ps in the finish stage after the ECO stage | P27, P27e (commits 8f4bb5e, 2e48c4e) |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | -108.3 ps at FF in `ipp_port` at sign-off; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P18, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | -120.8 ps at FF in `ipp_port` at sign-off (P27), -20.9 ps after the ECO stage in the finish stage (P27e); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P27, P27e, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9 |
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9 |
@@ -55,10 +57,10 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 1,003 edges in `ipp_port` at 30 congestion iterations after the tree, with detours costing up to 640 ps; none on the placed database (P25d); 2,492 in `ipp_group`, on M6 over the inner partitions | P26, P25d, G13 |
-| Detailed routing without violations | not converged in `ipp_port`: a test route of P23 capped at three iterations left 7,576 violations (P18: 4,563 after four); 259 in `ipp_group` | P23, P18, G13 |
-| Static IR drop, 0.5% in the partition and 2.5% at the top | 1.92% on VDD in `ipp_port`; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P18, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels; `ipp_port` passes 18 checks, among them rtl, equiv, mutants and gatesim, and leaves 8 open (LVS 92 shorts, routing, DRC, IR, slack, clocks, electrical, and size, which passes under the corrected limit); `ipp_group` fails 10 (LVS 16 shorts) | P18, G13 |
+| Global routing without overflow | 180 edges in `ipp_port` after 30 congestion iterations (M4 41, M5 137), against 1,003 before the buffer rows were flipped (P26); 2,492 in `ipp_group`, on M6 over the inner partitions | P27, P26, G13 |
+| Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), and none after iteration 13 of the ECO stage's route; sign-off's routing check passes. 259 in `ipp_group` | P27, P27e, G13 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.500% on VDD and 0.521% on VSS in `ipp_port` at sign-off; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P27, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels. `ipp_port` passes 17 checks and its routing, DRC and LVS checks fail only on pending rows that are now removed; open are bench, coverage, mutants and gatesim (egress gaps), IR, slack, clocks and electrical. `ipp_group` fails 10 (LVS 16 shorts) | P27, G13 |
 
 ## What is closed and what is open
 
@@ -86,38 +88,38 @@ Closed:
 - Placed timing at SS within the period at both levels (runs P23 and G17).
 - The flow's finish stage and sign-off read the same worst setup and hold
   slacks on one routed database (a test route of run P23,
-  `runs/excerpts/p23_flow_vs_signoff.txt`).
+  `runs/excerpts/p23_flow_vs_signoff.txt`, and again on run P27).
+- Routing of the partition. With the buffer rows flipped north to south, so
+  that read data leaves each macro towards the egress, global routing keeps
+  180 edges after 30 iterations (1,003 in P26) and the detailed router
+  converges to no violations in 29 minutes. Sign-off's routing, DRC and LVS
+  checks pass on that database (run P27, `runs/excerpts/p27_signoff.txt`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing of the partition. After the tree setup is -3.6 ps and hold
-  -12.2 ps (run P24), since the lookup request now starts from flops. On a
-  test route of run P23 (router capped at three iterations, no ECO) the
-  finish stage and sign-off both read -266.0 ps at SS and -65.2 ps of hold at
-  FF, on long configuration wires and between write-queue entries; the ECO
-  stage has not run on a routed partition. The group misses setup by
-  208.4 ps after its tree on paths into the partitions (run G13), and 5,102
-  of 7,036 partition pins missed their old budgets in the flat run (F1).
-- Routing of the partition. The overflow was mostly logic that the placer
-  put in a channel while its wires ran across a buffer column (run P23:
-  10,140 edges). With the write-queue entries set beside their macros and
-  the second header beat in the north band, the placed database routes
-  without overflow at 30 iterations (P25d), but the tree database keeps
-  1,003 edges and its detours cost up to 640 ps of setup and 560 ps of hold
-  (run P26). No detailed route of this floorplan has converged: a capped
-  test route left 7,576 violations (P23), and a route on detoured routes
-  fell to 114 after sixteen iterations and hovered there (P24).
+- Timing of the partition. After routing, sign-off and the finish stage
+  read -245.1 ps at SS (half 1's write-queue full flag to the address pins
+  of half 0's macros) and -120.8 ps of hold at FF inside the configuration
+  entries (run P27). The ECO stage repairs both and routes the block afresh,
+  and the new route gives most of the setup back: -222.7 ps and -20.9 ps in
+  the finish stage (run P27e, not yet through sign-off). The group misses
+  setup by 208.4 ps after its tree on paths into the partitions (run G13),
+  and 5,102 of 7,036 partition pins missed their old budgets in the flat run
+  (F1).
 - Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
   group pins when the arbiter reorders odd-length packets across VLs, and
   fails; the bench, coverage, mutant and gate-level checks are open with it.
   No RTL change within the cell budget bounds the write queues. A two-entry
   grant FIFO of the egress that overwrites when full is listed beside it.
-- IR drop. The partition's new grid gives 0.50% on VDD at the result RAM in
-  the flow's own analysis, at the limit, with hot spots in busy cell
-  clusters; the group's new grid and bump model give 0.66% and 0.83% without
-  the spine's cells. Neither has been through sign-off.
-- The sign-off runs' other misses (clocks, electrical slew, DRC, LVS shorts,
-  the group's rtl comparison), which date from runs P18 and G13.
+- IR drop. The partition reads 0.500% on VDD at the result RAM and 0.521%
+  on VSS at sign-off (run P27), at and just over the limit of 0.5%; the
+  group's new grid and bump model give 0.66% and 0.83% in the flow's own
+  analysis without the spine's cells, not yet through sign-off.
+- Clocks and slew of the partition: port skew 115.3 ps at SS against 47 ps,
+  clock slew up to 415.4 ps at TT in the configuration entries, and 197
+  pins over the signal slew limit at SS (run P27).
+- The group's sign-off misses (clocks, electrical slew, DRC, LVS shorts, the
+  rtl comparison), which date from run G13.
 - The group has been placed on the partition's placed views (run G17,
   +3.1 ps) but not routed on them, and its own cells fill only 43% of its
   core outside the partitions.
