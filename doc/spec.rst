@@ -1296,8 +1296,8 @@ Sizes
      - ``ipp_port``
    * - M5, spine and channels
      - 0.216
-     - 2.688
-     - 56
+     - 5.376
+     - 112
      - ``ipp_group``
    * - M8
      - 1.2
@@ -1313,6 +1313,15 @@ Sizes
 Every strap is centred on a track of its layer. The kit gives M5 0.46 ohm a
 square, M8 0.34 and M9 0.4, so a 0.12 um M5 strap has 3.9 ohm/um and one of
 0.216 um 2.1 ohm/um.
+
+Over the spine's banks M5 and M7 are the only vertical layers, and the
+spine's pairs are therefore no denser than a partition's. With a pair every
+2.688 um, the straps and their stacks from the rails took 11% of the spine's
+M5 and 5% of its M3, and global routing overflowed 10,907 edges, most of them
+vertical over the bank columns (run G18). At 5.376 um it overflowed 1,176
+(run G18-a), and the group's worst drop on G18's placement rose from 0.72% to
+0.92% on VDD and from 0.71% to 0.86% on VSS (estimates with the default
+activity).
 
 M5 is the partition's only vertical layer over the macros, and the beats run
 north on it, so the straps over the lanes stay narrow and sparse. A pair of

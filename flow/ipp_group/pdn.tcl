@@ -8,14 +8,18 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# Rails and M5 straps serve the spine and the channels. The spine routes up
-# to M7, so its M5 takes the wide, dense pairs that a partition keeps for its
-# east column. The M8 and M9 mesh spans the die and is the group's supply pin
-# layer. Its offsets put every strap's centre on a track of its layer.
+# Rails and M5 straps serve the spine and the channels. The M8 and M9 mesh
+# spans the die and is the group's supply pin layer. Its offsets put every
+# strap's centre on a track of its layer.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.688 -offset 0.3
+
+# The spine's M5 pairs stand every 5.376 um, as in a partition. Every 2.688 um
+# they and their stacks from the rails took 11% of the spine's M5 and 5% of
+# its M3, and global routing overflowed 10,907 edges across the bank columns
+# (run G18, 1,176 with this pitch in G18-a).
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.376 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.52 -pitch 5.44 -offset 1.926
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.036
 add_pdn_connect -grid core -layers {M1 M2}

@@ -15,9 +15,10 @@ set pin_layers {M5}
 # PLACEMENT
 set clock_layers M5-M7
 set routing_layers M2-M7
-# M6 and M7 carry only the crossings over the partitions, where the group's
-# stacked supply vias already take a third of M6 (run G11: 8,662 edges of
-# overflow on M6 at 18.8% usage). They keep their full capacity.
+# M6 and M7 carry only the crossings over the partitions and keep their full
+# capacity. The global router already counts only 45% of the M6 tracks over a
+# partition, because of the abstract's M5 obstruction (run G18), and a
+# further 25% gave 8,662 edges of overflow on M6 (run G11).
 set layer_adjustments {M2-M5 0.25 M6-M7 0.0}
 set place_density 0.60
 set utilization_range {40 80}
