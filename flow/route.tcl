@@ -13,10 +13,13 @@ global_route -congestion_report_file $build/reports/congestion.rpt -congestion_i
   -allow_congestion -verbose
 
 # REPAIR AT GLOBAL ROUTE
-# Only the electrical repair runs here. With the estimates of the overflowed
-# global routes the clock-gate enables read up to 280 ps worse than after the
-# tree, and a timing repair against them ran for over ten minutes without a
-# pass, so setup and hold are judged on the extracted database instead.
+# Setup is repaired against the global routes. On run P27, with 180
+# overflowed edges left, their estimate (-241.5 ps) was within 4 ps of the
+# extracted detailed route (-245.1 ps), where placement had read +0.2 ps:
+# long nets across the macro rows, such as half 0's SRAM address, are slower
+# than placement's straight estimate, and only the routes show it. Hold is
+# left to the clock-tree and ECO stages. Here each hold buffer waited on the
+# router, and run P28's first try stopped its hold repair after 50 minutes.
 # Repeaters on the group's crossings land over a partition, up to 80 um from
 # the nearest row in a channel, beyond the legalizer's default reach.
 estimate_parasitics -global_routing
@@ -24,6 +27,13 @@ repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $build/reports/congestion_design.rpt
+estimate_parasitics -global_routing
+source flow/reports.tcl
+write_reports grt_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $build/reports/congestion_timing.rpt
 
 # FILL
 # Fill and decap go in after detailed routing, as in the stock flow: their

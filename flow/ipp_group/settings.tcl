@@ -51,6 +51,9 @@ set hold_buffer_percent 40
 # GLOBAL ROUTE
 # Extra congestion iterations of the global router (flow/route.tcl).
 set congestion_iterations 3
+# Setup margin of the timing repair at global route: on run P27 the detailed
+# route read 3.6 ps worse than the global routes' estimate.
+set route_setup_margin 10
 
 # FILL
 # The repair's SLVT cells need fillers of their own flavour beside them.

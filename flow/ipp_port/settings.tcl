@@ -99,6 +99,9 @@ set hold_buffer_percent 40
 # GLOBAL ROUTE
 # Extra congestion iterations of the global router (flow/route.tcl).
 set congestion_iterations 30
+# Setup margin of the timing repair at global route: on run P27 the detailed
+# route read 3.6 ps worse than the global routes' estimate.
+set route_setup_margin 10
 
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
