@@ -2181,7 +2181,17 @@ These are the known weaknesses of the design as it stands. Each is open.
   macros, and hold -120.8 ps at FF inside ``u_config.g_entry``. The ECO
   stage repairs both and routes the block again, which leaves -222.7 ps and
   -20.9 ps in the finish stage (run P27e), since the new route gives most
-  of the setup repair back.
+  of the setup repair back. The last net of that path, one address bit for
+  half 0's four macros, runs from one face-to-face channel of the south row
+  to the other and can cross only on M2 or M4 beside the row, which
+  placement's straight estimate does not see. The global routes' estimate
+  matched the extracted route within 4 ps, so the route stage repairs setup
+  against them: -82.5 ps at global route on P27's tree and -109.5 ps at
+  the end of the stage (run P28), with the write queues' load selects
+  worst. They follow from the egress's read issue and fan out to an
+  entry's 520 data bits along a macro row. Routed, P28 reads -99.5 ps at
+  SS and -124.6 ps of hold at FF in the finish stage, without the ECO
+  stage.
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to
@@ -2191,11 +2201,24 @@ These are the known weaknesses of the design as it stands. Each is open.
   edges and its detailed route converges to none after ten iterations (run
   P27); sign-off's routing, DRC and LVS checks pass. The group routes with
   259 violations left (run G13), after its global routing overflow fell
-  from 9,139 to 2,492 edges once M6 and M7 were no longer derated.
+  from 9,139 to 2,492 edges once M6 and M7 were no longer derated. On the
+  routed partition's views of P27 it overflowed 10,907 edges at three
+  iterations (run G18), most of them vertical over the spine's bank
+  columns, until the spine's M5 pairs went from every 2.688 um to every
+  5.376 um (933 edges in run G19, half of them M6 over the partitions).
 - Partition IR and clocks. At sign-off (run P27) static IR reads 0.500% on
   VDD and 0.521% on VSS against 0.5%, port skew 115.3 ps at SS against
   47 ps, clock slew up to 415.4 ps at TT in the configuration entries, and
-  197 pins exceed the signal slew limit at SS.
+  197 pins exceed the signal slew limit at SS. The result RAM's 3.99 mW
+  enters the grid at the middle of its M4 pins, 0.9 and 1.9 um from the
+  nearest straps, and the VSS spot is a row end 2.2 um past the last VSS
+  strap. Most clock misses lie on leaf nets that cross a macro, since a
+  clock gate's 40 um square can straddle an SRAM column. A pair of straps at
+  those row ends and a wide pair over the RAM, and clock gates split at the
+  SRAM columns with buffers on the far side of a macro, each cure their own
+  figure on P27's database, but the placements that followed them routed
+  worse over the filters (runs P29 and P29b), where the key store's gated
+  clocks cross filters 2 and 3. That crossing has to be removed first.
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer

@@ -127,6 +127,47 @@ bank column A (x 380 um).
 
 Both stay well inside the group's share of 2.5%.
 
+G19
+---
+
+G19 is the committed flow with the sparser spine grid (commit 47bc275), from
+the grid through placement, the tree and the global route, on P27's views.
+Placement met setup (+2.1 ps, hold -9.6 ps) and the tree left setup at
+0.0 ps and hold at -79.0 ps (TNS -10.8 ns, against -39.1 ns in G18). Its
+first global route, at three congestion iterations, overflowed 933 edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - G18
+     - G19
+   * - M2
+     - 90
+     - 4
+   * - M3
+     - 1,890
+     - 102
+   * - M4
+     - 135
+     - 45
+   * - M5
+     - 3,818
+     - 111
+   * - M6
+     - 1,379
+     - 498
+   * - M7
+     - 3,595
+     - 173
+   * - Total
+     - 10,907
+     - 933
+
+M6 now carries half of the overflow, which the router's count of M6 over
+the partitions overstates (above). The stage's repair and the detailed
+route did not run within this session.
+
 Not checked
 -----------
 

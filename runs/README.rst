@@ -734,6 +734,58 @@ Flow runs
      -
      - 2,384 cells added
      -
+   * - P28 first try
+     - ``ipp_port``
+     - 2026-12-24
+     - P27's tree database, setup and hold repair at global route in the route stage's process
+     - global route; stopped in hold repair after 50 min
+     - -241.5 before repair; -82.5 after setup repair (estimate)
+     - -238.9; -55.5
+     - -179.7 before repair
+     - 180 edges after 30 iterations, as P27
+     - not run
+     - +0.1% from the setup repair
+     - 79 buffers, 320 resized, 36 cloned
+     -
+   * - P28
+     - ``ipp_port``
+     - 2026-12-24
+     - P27's tree database, setup repair at global route (commit 1850402)
+     - global route with setup repair, detailed route, finish (no ECO)
+     - -241.5 before repair; -109.5 after the stage's incremental route; -99.5 routed (finish)
+     - -238.9; -62.5; -62.2 routed
+     - -179.7 (hold not repaired there); -124.6 routed at FF
+     - 180 edges after 30 iterations, as P27
+     - 0 after iteration 8 (26 min, 19.6 GB)
+     - +0.1% from the setup repair
+     - 79 buffers, 320 resized, 36 cloned, 5 removed
+     -
+   * - P29
+     - ``ipp_port``
+     - 2026-12-24
+     - IR pairs and the clock changes of the P28 record, from the power grid
+     - placed, tree, global route (stopped at the repair)
+     - +0.9 placed; -38.2 tree
+     - 0 placed; -0.2 tree
+     - -3.3 placed; -6.1 tree
+     - 741 edges after 30 iterations (M2 120, M3 58, M4 300, M5 263), over filters 2 and 3
+     - not run
+     -
+     - 164 gate copies, 68 far-side clock buffers
+     -
+   * - P29b
+     - ``ipp_port``
+     - 2026-12-24
+     - IR pairs only, P29's placement
+     - tree, global route (stopped at the repair)
+     - -60.0 tree
+     - -0.5 tree
+     - -8.6 tree
+     - 491 edges after 30 iterations (M2 29, M3 58, M4 237, M5 167), over filters 2 and 3
+     - not run
+     -
+     -
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -798,6 +850,45 @@ Flow runs
      - not run
      - 241,835 (instances, partitions as blocks)
      - 1,942 hold cells added
+     -
+   * - G18
+     - ``ipp_group``
+     - 2026-12-24
+     - commit 775fb65 with the repair at global route of P28's first try, views of P27
+     - placed, tree, global route with repair
+     - +9.1 placed; -21.6 tree; -51.8 global route
+     - 0 placed; -0.1 tree; -0.4 global route
+     - -4.1 placed; -99.6 tree; -73.1 global route (``link0_data[509]`` into ``u_port0``)
+     - 10,907 edges with 3 iterations (M3 1,890, M5 3,818, M6 1,379, M7 3,595)
+     - not run
+     - 242,150 (instances, partitions as blocks)
+     - 71,722
+     -
+   * - G18-a
+     - ``ipp_group``
+     - 2026-12-24
+     - 775fb65, G18's tree database (views of P27), spine M5 pairs every 5.376 um
+     - global route, no repair
+     -
+     -
+     -
+     - 1,176 (G18: 10,907)
+     - not run
+     -
+     -
+     -
+   * - G19
+     - ``ipp_group``
+     - 2026-12-24
+     - commit 47bc275 (spine M5 pairs every 5.376 um), views of P27
+     - placed, tree, global route (repair not finished)
+     - +2.1 placed; 0.0 tree
+     - 0 placed; 0 tree
+     - -9.6 placed; -79.0 tree
+     - 933 edges with 3 iterations (M3 102, M5 111, M6 498, M7 173)
+     - not run
+     -
+     -
      -
 
 P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
@@ -993,6 +1084,11 @@ Records
   run on a routed partition, the buffer rows flipped north to south, the
   key store boxes that were rejected, and P27 routed to sign-off (P26, P26e,
   P27, P27a to P27c, P27e).
+- ``2026-12-24-p28-repair-at-global-route.rst``: setup repair at global
+  route, the forms of it that failed, and the partition's IR and clock
+  studies judged at global route (P28, P29, P29b).
+- ``2026-12-24-g18-spine-grid.rst``: the group on P27's views, and its
+  global-route overflow traced to the spine's M5 grid (G18, G18-a, G19).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes

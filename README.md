@@ -20,9 +20,16 @@ violation (run P27, the picture above), and its sign-off run passes
 routing, DRC and LVS. It still misses setup by 245.1 ps at SS and hold by
 120.8 ps at FF, read alike by the flow's finish stage and by sign-off; the
 ECO stage brings that to -222.7 ps and -20.9 ps in the finish stage (run
-P27e). Static IR sits at the limit (0.500% on VDD, 0.521% on VSS), and
-clock skew, clock slew and signal slew are over their limits. The group was
-last routed in run G13, on older partition views, and ends `SIGNOFF FAIL`.
+P27e). The route stage now repairs setup against the global routes, whose
+estimate matched the extracted route within 4 ps on P27: that took P27's
+-241.5 ps at global route to -82.5 ps, and the routed partition to
+-99.5 ps in the finish stage (run P28, hold -124.6 ps at FF, no ECO).
+Static IR sits at the limit (0.500% on VDD, 0.521% on VSS), and clock skew,
+clock slew and signal slew are over their limits. The group was last routed
+in run G13, on older partition views, and ends `SIGNOFF FAIL`. On the views
+of P27 its global route overflowed 10,907 edges until the spine's M5 pairs
+were halved (1,176 on the same tree, G18-a, and 933 from a new placement,
+G19).
 Flat timing over all four partition copies with extracted parasitics has
 run and fails (run F1). The testbench's `line_rate` run reproduces the
 egress gap at the group pins and fails, so the bench, coverage and mutant
@@ -40,7 +47,7 @@ which gave the same figures.
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | port skew 30.8 ps at SS and 19.5 ps at FF, clock-pin slew 49.8 ps (flow's estimate after the tree, P20); after the tree setup -3.6 ps and hold -12.2 ps at SS (P24) | P20 (commit 3ca0b14), P24 (commit dba9e51) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -245.1 ps at sign-off on the routed partition without ECO, the same in the flow's finish stage; -222.7 ps in the finish stage after the ECO stage | P27, P27e (commits 8f4bb5e, 2e48c4e) |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -245.1 ps at sign-off on the routed partition without ECO, the same in the flow's finish stage; -222.7 ps in the finish stage after the ECO stage; with setup repaired at global route, -82.5 ps there and -99.5 ps routed in the finish stage (no ECO) | P27, P27e, P28 (commits 8f4bb5e, 2e48c4e, 1850402) |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
 | Hold, 8 ps uncertainty, SS and FF | -120.8 ps at FF in `ipp_port` at sign-off (P27), -20.9 ps after the ECO stage in the finish stage (P27e); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P27, P27e, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9 |
@@ -57,8 +64,8 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 180 edges in `ipp_port` after 30 congestion iterations (M4 41, M5 137), against 1,003 before the buffer rows were flipped (P26); 2,492 in `ipp_group`, on M6 over the inner partitions | P27, P26, G13 |
-| Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), and none after iteration 13 of the ECO stage's route; sign-off's routing check passes. 259 in `ipp_group` | P27, P27e, G13 |
+| Global routing without overflow | 180 edges in `ipp_port` after 30 congestion iterations (M4 41, M5 137), against 1,003 before the buffer rows were flipped (P26), and 491 to 741 on the placements of P29 and P29b, over the filters; `ipp_group` on P27's views 10,907 edges at three iterations, 1,176 with the spine's M5 pairs halved on the same tree and 933 from a new placement (M6 498) | P27, P26, P29, G18, G18-a, G19 (commit 47bc275) |
+| Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), none after iteration 13 of the ECO stage's route, and none after iteration 8 with setup repaired at global route (26 min); sign-off's routing check passes on P27. 259 in `ipp_group` | P27, P28, P27e, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 0.500% on VDD and 0.521% on VSS in `ipp_port` at sign-off; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P27, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels. `ipp_port` passes 17 checks and its routing, DRC and LVS checks fail only on pending rows that are now removed; open are bench, coverage, mutants and gatesim (egress gaps), IR, slack, clocks and electrical. `ipp_group` fails 10 (LVS 16 shorts) | P27, G13 |
 
@@ -102,7 +109,12 @@ Open, each in `signoff/pending` with its figure:
   of half 0's macros) and -120.8 ps of hold at FF inside the configuration
   entries (run P27). The ECO stage repairs both and routes the block afresh,
   and the new route gives most of the setup back: -222.7 ps and -20.9 ps in
-  the finish stage (run P27e, not yet through sign-off). The group misses
+  the finish stage (run P27e, not yet through sign-off). Placement's
+  estimate misses the detours of long nets across the macro rows, while the
+  global routes' estimate matched the extracted route within 4 ps, so the
+  route stage now repairs setup there: -82.5 ps at global route on P27's
+  tree, and -99.5 ps after routing in the finish stage (run P28, no ECO;
+  hold -124.6 ps at FF). The group misses
   setup by 208.4 ps after its tree on paths into the partitions (run G13),
   and 5,102 of 7,036 partition pins missed their old budgets in the flat run
   (F1).
@@ -112,17 +124,28 @@ Open, each in `signoff/pending` with its figure:
   No RTL change within the cell budget bounds the write queues. A two-entry
   grant FIFO of the egress that overwrites when full is listed beside it.
 - IR drop. The partition reads 0.500% on VDD at the result RAM and 0.521%
-  on VSS at sign-off (run P27), at and just over the limit of 0.5%; the
+  on VSS at sign-off (run P27), at and just over the limit of 0.5%. Two
+  more strap pairs, at the row ends beside lane 3 and over the result RAM,
+  gave 0.441% and 0.433% with sign-off's own scripts on P27's database, but
+  the placement that followed them overflowed over the filters (P29b), so
+  they wait for the key store's clocks; the
   group's new grid and bump model give 0.66% and 0.83% in the flow's own
   analysis without the spine's cells, not yet through sign-off.
 - Clocks and slew of the partition: port skew 115.3 ps at SS against 47 ps,
   clock slew up to 415.4 ps at TT in the configuration entries, and 197
-  pins over the signal slew limit at SS (run P27).
+  pins over the signal slew limit at SS (run P27). Most of the clock misses
+  sit on leaf nets that cross a macro. Clock gates split at the SRAM columns
+  and buffers on the far side of a macro brought slew to 52.1 ps and the
+  port skew outside the class flops to 19.5 ps after a global route on P27's
+  placement, but added overflow over the filters on P29's, so they are not
+  yet in the flow. The class flops, clocked 88 ps late on purpose, are
+  listed as clocked apart in sign-off's configuration.
 - The group's sign-off misses (clocks, electrical slew, DRC, LVS shorts, the
   rtl comparison), which date from run G13.
-- The group has been placed on the partition's placed views (run G17,
-  +3.1 ps) but not routed on them, and its own cells fill only 43% of its
-  core outside the partitions.
+- The group has been taken to global route on the routed partition's views
+  of P27 (runs G18 and G19, 933 overflowed edges with the sparser spine
+  grid) but not detailed-routed on them, and its own cells fill only 43% of
+  its core outside the partitions.
 - The lookup latency at exactly its limit, and the mutant survivors without a
   test.
 
