@@ -165,8 +165,9 @@ first global route, at three congestion iterations, overflowed 933 edges:
      - 933
 
 M6 now carries half of the overflow, which the router's count of M6 over
-the partitions overstates (above). The stage's repair and the detailed
-route did not run within this session.
+the partitions overstates (above). After the stage's setup repair the global
+routes read -42.1 ps at SS (TNS -0.4 ns) and hold -80.0 ps, which the stage
+no longer repairs. No detailed route has run.
 
 Not checked
 -----------

@@ -881,10 +881,10 @@ Flow runs
      - ``ipp_group``
      - 2026-12-24
      - commit 47bc275 (spine M5 pairs every 5.376 um), views of P27
-     - placed, tree, global route (repair not finished)
-     - +2.1 placed; 0.0 tree
-     - 0 placed; 0 tree
-     - -9.6 placed; -79.0 tree
+     - placed, tree, global route with setup repair
+     - +2.1 placed; 0.0 tree; -42.1 global route
+     - 0 placed; 0 tree; -0.4 global route
+     - -9.6 placed; -79.0 tree; -80.0 global route
      - 933 edges with 3 iterations (M3 102, M5 111, M6 498, M7 173)
      - not run
      -
