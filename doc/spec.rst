@@ -1361,6 +1361,12 @@ two tracks. Two M8 straps in each 5.44 um then block 4.9% of the M6 height
 over the inner strip, measured on the group's grid over ``u_port1``, and leave
 the crossings 95%. On M7 the stacks block 7.1% of the tracks over the strip.
 
+The global router counts only half of those M6 tracks, because it halves a
+layer in every gcell where a macro obstructs the layer below, and the
+partition obstructs M5 over its whole area. The route stage therefore counts
+M6 over the partitions double, which gives the router 8 of the 8.9 tracks of
+a gcell (run G20).
+
 A one-cut stack has about 28 ohm. A partition of 100.8 mW draws 144 mA a rail
 over about 2,450 landings, 0.06 mA each, so a stack drops about 1.7 mV, which
 counts in the top's share. M8 and M9 join through arrays at a cut pitch of
@@ -2206,6 +2212,9 @@ These are the known weaknesses of the design as it stands. Each is open.
   iterations (run G18), most of them vertical over the spine's bank
   columns, until the spine's M5 pairs went from every 2.688 um to every
   5.376 um (933 edges in run G19, half of them M6 over the partitions).
+  Those were the router's halving of M6 over the partitions. Counted at its
+  free tracks, M6 leaves 577 edges, all in the spine, at the banks' pins
+  and between the bank columns (run G20).
 - Partition IR and clocks. At sign-off (run P27) static IR reads 0.500% on
   VDD and 0.521% on VSS against 0.5%, port skew 115.3 ps at SS against
   47 ps, clock slew up to 415.4 ps at TT in the configuration entries, and

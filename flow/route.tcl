@@ -3,6 +3,9 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 source flow/session.tcl
 set_propagated_clock [all_clocks]
+if {[info exists halved_layers]} {
+  source flow/route_capacity.tcl
+}
 
 # GLOBAL ROUTE
 # Each level sets the router's extra congestion iterations. More iterations

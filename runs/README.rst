@@ -890,6 +890,32 @@ Flow runs
      -
      -
      -
+   * - G20-a
+     - ``ipp_group``
+     - 2026-12-25
+     - 9a63db6 with M6 counted double over the partitions (no margins), G19's tree database
+     - global route, no repair
+     -
+     -
+     -
+     - 942 edges with 3 iterations (M3 96, M5 55, M6 643, M7 93), 217 of them in one gcell column at the edge of ``u_port2``
+     - not run
+     -
+     -
+     -
+   * - G20
+     - ``ipp_group``
+     - 2026-12-25
+     - 9a63db6 with M6 counted double over the partitions, views of P27
+     - tree (identical to G19's), global route with setup repair
+     - -117.2 before repair; -21.7 global route
+     - -6.6 before repair; -0.06 global route
+     - -81.2 global route
+     - 577 edges with 3 iterations (M3 59, M5 62, M6 321, M7 77), all in the spine
+     - not run
+     - 241,939 (instances, partitions as blocks)
+     -
+     -
 
 P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
 um. P4 synthesized to 90,482 cells and 18,204 flops. P5 repeats P4 with the
@@ -1089,6 +1115,9 @@ Records
   studies judged at global route (P28, P29, P29b).
 - ``2026-12-24-g18-spine-grid.rst``: the group on P27's views, and its
   global-route overflow traced to the spine's M5 grid (G18, G18-a, G19).
+- ``2026-12-25-g20-m6-capacity.rst``: the global router's count of M6 over
+  the partitions, corrected at the route stage, and the overflow left at the
+  spine's banks (G20-a, G20).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes

@@ -51,6 +51,11 @@ set hold_buffer_percent 40
 # GLOBAL ROUTE
 # Extra congestion iterations of the global router (flow/route.tcl).
 set congestion_iterations 3
+# Layers that the router halves over a macro, each with the macro and its own
+# adjustment (flow/route_capacity.tcl). M5 over the banks is halved too, but
+# it stays as counted, because some M5 edges in the spine have no capacity
+# and the router's reduction of them wraps around (run G20).
+set halved_layers {M6 ipp_port 0.0}
 # Setup margin of the timing repair at global route: on run P27 the detailed
 # route read 3.6 ps worse than the global routes' estimate.
 set route_setup_margin 10

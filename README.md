@@ -29,7 +29,9 @@ clock slew and signal slew are over their limits. The group was last routed
 in run G13, on older partition views, and ends `SIGNOFF FAIL`. On the views
 of P27 its global route overflowed 10,907 edges until the spine's M5 pairs
 were halved (1,176 on the same tree, G18-a, and 933 from a new placement,
-G19).
+G19). With M6 over the partitions counted at its free tracks, G19's tree
+routes with 577 overflowed edges, all in the spine at the banks, and -21.7 ps
+of setup after the repair (G20).
 Flat timing over all four partition copies with extracted parasitics has
 run and fails (run F1). The testbench's `line_rate` run reproduces the
 egress gap at the group pins and fails, so the bench, coverage and mutant
@@ -64,7 +66,7 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 180 edges in `ipp_port` after 30 congestion iterations (M4 41, M5 137), against 1,003 before the buffer rows were flipped (P26), and 491 to 741 on the placements of P29 and P29b, over the filters; `ipp_group` on P27's views 10,907 edges at three iterations, 1,176 with the spine's M5 pairs halved on the same tree and 933 from a new placement (M6 498) | P27, P26, P29, G18, G18-a, G19 (commit 47bc275) |
+| Global routing without overflow | 180 edges in `ipp_port` after 30 congestion iterations (M4 41, M5 137), against 1,003 before the buffer rows were flipped (P26), and 491 to 741 on the placements of P29 and P29b, over the filters; `ipp_group` on P27's views 10,907 edges at three iterations, 1,176 with the spine's M5 pairs halved on the same tree, 933 from a new placement (M6 498) and 577 on that tree with M6 over the partitions counted at its free tracks (M6 321, all in the spine) | P27, P26, P29, G18, G18-a, G19 (commit 47bc275), G20 |
 | Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), none after iteration 13 of the ECO stage's route, and none after iteration 8 with setup repaired at global route (26 min); sign-off's routing check passes on P27. 259 in `ipp_group` | P27, P28, P27e, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 0.500% on VDD and 0.521% on VSS in `ipp_port` at sign-off; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P27, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels. `ipp_port` passes 17 checks and its routing, DRC and LVS checks fail only on pending rows that are now removed; open are bench, coverage, mutants and gatesim (egress gaps), IR, slack, clocks and electrical. `ipp_group` fails 10 (LVS 16 shorts) | P27, G13 |
@@ -143,8 +145,8 @@ Open, each in `signoff/pending` with its figure:
 - The group's sign-off misses (clocks, electrical slew, DRC, LVS shorts, the
   rtl comparison), which date from run G13.
 - The group has been taken to global route on the routed partition's views
-  of P27 (runs G18 and G19, 933 overflowed edges with the sparser spine
-  grid) but not detailed-routed on them, and its own cells fill only 43% of
+  of P27 (runs G18 to G20, 577 overflowed edges in the spine at the banks'
+  pins and between the bank columns) but not detailed-routed on them, and its own cells fill only 43% of
   its core outside the partitions.
 - The lookup latency at exactly its limit, and the mutant survivors without a
   test.
