@@ -754,9 +754,15 @@ each bit beside its consumers. The receive stage's 525 registers cover about
 90 by 125 um behind ``u_rx.u_data_gate``, and the tree builder then hangs far
 registers straight on long level wires. Before the tree is built we therefore
 copy each clock gate once for every 40 um square that holds at least 16 of
-its registers, and fewer registers join the nearest square. The partition's
-101 gates become 224. Each gate is placed at the median of its registers and
-sized for them:
+its registers, and fewer registers join the nearest square. The SRAMs block
+M1 to M4, so no clock wire can pass over a macro from one side to the other.
+A gate's registers in each channel between two macros are therefore set
+apart from the rest before the squares are made, and a channel with fewer
+than 16 of them still gets a copy of its own. Placement sets the key store of
+``port_lookup`` bit by bit, with about ten bits of each of its 32 entries in
+the channel between filters 2 and 3, so each entry gets a copy for that
+channel. The partition's 101 gates become 291 on the placement of run P27.
+Each gate is placed at the median of its registers and sized for them:
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +780,13 @@ The tree starts at a ``BUFx16f`` root and uses ``BUFx8`` to ``BUFx16f``.
 Leaves are ``BUFx8`` with at most 16 registers within 24 um, the gates are
 grouped four to a leaf within 40 um, and clock wires are estimated on M5. A
 clock wire longer than 50 um gets a buffer, because one such wire alone gave
-80 ps of slew at TT. The tree builder leaves whole branches up to 40 ps either
+80 ps of slew at TT. The tree builder clusters sinks by distance and does not
+see the macros. Wherever a clock net then has pins on both sides of a macro
+within the macro's height, the sinks on the side away from the driver get a
+``BUFx8`` of their own, fed from the same net and placed 1 um past the nearer
+end of their gap, where the router reaches them round the macro. This is
+checked after the tree, after the SRAM clock buffers and after the last clock
+net repair. The tree builder leaves whole branches up to 40 ps either
 side of the mean while each branch is tight inside. Every branch (the
 registers of one gate, or the ungated registers of one leaf net) whose mean
 arrival at SS is more than 40 ps ahead of the latest branch then gets

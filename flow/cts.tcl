@@ -59,6 +59,13 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 # registers, a square with fewer than clock_gate_least registers joins the
 # nearest one, and each gate is sized for its registers and placed at their
 # median. The legalizer moves it to a free site after the tree.
+#
+# The SRAMs block M1 to M4, so a clock wire cannot pass over a macro from
+# one side to the other. Placement sets the key store bit by bit, and about
+# ten bits of each of its 32 entries stand in the channel between filters 2
+# and 3 while the rest stand east of filter 3 (run P27). A gate's registers
+# in each channel between two macros therefore get a copy of their own, and
+# the squares are made separately in each channel and in the open area.
 proc median_location {iterms} {
   set xs {}
   set ys {}
@@ -71,7 +78,88 @@ proc median_location {iterms} {
   return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
-proc gate_regions {flops size least} {
+# MACRO GAPS
+proc macro_boxes {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+# The gap between the macros left and right of a point at its height, or
+# the die's edge where there is none.
+proc macro_gap {x y boxes} {
+  set left 0
+  set right [[[ord::get_db_block] getDieArea] xMax]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$y < $y_min || $y > $y_max} {
+      continue
+    }
+    if {$x_max <= $x} {
+      set left [expr {max($left, $x_max)}]
+    } elseif {$x_min >= $x} {
+      set right [expr {min($right, $x_min)}]
+    }
+  }
+  return [list $left $right]
+}
+
+# A point just past the nearer end of the macros that bound the gap at x, y.
+proc gap_end {x y boxes} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [macro_gap $x $y $boxes] left right
+  set top 1e18
+  set bottom -1e18
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$y >= $y_min && $y <= $y_max && ($x_max == $left || $x_min == $right)} {
+      set top [expr {min($top, $y_max)}]
+      set bottom [expr {max($bottom, $y_min)}]
+    }
+  }
+  set x [expr {min(max($x, $left + $dbu), $right - $dbu)}]
+  if {$top == 1e18} {
+    return [list $x $y]
+  }
+  set step $dbu
+  if {$top - $y <= $y - $bottom || $bottom - $step < 0} {
+    return [list $x [expr {round($top + $step)}]]
+  }
+  return [list $x [expr {round($bottom - $step)}]]
+}
+
+# Only a channel, with a macro on either side, is set apart. With every gap
+# apart, the key store's registers under the filters became one gate away
+# from those east of filter 3 and spread over 90 um, with 170 ps of clock
+# slew at TT (run P30a).
+proc in_channel {x y boxes} {
+  lassign [macro_gap $x $y $boxes] left right
+  return [expr {$left > 0 && $right < [[[ord::get_db_block] getDieArea] xMax]}]
+}
+
+proc gate_regions {flops size least boxes} {
+  set by_gap {}
+  foreach flop $flops {
+    lassign [center [[$flop getInst] getBBox]] x y
+    dict lappend by_gap [expr {[in_channel $x $y $boxes] ? [macro_gap $x $y $boxes] : "open"}] $flop
+  }
+  set regions {}
+  dict for {gap members} $by_gap {
+    lappend regions {*}[square_regions $members $size $least]
+  }
+  return $regions
+}
+
+proc square_regions {flops size least} {
   set regions {}
   foreach flop $flops {
     lassign [center [[$flop getInst] getBBox]] x y
@@ -114,6 +202,7 @@ if {[info exists clock_gate_cells]} {
       lappend gates $inst
     }
   }
+  set boxes [expr {[info exists clock_split_at_macros] ? [macro_boxes] : {}}]
   set copies 0
   foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
@@ -121,7 +210,7 @@ if {[info exists clock_gate_cells]} {
     if {[llength $flops] == 0} {
       continue
     }
-    set regions [gate_regions $flops [expr {round($clock_gate_region * $dbu)}] $clock_gate_least]
+    set regions [gate_regions $flops [expr {round($clock_gate_region * $dbu)}] $clock_gate_least $boxes]
     set index 0
     foreach members $regions {
       if {$index == 0} {
@@ -177,6 +266,109 @@ clock_tree_synthesis {*}$tree_options
 # that wire alone gave 80 ps of slew at TT on the placement of run P19a.
 if {[info exists clock_wire_length]} {
   repair_clock_nets -max_wire_length $clock_wire_length
+}
+
+# CLOCK NETS ACROSS MACROS
+# The tree builder clusters sinks by distance and does not see the macros.
+# A leaf of run P26 drove a key flop at x 77.7 um from x 101.1 um across
+# filter 3, and the global router took it straight over the macro on M4,
+# where there is no track. Wherever a clock net has pins on both sides of a
+# macro at its height, the sinks on the side away from the driver, or the
+# fewer of them, get a buffer of their own past the nearer end of their gap
+# between macros, fed from the same net.
+proc macro_crossing {points boxes} {
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    set west {}
+    set east {}
+    foreach point $points {
+      lassign $point x y
+      if {$y < $y_min || $y > $y_max} {
+        continue
+      }
+      if {$x <= $x_min} {
+        lappend west $point
+      } elseif {$x >= $x_max} {
+        lappend east $point
+      }
+    }
+    if {[llength $west] > 0 && [llength $east] > 0} {
+      return [list $west $east]
+    }
+  }
+  return {}
+}
+
+proc separate_clock_sides {boxes master prefix counter} {
+  upvar $counter index
+  set block [ord::get_db_block]
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set split 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set points {}
+      foreach iterm [$net getITerms] {
+        lappend points [list {*}[center [$iterm getBBox]] $iterm]
+      }
+      set sides [macro_crossing $points $boxes]
+      if {$sides eq {}} {
+        break
+      }
+      lassign $sides west east
+      if {[lsearch -index 2 $west $driver] >= 0} {
+        set far $east
+      } elseif {[lsearch -index 2 $east $driver] >= 0} {
+        set far $west
+      } else {
+        set far [expr {[llength $west] <= [llength $east] ? $west : $east}]
+      }
+      set groups {}
+      foreach point $far {
+        lassign $point x y iterm
+        dict lappend groups [macro_gap $x $y $boxes] $iterm
+      }
+      dict for {gap sinks} $groups {
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        set side_net [odb::dbNet_create $block ${prefix}_net_$index]
+        $side_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $side_net
+        $buffer setLocation {*}[gap_end {*}[median_location $sinks] $boxes]
+        $buffer setPlacementStatus PLACED
+        foreach sink $sinks {
+          $sink disconnect
+          $sink connect $side_net
+        }
+        incr index
+      }
+      set split 1
+    }
+    incr nets $split
+  }
+  return $nets
+}
+
+# The tree builder leaves some buffers over a macro, and the legalizer then
+# decides their side, so the split works on legal positions.
+if {[info exists clock_split_at_macros]} {
+  detailed_placement
+  set boxes [macro_boxes]
+  set side_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  set side_buffers 0
+  set split_nets [separate_clock_sides $boxes $side_master clkside side_buffers]
+  puts "cts: $split_nets clock nets split at macros with $side_buffers buffers"
 }
 
 # BRANCH BALANCE
@@ -337,6 +529,10 @@ foreach entry $sram_clocks {
   puts "cts: [[$pin getInst] getName] clocked beside its pin from [$feed getName], leaf [$nearest getName] [format %.1f [expr {$best / double($dbu)}]] um away"
   incr index
 }
+if {[info exists clock_split_at_macros]} {
+  set split_nets [separate_clock_sides $boxes $side_master clkside side_buffers]
+  puts "cts: $split_nets clock nets split at macros after the SRAM clock buffers, $side_buffers buffers in all"
+}
 global_connect
 
 # CONSTRAINTS AFTER THE TREE
@@ -347,6 +543,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+if {[info exists clock_split_at_macros]} {
+  set split_nets [separate_clock_sides $boxes $side_master clkside side_buffers]
+  puts "cts: $split_nets clock nets split at macros after the clock net repair, $side_buffers buffers in all"
+  global_connect
+  detailed_placement
+}
 
 # PARTITION LATENCY
 # The tree builder balances each partition's clock pin against the view's

@@ -786,6 +786,58 @@ Flow runs
      -
      -
      -
+   * - P30a
+     - ``ipp_port``
+     - 2026-12-25
+     - P27's placement, clock gates split at every gap between macros, side buffers past the channel ends
+     - tree, global route with setup repair
+     - -13.0 tree; -151.5 before repair; -28.2 global route
+     - -0.01 tree; -115.4 before repair; -0.82 global route
+     - -48.4 tree; -194.9 global route (not repaired there)
+     - none after 30 iterations (180 in P27)
+     - not run
+     - 30,488 after the tree
+     - 252 gate copies, 14 side buffers
+     -
+   * - P30c
+     - ``ipp_port``
+     - 2026-12-25
+     - P30a with the squares kept in every split part
+     - tree
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - 629 gate copies, 4,860 branch buffers, rejected
+     -
+   * - P30d
+     - ``ipp_port``
+     - 2026-12-25
+     - P27's placement, only channels between macros split, side buffers
+     - tree, global route with setup repair
+     - +0.9 tree; -145.8 before repair; -178.1 global route
+     - 0 tree; -127.6 before repair; -1.81 global route
+     - -43.3 tree; -87.8 global route (not repaired there)
+     - none after 30 iterations; 4,259 edges with 3 iterations (P27's tree 5,643)
+     - not run
+     - 30,358 after the tree
+     - 190 gate copies, 15 side buffers
+     -
+   * - P30b
+     - ``ipp_port``
+     - 2026-12-25
+     - P30d's tree stage with the IR pairs, from the power grid (P29's placement)
+     - placed, tree, global route (stopped in the setup repair)
+     - +0.9 placed; -6.7 tree; -820.4 before repair
+     - 0 placed; -0.01 tree; -175.9 before repair
+     - -3.3 placed; -46.1 tree
+     - 289 edges after 30 iterations (M2 40, M3 35, M4 44, M5 170; P29 741, P29b 491)
+     - not run
+     - 30,377 after the tree
+     - 175 gate copies, 12 side buffers
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -1118,6 +1170,10 @@ Records
 - ``2026-12-25-g20-m6-capacity.rst``: the global router's count of M6 over
   the partitions, corrected at the route stage, and the overflow left at the
   spine's banks (G20-a, G20).
+- ``2026-12-25-p30-clock-across-macros.rst``: the key store's clock nets
+  across filter 3 traced to its bit-sliced placement, the clock gates split
+  at the channels and the side buffers, judged at global route with and
+  without the IR pairs (P30a to P30d).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes

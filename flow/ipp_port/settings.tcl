@@ -84,6 +84,9 @@ set clock_gate_least 16
 set clock_gate_cells {64 ICGx2_ASAP7_75t_L 200 ICGx4_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
 set clock_gate_cluster_size 4
 set clock_gate_cluster_diameter 40
+# Gate copies for each channel between macros and a buffer for sinks across
+# a macro (flow/cts.tcl). The group's tree has not been tried with them.
+set clock_split_at_macros 1
 
 # Branch balance
 set clock_branch_window 40
