@@ -2209,7 +2209,13 @@ These are the known weaknesses of the design as it stands. Each is open.
   worst. They follow from the egress's read issue and fan out to an
   entry's 520 data bits along a macro row. Routed, P28 reads -99.5 ps at
   SS and -124.6 ps of hold at FF in the finish stage, without the ECO
-  stage.
+  stage. After the ECO stage sign-off reads -114.6 ps at SS and -11.3 ps
+  of hold at FF (run P28 ECO). Its worst path now runs from
+  ``u_egress.gnt_vl[1]``, whose select net of 132 loads is routed afresh
+  by every ECO, and its delay to one far buffer was 151.3, 194.6 and
+  251.7 ps in three routes of the same placement (runs P28, P28 ECO and
+  P28b). The ECO's new buffers and clones are timed without wires until
+  the next extraction.
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to
@@ -2226,11 +2232,14 @@ These are the known weaknesses of the design as it stands. Each is open.
   5.376 um (933 edges in run G19, half of them M6 over the partitions).
   Those were the router's halving of M6 over the partitions. Counted at its
   free tracks, M6 leaves 577 edges, all in the spine, at the banks' pins
-  and between the bank columns (run G20).
-- Partition IR and clocks. At sign-off (run P27) static IR reads 0.500% on
-  VDD and 0.521% on VSS against 0.5%, port skew 115.3 ps at SS against
-  47 ps, clock slew up to 415.4 ps at TT in the configuration entries, and
-  197 pins exceed the signal slew limit at SS. The result RAM's 3.99 mW
+  and between the bank columns (run G20). The partition's 180 edges lay
+  over filters 2 and 3, at the key store's gated clocks, and with a gate
+  copy for each channel between macros the partition's global route has
+  none (run P30d).
+- Partition IR and clocks. At sign-off (run P28 ECO) static IR reads
+  0.500% on VDD and 0.516% on VSS against 0.5%, port skew 120.8 ps at SS
+  against 47 ps, clock slew up to 430.2 ps at TT in the configuration
+  entries, and 132 pins exceed the signal slew limit at SS. The result RAM's 3.99 mW
   enters the grid at the middle of its M4 pins, 0.9 and 1.9 um from the
   nearest straps, and the VSS spot is a row end 2.2 um past the last VSS
   strap. Most clock misses lie on leaf nets that cross a macro, since a
@@ -2239,7 +2248,11 @@ These are the known weaknesses of the design as it stands. Each is open.
   SRAM columns with buffers on the far side of a macro, each cure their own
   figure on P27's database, but the placements that followed them routed
   worse over the filters (runs P29 and P29b), where the key store's gated
-  clocks cross filters 2 and 3. That crossing has to be removed first.
+  clocks cross filters 2 and 3. With a gate copy for each channel the
+  clocks no longer cross (run P30d, slew 56.1 ps and port skew 94.6 ps in
+  a global route's estimate), but with the strap pairs 289 edges still
+  overflow there, at a read select of the key store whose bits stand in
+  the channel between filters 2 and 3 (run P30b).
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer

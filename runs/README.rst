@@ -760,6 +760,45 @@ Flow runs
      - +0.1% from the setup repair
      - 79 buffers, 320 resized, 36 cloned, 5 removed
      -
+   * - P28 ECO
+     - ``ipp_port``
+     - 2026-12-25
+     - P28's routed database, ECO stage of commit 9a63db6
+     - ECO repair, detailed route afresh, finish, views, GDS, sign-off with --record
+     - -67.2 after repair (estimate); -114.6 finish and sign-off
+     - -7.0 after repair (estimate); -35.1 finish, -35.0 sign-off
+     - -42.0 after repair (estimate); -17.3 finish; -11.3 at FF at sign-off
+     -
+     - 0 after iteration 12; sign-off routing, DRC and LVS pass
+     - 15,980.6 (cells, sign-off)
+     - 2,311 cells added
+     -
+   * - P28b
+     - ``ipp_port``
+     - 2026-12-25
+     - P28's routed database, ECO stage with setup repaired by sizing and pin swaps only
+     - ECO repair, detailed route afresh, finish (first attempt stopped by the out-of-memory killer)
+     - -90.2 after repair (estimate); -143.5 finish
+     - -18.0 after repair (estimate); -42.0 finish
+     - -43.8 after repair (estimate); -44.6 finish
+     -
+     - 0 after iteration 8
+     -
+     - 2,052 cells added
+     -
+   * - P28c
+     - ``ipp_port``
+     - 2026-12-25
+     - P28's routed database, ECO repair of commit 9a63db6, unchanged nets' wires kept
+     - ECO repair; detailed route crashed in its first iteration
+     - -67.2 after repair (estimate)
+     -
+     -
+     -
+     - segmentation fault after checkConnectivity breaks on 4,438 nets
+     -
+     - 2,311 cells added
+     -
    * - P29
      - ``ipp_port``
      - 2026-12-24
@@ -1167,6 +1206,9 @@ Records
   studies judged at global route (P28, P29, P29b).
 - ``2026-12-24-g18-spine-grid.rst``: the group on P27's views, and its
   global-route overflow traced to the spine's M5 grid (G18, G18-a, G19).
+- ``2026-12-25-p28-eco.rst``: P28 through the ECO stage and a sign-off run
+  with --record, and two other forms of the ECO stage (P28 ECO, P28b,
+  P28c).
 - ``2026-12-25-g20-m6-capacity.rst``: the global router's count of M6 over
   the partitions, corrected at the route stage, and the overflow left at the
   spine's banks (G20-a, G20).

@@ -14,28 +14,27 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 The design is not signed off. Both levels meet the period at SS as placed
 (runs P27 and G17). The RTL was frozen at commit f2841f3 and changed once
 since, at commit ecb94e9, which classifies the first beat at the link pins
-so that the lookup request starts from flops. With its buffer macros
-flipped north to south (commit 8f4bb5e), the partition routes without a
-violation (run P27, the picture above), and its sign-off run passes
-routing, DRC and LVS. It still misses setup by 245.1 ps at SS and hold by
-120.8 ps at FF, read alike by the flow's finish stage and by sign-off; the
-ECO stage brings that to -222.7 ps and -20.9 ps in the finish stage (run
-P27e). The route stage now repairs setup against the global routes, whose
-estimate matched the extracted route within 4 ps on P27: that took P27's
--241.5 ps at global route to -82.5 ps, and the routed partition to
--99.5 ps in the finish stage (run P28, hold -124.6 ps at FF, no ECO).
-Static IR sits at the limit (0.500% on VDD, 0.521% on VSS), and clock skew,
-clock slew and signal slew are over their limits. The group was last routed
-in run G13, on older partition views, and ends `SIGNOFF FAIL`. On the views
-of P27 its global route overflowed 10,907 edges until the spine's M5 pairs
-were halved (1,176 on the same tree, G18-a, and 933 from a new placement,
-G19). With M6 over the partitions counted at its free tracks, G19's tree
-routes with 577 overflowed edges, all in the spine at the banks, and -21.7 ps
-of setup after the repair (G20).
-Flat timing over all four partition copies with extracted parasitics has
-run and fails (run F1). The testbench's `line_rate` run reproduces the
-egress gap at the group pins and fails, so the bench, coverage and mutant
-checks are open. The table below gives the state of each target.
+so that the lookup request starts from flops. The partition routes without
+a violation, and its latest sign-off run (P28 with the ECO stage, the
+picture above) passes routing, DRC and LVS. It misses setup by 114.6 ps at
+SS and hold by 11.3 ps at FF, read alike by the flow's finish stage and by
+sign-off, against -245.1 ps and -120.8 ps before setup was repaired at
+global route and hold after routing (P27). The worst path now hangs on one
+select net of 132 loads, whose new route after each ECO moves it by up to
+100 ps. Static IR sits at the limit (0.500% on VDD, 0.516% on VSS), and
+clock skew, clock slew and signal slew are over their limits. With gate
+copies kept apart in each channel between macros, the partition's global
+route has no overflow for the first time (run P30d, against 180 edges), and
+its detailed route is the next step.
+
+The group was last routed in run G13, on older partition views, and ends
+`SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
+overflowed edges, all in the spine at the banks, once M6 over the
+partitions is counted at its free tracks (run G20). Flat timing over all
+four partition copies with extracted parasitics has run and fails (run F1).
+The testbench's `line_rate` run reproduces the egress gap at the group pins
+and fails, so the bench, coverage and mutant checks are open. The table
+below gives the state of each target.
 
 ## Targets
 
@@ -48,10 +47,10 @@ which gave the same figures.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | port skew 30.8 ps at SS and 19.5 ps at FF, clock-pin slew 49.8 ps (flow's estimate after the tree, P20); after the tree setup -3.6 ps and hold -12.2 ps at SS (P24) | P20 (commit 3ca0b14), P24 (commit dba9e51) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -245.1 ps at sign-off on the routed partition without ECO, the same in the flow's finish stage; -222.7 ps in the finish stage after the ECO stage; with setup repaired at global route, -82.5 ps there and -99.5 ps routed in the finish stage (no ECO) | P27, P27e, P28 (commits 8f4bb5e, 2e48c4e, 1850402) |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | at sign-off port skew 120.8 ps at SS and clock slew 430.2 ps at TT (93 pins over), on leaf nets that cross a macro; with the gate copies kept apart in each channel, the estimate at a three-iteration global route is 56.1 ps of slew (no pin over) and 94.6 ps of port skew (P30d, not yet routed) | P28 ECO, P30d (commit 145088c) |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -114.6 ps (TNS -35.0 ns) at sign-off after the ECO stage, the same in the finish stage; -99.5 ps routed before it, with setup repaired at global route; -245.1 ps without either | P28 ECO, P28 (commits 9a63db6, 1850402), P27 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | -120.8 ps at FF in `ipp_port` at sign-off (P27), -20.9 ps after the ECO stage in the finish stage (P27e); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P27, P27e, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | -11.3 ps at FF in `ipp_port` at sign-off after the ECO stage (P28 ECO; -120.8 ps without it, P27); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P28 ECO, P27, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9 |
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9 |
@@ -66,10 +65,10 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | 180 edges in `ipp_port` after 30 congestion iterations (M4 41, M5 137), against 1,003 before the buffer rows were flipped (P26), and 491 to 741 on the placements of P29 and P29b, over the filters; `ipp_group` on P27's views 10,907 edges at three iterations, 1,176 with the spine's M5 pairs halved on the same tree, 933 from a new placement (M6 498) and 577 on that tree with M6 over the partitions counted at its free tracks (M6 321, all in the spine) | P27, P26, P29, G18, G18-a, G19 (commit 47bc275), G20 |
-| Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), none after iteration 13 of the ECO stage's route, and none after iteration 8 with setup repaired at global route (26 min); sign-off's routing check passes on P27. 259 in `ipp_group` | P27, P28, P27e, G13 |
-| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.500% on VDD and 0.521% on VSS in `ipp_port` at sign-off; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P27, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | `SIGNOFF FAIL` at both levels. `ipp_port` passes 17 checks and its routing, DRC and LVS checks fail only on pending rows that are now removed; open are bench, coverage, mutants and gatesim (egress gaps), IR, slack, clocks and electrical. `ipp_group` fails 10 (LVS 16 shorts) | P27, G13 |
+| Global routing without overflow | `ipp_port` none after 30 congestion iterations with the tree's gate copies kept apart in each channel (P30d), against 180 edges (M4 41, M5 137) in P27, and 289 with the IR pairs on P29's placement (P30b); `ipp_group` on P27's views 577 edges at three iterations, all in the spine, with M6 over the partitions counted at its free tracks (933 before, G19) | P30d (commit 145088c), P27, P30b, G20 (commit 6a2fb93), G19 |
+| Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), none after iteration 8 with setup repaired at global route (26 min), and none after iteration 12 of the ECO stage's route; sign-off's routing check passes on P28 ECO. 259 in `ipp_group` | P27, P28, P28 ECO, G13 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.500% on VDD and 0.516% on VSS in `ipp_port` at sign-off; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P28 ECO, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` ends `SIGNOFF OPEN`: 20 checks pass, routing, DRC and LVS among them, and bench, coverage, mutants and gatesim (egress gaps), ir, slack, clocks and electrical stay open. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P28 ECO, G13 |
 
 ## What is closed and what is open
 
@@ -102,21 +101,23 @@ Closed:
   that read data leaves each macro towards the egress, global routing keeps
   180 edges after 30 iterations (1,003 in P26) and the detailed router
   converges to no violations in 29 minutes. Sign-off's routing, DRC and LVS
-  checks pass on that database (run P27, `runs/excerpts/p27_signoff.txt`).
+  checks pass on that database (run P27, `runs/excerpts/p27_signoff.txt`)
+  and after the ECO stage (run P28 ECO, `runs/excerpts/p28_eco_signoff.txt`).
+  With the tree's gate copies kept apart in each channel between macros,
+  global routing ends with no overflow (run P30d).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing of the partition. After routing, sign-off and the finish stage
-  read -245.1 ps at SS (half 1's write-queue full flag to the address pins
-  of half 0's macros) and -120.8 ps of hold at FF inside the configuration
-  entries (run P27). The ECO stage repairs both and routes the block afresh,
-  and the new route gives most of the setup back: -222.7 ps and -20.9 ps in
-  the finish stage (run P27e, not yet through sign-off). Placement's
-  estimate misses the detours of long nets across the macro rows, while the
-  global routes' estimate matched the extracted route within 4 ps, so the
-  route stage now repairs setup there: -82.5 ps at global route on P27's
-  tree, and -99.5 ps after routing in the finish stage (run P28, no ECO;
-  hold -124.6 ps at FF). The group misses
+- Timing of the partition. Placement's estimate misses the detours of long
+  nets across the macro rows, while the global routes' estimate matched the
+  extracted route within 4 ps, so the route stage repairs setup there
+  (-245.1 ps in P27, -99.5 ps routed in P28). The ECO stage then repairs
+  hold and setup against the extracted route and routes the block afresh.
+  Sign-off reads -114.6 ps at SS and -11.3 ps of hold at FF after it (run
+  P28 ECO). The ECO's new buffers and clones have no parasitics until the
+  next extraction, and the new route of one egress select net of 132 loads
+  moves the worst path by up to 100 ps, so the setup repair is partly given
+  back (`runs/2026-12-25-p28-eco.rst`). The group misses
   setup by 208.4 ps after its tree on paths into the partitions (run G13),
   and 5,102 of 7,036 partition pins missed their old budgets in the flat run
   (F1).
@@ -125,22 +126,24 @@ Open, each in `signoff/pending` with its figure:
   fails; the bench, coverage, mutant and gate-level checks are open with it.
   No RTL change within the cell budget bounds the write queues. A two-entry
   grant FIFO of the egress that overwrites when full is listed beside it.
-- IR drop. The partition reads 0.500% on VDD at the result RAM and 0.521%
-  on VSS at sign-off (run P27), at and just over the limit of 0.5%. Two
+- IR drop. The partition reads 0.500% on VDD at the result RAM and 0.516%
+  on VSS at sign-off (run P28 ECO), at and just over the limit of 0.5%. Two
   more strap pairs, at the row ends beside lane 3 and over the result RAM,
   gave 0.441% and 0.433% with sign-off's own scripts on P27's database, but
-  the placement that followed them overflowed over the filters (P29b), so
-  they wait for the key store's clocks; the
+  the placement that followed them overflowed over the filters (P29b), and
+  with the key store's clocks kept apart still left 289 edges there, at one
+  read select of the key store (P30b); the
   group's new grid and bump model give 0.66% and 0.83% in the flow's own
   analysis without the spine's cells, not yet through sign-off.
-- Clocks and slew of the partition: port skew 115.3 ps at SS against 47 ps,
-  clock slew up to 415.4 ps at TT in the configuration entries, and 197
-  pins over the signal slew limit at SS (run P27). Most of the clock misses
-  sit on leaf nets that cross a macro. Clock gates split at the SRAM columns
-  and buffers on the far side of a macro brought slew to 52.1 ps and the
-  port skew outside the class flops to 19.5 ps after a global route on P27's
-  placement, but added overflow over the filters on P29's, so they are not
-  yet in the flow. The class flops, clocked 88 ps late on purpose, are
+- Clocks and slew of the partition: port skew 120.8 ps at SS against 47 ps,
+  clock slew up to 430.2 ps at TT in the configuration entries, and 132
+  pins over the signal slew limit at SS (run P28 ECO). Most of the clock
+  misses sit on leaf nets that cross a macro. The tree stage now keeps a
+  gate's registers in each channel between macros on a copy of their own
+  and buffers sinks across a macro (commit 145088c): on P27's placement no
+  clock net crosses a macro, clock slew is 56.1 ps and port skew 94.6 ps in
+  the estimate of a three-iteration global route (run P30d), not yet
+  routed. The class flops, clocked 88 ps late on purpose, are
   listed as clocked apart in sign-off's configuration.
 - The group's sign-off misses (clocks, electrical slew, DRC, LVS shorts, the
   rtl comparison), which date from run G13.
