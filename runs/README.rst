@@ -1007,6 +1007,45 @@ Flow runs
      - 241,939 (instances, partitions as blocks)
      -
      -
+   * - G21a
+     - ``ipp_group``
+     - 2026-12-25
+     - 91109bf with each bank's own logic held in rows beside its pins through global placement, views of P27
+     - global placement diverged (density overflow 0.91), stopped
+     -
+     -
+     -
+     - 5,500 in the placer's first routability pass (G20 2,364)
+     - not run
+     -
+     -
+     -
+   * - G21b
+     - ``ipp_group``
+     - 2026-12-25
+     - as G21a, the same cells spread evenly over 14 um beside each bank
+     - global placement diverged (density overflow 0.91), stopped
+     -
+     -
+     -
+     - 5,787 in the placer's first routability pass
+     - not run
+     -
+     -
+     -
+   * - G21c
+     - ``ipp_group``
+     - 2026-12-25
+     - G20's tree database with each bank's own logic moved beside its pins and legalized
+     - first global route, no repair, stopped before it finished
+     - -638.9 placement estimate (G20 -0.7)
+     - -40.4 placement estimate
+     -
+     -
+     - not run
+     -
+     -
+     -
 
 P1 to P5 place the partition alone. From P2 on the strip is 144.288 x 281
 um. P4 synthesized to 90,482 cells and 18,204 flops. P5 repeats P4 with the
@@ -1212,6 +1251,10 @@ Records
 - ``2026-12-25-g20-m6-capacity.rst``: the global router's count of M6 over
   the partitions, corrected at the route stage, and the overflow left at the
   spine's banks (G20-a, G20).
+- ``2026-12-25-g21-bank-compare.rst``: the banks' read data traced to their
+  compare logic at the north end of the spine, beside the shared mask
+  registers and result flops, and the compare logic held beside its banks
+  (G21a to G21c).
 - ``2026-12-25-p30-clock-across-macros.rst``: the key store's clock nets
   across filter 3 traced to its bit-sliced placement, the clock gates split
   at the channels and the side buffers, judged at global route with and
@@ -1221,6 +1264,6 @@ Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes
 the unit in its name and every other cell the most common unit on its nets),
 ``ipp_group_placed.png`` (run G17) and
-``ipp_port_routed.png`` (run P27, the finish stage's database, cells
+``ipp_port_routed.png`` (run P28 after the ECO stage, the finish stage's database, cells
 coloured by unit with M2 to M5 signal wires shaded, fill hidden) and
 ``ipp_group_routed.png`` (run G13).
