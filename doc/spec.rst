@@ -1173,7 +1173,12 @@ east-west wires from the filters to the probe pins, on M2 and M4 only.
 A soft placement blockage keeps the middle 12.6 um of that gap free of cells,
 over the filters' width. The 12 um between the two buffer rows is the only
 other way across the lanes below the north band, and a second soft blockage
-keeps it free of cells between the halos.
+keeps it free of cells between the halos. A third keeps the channel of the
+east filter pair free of cells, from the filters' foot up to the first
+blockage. Placement set the key store there bit by bit, about ten bits of
+every entry with their read multiplexer, and each entry's clock and read
+selects then crossed filter 3 (run P31). The channel of the west pair holds
+only the filters' own logic and stays open.
 
 With the filters under the lanes (run P18), the key store of
 ``port_lookup`` (2,048 flops) filled the channel of the east filter pair,

@@ -877,6 +877,32 @@ Flow runs
      - 30,377 after the tree
      - 175 gate copies, 12 side buffers
      -
+   * - P31
+     - ``ipp_port``
+     - 2026-12-25
+     - commit 91109bf with the east filter channel blocked and the IR pairs, from the power grid
+     - placed, tree, global route with setup repair
+     - +0.2 placed; -11.4 tree; -116.8 before repair; -20.6 global route
+     - 0 placed; -0.09 tree; -171.4 before repair; -0.59 global route
+     - -0.8 placed; -22.0 tree; -48.0 global route (not repaired there)
+     - none after 15 iterations; 2,136 edges with 3 iterations (P30d 4,259)
+     - not run
+     - 30,381 after the tree, 30,441 after global route
+     - 184 gate copies, 13 side buffers
+     -
+   * - P31b
+     - ``ipp_port``
+     - 2026-12-25
+     - P31 without the IR pairs, from the power grid
+     - placed, tree, global route with setup repair
+     - +1.1 placed; -22.0 tree; -206.1 before repair; -151.0 global route
+     - 0 placed; -0.09 tree; -119.8 before repair; -0.91 global route
+     - -1.1 placed; -50.3 tree; -57.6 global route (not repaired there)
+     - none after 10 iterations
+     - not run
+     -
+     - 180 gate copies, 17 side buffers
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -1259,6 +1285,10 @@ Records
   across filter 3 traced to its bit-sliced placement, the clock gates split
   at the channels and the side buffers, judged at global route with and
   without the IR pairs (P30a to P30d).
+- ``2026-12-25-p31-filter-channel.rst``: the east filter channel kept free
+  of cells, which moves the key store and its read multiplexer east of the
+  filters, judged at global route with and without the IR pairs (P31,
+  P31b).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes

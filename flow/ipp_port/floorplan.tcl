@@ -137,6 +137,22 @@ set row_gap [odb::dbBlockage_create $block 0 [expr {round((84.24 + 84 + $macro_h
   [expr {round($lane_east * $dbu)}] [expr {round((180.384 - $macro_halo) * $dbu)}]]
 $row_gap setSoft
 
+# The placer set the key store of port_lookup bit by bit, and about ten bits of
+# every entry, their read multiplexer and the replay key stood in the channel
+# of the east filter pair, with the rest east of filter 3. Every entry's
+# selects then crossed filter 3 to the channel, and with the IR pairs global
+# routing overflowed 289 edges over the filters (run P30b). The channel is
+# kept free of cells from the filters' foot up to the gap's blockage, so the
+# key store stands east of the filters. The west pair's channel holds only the
+# filters' own logic and stays open.
+set channel_west [expr {[[[$block findInst [lindex $filters 2]] getBBox] xMax] / double($dbu) + $macro_halo}]
+set channel_east [expr {[[[$block findInst [lindex $filters 3]] getBBox] xMin] / double($dbu) - $macro_halo}]
+set filter_foot [expr {[[[$block findInst [lindex $filters 2]] getBBox] yMin] / double($dbu) - $macro_halo}]
+set filter_channel [odb::dbBlockage_create $block [expr {round($channel_west * $dbu)}] [expr {round($filter_foot * $dbu)}] \
+  [expr {round($channel_east * $dbu)}] [expr {round(($filter_top + $macro_halo + 2) * $dbu)}]]
+$filter_channel setSoft
+puts "floorplan: soft blockage $channel_west to $channel_east um over the east filter channel"
+
 # PINS
 # Link and scan on the south edge, the switch core on the north edge and
 # everything towards the spine on the east edge. Buses keep their bit order,

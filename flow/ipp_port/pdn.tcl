@@ -21,6 +21,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.3
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.376 -offset [expr {0.3 + 2.688 + 21 * 5.376}] -number_of_straps 9
+
+# The IR check puts the result RAM's 4 mW at the middle of its M4 pins, which
+# the east column's pairs cross 0.9 and 1.9 um away. A wide pair runs over the
+# middle, with VDD on the centre track. On run P27's routed database, with this
+# pair and the next added in memory, the worst drop fell from 3.50 to 3.09 mV
+# on VDD and from 3.65 to 3.03 mV on VSS, fed only at the old straps' landings.
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 5.376 -offset [expr {0.3 + 22 * 5.376 + 13 * 0.048}] -number_of_straps 1
+# The rows beside lane 3's pins end 2.2 um past the last pair, and the clock
+# buffers there drew their current through the M1 and M2 rails alone. This pair
+# stands at those row ends and halves the span of the rails under the input
+# buffers along the south edge.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset [expr {0.3 + 17 * 5.376 + 37 * 0.048}] -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 # Three cuts a layer from the rails to a strap, where pdngen would put six:
 # the M3 landing stays 0.132 um wide and leaves the vertical tracks beside

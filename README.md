@@ -25,7 +25,9 @@ select net of 132 loads, whose new route after each ECO moves it by up to
 clock skew, clock slew and signal slew are over their limits. With gate
 copies kept apart in each channel between macros, the partition's global
 route has no overflow for the first time (run P30d, against 180 edges), and
-its detailed route is the next step.
+with the east filter channel also kept free of cells the IR strap pairs
+route without overflow and the route stage's repair ends at -20.6 ps (run
+P31). Its detailed route is the next step.
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
@@ -65,7 +67,7 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | `ipp_port` none after 30 congestion iterations with the tree's gate copies kept apart in each channel (P30d), against 180 edges (M4 41, M5 137) in P27, and 289 with the IR pairs on P29's placement (P30b); `ipp_group` on P27's views 577 edges at three iterations, all in the spine, with M6 over the partitions counted at its free tracks (933 before, G19) | P30d (commit 145088c), P27, P30b, G20 (commit 6a2fb93), G19 |
+| Global routing without overflow | `ipp_port` none after 15 congestion iterations with the IR pairs and the east filter channel kept free of cells (P31), against 289 edges with the pairs before (P30b), and none with the tree's gate copies kept apart in each channel (P30d) against 180 edges (M4 41, M5 137) in P27; `ipp_group` on P27's views 577 edges at three iterations, all in the spine, with M6 over the partitions counted at its free tracks (933 before, G19) | P31, P30b, P30d (commit 145088c), P27, G20 (commit 6a2fb93), G19 |
 | Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), none after iteration 8 with setup repaired at global route (26 min), and none after iteration 12 of the ECO stage's route; sign-off's routing check passes on P28 ECO. 259 in `ipp_group` | P27, P28, P28 ECO, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 0.500% on VDD and 0.516% on VSS in `ipp_port` at sign-off; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P28 ECO, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` ends `SIGNOFF OPEN`: 20 checks pass, routing, DRC and LVS among them, and bench, coverage, mutants and gatesim (egress gaps), ir, slack, clocks and electrical stay open. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P28 ECO, G13 |
@@ -132,7 +134,10 @@ Open, each in `signoff/pending` with its figure:
   gave 0.441% and 0.433% with sign-off's own scripts on P27's database, but
   the placement that followed them overflowed over the filters (P29b), and
   with the key store's clocks kept apart still left 289 edges there, at one
-  read select of the key store (P30b); the
+  read select of the key store (P30b). With the east filter channel kept
+  free of cells the pairs route with no overflow and -20.6 ps after the
+  route stage's repair (P31), and they are in the grid now, but their IR
+  drop has not been measured again on that placement. The
   group's new grid and bump model give 0.66% and 0.83% in the flow's own
   analysis without the spine's cells, not yet through sign-off.
 - Clocks and slew of the partition: port skew 120.8 ps at SS against 47 ps,
