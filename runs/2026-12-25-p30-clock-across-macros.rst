@@ -248,13 +248,34 @@ key store's data nets then cross the filter where P27's placement happened
 to route. Keeping the key store and its read multiplexer out of that channel
 at placement is the next step, before the pairs are judged again.
 
+P30d routed
+-----------
+
+P30d's global-route database then went through the committed detailed
+route and the finish stage, without the ECO stage. The first attempt
+stopped after iteration 1 because the build folder, seeded with the
+database alone, had no reports folder for the router's markers; the second
+ran all 64 iterations and kept three M4 shorts, at x 18.9 um and x 68.5 um
+near the west edges of filters 0 and 2::
+
+  [INFO DRT-0199]   Number of violations = 40150.
+  [INFO DRT-0199]   Number of violations = 7476.
+  ...
+  [INFO DRT-0199]   Number of violations = 3.
+  Total wire length = 1079519 um.
+
+The finish stage read setup -143.9 ps at SS with TNS -6.8 ns (P28 before
+its ECO: -99.5 ps, -62.2 ns) and hold -80.0 ps. The three shorts and the
+worst paths were not traced, and P31's placement, which keeps the east
+filter channel free, supersedes P30d's.
+
 What was not checked
 --------------------
 
 - P30b's setup repair was stopped, and its clock slew and port skew were
   not measured.
-- No run went on to detailed routing, the ECO stage or sign-off, and the
-  IR figures of the pairs were not measured again.
+- No run went on to the ECO stage or sign-off, and the IR figures of the
+  pairs were not measured again.
 - The count of crossings uses pin positions, not the routed guides.
 - Hold is not repaired at global route, so the hold figures above are
   before any repair.

@@ -864,6 +864,19 @@ Flow runs
      - 30,358 after the tree
      - 190 gate copies, 15 side buffers
      -
+   * - P30d routed
+     - ``ipp_port``
+     - 2026-12-25
+     - P30d's global-route database, commit 91109bf
+     - detailed route, finish (no ECO)
+     - -143.9 finish
+     - -6.8 finish
+     - -80.0 finish
+     -
+     - 3 M4 shorts after 64 iterations (40,150 after the first)
+     -
+     -
+     -
    * - P30b
      - ``ipp_port``
      - 2026-12-25

@@ -68,7 +68,7 @@ which gave the same figures.
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
 | Global routing without overflow | `ipp_port` none after 15 congestion iterations with the IR pairs and the east filter channel kept free of cells (P31), against 289 edges with the pairs before (P30b), and none with the tree's gate copies kept apart in each channel (P30d) against 180 edges (M4 41, M5 137) in P27; `ipp_group` on P27's views 577 edges at three iterations, all in the spine, with M6 over the partitions counted at its free tracks (933 before, G19) | P31, P30b, P30d (commit 145088c), P27, G20 (commit 6a2fb93), G19 |
-| Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), none after iteration 8 with setup repaired at global route (26 min), and none after iteration 12 of the ECO stage's route; sign-off's routing check passes on P28 ECO. 259 in `ipp_group` | P27, P28, P28 ECO, G13 |
+| Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), none after iteration 8 with setup repaired at global route (26 min), and none after iteration 12 of the ECO stage's route; sign-off's routing check passes on P28 ECO; three M4 shorts left after 64 iterations on P30d's overflow-free global route, not yet traced. 259 in `ipp_group` | P27, P28, P28 ECO, P30d routed, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 0.500% on VDD and 0.516% on VSS in `ipp_port` at sign-off; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P28 ECO, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` ends `SIGNOFF OPEN`: 20 checks pass, routing, DRC and LVS among them, and bench, coverage, mutants and gatesim (egress gaps), ir, slack, clocks and electrical stay open. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P28 ECO, G13 |
 
