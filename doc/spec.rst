@@ -843,8 +843,34 @@ all registers.
 Most of the hold cells sit on SRAM inputs. The setup misses are all at
 clock-gate enables. A gate now sits at its registers, away from its enable
 logic, and is clocked up to 150 ps ahead of the mean register. The worst is
-``link_valid`` into the copies of ``u_rx.u_data_gate``. These figures have
-not yet been checked after routing or by sign-off.
+``link_valid`` into the copies of ``u_rx.u_data_gate``.
+
+The tree of commit 145088c, with the gate copies for each channel and the
+side buffers, was routed on P31's placement and signed off as run P32. The
+figures below are sign-off's, on the database after the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Port skew against the mean, limit 47.1 ps (ps)
+     - 43.2
+     - 33.8
+     - 28.9
+   * - Mean register latency (ps)
+     - 453.1
+     - 341.9
+     - 279.1
+
+The worst clock-pin slew is 53.4 ps at TT, and no pin is over 60 ps. Run P34,
+with the ECO stage of the same record, read 39.4, 31.1 and 26.8 ps of port
+skew and 53.9 ps of slew. The
+latest port register is ``write_addr[12]``. The 12 class flops clocked late
+on purpose are left out of the port skew, as sign-off's configuration lists
+them.
 
 The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way, 301
 ps after uncertainty. Requests therefore leave from flops beside the north
@@ -2219,8 +2245,23 @@ These are the known weaknesses of the design as it stands. Each is open.
   ``u_egress.gnt_vl[1]``, whose select net of 132 loads is routed afresh
   by every ECO, and its delay to one far buffer was 151.3, 194.6 and
   251.7 ps in three routes of the same placement (runs P28, P28 ECO and
-  P28b). The ECO's new buffers and clones are timed without wires until
-  the next extraction.
+  P28b). The ECO's new buffers and clones are timed on an estimate of
+  their wires until the next extraction. With the east filter channel kept
+  free of cells (run P31) the route stage's repair reads -20.6 ps, and
+  the routed block -42.7 ps before the ECO stage. After it sign-off reads
+  -46.8 ps at SS (TNS -1.93 ns) and -19.5 ps of hold at FF (run P32). The
+  hold misses are first-beat inputs into the class flops, whose input
+  delay would break their setup from the other inputs. The ECO's repair
+  read -5.0 ps, and the new route gave about 42 ps back, on nets of many
+  loads and on scan flops of size x1 that the dont-use list keeps the
+  resizer from sizing up (runs P32, P33). The ECO stage now allows the
+  larger scan flops and repairs slew to a margin of 20% and setup to a
+  margin of 40 ps. Sign-off then reads -42.5 ps at SS (30 endpoints, TNS
+  -0.45 ns) and -8.6 ps of hold at FF, and every signal slew is within its
+  limit (run P34). Every miss ends in the first beat's logic of
+  ``port_parse``, where the class flops, clocked late on purpose, take link
+  inputs whose paths spread wider than their window and feed clock-gate
+  enables that are clocked early.
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to
@@ -2240,7 +2281,10 @@ These are the known weaknesses of the design as it stands. Each is open.
   and between the bank columns (run G20). The partition's 180 edges lay
   over filters 2 and 3, at the key store's gated clocks, and with a gate
   copy for each channel between macros the partition's global route has
-  none (run P30d).
+  none (run P30d). With the east filter channel also kept free of cells,
+  global routing ends with no overflow after 15 iterations (run P31), and
+  the detailed route converges with no violation after 8 iterations (run
+  P32).
 - Partition IR and clocks. At sign-off (run P28 ECO) static IR reads
   0.500% on VDD and 0.516% on VSS against 0.5%, port skew 120.8 ps at SS
   against 47 ps, clock slew up to 430.2 ps at TT in the configuration
@@ -2257,7 +2301,14 @@ These are the known weaknesses of the design as it stands. Each is open.
   clocks no longer cross (run P30d, slew 56.1 ps and port skew 94.6 ps in
   a global route's estimate), but with the strap pairs 289 edges still
   overflow there, at a read select of the key store whose bits stand in
-  the channel between filters 2 and 3 (run P30b).
+  the channel between filters 2 and 3 (run P30b). With that channel kept
+  free of cells the strap pairs route cleanly (run P31). Routed, sign-off
+  reads 0.440% on VDD and 0.540% on VSS, at a clock buffer inside the east
+  filter channel, and every clock item passes: port skew 43.2 ps at SS,
+  33.8 at TT and 28.9 at FF, clock slew 53.4 ps at TT. 36 pins exceed the
+  signal slew limit at SS, worst 0.404 ns (run P32), and none once the ECO
+  stage repairs slew to a margin of 20% (run P34, with port skew 39.4 ps
+  at SS).
 - Flat timing. Over the placed netlists, the bits of ``cfg_port_id`` that
   come from ``group_id`` arrived 19 to 167 ps past the partition's input
   budget, and ``probe_req_valid`` and ``probe_req_cand`` of the outer

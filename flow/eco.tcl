@@ -24,11 +24,21 @@ foreach inst [$block getInsts] {
 }
 
 # SETUP, THEN HOLD AT EVERY LOADED CORNER
-# The hold margin of 6 ps leaves inside the partition what flat timing loses
-# against the partition alone (4 to 6 ps).
+# The detailed route below routes the whole block again, which moved the
+# worst setup path by 42 to 47 ps against the repair's own figure (runs P28
+# and P32), so setup is repaired to a margin of 40 ps. The hold margin of 6 ps
+# leaves inside the partition what flat timing loses against the partition
+# alone (4 to 6 ps).
+# The dont-use list keeps scan flops out of synthesis, and with them the
+# resizer's larger scan flops. Scan insertion has placed the x1 by then, which
+# drove the worst path's 21 fF at 271 ps of slew (run P33), so the larger
+# sizes are allowed here.
+# Slew is repaired to a margin of 20%, since the new route raised the worst
+# slew to 0.404 ns against 0.32 (run P32's sign-off).
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
+repair_design -slew_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 40
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 # Inputs whose own paths spread wider than their window (flow/input_hold.tcl).

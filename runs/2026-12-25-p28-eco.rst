@@ -88,9 +88,12 @@ select net fans out to 132 loads behind one ``BUFx24``, and
             43   38.7   58.4  194.6  831.8 v place17939/Y (BUFx10_ASAP7_75t_L)
 
 The stage reads parasitics from the extracted route, and a net that a new
-buffer or clone makes has none until the next extraction. The resizer then
-falls back on wire load models (``EST-0027`` above), which give such a net
-next to no wire, so the repair saw the new buffer as nearly free. Once routed it cost the path 77 ps. Sizing
+buffer or clone makes has none until the next extraction. This record first
+read the warning ``EST-0027`` above as such nets being timed with no wire. A
+later study (record of P32 to P34) found that the resizer gives them an estimated
+wire with or without the warning, the same in both forms, so the repair did
+see the new buffer's wires, and once routed the buffer cost the path 77 ps
+more than that estimate. Sizing
 and pin swaps keep every net and its extracted wires, and their estimate
 holds.
 
@@ -164,4 +167,4 @@ What was not done
   a buffer tree for it at global route, or a copy of ``u_egress.gnt_vl`` for
   each group of its loads in the RTL, which would need its own reason and a
   new run of mutants and coverage.
-- The ECO's repair still reads new nets without parasitics.
+- The ECO's repair reads new nets on an estimate until they are routed.

@@ -916,6 +916,45 @@ Flow runs
      -
      - 180 gate copies, 17 side buffers
      -
+   * - P32
+     - ``ipp_port``
+     - 2026-12-25
+     - P31's global-route database, commit 1b95b0b
+     - detailed route, ECO stage, finish, views, sign-off with --record
+     - -42.7 routed; -5.0 ECO repair; -46.8 finish and sign-off
+     - -3.41 routed; -1.93 sign-off
+     - -45.3 routed (FF); -19.5 sign-off at FF
+     -
+     - 0 after iteration 8, and after iteration 9 of the ECO's route; sign-off DRC, LVS pass
+     - 15,844 (sign-off)
+     - 102,507 placed
+     - 56.0%
+   * - P33
+     - ``ipp_port``
+     - 2026-12-25
+     - P32's routed database, ECO with a setup margin of 40 ps
+     - ECO stage, finish
+     - -5.0 ECO repair; -47.9 finish
+     - -1.63 finish
+     - -15.0 finish
+     -
+     - 0 after iteration 9
+     -
+     - 364 resized, 42 clones
+     -
+   * - P34
+     - ``ipp_port``
+     - 2026-12-25
+     - P32's routed database, ECO with larger scan flops, slew margin 20% and setup margin 40 ps
+     - ECO stage, finish, views, sign-off with --record
+     - -5.0 ECO repair; -41.3 finish; -42.5 sign-off
+     - -0.41 finish; -0.45 sign-off
+     - -15.8 finish; -8.6 sign-off at FF
+     -
+     - 0 after iteration 9; sign-off DRC, LVS pass
+     - 15,883 (sign-off)
+     - 102,760 placed (104 scan flops sized up)
+     - 56.1%
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -1083,6 +1122,45 @@ Flow runs
      -
      - not run
      -
+     -
+     -
+   * - G22
+     - ``ipp_group``
+     - 2026-12-25
+     - 984fe73 with a copy of the compare registers in each bank (RTL not committed), views of P27
+     - placed, tree, global route with setup repair
+     - +1.9 placed; -116.8 tree; -115.0 before repair; -86.9 global route
+     - 0 placed; -4.4 tree; -28.8 before repair; -0.34 global route
+     - -6.0 placed; -111.4 tree; -92.7 global route
+     - 1,543 edges with 3 iterations (M2 33, M3 67, M4 174, M5 121, M6 935, M7 213), all in the spine
+     - not run
+     - 242,743 (instances, partitions as blocks)
+     - 50,196 synthesized (11,979 flops)
+     -
+   * - G22b
+     - ``ipp_group``
+     - 2026-12-25
+     - as G22, each bank's key, length and match registers held beside its read data pins through global placement
+     - global placement diverged (density overflow 0.87), stopped
+     -
+     -
+     -
+     - 2,942 in the placer's first routability pass (G22 2,110)
+     - not run
+     -
+     -
+     -
+   * - G22c
+     - ``ipp_group``
+     - 2026-12-25
+     - as G22, only each bank's match registers held beside its read data pins
+     - placed, tree, global route with setup repair
+     - +0.1 placed; -187.5 tree; -150.2 before repair; -101.1 global route
+     - 0 placed; -38.1 tree; -60.4 before repair; -3.0 global route
+     - -8.6 placed; -127.7 tree; -127.1 global route
+     - 416 edges with 3 iterations (M2 6, M3 36, M4 18, M5 58, M6 243, M7 55), all in the spine
+     - not run
+     - 242,796 (instances, partitions as blocks)
      -
      -
 
@@ -1294,6 +1372,9 @@ Records
   compare logic at the north end of the spine, beside the shared mask
   registers and result flops, and the compare logic held beside its banks
   (G21a to G21c).
+- ``2026-12-25-g22-bank-registers.rst``: a copy of the compare registers in
+  each bank of the spine, its function checks, and the group's global route
+  with the copies left to the placer or held beside the banks (G22 to G22c).
 - ``2026-12-25-p30-clock-across-macros.rst``: the key store's clock nets
   across filter 3 traced to its bit-sliced placement, the clock gates split
   at the channels and the side buffers, judged at global route with and
@@ -1302,11 +1383,14 @@ Records
   of cells, which moves the key store and its read multiplexer east of the
   filters, judged at global route with and without the IR pairs (P31,
   P31b).
+- ``2026-12-25-p32-routed.rst``: P31 routed, through the ECO stage and a
+  sign-off run with --record, and two changed forms of the ECO stage's
+  repair (P32 to P34).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes
 the unit in its name and every other cell the most common unit on its nets),
 ``ipp_group_placed.png`` (run G17) and
-``ipp_port_routed.png`` (run P28 after the ECO stage, the finish stage's database, cells
+``ipp_port_routed.png`` (run P34 after the ECO stage, the finish stage's database, cells
 coloured by unit with M2 to M5 signal wires shaded, fill hidden) and
 ``ipp_group_routed.png`` (run G13).

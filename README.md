@@ -14,25 +14,21 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 The design is not signed off. Both levels meet the period at SS as placed
 (runs P27 and G17). The RTL was frozen at commit f2841f3 and changed once
 since, at commit ecb94e9, which classifies the first beat at the link pins
-so that the lookup request starts from flops. The partition routes without
-a violation, and its latest sign-off run (P28 with the ECO stage, the
-picture above) passes routing, DRC and LVS. It misses setup by 114.6 ps at
-SS and hold by 11.3 ps at FF, read alike by the flow's finish stage and by
-sign-off, against -245.1 ps and -120.8 ps before setup was repaired at
-global route and hold after routing (P27). The worst path now hangs on one
-select net of 132 loads, whose new route after each ECO moves it by up to
-100 ps. Static IR sits at the limit (0.500% on VDD, 0.516% on VSS), and
-clock skew, clock slew and signal slew are over their limits. With gate
-copies kept apart in each channel between macros, the partition's global
-route has no overflow for the first time (run P30d, against 180 edges), and
-with the east filter channel also kept free of cells the IR strap pairs
-route without overflow and the route stage's repair ends at -20.6 ps (run
-P31). Its detailed route is the next step.
+so that the lookup request starts from flops. The partition's global route
+has no overflow and its detailed route converges with no violation (runs P31
+and P32). Its latest sign-off run (P34, the picture above) passes routing, DRC, LVS, every clock item (port skew 39 ps
+at SS against 47 ps, clock slew 54 ps against 60 ps) and every electrical
+item. It misses setup by 42.5 ps at SS (30 endpoints, TNS -0.45 ns) and hold
+by 8.6 ps at FF (4 endpoints), all in the first beat's logic of `port_parse`,
+and static IR on VSS reads 0.540% against 0.5%, at a clock buffer in the
+east filter channel. The egress gap of `line_rate` keeps the bench,
+coverage, mutant and gate-level checks open.
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
 overflowed edges, all in the spine at the banks, once M6 over the
-partitions is counted at its free tracks (run G20). Flat timing over all
+partitions is counted at its free tracks (run G20). A copy of the compare
+registers in each bank, tried and not committed, left 1,543 (run G22). Flat timing over all
 four partition copies with extracted parasitics has run and fails (run F1).
 The testbench's `line_rate` run reproduces the egress gap at the group pins
 and fails, so the bench, coverage and mutant checks are open. The table
@@ -49,10 +45,10 @@ which gave the same figures.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | at sign-off port skew 120.8 ps at SS and clock slew 430.2 ps at TT (93 pins over), on leaf nets that cross a macro; with the gate copies kept apart in each channel, the estimate at a three-iteration global route is 56.1 ps of slew (no pin over) and 94.6 ps of port skew (P30d, not yet routed) | P28 ECO, P30d (commit 145088c) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -114.6 ps (TNS -35.0 ns) at sign-off after the ECO stage, the same in the finish stage; -99.5 ps routed before it, with setup repaired at global route; -245.1 ps without either | P28 ECO, P28 (commits 9a63db6, 1850402), P27 |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | met at sign-off: port skew 39.4 ps at SS, 31.1 at TT and 26.8 at FF, clock slew 53.9 ps at TT with no pin over 60 ps (P34; 43.2 ps and 53.4 ps in P32) | P32, P34 (commit 1b95b0b and the ECO stage of the P32 to P34 record) |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -42.5 ps (30 endpoints, TNS -0.45 ns) at sign-off, all in the first beat's logic of `port_parse`; -46.8 ps (TNS -1.93 ns) with the ECO stage before its margins; -114.6 ps in P28 ECO | P34, P32, P28 ECO |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | -11.3 ps at FF in `ipp_port` at sign-off after the ECO stage (P28 ECO; -120.8 ps without it, P27); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P28 ECO, P27, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | -8.6 ps at FF in `ipp_port` at sign-off (4 endpoints, `link_data[500]` to `u_parse.pkt_lookup`; -19.5 ps in P32); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P34, P32, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9 |
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9 |
@@ -67,10 +63,10 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | `ipp_port` none after 15 congestion iterations with the IR pairs and the east filter channel kept free of cells (P31), against 289 edges with the pairs before (P30b), and none with the tree's gate copies kept apart in each channel (P30d) against 180 edges (M4 41, M5 137) in P27; `ipp_group` on P27's views 577 edges at three iterations, all in the spine, with M6 over the partitions counted at its free tracks (933 before, G19) | P31, P30b, P30d (commit 145088c), P27, G20 (commit 6a2fb93), G19 |
-| Detailed routing without violations | `ipp_port`: none after iteration 10 (29 min), none after iteration 8 with setup repaired at global route (26 min), and none after iteration 12 of the ECO stage's route; sign-off's routing check passes on P28 ECO; three M4 shorts left after 64 iterations on P30d's overflow-free global route, not yet traced. 259 in `ipp_group` | P27, P28, P28 ECO, P30d routed, G13 |
-| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.500% on VDD and 0.516% on VSS in `ipp_port` at sign-off; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P28 ECO, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` ends `SIGNOFF OPEN`: 20 checks pass, routing, DRC and LVS among them, and bench, coverage, mutants and gatesim (egress gaps), ir, slack, clocks and electrical stay open. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P28 ECO, G13 |
+| Global routing without overflow | `ipp_port` none after 15 congestion iterations (P31, the database that P32 and P34 route); `ipp_group` on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P31, G20 (commit 6a2fb93), G19, G22 |
+| Detailed routing without violations | `ipp_port`: none after iteration 8 (26 min) and after iteration 9 of the ECO stage's route; sign-off's routing check passes. 259 in `ipp_group` | P32, P34, G13 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.440% on VDD and 0.540% on VSS in `ipp_port` at sign-off, at a clock buffer in the east filter channel; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P32, P34, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes routing, DRC, LVS, clocks and electrical, and bench, coverage, mutants and gatesim (egress gaps), ir and slack stay open. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P34, G13 |
 
 ## What is closed and what is open
 
@@ -92,64 +88,45 @@ Closed:
   Protocol models).
 - Partition port budgets derived from the group's floorplan for every pin
   group (specification, section Partition port budgets).
-- The partition's clock tree: port skew 30.8 ps at SS and 19.5 ps at FF,
-  clock-pin slew 49.8 ps, 5,254 hold buffers instead of 8,049 (run P20, the
-  flow's estimates before routing).
+- The partition's clock tree: port skew 39.4 ps at SS, 31.1 at TT and
+  26.8 at FF against 47.1 ps, and clock slew 53.9 ps at TT against 60 ps,
+  at sign-off (run P34; P32 alike), with gate copies kept apart in each
+  channel between macros and buffers for sinks across a macro.
 - Placed timing at SS within the period at both levels (runs P23 and G17).
 - The flow's finish stage and sign-off read the same worst setup and hold
   slacks on one routed database (a test route of run P23,
   `runs/excerpts/p23_flow_vs_signoff.txt`, and again on run P27).
-- Routing of the partition. With the buffer rows flipped north to south, so
-  that read data leaves each macro towards the egress, global routing keeps
-  180 edges after 30 iterations (1,003 in P26) and the detailed router
-  converges to no violations in 29 minutes. Sign-off's routing, DRC and LVS
-  checks pass on that database (run P27, `runs/excerpts/p27_signoff.txt`)
-  and after the ECO stage (run P28 ECO, `runs/excerpts/p28_eco_signoff.txt`).
-  With the tree's gate copies kept apart in each channel between macros,
-  global routing ends with no overflow (run P30d).
+- Routing of the partition. Global routing ends with no overflow after 15
+  iterations (run P31), and the detailed route converges with no violation
+  after 8 iterations (run P32) and after 9 in the ECO stage. Sign-off's
+  routing, DRC and LVS checks pass (run P34, `runs/excerpts/p34_signoff.txt`).
+- Signal slew and capacitance of the partition: every pin within its limit
+  at sign-off, with the ECO stage's slew margin (run P34).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing of the partition. Placement's estimate misses the detours of long
-  nets across the macro rows, while the global routes' estimate matched the
-  extracted route within 4 ps, so the route stage repairs setup there
-  (-245.1 ps in P27, -99.5 ps routed in P28). The ECO stage then repairs
-  hold and setup against the extracted route and routes the block afresh.
-  Sign-off reads -114.6 ps at SS and -11.3 ps of hold at FF after it (run
-  P28 ECO). The ECO's new buffers and clones have no parasitics until the
-  next extraction, and the new route of one egress select net of 132 loads
-  moves the worst path by up to 100 ps, so the setup repair is partly given
-  back (`runs/2026-12-25-p28-eco.rst`). The group misses
-  setup by 208.4 ps after its tree on paths into the partitions (run G13),
-  and 5,102 of 7,036 partition pins missed their old budgets in the flat run
+- Timing of the partition. The route stage repairs setup against the
+  global routes, and the ECO stage repairs setup to a margin of 40 ps and
+  hold against the extracted route and routes the block afresh, which gives
+  about 40 ps back on nets of many loads. Sign-off reads -42.5 ps at SS and
+  -8.6 ps of hold at FF (run P34, `runs/2026-12-25-p32-routed.rst`), every
+  miss in the first beat's logic of `port_parse`: the class flops, clocked
+  late on purpose, take link inputs whose paths spread wider than their
+  window and feed clock-gate enables clocked early. The group misses setup
+  by 208.4 ps after its tree on paths into the partitions (run G13), and
+  5,102 of 7,036 partition pins missed their old budgets in the flat run
   (F1).
 - Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
   group pins when the arbiter reorders odd-length packets across VLs, and
   fails; the bench, coverage, mutant and gate-level checks are open with it.
   No RTL change within the cell budget bounds the write queues. A two-entry
   grant FIFO of the egress that overwrites when full is listed beside it.
-- IR drop. The partition reads 0.500% on VDD at the result RAM and 0.516%
-  on VSS at sign-off (run P28 ECO), at and just over the limit of 0.5%. Two
-  more strap pairs, at the row ends beside lane 3 and over the result RAM,
-  gave 0.441% and 0.433% with sign-off's own scripts on P27's database, but
-  the placement that followed them overflowed over the filters (P29b), and
-  with the key store's clocks kept apart still left 289 edges there, at one
-  read select of the key store (P30b). With the east filter channel kept
-  free of cells the pairs route with no overflow and -20.6 ps after the
-  route stage's repair (P31), and they are in the grid now, but their IR
-  drop has not been measured again on that placement. The
-  group's new grid and bump model give 0.66% and 0.83% in the flow's own
-  analysis without the spine's cells, not yet through sign-off.
-- Clocks and slew of the partition: port skew 120.8 ps at SS against 47 ps,
-  clock slew up to 430.2 ps at TT in the configuration entries, and 132
-  pins over the signal slew limit at SS (run P28 ECO). Most of the clock
-  misses sit on leaf nets that cross a macro. The tree stage now keeps a
-  gate's registers in each channel between macros on a copy of their own
-  and buffers sinks across a macro (commit 145088c): on P27's placement no
-  clock net crosses a macro, clock slew is 56.1 ps and port skew 94.6 ps in
-  the estimate of a three-iteration global route (run P30d), not yet
-  routed. The class flops, clocked 88 ps late on purpose, are
-  listed as clocked apart in sign-off's configuration.
+- IR drop. The partition reads 0.440% on VDD and 0.540% on VSS at
+  sign-off (run P34) against 0.5%, with the strap pairs over the result RAM
+  and at lane 3's row ends. The VSS spot is a clock buffer inside the east
+  filter channel, not yet traced. The group's new grid and bump model give
+  0.66% and 0.83% in the flow's own analysis without the spine's cells, not
+  yet through sign-off.
 - The group's sign-off misses (clocks, electrical slew, DRC, LVS shorts, the
   rtl comparison), which date from run G13.
 - The group has been taken to global route on the routed partition's views
