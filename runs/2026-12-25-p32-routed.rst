@@ -75,8 +75,12 @@ The VDD drop at the result RAM fell from 0.500% to 0.440% with the strap pair
 over it. The worst VSS drop moved to ``clkbuf_5_1_0_clk_regs`` at (71.28,
 58.86) um, a clock buffer that the tree placed inside the east filter channel,
 which the soft blockage keeps free of the placer's cells only. The channel is
-8.2 um wide between the filters' halos. Why the drop peaks there has not
-been traced.
+8.2 um wide between the filters' halos, and its rows begin at x 70.578 um,
+just inside the pair of M5 straps at x 70.56 (VSS) and 70.752 um (VDD). On
+P34's power-grid database, 89 of the channel's VDD rails have a via stack to
+their strap there, but only 29 of its VSS rails, so most VSS rails in the
+channel draw their current from the next pair, 5.4 um east. Why the grid
+generator left out the other 60 stacks has not been traced.
 
 The worst setup path starts at ``u_queue.act_tag[1]``, whose clock arrives
 80 ps after the capturing flop's (37.3 ps of it given back as
@@ -260,9 +264,9 @@ as it stood before.
 What was not done
 -----------------
 
-- The VSS drop in the east filter channel was not traced. A strap pair
-  over the channel, or the tree's buffers kept out of it, would change the
-  placement, and neither was tried.
+- The missing VSS via stacks in the east filter channel were not traced
+  further. A strap pair over the channel's middle, or the tree's buffers
+  kept out of it, would change the placement, and neither was tried.
 - The hold misses into the class flops need a delay on the first-beat paths
   ahead of the SL2VL multiplexer, where the long paths don't pass. The ECO
   stage has no such step.
