@@ -1137,6 +1137,19 @@ Flow runs
      - 242,743 (instances, partitions as blocks)
      - 50,196 synthesized (11,979 flops)
      -
+   * - G23
+     - ``ipp_group``
+     - 2026-12-25
+     - commit 984fe73, views of P34
+     - placed, tree, global route with setup repair
+     - +30.6 placed; 0.0 tree; -99.7 before repair; -24.5 global route
+     - 0 placed; 0 tree; -4.93 before repair; -0.22 global route
+     - -5.3 placed; -61.9 tree; -76.4 global route
+     - 482 edges at the first global route (M2 10, M3 46, M4 30, M5 40, M6 288, M7 68), all in the spine
+     - not run
+     -
+     -
+     -
    * - G22b
      - ``ipp_group``
      - 2026-12-25
@@ -1383,6 +1396,8 @@ Records
   of cells, which moves the key store and its read multiplexer east of the
   filters, judged at global route with and without the IR pairs (P31,
   P31b).
+- ``2026-12-25-g23-group-on-p34.rst``: the group on the views of P34 to the
+  end of the route stage (G23).
 - ``2026-12-25-p32-routed.rst``: P31 routed, through the ECO stage and a
   sign-off run with --record, and two changed forms of the ECO stage's
   repair (P32 to P34).

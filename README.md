@@ -28,7 +28,8 @@ The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
 overflowed edges, all in the spine at the banks, once M6 over the
 partitions is counted at its free tracks (run G20). A copy of the compare
-registers in each bank, tried and not committed, left 1,543 (run G22). Flat timing over all
+registers in each bank, tried and not committed, left 1,543 (run G22), and
+on the views of P34 the same flow leaves 482 (run G23). Flat timing over all
 four partition copies with extracted parasitics has run and fails (run F1).
 The testbench's `line_rate` run reproduces the egress gap at the group pins
 and fails, so the bench, coverage and mutant checks are open. The table
@@ -131,7 +132,9 @@ Open, each in `signoff/pending` with its figure:
   rtl comparison), which date from run G13.
 - The group has been taken to global route on the routed partition's views
   of P27 (runs G18 to G20, 577 overflowed edges in the spine at the banks'
-  pins and between the bank columns) but not detailed-routed on them, and its own cells fill only 43% of
+  pins and between the bank columns) and of P34 (run G23, 482 edges in the
+  same place, -24.5 ps after the route stage's repair), but not
+  detail-routed on them, and its own cells fill only 43% of
   its core outside the partitions.
 - The lookup latency at exactly its limit, and the mutant survivors without a
   test.
