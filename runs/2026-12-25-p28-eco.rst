@@ -90,7 +90,7 @@ select net fans out to 132 loads behind one ``BUFx24``, and
 The stage reads parasitics from the extracted route, and a net that a new
 buffer or clone makes has none until the next extraction. This record first
 read the warning ``EST-0027`` above as such nets being timed with no wire. A
-later study (record of P32 to P34) found that the resizer gives them an estimated
+later study (record of P32 to P35) found that the resizer gives them an estimated
 wire with or without the warning, the same in both forms, so the repair did
 see the new buffer's wires, and once routed the buffer cost the path 77 ps
 more than that estimate. Sizing

@@ -1,4 +1,4 @@
-P32 to P34: the partition routed from P31, and the ECO stage's repair
+P32 to P35: the partition routed from P31, and the ECO stage's repair
 ===================================================================
 
 Run P31 left the partition's global route without overflow and the route
@@ -6,7 +6,7 @@ stage's repair at -20.6 ps (TNS -0.59 ns). P32 takes P31's global-route
 database through the detailed route, the ECO stage, the finish stage, the
 views and a full sign-off run with ``--record``, all as committed in commit
 1b95b0b. P33 and P34 run two changed forms of the ECO stage on P32's routed
-database.
+database, and P35 a third.
 
 P32: detailed route and sign-off
 --------------------------------
@@ -261,6 +261,27 @@ item under them passed, and the rows are removed. The lines of the run are in
 ECO stage of P34 is committed with this record. P32 and P33 used the stage
 as it stood before.
 
+P35: hold repair with the same setup margin
+-------------------------------------------
+
+P34's worst setup path, ``link_valid`` to ``u_parse.pkt_drop_reason[1]``,
+carries two ``HB4xp67`` delay cells that the ECO stage's hold repair put on
+it. Routed, the first drives 9.2 fF with a slew of 181 ps and takes 163 ps,
+the second 86 ps::
+
+     3    9.1907    0.1812    0.1630    1.2718 ^ hold25996/Y (HB4xp67_ASAP7_75t_L)
+     1    0.7477    0.0282    0.0859    1.3978 v hold25997/Y (HB4xp67_ASAP7_75t_L)
+
+P35 ran P34's ECO stage on the same routed database with
+``repair_timing -hold -setup_margin 40``, so that hold cells would keep the
+setup repair's margin. The hold repair still put two ``HB4xp67`` on the same
+path (``hold25942`` with 162.1 ps and ``hold25943`` with 86.8 ps), and the
+finish stage read -42.1 ps of setup (TNS -0.47 ns) and -15.1 ps of hold,
+against P34's -41.3 ps (TNS -0.41 ns) and -15.8 ps. The margin changed
+nothing there, so the repair's estimate of those cells' delay must have
+been far below the routed one. That estimate was not read. The change is not
+kept, and no sign-off run was made on P35.
+
 What was not done
 -----------------
 
@@ -273,5 +294,7 @@ What was not done
 - The 57-load buffer on P32's worst path, and the other nets of many loads
   whose routes decide the worst path, have not been given a buffer tree
   ahead of the route.
+- Why the hold repair takes delay cells of about 160 ps, once routed, onto
+  a path with 40 ps of setup slack to spare was not traced.
 - The larger scan flops are allowed in the ECO stage only. The earlier
   stages still repair without them.

@@ -955,6 +955,19 @@ Flow runs
      - 15,883 (sign-off)
      - 102,760 placed (104 scan flops sized up)
      - 56.1%
+   * - P35
+     - ``ipp_port``
+     - 2026-12-25
+     - P32's routed database, P34's ECO with a setup margin of 40 ps in the hold repair too
+     - ECO stage, finish
+     - -5.0 ECO repair; -42.1 finish
+     - -0.47 finish
+     - -15.1 finish
+     -
+     - 0 after iteration 10
+     -
+     - not kept
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -1399,8 +1412,8 @@ Records
 - ``2026-12-25-g23-group-on-p34.rst``: the group on the views of P34 to the
   end of the route stage (G23).
 - ``2026-12-25-p32-routed.rst``: P31 routed, through the ECO stage and a
-  sign-off run with --record, and two changed forms of the ECO stage's
-  repair (P32 to P34).
+  sign-off run with --record, and three changed forms of the ECO stage's
+  repair (P32 to P35).
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes

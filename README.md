@@ -46,7 +46,7 @@ which gave the same figures.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | met at sign-off: port skew 39.4 ps at SS, 31.1 at TT and 26.8 at FF, clock slew 53.9 ps at TT with no pin over 60 ps (P34; 43.2 ps and 53.4 ps in P32) | P32, P34 (commit 1b95b0b and the ECO stage of the P32 to P34 record) |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | met at sign-off: port skew 39.4 ps at SS, 31.1 at TT and 26.8 at FF, clock slew 53.9 ps at TT with no pin over 60 ps (P34; 43.2 ps and 53.4 ps in P32) | P32, P34 (commit 1b95b0b, ECO stage of commit 6a1660c) |
 | Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -42.5 ps (30 endpoints, TNS -0.45 ns) at sign-off, all in the first beat's logic of `port_parse`; -46.8 ps (TNS -1.93 ns) with the ECO stage before its margins; -114.6 ps in P28 ECO | P34, P32, P28 ECO |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
 | Hold, 8 ps uncertainty, SS and FF | -8.6 ps at FF in `ipp_port` at sign-off (4 endpoints, `link_data[500]` to `u_parse.pkt_lookup`; -19.5 ps in P32); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P34, P32, G13, F1 |
