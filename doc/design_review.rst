@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it and recomputing its budgets. Rows R1 to R15
 are their findings. Rows R16 to R21 come from a second reading of the plan
-after those fixes. Each row gives the failing case, its severity, the fix in
+after those fixes. Rows R22 and R23 come from a review of the link hold that
+replaced the egress's read stall (specification, section Buffer halves). Each row gives the failing case, its severity, the fix in
 this design (or the reason for none) and the testbench run or flow run that
 covers it. The runs are those of the specification, section Verification.
 The last column gives the outcome of the function run on commit 4a2f09d, in
@@ -76,8 +77,9 @@ which all twelve testbench runs passed, and of the flow runs P1 to P4.
        and VL 15 and the other VLs stop with it.
      - serious
      - One tag reserved for each of the nine queues, the rest shared.
-       Packets are credited per VL like cells. ``link_ready`` is low only in
-       reset and initialization.
+       Packets are credited per VL like cells. ``link_ready`` does not wait
+       on tags. It is low in reset and initialization, and in the bounded
+       hold of R22, which waits only on egress reads.
      - ``blocked_output`` (one output blocked for 2,000 cycles while the
        other VLs and VL 15 keep flowing) and ``blocked_vls``
      - Passed.
@@ -250,6 +252,28 @@ which all twelve testbench runs passed, and of the flow runs P1 to P4.
        every request checked in every run
      - Passed.
 
+   * - R22
+     - The link hold changes the link layer's contract. While the arbiter
+       grants a stock of reordered 3-beat packets, the port takes about 2/3
+       of a beat a cycle, and a link layer that sized its buffer for one
+       hold of 40 cycles can overflow over a long episode.
+     - serious
+     - The interface specification and the integration notes give the
+       intake while the hold lasts and what bounds an episode. The link
+       layer holds only beats of packets for which it holds the port's
+       credit, so the port's credits bound what it keeps back.
+     - ``line_rate`` (reordering case), bench check of the longest hold
+     - Passed, longest hold 4 cycles, 16 to 18 low cycles in 100.
+   * - R23
+     - With the grant queue gone, a grant sooner than the previous packet's
+       beat count overwrites the packet being read, which is cut short on
+       ``sw`` and loses its cells and credits until reset.
+     - minor
+     - None. The interface specification forbids such a grant, so the
+       egress keeps no queue for it.
+     - None. The testbench's arbiter keeps the spacing.
+     - Not tested.
+
 The review also left smaller points to the specification, each settled there:
 credits in reserved and shared parts (R18), the result RAM at exactly one
 access a cycle with two-beat packets (section Memories), the lookup rate with
@@ -260,7 +284,8 @@ The first runs found three weaknesses that no review row covers. They are
 listed with their figures in the specification, section Known misses:
 
 - Egress gaps on ``sw<i>`` when the arbiter reorders odd-length packets
-  across VLs, seen only in unit simulation.
+  across VLs, seen first in unit simulation. The link hold of R22 removed
+  them.
 - Mutant survivors, each waiting for a better test. On commit da88f67 the
   benches catch 25 of 30 mutants over all modules, one short of the bar.
 - The size of ``ipp_port``, over the sign-off size limit, and of the group,

@@ -51,7 +51,7 @@ rising edge of ``clk``.
    * - ``link<i>_ready``
      - 1
      - out
-     - Low only in reset and initialization
+     - Low in reset and initialization, and while the buffer's writes catch up
    * - ``link<i>_credit_valid``
      - 1
      - out
@@ -115,6 +115,14 @@ rising edge of ``clk``.
 
 A transfer on ``link<i>`` takes place in a cycle with ``valid`` and ``ready``
 both high. The link layer never offers a beat without credit for its packet.
+Outside reset and initialization, ``link<i>_ready`` falls when the packets
+that the arbiter grants read one buffer half more often than the other, so
+that beats wait for a write slot. It can fall in any beat of a packet, and it
+stays low for at most 40 cycles at a time. While the arbiter grants a stock
+of odd-length packets out of their arrival order, the port can take as little
+as 2/3 of a beat a cycle. The link layer holds back only beats of packets for
+which it already holds this port's credit, so the advertised credits bound
+what it must keep.
 
 Packets
 -------

@@ -110,10 +110,11 @@ Port partition
 ~~~~~~~~~~~~~~
 
 ``port_rx`` registers each link pin in a flop at the south edge and numbers
-the beats of each packet. ``link_ready`` is low only in reset and
-initialization, because a low ready would stop all VLs at once. The link layer
-offers a beat only with credit for its packet, and the port has no reason to
-refuse one.
+the beats of each packet. ``link_ready`` is low in reset and initialization,
+and for a few cycles at a time when the buffer's writes fall behind its reads
+(section Buffer halves). A low ready stops all VLs at once, so it never waits
+on a VL's progress, only on egress reads, which never wait. The link layer
+offers a beat only with credit for its packet.
 
 ``port_parse`` takes VL, SL, LNH, DLID and SLID from the LRH and, when LNH is
 3, ``HopLmt`` and the DGID subnet prefix from the GRH, all from the first
@@ -383,9 +384,9 @@ Grant
 
 The first beat leaves at edge 8 against the limit of 9, and the function run
 on commit 4a2f09d measured 8. All beats pass the
-same VCRC stages and stay on consecutive cycles. The one cycle in hand absorbs
-one stall of the buffer read in a run of back-to-back grants, and a second
-stall in the same run would reach 10 (section Buffer halves). The grant
+same VCRC stages and stay on consecutive cycles. The buffer read never waits,
+because the link is held instead when the buffer's writes fall behind
+(section Buffer halves). The grant
 arrives 610 ps into the cycle, which leaves 941 - 610 - 30 = 301 ps for the
 path from the pin to the capture flop. That flop must stand beside the pins.
 The flop at edge 1 then has a full cycle to reach the far port, including the
@@ -494,40 +495,36 @@ and read once, in the half chosen when it arrived, so the accesses that a
 half must serve over any stretch of cycles are fixed whatever the schedule.
 Egress reading back-to-back 3-beat packets whose lone beats are all in half 0
 takes 2/3 of a read a cycle from half 0. The link meanwhile writes 1/2 a cycle
-to it, which makes 7/6 accesses a cycle. This lasts while such packets remain
-stored. Neither side can wait, because ``link_ready`` stays high and the
-arbiter may grant at the beat count. The excess therefore queues in the write
-queue of half 0, and a full queue blocks the egress read of that half for a
-cycle, so no beat is lost. The packet on ``sw`` then has a one-cycle gap, or
-its first beat leaves 10 cycles after the grant. The interface specification
-allows neither, so this case is a known miss (section Known misses).
+to it, which makes 7/6 accesses a cycle for as long as such packets remain
+stored. The switch core has no backpressure, so the link waits:
 
-The backlog is about half the number of such packets that are read before
-their partners in the other half, plus two beats. With 32 tags, and with the
-link still writing odd lengths that keep the toggle alternating, about 31 can
-be stocked. That asks for write queues of about 33 entries, which is 29 more
-than now, or about 30,000 flops. We have not found a cheaper bound:
+- A write queue that will hold ``WRITE_DEPTH - 1`` beats (3) or more in the
+  next cycle raises ``link_hold``, and ``link_ready`` is low in that cycle.
+- The beat that the link layer transfers in the cycle in which the hold is
+  decided still arrives, so a queue holds at most its 4 entries and no beat
+  waits for room.
+- While the case lasts, the link runs at the rate that the free cycles of
+  half 0 leave, about 2/3 of a beat a cycle for 3-beat packets.
 
-- A start delay, a read ahead or a double read moves accesses in time but
-  leaves each half's total unchanged. The one cycle in hand at the first beat
-  absorbs one stall per busy period.
-- A toggle per VL bounds the read side to one lone beat per VL, but it lets
-  the write side drift by as much, and a packet dropped for want of a route is
-  known only after its lone beat is written.
-- Spacing grants by the beat count rounded up to even bounds each half to
-  about three entries. It also holds 3-beat packets to 3/4 of line rate.
-  With the testbench's arbiter changed to space grants that way,
-  ``line_rate`` took only 1,200 beats of 162-byte packets in 1,600 cycles.
+The egress reads one half for at most two cycles in a row when every packet
+has two beats or more. Only one-beat packets whose beats lie in one half,
+granted back to back, can take a half for longer, at most one cycle for each
+of the 32 tags. A full queue needs two free cycles to fall below 3 beats, so
+``link_ready`` stays low for at most 40 cycles at a time, as the interface
+specification states. The port's 11 data requests and its rate of one
+request in two cycles cut such a run of grants to about 15 in practice. In
+``line_rate`` the longest hold was 4 cycles in the reordering case and 10 in
+the case of one-beat packets (section Verification).
 
-The run ``line_rate`` ends with this case (section Verification). With a copy
-of the RTL whose queues hold 48 entries, with wider store counters and a
-deeper store FIFO, the queue of half 0 peaked at 9 entries there. It peaked at
-14 when the second group of VLs was dropped rather than held. The store
-counters of 5 bits and the store FIFO of 8 entries limit ``WRITE_DEPTH`` to
-less than 16 as written. In unit simulation of ``port_queue`` and
-``port_egress`` with random lengths on 3 to 8 VLs, 4-entry queues stalled
-about once in 10,000 cycles with round-robin grants, and 6-entry queues did
-not stall in eight runs with a random VL at every grant.
+Before this hold, a full write queue stopped the egress read of its half for
+a cycle, and ``line_rate`` failed with a one-cycle gap inside a packet on
+``sw`` (run record "Egress gap at the group pins, and tests left from the
+freeze"). Queues deep enough to absorb
+the case without a hold would have needed about 33 entries, about 30,000
+more flops. Since the read never waits, the egress no longer needs the queue
+that held grants arriving while a read ran late. The arbiter grants a port
+no sooner than the previous packet's beat count, so each grant finds the
+reader free.
 
 Link RAM
 ~~~~~~~~
@@ -1944,10 +1941,7 @@ What the models leave out
 
 - Beats. Packets are whole messages, so ``link_valid`` gaps, cut packets at
   reset and the buffer halves with their write queues are not modelled.
-  Buffer-read stalls are left out, and with them the egress queue that holds
-  two grants while a read runs late. That queue (``port_fifo``) overwrites
-  its oldest entry when a third grant arrives, which only stalls that build up
-  over a long run of grants can bring about (section Known misses).
+  The hold of the link when a write queue fills is left out too.
 - Other ports appear only as bank contention. The same-row merge, the two
   sub-tables as separate reads and more than two candidates are left out, as
   are port register writes (``PREFIX_LEN``, ``DEFAULT_ROUTE``). The default
@@ -2006,10 +2000,10 @@ ended. All runs together stay under 40 s.
        cached
      - ``lookup_latency_cycles``, ``grant_to_data_cycles``
    * - ``line_rate``
-     - 3-beat, 5-beat, mixed and 4 KB packets at line rate, ``link_ready``
-       high throughout and no beat lost, one write queue filled once, then
-       odd-length packets granted out of request order across VLs at
-       minimum spacing (fails, section Known misses)
+     - 3-beat, 5-beat, mixed and 4 KB packets at line rate with no beat
+       lost, one write queue filled once, then odd-length packets granted
+       out of request order across VLs at minimum spacing, which holds the
+       link
      - ``grant_to_data_cycles``
    * - ``link_gaps``
      - ``link_valid`` gaps inside long packets
@@ -2117,18 +2111,25 @@ only after 2^31 drops, and a wrong reset value of the credit-return mask
 changes only the order of credit messages after reset, which the interface
 specification leaves free.
 
-On every run the testbench checks two rules of the interface specification.
-A packet's first beat must leave ``sw<i>`` 1 to 9 cycles after its grant
-at the pins, and ``sw_valid`` must stay high from ``sop`` to ``eop``.
+On every run the testbench checks three rules of the interface
+specification. A packet's first beat must leave ``sw<i>`` 1 to 9 cycles
+after its grant at the pins, ``sw_valid`` must stay high from ``sop`` to
+``eop``, and outside reset ``link_ready`` may stay low for at most 40 cycles
+in a row. The link model holds a beat that was not taken, unchanged, until
+it is taken. Each run prints how long each port's ready was low.
 ``line_rate`` ends with the reordering case of section Buffer halves. The
 three-beat packets arrive on one VL, and their SLs map them in turn to
 VLs 1, 3 and 5 (lone beat in half 0) and to VLs 2, 4 and 6 (lone beat in
 half 1). The first group is held until each port has 20 of its packets, and
 then it is granted back to back at minimum spacing while the second group
-waits and the link keeps writing. On the frozen RTL the run fails with
-``port 0 sw_valid fell inside a packet`` at cycle 17,566. The bench check
-therefore fails. The coverage and mutant checks stop with an error too,
-because each needs every run to pass.
+waits and the link keeps writing. Before the link hold, the run failed with
+``port 0 sw_valid fell inside a packet`` at cycle 17,566. After it comes a
+case of one-beat packets (54 to 62 bytes, with a GRH) whose beats all lie in
+half 0. Each port stocks 30 of them while their partners in half 1 are
+dropped by hop limit, and the stock is then granted one packet a cycle while
+the link offers a 4 KB packet. The port's 11 data requests and its request
+rate limit such a run of grants to about 15, so ready stays low for at most
+10 cycles in a row there.
 
 ``config_and_drops`` now also sends two port register Sets with
 ``addr[11:8]`` not zero, one to port 1 and one to all ports, and reads the
@@ -2179,19 +2180,6 @@ Known misses
 
 These are the known weaknesses of the design as it stands. Each is open.
 
-- Egress gaps. The buffer halves carry exactly one access a cycle each at
-  line rate both ways. When the arbiter reorders odd-length packets across
-  VLs, the lone beats of the read stream stop alternating, the write queues
-  have no fixed bound, and a full queue makes the egress read wait a cycle
-  (section Buffer halves). The packet on ``sw<i>`` then has a one-cycle gap,
-  or its first beat leaves 10 cycles after the grant. The interface
-  specification gives 9 cycles and consecutive beats. The run ``line_rate``
-  reproduces the case at the group pins. It grants 3-beat packets whose lone
-  beats lie in half 0 back to back at minimum spacing, ahead of older
-  requests on other VLs, and it fails with ``sw_valid`` falling inside a
-  packet. A sound bound needs write queues of about 33 entries (about 30,000
-  more flops). The alternatives are an interface specification that allows
-  the gap, or a buffer with spare bandwidth.
 - Mutant survivors. With the reordering case of ``line_rate`` taken out,
   the testbench catches 28 of 30 mutants at the partition's own level and
   27 of 30 at the group (section Verification). With the case in, the mutant

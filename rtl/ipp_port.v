@@ -146,6 +146,7 @@ module ipp_port #(
 
   // RECEIVE AND PARSE
   logic         link_open;
+  logic         link_hold;
   logic         rx_valid;
   logic [511:0] rx_data;
   logic         rx_sop;
@@ -179,6 +180,7 @@ module ipp_port #(
     .link_mty   (link_mty),
     .link_ready (link_ready),
     .link_open  (link_open),
+    .link_hold  (link_hold),
     .rx_valid   (rx_valid),
     .rx_data    (rx_data),
     .rx_sop     (rx_sop),
@@ -192,6 +194,7 @@ module ipp_port #(
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
     .in_accept       (link_valid & link_ready),
+    .in_sop          (link_sop),
     .in_header       (link_data[511:384]),
     .rx_valid        (rx_valid),
     .rx_data         (rx_data),
@@ -425,7 +428,6 @@ module ipp_port #(
   logic         rd_valid;
   logic         rd_half;
   logic [7:0]   rd_cell;
-  logic [1:0]   rd_block;
   logic [511:0] rd_data0;
   logic [511:0] rd_data1;
   logic         chain_rd_valid;
@@ -471,6 +473,7 @@ module ipp_port #(
     .queue_init_done     (),
     /* verilator lint_on PINCONNECTEMPTY */
     .link_open           (link_open),
+    .link_hold           (link_hold),
     .link_credit_valid   (link_credit_valid),
     .link_credit_vl      (link_credit_vl),
     .link_credit_cells   (link_credit_cells),
@@ -498,7 +501,6 @@ module ipp_port #(
     .rd_valid            (rd_valid),
     .rd_half             (rd_half),
     .rd_cell             (rd_cell),
-    .rd_block            (rd_block),
     .rd_data0            (rd_data0),
     .rd_data1            (rd_data1),
     .chain_rd_valid      (chain_rd_valid),
@@ -565,7 +567,6 @@ module ipp_port #(
     .rd_valid          (rd_valid),
     .rd_half           (rd_half),
     .rd_cell           (rd_cell),
-    .rd_block          (rd_block),
     .rd_data0          (rd_data0),
     .rd_data1          (rd_data1),
     .chain_rd_valid    (chain_rd_valid),

@@ -59,7 +59,6 @@ module port_egress (
   output logic         rd_valid,
   output logic         rd_half,
   output logic [7:0]   rd_cell,
-  input  logic [1:0]   rd_block,
   input  logic [511:0] rd_data0,
   input  logic [511:0] rd_data1,
   output logic         chain_rd_valid,
@@ -380,7 +379,6 @@ module port_egress (
 
   logic        last_beat;
   logic        lone_now;
-  logic        issue;
   logic        cell_end;
   logic        spill_open;
   logic        spill_close;
@@ -388,31 +386,17 @@ module port_egress (
   logic        rd_finish;
   logic [7:0]  next_cell_value;
 
-  // grants that arrive while a stalled read still runs wait here
-  logic        hold_empty;
-  logic [46:0] hold_context;
-  logic [46:0] grant_context;
-  logic [46:0] load_context;
-  logic [1:0]  unused_hold_count;
-  logic        reader_free;
-  logic        load_grant;
-  logic        load_hold;
-
   assign last_beat = rd_last;
   assign lone_now = last_beat & ~rd_beat[0];
   assign rd_half = lone_now ? rd_lone : rd_beat[0];
-  assign issue = rd_active & (rd_resp | ~rd_block[rd_half]);
-  assign rd_valid = issue & ~rd_resp;
+  assign rd_valid = rd_active & ~rd_resp;
   assign rd_cell = rd_cell_reg;
-  assign resp_beat_req = issue & rd_resp;
+  assign resp_beat_req = rd_active & rd_resp;
   assign resp_beat_index = rd_beat[2:0];
-  // The next cell is read at every even beat with cells after it, also in
-  // a cycle in which the beat itself waits, so the link RAM slot does not
-  // depend on the buffer halves.
   assign chain_rd_valid = rd_active & ~rd_resp & ~rd_beat[0] & (rd_left > 7'd2);
   assign chain_rd_cell = rd_cell_reg;
   assign cell_end = rd_valid & (rd_beat[0] | last_beat);
-  assign rd_finish = issue & last_beat;
+  assign rd_finish = rd_active & last_beat;
   assign next_cell_value = chain_pending ? chain_rd_next : next_cell_reg;
 
   // Cells that find the cache full are kept as a segment of the chain. The
@@ -447,26 +431,6 @@ module port_egress (
   assign done_tag = rd_tag;
   assign resp_done = rd_finish & rd_resp;
 
-  assign reader_free = ~rd_active | rd_finish;
-  assign load_hold = ~hold_empty & reader_free;
-  assign load_grant = grant_accept & reader_free & hold_empty;
-  assign grant_context = {granted_resp, granted_tag, granted_vl, granted_dlid, granted_first, granted_beats, granted_mty, granted_lone};
-  assign load_context = load_hold ? hold_context : grant_context;
-
-  port_fifo #(
-    .WIDTH (47),
-    .DEPTH (2)
-  ) u_hold (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (grant_accept & ~load_grant),
-    .push_data (grant_context),
-    .pop       (load_hold),
-    .head_data (hold_context),
-    .empty     (hold_empty),
-    .count     (unused_hold_count)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_active <= 1'b0;
@@ -474,11 +438,11 @@ module port_egress (
       spill <= 1'b0;
     end else begin
       chain_pending <= chain_rd_valid;
-      if (load_hold | load_grant)
+      if (grant_accept)
         rd_active <= 1'b1;
       else if (rd_finish)
         rd_active <= 1'b0;
-      if (load_hold | load_grant | segment_valid)
+      if (grant_accept | segment_valid)
         spill <= 1'b0;
       else if (spill_open)
         spill <= 1'b1;
@@ -488,11 +452,12 @@ module port_egress (
   always_ff @(posedge clk) begin
     if (chain_pending)
       next_cell_reg <= chain_rd_next;
-    if (load_hold | load_grant) begin
-      {rd_resp, rd_tag, rd_vl, rd_dlid, rd_cell_reg, rd_left, rd_mty, rd_lone} <= load_context;
-      rd_last <= (load_context[13:7] == 7'd1);
+    if (grant_accept) begin
+      {rd_resp, rd_tag, rd_vl, rd_dlid, rd_cell_reg, rd_left, rd_mty, rd_lone} <=
+        {granted_resp, granted_tag, granted_vl, granted_dlid, granted_first, granted_beats, granted_mty, granted_lone};
+      rd_last <= (granted_beats == 7'd1);
       rd_beat <= 7'd0;
-    end else if (issue) begin
+    end else if (rd_active) begin
       rd_beat <= rd_beat + 7'd1;
       rd_left <= rd_left - 7'd1;
       rd_last <= (rd_left == 7'd2);
@@ -523,7 +488,7 @@ module port_egress (
     if (!rst_n)
       s1_valid <= 1'b0;
     else
-      s1_valid <= issue;
+      s1_valid <= rd_active;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module port_parse (
 
   // the beat at the link pins, as it enters the input flops of port_rx
   input  logic         in_accept,
+  input  logic         in_sop,
   input  logic [127:0] in_header,       // link_data[511:384]
 
   input  logic         rx_valid,
@@ -108,22 +109,31 @@ module port_parse (
   end
 
   // CLASS FLOPS
-  // Loaded with every accepted beat, like rx_data, so that they always
+  // Loaded in every cycle, with no enable, so that link_valid stays off
+  // their paths. They are read only with rx_valid and rx_sop, when they
   // describe the beat in rx_data.
   logic       rx_vl15;
+  logic       capture_first;
 
   always_ff @(posedge clk) begin
-    if (in_accept) begin
-      rx_vl15 <= is_vl15;
-      pkt_queue <= class_queue;
-      pkt_credit <= class_credit;
-      pkt_drop <= class_drop;
-      pkt_drop_reason <= class_drop_reason;
-      pkt_lookup <= ~is_vl15 & ~class_drop;
-    end
+    rx_vl15 <= is_vl15;
+    pkt_queue <= class_queue;
+    pkt_credit <= class_credit;
+    pkt_drop <= class_drop;
+    pkt_drop_reason <= class_drop_reason;
+    pkt_lookup <= ~is_vl15 & ~class_drop;
   end
 
   assign pkt_vl15 = rx_vl15;
+
+  // The command capture's clock gate takes its enable straight from a flop
+  // on the normal clock, because the class flops are clocked late.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      capture_first <= 1'b0;
+    else
+      capture_first <= in_accept & in_sop & is_vl15;
+  end
 
   // LOOKUP REQUEST
   assign lk_req_valid = rx_valid & rx_sop & pkt_lookup;
@@ -132,14 +142,12 @@ module port_parse (
 
   // COMMAND CAPTURE
   logic in_vl15;
-  logic capture_first;
   logic capture_second;
   logic first_clk;
   logic second_clk;
   logic [511:0] header_first;
   logic [127:0] header_second;
 
-  assign capture_first = rx_valid & rx_sop & rx_vl15;
   assign capture_second = rx_valid & ~rx_sop & in_vl15 & (rx_beat == 7'd1);
 
   always_ff @(posedge clk) begin

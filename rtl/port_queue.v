@@ -32,6 +32,7 @@ module port_queue #(
   input  logic         lookup_init_done,
   output logic         queue_init_done,
   output logic         link_open,
+  output logic         link_hold,
   output logic         link_credit_valid,
   output logic [3:0]   link_credit_vl,
   output logic [8:0]   link_credit_cells,
@@ -65,7 +66,6 @@ module port_queue #(
   input  logic         rd_valid,
   input  logic         rd_half,
   input  logic [7:0]   rd_cell,
-  output logic [1:0]   rd_block,
   output logic [511:0] rd_data0,
   output logic [511:0] rd_data1,
   input  logic         chain_rd_valid,
@@ -178,22 +178,22 @@ module port_queue #(
 
   // BUFFER HALVES
 
-  // The egress has the first claim on a half. A beat goes straight to its
-  // half when the half is free and nothing waits before it. A write queue
-  // that is full blocks egress reads of its half, so no beat is ever lost.
+  // The egress has the first claim on a half, so its reads never wait. A
+  // beat goes straight to its half when the half is free and nothing waits
+  // before it. A write queue that is nearly full holds the link instead.
   logic [1:0]   in_push;
   logic [1:0]   direct;
   logic [1:0]   waiting_push;
   logic [1:0]   waiting_pop;
   logic [1:0]   waiting_empty;
-  logic [1:0]   waiting_full;
+  logic [1:0]   waiting_crowded;
   logic [511:0] waiting_data [2];
   logic [7:0]   waiting_cell [2];
   logic [4:0]   enqueued_count [2];
   logic [4:0]   written_count [2];
   logic [511:0] half_rdata [2];
 
-  assign rd_block = waiting_full;
+  assign link_hold = |waiting_crowded;
   assign rd_data0 = half_rdata[0];
   assign rd_data1 = half_rdata[1];
 
@@ -227,7 +227,7 @@ module port_queue #(
       .head_data (waiting_data[h]),
       .head_cell (waiting_cell[h]),
       .empty     (waiting_empty[h]),
-      .full      (waiting_full[h])
+      .crowded   (waiting_crowded[h])
     );
 
     for (genvar m = 0; m < 4; m++) begin : g_macro

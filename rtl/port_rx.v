@@ -12,6 +12,7 @@ module port_rx (
   output logic         link_ready,
 
   input  logic         link_open,       // first credit message goes out this cycle
+  input  logic         link_hold,       // a buffer half's write queue is about to fill
 
   output logic         rx_valid,
   output logic [511:0] rx_data,
@@ -22,6 +23,7 @@ module port_rx (
 );
 
   logic       accept;
+  logic       link_opened;
   logic [6:0] beat_count;
   logic       data_clk;
 
@@ -29,10 +31,14 @@ module port_rx (
 
   // LINK READY
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      link_opened <= 1'b0;
       link_ready <= 1'b0;
-    else if (link_open)
-      link_ready <= 1'b1;
+    end else begin
+      if (link_open)
+        link_opened <= 1'b1;
+      link_ready <= (link_opened | link_open) & ~link_hold;
+    end
   end
 
   // CONTROL FLOPS

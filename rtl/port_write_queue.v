@@ -13,7 +13,7 @@ module port_write_queue #(
   output logic [511:0] head_data,
   output logic [7:0]   head_cell,
   output logic         empty,
-  output logic         full
+  output logic         crowded
 );
 
   logic [CW-1:0] count;
@@ -25,19 +25,19 @@ module port_write_queue #(
   assign head_cell = g_entry[0].data[7:0];
 
   // OCCUPANCY
-  // Full and empty are flops, because full stops the egress read of the
-  // half in the same cycle.
+  // Crowded holds the link for the next cycle. A beat accepted in the cycle
+  // in which the hold is decided still arrives, so holding at DEPTH - 1
+  // entries never lets the queue overflow.
   assign count_next = count + CW'(push) - CW'(pop);
+  assign crowded = (count_next >= CW'(DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       empty <= 1'b1;
-      full <= 1'b0;
     end else begin
       count <= count_next;
       empty <= (count_next == '0);
-      full <= (count_next == CW'(DEPTH));
     end
   end
 

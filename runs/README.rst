@@ -1414,6 +1414,9 @@ Records
 - ``2026-12-25-p32-routed.rst``: P31 routed, through the ECO stage and a
   sign-off run with --record, and three changed forms of the ECO stage's
   repair (P32 to P35).
+- ``2026-12-25-link-hold.rst``: the link held instead of the egress read when
+  a buffer half's writes fall behind, the class flops loaded without enable,
+  and the function checks on that RTL.
 
 Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes

@@ -24,6 +24,8 @@ module ipp_group_tb;
   localparam int SHARED_CODE = 14;
   localparam int LONE_HEAVY = 8;            // heavy packets that fill a write queue once
   localparam int REORDER_STOCK = 20;        // heavy packets stocked before the reordered grants
+  localparam int HOLD_LIMIT = 40;           // link_ready low in a row outside reset, at most
+  localparam int HOLD_STOCK = 30;           // one-beat packets stocked in half 0, all data credits but VL 0's
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -227,6 +229,9 @@ module ipp_group_tb;
   int advertised[PORTS];
   bit ready_seen[PORTS];
   longint ready_cycle[PORTS];
+  int ready_low_run[PORTS];
+  int ready_low_longest[PORTS];
+  longint ready_low_cycles[PORTS];
   bit data_paused[PORTS];
   int command_limit[PORTS];
   int unanswered[PORTS];
@@ -630,6 +635,11 @@ module ipp_group_tb;
     offer o;
     int n;
     logic [511:0] beat;
+
+    // A beat that was offered and not taken stays on the pins as it was, padding included.
+    if (current[p] != null && link_valid[p] && !link_ready[p])
+      return;
+
     next_link_valid[p] = 1'b0;
     next_link_data[p] = {16{$urandom}};
     next_link_sop[p] = 1'($urandom);
@@ -875,6 +885,7 @@ module ipp_group_tb;
       end
       advertised[p] = 0;
       ready_seen[p] = 1'b0;
+      ready_low_run[p] = 0;
       unanswered[p] = 0;
       outstanding[p].delete();
       granted_list[p].delete();
@@ -946,6 +957,8 @@ module ipp_group_tb;
       command_limit[p] = 2;
       data_paused[p] = 1'b0;
       ready_cycle[p] = 0;
+      ready_low_longest[p] = 0;
+      ready_low_cycles[p] = 0;
       traffic_on[p] = 1'b0;
       traffic_vls[p].delete();
       traffic_gap[p] = 0;
@@ -1094,7 +1107,15 @@ module ipp_group_tb;
       ready_seen[p] = 1'b1;
       ready_cycle[p] = t;
     end else if (!link_ready[p]) begin
-      fail($sformatf("port %0d link_ready fell outside reset", p));
+      ready_low_run[p]++;
+      ready_low_cycles[p]++;
+      if (ready_low_run[p] > ready_low_longest[p])
+        ready_low_longest[p] = ready_low_run[p];
+      if (ready_low_run[p] > HOLD_LIMIT)
+        fail($sformatf("port %0d link_ready low for %0d cycles in a row, more than %0d", p, ready_low_run[p],
+                       HOLD_LIMIT));
+    end else begin
+      ready_low_run[p] = 0;
     end
 
     if (credit_valid[p])
@@ -1357,6 +1378,9 @@ module ipp_group_tb;
       $display("info: %0d cycles, %0d packets received, %0d sent, longest response %0d cycles", now,
                rx_done[0] + rx_done[1] + rx_done[2] + rx_done[3], tx_done[0] + tx_done[1] + tx_done[2] + tx_done[3],
                response_max);
+      for (int p = 0; p < PORTS; p++)
+        $display("info: port %0d link_ready low for %0d cycles outside reset, at most %0d in a row", p,
+                 ready_low_cycles[p], ready_low_longest[p]);
       $display("FIGURE grant_to_data_cycles %0d", grant_to_data_max);
       $display("BENCH PASS");
       $finish;
@@ -1561,10 +1585,9 @@ module ipp_group_tb;
     endtask
 
     // Three-beat packets whose lone beats all lie in half 0 are read back to back while the link writes two-beat
-    // packets at line rate. Half 0 is then asked for 7 accesses in 6 cycles, its write queue fills, and the read
-    // of the last heavy packet's first beat waits one cycle, which its 9 cycles from grant to data allow. The
-    // response granted right after it finds the read still busy. The lone half is taken to be half 0 for the
-    // first odd packet after reset, so the heavy packets are every other odd one and the others are dropped.
+    // packets at line rate. Half 0 is then asked for 7 accesses in 6 cycles, and link_ready falls while its writes
+    // catch up. The lone half is taken to be half 0 for the first odd packet after reset, so the heavy packets are
+    // every other odd one and the others are dropped.
     task lone_beats_in_one_half(logic [63:0] heavy_keys[$], logic [63:0] stream_keys[$]);
       bit busy;
       drain();
@@ -1645,6 +1668,81 @@ module ipp_group_tb;
       drain();
     endtask
 
+    // One-beat packets whose lone beats all lie in half 0 are stocked on VL 1 to 7 while their partners, which put
+    // theirs in half 1, arrive on VL 0 and are dropped by hop limit. No held packet may stand ahead of a partner in
+    // its queue, or the partner's credit waits for it, so only the last stocked packet maps to VL 0, where it takes
+    // the eleventh request slot. The stock takes every data packet credit but VL 0's, which then carries a 4 KB
+    // packet. The stock is granted one packet a cycle while that packet is offered, so that half 0 is read in
+    // every cycle that the requests allow and its writes can only wait.
+    task lone_beats_back_to_back(logic [63:0] heavy_keys[$], logic [63:0] stream_keys[$]);
+      int stocked[PORTS];
+      int longest[PORTS];
+      int vl;
+      int nbytes;
+      bit busy;
+      bit started;
+      drain();
+      dest_blocked[60] = 1'b1;
+      dest_blocked[61] = 1'b1;
+      foreach (stocked[p])
+        stocked[p] = 0;
+
+      // one packet at a time, so that the bench knows the toggle
+      do begin
+        do begin
+          @(posedge clk);
+          busy = 1'b0;
+          for (int p = 0; p < PORTS; p++) begin
+            if (current[p] != null)
+              busy = 1'b1;
+            for (int v = 0; v < 8; v++)
+              if (data_queue[p][v].size() > 0)
+                busy = 1'b1;
+          end
+        end while (busy);
+        for (int p = 0; p < PORTS; p++) begin
+          if (stocked[p] == HOLD_STOCK)
+            continue;
+          busy = 1'b1;
+          vl = 1 + stocked[p] % 7;
+          nbytes = length_below(int'($urandom_range(62, 54)));
+          if (odd_packets[p] % 2 == 0) begin
+            send(data(p, vl, stocked[p] == HOLD_STOCK - 1 ? 0 : vl, heavy_keys[stocked[p] % heavy_keys.size()], nbytes,
+                      64, 1'b1, 0));
+            stocked[p]++;
+          end else begin
+            send(data(p, 0, 0, heavy_keys[0], nbytes, 1, 1'b1, 0));
+          end
+        end
+      end while (busy);
+      wait_cycles(60);
+
+      // burst
+      for (int p = 0; p < PORTS; p++)
+        send(data(p, 0, 0, stream_keys[p % stream_keys.size()], 4222, 64, 1'b1, 0));
+      do begin
+        @(posedge clk);
+        started = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (current[p] == null || beat_index[p] < 2)
+            started = 1'b0;
+      end while (!started);
+      dest_blocked[60] = 1'b0;
+      foreach (longest[p])
+        longest[p] = 0;
+      for (int c = 0; c < 3 * HOLD_STOCK + 60; c++) begin
+        @(posedge clk);
+        for (int p = 0; p < PORTS; p++)
+          if (ready_low_run[p] > longest[p])
+            longest[p] = ready_low_run[p];
+      end
+      for (int p = 0; p < PORTS; p++)
+        $display("info: one-beat packets of half 0 granted back to back, port %0d link_ready low for at most %0d cycles in a row",
+                 p, longest[p]);
+      dest_blocked[61] = 1'b0;
+      drain();
+    endtask
+
     // RUN: LINE RATE
     task run_line_rate();
       logic [63:0] keys[$];
@@ -1687,6 +1785,8 @@ module ipp_group_tb;
       lone_beats_in_one_half(heavy_keys, stream_keys);
       check_counters();
       cross_vl_reorder(heavy_keys, stream_keys);
+      lone_beats_back_to_back(heavy_keys, stream_keys);
+      check_counters();
       finish_run();
     endtask
 

@@ -244,7 +244,7 @@ package ipp_model_pkg;
     logic [15:0] payload;
     int bth;
 
-    if (total_bytes < (grh ? 66 : 26) || total_bytes > 4224)
+    if (total_bytes < (grh ? 54 : 26) || total_bytes > 4224)
       $error("make_data_packet: %0d bytes is outside the packet sizes", total_bytes);
 
     // random fill

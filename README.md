@@ -12,17 +12,20 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 ![ipp_port routed](runs/ipp_port_routed.png)
 
 The design is not signed off. Both levels meet the period at SS as placed
-(runs P27 and G17). The RTL was frozen at commit f2841f3 and changed once
-since, at commit ecb94e9, which classifies the first beat at the link pins
-so that the lookup request starts from flops. The partition's global route
+(runs P27 and G17). The RTL was frozen at commit f2841f3 and changed twice
+since: commit ecb94e9 classifies the first beat at the link pins so that the
+lookup request starts from flops, and the link hold (run record "Link hold in
+place of the egress read stall") holds the link instead of the egress read
+when a buffer half's writes fall behind. The partition's global route
 has no overflow and its detailed route converges with no violation (runs P31
 and P32). Its latest sign-off run (P34, the picture above) passes routing, DRC, LVS, every clock item (port skew 39 ps
 at SS against 47 ps, clock slew 54 ps against 60 ps) and every electrical
 item. It misses setup by 42.5 ps at SS (30 endpoints, TNS -0.45 ns) and hold
 by 8.6 ps at FF (4 endpoints), all in the first beat's logic of `port_parse`,
 and static IR on VSS reads 0.540% against 0.5%, at a clock buffer in the
-east filter channel. The egress gap of `line_rate` keeps the bench,
-coverage, mutant and gate-level checks open.
+east filter channel. P34 predates the link hold. With it, the bench,
+coverage and mutant checks pass at both levels, and the partition is being
+rebuilt on it (run P36).
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
@@ -31,9 +34,7 @@ partitions is counted at its free tracks (run G20). A copy of the compare
 registers in each bank, tried and not committed, left 1,543 (run G22), and
 on the views of P34 the same flow leaves 482 (run G23). Flat timing over all
 four partition copies with extracted parasitics has run and fails (run F1).
-The testbench's `line_rate` run reproduces the egress gap at the group pins
-and fails, so the bench, coverage and mutant checks are open. The table
-below gives the state of each target.
+The table below gives the state of each target.
 
 ## Targets
 
@@ -50,12 +51,12 @@ which gave the same figures.
 | Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -42.5 ps (30 endpoints, TNS -0.45 ns) at sign-off, all in the first beat's logic of `port_parse`; -46.8 ps (TNS -1.93 ns) with the ECO stage before its margins; -114.6 ps in P28 ECO | P34, P32, P28 ECO |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
 | Hold, 8 ps uncertainty, SS and FF | -8.6 ps at FF in `ipp_port` at sign-off (4 endpoints, `link_data[500]` to `u_parse.pkt_lookup`; -19.5 ps in P32); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P34, P32, G13, F1 |
-| `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9 |
-| `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9 |
-| `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9 |
-| `grant_to_data_cycles` at most 9, consecutive beats | 8 in eleven runs; `line_rate` with cross-VL reordering of odd-length packets shows a gap inside a packet | commit f2841f3, testbench of commit c233c1e |
-| Mutants, at least 85% | open while `line_rate` fails; with the reordering case left out, 28 of 30 at the partition's level (17 of 20 in control logic) and 27 of 30 at the group (18 of 20) | RTL f2841f3, testbench of commit c233c1e, again on commit 4fc7bfb |
-| Coverage of lines and branches, 90% | open while `line_rate` fails; with the reordering case left out, 99.94% and 99.68% (`ipp_group`), 99.91% and 99.79% (`ipp_port`) | testbench of commit c233c1e, again on commit 4fc7bfb |
+| `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9, link hold |
+| `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9, link hold |
+| `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9, link hold |
+| `grant_to_data_cycles` at most 9, consecutive beats | 8, with no gap inside a packet in any of the twelve runs; `link_ready` held for at most 10 cycles in a row, against 40 | link hold |
+| Mutants, at least 85% (control logic 70%) | 28 of 30 at the partition's level (16 of 20 in control logic) and 27 of 30 at the group (18 of 20) | link hold |
+| Coverage of lines and branches, 90% | 99.94% and 99.68% (`ipp_group`), 99.91% and 99.79% (`ipp_port`) | link hold |
 | Cells, planned 90,000 per port (first estimate 25,000) | 90,060 (18,179 flops) from synthesis | P18 |
 | Cells, planned 408,000 in all (first estimate 117,000) | 407,476 | P18, G16 |
 | Sign-off size limit of `ipp_port`, 135,000 logic cells (1.5 x 90,000) | 82,710 at sign-off | P18 (commit 60b559e) |
@@ -67,7 +68,7 @@ which gave the same figures.
 | Global routing without overflow | `ipp_port` none after 15 congestion iterations (P31, the database that P32 and P34 route); `ipp_group` on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P31, G20 (commit 6a2fb93), G19, G22 |
 | Detailed routing without violations | `ipp_port`: none after iteration 8 (26 min) and after iteration 9 of the ECO stage's route; sign-off's routing check passes. 259 in `ipp_group` | P32, P34, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 0.440% on VDD and 0.540% on VSS in `ipp_port` at sign-off, at a clock buffer in the east filter channel; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P32, P34, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes routing, DRC, LVS, clocks and electrical, and bench, coverage, mutants and gatesim (egress gaps), ir and slack stay open. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P34, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes routing, DRC, LVS, clocks and electrical, and gatesim (egress gaps, before the link hold), ir and slack stay open. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P34, G13 |
 
 ## What is closed and what is open
 
@@ -75,6 +76,10 @@ Closed:
 
 - The full RTL of both levels, frozen at commit f2841f3, with the four
   throughput and latency goals met.
+- The function checks at both levels: all twelve bench runs pass, with
+  coverage and mutants above their limits (run record "Link hold in place of
+  the egress read stall"). The egress gap is gone, because the port holds
+  its link for a few cycles when a buffer half's writes fall behind.
 - The outline sized for the starting utilization of 52% at 2.31:1 (run P6
   and the specification, section Outline in use), now the specification's
   outline goals of 55,000 and 270,000 um2, and the planned size of 90,000
@@ -117,11 +122,8 @@ Open, each in `signoff/pending` with its figure:
   by 208.4 ps after its tree on paths into the partitions (run G13), and
   5,102 of 7,036 partition pins missed their old budgets in the flat run
   (F1).
-- Egress gaps. `line_rate` reproduces a gap inside a packet on `sw` at the
-  group pins when the arbiter reorders odd-length packets across VLs, and
-  fails; the bench, coverage, mutant and gate-level checks are open with it.
-  No RTL change within the cell budget bounds the write queues. A two-entry
-  grant FIFO of the egress that overwrites when full is listed beside it.
+- Gate-level simulation on netlists of the RTL with the link hold, which no
+  routed run has yet reached.
 - IR drop. The partition reads 0.440% on VDD and 0.540% on VSS at
   sign-off (run P34) against 0.5%, with the strap pairs over the result RAM
   and at lane 3's row ends. The VSS spot is a clock buffer inside the east
