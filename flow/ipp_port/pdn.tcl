@@ -42,7 +42,11 @@ add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 # SRAM GRID
 # The core straps pass over the SRAMs and take their M4 supply pins. A macro
 # grid with straps of its own would cut the core straps there.
-define_pdn_grid -name sram -macro -default -halo {2 2 2 2}
+# The grid's halo is 1 um, inside the 2 um that the rows keep from a macro.
+# At 2 um the grid's edge lay on the strap at a row end, and pdngen dropped
+# the rails' via stacks to it (run P31: 60 of 89 VSS rails at the east filter
+# channel's west edge, and all 85 VDD rails east of the link RAM).
+define_pdn_grid -name sram -macro -default -halo {1 1 1 1}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

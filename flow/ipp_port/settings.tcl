@@ -11,12 +11,13 @@ set clock_layers M4-M5
 set routing_layers M2-M5
 set place_density 0.55
 set utilization_range {40 65}
-# The first beat's class flops and the copy of SL2VL stand at the header's
-# pins. The placer pulled them to the queue and the registers, 160 to 290 um
-# north, and the wire from link_data[501] then took 230 ps of its 380 ps
-# (run P22, second placement).
+# The first beat's class flops, the command capture's enable and the copy of
+# SL2VL stand at the header's pins. The placer pulled them to the queue and
+# the registers, 160 to 290 um north, and the wire from link_data[501] then
+# took 230 ps of its 380 ps (run P22, second placement). Left free, the
+# capture's enable stood 150 ps of wire from link_data[508] (run P36a).
 set pin_registers {
-  {u_parse.pkt_* u_parse.sl2vl_copy*} link_data 384 511 4
+  {u_parse.pkt_* u_parse.capture_first* u_parse.sl2vl_copy*} link_data 384 511 4
 }
 # The placer, which sees wire length only, put the second header beat's
 # capture in lane 0's channel, from where its 128 wires ran east across three
