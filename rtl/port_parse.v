@@ -109,19 +109,24 @@ module port_parse (
   end
 
   // CLASS FLOPS
-  // Loaded in every cycle, with no enable, so that link_valid stays off
-  // their paths. They are read only with rx_valid and rx_sop, when they
-  // describe the beat in rx_data.
+  // Loaded with every accepted beat, like rx_data, so that they always
+  // describe the beat in rx_data. The enable's multiplexer also lengthens
+  // the short paths from the link pins, which these late-clocked flops need
+  // for hold: loaded in every cycle, they took 6,135 delay cells in the
+  // tree stage's hold repair, some on the pins' shared nets, and missed
+  // setup by 219 ps (run P36).
   logic       rx_vl15;
   logic       capture_first;
 
   always_ff @(posedge clk) begin
-    rx_vl15 <= is_vl15;
-    pkt_queue <= class_queue;
-    pkt_credit <= class_credit;
-    pkt_drop <= class_drop;
-    pkt_drop_reason <= class_drop_reason;
-    pkt_lookup <= ~is_vl15 & ~class_drop;
+    if (in_accept) begin
+      rx_vl15 <= is_vl15;
+      pkt_queue <= class_queue;
+      pkt_credit <= class_credit;
+      pkt_drop <= class_drop;
+      pkt_drop_reason <= class_drop_reason;
+      pkt_lookup <= ~is_vl15 & ~class_drop;
+    end
   end
 
   assign pkt_vl15 = rx_vl15;

@@ -30,12 +30,15 @@ unchanged on the link pins, and prints each port's longest hold.
 ``line_rate`` gained a case of one-beat packets whose beats all lie in half 0,
 granted one a cycle while the link offers a 4 KB packet.
 
-The same RTL change loads the first beat's class flops of ``port_parse`` in
-every cycle, without an enable, so that ``link_valid`` leaves their paths
+The same RTL change loaded the first beat's class flops of ``port_parse`` in
+every cycle, without an enable, so that ``link_valid`` left their paths
 (run P34's worst path was ``link_valid`` to ``u_parse.pkt_drop_reason[1]``).
-Every reader qualifies them with ``rx_valid`` and ``rx_sop``. The command
-capture's clock gate takes its enable from a new flop, ``capture_first``, on
-the normal clock, where it came from the late-clocked ``pkt_vl15`` (P34's
+Every reader qualifies them with ``rx_valid`` and ``rx_sop``. In the layout
+(run P36) the tree stage's hold repair then put delay cells on the link
+pins' shared nets and the flops missed setup by 219 ps, so the next commit
+gives them their enable back (record of P36 and P37). The command capture's
+clock gate takes its enable from a new flop, ``capture_first``, on the
+normal clock, where it came from the late-clocked ``pkt_vl15`` (P34's
 second-worst path, into ``u_parse.u_first_gate``).
 
 A review of the change worked its cases through cycle by cycle: overflow,

@@ -22,8 +22,13 @@ set pin_registers {
 # The placer, which sees wire length only, put the second header beat's
 # capture in lane 0's channel, from where its 128 wires ran east across three
 # columns to the command entries. It goes to the north band above lane 3.
+# The link_ready flop stands at its pin. Its hold input comes from the write
+# queues, which pulled it 168 um north, and the accept gate of link_valid
+# followed it there, 232 ps late at the data gate's copies after the tree
+# (run P36).
 set place_registers {
   {u_parse.header_second*} 95 266.5 115 272
+  {u_rx.link_ready*} 100 0.6 106 2.8
 }
 # Write-queue entries beside their buffer macros, 2 um apart, entry 0 (which
 # drives the write data) nearest.
