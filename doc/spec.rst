@@ -1152,8 +1152,8 @@ leave upwards on M3 and M5, and 20 um offer about 700 tracks of those layers
 after the router's derating of 25% (14 um overflowed, run P11). The
 spine-facing pin groups keep their order and move up in proportion, and the
 partition's clock pin stays at mid-height (170.124 um). The spine's banks keep
-their pitch of 49.68 um from the south end, because spreading them over the
-taller column lengthened the cross-port loop of the spine (run G7).
+their pitch of 49.68 um, because spreading them over the taller column
+lengthened the cross-port loop of the spine (run G7).
 
 The channel is 23 steps of 0.432 um and the spine 240.5 steps, which keeps the
 west pair on the grid and the mirrored pair half a step off, so that the M5
@@ -1222,9 +1222,15 @@ the pin channels, halos and the east column.
 In the spine, sub-table A stands in a west column mirrored (MY) and B in an
 east column (R0), and the pins of all eight banks face a central channel that
 holds the compares and the crossbars. Each column is 4 x 46.8 = 187.2 um high
-and 33.25 um wide, which leaves 104 - 66.5 = 37.5 um for the channel and 93.8
-um of height at the ends. The configuration engine and the boundary flops
-stand at the north end under the arbiter pins. The outer channels carry
+and 33.25 um wide, which leaves 104 - 66.5 = 37.5 um for the channel. The
+columns stand at the north end (142.56 to 338.4 um), level with the
+configuration pins, and the configuration engine stands in the channel
+between them. The south end, 142 um high, holds the probe contexts beside
+the probe pins (53.5 to 109.2 um), so that no probe bus crosses a bank
+column. With the columns at the south end, every bank's read and write data
+ran north between the columns, past the other banks' pins, to the compares
+and the engine, and the first global route overflowed 482 edges there (run
+G23, none in run G24). The outer channels carry
 only the repeaters of the outer partitions' crossings, and soft blockages
 keep the placer's other cells out of them, so that every probe context
 stays in the spine.

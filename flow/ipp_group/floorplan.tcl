@@ -69,15 +69,25 @@ foreach name $partitions {
 # SPINE SRAMS
 # Sub-table A (banks 0 to 3) is the west column, mirrored, and sub-table B the
 # east column, so that every bank's pins face the compares in the middle.
+# The columns stand at the north end of the spine, level with the
+# configuration pins, and leave the south end to the probe contexts beside the
+# probe pins. Stacked from the south end, the columns lay across the probe
+# buses, and every bank's read and write data ran up between them to the
+# compares and the engine in the north (482 overflowed edges, run G23).
 set banks [instances_of fakeram7_64x256]
 if {[llength $banks] != 8} {
   error "expected 8 bank macros, found [llength $banks]"
 }
-set bank_width [expr {[[[ord::get_db] findMaster fakeram7_64x256] getWidth] / double($dbu)}]
+set bank_master [[ord::get_db] findMaster fakeram7_64x256]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_pitch 49.68
 set west_x [grid [expr {$spine_x + 1.08}] 0.432]
 set east_x [expr {[grid [expr {$spine_x + $spine_width - 1.08 - $bank_width}] 0.432] - 0.432}]
+# A multiple of 2.16 um is on both the rows and the pins' M4 tracks.
+set south_y [expr {floor(([lindex $core_rows 1] - 2.16 - 3 * $bank_pitch - $bank_height) / 2.16) * 2.16}]
 foreach name $banks index {0 1 2 3 4 5 6 7} {
-  set y [expr {2.16 + ($index % 4) * 49.68}]
+  set y [expr {$south_y + ($index % 4) * $bank_pitch}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation MY
   } else {
