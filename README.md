@@ -135,9 +135,11 @@ Open, each in `signoff/pending` with its figure:
 - The group has been taken to global route on the routed partition's views
   of P27 (runs G18 to G20, 577 overflowed edges in the spine at the banks'
   pins and between the bank columns) and of P34 (run G23, 482 edges in the
-  same place, -24.5 ps after the route stage's repair), but not
-  detail-routed on them, and its own cells fill only 43% of
-  its core outside the partitions.
+  same place, -24.5 ps after the route stage's repair). With the bank
+  columns at the north end of the spine the first global route leaves no
+  overflow and the route stage ends at +11.3 ps of setup and -70.7 ps of
+  hold at FF (run G24). It has not been detail-routed on these views, and
+  its own cells fill only 43% of its core outside the partitions.
 - The lookup latency at exactly its limit, and the mutant survivors without a
   test.
 
