@@ -2136,6 +2136,14 @@ dropped by hop limit, and the stock is then granted one packet a cycle while
 the link offers a 4 KB packet. The port's 11 data requests and its request
 rate limit such a run of grants to about 15, so ready stays low for at most
 10 cycles in a row there.
+The last case brings a write queue to its 4 beats on every port. It stocks
+16 one-beat packets in half 0, releases their grants, and 5 cycles later
+sends a lone beat of half 0 followed at once by a first beat, while half 0
+is read in three cycles in a row. The run checks at the pins that the two
+beats were taken in consecutive cycles and that ``link_ready`` fell in the
+cycle after. With the slot compare of a queue's last entry inverted
+(``tests/cases/write_queue_last_slot.patch``) the run fails on the bytes of
+the next packet.
 
 ``config_and_drops`` now also sends two port register Sets with
 ``addr[11:8]`` not zero, one to port 1 and one to all ports, and reads the

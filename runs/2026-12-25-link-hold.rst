@@ -105,7 +105,12 @@ Left open
 - Two new survivors at the partition and the group: the reader's step
   condition stuck at 1, which changes only registers that every grant loads
   again, and the slot compare of a write queue's last entry, which shows
-  only once a queue holds four beats. No run brings a queue to four beats
-  yet (``signoff/pending``, row mutant-survivors).
+  only once a queue holds four beats. ``line_rate`` then gained a case that
+  fills a queue to four beats on every port, and with that compare
+  inverted in a copy of the RTL (``tests/cases/write_queue_last_slot.patch``)
+  it fails::
+
+      BENCH FAIL: port 0 VL 0 packet differs from byte 0 (98 bytes, expected 98, own ICRC wrong, own VCRC right)
+
 - Gate-level simulation and the layout of the new RTL are not yet measured
   here. The partition's run on it is P36.

@@ -26,6 +26,8 @@ module ipp_group_tb;
   localparam int REORDER_STOCK = 20;        // heavy packets stocked before the reordered grants
   localparam int HOLD_LIMIT = 40;           // link_ready low in a row outside reset, at most
   localparam int HOLD_STOCK = 30;           // one-beat packets stocked in half 0, all data credits but VL 0's
+  localparam int FULL_QUEUE_STOCK = 16;     // one-beat packets stocked in half 0, leaving shared credits
+  localparam int FULL_QUEUE_OFFSET = 5;     // release of that stock to the link's next packets, mid-way in 1 to 10
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -230,6 +232,7 @@ module ipp_group_tb;
   bit ready_seen[PORTS];
   longint ready_cycle[PORTS];
   int ready_low_run[PORTS];
+  longint ready_fell[PORTS];                // first cycle of the latest run of link_ready low
   int ready_low_longest[PORTS];
   longint ready_low_cycles[PORTS];
   bit data_paused[PORTS];
@@ -957,6 +960,7 @@ module ipp_group_tb;
       command_limit[p] = 2;
       data_paused[p] = 1'b0;
       ready_cycle[p] = 0;
+      ready_fell[p] = -1;
       ready_low_longest[p] = 0;
       ready_low_cycles[p] = 0;
       traffic_on[p] = 1'b0;
@@ -1107,6 +1111,8 @@ module ipp_group_tb;
       ready_seen[p] = 1'b1;
       ready_cycle[p] = t;
     end else if (!link_ready[p]) begin
+      if (ready_low_run[p] == 0)
+        ready_fell[p] = t;
       ready_low_run[p]++;
       ready_low_cycles[p]++;
       if (ready_low_run[p] > ready_low_longest[p])
@@ -1668,26 +1674,14 @@ module ipp_group_tb;
       drain();
     endtask
 
-    // One-beat packets whose lone beats all lie in half 0 are stocked on VL 1 to 7 while their partners, which put
-    // theirs in half 1, arrive on VL 0 and are dropped by hop limit. No held packet may stand ahead of a partner in
-    // its queue, or the partner's credit waits for it, so only the last stocked packet maps to VL 0, where it takes
-    // the eleventh request slot. The stock takes every data packet credit but VL 0's, which then carries a 4 KB
-    // packet. The stock is granted one packet a cycle while that packet is offered, so that half 0 is read in
-    // every cycle that the requests allow and its writes can only wait.
-    task lone_beats_back_to_back(logic [63:0] heavy_keys[$], logic [63:0] stream_keys[$]);
+    // One-beat packets are stocked in half 0 one at a time, so that the bench knows the toggle.
+    task stock_half_zero(int count, logic [63:0] keys[$]);
       int stocked[PORTS];
-      int longest[PORTS];
       int vl;
       int nbytes;
       bit busy;
-      bit started;
-      drain();
-      dest_blocked[60] = 1'b1;
-      dest_blocked[61] = 1'b1;
       foreach (stocked[p])
         stocked[p] = 0;
-
-      // one packet at a time, so that the bench knows the toggle
       do begin
         do begin
           @(posedge clk);
@@ -1701,20 +1695,34 @@ module ipp_group_tb;
           end
         end while (busy);
         for (int p = 0; p < PORTS; p++) begin
-          if (stocked[p] == HOLD_STOCK)
+          if (stocked[p] == count)
             continue;
           busy = 1'b1;
           vl = 1 + stocked[p] % 7;
           nbytes = length_below(int'($urandom_range(62, 54)));
           if (odd_packets[p] % 2 == 0) begin
-            send(data(p, vl, stocked[p] == HOLD_STOCK - 1 ? 0 : vl, heavy_keys[stocked[p] % heavy_keys.size()], nbytes,
-                      64, 1'b1, 0));
+            send(data(p, vl, stocked[p] == count - 1 ? 0 : vl, keys[stocked[p] % keys.size()], nbytes, 64, 1'b1, 0));
             stocked[p]++;
           end else begin
-            send(data(p, 0, 0, heavy_keys[0], nbytes, 1, 1'b1, 0));
+            send(data(p, 0, 0, keys[0], nbytes, 1, 1'b1, 0));
           end
         end
       end while (busy);
+    endtask
+
+    // One-beat packets whose lone beats all lie in half 0 are stocked on VL 1 to 7 while their partners, which put
+    // theirs in half 1, arrive on VL 0 and are dropped by hop limit. No held packet may stand ahead of a partner in
+    // its queue, or the partner's credit waits for it, so only the last stocked packet maps to VL 0, where it takes
+    // the eleventh request slot. The stock takes every data packet credit but VL 0's, which then carries a 4 KB
+    // packet. The stock is granted one packet a cycle while that packet is offered, so that half 0 is read in
+    // every cycle that the requests allow and its writes can only wait.
+    task lone_beats_back_to_back(logic [63:0] heavy_keys[$], logic [63:0] stream_keys[$]);
+      int longest[PORTS];
+      bit started;
+      drain();
+      dest_blocked[60] = 1'b1;
+      dest_blocked[61] = 1'b1;
+      stock_half_zero(HOLD_STOCK, heavy_keys);
       wait_cycles(60);
 
       // burst
@@ -1739,6 +1747,53 @@ module ipp_group_tb;
       for (int p = 0; p < PORTS; p++)
         $display("info: one-beat packets of half 0 granted back to back, port %0d link_ready low for at most %0d cycles in a row",
                  p, longest[p]);
+      dest_blocked[61] = 1'b0;
+      drain();
+    endtask
+
+    // A smaller stock of one-beat packets in half 0 is granted one packet a cycle, so that half 0 is read in every
+    // cycle for a while. The link meanwhile writes a five-beat packet whose lone beat lies in half 0 and then the
+    // first beat of a two-beat packet, which also goes to half 0. The lone beat is the third beat waiting in the
+    // write queue of half 0, and the first beat, which the link hands over in the cycle in which the hold is
+    // decided, is the fourth. A one-beat packet ahead of them puts its beat in half 1 and leaves the toggle at 0.
+    // The case is reached when the two beats are taken in consecutive cycles and link_ready falls in the next.
+    task write_queue_to_four(logic [63:0] heavy_keys[$], logic [63:0] stream_keys[$]);
+      offer lone[PORTS];
+      offer next[PORTS];
+      bit reached[PORTS];
+      longint fell[PORTS];
+      drain();
+      dest_blocked[60] = 1'b1;
+      dest_blocked[61] = 1'b1;
+      stock_half_zero(FULL_QUEUE_STOCK, heavy_keys);
+      wait_cycles(60);
+
+      dest_blocked[60] = 1'b0;
+      wait_cycles(FULL_QUEUE_OFFSET);
+      for (int p = 0; p < PORTS; p++) begin
+        send(data(p, 0, 0, heavy_keys[0], 58, 1, 1'b1, 0));
+        lone[p] = data(p, 0, 0, stream_keys[p % stream_keys.size()], 302, 64, 1'b1, 0);
+        next[p] = data(p, 0, 0, stream_keys[p % stream_keys.size()], 98, 64, 1'b1, 0);
+        send(lone[p]);
+        send(next[p]);
+        reached[p] = 1'b0;
+        fell[p] = -1;
+      end
+      for (int c = 0; c < 2 * FULL_QUEUE_STOCK + 20; c++) begin
+        @(posedge clk);
+        for (int p = 0; p < PORTS; p++)
+          if (fell[p] < 0 && next[p].first_beat >= 0 && now > next[p].first_beat + 3) begin
+            fell[p] = ready_fell[p];
+            reached[p] = lone[p].last_beat + 1 == next[p].first_beat && fell[p] == next[p].first_beat + 1;
+          end
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        $display("info: port %0d lone beat of half 0 taken in cycle %0d, next first beat in %0d, link_ready fell in %0d",
+                 p, lone[p].last_beat, next[p].first_beat, fell[p]);
+        if (!reached[p])
+          fail($sformatf("port %0d write queue of half 0 not brought to four beats", p));
+      end
       dest_blocked[61] = 1'b0;
       drain();
     endtask
@@ -1786,6 +1841,7 @@ module ipp_group_tb;
       check_counters();
       cross_vl_reorder(heavy_keys, stream_keys);
       lone_beats_back_to_back(heavy_keys, stream_keys);
+      write_queue_to_four(heavy_keys, stream_keys);
       check_counters();
       finish_run();
     endtask
