@@ -112,5 +112,8 @@ Left open
 
       BENCH FAIL: port 0 VL 0 packet differs from byte 0 (98 bytes, expected 98, own ICRC wrong, own VCRC right)
 
+  A CI rehearsal of commit 6dc9046 then caught 27 of 30 mutants at the
+  group and 19 of 20 in control logic.
+
 - Gate-level simulation and the layout of the new RTL are not yet measured
   here. The partition's run on it is P36.

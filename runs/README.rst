@@ -968,6 +968,32 @@ Flow runs
      -
      - not kept
      -
+   * - P36
+     - ``ipp_port``
+     - 2026-12-25
+     - commit 9b8e0b8 (link hold, class flops without enable, SRAM grid halo 1 um)
+     - placed, tree, global route with setup repair (stopped)
+     - +2.7 placed; -232.2 tree; -269.9 global route
+     - 0 placed; -3.42 tree; -1.20 global route
+     - -2.1 tree
+     - 0 after iteration 9
+     - not run
+     - 30,451.7 (global route)
+     - 109,418 with taps
+     -
+   * - P36b
+     - ``ipp_port``
+     - 2026-12-25
+     - P36 with the link_ready flop at its pin
+     - placed, tree
+     - -270.2 tree
+     - -3.70 tree
+     - -23.8 tree
+     -
+     - not run
+     - 30,250.8 (tree)
+     - 107,951 with taps
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -1163,6 +1189,19 @@ Flow runs
      -
      -
      -
+   * - G24
+     - ``ipp_group``
+     - 2026-12-25
+     - G23's inputs, spine banks at the north end (commit 2ae4615)
+     - placed, tree, global route with setup repair
+     - +5.4 placed; -5.6 tree; -42.6 before repair; +11.3 global route
+     - 0 placed; -0.94 before repair; 0 global route
+     - +2.9 placed; -68.2 tree; -70.7 global route
+     - 0 at the first global route
+     - not run
+     -
+     -
+     - 42.5% (check_floorplan)
    * - G22b
      - ``ipp_group``
      - 2026-12-25
@@ -1414,6 +1453,8 @@ Records
 - ``2026-12-25-p32-routed.rst``: P31 routed, through the ECO stage and a
   sign-off run with --record, and three changed forms of the ECO stage's
   repair (P32 to P35).
+- ``2026-12-25-g24-banks-north.rst``: the spine's overflowing nets traced to
+  the bank columns at the south end, and the columns moved north (G24).
 - ``2026-12-25-link-hold.rst``: the link held instead of the egress read when
   a buffer half's writes fall behind, the class flops loaded without enable,
   and the function checks on that RTL.
