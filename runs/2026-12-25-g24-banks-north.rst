@@ -120,3 +120,19 @@ Left open
 - The router reports no overflow for the incremental routes after the
   repairs. G24 was not detail-routed and not signed off, and it is one
   placement.
+
+G25: the same floorplan on the views of P37
+-------------------------------------------
+
+G25 ran the committed flow of commit b368611 from the group's synthesis on
+the views of P37, written one corner to a session::
+
+    Total         18474512       2046468           11.08%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1314943 um
+
+Placement read +74.2 ps of setup and +4.4 ps of hold. After the tree setup
+read 0.0 ps and hold -63.4 ps (TNS -32.0 ns). The first global route had no
+overflow, and the route stage's repair went from -58.3 ps to +13.1 ps of
+setup. Hold ended at -89.4 ps at FF, worst on the arbiter's grant inputs
+(``arb3_gnt_valid`` into ``arb3_gnt_valid_q``), as in G24, and is left to
+the ECO stage.

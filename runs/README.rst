@@ -994,6 +994,32 @@ Flow runs
      - 30,250.8 (tree)
      - 107,951 with taps
      -
+   * - P37
+     - ``ipp_port``
+     - 2026-12-25
+     - commit 8137c60 (class flops with enable again, link_ready at its pin)
+     - finish, views, sign-off with --record
+     - -14.2 tree; -4.6 global route; -97.0 routed; +8.6 ECO repair; -59.3 finish; -62.7 sign-off
+     - -0.07 tree; 0 global route; -0.60 finish; -0.66 sign-off
+     - -21.4 tree; -47.1 global route; -13.4 finish; -13.4 sign-off at FF
+     - 0 after iteration 15
+     - 0 after iteration 8 (ECO 7); sign-off DRC, LVS pass
+     - 15,828 (sign-off)
+     - 108,909 with taps (global route)
+     - 56%
+   * - P38
+     - ``ipp_port``
+     - 2026-12-25
+     - P37's placement, only u_parse.pkt_[dlq]* clocked late
+     - tree, global route with setup repair
+     - -14.1 tree; -20.4 global route
+     - -0.07 tree; -0.05 global route
+     - -72.6 tree; -83.9 global route
+     - 0
+     - not run
+     - 30,434.6 (global route)
+     - 108,989 with taps
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -1185,6 +1211,19 @@ Flow runs
      - 0 placed; 0 tree; -4.93 before repair; -0.22 global route
      - -5.3 placed; -61.9 tree; -76.4 global route
      - 482 edges at the first global route (M2 10, M3 46, M4 30, M5 40, M6 288, M7 68), all in the spine
+     - not run
+     -
+     -
+     -
+   * - G25
+     - ``ipp_group``
+     - 2026-12-25
+     - commit b368611, views of P37
+     - placed, tree, global route with setup repair
+     - +74.2 placed; 0.0 tree; -58.3 before repair; +13.1 global route
+     - 0 placed; 0 tree; 0 global route
+     - +4.4 placed; -63.4 tree; -89.4 global route
+     - 0 at the first global route
      - not run
      -
      -
@@ -1454,7 +1493,11 @@ Records
   sign-off run with --record, and three changed forms of the ECO stage's
   repair (P32 to P35).
 - ``2026-12-25-g24-banks-north.rst``: the spine's overflowing nets traced to
-  the bank columns at the south end, and the columns moved north (G24).
+  the bank columns at the south end, and the columns moved north (G24), and
+  the same floorplan on the views of P37 (G25).
+- ``2026-12-25-p36-link-hold-layout.rst``: the partition rebuilt on the link
+  hold RTL and the new SRAM grid, with the class flops without and with
+  their enable, and a sign-off run with --record (P36 to P38).
 - ``2026-12-25-link-hold.rst``: the link held instead of the egress read when
   a buffer half's writes fall behind, the class flops loaded without enable,
   and the function checks on that RTL.
@@ -1463,6 +1506,6 @@ Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes
 the unit in its name and every other cell the most common unit on its nets),
 ``ipp_group_placed.png`` (run G17) and
-``ipp_port_routed.png`` (run P34 after the ECO stage, the finish stage's database, cells
+``ipp_port_routed.png`` (run P37 after the ECO stage, the finish stage's database, cells
 coloured by unit with M2 to M5 signal wires shaded, fill hidden) and
 ``ipp_group_routed.png`` (run G13).

@@ -16,16 +16,17 @@ The design is not signed off. Both levels meet the period at SS as placed
 since: commit ecb94e9 classifies the first beat at the link pins so that the
 lookup request starts from flops, and the link hold (run record "Link hold in
 place of the egress read stall") holds the link instead of the egress read
-when a buffer half's writes fall behind. The partition's global route
-has no overflow and its detailed route converges with no violation (runs P31
-and P32). Its latest sign-off run (P34, the picture above) passes routing, DRC, LVS, every clock item (port skew 39 ps
-at SS against 47 ps, clock slew 54 ps against 60 ps) and every electrical
-item. It misses setup by 42.5 ps at SS (30 endpoints, TNS -0.45 ns) and hold
-by 8.6 ps at FF (4 endpoints), all in the first beat's logic of `port_parse`,
-and static IR on VSS reads 0.540% against 0.5%, at a clock buffer in the
-east filter channel. P34 predates the link hold. With it, the bench,
-coverage and mutant checks pass at both levels, and the partition is being
-rebuilt on it (run P36).
+when a buffer half's writes fall behind. With it, the bench, coverage and
+mutant checks pass at both levels. The partition was rebuilt on that RTL
+from synthesis (run P37, commit 8137c60, the picture above). Its global
+route has no overflow, its detailed route converges with no violation, and
+its sign-off run passes every check but two: setup misses by 62.7 ps at SS
+(44 endpoints, TNS -0.66 ns) and hold by 13.4 ps at FF (8 endpoints), and
+two pins exceed the slew limit by 0.7 ps. Gate-level simulation, static IR
+(0.441% and 0.426% against 0.5%), every clock item (port skew 34.5 ps at SS
+against 47 ps, clock slew 47 ps against 60 ps), routing, DRC and LVS pass.
+Every setup miss runs from a link pin into a late-clocked class flop of
+`port_parse`.
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
@@ -47,10 +48,10 @@ which gave the same figures.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | met at sign-off: port skew 39.4 ps at SS, 31.1 at TT and 26.8 at FF, clock slew 53.9 ps at TT with no pin over 60 ps (P34; 43.2 ps and 53.4 ps in P32) | P32, P34 (commit 1b95b0b, ECO stage of commit 6a1660c) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -42.5 ps (30 endpoints, TNS -0.45 ns) at sign-off, all in the first beat's logic of `port_parse`; -46.8 ps (TNS -1.93 ns) with the ECO stage before its margins; -114.6 ps in P28 ECO | P34, P32, P28 ECO |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | met at sign-off: port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF, clock slew 47.1 ps at TT with no pin over 60 ps (P37; 39.4 ps and 53.9 ps in P34) | P37 (commit 8137c60), P34 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -62.7 ps (44 endpoints, TNS -0.66 ns) at sign-off, every miss from a link pin into a late-clocked class flop of `port_parse`; -42.5 ps (TNS -0.45 ns) in P34 on the RTL before the link hold; -114.6 ps in P28 ECO | P37, P34, P28 ECO |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | -8.6 ps at FF in `ipp_port` at sign-off (4 endpoints, `link_data[500]` to `u_parse.pkt_lookup`; -19.5 ps in P32); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P34, P32, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | -13.4 ps at FF in `ipp_port` at sign-off (8 endpoints, a write-queue entry into a buffer macro's write data; -8.6 ps in P34); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P37, P34, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9, link hold |
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9, link hold |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9, link hold |
@@ -65,10 +66,10 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | `ipp_port` none after 15 congestion iterations (P31, the database that P32 and P34 route); `ipp_group` on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P31, G20 (commit 6a2fb93), G19, G22 |
-| Detailed routing without violations | `ipp_port`: none after iteration 8 (26 min) and after iteration 9 of the ECO stage's route; sign-off's routing check passes. 259 in `ipp_group` | P32, P34, G13 |
-| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.440% on VDD and 0.540% on VSS in `ipp_port` at sign-off, at a clock buffer in the east filter channel; 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P32, P34, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes routing, DRC, LVS, clocks and electrical, and gatesim (egress gaps, before the link hold), ir and slack stay open. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P34, G13 |
+| Global routing without overflow | `ipp_port` none after 15 congestion iterations (P37; P31 alike); `ipp_group` none on P37's views with the spine's banks at the north end (G25; G24 on P34's views), before that on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P37, G25, G24, G20 (commit 6a2fb93), G19, G22 |
+| Detailed routing without violations | `ipp_port`: none after iteration 8 (23 min) and after iteration 7 of the ECO stage's route; sign-off's routing check passes. 259 in `ipp_group` | P37, G13 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.441% on VDD and 0.426% on VSS in `ipp_port` at sign-off, both at the result RAM (0.540% on VSS in P34 before the SRAM grid's halo was narrowed); 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P37, P34, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes every check but slack and electrical (two slew pins over by 0.7 ps). `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P37, G13 |
 
 ## What is closed and what is open
 
@@ -94,42 +95,41 @@ Closed:
   Protocol models).
 - Partition port budgets derived from the group's floorplan for every pin
   group (specification, section Partition port budgets).
-- The partition's clock tree: port skew 39.4 ps at SS, 31.1 at TT and
-  26.8 at FF against 47.1 ps, and clock slew 53.9 ps at TT against 60 ps,
-  at sign-off (run P34; P32 alike), with gate copies kept apart in each
+- The partition's clock tree: port skew 34.5 ps at SS, 27.9 at TT and
+  26.4 at FF against 47.1 ps, and clock slew 47.1 ps at TT against 60 ps,
+  at sign-off (run P37; P34 alike), with gate copies kept apart in each
   channel between macros and buffers for sinks across a macro.
 - Placed timing at SS within the period at both levels (runs P23 and G17).
 - The flow's finish stage and sign-off read the same worst setup and hold
   slacks on one routed database (a test route of run P23,
   `runs/excerpts/p23_flow_vs_signoff.txt`, and again on run P27).
 - Routing of the partition. Global routing ends with no overflow after 15
-  iterations (run P31), and the detailed route converges with no violation
-  after 8 iterations (run P32) and after 9 in the ECO stage. Sign-off's
-  routing, DRC and LVS checks pass (run P34, `runs/excerpts/p34_signoff.txt`).
-- Signal slew and capacitance of the partition: every pin within its limit
-  at sign-off, with the ECO stage's slew margin (run P34).
+  iterations, and the detailed route converges with no violation after 8
+  iterations and after 7 in the ECO stage. Sign-off's routing, DRC and LVS
+  checks pass (run P37, `runs/excerpts/p37_signoff.txt`).
+- Static IR of the partition: 0.441% on VDD and 0.426% on VSS against 0.5%
+  (run P37), since the SRAM grid's halo no longer drops the rails' via
+  stacks at the strap beside the east filter channel.
+- Gate-level simulation of the partition on its synthesis and final
+  netlists (run P37).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing of the partition. The route stage repairs setup against the
-  global routes, and the ECO stage repairs setup to a margin of 40 ps and
-  hold against the extracted route and routes the block afresh, which gives
-  about 40 ps back on nets of many loads. Sign-off reads -42.5 ps at SS and
-  -8.6 ps of hold at FF (run P34, `runs/2026-12-25-p32-routed.rst`), every
-  miss in the first beat's logic of `port_parse`: the class flops, clocked
-  late on purpose, take link inputs whose paths spread wider than their
-  window and feed clock-gate enables clocked early. The group misses setup
+- Timing of the partition. Sign-off reads -62.7 ps at SS and -13.4 ps of
+  hold at FF (run P37, `runs/2026-12-25-p36-link-hold-layout.rst`). Every
+  setup miss runs from a link pin into a class flop of `port_parse`, clocked
+  late on purpose, whose shortest and longest paths from one pin spread
+  wider than the window between the pin's budgets, so the hold repair's
+  delay cells cost setup. The next step is in the RTL: clock late only the
+  SL2VL multiplexer's output, and form the class from flops.
+- Signal slew of the partition: two pins at 0.3207 and 0.3204 ns against
+  0.32 ns at SS (run P37), not traced. The group misses setup
   by 208.4 ps after its tree on paths into the partitions (run G13), and
   5,102 of 7,036 partition pins missed their old budgets in the flat run
   (F1).
-- Gate-level simulation on netlists of the RTL with the link hold, which no
-  routed run has yet reached.
-- IR drop. The partition reads 0.440% on VDD and 0.540% on VSS at
-  sign-off (run P34) against 0.5%, with the strap pairs over the result RAM
-  and at lane 3's row ends. The VSS spot is a clock buffer inside the east
-  filter channel, not yet traced. The group's new grid and bump model give
-  0.66% and 0.83% in the flow's own analysis without the spine's cells, not
-  yet through sign-off.
+- IR drop of the group. Its new grid and bump model give 0.66% and 0.83%
+  in the flow's own analysis without the spine's cells, not yet through
+  sign-off.
 - The group's sign-off misses (clocks, electrical slew, DRC, LVS shorts, the
   rtl comparison), which date from run G13.
 - The group has been taken to global route on the routed partition's views
