@@ -2263,7 +2263,14 @@ These are the known weaknesses of the design as it stands. Each is open.
   limit (run P34). Every miss ends in the first beat's logic of
   ``port_parse``, where the class flops, clocked late on purpose, take link
   inputs whose paths spread wider than their window and feed clock-gate
-  enables that are clocked early.
+  enables that are clocked early. The command capture's gate now takes its
+  enable from its own flop at the header pins (commit 7275d58). On the RTL
+  with the link hold, sign-off reads -62.7 ps at SS (44 endpoints) and
+  -13.4 ps of hold at FF (run P37). The worst path runs through a delay
+  cell of 149 ps that the ECO stage's hold repair put on the VL compare,
+  which feeds the late queue flops and the VL15 and credit flops alike.
+  Loading the class flops in every cycle (run P36) or clocking only the
+  flops behind the multiplexer late (run P38) made hold worse.
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to
@@ -2306,7 +2313,11 @@ These are the known weaknesses of the design as it stands. Each is open.
   the channel between filters 2 and 3 (run P30b). With that channel kept
   free of cells the strap pairs route cleanly (run P31). Routed, sign-off
   reads 0.440% on VDD and 0.540% on VSS, at a clock buffer inside the east
-  filter channel, and every clock item passes: port skew 43.2 ps at SS,
+  filter channel. The SRAM grid's halo of 2 um had put its edge on the VSS
+  strap at the channel's west edge, and pdngen dropped 60 of the channel's
+  89 VSS via stacks there. With a halo of 1 um every rail has its stack,
+  and sign-off reads 0.441% on VDD and 0.426% on VSS (run P37). Every
+  clock item passes: port skew 43.2 ps at SS,
   33.8 at TT and 28.9 at FF, clock slew 53.4 ps at TT. 36 pins exceed the
   signal slew limit at SS, worst 0.404 ns (run P32), and none once the ECO
   stage repairs slew to a margin of 20% (run P34, with port skew 39.4 ps
