@@ -118,12 +118,14 @@ offers a beat only with credit for its packet.
 
 ``port_parse`` takes VL, SL, LNH, DLID and SLID from the LRH and, when LNH is
 3, ``HopLmt`` and the DGID subnet prefix from the GRH, all from the first
-beat. It classifies the first beat at the link pins, in the cycle in which
-the beat enters the input flops, maps SL to VL in that cycle with a copy of
-``SL2VL`` that it keeps beside the link pins and that follows a map write one
-cycle later, and holds the class (queue, credit counter, drop and reason, lookup) in flops
-beside ``rx_data``, so that the lookup request, the key store's write and the
-pending queue start from flops. The mapped VL goes in the tag to the request
+beat. It takes the first beat's fields at the link pins, in the cycle in
+which the beat enters the input flops, maps SL to VL in that cycle with a
+copy of ``SL2VL`` that it keeps beside the link pins and that follows a map
+write one cycle later, and holds the mapped VL and the header's flags in
+flops beside ``rx_data``. The class (queue, credit counter, drop and
+reason, lookup) is formed from those flops in the cycle of ``rx_data``, so
+that the lookup request, the key store's write and the pending queue start
+two gates after flops. The mapped VL goes in the tag to the request
 and to the rewrite. A later map write cannot split one packet between two
 VLs. A data packet is checked in this order, and the
 first check that fails gives its drop reason and counter:
@@ -796,13 +798,15 @@ nets in run P20, and each of the key store's 32 gated trees spans the whole
 key store; after the fourth iteration of P20's detailed route, 633 of the
 2,513 markers in the key store's band named one of those clock nets.
 
-The first beat's class flops in ``port_parse`` take ``link_data``, which
-arrives 560 ps after the mean register clock, through the SL2VL multiplexer,
-and their outputs have most of a cycle. Their branch came out 67 ps ahead of
-the mean (run P22), so they hang on four ``BUFx8`` of their own, 88 ps late.
-Their paths from one link pin still spread wider than that pin's window
-between its budgets (run P23), which the clock alone cannot serve (the run
-record of P22 and P23 in ``runs/``).
+Up to run P38 the first beat's class flops in ``port_parse`` took
+``link_data``, which arrives 560 ps after the mean register clock, through
+the SL2VL multiplexer and the class logic, and hung on four ``BUFx8`` of
+their own, 88 ps late. Their paths from one link pin spread wider than that
+pin's window between its budgets (run P23), and hold repair on them cost
+setup at every sign-off (runs P34 and P37). The header flops that replace
+them take at most a compare or the multiplexer, whose paths are about as
+long from every pin, and hang on the same four buffers, since their branch
+still comes out about 80 ps early (run P39a).
 
 The figures below are the clock-tree stage on the placement of run P19a, timed
 with the placer's parasitics. The port registers are the 1,804 registers on
@@ -865,9 +869,9 @@ figures below are sign-off's, on the database after the ECO stage.
 The worst clock-pin slew is 53.4 ps at TT, and no pin is over 60 ps. Run P34,
 with the ECO stage of the same record, read 39.4, 31.1 and 26.8 ps of port
 skew and 53.9 ps of slew. The
-latest port register is ``write_addr[12]``. The 12 class flops clocked late
-on purpose are left out of the port skew, as sign-off's configuration lists
-them.
+latest port register is ``write_addr[12]``. The flops of the first beat
+clocked late on purpose are left out of the port skew, as sign-off's
+configuration lists them.
 
 The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way, 301
 ps after uncertainty. Requests therefore leave from flops beside the north

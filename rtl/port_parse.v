@@ -50,10 +50,6 @@ module port_parse (
   logic       is_data;
   logic       no_grh;
   logic       hop_expired;
-  logic       bad_vl;
-  logic [3:0] class_queue;
-  logic [3:0] class_credit;
-  logic       class_drop;
   logic [1:0] class_drop_reason;
 
   // SL2VL COPY
@@ -67,27 +63,29 @@ module port_parse (
     sl2vl_copy <= reg_sl2vl;
 
   // FIELDS OF THE FIRST BEAT
-  // The beat is classified at the link pins, in the cycle in which it enters
-  // the input flops, and the class is held in flops beside rx_data. The
-  // lookup request, the key store's write and the pending queue then start
-  // from flops, where the classification from rx_data took about eight
-  // levels of logic and the wire from the header's pins to the lookup (run
-  // P20: -257.9 ps at the key store's clock gates at global route).
+  // The beat's fields are taken at the link pins, in the cycle in which it
+  // enters the input flops, so that the lookup request, the key store's
+  // write and the pending queue start two gates after flops. Classified from
+  // rx_data, the beat took about eight levels of logic and the wire from the
+  // header's pins to the lookup (run P20: -257.9 ps at the key store's clock
+  // gates at global route).
   assign arrival_vl = in_header[127:124];    // link_data[511:508]
   assign sl = in_header[119:116];            // link_data[503:500]
   assign lnh = in_header[113:112];           // link_data[497:496]
   assign hop_limit = in_header[7:0];         // link_data[391:384]
   assign mapped_vl = sl2vl_copy[{sl, 2'b00} +: 4];
 
-  // CLASSIFICATION
+  // HEADER FLOPS
+  // The fields of the first beat are held in flops at the link pins, loaded
+  // in every cycle and read only with rx_valid and rx_sop. Each is at most a
+  // compare or the SL2VL multiplexer from the pins, and the class is formed
+  // after them in the cycle of rx_data. With the whole class formed ahead of
+  // the flops, the paths from one pin spread wider than its window, and the
+  // hold repair's delay cells left setup 62.7 ps short (run P37).
   assign is_vl15 = (arrival_vl == 4'd15);
   assign is_data = ~arrival_vl[3];
   assign no_grh = (lnh != 2'd3);
   assign hop_expired = (hop_limit < 8'd2);
-  assign bad_vl = mapped_vl[3] | ~is_data;
-
-  assign class_credit = is_vl15 ? 4'd8 : {1'b0, arrival_vl[2:0]};
-  assign class_drop = ~is_vl15 & (no_grh | hop_expired | bad_vl);
 
   always_comb begin
     if (no_grh)
@@ -98,41 +96,47 @@ module port_parse (
       class_drop_reason = REASON_BAD_VL;
   end
 
-  // Packets that can never be forwarded wait in their arrival VL queue.
-  always_comb begin
-    if (is_vl15)
-      class_queue = 4'd8;
-    else if (mapped_vl[3] | ~is_data)
-      class_queue = {1'b0, arrival_vl[2:0]};
-    else
-      class_queue = mapped_vl;
-  end
-
-  // CLASS FLOPS
-  // Loaded with every accepted beat, like rx_data, so that they always
-  // describe the beat in rx_data. The enable's multiplexer also lengthens
-  // the short paths from the link pins, which these late-clocked flops need
-  // for hold: loaded in every cycle, they took 6,135 delay cells in the
-  // tree stage's hold repair, some on the pins' shared nets, and missed
-  // setup by 219 ps (run P36).
-  logic       rx_vl15;
-  logic       capture_first;
+  logic       head_vl15;
+  logic       head_data;
+  logic       head_routable;     // data VL with a GRH and hops left
+  logic       head_refused;      // dropped whatever the map gives
+  logic [2:0] head_arrival;
+  logic [3:0] head_credit;
+  logic [1:0] head_reason;
+  logic [3:0] head_mapped_vl;
 
   always_ff @(posedge clk) begin
-    if (in_accept) begin
-      rx_vl15 <= is_vl15;
-      pkt_queue <= class_queue;
-      pkt_credit <= class_credit;
-      pkt_drop <= class_drop;
-      pkt_drop_reason <= class_drop_reason;
-      pkt_lookup <= ~is_vl15 & ~class_drop;
-    end
+    head_vl15 <= is_vl15;
+    head_data <= is_data;
+    head_routable <= is_data & ~no_grh & ~hop_expired;
+    head_refused <= ~is_vl15 & (~is_data | no_grh | hop_expired);
+    head_arrival <= arrival_vl[2:0];
+    head_credit <= is_vl15 ? 4'd8 : {1'b0, arrival_vl[2:0]};
+    head_reason <= class_drop_reason;
+    head_mapped_vl <= mapped_vl;
   end
 
-  assign pkt_vl15 = rx_vl15;
+  // CLASS
+  // Packets that can never be forwarded wait in their arrival VL queue.
+  always_comb begin
+    if (head_vl15)
+      pkt_queue = 4'd8;
+    else if (head_mapped_vl[3] | ~head_data)
+      pkt_queue = {1'b0, head_arrival};
+    else
+      pkt_queue = head_mapped_vl;
+  end
 
-  // The command capture's clock gate takes its enable straight from a flop
-  // on the normal clock, because the class flops are clocked late.
+  assign pkt_credit = head_credit;
+  assign pkt_vl15 = head_vl15;
+  assign pkt_drop = head_refused | (~head_vl15 & head_mapped_vl[3]);
+  assign pkt_drop_reason = head_reason;
+  assign pkt_lookup = head_routable & ~head_mapped_vl[3];
+
+  // The command capture's clock gate takes its enable straight from a flop,
+  // because the gate's copies are clocked early.
+  logic capture_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       capture_first <= 1'b0;
@@ -163,7 +167,7 @@ module port_parse (
       count_rx <= 1'b0;
     end else begin
       if (rx_valid & rx_sop)
-        in_vl15 <= rx_vl15 & ~rx_eop;
+        in_vl15 <= head_vl15 & ~rx_eop;
       else if (rx_valid & rx_eop)
         in_vl15 <= 1'b0;
       cmd_valid <= (capture_first & rx_eop) | capture_second;

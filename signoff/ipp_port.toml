@@ -139,12 +139,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # LATE REGISTERS
-# The first beat's class flops are clocked about 88 ps after their branch so
+# The first beat's header flops are clocked about 88 ps after their branch so
 # that link_data meets its budget (specification, section Partition clock
 # tree), so they stand apart from the other port registers by design.
 [[timing.offset]]
-name = ["u_parse.pkt_*"]
-reason = "the first beat's class flops take link_data through the SL2VL multiplexer and are clocked four buffers late on purpose, so that the link pin's budget is met"
+name = ["u_parse.head_*", "u_parse.pkt_*"]
+reason = "the first beat's header flops take link_data through a compare or the SL2VL multiplexer on a branch that comes out early, and are clocked four buffers late on purpose, so that the link pin's budget is met"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -11,24 +11,28 @@ set clock_layers M4-M5
 set routing_layers M2-M5
 set place_density 0.55
 set utilization_range {40 65}
-# The first beat's class flops, the command capture's enable and the copy of
+# The first beat's header flops, the command capture's enable and the copy of
 # SL2VL stand at the header's pins. The placer pulled them to the queue and
 # the registers, 160 to 290 um north, and the wire from link_data[501] then
 # took 230 ps of its 380 ps (run P22, second placement). Left free, the
 # capture's enable stood 150 ps of wire from link_data[508] (run P36a).
+# Synthesis names a header flop after the output that it drives where one
+# is equal to it (u_parse.pkt_credit, u_parse.pkt_drop_reason).
 set pin_registers {
-  {u_parse.pkt_* u_parse.capture_first* u_parse.sl2vl_copy*} link_data 384 511 4
+  {u_parse.head_* u_parse.pkt_* u_parse.capture_first* u_parse.sl2vl_copy*} link_data 384 511 4
 }
 # The placer, which sees wire length only, put the second header beat's
 # capture in lane 0's channel, from where its 128 wires ran east across three
 # columns to the command entries. It goes to the north band above lane 3.
-# The link_ready flop stands at its pin. Its hold input comes from the write
-# queues, which pulled it 168 um north, and the accept gate of link_valid
-# followed it there, 232 ps late at the data gate's copies after the tree
-# (run P36).
+# The link_ready flop and the receive control flops stand at the link's
+# control pins, so that link_valid's accept gate stays there. Left free,
+# link_ready, whose hold input comes from the write queues, stood 168 um
+# north with the accept gate behind it, 232 ps late at the data gate's
+# copies after the tree (run P36), and with no class flop enable at the
+# pins the accept gate followed the receive control flops north (run P39a).
 set place_registers {
   {u_parse.header_second*} 95 266.5 115 272
-  {u_rx.link_ready*} 100 0.6 106 2.8
+  {u_rx.link_ready* u_rx.rx_valid* u_rx.rx_sop* u_rx.rx_eop* u_rx.beat_count*} 98 0.6 110 2.8
 }
 # Write-queue entries beside their buffer macros, 2 um apart, entry 0 (which
 # drives the write data) nearest.
@@ -69,20 +73,18 @@ set clock_wire_length 50
 # The clock nets are routed at the normal spacing.
 set clock_ndr none
 set hold_margin 5
-# The first beat's class flops take link_data, which arrives 560 ps after the
-# mean register clock, through the SL2VL multiplexer, and their outputs have
-# most of a cycle. Their branch is clocked 67 ps ahead of the mean, and they
-# missed by 56.5 ps after the tree (run P22), so they are clocked four
-# buffers later.
-set clock_late_registers {u_parse.pkt_* 88}
-# Those flops' paths from one link pin still spread wider than the pin's
-# window between its budgets, so an input that misses hold after the repair
-# gets BUFx2 cells (about 15 ps each at SS) behind its port buffer while its
-# own setup slack keeps 5 ps (flow/input_hold.tcl). On the tree of run P23
-# this added 16 cells and took hold from -35.7 to -12.8 ps, with setup still
-# -3.3 ps at its worst (link_data[501] fell to -1.2 ps); cells of 45 ps
-# (HB1xp67) overshot and cost 5.5 ps of setup.
+# An input that misses hold after the repair gets BUFx2 cells (about 15 ps
+# each at SS) behind its port buffer while its own setup slack keeps 5 ps
+# (flow/input_hold.tcl). On the tree of run P23 this added 16 cells and took
+# hold from -35.7 to -12.8 ps at the first beat's class flops, then clocked
+# late; cells of 45 ps (HB1xp67) overshot and cost 5.5 ps of setup.
 set input_hold {BUFx2_ASAP7_75t_L 15 5}
+# The header flops' branch comes out about 80 ps ahead of the mean register
+# clock, which their setup from link_data cannot spare (run P39a: -89.1 ps
+# at head_mapped_vl, with the data flops of the same pins clocked late by
+# their gate), so they are clocked four buffers later. Their paths are a
+# compare or the SL2VL multiplexer, each about as long from every pin.
+set clock_late_registers {u_parse.head_* 88 u_parse.pkt_* 88}
 
 # Clock gates
 set clock_gate_region 40
