@@ -36,7 +36,7 @@ every cycle, without an enable, so that ``link_valid`` left their paths
 Every reader qualifies them with ``rx_valid`` and ``rx_sop``. In the layout
 (run P36) the tree stage's hold repair then put delay cells on the link
 pins' shared nets and the flops missed setup by 219 ps, so the next commit
-gives them their enable back (run record "P36 to P38: the partition on the
+gives them their enable back (run record "P36 to P39: the partition on the
 link hold RTL and the new SRAM grid"). The command capture's
 clock gate takes its enable from a new flop, ``capture_first``, on the
 normal clock, where it came from the late-clocked ``pkt_vl15`` (P34's

@@ -1,4 +1,4 @@
-P36 to P38: the partition on the link hold RTL and the new SRAM grid
+P36 to P39: the partition on the link hold RTL and the new SRAM grid
 ===================================================================
 
 P36 rebuilt ``ipp_port`` from synthesis on commit 9b8e0b8: the link hold
@@ -120,12 +120,63 @@ reaches ``pkt_queue`` through the VL class select in two gates and through
 the VL15 compare and the queue multiplexer in five. The change was not
 kept, and P38 was not routed.
 
+P39: header flops in place of the class flops
+---------------------------------------------
+
+Every setup miss of P37 is a path from one link pin into a late-clocked
+class flop whose shortest and longest paths differ by more than the window
+between the pin's budgets. Commit 1356ddb therefore holds only the first
+beat's fields in flops at the pins (``u_parse.head_*``): the SL2VL
+multiplexer's output, the VL and its compares, and the GRH and hop-limit
+flags, each at most a compare or the multiplexer from the pins. The class
+(queue, credit, drop, reason, lookup) is formed from them in the cycle of
+``rx_data``, two gates before its readers. The bench, coverage (99.91% and
+99.79% at the partition) and mutants (28 of 30, 16 of 20, the same
+survivors) pass on a scratch copy of this RTL.
+
+P39a placed the header flops with no late clock. Synthesis had named three
+of them after the outputs that equal them (``u_parse.pkt_credit``,
+``pkt_drop_reason``), which the placement list missed, and with no class
+flop enable at the pins the accept gate of ``link_valid`` followed the
+receive control flops north. After the tree setup read -172.8 ps at the data
+gate's copies and -89.1 ps at ``head_mapped_vl``, whose branch came out
+about 80 ps early while the data flops of the same pins were clocked late by
+their gate. P39 lists both names, places the receive control flops beside
+``link_ready`` at the link's control pins, and clocks the header flops four
+buffers late, as the class flops were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P37
+     - P39
+   * - Setup / hold, placed (ps)
+     - 0.0 / -0.9
+     - +0.8 / -6.7
+   * - Setup / hold after the tree (ps)
+     - -14.2 / -21.4
+     - +0.3 / -38.2
+   * - Overflow, first global route
+     - 0 after 15 iterations
+     - 0 after 10 iterations
+   * - Setup at the end of the route stage (ps)
+     - -4.6 (TNS -4.6 ps)
+     - -0.1 (TNS -0.1 ps)
+   * - Hold at the end of the route stage (ps)
+     - -47.1
+     - -53.8
+
+P39's worst setup path at the end of the route stage runs from
+``u_egress.rd_active`` to a write-queue entry's clock gate, and no link pin
+is among the worst. Its worst hold paths run from link pins into the
+header flops (``link_data[509]`` to ``head_arrival[1]``, a flop with no logic
+before it), where a delay cell costs nothing of setup, since the same pins'
+longest paths are a compare or the multiplexer. The detailed route, the ECO
+stage and sign-off of P39 had not ended when this record was written.
+
 What is left
 ------------
 
-Every remaining setup miss is a path from one link pin into a late-clocked
-class flop whose shortest and longest paths differ by more than the window
-between the pin's budgets. The next step is in the RTL: register only the
-SL2VL multiplexer's output late, whose paths from each SL pin run through
-the same number of levels, and form the class from flops in the cycle of
-``rx_data``. The two slew pins were not traced. P37 is the routed picture.
+P39 to sign-off, and the two slew pins of P37, not traced. P37 is the
+routed picture.

@@ -1020,6 +1020,32 @@ Flow runs
      - 30,434.6 (global route)
      - 108,989 with taps
      -
+   * - P39a
+     - ``ipp_port``
+     - 2026-12-25
+     - header flops (commit 1356ddb's RTL) without late clock, three of them unplaced
+     - placed, tree
+     - +8.9 placed; -172.8 tree
+     - 0 placed; -1.61 tree
+     - -8.5 placed; -4.2 tree
+     -
+     - not run
+     -
+     -
+     -
+   * - P39
+     - ``ipp_port``
+     - 2026-12-25
+     - commit 1356ddb
+     - placed, tree, global route with setup repair (detailed route running)
+     - +0.8 placed; +0.3 tree; -0.1 global route
+     - 0 placed; 0 tree; 0 global route
+     - -6.7 placed; -38.2 tree; -53.8 global route
+     - 0 after iteration 10
+     - not run
+     - 30,434.9 (global route)
+     - 109,067 with taps
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -1497,7 +1523,8 @@ Records
   the same floorplan on the views of P37 (G25).
 - ``2026-12-25-p36-link-hold-layout.rst``: the partition rebuilt on the link
   hold RTL and the new SRAM grid, with the class flops without and with
-  their enable, and a sign-off run with --record (P36 to P38).
+  their enable, a sign-off run with --record, and the header flops that
+  replace the class flops, to global route (P36 to P39).
 - ``2026-12-25-link-hold.rst``: the link held instead of the egress read when
   a buffer half's writes fall behind, the class flops loaded without enable,
   and the function checks on that RTL.

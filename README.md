@@ -26,7 +26,10 @@ two pins exceed the slew limit by 0.7 ps. Gate-level simulation, static IR
 (0.441% and 0.426% against 0.5%), every clock item (port skew 34.5 ps at SS
 against 47 ps, clock slew 47 ps against 60 ps), routing, DRC and LVS pass.
 Every setup miss runs from a link pin into a late-clocked class flop of
-`port_parse`.
+`port_parse`. Commit 1356ddb replaces those flops by header flops that hold
+only the first beat's fields and forms the class after them; on it the
+partition ends the route stage at -0.1 ps of setup (run P39), and its
+detailed route and sign-off are still to come.
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
@@ -120,8 +123,11 @@ Open, each in `signoff/pending` with its figure:
   setup miss runs from a link pin into a class flop of `port_parse`, clocked
   late on purpose, whose shortest and longest paths from one pin spread
   wider than the window between the pin's budgets, so the hold repair's
-  delay cells cost setup. The next step is in the RTL: clock late only the
-  SL2VL multiplexer's output, and form the class from flops.
+  delay cells cost setup. Commit 1356ddb holds only the first beat's fields
+  in flops at the pins and forms the class after them. Run P39 on it ends
+  the route stage at -0.1 ps of setup (TNS -0.1 ps) and -53.8 ps of hold,
+  the hold misses on pins whose longest paths are short; it has not yet been
+  detail-routed or signed off.
 - Signal slew of the partition: two pins at 0.3207 and 0.3204 ns against
   0.32 ns at SS (run P37), not traced. The group misses setup
   by 208.4 ps after its tree on paths into the partitions (run G13), and
