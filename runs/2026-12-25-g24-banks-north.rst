@@ -136,3 +136,9 @@ overflow, and the route stage's repair went from -58.3 ps to +13.1 ps of
 setup. Hold ended at -89.4 ps at FF, worst on the arbiter's grant inputs
 (``arb3_gnt_valid`` into ``arb3_gnt_valid_q``), as in G24, and is left to
 the ECO stage.
+
+G25's detailed route ran on 6 threads while the partition's run P39 and a
+CI rehearsal shared the machine. It left 30,938 violations after the first
+iteration and 7,805 after the second, and was at 6,530 with 80% of the third
+done, at about 20 GB, when the kernel's out-of-memory killer stopped it
+(24 GB resident). It has not been run again.

@@ -1245,12 +1245,12 @@ Flow runs
      - ``ipp_group``
      - 2026-12-25
      - commit b368611, views of P37
-     - placed, tree, global route with setup repair
+     - placed, tree, global route with setup repair, detailed route stopped by the out-of-memory killer in iteration 3
      - +74.2 placed; 0.0 tree; -58.3 before repair; +13.1 global route
      - 0 placed; 0 tree; 0 global route
      - +4.4 placed; -63.4 tree; -89.4 global route
      - 0 at the first global route
-     - not run
+     - 30,938 after iteration 1, 7,805 after iteration 2
      -
      -
      -
