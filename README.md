@@ -144,8 +144,11 @@ Open, each in `signoff/pending` with its figure:
   same place, -24.5 ps after the route stage's repair). With the bank
   columns at the north end of the spine the first global route leaves no
   overflow and the route stage ends at +11.3 ps of setup and -70.7 ps of
-  hold at FF (run G24). It has not been detail-routed on these views, and
-  its own cells fill only 43% of its core outside the partitions.
+  hold at FF (run G24), and the same on P37's views (run G25). G25's
+  detailed route left 7,805 violations after its second iteration and was
+  stopped by the out-of-memory killer in the third, so the group has not
+  been routed to convergence. Its own cells fill only 43% of its core
+  outside the partitions.
 - The lookup latency at exactly its limit, and the mutant survivors without a
   test.
 
