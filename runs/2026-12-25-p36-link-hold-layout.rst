@@ -172,8 +172,12 @@ P39's worst setup path at the end of the route stage runs from
 is among the worst. Its worst hold paths run from link pins into the
 header flops (``link_data[509]`` to ``head_arrival[1]``, a flop with no logic
 before it), where a delay cell costs nothing of setup, since the same pins'
-longest paths are a compare or the multiplexer. The detailed route, the ECO
-stage and sign-off of P39 had not ended when this record was written.
+longest paths are a compare or the multiplexer. The detailed route
+converged with no violation after 9 iterations, and the routed block read
+-35.3 ps of setup (TNS -1.85 ns) and -50.7 ps of hold before the ECO stage,
+against P37's -97.0 ps. The ECO stage's hold repair ended at -44.7 ps at
+``head_mapped_vl[1]``. Its route, the finish stage and sign-off had not
+ended when this record was written.
 
 What is left
 ------------

@@ -1037,12 +1037,12 @@ Flow runs
      - ``ipp_port``
      - 2026-12-25
      - commit 1356ddb
-     - placed, tree, global route with setup repair (detailed route running)
-     - +0.8 placed; +0.3 tree; -0.1 global route
-     - 0 placed; 0 tree; 0 global route
-     - -6.7 placed; -38.2 tree; -53.8 global route
+     - detailed route, ECO stage's repair (its route running)
+     - +0.8 placed; +0.3 tree; -0.1 global route; -35.3 routed
+     - 0 placed; 0 tree; 0 global route; -1.85 routed
+     - -6.7 placed; -38.2 tree; -53.8 global route; -50.7 routed
      - 0 after iteration 10
-     - not run
+     - 0 after iteration 9
      - 30,434.9 (global route)
      - 109,067 with taps
      -

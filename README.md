@@ -59,7 +59,7 @@ which gave the same figures.
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9, link hold |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9, link hold |
 | `grant_to_data_cycles` at most 9, consecutive beats | 8, with no gap inside a packet in any of the twelve runs; `link_ready` held for at most 10 cycles in a row, against 40 | link hold |
-| Mutants, at least 85% (control logic 70%) | 28 of 30 at the partition's level (16 of 20 in control logic) and 27 of 30 at the group (19 of 20) | link hold; group from a CI rehearsal of commit 6dc9046 |
+| Mutants, at least 85% (control logic 70%) | 28 of 30 at the partition's level (16 of 20 in control logic) and 26 of 30 at the group (19 of 20) on the header flops of commit 1356ddb; 27 of 30 at the group before them | link hold; group from CI rehearsals of commits 5be3613 and 6dc9046 |
 | Coverage of lines and branches, 90% | 99.94% and 99.68% (`ipp_group`), 99.91% and 99.79% (`ipp_port`) | link hold |
 | Cells, planned 90,000 per port (first estimate 25,000) | 90,060 (18,179 flops) from synthesis | P18 |
 | Cells, planned 408,000 in all (first estimate 117,000) | 407,476 | P18, G16 |
