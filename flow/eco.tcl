@@ -40,31 +40,59 @@ unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 40
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 10
+# Hold repair keeps 20 ps of setup. Without that margin, in run P39, it put
+# one BUFx2 before 24 loads of link_data[500]'s branch (74 ps at SS), and the
+# header flops behind it missed setup by 32 ps at sign-off; the path hold
+# below delays only the short branches.
+repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
 # Inputs whose own paths spread wider than their window (flow/input_hold.tcl).
 # The new nets have no parasitics until they are routed, so the passes see
 # each cell's own delay only.
+source flow/input_hold.tcl
 if {[info exists input_hold]} {
-  source flow/input_hold.tcl
   repair_input_hold {*}$input_hold 8 {}
 }
+# Endpoints whose longest path leaves no setup for a cell at the endpoint get
+# one on the branch of the short path (flow/input_hold.tcl). The cells' delays
+# were read with report_dcalc on P39's routed block (fast rise, slow fall),
+# and a hold margin of 10 ps covers the route that follows. On P39's final
+# database this took the header flops from -37.0 ps to 0.0 ps with 24 cells,
+# and left setup as it was.
+repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} 20 10 10 2000 {}
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked around
 # the legalizer and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new_cells {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells $block $before
+global_route -end_incremental -allow_congestion
+
+# SLEW ON THE NEW NETS
+# The repairs above time the nets that they create without wires, since the
+# extraction predates them. Run P39's sign-off found a BUFx24 that the slew
+# repair had put on a scan-enable net, whose new net ran 44 fF and 8.8 kOhm to
+# three clock gates' SE pins at 0.48 ns against 0.32; run P37's two slew pins
+# sat 124 um from a BUFx3 of the same repair. Once the new nets have global
+# routes, every net's parasitics are estimated from the global routes and
+# the slew repaired again.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+legalize_new_cells $block $before
 
 # NETS TO ROUTE AGAIN
 # The global router takes the nets on new, resized or moved cells again and

@@ -38,3 +38,109 @@ proc repair_input_hold {cell cell_delay setup_margin passes refresh} {
   puts "input hold: $added delay cells after input buffers in $pass passes"
   return $added
 }
+
+# PATH HOLD
+# repair_timing delays a hold-failing endpoint at its own input, where every
+# path into it arrives, so it leaves an endpoint whose longest path has no
+# setup slack to spare. In run P39 the header flop head_mapped_vl[1] missed
+# hold by 37.0 ps at FF from link_data[500] with -2.6 ps of setup at its D
+# pin, while the NAND gate that starts the short branch had +167.3 ps of
+# setup at the pin on that path. In each pass, every endpoint that misses
+# hold by more than the margin gets one cell at the input pin of its worst
+# hold path that has the most setup slack: the smallest cell of the list
+# whose fast-corner delay covers the miss, or the largest one, and only where
+# that pin's setup slack, less the cell's slow-corner delay, keeps the setup
+# margin. The other loads of that pin's net that miss hold and keep the
+# margin share the cell. A pin takes one cell a pass. The caller's refresh script then
+# brings the parasitics up to date.
+# cells: {cell fast-corner delay slow-corner delay ...} from the smallest,
+# delays and margins in the library's unit (ps).
+proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh} {
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    # The path objects do not survive another timing query, so each path's
+    # pins are read first and their setup slack afterwards.
+    set rows {}
+    foreach path [find_timing_paths -path_delay min -group_path_count $endpoints \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"
+            || [get_property $pin is_register_clock] || [get_property $pin is_clock]} {
+          continue
+        }
+        lappend pins [get_full_name $pin]
+      }
+      lappend rows [list [get_property $path slack] $pins]
+    }
+    set taken {}
+    foreach row $rows {
+      lassign $row slack pins
+      set need [expr {$hold_margin - $slack}]
+      set best ""
+      set best_setup -1e9
+      foreach pin $pins {
+        if {[dict exists $taken $pin]} {
+          set best ""
+          break
+        }
+        set setup [get_property [get_pins $pin] slack_max]
+        if {![string is double -strict $setup]} {
+          continue
+        }
+        if {$setup > $best_setup} {
+          set best $pin
+          set best_setup $setup
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set chosen ""
+      foreach {cell fast slow} $cells {
+        if {$best_setup - $slow >= $setup_margin} {
+          set chosen $cell
+          set slow_chosen $slow
+          if {$fast >= $need} {
+            break
+          }
+        }
+      }
+      if {$chosen eq ""} {
+        continue
+      }
+      # The other loads of the same net that miss hold and keep the margin
+      # through the cell take it too, since the short paths of one input
+      # often leave its net by several branches.
+      set loads [list $best]
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $best]] -filter "direction == input"] {
+        set name [get_full_name $pin]
+        if {$name eq $best || [dict exists $taken $name]} {
+          continue
+        }
+        set pin_hold [get_property $pin slack_min]
+        set pin_setup [get_property $pin slack_max]
+        if {[string is double -strict $pin_hold] && [string is double -strict $pin_setup]
+            && $pin_hold < 0 && $pin_setup - $slow_chosen >= $setup_margin} {
+          lappend loads $name
+        }
+      }
+      if {[info exists ::path_hold_verbose]} {
+        puts "path hold: $slack at [lindex $pins end], $chosen at $loads ($best_setup)"
+      }
+      insert_buffer -buffer_cell $chosen -load_pins [get_pins $loads] \
+        -buffer_name path_hold_$added -net_name path_hold_net_$added
+      foreach name $loads {
+        dict set taken $name 1
+      }
+      incr added
+    }
+    if {[dict size $taken] == 0} {
+      break
+    }
+    eval $refresh
+  }
+  puts "path hold: $added delay cells in $pass passes"
+  return $added
+}
