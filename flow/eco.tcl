@@ -23,6 +23,55 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# CLOCK LEAF DRIVERS
+# The record gates' leaf nets reach registers up to 38 um from their driver,
+# and the router takes them on M2 and M3 near the pins. Run P39's sign-off
+# read up to 66.9 ps of clock slew at TT against 60 ps, all on
+# u_queue.g_record[*] leaf nets (12 nets over 50 ps at SS). A leaf buffer or
+# inverter whose registers see more than 50 ps at the slowest loaded corner
+# moves to the median of its loads, which halves its longest wire, unless
+# it also clocks a macro; the
+# legalizer below then places it, and the repairs time the new arrivals.
+set moved_drivers 0
+set leaf_nets {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > 50} {
+    set net [get_nets -of_objects $pin]
+    dict set leaf_nets [get_full_name $net] [sta::sta_to_db_net $net]
+  }
+}
+dict for {name net} $leaf_nets {
+  set driver ""
+  set xs {}
+  set ys {}
+  set macro 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+      set macro 1
+    } else {
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {$driver eq "" || $macro || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || [llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set box [$driver getBBox]
+  set x [expr {[lindex $xs [expr {[llength $xs] / 2}]] - ([$box xMax] - [$box xMin]) / 2}]
+  set y [expr {[lindex $ys [expr {[llength $ys] / 2}]] - ([$box yMax] - [$box yMin]) / 2}]
+  puts "eco: [$driver getName] moves from [$driver getLocation] to $x $y"
+  $driver setLocation $x $y
+  incr moved_drivers
+}
+puts "eco: $moved_drivers clock leaf drivers moved"
+
 # SETUP, THEN HOLD AT EVERY LOADED CORNER
 # The detailed route below routes the whole block again, which moved the
 # worst setup path by 42 to 47 ps against the repair's own figure (runs P28
@@ -61,13 +110,13 @@ if {[info exists input_hold]} {
 repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} 20 10 10 2000 {}
 
 # LEGALIZATION
-# Only new and resized cells may move, so every other cell is locked around
-# the legalizer and released after it.
+# Only new, resized and moved cells may move, so every other cell is locked
+# around the legalizer and released after it.
 proc legalize_new_cells {block before} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -86,11 +135,13 @@ global_route -end_incremental -allow_congestion
 # extraction predates them. Run P39's sign-off found a BUFx24 that the slew
 # repair had put on a scan-enable net, whose new net ran 44 fF and 8.8 kOhm to
 # three clock gates' SE pins at 0.48 ns against 0.32; run P37's two slew pins
-# sat 124 um from a BUFx3 of the same repair. Once the new nets have global
-# routes, every net's parasitics are estimated from the global routes and
-# the slew repaired again.
+# sat 124 um from a BUFx3 of the same repair. Once the new cells are legal,
+# every net's parasitics are estimated from its placement and the slew is
+# repaired again. Estimates from the global routes stop the repair here
+# (RSZ-0074 in run P40's first attempt), since the incremental router holds
+# routes only for the nets that it took again.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_design -slew_margin 20
 legalize_new_cells $block $before
 
