@@ -94,20 +94,17 @@ unset_dont_use [get_lib_cells $hold_cells]
 # header flops behind it missed setup by 32 ps at sign-off; the path hold
 # below delays only the short branches.
 repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
-# Inputs whose own paths spread wider than their window (flow/input_hold.tcl).
-# The new nets have no parasitics until they are routed, so the passes see
-# each cell's own delay only.
-source flow/input_hold.tcl
-if {[info exists input_hold]} {
-  repair_input_hold {*}$input_hold 8 {}
-}
 # Endpoints whose longest path leaves no setup for a cell at the endpoint get
 # one on the branch of the short path (flow/input_hold.tcl). The cells' delays
 # were read with report_dcalc on P39's routed block (fast rise, slow fall),
 # and a hold margin of 10 ps covers the route that follows. On P39's final
-# database this took the header flops from -37.0 ps to 0.0 ps with 24 cells,
-# and left setup as it was.
-repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} 20 10 10 2000 {}
+# database this took the header flops from -37.0 ps to 0.0 ps with 30 cells in 10 passes,
+# and left setup as it was. It serves the inputs too: the tree stage's input
+# hold, which puts a BUFx2 after an input's port buffer, counts 15 ps for it
+# against the input's setup slack, while report_dcalc gives 32 to 34 ps at SS
+# (15 to 17 ps at FF), so this stage no longer runs it.
+source flow/input_hold.tcl
+repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} 20 10 20 2000 {}
 
 # LEGALIZATION
 # Only new, resized and moved cells may move, so every other cell is locked

@@ -50,8 +50,11 @@ proc repair_input_hold {cell cell_delay setup_margin passes refresh} {
 # hold path that has the most setup slack: the smallest cell of the list
 # whose fast-corner delay covers the miss, or the largest one, and only where
 # that pin's setup slack, less the cell's slow-corner delay, keeps the setup
-# margin. The other loads of that pin's net that miss hold and keep the
-# margin share the cell. A pin takes one cell a pass. The caller's refresh script then
+# margin. The other loads of that pin's net that miss hold share the cell
+# only while the setup slack at its output, timed with their pins, keeps the
+# margin: shared by 13 loads of link_data[500]'s branch in run P40 without
+# that test, an HB4xp67 took 163 ps at SS instead of about 80, and the
+# header flops missed setup by 80 ps. A pin takes one cell a pass. The caller's refresh script then
 # brings the parasitics up to date.
 # cells: {cell fast-corner delay slow-corner delay ...} from the smallest,
 # delays and margins in the library's unit (ps).
@@ -101,7 +104,7 @@ proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh} 
       foreach {cell fast slow} $cells {
         if {$best_setup - $slow >= $setup_margin} {
           set chosen $cell
-          set slow_chosen $slow
+          set chosen_slow $slow
           if {$fast >= $need} {
             break
           }
@@ -111,8 +114,9 @@ proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh} 
         continue
       }
       # The other loads of the same net that miss hold and keep the margin
-      # through the cell take it too, since the short paths of one input
-      # often leave its net by several branches.
+      # through the cell share it, as long as the setup slack at the cell's
+      # output, timed with the loads' pins, keeps the margin; otherwise the
+      # cell is taken out again and drives the one pin.
       set loads [list $best]
       foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $best]] -filter "direction == input"] {
         set name [get_full_name $pin]
@@ -122,15 +126,28 @@ proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh} 
         set pin_hold [get_property $pin slack_min]
         set pin_setup [get_property $pin slack_max]
         if {[string is double -strict $pin_hold] && [string is double -strict $pin_setup]
-            && $pin_hold < 0 && $pin_setup - $slow_chosen >= $setup_margin} {
+            && $pin_hold < 0 && $pin_setup - $chosen_slow >= $setup_margin} {
           lappend loads $name
+        }
+      }
+      # insert_buffer appends a number to the name that it is given.
+      set cell_name [get_full_name [insert_buffer -buffer_cell $chosen -load_pins [get_pins $loads] \
+        -buffer_name path_hold_$added -net_name path_hold_net_$added]]
+      if {[llength $loads] > 1} {
+        set out_setup [get_property [get_pins $cell_name/Y] slack_max]
+        if {![string is double -strict $out_setup] || $out_setup < $setup_margin} {
+          if {[llength [get_cells -quiet $cell_name]] != 1} {
+            error "path hold: no cell $cell_name to take out"
+          }
+          remove_buffers [list $cell_name]
+          set loads [list $best]
+          insert_buffer -buffer_cell $chosen -load_pins [get_pins $loads] \
+            -buffer_name path_hold_$added -net_name path_hold_net_$added
         }
       }
       if {[info exists ::path_hold_verbose]} {
         puts "path hold: $slack at [lindex $pins end], $chosen at $loads ($best_setup)"
       }
-      insert_buffer -buffer_cell $chosen -load_pins [get_pins $loads] \
-        -buffer_name path_hold_$added -net_name path_hold_net_$added
       foreach name $loads {
         dict set taken $name 1
       }
