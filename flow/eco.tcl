@@ -132,13 +132,19 @@ global_route -end_incremental -allow_congestion
 # extraction predates them. Run P39's sign-off found a BUFx24 that the slew
 # repair had put on a scan-enable net, whose new net ran 44 fF and 8.8 kOhm to
 # three clock gates' SE pins at 0.48 ns against 0.32; run P37's two slew pins
-# sat 124 um from a BUFx3 of the same repair. Once the new cells are legal,
-# every net's parasitics are estimated from its placement and the slew is
-# repaired again. Estimates from the global routes stop the repair here
-# (RSZ-0074 in run P40's first attempt), since the incremental router holds
-# routes only for the nets that it took again.
+# sat 124 um from a BUFx3 of the same repair. Estimated from the placement
+# (run P40), that net passed, since its route detours round the macros to
+# about twice its Steiner length. So every net is routed globally again, its
+# parasitics estimated from its global route, and the slew repaired once
+# more. Estimates from the incremental router's routes alone stopped the
+# repair (RSZ-0074 in run P40's first attempt), since it holds routes only
+# for the nets that it took again.
+if {[info exists halved_layers]} {
+  source flow/route_capacity.tcl
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion
+estimate_parasitics -global_routing
 global_route -start_incremental
-estimate_parasitics -placement
 repair_design -slew_margin 20
 legalize_new_cells $block $before
 
