@@ -84,7 +84,6 @@ puts "eco: $moved_drivers clock leaf drivers moved"
 # sizes are allowed here.
 # Slew is repaired to a margin of 20%, since the new route raised the worst
 # slew to 0.404 ns against 0.32 (run P32's sign-off).
-global_route -start_incremental
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 40
@@ -125,7 +124,6 @@ proc legalize_new_cells {block before} {
   }
 }
 legalize_new_cells $block $before
-global_route -end_incremental -allow_congestion
 
 # SLEW ON THE NEW NETS
 # The repairs above time the nets that they create without wires, since the
@@ -138,7 +136,10 @@ global_route -end_incremental -allow_congestion
 # parasitics estimated from its global route, and the slew repaired once
 # more. Estimates from the incremental router's routes alone stopped the
 # repair (RSZ-0074 in run P40's first attempt), since it holds routes only
-# for the nets that it took again.
+# for the nets that it took again, and so did a full global route after an
+# incremental one (run P41's second attempt): the repairs above therefore run
+# without the incremental router, and the full global route below serves the
+# detailed route too.
 if {[info exists halved_layers]} {
   source flow/route_capacity.tcl
 }
@@ -149,9 +150,10 @@ repair_design -slew_margin 20
 legalize_new_cells $block $before
 
 # NETS TO ROUTE AGAIN
-# The global router takes the nets on new, resized or moved cells again and
-# keeps every other net's guides. The detailed router then routes the whole
-# block afresh from those guides. Run in a process of its own on a routed
+# Every net has its guides from the full global route above, and the
+# incremental router takes again the nets that the second slew repair
+# changed. The detailed router then routes the whole block afresh from those
+# guides. Run in a process of its own on a routed
 # database, it does not route incrementally: it reads every net's guides and
 # routes them all again over the old wires (5.7 million violations in its
 # first iteration on run P26), and with the unchanged nets' guides cleared it
