@@ -82,7 +82,7 @@ $(eval $(call stage,ipp_port,placed,$(PORT)/pdn.odb,flow/place.tcl flow/scan.tcl
 $(eval $(call stage,ipp_port,cts,$(PORT)/placed.odb,flow/cts.tcl flow/input_hold.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 $(eval $(call stage,ipp_port,grt,$(PORT)/cts.odb,flow/route.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 $(eval $(call stage,ipp_port,routed,$(PORT)/grt.odb,flow/detail_route.tcl flow/ipp_port/settings.tcl))
-$(eval $(call stage,ipp_port,eco,$(PORT)/routed.odb,flow/eco.tcl flow/input_hold.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS TT FF))
+$(eval $(call stage,ipp_port,eco,$(PORT)/routed.odb,flow/eco.tcl flow/eco_route.tcl flow/legalize.tcl flow/input_hold.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS TT FF))
 $(eval $(call stage,ipp_port,final,$(PORT)/eco.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
@@ -91,7 +91,7 @@ $(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.t
 $(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl flow/input_hold.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS_cts.lib $(PORT)/views/ipp_port_FF_cts.lib,SS FF))
 $(eval $(call stage,ipp_group,grt,$(GROUP)/cts.odb,flow/route.tcl flow/route_capacity.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 $(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow/ipp_group/settings.tcl))
-$(eval $(call stage,ipp_group,eco,$(GROUP)/routed.odb,flow/eco.tcl flow/input_hold.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib,SS TT FF))
+$(eval $(call stage,ipp_group,eco,$(GROUP)/routed.odb,flow/eco.tcl flow/eco_route.tcl flow/legalize.tcl flow/input_hold.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib,SS TT FF))
 $(eval $(call stage,ipp_group,final,$(GROUP)/eco.odb,flow/finish.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 
 # PARTITION ABSTRACT

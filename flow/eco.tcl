@@ -84,6 +84,7 @@ puts "eco: $moved_drivers clock leaf drivers moved"
 # sizes are allowed here.
 # Slew is repaired to a margin of 20%, since the new route raised the worst
 # slew to 0.404 ns against 0.32 (run P32's sign-off).
+global_route -start_incremental
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 40
@@ -106,58 +107,9 @@ source flow/input_hold.tcl
 repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} 20 10 20 2000 {}
 
 # LEGALIZATION
-# Only new, resized and moved cells may move, so every other cell is locked
-# around the legalizer and released after it.
-proc legalize_new_cells {block before} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
+# Only new, resized and moved cells may move (flow/legalize.tcl).
+source flow/legalize.tcl
 legalize_new_cells $block $before
-
-# SLEW ON THE NEW NETS
-# The repairs above time the nets that they create without wires, since the
-# extraction predates them. Run P39's sign-off found a BUFx24 that the slew
-# repair had put on a scan-enable net, whose new net ran 44 fF and 8.8 kOhm to
-# three clock gates' SE pins at 0.48 ns against 0.32; run P37's two slew pins
-# sat 124 um from a BUFx3 of the same repair. Estimated from the placement
-# (run P40), that net passed, since its route detours round the macros to
-# about twice its Steiner length. So every net is routed globally again, its
-# parasitics estimated from its global route, and the slew repaired once
-# more. Estimates from the incremental router's routes alone stopped the
-# repair (RSZ-0074 in run P40's first attempt), since it holds routes only
-# for the nets that it took again, and so did a full global route after an
-# incremental one (run P41's second attempt): the repairs above therefore run
-# without the incremental router, and the full global route below serves the
-# detailed route too.
-if {[info exists halved_layers]} {
-  source flow/route_capacity.tcl
-}
-global_route -congestion_iterations $congestion_iterations -allow_congestion
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 20
-legalize_new_cells $block $before
-
-# NETS TO ROUTE AGAIN
-# Every net has its guides from the full global route above, and the
-# incremental router takes again the nets that the second slew repair
-# changed. The detailed router then routes the whole block afresh from those
-# guides. Run in a process of its own on a routed
-# database, it does not route incrementally: it reads every net's guides and
-# routes them all again over the old wires (5.7 million violations in its
-# first iteration on run P26), and with the unchanged nets' guides cleared it
-# stopped at a pin without an access point (DRT-1231).
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -166,21 +118,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+global_route -end_incremental -allow_congestion
 
-# DETAILED ROUTE
-# Twelve threads, as in the first detailed route, since the result depends on
-# the count.
-set_thread_count 12
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $build/eco.odb
+# ROUTE IN A SESSION OF ITS OWN
+# The repairs above time the nets that they create without wires, since the
+# extraction predates them, and the slew is repaired again on every net's
+# global route in flow/eco_route.tcl. The global router cannot route every
+# net afresh in this session: after the incremental window it left most pins
+# without a route (RSZ-0074 in run P41's second attempt), and without that
+# window the setup repair crashed in the router (a trial on P39's final
+# database). So the repaired database is routed by a session of its own.
+write_db $build/eco/repaired.odb
+exec openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr
