@@ -22,6 +22,10 @@ if {[info exists halved_layers]} {
 # database), since its route detours round the macros. So every net is
 # routed globally, its parasitics estimated from its global route, and the
 # slew repaired again, as in the route stage.
+# Pin access first, as in the route stage: without it the router reached only
+# one of the four pins of a net in run P41's third attempt, and the repair
+# stopped there (RSZ-0074).
+pin_access
 global_route -congestion_iterations $congestion_iterations -allow_congestion
 estimate_parasitics -global_routing
 set before {}
