@@ -32,7 +32,34 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The resizer cannot build a buffer tree from the global route of a net
+# whose pins share one gcell: net _073850_ of run P41, an OR4 and four loads
+# within 1 um, stopped the repair (RSZ-0074, "found route to 1 pins,
+# expected 4"). Nets whose pins lie within 3 um are left out of this repair.
+set local_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+      || [$net isDoNotTouch]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] > 2 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < 3 * [$block getDbUnitsPerMicron]
+      && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < 3 * [$block getDbUnitsPerMicron]} {
+    $net setDoNotTouch 1
+    lappend local_nets $net
+  }
+}
+puts "eco: [llength $local_nets] nets within 3 um left out of the second slew repair"
 repair_design -slew_margin 20
+foreach net $local_nets {
+  $net setDoNotTouch 0
+}
 global_route -start_incremental
 legalize_new_cells $block $before
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the second slew repair"
