@@ -2274,7 +2274,19 @@ These are the known weaknesses of the design as it stands. Each is open.
   cell of 149 ps that the ECO stage's hold repair put on the VL compare,
   which feeds the late queue flops and the VL15 and credit flops alike.
   Loading the class flops in every cycle (run P36) or clocking only the
-  flops behind the multiplexer late (run P38) made hold worse.
+  flops behind the multiplexer late (run P38) made hold worse. Commit
+  1356ddb holds only the first beat's header fields at the pins and forms
+  the class after them: sign-off reads -32.0 ps at SS and -30.7 ps of hold
+  at FF (run P39), where a hold cell of the ECO stage before 24 loads of one
+  SL bit's branch cost the header flops' setup and their short paths were
+  left short. With the ECO stage's hold repair kept 20 ps from setup and a
+  path hold on the short branches, sign-off reads -30.9 ps at SS (40
+  endpoints, TNS -0.35 ns) and -7.7 ps of hold at FF (run P41). A third of
+  those setup misses still run from an SL bit into ``head_mapped_vl``
+  through two of the path hold's cells, since the SL2VL multiplexer's
+  selects reach its last level in one gate and its first in four; the
+  rest move between runs, because the ECO stage routes the whole block
+  again after its repairs.
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to
@@ -2297,7 +2309,8 @@ These are the known weaknesses of the design as it stands. Each is open.
   none (run P30d). With the east filter channel also kept free of cells,
   global routing ends with no overflow after 15 iterations (run P31), and
   the detailed route converges with no violation after 8 iterations (run
-  P32).
+  P32). The ECO stage's route of run P41 kept one M2 spacing marker beside
+  a filter macro from its 9th iteration to its last.
 - Partition IR and clocks. At sign-off (run P28 ECO) static IR reads
   0.500% on VDD and 0.516% on VSS against 0.5%, port skew 120.8 ps at SS
   against 47 ps, clock slew up to 430.2 ps at TT in the configuration

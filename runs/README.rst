@@ -1037,14 +1037,40 @@ Flow runs
      - ``ipp_port``
      - 2026-12-25
      - commit 1356ddb
-     - detailed route, ECO stage's repair (its route running)
-     - +0.8 placed; +0.3 tree; -0.1 global route; -35.3 routed
-     - 0 placed; 0 tree; 0 global route; -1.85 routed
-     - -6.7 placed; -38.2 tree; -53.8 global route; -50.7 routed
+     - ECO, finish, views, sign-off with --record (from a checkout of commit c6b5e0a)
+     - +0.8 placed; +0.3 tree; -0.1 global route; -35.3 routed; -20.6 finish; -32.0 sign-off
+     - 0 placed; 0 tree; 0 global route; -1.85 routed; -0.14 finish; -0.31 sign-off
+     - -6.7 placed; -38.2 tree; -53.8 global route; -50.7 routed; -37.0 finish; -30.7 sign-off at FF
      - 0 after iteration 10
-     - 0 after iteration 9
-     - 30,434.9 (global route)
+     - 0 after iteration 9 (ECO 7); sign-off DRC, LVS pass
+     - 15,903 (sign-off)
      - 109,067 with taps
+     -
+   * - P40
+     - ``ipp_port``
+     - 2026-12-25
+     - P39's routed database, ECO stage of commit 285c80d
+     - ECO, finish, views, sign-off of clocks, electrical and slack only
+     - -80.2 finish; -92.2 sign-off
+     - -0.36 finish; -0.54 sign-off
+     - -8.5 finish; -8.5 sign-off at FF
+     -
+     - 0 (ECO)
+     -
+     -
+     -
+   * - P41
+     - ``ipp_port``
+     - 2026-12-25
+     - P39's routed database, ECO stage of commits aa1e774 (first session) and 1a2871d (second session, run by hand)
+     - ECO, finish, views, sign-off with --record
+     - -25.5 finish; -30.9 sign-off
+     - -0.20 finish; -0.35 sign-off
+     - -15.3 finish; -7.7 sign-off at FF
+     -
+     - 1 after iteration 60 (ECO), an M2 spacing beside ``u_filter.g_macro[1]``
+     -
+     -
      -
    * - G17
      - ``ipp_group``
@@ -1253,6 +1279,19 @@ Flow runs
      - 30,938 after iteration 1, 7,805 after iteration 2
      -
      -
+     -
+   * - G26
+     - ``ipp_group``
+     - 2026-12-25
+     - commit 285c80d, views of P39
+     - placed, tree, global route with setup repair
+     - +49.5 placed; +0.1 tree; -39.9 before repair; -3.2 global route
+     - 0 placed; 0 tree; -0.18 before repair; -0.003 global route
+     - +3.6 placed; -79.4 tree; -77.2 global route
+     - 0 after 3 extra iterations of the first global route
+     - not run
+     - 241,604 with the partitions
+     - 66,634 own cells
      -
    * - G24
      - ``ipp_group``
@@ -1525,6 +1564,10 @@ Records
   hold RTL and the new SRAM grid, with the class flops without and with
   their enable, a sign-off run with --record, and the header flops that
   replace the class flops, to global route (P36 to P39).
+- ``2026-12-25-p39-p40-eco.rst``: P39's sign-off, the causes of its misses
+  (hold cells on the header flops' branch, slew on the ECO's own new nets,
+  the record gates' leaf nets), the changed ECO stage and its trials (P40,
+  P41).
 - ``2026-12-25-link-hold.rst``: the link held instead of the egress read when
   a buffer half's writes fall behind, the class flops loaded without enable,
   and the function checks on that RTL.
@@ -1533,6 +1576,6 @@ Report excerpts are kept in ``excerpts/``. The layout pictures are
 ``ipp_port_placed.png`` (run P27, cells coloured by unit: a register takes
 the unit in its name and every other cell the most common unit on its nets),
 ``ipp_group_placed.png`` (run G17) and
-``ipp_port_routed.png`` (run P37 after the ECO stage, the finish stage's database, cells
+``ipp_port_routed.png`` (run P41 after the ECO stage, the finish stage's database, cells
 coloured by unit with M2 to M5 signal wires shaded, fill hidden) and
 ``ipp_group_routed.png`` (run G13).

@@ -12,33 +12,41 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 ![ipp_port routed](runs/ipp_port_routed.png)
 
 The design is not signed off. Both levels meet the period at SS as placed
-(runs P27 and G17). The RTL was frozen at commit f2841f3 and changed twice
-since: commit ecb94e9 classifies the first beat at the link pins so that the
-lookup request starts from flops, and the link hold (run record "Link hold in
-place of the egress read stall") holds the link instead of the egress read
-when a buffer half's writes fall behind. With it, the bench, coverage and
-mutant checks pass at both levels. The partition was rebuilt on that RTL
-from synthesis (run P37, commit 8137c60, the picture above). Its global
-route has no overflow, its detailed route converges with no violation, and
-its sign-off run passes every check but two: setup misses by 62.7 ps at SS
-(44 endpoints, TNS -0.66 ns) and hold by 13.4 ps at FF (8 endpoints), and
-two pins exceed the slew limit by 0.7 ps. Gate-level simulation, static IR
-(0.441% and 0.426% against 0.5%), every clock item (port skew 34.5 ps at SS
-against 47 ps, clock slew 47 ps against 60 ps), routing, DRC and LVS pass.
-Every setup miss runs from a link pin into a late-clocked class flop of
-`port_parse`. Commit 1356ddb replaces those flops by header flops that hold
-only the first beat's fields and forms the class after them; on it the
-partition ends the route stage at -0.1 ps of setup (run P39), and its
-detailed route and sign-off are still to come.
+(runs P23 and G17). The RTL was frozen at commit f2841f3 and changed three
+times since: commit ecb94e9 classifies the first beat at the link pins,
+the link hold (run record "Link hold in place of the egress read stall")
+holds the link instead of the egress read when a buffer half's writes fall
+behind, and commit 1356ddb holds only the first beat's header fields in
+flops at the link pins. With them the bench, coverage and mutant checks
+pass at both levels. The partition on that RTL (run P39, commit 1356ddb)
+was taken through a reworked ECO stage as run P41 (commits a8fcda3 to
+1a2871d, the picture above). Its sign-off run passes every check but three:
+setup misses by 30.9 ps at SS (40 endpoints, TNS -0.35 ns) and hold by
+7.7 ps at FF (34 endpoints), two clock pins reach 60.9 ps of slew at TT
+against 60 ps, and the router leaves one M2 spacing marker beside a filter
+macro. Every signal slew is within its limit, and DRC, LVS, static IR,
+gate-level simulation and the rtl comparison pass. A third of the setup
+misses run from a link pin into a header flop behind the SL2VL
+multiplexer, whose short and long paths from one pin spread wider than the
+pin's window; the rest move from run to run, since the ECO stage routes the
+whole block again after its repairs (run record "P39's sign-off and the ECO
+stage of P40").
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
 overflowed edges, all in the spine at the banks, once M6 over the
 partitions is counted at its free tracks (run G20). A copy of the compare
 registers in each bank, tried and not committed, left 1,543 (run G22), and
-on the views of P34 the same flow leaves 482 (run G23). Flat timing over all
-four partition copies with extracted parasitics has run and fails (run F1).
-The table below gives the state of each target.
+on the views of P34 the same flow leaves 482 (run G23). With the spine's
+bank columns at the north end the first global route has no overflow on
+the views of P34, P37 and P39 (runs G24, G25 and G26), and the route stage
+ends within 3.2 ps of setup; hold at FF (-77 to -89 ps, on the arbiter's
+grant inputs) is left to the ECO stage. The group's detailed route has not
+been run to its end on these floorplans: G25's was stopped by the kernel's
+out-of-memory killer in its third iteration, and G25's second try and G26's
+were stopped to give the partition's ECO runs the memory. Flat timing over
+all four partition copies with extracted parasitics has run and fails (run
+F1). The table below gives the state of each target.
 
 ## Targets
 
@@ -51,10 +59,10 @@ which gave the same figures.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | met at sign-off: port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF, clock slew 47.1 ps at TT with no pin over 60 ps (P37; 39.4 ps and 53.9 ps in P34) | P37 (commit 8137c60), P34 |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -62.7 ps (44 endpoints, TNS -0.66 ns) at sign-off, every miss from a link pin into a late-clocked class flop of `port_parse`; -42.5 ps (TNS -0.45 ns) in P34 on the RTL before the link hold; -114.6 ps in P28 ECO | P37, P34, P28 ECO |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | port skew met at sign-off; clock slew 60.9 ps at TT on 2 pins of one record gate's leaf net in P41 (pass in P40 with the same ECO moves, 66.9 ps in P39, 47.1 ps in P37); port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P41, P40, P39, P37 (commit 8137c60) |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -30.9 ps (40 endpoints, TNS -0.35 ns) at sign-off, a third of them link pins into the header flops behind the SL2VL multiplexer; -32.0 ps in P39 and -62.7 ps in P37 | P41, P39, P37 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | -13.4 ps at FF in `ipp_port` at sign-off (8 endpoints, a write-queue entry into a buffer macro's write data; -8.6 ps in P34); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P37, P34, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | -7.7 ps at FF and -1.6 ps at TT in `ipp_port` at sign-off (34 endpoints, `u_rx` inputs with setup to spare; -30.7 ps in P39); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P41, P39, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9, link hold |
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9, link hold |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9, link hold |
@@ -69,10 +77,10 @@ which gave the same figures.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | `ipp_port` none after 15 congestion iterations (P37; P31 alike); `ipp_group` none on P37's views with the spine's banks at the north end (G25; G24 on P34's views), before that on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P37, G25, G24, G20 (commit 6a2fb93), G19, G22 |
-| Detailed routing without violations | `ipp_port`: none after iteration 8 (23 min) and after iteration 7 of the ECO stage's route; sign-off's routing check passes. 259 in `ipp_group` | P37, G13 |
-| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.441% on VDD and 0.426% on VSS in `ipp_port` at sign-off, both at the result RAM (0.540% on VSS in P34 before the SRAM grid's halo was narrowed); 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P37, P34, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes every check but slack and electrical (two slew pins over by 0.7 ps). `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P37, G13 |
+| Global routing without overflow | `ipp_port` none after 15 congestion iterations (P37; P31 alike); `ipp_group` none on P39's and P37's views with the spine's banks at the north end (G26, G25; G24 on P34's views), before that on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P37, G26, G25, G24, G20 (commit 6a2fb93), G19, G22 |
+| Detailed routing without violations | `ipp_port`: none after iteration 8 (P37) and 9 (P39); the ECO stage's new route left one M2 spacing marker beside a filter macro from its 9th iteration to its 60th in P41, so sign-off's routing check fails on it (P39 and P40 had none). 259 in `ipp_group` (G13); G25 and G26 not routed to the end | P41, P39, P37, G13 |
+| Static IR drop, 0.5% in the partition and 2.5% at the top | 0.441% on VDD and 0.426% on VSS in `ipp_port` at sign-off (P37; P39 and P41 pass too), both at the result RAM (0.540% on VSS in P34 before the SRAM grid's halo was narrowed); 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P37, P34, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes every check but slack, clocks (two pins at 60.9 ps) and routing (one marker); DRC, LVS, electrical, IR and gate-level simulation pass. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P41, G13 |
 
 ## What is closed and what is open
 
@@ -101,7 +109,10 @@ Closed:
 - The partition's clock tree: port skew 34.5 ps at SS, 27.9 at TT and
   26.4 at FF against 47.1 ps, and clock slew 47.1 ps at TT against 60 ps,
   at sign-off (run P37; P34 alike), with gate copies kept apart in each
-  channel between macros and buffers for sinks across a macro.
+  channel between macros and buffers for sinks across a macro. On P39's
+  placement the record gates' leaf nets reached 66.9 ps; the ECO stage now
+  moves such a leaf driver to its registers, which passed in run P40 and
+  left two pins at 60.9 ps in run P41 (open).
 - Placed timing at SS within the period at both levels (runs P23 and G17).
 - The flow's finish stage and sign-off read the same worst setup and hold
   slacks on one routed database (a test route of run P23,
@@ -109,30 +120,32 @@ Closed:
 - Routing of the partition. Global routing ends with no overflow after 15
   iterations, and the detailed route converges with no violation after 8
   iterations and after 7 in the ECO stage. Sign-off's routing, DRC and LVS
-  checks pass (run P37, `runs/excerpts/p37_signoff.txt`).
+  checks pass (run P37, `runs/excerpts/p37_signoff.txt`; P39 alike). In
+  run P41 the ECO stage's new route kept one marker (open).
 - Static IR of the partition: 0.441% on VDD and 0.426% on VSS against 0.5%
   (run P37), since the SRAM grid's halo no longer drops the rails' via
   stacks at the strap beside the east filter channel.
 - Gate-level simulation of the partition on its synthesis and final
-  netlists (run P37).
+  netlists (runs P37, P39 and P41).
+- Signal slew of the partition: every pin within its limit at sign-off
+  (run P41), since the ECO stage repairs slew a second time on every net's
+  global route, in a session of its own (`flow/eco_route.tcl`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing of the partition. Sign-off reads -62.7 ps at SS and -13.4 ps of
-  hold at FF (run P37, `runs/2026-12-25-p36-link-hold-layout.rst`). Every
-  setup miss runs from a link pin into a class flop of `port_parse`, clocked
-  late on purpose, whose shortest and longest paths from one pin spread
-  wider than the window between the pin's budgets, so the hold repair's
-  delay cells cost setup. Commit 1356ddb holds only the first beat's fields
-  in flops at the pins and forms the class after them. Run P39 on it ends
-  the route stage at -0.1 ps of setup (TNS -0.1 ps) and -53.8 ps of hold,
-  the hold misses on pins whose longest paths are short; it has not yet been
-  detail-routed or signed off.
-- Signal slew of the partition: two pins at 0.3207 and 0.3204 ns against
-  0.32 ns at SS (run P37), not traced. The group misses setup
-  by 208.4 ps after its tree on paths into the partitions (run G13), and
-  5,102 of 7,036 partition pins missed their old budgets in the flat run
-  (F1).
+- Timing of the partition. Sign-off reads -30.9 ps at SS (40 endpoints,
+  TNS -0.35 ns) and -7.7 ps of hold at FF (run P41,
+  `runs/2026-12-25-p39-p40-eco.rst`). A third of the setup misses run from
+  an SL bit at the link pins into the header flops behind the SL2VL
+  multiplexer, whose selects reach its last level in one gate and its first
+  in four, so the hold cells on the short branches cost setup once routed;
+  the others move between runs, because the ECO stage routes the whole
+  block again after its repairs. A repair that routes only the touched nets
+  again stopped in the tools in three forms on P41. The clock slew of two
+  pins (60.9 ps against 60 ps) and the router's one marker of P41 are
+  open too. The group misses setup by 208.4 ps after its tree on paths
+  into the partitions (run G13), and 5,102 of 7,036 partition pins missed
+  their old budgets in the flat run (F1).
 - IR drop of the group. Its new grid and bump model give 0.66% and 0.83%
   in the flow's own analysis without the spine's cells, not yet through
   sign-off.
@@ -144,10 +157,11 @@ Open, each in `signoff/pending` with its figure:
   same place, -24.5 ps after the route stage's repair). With the bank
   columns at the north end of the spine the first global route leaves no
   overflow and the route stage ends at +11.3 ps of setup and -70.7 ps of
-  hold at FF (run G24), and the same on P37's views (run G25). G25's
-  detailed route left 7,805 violations after its second iteration and was
-  stopped by the out-of-memory killer in the third, so the group has not
-  been routed to convergence. Its own cells fill only 43% of its core
+  hold at FF (run G24), and the same on P37's and P39's views (runs G25
+  and G26). G25's detailed route left 7,805 violations after its second
+  iteration and was stopped by the out-of-memory killer in the third, and
+  G25's second try and G26's were stopped to give the partition's ECO runs
+  the memory, so the group has not been routed to convergence. Its own cells fill only 43% of its core
   outside the partitions.
 - The lookup latency at exactly its limit, and the mutant survivors without a
   test.
