@@ -23,6 +23,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# INCREMENTAL WINDOW
+# Every change below, the clock leaf drivers' moves too, happens inside the
+# global router's incremental window, so that each net it touches is routed
+# again and its guides are saved. flow/eco_route.tcl keeps every other net's
+# guides from the route stage. Moved ahead of this window, the leaf drivers'
+# nets kept their old guides, which missed the moved pins (a trial on run
+# P41's repaired database: five clock nets).
+global_route -start_incremental
+
 # CLOCK LEAF DRIVERS
 # The record gates' leaf nets reach registers up to 38 um from their driver,
 # and the router takes them on M2 and M3 near the pins. Run P39's sign-off
@@ -84,7 +93,6 @@ puts "eco: $moved_drivers clock leaf drivers moved"
 # sizes are allowed here.
 # Slew is repaired to a margin of 20%, since the new route raised the worst
 # slew to 0.404 ns against 0.32 (run P32's sign-off).
-global_route -start_incremental
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 40

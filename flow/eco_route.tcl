@@ -1,7 +1,7 @@
 # ECO ROUTE
 # The second half of the ECO stage (flow/eco.tcl), in a session of its own:
-# a full global route of the repaired database, the slew repaired again on
-# every net's global route, and a detailed route of the whole block.
+# the slew repaired again on every net's global route, and a detailed route
+# of the whole block from the guides.
 source flow/common.tcl
 read_db $build/eco/repaired.odb
 set ::clock_tree_built 1
@@ -13,45 +13,58 @@ if {[info exists halved_layers]} {
   source flow/route_capacity.tcl
 }
 
+# GUIDES KEPT
+# Every net keeps its global route: the nets that the first session changed
+# have new guides from its incremental window, and every other net has the
+# route stage's. Run P41 routed every net globally afresh here, and the
+# detailed route that followed moved paths that no repair had touched by up
+# to about 40 ps (the worst setup path -30.9 ps at sign-off, against +40 ps
+# of margin in the repair). Every signal wire is destroyed, and the guides
+# kept: the detailed router, run on a routed database, routes every net again
+# from its guides over the old wires (5.7 million violations in its first
+# iteration on run P26), and the global router, started on wires, builds
+# trees from the old wires of moved nets that reach one of a net's pins
+# (RSZ-0074 on nets _073850_ and _062373_ in run P41).
+# A net without guides has one pin only: the script stops if another has none.
+set missing {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend missing [$net getName]
+  }
+}
+if {[llength $missing]} {
+  error "eco: [llength $missing] nets of two or more pins have no guides: [lrange $missing 0 9]"
+}
+
 # SLEW ON THE NEW NETS
 # Run P39's sign-off found a BUFx24 that the ECO's slew repair had put on a
 # scan-enable net, whose new net ran 44 fF and 8.8 kOhm to three clock gates'
 # SE pins at 0.48 ns against 0.32; run P37's two slew pins sat 124 um from a
 # BUFx3 of the same repair. Estimated from the placement (run P40) that net
 # read 76.5 ps, and from its global route 535.3 ps (a trial on P40's final
-# database), since its route detours round the macros. So every net is
-# routed globally, its parasitics estimated from its global route, and the
-# slew repaired again, as in the route stage.
-# Every signal wire of the routed database is destroyed first, so that the
-# global router routes each net as in the route stage. Left in place, the
-# old wires of nets whose cells the repairs had moved gave routes that
-# reached one of a net's pins, and the slew repair stopped there (RSZ-0074
-# on nets _073850_ and _062373_ in run P41, with and without pin access,
-# and with the nets inside 3 um left out). The detailed router needs them
-# gone as well: run on a routed database, it does not route incrementally,
-# but reads every net's guides and routes them all again over the old wires
-# (5.7 million violations in its first iteration on run P26).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-pin_access
-global_route -congestion_iterations $congestion_iterations -allow_congestion
+# database, and again from the kept guides on P41's repaired database),
+# since its route detours round the macros. So the parasitics are estimated
+# from every net's global route, and the slew repaired again, as in the
+# route stage.
+global_route -start_incremental
 estimate_parasitics -global_routing
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 repair_design -slew_margin 20
-global_route -start_incremental
 legalize_new_cells $block $before
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the second slew repair"
 
 # NETS TO ROUTE AGAIN
-# Every net has its guides from the full global route above, and the
-# incremental router takes again the nets that the second slew repair
-# changed. The detailed router then routes the whole block from those guides.
+# The incremental router takes again the nets that the second slew repair
+# changed; the detailed router then routes the whole block from the guides.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 # DETAILED ROUTE
