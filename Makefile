@@ -71,10 +71,22 @@ build/$(1)/$(2).key: $(3) FORCE
 	  $(KEY) $$@ $(3) flow/common.tcl $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key
-	LEVEL=$(1) CORNERS="$(or $(5),SS)" $(OPENROAD) $(firstword $(4)) 2>&1 | tee build/$(1)/$(2).log
+	LEVEL=$(1) STAGE=$(2) FROM=$(basename $(notdir $(firstword $(3)))) CORNERS="$(or $(5),SS)" $(OPENROAD) $(firstword $(4)) 2>&1 | tee build/$(1)/$(2).log
 endef
 
 SESSION := flow/session.tcl flow/reports.tcl
+
+# ECO ROUND
+# $(1) level, $(2) repair stage, $(3) route stage, $(4) database it starts
+# from, $(5) constraints and views. The repairs (flow/eco.tcl) and the route
+# (flow/eco_route.tcl) are two stages, so that a round's route restarts alone
+# and the repair session's memory is free while the router runs. The
+# partition takes two rounds: the second repairs what the first round's new
+# nets, timed without wires until they were routed, gave back (run P43).
+define eco_round
+$$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/legalize.tcl flow/input_hold.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
+$$(eval $$(call stage,$(1),$(3),build/$(1)/$(2).odb,flow/eco_route.tcl flow/legalize.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
+endef
 
 $(eval $(call stage,ipp_port,floorplan,$(PORT)/synth.v,flow/ipp_port/floorplan.tcl flow/scan.tcl constraints/ipp_port.func.sdc))
 $(eval $(call stage,ipp_port,pdn,$(PORT)/floorplan.odb,flow/ipp_port/pdn.tcl))
@@ -82,8 +94,9 @@ $(eval $(call stage,ipp_port,placed,$(PORT)/pdn.odb,flow/place.tcl flow/scan.tcl
 $(eval $(call stage,ipp_port,cts,$(PORT)/placed.odb,flow/cts.tcl flow/input_hold.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 $(eval $(call stage,ipp_port,grt,$(PORT)/cts.odb,flow/route.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 $(eval $(call stage,ipp_port,routed,$(PORT)/grt.odb,flow/detail_route.tcl flow/ipp_port/settings.tcl))
-$(eval $(call stage,ipp_port,eco,$(PORT)/routed.odb,flow/eco.tcl flow/eco_route.tcl flow/legalize.tcl flow/input_hold.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS TT FF))
-$(eval $(call stage,ipp_port,final,$(PORT)/eco.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
+$(eval $(call eco_round,ipp_port,repaired,eco,$(PORT)/routed.odb,constraints/ipp_port.func.sdc))
+$(eval $(call eco_round,ipp_port,repaired2,eco2,$(PORT)/eco.odb,constraints/ipp_port.func.sdc))
+$(eval $(call stage,ipp_port,final,$(PORT)/eco2.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))
@@ -91,7 +104,7 @@ $(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.t
 $(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl flow/input_hold.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS_cts.lib $(PORT)/views/ipp_port_FF_cts.lib,SS FF))
 $(eval $(call stage,ipp_group,grt,$(GROUP)/cts.odb,flow/route.tcl flow/route_capacity.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 $(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow/ipp_group/settings.tcl))
-$(eval $(call stage,ipp_group,eco,$(GROUP)/routed.odb,flow/eco.tcl flow/eco_route.tcl flow/legalize.tcl flow/input_hold.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib,SS TT FF))
+$(eval $(call eco_round,ipp_group,repaired,eco,$(GROUP)/routed.odb,constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib))
 $(eval $(call stage,ipp_group,final,$(GROUP)/eco.odb,flow/finish.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 
 # PARTITION ABSTRACT

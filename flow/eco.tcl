@@ -1,20 +1,26 @@
+# ECO REPAIR
+# The first half of an ECO round (Makefile, eco_round): the routed database
+# $FROM is extracted, repaired and legalized, and written as $STAGE for the
+# round's route (flow/eco_route.tcl).
 source flow/common.tcl
-read_db $build/routed.odb
+set from $::env(FROM)
+set stage $::env(STAGE)
+read_db $build/$from.odb
 set ::clock_tree_built 1
 source flow/session.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-file mkdir $build/eco
+file mkdir $build/$stage
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/routed.spef
+write_spef $build/$stage/input.spef
 foreach corner_name $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $build/eco/routed.spef
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $build/$stage/input.spef
 }
 source flow/reports.tcl
-write_reports routed
+write_reports $from
 
 # CELLS BEFORE THE REPAIR
 remove_fillers
@@ -135,6 +141,5 @@ global_route -end_incremental -allow_congestion
 # net afresh in this session: after the incremental window it left most pins
 # without a route (RSZ-0074 in run P41's second attempt), and without that
 # window the setup repair crashed in the router (a trial on P39's final
-# database). So the repaired database is routed by a session of its own.
-write_db $build/eco/repaired.odb
-exec openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr
+# database). So the repaired database is routed by a stage of its own.
+write_db $build/$stage.odb

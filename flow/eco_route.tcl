@@ -1,9 +1,11 @@
 # ECO ROUTE
-# The second half of the ECO stage (flow/eco.tcl), in a session of its own:
-# the slew repaired again on every net's global route, and a detailed route
-# of the whole block from the guides.
+# The second half of an ECO round (Makefile, eco_round), in a session of its
+# own: the repaired database $FROM gets the slew repaired again on every
+# net's global route, and a detailed route of the whole block from the
+# guides; it is written as $STAGE.
 source flow/common.tcl
-read_db $build/eco/repaired.odb
+set stage $::env(STAGE)
+read_db $build/$::env(FROM).odb
 set ::clock_tree_built 1
 source flow/session.tcl
 set_propagated_clock [all_clocks]
@@ -65,16 +67,16 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 # NETS TO ROUTE AGAIN
 # The incremental router takes again the nets that the second slew repair
 # changed; the detailed router then routes the whole block from the guides.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$stage.rpt
 
 # DETAILED ROUTE
 # Twelve threads, as in the first detailed route, since the result depends on
 # the count.
 set_thread_count 12
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+detailed_route -output_drc $build/reports/${stage}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
 
 # FILL
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-write_db $build/eco.odb
+write_db $build/$stage.odb

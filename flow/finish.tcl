@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/eco.odb
+read_db $build/$::env(FROM).odb
 set ::clock_tree_built 1
 source flow/session.tcl
 set_propagated_clock [all_clocks]
