@@ -16,28 +16,46 @@ if {[info exists halved_layers]} {
 }
 
 # GUIDES KEPT
-# Every net keeps its global route: the nets that the first session changed
-# have new guides from its incremental window, and every other net has the
-# route stage's. Run P41 routed every net globally afresh here, and the
-# detailed route that followed moved paths that no repair had touched by up
-# to about 40 ps (the worst setup path -30.9 ps at sign-off, against +40 ps
-# of margin in the repair). Every signal wire is destroyed, and the guides
-# kept: the detailed router, run on a routed database, routes every net again
-# from its guides over the old wires (5.7 million violations in its first
-# iteration on run P26), and the global router, started on wires, builds
-# trees from the old wires of moved nets that reach one of a net's pins
-# (RSZ-0074 on nets _073850_ and _062373_ in run P41).
-# A net without guides has one pin only: the script stops if another has none.
+# Every net that the second slew repair below leaves alone keeps its guides:
+# those of the nets that the repair stage changed come from its incremental
+# window, and every other net's from the route stage. Run P41 routed every net
+# globally afresh here, and the detailed route that followed moved paths that
+# no repair had touched by up to about 40 ps (the worst setup path -30.9 ps at
+# sign-off, against +40 ps of margin in the repair).
+# The guides are saved with each net's pins, every signal wire is destroyed,
+# and after the repair below the saved guides replace the new ones on every
+# net whose pins and cells are unchanged. A net without guides has one pin
+# only: the script stops if another has none.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set saved {}
 set missing {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set pins [net_pins $net]
+  if {[llength $guides] == 0 && [llength $pins] > 1} {
+    lappend missing [$net getName]
+  }
+  dict set saved [$net getName] [list $pins $guides]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-  }
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend missing [$net getName]
   }
 }
 if {[llength $missing]} {
@@ -51,23 +69,51 @@ if {[llength $missing]} {
 # BUFx3 of the same repair. Estimated from the placement (run P40) that net
 # read 76.5 ps, and from its global route 535.3 ps (a trial on P40's final
 # database, and again from the kept guides on P41's repaired database),
-# since its route detours round the macros. So the parasitics are estimated
-# from every net's global route, and the slew repaired again, as in the
-# route stage.
-global_route -start_incremental
+# since its route detours round the macros. So every net is routed globally
+# for the estimate, and the slew repaired again, as in the route stage.
+# The estimate needs a full global route: started on the kept guides, the
+# global router built a tree that reached 3 of net14320's 4 pin cells, and
+# the repair stopped there (RSZ-0074, run P44's first attempt), as it did on
+# the old wires of moved nets (nets _073850_ and _062373_ in run P41).
+pin_access
+global_route -congestion_iterations $congestion_iterations -allow_congestion
 estimate_parasitics -global_routing
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 repair_design -slew_margin 20
+global_route -start_incremental
 legalize_new_cells $block $before
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the second slew repair"
-
-# NETS TO ROUTE AGAIN
-# The incremental router takes again the nets that the second slew repair
-# changed; the detailed router then routes the whole block from the guides.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$stage.rpt
+
+# GUIDES RESTORED
+set kept 0
+set new 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $saved $name] || [lindex [dict get $saved $name] 0] ne [net_pins $net]} {
+    incr new
+    continue
+  }
+  $net clearGuides
+  # The database lists a net's guides newest first, so the saved list is
+  # created in reverse to keep their order.
+  foreach guide [lreverse [lindex [dict get $saved $name] 1]] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $created setIsJumper $jumper
+    $created setIsConnectedToTerm $to_term
+  }
+  incr kept
+}
+puts "eco: guides kept on $kept nets, new on $new"
 
 # DETAILED ROUTE
 # Twelve threads, as in the first detailed route, since the result depends on
