@@ -101,7 +101,18 @@ puts "eco: $moved_drivers clock leaf drivers moved"
 # slew to 0.404 ns against 0.32 (run P32's sign-off).
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 40
+# The setup repair here only sizes cells. The extraction times a net from its
+# old pins, so a move that changes a net's pins reads no wire on it: after a
+# pin swap on _100891_, whose load had moved from pin C to pin B, the 137 um
+# net from place13243 read 0 ps of wire against about 100 ps once routed, and
+# the nets of inserted cells have no estimate at all (EST-0027). Run P44's
+# second round left +40 ps here and -34.8 ps once routed, at
+# u_config.slot_data[79]. A session that estimated every net from the
+# placement ahead of the extraction, so that the resizer would estimate the
+# nets it changes, stopped at the first repair (EST-0104, inconsistent
+# parasitics state). Buffering, cloning and pin swaps are left to the route
+# stage's session, which times every net from its global route.
+repair_timing -setup -repair_tns 100 -setup_margin 40 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_cells]
 # Hold repair keeps 20 ps of setup. Without that margin, in run P39, it put
 # one BUFx2 before 24 loads of link_data[500]'s branch (74 ps at SS), and the

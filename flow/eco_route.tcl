@@ -86,9 +86,27 @@ repair_design -slew_margin 20
 global_route -start_incremental
 legalize_new_cells $block $before
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the second slew repair"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_${stage}_design.rpt
+
+# SETUP ON THE GLOBAL ROUTES
+# The repair stage's session only sizes cells for setup (flow/eco.tcl). Here
+# every net, the changed ones too, is timed from its global route, as in the
+# route stage, whose repair matched the extracted route within 4 ps on run
+# P27, so the repair may buffer, clone and swap pins. It keeps 20 ps.
+estimate_parasitics -global_routing
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_timing -setup -repair_tns 100 -setup_margin 20
+global_route -start_incremental
+legalize_new_cells $block $before
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the setup repair"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$stage.rpt
 
 # GUIDES RESTORED
+# Every net whose pins, cells and their places are unchanged by the repairs
+# of this session gets its saved guides back.
 set kept 0
 set new 0
 foreach net [$block getNets] {
