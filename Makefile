@@ -81,8 +81,10 @@ SESSION := flow/session.tcl flow/reports.tcl
 # from, $(5) constraints and views. The repairs (flow/eco.tcl) and the route
 # (flow/eco_route.tcl) are two stages, so that a round's route restarts alone
 # and the repair session's memory is free while the router runs. The
-# partition takes two rounds: the second repairs what the first round's new
-# nets, timed without wires until they were routed, gave back (run P43).
+# partition takes three rounds: the second repairs what the first round's new
+# nets, timed without wires until they were routed, gave back (run P43), and
+# the third the hold that the second round's route stage gave back when its
+# setup repair removed delay cells (run P45).
 define eco_round
 $$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/legalize.tcl flow/input_hold.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
 $$(eval $$(call stage,$(1),$(3),build/$(1)/$(2).odb,flow/eco_route.tcl flow/legalize.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
@@ -96,7 +98,8 @@ $(eval $(call stage,ipp_port,grt,$(PORT)/cts.odb,flow/route.tcl $(SESSION) flow/
 $(eval $(call stage,ipp_port,routed,$(PORT)/grt.odb,flow/detail_route.tcl flow/ipp_port/settings.tcl))
 $(eval $(call eco_round,ipp_port,repaired,eco,$(PORT)/routed.odb,constraints/ipp_port.func.sdc))
 $(eval $(call eco_round,ipp_port,repaired2,eco2,$(PORT)/eco.odb,constraints/ipp_port.func.sdc))
-$(eval $(call stage,ipp_port,final,$(PORT)/eco2.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
+$(eval $(call eco_round,ipp_port,repaired3,eco3,$(PORT)/eco2.odb,constraints/ipp_port.func.sdc))
+$(eval $(call stage,ipp_port,final,$(PORT)/eco3.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))

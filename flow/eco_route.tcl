@@ -92,13 +92,16 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # The repair stage's session only sizes cells for setup (flow/eco.tcl). Here
 # every net, the changed ones too, is timed from its global route, as in the
 # route stage, whose repair matched the extracted route within 4 ps on run
-# P27, so the repair may buffer, clone and swap pins. It keeps 20 ps.
+# P27, so the repair may buffer, clone and swap pins. It keeps 20 ps. It
+# removes no buffer: in run P45's second round it removed 6, and hold at FF
+# fell from the repair stage's margin to -29.8 ps at the link pins' delay
+# cells (link_data[511] into u_parse.pkt_credit[3] and u_rx.rx_data[511]).
 estimate_parasitics -global_routing
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_timing -setup -repair_tns 100 -setup_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffer_removal
 global_route -start_incremental
 legalize_new_cells $block $before
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the setup repair"

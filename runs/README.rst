@@ -1072,6 +1072,32 @@ Flow runs
      -
      -
      -
+   * - P43
+     - ``ipp_port``
+     - 2026-12-26
+     - P39's routed database, ECO stage of commit 3f3cca6 (guides kept)
+     - ECO, finish, views, sign-off with --record
+     - -20.2 finish; -25.5 sign-off
+     - -0.11 finish; -0.21 sign-off
+     - -7.5 finish; -7.5 sign-off at FF
+     -
+     - 0 after iteration 8 (ECO); sign-off: one M2 corner spacing on ``net18620`` at (36.50, 4.38) um
+     -
+     -
+     -
+   * - P44
+     - ``ipp_port``
+     - 2026-12-26
+     - P43's ECO database, second ECO round of commits 91634b3 and 1f6663c
+     - second ECO round, finish, views, sign-off with --record
+     - -34.8 finish; -34.8 sign-off
+     - -0.09 finish; -0.12 sign-off
+     - -3.5 finish; passes at sign-off
+     -
+     - 0 after iteration 8 (second round); sign-off: the same M2 corner spacing as P43
+     -
+     -
+     -
    * - G17
      - ``ipp_group``
      - 2026-12-24
@@ -1568,6 +1594,11 @@ Records
   (hold cells on the header flops' branch, slew on the ECO's own new nets,
   the record gates' leaf nets), the changed ECO stage and its trials (P40,
   P41).
+- ``2026-12-26-p43-p45-eco-rounds.rst``: the ECO route keeping every
+  untouched net's guides (P43), the ECO as rounds of a repair and a route
+  stage with a second round (P44), the repair's figure traced to pin swaps
+  that the extraction of the old wires cannot time, and two rounds with the
+  setup repair split between the stages (P45).
 - ``2026-12-25-link-hold.rst``: the link held instead of the egress read when
   a buffer half's writes fall behind, the class flops loaded without enable,
   and the function checks on that RTL.
