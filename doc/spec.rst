@@ -2286,7 +2286,18 @@ These are the known weaknesses of the design as it stands. Each is open.
   through two of the path hold's cells, since the SL2VL multiplexer's
   selects reach its last level in one gate and its first in four; the
   rest move between runs, because the ECO stage routes the whole block
-  again after its repairs.
+  again after its repairs. The ECO is now made of rounds that keep every
+  untouched net's guides, each a repair stage on the extraction that sizes
+  only for setup and a route stage that repairs setup on every net's global
+  route, since the extraction times a net whose pins a repair changed from
+  its old pins (a pin swap hid 88 ps on one net, run P44). After two rounds
+  setup passes at every corner at sign-off (+12.8 ps at SS) and hold misses
+  by 23.2 ps at FF, 14.5 ps at TT and 3.2 ps at SS (run P45, 11 endpoints at
+  the link pins, where the second round's setup repair removed delay
+  cells); a third round that removes no buffer reads +11.0 ps and -19.5 ps
+  of hold at FF in the finish stage (run P46). Each of those pins also
+  feeds the header flops' class logic, so a delay cell there costs that
+  path's setup.
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to
@@ -2310,7 +2321,11 @@ These are the known weaknesses of the design as it stands. Each is open.
   global routing ends with no overflow after 15 iterations (run P31), and
   the detailed route converges with no violation after 8 iterations (run
   P32). The ECO stage's route of run P41 kept one M2 spacing marker beside
-  a filter macro from its 9th iteration to its last.
+  a filter macro from its 9th iteration to its last, and the third ECO
+  round of run P46 one beside a queue macro, each on a net of the route
+  stage's own slew repair. Runs P43 and P44 kept one M2 corner-to-corner
+  marker between a scan flop's SE pin and a via of the same net, which the
+  router counts as one shape. Run P45 passes routing and DRC.
 - Partition IR and clocks. At sign-off (run P28 ECO) static IR reads
   0.500% on VDD and 0.516% on VSS against 0.5%, port skew 120.8 ps at SS
   against 47 ps, clock slew up to 430.2 ps at TT in the configuration

@@ -1,7 +1,7 @@
-ECO rounds with kept guides (P43 to P45)
-=======================================
+ECO rounds with kept guides (P43 to P46)
+========================================
 
-Runs P43, P44 and P45 start from P39's routed database (commit 1356ddb's RTL
+Runs P43 to P46 start from P39's routed database (commit 1356ddb's RTL
 and stages up to the detailed route) and change only the ECO stage. Each
 section names the commits whose ECO scripts made it.
 
@@ -125,9 +125,95 @@ P45: two rounds of commit 8dacf49
 ---------------------------------
 
 P45 is P39's routed database through both rounds of commit 8dacf49 by make,
-then the finish stage, the GDS, the views and ``signoff run --record``.
+then the finish stage, the GDS and the views.
 
-P45_RESULTS
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Round 1
+     - Round 2
+   * - repair stage: setup, sizing only (margin 40 ps)
+     - 260 cells resized, +19.9 ps, 9 endpoints under the margin
+     - 139 resized, +13.3 ps, 26 under the margin
+   * - repair stage: hold repair, path hold
+     - 5 buffers; 66 cells in 12 passes
+     - 1 buffer; 38 cells in 12 passes
+   * - route stage: slew on the fresh global route
+     - 150 buffers in 95 nets
+     - 66 buffers in 43 nets
+   * - route stage: setup on the global routes (margin 20 ps)
+     - 3 buffers removed, 49 resized, 40 inserted, 4 cloned, 24 pin swaps;
+       +9.8 ps
+     - 6 removed, 10 resized, 3 inserted, 1 cloned, 16 pin swaps; +20.4 ps
+   * - guides kept, new
+     - 103,708; 407
+     - 104,178; 174
+   * - detailed route (violations after each iteration)
+     - 41,198, 7,605, 6,348, 282, 39, 3, 3, 0; 22 min 54 s, 25.7 GB
+     - 41,078, 7,876, 6,374, 308, 61, 7, 7, 2 (iterations 8 to 13), 1
+       (14 to 18), 0 after 19; 22 min 21 s, 25.7 GB
+   * - extracted afterwards
+     - setup -6.6 ps (3 endpoints, TNS -8.3 ps), hold -22.1 ps at FF
+       (the next round's repair stage)
+     - setup +20.0 ps, hold -29.8 ps at FF (finish stage)
+
+The split closed setup: after the first round the extraction read -6.6 ps
+where P43's one round had read -20.2 ps, and after the second +20.0 ps,
+the route stage's margin. Hold did not hold: each route stage's setup
+repair removed delay cells (3 and 6), and after the second round hold at
+FF reads -29.8 ps from ``link_data[511]`` into ``u_parse.pkt_credit[3]``,
+-27.5 ps into ``u_rx.rx_data[511]`` and -24.5 ps into
+``u_parse.head_mapped_vl[1]``. Commit 3f29fce therefore lets the route
+stage's setup repair remove no buffer, and gives the partition a third
+round.
+
+P45's sign-off run (``runs/excerpts/p45_signoff.txt``, with ``--record``)
+passes 25 checks. Setup passes at every corner and mode, and so do
+electrical, every clock item, routing (no marker: ``net18620``'s route
+changed), DRC, LVS, IR, gatesim, rtl and mutants; clocks and routing failed
+only on their pending rows, which nothing fails under. Only slack is open:
+hold misses by 23.2 ps at FF (11 endpoints, TNS -0.17 ns,
+``link_data[511]`` into ``u_parse.pkt_credit[3]``), 14.5 ps at TT (10) and
+3.2 ps at SS (1, ``link_data[511]`` into ``u_rx.rx_data[511]``).
+
+P46: a third round (commit 3f29fce)
+-----------------------------------
+
+P46 is P45's second-round database through the third round of commit
+3f29fce by make, then the finish stage, the GDS, the views and ``signoff
+run --record``. Rounds 1 and 2 are P45's (commit 8dacf49): make on commit
+3f29fce would run them with the route stage that removes no buffer.
+
+- Repair stage: no leaf driver moved; 10 slew buffers; setup sizing
+  resized 39 cells, +21.6 ps with 2 endpoints under the 40 ps margin; the
+  hold repair inserted nothing and left -25.2 ps at
+  ``u_parse.head_mapped_vl[0]`` (RSZ-0064, held by its 20 ps of setup);
+  path hold 21 cells in 7 passes.
+- Route stage: 42 slew buffers in 32 nets on the fresh global route; the
+  setup repair resized 8 cells and ended at +21.3 ps; guides kept on
+  104,393 nets, new on 90.
+- Detailed route: 41,235, 7,964, 6,397, 340, 66, 13, 13, then 2 from the
+  8th iteration to the 36th and 1 (2 once) from the 37th to the 49th, its
+  last; 26 min 19 s at a peak of 25.9 GB. The marker left is an M2 spacing
+  between ``net25028`` and the macro ``u_queue.g_half[1].g_macro[1]`` at
+  (38.87, 231.19) um: ``wire25028``, a BUFx3 of this round's second slew
+  repair at (33.2, 197.1) um, drives ``_095720_`` 76 um north along the
+  macro's west edge (at x = 38.88 um). P41's marker was of the same kind, a
+  net of the ECO's own repair beside a filter macro.
+- Finish stage: setup +11.0 ps at SS, hold -19.5 ps at FF
+  (``link_data[511]`` into ``u_parse.pkt_credit[3]``).
+- Sign-off (``runs/excerpts/p46_signoff.txt``): setup passes at every
+  corner; hold misses by 12.3 ps at FF (14 endpoints, the same pin) and
+  1.3 ps at TT (1); electrical fails at FF on 15 pins at up to 0.3272 ns
+  against 0.32 ns (``_135351_/C``), which P45 passed; routing holds the router's marker
+  (sign-off's routing check finds it at (38.87, 231.20) um), while DRC
+  passes; clocks failed only on the stale pending row. 24 checks pass,
+  among them DRC, LVS, IR, gatesim, rtl and mutants.
+
+The third round halved hold at FF against P45, and cost an electrical item
+and a routing marker that P45 did not have; P45 stays the partition's
+sign-off reference.
 
 Group
 -----

@@ -19,18 +19,24 @@ holds the link instead of the egress read when a buffer half's writes fall
 behind, and commit 1356ddb holds only the first beat's header fields in
 flops at the link pins. With them the bench, coverage and mutant checks
 pass at both levels. The partition on that RTL (run P39, commit 1356ddb)
-was taken through a reworked ECO stage as run P41 (commits a8fcda3 to
-1a2871d, the picture above). Its sign-off run passes every check but three:
-setup misses by 30.9 ps at SS (40 endpoints, TNS -0.35 ns) and hold by
-7.7 ps at FF (34 endpoints), two clock pins reach 60.9 ps of slew at TT
-against 60 ps, and the router leaves one M2 spacing marker beside a filter
-macro. Every signal slew is within its limit, and DRC, LVS, static IR,
-gate-level simulation and the rtl comparison pass. A third of the setup
-misses run from a link pin into a header flop behind the SL2VL
-multiplexer, whose short and long paths from one pin spread wider than the
-pin's window; the rest move from run to run, since the ECO stage routes the
-whole block again after its repairs (run record "P39's sign-off and the ECO
-stage of P40").
+is taken through ECO rounds on its routed database: each round repairs on
+the extraction, sizing only for setup, then repairs setup again on every
+net's global route and routes the block again in detail while every net
+that the repairs left alone keeps its guides (run record "ECO rounds with
+kept guides (P43 to P46)"). Two rounds (run P45, commit 8dacf49, the
+picture above) pass every check of the partition's sign-off run but slack: setup passes at every corner
+(+12.8 ps at SS), while hold misses by 23.2 ps at FF (11 endpoints), 14.5 ps
+at TT and 3.2 ps at SS, all from the link pins into `u_rx` and the header
+flops, where the second round's setup repair had removed delay cells. DRC,
+LVS, routing, electrical, every clock item, IR, gate-level simulation, the
+rtl comparison and mutants pass. A third round that removes no buffer (run
+P46, commit 3f29fce) reads +11.0 ps of setup and -19.5 ps of hold at FF in
+the finish stage, and its router left one M2 spacing marker beside a queue
+macro. Its sign-off run passes setup at every corner and misses hold by
+12.3 ps at FF (14 endpoints), with that marker and 15 pins 7 ps over the
+slew limit at FF, which P45 passed. The hold misses lie on pins whose other branches run
+through the header flops' class logic, so a delay cell at the pin costs
+setup there.
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
@@ -44,7 +50,9 @@ ends within 3.2 ps of setup; hold at FF (-77 to -89 ps, on the arbiter's
 grant inputs) is left to the ECO stage. The group's detailed route has not
 been run to its end on these floorplans: G25's was stopped by the kernel's
 out-of-memory killer in its third iteration, and G25's second try and G26's
-were stopped to give the partition's ECO runs the memory. Flat timing over
+were stopped to give the partition's ECO runs the memory; G26's was started
+four more times on 2026-12-26 and stopped each time within its first two
+iterations for the same reason (30,481 violations after the first). Flat timing over
 all four partition copies with extracted parasitics has run and fails (run
 F1). The table below gives the state of each target.
 
@@ -59,10 +67,10 @@ which gave the same figures.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | port skew met at sign-off; clock slew 60.9 ps at TT on 2 pins of one record gate's leaf net in P41 (pass in P40 with the same ECO moves, 66.9 ps in P39, 47.1 ps in P37); port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P41, P40, P39, P37 (commit 8137c60) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | WNS -30.9 ps (40 endpoints, TNS -0.35 ns) at sign-off, a third of them link pins into the header flops behind the SL2VL multiplexer; -32.0 ps in P39 and -62.7 ps in P37 | P41, P39, P37 |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | both met at sign-off in P43, P44 and P45, with the ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P45, P44, P43, P41, P39, P37 (commit 8137c60) |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | met at sign-off at every corner, +12.8 ps at SS after two ECO rounds; +11.0 ps in P46's finish stage; -34.8 ps in P44, -25.5 ps in P43, -30.9 ps in P41 | P45, P46, P44, P43, P41 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | -7.7 ps at FF and -1.6 ps at TT in `ipp_port` at sign-off (34 endpoints, `u_rx` inputs with setup to spare; -30.7 ps in P39); -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P41, P39, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | `ipp_port` at sign-off -23.2 ps at FF, -14.5 ps at TT and -3.2 ps at SS (11 endpoints, link pins into `u_rx` and the header flops); met at every corner in P44 (with setup -34.8 ps); -19.5 ps at FF in P46's finish stage; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P45, P44, P46, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9, link hold |
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9, link hold |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9, link hold |
@@ -78,9 +86,9 @@ which gave the same figures.
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
 | Global routing without overflow | `ipp_port` none after 15 congestion iterations (P37; P31 alike); `ipp_group` none on P39's and P37's views with the spine's banks at the north end (G26, G25; G24 on P34's views), before that on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P37, G26, G25, G24, G20 (commit 6a2fb93), G19, G22 |
-| Detailed routing without violations | `ipp_port`: none after iteration 8 (P37) and 9 (P39); the ECO stage's new route left one M2 spacing marker beside a filter macro from its 9th iteration to its 60th in P41, so sign-off's routing check fails on it (P39 and P40 had none). 259 in `ipp_group` (G13); G25 and G26 not routed to the end | P41, P39, P37, G13 |
+| Detailed routing without violations | `ipp_port`: both ECO rounds of P45 converge with no violation, and sign-off's routing and DRC checks pass; P43 and P44 kept one M2 corner-to-corner marker between the SE pin of `u_rx.rx_data[327]` and a via of the same net 8 nm off, which the router does not count; P46's third round left one M2 spacing marker beside a queue macro, as P41's route left one beside a filter macro. 259 in `ipp_group` (G13); G25 and G26 not routed to the end | P45, P46, P44, P43, P41, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 0.441% on VDD and 0.426% on VSS in `ipp_port` at sign-off (P37; P39 and P41 pass too), both at the result RAM (0.540% on VSS in P34 before the SRAM grid's halo was narrowed); 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P37, P34, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes every check but slack, clocks (two pins at 60.9 ps) and routing (one marker); DRC, LVS, electrical, IR and gate-level simulation pass. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P41, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes every check but slack (hold at the link pins, -23.2 ps at FF); DRC, LVS, routing, electrical, clocks, IR and gate-level simulation pass. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P45, G13 |
 
 ## What is closed and what is open
 
@@ -110,9 +118,9 @@ Closed:
   26.4 at FF against 47.1 ps, and clock slew 47.1 ps at TT against 60 ps,
   at sign-off (run P37; P34 alike), with gate copies kept apart in each
   channel between macros and buffers for sinks across a macro. On P39's
-  placement the record gates' leaf nets reached 66.9 ps; the ECO stage now
-  moves such a leaf driver to its registers, which passed in run P40 and
-  left two pins at 60.9 ps in run P41 (open).
+  placement the record gates' leaf nets reached 66.9 ps; the ECO stage
+  moves such a leaf driver to its registers, and every clock item passes at
+  sign-off in runs P43, P44 and P45.
 - Placed timing at SS within the period at both levels (runs P23 and G17).
 - The flow's finish stage and sign-off read the same worst setup and hold
   slacks on one routed database (a test route of run P23,
@@ -120,32 +128,39 @@ Closed:
 - Routing of the partition. Global routing ends with no overflow after 15
   iterations, and the detailed route converges with no violation after 8
   iterations and after 7 in the ECO stage. Sign-off's routing, DRC and LVS
-  checks pass (run P37, `runs/excerpts/p37_signoff.txt`; P39 alike). In
-  run P41 the ECO stage's new route kept one marker (open).
+  checks pass (run P37, `runs/excerpts/p37_signoff.txt`; P39 and P45
+  alike). The ECO rounds' routes keep every untouched net's guides. Runs
+  P41, P43, P44 and P46 each kept one M2 marker that the router did not
+  clear or did not count (listed under Open).
 - Static IR of the partition: 0.441% on VDD and 0.426% on VSS against 0.5%
   (run P37), since the SRAM grid's halo no longer drops the rails' via
   stacks at the strap beside the east filter channel.
 - Gate-level simulation of the partition on its synthesis and final
   netlists (runs P37, P39 and P41).
 - Signal slew of the partition: every pin within its limit at sign-off
-  (run P41), since the ECO stage repairs slew a second time on every net's
-  global route, in a session of its own (`flow/eco_route.tcl`).
+  (runs P41 and P43 to P45), since each ECO round's route stage repairs
+  slew a second time on every net's global route (`flow/eco_route.tcl`).
+- Setup of the partition at sign-off: met at every corner after two ECO
+  rounds (run P45, +12.8 ps at SS), since the repair stage sizes only and
+  the route stage repairs setup on every net's global route
+  (`runs/2026-12-26-p43-p46-eco-rounds.rst`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing of the partition. Sign-off reads -30.9 ps at SS (40 endpoints,
-  TNS -0.35 ns) and -7.7 ps of hold at FF (run P41,
-  `runs/2026-12-25-p39-p40-eco.rst`). A third of the setup misses run from
-  an SL bit at the link pins into the header flops behind the SL2VL
-  multiplexer, whose selects reach its last level in one gate and its first
-  in four, so the hold cells on the short branches cost setup once routed;
-  the others move between runs, because the ECO stage routes the whole
-  block again after its repairs. A repair that routes only the touched nets
-  again stopped in the tools in three forms on P41. The clock slew of two
-  pins (60.9 ps against 60 ps) and the router's one marker of P41 are
-  open too. The group misses setup by 208.4 ps after its tree on paths
-  into the partitions (run G13), and 5,102 of 7,036 partition pins missed
-  their old budgets in the flat run (F1).
+- Hold of the partition at the link pins. Sign-off reads -23.2 ps at FF,
+  -14.5 ps at TT and -3.2 ps at SS (run P45, 11 endpoints,
+  `link_data[511]` into `u_parse.pkt_credit[3]` and `u_rx.rx_data[511]`),
+  where the second round's setup repair removed delay cells; a third round
+  that removes none reads -19.5 ps at FF in the finish stage (run P46).
+  Each of those pins also feeds the header flops' class logic, so a delay
+  cell at the pin costs that path's setup. The group misses setup by
+  208.4 ps after its tree on paths into the partitions (run G13), and 5,102
+  of 7,036 partition pins missed their old budgets in the flat run (F1).
+- Single routing markers of the partition's ECO routes: one M2 spacing to a
+  macro on a net of the route stage's own repair (P41 and P46, held by the
+  router to its last iteration), and one M2 corner-to-corner between the
+  SE pin of `u_rx.rx_data[327]` and a via of the same net, which the router
+  does not count (P43 and P44). P45 has none.
 - IR drop of the group. Its new grid and bump model give 0.66% and 0.83%
   in the flow's own analysis without the spine's cells, not yet through
   sign-off.
@@ -160,8 +175,9 @@ Open, each in `signoff/pending` with its figure:
   hold at FF (run G24), and the same on P37's and P39's views (runs G25
   and G26). G25's detailed route left 7,805 violations after its second
   iteration and was stopped by the out-of-memory killer in the third, and
-  G25's second try and G26's were stopped to give the partition's ECO runs
-  the memory, so the group has not been routed to convergence. Its own cells fill only 43% of its core
+  G25's second try and G26's, and four more tries of G26, were stopped to
+  give the partition's ECO runs the memory, so the group has not been
+  routed to convergence. Its own cells fill only 43% of its core
   outside the partitions.
 - The lookup latency at exactly its limit, and the mutant survivors without a
   test.
