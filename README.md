@@ -13,30 +13,30 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 
 The design is not signed off. Both levels meet the period at SS as placed
 (runs P23 and G17). The RTL was frozen at commit f2841f3 and changed three
-times since: commit ecb94e9 classifies the first beat at the link pins,
-the link hold (run record "Link hold in place of the egress read stall")
-holds the link instead of the egress read when a buffer half's writes fall
+times since: commit ecb94e9 classifies the first beat at the link pins, the
+link hold (run record "Link hold in place of the egress read stall") holds
+the link instead of the egress read when a buffer half's writes fall
 behind, and commit 1356ddb holds only the first beat's header fields in
 flops at the link pins. With them the bench, coverage and mutant checks
-pass at both levels. The partition on that RTL (run P39, commit 1356ddb)
-is taken through ECO rounds on its routed database: each round repairs on
-the extraction, sizing only for setup, then repairs setup again on every
-net's global route and routes the block again in detail while every net
-that the repairs left alone keeps its guides (run record "ECO rounds with
-kept guides (P43 to P46)"). Two rounds (run P45, commit 8dacf49, the
-picture above) pass every check of the partition's sign-off run but slack: setup passes at every corner
-(+12.8 ps at SS), while hold misses by 23.2 ps at FF (11 endpoints), 14.5 ps
-at TT and 3.2 ps at SS, all from the link pins into `u_rx` and the header
-flops, where the second round's setup repair had removed delay cells. DRC,
-LVS, routing, electrical, every clock item, IR, gate-level simulation, the
-rtl comparison and mutants pass. A third round that removes no buffer (run
-P46, commit 3f29fce) reads +11.0 ps of setup and -19.5 ps of hold at FF in
-the finish stage, and its router left one M2 spacing marker beside a queue
-macro. Its sign-off run passes setup at every corner and misses hold by
-12.3 ps at FF (14 endpoints), with that marker and 15 pins 7 ps over the
-slew limit at FF, which P45 passed. The hold misses lie on pins whose other branches run
-through the header flops' class logic, so a delay cell at the pin costs
-setup there.
+pass at both levels. The partition on that RTL (run P39, commit 1356ddb) is
+taken through ECO rounds on its routed database: each round repairs on the
+extraction, sizing only for setup, then repairs setup again on every net's
+global route and routes the block again in detail while every net that the
+repairs left alone keeps its guides (run record "ECO rounds with kept
+guides (P43 to P46)"). Two rounds (run P45, commit 8dacf49, the picture
+above) pass every check of the partition's sign-off run but slack: setup
+passes at every corner (+12.8 ps at SS), while hold misses by 23.2 ps at FF
+(11 endpoints), 14.5 ps at TT and 3.2 ps at SS, all from the link pins into
+`u_rx` and the header flops, where the second round's setup repair had
+removed delay cells. DRC, LVS, routing, electrical, every clock item, IR,
+gate-level simulation, the rtl comparison and mutants pass. A third round
+that removes no buffer (run P46, commit 3f29fce) reads +11.0 ps of setup
+and -19.5 ps of hold at FF in the finish stage, and its router left one M2
+spacing marker beside a queue macro. Its sign-off run passes setup at every
+corner and misses hold by 12.3 ps at FF (14 endpoints), with that marker
+and 15 pins 7 ps over the slew limit at FF, which P45 passed. The hold
+misses lie on pins whose other branches run through the header flops' class
+logic, so a delay cell at the pin costs setup there.
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
@@ -105,8 +105,8 @@ Closed:
   outline goals of 55,000 and 270,000 um2, and the planned size of 90,000
   cells a port, which the partition meets (82,710 logic cells at sign-off,
   run P18).
-- The flow's stages from synthesis to GDS and views, with a scripted ECO
-  stage after detailed routing and a finish stage that times its own
+- The flow's stages from synthesis to GDS and views, with scripted ECO
+  rounds after detailed routing (three for the partition) and a finish stage that times its own
   extracted parasitics; `make views` for the hand-off views of both levels;
   the project's checks (scan shift, four-state reset, targets, floorplan,
   flat timing), each seen to refuse its bad case; and the protocol models of
