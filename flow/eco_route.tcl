@@ -101,7 +101,27 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The cells of the hold repairs are fixed for this repair, since no hold
+# repair follows it in this session. In run P46's third round it sized seven
+# HB4xp67 and one HB2xp67 of them up to BUFx2, and hold at FF, met to its
+# margin by the repair stage, read -19.5 ps in the finish stage at the link
+# pins (u_parse.pkt_credit[3] and the header flops). The repair then finds
+# other moves, or leaves the path to the next round's repair stage.
+set held {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(hold|path_hold_|input_hold_)[0-9]+$} [$inst getName]]
+      || [lsearch -exact $hold_cells [[$inst getMaster] getName]] >= 0} {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+puts "eco: [llength $held] cells of the hold repairs fixed for the setup repair"
 repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffer_removal
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_route -start_incremental
 legalize_new_cells $block $before
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the setup repair"
