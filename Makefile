@@ -84,7 +84,8 @@ SESSION := flow/session.tcl flow/reports.tcl
 # partition takes three rounds: the second repairs what the first round's new
 # nets, timed without wires until they were routed, gave back (run P43), and
 # the third the hold that the second round's route stage gave back when its
-# setup repair removed delay cells (run P45).
+# setup repair removed delay cells (run P45) or sized them up (run P46). The
+# third round repairs hold only (eco_hold_only in flow/ipp_port/settings.tcl).
 define eco_round
 $$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/legalize.tcl flow/input_hold.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
 $$(eval $$(call stage,$(1),$(3),build/$(1)/$(2).odb,flow/eco_route.tcl flow/legalize.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))

@@ -11,6 +11,10 @@ source flow/session.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $build/$stage
+# A round named in eco_hold_only (the level's settings) repairs hold only:
+# no clock leaf driver moves, no slew or setup repair.
+set hold_only [expr {[info exists eco_hold_only] && [lsearch -exact $eco_hold_only $stage] >= 0}]
+puts "eco: [expr {$hold_only ? {hold only} : {setup, slew and hold}}]"
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -49,7 +53,7 @@ global_route -start_incremental
 # legalizer below then places it, and the repairs time the new arrivals.
 set moved_drivers 0
 set leaf_nets {}
-foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+foreach pin [expr {$hold_only ? {} : [get_pins -of_objects [all_registers] -filter "is_clock == 1"]}] {
   set slew [get_property $pin slew_max]
   if {[string is double -strict $slew] && $slew > 50} {
     set net [get_nets -of_objects $pin]
@@ -99,6 +103,7 @@ puts "eco: $moved_drivers clock leaf drivers moved"
 # sizes are allowed here.
 # Slew is repaired to a margin of 20%, since the new route raised the worst
 # slew to 0.404 ns against 0.32 (run P32's sign-off).
+if {!$hold_only} {
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20
 # The setup repair here only sizes cells. The extraction times a net from its
@@ -113,6 +118,7 @@ repair_design -slew_margin 20
 # parasitics state). Buffering, cloning and pin swaps are left to the route
 # stage's session, which times every net from its global route.
 repair_timing -setup -repair_tns 100 -setup_margin 40 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+}
 unset_dont_use [get_lib_cells $hold_cells]
 # Hold repair keeps 20 ps of setup. Without that margin, in run P39, it put
 # one BUFx2 before 24 loads of link_data[500]'s branch (74 ps at SS), and the
@@ -130,6 +136,8 @@ repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
 # (15 to 17 ps at FF), so this stage no longer runs it.
 source flow/input_hold.tcl
 repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} 20 10 20 2000 {}
+# The repairs' own figures, with the new cells' nets still unwired.
+puts "eco: after the repairs, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # LEGALIZATION
 # Only new, resized and moved cells may move (flow/legalize.tcl).

@@ -11,6 +11,10 @@ source flow/session.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source flow/legalize.tcl
+# After a repair stage that repaired hold only (eco_hold_only in the level's
+# settings), nothing is repaired here: every net keeps the guides of the
+# repair stage's incremental window or of the route before it.
+set hold_only [expr {[info exists eco_hold_only] && [lsearch -exact $eco_hold_only $::env(FROM)] >= 0}]
 if {[info exists halved_layers]} {
   source flow/route_capacity.tcl
 }
@@ -75,6 +79,7 @@ if {[llength $missing]} {
 # global router built a tree that reached 3 of net14320's 4 pin cells, and
 # the repair stopped there (RSZ-0074, run P44's first attempt), as it did on
 # the old wires of moved nets (nets _073850_ and _062373_ in run P41).
+if {!$hold_only} {
 pin_access
 global_route -congestion_iterations $congestion_iterations -allow_congestion
 estimate_parasitics -global_routing
@@ -101,31 +106,12 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# The cells of the hold repairs are fixed for this repair, since no hold
-# repair follows it in this session. In run P46's third round it sized seven
-# HB4xp67 and one HB2xp67 of them up to BUFx2, and hold at FF, met to its
-# margin by the repair stage, read -19.5 ps in the finish stage at the link
-# pins (u_parse.pkt_credit[3] and the header flops). The repair then finds
-# other moves, or leaves the path to the next round's repair stage.
-set held {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(hold|path_hold_|input_hold_)[0-9]+$} [$inst getName]]
-      || [lsearch -exact $hold_cells [[$inst getMaster] getName]] >= 0} {
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-}
-puts "eco: [llength $held] cells of the hold repairs fixed for the setup repair"
 repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffer_removal
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 global_route -start_incremental
 legalize_new_cells $block $before
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the setup repair"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$stage.rpt
+}
 
 # GUIDES RESTORED
 # Every net whose pins, cells and their places are unchanged by the repairs
