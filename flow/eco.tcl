@@ -134,8 +134,18 @@ repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
 # hold, which puts a BUFx2 after an input's port buffer, counts 15 ps for it
 # against the input's setup slack, while report_dcalc gives 32 to 34 ps at SS
 # (15 to 17 ps at FF), so this stage no longer runs it.
+# In a hold-only round the path hold keeps 10 ps of setup instead of 20:
+# nothing after that round times or moves a cell but its own new nets, each
+# of which drives one pin unless the loads' own setup allows more, and the
+# flow's figures stood 7 ps above sign-off's for setup and 7 ps below for
+# hold (run P45: +20.0 and -29.8 ps in the finish stage, +12.8 ps at SS and
+# -23.2 ps at FF at sign-off; run P46: -19.5 and -12.3 ps of hold). With 20
+# ps, the third round of run P47 left -12.2 ps at u_parse.head_refused from
+# link_data[387], whose pin has 44.7 ps of setup, short of the 54 ps that a
+# BUFx2 and the margin need.
+set hold_setup_margin [expr {$hold_only ? 10 : 20}]
 source flow/input_hold.tcl
-repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} 20 10 20 2000 {}
+repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} $hold_setup_margin 10 20 2000 {}
 # The repairs' own figures, with the new cells' nets still unwired.
 puts "eco: after the repairs, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
