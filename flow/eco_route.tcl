@@ -146,7 +146,32 @@ puts "eco: guides kept on $kept nets, new on $new"
 # Twelve threads, as in the first detailed route, since the result depends on
 # the count.
 set_thread_count 12
+# MACRO EDGE BAND
+# The routing markers that the ECO's detailed routes left came one at a
+# time, each an M2 spacing between a signal net and a macro's M2
+# obstruction: net25228 beside u_filter.g_macro[1] (run P41), and net25028,
+# which climbs on M3 along the west edge of u_queue.g_half[1].g_macro[1] and
+# jogs on M2 13 nm from it (runs P46 and P47, one violation from the
+# router's 10th iteration to its last). The macros' pins are all on M4, and
+# the placement halo keeps every cell 2 um from a macro, so for the detailed
+# route each macro's M2 obstruction is widened by one M2 pitch; the wider
+# obstructions are taken out again before the database is written.
+set m2 [[ord::get_db_tech] findLayer M2]
+set band [$m2 getPitch]
+set band_obstructions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend band_obstructions [odb::dbObstruction_create $block $m2 \
+      [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+      [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
+  }
+}
+puts "eco: M2 obstructions of [llength $band_obstructions] macros widened by $band"
 detailed_route -output_drc $build/reports/${stage}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+foreach obstruction $band_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # FILL
 filler_placement $fill_cells
