@@ -11,14 +11,14 @@ source flow/session.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $build/$stage
-# A round named in eco_hold_only (the level's settings) repairs hold only:
-# no clock leaf driver moves, no slew or setup repair.
-set hold_only [expr {[info exists eco_hold_only] && [lsearch -exact $eco_hold_only $stage] >= 0}]
-puts "eco: [expr {$hold_only ? {hold only} : {setup, slew and hold}}]"
+# A round named in eco_closing_rounds (the level's settings) repairs slew
+# and hold only: no clock leaf driver moves and no setup repair.
+set closing [expr {[info exists eco_closing_rounds] && [lsearch -exact $eco_closing_rounds $stage] >= 0}]
+puts "eco: [expr {$closing ? {slew and hold} : {setup, slew and hold}}]"
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed $platform
 write_spef $build/$stage/input.spef
 foreach corner_name $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $build/$stage/input.spef
@@ -53,7 +53,7 @@ global_route -start_incremental
 # legalizer below then places it, and the repairs time the new arrivals.
 set moved_drivers 0
 set leaf_nets {}
-foreach pin [expr {$hold_only ? {} : [get_pins -of_objects [all_registers] -filter "is_clock == 1"]}] {
+foreach pin [expr {$closing ? {} : [get_pins -of_objects [all_registers] -filter "is_clock == 1"]}] {
   set slew [get_property $pin slew_max]
   if {[string is double -strict $slew] && $slew > 50} {
     set net [get_nets -of_objects $pin]
@@ -103,9 +103,9 @@ puts "eco: $moved_drivers clock leaf drivers moved"
 # sizes are allowed here.
 # Slew is repaired to a margin of 20%, since the new route raised the worst
 # slew to 0.404 ns against 0.32 (run P32's sign-off).
-if {!$hold_only} {
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20
+if {!$closing} {
 # The setup repair here only sizes cells. The extraction times a net from its
 # old pins, so a move that changes a net's pins reads no wire on it: after a
 # pin swap on _100891_, whose load had moved from pin C to pin B, the 137 um
@@ -134,7 +134,7 @@ repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
 # hold, which puts a BUFx2 after an input's port buffer, counts 15 ps for it
 # against the input's setup slack, while report_dcalc gives 32 to 34 ps at SS
 # (15 to 17 ps at FF), so this stage no longer runs it.
-# In a hold-only round the path hold keeps 10 ps of setup instead of 20:
+# In a closing round the path hold keeps 10 ps of setup instead of 20:
 # nothing after that round times or moves a cell but its own new nets, each
 # of which drives one pin unless the loads' own setup allows more, and the
 # flow's figures stood 7 ps above sign-off's for setup and 7 ps below for
@@ -143,7 +143,7 @@ repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
 # ps, the third round of run P47 left -12.2 ps at u_parse.head_refused from
 # link_data[387], whose pin has 44.7 ps of setup, short of the 54 ps that a
 # BUFx2 and the margin need.
-set hold_setup_margin [expr {$hold_only ? 10 : 20}]
+set hold_setup_margin [expr {$closing ? 10 : 20}]
 source flow/input_hold.tcl
 repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} $hold_setup_margin 10 20 2000 {}
 # The repairs' own figures, with the new cells' nets still unwired.

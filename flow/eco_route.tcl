@@ -11,10 +11,10 @@ source flow/session.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source flow/legalize.tcl
-# After a repair stage that repaired hold only (eco_hold_only in the level's
-# settings), nothing is repaired here: every net keeps the guides of the
-# repair stage's incremental window or of the route before it.
-set hold_only [expr {[info exists eco_hold_only] && [lsearch -exact $eco_hold_only $::env(FROM)] >= 0}]
+# After the repair stage of a closing round (eco_closing_rounds in the
+# level's settings), nothing is repaired here: every net keeps the guides of
+# the repair stage's incremental window or of the route before it.
+set closing [expr {[info exists eco_closing_rounds] && [lsearch -exact $eco_closing_rounds $::env(FROM)] >= 0}]
 if {[info exists halved_layers]} {
   source flow/route_capacity.tcl
 }
@@ -79,7 +79,7 @@ if {[llength $missing]} {
 # global router built a tree that reached 3 of net14320's 4 pin cells, and
 # the repair stopped there (RSZ-0074, run P44's first attempt), as it did on
 # the old wires of moved nets (nets _073850_ and _062373_ in run P41).
-if {!$hold_only} {
+if {!$closing} {
 pin_access
 global_route -congestion_iterations $congestion_iterations -allow_congestion
 estimate_parasitics -global_routing

@@ -107,9 +107,10 @@ set clock_buffer_delay 22
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
-# ECO rounds whose repair stage repairs hold only (flow/eco.tcl), and whose
-# route stage repairs nothing before its detailed route (flow/eco_route.tcl).
-# The partition's third round is one: in run P46 a full third round's route
+# ECO rounds whose repair stage repairs only slew and hold (flow/eco.tcl),
+# and whose route stage repairs nothing before its detailed route
+# (flow/eco_route.tcl). The partition's third round is one: in run P46 a
+# full third round's route
 # stage sized seven HB4xp67 and one HB2xp67 of the hold repairs up to BUFx2
 # in its setup repair, and hold at FF, met to its margin by the repair stage,
 # read -19.5 ps in the finish stage at the link pins; its slew repair added
@@ -117,7 +118,11 @@ set hold_buffer_percent 40
 # pins read up to 0.3272 ns of slew at FF at sign-off. Fixing the hold cells
 # against that setup repair (set_dont_touch) stopped it as soon as it
 # buffered a net that one of them loads (ODB-0370, a trial of run P47).
-set eco_hold_only {repaired3}
+# Its slew repair works on the extraction: a third round that repaired hold
+# only (run P48) left 13 pins at FF over 0.32 ns at sign-off, up to 0.3312
+# ns, the far loads of net25056 (a BUFx16f of the second round's slew repair
+# to 68 loads), which the finish stage read at 0.3312 ns too.
+set eco_closing_rounds {repaired3}
 
 # GLOBAL ROUTE
 # Extra congestion iterations of the global router (flow/route.tcl).
