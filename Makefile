@@ -88,7 +88,7 @@ SESSION := flow/session.tcl flow/reports.tcl
 # third round repairs slew and hold only (eco_closing_rounds in
 # flow/ipp_port/settings.tcl).
 define eco_round
-$$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/extract.tcl flow/legalize.tcl flow/input_hold.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
+$$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/legalize.tcl flow/input_hold.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
 $$(eval $$(call stage,$(1),$(3),build/$(1)/$(2).odb,flow/eco_route.tcl flow/legalize.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
 endef
 
@@ -101,7 +101,7 @@ $(eval $(call stage,ipp_port,routed,$(PORT)/grt.odb,flow/detail_route.tcl flow/i
 $(eval $(call eco_round,ipp_port,repaired,eco,$(PORT)/routed.odb,constraints/ipp_port.func.sdc))
 $(eval $(call eco_round,ipp_port,repaired2,eco2,$(PORT)/eco.odb,constraints/ipp_port.func.sdc))
 $(eval $(call eco_round,ipp_port,repaired3,eco3,$(PORT)/eco2.odb,constraints/ipp_port.func.sdc))
-$(eval $(call stage,ipp_port,final,$(PORT)/eco3.odb,flow/finish.tcl flow/extract.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
+$(eval $(call stage,ipp_port,final,$(PORT)/eco3.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))
@@ -110,7 +110,7 @@ $(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl flow/input_ho
 $(eval $(call stage,ipp_group,grt,$(GROUP)/cts.odb,flow/route.tcl flow/route_capacity.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 $(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow/ipp_group/settings.tcl))
 $(eval $(call eco_round,ipp_group,repaired,eco,$(GROUP)/routed.odb,constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib))
-$(eval $(call stage,ipp_group,final,$(GROUP)/eco.odb,flow/finish.tcl flow/extract.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
+$(eval $(call stage,ipp_group,final,$(GROUP)/eco.odb,flow/finish.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 
 # PARTITION ABSTRACT
 # One session a corner, because with several corners loaded every view gets

@@ -23,7 +23,7 @@ $(GROUP)/views/ipp_group.v $(GROUP)/views/ipp_group.spef: $(GROUP)/final.odb
 # SPEF AND SDC
 # $(1) level
 define level_views
-build/$(1)/views/$(1)_SS.spef: build/$(1)/final.odb flow/corner_spef.tcl flow/extract.tcl
+build/$(1)/views/$(1)_SS.spef: build/$(1)/final.odb flow/corner_spef.tcl
 	mkdir -p build/$(1)/views
 	LEVEL=$(1) $(OPENROAD) flow/corner_spef.tcl 2>&1 | tee build/$(1)/views/corner_spef.log
 

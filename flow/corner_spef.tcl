@@ -6,9 +6,8 @@ read_db $build/final.odb
 # The kit's extraction rules hold one process corner, so the SPEF of every
 # corner carries the same resistance and capacitance, and the corners differ
 # only in their Liberty views.
-# Cut layers take the platform's via resistance (flow/extract.tcl).
-source flow/extract.tcl
-extract_routed $::env(FLOW_HOME)/platforms/asap7
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # write_spef only warns when nothing was extracted, as on an unrouted database.
 foreach corner {SS TT FF} {

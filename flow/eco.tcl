@@ -17,8 +17,8 @@ set closing [expr {[info exists eco_closing_rounds] && [lsearch -exact $eco_clos
 puts "eco: [expr {$closing ? {slew and hold} : {setup, slew and hold}}]"
 
 # PARASITICS
-source flow/extract.tcl
-extract_routed $platform
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$stage/input.spef
 foreach corner_name $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $build/$stage/input.spef

@@ -32,8 +32,8 @@ write_verilog -remove_cells $physical $build/views/$level.v
 # PARASITICS
 # The kit has one set of extraction rules, so every corner reads the same
 # SPEF. Without read_spef the timer sees no wire load on a routed database.
-source flow/extract.tcl
-extract_routed $platform
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/views/$level.spef
 foreach corner_name $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $build/views/$level.spef
