@@ -105,6 +105,63 @@ puts "eco: $moved_drivers clock leaf drivers moved"
 # slew to 0.404 ns against 0.32 (run P32's sign-off).
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20
+# LOAD SLEW
+# repair_design times a net's wire from its own estimate, not from the
+# extraction, so a routed net whose far loads see a slow slew stays as it
+# is. In run P45's second round net25056 (a BUFx16f to 68 loads and 31 fF of
+# wire) reached 0.309 ns at its far loads at FF, and the closing round's
+# detailed routes of runs P46 to P48 took them to 0.326 to 0.331 ns against
+# 0.32. In a closing round every net whose loads, timed from the extraction,
+# exceed 80% of the Liberty's 320 ps (the margin of repair_design above) gets
+# one buffer halfway between its driver and the centre of those loads, which
+# drives them; on P45's second-round database that is 20 nets, 40 of
+# net25056's loads among them. Nets of tie cells carry a constant and are
+# left out.
+proc repair_load_slew {cell threshold} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $threshold && ![get_property $pin is_clock]} {
+      set net [get_nets -of_objects $pin]
+      dict lappend far [get_full_name $net] $pin
+    }
+  }
+  set added 0
+  dict for {name pins} $far {
+    set db_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^TIE} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set lx 0.0
+    set ly 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {($dx + $lx / [llength $pins]) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly / [llength $pins]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name far_slew_$added -net_name far_slew_net_$added
+    puts "eco: far-load slew buffer on $name for [llength $pins] loads at $x $y"
+    incr added
+  }
+  puts "eco: $added far-load slew buffers"
+}
+if {$closing} {
+  repair_load_slew BUFx6f_ASAP7_75t_L 256
+}
 if {!$closing} {
 # The setup repair here only sizes cells. The extraction times a net from its
 # old pins, so a move that changes a net's pins reads no wire on it: after a
