@@ -154,20 +154,27 @@ set_thread_count 12
 # jogs on M2 13 nm from it (runs P46 and P47, one violation from the
 # router's 10th iteration to its last). The macros' pins are all on M4, and
 # the placement halo keeps every cell 2 um from a macro, so for the detailed
-# route each macro's M2 obstruction is widened by one M2 pitch; the wider
-# obstructions are taken out again before the database is written.
-set m2 [[ord::get_db_tech] findLayer M2]
-set band [$m2 getPitch]
+# route each macro's obstruction on M2 and M3 is widened by one pitch of the
+# layer; the wider obstructions are taken out again before the database is
+# written. With M2 alone (run P51), net25028 kept its M3 run on the track
+# 27 nm from the same macro's west edge and jogged onto it on M2 through the
+# wider obstruction (a short and a spacing left from the router's 27th
+# iteration to its 49th); M3 runs along the west and east edges as M2 along
+# the south and north.
 set band_obstructions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend band_obstructions [odb::dbObstruction_create $block $m2 \
-      [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
-      [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
+foreach layer_name {M2 M3} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set band [$layer getPitch]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend band_obstructions [odb::dbObstruction_create $block $layer \
+        [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+        [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
+    }
   }
 }
-puts "eco: M2 obstructions of [llength $band_obstructions] macros widened by $band"
+puts "eco: [llength $band_obstructions] macro obstructions on M2 and M3 widened by one pitch"
 detailed_route -output_drc $build/reports/${stage}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
 foreach obstruction $band_obstructions {
   odb::dbObstruction_destroy $obstruction
