@@ -202,7 +202,12 @@ repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
 # BUFx2 and the margin need.
 set hold_setup_margin [expr {$closing ? 10 : 20}]
 source flow/input_hold.tcl
-repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} $hold_setup_margin 10 20 2000 {}
+# In a closing round each path-hold cell drives one pin: run P51's closing
+# round shared an HB4xp67 among 5 loads of link_data[501]'s branch, timed
+# without its new net's wire, which took 110 ps at SS in the finish stage
+# against the 82 ps counted, and setup read -23.3 ps there at
+# u_parse.head_mapped_vl[2] with the path hold's 10 ps of margin.
+repair_path_hold {BUFx2_ASAP7_75t_L 15 34 HB2xp67_ASAP7_75t_L 26 59 HB4xp67_ASAP7_75t_L 36 82} $hold_setup_margin 10 20 2000 {} [expr {!$closing}]
 # The repairs' own figures, with the new cells' nets still unwired.
 puts "eco: after the repairs, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 

@@ -58,7 +58,8 @@ proc repair_input_hold {cell cell_delay setup_margin passes refresh} {
 # brings the parasitics up to date.
 # cells: {cell fast-corner delay slow-corner delay ...} from the smallest,
 # delays and margins in the library's unit (ps).
-proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh} {
+# share: 0 gives every cell one pin, whatever the other loads' setup.
+proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh {share 1}} {
   set added 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     # The path objects do not survive another timing query, so each path's
@@ -118,7 +119,7 @@ proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh} 
       # output, timed with the loads' pins, keeps the margin; otherwise the
       # cell is taken out again and drives the one pin.
       set loads [list $best]
-      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $best]] -filter "direction == input"] {
+      foreach pin [expr {$share ? [get_pins -of_objects [get_nets -of_objects [get_pins $best]] -filter "direction == input"] : {}}] {
         set name [get_full_name $pin]
         if {$name eq $best || [dict exists $taken $name]} {
           continue
