@@ -2295,9 +2295,17 @@ These are the known weaknesses of the design as it stands. Each is open.
   by 23.2 ps at FF, 14.5 ps at TT and 3.2 ps at SS (run P45, 11 endpoints at
   the link pins, where the second round's setup repair removed delay
   cells); a third round that removes no buffer reads +11.0 ps and -19.5 ps
-  of hold at FF in the finish stage (run P46). Each of those pins also
-  feeds the header flops' class logic, so a delay cell there costs that
-  path's setup.
+  of hold at FF in the finish stage (run P46), where its setup repair sized
+  eight of the hold repairs' delay cells up to BUFx2. The third round is
+  now a closing round that repairs only slew and hold on the extraction and
+  routes again without a repair: hold then passes at every corner at
+  sign-off (+2.7 ps at FF in run P48, +0.6 ps in run P53). Setup passes at
+  every corner in P48 (+4.2 ps at SS) and misses by 6.1 ps at SS in P53 on
+  two header flops, ``u_parse.head_mapped_vl[2]`` and ``[1]`` from
+  ``link_data[501]``, through a delay cell of an earlier round's hold
+  repair shared by 4 loads. The flow's figures stood 3 to 12 ps above
+  sign-off's for setup and about 7 ps below for hold in runs P45 to P53,
+  on the same SPEF.
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to
@@ -2325,7 +2333,12 @@ These are the known weaknesses of the design as it stands. Each is open.
   round of run P46 one beside a queue macro, each on a net of the route
   stage's own slew repair. Runs P43 and P44 kept one M2 corner-to-corner
   marker between a scan flop's SE pin and a via of the same net, which the
-  router counts as one shape. Run P45 passes routing and DRC.
+  router counts as one shape. Run P45 passes routing and DRC. Runs P47 and
+  P51 kept one or two markers of ``net25028``, a net of the second round's
+  slew repair that climbs on M3 along a queue macro's west edge, 27 nm from
+  it; with each macro's M2 and M3 obstructions widened by one pitch for the
+  ECO's detailed routes, the closing round converges with no violation
+  (run P53), and routing and DRC pass at sign-off.
 - Partition IR and clocks. At sign-off (run P28 ECO) static IR reads
   0.500% on VDD and 0.516% on VSS against 0.5%, port skew 120.8 ps at SS
   against 47 ps, clock slew up to 430.2 ps at TT in the configuration

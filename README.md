@@ -19,24 +19,29 @@ the link instead of the egress read when a buffer half's writes fall
 behind, and commit 1356ddb holds only the first beat's header fields in
 flops at the link pins. With them the bench, coverage and mutant checks
 pass at both levels. The partition on that RTL (run P39, commit 1356ddb) is
-taken through ECO rounds on its routed database: each round repairs on the
-extraction, sizing only for setup, then repairs setup again on every net's
-global route and routes the block again in detail while every net that the
-repairs left alone keeps its guides (run record "ECO rounds with kept
-guides (P43 to P46)"). Two rounds (run P45, commit 8dacf49, the picture
-above) pass every check of the partition's sign-off run but slack: setup
-passes at every corner (+12.8 ps at SS), while hold misses by 23.2 ps at FF
-(11 endpoints), 14.5 ps at TT and 3.2 ps at SS, all from the link pins into
-`u_rx` and the header flops, where the second round's setup repair had
-removed delay cells. DRC, LVS, routing, electrical, every clock item, IR,
-gate-level simulation, the rtl comparison and mutants pass. A third round
-that removes no buffer (run P46, commit 3f29fce) reads +11.0 ps of setup
-and -19.5 ps of hold at FF in the finish stage, and its router left one M2
-spacing marker beside a queue macro. Its sign-off run passes setup at every
-corner and misses hold by 12.3 ps at FF (14 endpoints), with that marker
-and 15 pins 7 ps over the slew limit at FF, which P45 passed. The hold
-misses lie on pins whose other branches run through the header flops' class
-logic, so a delay cell at the pin costs setup there.
+taken through ECO rounds on its routed database. Each of the first two
+rounds repairs on the extraction, sizing only for setup, then repairs setup
+again on every net's global route and routes the block again in detail
+while every net that the repairs left alone keeps its guides (run record
+"ECO rounds with kept guides (P43 to P46)"). The third is a closing round
+(run record "The partition's closing ECO round (P47 to P53)"): it repairs
+only slew and hold on the extraction, each path-hold cell driving one pin,
+gives a buffer to every net whose far loads are slow in the extraction, and
+routes again in detail with every net's guides and the macros' M2 and M3
+obstructions widened by one pitch. Its run P53 (commit 2bb7372, the picture
+above) fails only slack at sign-off: setup misses by 6.1 ps at SS on 2
+endpoints (`link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`,
+through a delay cell of an earlier round's hold repair shared by 4 loads),
+where the finish stage read +5.8 ps. Hold passes at every corner (+0.6 ps at
+FF), and so do electrical, routing, DRC, LVS, every clock item, IR,
+gate-level simulation, the rtl comparison and mutants. Run P48 (commit
+6969784), whose closing round repaired hold only, passed every slack item
+(+4.2 ps at SS, +2.7 ps of hold at FF) and routing, and failed electrical on
+13 pins of one net at FF (up to 0.3312 ns against 0.32), which P53's round
+buffers. In these runs the flow's figures stood 3 to 12 ps above sign-off's
+for setup and about 7 ps below for hold. Both read the same SPEF, so the
+extraction is not the cause; the flow times three corners in one session
+and sign-off one, and that has not been traced further.
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
@@ -52,7 +57,8 @@ been run to its end on these floorplans: G25's was stopped by the kernel's
 out-of-memory killer in its third iteration, and G25's second try and G26's
 were stopped to give the partition's ECO runs the memory; G26's was started
 four more times on 2026-12-26 and stopped each time within its first two
-iterations for the same reason (30,481 violations after the first). Flat timing over
+iterations for the same reason (30,481 violations after the first), and
+once more for 7 minutes between two partition routes. Flat timing over
 all four partition copies with extracted parasitics has run and fails (run
 F1). The table below gives the state of each target.
 
@@ -67,10 +73,10 @@ which gave the same figures.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | both met at sign-off in P43, P44 and P45, with the ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P45, P44, P43, P41, P39, P37 (commit 8137c60) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | met at sign-off at every corner, +12.8 ps at SS after two ECO rounds; +11.0 ps in P46's finish stage; -34.8 ps in P44, -25.5 ps in P43, -30.9 ps in P41 | P45, P46, P44, P43, P41 |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | both met at sign-off in P43 to P48 and P53, with the first two ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P53, P48, P45, P44, P43, P41, P39, P37 (commit 8137c60) |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | `ipp_port` at sign-off -23.2 ps at FF, -14.5 ps at TT and -3.2 ps at SS (11 endpoints, link pins into `u_rx` and the header flops); met at every corner in P44 (with setup -34.8 ps); -19.5 ps at FF in P46's finish stage; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P45, P44, P46, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P53, P48, P47, P45, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9, link hold |
 | `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9, link hold |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9, link hold |
@@ -86,9 +92,9 @@ which gave the same figures.
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
 | Global routing without overflow | `ipp_port` none after 15 congestion iterations (P37; P31 alike); `ipp_group` none on P39's and P37's views with the spine's banks at the north end (G26, G25; G24 on P34's views), before that on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P37, G26, G25, G24, G20 (commit 6a2fb93), G19, G22 |
-| Detailed routing without violations | `ipp_port`: both ECO rounds of P45 converge with no violation, and sign-off's routing and DRC checks pass; P43 and P44 kept one M2 corner-to-corner marker between the SE pin of `u_rx.rx_data[327]` and a via of the same net 8 nm off, which the router does not count; P46's third round left one M2 spacing marker beside a queue macro, as P41's route left one beside a filter macro. 259 in `ipp_group` (G13); G25 and G26 not routed to the end | P45, P46, P44, P43, P41, G13 |
+| Detailed routing without violations | `ipp_port`: the closing ECO round converges with no violation after 27 iterations (P53; 17 in P48), and sign-off's routing and DRC checks pass; without the macros' widened M3 obstruction `net25028` kept one or two markers on the M3 track 27 nm from a queue macro's west edge (P47 from iteration 10, P51 from iteration 27, to the 49th), as P46 and P41 kept one each beside a macro. 259 in `ipp_group` (G13); G25 and G26 not routed to the end | P53, P48, P51, P47, P46, P41, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 0.441% on VDD and 0.426% on VSS in `ipp_port` at sign-off (P37; P39 and P41 pass too), both at the result RAM (0.540% on VSS in P34 before the SRAM grid's halo was narrowed); 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P37, P34, G13 |
-| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes every check but slack (hold at the link pins, -23.2 ps at FF); DRC, LVS, routing, electrical, clocks, IR and gate-level simulation pass. `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P45, G13 |
+| DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes every check but slack (setup -6.1 ps at SS at two header flops); DRC, LVS, routing, electrical, clocks, IR, gate-level simulation, rtl and mutants pass. P48 passed every check but electrical (13 pins at FF up to 0.3312 ns). `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P53, P48, G13 |
 
 ## What is closed and what is open
 
@@ -120,47 +126,61 @@ Closed:
   channel between macros and buffers for sinks across a macro. On P39's
   placement the record gates' leaf nets reached 66.9 ps; the ECO stage
   moves such a leaf driver to its registers, and every clock item passes at
-  sign-off in runs P43, P44 and P45.
+  sign-off in runs P43 to P48 and P53.
 - Placed timing at SS within the period at both levels (runs P23 and G17).
 - The flow's finish stage and sign-off read the same worst setup and hold
   slacks on one routed database (a test route of run P23,
-  `runs/excerpts/p23_flow_vs_signoff.txt`, and again on run P27).
+  `runs/excerpts/p23_flow_vs_signoff.txt`, and again on run P27). Since the
+  ECO rounds (runs P45 to P53) they stand 3 to 12 ps apart again (under
+  Open).
 - Routing of the partition. Global routing ends with no overflow after 15
   iterations, and the detailed route converges with no violation after 8
   iterations and after 7 in the ECO stage. Sign-off's routing, DRC and LVS
-  checks pass (run P37, `runs/excerpts/p37_signoff.txt`; P39 and P45
-  alike). The ECO rounds' routes keep every untouched net's guides. Runs
-  P41, P43, P44 and P46 each kept one M2 marker that the router did not
-  clear or did not count (listed under Open).
+  checks pass (run P37, `runs/excerpts/p37_signoff.txt`; P39, P45, P48 and
+  P53 alike). The ECO rounds' routes keep every untouched net's guides, and
+  for their detailed routes the macros' M2 and M3 obstructions are widened
+  by one pitch, since runs P41, P46, P47 and P51 each kept one or two
+  markers of a net hugging a macro's edge; P43 and P44 kept one M2 corner
+  marker between two shapes of one net, which the router does not count.
 - Static IR of the partition: 0.441% on VDD and 0.426% on VSS against 0.5%
   (run P37), since the SRAM grid's halo no longer drops the rails' via
   stacks at the strap beside the east filter channel.
 - Gate-level simulation of the partition on its synthesis and final
   netlists (runs P37, P39 and P41).
 - Signal slew of the partition: every pin within its limit at sign-off
-  (runs P41 and P43 to P45), since each ECO round's route stage repairs
-  slew a second time on every net's global route (`flow/eco_route.tcl`).
-- Setup of the partition at sign-off: met at every corner after two ECO
-  rounds (run P45, +12.8 ps at SS), since the repair stage sizes only and
+  (runs P41, P43 to P45 and P53), since each full ECO round's route stage
+  repairs slew a second time on every net's global route
+  (`flow/eco_route.tcl`), and the closing round buffers every net whose far
+  loads the extraction times over 80% of the limit, which repair_design,
+  timing a routed net from its own wire estimate, left at 0.309 ns
+  (`net25056`, runs P46 to P48 up to 0.3312 ns at FF).
+- Hold of the partition at sign-off: met at every corner after the closing
+  round (run P53, +0.6 ps at FF; P48 +2.7 ps), whose repair stage repairs no
+  setup and whose route stage repairs nothing, so no setup repair sizes the
+  hold repairs' delay cells up again (runs P45 and P46: -23.2 and -12.3 ps
+  at FF).
+- Setup of the partition at sign-off after two ECO rounds: met at every
+  corner (run P45, +12.8 ps at SS), since the repair stage sizes only and
   the route stage repairs setup on every net's global route
   (`runs/2026-12-26-p43-p46-eco-rounds.rst`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Hold of the partition at the link pins. Sign-off reads -23.2 ps at FF,
-  -14.5 ps at TT and -3.2 ps at SS (run P45, 11 endpoints,
-  `link_data[511]` into `u_parse.pkt_credit[3]` and `u_rx.rx_data[511]`),
-  where the second round's setup repair removed delay cells; a third round
-  that removes none reads -19.5 ps at FF in the finish stage (run P46).
-  Each of those pins also feeds the header flops' class logic, so a delay
-  cell at the pin costs that path's setup. The group misses setup by
-  208.4 ps after its tree on paths into the partitions (run G13), and 5,102
-  of 7,036 partition pins missed their old budgets in the flat run (F1).
-- Single routing markers of the partition's ECO routes: one M2 spacing to a
-  macro on a net of the route stage's own repair (P41 and P46, held by the
-  router to its last iteration), and one M2 corner-to-corner between the
-  SE pin of `u_rx.rx_data[327]` and a via of the same net, which the router
-  does not count (P43 and P44). P45 has none.
+- Setup of the partition after the closing round: -6.1 ps at SS at
+  sign-off on 2 endpoints (run P53, `link_data[501]` into
+  `u_parse.head_mapped_vl[2]` and `[1]`, through `hold26965`, an HB4xp67
+  of an earlier round's hold repair shared by 4 loads, 101 ps), where the
+  finish stage read +5.8 ps; P48's closing round, which repaired hold only,
+  met it (+4.2 ps). The flow's figures stood 3 to 12 ps above sign-off's for
+  setup and about 7 ps below for hold in runs P45 to P53 on the same SPEF;
+  the flow times three corners in one session and sign-off one, which has
+  not been traced further. The group misses setup by 208.4 ps after its
+  tree on paths into the partitions (run G13), and 5,102 of 7,036 partition
+  pins missed their old budgets in the flat run (F1).
+- The current make chain has not itself been run from P39's routed
+  database: P53 ran its closing round on P45's second-round database (two
+  rounds of commit 8dacf49), and run P49, the chain from the routed
+  database, was killed for memory in its first round's detailed route.
 - IR drop of the group. Its new grid and bump model give 0.66% and 0.83%
   in the flow's own analysis without the spine's cells, not yet through
   sign-off.
