@@ -2334,7 +2334,7 @@ These are the known weaknesses of the design as it stands. Each is open.
   stage's own slew repair. Runs P43 and P44 kept one M2 corner-to-corner
   marker between a scan flop's SE pin and a via of the same net, which the
   router counts as one shape. Run P45 passes routing and DRC. Runs P47 and
-  P51 kept one or two markers of ``net25028``, a net of the second round's
+  P51 kept one or two markers of ``net25028``, a net of an earlier round's
   slew repair that climbs on M3 along a queue macro's west edge, 27 nm from
   it; with each macro's M2 and M3 obstructions widened by one pitch for the
   ECO's detailed routes, the closing round converges with no violation

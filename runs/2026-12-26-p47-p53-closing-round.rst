@@ -1,10 +1,10 @@
 The partition's closing ECO round (P47 to P53)
 ==============================================
 
-Runs P47, P48 and P51 each start from run P45's second-round ECO database
+Runs P47, P48, P50, P51, P52 and P53 each start from run P45's second-round ECO database
 (P39's routed database through two ECO rounds of commit 8dacf49) and run a
 third ECO round, the finish stage, the GDS, the views and ``signoff run
---record`` through make. Each section names the commit whose scripts made
+--record`` through make, where they were not stopped. Each section names the commit whose scripts made
 it. The chain of the current commit from P39's routed database, three
 rounds in all, has not been run: run P49, its first round, was stopped for
 memory (below).
@@ -25,7 +25,7 @@ cell by cell (a script run on ``eco2.odb``, ``repaired3.odb`` and
   first worst endpoint was ``u_parse.head_mapped_vl[2]`` at +2.7 ps against
   its 20 ps margin. No hold repair follows in that session.
 - The repair stage's own setup sizing had resized 13 of the hold repairs'
-  cells among its 32 (nine delay cells to BUFx2), and its hold repair that
+  cells among its 32 (ten delay cells to BUFx2), and its hold repair that
   follows added 21 path-hold cells again.
 - The route stage's slew repair added 42 buffers; one of their nets left
   P46's routing marker beside a macro.
@@ -63,8 +63,8 @@ P47: hold only (commit 38f6a40)
   6,506, 376, 126, 61, 16, 2, 2 and 1 from the 10th iteration to the 49th
   and last, in 25 min 20 s at a peak of 22.9 GB: an M2 spacing between
   ``net25028`` and ``u_queue.g_half[1].g_macro[1]`` at (38.87, 241.46) um.
-  ``net25028`` runs from ``wire25028`` (BUFx3, a buffer of P45's second
-  round) north on M3 along the macro's west edge to ``_095720_`` above the
+  ``net25028`` runs from ``wire25028`` (BUFx3, a buffer of an earlier
+  round's slew repair) north on M3 along the macro's west edge to ``_095720_`` above the
   macro's corner, and jogs on M2 to the track 27 nm from the edge, so the
   jog's via pad stands 13 nm from the macro.
 - Finish stage: +15.1 ps of setup, -10.0 ps of hold (TNS -15.2 ps).
@@ -74,8 +74,8 @@ P47: hold only (commit 38f6a40)
   above; DRC passes. Electrical fails on 8 pins at FF, up to 0.3258 ns
   against 0.32 (``_135351_/C``).
 
-The flow's figures and sign-off's stood about 7 ps apart in every run so
-far, setup above and hold below: +20.0 and -29.8 ps in P45's finish stage
+The flow's figures and sign-off's stood apart in every run so far, setup 3
+to 7 ps above and hold about 7 ps below: +20.0 and -29.8 ps in P45's finish stage
 against +12.8 ps at SS and -23.2 ps at FF at sign-off, -19.5 against
 -12.3 ps of hold in P46, and +15.1 and -10.0 against +12.4 and -3.2 ps in
 P47. The extraction is not the cause: P47's sign-off SPEF and the finish
