@@ -108,8 +108,8 @@ repair_design -slew_margin 20
 # LOAD SLEW
 # repair_design times a net's wire from its own estimate, not from the
 # extraction, so a routed net whose far loads see a slow slew stays as it
-# is. In run P45's second round net25056 (a BUFx16f to 68 loads and 31 fF of
-# wire) reached 0.309 ns at its far loads at FF, and the closing round's
+# is. After run P45's two rounds net25056 (a BUFx16f to 68 loads and 31 fF
+# of wire) reached 0.309 ns at its far loads at FF, and the closing round's
 # detailed routes of runs P46 to P48 took them to 0.326 to 0.331 ns against
 # 0.32. In a closing round every net whose loads, timed from the extraction,
 # exceed 80% of the Liberty's 320 ps (the margin of repair_design above) gets

@@ -63,8 +63,8 @@ P47: hold only (commit 38f6a40)
   6,506, 376, 126, 61, 16, 2, 2 and 1 from the 10th iteration to the 49th
   and last, in 25 min 20 s at a peak of 22.9 GB: an M2 spacing between
   ``net25028`` and ``u_queue.g_half[1].g_macro[1]`` at (38.87, 241.46) um.
-  ``net25028`` runs from ``wire25028`` (BUFx3, a buffer of an earlier
-  round's slew repair) north on M3 along the macro's west edge to ``_095720_`` above the
+  ``net25028`` runs from ``wire25028`` (BUFx3, a buffer of the slew
+  repair in P45's first repair stage) north on M3 along the macro's west edge to ``_095720_`` above the
   macro's corner, and jogs on M2 to the track 27 nm from the edge, so the
   jog's via pad stands 13 nm from the macro.
 - Finish stage: +15.1 ps of setup, -10.0 ps of hold (TNS -15.2 ps).
@@ -126,7 +126,8 @@ Slew at the far loads of net25056
 ---------------------------------
 
 P46, P47 and P48 fail electrical on the same pins, the far loads of
-``net25056``: ``wire25056``, a BUFx16f of P45's second-round slew repair,
+``net25056``: ``wire25056``, a BUFx16f of the slew repair in P45's first
+repair stage,
 drives 68 loads, most of them C pins of OA211x2 cells on paths from
 ``u_queue.act_tag[0]``, over 31.6 fF of wire, with 7.6 ps
 of slew at its own output and 0.3258 ns at ``_135351_/C`` at FF in P47

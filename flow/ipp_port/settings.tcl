@@ -120,7 +120,7 @@ set hold_buffer_percent 40
 # buffered a net that one of them loads (ODB-0370, a trial of run P47).
 # Its slew repair works on the extraction: a third round that repaired hold
 # only (run P48) left 13 pins at FF over 0.32 ns at sign-off, up to 0.3312
-# ns, the far loads of net25056 (a BUFx16f of the second round's slew repair
+# ns, the far loads of net25056 (a BUFx16f of the first round's slew repair
 # to 68 loads), which the finish stage read at 0.3312 ns too.
 set eco_closing_rounds {repaired3}
 
