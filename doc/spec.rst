@@ -2304,8 +2304,11 @@ These are the known weaknesses of the design as it stands. Each is open.
   two header flops, ``u_parse.head_mapped_vl[2]`` and ``[1]`` from
   ``link_data[501]``, through a delay cell of an earlier round's hold
   repair shared by 4 loads. The flow's figures stood 3 to 12 ps above
-  sign-off's for setup and about 7 ps below for hold in runs P45 to P53,
-  on the same SPEF.
+  sign-off's for setup and about 7 ps below for hold in runs P45 to P54,
+  on the same SPEF, since the flow reads its SDC, whose ``at_mean_arrival``
+  picks the link pins' reference pin, with several corners loaded and
+  before its SPEF (12.2 ps earlier at SS than sign-off's pin on P54's
+  database).
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to

@@ -1,4 +1,4 @@
-The partition's closing ECO round (P47 to P53)
+The partition's closing ECO round (P47 to P54)
 ==============================================
 
 Runs P47, P48, P50, P51, P52 and P53 each start from run P45's second-round ECO database
@@ -221,8 +221,7 @@ What is left
   its first in four, so the window between the pin's hold and setup is a
   few picoseconds wide at these flops.
 - The gap between the flow's figures and sign-off's (3 to 12 ps of setup,
-  about 7 ps of hold) on the same SPEF. The flow times SS, TT and FF in one
-  session and sign-off one corner a session; this has not been traced.
+  about 7 ps of hold) on the same SPEF; traced below.
 - The make chain of commit 2bb7372 from P39's routed database (two full
   rounds, then the closing round) has not been run through; P53 started
   from P45's second-round database, whose route stages could remove
@@ -236,3 +235,43 @@ kernel (exit 137) during its first round's detailed route at 20.6 GB while
 the sign-off runs of P47 and P48 ran beside it. One detailed route and one
 sign-off run fit in the 47 GB; a detailed route beside two sign-off runs
 does not.
+
+P54: setup sizing in the closing round (branch closing-setup, not merged)
+--------------------------------------------------------------------------
+
+A closing round that also sizes for setup on the extraction, as the full
+rounds' repair stages do (commit 974390f on the branch ``closing-setup``,
+with the pending row ``ipp_port:slack`` taken out for its sign-off in commit
+5505bdf), was run on P45's second-round database like P53. Its repair stage
+resized 36 cells from a worst of +20.0 ps to +21.6 ps in its own figures
+and added 46 path-hold cells; ``hold26965`` was not among the resized
+cells. The detailed route converged with no violation after 19
+iterations. The finish stage read +7.2 ps of setup and -6.9 ps of hold.
+Sign-off (``runs/excerpts/p54_signoff.txt``) passed 27 checks, as P53's,
+and failed only slack: setup -5.0 ps at SS (3 endpoints, ``link_data[501]``
+into ``u_parse.head_mapped_vl[2]``); hold passed at every corner (+0.9 ps
+at FF). The change is not
+merged: it moved the miss by 1.1 ps.
+
+Why the flow's figures stand apart from sign-off's
+--------------------------------------------------
+
+The SDC times the link pins against ``at_mean_arrival clk``, which picks a
+register clock pin at the moment the SDC is read, the one whose arrival
+lies nearest the mean over the corners loaded, and names it as the input
+delay's reference pin. On P54's final database, P54's sign-off SPEF and
+the SS corner alone, the path into ``u_parse.head_mapped_vl[2]`` read:
+
+- -4.97 ps with the SPEF read before the SDC (the reference pin's clock at
+  500.12 ps), the sign-off's figure to the picosecond (-4.967 ps);
+- -9.20 ps with the SDC read before the SPEF (504.35 ps);
+- +7.2 ps in the flow's finish stage, which reads the SDC with SS and FF
+  loaded and before its SPEF (487.9 ps).
+
+So the flow and sign-off time the link pins from different reference pins,
+12.2 ps apart at SS on this database: the offset is the choice of the
+reference pin, made with other corners and without the parasitics, and not
+the extraction. The flow's ECO and finish sessions should read the SDC once
+the SPEF is loaded and choose the reference as sign-off does, one corner at
+a time; that change and its run are not made.
+

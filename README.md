@@ -39,9 +39,12 @@ gate-level simulation, the rtl comparison and mutants. Run P48 (commit
 (+4.2 ps at SS, +2.7 ps of hold at FF) and routing, and failed electrical on
 13 pins of one net at FF (up to 0.3312 ns against 0.32), which P53's round
 buffers. In these runs the flow's figures stood 3 to 12 ps above sign-off's
-for setup and about 7 ps below for hold. Both read the same SPEF, so the
-extraction is not the cause; the flow times three corners in one session
-and sign-off one, and that has not been traced further.
+for setup and about 7 ps below for hold, on the same SPEF. The cause is the
+link pins' reference: the SDC's `at_mean_arrival` names the register clock
+pin nearest the mean arrival when the SDC is read, and the flow reads it
+with several corners loaded and before its SPEF, so its reference pin sat
+12.2 ps earlier at SS than sign-off's on P54's database (run record, last
+section). The flow does not yet read its SDC as sign-off does.
 
 The group was last routed in run G13, on older partition views, and ends
 `SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
@@ -171,10 +174,13 @@ Open, each in `signoff/pending` with its figure:
   `u_parse.head_mapped_vl[2]` and `[1]`, through `hold26965`, an HB4xp67
   of an earlier round's hold repair shared by 4 loads, 101 ps), where the
   finish stage read +5.8 ps; P48's closing round, which repaired hold only,
-  met it (+4.2 ps). The flow's figures stood 3 to 12 ps above sign-off's for
-  setup and about 7 ps below for hold in runs P45 to P53 on the same SPEF;
-  the flow times three corners in one session and sign-off one, which has
-  not been traced further. The group misses setup by 208.4 ps after its
+  met it (+4.2 ps), and a closing round that also sizes for setup (run
+  P54, not merged) read -5.0 ps. The flow's figures stood 3 to 12 ps above
+  sign-off's for setup and about 7 ps below for hold in runs P45 to P54 on
+  the same SPEF, since the flow reads its SDC, whose `at_mean_arrival`
+  picks the link pins' reference pin, with several corners loaded and
+  before its SPEF; on P54's database that reference sat 12.2 ps earlier at
+  SS than sign-off's. The group misses setup by 208.4 ps after its
   tree on paths into the partitions (run G13), and 5,102 of 7,036 partition
   pins missed their old budgets in the flat run (F1).
 - The current make chain has not itself been run from P39's routed
