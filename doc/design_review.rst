@@ -31,10 +31,15 @@ which all twelve testbench runs passed, and of the flow runs P1 to P4.
        outstanding (12, see R16). The grant names its VL and serves that
        VL's oldest request. The arbiter spaces a port's grants by the
        previous packet's beats.
-     - ``workload`` (back-to-back 98-byte packets, arbiter at its fastest).
-       The scoreboard fails on a packet sent twice or a grant with no
-       request.
-     - Passed.
+     - ``workload`` (back-to-back 98-byte packets in fifteen setups: all
+       eight VLs and one VL a port under bank contention with at least 5%
+       retry probes, grants 1 to 5 cycles after the request for one VL and
+       18 to 21 for eight, and port 0 alone on one VL with cache hits and
+       with probes). The scoreboard fails on a packet sent twice or a grant
+       with no request.
+     - Fails on the RTL of commit 55e6234. 12 of the 15 setups fall below
+       500 lookups per 1,000 cycles, the slowest at 318.1 (one VL a port,
+       grants 5 cycles after the request).
    * - R2
      - Cells of two beats written and read on alternate cycles. Back-to-back
        3-beat packets need two cell slots per 3 cycles each way against 1.5,

@@ -1999,8 +1999,8 @@ ended. All runs together stay under 40 s.
      - Figures
    * - ``workload``
      - 768 routes loaded through VL 15 Sets with relocating insertion, then
-       back-to-back 98-byte packets on all four ports with at least 5% retry
-       probes, arbiter at its fastest
+       back-to-back 98-byte packets in fifteen setups, each checked for
+       line rate (table below)
      - ``lookups_per_kcycle``, ``retry_probe_pct``,
        ``grant_to_data_cycles``
    * - ``unloaded``
@@ -2052,13 +2052,54 @@ ended. All runs together stay under 40 s.
        byte boundaries
      - ``grant_to_data_cycles``
 
-``lookups_per_kcycle`` counts the slowest port's lookup starts per 1,000
-cycles over the last 10,000 cycles, and must be at least 500.
+The workload's setups follow one another, each after the group has drained.
+The grant delay ``d`` counts the cycles from a request at the pins to its
+grant there: the request is sampled at edge ``c`` and the grant at edge
+``c+d``. The testbench's arbiter grants each port's oldest request at that
+delay, and never sooner than the previous grant's beat count. The link layer
+spends its credits as the interface specification says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Traffic
+     - Ports
+     - Grant delay
+     - Counted
+   * - All eight VLs, at random, every route with a retry key every
+       sixteenth
+     - All four
+     - 1
+     - 10,000 cycles after 2,000
+   * - One VL a port (VL ``p`` on port ``p``), the same keys
+     - All four
+     - 1 and 5
+     - 1,600 cycles after 400
+   * - VL 0, one repeated key, new to the cache in each setup
+     - Port 0 alone
+     - 2, 3, 4 and 5
+     - 1,000 cycles after 300
+   * - VL 0, a new key every packet, each found by one probe
+     - Port 0 alone
+     - 2, 3, 4 and 5
+     - 1,000 cycles after 300
+   * - All eight VLs in turn, the keys of the first setup
+     - All four
+     - 18, 19, 20 and 21
+     - 1,600 cycles after 400
+
+A setup passes when every port starts one lookup every two cycles at the
+link pins over its counted window, and the run fails if any setup does not.
+``lookups_per_kcycle`` is the slowest port's rate over all fifteen setups
+and must be at least 500.
 ``lookup_latency_cycles`` is the largest time from a first beat at the link
 pins to ``arb<i>_req_valid`` and must be at most 16. ``grant_to_data_cycles``
 is the largest time from a grant at the pins to the first beat and must be at
-most 9. ``retry_probe_pct`` must be at least 5. The runs and what each covers
-are listed against the review's findings in the design review.
+most 9. ``retry_probe_pct`` is the lowest share of retry probes among the
+workload's setups on all four ports, each of which must carry at least 5%.
+The runs and what each covers are listed against the review's findings in
+the design review.
 
 .. list-table:: Function run on commit 4a2f09d, all twelve runs passed
    :header-rows: 1

@@ -229,6 +229,8 @@ module ipp_group_tb;
   longint returned_cells[PORTS][16];
   longint returned_packets[PORTS][16];
   int advertised[PORTS];
+  bit vls_in_turn;                          // data VLs sent in round robin, not at random
+  int turn_vl[PORTS];
   bit ready_seen[PORTS];
   longint ready_cycle[PORTS];
   int ready_low_run[PORTS];
@@ -275,6 +277,7 @@ module ipp_group_tb;
   // arbiter model
   bit fastest;
   int grant_percent;
+  int grant_delay;                          // cycles from a request at the pins to its grant, 0 for off
   bit dest_blocked[64];
   longint grant_allowed[PORTS];
   int grant_order[PORTS][$];               // VLs to grant in this order, whatever their destinations
@@ -628,7 +631,15 @@ module ipp_group_tb;
         choices.push_back(vl);
     if (choices.size() == 0)
       return null;
-    v = choices[$urandom_range(choices.size() - 1)];
+    if (vls_in_turn) begin
+      v = choices[0];
+      foreach (choices[i])
+        if ((choices[i] - turn_vl[p] + 8) % 8 < (v - turn_vl[p] + 8) % 8)
+          v = choices[i];
+      turn_vl[p] = (v + 1) % 8;
+    end else begin
+      v = choices[$urandom_range(choices.size() - 1)];
+    end
     o = data_queue[p][v].pop_front();
     spend(p, v, o.cells);
     return o;
@@ -740,27 +751,34 @@ module ipp_group_tb;
 
     if (outstanding[p].size() == 0 || now < grant_allowed[p])
       return;
-    if (!fastest && $urandom_range(99) >= grant_percent)
-      return;
-    if (grant_order[p].size() > 0) begin
-      foreach (outstanding[p][i])
-        if (choices.size() == 0 && outstanding[p][i].vl == grant_order[p][0])
-          choices.push_back(i);
-      if (choices.size() == 0)
-        return;
-      void'(grant_order[p].pop_front());
+
+    // A grant driven now is at the pins in cycle now, so a request of cycle t is granted in t + grant_delay.
+    if (grant_delay > 0) begin
+      if (now - outstanding[p][0].requested >= grant_delay)
+        choices.push_back(0);
     end else begin
-      foreach (outstanding[p][i]) begin
-        if (seen[outstanding[p][i].vl])
-          continue;
-        seen[outstanding[p][i].vl] = 1'b1;
-        if (!dest_blocked[outstanding[p][i].outcomes[0].dest])
-          choices.push_back(i);
+      if (!fastest && $urandom_range(99) >= grant_percent)
+        return;
+      if (grant_order[p].size() > 0) begin
+        foreach (outstanding[p][i])
+          if (choices.size() == 0 && outstanding[p][i].vl == grant_order[p][0])
+            choices.push_back(i);
+        if (choices.size() == 0)
+          return;
+        void'(grant_order[p].pop_front());
+      end else begin
+        foreach (outstanding[p][i]) begin
+          if (seen[outstanding[p][i].vl])
+            continue;
+          seen[outstanding[p][i].vl] = 1'b1;
+          if (!dest_blocked[outstanding[p][i].outcomes[0].dest])
+            choices.push_back(i);
+        end
       end
     end
     if (choices.size() == 0)
       return;
-    pick = fastest ? choices[0] : choices[$urandom_range(choices.size() - 1)];
+    pick = fastest || grant_delay > 0 ? choices[0] : choices[$urandom_range(choices.size() - 1)];
     f = outstanding[p][pick];
     outstanding[p].delete(pick);
     f.granted = now;
@@ -935,6 +953,8 @@ module ipp_group_tb;
     count_probes = 1'b0;
     fastest = 1'b1;
     grant_percent = 100;
+    grant_delay = 0;
+    vls_in_turn = 1'b0;
     latency_max = 0;
     grant_to_data_max = 0;
     response_max = 0;
@@ -960,6 +980,7 @@ module ipp_group_tb;
       command_limit[p] = 2;
       data_paused[p] = 1'b0;
       ready_cycle[p] = 0;
+      turn_vl[p] = 0;
       ready_fell[p] = -1;
       ready_low_longest[p] = 0;
       ready_low_cycles[p] = 0;
@@ -1519,15 +1540,60 @@ module ipp_group_tb;
     endtask
 
     // RUN: WORKLOAD
+    real slowest_rate;                      // lookups per 1,000 cycles, slowest port of any setup
+    real lowest_retry_pct;                  // over the setups with bank contention
+    string missed_setups[$];
+    int setups;
+
+    // Lookup starts of each port against one every two cycles, counted at the link pins after a settling
+    // time. A setup with bank contention must carry at least 5% retry probes.
+    task line_rate_setup(string setup, int ports[$], int settle, int window, bit contention);
+      longint start[PORTS];
+      longint count;
+      real rate;
+      real slowest;
+      real retry_pct;
+      traffic_retry_probes = 0;
+      traffic_lookups = 0;
+      count_probes = 1'b1;
+      wait_cycles(settle);
+      foreach (ports[i])
+        start[ports[i]] = lookup_starts[ports[i]];
+      wait_cycles(window);
+      slowest = 1000.0;
+      foreach (ports[i]) begin
+        count = lookup_starts[ports[i]] - start[ports[i]];
+        rate = 1000.0 * real'(count) / real'(window);
+        if (rate < slowest)
+          slowest = rate;
+        $display("info: %s, port %0d started %0d lookups in %0d cycles", setup, ports[i], count, window);
+      end
+      drain();
+      count_probes = 1'b0;
+      setups++;
+      retry_pct = 100.0 * real'(traffic_retry_probes) / real'(traffic_lookups);
+      $display("info: %s, slowest port %0.1f lookups per 1,000 cycles, %0.2f%% retry probes", setup, slowest,
+               retry_pct);
+      if (contention && retry_pct < 5.0)
+        fail($sformatf("bench: %s gave %0.2f%% retry probes, below 5%%", setup, retry_pct));
+      if (contention && retry_pct < lowest_retry_pct)
+        lowest_retry_pct = retry_pct;
+      if (slowest < slowest_rate)
+        slowest_rate = slowest;
+      if (slowest < 500.0)
+        missed_setups.push_back($sformatf("%s (%0.1f)", setup, slowest));
+    endtask
+
     task run_workload();
       int placed;
       int order[$];
       logic [63:0] keys[PORTS][8][$];
+      logic [63:0] port_keys[PORTS][$];
+      logic [63:0] one_probe_keys[$];
+      int delays[$];
       logic [63:0] key;
-      longint start[PORTS];
-      longint slowest;
+      string misses;
       bit ok;
-      real retry_pct;
 
       loader = new(21);
       loader.set_lengths('{56, 48, 40, 32});
@@ -1555,38 +1621,87 @@ module ipp_group_tb;
               key = loader.key_for(order[i]);
           end
           keys[p][i % 8].push_back(key);
+          port_keys[p].push_back(key);
         end
         for (int v = 0; v < 8; v++) begin
           traffic_keys[p][v] = keys[p][v];
           traffic_key_next[p][v] = 0;
         end
       end
+      slowest_rate = 1000.0;
+      lowest_retry_pct = 100.0;
+      missed_setups = {};
+      setups = 0;
 
-      // back-to-back two-beat packets, fastest grants
+      // back-to-back two-beat packets on all eight VLs, fastest grants
       traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 98, 98);
       fastest = 1'b1;
-      count_probes = 1'b1;
       start_traffic();
-      wait_cycles(2000);
-      for (int p = 0; p < PORTS; p++)
-        start[p] = lookup_starts[p];
-      wait_cycles(10000);
-      slowest = lookup_starts[0] - start[0];
-      for (int p = 0; p < PORTS; p++)
-        if (lookup_starts[p] - start[p] < slowest)
-          slowest = lookup_starts[p] - start[p];
-      drain();
-      count_probes = 1'b0;
+      line_rate_setup("eight VLs, grant delay 1", '{0, 1, 2, 3}, 2000, 10000, 1'b1);
       for (int p = 0; p < PORTS; p++)
         for (int v = 0; v < 8; v++)
           if (traffic_key_next[p][v] < traffic_keys[p][v].size())
             fail($sformatf("bench: port %0d VL %0d did not reach every route", p, v));
-      retry_pct = 100.0 * real'(traffic_retry_probes) / real'(traffic_lookups);
-      if (retry_pct < 5.0)
-        fail($sformatf("bench: workload keys gave %0.2f%% retry probes, below 5%%", retry_pct));
+
+      // each port on a VL of its own under bank contention
+      delays = '{1, 5};
+      foreach (delays[i]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          traffic_vls[p] = '{p};
+          traffic_keys[p][p] = port_keys[p];
+          traffic_key_next[p][p] = 0;
+        end
+        grant_delay = delays[i];
+        start_traffic();
+        line_rate_setup($sformatf("one VL a port, grant delay %0d", delays[i]), '{0, 1, 2, 3}, 400, 1600, 1'b1);
+      end
+
+      // Port 0 alone on VL 0, first with one repeated key, then with a new key every packet, all found by one
+      // probe. Each repeated key is new to the cache, so its first lookup probes and the hits behind it finish
+      // before their turn.
+      foreach (port_keys[0][i])
+        if (loader.probes_for(port_keys[0][i]) == 1)
+          one_probe_keys.push_back(port_keys[0][i]);
+      for (int hits = 1; hits >= 0; hits--)
+        for (int delay = 2; delay <= 5; delay++) begin
+          traffic_keys[0][0] = one_probe_keys;
+          if (hits) begin
+            do
+              key = loader.key_for(int'($urandom_range(767)));
+            while (loader.probes_for(key) != 1);
+            traffic_keys[0][0] = '{key};
+          end
+          traffic_vls[0] = '{0};
+          grant_delay = delay;
+          traffic_on[0] = 1'b1;
+          line_rate_setup($sformatf("port 0 alone on one VL, %0s, grant delay %0d", hits ? "cache hits" : "probes",
+                                    delay), '{0}, 300, 1000, 1'b0);
+        end
+
+      // all eight VLs in turn, late grants
+      traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 98, 98);
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < 8; v++)
+          traffic_keys[p][v] = keys[p][v];
+      vls_in_turn = 1'b1;
+      for (int delay = 18; delay <= 21; delay++) begin
+        grant_delay = delay;
+        start_traffic();
+        line_rate_setup($sformatf("eight VLs in turn, grant delay %0d", delay), '{0, 1, 2, 3}, 400, 1600, 1'b1);
+      end
+      vls_in_turn = 1'b0;
+      grant_delay = 0;
+
       check_counters();
-      $display("FIGURE lookups_per_kcycle %0.1f", real'(slowest) / 10.0);
-      $display("FIGURE retry_probe_pct %0.2f", retry_pct);
+      $display("FIGURE lookups_per_kcycle %0.1f", slowest_rate);
+      $display("FIGURE retry_probe_pct %0.2f", lowest_retry_pct);
+      if (missed_setups.size() > 0) begin
+        misses = missed_setups[0];
+        for (int i = 1; i < missed_setups.size(); i++)
+          misses = {misses, ", ", missed_setups[i]};
+        fail($sformatf("%0d of %0d setups below 500 lookups per 1,000 cycles: %s", missed_setups.size(), setups,
+                       misses));
+      end
       finish_run();
     endtask
 
