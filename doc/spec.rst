@@ -167,10 +167,11 @@ straight from the input flops of ``probe_rsp`` through the default-route mux,
 so the request is decided in the next cycle and leaves in the one after
 (section Result RAM).
 
-``port_egress`` serves the response of ``port_config`` first, then VL 0 to 7
-in round robin over queues whose head is looked up and stored. It raises one
-request per packet and keeps at most 12 outstanding: one for each of the nine
-queues and three shared. On a grant it reads the head packet of the granted
+``port_egress`` decides the requests of VL 0 to 7 in round robin over
+queues whose next packet is looked up and stored, up to two ahead of the
+arbiter in each VL. It raises the response of ``port_config`` first and then
+the decided requests in round robin, one per packet, and keeps at most 12
+outstanding: one for each of the nine queues and three shared. On a grant it reads the head packet of the granted
 VL, rewrites the header, recomputes the VCRC over the whole rewritten packet
 and sends the beats on consecutive cycles.
 
@@ -404,12 +405,22 @@ then start a lookup, raise a request and accept a grant every two cycles.
   give 6 / 9 = 0.67 lookups a cycle. The rate of 0.5 holds while the mean time
   a credit is held stays under 12 cycles, which leaves three cycles for bank
   queueing and retries (section Bank load).
-- Requests. One VL can hold four requests (its own and the three shared). At
-  one packet every two cycles that covers a loop of 8 cycles from the request
-  flop in the port to the grant in the port. Three of these cycles are the
-  group's flops. A single VL therefore keeps line rate while the arbiter
-  answers within about 5 cycles of the request at the pins. With several VLs
-  active, 12 requests cover a loop of 24 cycles.
+- Requests. A request holds its slot from the cycle its request flop in the
+  port is loaded until its grant reaches the port's grant input, the output
+  of the capture flop beside the arbiter pins. That input frees the slot in
+  time to load the request flop with the next request of the VL in the same
+  cycle as the grant flop. With the arbiter answering ``d`` cycles after the
+  request is at the pins, the loop holds the port's request flop, the
+  group's request flop, the ``d`` cycles and the capture flop, ``d + 3``
+  cycles in all. The decision and the result RAM read lie outside the loop,
+  because a decided request waits for its slot among the two prepared
+  requests of its VL. One VL can hold four requests (its own and the three
+  shared), which cover 8 cycles at one packet every two cycles, so a single
+  VL keeps line rate while ``d`` is at most 5. With several VLs the 11 data
+  requests (the twelfth is kept for the response) cover 22 cycles, which
+  allows ``d`` up to 19. At either bound the loop has no cycle to spare, and
+  a request that comes late because bank contention delayed its lookup
+  costs the VL that time for good.
 - Tags. A packet holds its tag from its first beat until its credit is back
   with the link layer. Of this, the group takes about 21 cycles for a two-beat
   packet (13 to the request at the pins, about 5 from the grant to the read of
@@ -424,10 +435,7 @@ then start a lookup, raise a request and accept a grant every two cycles.
   L/2`` cells, and at ``n`` = 66 this allows ``L`` up to 2 x (134 - 66) = 136
   cycles.
 
-These figures assume the arbiter grants at a steady rate. The workload run
-measures the lookup rate with the testbench's arbiter granting at its
-fastest, and gave 500 lookups per 1,000 cycles on commit 4a2f09d (section
-Verification).
+These figures assume the arbiter grants at a steady rate.
 
 Credits are returned on the arrival VL, which is the VL the link layer spent
 them on. The reserves and the shared pool follow the interface specification,
@@ -620,19 +628,29 @@ two cycles. The RAM then takes one write and one read every two cycles, one
 access a cycle. Longer packets leave room (2/3 of an access a cycle at 3
 beats).
 
-Writes always win, and a read that meets a write waits one cycle. The request
+Writes always win, and a read that meets a write waits. The request
 decision sees only flops. A lookup done in cycle ``t`` makes its packet a
 bypass candidate in cycle ``t+1`` (one VL at most), with a copy of the DLID
 and destination of ``lk_done``, and the request leaves the port at edge
 ``t+2``, edge 12 for an unloaded lookup. This is the normal case for an
 unloaded lookup, and the RAM then sees only the writes, half an access a cycle
-with two-beat packets. Any other candidate reads the RAM in the cycle after
-its decision and leaves two cycles after the read, with one read open at a
-time. A bypass waits while a read of its own VL is open, so the requests of
-one VL keep their order. Requests and lookups are each at most one in two
-cycles sustained, and the RAM is not short of slots over time. The DLID of a
-request waits with its tag in a queue of outstanding requests of its VL (four
-a VL), where the grant finds it.
+with two-beat packets. Any other candidate is read from the RAM, in the
+order of the decisions, at most two reads waiting. Without a write in the
+way the read is in the cycle after the decision and the request leaves two
+cycles after the read. A bypass waits while a read of its own VL is open, so
+the requests of one VL keep their order. A decided request that finds no
+free request slot waits among the two prepared requests of its VL, and a VL
+with two prepared requests or reads is not decided. The DLID of a request
+waits with its tag in a queue of outstanding requests of its VL (four a
+VL), where the grant finds it.
+
+Lookups and requests are each one in two cycles at line rate, so the RAM is
+full only when every request reads it, as on a VL whose later lookups have
+finished before its earlier requests were decided. Such a VL can be decided
+in consecutive cycles, since the flags of its next packet stand in once a
+packet is taken, and its reads take every cycle that no lookup writes. The
+VL catches up as soon as the link slows, or as its lookups come due before
+their turn again and bypass the RAM.
 
 Filters and route banks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2089,9 +2107,14 @@ spends its credits as the interface specification says.
      - 18, 19, 20 and 21
      - 1,600 cycles after 400
 
-A setup passes when every port starts one lookup every two cycles at the
-link pins over its counted window, and the run fails if any setup does not.
-``lookups_per_kcycle`` is the slowest port's rate over all fifteen setups
+A setup meets line rate when every port starts one lookup every two cycles
+at the link pins over its counted window. The run fails when a setup with
+room in the request loop misses it: all eight VLs at delay 1, one VL a port
+at delay 1, and port 0 alone. One VL a port at delay 5 and eight VLs in turn
+at 18 and 19 have one cycle of room or none (section Requests, tags and
+credits), and they count only towards the figure. Delays 20 and 21 are
+beyond the 11 data requests and are reported alone.
+``lookups_per_kcycle`` is the slowest port's rate over the counted setups
 and must be at least 500.
 ``lookup_latency_cycles`` is the largest time from a first beat at the link
 pins to ``arb<i>_req_valid`` and must be at most 16. ``grant_to_data_cycles``

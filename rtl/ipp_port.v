@@ -409,15 +409,22 @@ module ipp_port #(
   // BUFFER AND QUEUES
   logic [7:0]   candidate_valid;
   logic [7:0]   candidate_bypass;
+  logic [7:0]   candidate_next;
+  logic [7:0]   bypass_next;
+  logic [7:0]   candidate_held;
+  logic [7:0]   held_next;
+  logic [15:0]  candidate_slot;
+  logic [15:0]  slot_next;
+  logic         result_hold;
+  logic [1:0]   hold_slot;
   logic [39:0]  candidate_tag;
   logic [55:0]  candidate_beats;
   logic [4:0]   bypass_tag;
   logic [6:0]   bypass_beats;
   logic [7:0]   take_onehot;
-  logic         take_read;
+  logic         read_request;
   logic [4:0]   read_tag;
-  logic         result_busy;
-  logic         result_valid;
+  logic         result_read;
   logic [15:0]  result_dlid;
   logic [5:0]   result_dest;
   logic [4:0]   record_tag;
@@ -482,15 +489,22 @@ module ipp_port #(
     .drop_reason         (drop_reason),
     .candidate_valid     (candidate_valid),
     .candidate_bypass    (candidate_bypass),
+    .candidate_next      (candidate_next),
+    .bypass_next         (bypass_next),
+    .candidate_held      (candidate_held),
+    .held_next           (held_next),
+    .candidate_slot      (candidate_slot),
+    .slot_next           (slot_next),
     .candidate_tag       (candidate_tag),
     .candidate_beats     (candidate_beats),
     .bypass_tag          (bypass_tag),
     .bypass_beats        (bypass_beats),
     .take_onehot         (take_onehot),
-    .take_read           (take_read),
+    .read_request        (read_request),
     .read_tag            (read_tag),
-    .result_busy         (result_busy),
-    .result_valid        (result_valid),
+    .result_hold         (result_hold),
+    .hold_slot           (hold_slot),
+    .result_read         (result_read),
     .result_dlid         (result_dlid),
     .result_dest         (result_dest),
     .record_tag          (record_tag),
@@ -538,6 +552,8 @@ module ipp_port #(
     .sw_mty            (sw_mty),
     .reg_port_lid      (reg_port_lid),
     .reg_port_id       (reg_port_id),
+    .lk_done_valid     (lk_done_valid),
+    .lk_done_route     (lk_done_route),
     .lk_done_dlid      (lk_done_dlid),
     .lk_done_dest      (lk_done_dest),
     .resp_pending      (resp_pending),
@@ -548,15 +564,22 @@ module ipp_port #(
     .count_tx          (count_tx),
     .candidate_valid   (candidate_valid),
     .candidate_bypass  (candidate_bypass),
+    .candidate_next    (candidate_next),
+    .bypass_next       (bypass_next),
+    .candidate_held    (candidate_held),
+    .held_next         (held_next),
+    .candidate_slot    (candidate_slot),
+    .slot_next         (slot_next),
     .candidate_tag     (candidate_tag),
     .candidate_beats   (candidate_beats),
     .bypass_tag        (bypass_tag),
     .bypass_beats      (bypass_beats),
     .take_onehot       (take_onehot),
-    .take_read         (take_read),
+    .read_request      (read_request),
     .read_tag          (read_tag),
-    .result_busy       (result_busy),
-    .result_valid      (result_valid),
+    .result_hold       (result_hold),
+    .hold_slot         (hold_slot),
+    .result_read       (result_read),
     .result_dlid       (result_dlid),
     .result_dest       (result_dest),
     .record_tag        (record_tag),

@@ -22,6 +22,8 @@ module port_egress (
   // registers and lookup results
   input  logic [15:0]  reg_port_lid,
   input  logic [5:0]   reg_port_id,
+  input  logic         lk_done_valid,
+  input  logic         lk_done_route,
   input  logic [15:0]  lk_done_dlid,
   input  logic [5:0]   lk_done_dest,
 
@@ -36,15 +38,22 @@ module port_egress (
   // request candidates
   input  logic [7:0]   candidate_valid,
   input  logic [7:0]   candidate_bypass,
+  input  logic [7:0]   candidate_next,
+  input  logic [7:0]   bypass_next,
+  input  logic [7:0]   candidate_held,
+  input  logic [7:0]   held_next,
+  input  logic [15:0]  candidate_slot,
+  input  logic [15:0]  slot_next,
   input  logic [39:0]  candidate_tag,
   input  logic [55:0]  candidate_beats,
   input  logic [4:0]   bypass_tag,
   input  logic [6:0]   bypass_beats,
   output logic [7:0]   take_onehot,
-  output logic         take_read,
+  output logic         read_request,
   output logic [4:0]   read_tag,
-  input  logic         result_busy,
-  input  logic         result_valid,
+  output logic         result_hold,
+  output logic [1:0]   hold_slot,
+  input  logic         result_read,
   input  logic [15:0]  result_dlid,
   input  logic [5:0]   result_dest,
 
@@ -82,62 +91,40 @@ module port_egress (
 
   localparam int SHARED_REQUESTS = 3;
 
-  // REQUESTS
-  logic [2:0]  outstanding [8];
-  logic [7:0]  has_outstanding;
-  logic [7:0]  has_shared;
-  logic        resp_requested;
-  logic [1:0]  shared_used;
-  logic [7:0]  can_request;
-  logic        shared_room;
+  // DECISION
+  // A request is decided from flops only. A bypass takes the route of a
+  // lookup done in the previous cycle. A request whose result is held here
+  // takes it in the next cycle, and any other reads the result RAM, the
+  // reads in decision order, and writes win the RAM. A decided request waits
+  // among its VL's two prepared requests until a request slot is free, so
+  // decisions never wait for grants and a VL that has fallen behind can be
+  // decided in consecutive cycles.
   logic [7:0]  take_last;
-  logic [7:0]  nonzero;
-  logic [7:0]  read_open;
+  logic [7:0]  candidate;
+  logic [7:0]  bypass_ready;
+  logic [7:0]  held;
+  logic [1:0]  slot [8];
+  logic [7:0]  eligible_held;
+  logic [7:0]  pick_held;
+  logic        take_held;
+  logic [1:0]  reads_open [8];
+  logic [1:0]  prepared [8];
+  logic [7:0]  decide_room;
   logic [7:0]  eligible_bypass;
   logic [7:0]  eligible_normal;
-  logic [1:0]  shared_next;
-  logic        take_valid;
-  logic        take_normal;
-  logic [2:0]  bypass_vl;
   logic [7:0]  rr_mask;
-  logic [7:0]  upper;
   logic [7:0]  pick_normal;
+  logic        take_normal;
   logic [7:0]  take;
-  logic        launch_resp;
-  logic        take_bypass;
   logic [4:0]  take_tag;
   logic [6:0]  take_beats;
-  logic [2:0]  pending_vl;
-  logic [4:0]  pending_tag;
-  logic [6:0]  pending_beats;
   logic [15:0] done_dlid;
   logic [5:0]  done_dest;
-  logic        grant_pop;
-  logic [2:0]  grant_vl;
-  logic        fifo_push;
-  logic [2:0]  fifo_push_vl;
-  logic [20:0] fifo_push_data;
 
-  // The decision sees only flops. A bypass candidate had its lookup done in
-  // the previous cycle, and its route, tag and beats come from copies made
-  // then. Only one VL can hold a bypass. Other candidates read the result
-  // RAM in the cycle after the decision and leave two cycles later, one read
-  // at a time. A bypass waits while a read of its own VL is open, to keep
-  // the order of the VL.
   always_ff @(posedge clk) begin
     done_dlid <= lk_done_dlid;
     done_dest <= lk_done_dest;
   end
-
-  for (genvar v = 0; v < 8; v++) begin : g_eligible
-    assign has_outstanding[v] = nonzero[v] | take_last[v];
-    assign has_shared[v] = (outstanding[v] > 3'd1);
-    assign can_request[v] = ~has_outstanding[v] | shared_room;
-    assign eligible_bypass[v] = candidate_bypass[v] & can_request[v] & ~read_open[v];
-    assign eligible_normal[v] = candidate_valid[v] & can_request[v];
-  end
-
-  assign launch_resp = resp_pending & ~resp_requested & ~result_valid;
 
   function automatic logic [7:0] first_one(input logic [7:0] bits);
     for (int i = 0; i < 8; i++)
@@ -149,65 +136,282 @@ module port_egress (
       above[i] = ((one_hot & 8'((1 << i) - 1)) != 8'd0);
   endfunction
 
+  function automatic logic [7:0] rotate_pick(input logic [7:0] bits, input logic [7:0] mask);
+    rotate_pick = ((bits & mask) != 8'd0) ? first_one(bits & mask) : first_one(bits);
+  endfunction
+
   function automatic logic [2:0] encode(input logic [7:0] one_hot);
     encode = 3'd0;
     for (int i = 0; i < 8; i++)
       encode = encode | (one_hot[i] ? 3'(i) : 3'd0);
   endfunction
 
-  // The response goes first, then the lookup done in the previous cycle,
-  // then round robin over the other VLs. A bypass comes at most every other
-  // cycle over time, so the others are never starved. The round robin mask
-  // follows the decision one cycle late.
-  assign upper = eligible_normal & rr_mask;
-  assign pick_normal = (upper != 8'd0) ? first_one(upper) : first_one(eligible_normal);
-  assign take_bypass = ~launch_resp & ~result_valid & (eligible_bypass != 8'd0);
-  assign take_normal = ~launch_resp & ~take_bypass & ~result_busy & (eligible_normal != 8'd0);
-  assign take_valid = take_bypass | take_normal;
-  assign take = take_bypass ? eligible_bypass : (take_normal ? pick_normal : 8'd0);
+  // The candidate flags of the following packet stand in for a VL taken in
+  // the previous cycle, whose pointer has moved on.
+  for (genvar v = 0; v < 8; v++) begin : g_eligible
+    assign candidate[v] = take_last[v] ? candidate_next[v] : candidate_valid[v];
+    assign bypass_ready[v] = take_last[v] ? bypass_next[v] : candidate_bypass[v];
+    assign held[v] = take_last[v] ? held_next[v] : candidate_held[v];
+    assign slot[v] = take_last[v] ? slot_next[2*v +: 2] : candidate_slot[2*v +: 2];
+    assign decide_room[v] = (3'(reads_open[v]) + 3'(prepared[v])) < 3'd2;
+    assign eligible_bypass[v] = bypass_ready[v] & decide_room[v] & (reads_open[v] == 2'd0);
+    assign eligible_held[v] = candidate[v] & held[v] & decide_room[v] & (reads_open[v] == 2'd0) &
+                              ~eligible_bypass[v];
+    assign eligible_normal[v] = candidate[v] & ~held[v] & decide_room[v] & ~eligible_bypass[v];
+  end
+
+  // Only one VL can hold a bypass. A bypass, a held result and a read, each
+  // of another VL, are decided in one cycle.
+  logic [1:0] read_count;
+  logic [4:0] held_tag;
+  logic [6:0] held_beats;
+  logic [1:0] held_slot;
+
+  assign pick_normal = rotate_pick(eligible_normal, rr_mask);
+  assign pick_held = rotate_pick(eligible_held, rr_mask);
+  assign take_normal = (read_count != 2'd2) & (eligible_normal != 8'd0);
+  assign take_held = (eligible_held != 8'd0);
+  assign take = eligible_bypass | pick_held | (take_normal ? pick_normal : 8'd0);
   assign take_onehot = take;
-  assign take_read = take_normal;
-  assign read_tag = pending_tag;
-  assign bypass_vl = encode(eligible_bypass);
 
   always_comb begin
     take_tag = 5'd0;
     take_beats = 7'd0;
+    held_tag = 5'd0;
+    held_beats = 7'd0;
+    held_slot = 2'd0;
     for (int v = 0; v < 8; v++) begin
       take_tag = take_tag | (pick_normal[v] ? candidate_tag[5*v +: 5] : 5'd0);
       take_beats = take_beats | (pick_normal[v] ? candidate_beats[7*v +: 7] : 7'd0);
+      held_tag = held_tag | (pick_held[v] ? candidate_tag[5*v +: 5] : 5'd0);
+      held_beats = held_beats | (pick_held[v] ? candidate_beats[7*v +: 7] : 7'd0);
+      held_slot = held_slot | (pick_held[v] ? slot[v] : 2'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arb_req_valid <= 1'b0;
+      take_last <= 8'd0;
       rr_mask <= 8'hFF;
     end else begin
-      arb_req_valid <= launch_resp | take_bypass | result_valid;
-      if (take_last != 8'd0)
-        rr_mask <= above(take_last);
+      take_last <= take;
+      if (take_normal)
+        rr_mask <= above(pick_normal);
+      else if (take_held)
+        rr_mask <= above(pick_held);
+    end
+  end
+
+  // HELD RESULTS
+  // Up to four routes of lookups done ahead of their turn are kept in flops
+  // and never reach the RAM, which then has room for the reads of a VL that
+  // has fallen behind.
+  logic [3:0]  hold_valid;
+  logic [21:0] hold_word [4];
+  logic        done_held;
+  logic [1:0]  done_slot;
+  logic [3:0]  hold_clear;
+  logic        held_arrive;
+  logic [2:0]  held_arrive_vl;
+  logic [4:0]  held_arrive_tag;
+  logic [6:0]  held_arrive_beats;
+  logic [21:0] held_arrive_word;
+
+  assign hold_slot = hold_valid[0] ? (hold_valid[1] ? (hold_valid[2] ? 2'd3 : 2'd2) : 2'd1) : 2'd0;
+  assign result_hold = lk_done_valid & lk_done_route & (hold_valid != 4'hF);
+  assign hold_clear = (take_held ? (4'd1 << held_slot) : 4'd0) |
+                      ((eligible_bypass != 8'd0) & done_held ? (4'd1 << done_slot) : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 4'd0;
+      done_held <= 1'b0;
+      held_arrive <= 1'b0;
+    end else begin
+      hold_valid <= (hold_valid & ~hold_clear) | (result_hold ? (4'd1 << hold_slot) : 4'd0);
+      done_held <= result_hold;
+      held_arrive <= take_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_normal) begin
-      pending_vl <= encode(pick_normal);
-      pending_tag <= take_tag;
-      pending_beats <= take_beats;
+    done_slot <= hold_slot;
+    if (result_hold)
+      hold_word[hold_slot] <= {lk_done_dlid, lk_done_dest};
+    if (take_held) begin
+      held_arrive_vl <= encode(pick_held);
+      held_arrive_tag <= held_tag;
+      held_arrive_beats <= held_beats;
+      held_arrive_word <= hold_word[held_slot];
     end
+  end
+
+  // RESULT READS
+  logic [14:0] read_entry [2];    // VL, tag and beats
+  logic        read_head;
+  logic        result_valid;
+  logic [2:0]  result_vl;
+  logic [4:0]  result_tag;
+  logic [6:0]  result_beats;
+
+  assign read_request = (read_count != 2'd0);
+  assign read_tag = read_entry[read_head][11:7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_count <= 2'd0;
+      read_head <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      read_count <= read_count + 2'(take_normal) - 2'(result_read);
+      if (result_read)
+        read_head <= ~read_head;
+      result_valid <= result_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_normal)
+      read_entry[read_head ^ read_count[0]] <= {encode(pick_normal), take_tag, take_beats};
+    if (result_read)
+      {result_vl, result_tag, result_beats} <= read_entry[read_head];
+  end
+
+  // PREPARED REQUESTS
+  // tag, DLID, destination and beats
+  logic [33:0] bypass_request;
+  logic [33:0] result_request;
+  logic [33:0] held_request;
+  logic [33:0] prepared_entry [8][2];
+  logic [7:0]  prepared_head;
+  logic [7:0]  want;
+  logic [33:0] head_request [8];
+  logic [7:0]  launch;
+
+  assign bypass_request = {bypass_tag, done_dlid, done_dest, bypass_beats};
+  assign result_request = {result_tag, result_dlid, result_dest, result_beats};
+  assign held_request = {held_arrive_tag, held_arrive_word, held_arrive_beats};
+
+  for (genvar v = 0; v < 8; v++) begin : g_prepared
+    logic        arrive_result;
+    logic        arrive_held;
+    logic        arrive;
+    logic [33:0] arrival;
+    logic        pop;
+    logic        store;
+
+    assign arrive_result = result_valid & (result_vl == 3'(v));
+    assign arrive_held = held_arrive & (held_arrive_vl == 3'(v));
+    assign arrive = eligible_bypass[v] | arrive_held | arrive_result;
+    assign arrival = eligible_bypass[v] ? bypass_request : arrive_held ? held_request : result_request;
+    assign want[v] = (prepared[v] != 2'd0) | arrive;
+    assign head_request[v] = (prepared[v] != 2'd0) ? prepared_entry[v][prepared_head[v]] : arrival;
+    assign pop = launch[v] & (prepared[v] != 2'd0);
+    assign store = arrive & ~(launch[v] & (prepared[v] == 2'd0));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        prepared[v] <= 2'd0;
+        prepared_head[v] <= 1'b0;
+        reads_open[v] <= 2'd0;
+      end else begin
+        prepared[v] <= prepared[v] + 2'(store) - 2'(pop);
+        if (pop)
+          prepared_head[v] <= ~prepared_head[v];
+        reads_open[v] <= reads_open[v] + 2'(take_normal & pick_normal[v]) + 2'(pick_held[v]) -
+                         2'(arrive_result) - 2'(arrive_held);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (store)
+        prepared_entry[v][prepared_head[v] ^ prepared[v][0]] <= arrival;
+    end
+  end
+
+  // LAUNCH
+  // A request slot is taken when the request flop is loaded and given back
+  // by the grant at the port's grant input, which can refill it in the same
+  // cycle. The grant inputs come from the capture flop beside the arbiter
+  // pins with most of the period left, so they may steer this choice.
+  logic [2:0]  outstanding [8];
+  logic [7:0]  nonzero;
+  logic [7:0]  has_shared;
+  logic [1:0]  shared_used;
+  logic        shared_room;
+  logic        resp_requested;
+  logic        launch_resp;
+  logic [7:0]  slot_free;
+  logic [7:0]  launch_rr_mask;
+  logic [2:0]  release_vl;
+  logic        release_valid;
+  logic        release_shared;
+  logic [7:0]  release_onehot;
+  logic        launch_valid;
+  logic [2:0]  launch_vl;
+  logic [33:0] launch_request;
+  logic        shared_up;
+  logic        grant_pop;
+  logic [2:0]  grant_vl;
+  logic        fifo_push;
+  logic [2:0]  fifo_push_vl;
+  logic [20:0] fifo_push_data;
+
+  assign release_vl = arb_gnt_vl[2:0];
+  assign release_valid = arb_gnt_valid & ~arb_gnt_vl[3] & nonzero[release_vl];
+  assign release_shared = release_valid & has_shared[release_vl];
+  assign release_onehot = release_valid ? (8'd1 << release_vl) : 8'd0;
+  assign shared_room = (shared_used != 2'(SHARED_REQUESTS));
+  assign launch_resp = resp_pending & ~resp_requested;
+
+  for (genvar v = 0; v < 8; v++) begin : g_slot
+    assign has_shared[v] = (outstanding[v] > 3'd1);
+    assign slot_free[v] = ~nonzero[v] | shared_room;
+  end
+
+  // The response goes first, then the VLs in round robin. With every slot
+  // taken, a grant frees one of its own VL's slots, or a shared one.
+  always_comb begin
+    launch = 8'd0;
+    if (launch_resp)
+      launch = 8'd0;
+    else if ((want & slot_free) != 8'd0)
+      launch = rotate_pick(want & slot_free, launch_rr_mask);
+    else if ((want & release_onehot) != 8'd0)
+      launch = release_onehot;
+    else if (release_shared)
+      launch = rotate_pick(want, launch_rr_mask);
+  end
+
+  assign launch_valid = (launch != 8'd0);
+  assign launch_vl = encode(launch);
+
+  always_comb begin
+    launch_request = 34'd0;
+    for (int v = 0; v < 8; v++)
+      launch_request = launch_request | (launch[v] ? head_request[v] : 34'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arb_req_valid <= 1'b0;
+      launch_rr_mask <= 8'hFF;
+    end else begin
+      arb_req_valid <= launch_resp | launch_valid;
+      if (launch_valid)
+        launch_rr_mask <= above(launch);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (launch_resp) begin
       arb_req_dest <= reg_port_id;
       arb_req_vl <= 4'd15;
       arb_req_beats <= 7'd5;
-    end else if (result_valid) begin
-      arb_req_dest <= result_dest;
-      arb_req_vl <= {1'b0, pending_vl};
-      arb_req_beats <= pending_beats;
     end else begin
-      arb_req_dest <= done_dest;
-      arb_req_vl <= {1'b0, bypass_vl};
-      arb_req_beats <= bypass_beats;
+      arb_req_dest <= launch_request[12:7];
+      arb_req_vl <= {1'b0, launch_vl};
+      arb_req_beats <= launch_request[6:0];
     end
   end
 
@@ -217,48 +421,21 @@ module port_egress (
     if (!rst_n)
       fifo_push <= 1'b0;
     else
-      fifo_push <= take_bypass | result_valid;
+      fifo_push <= launch_valid;
   end
 
   always_ff @(posedge clk) begin
-    fifo_push_vl <= result_valid ? pending_vl : bypass_vl;
-    fifo_push_data <= result_valid ? {pending_tag, result_dlid} : {bypass_tag, done_dlid};
+    fifo_push_vl <= launch_vl;
+    fifo_push_data <= launch_request[33:13];
   end
 
-  // Outstanding requests, and how many of them use the shared three. The
-  // counters take a decision one cycle late, from take_last. The registered
-  // room check counts a decision of the previous cycle as shared, which can
-  // hold a VL back for one cycle but never lets more than three through.
-  logic shared_pending;
-  logic take_same;
-  logic shared_up;
-  logic shared_down;
-
-  assign shared_pending = ((take_last & nonzero) != 8'd0);
-  assign shared_next = shared_used + 2'(shared_up) - 2'(shared_down);
-  assign take_same = grant_pop & take_last[grant_vl];
-  assign shared_up = shared_pending & ~take_same;
-  assign shared_down = grant_pop & has_shared[grant_vl] & ~take_same;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_last <= 8'd0;
-      read_open <= 8'd0;
-    end else begin
-      take_last <= take;
-      if (take_valid & ~take_bypass)
-        read_open <= take;
-      else if (result_valid)
-        read_open <= 8'd0;
-    end
-  end
+  // Outstanding requests, and how many of them use the shared three
+  assign shared_up = ((launch & (has_shared | (nonzero & ~release_onehot))) != 8'd0);
 
   for (genvar v = 0; v < 8; v++) begin : g_outstanding
-    logic       down;
     logic [2:0] count;
 
-    assign down = grant_pop & (grant_vl == 3'(v));
-    assign count = outstanding[v] + 3'(take_last[v]) - 3'(down);
+    assign count = outstanding[v] + 3'(launch[v]) - 3'(release_onehot[v]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -274,11 +451,10 @@ module port_egress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shared_used <= 2'd0;
-      shared_room <= 1'b1;
+      grant_pop <= 1'b0;
     end else begin
-      shared_used <= shared_next;
-      shared_room <= (shared_next != 2'(SHARED_REQUESTS)) &
-                     ~(take_valid & (shared_next == 2'(SHARED_REQUESTS - 1)));
+      shared_used <= shared_used + 2'(shared_up) - 2'(release_shared);
+      grant_pop <= release_valid;
     end
   end
 
@@ -334,7 +510,6 @@ module port_egress (
 
   assign grant_vl = gnt_vl[2:0];
   assign grant_resp = (gnt_vl == 4'd15);
-  assign grant_pop = gnt_valid & ~gnt_vl[3] & nonzero[grant_vl];
   assign grant_accept = grant_pop | (gnt_valid & grant_resp & resp_requested);
   assign grant_entry = order_entry[grant_vl][order_read[grant_vl]];
   assign record_tag = grant_entry[20:16];

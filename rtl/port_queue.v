@@ -43,15 +43,22 @@ module port_queue #(
   // request candidates, one per data VL
   output logic [7:0]   candidate_valid,
   output logic [7:0]   candidate_bypass,
+  output logic [7:0]   candidate_next,
+  output logic [7:0]   bypass_next,
+  output logic [7:0]   candidate_held,
+  output logic [7:0]   held_next,
+  output logic [15:0]  candidate_slot,
+  output logic [15:0]  slot_next,
   output logic [39:0]  candidate_tag,
   output logic [55:0]  candidate_beats,
   output logic [4:0]   bypass_tag,
   output logic [6:0]   bypass_beats,
   input  logic [7:0]   take_onehot,
-  input  logic         take_read,
+  input  logic         read_request,
   input  logic [4:0]   read_tag,
-  output logic         result_busy,
-  output logic         result_valid,
+  input  logic         result_hold,
+  input  logic [1:0]   hold_slot,
+  output logic         result_read,
   output logic [15:0]  result_dlid,
   output logic [5:0]   result_dest,
 
@@ -663,6 +670,17 @@ module port_queue #(
     end
   end
 
+  // results kept in the egress instead of the RAM
+  logic [31:0] tag_held;
+  logic [1:0]  tag_slot [32];
+
+  always_ff @(posedge clk) begin
+    if (lk_done_valid) begin
+      tag_held[lk_done_tag] <= result_hold;
+      tag_slot[lk_done_tag] <= hold_slot;
+    end
+  end
+
   for (genvar t = 0; t < 32; t++) begin : g_splices
     logic up;
     logic down;
@@ -827,21 +845,41 @@ module port_queue #(
           request_tag[q] <= next_tag[pointer];
       end
 
-      // The flags are one cycle old, so a VL just taken is left out for a
-      // cycle while its pointer moves on. A bypass candidate had its lookup
-      // done in the previous cycle, and the egress still holds its route.
-      logic ready;
+      // The flags are one cycle old. Those of the following packet stand in
+      // for a VL taken in the previous cycle, whose pointer has moved on, so
+      // that a VL can be taken in consecutive cycles. A bypass candidate had
+      // its lookup done in the previous cycle, and the egress still holds
+      // its route.
+      logic [4:0] following;
+      logic       found_next;
+      logic       has_following;
 
-      assign ready = request_valid[q] & ~take & tag_stored[pointer];
+      assign following = next_tag[pointer];
+      assign found_next = lk_done_valid & (lk_done_tag == following);
+      assign has_following = request_valid[q] & ~at_tail & tag_stored[following];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           candidate_valid[q] <= 1'b0;
           candidate_bypass[q] <= 1'b0;
+          candidate_next[q] <= 1'b0;
+          bypass_next[q] <= 1'b0;
+          candidate_held[q] <= 1'b0;
+          held_next[q] <= 1'b0;
         end else begin
-          candidate_valid[q] <= ready & tag_resolved[pointer] & tag_route[pointer];
-          candidate_bypass[q] <= ready & found & lk_done_route;
+          candidate_valid[q] <= request_valid[q] & tag_stored[pointer] & tag_resolved[pointer] & tag_route[pointer];
+          candidate_bypass[q] <= request_valid[q] & tag_stored[pointer] & found & lk_done_route;
+          candidate_next[q] <= has_following & ((tag_resolved[following] & tag_route[following]) |
+                                                (found_next & lk_done_route));
+          bypass_next[q] <= has_following & found_next & lk_done_route;
+          candidate_held[q] <= tag_held[pointer];
+          held_next[q] <= found_next ? result_hold : tag_held[following];
         end
+      end
+
+      always_ff @(posedge clk) begin
+        candidate_slot[2*q +: 2] <= tag_slot[pointer];
+        slot_next[2*q +: 2] <= found_next ? hold_slot : tag_slot[following];
       end
 
       assign candidate_tag[5*q +: 5] = pointer;
@@ -975,25 +1013,13 @@ module port_queue #(
   end
 
   // RESULT RAM
-  // A request reads its word in the cycle after the decision, or later when
-  // lk_done writes, and the word reaches the egress one cycle after the read.
-  logic        result_read;
+  // A result that the egress keeps is not written. A read waits while
+  // lk_done writes, and its word reaches the egress in the next cycle.
   logic [45:0] result_word;
+  logic        result_write;
 
-  assign result_read = result_busy & ~lk_done_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_busy <= 1'b0;
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= result_read;
-      if (take_read)
-        result_busy <= 1'b1;
-      else if (result_read)
-        result_busy <= 1'b0;
-    end
-  end
+  assign result_write = lk_done_valid & ~result_hold;
+  assign result_read = read_request & ~result_write;
 
   // tag and beats of a lookup just done, for a bypass request
   always_ff @(posedge clk) begin
@@ -1003,9 +1029,9 @@ module port_queue #(
 
   sram_32x46 u_result_ram (
     .clk     (clk),
-    .ce      (lk_done_valid | result_busy),
-    .we      (lk_done_valid),
-    .addr    (lk_done_valid ? lk_done_tag : read_tag),
+    .ce      (result_write | read_request),
+    .we      (result_write),
+    .addr    (result_write ? lk_done_tag : read_tag),
     .wdata   ({24'd0, lk_done_dlid, lk_done_dest}),
     .rdata   (result_word),
     .scan_en (scan_en)
