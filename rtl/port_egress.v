@@ -370,27 +370,48 @@ module port_egress (
   end
 
   // The response goes first, then the VLs in round robin. With every slot
-  // taken, a grant frees one of its own VL's slots, or a shared one.
+  // taken, a grant frees one of its own VL's slots, or a shared one. Both
+  // picks and their requests come from flops, so the grant input only
+  // steers the last selects.
+  logic [7:0]  free_pick;
+  logic [7:0]  want_pick;
+  logic        any_free;
+  logic        refill;
+  logic [33:0] free_request;
+  logic [33:0] want_request;
+
+  assign free_pick = rotate_pick(want & slot_free, launch_rr_mask);
+  assign want_pick = rotate_pick(want, launch_rr_mask);
+  assign any_free = ((want & slot_free) != 8'd0);
+  assign refill = release_valid & want[release_vl];
+
+  always_comb begin
+    free_request = 34'd0;
+    want_request = 34'd0;
+    for (int v = 0; v < 8; v++) begin
+      free_request = free_request | (free_pick[v] ? head_request[v] : 34'd0);
+      want_request = want_request | (want_pick[v] ? head_request[v] : 34'd0);
+    end
+  end
+
   always_comb begin
     launch = 8'd0;
-    if (launch_resp)
+    launch_request = want_request;
+    if (launch_resp) begin
       launch = 8'd0;
-    else if ((want & slot_free) != 8'd0)
-      launch = rotate_pick(want & slot_free, launch_rr_mask);
-    else if ((want & release_onehot) != 8'd0)
+    end else if (any_free) begin
+      launch = free_pick;
+      launch_request = free_request;
+    end else if (refill) begin
       launch = release_onehot;
-    else if (release_shared)
-      launch = rotate_pick(want, launch_rr_mask);
+      launch_request = head_request[release_vl];
+    end else if (release_shared) begin
+      launch = want_pick;
+    end
   end
 
   assign launch_valid = (launch != 8'd0);
   assign launch_vl = encode(launch);
-
-  always_comb begin
-    launch_request = 34'd0;
-    for (int v = 0; v < 8; v++)
-      launch_request = launch_request | (launch[v] ? head_request[v] : 34'd0);
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
