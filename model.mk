@@ -60,4 +60,7 @@ model-cases: model-tool
 	$(call model_refuse,model_fill_stale,lookup_pipeline,invariant "cache holds a route from before a write the port took" failed)
 	$(call model_refuse,model_bypass_read_open,request_decision,requests of one VL out of order)
 	$(call model_refuse,model_shared_room,request_decision,shared requests over their limit)
+	$(call model_refuse,model_refill_kept_slot,request_decision,requests of one VL over its limit)
+	$(call model_refuse,model_read_queue_full,request_decision,result reads overflow)
+	$(call model_refuse,model_prepared_room,request_decision,prepared requests of a VL overflow)
 	@echo "model-cases: every case refused"

@@ -1,20 +1,23 @@
 const
-  TAGS: 4;                -- two packets on each VL meet on the shared request
+  TAGS: 4;                -- one VL fills its two slots and its prepared pair
   SHARED_REQUESTS: 1;
-  ARBITER_DELAY: 1;       -- cycles from the request until the arbiter may grant, less one
+  READS: 2;               -- result reads waiting
+  PREPARED: 2;            -- prepared requests of a VL
 
 type
-  tag_t: 0..TAGS-1;
+  tag_t: scalarset(TAGS);
+  position_t: 0..TAGS-1;
   tag_count_t: 0..TAGS;
   vl_t: 0..1;
-  count_t: 0..1+SHARED_REQUESTS;
-  shared_t: 0..SHARED_REQUESTS;
-  delay_t: 0..ARBITER_DELAY-1;
+  read_t: 0..READS-1;
+  read_count_t: 0..READS;
+  open_t: 0..READS+1;     -- reads waiting and the word on its way
+  prepared_t: 0..PREPARED-1;
+  prepared_count_t: 0..PREPARED;
   grant_t: enum {NO_GRANT, GRANT_VL0, GRANT_VL1};
 
   event_t: enum {NOTHING, ARRIVE_VL0, ARRIVE_VL1, STORE,
-                 RESPONSE_FIRST, LEAVE_VL0, LEAVE_VL1, STOP_TRAFFIC};
-  done_t: 0..TAGS;        -- TAGS for no lookup result
+                 LEAVE_VL0, LEAVE_VL1, STOP_TRAFFIC};
 
   tag_record: record
     used: boolean;
@@ -32,43 +35,70 @@ type
     vl: vl_t;
   end;
 
+  read_record: record
+    vl: vl_t;
+    tag: tag_t;
+  end;
+
+  result_record: record
+    valid: boolean;
+    vl: vl_t;
+    tag: tag_t;
+    word: tag_t;
+  end;
+
+  request_record: record
+    tag: tag_t;
+    word: tag_t;
+  end;
+
+  order_record: record
+    valid: boolean;
+    vl: vl_t;
+    tag: tag_t;
+  end;
+
   state_t: record
     -- tags and VL queues
     tag: array [tag_t] of tag_record;
-    queue: array [vl_t] of array [tag_t] of tag_t;
+    queue: array [vl_t] of array [position_t] of tag_t;
     queue_length: array [vl_t] of tag_count_t;
     request_pointer: array [vl_t] of tag_count_t;
-    unstored: array [tag_t] of tag_t;
+    unstored: array [position_t] of tag_t;
     unstored_length: tag_count_t;
 
-    -- candidates and the result RAM
+    -- candidates, one cycle old
     candidate_valid: array [vl_t] of boolean;
     candidate_bypass: array [vl_t] of boolean;
+    candidate_next: array [vl_t] of boolean;
+    bypass_next: array [vl_t] of boolean;
     bypass_tag: tag_t;
     bypass_result: tag_t;         -- copy of lk_done
-    result_busy: boolean;
-    result_valid: boolean;
-    result_word: tag_t;
-    taken_vl: vl_t;
-    taken_tag: tag_t;
 
-    -- egress decision and outstanding requests
+    -- decision and result reads
     take_last: array [vl_t] of boolean;
     round_robin: boolean;         -- VL 1 goes first
-    read_open: array [vl_t] of boolean;
-    outstanding: array [vl_t] of count_t;
-    nonzero: array [vl_t] of boolean;
-    shared_used: shared_t;
-    shared_room: boolean;
-    order: array [vl_t] of array [tag_t] of tag_t;
-    order_length: array [vl_t] of tag_count_t;
-    order_push: flight_record;    -- written one cycle after the request
-    order_tag: tag_t;
+    reads_open: array [vl_t] of open_t;
+    reads: array [read_t] of read_record;
+    read_count: read_count_t;
+    result: result_record;
 
-    -- arbiter
-    flight: array [delay_t] of flight_record;
-    waiting: array [vl_t] of count_t;
-    grant: flight_record;         -- grant input flop of the port
+    -- prepared requests and launch
+    prepared: array [vl_t] of array [prepared_t] of request_record;
+    prepared_count: array [vl_t] of prepared_count_t;
+    launch_round_robin: boolean;  -- VL 1 goes first
+    outstanding: array [vl_t] of tag_count_t;
+    shared_used: tag_count_t;
+    order: array [vl_t] of array [position_t] of tag_t;
+    order_length: array [vl_t] of tag_count_t;
+    order_push: order_record;     -- written one cycle after the launch
+
+    -- request and grant path
+    request: flight_record;       -- request flop of the port
+    pins: flight_record;          -- request flop beside the arbiter pins
+    waiting: array [vl_t] of tag_count_t;
+    grant_input: flight_record;   -- capture flop beside the arbiter pins
+    grant: flight_record;         -- grant flop of the port, counted grants only
 
     draining: boolean;
     idle_toggle: boolean;
@@ -106,7 +136,7 @@ begin
   v := n.tag[t].vl;
   found := false;
   older := false;
-  for i: tag_t do
+  for i: position_t do
     if i < n.queue_length[v] & !found then
       u := n.queue[v][i];
       if u = t then
@@ -124,7 +154,7 @@ function oldest_requested(n: state_t; v: vl_t): tag_t;
 var u: tag_t; found: boolean; oldest: tag_t;
 begin
   found := false;
-  for i: tag_t do
+  for i: position_t do
     if i < n.queue_length[v] & !found then
       u := n.queue[v][i];
       if n.tag[u].sent & !n.tag[u].granted then
@@ -137,32 +167,28 @@ begin
   return oldest;
 end;
 
-procedure request_leaves(var n: state_t; v: vl_t; t: tag_t; result: tag_t);
-var total: 0..2*(1+SHARED_REQUESTS); shared: 0..2*SHARED_REQUESTS;
+procedure request_leaves(var n: state_t; v: vl_t; request: request_record);
+var t: tag_t;
 begin
+  t := request.tag;
   assert n.tag[t].used & n.tag[t].vl = v & !n.tag[t].sent "request for a packet not waiting";
-  assert n.tag[t].resolved & n.tag[t].route & result = t "request with another packet's route";
+  assert n.tag[t].resolved & n.tag[t].route & request.word = t "request with another packet's route";
   assert !older_waiting(n, t) "requests of one VL out of order";
   n.tag[t].sent := true;
-  n.flight[0].valid := true;
-  n.flight[0].vl := v;
+  n.request.valid := true;
+  n.request.vl := v;
+end;
 
-  -- limits the arbiter holds the port to
-  total := 0;
-  shared := 0;
-  for w: vl_t do
-    total := 0;
-    for u: tag_t do
-      if n.tag[u].used & n.tag[u].vl = w & n.tag[u].sent & !n.tag[u].granted then
-        total := total + 1;
-      end;
-    end;
-    assert total <= 1 + SHARED_REQUESTS "requests of one VL over its limit";
-    if total > 1 then
-      shared := shared + total - 1;
-    end;
+-- round robin over two VLs
+function pick_one(bits: array [vl_t] of boolean; vl1_first: boolean): vl_t;
+begin
+  if bits[1] & vl1_first then
+    return 1;
+  elsif bits[0] then
+    return 0;
+  else
+    return 1;
   end;
-  assert shared <= SHARED_REQUESTS "shared requests over their limit";
 end;
 
 -- ONE CYCLE
@@ -172,7 +198,7 @@ var v: vl_t; h: tag_t;
 begin
   switch e
   case ARRIVE_VL0, ARRIVE_VL1:
-    return !s.draining & exists u: tag_t do !s.tag[u].used end;
+    return false;           -- rule with a new packet
   case STORE:
     return s.unstored_length > 0;
   case LEAVE_VL0, LEAVE_VL1:
@@ -189,48 +215,53 @@ begin
   end;
 end;
 
-procedure cycle(e: event_t; d: done_t; route: boolean; g: grant_t);
+-- A new packet takes tag t, or a lookup ends for tag t.
+procedure cycle(e: event_t; done: boolean; route: boolean; t: tag_t; respond: boolean; g: grant_t);
 var
   n: state_t;
   done_valid: boolean;
   done_tag: tag_t;
   done_route: boolean;
-  new_tag: tag_t;
   new_vl: vl_t;
-  placed: boolean;
-  launch_response: boolean;
-  has_outstanding: array [vl_t] of boolean;
-  can_request: array [vl_t] of boolean;
+  candidate: array [vl_t] of boolean;
+  bypass_ready: array [vl_t] of boolean;
+  decide_room: array [vl_t] of boolean;
   eligible_bypass: array [vl_t] of boolean;
   eligible_normal: array [vl_t] of boolean;
-  take_bypass: boolean;
   take_normal: boolean;
-  take_valid: boolean;
   take: array [vl_t] of boolean;
   pick: vl_t;
-  bypass_vl: vl_t;
-  grant_pop: boolean;
-  grant_vl: vl_t;
-  take_same: boolean;
-  shared_pending: boolean;
-  shared_next: 0..SHARED_REQUESTS+1;
-  down: boolean;
   result_read: boolean;
+  arrive_result: array [vl_t] of boolean;
+  arrive: array [vl_t] of boolean;
+  arrival: array [vl_t] of request_record;
+  want: array [vl_t] of boolean;
+  slot_free: array [vl_t] of boolean;
+  candidates: array [vl_t] of boolean;
+  release_valid: boolean;
+  release_shared: boolean;
+  release_vl: vl_t;
+  launch_valid: boolean;
+  launch_vl: vl_t;
+  launch_request: request_record;
+  shared_up: boolean;
+  pop: boolean;
+  store: boolean;
   pointer: tag_t;
-  ready: boolean;
-  skip: boolean;
+  following: tag_t;
+  has_following: boolean;
   found: boolean;
-  t: tag_t;
+  found_next: boolean;
+  skip: boolean;
+  packet: tag_t;
   v: vl_t;
 begin
   n := s;
 
   -- LOOKUP RESULT
-  done_valid := d != TAGS;
+  done_valid := done;
   if done_valid then
-    done_tag := d;
-  end;
-  if done_valid then
+    done_tag := t;
     done_route := route;
     n.tag[done_tag].resolved := true;
     n.tag[done_tag].route := done_route;
@@ -242,169 +273,240 @@ begin
   -- NEW PACKET
   if e = ARRIVE_VL0 | e = ARRIVE_VL1 then
     new_vl := (e = ARRIVE_VL0 ? 0 : 1);
-    placed := false;
-    for u: tag_t do
-      if !placed & !s.tag[u].used then
-        new_tag := u;
-        placed := true;
-      end;
-    end;
-    n.tag[new_tag].used := true;
-    n.tag[new_tag].vl := new_vl;
-    n.tag[new_tag].stored := false;
-    n.tag[new_tag].resolved := false;
-    n.tag[new_tag].sent := false;
-    n.tag[new_tag].granted := false;
-    n.queue[new_vl][s.queue_length[new_vl]] := new_tag;
+    n.tag[t].used := true;
+    n.tag[t].vl := new_vl;
+    n.tag[t].stored := false;
+    n.tag[t].resolved := false;
+    n.tag[t].sent := false;
+    n.tag[t].granted := false;
+    n.queue[new_vl][s.queue_length[new_vl]] := t;
     n.queue_length[new_vl] := s.queue_length[new_vl] + 1;
-    n.unstored[s.unstored_length] := new_tag;
+    n.unstored[s.unstored_length] := t;
     n.unstored_length := s.unstored_length + 1;
   end;
 
-  -- GRANT
-  grant_pop := s.grant.valid & s.nonzero[s.grant.vl];
-  if s.grant.valid then
-    grant_vl := s.grant.vl;
-    assert grant_pop "grant of a VL without a counted request";
-    assert s.order_length[grant_vl] > 0 "grant before its order entry";
-    t := s.order[grant_vl][0];
-    assert t = oldest_requested(s, grant_vl) "grant serves another packet than the oldest";
-    n.tag[t].granted := true;
-    for i: tag_t do
-      if i + 1 < s.order_length[grant_vl] then
-        n.order[grant_vl][i] := s.order[grant_vl][i + 1];
-      end;
-    end;
-    n.order_length[grant_vl] := s.order_length[grant_vl] - 1;
-    undefine n.order[grant_vl][n.order_length[grant_vl]];
-  end;
-
   -- DECISION
-  launch_response := e = RESPONSE_FIRST & !s.result_valid;
+  -- The flags of the following packet stand in for a VL taken in the
+  -- previous cycle. A bypass waits while a read of its own VL is open.
   for w: vl_t do
-    has_outstanding[w] := s.nonzero[w] | s.take_last[w];
-    can_request[w] := !has_outstanding[w] | s.shared_room;
-    eligible_bypass[w] := s.candidate_bypass[w] & can_request[w] & !s.read_open[w];
-    eligible_normal[w] := s.candidate_valid[w] & can_request[w];
+    candidate[w] := (s.take_last[w] ? s.candidate_next[w] : s.candidate_valid[w]);
+    bypass_ready[w] := (s.take_last[w] ? s.bypass_next[w] : s.candidate_bypass[w]);
+    decide_room[w] := s.reads_open[w] + s.prepared_count[w] < 2;
+    eligible_bypass[w] := bypass_ready[w] & decide_room[w] & s.reads_open[w] = 0;
+    eligible_normal[w] := candidate[w] & decide_room[w] & !eligible_bypass[w];
   end;
-  take_bypass := !launch_response & !s.result_valid & (eligible_bypass[0] | eligible_bypass[1]);
-  take_normal := !launch_response & !take_bypass & !s.result_busy
-                 & (eligible_normal[0] | eligible_normal[1]);
-  take_valid := take_bypass | take_normal;
-  if eligible_normal[1] & s.round_robin then
-    pick := 1;
-  elsif eligible_normal[0] then
-    pick := 0;
-  else
-    pick := 1;
-  end;
-  bypass_vl := (eligible_bypass[0] ? 0 : 1);
+  assert !(eligible_bypass[0] & eligible_bypass[1]) "bypass on two VLs";
+  take_normal := s.read_count != READS & (eligible_normal[0] | eligible_normal[1]);
+  pick := pick_one(eligible_normal, s.round_robin);
   for w: vl_t do
-    take[w] := (take_bypass & eligible_bypass[w]) | (take_normal & pick = w);
-  end;
-
-  -- A request leaves from the flop after its decision, or two cycles
-  -- after the decision through the result RAM.
-  for i: delay_t do
-    if i > 0 then
-      n.flight[i] := s.flight[i - 1];
+    take[w] := eligible_bypass[w] | (take_normal & pick = w);
+    if take[w] then
+      assert s.request_pointer[w] < s.queue_length[w] "decision without a packet";
+      packet := s.queue[w][s.request_pointer[w]];
+      assert s.tag[packet].stored & s.tag[packet].resolved & s.tag[packet].route
+        "decision for a packet not stored or without a route";
+      assert !eligible_bypass[w] | s.bypass_tag = packet "bypass for another packet";
     end;
-  end;
-  clear_flight(n.flight[0]);
-  if s.flight[ARBITER_DELAY - 1].valid then
-    n.waiting[s.flight[ARBITER_DELAY - 1].vl] := s.waiting[s.flight[ARBITER_DELAY - 1].vl] + 1;
-  end;
-
-  clear_flight(n.order_push);
-  undefine n.order_tag;
-  if s.result_valid then
-    request_leaves(n, s.taken_vl, s.taken_tag, s.result_word);
-    n.order_push.valid := true;
-    n.order_push.vl := s.taken_vl;
-    n.order_tag := s.taken_tag;
-  elsif take_bypass then
-    request_leaves(n, bypass_vl, s.bypass_tag, s.bypass_result);
-    n.order_push.valid := true;
-    n.order_push.vl := bypass_vl;
-    n.order_tag := s.bypass_tag;
-  end;
-  if s.order_push.valid then
-    n.order[s.order_push.vl][n.order_length[s.order_push.vl]] := s.order_tag;
-    n.order_length[s.order_push.vl] := n.order_length[s.order_push.vl] + 1;
-  end;
-
-  -- OUTSTANDING REQUESTS
-  -- The counters take a decision one cycle late, and the registered room
-  -- counts the decision of the cycle as shared.
-  shared_pending := (s.take_last[0] & s.nonzero[0]) | (s.take_last[1] & s.nonzero[1]);
-  take_same := grant_pop & s.take_last[grant_vl];
-  shared_next := s.shared_used;
-  if shared_pending & !take_same then
-    shared_next := shared_next + 1;
-  end;
-  if grant_pop & s.outstanding[grant_vl] > 1 & !take_same then
-    shared_next := shared_next - 1;
-  end;
-  assert shared_next <= SHARED_REQUESTS "shared request counter overflows";
-  n.shared_used := shared_next;
-  n.shared_room := shared_next != SHARED_REQUESTS
-                   & !(take_valid & shared_next = SHARED_REQUESTS - 1);
-  for w: vl_t do
-    down := grant_pop & grant_vl = w;
-    assert s.outstanding[w] + (s.take_last[w] ? 1 : 0) - (down ? 1 : 0) <= 1 + SHARED_REQUESTS
-      "request counter of a VL overflows";
-    n.outstanding[w] := s.outstanding[w] + (s.take_last[w] ? 1 : 0) - (down ? 1 : 0);
-    n.nonzero[w] := n.outstanding[w] != 0;
     n.take_last[w] := take[w];
   end;
-  if s.take_last[0] then
-    n.round_robin := true;
-  elsif s.take_last[1] then
-    n.round_robin := false;
+  if take_normal then
+    n.round_robin := pick = 0;
   end;
 
-  -- RESULT RAM
-  -- Writes win, and a read waits for a free cycle.
-  result_read := s.result_busy & !done_valid;
-  n.result_valid := result_read;
+  -- RESULT READS
+  -- Reads leave in decision order, and a read waits while lk_done writes.
+  result_read := s.read_count != 0 & !done_valid;
   if result_read then
-    n.result_word := s.tag[s.taken_tag].result;
+    n.result.valid := true;
+    n.result.vl := s.reads[0].vl;
+    n.result.tag := s.reads[0].tag;
+    n.result.word := s.tag[s.reads[0].tag].result;
+    for i: read_t do
+      if i + 1 < s.read_count then
+        n.reads[i] := s.reads[i + 1];
+      end;
+    end;
+    n.read_count := s.read_count - 1;
+    undefine n.reads[n.read_count];
   else
-    undefine n.result_word;
+    n.result.valid := false;
+    undefine n.result.vl;
+    undefine n.result.tag;
+    undefine n.result.word;
   end;
   if take_normal then
-    n.result_busy := true;
-    n.taken_vl := pick;
-    n.taken_tag := s.queue[pick][s.request_pointer[pick]];
-    for w: vl_t do
-      n.read_open[w] := take[w];
-    end;
-  elsif result_read then
-    n.result_busy := false;
+    assert n.read_count < READS "result reads overflow";
+    n.reads[n.read_count].vl := pick;
+    n.reads[n.read_count].tag := s.queue[pick][s.request_pointer[pick]];
+    n.read_count := n.read_count + 1;
   end;
-  if s.result_valid & !take_normal then
-    for w: vl_t do
-      n.read_open[w] := false;
+
+  -- ARRIVING REQUESTS
+  -- A bypass arrives in its decision cycle, a read one cycle after the
+  -- read. Were both to arrive for one VL, the bypass would be kept.
+  for w: vl_t do
+    arrive_result[w] := s.result.valid & s.result.vl = w;
+    arrive[w] := eligible_bypass[w] | arrive_result[w];
+    if eligible_bypass[w] then
+      arrival[w].tag := s.bypass_tag;
+      arrival[w].word := s.bypass_result;
+    elsif arrive_result[w] then
+      arrival[w].tag := s.result.tag;
+      arrival[w].word := s.result.word;
+    end;
+    want[w] := s.prepared_count[w] != 0 | arrive[w];
+    n.reads_open[w] := s.reads_open[w] + (take_normal & pick = w ? 1 : 0)
+                       - (arrive_result[w] ? 1 : 0);
+  end;
+
+  -- LAUNCH
+  -- The response goes first, then the VLs in round robin. With every slot
+  -- taken, the grant at the grant input frees one of its own VL's slots or a
+  -- shared one.
+  release_valid := s.grant_input.valid;
+  release_shared := false;
+  if release_valid then
+    release_vl := s.grant_input.vl;
+    assert s.outstanding[release_vl] != 0 "grant of a VL without a counted request";
+    release_shared := s.outstanding[release_vl] > 1;
+  end;
+  for w: vl_t do
+    slot_free[w] := s.outstanding[w] = 0 | s.shared_used != SHARED_REQUESTS;
+    candidates[w] := want[w] & slot_free[w];
+  end;
+  launch_valid := false;
+  if respond then
+    undefine launch_vl;
+  elsif candidates[0] | candidates[1] then
+    launch_valid := true;
+    launch_vl := pick_one(candidates, s.launch_round_robin);
+  elsif release_valid & want[release_vl] then
+    launch_valid := true;
+    launch_vl := release_vl;
+  elsif release_shared & (want[0] | want[1]) then
+    launch_valid := true;
+    launch_vl := pick_one(want, s.launch_round_robin);
+  end;
+
+  clear_flight(n.request);
+  if launch_valid then
+    n.launch_round_robin := launch_vl = 0;
+    if s.prepared_count[launch_vl] != 0 then
+      launch_request := s.prepared[launch_vl][0];
+    else
+      launch_request := arrival[launch_vl];
+    end;
+    request_leaves(n, launch_vl, launch_request);
+  end;
+
+  -- PREPARED REQUESTS
+  for w: vl_t do
+    pop := launch_valid & launch_vl = w & s.prepared_count[w] != 0;
+    store := arrive[w] & !(launch_valid & launch_vl = w & s.prepared_count[w] = 0);
+    if pop then
+      for i: prepared_t do
+        if i + 1 < s.prepared_count[w] then
+          n.prepared[w][i] := s.prepared[w][i + 1];
+        end;
+      end;
+      n.prepared_count[w] := s.prepared_count[w] - 1;
+      undefine n.prepared[w][n.prepared_count[w]];
+    end;
+    if store then
+      assert n.prepared_count[w] < PREPARED "prepared requests of a VL overflow";
+      n.prepared[w][n.prepared_count[w]] := arrival[w];
+      n.prepared_count[w] := n.prepared_count[w] + 1;
     end;
   end;
-  if !n.result_busy & !n.result_valid then
-    undefine n.taken_vl;
-    undefine n.taken_tag;
+
+  -- REQUEST SLOTS
+  -- A slot is taken at the launch and given back by the grant at the grant
+  -- input. A refill of the releasing VL keeps its count.
+  shared_up := launch_valid
+               & (s.outstanding[launch_vl] > 1
+                  | (s.outstanding[launch_vl] != 0 & !(release_valid & release_vl = launch_vl)));
+  n.shared_used := s.shared_used + (shared_up ? 1 : 0) - (release_shared ? 1 : 0);
+  for w: vl_t do
+    n.outstanding[w] := s.outstanding[w] + (launch_valid & launch_vl = w ? 1 : 0)
+                        - (release_valid & release_vl = w ? 1 : 0);
+  end;
+
+  -- GRANT FLOP
+  if s.grant.valid then
+    v := s.grant.vl;
+    assert s.order_length[v] != 0 "grant before its order entry";
+    packet := s.order[v][0];
+    assert packet = oldest_requested(s, v) "grant serves another packet than the oldest";
+    n.tag[packet].granted := true;
+    for i: position_t do
+      if i + 1 < s.order_length[v] then
+        n.order[v][i] := s.order[v][i + 1];
+      end;
+    end;
+    n.order_length[v] := s.order_length[v] - 1;
+    undefine n.order[v][n.order_length[v]];
+  end;
+  clear_flight(n.grant);
+  if release_valid then
+    n.grant.valid := true;
+    n.grant.vl := release_vl;
+  end;
+
+  -- ORDER ENTRIES
+  if s.order_push.valid then
+    v := s.order_push.vl;
+    n.order[v][n.order_length[v]] := s.order_push.tag;
+    n.order_length[v] := n.order_length[v] + 1;
+  end;
+  n.order_push.valid := launch_valid;
+  if launch_valid then
+    n.order_push.vl := launch_vl;
+    n.order_push.tag := launch_request.tag;
+  else
+    undefine n.order_push.vl;
+    undefine n.order_push.tag;
+  end;
+
+  -- ARBITER
+  -- A request is held from the cycle it is at the pins, and granted from
+  -- the next.
+  n.pins := s.request;
+  if s.pins.valid then
+    n.waiting[s.pins.vl] := s.waiting[s.pins.vl] + 1;
+  end;
+  clear_flight(n.grant_input);
+  if g != NO_GRANT then
+    v := (g = GRANT_VL0 ? 0 : 1);
+    n.waiting[v] := n.waiting[v] - 1;
+    n.grant_input.valid := true;
+    n.grant_input.vl := v;
   end;
 
   -- CANDIDATES
-  -- The flags are one cycle old. A lookup done in this cycle makes its
-  -- packet a bypass candidate in the next.
+  -- Flags for the packet at the pointer and the one after it. A lookup done
+  -- in this cycle makes its packet a bypass candidate in the next.
   for w: vl_t do
     n.candidate_valid[w] := false;
     n.candidate_bypass[w] := false;
+    n.candidate_next[w] := false;
+    n.bypass_next[w] := false;
     if s.request_pointer[w] < s.queue_length[w] then
       pointer := s.queue[w][s.request_pointer[w]];
       skip := s.tag[pointer].stored & dropped(s, pointer);
       found := done_valid & done_tag = pointer;
-      ready := !take[w] & s.tag[pointer].stored;
-      n.candidate_valid[w] := ready & s.tag[pointer].resolved & s.tag[pointer].route;
-      n.candidate_bypass[w] := ready & found & done_route;
+      n.candidate_valid[w] := s.tag[pointer].stored & s.tag[pointer].resolved & s.tag[pointer].route;
+      n.candidate_bypass[w] := s.tag[pointer].stored & found & done_route;
+      has_following := false;
+      if s.request_pointer[w] + 1 < s.queue_length[w] then
+        following := s.queue[w][s.request_pointer[w] + 1];
+        has_following := s.tag[following].stored;
+      end;
+      if has_following then
+        found_next := done_valid & done_tag = following;
+        n.candidate_next[w] := (s.tag[following].resolved & s.tag[following].route)
+                               | (found_next & done_route);
+        n.bypass_next[w] := found_next & done_route;
+      end;
       if skip | take[w] then
         n.request_pointer[w] := s.request_pointer[w] + 1;
       end;
@@ -418,20 +520,10 @@ begin
     undefine n.bypass_result;
   end;
 
-  -- ARBITER GRANTS
-  if g = NO_GRANT then
-    clear_flight(n.grant);
-  else
-    v := (g = GRANT_VL0 ? 0 : 1);
-    n.waiting[v] := n.waiting[v] - 1;
-    n.grant.valid := true;
-    n.grant.vl := v;
-  end;
-
   -- PACKETS STORED AND LEAVING
   if e = STORE then
     n.tag[s.unstored[0]].stored := true;
-    for i: tag_t do
+    for i: position_t do
       if i + 1 < n.unstored_length then
         n.unstored[i] := n.unstored[i + 1];
       end;
@@ -442,8 +534,8 @@ begin
 
   if e = LEAVE_VL0 | e = LEAVE_VL1 then
     v := (e = LEAVE_VL0 ? 0 : 1);
-    t := s.queue[v][0];
-    for i: tag_t do
+    packet := s.queue[v][0];
+    for i: position_t do
       if i + 1 < n.queue_length[v] then
         n.queue[v][i] := n.queue[v][i + 1];
       end;
@@ -452,7 +544,7 @@ begin
     undefine n.queue[v][n.queue_length[v]];
     assert n.request_pointer[v] > 0 "packet leaves before its request";
     n.request_pointer[v] := n.request_pointer[v] - 1;
-    clear_tag(n.tag[t]);
+    clear_tag(n.tag[packet]);
   end;
 
   if e = STOP_TRAFFIC then
@@ -467,21 +559,32 @@ begin
   return g = NO_GRANT | (g = GRANT_VL0 & s.waiting[0] > 0) | (g = GRANT_VL1 & s.waiting[1] > 0);
 end;
 
-ruleset e: event_t; g: grant_t do
+ruleset e: event_t; respond: boolean; g: grant_t do
   rule "cycle"
     event_allowed(e) & grant_allowed(g)
   ==>
+  var no_tag: tag_t;
   begin
-    cycle(e, TAGS, false, g);
+    undefine no_tag;
+    cycle(e, false, false, no_tag, respond, g);
   end;
 end;
 
-ruleset d: tag_t; route: boolean; g: grant_t do
-  rule "cycle with a lookup result"
-    s.tag[d].used & !s.tag[d].resolved & grant_allowed(g)
+ruleset t: tag_t; v: vl_t; respond: boolean; g: grant_t do
+  rule "cycle with a new packet"
+    !s.draining & !s.tag[t].used & grant_allowed(g)
   ==>
   begin
-    cycle(NOTHING, d, route, g);
+    cycle((v = 0 ? ARRIVE_VL0 : ARRIVE_VL1), false, false, t, respond, g);
+  end;
+end;
+
+ruleset t: tag_t; route: boolean; respond: boolean; g: grant_t do
+  rule "cycle with a lookup result"
+    s.tag[t].used & !s.tag[t].resolved & grant_allowed(g)
+  ==>
+  begin
+    cycle(NOTHING, true, route, t, respond, g);
   end;
 end;
 
@@ -507,29 +610,46 @@ begin
     s.request_pointer[v] := 0;
     s.candidate_valid[v] := false;
     s.candidate_bypass[v] := false;
+    s.candidate_next[v] := false;
+    s.bypass_next[v] := false;
     s.take_last[v] := false;
-    s.read_open[v] := false;
+    s.reads_open[v] := 0;
+    s.prepared_count[v] := 0;
     s.outstanding[v] := 0;
-    s.nonzero[v] := false;
     s.order_length[v] := 0;
     s.waiting[v] := 0;
   end;
   s.unstored_length := 0;
-  s.result_busy := false;
-  s.result_valid := false;
   s.round_robin := false;
+  s.read_count := 0;
+  s.result.valid := false;
+  s.launch_round_robin := false;
   s.shared_used := 0;
-  s.shared_room := true;
-  clear_flight(s.order_push);
-  for i: delay_t do
-    clear_flight(s.flight[i]);
-  end;
+  s.order_push.valid := false;
+  clear_flight(s.request);
+  clear_flight(s.pins);
+  clear_flight(s.grant_input);
   clear_flight(s.grant);
   s.draining := false;
   s.idle_toggle := false;
 end;
 
 -- PROPERTIES
+-- Requests the arbiter holds, those at its pins in this cycle included
+
+function held(v: vl_t): tag_count_t;
+begin
+  return s.waiting[v] + (s.pins.valid & s.pins.vl = v ? 1 : 0);
+end;
+
+invariant "requests of one VL over its limit"
+  forall v: vl_t do held(v) <= 1 + SHARED_REQUESTS end;
+
+invariant "shared requests over their limit"
+  (held(0) > 1 ? held(0) - 1 : 0) + (held(1) > 1 ? held(1) - 1 : 0) <= SHARED_REQUESTS;
+
+invariant "order entries of a VL overflow"
+  forall v: vl_t do s.order_length[v] <= 1 + SHARED_REQUESTS end;
 
 invariant "shared requests counted once"
   s.shared_used = (s.outstanding[0] > 1 ? s.outstanding[0] - 1 : 0)
@@ -537,6 +657,21 @@ invariant "shared requests counted once"
 
 invariant "requests counted by the port agree with the arbiter"
   forall v: vl_t do
-    s.outstanding[v] + (s.take_last[v] ? 1 : 0)
-    >= s.waiting[v] + (s.grant.valid & s.grant.vl = v ? 1 : 0)
+    s.outstanding[v] = (s.request.valid & s.request.vl = v ? 1 : 0) + held(v)
+                       + (s.grant_input.valid & s.grant_input.vl = v ? 1 : 0)
   end;
+
+function reads_of(v: vl_t): tag_count_t;
+var count: tag_count_t;
+begin
+  count := (s.result.valid & s.result.vl = v ? 1 : 0);
+  for i: read_t do
+    if i < s.read_count & s.reads[i].vl = v then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+invariant "open reads counted once"
+  forall v: vl_t do s.reads_open[v] = reads_of(v) end;
