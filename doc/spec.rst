@@ -1843,17 +1843,23 @@ long route and has no short one, so its fills collide with key 0 in the
 single entry.
 
 ``model/request_decision.m`` covers the request candidates, which are one
-cycle old, the bypass of a lookup done in the previous cycle, the result RAM
-in which writes win, one read open at a time, the bypass waiting for a read
-of its own VL, the round robin, the management response first, the
-outstanding counters that follow a decision one cycle late with the
-registered shared room, the order entries written a cycle after their
-request, and grants. It has 4 tags on two VLs, one kept and one shared
-request, so that two packets of each VL meet on the shared request. A lookup
+cycle old, with the flags of the following packet standing in for a VL taken
+in the previous cycle. It holds the bypass of a lookup done in the previous
+cycle, the two reads that can wait for the result RAM behind ``lk_done``
+writes, the bypass waiting for a read of its own VL, the two prepared
+requests of each VL with the decision room, and the round robin of decisions
+and of launches. The launch puts the management response first. Request
+slots are taken at the launch and freed by the grant at the port's grant
+input, which can refill a slot of its own VL or a shared one in the same
+cycle. The model also holds the order entries written a cycle after their
+launch, the request and grant flops beside the arbiter pins, and grants. It
+has 4 tags on two VLs, one kept and one shared request, so that one VL can
+hold both its slots and fill its prepared pair. Tags are a scalarset, so
+states that differ only in the names of the tags are counted once. A lookup
 can end in any cycle for any tag, with or without a route, which covers every
-order the lookup model can produce. The arbiter may grant from the second
-cycle after a request, sooner than the five cycles of the real path, and at
-any time later.
+order the lookup model can produce. The response can take the request flop
+in any cycle. The arbiter may grant from the cycle after a request is at its
+pins, and at any time later.
 
 The properties are:
 
@@ -1866,15 +1872,20 @@ The properties are:
 - Probe credits balance, and every ``lk_req`` gets one ``lk_done``.
 - The requests of one VL leave in the order of its packets, passing only
   dropped ones, and each carries its own packet's route.
-- Requests stay within their limits, the shared count matches the counters,
-  and a grant always finds a counted request and serves the oldest of its VL.
+- Requests stay within their limits as the arbiter holds them, from its pins
+  to its grant. The port's slot counts match the requests on their way and
+  at the arbiter, the shared count matches them, and a grant always finds a
+  counted request and serves the oldest of its VL.
+- The read queue, the prepared pairs and the order entries never overflow,
+  and the open reads of each VL match the reads on their way.
 - Deadlock, as in the message model.
 
 Results
 ~~~~~~~
 
-Measured by ``make model`` with four threads on the RTL of commit b6682d7.
-Every model ends without an error.
+Measured by ``make model`` with four threads on the RTL of commit b6682d7,
+and ``request_decision`` by ``make -f model.mk model-request_decision`` with
+four threads on commit 45c3a45. Every model ends without an error.
 
 .. list-table::
    :header-rows: 1
@@ -1892,9 +1903,9 @@ Every model ends without an error.
      - 47,116,200
      - 77 s
    * - ``request_decision``
-     - 5,974,646
-     - 37,254,886
-     - 102 s
+     - 871,976
+     - 7,793,620
+     - 53 s
 
 Each case breaks one rule, and its model must refuse it with the line given.
 
@@ -1917,8 +1928,17 @@ Each case breaks one rule, and its model must refuse it with the line given.
      - Bypass does not wait for a read of its own VL
      - ``requests of one VL out of order``
    * - ``model_shared_room``
-     - Shared room check leaves out the decision of the cycle
+     - Room check takes a VL holding one request as having a free slot
      - ``shared requests over their limit``
+   * - ``model_refill_kept_slot``
+     - A grant that frees the kept slot of one VL is refilled by another
+     - ``requests of one VL over its limit``
+   * - ``model_read_queue_full``
+     - Decision with two reads waiting
+     - ``result reads overflow``
+   * - ``model_prepared_room``
+     - Decision room leaves out the open reads
+     - ``prepared requests of a VL overflow``
 
 What we decided
 ~~~~~~~~~~~~~~~
@@ -1958,6 +1978,8 @@ What the models leave out
   route is taken as not valid.
 - In the lookup model a tag is freed at ``lk_done``, sooner than the egress
   would free it. Resets are checked in the message model only.
+- In the request model the response only takes the request flop for a
+  cycle. Its own slot and grant are checked in the message model.
 - The sizes are those of the tables above, not the design's.
 
 What they found
