@@ -129,10 +129,10 @@ Packets
 
 Packets are 1 to 66 beats long, and 4n+2 bytes long as every InfiniBand
 packet is (LRH ``PktLen`` words, then the VCRC), so the last beat holds 2 to
-62 bytes or all 64. Bytes are numbered from the first byte of the first
-beat. The fields used here are those of the InfiniBand local route
-header (LRH, bytes 0 to 7) and, when LRH ``LNH`` is 3, the global route header
-(GRH, bytes 8 to 47).
+62 bytes. Bytes are numbered from the first byte of the first beat. The
+fields used here are those of the InfiniBand local route header (LRH, bytes
+0 to 7) and, when LRH ``LNH`` is 3, the global route header (GRH, bytes 8 to
+47).
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +184,9 @@ Lookup
 
 The lookup key is the DGID subnet prefix. Up to eight prefix lengths are
 configured in ``PREFIX_LEN`` slots 0 to 7, which software must fill in
-descending order of length. Slots 0 to ``NUM_FILTERS``-1 (0 to 3 in this
-build) each have a Bloom filter. A slot is a candidate when it is enabled and
+strictly descending order of length, so two enabled slots never hold one
+length. Slots 0 to ``NUM_FILTERS``-1 (0 to 3 in this build) each have a
+Bloom filter. A slot is a candidate when it is enabled and
 either has no filter or its filter gives a hit. Candidates are probed in slot
 order, and the first probe that hits gives the route. With no hit the
 ``DEFAULT_ROUTE`` is used when it is valid, and otherwise the packet is
@@ -204,8 +205,8 @@ buckets of two 128-bit slots, so the table holds 1,024 entries. For a
 candidate length, the key gives one bucket in each sub-table:
 ``idx_a = hash(seed_a, 8)`` and ``idx_b = hash(seed_b, 8)`` over the masked
 key and the length. ``idx[1:0]`` is the bank and ``idx[7:2]`` the row. A
-probe reads both buckets. Slot 0 wins over slot 1 and A wins over B when more
-than one entry matches.
+probe reads both buckets. When more than one entry matches, A wins over B, and
+within a sub-table slot 0 wins over slot 1.
 
 .. list-table:: Route entry (128 bits)
    :header-rows: 1
@@ -273,7 +274,10 @@ Each port keeps the results of its last eight lookups that hit a route,
 keyed by the full 64-bit prefix, and serves repeated prefixes from them
 without a probe. Any configuration write that takes effect in that port, and
 every route entry write, clears the cache. A lookup that was in flight when
-the cache was cleared is used for its own packet but not stored.
+the cache was cleared is used for its own packet but not stored. For an
+unloaded two-beat packet served from the cache, ``arb<i>_req_valid`` is at the
+pins 8 cycles after the first beat at the link pins, against 13 for a probe
+without a retry.
 
 Credits
 -------
@@ -312,6 +316,18 @@ initialization ends, the port advertises every pool in ten messages, VL 0 to
 7, VL 15, then the shared pool, and ``link_ready`` rises with the first of
 them. A credit message in cycle ``t`` can be spent by the link layer from
 cycle ``t+1``.
+
+The credit message of a forwarded packet normally leaves 2 cycles after the
+packet's last beat on ``sw<i>``. It waits longer when the packet's cells, or
+those of a dropped packet ahead of it on its mapped VL, go back to the free
+list in a splice, because a splice takes the link RAM only in a cycle that
+chain reads, chain writes and free-list pops leave free (specification,
+section Link RAM). With packets of 65 beats written and read at line rate, one
+cycle in 65 is free, and the credit can come about 67 cycles after the last
+beat. While the egress frees fewer cells than the link takes, pops that refill
+the cell cache can take every remaining cycle, and a splice can wait until the
+link pauses. The delay therefore has no fixed bound, and the link layer must
+not rely on one.
 
 Because a reserve refills first, a VL whose packets are all 17 cells or
 fewer (an IBA MTU of 2,048 bytes) always progresses on its own reserve,
@@ -367,8 +383,10 @@ Commands are vendor management packets on VL 15 with a local header
 
 A VL 15 packet that is shorter than two beats, is not local, or has another
 class is dropped and counted in ``DROP_VL15``. So is a command that arrives
-while two commands already wait in its port. Every other command gets one
-response.
+while two commands already wait in its port. A command whose response waits
+in the response slot no longer counts as waiting, so a port holds one
+response and two waiting commands and drops the next. Every other command
+gets one response.
 
 .. list-table:: Address spaces
    :header-rows: 1
@@ -378,14 +396,16 @@ response.
      - Get
      - Set
    * - ``FF10`` filter word
-     - ``addr[10:8]`` filter, ``addr[7:0]`` word
+     - ``addr[15:11]`` zero, ``addr[10:8]`` filter, ``addr[7:0]`` word
      - not supported
-     - writes the word in all four ports
+     - writes the word in all four ports, status 2 and nothing written if
+       ``addr[15:11]`` is not zero
    * - ``FF11`` port register
      - ``addr[15:12]`` port (0 to 3, or 15 for all), ``addr[11:8]`` zero,
        ``addr[7:0]`` register
      - reads the register of the receiving port, ``addr[15:8]`` ignored
-     - writes the named ports, status 2 if ``addr[11:8]`` is not zero
+     - writes the named ports, status 2 and nothing written if
+       ``addr[15:12]`` is 4 to 14 or ``addr[11:8]`` is not zero
    * - ``FF12`` route entry
      - ``addr[9]`` sub-table, ``addr[8:7]`` bank, ``addr[6:1]`` row,
        ``addr[0]`` slot
@@ -395,7 +415,7 @@ response.
 Status is 0 for success, 1 for an unsupported method or attribute, and 2 for
 an address outside the space (a filter above ``NUM_FILTERS``-1, a register
 that does not exist, a Set of a read-only register, a route address above
-1,023).
+1,023). Status 1 takes precedence over status 2.
 
 Response
 ~~~~~~~~
@@ -418,7 +438,8 @@ port's router number ``PORT_ID`` and ``req_beats`` 5.
    * - 4 to 5
      - packet length: 72 words
    * - 6 to 7
-     - SLID: ``PORT_LID``
+     - SLID: ``PORT_LID`` of the receiving port, the new value after a Set
+       of it
    * - 8 to 31
      - command's bytes 8 to 31, with byte 31 (method) ``8'h81``
    * - 32 to 33
@@ -428,7 +449,9 @@ port's router number ``PORT_ID`` and ``req_beats`` 5.
    * - 52 to 63
      - zero
    * - 64 to 79
-     - Get: the data read. Set: the command's data
+     - Set: the command's data. Get: the data read, with bytes 72 to 79
+       zero for a port register. Zero for a Get or another method with
+       status 1 or 2
    * - 80 to 283
      - zero
    * - 284 to 287
@@ -443,11 +466,10 @@ Both CRCs are computed over bytes fed least significant bit first, from an
 initial value of all ones, and the result is inverted. The ICRC uses the
 polynomial ``32'h04C11DB7`` (``32'hEDB88320`` in reflected form) and the
 VCRC ``16'h100B`` (``16'hD008`` reflected). Each is stored least significant
-byte first. The ICRC covers bytes 0 to the last byte before it, with these
-fields taken as all ones: for a local packet LRH ``VL`` and BTH byte 4
-(packet byte 12); for a global packet the whole LRH, GRH bytes 8 to 11
-(version, traffic class, flow label), GRH byte 15 (``HopLmt``) and BTH byte
-4 (packet byte 52). The VCRC covers every byte before it.
+byte first. The group computes the ICRC only for its responses, which are
+local. It covers bytes 0 to the last byte before it, with LRH ``VL`` and BTH
+byte 4 (packet byte 12) taken as all ones. The VCRC covers every byte before
+it.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -491,7 +513,8 @@ All registers are 64 bits wide in the command; unused bits read as 0.
      - ``RX_PACKETS``
      - RO
      - 0
-     - packets received, 32 bits, wrapping (also for the counters below)
+     - packets received, each counted at its first beat, so that a Get
+       counts its own packet. 32 bits, wrapping, as are the counters below
    * - ``8'h11``
      - ``TX_PACKETS``
      - RO
@@ -563,16 +586,18 @@ Reset and initialization
 ------------------------
 
 ``rst_n`` must be low for at least 16 cycles. Reset passes four flops to
-every part of the group, so it takes effect four cycles after ``rst_n``
-falls and holds until four cycles after it rises. From then until
-initialization ends, ``link_ready``, ``link_credit_valid``, ``sw_valid`` and
-``arb_req_valid`` are low, and grants are ignored. A packet leaving on ``sw``
+every part of the group. Counting the first rising edge of ``clk`` that
+samples ``rst_n`` low as edge 0, ``link_ready``, ``link_credit_valid``,
+``sw_valid`` and ``arb_req_valid`` are driven low from edge 4 until
+initialization ends, and grants are ignored. A packet leaving on ``sw``
 when reset takes effect is cut short, so the switch core's input for this
 group is reset with it. Registers return to their
 reset values, the buffer is emptied and every lookup and command in flight is
 lost. Initialization then
 takes 256 cycles, in which the filters, the route table and the free list are
-cleared, after which credits are advertised. The link layer and the arbiter
+cleared, after which credits are advertised. Counting the first edge that
+samples ``rst_n`` high as edge 0, the first credit message and ``link_ready``
+are driven high at edge 260. The link layer and the arbiter
 are reset by the same ``rst_n``, so no credit or request from before the reset
 survives it.
 

@@ -445,9 +445,10 @@ Every macro is single ported and serves one access a cycle, a read or a write,
 with the read data in the next cycle. The access schedules below count demand
 at line rate in and out, one beat a cycle each way, for every packet length
 from 2 to 66 beats (66 to 4,222 bytes). Every packet is 4n+2 bytes long, so a
-last beat holds 2 to 62 bytes or all 64, never one byte, and the VCRC never
-straddles two beats. Data packets are at least 66 bytes long, which is 2
-beats. The requirements' line rate from 96 bytes is therefore the two-beat
+last beat holds 2 to 62 bytes, never one byte, and the VCRC never straddles
+two beats. An IBA packet with a GRH is at least 66 bytes long, which is 2
+beats, and a shorter packet with a GRH is forwarded like any other. The
+requirements' line rate from 96 bytes is therefore the two-beat
 class, which the workload runs with 98-byte packets.
 
 Buffer halves
