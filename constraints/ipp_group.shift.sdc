@@ -4,8 +4,10 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# The scan enable is held high for the whole of a shift.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its tree to the scan flops, the clock
+# gates' test enables, the SRAM enable gates and the partitions is timed at
+# the shift period. Held at 1 here, it would be timed in no mode, since func
+# holds it at 0.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]

@@ -10,12 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-# An output on the south or north edge drives the group's wire to its port
-# buffer in the nearest channel, up to 191 um for sw_data and 91 um for the
-# rest, so the load is that wire and the buffer.
-set_load 5 [get_ports {probe_req_* cfg_req_* arb_req_*}]
-set_load 18 [get_ports {link_ready link_credit_* sw_valid sw_sop sw_eop sw_mty[*] scan_out*}]
-set_load 36 [get_ports sw_data[*]]
+# A south or north output drives the group's pin above it through a stub, and
+# a spine-facing one a repeater within 5 um.
+set_load 5 [all_outputs]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -30,23 +27,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # LINK LAYER, SOUTH EDGE
-set link_control [get_ports {link_valid link_sop link_eop link_mty[*]}]
+# Each south and north pin joins the group's pin right above or below it by a
+# stub of M5 without a buffer, so it takes the group's own budget. The 20 ps
+# either side cover the copy's mean clock against the group's, which is why
+# the minimum is below 0.
+set link_in [get_ports {link_valid link_sop link_eop link_mty[*] link_data[*]}]
 set link_out [get_ports {link_ready link_credit_*}]
-set_input_delay {*}$outside -max 560 [get_ports link_data[*]]
-set_input_delay {*}$outside -min 0 [get_ports link_data[*]]
-set_input_delay {*}$outside -max 490 $link_control
-set_input_delay {*}$outside -min 0 $link_control
-set_output_delay {*}$outside -max 470 $link_out
-set_output_delay {*}$outside -min 0 $link_out
+set_input_delay {*}$outside -max 400 $link_in
+set_input_delay {*}$outside -min -20 $link_in
+set_output_delay {*}$outside -max 400 $link_out
+set_output_delay {*}$outside -min -20 $link_out
 
 # SWITCH CORE, NORTH EDGE
-set sw_control [get_ports {sw_valid sw_sop sw_eop sw_mty[*]}]
-set_output_delay {*}$outside -max 620 [get_ports sw_data[*]]
-set_output_delay {*}$outside -min 0 [get_ports sw_data[*]]
-set_output_delay {*}$outside -max 560 $sw_control
-set_output_delay {*}$outside -min 0 $sw_control
+set_output_delay {*}$outside -max 490 [get_ports sw_*]
+set_output_delay {*}$outside -min -20 [get_ports sw_*]
 
 # SPINE, EAST EDGE
+# A spine-facing pin takes the spine flop's part, the wires and repeaters of
+# the crossing and the allowance. The spine's own hold is repaired on its side.
 set spine_in [get_ports {probe_rsp_* cfg_rsp_* cfg_wr_* arb_gnt_* scan_en}]
 set spine_out [get_ports {probe_req_key[*] probe_req_tag[*] cfg_req_* arb_req_*}]
 set probe_select [get_ports {probe_req_valid probe_req_cand[*] probe_req_len[*] probe_req_idx_*}]
@@ -66,7 +64,8 @@ set_input_delay {*}$outside -max 420 $from_south
 set_input_delay {*}$outside -min 0 $from_south
 
 # SCAN, SOUTH EDGE
-set_input_delay {*}$outside -max 490 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 470 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The chains' pins join the group's pins by stubs, as the link pins do.
+set_input_delay {*}$outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$outside -min -20 [get_ports scan_in*]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -min -20 [get_ports scan_out*]

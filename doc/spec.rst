@@ -799,14 +799,14 @@ key store; after the fourth iteration of P20's detailed route, 633 of the
 2,513 markers in the key store's band named one of those clock nets.
 
 Up to run P38 the first beat's class flops in ``port_parse`` took
-``link_data``, which arrives 560 ps after the mean register clock, through
-the SL2VL multiplexer and the class logic, and hung on four ``BUFx8`` of
-their own, 88 ps late. Their paths from one link pin spread wider than that
-pin's window between its budgets (run P23), and hold repair on them cost
-setup at every sign-off (runs P34 and P37). The header flops that replace
-them take at most a compare or the multiplexer, whose paths are about as
-long from every pin, and hang on the same four buffers, since their branch
-still comes out about 80 ps early (run P39a).
+``link_data``, whose budget was then 560 ps after the mean register clock,
+through the SL2VL multiplexer and the class logic, and hung on four ``BUFx8``
+of their own, 88 ps late. Their paths from one link pin spread wider than that
+pin's window between its budgets (run P23), and hold repair on them cost setup
+at every sign-off (runs P34 and P37). The header flops that replace them take
+at most a compare or the multiplexer, whose paths are about as long from every
+pin, and hang on the same four buffers, since their branch still comes out
+about 80 ps early (run P39a).
 
 The figures below are the clock-tree stage on the placement of run P19a, timed
 with the placer's parasitics. The port registers are the 1,804 registers on
@@ -877,13 +877,19 @@ The arbiter's budgets leave 941 - 610 = 331 ps inside the group each way, 301
 ps after uncertainty. Requests therefore leave from flops beside the north
 pins, and grants are captured there. The link budgets leave 531 ps and the
 switch-core output 441 ps after uncertainty at the group pins, which the
-partitions' own edge flops meet without top flops. The group's wire and port
-buffer between a group pin and a partition pin take part of that, and the
-partition's pins keep the rest (section Partition port budgets). The constraints hold no timing exception. Any
-later one gets its written reason beside it in the constraints. The placement
-script alone frees ``scan_en`` from its case analysis, so that its tree is
-built, and leaves out its setup paths at this period, since they belong to
-mode ``shift`` at 5 ns. Sign-off times each mode with its own constraints.
+partitions' own edge flops meet without top flops. Each of these group pins
+joins its partition pin by a short stub, so the partition's pins keep all of
+it less the clock allowance (section Partition port budgets). The
+constraints hold no timing exception. Any later one gets its written reason
+beside it in the constraints.
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` leaves it free, so that
+its paths to the scan flops, the clock gates' test enables and the SRAM
+enable gates are timed at 5 ns against its budget. Held at 1 there, it would
+be timed in no mode. The flow frees it as well, so that its tree is built
+and its hold repaired, and leaves out its setup at the functional period.
+With ``scan_en`` free, mode ``shift`` also times the functional paths at 5
+ns, more loosely than ``func`` for setup and alike for hold.
 
 Reset
 -----
@@ -1523,35 +1529,38 @@ through DRC.
 Partition port budgets
 ----------------------
 
-A partition pin's budget is the group's own budget at its pin, or the time
-from the spine flop for a spine-facing pin, plus the group's wire and buffers
-between there and the partition pin. The partition may use the rest of the
-period less the setup uncertainty. We derive the group's part at SS in LVT
-with the 5% late derate for the worst of the four copies, so that one
-constraint set serves ``u_port0`` and ``u_port1`` in R0 and ``u_port2`` and
-``u_port3`` in MY.
+A partition pin's budget is the group's part on its side of the pin plus an
+allowance for the clock, and the partition may use the rest of the period
+less the setup uncertainty. One constraint set serves ``u_port0`` and
+``u_port1`` in R0 and ``u_port2`` and ``u_port3`` in MY, so each figure is
+the worst of the four copies. We derive the group's part at SS in LVT with
+the 5% late derate.
 
 The group's rows are cut under the partitions, so its cells stand only in the
 channels and in the spine. That sets the length of every path.
 
-- A south or north group pin stands right over its partition pin, but the
-  group port needs a buffer of its own, and the nearest place for it is a
-  channel. The net runs on M6 from the group pin to that buffer and back to
-  the partition pin. In R0 the data pins (x 0.5 to 100 um of the edge) lie up
-  to 166 um from the channel at the spine-facing end of an outer strip, and
-  the control, credit and scan pins (x 101 to 161 um) up to 66 um. Mirroring
-  keeps these lengths, because the spine-facing end is the channel end in
-  both orientations. We add 25 um for the spread of the buffers along the
-  channel, so a leg is at most 191 um for the data and 91 um for the rest.
+- A south or north group pin that joins one partition pin is placed right
+  over it (``flow/ipp_group/floorplan.tcl``), and the two meet in an M5 stub
+  0.54 um long. The group's placement leaves these nets as they are before it
+  buffers its ports, so the partition's own port buffer is the only one on
+  the path. The stub adds under 0.2 ps at SS, which is not counted, and the
+  group's part is the group's own budget at its pin. This covers the link,
+  ``sw`` and scan chain pins.
 - A spine-facing pin of an outer strip crosses the inner strip and its
   channel on M6. No repeater can stand over the inner strip, which leaves
   176.5 um between a repeater in the outer channel and one at the spine's
-  edge. Inside the spine we allow up to 180 um on M5 to or from the flop,
-  which covers half the spine's width and 130 um along it.
+  edge. The group's design repair puts repeaters on these crossings, and the
+  legalizer moves them into the channels (run G20). Inside the spine we allow
+  up to 180 um on M5 to or from the flop, which covers half the spine's width
+  and 130 um along it.
 - The reset and the port number (``cfg_port_id``) come from flops that may
   stand at the group's south pins under the spine. In the spine they run
   about 225 um to the reset pin at mid-height and 365 um to the
   configuration pins before the crossing.
+- ``scan_en`` leaves the group's port buffer under the spine. That net has
+  many loads, so the group's placement buffers the port and its design
+  repair builds the tree. It takes the reset's route to mid-height without
+  the flop, at least 175 um.
 
 Every spine-facing input of the partition leaves a spine flop through one
 inverter. Most spine-facing outputs end in a flop or a clock gate after a
@@ -1563,8 +1572,8 @@ pin (``probe_req_cand[1]`` of ``u_port0`` into ``present_len``), and the
 configuration request valid reaches the clock gate of its command register
 after 22 ps.
 
-Each path was timed in OpenSTA as a chain of the kit's LVT cells at SS, with
-each wire as distributed RC in 5 um sections from the platform's layer figures
+Each path was timed in OpenSTA as a chain of the kit's LVT cells, with each
+wire as distributed RC in 5 um sections from the platform's layer figures
 (M5 19.3 ohm and 0.172 fF per um, M6 11.9 ohm and 0.176 fF per um). Port
 buffers and the repeaters on M6 are ``BUFx12f``, and the repeaters in the
 spine are ``BUFx6f``, one every 75 um. A group input is driven by the
@@ -1578,18 +1587,9 @@ that model, not from a placed group.
    * - Pin group
      - Path on the group's side
      - Group's part (ps)
-   * - ``link_data``
-     - group pin, 191 um, port buffer, 191 um
-     - 158
-   * - ``link_valid``, ``link_sop``, ``link_eop``, ``link_mty``, ``scan_in``
-     - group pin, 91 um, port buffer, 91 um
-     - 81
-   * - ``link_ready``, ``link_credit_*``, ``sw`` control, ``scan_out``
-     - 91 um, port buffer, 91 um, group pin
-     - 60
-   * - ``sw_data``
-     - 191 um, port buffer, 191 um, group pin
-     - 129
+   * - Link, ``sw`` and scan chain pins
+     - group pin and budget, 0.54 um stub
+     - the group's budget
    * - Spine-facing inputs
      - flop (61), 180 um in the spine, 176.5 um crossing, 5 um
      - 287
@@ -1610,6 +1610,9 @@ that model, not from a placed group.
    * - ``cfg_port_id``
      - flop, 365 um in the spine, crossing
      - 392
+   * - ``scan_en``
+     - group pin and budget, port buffer, 225 um in the spine, crossing
+     - the group's budget and 228
 
 For an inner strip the spine-facing parts of the wires and buffers are 206 ps
 in and 143 ps out, against 287 and 217 ps.
@@ -1624,63 +1627,52 @@ keep them within 20 ps at SS.
    :header-rows: 1
 
    * - Pin group
-     - Group's budget
      - Group's part
-     - Partition budget
+     - Maximum
+     - Minimum
      - Left to the partition
      - Load
-   * - ``link_data`` in
+   * - ``link_valid``, ``link_sop``, ``link_eop``, ``link_mty``,
+       ``link_data``, ``scan_in``
      - 380
-     - 158
-     - 560
-     - 351
-     -
-   * - Link control and ``scan_in``
-     - 380
-     - 81
-     - 490
-     - 421
+     - 400
+     - -20
+     - 511
      -
    * - ``link_ready``, ``link_credit_*``, ``scan_out``
      - 380
-     - 60
+     - 400
+     - -20
+     - 511
+     - 5 fF
+   * - ``sw_data``, ``sw_valid``, ``sw_sop``, ``sw_eop``, ``sw_mty``
      - 470
-     - 441
-     - 18 fF
-   * - ``sw_data``
-     - 470
-     - 129
-     - 620
-     - 291
-     - 36 fF
-   * - ``sw_valid``, ``sw_sop``, ``sw_eop``, ``sw_mty``
-     - 470
-     - 60
-     - 560
-     - 351
-     - 18 fF
+     - 490
+     - -20
+     - 421
+     - 5 fF
    * - Spine-facing inputs
-     -
      - 287
      - 330
+     - 0
      - 581
      -
    * - Other spine-facing outputs
-     -
      - 343
      - 370
+     - 0
      - 541
      - 5 fF
    * - Probe selection outputs
-     -
      - 658
      - 680
+     - 0
      - 231
      - 5 fF
    * - ``rst_n``, ``cfg_port_id``
-     -
      - 392
      - 420
+     - 0
      - 491
      -
 
@@ -1692,32 +1684,35 @@ keep them within 20 ps at SS.
   the 231 ps left to the partition are enough. The spine needs the rest of
   the cycle, and the 80 ps for its wires are an estimate that a placed
   group must confirm.
-- A south or north output of the partition drives the wire to the port buffer
-  itself, so its load is that wire and the buffer's input (36 fF for
-  ``sw_data``, 18 fF for the rest). A spine-facing output sees a repeater
-  within 5 um and keeps 5 fF. Inputs keep the ``BUFx4`` driver.
+- Every output carries 5 fF. A south or north output drives the group's pin
+  and its 5 fF through the stub, and a spine-facing output sees a repeater
+  within 5 um. Inputs keep the ``BUFx4`` driver, which is also the group's
+  driver at its own pins.
+- The minimum of a south or north pin is -20 ps. The group's minimum at its
+  pin is 0 and nothing lies between the pins, so with the copy's clock up to
+  20 ps late an input can change 20 ps before the copy's mean, and with it up
+  to 20 ps early an output must hold 20 ps past the copy's mean. The
+  partition meets both with delay of its own.
+- A spine-facing input keeps a minimum of 0. At FF the spine flop's clock to
+  output, its inverter (``INVx2``) and 10 um of wire to the nearer strip take
+  32 ps in the chain model, so the pin holds while the launching flop is
+  clocked no more than 12 ps ahead of the group's mean. The spine's capture
+  flops can be clocked later than the copy's mean by the allowance and by
+  their own port skew. The group repairs hold on its own side of these pins,
+  where its timing sees the partition's views.
 - In mode ``shift`` the functional pins keep these budgets. The scan chains
-  have 2,110 ps in and 2,090 ps out (the group's 2,000 ps and the parts
-  above). ``scan_en`` has 2,300 ps, since it runs from the group's south pin
-  under the spine like the reset, about 265 ps without the flop.
-- Minimum delays stay 0. At FF the group's earliest part on an input is 43
-  ps (the link control pins), more than the 20 ps allowance, so the
-  partition's inputs hold. On outputs the group's earliest part is 36 ps. The
-  spine's capture flops can be clocked later than the copy's mean by the
-  allowance and by their own port skew, and the group repairs that hold on
-  its own side.
+  have 2,020 ps in and out with a minimum of -20 ps (the group's 2,000 ps and
+  the allowance). ``scan_en`` has 2,300 ps, the group's 2,000 ps, 228 ps and
+  the allowance, rounded up to leave room for the branches of its tree,
+  which the chain does not have. Its minimum is 0, because at FF its port
+  buffer and 175 um with repeaters take 59 ps in the chain model.
 
 These budgets are the partition's own and are not locked. Flat timing over
 both levels (``make flat-timing``) compares the group's arrival and required
-time at every pin of the four copies with them, and any excess is a miss.
-The earlier budgets (link 380, ``sw`` 470, spine 600 in and 740 out) gave the
-group's port buffers and their wires no time on the south and north pins.
-Runs F1 and G13 were made with them, and no flat run has been made with the
-budgets above. The early sign-off checks of the constraints (sdc,
-constrained, exceptions) passed on the placed partition of run P19a and on a
-synthesis of the group from the same RTL, read with views of that placement.
-At P19a's placement, with ideal clocks and the placer's wire estimate, every
-pin group meets its budget, the worst by 3.7 ps (``sw_data[22]``).
+time at every pin of the four copies with the budgets of each mode, in
+``func`` and ``shift`` at SS and FF, and any excess is a miss. No layout of
+either level and no flat run has been made with these budgets (run F1 used
+earlier ones).
 
 Management ordering
 -------------------

@@ -2,6 +2,7 @@ source scripts/flat_timing_common.tcl
 set summary_file $out/summary.txt
 write_summary $summary_file incomplete
 file delete -force $out/paths.rpt
+figure mode $mode
 figure corner $corner
 figure parasitics $parasitics
 figure clocks $clocks
@@ -48,7 +49,7 @@ if {$parasitics eq "spef"} {
 # The group's port budgets here count from the register nearest the mean of
 # every register in the flat design, partitions and SRAMs included, whereas
 # sign-off of the group counts its own flops only. The chosen pin is recorded.
-read_constraints [setting GROUP_SDC constraints/ipp_group.func.sdc]
+read_constraints [setting GROUP_SDC constraints/ipp_group.$mode.sdc]
 write_sdc $out/constraints.sdc
 set file [open $out/constraints.sdc]
 set written [read $file]
@@ -123,7 +124,7 @@ dict for {group pins} $clock_pins {
 
 # PORT BUDGETS
 # Entries of [[timing.port]] in their order. For each pin and key the first
-# entry of mode func whose name matches binds, as in sign-off.
+# entry of the run's mode whose name matches binds, as in sign-off.
 set budget_file [need [setting BUDGETS signoff/ipp_port.toml]]
 set entries {}
 set entry ""
@@ -166,7 +167,7 @@ if {![llength $entries]} {
 proc budget {name key} {
   regsub {\[\d+\]$} $name "" bus
   foreach entry $::entries {
-    if {![dict exists $entry $key] || ([dict exists $entry modes] && "func" ni [dict get $entry modes])} {
+    if {![dict exists $entry $key] || ([dict exists $entry modes] && $::mode ni [dict get $entry modes])} {
       continue
     }
     if {[string match [dict get $entry name] $name] || [string match [dict get $entry name] $bus]} {
@@ -240,7 +241,7 @@ foreach copy $copies {
     } elseif {![llength $limits]} {
       set status failed
       set note "no budget"
-      fail "budget: no \[\[timing.port\]\] entry of mode func for $name"
+      fail "budget: no \[\[timing.port\]\] entry of mode $mode for $name"
     } elseif {!$input && ![string match $copy/* [get_full_name [lindex $drivers 0]]]} {
       set status failed
       set note "driven from outside"

@@ -13,11 +13,15 @@ proc need {path} {
 }
 
 # RUN
+set mode [setting MODE func]
+if {$mode ni {func shift}} {
+  error "MODE is $mode, and only func and shift are timed"
+}
 set corner [setting CORNER SS]
 if {$corner ni {SS FF}} {
   error "CORNER is $corner, and only SS and FF are timed"
 }
-set out [setting FLAT_OUT build/flat]/$corner
+set out [setting FLAT_OUT build/flat]/$mode/$corner
 file mkdir $out
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set parasitics [setting FLAT_PARASITICS spef]

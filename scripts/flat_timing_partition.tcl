@@ -18,7 +18,7 @@ if {$parasitics eq "spef"} {
 }
 
 # CONSTRAINTS
-read_constraints [setting PORT_SDC constraints/ipp_port.func.sdc]
+read_constraints [setting PORT_SDC constraints/ipp_port.$mode.sdc]
 
 # TIMING ALONE
 # get_property on a pin before the first timing update crashes this sta, so

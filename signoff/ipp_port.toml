@@ -27,8 +27,10 @@ sdc = ["constraints/ipp_port.shift.sdc"]
 
 # PORT BUDGETS
 # Derived from the group's floorplan in the specification, section Partition
-# port budgets. Each is the group's own budget at its pin, or the spine's
-# time from or to its flops, plus the group's wires and buffers to this pin.
+# port budgets. A south or north pin joins the group's pin by a stub and takes
+# the group's own budget, and a spine-facing pin the spine's time from or to
+# its flops with the crossing's wires and repeaters. Each adds 20 ps for the
+# copy's clock against the group's, and the stubs' minimum is -20 ps for it.
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
@@ -39,10 +41,10 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.11]
-output_ns = [0.0, 2.09]
+input_ns = [-0.020, 2.02]
+output_ns = [-0.020, 2.02]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 18
+load_ff = 5
 
 [[timing.port]]
 name = "scan_en"
@@ -54,39 +56,25 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.490]
-output_ns = [0.0, 0.470]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 18
-
-[[timing.port]]
-name = "link_data*"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.560]
+input_ns = [-0.020, 0.400]
+output_ns = [-0.020, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "link*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.490]
-output_ns = [0.0, 0.470]
+input_ns = [-0.020, 0.400]
+output_ns = [-0.020, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 18
-
-[[timing.port]]
-name = "sw_data*"
-modes = ["func", "shift"]
-output_ns = [0.0, 0.620]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 36
+load_ff = 5
 
 [[timing.port]]
 name = "sw*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.560]
+output_ns = [-0.020, 0.490]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 18
+load_ff = 5
 
 [[timing.port]]
 name = "rst_n"

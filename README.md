@@ -243,7 +243,7 @@ run` counts as signed off.
 | `make abstract-port` | LEF and one Liberty view per corner of the routed partition, each corner in a session of its own |
 | `make place-group` ... `gds-group` | The same for `ipp_group`, with the partition's views |
 | `make signoff` | Both levels to GDS and `make views`, `signoff run` on each level, flat timing and the project's checks |
-| `make flat-timing` | Flat timing over both levels at SS and FF, with each partition copy's SPEF, against the port budgets |
+| `make flat-timing` | Flat timing over both levels in modes func and shift at SS and FF, with each partition copy's SPEF, against the partition's port budgets of each mode; `make flat-cases` shows it refusing its bad cases |
 | `make scan-shift-port`, `scan-shift-group`, `four-state`, `check-targets-port`, `check-targets-group`, `check-script-cases` | The project's own checks, and the bad cases that each must refuse |
 | `make power-sources` | The IR feed points of both levels from the group's power grid |
 | `make views` | The hand-off views of both levels: GDS (the group's with the partition merged), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
