@@ -127,12 +127,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # LATE REGISTERS
-# The first beat's header flops are clocked about 88 ps after their branch so
-# that link_data meets its budget (specification, section Partition clock
-# tree), so they stand apart from the other port registers by design.
+# The first beat's header flops are clocked about 88 ps after their branch,
+# which comes out early at the link pins (specification, section Partition
+# clock tree), so they stand apart from the other port registers by design.
 [[timing.offset]]
 name = ["u_parse.head_*", "u_parse.pkt_*"]
-reason = "the first beat's header flops take link_data through a compare or the SL2VL multiplexer on a branch that comes out early, and are clocked four buffers late on purpose, so that the link pin's budget is met"
+reason = "the first beat's header flops stand on a branch that comes out about 80 ps ahead of the mean register clock at the link pins, and are clocked four buffers late on purpose, which brings them near the mean"
 
 [[macro]]
 name = "fakeram_256x64"
