@@ -278,6 +278,9 @@ module port_egress (
   end
 
   // PREPARED REQUESTS
+  // Every arrival is written into the pair, and a launch pops the pair's
+  // head, which is the arrival itself when the pair was empty. The write
+  // then never waits on the launch, which the grant input steers late.
   // tag, DLID, destination and beats
   logic [33:0] bypass_request;
   logic [33:0] result_request;
@@ -306,8 +309,8 @@ module port_egress (
     assign arrival = eligible_bypass[v] ? bypass_request : arrive_held ? held_request : result_request;
     assign want[v] = (prepared[v] != 2'd0) | arrive;
     assign head_request[v] = (prepared[v] != 2'd0) ? prepared_entry[v][prepared_head[v]] : arrival;
-    assign pop = launch[v] & (prepared[v] != 2'd0);
-    assign store = arrive & ~(launch[v] & (prepared[v] == 2'd0));
+    assign pop = launch[v];
+    assign store = arrive;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
