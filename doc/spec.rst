@@ -2036,7 +2036,7 @@ ended. All runs together stay under 40 s.
    * - ``workload``
      - 768 routes loaded through VL 15 Sets with relocating insertion, then
        back-to-back 98-byte packets in fifteen setups, each checked for
-       line rate (table below)
+       line rate (table below), and each VL catching up after held grants
      - ``lookups_per_kcycle``, ``retry_probe_pct``,
        ``grant_to_data_cycles``
    * - ``unloaded``
@@ -2141,6 +2141,21 @@ most 9. ``retry_probe_pct`` is the lowest share of retry probes among the
 workload's setups on all four ports, each of which must carry at least 5%.
 The runs and what each covers are listed against the review's findings in
 the design review.
+
+The workload ends with port 0 behind on each VL in turn, since every VL
+has its own candidate flags. Its grants are held back while it stocks 24
+one-beat packets on the VL, one for each tag the VL can reach, and are then
+given at once, one a cycle. At the release the four request slots and both
+prepared requests are full and at most four results wait in the egress, so
+at least 14 requests are read from the result RAM, which no lookup writes by
+then. A read is open for two cycles after its decision and the VL can be
+decided in consecutive cycles, so these requests reach the pins two in every
+three cycles. On every VL some 12 requests in a row must therefore span at
+most 17 cycles from first to last, against 22 at one every two cycles. On
+the RTL of commit 1f04d11 they span 16 on all eight VLs. With the next
+packet's flags taken only from a lookup done in that cycle
+(``tests/cases/request_next_resolved.patch``) they span 21 on VL 0 and the run
+fails.
 
 .. list-table:: Function run on commit 4a2f09d, all twelve runs passed
    :header-rows: 1

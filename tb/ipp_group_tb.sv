@@ -28,6 +28,10 @@ module ipp_group_tb;
   localparam int HOLD_STOCK = 30;           // one-beat packets stocked in half 0, all data credits but VL 0's
   localparam int FULL_QUEUE_STOCK = 16;     // one-beat packets stocked in half 0, leaving shared credits
   localparam int FULL_QUEUE_OFFSET = 5;     // release of that stock to the link's next packets, mid-way in 1 to 10
+  localparam int BACKLOG_PACKETS = 24;      // one-beat packets stocked on one VL, its reserved tag and the 23 shared
+  localparam int BACKLOG_SETTLE = 80;       // last beat of the stock to its release, every lookup done
+  localparam int BACKLOG_RUN = 12;          // requests of the stock read from the result RAM
+  localparam int BACKLOG_SPAN = 17;         // their first to last request at two in every three cycles
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -280,6 +284,7 @@ module ipp_group_tb;
   int grant_delay;                          // cycles from a request at the pins to its grant, 0 for off
   bit dest_blocked[64];
   longint grant_allowed[PORTS];
+  bit grants_held[PORTS];
   int grant_order[PORTS][$];               // VLs to grant in this order, whatever their destinations
   bit next_gnt_valid[PORTS];
   logic [3:0] next_gnt_vl[PORTS];
@@ -749,7 +754,7 @@ module ipp_group_tb;
       return;
     end
 
-    if (outstanding[p].size() == 0 || now < grant_allowed[p])
+    if (outstanding[p].size() == 0 || grants_held[p] || now < grant_allowed[p])
       return;
 
     // A grant driven now is at the pins in cycle now, so a request of cycle t is granted in t + grant_delay.
@@ -912,6 +917,7 @@ module ipp_group_tb;
       granted_list[p].delete();
       grant_order[p].delete();
       grant_allowed[p] = 0;
+      grants_held[p] = 1'b0;
       sw_busy[p] = 1'b0;
       rx_started[p] = 0;
       rx_done[p] = 0;
@@ -1585,6 +1591,51 @@ module ipp_group_tb;
         missed_setups.push_back($sformatf("%s (%0.1f)", setup, slowest));
     endtask
 
+    // Port 0 stocks one-beat packets on one VL, one for each of its tags, while its grants are held back. At the
+    // release its four request slots and two prepared requests are full and at most four results wait in the
+    // egress, so the rest of the stock is read from the result RAM, which no lookup writes by then. A VL reading
+    // the RAM is decided in two of every three cycles, and grants at once leave the request loop room for that.
+    // Each VL has its own candidate flags, so every VL takes its turn.
+    task backlog_catch_up(logic [63:0] keys[$]);
+      offer stock[$];
+      longint released;
+      longint span;
+      longint shortest;
+      fastest = 1'b1;
+      grant_delay = 0;
+      for (int vl = 0; vl < 8; vl++) begin
+        drain();
+        grants_held[0] = 1'b1;
+        stock = {};
+        for (int i = 0; i < BACKLOG_PACKETS; i++) begin
+          stock.push_back(data(0, vl, vl, keys[(vl * BACKLOG_PACKETS + i) % keys.size()], 58, 64, 1'b1, 0));
+          send(stock[i]);
+        end
+        do
+          @(posedge clk);
+        while (current[0] != null || data_queue[0][vl].size() > 0);
+        wait_cycles(BACKLOG_SETTLE);
+        released = now;
+        grants_held[0] = 1'b0;
+        drain();
+
+        // fastest run of requests after the release
+        shortest = -1;
+        for (int i = 0; i + BACKLOG_RUN <= stock.size(); i++) begin
+          if (stock[i].expected.requested < released)
+            continue;
+          span = stock[i + BACKLOG_RUN - 1].expected.requested - stock[i].expected.requested;
+          if (shortest < 0 || span < shortest)
+            shortest = span;
+        end
+        $display("info: port 0 behind on VL %0d, fastest %0d requests after the release span %0d cycles, at most %0d",
+                 vl, BACKLOG_RUN, shortest, BACKLOG_SPAN);
+        if (shortest < 0 || shortest > BACKLOG_SPAN)
+          fail($sformatf("port 0 behind on VL %0d took %0d cycles for %0d requests, more than %0d", vl, shortest,
+                         BACKLOG_RUN, BACKLOG_SPAN));
+      end
+    endtask
+
     task run_workload();
       int placed;
       int order[$];
@@ -1697,6 +1748,7 @@ module ipp_group_tb;
       end
       vls_in_turn = 1'b0;
       grant_delay = 0;
+      backlog_catch_up(one_probe_keys);
 
       check_counters();
       $display("FIGURE lookups_per_kcycle %0.1f", slowest_rate);
