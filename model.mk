@@ -54,13 +54,21 @@ define model_refuse
 	  || { tail -20 $(MODEL_CASES)/$(1)/$(2).log; echo "FAIL case $(1) failed without '$(3)'"; exit 1; }
 endef
 
+# A request that passes an older one of its VL can also meet it on arrival,
+# and the order of the threads decides which of the two is found first.
+VL_ORDER := requests of one VL out of order\|two requests of one VL arrive together
+
 model-cases: model-tool
 	$(call model_refuse,model_credit_mapped_vl,port_messages,invariant "no credit lost from a reserve" failed)
 	$(call model_refuse,model_response_slot_kept,port_messages,deadlock)
 	$(call model_refuse,model_fill_stale,lookup_pipeline,invariant "cache holds a route from before a write the port took" failed)
-	$(call model_refuse,model_bypass_read_open,request_decision,requests of one VL out of order)
+	$(call model_refuse,model_bypass_read_open,request_decision,$(VL_ORDER))
 	$(call model_refuse,model_shared_room,request_decision,shared requests over their limit)
 	$(call model_refuse,model_refill_kept_slot,request_decision,requests of one VL over its limit)
 	$(call model_refuse,model_read_queue_full,request_decision,result reads overflow)
 	$(call model_refuse,model_prepared_room,request_decision,prepared requests of a VL overflow)
+	$(call model_refuse,model_held_read_open,request_decision,$(VL_ORDER))
+	$(call model_refuse,model_held_read_ram,request_decision,result read from the RAM without a write)
+	$(call model_refuse,model_bypass_hold_kept,request_decision,invariant "hold entry kept after its decision" failed)
+	$(call model_refuse,model_hold_overwrite,request_decision,invariant "held result lost before its decision" failed)
 	@echo "model-cases: every case refused"

@@ -3,6 +3,7 @@ const
   SHARED_REQUESTS: 1;
   READS: 2;               -- result reads waiting
   PREPARED: 2;            -- prepared requests of a VL
+  HOLDS: 2;               -- hold entries of the egress
 
 type
   tag_t: scalarset(TAGS);
@@ -14,6 +15,7 @@ type
   open_t: 0..READS+1;     -- reads waiting and the word on its way
   prepared_t: 0..PREPARED-1;
   prepared_count_t: 0..PREPARED;
+  hold_t: 0..HOLDS-1;
   grant_t: enum {NO_GRANT, GRANT_VL0, GRANT_VL1};
 
   event_t: enum {NOTHING, ARRIVE_VL0, ARRIVE_VL1, STORE,
@@ -26,6 +28,8 @@ type
     resolved: boolean;
     route: boolean;
     result: tag_t;          -- result RAM word, here the tag the route was looked up for
+    held: boolean;          -- route kept in a hold entry instead
+    slot: hold_t;
     sent: boolean;          -- request left the port
     granted: boolean;
   end;
@@ -44,6 +48,11 @@ type
     valid: boolean;
     vl: vl_t;
     tag: tag_t;
+    word: tag_t;
+  end;
+
+  hold_record: record
+    valid: boolean;
     word: tag_t;
   end;
 
@@ -72,8 +81,18 @@ type
     candidate_bypass: array [vl_t] of boolean;
     candidate_next: array [vl_t] of boolean;
     bypass_next: array [vl_t] of boolean;
+    candidate_held: array [vl_t] of boolean;
+    held_next: array [vl_t] of boolean;
+    candidate_slot: array [vl_t] of hold_t;
+    slot_next: array [vl_t] of hold_t;
     bypass_tag: tag_t;
     bypass_result: tag_t;         -- copy of lk_done
+
+    -- held results
+    hold: array [hold_t] of hold_record;
+    done_held: boolean;           -- copies made with lk_done
+    done_slot: hold_t;
+    held_result: result_record;   -- word on its way from a hold entry
 
     -- decision and result reads
     take_last: array [vl_t] of boolean;
@@ -123,14 +142,14 @@ end;
 
 -- PACKET ORDER
 
-function dropped(n: state_t; t: tag_t): boolean;
+function dropped(var n: state_t; t: tag_t): boolean;
 begin
   return n.tag[t].resolved & !n.tag[t].route;
 end;
 
 -- A request may leave only when every packet ahead of it in its VL queue has
 -- sent its request already or is dropped.
-function older_waiting(n: state_t; t: tag_t): boolean;
+function older_waiting(var n: state_t; t: tag_t): boolean;
 var v: vl_t; found: boolean; older: boolean; u: tag_t;
 begin
   v := n.tag[t].vl;
@@ -150,7 +169,7 @@ begin
 end;
 
 -- The oldest packet of a VL whose request has left and has no grant yet
-function oldest_requested(n: state_t; v: vl_t): tag_t;
+function oldest_requested(var n: state_t; v: vl_t): tag_t;
 var u: tag_t; found: boolean; oldest: tag_t;
 begin
   found := false;
@@ -216,23 +235,33 @@ begin
 end;
 
 -- A new packet takes tag t, or a lookup ends for tag t.
-procedure cycle(e: event_t; done: boolean; route: boolean; t: tag_t; respond: boolean; g: grant_t);
+procedure cycle(e: event_t; done: boolean; route: boolean; room: boolean; t: tag_t; respond: boolean;
+                g: grant_t);
 var
   n: state_t;
   done_valid: boolean;
   done_tag: tag_t;
   done_route: boolean;
+  result_hold: boolean;
+  hold_slot: hold_t;
   new_vl: vl_t;
   candidate: array [vl_t] of boolean;
   bypass_ready: array [vl_t] of boolean;
+  held_ready: array [vl_t] of boolean;
+  entry: array [vl_t] of hold_t;
   decide_room: array [vl_t] of boolean;
   eligible_bypass: array [vl_t] of boolean;
+  eligible_held: array [vl_t] of boolean;
   eligible_normal: array [vl_t] of boolean;
   take_normal: boolean;
+  take_held: boolean;
   take: array [vl_t] of boolean;
   pick: vl_t;
+  pick_held: vl_t;
+  freed: hold_t;
   result_read: boolean;
   arrive_result: array [vl_t] of boolean;
+  arrive_held: array [vl_t] of boolean;
   arrive: array [vl_t] of boolean;
   arrival: array [vl_t] of request_record;
   want: array [vl_t] of boolean;
@@ -259,13 +288,28 @@ begin
   n := s;
 
   -- LOOKUP RESULT
+  -- A route takes the lowest free hold entry and is written to the RAM only
+  -- when every entry is taken. Packets that the model leaves out can hold
+  -- every entry, so a route may also find no room.
   done_valid := done;
+  result_hold := false;
   if done_valid then
     done_tag := t;
     done_route := route;
     n.tag[done_tag].resolved := true;
     n.tag[done_tag].route := done_route;
-    if done_route then
+    if done_route & room then
+      for i: hold_t do
+        if !s.hold[i].valid & !result_hold then
+          result_hold := true;
+          hold_slot := i;
+        end;
+      end;
+    end;
+    n.tag[done_tag].held := result_hold;
+    if result_hold then
+      n.tag[done_tag].slot := hold_slot;
+    elsif done_route then
       n.tag[done_tag].result := done_tag;
     end;
   end;
@@ -277,6 +321,7 @@ begin
     n.tag[t].vl := new_vl;
     n.tag[t].stored := false;
     n.tag[t].resolved := false;
+    n.tag[t].held := false;
     n.tag[t].sent := false;
     n.tag[t].granted := false;
     n.queue[new_vl][s.queue_length[new_vl]] := t;
@@ -287,40 +332,97 @@ begin
 
   -- DECISION
   -- The flags of the following packet stand in for a VL taken in the
-  -- previous cycle. A bypass waits while a read of its own VL is open.
+  -- previous cycle. A bypass or a held result waits while a read of its own
+  -- VL is open, and a held result is never read from the RAM.
   for w: vl_t do
     candidate[w] := (s.take_last[w] ? s.candidate_next[w] : s.candidate_valid[w]);
     bypass_ready[w] := (s.take_last[w] ? s.bypass_next[w] : s.candidate_bypass[w]);
+    held_ready[w] := (s.take_last[w] ? s.held_next[w] : s.candidate_held[w]);
     decide_room[w] := s.reads_open[w] + s.prepared_count[w] < 2;
     eligible_bypass[w] := bypass_ready[w] & decide_room[w] & s.reads_open[w] = 0;
-    eligible_normal[w] := candidate[w] & decide_room[w] & !eligible_bypass[w];
+    eligible_held[w] := candidate[w] & held_ready[w] & decide_room[w] & s.reads_open[w] = 0
+                        & !eligible_bypass[w];
+    eligible_normal[w] := candidate[w] & !held_ready[w] & decide_room[w] & !eligible_bypass[w];
+    if eligible_held[w] then
+      if s.take_last[w] then
+        entry[w] := s.slot_next[w];
+      else
+        entry[w] := s.candidate_slot[w];
+      end;
+    end;
   end;
   assert !(eligible_bypass[0] & eligible_bypass[1]) "bypass on two VLs";
   take_normal := s.read_count != READS & (eligible_normal[0] | eligible_normal[1]);
   pick := pick_one(eligible_normal, s.round_robin);
+  take_held := eligible_held[0] | eligible_held[1];
+  pick_held := pick_one(eligible_held, s.round_robin);
   for w: vl_t do
-    take[w] := eligible_bypass[w] | (take_normal & pick = w);
+    take[w] := eligible_bypass[w] | (take_held & pick_held = w) | (take_normal & pick = w);
     if take[w] then
       assert s.request_pointer[w] < s.queue_length[w] "decision without a packet";
       packet := s.queue[w][s.request_pointer[w]];
       assert s.tag[packet].stored & s.tag[packet].resolved & s.tag[packet].route
         "decision for a packet not stored or without a route";
       assert !eligible_bypass[w] | s.bypass_tag = packet "bypass for another packet";
+      assert !(take_normal & pick = w) | !isundefined(s.tag[packet].result)
+        "result read from the RAM without a write";
+
+      -- The RTL keeps these fields, but nothing reads them after the
+      -- decision or the RAM read. They are undefined so that they do not
+      -- split states.
+      undefine n.tag[packet].held;
+      undefine n.tag[packet].slot;
+      if !take_normal | pick != w then
+        undefine n.tag[packet].result;
+      end;
     end;
     n.take_last[w] := take[w];
   end;
   if take_normal then
     n.round_robin := pick = 0;
+  elsif take_held then
+    n.round_robin := pick_held = 0;
+  end;
+
+  -- HELD RESULTS
+  -- A held decision copies the word out of its entry and frees the entry.
+  -- A bypass frees the entry that its lookup took.
+  n.held_result.valid := take_held;
+  if take_held then
+    freed := entry[pick_held];
+    packet := s.queue[pick_held][s.request_pointer[pick_held]];
+    assert s.hold[freed].valid "held decision from a free hold entry";
+    assert s.hold[freed].word = packet "held decision with another packet's route";
+    n.held_result.vl := pick_held;
+    n.held_result.tag := packet;
+    n.held_result.word := s.hold[freed].word;
+    n.hold[freed].valid := false;
+    undefine n.hold[freed].word;
+  else
+    undefine n.held_result.vl;
+    undefine n.held_result.tag;
+    undefine n.held_result.word;
+  end;
+  if (eligible_bypass[0] | eligible_bypass[1]) & s.done_held then
+    assert n.hold[s.done_slot].valid "hold entry freed twice";
+    n.hold[s.done_slot].valid := false;
+    undefine n.hold[s.done_slot].word;
+  end;
+  if result_hold then
+    n.hold[hold_slot].valid := true;
+    n.hold[hold_slot].word := done_tag;
   end;
 
   -- RESULT READS
-  -- Reads leave in decision order, and a read waits while lk_done writes.
-  result_read := s.read_count != 0 & !done_valid;
+  -- Reads leave in decision order, and a read waits while lk_done writes
+  -- the RAM.
+  result_read := s.read_count != 0 & !(done_valid & !result_hold);
   if result_read then
     n.result.valid := true;
     n.result.vl := s.reads[0].vl;
     n.result.tag := s.reads[0].tag;
     n.result.word := s.tag[s.reads[0].tag].result;
+    undefine n.tag[s.reads[0].tag].result;
     for i: read_t do
       if i + 1 < s.read_count then
         n.reads[i] := s.reads[i + 1];
@@ -342,21 +444,29 @@ begin
   end;
 
   -- ARRIVING REQUESTS
-  -- A bypass arrives in its decision cycle, a read one cycle after the
-  -- read. Were both to arrive for one VL, the bypass would be kept.
+  -- A bypass arrives in its decision cycle, a held result in the next cycle
+  -- and a read one cycle after the read. The egress takes one arrival a VL,
+  -- so a second one in the same cycle would be lost.
   for w: vl_t do
     arrive_result[w] := s.result.valid & s.result.vl = w;
-    arrive[w] := eligible_bypass[w] | arrive_result[w];
+    arrive_held[w] := s.held_result.valid & s.held_result.vl = w;
+    assert !(eligible_bypass[w] & (arrive_held[w] | arrive_result[w]))
+           & !(arrive_held[w] & arrive_result[w]) "two requests of one VL arrive together";
+    arrive[w] := eligible_bypass[w] | arrive_held[w] | arrive_result[w];
     if eligible_bypass[w] then
       arrival[w].tag := s.bypass_tag;
       arrival[w].word := s.bypass_result;
+    elsif arrive_held[w] then
+      arrival[w].tag := s.held_result.tag;
+      arrival[w].word := s.held_result.word;
     elsif arrive_result[w] then
       arrival[w].tag := s.result.tag;
       arrival[w].word := s.result.word;
     end;
     want[w] := s.prepared_count[w] != 0 | arrive[w];
     n.reads_open[w] := s.reads_open[w] + (take_normal & pick = w ? 1 : 0)
-                       - (arrive_result[w] ? 1 : 0);
+                       + (take_held & pick_held = w ? 1 : 0)
+                       - (arrive_result[w] ? 1 : 0) - (arrive_held[w] ? 1 : 0);
   end;
 
   -- LAUNCH
@@ -484,18 +594,30 @@ begin
 
   -- CANDIDATES
   -- Flags for the packet at the pointer and the one after it. A lookup done
-  -- in this cycle makes its packet a bypass candidate in the next.
+  -- in this cycle makes its packet a bypass candidate in the next. The held
+  -- flag and entry are read only beside a candidate, so they are kept only
+  -- there.
   for w: vl_t do
     n.candidate_valid[w] := false;
     n.candidate_bypass[w] := false;
     n.candidate_next[w] := false;
     n.bypass_next[w] := false;
+    n.candidate_held[w] := false;
+    n.held_next[w] := false;
+    undefine n.candidate_slot[w];
+    undefine n.slot_next[w];
     if s.request_pointer[w] < s.queue_length[w] then
       pointer := s.queue[w][s.request_pointer[w]];
       skip := s.tag[pointer].stored & dropped(s, pointer);
       found := done_valid & done_tag = pointer;
       n.candidate_valid[w] := s.tag[pointer].stored & s.tag[pointer].resolved & s.tag[pointer].route;
       n.candidate_bypass[w] := s.tag[pointer].stored & found & done_route;
+      if n.candidate_valid[w] then
+        n.candidate_held[w] := s.tag[pointer].held;
+        if s.tag[pointer].held then
+          n.candidate_slot[w] := s.tag[pointer].slot;
+        end;
+      end;
       has_following := false;
       if s.request_pointer[w] + 1 < s.queue_length[w] then
         following := s.queue[w][s.request_pointer[w] + 1];
@@ -506,18 +628,41 @@ begin
         n.candidate_next[w] := (s.tag[following].resolved & s.tag[following].route)
                                | (found_next & done_route);
         n.bypass_next[w] := found_next & done_route;
+        if n.candidate_next[w] then
+          if found_next then
+            n.held_next[w] := result_hold;
+            if result_hold then
+              n.slot_next[w] := hold_slot;
+            end;
+          else
+            n.held_next[w] := s.tag[following].held;
+            if s.tag[following].held then
+              n.slot_next[w] := s.tag[following].slot;
+            end;
+          end;
+        end;
       end;
       if skip | take[w] then
         n.request_pointer[w] := s.request_pointer[w] + 1;
       end;
     end;
   end;
-  if done_valid & done_route then
+
+  -- The copies of lk_done are read only by a bypass in the next cycle, and
+  -- are left undefined without a bypass candidate.
+  if n.candidate_bypass[0] | n.candidate_bypass[1] | n.bypass_next[0] | n.bypass_next[1] then
     n.bypass_tag := done_tag;
     n.bypass_result := done_tag;
+    n.done_held := result_hold;
   else
     undefine n.bypass_tag;
     undefine n.bypass_result;
+    n.done_held := false;
+  end;
+  if n.done_held then
+    n.done_slot := hold_slot;
+  else
+    undefine n.done_slot;
   end;
 
   -- PACKETS STORED AND LEAVING
@@ -566,7 +711,7 @@ ruleset e: event_t; respond: boolean; g: grant_t do
   var no_tag: tag_t;
   begin
     undefine no_tag;
-    cycle(e, false, false, no_tag, respond, g);
+    cycle(e, false, false, false, no_tag, respond, g);
   end;
 end;
 
@@ -575,16 +720,17 @@ ruleset t: tag_t; v: vl_t; respond: boolean; g: grant_t do
     !s.draining & !s.tag[t].used & grant_allowed(g)
   ==>
   begin
-    cycle((v = 0 ? ARRIVE_VL0 : ARRIVE_VL1), false, false, t, respond, g);
+    cycle((v = 0 ? ARRIVE_VL0 : ARRIVE_VL1), false, false, false, t, respond, g);
   end;
 end;
 
-ruleset t: tag_t; route: boolean; respond: boolean; g: grant_t do
+ruleset t: tag_t; route: boolean; room: boolean; respond: boolean; g: grant_t do
   rule "cycle with a lookup result"
     s.tag[t].used & !s.tag[t].resolved & grant_allowed(g)
+    & (!room | (route & exists i: hold_t do !s.hold[i].valid end))
   ==>
   begin
-    cycle(NOTHING, true, route, t, respond, g);
+    cycle(NOTHING, true, route, room, t, respond, g);
   end;
 end;
 
@@ -612,6 +758,8 @@ begin
     s.candidate_bypass[v] := false;
     s.candidate_next[v] := false;
     s.bypass_next[v] := false;
+    s.candidate_held[v] := false;
+    s.held_next[v] := false;
     s.take_last[v] := false;
     s.reads_open[v] := 0;
     s.prepared_count[v] := 0;
@@ -623,6 +771,11 @@ begin
   s.round_robin := false;
   s.read_count := 0;
   s.result.valid := false;
+  for i: hold_t do
+    s.hold[i].valid := false;
+  end;
+  s.done_held := false;
+  s.held_result.valid := false;
   s.launch_round_robin := false;
   s.shared_used := 0;
   s.order_push.valid := false;
@@ -664,7 +817,8 @@ invariant "requests counted by the port agree with the arbiter"
 function reads_of(v: vl_t): tag_count_t;
 var count: tag_count_t;
 begin
-  count := (s.result.valid & s.result.vl = v ? 1 : 0);
+  count := (s.result.valid & s.result.vl = v ? 1 : 0)
+           + (s.held_result.valid & s.held_result.vl = v ? 1 : 0);
   for i: read_t do
     if i < s.read_count & s.reads[i].vl = v then
       count := count + 1;
@@ -675,3 +829,41 @@ end;
 
 invariant "open reads counted once"
   forall v: vl_t do s.reads_open[v] = reads_of(v) end;
+
+-- Packets from the request pointer on are not yet decided.
+function waiting_at(v: vl_t; p: position_t): boolean;
+begin
+  return p >= s.request_pointer[v] & p < s.queue_length[v];
+end;
+
+function entry_kept(t: tag_t): boolean;
+begin
+  return !s.tag[t].held | (s.hold[s.tag[t].slot].valid & s.hold[s.tag[t].slot].word = t);
+end;
+
+function entry_claimed(i: hold_t): boolean;
+var t: tag_t; claimed: boolean;
+begin
+  claimed := false;
+  for v: vl_t do
+    for p: position_t do
+      if waiting_at(v, p) then
+        t := s.queue[v][p];
+        if s.tag[t].held & s.tag[t].slot = i then
+          claimed := true;
+        end;
+      end;
+    end;
+  end;
+  return claimed;
+end;
+
+invariant "held result lost before its decision"
+  forall v: vl_t do
+    forall p: position_t do
+      waiting_at(v, p) -> entry_kept(s.queue[v][p])
+    end
+  end;
+
+invariant "hold entry kept after its decision"
+  forall i: hold_t do s.hold[i].valid -> entry_claimed(i) end;
