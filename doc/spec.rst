@@ -1867,18 +1867,26 @@ in the previous cycle. It holds the bypass of a lookup done in the previous
 cycle, the two reads that can wait for the result RAM behind ``lk_done``
 writes, the bypass waiting for a read of its own VL, the two prepared
 requests of each VL with the decision room, and the round robin of decisions
-and of launches. The launch puts the management response first. Request
-slots are taken at the launch and freed by the grant at the port's grant
-input, which can refill a slot of its own VL or a shared one in the same
-cycle. The model also holds the order entries written a cycle after their
-launch, the request and grant flops beside the arbiter pins, and grants. It
-has 4 tags on two VLs, one kept and one shared request, so that one VL can
-hold both its slots and fill its prepared pair. Tags are a scalarset, so
-states that differ only in the names of the tags are counted once. A lookup
-can end in any cycle for any tag, with or without a route, which covers every
-order the lookup model can produce. The response can take the request flop
-in any cycle. The arbiter may grant from the cycle after a request is at its
-pins, and at any time later.
+and of launches. Routes can be held in the egress instead of the RAM. A
+route takes the lowest free hold entry, and a read waits only for a real
+write. A held packet is decided without a read while no read of its VL is
+open, its word arrives one cycle later, and its entry is freed at the
+decision, or by the bypass of its lookup. The launch puts the management
+response first. Request slots are taken at the launch and freed by the grant
+at the port's grant input, which can refill a slot of its own VL or a shared
+one in the same cycle. The model also holds the order entries written a cycle
+after their launch, the request and grant flops beside the arbiter pins, and
+grants. It has 4 tags on two VLs, one kept and one shared request, so that
+one VL can hold both its slots and fill its prepared pair. It has two hold
+entries, against four in the design. A route may also find no free entry,
+because packets outside the model can hold every entry. Without that choice
+four tags could not fill the read queue, and the case
+``model_read_queue_full`` passed. Tags are a scalarset, so states that differ
+only in the names of the tags are counted once. A lookup can end in any cycle
+for any tag, with or without a route, which covers every order the lookup
+model can produce. The response can take the request flop in any cycle. The
+arbiter may grant from the cycle after a request is at its pins, and at any
+time later.
 
 The properties are:
 
@@ -1896,7 +1904,11 @@ The properties are:
   at the arbiter, the shared count matches them, and a grant always finds a
   counted request and serves the oldest of its VL.
 - The read queue, the prepared pairs and the order entries never overflow,
-  and the open reads of each VL match the reads on their way.
+  and the open reads of each VL match the reads and held words on their way.
+- A held packet keeps its entry until its decision, which takes its own
+  packet's route and frees the entry once, and no entry outlives its
+  packet's decision. No packet is decided through the RAM unless its route
+  was written there, and two requests never arrive for one VL in one cycle.
 - Deadlock, as in the message model.
 
 Results
@@ -1904,7 +1916,7 @@ Results
 
 Measured by ``make model`` with four threads on the RTL of commit b6682d7,
 and ``request_decision`` by ``make -f model.mk model-request_decision`` with
-four threads on commit 45c3a45. Every model ends without an error.
+four threads on commit b108fec. Every model ends without an error.
 
 .. list-table::
    :header-rows: 1
@@ -1922,9 +1934,9 @@ four threads on commit 45c3a45. Every model ends without an error.
      - 47,116,200
      - 77 s
    * - ``request_decision``
-     - 871,976
-     - 7,793,620
-     - 53 s
+     - 2,521,424
+     - 22,591,796
+     - 188 s
 
 Each case breaks one rule, and its model must refuse it with the line given.
 
@@ -1945,7 +1957,8 @@ Each case breaks one rule, and its model must refuse it with the line given.
      - ``cache holds a route from before a write the port took``
    * - ``model_bypass_read_open``
      - Bypass does not wait for a read of its own VL
-     - ``requests of one VL out of order``
+     - ``requests of one VL out of order`` or ``two requests of one VL arrive
+       together``, whichever a thread finds first
    * - ``model_shared_room``
      - Room check takes a VL holding one request as having a free slot
      - ``shared requests over their limit``
@@ -1958,6 +1971,18 @@ Each case breaks one rule, and its model must refuse it with the line given.
    * - ``model_prepared_room``
      - Decision room leaves out the open reads
      - ``prepared requests of a VL overflow``
+   * - ``model_held_read_open``
+     - Held decision does not wait for a read of its own VL
+     - As ``model_bypass_read_open``
+   * - ``model_held_read_ram``
+     - Decision through the RAM ignores the held flag
+     - ``result read from the RAM without a write``
+   * - ``model_bypass_hold_kept``
+     - Bypass does not free the hold entry of its lookup
+     - ``hold entry kept after its decision``
+   * - ``model_hold_overwrite``
+     - Route put in a hold entry that is taken
+     - ``held result lost before its decision``
 
 What we decided
 ~~~~~~~~~~~~~~~
@@ -1999,6 +2024,8 @@ What the models leave out
   would free it. Resets are checked in the message model only.
 - In the request model the response only takes the request flop for a
   cycle. Its own slot and grant are checked in the message model.
+- With two VLs the request model decides a bypass, a held packet and a read
+  in one cycle only in pairs, not all three.
 - The sizes are those of the tables above, not the design's.
 
 What they found
