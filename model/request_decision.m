@@ -364,6 +364,8 @@ begin
       assert s.tag[packet].stored & s.tag[packet].resolved & s.tag[packet].route
         "decision for a packet not stored or without a route";
       assert !eligible_bypass[w] | s.bypass_tag = packet "bypass for another packet";
+      assert !(take_normal & pick = w) | !isundefined(s.tag[packet].result)
+        "result read from the RAM without a write";
 
       -- The RTL keeps these fields, but nothing reads them after the
       -- decision or the RAM read. They are undefined so that they do not
@@ -416,7 +418,6 @@ begin
   -- the RAM.
   result_read := s.read_count != 0 & !(done_valid & !result_hold);
   if result_read then
-    assert !isundefined(s.tag[s.reads[0].tag].result) "result read from the RAM without a write";
     n.result.valid := true;
     n.result.vl := s.reads[0].vl;
     n.result.tag := s.reads[0].tag;
