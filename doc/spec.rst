@@ -622,8 +622,9 @@ Result RAM
 ~~~~~~~~~~
 
 The 32x46 result RAM holds one word per tag, the DLID in bits 21:6 and the
-destination in bits 5:0. It is written once per lookup, from ``lk_done``, and
-read once per packet when the packet's request is decided. Responses and VL 15
+destination in bits 5:0. It is written from ``lk_done`` for each lookup
+whose route is not held in the egress (below), and read once per packet when
+the packet's request is decided. Responses and VL 15
 commands do not use it. With two-beat packets a port takes one packet every
 two cycles. The RAM then takes one write and one read every two cycles, one
 access a cycle. Longer packets leave room (2/3 of an access a cycle at 3
@@ -645,13 +646,19 @@ with two prepared requests or reads is not decided. The DLID of a request
 waits with its tag in a queue of outstanding requests of its VL (four a
 VL), where the grant finds it.
 
-Lookups and requests are each one in two cycles at line rate, so the RAM is
-full only when every request reads it, as on a VL whose later lookups have
-finished before its earlier requests were decided. Such a VL can be decided
-in consecutive cycles, since the flags of its next packet stand in once a
-packet is taken, and its reads take every cycle that no lookup writes. The
-VL catches up as soon as the link slows, or as its lookups come due before
-their turn again and bypass the RAM.
+The egress holds up to four routes in flops. A lookup that carries a route
+while an entry is free puts it there and does not write the RAM, and its
+request takes the route in the cycle after its decision and frees the
+entry, or frees it as a bypass. Such a request waits, as a bypass does,
+while a read of its own VL is open.
+
+Lookups and requests are each one in two cycles at line rate, so without
+the held routes the RAM is full when every request reads it, as on a VL
+whose later lookups have finished before its earlier requests were decided.
+Such a VL can be decided in consecutive cycles, since the flags of its next
+packet stand in once a packet is taken, and its reads take every cycle that
+no lookup writes. The held routes leave the RAM the room for the VL to catch
+up.
 
 Filters and route banks
 ~~~~~~~~~~~~~~~~~~~~~~~
