@@ -45,7 +45,8 @@ define scan_shift
 	grep -q '^scan_shift: passed' $(CHECKS)/$(1)/scan_shift.log
 endef
 
-SCAN_FLOPS = grep -c '^ *SDFHx1_ASAP7_75t_[A-Z]* ' $(1)
+# Scan flops of every size, since the ECO rounds size some of them up.
+SCAN_FLOPS = grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[A-Z]+ ' $(1)
 
 scan-shift-port: $(CELL_MODELS)
 	$(call netlist,$(PORT_DB),$(CHECKS)/ipp_port/netlist.v)
@@ -118,4 +119,6 @@ check-script-cases:
 	$(call refuse,filter_flipped,LEVEL=ipp_port DATABASE=$(PORT_DB) PATCH=tests/cases/filter_flipped.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL macro u_filter)
 	$(call refuse,gate_enable_reset,LEVEL=ipp_port DATABASE=$(PORT_DB) PATCH=tests/cases/gate_enable_reset.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL clock gate)
 	$(call refuse,scan_chains_crossed,PATCH=tests/cases/scan_chains_crossed.tcl $(MAKE) --no-print-directory scan-shift-port CHECKS=$(CASES)/scan PORT_DB=$(PORT_DB),^FAIL chain 1:)
+	$(call refuse,scan_flop_bypassed,PATCH=tests/cases/scan_flop_bypassed.tcl $(MAKE) --no-print-directory scan-shift-port CHECKS=$(CASES)/scan_bypassed PORT_DB=$(PORT_DB),^FAIL scan_shift: the chains hold)
+	$(call refuse,scan_flop_bypassed_floorplan,LEVEL=ipp_port DATABASE=$(PORT_DB) PATCH=tests/cases/scan_flop_bypassed.tcl $(CHECK_OPENROAD) scripts/check_floorplan.tcl,^FAIL scan chain 3 branches or stops after [0-9]* flops (2 next links))
 	@echo "check-script-cases: every case refused"

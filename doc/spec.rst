@@ -925,8 +925,10 @@ top, 40 in all. Chains 0 to 7 of the group pins are the top's, and chains
 ``8+8i`` to ``15+8i`` are port ``i``'s. Scan is inserted by the project's own
 script on the database, because the stock replacement fails on this kit. Each
 plain flop (``DFFHQNx1``) is swapped for ``SDFHx1`` after the floorplan, with
-its scan enable on ``scan_en``. After global placement the flops are stitched
-by location into eight chains a level, balanced within 10%. Within the
+its scan enable on ``scan_en``. The ECO rounds may size a scan flop up to
+``SDFHx4``, and the scan checks count and trace every size. After global
+placement the flops are stitched by location into eight chains a level,
+balanced within 10%. Within the
 vertical strip of each chain the flops behind one clock gate follow each
 other, so that few shift paths cross between gated branches of the tree. The scan flop has
 only an inverted output. Each stage of a chain inverts, and the shift

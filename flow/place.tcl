@@ -237,7 +237,7 @@ foreach inst $pinned {
 
 # SCAN CHAINS
 source flow/scan.tcl
-stitch_scan_chains $scan_cell $scan_chains BUFx2_ASAP7_75t_L
+stitch_scan_chains $scan_chains BUFx2_ASAP7_75t_L
 
 # DESIGN REPAIR
 # Repeaters on the group's crossings land over a partition and need a longer

@@ -1,6 +1,7 @@
 # Plain flops become scan flops after the floorplan and are stitched by
-# location after global placement. SDFHx1 has no Q output, so every chain
-# inverts at each flop. The kit has no scan flop with an asynchronous reset.
+# location after global placement. No SDFH size has a Q output, so every
+# chain inverts at each flop. The kit has no scan flop with an asynchronous
+# reset.
 
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -14,6 +15,14 @@ proc port_net {name} {
     $port connect $net
   }
   return $net
+}
+
+# A scan flop is any register with a scan input and a scan enable, whatever
+# its size, since the ECO rounds size some of them up from the x1 that the
+# swap places.
+proc is_scan_flop {master} {
+  return [expr {[$master isSequential] && ![$master isBlock]
+    && [$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
 }
 
 proc swap_scan_flops {plain scan enable} {
@@ -84,12 +93,12 @@ proc order_by_column {members north} {
   return $order
 }
 
-proc stitch_scan_chains {scan chains buffer_cell} {
+proc stitch_scan_chains {chains buffer_cell} {
   set block [ord::get_db_block]
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan} {
+    if {[is_scan_flop [$inst getMaster]]} {
       set box [$inst getBBox]
       set clock [[[$inst findITerm CLK] getNet] getName]
       lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]

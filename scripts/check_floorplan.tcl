@@ -333,11 +333,13 @@ foreach net [$block getNets] {
 
 # SCAN CHAINS
 # A chain is followed from its input port through buffers and inverters to
-# the scan input of the next flop, and so on to its output port.
+# the scan input of the next flop, and so on to its output port. A scan flop
+# is one of any size (flow/scan.tcl), as the ECO rounds leave them.
+source flow/scan.tcl
 set scan_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {$name eq $scan_cell} {
+  if {[is_scan_flop [$inst getMaster]]} {
     incr scan_flops
   } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $name]} {
     fail "register [$inst getName] is a $name, not a scan flop"
@@ -361,7 +363,7 @@ proc next_link {net chain} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {$master eq $::scan_cell && [[$iterm getMTerm] getName] eq "SI"} {
+        if {[is_scan_flop [$inst getMaster]] && [[$iterm getMTerm] getName] eq "SI"} {
           lappend targets $inst
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
           foreach output [$inst getITerms] {
