@@ -62,7 +62,8 @@ $(eval $(call synthesis,ipp_group,$(GROUP_RTL),blackbox))
 
 # PHYSICAL STAGES
 # $(1) level, $(2) stage, $(3) database or netlist it starts from, $(4) scripts
-# and other inputs, $(5) corners loaded together (the first is the default).
+# and other inputs, $(5) corners loaded together (the first is the default),
+# $(6) and $(7) commands run before and after the stage's script.
 # Stages up to placement read the settings above the clock tree's section
 # only, and the later stages name the whole file among their inputs.
 define stage
@@ -71,10 +72,18 @@ build/$(1)/$(2).key: $(3) FORCE
 	  $(KEY) $$@ $(3) flow/common.tcl $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key
+	$(6)
 	LEVEL=$(1) STAGE=$(2) FROM=$(basename $(notdir $(firstword $(3)))) CORNERS="$(or $(5),SS)" $(OPENROAD) $(firstword $(4)) 2>&1 | tee build/$(1)/$(2).log
+	$(7)
 endef
 
 SESSION := flow/session.tcl flow/reports.tcl
+
+# ONE-CORNER READINGS
+# A session of one corner reads a database, its SPEF and then the SDC, as
+# sign-off does (flow/one_corner.tcl).
+# $(1) level, $(2) database, $(3) SPEF, $(4) corner, $(5) other settings
+one_corner = LEVEL=$(1) FROM=$(2) SPEF=$(3) CORNERS=$(4) $(5) $(OPENROAD) flow/one_corner.tcl 2>&1 | tee build/$(1)/$(2)_$(4).log
 
 # ECO ROUND
 # $(1) level, $(2) repair stage, $(3) route stage, $(4) database it starts
@@ -86,9 +95,15 @@ SESSION := flow/session.tcl flow/reports.tcl
 # the third the hold that the second round's route stage gave back when its
 # setup repair removed delay cells (run P45) or sized them up (run P46). The
 # third round repairs slew and hold only (eco_closing_rounds in
-# flow/ipp_port/settings.tcl).
+# flow/ipp_port/settings.tcl). Ahead of the repairs, a session at SS
+# extracts the routed database, and sessions at SS and FF each write the port
+# delays with their own reference pin for the repairs.
+eco_spef = build/$(1)/$(2)/input.spef
+eco_readings = $(call one_corner,$(1),$(basename $(notdir $(4))),$(eco_spef),SS,EXTRACT=1 PORTS=build/$(1)/$(2)/ports_SS.sdc) && \
+  $(call one_corner,$(1),$(basename $(notdir $(4))),$(eco_spef),FF,PORTS=build/$(1)/$(2)/ports_FF.sdc)
+
 define eco_round
-$$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/legalize.tcl flow/input_hold.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
+$$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/legalize.tcl flow/input_hold.tcl flow/one_corner.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF,$$(call eco_readings,$(1),$(2),$(3),$(4))))
 $$(eval $$(call stage,$(1),$(3),build/$(1)/$(2).odb,flow/eco_route.tcl flow/legalize.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
 endef
 
@@ -101,7 +116,9 @@ $(eval $(call stage,ipp_port,routed,$(PORT)/grt.odb,flow/detail_route.tcl flow/i
 $(eval $(call eco_round,ipp_port,repaired,eco,$(PORT)/routed.odb,constraints/ipp_port.func.sdc))
 $(eval $(call eco_round,ipp_port,repaired2,eco2,$(PORT)/eco.odb,constraints/ipp_port.func.sdc))
 $(eval $(call eco_round,ipp_port,repaired3,eco3,$(PORT)/eco2.odb,constraints/ipp_port.func.sdc))
-$(eval $(call stage,ipp_port,final,$(PORT)/eco3.odb,flow/finish.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
+# The finish stage's timing reports come from a session of each corner.
+final_readings = $(call one_corner,$(1),final,build/$(1)/views/$(1).spef,SS,) && $(call one_corner,$(1),final,build/$(1)/views/$(1).spef,FF,)
+$(eval $(call stage,ipp_port,final,$(PORT)/eco3.odb,flow/finish.tcl flow/one_corner.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,,,$(call final_readings,ipp_port)))
 
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))
@@ -110,7 +127,7 @@ $(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl flow/input_ho
 $(eval $(call stage,ipp_group,grt,$(GROUP)/cts.odb,flow/route.tcl flow/route_capacity.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 $(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow/ipp_group/settings.tcl))
 $(eval $(call eco_round,ipp_group,repaired,eco,$(GROUP)/routed.odb,constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib))
-$(eval $(call stage,ipp_group,final,$(GROUP)/eco.odb,flow/finish.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
+$(eval $(call stage,ipp_group,final,$(GROUP)/eco.odb,flow/finish.tcl flow/one_corner.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,,,$(call final_readings,ipp_group)))
 
 # PARTITION ABSTRACT
 # One session a corner, because with several corners loaded every view gets

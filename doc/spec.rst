@@ -745,6 +745,16 @@ flops on its clock, so that it is clocked at the level of the leaves. Scan
 chains follow the clock gates (section Scan), and hold is repaired at SS and
 FF together with the kit's delay cells (run P12).
 
+The SDC names the budgets' reference pin when it is read: the register clock
+pin nearest the mean arrival over the corners that are loaded. Sign-off reads
+it after the SPEF with one corner loaded, so each corner has its own pin.
+The clock-tree and global-route stages read the SDC again once their
+parasitics are estimated. On extracted parasitics, the ECO repair stage and
+the finish stage take the port delays from a session of one corner that
+reads the SDC after the SPEF. The repairs for slew and setup use the SS pin,
+and those for hold use the FF pin, with their setup margins widened by the
+two pins' gap at SS. The ECO route stage keeps the SS pin.
+
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -2307,10 +2317,12 @@ These are the known weaknesses of the design as it stands. Each is open.
   ``link_data[501]``, through a delay cell of an earlier round's hold
   repair shared by 4 loads. The flow's figures stood 3 to 12 ps above
   sign-off's for setup and about 7 ps below for hold in runs P45 to P54,
-  on the same SPEF, since the flow reads its SDC, whose ``at_mean_arrival``
+  on the same SPEF, since the flow read its SDC, whose ``at_mean_arrival``
   picks the link pins' reference pin, with several corners loaded and
   before its SPEF (12.2 ps earlier at SS than sign-off's pin on P54's
-  database).
+  database). The flow now takes the port delays of its ECO and finish
+  stages from one-corner sessions (section Clocking and timing), which
+  has not yet been run on a routed database.
 - Routing. With both buffer rows upright, each channel of the north row
   carried both halves' read data past half 1's write-queue entries, and
   global routing kept 1,003 edges after the tree with detours of up to

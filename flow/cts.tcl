@@ -536,9 +536,9 @@ if {[info exists clock_split_at_macros]} {
 global_connect
 
 # CONSTRAINTS AFTER THE TREE
-# Port budgets count from the mean clock arrival, which exists only now.
+# Port budgets count from the mean clock arrival, which exists only now. The
+# SDC is read again below, once the tree's nets are estimated for the repair.
 set ::clock_tree_built 1
-source flow/session.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -578,6 +578,7 @@ if {[llength $blocks] > 0} {
 
 # TIMING REPAIR
 estimate_parasitics -placement
+read_constraints
 repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]

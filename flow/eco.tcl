@@ -17,14 +17,25 @@ set closing [expr {[info exists eco_closing_rounds] && [lsearch -exact $eco_clos
 puts "eco: [expr {$closing ? {slew and hold} : {setup, slew and hold}}]"
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$stage/input.spef
+# The SS session ahead of this one extracted $FROM, and the reports of $FROM
+# come from the one-corner sessions (flow/one_corner.tcl).
 foreach corner_name $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $build/$stage/input.spef
 }
-source flow/reports.tcl
-write_reports $from
+
+# PORT REFERENCES
+# The SDC's at_mean_arrival picks the port budgets' reference pin from the
+# corners loaded when it is read, and OpenSTA keeps one such pin a port for
+# every corner. Read before the SPEF with several corners, it stood 12.2 ps
+# earlier at SS than sign-off's on run P54's database. So the ports are
+# timed from the pin of a one-corner session that read the SDC after the
+# SPEF: SS's for the slew and setup repairs, FF's for hold. The hold repairs
+# then read the ports' setup at SS from FF's pin, so their setup margins
+# grow by the two pins' gap at SS.
+set ff_reference [read_port_references $build/$stage/ports_FF.sdc]
+set ss_reference [read_port_references $build/$stage/ports_SS.sdc]
+set reference_gap [expr {abs([dict get $ss_reference SS] - [dict get $ff_reference SS])}]
+puts [format "eco: the picks of SS and FF lie %.1f ps apart at SS" $reference_gap]
 
 # CELLS BEFORE THE REPAIR
 remove_fillers
@@ -177,11 +188,13 @@ if {!$closing} {
 repair_timing -setup -repair_tns 100 -setup_margin 40 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
 unset_dont_use [get_lib_cells $hold_cells]
+# Ports from FF's pick
+read_port_references $build/$stage/ports_FF.sdc
 # Hold repair keeps 20 ps of setup. Without that margin, in run P39, it put
 # one BUFx2 before 24 loads of link_data[500]'s branch (74 ps at SS), and the
 # header flops behind it missed setup by 32 ps at sign-off; the path hold
 # below delays only the short branches.
-repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
+repair_timing -hold -hold_margin 6 -setup_margin [expr {20 + $reference_gap}] -max_buffer_percent 10
 # Endpoints whose longest path leaves no setup for a cell at the endpoint get
 # one on the branch of the short path (flow/input_hold.tcl). The cells' delays
 # were read with report_dcalc on P39's routed block (fast rise, slow fall),
@@ -200,7 +213,7 @@ repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
 # ps, the third round of run P47 left -12.2 ps at u_parse.head_refused from
 # link_data[387], whose pin has 44.7 ps of setup, short of the 54 ps that a
 # BUFx2 and the margin need.
-set hold_setup_margin [expr {$closing ? 10 : 20}]
+set hold_setup_margin [expr {($closing ? 10 : 20) + $reference_gap}]
 source flow/input_hold.tcl
 # In a closing round each path-hold cell drives one pin: run P51's closing
 # round shared an HB4xp67 among 5 loads of link_data[501]'s branch, timed

@@ -83,6 +83,9 @@ if {!$closing} {
 pin_access
 global_route -congestion_iterations $congestion_iterations -allow_congestion
 estimate_parasitics -global_routing
+# The repairs here are for slew and setup, so the ports are timed from the
+# repair stage's SS pick (flow/eco.tcl).
+read_port_references $build/$::env(FROM)/ports_SS.sdc
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

@@ -1,8 +1,5 @@
 source flow/common.tcl
 read_db $build/$::env(FROM).odb
-set ::clock_tree_built 1
-source flow/session.tcl
-set_propagated_clock [all_clocks]
 
 # CHECKS
 check_antennas -report_file $build/reports/antennas.rpt
@@ -31,14 +28,10 @@ write_verilog -remove_cells $physical $build/views/$level.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner reads the same
-# SPEF. Without read_spef the timer sees no wire load on a routed database.
+# SPEF. The stage's timing reports come from a session of each corner that
+# reads it (flow/one_corner.tcl). write_spef only warns when nothing was
+# extracted, so an old SPEF is deleted first.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete $build/views/$level.spef
 write_spef $build/views/$level.spef
-foreach corner_name $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $build/views/$level.spef
-}
-
-# REPORTS
-source flow/reports.tcl
-write_reports final

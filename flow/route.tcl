@@ -26,6 +26,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -congestion_i
 # Repeaters on the group's crossings land over a partition, up to 80 um from
 # the nearest row in a channel, beyond the legalizer's default reach.
 estimate_parasitics -global_routing
+read_constraints
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
