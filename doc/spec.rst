@@ -2341,6 +2341,19 @@ Known misses
 
 These are the known weaknesses of the design as it stands. Each is open.
 
+- Throughput on one VL. ``lookups_per_kcycle`` reads 485.6 against 500. At
+  grant delay 5 for one VL, or 19 for eight, the request loop has no cycle
+  to spare, and a request that comes late because the banks delayed its
+  lookup costs the VL that time for good (eight VLs in turn at 19: 485.6,
+  one VL a port under bank contention at 5: 487.5). Under bank contention
+  one VL also runs out of its 24 tags, since its requests wait in order
+  behind delayed lookups, 31 cycles on average from the first beat at
+  grant delay 3, and a private copy of the testbench read 492.5 at grant
+  delays 3 and 4 (run record "Request path at line rate on one VL").
+- Partition layout on the current RTL. The request path of commits 0f02749
+  to 5b42ee9 and the budgets of commit 8017bea have not been through
+  sign-off. The paragraphs below on partition timing describe the layouts
+  of the earlier RTL.
 - Mutant survivors. With the reordering case of ``line_rate`` taken out,
   the testbench catches 28 of 30 mutants at the partition's own level and
   27 of 30 at the group (section Verification). With the case in, the mutant

@@ -11,81 +11,63 @@ spine that holds the route table and the configuration engine (`ipp_group`).
 
 ![ipp_port routed](runs/ipp_port_routed.png)
 
-The design is not signed off. Both levels meet the period at SS as placed
-(runs P23 and G17). The RTL was frozen at commit f2841f3 and changed three
-times since: commit ecb94e9 classifies the first beat at the link pins, the
-link hold (run record "Link hold in place of the egress read stall") holds
-the link instead of the egress read when a buffer half's writes fall
-behind, and commit 1356ddb holds only the first beat's header fields in
-flops at the link pins. With them the bench, coverage and mutant checks
-pass at both levels. The partition on that RTL (run P39, commit 1356ddb) is
-taken through ECO rounds on its routed database. Each of the first two
-rounds repairs on the extraction, sizing only for setup, then repairs setup
-again on every net's global route and routes the block again in detail
-while every net that the repairs left alone keeps its guides (run record
-"ECO rounds with kept guides (P43 to P46)"). The third is a closing round
-(run record "The partition's closing ECO round (P47 to P53)"): it repairs
-only slew and hold on the extraction, each path-hold cell driving one pin,
-gives a buffer to every net whose far loads are slow in the extraction, and
-routes again in detail with every net's guides and the macros' M2 and M3
-obstructions widened by one pitch. Its run P53 (commit 2bb7372, the picture
-above) fails only slack at sign-off: setup misses by 6.1 ps at SS on 2
-endpoints (`link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`,
-through a delay cell of an earlier round's hold repair shared by 4 loads),
-where the finish stage read +5.8 ps. Hold passes at every corner (+0.6 ps at
-FF), and so do electrical, routing, DRC, LVS, every clock item, IR,
-gate-level simulation, the rtl comparison and mutants. Run P48 (commit
-6969784), whose closing round repaired hold only, passed every slack item
-(+4.2 ps at SS, +2.7 ps of hold at FF) and routing, and failed electrical on
-13 pins of one net at FF (up to 0.3312 ns against 0.32), which P53's round
-buffers. In these runs the flow's figures stood 3 to 12 ps above sign-off's
-for setup and about 7 ps below for hold, on the same SPEF. The cause is the
-link pins' reference: the SDC's `at_mean_arrival` names the register clock
-pin nearest the mean arrival when the SDC is read, and the flow reads it
-with several corners loaded and before its SPEF, so its reference pin sat
-12.2 ps earlier at SS than sign-off's on P54's database (run record, last
-section). The flow does not yet read its SDC as sign-off does.
+The design is not signed off. In this round the port's request path was
+rewritten (commits 0f02749 to 5b42ee9, run record "Request path at line rate
+on one VL"). A decided request now waits for its request slot among two
+prepared requests of its VL, and a slot is held only from the request flop
+to the grant at the port's grant input, the d + 3 cycles of the
+specification's loop. A VL can be decided in consecutive cycles, reads of
+the result RAM queue two deep, and up to four results of lookups done ahead
+of their turn stay in flops instead of the RAM. Every workload setup with
+room in the request loop now runs at line rate, among them one VL a port
+under bank contention and port 0 alone on one VL with grants 2 to 5 cycles
+late. `lookups_per_kcycle` still misses its goal at 485.6, on setups whose
+loop has no cycle to spare (one VL a port with grants 5 cycles late, eight
+VLs with grants 19 cycles late). The partition's south and north budgets now
+come from the M5 stub that the group builds between its pin and the
+partition's (commit 8017bea): 400 ps for the link pins, 490 ps for `sw`, and
+a minimum of -20 ps. `scan_en` is timed in mode shift, and the scan checks
+count scan flops of every size.
 
-The group was last routed in run G13, on older partition views, and ends
-`SIGNOFF FAIL`. On the views of P27 its first global route leaves 577
-overflowed edges, all in the spine at the banks, once M6 over the
-partitions is counted at its free tracks (run G20). A copy of the compare
-registers in each bank, tried and not committed, left 1,543 (run G22), and
-on the views of P34 the same flow leaves 482 (run G23). With the spine's
-bank columns at the north end the first global route has no overflow on
-the views of P34, P37 and P39 (runs G24, G25 and G26), and the route stage
-ends within 3.2 ps of setup; hold at FF (-77 to -89 ps, on the arbiter's
-grant inputs) is left to the ECO stage. The group's detailed route has not
-been run to its end on these floorplans: G25's was stopped by the kernel's
-out-of-memory killer in its third iteration, and G25's second try and G26's
-were stopped to give the partition's ECO runs the memory; G26's was started
-four more times on 2026-12-26 and stopped each time within its first two
-iterations for the same reason (30,481 violations after the first), and
-once more for 7 minutes between two partition routes. Flat timing over
-all four partition copies with extracted parasitics has run and fails (run
-F1). The table below gives the state of each target.
+The partition on this RTL and these budgets is being laid out as run P56
+(row `partition-layout` of `signoff/pending`): placed at +3.2 ps of setup at SS, -4.7 ps after the tree and -26.9 ps after the route stage, with hold at -187.4 ps at SS on `link_data` into the late-clocked header flops, and not yet through the ECO rounds. The last sign-off runs are of the earlier RTL and budgets:
+the partition's run P53 (commit 2bb7372, the picture above) passed 27 checks
+and missed only setup, by 6.1 ps at SS, and the group's run G13 failed 10
+checks. The flow's ECO and finish stages now read the SDC as sign-off does
+from one-corner sessions that read the SPEF first (commit 684cbd4), since
+`at_mean_arrival` names the link pins' reference pin when the SDC is read
+and the flow's several-corner sessions had put it 12.2 ps earlier at SS
+than sign-off's. This has run only on estimated parasitics so far.
+
+The group has not been laid out on this RTL. On the views of P39 its first
+global route left no overflow with the spine's bank columns at the north end
+(run G26), and its detailed route has never run to its end on that
+floorplan, since it needs about 22 GB beside the partition's route. Flat
+timing over all four partition copies with extracted parasitics (run F1,
+earlier budgets) fails. The table below gives the state of each target.
 
 ## Targets
 
 Timing figures are at SS (0.63 V, 100 C) with 5% OCV, from the flow runs
 named in `runs/`. The SRAM views are typical only, so every timing figure is
-an estimate. Function figures come from `signoff run --only
-lock,design,bench` on the frozen RTL and again on the RTL of commit ecb94e9,
-which gave the same figures.
+an estimate. Layout figures come from runs on the RTL before commit 0f02749
+and the budgets before commit 8017bea, except where a row names run P56.
+Function figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on commit df80dbf (RTL of commit 5b42ee9).
 
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | both met at sign-off in P43 to P48 and P53, with the first two ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P53, P48, P45, P44, P43, P41, P39, P37 (commit 8137c60) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | P56 on the current RTL and budgets: +3.2 ps placed, -4.7 ps after the tree, -26.9 ps after the route stage, not yet past detailed routing. Earlier RTL: -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P56 (commit 5b42ee9), P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P53, P48, P47, P45, G13, F1 |
-| `lookups_per_kcycle` at least 500 | 500 | commits f2841f3 and ecb94e9, link hold |
-| `retry_probe_pct` at least 5 | 10.01 | commits f2841f3 and ecb94e9, link hold |
-| `lookup_latency_cycles` at most 16 | 16, with no margin | commits f2841f3 and ecb94e9, link hold |
-| `grant_to_data_cycles` at most 9, consecutive beats | 8, with no gap inside a packet in any of the twelve runs; `link_ready` held for at most 10 cycles in a row, against 40 | link hold |
-| Mutants, at least 85% (control logic 70%) | 28 of 30 at the partition's level (16 of 20 in control logic) and 26 of 30 at the group (19 of 20) on the header flops of commit 1356ddb; 27 of 30 at the group before them | link hold; group from CI rehearsals of commits 5be3613 and 6dc9046 |
-| Coverage of lines and branches, 90% | 99.94% and 99.68% (`ipp_group`), 99.91% and 99.79% (`ipp_port`) | link hold |
+| Hold, 8 ps uncertainty, SS and FF | P56: -74.4 ps at SS after the tree and -187.4 ps at SS after the route stage, from `link_data` into the late-clocked header flops with the new minimum of -20 ps, left to the ECO rounds. Earlier RTL: `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P56, P53, P48, P47, P45, G13, F1 |
+| `lookups_per_kcycle` at least 500 | 485.6, a miss: the slowest port over the workload's counted setups, eight VLs in turn with grants 19 cycles after the request (485.6) and one VL a port under bank contention with grants 5 cycles late (487.5); every setup with room in the request loop reads 500 | workload, commit df80dbf (RTL of commit 5b42ee9) |
+| `retry_probe_pct` at least 5 | 9.32, the lowest of the setups on all four ports | workload, commit df80dbf (RTL of commit 5b42ee9) |
+| `lookup_latency_cycles` at most 16 | 16, with no margin | commit df80dbf (RTL of commit 5b42ee9) |
+| `grant_to_data_cycles` at most 9, consecutive beats | 8, with no gap inside a packet in any of the twelve runs; `link_ready` held for at most 25 cycles in a row, against 40 | commit df80dbf |
+| Mutants, at least 85% (control logic 70%) | 29 of 30 at the partition's level (16 of 20 in control logic) and 26 of 30 at the group (19 of 20) | commit df80dbf |
+| Coverage of lines and branches, 90% | 99.94% and 99.70% (`ipp_group`), 99.92% and 99.81% (`ipp_port`) | commit df80dbf |
 | Cells, planned 90,000 per port (first estimate 25,000) | 90,060 (18,179 flops) from synthesis | P18 |
 | Cells, planned 408,000 in all (first estimate 117,000) | 407,476 | P18, G16 |
 | Sign-off size limit of `ipp_port`, 135,000 logic cells (1.5 x 90,000) | 82,710 at sign-off | P18 (commit 60b559e) |
@@ -103,110 +85,58 @@ which gave the same figures.
 
 Closed:
 
-- The full RTL of both levels, frozen at commit f2841f3, with the four
-  throughput and latency goals met.
+- The full RTL of both levels, with the request path of commits 0f02749 to
+  5b42ee9, meeting the lookup latency, grant-to-data and retry goals.
 - The function checks at both levels: all twelve bench runs pass, with
-  coverage and mutants above their limits (run record "Link hold in place of
-  the egress read stall"). The egress gap is gone, because the port holds
-  its link for a few cycles when a buffer half's writes fall behind.
+  coverage and mutants above their limits (run record "Request path at line
+  rate on one VL"). The workload measures line rate in fifteen setups at the
+  group pins and fails on every setup with room in the request loop, and it
+  ends with each VL of one port catching up after held grants.
+- The protocol models of `make model`, including the request decision with
+  prepared requests, slots freed at the grant input and held routes, which
+  find no counterexample and refuse each of their bad cases (specification,
+  section Protocol models).
 - The outline sized for the starting utilization of 52% at 2.31:1 (run P6
   and the specification, section Outline in use), now the specification's
   outline goals of 55,000 and 270,000 um2, and the planned size of 90,000
-  cells a port, which the partition meets (82,710 logic cells at sign-off,
-  run P18).
+  cells a port.
 - The flow's stages from synthesis to GDS and views, with scripted ECO
-  rounds after detailed routing (three for the partition) and a finish stage that times its own
-  extracted parasitics; `make views` for the hand-off views of both levels;
-  the project's checks (scan shift, four-state reset, targets, floorplan,
-  flat timing), each seen to refuse its bad case; and the protocol models of
-  `make model`, which find no counterexample (specification, section
-  Protocol models).
-- Partition port budgets derived from the group's floorplan for every pin
-  group (specification, section Partition port budgets).
-- The partition's clock tree: port skew 34.5 ps at SS, 27.9 at TT and
-  26.4 at FF against 47.1 ps, and clock slew 47.1 ps at TT against 60 ps,
-  at sign-off (run P37; P34 alike), with gate copies kept apart in each
-  channel between macros and buffers for sinks across a macro. On P39's
-  placement the record gates' leaf nets reached 66.9 ps; the ECO stage
-  moves such a leaf driver to its registers, and every clock item passes at
-  sign-off in runs P43 to P48 and P53.
-- Placed timing at SS within the period at both levels (runs P23 and G17).
-- The flow's finish stage and sign-off read the same worst setup and hold
-  slacks on one routed database (a test route of run P23,
-  `runs/excerpts/p23_flow_vs_signoff.txt`, and again on run P27). Since the
-  ECO rounds (runs P45 to P53) they stand 3 to 12 ps apart again (under
-  Open).
-- Routing of the partition. Global routing ends with no overflow after 15
-  iterations, and the detailed route converges with no violation after 8
-  iterations and after 7 in the ECO stage. Sign-off's routing, DRC and LVS
-  checks pass (run P37, `runs/excerpts/p37_signoff.txt`; P39, P45, P48 and
-  P53 alike). The ECO rounds' routes keep every untouched net's guides, and
-  for their detailed routes the macros' M2 and M3 obstructions are widened
-  by one pitch, since runs P41, P46, P47 and P51 each kept one or two
-  markers of a net hugging a macro's edge; P43 and P44 kept one M2 corner
-  marker between two shapes of one net, which the router does not count.
-- Static IR of the partition: 0.441% on VDD and 0.426% on VSS against 0.5%
-  (run P37), since the SRAM grid's halo no longer drops the rails' via
-  stacks at the strap beside the east filter channel.
-- Gate-level simulation of the partition on its synthesis and final
-  netlists (runs P37, P39 and P41).
-- Signal slew of the partition: every pin within its limit at sign-off
-  (runs P41, P43 to P45 and P53), since each full ECO round's route stage
-  repairs slew a second time on every net's global route
-  (`flow/eco_route.tcl`), and the closing round buffers every net whose far
-  loads the extraction times over 80% of the limit, which repair_design,
-  timing a routed net from its own wire estimate, left at 0.309 ns
-  (`net25056`, runs P46 to P48 up to 0.3312 ns at FF).
-- Hold of the partition at sign-off: met at every corner after the closing
-  round (run P53, +0.6 ps at FF; P48 +2.7 ps), whose repair stage repairs no
-  setup and whose route stage repairs nothing, so no setup repair sizes the
-  hold repairs' delay cells up again (runs P45 and P46: -23.2 and -12.3 ps
-  at FF).
-- Setup of the partition at sign-off after two ECO rounds: met at every
-  corner (run P45, +12.8 ps at SS), since the repair stage sizes only and
-  the route stage repairs setup on every net's global route
-  (`runs/2026-12-26-p43-p46-eco-rounds.rst`).
+  rounds after detailed routing (three for the partition) and a finish stage
+  that times its own extracted parasitics; `make views` for the hand-off
+  views of both levels; the project's checks (scan shift, four-state reset,
+  targets, floorplan, flat timing), each seen to refuse its bad case. The
+  scan-shift and floorplan checks count and trace scan flops of every size,
+  which the ECO rounds bring in (commit 1febba5).
+- Partition port budgets derived from the paths that the group builds for
+  every pin group, in both modes (specification, section Partition port
+  budgets), and `scan_en` timed against its budget in mode shift.
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup of the partition after the closing round: -6.1 ps at SS at
-  sign-off on 2 endpoints (run P53, `link_data[501]` into
-  `u_parse.head_mapped_vl[2]` and `[1]`, through `hold26965`, an HB4xp67
-  of an earlier round's hold repair shared by 4 loads, 101 ps), where the
-  finish stage read +5.8 ps; P48's closing round, which repaired hold only,
-  met it (+4.2 ps), and a closing round that also sizes for setup (run
-  P54, not merged) read -5.0 ps. The flow's figures stood 3 to 12 ps above
-  sign-off's for setup and about 7 ps below for hold in runs P45 to P54 on
-  the same SPEF, since the flow reads its SDC, whose `at_mean_arrival`
-  picks the link pins' reference pin, with several corners loaded and
-  before its SPEF; on P54's database that reference sat 12.2 ps earlier at
-  SS than sign-off's. The group misses setup by 208.4 ps after its
-  tree on paths into the partitions (run G13), and 5,102 of 7,036 partition
-  pins missed their old budgets in the flat run (F1).
-- The current make chain has not itself been run from P39's routed
-  database: P53 ran its closing round on P45's second-round database (two
-  rounds of commit 8dacf49), and run P49, the chain from the routed
-  database, was killed for memory in its first round's detailed route.
-- IR drop of the group. Its new grid and bump model give 0.66% and 0.83%
-  in the flow's own analysis without the spine's cells, not yet through
-  sign-off.
-- The group's sign-off misses (clocks, electrical slew, DRC, LVS shorts, the
-  rtl comparison), which date from run G13.
-- The group has been taken to global route on the routed partition's views
-  of P27 (runs G18 to G20, 577 overflowed edges in the spine at the banks'
-  pins and between the bank columns) and of P34 (run G23, 482 edges in the
-  same place, -24.5 ps after the route stage's repair). With the bank
-  columns at the north end of the spine the first global route leaves no
-  overflow and the route stage ends at +11.3 ps of setup and -70.7 ps of
-  hold at FF (run G24), and the same on P37's and P39's views (runs G25
-  and G26). G25's detailed route left 7,805 violations after its second
-  iteration and was stopped by the out-of-memory killer in the third, and
-  G25's second try and G26's, and four more tries of G26, were stopped to
-  give the partition's ECO runs the memory, so the group has not been
-  routed to convergence. Its own cells fill only 43% of its core
-  outside the partitions.
-- The lookup latency at exactly its limit, and the mutant survivors without a
-  test.
+- `lookups_per_kcycle` at 485.6 against 500. The request loop has no cycle
+  to spare at grant delay 5 for one VL or 19 for eight, and one VL a port
+  under bank contention runs out of its 24 tags while its requests wait in
+  order behind lookups that the banks delay (492.5 at grant delays 3 and 4
+  in a private copy of the testbench).
+- The partition on the current RTL and budgets: laid out through the route stage (run P56), with the detailed route running; the hold of `link_data` into the header flops, which the tree clocks 88 ps late, misses by 187.4 ps at SS after the route stage under the new minimum of -20 ps. Its
+  sign-off, and the scan-shift and floorplan checks on its final database,
+  have not run. On the earlier RTL the partition's run P53 passed every
+  sign-off check but slack (setup -6.1 ps at SS).
+- The flow's one-corner sessions for the ECO and finish stages (commit
+  684cbd4) have run only on a global route's estimate, not on a routed
+  database's extraction.
+- The scan-enable tree: the flow's design repair builds `scan_en` as chains
+  of buffers, 1.9 ns at SS to the last flop of a trial placement of the
+  partition (run record "S1: the scan enable timed in mode shift, and budgets from
+  the stubs"), and with the group's own chain it has not
+  been timed against the 5 ns shift cycle.
+- The group on this RTL: not laid out. On the views of P39 its first global
+  route leaves no overflow (run G26), and its detailed route has never run
+  to its end on that floorplan. Its sign-off misses (clocks, electrical
+  slew, DRC, LVS shorts, the rtl comparison) date from run G13, and flat
+  timing with extracted parasitics (run F1) fails on the earlier budgets.
+- The lookup latency at exactly its limit, and the mutant survivors without
+  a test.
 
 The specification, section Known misses, gives each of these with its
 figures.
