@@ -9,7 +9,8 @@ replaced the egress's read stall (specification, section Buffer halves). Each ro
 this design (or the reason for none) and the testbench run or flow run that
 covers it. The runs are those of the specification, section Verification.
 The last column gives the outcome of the function run on commit 4a2f09d, in
-which all twelve testbench runs passed, and of the flow runs P1 to P4.
+which all twelve testbench runs passed, and of the flow runs P1 to P4, except
+in row R1, which gives the function run on commit df80dbf.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +36,13 @@ which all twelve testbench runs passed, and of the flow runs P1 to P4.
        eight VLs and one VL a port under bank contention with at least 5%
        retry probes, grants 1 to 5 cycles after the request for one VL and
        18 to 21 for eight, and port 0 alone on one VL with cache hits and
-       with probes). The scoreboard fails on a packet sent twice or a grant
-       with no request.
-     - Fails on the RTL of commit 55e6234. 12 of the 15 setups fall below
-       500 lookups per 1,000 cycles, the slowest at 318.1 (one VL a port,
-       grants 5 cycles after the request).
+       with probes), then each VL of port 0 catching up after held grants.
+       The scoreboard fails on a packet sent twice or a grant with no
+       request.
+     - Passes on commit df80dbf: every setup with room in the request loop
+       runs at 500 lookups per 1,000 cycles. ``lookups_per_kcycle`` reads
+       485.6 against 500, from eight VLs with grants 19 cycles late and one
+       VL a port with grants 5 cycles late (487.5), and misses its goal.
    * - R2
      - Cells of two beats written and read on alternate cycles. Back-to-back
        3-beat packets need two cell slots per 3 cycles each way against 1.5,

@@ -841,8 +841,12 @@ of their own, 88 ps late. Their paths from one link pin spread wider than that
 pin's window between its budgets (run P23), and hold repair on them cost setup
 at every sign-off (runs P34 and P37). The header flops that replace them take
 at most a compare or the multiplexer, whose paths are about as long from every
-pin, and hang on the same four buffers, since their branch still comes out
-about 80 ps early (run P39a).
+pin. They hung on the same four buffers while ``link_data``'s budget was
+560 ps, since their branch came out about 80 ps early (run P39a). With the
+budget of 400 ps they have room on their own branch, and the late clock only
+cost hold against the minimum of -20 ps, so it is gone: after the tree stage
+run P57 reads +0.6 ps of setup and +5.0 ps of hold at SS, where P56, the same
+placement with the late clock, read -4.7 ps and -74.4 ps.
 
 The figures below are the clock-tree stage on the placement of run P19a, timed
 with the placer's parasitics. The port registers are the 1,804 registers on

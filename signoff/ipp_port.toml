@@ -127,12 +127,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # LATE REGISTERS
-# The first beat's header flops are clocked about 88 ps after their branch,
-# which comes out early at the link pins (specification, section Partition
-# clock tree), so they stand apart from the other port registers by design.
+# The first beat's header flops hang on their own branch at the link pins
+# (specification, section Partition clock tree), so they may stand apart from
+# the other port registers.
 [[timing.offset]]
 name = ["u_parse.head_*", "u_parse.pkt_*"]
-reason = "the first beat's header flops stand on a branch that comes out about 80 ps ahead of the mean register clock at the link pins, and are clocked four buffers late on purpose, which brings them near the mean"
+reason = "the first beat's header flops hang on their own branch at the link pins, which comes out ahead of the mean register clock, and their setup from link_data has room for that"
 
 [[macro]]
 name = "fakeram_256x64"

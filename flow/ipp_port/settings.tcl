@@ -79,12 +79,6 @@ set hold_margin 5
 # hold from -35.7 to -12.8 ps at the first beat's class flops, then clocked
 # late; cells of 45 ps (HB1xp67) overshot and cost 5.5 ps of setup.
 set input_hold {BUFx2_ASAP7_75t_L 15 5}
-# The header flops' branch comes out about 80 ps ahead of the mean register
-# clock, which their setup from link_data cannot spare (run P39a: -89.1 ps
-# at head_mapped_vl, with the data flops of the same pins clocked late by
-# their gate), so they are clocked four buffers later. Their paths are a
-# compare or the SL2VL multiplexer, each about as long from every pin.
-set clock_late_registers {u_parse.head_* 88 u_parse.pkt_* 88}
 
 # Clock gates
 set clock_gate_region 40

@@ -29,15 +29,23 @@ partition's (commit 8017bea): 400 ps for the link pins, 490 ps for `sw`, and
 a minimum of -20 ps. `scan_en` is timed in mode shift, and the scan checks
 count scan flops of every size.
 
-The partition on this RTL and these budgets is being laid out as run P56
-(row `partition-layout` of `signoff/pending`): placed at +3.2 ps of setup at SS, -4.7 ps after the tree and -26.9 ps after the route stage, with hold at -187.4 ps at SS on `link_data` into the late-clocked header flops, and not yet through the ECO rounds. The last sign-off runs are of the earlier RTL and budgets:
-the partition's run P53 (commit 2bb7372, the picture above) passed 27 checks
-and missed only setup, by 6.1 ps at SS, and the group's run G13 failed 10
-checks. The flow's ECO and finish stages now read the SDC as sign-off does
-from one-corner sessions that read the SPEF first (commit 684cbd4), since
-`at_mean_arrival` names the link pins' reference pin when the SDC is read
-and the flow's several-corner sessions had put it 12.2 ps earlier at SS
-than sign-off's. This has run only on estimated parasitics so far.
+The partition on this RTL and these budgets has been laid out through the
+tree stage (run record "P55 to P57: the partition on the new request path").
+It places at +3.2 ps of setup at SS. With the header flops clocked 88 ps
+late, as before, run P56 read -4.7 ps after the tree and -26.9 ps after the
+route stage, with no global-route overflow and a detailed route without
+violations, but missed hold by 187.4 ps at SS on `link_data` into those
+flops, now that the link pins' minimum is -20 ps. Without the late clock,
+which the budget of 400 ps no longer needs, run P57 meets setup (+0.6 ps)
+and hold (+5.0 ps) after the tree, and its route stage was running when this
+was written. The last sign-off runs are of the earlier RTL and budgets: the
+partition's run P53 (commit 2bb7372, the picture above) passed 27 checks and
+missed only setup, by 6.1 ps at SS, and the group's run G13 failed 10
+checks. The flow's ECO and finish stages now take the port budgets'
+reference pin from one-corner sessions that read the SPEF first, as sign-off
+does (commit 684cbd4), because `at_mean_arrival` picks that pin when the SDC
+is read and the flow's several-corner sessions had put it 12.2 ps earlier at
+SS than sign-off's. This has run only on estimated parasitics so far.
 
 The group has not been laid out on this RTL. On the views of P39 its first
 global route left no overflow with the spine's bank columns at the north end
@@ -51,7 +59,8 @@ earlier budgets) fails. The table below gives the state of each target.
 Timing figures are at SS (0.63 V, 100 C) with 5% OCV, from the flow runs
 named in `runs/`. The SRAM views are typical only, so every timing figure is
 an estimate. Layout figures come from runs on the RTL before commit 0f02749
-and the budgets before commit 8017bea, except where a row names run P56.
+and the budgets before commit 8017bea, except where a row names run P56 or
+P57.
 Function figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit df80dbf (RTL of commit 5b42ee9).
 
@@ -59,9 +68,9 @@ lock,design,bench,coverage,mutants` on commit df80dbf (RTL of commit 5b42ee9).
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | both met at sign-off in P43 to P48 and P53, with the first two ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P53, P48, P45, P44, P43, P41, P39, P37 (commit 8137c60) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | P56 on the current RTL and budgets: +3.2 ps placed, -4.7 ps after the tree, -26.9 ps after the route stage, not yet past detailed routing. Earlier RTL: -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P56 (commit 5b42ee9), P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | Current RTL and budgets: +3.2 ps placed, +0.6 ps after the tree (P57); -4.7 ps after the tree and -26.9 ps after the route stage with the header flops clocked late (P56). Earlier RTL: -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P57, P56 (commit 5b42ee9), P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | P56: -74.4 ps at SS after the tree and -187.4 ps at SS after the route stage, from `link_data` into the late-clocked header flops with the new minimum of -20 ps, left to the ECO rounds. Earlier RTL: `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P56, P53, P48, P47, P45, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | Current RTL and budgets: +5.0 ps after the tree without the header flops' late clock (P57); -74.4 ps at SS after the tree and -187.4 ps after the route stage with it (P56). Earlier RTL: `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P57, P56, P53, P48, P47, P45, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 485.6, a miss: the slowest port over the workload's counted setups, eight VLs in turn with grants 19 cycles after the request (485.6) and one VL a port under bank contention with grants 5 cycles late (487.5); every setup with room in the request loop reads 500 | workload, commit df80dbf (RTL of commit 5b42ee9) |
 | `retry_probe_pct` at least 5 | 9.32, the lowest of the setups on all four ports | workload, commit df80dbf (RTL of commit 5b42ee9) |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit df80dbf (RTL of commit 5b42ee9) |
@@ -118,18 +127,19 @@ Open, each in `signoff/pending` with its figure:
   under bank contention runs out of its 24 tags while its requests wait in
   order behind lookups that the banks delay (492.5 at grant delays 3 and 4
   in a private copy of the testbench).
-- The partition on the current RTL and budgets: laid out through the route stage (run P56), with the detailed route running; the hold of `link_data` into the header flops, which the tree clocks 88 ps late, misses by 187.4 ps at SS after the route stage under the new minimum of -20 ps. Its
-  sign-off, and the scan-shift and floorplan checks on its final database,
-  have not run. On the earlier RTL the partition's run P53 passed every
-  sign-off check but slack (setup -6.1 ps at SS).
+- The partition on the current RTL and budgets: laid out through the tree
+  stage (run P57, +0.6 ps of setup and +5.0 ps of hold at SS), its route
+  stage unfinished when this was written. Its sign-off, and the scan-shift and floorplan checks on
+  its final database, have not run. On the earlier RTL the partition's run
+  P53 passed every sign-off check but slack (setup -6.1 ps at SS).
 - The flow's one-corner sessions for the ECO and finish stages (commit
   684cbd4) have run only on a global route's estimate, not on a routed
   database's extraction.
 - The scan-enable tree: the flow's design repair builds `scan_en` as chains
   of buffers, 1.9 ns at SS to the last flop of a trial placement of the
-  partition (run record "S1: the scan enable timed in mode shift, and budgets from
-  the stubs"), and with the group's own chain it has not
-  been timed against the 5 ns shift cycle.
+  partition (run record "S1: the scan enable timed in mode shift, and
+  budgets from the stubs"), and with the group's own chain it has not been
+  timed against the 5 ns shift cycle.
 - The group on this RTL: not laid out. On the views of P39 its first global
   route leaves no overflow (run G26), and its detailed route has never run
   to its end on that floorplan. Its sign-off misses (clocks, electrical
