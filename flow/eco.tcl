@@ -102,6 +102,78 @@ dict for {name net} $leaf_nets {
 }
 puts "eco: $moved_drivers clock leaf drivers moved"
 
+# CLOCK TRUNK REPEATERS
+# The tree stage puts a macro side's buffer at the end of the gap that its
+# wire crosses. In run P57 one of them (clkside_7) stood 91 um from its
+# driver and read 368 ps of input slew at SS on the global route, against
+# 123 ps at the next worst buffer or gate input of the tree, so its
+# registers were clocked up to 150 ps late and hold read -109.8 ps after the
+# route stage. Each such input over 150 ps at the slowest loaded corner gets
+# a BUFx16f halfway from its driver. repair_design leaves clock nets alone,
+# and insert_buffer for a single load crashed in the legalizer here.
+set trunk_repeaters 0
+if {!$closing} {
+  set dbu [$block getDbUnitsPerMicron]
+  set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set slow_inputs {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > 150} {
+        dict lappend slow_inputs [$net getName] [list $inst [[$iterm getMTerm] getName] $slew]
+      }
+    }
+  }
+  dict for {name loads} $slow_inputs {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign $load inst terminal slew
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+      puts [format "eco: clock input [$inst getName] reads %.1f ps of slew" $slew]
+    }
+    set box [$driver getBBox]
+    set x [expr {round(($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0)}]
+    set y [expr {round(($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0)}]
+    set repeater [odb::dbInst_create $block $repeater_master clock_repeater_$trunk_repeaters]
+    set repeated [odb::dbNet_create $block clock_repeater_net_$trunk_repeaters]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    foreach load $loads {
+      lassign $load inst terminal slew
+      set iterm [$inst findITerm $terminal]
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts "eco: clock repeater on $name for [llength $loads] loads at [expr {$x / $dbu}] [expr {$y / $dbu}]"
+    incr trunk_repeaters
+  }
+}
+puts "eco: $trunk_repeaters clock trunk repeaters"
+
 # SETUP, THEN HOLD AT EVERY LOADED CORNER
 # The detailed route below routes the whole block again, which moved the
 # worst setup path by 42 to 47 ps against the repair's own figure (runs P28
