@@ -7,7 +7,7 @@ PORT_DB ?= $(PORT)/final.odb
 GROUP_DB ?= $(GROUP)/final.odb
 CHECK_OPENROAD := openroad -threads 3 -no_init -no_splash -exit
 
-.PHONY: scan-shift-port scan-shift-group four-state check-targets-port check-targets-group check-script-cases
+.PHONY: scan-shift-port scan-shift-group four-state check-targets-port check-targets-group check-script-cases bench-cases
 
 # NETLISTS AND CELL MODELS
 # A check never names a database as a prerequisite, so that it judges what is
@@ -122,3 +122,33 @@ check-script-cases:
 	$(call refuse,scan_flop_bypassed,PATCH=tests/cases/scan_flop_bypassed.tcl $(MAKE) --no-print-directory scan-shift-port CHECKS=$(CASES)/scan_bypassed PORT_DB=$(PORT_DB),^FAIL scan_shift: the chains hold)
 	$(call refuse,scan_flop_bypassed_floorplan,LEVEL=ipp_port DATABASE=$(PORT_DB) PATCH=tests/cases/scan_flop_bypassed.tcl $(CHECK_OPENROAD) scripts/check_floorplan.tcl,^FAIL scan chain 3 branches or stops after [0-9]* flops (2 next links))
 	@echo "check-script-cases: every case refused"
+
+# BENCH CASES
+# Each patch puts a fault into a copy of the RTL, and the named run of the
+# testbench must fail on it with the given line. The seed is the one that the
+# sign-off command's bench check passes.
+BENCH_CASES := $(CHECKS)/bench_cases
+BENCH_JOBS ?= 2
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ipp_group_tb
+BENCH_SEED := +verilator+seed+1 +verilator+rand+reset+1 +period_ns=0.941177
+
+# $(1) case, $(2) run, $(3) expected line
+define bench_refuse
+	rm -rf $(BENCH_CASES)/$(1)
+	mkdir -p $(BENCH_CASES)/$(1) $(CASES)
+	cp -r rtl $(BENCH_CASES)/$(1)/
+	patch -s -p1 -d $(BENCH_CASES)/$(1) < tests/cases/$(1).patch
+	$(BENCH_VERILATOR) -j $(BENCH_JOBS) --Mdir $(BENCH_CASES)/$(1)/obj -o bench -Itb sim/*.v $(BENCH_CASES)/$(1)/rtl/*.v \
+	  tb/ipp_model_pkg.sv tb/ipp_group_tb.sv > $(BENCH_CASES)/$(1)/build.log 2>&1 || (tail -20 $(BENCH_CASES)/$(1)/build.log; false)
+	$(call refuse,$(1),$(BENCH_CASES)/$(1)/obj/bench $(BENCH_SEED) +test=$(2),$(3))
+endef
+
+bench-cases:
+	$(call bench_refuse,link_hold_stuck,line_rate,^BENCH FAIL: port [0-3] link_ready low for)
+	$(call bench_refuse,write_queue_last_slot,line_rate,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
+	$(call bench_refuse,request_next_resolved,workload,^BENCH FAIL: port 0 behind on VL [0-7] took)
+	$(call bench_refuse,vl15_head_finished_even,blocked_vls,^BENCH FAIL: port [0-3] returned [0-9]* cells and 1 packets on VL 15)
+	$(call bench_refuse,free_list_three_stuck,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
+	$(call bench_refuse,store_before_half_zero,line_rate,^BENCH FAIL: port [0-3] VL 0 packet differs)
+	@echo "bench-cases: every case refused"

@@ -2099,7 +2099,7 @@ ended. All runs together stay under 40 s.
      - 3-beat, 5-beat, mixed and 4 KB packets at line rate with no beat
        lost, one write queue filled once, then odd-length packets granted
        out of request order across VLs at minimum spacing, which holds the
-       link
+       link, and a packet granted while its beat waits to be written
      - ``grant_to_data_cycles``
    * - ``link_gaps``
      - ``link_valid`` gaps inside long packets
@@ -2109,8 +2109,10 @@ ended. All runs together stay under 40 s.
        VL 15 flow
      - ``grant_to_data_cycles``
    * - ``blocked_vls``
-     - Four blocked VLs while VL 4 to 7 and VL 15 flow, and a VL of packets
-       of 17 cells or fewer beside seven VLs blocked with 4 KB packets
+     - Four blocked VLs while VL 4 to 7 and VL 15 flow, a VL of packets
+       of 17 cells or fewer beside seven VLs blocked with 4 KB packets,
+       a slow command behind a held packet, and the buffer filled twice
+       to every data credit
      - ``grant_to_data_cycles``
    * - ``bank_flows``
      - Three and four heavy flows on one bank, lookup rate
@@ -2325,12 +2327,84 @@ as before. The two survivors without a test stay open:
   after reset, an order that the interface specification leaves free, so no
   check written from it can catch the mutant.
 
+``blocked_vls`` ends with a slow command behind a held packet. Each port
+takes a forwarded packet to a blocked destination, in tag 0, and then a Get
+in tag 1 whose second beat comes 40 cycles after its first. The packet is
+granted as soon as the command's first beat is in, so its tag finishes
+while the command is still arriving, and the link layer model fails the run
+if the command's credit comes back before its last beat. With the VL 15
+queue's head taken as ready when the even tag below it has finished
+(``tests/cases/vl15_head_finished_even.patch``, the survivor
+``port_queue.v:936``) the command is released early with the record of an
+earlier packet in its tag, and the run fails with ``port 3 returned 5 cells
+and 1 packets on VL 15, which has 3 and 1 in flight``.
+
+``blocked_vls`` then fills the buffer twice. With every grant held, each
+port takes a 4 KB packet on each of VL 0 to 6 and a 44-beat packet on VL 7,
+which spends every data credit: 7 x 33 + 22 = 253 cells. The free list then
+runs empty while the cell cache stays below its refill level of 4, and the
+bench checks that the link layer holds exactly those 253 cells before it
+releases the grants. A second round follows, so that a cell handed out twice
+in the first is written by two packets in the second. With ``list_three``
+stuck at 1 (``tests/cases/free_list_three_stuck.patch``, the partition's
+survivor ``port_queue.v:453``) the pop at two listed cells leaves
+``list_more`` set, the last pop reads a stale word as the next head, and the
+run fails with ``port 0 VL 2 packet differs from byte 384``.
+
+``line_rate`` ends with a one-beat packet whose beat waits in the write queue
+of half 0. A stock of 16 one-beat packets in half 0 is granted one a cycle,
+and 3 cycles after the release a dropped one-beat packet puts the toggle
+back to half 0 and a one-beat packet of VL 0 follows it. Its key was looked
+up just before the stock, so it is served from the cache, and the bench's
+arbiter grants VL 0 ahead of the other VLs. The packet's request must wait
+until its beat is written. With ``store_fire`` not waiting for the writes of
+half 0 (``tests/cases/store_before_half_zero.patch``, the partition's
+survivor ``port_queue.v:332``) the packet is read from its cell before the
+write, and the run fails with ``port 0 VL 0 packet differs from byte 1``.
+
+The group's mutant check on commit 11eb8c5 left three more survivors that
+no stimulus within the interface specification can show at the pins:
+
+- ``spine_config.v:247``, ``state[2]`` stuck at 1 in ``state == CAPTURE``
+  for ``maint_valid``. The compare then also holds in ``SWEEP``, whose own
+  branch takes every sweep cycle but the last. So ``maint_valid`` can only
+  differ in the first cycle after the sweep, about 65 cycles after reset,
+  as one maintenance read of the bank of the last route command. Every port
+  is still in its 256-cycle initialization then, so no probe or command
+  exists, and the read only loads the bank's output and ``read_select``,
+  which the next access loads again before a compare or a capture.
+- ``port_queue.v:500``, ``sweep_last`` stuck at 0 in the logic of
+  ``cache_write`` alone. In the cycle of ``sweep_last`` the mutant adds
+  ``cache_pushes`` to ``cache_write`` instead of holding it. A push needs a
+  pop, which the sweep blocks, or a cell from the egress or a queue head,
+  and no packet can be in the port before initialization ends, so the sum
+  is zero.
+- ``port_queue.v:391``, ``link_we`` stuck at 1 for a pop's read, so that a
+  pop writes ``splice_first`` into the word of the cell that it pops. The
+  macro returns the old word on a write, so the next head is still read
+  right. The popped cell's word is written again before it is read: chain
+  reads follow only cells that are not a packet's last, whose words the
+  packet's chain writes set, and a pop reads a listed cell's word only when
+  a later splice has written it as the list's tail or it lies inside a
+  spliced chain.
+
+The partition's survivor ``port_queue.v:572`` (``splice_turn`` stuck at 1,
+so that a chain released at a queue head always goes to the free list ahead
+of the egress's segments) has no test yet. It changes the order of splices,
+which the pins see as later credits, and the interface specification sets
+no bound on a credit's delay. A segment queue that fills behind a steady
+stream of head splices could show at the pins, but we have not tried to
+build that stimulus.
+
 The project's own scripts cover what the sign-off command does not: a shift
 simulation through each chain, a four-state simulation in which no control
 output is unknown after reset, flat timing over both levels with each copy's
 parasitics, and the floorplan targets (utilization, channels, SLVT share,
 clock-gating share, pin sides, macro orientation). Each is seen to fail on a
-bad case in ``tests/cases/`` (``make check-script-cases``).
+bad case in ``tests/cases/`` (``make check-script-cases``). The testbench
+is seen to fail on the RTL patches there (``make bench-cases``, which builds
+the testbench on a patched copy of the RTL for each and runs the run that
+must fail).
 
 RTL freeze
 ----------

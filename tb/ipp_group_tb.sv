@@ -32,6 +32,9 @@ module ipp_group_tb;
   localparam int BACKLOG_SETTLE = 80;       // last beat of the stock to its release, every lookup done
   localparam int BACKLOG_RUN = 12;          // requests of the stock read from the result RAM
   localparam int BACKLOG_SPAN = 17;         // their first to last request at two in every three cycles
+  localparam int SLOW_COMMAND_WAIT = 40;    // first beat of a slow command to its second
+  localparam int FULL_LAST_BYTES = 2814;    // 44 beats, the 22 cells left to VL 7 once VL 0 to 6 hold 4 KB each
+  localparam int LATE_WRITE_OFFSET = 3;     // release of a half 0 stock to the next one-beat packets
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -191,6 +194,7 @@ module ipp_group_tb;
     int beats = 0;
     int cells = 0;
     int gap_percent = 0;
+    int second_beat_wait = 0;               // cycles from the first beat to the second, at least
     bit management = 1'b0;
     longint first_beat = -1;
     longint last_beat = -1;
@@ -286,6 +290,7 @@ module ipp_group_tb;
   longint grant_allowed[PORTS];
   bit grants_held[PORTS];
   int grant_order[PORTS][$];               // VLs to grant in this order, whatever their destinations
+  int favored_vl[PORTS];                    // VL granted ahead of the others when it has a request, -1 for none
   bit next_gnt_valid[PORTS];
   logic [3:0] next_gnt_vl[PORTS];
 
@@ -673,6 +678,8 @@ module ipp_group_tb;
     o = current[p];
     if (beat_index[p] > 0 && o.gap_percent > 0 && $urandom_range(99) < o.gap_percent)
       return;
+    if (beat_index[p] == 1 && now - o.first_beat < o.second_beat_wait)
+      return;
     beat = beat_data(o.bytes, beat_index[p]);
     n = o.bytes.size() - 64 * beat_index[p];
     for (int i = n; i < 64; i++)
@@ -784,6 +791,9 @@ module ipp_group_tb;
     if (choices.size() == 0)
       return;
     pick = fastest || grant_delay > 0 ? choices[0] : choices[$urandom_range(choices.size() - 1)];
+    foreach (choices[i])
+      if (outstanding[p][choices[i]].vl == favored_vl[p])
+        pick = choices[i];
     f = outstanding[p][pick];
     outstanding[p].delete(pick);
     f.granted = now;
@@ -916,6 +926,7 @@ module ipp_group_tb;
       outstanding[p].delete();
       granted_list[p].delete();
       grant_order[p].delete();
+      favored_vl[p] = -1;
       grant_allowed[p] = 0;
       grants_held[p] = 1'b0;
       sw_busy[p] = 1'b0;
@@ -1971,6 +1982,34 @@ module ipp_group_tb;
       drain();
     endtask
 
+    // A smaller stock of one-beat packets in half 0 is granted one a cycle again, and a one-beat packet of VL 0 in
+    // half 0 arrives as the reads begin, so its beat waits in the write queue of half 0. Its key is cached and VL 0
+    // is granted first, so that its request could be granted while half 0 is still read in every cycle. The
+    // request must wait until the beat is written, or the packet leaves with the cell's old bytes.
+    task late_write_of_half_zero(logic [63:0] heavy_keys[$], logic [63:0] stream_keys[$]);
+      drain();
+
+      // late packet's key into the cache
+      for (int p = 0; p < PORTS; p++)
+        send(data(p, 0, 0, stream_keys[p % stream_keys.size()], 58, 64, 1'b1, 0));
+      drain();
+      dest_blocked[60] = 1'b1;
+      stock_half_zero(FULL_QUEUE_STOCK, heavy_keys);
+      wait_cycles(60);
+
+      dest_blocked[60] = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        favored_vl[p] = 0;
+      wait_cycles(LATE_WRITE_OFFSET);
+      for (int p = 0; p < PORTS; p++) begin
+        send(data(p, 0, 0, heavy_keys[0], 58, 1, 1'b1, 0));
+        send(data(p, 0, 0, stream_keys[p % stream_keys.size()], 58, 64, 1'b1, 0));
+      end
+      drain();
+      for (int p = 0; p < PORTS; p++)
+        favored_vl[p] = -1;
+    endtask
+
     // RUN: LINE RATE
     task run_line_rate();
       logic [63:0] keys[$];
@@ -2015,6 +2054,7 @@ module ipp_group_tb;
       cross_vl_reorder(heavy_keys, stream_keys);
       lone_beats_back_to_back(heavy_keys, stream_keys);
       write_queue_to_four(heavy_keys, stream_keys);
+      late_write_of_half_zero(heavy_keys, stream_keys);
       check_counters();
       finish_run();
     endtask
@@ -2126,6 +2166,79 @@ module ipp_group_tb;
       finish_run();
     endtask
 
+    // Each port holds a forwarded packet at the arbiter in tag 0 and then takes a command in tag 1 whose second beat
+    // comes SLOW_COMMAND_WAIT cycles after its first. The packet is granted once the first beat is in, so it leaves
+    // the buffer while the command waits, and the command's credit must not come back before its last beat.
+    task slow_command_after_held_packet(logic [63:0] held_keys[$]);
+      offer slow[PORTS];
+      longint released;
+      bit waiting;
+      drain();
+      dest_blocked[10] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        send(data(p, 0, 0, held_keys[p % held_keys.size()], 98, 64, 1'b1, 0));
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (outstanding[p].size() == 0)
+            waiting = 1'b1;
+      end while (waiting);
+
+      for (int p = 0; p < PORTS; p++) begin
+        slow[p] = command(p, 1'b0, ATTR_REGISTER, register_address(p, REG_PORT_ID), '0);
+        slow[p].second_beat_wait = SLOW_COMMAND_WAIT;
+        send(slow[p]);
+      end
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (slow[p].first_beat < 0)
+            waiting = 1'b1;
+      end while (waiting);
+      dest_blocked[10] = 1'b0;
+      released = now;
+      drain();
+      for (int p = 0; p < PORTS; p++)
+        $display("info: port %0d slow command in cycles %0d to %0d, the packet ahead of it released in %0d", p,
+                 slow[p].first_beat, slow[p].last_beat, released);
+    endtask
+
+    // With every grant held, each port takes one 4 KB packet on each of VL 0 to 6 and one of 22 cells on VL 7, which
+    // spends every data credit. The 253 cells leave the free list empty and the cell cache below its refill level.
+    // A second round follows, so that a cell handed out twice in the first would be written twice in the second.
+    task full_buffer(logic [63:0] keys[$]);
+      int held;
+      bit waiting;
+      for (int round = 0; round < 2; round++) begin
+        drain();
+        for (int p = 0; p < PORTS; p++) begin
+          grants_held[p] = 1'b1;
+          for (int v = 0; v < 8; v++)
+            send(data(p, v, v, keys[(8 * round + 2 * p + v) % keys.size()], v < 7 ? 4222 : FULL_LAST_BYTES, 64, 1'b1,
+                      0));
+        end
+        do begin
+          @(posedge clk);
+          waiting = 1'b0;
+          for (int p = 0; p < PORTS; p++)
+            if (current[p] != null || unrequested[p][7].size() > 0 || outstanding[p].size() < 8)
+              waiting = 1'b1;
+        end while (waiting);
+
+        for (int p = 0; p < PORTS; p++) begin
+          held = 0;
+          for (int v = 0; v < 8; v++)
+            held += flight_cells[p][v];
+          if (held != BUFFER_CELLS - reserve_size_cells(15))
+            fail($sformatf("bench: port %0d holds %0d cells of data, not every data credit", p, held));
+          grants_held[p] = 1'b0;
+        end
+        drain();
+      end
+    endtask
+
     // RUN: BLOCKED VLS
     task run_blocked_vls();
       logic [63:0] blocked_keys[7][$];
@@ -2190,6 +2303,8 @@ module ipp_group_tb;
                          delivered[p][7] - earlier[p][7], delivered[p][15] - earlier[p][15]));
       for (int d = 10; d < 17; d++)
         dest_blocked[d] = 1'b0;
+      slow_command_after_held_packet(blocked_keys[0]);
+      full_buffer(free_keys);
       check_counters();
       finish_run();
     endtask
