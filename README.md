@@ -62,7 +62,8 @@ an estimate. Layout figures come from runs on the RTL before commit 0f02749
 and the budgets before commit 8017bea, except where a row names run P56 or
 P57.
 Function figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit df80dbf (RTL of commit 5b42ee9).
+lock,design,bench,coverage,mutants` on commit df80dbf (RTL of commit 5b42ee9),
+and the mutant figures from the same checks on commit 1b9f5a3.
 
 | Target | Measured | Run |
 | --- | --- | --- |
@@ -75,7 +76,7 @@ lock,design,bench,coverage,mutants` on commit df80dbf (RTL of commit 5b42ee9).
 | `retry_probe_pct` at least 5 | 9.32, the lowest of the setups on all four ports | workload, commit df80dbf (RTL of commit 5b42ee9) |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit df80dbf (RTL of commit 5b42ee9) |
 | `grant_to_data_cycles` at most 9, consecutive beats | 8, with no gap inside a packet in any of the twelve runs; `link_ready` held for at most 25 cycles in a row, against 40 | commit df80dbf |
-| Mutants, at least 85% (control logic 70%) | 29 of 30 at the partition's level (16 of 20 in control logic) and 26 of 30 at the group (19 of 20) | commit df80dbf |
+| Mutants, at least 85% (control logic 70%) | 29 of 30 at the partition's level (18 of 20 in control logic) and 27 of 30 at the group (19 of 20) | commit 1b9f5a3 |
 | Coverage of lines and branches, 90% | 99.94% and 99.70% (`ipp_group`), 99.92% and 99.81% (`ipp_port`) | commit df80dbf |
 | Cells, planned 90,000 per port (first estimate 25,000) | 90,060 (18,179 flops) from synthesis | P18 |
 | Cells, planned 408,000 in all (first estimate 117,000) | 407,476 | P18, G16 |
@@ -185,6 +186,7 @@ run` counts as signed off.
 | `make signoff` | Both levels to GDS and `make views`, `signoff run` on each level, flat timing and the project's checks |
 | `make flat-timing` | Flat timing over both levels in modes func and shift at SS and FF, with each partition copy's SPEF, against the partition's port budgets of each mode; `make flat-cases` shows it refusing its bad cases |
 | `make scan-shift-port`, `scan-shift-group`, `four-state`, `check-targets-port`, `check-targets-group`, `check-script-cases` | The project's own checks, and the bad cases that each must refuse |
+| `make bench-cases` | The testbench on patched copies of the RTL in `tests/cases/`, each of which a named run must fail |
 | `make power-sources` | The IR feed points of both levels from the group's power grid |
 | `make views` | The hand-off views of both levels: GDS (the group's with the partition merged), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make north-pins` | The table of the group's north pins (`doc/north_pins.rst`) from the routed group |
