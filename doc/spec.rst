@@ -2427,19 +2427,22 @@ These are the known weaknesses of the design as it stands. Each is open.
   one VL also runs out of its 24 tags, since its requests wait in order
   behind delayed lookups, 31 cycles on average from the first beat at
   grant delay 3, and a private copy of the testbench read 492.5 at grant
-  delays 3 and 4 (run record "Request path at line rate on one VL").
+  delays 3 and 4 (run record "Request path at line rate on one VL"). The
+  workload passes with the seed that the sign-off command gives it. With
+  seeds 2 to 6, one VL a port under bank contention with grants 1 cycle
+  late reads 486.2 to 493.8, so that setup, too, falls short of line rate
+  for most arrangements of keys and banks.
 - Partition layout on the current RTL. The request path of commits 0f02749
-  to 5b42ee9 and the budgets of commit 8017bea have not been through
-  sign-off. The paragraphs below on partition timing describe the layouts
-  of the earlier RTL.
-- Mutant survivors. With the reordering case of ``line_rate`` taken out,
-  the testbench catches 28 of 30 mutants at the partition's own level and
-  27 of 30 at the group (section Verification). With the case in, the mutant
-  check stops, because that run fails. No test catches a drop counter's top
-  bit stuck at 0, which shows only after 2^31 drops, or a wrong reset value
-  of the credit-return mask, which changes only an order that the interface
-  specification leaves free. The open items list the control-logic
-  survivors of each level.
+  to 5b42ee9 and the budgets of commit 8017bea have been routed (run P57,
+  -58.2 ps of setup and -42.1 ps of hold at SS once extracted) but have not
+  been through the ECO rounds to sign-off. The paragraphs below on
+  partition timing describe the layouts of the earlier RTL.
+- Mutant survivors. The testbench catches 29 of 30 mutants at the
+  partition's own level and 27 of 30 at the group (commit 1b9f5a3, section
+  Verification). No test catches a drop counter's top bit stuck at 0, which
+  shows only after 2^31 drops, or ``splice_turn`` stuck at 1, which only
+  delays credits, for which the interface specification gives no bound.
+  The open items list every survivor of each level.
 - Lookup latency. With the re-pipelined spine a retry takes its budget of
   three cycles, so a lookup with one retry reaches the arbiter pins at
   exactly 16 cycles, the limit, with no margin (section Lookup).
@@ -2457,6 +2460,9 @@ These are the known weaknesses of the design as it stands. Each is open.
   the tree is balanced. The group still misses setup by 208.4 ps and hold by
   132.3 ps after its tree (run G13), on paths into the partitions whose view
   arcs carry the routed partition's own boundary misses.
+  On the current RTL (run G27, views of P56's routed partition) the tree
+  clocks the partitions' registers about 120 ps after the group's own, and
+  hold misses by 203.2 ps at SS on the link pins after the route stage.
 - Partition timing. The first beat is now classified at the link pins and
   held in flops (commit ecb94e9), so the key store's gates and the pending
   queue take the lookup request from flops; after the tree setup reads

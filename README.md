@@ -18,10 +18,11 @@ prepared requests of its VL, and a slot is held only from the request flop
 to the grant at the port's grant input, the d + 3 cycles of the
 specification's loop. A VL can be decided in consecutive cycles, reads of
 the result RAM queue two deep, and up to four results of lookups done ahead
-of their turn stay in flops instead of the RAM. Every workload setup with
-room in the request loop now runs at line rate, among them one VL a port
-under bank contention and port 0 alone on one VL with grants 2 to 5 cycles
-late. `lookups_per_kcycle` still misses its goal at 485.6, on setups whose
+of their turn stay in flops instead of the RAM. With the sign-off
+command's seed, every workload setup with room in the request loop now runs
+at line rate, among them one VL a port under bank contention and port 0
+alone on one VL with grants 2 to 5 cycles late. With other seeds one VL a
+port under bank contention still reads 486 to 494. `lookups_per_kcycle` still misses its goal at 485.6, on setups whose
 loop has no cycle to spare (one VL a port with grants 5 cycles late, eight
 VLs with grants 19 cycles late). The partition's south and north budgets now
 come from the M5 stub that the group builds between its pin and the
@@ -29,38 +30,44 @@ partition's (commit 8017bea): 400 ps for the link pins, 490 ps for `sw`, and
 a minimum of -20 ps. `scan_en` is timed in mode shift, and the scan checks
 count scan flops of every size.
 
-The partition on this RTL and these budgets has been laid out through the
-tree stage (run record "P55 to P57: the partition on the new request path").
-It places at +3.2 ps of setup at SS. With the header flops clocked 88 ps
-late, as before, run P56 read -4.7 ps after the tree and -26.9 ps after the
-route stage, with no global-route overflow and a detailed route without
-violations, but missed hold by 187.4 ps at SS on `link_data` into those
-flops, now that the link pins' minimum is -20 ps. Without the late clock,
-which the budget of 400 ps no longer needs, run P57 meets setup (+0.6 ps)
-and hold (+5.0 ps) after the tree, and its route stage was running when this
-was written. The last sign-off runs are of the earlier RTL and budgets: the
-partition's run P53 (commit 2bb7372, the picture above) passed 27 checks and
-missed only setup, by 6.1 ps at SS, and the group's run G13 failed 10
-checks. The flow's ECO and finish stages now take the port budgets'
-reference pin from one-corner sessions that read the SPEF first, as sign-off
-does (commit 684cbd4), because `at_mean_arrival` picks that pin when the SDC
-is read and the flow's several-corner sessions had put it 12.2 ps earlier at
-SS than sign-off's. This has run only on estimated parasitics so far.
+The partition on this RTL and these budgets has been routed (run records
+"P55 to P57: the partition on the new request path" and "P57 routed and G27:
+both levels on the new request path"). Run P57 places at +3.2 ps of setup at
+SS and meets setup (+0.6 ps) and hold (+5.0 ps) after the tree, without the
+header flops' late clock that the budget of 400 ps no longer needs. Its
+global route has no overflow, and its detailed route converged with no
+violation. Extracted, the routed block reads -58.2 ps of setup and -42.1 ps
+of hold at SS, and -51.1 ps of hold at FF. One macro side buffer of the
+clock tree stood 91 um from its driver and clocked its registers up to
+150 ps late, so the ECO rounds now put a repeater on any clock net whose
+buffer or gate inputs see more than 150 ps of slew (commit 7be969a). The
+first ECO round ran on the routed database, with the port references of the
+one-corner sessions, and its detailed route was running when this was
+written. The second and third rounds, the finish stage, the views and
+sign-off have not run on this RTL. The last sign-off runs are of the
+earlier RTL and budgets: the partition's run P53 (commit 2bb7372, the
+picture above) passed 27 checks and missed only setup, by 6.1 ps at SS,
+and the group's run G13 failed 10 checks.
 
-The group has not been laid out on this RTL. On the views of P39 its first
-global route left no overflow with the spine's bank columns at the north end
-(run G26), and its detailed route has never run to its end on that
-floorplan, since it needs about 22 GB beside the partition's route. Flat
-timing over all four partition copies with extracted parasitics (run F1,
-earlier budgets) fails. The table below gives the state of each target.
+The group was built on this RTL through global route (run G27), on views
+of the routed partition of run P56, with no overflow and -2.1 ps of setup
+at SS. It misses hold by 203.2 ps on the link pins into the partitions,
+whose registers its tree clocks about 120 ps after its own, and it has not
+been routed in detail, since its router needs about 22 GB beside the
+partition's. Flat timing with the new budgets over all four copies (run F2:
+P57's routed partition, extracted, in G27's netlist with its global routes'
+estimate) reads -64.1 ps of setup and -91.4 ps of hold at SS and -61.9 ps
+of hold at FF. The link pins meet their new minimum in three copies and
+miss it by 11.7 ps at SS in `u_port0`, and the spine's pins miss their
+budgets in every copy. The table below gives the state of each target.
 
 ## Targets
 
 Timing figures are at SS (0.63 V, 100 C) with 5% OCV, from the flow runs
 named in `runs/`. The SRAM views are typical only, so every timing figure is
 an estimate. Layout figures come from runs on the RTL before commit 0f02749
-and the budgets before commit 8017bea, except where a row names run P56 or
-P57.
+and the budgets before commit 8017bea, except where a row names run P56,
+P57, G27 or F2.
 Function figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit df80dbf (RTL of commit 5b42ee9),
 and the mutant figures from the same checks on commit 1b9f5a3.
@@ -69,9 +76,9 @@ and the mutant figures from the same checks on commit 1b9f5a3.
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | both met at sign-off in P43 to P48 and P53, with the first two ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P53, P48, P45, P44, P43, P41, P39, P37 (commit 8137c60) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | Current RTL and budgets: +3.2 ps placed, +0.6 ps after the tree (P57); -4.7 ps after the tree and -26.9 ps after the route stage with the header flops clocked late (P56). Earlier RTL: -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P57, P56 (commit 5b42ee9), P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
-| Clock 941.176 ps at SS with OCV, `ipp_group` | WNS -149.9 ps after routing, into the partitions (flow report); flat over both levels -287.75 ps, the partition's own worst path | G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | Current RTL and budgets: +5.0 ps after the tree without the header flops' late clock (P57); -74.4 ps at SS after the tree and -187.4 ps after the route stage with it (P56). Earlier RTL: `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P57, P56, P53, P48, P47, P45, G13, F1 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | Current RTL and budgets: +3.2 ps placed, +0.6 ps after the tree, -16.9 ps after the route stage's repair, -58.2 ps extracted after the detailed route, and -4.3 ps on the first ECO round's global routes ahead of its detailed route (P57); -4.7 ps after the tree and -26.9 ps after the route stage with the header flops clocked late (P56). Earlier RTL: -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P57, P56 (commit 5b42ee9), P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
+| Clock 941.176 ps at SS with OCV, `ipp_group` | Current RTL: -2.1 ps after the route stage, `link3_valid` into `u_port3` (G27, views of P56's routed partition); flat over both levels -64.1 ps with the group's global-route estimate (F2). Earlier RTL: WNS -149.9 ps after routing, into the partitions (flow report); flat -287.75 ps, the partition's own worst path | G27, F2, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | Current RTL and budgets: +5.0 ps after the tree without the header flops' late clock, -109.8 ps at SS after the route stage behind one late clock buffer, -42.1 ps at SS and -51.1 ps at FF extracted after the detailed route, +4.2 ps in the first ECO round's repairs (P57); -74.4 ps at SS after the tree and -187.4 ps after the route stage with the late clock (P56); `ipp_group` -203.2 ps at SS on the link pins after the route stage (G27); flat -91.4 ps at SS and -61.9 ps at FF (F2). Earlier RTL: `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P57, P56, G27, F2, P53, P48, P47, P45, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 485.6, a miss: the slowest port over the workload's counted setups, eight VLs in turn with grants 19 cycles after the request (485.6) and one VL a port under bank contention with grants 5 cycles late (487.5); every setup with room in the request loop reads 500 | workload, commit df80dbf (RTL of commit 5b42ee9) |
 | `retry_probe_pct` at least 5 | 9.32, the lowest of the setups on all four ports | workload, commit df80dbf (RTL of commit 5b42ee9) |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit df80dbf (RTL of commit 5b42ee9) |
@@ -86,8 +93,8 @@ and the mutant figures from the same checks on commit 1b9f5a3.
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | G10 |
 | Channels at most 10 um | 9.936 um | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port`, 1% of the group's own cells | P12, G10 |
-| Global routing without overflow | `ipp_port` none after 15 congestion iterations (P37; P31 alike); `ipp_group` none on P39's and P37's views with the spine's banks at the north end (G26, G25; G24 on P34's views), before that on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P37, G26, G25, G24, G20 (commit 6a2fb93), G19, G22 |
-| Detailed routing without violations | `ipp_port`: the closing ECO round converges with no violation after 27 iterations (P53; 17 in P48), and sign-off's routing and DRC checks pass; without the macros' widened M3 obstruction `net25028` kept one or two markers on the M3 track 27 nm from a queue macro's west edge (P47 from iteration 10, P51 from iteration 27, to the 49th), as P46 and P41 kept one each beside a macro. 259 in `ipp_group` (G13); G25 and G26 not routed to the end | P53, P48, P51, P47, P46, P41, G13 |
+| Global routing without overflow | `ipp_port` none after 13 extra iterations on the current RTL (P57), none after 15 congestion iterations before (P37; P31 alike); `ipp_group` none on the current RTL after 3 extra iterations (G27), none on P39's and P37's views with the spine's banks at the north end (G26, G25; G24 on P34's views), before that on P27's views 577 edges at three iterations, all in the spine at the banks, with M6 over the partitions counted at its free tracks (933 before, G19; 1,543 with a register copy per bank, G22, not committed) | P57, G27, P37, G26, G25, G24, G20 (commit 6a2fb93), G19, G22 |
+| Detailed routing without violations | `ipp_port` on the current RTL: the route stage's detailed route converges with no violation after 5 iterations (P57). Earlier RTL: the closing ECO round converges with no violation after 27 iterations (P53; 17 in P48), and sign-off's routing and DRC checks pass; without the macros' widened M3 obstruction `net25028` kept one or two markers on the M3 track 27 nm from a queue macro's west edge (P47 from iteration 10, P51 from iteration 27, to the 49th), as P46 and P41 kept one each beside a macro. 259 in `ipp_group` (G13); G25, G26 and G27 not routed in detail | P57, P53, P48, P51, P47, P46, P41, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | 0.441% on VDD and 0.426% on VSS in `ipp_port` at sign-off (P37; P39 and P41 pass too), both at the result RAM (0.540% on VSS in P34 before the SRAM grid's halo was narrowed); 12.2% on VDD and 16.3% on VSS in `ipp_group`, at the bump array | P37, P34, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | Not signed off. `ipp_port` passes every check but slack (setup -6.1 ps at SS at two header flops); DRC, LVS, routing, electrical, clocks, IR, gate-level simulation, rtl and mutants pass. P48 passed every check but electrical (13 pins at FF up to 0.3312 ns). `ipp_group` failed 10 checks in G13 (LVS 16 shorts) | P53, P48, G13 |
 
@@ -101,7 +108,8 @@ Closed:
   coverage and mutants above their limits (run record "Request path at line
   rate on one VL"). The workload measures line rate in fifteen setups at the
   group pins and fails on every setup with room in the request loop, and it
-  ends with each VL of one port catching up after held grants.
+  ends with each VL of one port catching up after held grants. It passes
+  with the sign-off command's seed only (open items).
 - The protocol models of `make model`, including the request decision with
   prepared requests, slots freed at the grant input and held routes, which
   find no counterexample and refuse each of their bad cases (specification,
@@ -127,27 +135,38 @@ Open, each in `signoff/pending` with its figure:
   to spare at grant delay 5 for one VL or 19 for eight, and one VL a port
   under bank contention runs out of its 24 tags while its requests wait in
   order behind lookups that the banks delay (492.5 at grant delays 3 and 4
-  in a private copy of the testbench).
-- The partition on the current RTL and budgets: laid out through the tree
-  stage (run P57, +0.6 ps of setup and +5.0 ps of hold at SS), its route
-  stage unfinished when this was written. Its sign-off, and the scan-shift and floorplan checks on
-  its final database, have not run. On the earlier RTL the partition's run
-  P53 passed every sign-off check but slack (setup -6.1 ps at SS).
+  in a private copy of the testbench). The workload passes only with the
+  seed that the sign-off command gives it: with seeds 2 to 6, one VL a port
+  under bank contention with grants 1 cycle late reads 486.2 to 493.8, the
+  run fails, and the figure reads 480.0 to 489.4. Item 1 of the request
+  path's rework is therefore met for one arrangement of keys and banks
+  only.
+- The partition on the current RTL and budgets: routed, with -58.2 ps of
+  setup and -42.1 ps of hold at SS once extracted (run P57). Its ECO
+  rounds, finish stage, views and sign-off, and the scan-shift and
+  floorplan checks on its final database, have not run to their end. On
+  the earlier RTL the partition's run P53 passed every sign-off check but
+  slack (setup -6.1 ps at SS).
 - The flow's one-corner sessions for the ECO and finish stages (commit
-  684cbd4) have run only on a global route's estimate, not on a routed
-  database's extraction.
+  684cbd4) have run on a routed database's extraction in P57's first ECO
+  round (the picks of SS and FF 6.3 ps apart at SS), but not yet through a
+  finish stage.
 - The scan-enable tree: the flow's design repair builds `scan_en` as chains
   of buffers, 1.9 ns at SS to the last flop of a trial placement of the
   partition (run record "S1: the scan enable timed in mode shift, and
   budgets from the stubs"), and with the group's own chain it has not been
   timed against the 5 ns shift cycle.
-- The group on this RTL: not laid out. On the views of P39 its first global
-  route leaves no overflow (run G26), and its detailed route has never run
-  to its end on that floorplan. Its sign-off misses (clocks, electrical
-  slew, DRC, LVS shorts, the rtl comparison) date from run G13, and flat
-  timing with extracted parasitics (run F1) fails on the earlier budgets.
-- The lookup latency at exactly its limit, and the mutant survivors without
-  a test.
+- The group on this RTL: through global route with no overflow (run G27,
+  on views of P56's routed partition), with hold -203.2 ps at SS on the
+  link pins, where its tree clocks the partitions about 120 ps after its own
+  registers. It has not been routed in detail. Its sign-off misses (clocks,
+  electrical slew, DRC, LVS shorts, the rtl comparison) date from run G13.
+- Flat timing with the new budgets (run F2, the group's netlist with its
+  global routes' estimate): -64.1 ps of setup and -91.4 ps of hold at SS,
+  -61.9 ps of hold at FF, and the spine's pins of every copy outside their
+  budgets.
+- The lookup latency at exactly its limit, and the mutant survivor
+  `splice_turn` without a test.
 
 The specification, section Known misses, gives each of these with its
 figures.
