@@ -78,9 +78,36 @@ only) and +4.2 ps of hold. Its route stage then read -116.0 ps on the new
 global routes, at ``u_rx.beat_count[5]``, and its setup repair with
 buffering took that to -4.3 ps (31 endpoints) before the detailed route.
 
-The round's detailed route reached 419 violations after its fourth
-iteration (35,678, 8,204, 7,088, 419) and was still running when this
-record was written.
+The round's detailed route fell to 4 violations after its sixth iteration
+(35,678, 8,204, 7,088, 419, then 4) and kept one, an M2 spacing marker
+between ``net17914`` and a queue macro (``u_queue.g_half[1].g_macro[3]``)
+at (96.32, 251.55) um, to its 64th, in 1 h 27 min at a peak of 27.5 GB. The
+second round's one-corner readings of the first round's database, from its
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the first round
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - SS
+     - -59.3
+     - -0.51
+     - +11.7
+   * - FF
+     - +133.8
+     - 0
+     - -19.7 (TNS -0.05 ns)
+
+The repeater took the hold misses behind ``clkside_7`` away. The worst
+setup path now runs from ``u_egress.gnt_vl[1]`` to the reader's
+``chain_rd_cell``, through buffers that the route stage's repair placed,
+whose wires took 109 and 189 ps once routed. The hold misses at FF are a
+write queue entry into its queue macro's data pins (-19.7 and -9.7 ps) and
+``link_valid`` into ``u_rx.beat_count[0]`` (-9.2 ps). The second round was
+running when this record was written.
 
 G27: the group on the views of P56's routed partition
 -----------------------------------------------------

@@ -42,9 +42,11 @@ clock tree stood 91 um from its driver and clocked its registers up to
 150 ps late, so the ECO rounds now put a repeater on any clock net whose
 buffer or gate inputs see more than 150 ps of slew (commit 7be969a). The
 first ECO round ran on the routed database, with the port references of the
-one-corner sessions, and its detailed route was running when this was
-written. The second and third rounds, the finish stage, the views and
-sign-off have not run on this RTL. The last sign-off runs are of the
+one-corner sessions. Extracted after it, the block meets hold at SS
+(+11.7 ps) and reads -59.3 ps of setup at SS and -19.7 ps of hold at FF,
+and its detailed route kept one spacing marker beside a queue macro. The
+second round was running when this was written. The third round, the
+finish stage, the views and sign-off have not run on this RTL. The last sign-off runs are of the
 earlier RTL and budgets: the partition's run P53 (commit 2bb7372, the
 picture above) passed 27 checks and missed only setup, by 6.1 ps at SS,
 and the group's run G13 failed 10 checks.
@@ -76,9 +78,9 @@ and the mutant figures from the same checks on commit 1b9f5a3.
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | both met at sign-off in P43 to P48 and P53, with the first two ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P53, P48, P45, P44, P43, P41, P39, P37 (commit 8137c60) |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | Current RTL and budgets: +3.2 ps placed, +0.6 ps after the tree, -16.9 ps after the route stage's repair, -58.2 ps extracted after the detailed route, and -4.3 ps on the first ECO round's global routes ahead of its detailed route (P57); -4.7 ps after the tree and -26.9 ps after the route stage with the header flops clocked late (P56). Earlier RTL: -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P57, P56 (commit 5b42ee9), P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | Current RTL and budgets: +3.2 ps placed, +0.6 ps after the tree, -16.9 ps after the route stage's repair, -58.2 ps extracted after the detailed route, -4.3 ps on the first ECO round's global routes ahead of its detailed route, and -59.3 ps extracted after that round (P57); -4.7 ps after the tree and -26.9 ps after the route stage with the header flops clocked late (P56). Earlier RTL: -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P57, P56 (commit 5b42ee9), P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | Current RTL: -2.1 ps after the route stage, `link3_valid` into `u_port3` (G27, views of P56's routed partition); flat over both levels -64.1 ps with the group's global-route estimate (F2). Earlier RTL: WNS -149.9 ps after routing, into the partitions (flow report); flat -287.75 ps, the partition's own worst path | G27, F2, G13, F1 |
-| Hold, 8 ps uncertainty, SS and FF | Current RTL and budgets: +5.0 ps after the tree without the header flops' late clock, -109.8 ps at SS after the route stage behind one late clock buffer, -42.1 ps at SS and -51.1 ps at FF extracted after the detailed route, +4.2 ps in the first ECO round's repairs (P57); -74.4 ps at SS after the tree and -187.4 ps after the route stage with the late clock (P56); `ipp_group` -203.2 ps at SS on the link pins after the route stage (G27); flat -91.4 ps at SS and -61.9 ps at FF (F2). Earlier RTL: `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P57, P56, G27, F2, P53, P48, P47, P45, G13, F1 |
+| Hold, 8 ps uncertainty, SS and FF | Current RTL and budgets: +5.0 ps after the tree without the header flops' late clock, -109.8 ps at SS after the route stage behind one late clock buffer, -42.1 ps at SS and -51.1 ps at FF extracted after the detailed route, +4.2 ps in the first ECO round's repairs, +11.7 ps at SS and -19.7 ps at FF extracted after that round (P57); -74.4 ps at SS after the tree and -187.4 ps after the route stage with the late clock (P56); `ipp_group` -203.2 ps at SS on the link pins after the route stage (G27); flat -91.4 ps at SS and -61.9 ps at FF (F2). Earlier RTL: `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P57, P56, G27, F2, P53, P48, P47, P45, G13, F1 |
 | `lookups_per_kcycle` at least 500 | 485.6, a miss: the slowest port over the workload's counted setups, eight VLs in turn with grants 19 cycles after the request (485.6) and one VL a port under bank contention with grants 5 cycles late (487.5); every setup with room in the request loop reads 500 | workload, commit df80dbf (RTL of commit 5b42ee9) |
 | `retry_probe_pct` at least 5 | 9.32, the lowest of the setups on all four ports | workload, commit df80dbf (RTL of commit 5b42ee9) |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | commit df80dbf (RTL of commit 5b42ee9) |
@@ -142,9 +144,10 @@ Open, each in `signoff/pending` with its figure:
   path's rework is therefore met for one arrangement of keys and banks
   only.
 - The partition on the current RTL and budgets: routed, with -58.2 ps of
-  setup and -42.1 ps of hold at SS once extracted (run P57). Its ECO
-  rounds, finish stage, views and sign-off, and the scan-shift and
-  floorplan checks on its final database, have not run to their end. On
+  setup and -42.1 ps of hold at SS once extracted (run P57), and -59.3 ps
+  of setup at SS and -19.7 ps of hold at FF after the first ECO round. Its
+  other ECO rounds, finish stage, views and sign-off, and the scan-shift
+  and floorplan checks on its final database, have not run to their end. On
   the earlier RTL the partition's run P53 passed every sign-off check but
   slack (setup -6.1 ps at SS).
 - The flow's one-corner sessions for the ECO and finish stages (commit
