@@ -103,7 +103,7 @@ eco_readings = $(call one_corner,$(1),$(basename $(notdir $(4))),$(eco_spef),SS,
   $(call one_corner,$(1),$(basename $(notdir $(4))),$(eco_spef),FF,PORTS=build/$(1)/$(2)/ports_FF.sdc)
 
 define eco_round
-$$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/legalize.tcl flow/input_hold.tcl flow/one_corner.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF,$$(call eco_readings,$(1),$(2),$(3),$(4))))
+$$(eval $$(call stage,$(1),$(2),$(4),flow/eco.tcl flow/scan_enable_tree.tcl flow/legalize.tcl flow/input_hold.tcl flow/one_corner.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF,$$(call eco_readings,$(1),$(2),$(3),$(4))))
 $$(eval $$(call stage,$(1),$(3),build/$(1)/$(2).odb,flow/eco_route.tcl flow/legalize.tcl $$(SESSION) flow/$(1)/settings.tcl $(5),SS TT FF))
 endef
 

@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $build/$stage
 # A round named in eco_closing_rounds (the level's settings) repairs slew
-# and hold only: no clock leaf driver moves and no setup repair.
+# and hold only: no clock leaf driver moves and no setup repair but the
+# long-wire repeaters and the scan-enable tree.
 set closing [expr {[info exists eco_closing_rounds] && [lsearch -exact $eco_closing_rounds $stage] >= 0}]
 puts "eco: [expr {$closing ? {slew and hold} : {setup, slew and hold}}]"
 
@@ -155,8 +156,8 @@ if {!$closing} {
     set box [$driver getBBox]
     set x [expr {round(($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0)}]
     set y [expr {round(($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0)}]
-    set repeater [odb::dbInst_create $block $repeater_master clock_repeater_$trunk_repeaters]
-    set repeated [odb::dbNet_create $block clock_repeater_net_$trunk_repeaters]
+    set repeater [odb::dbInst_create $block $repeater_master clock_repeater_${stage}_$trunk_repeaters]
+    set repeated [odb::dbNet_create $block clock_repeater_net_${stage}_$trunk_repeaters]
     $repeated setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $repeated
@@ -173,6 +174,125 @@ if {!$closing} {
   }
 }
 puts "eco: $trunk_repeaters clock trunk repeaters"
+
+# LONG WIRES ON FAILING PATHS
+# The extraction times some long nets far slower than the estimates that the
+# route stage and the ECO route repaired against. After run P57's first ECO
+# round the worst setup path (u_egress.gnt_vl[1] to u_egress.chain_rd_cell[4],
+# -59.3 ps at SS) crossed 104 um from place14996 to rebuffer27426 in 61.3 ps
+# of wire (188 ps of slew at the load) and 56 um from place14995 to clone29030
+# in 103.2 ps (314 ps of slew), where the placement's estimate read the path
+# at +95.3 ps; the sizing repair below cannot shorten a wire. So, ahead of
+# every other repair and from the extraction alone, each net on a path that
+# misses setup, whose wire from its driver to the path's load takes 30 ps or
+# more over 40 um or more, gets a repeater halfway between its driver and
+# the centre of its far loads (those whose wire takes at least half the path
+# load's), which then drives them. Nets with a port or a clock are left
+# alone. On the first round's database this chose 8 nets, both of those
+# among them. It runs in closing rounds too, and names its cells after the
+# round. The new nets have no extraction, so the repairs below read no
+# wire on them, and the route stage times them from their global routes.
+proc pin_arrival {pin} {
+  set latest ""
+  foreach transition {rise fall} {
+    set time [get_property $pin arrival_max_$transition]
+    if {[string is double -strict $time] && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+proc repair_long_wires {cell threshold min_distance max_nets prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  # The paths' pins are read first: a path found is no longer valid once
+  # arrivals are asked for (a trial crashed), and the pins only until the
+  # netlist changes. A path lists its pins from the endpoint back.
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend paths [lreverse [[$path_end path] pins]]
+  }
+  set chosen {}
+  foreach pins $paths {
+    for {set i 1} {$i < [llength $pins]} {incr i} {
+      set driver [lindex $pins [expr {$i - 1}]]
+      set load [lindex $pins $i]
+      if {[get_property $load direction] ne "input" || [get_property $driver direction] ne "output"} {
+        continue
+      }
+      set sta_net [get_nets -of_objects $load]
+      set name [get_full_name $sta_net]
+      if {[dict exists $chosen $name] || [dict size $chosen] >= $max_nets} {
+        continue
+      }
+      set start [pin_arrival $driver]
+      set wire [expr {[pin_arrival $load] - $start}]
+      if {$wire < $threshold} {
+        continue
+      }
+      set net [sta::sta_to_db_net $sta_net]
+      if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $dx) + abs(([$box yMin] + [$box yMax]) / 2.0 - $dy)) / $dbu}]
+      if {$distance < $min_distance} {
+        continue
+      }
+      set far {}
+      set lx 0.0
+      set ly 0.0
+      set count 0
+      foreach pin [get_pins -of_objects $sta_net] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        incr count
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set time [pin_arrival $pin]
+        if {[string is double -strict $time] && $time - $start >= $wire / 2.0} {
+          lappend far $iterm
+          set b [$inst getBBox]
+          set lx [expr {$lx + ([$b xMin] + [$b xMax]) / 2.0}]
+          set ly [expr {$ly + ([$b yMin] + [$b yMax]) / 2.0}]
+        }
+      }
+      set x [expr {round(($dx + $lx / [llength $far]) / 2.0)}]
+      set y [expr {round(($dy + $ly / [llength $far]) / 2.0)}]
+      dict set chosen $name [list $net $far $x $y]
+      puts [format "eco: long wire %s, %.1f ps over %.1f um to %s: a repeater for %d of its %d loads at %.2f %.2f um" \
+        $name $wire $distance [get_full_name $load] [llength $far] $count [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+  }
+  set added 0
+  dict for {name item} $chosen {
+    lassign $item net far x y
+    set repeater [odb::dbInst_create $block $master ${prefix}_$added]
+    set repeated [odb::dbNet_create $block ${prefix}_net_$added]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    incr added
+  }
+  puts "eco: $added long-wire repeaters"
+}
+repair_long_wires BUFx12f_ASAP7_75t_L 30 40 50 long_wire_$stage
+
+# SCAN-ENABLE TREE
+# A scan enable built as chains is rebuilt as a tree (flow/scan_enable_tree.tcl),
+# in closing rounds too; once it is a tree, later rounds leave it.
+source flow/scan_enable_tree.tcl
+rebuild_scan_enable_tree scan_en 6 48 12 BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L scan_en_tree_$stage
 
 # SETUP, THEN HOLD AT EVERY LOADED CORNER
 # The detailed route below routes the whole block again, which moved the

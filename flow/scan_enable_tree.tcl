@@ -1,0 +1,146 @@
+# SCAN-ENABLE TREE
+# repair_design builds the scan enable's fanout as it repairs slew and wire
+# length, and on run P57 that gave chains: after the first ECO round the
+# deepest of its 19,363 loads (scan flops' SE pins, the clock gates' SE pins
+# and the SRAM enable gates) sat 32 buffers below the port buffer, through
+# about 530 buffers, and the partition alone missed setup in mode shift by
+# 1,194.9 ps at SS against the enable's budget of 2,300 ps in a 5 ns cycle
+# (flat run F2). Where the deepest load lies more than max_depth buffers below
+# the port's own cells, every buffer below them is taken out and the loads get
+# a tree built by recursive bisection of their places: leaves of up to
+# leaf_size loads, each driven by a buffer at their centre, and above them
+# branches of up to branch_size buffers, until the port's cells drive one
+# level. The port's own cells are the single-load buffers that follow the
+# port (its hold buffer and port buffer); they stay, so that the port's
+# minimum delay keeps what the input hold stage gave it.
+# The new cells stand at the centres of their loads; the caller legalizes
+# them. Returns the number of buffers taken out and added.
+
+# Splits items, each {object x y}, into groups of at most size items, halving
+# along the wider side each time.
+proc bisect_places {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$x_span >= $y_span ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_places [lrange $sorted 0 [expr {$half - 1}]] $size] \
+            [bisect_places [lrange $sorted $half end] $size]]
+}
+
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc rebuild_scan_enable_tree {port max_depth leaf_size branch_size leaf_cell branch_cell prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set root [[$block findBTerm $port] getNet]
+  # The port's own cells: single-load buffers right after the port, at most two.
+  set kept 0
+  while {$kept < 2} {
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![is_tree_buffer [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set root [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    incr kept
+  }
+  # The buffers below them, and their loads, level by level.
+  set buffers {}
+  set sinks {}
+  set frontier [list $root]
+  set depth 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          set box [$inst getBBox]
+          lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr depth
+    }
+    set frontier $next
+  }
+  puts "scan enable: [llength $sinks] loads, [llength $buffers] buffers below the port's $kept cells, $depth deep"
+  if {$depth <= $max_depth} {
+    return 0
+  }
+  # Out with the old buffers and their nets.
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  # The new tree, from the leaves up.
+  set items $sinks
+  set size $leaf_size
+  set master [$db findMaster $leaf_cell]
+  set level 0
+  set added 0
+  while {[llength $items] > $branch_size} {
+    set next {}
+    set groups [bisect_places $items $size]
+    foreach group $groups {
+      set name ${prefix}_${level}_[llength $next]
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm Y] connect $net
+      set x 0
+      set y 0
+      foreach item $group {
+        [lindex $item 0] connect $net
+        incr x [lindex $item 1]
+        incr y [lindex $item 2]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set box [$buffer getBBox]
+      $buffer setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr added
+    }
+    puts "scan enable: level $level, [llength $groups] buffers ([$master getName]) for [llength $items] loads"
+    set items $next
+    set size $branch_size
+    set master [$db findMaster $branch_cell]
+    incr level
+  }
+  foreach item $items {
+    [lindex $item 0] connect $root
+  }
+  puts "scan enable: [llength $items] loads on the port's cells; [llength $buffers] buffers taken out, $added added"
+  return [expr {[llength $buffers] + $added}]
+}
