@@ -239,6 +239,12 @@ foreach inst $pinned {
 source flow/scan.tcl
 stitch_scan_chains $scan_chains BUFx2_ASAP7_75t_L
 
+# SCAN-ENABLE TREE
+# Built ahead of the design repair, which would make the enable's fanout into
+# chains (flow/scan_enable_tree.tcl).
+source flow/scan_enable_tree.tcl
+rebuild_scan_enable_tree scan_en -1 48 12 BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L scan_en_tree
+
 # DESIGN REPAIR
 # Repeaters on the group's crossings land over a partition and need a longer
 # move than the legalizer's default to reach a row in a channel.

@@ -1,20 +1,20 @@
 # SCAN-ENABLE TREE
 # repair_design builds the scan enable's fanout as it repairs slew and wire
 # length, and on run P57 that gave chains: after the first ECO round the
-# deepest of its 19,363 loads (scan flops' SE pins, the clock gates' SE pins
-# and the SRAM enable gates) sat 32 buffers below the port buffer, through
-# about 530 buffers, and the partition alone missed setup in mode shift by
-# 1,194.9 ps at SS against the enable's budget of 2,300 ps in a 5 ns cycle
-# (flat run F2). Where the deepest load lies more than max_depth buffers below
-# the port's own cells, every buffer below them is taken out and the loads get
-# a tree built by recursive bisection of their places: leaves of up to
-# leaf_size loads, each driven by a buffer at their centre, and above them
-# branches of up to branch_size buffers, until the port's cells drive one
-# level. The port's own cells are the single-load buffers that follow the
-# port (its hold buffer and port buffer); they stay, so that the port's
-# minimum delay keeps what the input hold stage gave it.
-# The new cells stand at the centres of their loads; the caller legalizes
-# them. Returns the number of buffers taken out and added.
+# deepest of the 19,363 loads (SE pins of scan flops and clock gates, and the
+# SRAM enable gates) sat 30 buffers below the port buffer, through 475
+# buffers, and the partition alone missed setup in mode shift by 1,194.9 ps
+# at SS (flat run F2). Where the deepest load lies more than max_depth
+# buffers below the port's own cells (always with a max_depth of -1, as at
+# placement, where the loads share one net), every buffer below those cells
+# is taken out. The loads then get a tree built by recursive bisection of
+# their pins' places: leaves of up to leaf_size loads, each driven by a
+# buffer at their centre, and branches of up to branch_size buffers above
+# them, until the port's cells drive a single level. The port's own cells
+# are the single-load buffers right after the port (its hold buffer and port
+# buffer), and they stay so that the port keeps its minimum delay.
+# The new cells are left at their centres for the caller to legalize. A
+# partition's load is its scan_en pin, on its edge.
 
 # Splits items, each {object x y}, into groups of at most size items, halving
 # along the wider side each time.
@@ -73,7 +73,7 @@ proc rebuild_scan_enable_tree {port max_depth leaf_size branch_size leaf_cell br
           lappend buffers $inst
           lappend next [[$inst findITerm Y] getNet]
         } else {
-          set box [$inst getBBox]
+          set box [$iterm getBBox]
           lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
       }
