@@ -151,4 +151,5 @@ bench-cases:
 	$(call bench_refuse,vl15_head_finished_even,blocked_vls,^BENCH FAIL: port [0-3] returned [0-9]* cells and 1 packets on VL 15)
 	$(call bench_refuse,free_list_three_stuck,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
 	$(call bench_refuse,store_before_half_zero,line_rate,^BENCH FAIL: port [0-3] VL 0 packet differs)
+	$(call bench_refuse,splice_turn_stuck,blocked_vls,^BENCH FAIL: watchdog: no beat)
 	@echo "bench-cases: every case refused"

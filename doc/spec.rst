@@ -2351,6 +2351,26 @@ survivor ``port_queue.v:453``) the pop at two listed cells leaves
 ``list_more`` set, the last pop reads a stale word as the next head, and the
 run fails with ``port 0 VL 2 packet differs from byte 384``.
 
+``blocked_vls`` ends with segments and head splices in the same cycles.
+With every grant held, each port takes a one-beat packet on each of VL 4 to
+6, then ten three-beat packets on VL 0 to 3 and 17 dropped four-beat packets
+on VL 4 to 6, which spend the shared packet credits. The drops queue behind
+the one-beat packets. These are granted first and fill the cell cache, so
+every packet of the stock goes back to the free list as a segment, one in
+three cycles, while the drops return their chains as head splices in the
+cycles that the link RAM leaves free. The bench checks that at least 8
+packets of VL 4 to 6 are credited while the stock leaves, and with seeds 1
+to 6 there are 12 or 13 on every port. The two splice queues take turns, and
+with the sign-off command's seed a private copy of the testbench saw no
+segment queue hold more than one entry. With ``splice_turn`` stuck at 1
+(``tests/cases/splice_turn_stuck.patch``, the partition's survivor
+``port_queue.v:572``) head splices always go first.
+The segments of the stock then pass the four entries of their queue, the
+fifth overwrites the oldest, and the packet of that segment never retires,
+so its credit never comes back (interface specification, section Credits).
+The run fails on the watchdog with ``no beat, request or credit for 5000
+cycles with work waiting``.
+
 ``line_rate`` ends with a one-beat packet whose beat waits in the write queue
 of half 0. A stock of 16 one-beat packets in half 0 is granted one a cycle,
 and 3 cycles after the release a dropped one-beat packet puts the toggle
@@ -2387,14 +2407,6 @@ no stimulus within the interface specification can show at the pins:
   packet's chain writes set, and a pop reads a listed cell's word only when
   a later splice has written it as the list's tail or it lies inside a
   spliced chain.
-
-The partition's survivor ``port_queue.v:572`` (``splice_turn`` stuck at 1,
-so that a chain released at a queue head always goes to the free list ahead
-of the egress's segments) has no test yet. It changes the order of splices,
-which the pins see as later credits, and the interface specification sets
-no bound on a credit's delay. A segment queue that fills behind a steady
-stream of head splices could show at the pins, but we have not tried to
-build that stimulus.
 
 The project's own scripts cover what the sign-off command does not: a shift
 simulation through each chain, a four-state simulation in which no control
@@ -2440,9 +2452,19 @@ These are the known weaknesses of the design as it stands. Each is open.
 - Mutant survivors. The testbench catches 29 of 30 mutants at the
   partition's own level and 27 of 30 at the group (commit 1b9f5a3, section
   Verification). No test catches a drop counter's top bit stuck at 0, which
-  shows only after 2^31 drops, or ``splice_turn`` stuck at 1, which only
-  delays credits, for which the interface specification gives no bound.
-  The open items list every survivor of each level.
+  shows only after 2^31 drops. ``blocked_vls`` now refuses ``splice_turn``
+  stuck at 1, but the mutant check has not run since. The open items list
+  every survivor of each level.
+- Segment queue overflow. The egress pushes a segment at a packet's last
+  beat whether or not the segment queue has room. One-beat packets granted
+  one a cycle while the cell cache is full give a segment in every cycle,
+  and head splices take every other turn of the splice register, so the
+  4-entry queue can overflow. We saw it in a private copy of the testbench.
+  Each port took twelve one-beat packets on VL 0 to 5, granted one a cycle
+  after a one-beat packet on each of VL 6 and 7, behind which four dropped
+  four-beat packets waited. The segment queue of port 0, the one traced,
+  reached five entries, its oldest segment was overwritten, and the run
+  stopped on the watchdog. No committed run reaches this case.
 - Lookup latency. With the re-pipelined spine a retry takes its budget of
   three cycles, so a lookup with one retry reaches the arbiter pins at
   exactly 16 cycles, the limit, with no margin (section Lookup).

@@ -35,6 +35,9 @@ module ipp_group_tb;
   localparam int SLOW_COMMAND_WAIT = 40;    // first beat of a slow command to its second
   localparam int FULL_LAST_BYTES = 2814;    // 44 beats, the 22 cells left to VL 7 once VL 0 to 6 hold 4 KB each
   localparam int LATE_WRITE_OFFSET = 3;     // release of a half 0 stock to the next one-beat packets
+  localparam int SPLICE_STOCK = 10;         // three-beat packets that go back as segments, on VL 0 to 3
+  localparam int SPLICE_DROPS = 17;         // dropped four-beat packets on VL 4 to 6, the shared packet credits left
+  localparam int SPLICE_SETTLE = 20;        // last beat of the drops to the release, every drop stored
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -2239,6 +2242,84 @@ module ipp_group_tb;
       end
     endtask
 
+    // With every grant held, each port takes a one-beat packet on each of VL 4 to 6, then three-beat packets on VL 0
+    // to 3, and dropped four-beat packets that queue behind the one-beat ones. The one-beat packets are granted first
+    // and fill the cell cache, so each packet of the stock goes back to the free list as a segment of its chain, one
+    // in three cycles, while the drops reach their queue heads and return their chains as head splices in every cycle
+    // that the link RAM leaves free. The two kinds of splice take turns. Were head splices always taken first, the
+    // segment queue would pass its four entries, and a packet whose segment was overwritten would never return its
+    // credit.
+    task segments_among_head_splices(logic [63:0] keys[$]);
+      int stock_vls[$];
+      longint stock_before[PORTS];
+      longint drops_before[PORTS];
+      longint drops_meanwhile[PORTS];
+      longint released;
+      bit waiting;
+      stock_vls = '{0, 1, 2, 3};
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        grants_held[p] = 1'b1;
+        for (int v = 4; v < 7; v++)
+          send(data(p, v, v, keys[(p + v) % keys.size()], 62, 64, 1'b1, 0));
+      end
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (outstanding[p].size() < 3)
+            waiting = 1'b1;
+      end while (waiting);
+
+      // stock, then the drops
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < SPLICE_STOCK; i++)
+          send(data(p, i % 4, i % 4, keys[(p + i) % keys.size()], 190, 64, 1'b1, 0));
+        for (int i = 0; i < SPLICE_DROPS; i++)
+          send(data(p, 4 + i % 3, 4 + i % 3, keys[0], 254, 1, 1'b1, 0));
+      end
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (current[p] != null)
+            waiting = 1'b1;
+          for (int v = 0; v < 7; v++)
+            if (data_queue[p][v].size() > 0)
+              waiting = 1'b1;
+        end
+      end while (waiting);
+      wait_cycles(SPLICE_SETTLE);
+
+      // release, and the drops credited while the stock leaves
+      for (int p = 0; p < PORTS; p++) begin
+        stock_before[p] = delivered_sum(p, stock_vls);
+        drops_before[p] = returned_packets[p][4] + returned_packets[p][5] + returned_packets[p][6];
+        drops_meanwhile[p] = -1;
+        grants_held[p] = 1'b0;
+      end
+      released = now;
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (delivered_sum(p, stock_vls) - stock_before[p] < SPLICE_STOCK)
+            waiting = 1'b1;
+          else if (drops_meanwhile[p] < 0)
+            drops_meanwhile[p] = returned_packets[p][4] + returned_packets[p][5] + returned_packets[p][6] -
+                                 drops_before[p];
+      end while (waiting);
+      drain();
+      $display("info: segments among head splices, every credit back %0d cycles after the release", now - released);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("info: port %0d sent its stock of %0d packets with %0d packets of VL 4 to 6 credited meanwhile", p,
+                 SPLICE_STOCK, drops_meanwhile[p]);
+        if (drops_meanwhile[p] < SPLICE_DROPS / 2)
+          fail($sformatf("bench: port %0d credited only %0d packets of VL 4 to 6 while its stock left", p,
+                         drops_meanwhile[p]));
+      end
+    endtask
+
     // RUN: BLOCKED VLS
     task run_blocked_vls();
       logic [63:0] blocked_keys[7][$];
@@ -2305,6 +2386,7 @@ module ipp_group_tb;
         dest_blocked[d] = 1'b0;
       slow_command_after_held_packet(blocked_keys[0]);
       full_buffer(free_keys);
+      segments_among_head_splices(free_keys);
       check_counters();
       finish_run();
     endtask

@@ -168,8 +168,9 @@ Open, each in `signoff/pending` with its figure:
   global routes' estimate): -64.1 ps of setup and -91.4 ps of hold at SS,
   -61.9 ps of hold at FF, and the spine's pins of every copy outside their
   budgets.
-- The lookup latency at exactly its limit, and the mutant survivor
-  `splice_turn` without a test.
+- The lookup latency at exactly its limit.
+- The segment queue, which one-beat packets granted one a cycle with the
+  cell cache full can overflow while drops release their chains.
 
 The specification, section Known misses, gives each of these with its
 figures.
