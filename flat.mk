@@ -62,3 +62,11 @@ flat-cases:
 	  FLAT_PARASITICS=spef FLAT_PORT_SPEF=$(FLAT_OUT)/cases/missing.spef
 	grep -q 'missing input $(FLAT_OUT)/cases/missing.spef' $(FLAT_OUT)/cases/missing_spef/func/SS/partition.log
 	grep -q '^result incomplete$$' $(FLAT_OUT)/cases/missing_spef/func/SS/partition_summary.txt
+
+# ESTIMATE OF A LEVEL BEFORE ITS DETAILED ROUTE
+# make estimate-group FROM=grt writes build/ipp_group/estimate/ipp_group.v and
+# .spef, to be named in FLAT_GROUP_NETLIST and FLAT_GROUP_SPEF.
+.PHONY: estimate-group
+estimate-group:
+	LEVEL=ipp_group CORNERS=SS FROM=$(FROM) $(OPENROAD) flow/estimate_spef.tcl 2>&1 | tee build/ipp_group/estimate.log
+	test -s build/ipp_group/estimate/ipp_group.spef -a -s build/ipp_group/estimate/ipp_group.v
