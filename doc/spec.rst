@@ -2459,12 +2459,22 @@ These are the known weaknesses of the design as it stands. Each is open.
   beat whether or not the segment queue has room. One-beat packets granted
   one a cycle while the cell cache is full give a segment in every cycle,
   and head splices take every other turn of the splice register, so the
-  4-entry queue can overflow. We saw it in a private copy of the testbench.
-  Each port took twelve one-beat packets on VL 0 to 5, granted one a cycle
+  4-entry queue can overflow. The testbench run ``segment_overflow``, which
+  is not one of the twelve named runs, shows it at the pins
+  (``make bench-segment-overflow``, which fails while the miss stands).
+  Each port takes twelve one-beat packets on VL 0 to 5, granted one a cycle
   after a one-beat packet on each of VL 6 and 7, behind which four dropped
-  four-beat packets waited. The segment queue of port 0, the one traced,
-  reached five entries, its oldest segment was overwritten, and the run
-  stopped on the watchdog. No committed run reaches this case.
+  four-beat packets wait. Once a port has sent every packet and its link is
+  idle, the link RAM serves only the queued chain writes, the pops and one
+  splice a tag (section Link RAM), and credit messages leave one a cycle
+  (interface specification, section Credits), so the run expects every
+  credit back within 100 cycles. With ``+seed=1`` to ``3`` it fails, on
+  seed 1 with ``port 1 VL 4 holds credit for 1 packets and 1 cells 100
+  cycles after the port went idle``. With that window widened, the credit
+  does not come in 5,000 cycles either and the watchdog stops the run. With
+  the segment queue deepened to 16 entries in a copy of the RTL the run
+  passes, with every credit back at most 8 cycles after its port went idle
+  (seeds 1 to 6).
 - Lookup latency. With the re-pipelined spine a retry takes its budget of
   three cycles, so a lookup with one retry reaches the arbiter pins at
   exactly 16 cycles, the limit, with no margin (section Lookup).

@@ -38,6 +38,10 @@ module ipp_group_tb;
   localparam int SPLICE_STOCK = 10;         // three-beat packets that go back as segments, on VL 0 to 3
   localparam int SPLICE_DROPS = 17;         // dropped four-beat packets on VL 4 to 6, the shared packet credits left
   localparam int SPLICE_SETTLE = 20;        // last beat of the drops to the release, every drop stored
+  localparam int OVERFLOW_STOCK = 12;       // one-beat packets granted one a cycle, on VL 0 to 5
+  localparam int OVERFLOW_DROPS = 4;        // dropped four-beat packets behind the one-beat heads of VL 6 and 7
+  localparam int OVERFLOW_SETTLE = 80;      // last beat of the stock to its release, the cell cache refilled
+  localparam int CREDIT_IDLE_WINDOW = 100;  // port idle to its last credit message, at most
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -3101,6 +3105,114 @@ module ipp_group_tb;
       finish_run();
     endtask
 
+    // RUN: SEGMENT QUEUE OVERFLOW
+    function bit port_idle(int p);
+      if (current[p] != null || sw_busy[p] || outstanding[p].size() > 0 || granted_list[p].size() > 0)
+        return 1'b0;
+      for (int v = 0; v < 16; v++)
+        if (unrequested[p][v].size() > 0)
+          return 1'b0;
+      for (int v = 0; v < 8; v++)
+        if (data_queue[p][v].size() > 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // This run is not among the named ones, because the current RTL fails it. Each port holds a one-beat packet on
+    // VL 6 and on VL 7, then takes one-beat packets on VL 0 to 5 and dropped four-beat packets that queue behind
+    // the two heads. On the release the two heads are granted first and fill the cell cache, so every later
+    // one-beat packet returns its cell as a segment, one a cycle, while the drops reach their heads and go back as
+    // head splices, which take every other turn of the splice register.
+    // Once a port has sent every packet and its link is idle, its link RAM serves only the queued chain writes (4),
+    // pops until the cache holds 4 cells and one splice for each of the 32 tags, and credit messages leave one a
+    // cycle, so about 50 cycles return every credit and CREDIT_IDLE_WINDOW allows twice that.
+    task run_segment_overflow();
+      logic [63:0] keys[$];
+      int free_dests[$];
+      longint idle_since[PORTS];
+      longint released;
+      int slowest;
+      bit waiting;
+      for (int d = 20; d < 40; d++)
+        free_dests.push_back(d);
+      loader = new(61);
+      loader.set_lengths('{48});
+      configure(loader.prefix_len_value(), 64'h0);
+      routes_to(32, 48, free_dests, keys);
+      load_routes(0);
+      fastest = 1'b1;
+      drain();
+
+      // held heads of VL 6 and 7
+      for (int p = 0; p < PORTS; p++) begin
+        grants_held[p] = 1'b1;
+        for (int v = 6; v < 8; v++)
+          send(data(p, v, v, keys[(p + v) % keys.size()], 62, 64, 1'b1, 0));
+      end
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (outstanding[p].size() < 2)
+            waiting = 1'b1;
+      end while (waiting);
+
+      // stock, then the drops
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < OVERFLOW_STOCK; i++)
+          send(data(p, i % 6, i % 6, keys[(p + i) % keys.size()], 58, 64, 1'b1, 0));
+        for (int i = 0; i < OVERFLOW_DROPS; i++)
+          send(data(p, 6 + i % 2, 6 + i % 2, keys[0], 254, 1, 1'b1, 0));
+      end
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (current[p] != null)
+            waiting = 1'b1;
+          for (int v = 0; v < 8; v++)
+            if (data_queue[p][v].size() > 0)
+              waiting = 1'b1;
+        end
+      end while (waiting);
+      wait_cycles(OVERFLOW_SETTLE);
+
+      // release, then every credit within the window
+      foreach (idle_since[p])
+        idle_since[p] = -1;
+      for (int p = 0; p < PORTS; p++)
+        grants_held[p] = 1'b0;
+      released = now;
+      slowest = 0;
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!port_idle(p)) begin
+            idle_since[p] = -1;
+            waiting = 1'b1;
+            continue;
+          end
+          if (idle_since[p] < 0)
+            idle_since[p] = now;
+          if (credits_home(p))
+            continue;
+          waiting = 1'b1;
+          if (now - idle_since[p] > CREDIT_IDLE_WINDOW)
+            for (int v = 0; v < 16; v++)
+              if (flight_packets[p][v] > 0)
+                fail($sformatf("port %0d VL %0d holds credit for %0d packets and %0d cells %0d cycles after the port went idle",
+                               p, v, flight_packets[p][v], flight_cells[p][v], CREDIT_IDLE_WINDOW));
+          if (now - idle_since[p] > slowest)
+            slowest = int'(now - idle_since[p]);
+        end
+      end while (waiting);
+      $display("info: stock left and every credit back %0d cycles after the release, at most %0d after a port went idle",
+               now - released, slowest);
+      check_counters();
+      finish_run();
+    endtask
+
     task run(string name);
       case (name)
         "workload": run_workload();
@@ -3115,6 +3227,7 @@ module ipp_group_tb;
         "config_and_drops": run_config_and_drops();
         "reset": run_reset();
         "lengths_and_cache": run_lengths_and_cache();
+        "segment_overflow": run_segment_overflow();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
