@@ -179,6 +179,40 @@ foreach layer_name {M2 M3} {
 }
 puts "eco: [llength $band_obstructions] macro obstructions on M2 and M3 widened by one pitch"
 detailed_route -output_drc $build/reports/${stage}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+
+# MARKERS LEFT
+# Run P57's first two rounds each kept one M2 spacing marker beside a queue
+# macro from about the router's tenth iteration to its 64th (net17914 beside
+# u_queue.g_half[1].g_macro[3], then rdata[39] of g_macro[1]). Each net named
+# in a marker left loses its wires and is routed again on its guides, with
+# the other nets' wires kept, once. The database as first routed is saved
+# beside the stage's. The report names nets as the database does, with
+# escaped brackets.
+proc marker_nets {report} {
+  set names {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      dict set names $name 1
+    }
+    close $channel
+  }
+  return [dict keys $names]
+}
+set names [marker_nets $build/reports/${stage}_drc.rpt]
+if {[llength $names]} {
+  write_db $build/${stage}_first.odb
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: [llength $names] nets in markers left, $cleared routed again: [lrange $names 0 9]"
+  detailed_route -output_drc $build/reports/${stage}_drc_again.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+}
 foreach obstruction $band_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
