@@ -118,6 +118,7 @@ check-script-cases:
 	$(call refuse,cells_slvt,LEVEL=ipp_group DATABASE=$(GROUP_DB) PATCH=tests/cases/cells_slvt.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL SLVT)
 	$(call refuse,channel_wide,LEVEL=ipp_group DATABASE=$(GROUP_DB) PATCH=tests/cases/channel_wide.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL channel)
 	$(call refuse,filter_flipped,LEVEL=ipp_port DATABASE=$(PORT_DB) PATCH=tests/cases/filter_flipped.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL macro u_filter)
+	$(call refuse,buffer_unflipped,LEVEL=ipp_port DATABASE=$(PORT_DB) PATCH=tests/cases/buffer_unflipped.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL macro u_queue)
 	$(call refuse,gate_enable_reset,LEVEL=ipp_port DATABASE=$(PORT_DB) PATCH=tests/cases/gate_enable_reset.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL clock gate)
 	$(call refuse,scan_chains_crossed,PATCH=tests/cases/scan_chains_crossed.tcl $(MAKE) --no-print-directory scan-shift-port CHECKS=$(CASES)/scan PORT_DB=$(PORT_DB),^FAIL chain 1:)
 	$(call refuse,scan_flop_bypassed,PATCH=tests/cases/scan_flop_bypassed.tcl $(MAKE) --no-print-directory scan-shift-port CHECKS=$(CASES)/scan_bypassed PORT_DB=$(PORT_DB),^FAIL scan_shift: the chains hold)

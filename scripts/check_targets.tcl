@@ -230,8 +230,9 @@ if {$level eq "ipp_group"} {
 }
 
 # MACRO ORIENTATION
-# The filter columns and the buffer columns each alternate MY and R0 from the
-# west, so that each pair faces across its channel. The link and result RAMs
+# The filter columns alternate MY and R0 from the west, so that each pair
+# faces across its channel. The buffer columns do the same flipped north to
+# south, R180 and MX, with their read data pins at the top. The link and result RAMs
 # are mirrored, with their pins towards the control column along the
 # spine-facing edge.
 if {$level eq "ipp_port"} {
@@ -246,10 +247,10 @@ if {$level eq "ipp_port"} {
   }
   set wrong 0
   set counts {}
-  foreach master {fakeram_256x64 fakeram_256x128} {
+  foreach {master pair} {fakeram_256x64 {MY R0} fakeram_256x128 {R180 MX}} {
     set index 0
     foreach key [lsort -integer -index 1 [dict keys $columns "$master *"]] {
-      set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
+      set expected [lindex $pair [expr {$index % 2}]]
       foreach inst [dict get $columns $key] {
         if {[$inst getOrient] ne $expected} {
           incr wrong
@@ -260,7 +261,7 @@ if {$level eq "ipp_port"} {
     }
     lappend counts $index
   }
-  verdict [expr {$wrong == 0 && $counts eq {4 4}}] "macros: [lindex $counts 0] columns of filters and [lindex $counts 1] of buffers, MY and R0 in turn"
+  verdict [expr {$wrong == 0 && $counts eq {4 4}}] "macros: [lindex $counts 0] columns of filters and [lindex $counts 1] of buffers, each pair facing its channel"
 }
 
 if {$faults > 0} {
