@@ -14,4 +14,12 @@ pin_access
 global_route -congestion_iterations $congestion_iterations -allow_congestion
 file mkdir $build/estimate
 estimate_parasitics -global_routing -spef_file $build/estimate/$level.spef
-write_verilog $build/estimate/$level.v
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/estimate/$level.v

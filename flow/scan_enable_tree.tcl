@@ -13,8 +13,12 @@
 # them, until the port's cells drive a single level. The port's own cells
 # are the single-load buffers right after the port (its hold buffer and port
 # buffer), and they stay so that the port keeps its minimum delay.
-# The new cells are left at their centres for the caller to legalize. A
-# partition's load is its scan_en pin, on its edge.
+# A load more than 60 um from its driver is reached through repeaters on
+# the line between them: in an ECO round the repairs read no wire on the
+# new nets, and P57's closing round left the top level's inputs at up to
+# 879 ps of slew at SS against 320 (sign-off's electrical check). The new
+# cells are left in place for the caller to legalize. A partition's load is
+# its scan_en pin, on its edge.
 
 # Splits items, each {object x y}, into groups of at most size items, halving
 # along the wider side each time.
@@ -33,6 +37,27 @@ proc bisect_places {items size} {
             [bisect_places [lrange $sorted $half end] $size]]
 }
 
+# Joins a load at (x, y) to a net driven from (from_x, from_y), through
+# repeaters of master at most reach apart on the straight line between them.
+# Returns the number of repeaters.
+proc join_within_reach {block master name net from_x from_y item reach} {
+  lassign $item iterm x y
+  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set count [expr {int(ceil(double($distance) / $reach)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set repeater [odb::dbInst_create $block $master ${name}_r$index]
+    set next [odb::dbNet_create $block ${name}_r${index}_net]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    set fraction [expr {double($index) / ($count + 1)}]
+    $repeater setLocation [expr {round($from_x + ($x - $from_x) * $fraction)}] [expr {round($from_y + ($y - $from_y) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    set net $next
+  }
+  $iterm connect $net
+  return [expr {max($count, 0)}]
+}
+
 proc is_tree_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -40,6 +65,7 @@ proc is_tree_buffer {inst} {
 proc rebuild_scan_enable_tree {port max_depth leaf_size branch_size leaf_cell branch_cell prefix} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set reach [expr {60 * [$block getDbUnitsPerMicron]}]
   set root [[$block findBTerm $port] getNet]
   # The port's own cells: single-load buffers right after the port, at most two.
   set kept 0
@@ -120,12 +146,15 @@ proc rebuild_scan_enable_tree {port max_depth leaf_size branch_size leaf_cell br
       set x 0
       set y 0
       foreach item $group {
-        [lindex $item 0] connect $net
         incr x [lindex $item 1]
         incr y [lindex $item 2]
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
+      set repeater_master [$db findMaster $branch_cell]
+      foreach item $group {
+        incr added [join_within_reach $block $repeater_master ${name}_[[[lindex $item 0] getInst] getId] $net $x $y $item $reach]
+      }
       set box [$buffer getBBox]
       $buffer setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
       $buffer setPlacementStatus PLACED
@@ -138,8 +167,22 @@ proc rebuild_scan_enable_tree {port max_depth leaf_size branch_size leaf_cell br
     set master [$db findMaster $branch_cell]
     incr level
   }
+  set driver_x 0
+  set driver_y 0
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  foreach bterm [$root getBTerms] {
+    set box [$bterm getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   foreach item $items {
-    [lindex $item 0] connect $root
+    incr added [join_within_reach $block [$db findMaster $branch_cell] ${prefix}_top_[[[lindex $item 0] getInst] getId] $root $driver_x $driver_y $item $reach]
   }
   puts "scan enable: [llength $items] loads on the port's cells; [llength $buffers] buffers taken out, $added added"
   return [expr {[llength $buffers] + $added}]
