@@ -2445,15 +2445,20 @@ These are the known weaknesses of the design as it stands. Each is open.
   late reads 486.2 to 493.8, so that setup, too, falls short of line rate
   for most arrangements of keys and banks.
 - Partition layout on the current RTL. The request path of commits 0f02749
-  to 5b42ee9 and the budgets of commit 8017bea have been routed (run P57,
-  -58.2 ps of setup and -42.1 ps of hold at SS once extracted) but have not
-  been through the ECO rounds to sign-off. The paragraphs below on
-  partition timing describe the layouts of the earlier RTL.
+  to 5b42ee9 and the budgets of commit 8017bea have been taken through
+  three ECO rounds to a final database (run P57). Sign-off misses setup by
+  18.0 ps at SS, on the egress's grant flops into the reader's
+  ``chain_rd_cell``, whose select fans out across the queue column, and
+  its electrical check fails on the slew at the inputs of the scan-enable
+  tree's top buffers, which the closing round built without repeaters.
+  The paragraphs below on partition timing describe the layouts of the
+  earlier RTL.
 - Mutant survivors. The testbench catches 29 of 30 mutants at the
   partition's own level and 27 of 30 at the group (commit 1b9f5a3, section
   Verification). No test catches a drop counter's top bit stuck at 0, which
   shows only after 2^31 drops. ``blocked_vls`` now refuses ``splice_turn``
-  stuck at 1, but the mutant check has not run since. The open items list
+  stuck at 1, and the partition's mutant check in P57's sign-off caught 29
+  of 30 (19 of 20 in control logic); the group's has not run since. The open items list
   every survivor of each level.
 - Segment queue overflow. The egress pushes a segment at a packet's last
   beat whether or not the segment queue has room. One-beat packets granted
@@ -2492,9 +2497,13 @@ These are the known weaknesses of the design as it stands. Each is open.
   the tree is balanced. The group still misses setup by 208.4 ps and hold by
   132.3 ps after its tree (run G13), on paths into the partitions whose view
   arcs carry the routed partition's own boundary misses.
-  On the current RTL (run G27, views of P56's routed partition) the tree
-  clocks the partitions' registers about 120 ps after the group's own, and
-  hold misses by 203.2 ps at SS on the link pins after the route stage.
+  On the current RTL the tree is balanced on the mean as well (run G28,
+  views of P57's first ECO round: 858.8 ps at SS for the group's registers
+  and 862.3 ps for the partitions'), and after the route stage hold misses
+  by 51.6 ps at SS on the arbiter grants' capture flops and the link pins,
+  which the group's ECO round has yet to repair. Flat timing with P57's
+  final partition (run F3) clocks the partitions at 875.3 to 918.5 ps at SS
+  against 916.7 ps for the group.
 - Partition timing. The first beat is now classified at the link pins and
   held in flops (commit ecb94e9), so the key store's gates and the pending
   queue take the lookup request from flops; after the tree setup reads
