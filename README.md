@@ -35,8 +35,9 @@ ECO rounds to a final database, views and GDS (run records "P55 to P57: the
 partition on the new request path", "P57 routed and G27: both levels on the
 new request path" and "P57's ECO rounds and G28"). Run P57 places at +3.2 ps
 of setup at SS and meets setup (+0.6 ps) and hold (+5.0 ps) after the tree.
-Its global route has no overflow, and every detailed route converged, the
-closing round's with no violation. The first two rounds left the worst path
+Its global route has no overflow. The first two ECO rounds' detailed routes
+each kept one spacing marker, and the closing round's converged with no
+violation. The first two rounds left the worst path
 at -59.3 and -58.5 ps at SS, because two of its wires (104 um and 56 um)
 took 61 and 103 ps once extracted and the rounds' setup repair only sizes
 cells. The closing round put a repeater on each long wire of a failing path
@@ -47,7 +48,7 @@ FF, and the scan-shift, floorplan and targets checks pass on the final
 database. Its sign-off (SIGNOFF FAIL) passes LVS, DRC, routing, the rtl
 and equivalence checks and the function checks, and fails slack (-18.04 ps
 at SS), electrical (the scan-enable tree's top level), clocks (port skew
-76.1 ps at SS against 47.1 ps on 25 link registers, and one clock pin at
+76.1 ps at SS against 47.1 ps on 25 port registers, and one clock pin at
 72.4 ps of slew at TT), IR drop (0.524% on VDD against 0.5%) and gate-level
 simulation (the workload with seeds 2 and 3). The last sign-off of the
 group is of the earlier RTL (run G13, 10 checks failed).
@@ -79,7 +80,7 @@ and the mutant figures from the same checks on commit 1b9f5a3.
 | Target | Measured | Run |
 | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +2.0 ps, TNS 0; `ipp_group` +3.1 ps, TNS 0, on the partition's placed views | P23 (commit d1ffabb), G17 (commit d1ffabb) |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Current RTL: port skew 76.1 ps at SS and 53.7 ps at TT (25 link registers over, `u_rx.rx_data[394]` latest) and clock slew 72.4 ps at TT on one pin at sign-off, misses (P57). Earlier RTL: both met at sign-off in P43 to P48 and P53, with the first two ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P57, P53, P48, P45, P44, P43, P41, P39, P37 (commit 8137c60) |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Current RTL: port skew 76.1 ps at SS and 53.7 ps at TT (25 port registers over, `u_rx.rx_data[394]` latest) and clock slew 72.4 ps at TT on one pin at sign-off, misses (P57). Earlier RTL: both met at sign-off in P43 to P48 and P53, with the first two ECO rounds moving the record gates' leaf drivers to their loads; clock slew 60.9 ps at TT on 2 pins in P41 and 66.9 ps in P39; port skew 34.5 ps at SS, 27.9 at TT and 26.4 at FF in P37 | P57, P53, P48, P45, P44, P43, P41, P39, P37 (commit 8137c60) |
 | Clock 941.176 ps at SS with OCV, `ipp_port` | Current RTL and budgets: +3.2 ps placed, +0.6 ps after the tree, -16.9 ps after the route stage's repair, -58.2 ps extracted after the detailed route, -4.3 ps on the first ECO round's global routes ahead of its detailed route, and -59.3 ps extracted after that round, -58.5 ps after the second round, -18.0 ps in the finish stage after the closing round with its long-wire repeaters and -18.04 ps at sign-off, 8 endpoints (P57); -4.7 ps after the tree and -26.9 ps after the route stage with the header flops clocked late (P56). Earlier RTL: -6.1 ps at SS at sign-off after the closing round (2 endpoints, `link_data[501]` into `u_parse.head_mapped_vl[2]` and `[1]`; +5.8 ps in the finish stage); met at every corner in P48 (+4.2 ps), P47 (+12.4 ps) and P45 (+12.8 ps); -34.8 ps in P44, -25.5 ps in P43 | P57, P56 (commit 5b42ee9), P53 (commit 2bb7372), P48, P47, P45, P44, P43 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | Current RTL: -10.4 ps after the route stage, `link3_valid` into `u_port3` (G28, views of P57's first ECO round; -2.1 ps in G27 on P56's views); flat over both levels -41.7 ps at SS with P57's final partition and G28's global-route estimate (F3); flat over both levels -64.1 ps with the group's global-route estimate (F2). Earlier RTL: WNS -149.9 ps after routing, into the partitions (flow report); flat -287.75 ps, the partition's own worst path | G28, F3, G27, F2, G13, F1 |
 | Hold, 8 ps uncertainty, SS and FF | Current RTL and budgets: +5.0 ps after the tree without the header flops' late clock, -109.8 ps at SS after the route stage behind one late clock buffer, -42.1 ps at SS and -51.1 ps at FF extracted after the detailed route, +4.2 ps in the first ECO round's repairs, +11.7 ps at SS and -19.7 ps at FF extracted after that round, +12.0 ps and -15.6 ps after the second, +11.4 ps at SS and +2.1 ps at FF in the finish stage and at sign-off (P57); -74.4 ps at SS after the tree and -187.4 ps after the route stage with the late clock (P56); `ipp_group` -51.6 ps at SS after the route stage on the arbiter grants' capture flops and the link pins (G28; -203.2 ps in G27); flat -62.7 ps at SS and -43.1 ps at FF (F3; -91.4 and -61.9 ps in F2). Earlier RTL: `ipp_port` met at every corner at sign-off: +0.6 ps at FF, +9.3 ps at SS (P53), +2.7 ps at FF (P48); -3.2 ps at FF in P47 and -23.2 ps in P45 before the closing round's path hold kept 10 ps of setup; -128.0 ps at SS in `ipp_group` (flow report); -146.2 ps flat at FF | P57, P56, G28, G27, F3, F2, P53, P48, P47, P45, G13, F1 |
