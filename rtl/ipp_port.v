@@ -446,6 +446,7 @@ module ipp_port #(
   logic         free_valid;
   logic [7:0]   free_cell;
   logic         segment_valid;
+  logic         segment_final;
   logic [4:0]   segment_tag;
   logic [7:0]   segment_first;
   logic [7:0]   segment_last;
@@ -526,6 +527,7 @@ module ipp_port #(
     .free_valid          (free_valid),
     .free_cell           (free_cell),
     .segment_valid       (segment_valid),
+    .segment_final       (segment_final),
     .segment_tag         (segment_tag),
     .segment_first       (segment_first),
     .segment_last        (segment_last),
@@ -601,6 +603,7 @@ module ipp_port #(
     .free_valid        (free_valid),
     .free_cell         (free_cell),
     .segment_valid     (segment_valid),
+    .segment_final     (segment_final),
     .segment_tag       (segment_tag),
     .segment_first     (segment_first),
     .segment_last      (segment_last),

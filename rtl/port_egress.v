@@ -81,6 +81,7 @@ module port_egress (
   output logic         free_valid,
   output logic [7:0]   free_cell,
   output logic         segment_valid,
+  output logic         segment_final,   // pushed at the packet's last beat
   output logic [4:0]   segment_tag,
   output logic [7:0]   segment_first,
   output logic [7:0]   segment_last,
@@ -95,10 +96,10 @@ module port_egress (
   // A request is decided from flops only. A bypass takes the route of a
   // lookup done in the previous cycle. A request whose result is held here
   // takes it in the next cycle, and any other reads the result RAM, the
-  // reads in decision order, and writes win the RAM. A decided request waits
-  // among its VL's two prepared requests until a request slot is free, so
-  // decisions never wait for grants and a VL that has fallen behind can be
-  // decided in consecutive cycles.
+  // reads in decision order. A decided request waits among its VL's two
+  // prepared requests until a request slot is free, so decisions never wait
+  // for grants and a VL that has fallen behind can be decided in consecutive
+  // cycles.
   logic [7:0]  take_last;
   logic [7:0]  candidate;
   logic [7:0]  bypass_ready;
@@ -599,8 +600,9 @@ module port_egress (
   assign next_cell_value = chain_pending ? chain_rd_next : next_cell_reg;
 
   // Cells that find the cache full are kept as a segment of the chain. The
-  // segment goes back as one splice once the cache drains or the packet ends.
-  assign spill_close = cell_end & spill & free_resume & segment_room;
+  // segment goes back as one splice once the cache drains, if its queue has
+  // room, or else after the last beat, which is then the segment's last cell.
+  assign spill_close = cell_end & spill & ~last_beat & free_resume & segment_room;
   assign spill_open = cell_end & ~spill & ~free_room;
   assign spill_extend = cell_end & spill & ~spill_close;
   assign free_valid = cell_end & ((~spill & free_room) | spill_close);
@@ -608,6 +610,7 @@ module port_egress (
 
   always_comb begin
     segment_valid = 1'b0;
+    segment_final = 1'b0;
     segment_first = spill_first;
     segment_last = spill_last;
     segment_cells = spill_cells;
@@ -615,11 +618,13 @@ module port_egress (
       segment_valid = 1'b1;
     end else if (spill_open & last_beat) begin
       segment_valid = 1'b1;
+      segment_final = 1'b1;
       segment_first = rd_cell_reg;
       segment_last = rd_cell_reg;
       segment_cells = 6'd1;
     end else if (spill_extend & last_beat) begin
       segment_valid = 1'b1;
+      segment_final = 1'b1;
       segment_last = rd_cell_reg;
       segment_cells = spill_cells + 6'd1;
     end

@@ -46,4 +46,12 @@ module port_fifo #(
       entry[write_ptr] <= push_data;
   end
 
+  // every producer checks room or has a queue deep enough for its worst case
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push & ~pop & (count == (PTR+1)'(DEPTH))));
+      assert (!(pop & empty));
+    end
+  end
+
 endmodule

@@ -86,6 +86,7 @@ module port_queue #(
   input  logic         free_valid,
   input  logic [7:0]   free_cell,
   input  logic         segment_valid,
+  input  logic         segment_final,
   input  logic [4:0]   segment_tag,
   input  logic [7:0]   segment_first,
   input  logic [7:0]   segment_last,
@@ -511,6 +512,12 @@ module port_queue #(
     end
   end
 
+  // a cell is taken only from a cache that holds one
+  always_ff @(posedge clk) begin
+    if (rst_n & ~sweep_active)
+      assert (~need_cell | (cache_level != 4'd0));
+  end
+
   always_ff @(posedge clk) begin
     if (sweep_active & (sweep_index < 8'd8)) begin
       cache_cell[sweep_index[2:0]] <= sweep_index;
@@ -522,18 +529,42 @@ module port_queue #(
     end
   end
 
+  // ONE-HOT HELPERS
+  function automatic logic [31:0] lowest_one(input logic [31:0] bits);
+    lowest_one[0] = bits[0];
+    for (int t = 1; t < 32; t++)
+      lowest_one[t] = bits[t] & ((bits & ((32'd1 << t) - 32'd1)) == 32'd0);
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [31:0] one_hot);
+    encode = 5'd0;
+    for (int t = 0; t < 32; t++)
+      encode = encode | (one_hot[t] ? 5'(t) : 5'd0);
+  endfunction
+
   // SPLICES TO THE FREE LIST
-  // Segments from the egress and chains released at the queue heads wait in
-  // queues of their own, so both can be pushed in one cycle.
+  // Segments closed early by the egress and chains released at the queue
+  // heads wait in queues of their own, so both can be pushed in one cycle.
+  // The egress waits for room before it closes a segment early. It cannot
+  // wait at a packet's last beat, so that segment is kept with its tag,
+  // which has at most one, and it ends at the packet's last cell.
+  logic        close_empty;
+  logic [26:0] close_head;
+  logic [2:0]  close_count;
+  logic [31:0] final_pending;
+  logic [7:0]  final_first [32];
+  logic [5:0]  final_cells [32];
+  logic [31:0] final_pick;
+  logic [4:0]  final_tag;
   logic        segment_empty;
   logic [26:0] segment_head;
-  logic [2:0]  segment_count;
   logic        head_splice_empty;
   logic [25:0] head_splice_head;
   logic [2:0]  head_splice_count;
   logic        splice_turn;
+  logic        segment_load;
 
-  assign segment_room = (segment_count <= 3'd2);
+  assign segment_room = (close_count <= 3'd2);
 
   port_fifo #(
     .WIDTH (27),
@@ -541,13 +572,44 @@ module port_queue #(
   ) u_segment_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (segment_valid),
+    .push      (segment_valid & ~segment_final),
     .push_data ({segment_first, segment_last, segment_cells, segment_tag}),
-    .pop       (splice_load & ~splice_from_head),
-    .head_data (segment_head),
-    .empty     (segment_empty),
-    .count     (segment_count)
+    .pop       (segment_load & ~close_empty),
+    .head_data (close_head),
+    .empty     (close_empty),
+    .count     (close_count)
   );
+
+  // final segments, one a tag
+  assign final_pick = lowest_one(final_pending);
+  assign final_tag = encode(final_pick);
+  assign segment_empty = close_empty & (final_pending == 32'd0);
+  assign segment_head = close_empty ? {final_first[final_tag], record_last[final_tag], final_cells[final_tag], final_tag}
+                                    : close_head;
+  assign segment_load = splice_load & ~splice_from_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      final_pending <= 32'd0;
+    else
+      final_pending <= (final_pending & ~((segment_load & close_empty) ? final_pick : 32'd0)) |
+                       ((segment_valid & segment_final) ? (32'd1 << segment_tag) : 32'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_valid & segment_final) begin
+      final_first[segment_tag] <= segment_first;
+      final_cells[segment_tag] <= segment_cells;
+    end
+  end
+
+  // a final segment ends at the last cell of its packet's record
+  always_ff @(posedge clk) begin
+    if (rst_n & segment_valid & segment_final) begin
+      assert (segment_last == record_last[segment_tag]);
+      assert (~final_pending[segment_tag]);
+    end
+  end
 
   port_fifo #(
     .WIDTH (26),
@@ -609,18 +671,6 @@ module port_queue #(
   // A tag freed in this cycle is handed out one cycle later. Its credit
   // leaves later still, so the link layer never counts on it too early.
   // lowest free tag, with and without the tag handed out in this cycle
-  function automatic logic [31:0] lowest_one(input logic [31:0] bits);
-    lowest_one[0] = bits[0];
-    for (int t = 1; t < 32; t++)
-      lowest_one[t] = bits[t] & ((bits & ((32'd1 << t) - 32'd1)) == 32'd0);
-  endfunction
-
-  function automatic logic [4:0] encode(input logic [31:0] one_hot);
-    encode = 5'd0;
-    for (int t = 0; t < 32; t++)
-      encode = encode | (one_hot[t] ? 5'(t) : 5'd0);
-  endfunction
-
   logic [31:0] lowest_kept;
   logic [31:0] lowest_taken;
   logic [31:0] lowest_onehot;
@@ -1013,13 +1063,82 @@ module port_queue #(
   end
 
   // RESULT RAM
-  // A result that the egress keeps is not written. A read waits while
-  // lk_done writes, and its word reaches the egress in the next cycle.
-  logic [45:0] result_word;
-  logic        result_write;
+  // A result that the egress keeps is not written. A read has the RAM
+  // first, and a result that meets a read or an earlier waiting result
+  // waits in a write slot, from which a read of its tag is also served.
+  // Only a result that finds every slot taken is written at once, and the
+  // read then waits. Each result is read once, so a slot read is cleared.
+  localparam int WRITE_SLOTS = 4;
 
-  assign result_write = lk_done_valid & ~result_hold;
-  assign result_read = read_request & ~result_write;
+  logic [45:0]            result_word;
+  logic                   result_new;
+  logic [WRITE_SLOTS-1:0] wait_valid;
+  logic [4:0]             wait_tag [WRITE_SLOTS];
+  logic [21:0]            wait_word [WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0] same_tag;       // slot holds the new result's tag
+  logic [WRITE_SLOTS-1:0] read_match;     // slot holds the result to read
+  logic [WRITE_SLOTS-1:0] free_slot;
+  logic [WRITE_SLOTS-1:0] fill_slot;
+  logic [WRITE_SLOTS-1:0] drain_slot;
+  logic                   read_hit;
+  logic                   write_now;
+  logic                   ram_read;
+  logic                   write_new;
+  logic                   drain;
+  logic [4:0]             drain_tag;
+  logic [21:0]            drain_word;
+  logic [21:0]            hit_word;
+  logic                   hit_last;
+  logic [21:0]            hit_word_last;
+
+  function automatic logic [WRITE_SLOTS-1:0] lowest_slot(input logic [WRITE_SLOTS-1:0] bits);
+    for (int i = 0; i < WRITE_SLOTS; i++)
+      lowest_slot[i] = bits[i] & ((bits & WRITE_SLOTS'((1 << i) - 1)) == '0);
+  endfunction
+
+  always_comb begin
+    drain_tag = 5'd0;
+    drain_word = 22'd0;
+    hit_word = 22'd0;
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      same_tag[i] = wait_valid[i] & (wait_tag[i] == lk_done_tag);
+      read_match[i] = wait_valid[i] & (wait_tag[i] == read_tag);
+      drain_tag = drain_tag | (drain_slot[i] ? wait_tag[i] : 5'd0);
+      drain_word = drain_word | (drain_slot[i] ? wait_word[i] : 22'd0);
+      hit_word = hit_word | (read_match[i] ? wait_word[i] : 22'd0);
+    end
+  end
+
+  assign result_new = lk_done_valid & ~result_hold;
+  assign read_hit = read_request & (read_match != '0);
+  assign write_now = result_new & (same_tag == '0) & (wait_valid == '1);
+  assign ram_read = read_request & ~read_hit & ~write_now;
+  assign write_new = write_now | (result_new & ~ram_read & (wait_valid == '0));
+  assign drain = ~ram_read & ~write_new & (wait_valid != '0);
+  assign drain_slot = drain ? lowest_slot(wait_valid) : '0;
+  assign free_slot = lowest_slot(~wait_valid);
+  assign fill_slot = (result_new & ~write_new) ? ((same_tag != '0) ? same_tag : free_slot) : '0;
+  assign result_read = read_hit | ram_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_valid <= '0;
+      hit_last <= 1'b0;
+    end else begin
+      wait_valid <= (wait_valid & ~drain_slot & ~(read_hit ? read_match : '0)) | fill_slot;
+      hit_last <= read_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WRITE_SLOTS; i++)
+      if (fill_slot[i]) begin
+        wait_tag[i] <= lk_done_tag;
+        wait_word[i] <= {lk_done_dlid, lk_done_dest};
+      end
+    if (read_hit)
+      hit_word_last <= hit_word;
+  end
 
   // tag and beats of a lookup just done, for a bypass request
   always_ff @(posedge clk) begin
@@ -1029,10 +1148,10 @@ module port_queue #(
 
   sram_32x46 u_result_ram (
     .clk     (clk),
-    .ce      (result_write | read_request),
-    .we      (result_write),
-    .addr    (result_write ? lk_done_tag : read_tag),
-    .wdata   ({24'd0, lk_done_dlid, lk_done_dest}),
+    .ce      (ram_read | write_new | drain),
+    .we      (write_new | drain),
+    .addr    (write_new ? lk_done_tag : drain ? drain_tag : read_tag),
+    .wdata   ({24'd0, write_new ? {lk_done_dlid, lk_done_dest} : drain_word}),
     .rdata   (result_word),
     .scan_en (scan_en)
   );
@@ -1040,8 +1159,8 @@ module port_queue #(
   logic [23:0] unused_result_bits;
 
   assign unused_result_bits = result_word[45:22];
-  assign result_dlid = result_word[21:6];
-  assign result_dest = result_word[5:0];
+  assign result_dlid = hit_last ? hit_word_last[21:6] : result_word[21:6];
+  assign result_dest = hit_last ? hit_word_last[5:0] : result_word[5:0];
 
   // CREDITS
   // The queue to send is picked one cycle ahead and left out of the next
