@@ -548,9 +548,10 @@ one-cell packet does not touch the link RAM.
 New cells come from a cache of eight cells in flops, and the cells that the
 egress reads go back into that cache. In steady traffic in both directions a
 freed cell and a needed cell therefore pair up without a RAM access. A cell
-freed while the cache is full starts a segment of its chain, which returns to
-the free list in one write (a splice) once the cache has room or the packet
-ends. A dropped packet or a VL 15 command returns its whole chain in one
+freed while the cache is full starts a segment of its chain, and the later
+cells of the packet join it. The segment returns to the free list in one
+write (a splice) once the cache has room again, if the queue of such early
+segments has room, or else after the packet's last beat. A dropped packet or a VL 15 command returns its whole chain in one
 splice. Pops refill the cache back to back, since the word just read names the
 next head. The cache then refills at one cell a cycle when the RAM is free.
 
@@ -573,8 +574,9 @@ next head. The cache then refills at one cell a cycle when the RAM is free.
      - read the head to refill the cache
      - while the cache holds fewer than 4 cells
    * - Splice
-     - write the free list's tail to a returned chain, through an 8-entry
-       queue
+     - write the free list's tail to a returned chain, from the 4-entry
+       queue of early segments, the tags' final segments or the 4-entry
+       queue of released chains
      - one per dropped packet or returned segment
 
 A packet of ``n`` beats takes ``c = ceil(n/2)`` cells and costs ``2(c - 1)``
@@ -618,6 +620,71 @@ marked stored only once both write queues and the chain-write queue have
 passed the counts taken at its last beat, and requests and drops wait for
 that mark.
 
+Queues of the port
+~~~~~~~~~~~~~~~~~~
+
+No queue of the port takes an entry while it is full. A producer that can
+wait checks the queue's room, and a producer that cannot wait has a queue
+deep enough for its worst case. Every ``port_fifo`` asserts both in
+simulation, as does the cell cache for a cell taken while it is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+     - Producer
+     - Bound
+   * - Chain writes
+     - 4
+     - ingress, one per cell after the first, cannot wait
+     - 2 entries, below
+   * - Store marks
+     - 8
+     - ingress, one per packet at its last beat, cannot wait
+     - 8 entries, below
+   * - Early segments
+     - 4
+     - egress, closes a segment only while the queue holds 2 or fewer
+     - room checked
+   * - Final segments
+     - one a tag
+     - egress, at a packet's last beat, cannot wait
+     - a tag has at most one
+   * - Released chains
+     - 4
+     - queue heads, release only while the queue holds 1 or fewer, since
+       three releases can be on their way
+     - room checked
+
+A chain write is pushed only at an even beat of a packet that is not its
+first, so two pushes are at least two cycles apart. The queue writes its
+oldest entry in every cycle without an egress chain read, and the egress
+reads a chain pointer only at an even beat with more than two beats left,
+so two chain reads are also at least two cycles apart. Each push therefore
+meets a free cycle within two cycles, and the queue holds at most 2 entries.
+
+A store mark leaves once its packet and every packet ahead of it are
+written, since the counts are cumulative, and the marks leave one a cycle.
+A packet's mark therefore waits only while a beat of it or of an earlier
+packet waits in a write queue, or while one of its chain writes waits (two
+cycles at most). From the oldest waiting beat on, the queue of that beat's
+half holds at most 4 beats, since the link is held once it would hold 3
+(section Buffer halves). Every packet puts a beat into each half, except
+one-beat packets, whose lone beats alternate halves, so at most 8 packets
+arrive before the link is held, and the 8 marks cover them. This bound is
+derived here and checked by the assertion in every testbench run, not
+proved.
+
+The egress cannot hold back a packet's last beat, because the beats of a
+granted packet leave on consecutive cycles. A segment that is still open at
+that beat is therefore never queued: its first cell and cell count are kept
+with the tag, its last cell is the packet's last cell in the tag's record,
+and the tag does not retire until the segment is spliced. A tag has one
+packet, so it holds at most one such segment. The splice register takes a
+segment and a released chain in turn, and an early segment ahead of a final
+one.
+
 Result RAM
 ~~~~~~~~~~
 
@@ -630,21 +697,27 @@ two cycles. The RAM then takes one write and one read every two cycles, one
 access a cycle. Longer packets leave room (2/3 of an access a cycle at 3
 beats).
 
-Writes always win, and a read that meets a write waits. The request
-decision sees only flops. A lookup done in cycle ``t`` makes its packet a
-bypass candidate in cycle ``t+1`` (one VL at most), with a copy of the DLID
-and destination of ``lk_done``, and the request leaves the port at edge
-``t+2``, edge 12 for an unloaded lookup. This is the normal case for an
-unloaded lookup, and the RAM then sees only the writes, half an access a cycle
-with two-beat packets. Any other candidate is read from the RAM, in the
-order of the decisions, at most two reads waiting. Without a write in the
-way the read is in the cycle after the decision and the request leaves two
-cycles after the read. A bypass waits while a read of its own VL is open, so
-the requests of one VL keep their order. A decided request that finds no
-free request slot waits among the two prepared requests of its VL, and a VL
-with two prepared requests or reads is not decided. The DLID of a request
-waits with its tag in a queue of outstanding requests of its VL (four a
-VL), where the grant finds it.
+A read has the RAM first. A lookup result that meets a read, or finds other
+results waiting, waits in one of four write slots, and a result whose tag
+already has a slot replaces it there. The slots are written in cycles
+without a read. A read whose result still waits in a slot takes it from the
+slot, which is then free, since each result is read once. Only a result that
+finds all four slots taken, none of them by its tag, is written at once, and
+a read in that cycle waits. The request decision sees only flops. A lookup
+done in cycle ``t`` makes its packet a bypass candidate in cycle ``t+1``
+(one VL at most), with a copy of the DLID and destination of ``lk_done``,
+and the request leaves the port at edge ``t+2``, edge 12 for an unloaded
+lookup. This is the normal case for an unloaded lookup, and the RAM then
+sees only the writes, half an access a cycle with two-beat packets. Any
+other candidate is read from the RAM or a write slot, in the order of the
+decisions, at most two reads waiting. The read is in the cycle after the
+decision, unless all four slots are full, and the request leaves two cycles
+after the read. A bypass waits while a read of its own VL is open, so the
+requests of one VL keep their order. A decided request that finds no free
+request slot waits among the two prepared requests of its VL, and a VL with
+two prepared requests or reads is not decided. The DLID of a request waits
+with its tag in a queue of outstanding requests of its VL (four a VL), where
+the grant finds it.
 
 The egress holds up to four routes in flops. A lookup that carries a route
 while an entry is free puts it there and does not write the RAM, and its
@@ -652,13 +725,15 @@ request takes the route in the cycle after its decision and frees the
 entry, or frees it as a bypass. Such a request waits, as a bypass does,
 while a read of its own VL is open.
 
-Lookups and requests are each one in two cycles at line rate, so without
-the held routes the RAM is full when every request reads it, as on a VL
-whose later lookups have finished before its earlier requests were decided.
-Such a VL can be decided in consecutive cycles, since the flags of its next
-packet stand in once a packet is taken, and its reads take every cycle that
-no lookup writes. The held routes leave the RAM the room for the VL to catch
-up.
+Lookups and requests are each one in two cycles at line rate, so without the
+held routes the RAM is full when every request reads it, as on a VL whose
+later lookups have finished before its earlier requests were decided. Such a
+VL can be decided in consecutive cycles, since the flags of its next packet
+stand in once a packet is taken. Its reads then take the RAM in consecutive
+cycles, while the results of lookups that the banks or the probe credits
+have bunched together wait in the slots, and the slots drain in the cycles
+that the reads leave. Results held in the egress or read from a slot never
+take a RAM access, which gives the VL the room to catch up.
 
 Filters and route banks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2460,26 +2535,14 @@ These are the known weaknesses of the design as it stands. Each is open.
   stuck at 1, and the partition's mutant check in P57's sign-off caught 29
   of 30 (19 of 20 in control logic); the group's has not run since. The open items list
   every survivor of each level.
-- Segment queue overflow. The egress pushes a segment at a packet's last
-  beat whether or not the segment queue has room. One-beat packets granted
-  one a cycle while the cell cache is full give a segment in every cycle,
-  and head splices take every other turn of the splice register, so the
-  4-entry queue can overflow. The testbench run ``segment_overflow``, which
-  is not one of the twelve named runs, shows it at the pins
-  (``make bench-segment-overflow``, which fails while the miss stands).
-  Each port takes twelve one-beat packets on VL 0 to 5, granted one a cycle
-  after a one-beat packet on each of VL 6 and 7, behind which four dropped
-  four-beat packets wait. Once a port has sent every packet and its link is
-  idle, the link RAM serves only the queued chain writes, the pops and one
-  splice a tag (section Link RAM), and credit messages leave one a cycle
-  (interface specification, section Credits), so the run expects every
-  credit back within 100 cycles. With ``+seed=1`` to ``3`` it fails, on
-  seed 1 with ``port 1 VL 4 holds credit for 1 packets and 1 cells 100
-  cycles after the port went idle``. With that window widened, the credit
-  does not come in 5,000 cycles either and the watchdog stops the run. With
-  the segment queue deepened to 16 entries in a copy of the RTL the run
-  passes, with every credit back at most 8 cycles after its port went idle
-  (seeds 1 to 6).
+- Cell cache behind a full queue of early segments. A segment is closed
+  early only while its queue holds 2 or fewer, so that the cells freed
+  after it go back into the cache. While the queue is fuller, the segment
+  stays open, the egress feeds the cache nothing, and the ingress takes the
+  cache's cells and the free list's pops. No run has reached this case, and
+  no bound shows that the cache keeps a cell in it. The cache asserts in
+  simulation that no cell is taken while it is empty (section Queues of the
+  port). This weakness is found by reasoning, and has no test.
 - Lookup latency. With the re-pipelined spine a retry takes its budget of
   three cycles, so a lookup with one retry reaches the arbiter pins at
   exactly 16 cycles, the limit, with no margin (section Lookup).
