@@ -42,6 +42,11 @@ module ipp_group_tb;
   localparam int OVERFLOW_DROPS = 4;        // dropped four-beat packets behind the one-beat heads of VL 6 and 7
   localparam int OVERFLOW_SETTLE = 80;      // last beat of the stock to its release, the cell cache refilled
   localparam int CREDIT_IDLE_WINDOW = 100;  // port idle to its last credit message, at most
+  localparam int CONTENTION_SEED = 28;      // loader seed of the first arrangement of keys
+  localparam int CONTENTION_BLOCK = 21;     // keys among which one takes a retry probe, 4.76%
+  localparam int CONTENTION_BLOCKS = 12;    // blocks a port, 252 keys
+  localparam int CONTENTION_SETTLE = 300;   // traffic start to the first window
+  localparam int CONTENTION_WINDOW = 1000;  // cycles of each window, one beat a cycle at line rate
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -1654,13 +1659,110 @@ module ipp_group_tb;
       end
     endtask
 
+    // one VL a port under bank contention
+    function logic [63:0] key_with_probes(int probes);
+      logic [63:0] key;
+      do
+        key = loader.key_for(int'(loader.next_random() % 64'(loader.num_routes())));
+      while (loader.probes_for(key) != probes);
+      return key;
+    endfunction
+
+    // Each block of keys holds one key with exactly one retry probe, at a random place, and the others are found by
+    // the first probe. The loader's own generator draws them from the arrangement's seed, so that an arrangement
+    // does not change with the run's seed.
+    function void contention_keys(int seed, output logic [63:0] keys[PORTS][$]);
+      int retry_at;
+      loader.reseed(seed);
+      for (int p = 0; p < PORTS; p++) begin
+        keys[p] = {};
+        for (int b = 0; b < CONTENTION_BLOCKS; b++) begin
+          retry_at = int'(loader.next_random() % 64'(CONTENTION_BLOCK));
+          for (int i = 0; i < CONTENTION_BLOCK; i++)
+            keys[p].push_back(key_with_probes(i == retry_at ? 2 : 1));
+        end
+      end
+    endfunction
+
+    // Every port sends back-to-back two-beat packets on a VL of its own. Each arrangement of keys has one window
+    // at its grant delay, and the traffic runs on from one window into the next, so a VL that has fallen behind
+    // must catch up in a later window.
+    task bank_contention(int delays[$]);
+      logic [63:0] keys[PORTS][$];
+      longint beats_mark[PORTS];
+      longint lookups_mark[PORTS];
+      int beats;
+      int short_windows;
+      int worst_beats;
+      string worst;
+      string counts;
+      string setup;
+      real rate;
+      real retry_pct;
+      traffic_retry_probes = 0;
+      traffic_lookups = 0;
+      count_probes = 1'b1;
+      short_windows = 0;
+      worst_beats = CONTENTION_WINDOW;
+      worst = "";
+      foreach (delays[a]) begin
+        contention_keys(CONTENTION_SEED + a, keys);
+        for (int p = 0; p < PORTS; p++) begin
+          traffic_vls[p] = '{p};
+          traffic_keys[p][p] = keys[p];
+          traffic_key_next[p][p] = 0;
+        end
+        grant_delay = delays[a];
+        if (a == 0) begin
+          start_traffic();
+          wait_cycles(CONTENTION_SETTLE);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          beats_mark[p] = beats_accepted[p];
+          lookups_mark[p] = lookup_starts[p];
+        end
+        wait_cycles(CONTENTION_WINDOW);
+
+        // beats at the link pins
+        setup = $sformatf("one VL a port under bank contention, arrangement %0d, grant delay %0d", a, delays[a]);
+        counts = "";
+        for (int p = 0; p < PORTS; p++) begin
+          beats = int'(beats_accepted[p] - beats_mark[p]);
+          counts = {counts, $sformatf(" %0d", beats)};
+          if (beats < CONTENTION_WINDOW)
+            short_windows++;
+          if (beats < worst_beats) begin
+            worst_beats = beats;
+            worst = $sformatf("%s: port %0d took %0d beats at the link pins in %0d cycles", setup, p, beats,
+                              CONTENTION_WINDOW);
+          end
+          rate = 1000.0 * real'(lookup_starts[p] - lookups_mark[p]) / real'(CONTENTION_WINDOW);
+          if (rate < slowest_rate)
+            slowest_rate = rate;
+        end
+        $display("info: %s, beats of ports 0 to 3:%s in %0d cycles", setup, counts, CONTENTION_WINDOW);
+        setups++;
+      end
+      drain();
+      count_probes = 1'b0;
+      grant_delay = 0;
+
+      retry_pct = 100.0 * real'(traffic_retry_probes) / real'(traffic_lookups);
+      $display("info: one VL a port under bank contention, %0.2f%% retry probes", retry_pct);
+      if (retry_pct < 4.5 || retry_pct > 5.0)
+        fail($sformatf("bench: one VL a port under bank contention gave %0.2f%% retry probes, outside 4.5 to 5%%",
+                       retry_pct));
+      if (short_windows > 0)
+        fail($sformatf("%s, and %0d of %0d port windows fell short", worst, short_windows, PORTS * delays.size()));
+    endtask
+
     task run_workload();
       int placed;
       int order[$];
       logic [63:0] keys[PORTS][8][$];
       logic [63:0] port_keys[PORTS][$];
       logic [63:0] one_probe_keys[$];
-      int delays[$];
+      logic [63:0] saved_random;
       logic [63:0] key;
       string misses;
       bit ok;
@@ -1676,6 +1778,16 @@ module ipp_group_tb;
       $display("info: 768 routes, %0d placed by relocation with %0d moves, %0d Sets", loader.relocated_routes,
                loader.moves, loader.ops.size());
       load_routes(0);
+      slowest_rate = 1000.0;
+      lowest_retry_pct = 100.0;
+      missed_setups = {};
+      setups = 0;
+
+      // Each port on a VL of its own under bank contention, keys of fixed arrangements. The loader's generator is
+      // put back afterwards, so that the keys of the later setups stay as they were.
+      saved_random = loader.random_state;
+      bank_contention('{1, 1, 3, 3});
+      loader.random_state = saved_random;
 
       // every route on every port, with a retry key every sixteenth
       for (int p = 0; p < PORTS; p++) begin
@@ -1698,10 +1810,6 @@ module ipp_group_tb;
           traffic_key_next[p][v] = 0;
         end
       end
-      slowest_rate = 1000.0;
-      lowest_retry_pct = 100.0;
-      missed_setups = {};
-      setups = 0;
 
       // back-to-back two-beat packets on all eight VLs, fastest grants
       traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 98, 98);
@@ -1712,22 +1820,6 @@ module ipp_group_tb;
         for (int v = 0; v < 8; v++)
           if (traffic_key_next[p][v] < traffic_keys[p][v].size())
             fail($sformatf("bench: port %0d VL %0d did not reach every route", p, v));
-
-      // Each port on a VL of its own under bank contention. With grants 5 cycles late the four requests of the VL
-      // cover the loop exactly, so lookups that bank contention delays cost the VL for good, and the setup
-      // counts towards the figure without failing the run.
-      delays = '{1, 5};
-      foreach (delays[i]) begin
-        for (int p = 0; p < PORTS; p++) begin
-          traffic_vls[p] = '{p};
-          traffic_keys[p][p] = port_keys[p];
-          traffic_key_next[p][p] = 0;
-        end
-        grant_delay = delays[i];
-        start_traffic();
-        line_rate_setup($sformatf("one VL a port, grant delay %0d", delays[i]), '{0, 1, 2, 3}, 400, 1600, 1'b1,
-                        1'b1, delays[i] < 5);
-      end
 
       // Port 0 alone on VL 0, first with one repeated key, then with a new key every packet, all found by one
       // probe. Each repeated key is new to the cache, so its first lookup probes and the hits behind it finish

@@ -689,9 +689,13 @@ package ipp_model_pkg;
     logic [63:0] random_state;
 
     function new(int seed = 1);
-      random_state = mix64(64'(seed));
+      reseed(seed);
       search_bound = 12;
       clear();
+    endfunction
+
+    function void reseed(int seed);
+      random_state = mix64(64'(seed));
     endfunction
 
     function void clear();
