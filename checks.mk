@@ -135,6 +135,8 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ipp_group_tb
 BENCH_SEED := +verilator+seed+1 +verilator+rand+reset+1 +period_ns=0.941177
 
+comma := ,
+
 # $(1) case, $(2) run, $(3) expected line
 define bench_refuse
 	rm -rf $(BENCH_CASES)/$(1)
@@ -154,6 +156,7 @@ bench-cases:
 	$(call bench_refuse,free_list_three_stuck,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
 	$(call bench_refuse,store_before_half_zero,line_rate,^BENCH FAIL: port [0-3] VL 0 packet differs)
 	$(call bench_refuse,splice_turn_stuck,blocked_vls,^BENCH FAIL: watchdog: no beat)
+	$(call bench_refuse,result_write_first,workload,^BENCH FAIL: one VL a port under bank contention$(comma) arrangement [0-3]$(comma) grant delay [13]: port [0-3] took)
 	@echo "bench-cases: every case refused"
 
 # SEGMENT QUEUE OVERFLOW

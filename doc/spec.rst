@@ -2160,7 +2160,7 @@ ended. All runs together stay under 40 s.
      - Figures
    * - ``workload``
      - 768 routes loaded through VL 15 Sets with relocating insertion, then
-       back-to-back 98-byte packets in seventeen setups, each checked for
+       back-to-back 98-byte packets in eighteen setups, each checked for
        line rate (table below), and each VL catching up after held grants
      - ``lookups_per_kcycle``, ``retry_probe_pct``,
        ``grant_to_data_cycles``
@@ -2218,8 +2218,8 @@ ended. All runs together stay under 40 s.
 The workload's setups follow one another, each after the group has drained,
 except the four windows of one VL a port under bank contention, which run
 on one stream of traffic. The grant delay ``d`` counts the cycles from a
-request at the pins to its grant there: the request is sampled at edge ``c`` and the grant at edge
-``c+d``. The testbench's arbiter grants each port's oldest request at that
+request at the pins to its grant there: the request is sampled at edge
+``c`` and the grant at edge ``c+d``. The testbench's arbiter grants each port's oldest request at that
 delay, and never sooner than the previous grant's beat count. The link layer
 spends its credits as the interface specification says.
 
@@ -2241,6 +2241,10 @@ spends its credits as the interface specification says.
      - All four
      - 1
      - 10,000 cycles after 2,000
+   * - One VL a port (VL ``p`` on port ``p``), the same keys
+     - All four
+     - 5
+     - 1,600 cycles after 400
    * - VL 0, one repeated key, new to the cache in each setup
      - Port 0 alone
      - 2, 3, 4 and 5
@@ -2260,9 +2264,10 @@ room in the request loop misses it: one VL a port under bank contention,
 all eight VLs at delay 1, and port 0 alone. Eight VLs in turn at 18 and 19
 have one cycle of room or none (section Requests, tags and credits), and
 they count only towards the figure. Delays 20 and 21 are beyond the 11 data
-requests and are reported alone. ``lookups_per_kcycle`` is the slowest
-port's rate over the counted setups, taken in each window for the bank
-contention setup, and must be at least 500.
+requests and are reported alone. One VL a port at delay 5 has no cycle of
+room either, and counts only towards the figure. ``lookups_per_kcycle`` is
+the slowest port's rate over the counted setups, taken in each window for
+the bank contention setup, and must be at least 500.
 ``lookup_latency_cycles`` is the largest time from a first beat at the link
 pins to ``arb<i>_req_valid`` and must be at most 16. ``grant_to_data_cycles``
 is the largest time from a grant at the pins to the first beat and must be at
@@ -2282,18 +2287,6 @@ does not change with the seed of the run. After 300 cycles each
 arrangement has one window of 1,000 cycles, in which every port must take
 1,000 beats at the link pins. The traffic runs on from one window into the
 next, so a VL that has fallen behind must catch up in a later window.
-
-On the RTL of commit 55b0451, where a VL that has fallen behind reads the
-result RAM only in the cycles that lookup writes leave (section Result RAM),
-port 1 falls short in all four windows (985, 991, 991 and 982 beats), and
-the run fails with ``one VL a port under bank contention, arrangement 3,
-grant delay 3: port 1 took 982 beats at the link pins in 1000 cycles, and 4
-of 16 port windows fell short``. The seeds were chosen among 30 sets of
-four arrangements drawn in the same way, of which 12 fell short on that
-commit in a private copy of the testbench. On the RTL of commit 942e33b,
-whose result RAM reads go first, every port takes 1,000 beats in every
-window with the run's seeds 1 to 4, and in the private copy with each of
-the 30 sets.
 
 The workload ends with port 0 behind on each VL in turn, since every VL
 has its own candidate flags. Its grants are held back while it stocks 24

@@ -1821,6 +1821,18 @@ module ipp_group_tb;
           if (traffic_key_next[p][v] < traffic_keys[p][v].size())
             fail($sformatf("bench: port %0d VL %0d did not reach every route", p, v));
 
+      // Each port on a VL of its own under bank contention with grants 5 cycles late. The four requests of the VL
+      // then cover the loop exactly, so lookups that bank contention delays cost the VL for good, and the setup
+      // counts towards the figure without failing the run.
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_vls[p] = '{p};
+        traffic_keys[p][p] = port_keys[p];
+        traffic_key_next[p][p] = 0;
+      end
+      grant_delay = 5;
+      start_traffic();
+      line_rate_setup("one VL a port, grant delay 5", '{0, 1, 2, 3}, 400, 1600, 1'b1, 1'b1, 1'b0);
+
       // Port 0 alone on VL 0, first with one repeated key, then with a new key every packet, all found by one
       // probe. Each repeated key is new to the cache, so its first lookup probes and the hits behind it finish
       // before their turn.
