@@ -151,7 +151,7 @@ endef
 bench-cases:
 	$(call bench_refuse,link_hold_stuck,line_rate,^BENCH FAIL: port [0-3] link_ready low for)
 	$(call bench_refuse,write_queue_last_slot,line_rate,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
-	$(call bench_refuse,request_next_resolved,workload,^BENCH FAIL: port 0 behind on VL [0-7] took)
+	$(call bench_refuse,request_next_resolved,workload,^BENCH FAIL: one VL a port under bank contention$(comma) arrangement [0-3]$(comma) grant delay [13]: port [0-3] took)
 	$(call bench_refuse,vl15_head_finished_even,blocked_vls,^BENCH FAIL: port [0-3] returned [0-9]* cells and 1 packets on VL 15)
 	$(call bench_refuse,free_list_three_stuck,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
 	$(call bench_refuse,store_before_half_zero,line_rate,^BENCH FAIL: port [0-3] VL 0 packet differs)

@@ -697,27 +697,27 @@ two cycles. The RAM then takes one write and one read every two cycles, one
 access a cycle. Longer packets leave room (2/3 of an access a cycle at 3
 beats).
 
-A read has the RAM first. A lookup result that meets a read, or finds other
-results waiting, waits in one of four write slots, and a result whose tag
-already has a slot replaces it there. The slots are written in cycles
-without a read. A read whose result still waits in a slot takes it from the
-slot, which is then free, since each result is read once. Only a result that
-finds all four slots taken, none of them by its tag, is written at once, and
-a read in that cycle waits. The request decision sees only flops. A lookup
-done in cycle ``t`` makes its packet a bypass candidate in cycle ``t+1``
-(one VL at most), with a copy of the DLID and destination of ``lk_done``,
-and the request leaves the port at edge ``t+2``, edge 12 for an unloaded
-lookup. This is the normal case for an unloaded lookup, and the RAM then
-sees only the writes, half an access a cycle with two-beat packets. Any
-other candidate is read from the RAM or a write slot, in the order of the
-decisions, at most two reads waiting. The read is in the cycle after the
-decision, unless all four slots are full, and the request leaves two cycles
-after the read. A bypass waits while a read of its own VL is open, so the
-requests of one VL keep their order. A decided request that finds no free
-request slot waits among the two prepared requests of its VL, and a VL with
-two prepared requests or reads is not decided. The DLID of a request waits
-with its tag in a queue of outstanding requests of its VL (four a VL), where
-the grant finds it.
+Every result that the egress does not hold waits in one of four write slots,
+and a result whose tag already has a slot replaces it there. The oldest slot
+is written in each cycle without a read, so a read has the RAM first and the
+RAM's write data comes from flops. A read whose result still waits in a slot
+takes it from the slot, which is then free, since each result is read once.
+A result that finds all four slots taken, none of them by its tag, takes the
+slot written in that cycle, and a read in that cycle waits. The request
+decision sees only flops. A lookup done in cycle ``t`` makes its packet a
+bypass candidate in cycle ``t+1`` (one VL at most), with a copy of the DLID
+and destination of ``lk_done``, and the request leaves the port at edge
+``t+2``, edge 12 for an unloaded lookup. This is the normal case for an
+unloaded lookup, and the RAM then sees only the writes, half an access a
+cycle with two-beat packets. Any other candidate is read from the RAM or a
+write slot, in the order of the decisions, at most two reads waiting. The
+read is in the cycle after the decision, unless all four slots are full, and
+the request leaves two cycles after the read. A bypass waits while a read of
+its own VL is open, so the requests of one VL keep their order. A decided
+request that finds no free request slot waits among the two prepared
+requests of its VL, and a VL with two prepared requests or reads is not
+decided. The DLID of a request waits with its tag in a queue of outstanding
+requests of its VL (four a VL), where the grant finds it.
 
 The egress holds up to four routes in flops. A lookup that carries a route
 while an entry is free puts it there and does not write the RAM, and its

@@ -1063,11 +1063,13 @@ module port_queue #(
   end
 
   // RESULT RAM
-  // A result that the egress keeps is not written. A read has the RAM
-  // first, and a result that meets a read or an earlier waiting result
-  // waits in a write slot, from which a read of its tag is also served.
-  // Only a result that finds every slot taken is written at once, and the
-  // read then waits. Each result is read once, so a slot read is cleared.
+  // A result that the egress keeps is not written. Every other result waits
+  // in one of four write slots, which are written in the cycles that reads
+  // leave, so the RAM's write data comes from flops and a read has the RAM
+  // first. A read of a result still in a slot takes it from there. Each
+  // result is read once, so a slot read is cleared. A result that finds
+  // every slot taken, none by its tag, takes the slot written in that cycle,
+  // and a read then waits.
   localparam int WRITE_SLOTS = 4;
 
   logic [45:0]            result_word;
@@ -1077,13 +1079,12 @@ module port_queue #(
   logic [21:0]            wait_word [WRITE_SLOTS];
   logic [WRITE_SLOTS-1:0] same_tag;       // slot holds the new result's tag
   logic [WRITE_SLOTS-1:0] read_match;     // slot holds the result to read
-  logic [WRITE_SLOTS-1:0] free_slot;
+  logic [WRITE_SLOTS-1:0] oldest_slot;
   logic [WRITE_SLOTS-1:0] fill_slot;
   logic [WRITE_SLOTS-1:0] drain_slot;
   logic                   read_hit;
-  logic                   write_now;
+  logic                   must_drain;
   logic                   ram_read;
-  logic                   write_new;
   logic                   drain;
   logic [4:0]             drain_tag;
   logic [21:0]            drain_word;
@@ -1103,21 +1104,22 @@ module port_queue #(
     for (int i = 0; i < WRITE_SLOTS; i++) begin
       same_tag[i] = wait_valid[i] & (wait_tag[i] == lk_done_tag);
       read_match[i] = wait_valid[i] & (wait_tag[i] == read_tag);
-      drain_tag = drain_tag | (drain_slot[i] ? wait_tag[i] : 5'd0);
-      drain_word = drain_word | (drain_slot[i] ? wait_word[i] : 22'd0);
+      drain_tag = drain_tag | (oldest_slot[i] ? wait_tag[i] : 5'd0);
+      drain_word = drain_word | (oldest_slot[i] ? wait_word[i] : 22'd0);
       hit_word = hit_word | (read_match[i] ? wait_word[i] : 22'd0);
     end
   end
 
   assign result_new = lk_done_valid & ~result_hold;
+  assign oldest_slot = lowest_slot(wait_valid);
   assign read_hit = read_request & (read_match != '0);
-  assign write_now = result_new & (same_tag == '0) & (wait_valid == '1);
-  assign ram_read = read_request & ~read_hit & ~write_now;
-  assign write_new = write_now | (result_new & ~ram_read & (wait_valid == '0));
-  assign drain = ~ram_read & ~write_new & (wait_valid != '0);
-  assign drain_slot = drain ? lowest_slot(wait_valid) : '0;
-  assign free_slot = lowest_slot(~wait_valid);
-  assign fill_slot = (result_new & ~write_new) ? ((same_tag != '0) ? same_tag : free_slot) : '0;
+  assign must_drain = result_new & (same_tag == '0) & (wait_valid == '1);
+  assign ram_read = read_request & ~read_hit & ~must_drain;
+  assign drain = ~ram_read & (wait_valid != '0);
+  assign drain_slot = drain ? oldest_slot : '0;
+  assign fill_slot = ~result_new ? '0 :
+                     (same_tag != '0) ? same_tag :
+                     (wait_valid == '1) ? oldest_slot : lowest_slot(~wait_valid);
   assign result_read = read_hit | ram_read;
 
   always_ff @(posedge clk) begin
@@ -1148,10 +1150,10 @@ module port_queue #(
 
   sram_32x46 u_result_ram (
     .clk     (clk),
-    .ce      (ram_read | write_new | drain),
-    .we      (write_new | drain),
-    .addr    (write_new ? lk_done_tag : drain ? drain_tag : read_tag),
-    .wdata   ({24'd0, write_new ? {lk_done_dlid, lk_done_dest} : drain_word}),
+    .ce      (ram_read | drain),
+    .we      (drain),
+    .addr    (drain ? drain_tag : read_tag),
+    .wdata   ({24'd0, drain_word}),
     .rdata   (result_word),
     .scan_en (scan_en)
   );
