@@ -890,18 +890,23 @@ The tree starts at a ``BUFx16f`` root and uses ``BUFx8`` to ``BUFx16f``.
 Leaves are ``BUFx8`` with at most 16 registers within 24 um, the gates are
 grouped four to a leaf within 40 um, and clock wires are estimated on M5. A
 clock wire longer than 50 um gets a buffer, because one such wire alone gave
-80 ps of slew at TT. The tree builder clusters sinks by distance and does not
-see the macros. Wherever a clock net then has pins on both sides of a macro
+80 ps of slew at TT, and the clock net repairs use only the tree's own
+buffers. The tree builder clusters sinks by distance and does not see the
+macros. Wherever a clock net then has pins on both sides of a macro
 within the macro's height, the sinks on the side away from the driver get a
 ``BUFx8`` of their own, fed from the same net and placed 1 um past the nearer
 end of their gap, where the router reaches them round the macro. This is
 checked after the tree, after the SRAM clock buffers and after the last clock
 net repair. The tree builder leaves whole branches up to 40 ps either
-side of the mean while each branch is tight inside. Every branch (the
-registers of one gate, or the ungated registers of one leaf net) whose mean
-arrival at SS is more than 40 ps ahead of the latest branch then gets
-``BUFx8`` buffers ahead of its gate or registers, one for each 22 ps. This
-also clocks the early gates later, which gives their enables time.
+side of the mean, and the wire repair and the side buffers, which come
+after its balance, leave single leaf nets of a gate up to 60 ps apart
+(run P58a). The flow therefore balances the nets that drive registers
+against the latest of them at SS. A gate whose latest register net is more
+than 20 ps ahead gets ``BUFx2`` cells ahead of it, one for each 19 ps, and
+every register net still more than 20 ps ahead then gets its own, ahead of
+its leaf buffer. ``BUFx2`` draws a quarter of the ``BUFx8``'s energy a
+cycle, and these cells toggle every cycle. Clocking the early gates later
+also gives their enables time.
 
 The partition's clock nets are routed at the normal spacing. The tree
 builder gives the root nets of each tree double spacing by default, 463 clock

@@ -245,6 +245,21 @@ if {[info exists clock_gate_cells]} {
 }
 
 # CLOCK TREE
+# The clock net repairs take any buffer that is not barred, and chose BUFx4f
+# and BUFx6f for long clock wires in run P57. Three of them fed the latest
+# branch, a copy of u_rx.u_data_gate across the filters, and a BUFx4f drove
+# a lone register 51 um away, which read 72 ps of slew at TT after routing.
+# Until the last clock net repair only the tree's buffers are left to them.
+set barred [lmap cell [get_lib_cells $::env(DONT_USE_CELLS)] {get_name $cell}]
+set other_buffers {}
+foreach cell [get_lib_cells */BUF*] {
+  set name [get_name $cell]
+  if {$name ni $cts_buffers && $name ni $barred} {
+    lappend other_buffers $cell
+  }
+}
+set_dont_use $other_buffers
+
 set tree_options [list -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets]
 foreach {name option} {
   clock_root_buffer -root_buf
@@ -372,12 +387,20 @@ if {[info exists clock_split_at_macros]} {
 }
 
 # BRANCH BALANCE
-# Each branch comes out tight, but whole branches land up to 40 ps either
-# side of the mean, because the tree builder balances gates and leaf buffers
-# in steps of a delay buffer against its own delay estimate. A branch whose
-# registers arrive more than clock_branch_window ps ahead of the latest
-# branch at the first corner gets buffers ahead of its gate, or ahead of its
-# registers when it is ungated, one for each clock_buffer_delay ps.
+# Whole branches land up to 40 ps either side of the mean, because the tree
+# builder balances gates and leaf buffers in steps of a delay buffer against
+# its own delay estimate, and the long wire repair and the split at macros
+# add buffers inside a gate's tree after it was balanced. In run P58a the
+# port registers of one gate spread from 418 to 478 ps at SS, and two behind
+# a repair buffer of u_write_gate stood 23 ps after every other port
+# register. The balance therefore works on the nets that drive registers,
+# against the latest of them at the first corner. A gate whose latest
+# register net is more than clock_branch_window ps ahead of that gets
+# clock_delay_buffer cells ahead of the gate, one for each
+# clock_buffer_delay ps. The arrivals are then timed again, and each
+# register net still more than the window ahead gets cells ahead of its
+# driving buffer where that drives registers only, or else ahead of its
+# registers with a leaf buffer last.
 proc gate_above {net} {
   global gates_above
   set name [$net getName]
@@ -399,14 +422,15 @@ proc gate_above {net} {
 }
 
 # A chain of count buffers from net, placed at the loads' median, that the
-# loads then hang on. Buffers and nets are named after prefix and the
-# caller's counter, which the chain advances.
-proc delay_chain {net loads count master prefix counter} {
+# loads then hang on. The last buffer is of the master last, the others of
+# master. Buffers and nets are named after prefix and the caller's counter,
+# which the chain advances.
+proc delay_chain {net loads count master last prefix counter} {
   upvar $counter index
   set block [ord::get_db_block]
   lassign [median_location $loads] x y
   for {set step 0} {$step < $count} {incr step} {
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set buffer [odb::dbInst_create $block [expr {$step == $count - 1 ? $last : $master}] ${prefix}_$index]
     set delayed [odb::dbNet_create $block ${prefix}_net_$index]
     $delayed setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -422,45 +446,82 @@ proc delay_chain {net loads count master prefix counter} {
   }
 }
 
+# The mean arrival at the first corner of the registers on each clock net.
+proc register_nets {} {
+  global corner
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set time [expr {[dict exists $corners $corner] ? [dict get $corners $corner] : [lindex $corners 1]}]
+      dict lappend times $net [sta::time_sta_ui $time]
+    }
+  }
+  return [dict map {net values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc drives_registers_only {net} {
+  set registers [llength [flop_clock_pins $net]]
+  return [expr {$registers > 0 && $registers == [$net getITermCount] - 1}]
+}
+
 if {[info exists clock_branch_window]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set branches {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin times} $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      set net [$iterm getNet]
-      set head [gate_above $net]
-      if {$head eq ""} {
-        set head $net
-      }
-      set time [expr {[dict exists $times $corner] ? [dict get $times $corner] : [lindex $times 1]}]
-      dict lappend branches $head [sta::time_sta_ui $time]
+  set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  set delay_master [[ord::get_db] findMaster [expr {[info exists clock_delay_buffer] ? $clock_delay_buffer : $clock_leaf_buffer}]]
+  set nets [register_nets]
+  set latest 0
+  dict for {net mean} $nets {
+    if {$mean > $latest} {
+      set latest $mean
+      set latest_net $net
     }
   }
-  set latest 0
-  dict for {head times} $branches {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    dict set branches $head $mean
-    set latest [expr {max($latest, $mean)}]
+  set target [expr {$latest - $clock_branch_window}]
+
+  # Gates
+  set gate_latest {}
+  dict for {net mean} $nets {
+    set gate [gate_above $net]
+    if {$gate ne "" && (![dict exists $gate_latest $gate] || $mean > [dict get $gate_latest $gate])} {
+      dict set gate_latest $gate $mean
+    }
   }
-  set buffer_master [[ord::get_db] findMaster $clock_leaf_buffer]
   set added 0
-  dict for {head mean} $branches {
-    set count [expr {int(ceil(($latest - $clock_branch_window - $mean) / $clock_buffer_delay))}]
+  set gates_delayed 0
+  dict for {gate mean} $gate_latest {
+    set count [expr {int(ceil(($target - $mean) / $clock_buffer_delay))}]
+    if {$count > 0} {
+      delay_chain [$gate getNet] [list $gate] $count $delay_master $delay_master clkdelay added
+      incr gates_delayed
+    }
+  }
+  set gate_cells $added
+
+  # Register nets
+  estimate_parasitics -placement
+  set nets_delayed 0
+  dict for {net mean} [register_nets] {
+    set count [expr {int(ceil(($target - $mean) / $clock_buffer_delay))}]
     if {$count <= 0} {
       continue
     }
-    if {[string match *dbITerm* $head]} {
-      set loads [list $head]
-      set net [$head getNet]
-    } else {
-      set loads [flop_clock_pins $head]
-      set net $head
+    set input NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set input [[$iterm getInst] findITerm A]
+      }
     }
-    delay_chain $net $loads $count $buffer_master clkdelay added
+    if {$input ne "NULL" && [drives_registers_only $net]} {
+      delay_chain [$input getNet] [list $input] $count $delay_master $delay_master clkdelay added
+    } else {
+      delay_chain $net [flop_clock_pins $net] $count $delay_master $leaf_master clkdelay added
+    }
+    incr nets_delayed
   }
-  puts [format "cts: latest branch at %.1f ps, %d buffers ahead of early branches" $latest $added]
+  puts [format "cts: latest register net at %.1f ps (%s), %d cells ahead of %d gates and %d ahead of %d register nets" \
+    $latest [$latest_net getName] $gate_cells $gates_delayed [expr {$added - $gate_cells}] $nets_delayed]
 }
 
 # LATE REGISTERS
@@ -487,7 +548,7 @@ if {[info exists clock_late_registers]} {
     }
     set count [expr {int(ceil($delay / double($clock_buffer_delay)))}]
     dict for {name loads} $by_net {
-      delay_chain [$block findNet $name] $loads $count $buffer_master clklate late
+      delay_chain [$block findNet $name] $loads $count $buffer_master $buffer_master clklate late
     }
     puts "cts: $pattern clocked $count buffers late on [dict size $by_net] nets"
   }
@@ -542,6 +603,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+unset_dont_use $other_buffers
 detailed_placement
 if {[info exists clock_split_at_macros]} {
   set split_nets [separate_clock_sides $boxes $side_master clkside side_buffers]

@@ -91,8 +91,16 @@ set clock_gate_cluster_diameter 40
 set clock_split_at_macros 1
 
 # Branch balance
-set clock_branch_window 40
-set clock_buffer_delay 22
+# The padded nets land between the window and the window less a step below
+# the latest. A window of 40 ps put the mean register 27 ps below the latest
+# branch and left port registers 47.7 ps from the mean at SS after the tree
+# (run P57), so the window is about one step. The delay cells toggle every
+# cycle, and P57's 2,245 BUFx8 of them held the worst static drop of the
+# partition. A BUFx2 takes about 19 ps at SS for a quarter of the BUFx8's
+# internal energy.
+set clock_branch_window 20
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_buffer_delay 19
 
 # HOLD REPAIR
 # Paths between gated branches of the tree need up to 200 ps of hold, so the
