@@ -157,6 +157,7 @@ bench-cases:
 	$(call bench_refuse,store_before_half_zero,line_rate,^BENCH FAIL: port [0-3] VL 0 packet differs)
 	$(call bench_refuse,splice_turn_stuck,blocked_vls,^BENCH FAIL: watchdog: no beat)
 	$(call bench_refuse,result_write_first,workload,^BENCH FAIL: one VL a port under bank contention$(comma) arrangement [0-3]$(comma) grant delay [13]: port [0-3] took)
+	$(call bench_refuse,result_slot_read_missed,bank_flows,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
 	@echo "bench-cases: every case refused"
 
 # SEGMENT QUEUE OVERFLOW

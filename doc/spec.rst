@@ -2190,7 +2190,8 @@ ended. All runs together stay under 40 s.
        to every data credit
      - ``grant_to_data_cycles``
    * - ``bank_flows``
-     - Three and four heavy flows on one bank, lookup rate
+     - Results read from the write slots of the result RAM and replaced
+       there, then three and four heavy flows on one bank, lookup rate
      - ``grant_to_data_cycles``
    * - ``sl2vl_change``
      - ``SL2VL`` rewritten with packets queued, every SL mapped away from
@@ -2475,6 +2476,34 @@ until its beat is written. With ``store_fire`` not waiting for the writes of
 half 0 (``tests/cases/store_before_half_zero.patch``, the partition's
 survivor ``port_queue.v:332``) the packet is read from its cell before the
 write, and the run fails with ``port 0 VL 0 packet differs from byte 1``.
+
+``bank_flows`` begins with the write slots of the result RAM (section Result
+RAM). Every key of this setup is cached first, and the dropped packets carry
+a key without a candidate, so no lookup probes and the traffic does not
+change with the seed. Each port sends ten one-beat packets on VL 7 to a
+blocked output. They take VL 7's request slot, the three shared ones and both
+prepared requests, and the four routes behind them stay held in the egress,
+so every later result goes to the RAM. VL 0 and VL 1 then take 40 pairs of
+one-beat packets in turn, with a dropped packet after every fourth, faster
+than one request slot each can carry. Some of their requests read the RAM
+while later lookups finish, and some of those results are still in their
+slots when their own requests read them. Next, with every grant held, VL 0
+stocks 13 one-beat packets, of which three have their results in the RAM,
+and 24 dropped packets wait at the link. The grants are released two cycles
+before the link, so the three reads meet the drops' lookups and their
+results wait in the slots. A dropped result is never read, and the upper
+slots are drained last while the lower ones stay busy. A drop's tag comes
+back a few packets later, so its next result finds the old slot and replaces
+it. A private copy of the RTL of commit 182da31 with counters saw 13 reads
+from a slot and 3 replacements on every port, alike with seeds 1 to 3. On
+that RTL the sign-off command's coverage check leaves only
+``port_config.v:84`` and ``spine_config.v:171`` uncovered (1,704 of 1,705
+lines and 686 of 688 branches). Without this setup it also left
+``port_queue.v:1120``, ``:1139``, ``:1162`` and ``:1163`` (1,702 lines and
+682 branches). With the slot read taken out
+(``tests/cases/result_slot_read_missed.patch``), a request whose result
+waits in a slot reads an older word of its tag from the RAM, and the run
+fails with ``port 0 VL 1 packet differs from byte 3``.
 
 The group's mutant check on commit 11eb8c5 left three more survivors that
 no stimulus within the interface specification can show at the pins:

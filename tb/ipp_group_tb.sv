@@ -42,6 +42,12 @@ module ipp_group_tb;
   localparam int OVERFLOW_DROPS = 4;        // dropped four-beat packets behind the one-beat heads of VL 6 and 7
   localparam int OVERFLOW_SETTLE = 80;      // last beat of the stock to its release, the cell cache refilled
   localparam int CREDIT_IDLE_WINDOW = 100;  // port idle to its last credit message, at most
+  localparam int SLOT_HOLDERS = 10;         // VL 7 packets to a blocked output, four requests, two prepared, four held
+  localparam int SLOT_PAIRS = 40;           // pairs of one-beat packets, VL 0 and VL 1 in turn
+  localparam int SLOT_DROP_EVERY = 4;       // routed packets between two dropped ones
+  localparam int SLOT_STOCK = 13;           // one-beat packets on VL 0 behind held grants, three of them in the RAM
+  localparam int SLOT_DROPS = 24;           // dropped one-beat packets held at the link behind the stock
+  localparam int SLOT_LINK_DELAY = 2;       // release of the grants to the link's first drop
   localparam int CONTENTION_SEED = 28;      // loader seed of the first arrangement of keys
   localparam int CONTENTION_BLOCK = 21;     // keys among which one takes a retry probe, 4.76%
   localparam int CONTENTION_BLOCKS = 12;    // blocks a port, 252 keys
@@ -2503,12 +2509,115 @@ module ipp_group_tb;
       return (bucket_address(sub_table[0], key, 7'd48) >> 7) & 3;
     endfunction
 
+    // RESULT SLOTS
+    // Each port's link takes the offers in the given order, one VL at a time.
+    task send_in_order(offer order[PORTS][$]);
+      bit busy;
+      bit other;
+      int vl;
+      do begin
+        @(posedge clk);
+        busy = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (order[p].size() == 0)
+            continue;
+          busy = 1'b1;
+          vl = order[p][0].vl;
+          other = 1'b0;
+          for (int v = 0; v < 8; v++)
+            if (v != vl && data_queue[p][v].size() > 0)
+              other = 1'b1;
+          if (!other && data_queue[p][vl].size() < 2)
+            send(order[p].pop_front());
+        end
+      end while (busy);
+    endtask
+
+    // VL 7 sends to a blocked output until its requests and prepared requests are full, and the four routes behind
+    // them stay held in the egress, so every later result goes to the result RAM. VL 7 also holds the three shared
+    // request slots, and the pairs of one-beat packets on VL 0 and VL 1 come faster than one slot each can carry.
+    // Some of their requests then read the RAM while later lookups finish, whose results wait in the write slots,
+    // and some of those are still there when their own requests read them.
+    task slot_reads(logic [63:0] held_key, logic [63:0] keys[$], logic [63:0] miss);
+      offer order[PORTS][$];
+      int routed;
+      dest_blocked[30] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        repeat (SLOT_HOLDERS)
+          send(data(p, 7, 7, held_key, 58, 64, 1'b1, 0));
+      wait_cycles(60);
+      for (int p = 0; p < PORTS; p++) begin
+        routed = 0;
+        for (int i = 0; i < SLOT_PAIRS; i++)
+          repeat (2) begin
+            order[p].push_back(data(p, i % 2, i % 2, keys[routed % keys.size()], 58, 64, 1'b1, 0));
+            routed++;
+            if (routed % SLOT_DROP_EVERY == 1 && routed > 1)
+              order[p].push_back(data(p, 4, 4, miss, 58, 64, 1'b1, 0));
+          end
+      end
+      send_in_order(order);
+      wait_cycles(100);
+      dest_blocked[30] = 1'b0;
+      drain();
+    endtask
+
+    // With every grant held, VL 0 stocks more packets than its requests and held routes can take, and dropped
+    // packets wait at the link behind it. The release reads the rest of the stock from the RAM while the drops'
+    // lookups finish, so their results wait in the write slots and are never read. A drop's tag comes back a few
+    // packets later, and a slot above a busy one is drained last, so the tag's next result can find its old slot.
+    task slot_replace(logic [63:0] keys[$], logic [63:0] miss);
+      for (int p = 0; p < PORTS; p++) begin
+        grants_held[p] = 1'b1;
+        for (int i = 0; i < SLOT_STOCK; i++)
+          send(data(p, 0, 0, keys[i % keys.size()], 58, 64, 1'b1, 0));
+      end
+      for (int p = 0; p < PORTS; p++)
+        while (data_queue[p][0].size() > 0 || current[p] != null)
+          @(posedge clk);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        data_paused[p] = 1'b1;
+        repeat (SLOT_DROPS)
+          send(data(p, 4, 4, miss, 58, 64, 1'b1, 0));
+      end
+      for (int p = 0; p < PORTS; p++)
+        grants_held[p] = 1'b0;
+      wait_cycles(SLOT_LINK_DELAY);
+      for (int p = 0; p < PORTS; p++)
+        data_paused[p] = 1'b0;
+      drain();
+    endtask
+
+    // Every key is cached before the setups and the dropped key has no candidate, so no lookup probes and the
+    // timing does not change with the seed.
+    task result_slots(logic [63:0] held_key, logic [63:0] keys[$]);
+      logic [63:0] miss;
+      do
+        miss = loader.next_random();
+      while (loader.probes_for(miss) != 0);
+      drain();
+      fastest = 1'b1;
+      grant_delay = 0;
+      vls_in_turn = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        send(data(p, 0, 0, held_key, 58, 64, 1'b1, 0));
+        foreach (keys[k])
+          send(data(p, 0, 0, keys[k], 58, 64, 1'b1, 0));
+      end
+      drain();
+      slot_reads(held_key, keys, miss);
+      slot_replace(keys, miss);
+      vls_in_turn = 1'b0;
+    endtask
+
     // RUN: HEAVY FLOWS ON ONE BANK
     task run_bank_flows();
       logic [63:0] flow_keys[$];
       logic [63:0] value;
       logic [63:0] prefix;
-      logic [63:0] ignore[$];
+      logic [63:0] spare_keys[$];
+      logic [63:0] slot_keys[$];
       int address_a;
       int address_b;
       int rows[$];
@@ -2545,8 +2654,12 @@ module ipp_group_tb;
         rows.push_back(((address_b >> 1) & 63) + 64);
         flow_keys.push_back(value);
       end
-      routes_to(28, 48, '{30, 31, 32}, ignore);
+      routes_to(28, 48, '{30, 31, 32}, spare_keys);
       load_routes(0);
+
+      // results read from the write slots and replaced there, on keys to output 31
+      slot_keys = '{spare_keys[1], spare_keys[4], spare_keys[7], spare_keys[10]};
+      result_slots(spare_keys[0], slot_keys);
 
       // three flows, four flows, then two ports on each of two buckets
       plan = '{'{0, 1, 2, -1}, '{0, 1, 2, 3}, '{0, 0, 1, 1}};
