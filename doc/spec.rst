@@ -2109,10 +2109,12 @@ ended. All runs together stay under 40 s.
        VL 15 flow
      - ``grant_to_data_cycles``
    * - ``blocked_vls``
-     - Four blocked VLs while VL 4 to 7 and VL 15 flow, a VL of packets
-       of 17 cells or fewer beside seven VLs blocked with 4 KB packets,
-       a slow command behind a held packet, and the buffer filled twice
-       to every data credit
+     - One-beat packets granted one a cycle after two held VLs in eight
+       arrangements, each with every credit back within 100 cycles of the
+       port going idle, then four blocked VLs while VL 4 to 7 and VL 15
+       flow, a VL of packets of 17 cells or fewer beside seven VLs blocked
+       with 4 KB packets, a slow command behind a held packet, and the
+       buffer filled twice to every data credit
      - ``grant_to_data_cycles``
    * - ``bank_flows``
      - Three and four heavy flows on one bank, lookup rate
@@ -2327,6 +2329,47 @@ as before. The two survivors without a test stay open:
   after reset, an order that the interface specification leaves free, so no
   check written from it can catch the mutant.
 
+``blocked_vls`` begins with one-beat packets returned as segments among
+head splices, from the state that reset and the route load leave, so that
+it runs alike for every ``+seed``. ``PREFIX_LEN`` enables slots 0, 1, 2
+and 4 at lengths 48, 40, 32 and 16, the run's 32 free routes are loaded,
+``DEFAULT_ROUTE`` is valid and ``SL2VL`` keeps its reset value. In each
+arrangement every grant is held while each port takes a one-beat packet
+(54 to 62 bytes, with a GRH) on each of two VLs, until both requests are at
+the arbiter pins. Back to back there follow one-beat packets on the other
+six VLs and four-beat packets with ``HopLmt`` 1 on the two held VLs, which
+queue behind the held packets and are dropped. 80 cycles after the last beat
+the arbiter grants the oldest request in every cycle. The two held packets
+fill the cell cache, so every later one-beat packet returns its cell as a
+segment, one a cycle, while the drops return their chains as head splices.
+
+- Arrangement 0 holds VL 5 and 3 and sends 13 one-beat packets on VL 0, 1,
+  2, 4, 6 and 7 in turn, then five drops on VL 5, 3, 5, 3 and 5.
+- Arrangement ``r`` of the seven after it sends ``10 + (r - 1) mod 7``
+  one-beat packets and ``3 + r mod 4`` drops, so together they cover 10 to
+  16 and 3 to 6. The held VLs and the VL of each one-beat packet are drawn
+  from a constant of the testbench.
+
+Once a port has sent every packet and its link is idle, its link RAM serves
+only the chain writes still queued (at most 4), the pops until the cache
+holds 4 cells (at most 4) and the splices, at most one for each of the 32
+tags and each of the 8 entries of the splice queues (section Link RAM).
+Credit messages then leave one a cycle for the nine queues (interface
+specification, section Credits), which makes about 60 cycles. The run fails
+when a port still holds credit 100 cycles after it went idle, and names the
+port and each VL with its missing packets and cells. On the RTL of commit
+55b0451 it fails in arrangement 0 with ``port 0 VL 1 holds credit for 1
+packets and 1 cells, VL 2 for 1 packets and 1 cells, 100 cycles after the
+port went idle in arrangement 0``, with ``+seed`` 1 to 6, 14 or none. A
+private copy of the testbench that starts at a later arrangement saw
+arrangements 3, 5, 6 and 7 fail on that RTL as well. On the RTL of commit
+942e33b, which keeps a segment open at a packet's last beat with its tag,
+all eight pass with every credit back at most 9 cycles after the port went
+idle (``+seed`` 1 to 6 and none, and two random start states). To pay for the eight arrangements, VL 7 and VL 15 are counted over
+1,000 cycles instead of 1,500 with seven VLs blocked, and the 4 KB packets
+that the link layer has not begun by then are not sent. On commit 942e33b
+the run takes 13,921 cycles, against 13,602 with the earlier testbench.
+
 ``blocked_vls`` ends with a slow command behind a held packet. Each port
 takes a forwarded packet to a blocked destination, in tag 0, and then a Get
 in tag 1 whose second beat comes 40 cycles after its first. The packet is
@@ -2370,6 +2413,9 @@ fifth overwrites the oldest, and the packet of that segment never retires,
 so its credit never comes back (interface specification, section Credits).
 The run fails on the watchdog with ``no beat, request or credit for 5000
 cycles with work waiting``.
+
+Since arrangement 0 fails on the RTL of commit 55b0451, the three cases
+above fail there in arrangement 0 and not with their own lines.
 
 ``line_rate`` ends with a one-beat packet whose beat waits in the write queue
 of half 0. A stock of 16 one-beat packets in half 0 is granted one a cycle,

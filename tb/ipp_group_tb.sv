@@ -38,9 +38,9 @@ module ipp_group_tb;
   localparam int SPLICE_STOCK = 10;         // three-beat packets that go back as segments, on VL 0 to 3
   localparam int SPLICE_DROPS = 17;         // dropped four-beat packets on VL 4 to 6, the shared packet credits left
   localparam int SPLICE_SETTLE = 20;        // last beat of the drops to the release, every drop stored
-  localparam int OVERFLOW_STOCK = 12;       // one-beat packets granted one a cycle, on VL 0 to 5
-  localparam int OVERFLOW_DROPS = 4;        // dropped four-beat packets behind the one-beat heads of VL 6 and 7
-  localparam int OVERFLOW_SETTLE = 80;      // last beat of the stock to its release, the cell cache refilled
+  localparam int OVERFLOW_ROUNDS = 8;       // arrangements of held VLs, one-beat packets and drops
+  localparam logic [63:0] OVERFLOW_SEED = 64'h5E6;  // draws the arrangements after the first
+  localparam int OVERFLOW_SETTLE = 80;      // last beat of the drops to the release, the cell cache refilled
   localparam int CREDIT_IDLE_WINDOW = 100;  // port idle to its last credit message, at most
 
   // CLOCK, RESET AND PINS
@@ -246,6 +246,7 @@ module ipp_group_tb;
   int advertised[PORTS];
   bit vls_in_turn;                          // data VLs sent in round robin, not at random
   int turn_vl[PORTS];
+  int send_order[PORTS][$];                 // data VLs to send from in this order, ahead of any other
   bit ready_seen[PORTS];
   longint ready_cycle[PORTS];
   int ready_low_run[PORTS];
@@ -643,6 +644,15 @@ module ipp_group_tb;
     end
     if (data_paused[p])
       return null;
+    if (send_order[p].size() > 0) begin
+      v = send_order[p][0];
+      if (data_queue[p][v].size() == 0 || !can_send(p, v, data_queue[p][v][0].cells))
+        return null;
+      void'(send_order[p].pop_front());
+      o = data_queue[p][v].pop_front();
+      spend(p, v, o.cells);
+      return o;
+    end
     for (int vl = 0; vl < 8; vl++)
       if (data_queue[p][vl].size() > 0 && can_send(p, vl, data_queue[p][vl][0].cells))
         choices.push_back(vl);
@@ -933,6 +943,7 @@ module ipp_group_tb;
       outstanding[p].delete();
       granted_list[p].delete();
       grant_order[p].delete();
+      send_order[p].delete();
       favored_vl[p] = -1;
       grant_allowed[p] = 0;
       grants_held[p] = 1'b0;
@@ -2110,14 +2121,15 @@ module ipp_group_tb;
       finish_run();
     endtask
 
-    // Routes with chosen destinations; returns their keys.
-    function void routes_to(int count, int len, int dests[$], output logic [63:0] keys[$]);
+    // Routes with chosen destinations; returns their keys. Fixed routes take their prefixes from the loader's own
+    // sequence, the same for every +seed.
+    function void routes_to(int count, int len, int dests[$], output logic [63:0] keys[$], input bit fixed = 1'b0);
       logic [63:0] value;
       int placed;
       keys = {};
       placed = 0;
       while (placed < count) begin
-        value = {$urandom, $urandom};
+        value = fixed ? loader.next_random() : {$urandom, $urandom};
         if (loader.insert(len, value & prefix_mask(len), 16'($urandom), 6'(dests[placed % dests.size()]))) begin
           keys.push_back(value);
           placed++;
@@ -2324,22 +2336,179 @@ module ipp_group_tb;
       end
     endtask
 
+    function bit port_idle(int p);
+      if (current[p] != null || sw_busy[p] || outstanding[p].size() > 0 || granted_list[p].size() > 0)
+        return 1'b0;
+      for (int v = 0; v < 16; v++)
+        if (unrequested[p][v].size() > 0)
+          return 1'b0;
+      for (int v = 0; v < 8; v++)
+        if (data_queue[p][v].size() > 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Arrangement 0 is the one in which the overflow was found: VL 5 and 3 held, 13 one-beat packets on the other six
+    // VLs in turn and five drops. Arrangement r after it takes 10 + (r - 1) % 7 one-beat packets and 3 + r % 4
+    // drops, so seven of them cover 10 to 16 and 3 to 6. Their held VLs and the VLs of their one-beat packets are
+    // drawn from OVERFLOW_SEED, so every +seed runs the same list.
+    function void overflow_arrangement(int round, output int held[$], output int stock[$], output int dropped[$]);
+      logic [63:0] draw;
+      int others[$];
+      int count;
+      int drops;
+      int pick;
+      draw = mix64(OVERFLOW_SEED + 64'(round));
+      if (round == 0)
+        held = '{5, 3};
+      else
+        held = '{int'(draw[2:0]), (int'(draw[2:0]) + 1 + int'(draw[5:3]) % 7) % 8};
+      others = {};
+      for (int v = 0; v < 8; v++)
+        if (v != held[0] && v != held[1])
+          others.push_back(v);
+      count = round == 0 ? 13 : 10 + (round - 1) % 7;
+      drops = round == 0 ? 5 : 3 + round % 4;
+
+      stock = {};
+      for (int i = 0; i < count; i++) begin
+        draw = mix64(draw);
+        pick = round == 0 ? i % 6 : int'(draw[7:0]) % 6;
+        stock.push_back(others[pick]);
+      end
+      dropped = {};
+      for (int i = 0; i < drops; i++)
+        dropped.push_back(held[i % 2]);
+    endfunction
+
+    // With every grant held, each port takes a one-beat packet on each of two VLs, whose requests reach the arbiter,
+    // then one-beat packets on the other six VLs and dropped four-beat packets that queue behind the two heads. On
+    // the release the two heads are granted first and fill the cell cache, so every later one-beat packet returns its
+    // cell as a segment, one a cycle, while the drops reach their heads and go back as head splices, which take every
+    // other turn of the splice register. A segment lost from a full segment queue leaves its packet's credit out.
+    // Once a port has sent every packet and its link is idle, its link RAM serves only the queued chain writes (4),
+    // pops until the cache holds 4 cells, and the splices, one for each of the 32 tags and the 8 entries of the splice
+    // queues at most. Credit messages then leave one a cycle for the nine queues, so about 60 cycles return every
+    // credit, and CREDIT_IDLE_WINDOW leaves 40 more.
+    task segment_queue_overflow(logic [63:0] keys[$]);
+      int held[$];
+      int stock[$];
+      int dropped[$];
+      longint idle_since[PORTS];
+      int slowest;
+      int longest;
+      bit waiting;
+      string owed;
+
+      longest = 0;
+      for (int round = 0; round < OVERFLOW_ROUNDS; round++) begin
+        overflow_arrangement(round, held, stock, dropped);
+        drain();
+
+        // held heads
+        for (int p = 0; p < PORTS; p++) begin
+          grants_held[p] = 1'b1;
+          foreach (held[i]) begin
+            send(data(p, held[i], held[i], keys[(round + p + i) % keys.size()], 62, 64, 1'b1, 0));
+            send_order[p].push_back(held[i]);
+          end
+        end
+        do begin
+          @(posedge clk);
+          waiting = 1'b0;
+          for (int p = 0; p < PORTS; p++)
+            if (outstanding[p].size() < held.size())
+              waiting = 1'b1;
+        end while (waiting);
+
+        // stock, then the drops, back to back
+        for (int p = 0; p < PORTS; p++) begin
+          foreach (stock[i]) begin
+            send(data(p, stock[i], stock[i], keys[(round + p + i + 2) % keys.size()], 54 + 4 * (i % 3), 64, 1'b1,
+                      0));
+            send_order[p].push_back(stock[i]);
+          end
+          foreach (dropped[i]) begin
+            send(data(p, dropped[i], dropped[i], keys[0], 254, 1, 1'b1, 0));
+            send_order[p].push_back(dropped[i]);
+          end
+        end
+        do begin
+          @(posedge clk);
+          waiting = 1'b0;
+          for (int p = 0; p < PORTS; p++)
+            if (current[p] != null || send_order[p].size() > 0)
+              waiting = 1'b1;
+        end while (waiting);
+        wait_cycles(OVERFLOW_SETTLE);
+
+        // release, then every credit within the window
+        foreach (idle_since[p])
+          idle_since[p] = -1;
+        for (int p = 0; p < PORTS; p++)
+          grants_held[p] = 1'b0;
+        slowest = 0;
+        do begin
+          @(posedge clk);
+          waiting = 1'b0;
+          for (int p = 0; p < PORTS; p++) begin
+            if (!port_idle(p)) begin
+              idle_since[p] = -1;
+              waiting = 1'b1;
+              continue;
+            end
+            if (idle_since[p] < 0)
+              idle_since[p] = now;
+            if (credits_home(p))
+              continue;
+            waiting = 1'b1;
+            if (now - idle_since[p] > slowest)
+              slowest = int'(now - idle_since[p]);
+            if (now - idle_since[p] <= CREDIT_IDLE_WINDOW)
+              continue;
+            owed = "";
+            for (int v = 0; v < 16; v++)
+              if (flight_packets[p][v] > 0 || flight_cells[p][v] > 0)
+                owed = {owed, owed == "" ? $sformatf("VL %0d holds credit for", v) : $sformatf(", VL %0d for", v),
+                        $sformatf(" %0d packets and %0d cells", flight_packets[p][v], flight_cells[p][v])};
+            fail($sformatf("port %0d %s, %0d cycles after the port went idle in arrangement %0d", p, owed,
+                           CREDIT_IDLE_WINDOW, round));
+          end
+        end while (waiting);
+        $display("info: arrangement %0d, VL %0d and %0d held, %0d one-beat packets, %0d drops, credits %0d cycles late",
+                 round, held[0], held[1], stock.size(), dropped.size(), slowest);
+        if (slowest > longest)
+          longest = slowest;
+      end
+      $display("info: segment queue in %0d arrangements, every credit back at most %0d cycles after its port went idle",
+               OVERFLOW_ROUNDS, longest);
+    endtask
+
     // RUN: BLOCKED VLS
     task run_blocked_vls();
       logic [63:0] blocked_keys[7][$];
       logic [63:0] free_keys[$];
       longint earlier[PORTS][16];
       int free_dests[$];
+      int first_op;
       for (int d = 20; d < 40; d++)
         free_dests.push_back(d);
+
+      // The segment queue case comes first, from the state that reset leaves, so that it runs the same for every
+      // +seed. Its routes are the free ones, all found in slot 0.
       loader = new(61);
-      loader.set_lengths('{48});
-      configure(loader.prefix_len_value(), 64'h0);
-      for (int v = 0; v < 7; v++)
-        routes_to(4, 48, '{10 + v}, blocked_keys[v]);
-      routes_to(32, 48, free_dests, free_keys);
+      loader.set_lengths('{48, 40, 32, -1, 16});
+      configure(loader.prefix_len_value(), 64'h1_0017_0717);
+      routes_to(32, 48, free_dests, free_keys, 1'b1);
       load_routes(0);
       fastest = 1'b1;
+      segment_queue_overflow(free_keys);
+
+      // routes of the blocked destinations
+      first_op = loader.ops.size();
+      for (int v = 0; v < 7; v++)
+        routes_to(4, 48, '{10 + v}, blocked_keys[v]);
+      load_routes(first_op);
 
       // four VLs blocked, 12 requests outstanding at most
       for (int p = 0; p < PORTS; p++) begin
@@ -2381,11 +2550,18 @@ module ipp_group_tb;
       wait_cycles(600);
       foreach (earlier[p, v])
         earlier[p][v] = delivered[p][v];
-      poll_commands(1500, '{REG_PORT_ID, REG_PORT_LID});
+      poll_commands(1000, '{REG_PORT_ID, REG_PORT_LID});
       for (int p = 0; p < PORTS; p++)
         if (delivered[p][7] - earlier[p][7] < 10 || delivered[p][15] - earlier[p][15] < 5)
           fail($sformatf("port %0d VL 7 or VL 15 stalled with VL 0 to 6 blocked (%0d and %0d packets)", p,
                          delivered[p][7] - earlier[p][7], delivered[p][15] - earlier[p][15]));
+
+      // The 4 KB packets that the link layer has not begun would only drain, so they are never sent.
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_on[p] = 1'b0;
+        for (int v = 0; v < 8; v++)
+          data_queue[p][v].delete();
+      end
       for (int d = 10; d < 17; d++)
         dest_blocked[d] = 1'b0;
       slow_command_after_held_packet(blocked_keys[0]);
@@ -3105,114 +3281,6 @@ module ipp_group_tb;
       finish_run();
     endtask
 
-    // RUN: SEGMENT QUEUE OVERFLOW
-    function bit port_idle(int p);
-      if (current[p] != null || sw_busy[p] || outstanding[p].size() > 0 || granted_list[p].size() > 0)
-        return 1'b0;
-      for (int v = 0; v < 16; v++)
-        if (unrequested[p][v].size() > 0)
-          return 1'b0;
-      for (int v = 0; v < 8; v++)
-        if (data_queue[p][v].size() > 0)
-          return 1'b0;
-      return 1'b1;
-    endfunction
-
-    // This run is not among the named ones, because the current RTL fails it. Each port holds a one-beat packet on
-    // VL 6 and on VL 7, then takes one-beat packets on VL 0 to 5 and dropped four-beat packets that queue behind
-    // the two heads. On the release the two heads are granted first and fill the cell cache, so every later
-    // one-beat packet returns its cell as a segment, one a cycle, while the drops reach their heads and go back as
-    // head splices, which take every other turn of the splice register.
-    // Once a port has sent every packet and its link is idle, its link RAM serves only the queued chain writes (4),
-    // pops until the cache holds 4 cells and one splice for each of the 32 tags, and credit messages leave one a
-    // cycle, so about 50 cycles return every credit and CREDIT_IDLE_WINDOW allows twice that.
-    task run_segment_overflow();
-      logic [63:0] keys[$];
-      int free_dests[$];
-      longint idle_since[PORTS];
-      longint released;
-      int slowest;
-      bit waiting;
-      for (int d = 20; d < 40; d++)
-        free_dests.push_back(d);
-      loader = new(61);
-      loader.set_lengths('{48});
-      configure(loader.prefix_len_value(), 64'h0);
-      routes_to(32, 48, free_dests, keys);
-      load_routes(0);
-      fastest = 1'b1;
-      drain();
-
-      // held heads of VL 6 and 7
-      for (int p = 0; p < PORTS; p++) begin
-        grants_held[p] = 1'b1;
-        for (int v = 6; v < 8; v++)
-          send(data(p, v, v, keys[(p + v) % keys.size()], 62, 64, 1'b1, 0));
-      end
-      do begin
-        @(posedge clk);
-        waiting = 1'b0;
-        for (int p = 0; p < PORTS; p++)
-          if (outstanding[p].size() < 2)
-            waiting = 1'b1;
-      end while (waiting);
-
-      // stock, then the drops
-      for (int p = 0; p < PORTS; p++) begin
-        for (int i = 0; i < OVERFLOW_STOCK; i++)
-          send(data(p, i % 6, i % 6, keys[(p + i) % keys.size()], 58, 64, 1'b1, 0));
-        for (int i = 0; i < OVERFLOW_DROPS; i++)
-          send(data(p, 6 + i % 2, 6 + i % 2, keys[0], 254, 1, 1'b1, 0));
-      end
-      do begin
-        @(posedge clk);
-        waiting = 1'b0;
-        for (int p = 0; p < PORTS; p++) begin
-          if (current[p] != null)
-            waiting = 1'b1;
-          for (int v = 0; v < 8; v++)
-            if (data_queue[p][v].size() > 0)
-              waiting = 1'b1;
-        end
-      end while (waiting);
-      wait_cycles(OVERFLOW_SETTLE);
-
-      // release, then every credit within the window
-      foreach (idle_since[p])
-        idle_since[p] = -1;
-      for (int p = 0; p < PORTS; p++)
-        grants_held[p] = 1'b0;
-      released = now;
-      slowest = 0;
-      do begin
-        @(posedge clk);
-        waiting = 1'b0;
-        for (int p = 0; p < PORTS; p++) begin
-          if (!port_idle(p)) begin
-            idle_since[p] = -1;
-            waiting = 1'b1;
-            continue;
-          end
-          if (idle_since[p] < 0)
-            idle_since[p] = now;
-          if (credits_home(p))
-            continue;
-          waiting = 1'b1;
-          if (now - idle_since[p] > CREDIT_IDLE_WINDOW)
-            for (int v = 0; v < 16; v++)
-              if (flight_packets[p][v] > 0)
-                fail($sformatf("port %0d VL %0d holds credit for %0d packets and %0d cells %0d cycles after the port went idle",
-                               p, v, flight_packets[p][v], flight_cells[p][v], CREDIT_IDLE_WINDOW));
-          if (now - idle_since[p] > slowest)
-            slowest = int'(now - idle_since[p]);
-        end
-      end while (waiting);
-      $display("info: stock left and every credit back %0d cycles after the release, at most %0d after a port went idle",
-               now - released, slowest);
-      check_counters();
-      finish_run();
-    endtask
-
     task run(string name);
       case (name)
         "workload": run_workload();
@@ -3227,7 +3295,6 @@ module ipp_group_tb;
         "config_and_drops": run_config_and_drops();
         "reset": run_reset();
         "lengths_and_cache": run_lengths_and_cache();
-        "segment_overflow": run_segment_overflow();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
