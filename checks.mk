@@ -127,11 +127,13 @@ check-script-cases:
 # BENCH CASES
 # Each patch puts a fault into a copy of the RTL, and the named run of the
 # testbench must fail on it with the given line. The seed is the one that the
-# sign-off command's bench check passes.
+# sign-off command's bench check passes. The RTL's own assertions are left out,
+# as the mutant check leaves them out, so that the testbench must find the
+# fault at the pins.
 BENCH_CASES := $(CHECKS)/bench_cases
 BENCH_JOBS ?= 2
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ipp_group_tb
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --no-assert --top-module ipp_group_tb
 BENCH_SEED := +verilator+seed+1 +verilator+rand+reset+1 +period_ns=0.941177
 
 # $(1) case, $(2) run, $(3) expected line
@@ -153,4 +155,5 @@ bench-cases:
 	$(call bench_refuse,free_list_three_stuck,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
 	$(call bench_refuse,store_before_half_zero,line_rate,^BENCH FAIL: port [0-3] VL 0 packet differs)
 	$(call bench_refuse,splice_turn_stuck,blocked_vls,^BENCH FAIL: watchdog: no beat)
+	$(call bench_refuse,final_segment_queued,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] holds credit for)
 	@echo "bench-cases: every case refused"

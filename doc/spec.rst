@@ -2365,7 +2365,10 @@ private copy of the testbench that starts at a later arrangement saw
 arrangements 3, 5, 6 and 7 fail on that RTL as well. On the RTL of commit
 942e33b, which keeps a segment open at a packet's last beat with its tag,
 all eight pass with every credit back at most 9 cycles after the port went
-idle (``+seed`` 1 to 6 and none, and two random start states). To pay for the eight arrangements, VL 7 and VL 15 are counted over
+idle (``+seed`` 1 to 6 and none, and two random start states). With that
+commit's last segments sent to the 4-entry queue again
+(``tests/cases/final_segment_queued.patch``) the run fails with the line
+above. To pay for the eight arrangements, VL 7 and VL 15 are counted over
 1,000 cycles instead of 1,500 with seven VLs blocked, and the 4 KB packets
 that the link layer has not begun by then are not sent. On commit 942e33b
 the run takes 13,921 cycles, against 13,602 with the earlier testbench.
@@ -2415,7 +2418,11 @@ The run fails on the watchdog with ``no beat, request or credit for 5000
 cycles with work waiting``.
 
 Since arrangement 0 fails on the RTL of commit 55b0451, the three cases
-above fail there in arrangement 0 and not with their own lines.
+above fail there in arrangement 0 and not with their own lines. On the RTL
+of commit 942e33b they give ``port 0 returned 33 cells and 1 packets on
+VL 15, which has 3 and 1 in flight`` and ``port 0 VL 2 packet differs from
+byte 384``, while ``splice_turn`` stuck at 1 passes the run, with this
+testbench and with the earlier one, because no segment is lost there.
 
 ``line_rate`` ends with a one-beat packet whose beat waits in the write queue
 of half 0. A stock of 16 one-beat packets in half 0 is granted one a cycle,
@@ -2461,8 +2468,8 @@ parasitics, and the floorplan targets (utilization, channels, SLVT share,
 clock-gating share, pin sides, macro orientation). Each is seen to fail on a
 bad case in ``tests/cases/`` (``make check-script-cases``). The testbench
 is seen to fail on the RTL patches there (``make bench-cases``, which builds
-the testbench on a patched copy of the RTL for each and runs the run that
-must fail).
+the testbench on a patched copy of the RTL for each, without the RTL's
+assertions, and runs the run that must fail).
 
 RTL freeze
 ----------
