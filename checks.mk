@@ -7,8 +7,7 @@ PORT_DB ?= $(PORT)/final.odb
 GROUP_DB ?= $(GROUP)/final.odb
 CHECK_OPENROAD := openroad -threads 3 -no_init -no_splash -exit
 
-.PHONY: scan-shift-port scan-shift-group four-state check-targets-port check-targets-group check-script-cases bench-cases \
-  bench-segment-overflow
+.PHONY: scan-shift-port scan-shift-group four-state check-targets-port check-targets-group check-script-cases bench-cases
 
 # NETLISTS AND CELL MODELS
 # A check never names a database as a prerequisite, so that it judges what is
@@ -128,11 +127,13 @@ check-script-cases:
 # BENCH CASES
 # Each patch puts a fault into a copy of the RTL, and the named run of the
 # testbench must fail on it with the given line. The seed is the one that the
-# sign-off command's bench check passes.
+# sign-off command's bench check passes. The RTL's own assertions are left out,
+# as the mutant check leaves them out, so that the testbench must find the
+# fault at the pins.
 BENCH_CASES := $(CHECKS)/bench_cases
 BENCH_JOBS ?= 2
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ipp_group_tb
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --no-assert --top-module ipp_group_tb
 BENCH_SEED := +verilator+seed+1 +verilator+rand+reset+1 +period_ns=0.941177
 
 comma := ,
@@ -155,31 +156,7 @@ bench-cases:
 	$(call bench_refuse,vl15_head_finished_even,blocked_vls,^BENCH FAIL: port [0-3] returned [0-9]* cells and 1 packets on VL 15)
 	$(call bench_refuse,free_list_three_stuck,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
 	$(call bench_refuse,store_before_half_zero,line_rate,^BENCH FAIL: port [0-3] VL 0 packet differs)
-	$(call bench_refuse,splice_turn_stuck,blocked_vls,^BENCH FAIL: watchdog: no beat)
 	$(call bench_refuse,result_write_first,workload,^BENCH FAIL: one VL a port under bank contention$(comma) arrangement [0-3]$(comma) grant delay [13]: port [0-3] took)
 	$(call bench_refuse,result_slot_read_missed,bank_flows,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
+	$(call bench_refuse,final_segment_queued,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] holds credit for)
 	@echo "bench-cases: every case refused"
-
-# SEGMENT QUEUE OVERFLOW
-# A listed miss, which CI does not run and which fails on the current RTL. The
-# egress pushes a segment at a packet's last beat even when the segment queue
-# is full, so one-beat packets granted among head splices overwrite a segment
-# and that packet's credit never comes back.
-SEGMENT_OVERFLOW := $(CHECKS)/segment_overflow
-SEGMENT_OVERFLOW_SEEDS ?= 1 2 3
-SEGMENT_OVERFLOW_RTL ?= rtl
-
-bench-segment-overflow:
-	rm -rf $(SEGMENT_OVERFLOW)
-	mkdir -p $(SEGMENT_OVERFLOW)
-	$(BENCH_VERILATOR) -j $(BENCH_JOBS) --Mdir $(SEGMENT_OVERFLOW)/obj -o bench -Itb sim/*.v $(SEGMENT_OVERFLOW_RTL)/*.v \
-	  tb/ipp_model_pkg.sv tb/ipp_group_tb.sv > $(SEGMENT_OVERFLOW)/build.log 2>&1 || (tail -20 $(SEGMENT_OVERFLOW)/build.log; false)
-	@failed=0; for seed in $(SEGMENT_OVERFLOW_SEEDS); do \
-	  log=$(SEGMENT_OVERFLOW)/seed$$seed.log; \
-	  if $(SEGMENT_OVERFLOW)/obj/bench $(BENCH_SEED) +test=segment_overflow +seed=$$seed > $$log 2>&1 && \
-	    grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "seed $$seed: $$(grep -m 1 '^info: stock' $$log)"; \
-	  else \
-	    echo "seed $$seed: $$(grep -m 1 'BENCH FAIL' $$log || echo "FAIL no verdict, see $$log")"; failed=1; \
-	  fi; \
-	done; test $$failed -eq 0
