@@ -32,17 +32,18 @@ in row R1, which gives the function run on commit df80dbf.
        outstanding (12, see R16). The grant names its VL and serves that
        VL's oldest request. The arbiter spaces a port's grants by the
        previous packet's beats.
-     - ``workload`` (back-to-back 98-byte packets in fifteen setups: all
-       eight VLs and one VL a port under bank contention with at least 5%
-       retry probes, grants 1 to 5 cycles after the request for one VL and
-       18 to 21 for eight, and port 0 alone on one VL with cache hits and
-       with probes), then each VL of port 0 catching up after held grants.
-       The scoreboard fails on a packet sent twice or a grant with no
-       request.
-     - Passes on commit df80dbf: every setup with room in the request loop
-       runs at 500 lookups per 1,000 cycles. ``lookups_per_kcycle`` reads
-       485.6 against 500, from eight VLs with grants 19 cycles late and one
-       VL a port with grants 5 cycles late (487.5), and misses its goal.
+     - ``workload`` (back-to-back 98-byte packets in eighteen setups: one
+       VL a port under bank contention in four fixed arrangements of keys
+       with 4.76% retry probes and grants 1 or 3 cycles late, all eight VLs
+       and one VL a port with at least 5% retry probes, grants 1 to 5 cycles
+       after the request for one VL and 18 to 21 for eight, and port 0 alone
+       on one VL with cache hits and with probes), then each VL of port 0
+       catching up after held grants. The scoreboard fails on a packet sent
+       twice or a grant with no request.
+     - Passes on commit 65ad0ff: every setup with room in the request loop
+       runs at line rate, and one VL a port with grants 5 cycles late reads
+       500. ``lookups_per_kcycle`` reads 488.1 against 500, from eight VLs
+       in turn with grants 19 cycles late, and misses its goal.
    * - R2
      - Cells of two beats written and read on alternate cycles. Back-to-back
        3-beat packets need two cell slots per 3 cycles each way against 1.5,

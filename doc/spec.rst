@@ -2529,12 +2529,12 @@ write, and the run fails with ``port 0 VL 0 packet differs from byte 1``.
 RAM). Every key of this setup is cached first, and the dropped packets carry
 a key without a candidate, so no lookup probes and the traffic does not
 change with the seed. Each port sends ten one-beat packets on VL 7 to a
-blocked output. They take VL 7's request slot, the three shared ones and both
-prepared requests, and the four routes behind them stay held in the egress,
-so every later result goes to the RAM. VL 0 and VL 1 then take 40 pairs of
-one-beat packets in turn, with a dropped packet after every fourth, faster
-than one request slot each can carry. Some of their requests read the RAM
-while later lookups finish, and some of those results are still in their
+blocked output. They take VL 7's request slot, the three shared ones and
+both prepared requests, and the four routes behind them stay held in the
+egress, so every later result goes to the RAM. VL 0 and VL 1 then take 40
+pairs of one-beat packets in turn, with a dropped packet after every fourth,
+faster than one request slot each can carry. Some of their requests read the
+RAM while later lookups finish, and some of those results are still in their
 slots when their own requests read them. Next, with every grant held, VL 0
 stocks 13 one-beat packets, of which three have their results in the RAM,
 and 24 dropped packets wait at the link. The grants are released two cycles
@@ -2542,13 +2542,13 @@ before the link, so the three reads meet the drops' lookups and their
 results wait in the slots. A dropped result is never read, and the upper
 slots are drained last while the lower ones stay busy. A drop's tag comes
 back a few packets later, so its next result finds the old slot and replaces
-it. A private copy of the RTL of commit 182da31 with counters saw 13 reads
-from a slot and 3 replacements on every port, alike with seeds 1 to 3. On
-that RTL the sign-off command's coverage check leaves only
-``port_config.v:84`` and ``spine_config.v:171`` uncovered (1,704 of 1,705
-lines and 686 of 688 branches). Without this setup it also left
-``port_queue.v:1120``, ``:1139``, ``:1162`` and ``:1163`` (1,702 lines and
-682 branches). With the slot read taken out
+it. With this setup the sign-off command's coverage check on commit 65ad0ff
+reaches every line and branch of the slots, and leaves only
+``port_config.v:84`` and ``spine_config.v:171`` uncovered (1,706 of 1,707
+lines and 688 of 690 branches). The setup reaches the slots through the
+exact cycles of the decision and launch, and twelve packets on VL 7
+instead of ten missed them on commit 182da31, so only the coverage check
+shows whether a later RTL still reaches them. With the slot read taken out
 (``tests/cases/result_slot_read_missed.patch``), a request whose result
 waits in a slot reads an older word of its tag from the RAM, and the run
 fails with ``port 0 VL 1 packet differs from byte 3``.
@@ -2564,13 +2564,13 @@ no stimulus within the interface specification can show at the pins:
   is still in its 256-cycle initialization then, so no probe or command
   exists, and the read only loads the bank's output and ``read_select``,
   which the next access loads again before a compare or a capture.
-- ``port_queue.v:500``, ``sweep_last`` stuck at 0 in the logic of
+- ``port_queue.v:501``, ``sweep_last`` stuck at 0 in the logic of
   ``cache_write`` alone. In the cycle of ``sweep_last`` the mutant adds
   ``cache_pushes`` to ``cache_write`` instead of holding it. A push needs a
   pop, which the sweep blocks, or a cell from the egress or a queue head,
   and no packet can be in the port before initialization ends, so the sum
   is zero.
-- ``port_queue.v:391``, ``link_we`` stuck at 1 for a pop's read, so that a
+- ``port_queue.v:392``, ``link_we`` stuck at 1 for a pop's read, so that a
   pop writes ``splice_first`` into the word of the cell that it pops. The
   macro returns the old word on a write, so the next head is still read
   right. The popped cell's word is written again before it is read: chain
@@ -2602,19 +2602,16 @@ Known misses
 
 These are the known weaknesses of the design as it stands. Each is open.
 
-- Throughput on one VL. ``lookups_per_kcycle`` reads 485.6 against 500. At
-  grant delay 5 for one VL, or 19 for eight, the request loop has no cycle
-  to spare, and a request that comes late because the banks delayed its
-  lookup costs the VL that time for good (eight VLs in turn at 19: 485.6,
-  one VL a port under bank contention at 5: 487.5). Under bank contention
-  one VL also runs out of its 24 tags, since its requests wait in order
-  behind delayed lookups, 31 cycles on average from the first beat at
-  grant delay 3, and a private copy of the testbench read 492.5 at grant
-  delays 3 and 4 (run record "Request path at line rate on one VL"). The
-  workload passes with the seed that the sign-off command gives it. With
-  seeds 2 to 6, one VL a port under bank contention with grants 1 cycle
-  late reads 486.2 to 493.8, so that setup, too, falls short of line rate
-  for most arrangements of keys and banks.
+- Throughput with late grants. ``lookups_per_kcycle`` reads 488.1 against
+  500 (commit 65ad0ff), on eight VLs in turn with grants 19 cycles late,
+  where the request loop has no cycle to spare and a request that comes
+  late because the banks delayed its lookup costs the VL that time for
+  good. Every setup with room in the loop runs at line rate, among them one
+  VL a port under bank contention in its four arrangements of keys, and
+  one VL a port with grants 5 cycles late reads 500 (section
+  Verification). The keys of the eight-VL setups are drawn from the run's
+  seed, and with ``+seed=2`` and ``3`` the figure read 498.1 and 498.8
+  (commit 182da31).
 - Partition layout on the current RTL. The request path of commits 0f02749
   to 5b42ee9 and the budgets of commit 8017bea have been taken through
   three ECO rounds to a final database (run P57). Sign-off misses setup by
@@ -2624,12 +2621,12 @@ These are the known weaknesses of the design as it stands. Each is open.
   tree's top buffers, which the closing round built without repeaters.
   The paragraphs below on partition timing describe the layouts of the
   earlier RTL.
-- Mutant survivors. The testbench catches 29 of 30 mutants at the
-  partition's own level and 27 of 30 at the group (commit 1b9f5a3, section
-  Verification). No test catches a drop counter's top bit stuck at 0, which
-  shows only after 2^31 drops. The partition's mutant check in P57's
-  sign-off caught 29 of 30 (19 of 20 in control logic). The open items list
-  every survivor of each level.
+- Mutant survivors. The group's mutant check catches 27 of 30 mutants and
+  19 of 20 in control logic (commit 65ad0ff, section Verification). The
+  partition's own check has not run on this RTL, and caught 29 of 30 (19 of
+  20) in P57's sign-off on the RTL before this round. No test catches a
+  drop counter's top bit stuck at 0, which shows only after 2^31 drops. The
+  open items list every survivor of each level.
 - Cell cache behind a full queue of early segments. A segment is closed
   early only while its queue holds 2 or fewer, so that the cells freed
   after it go back into the cache. While the queue is fuller, the segment
