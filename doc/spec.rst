@@ -1962,29 +1962,31 @@ single entry.
 ``model/request_decision.m`` covers the request candidates, which are one
 cycle old, with the flags of the following packet standing in for a VL taken
 in the previous cycle. It holds the bypass of a lookup done in the previous
-cycle, the two reads that can wait for the result RAM behind ``lk_done``
-writes, the bypass waiting for a read of its own VL, the two prepared
-requests of each VL with the decision room, and the round robin of decisions
-and of launches. Routes can be held in the egress instead of the RAM. A
-route takes the lowest free hold entry, and a read waits only for a real
-write. A held packet is decided without a read while no read of its VL is
+cycle, the two reads that can wait for the result RAM, the bypass waiting
+for a read of its own VL, the two prepared requests of each VL with the
+decision room, and the round robin of decisions and of launches. Routes can
+be held in the egress instead of the RAM. A route takes the lowest free hold
+entry. Every other result waits in a write slot, and a read waits only in a
+cycle in which such a result finds every slot taken, which the model allows
+whenever a result is not held, since packets outside the model can take the
+slots. A held packet is decided without a read while no read of its VL is
 open, its word arrives one cycle later, and its entry is freed at the
 decision, or by the bypass of its lookup. The launch puts the management
 response first. Request slots are taken at the launch and freed by the grant
 at the port's grant input, which can refill a slot of its own VL or a shared
-one in the same cycle. The model also holds the order entries written a cycle
-after their launch, the request and grant flops beside the arbiter pins, and
-grants. It has 4 tags on two VLs, one kept and one shared request, so that
-one VL can hold both its slots and fill its prepared pair. It has two hold
-entries, against four in the design. A route may also find no free entry,
-because packets outside the model can hold every entry. Without that choice
-four tags could not fill the read queue, and the case
-``model_read_queue_full`` passed. Tags are a scalarset, so states that differ
-only in the names of the tags are counted once. A lookup can end in any cycle
-for any tag, with or without a route, which covers every order the lookup
-model can produce. The response can take the request flop in any cycle. The
-arbiter may grant from the cycle after a request is at its pins, and at any
-time later.
+one in the same cycle. The model also holds the order entries written a
+cycle after their launch, the request and grant flops beside the arbiter
+pins, and grants. It has 4 tags on two VLs, one kept and one shared request,
+so that one VL can hold both its slots and fill its prepared pair. It has
+two hold entries, against four in the design. A route may also find no free
+entry, because packets outside the model can hold every entry. Without that
+choice four tags could not fill the read queue, and the case
+``model_read_queue_full`` passed. Tags are a scalarset, so states that
+differ only in the names of the tags are counted once. A lookup can end in
+any cycle for any tag, with or without a route, which covers every order the
+lookup model can produce. The response can take the request flop in any
+cycle. The arbiter may grant from the cycle after a request is at its pins,
+and at any time later.
 
 The properties are:
 
@@ -2013,8 +2015,9 @@ Results
 ~~~~~~~
 
 Measured by ``make model`` with four threads on the RTL of commit b6682d7,
-and ``request_decision`` by ``make -f model.mk model-request_decision`` with
-four threads on commit b108fec. Every model ends without an error.
+and ``request_decision`` by ``make model-request_decision`` with four
+threads on the model of this round's result RAM (run record "Result RAM
+write slots, final segments and P59"). Every model ends without an error.
 
 .. list-table::
    :header-rows: 1
@@ -2032,9 +2035,9 @@ four threads on commit b108fec. Every model ends without an error.
      - 47,116,200
      - 77 s
    * - ``request_decision``
-     - 2,521,424
-     - 22,591,796
-     - 188 s
+     - 2,540,568
+     - 30,225,820
+     - 267 s
 
 Each case breaks one rule, and its model must refuse it with the line given.
 
@@ -2612,15 +2615,17 @@ These are the known weaknesses of the design as it stands. Each is open.
   Verification). The keys of the eight-VL setups are drawn from the run's
   seed, and with ``+seed=2`` and ``3`` the figure read 498.1 and 498.8
   (commit 182da31).
-- Partition layout on the current RTL. The request path of commits 0f02749
-  to 5b42ee9 and the budgets of commit 8017bea have been taken through
-  three ECO rounds to a final database (run P57). Sign-off misses setup by
-  18.0 ps at SS, on the egress's grant flops into the reader's
-  ``chain_rd_cell``, whose select fans out across the queue column, and
-  its electrical check fails on the slew at the inputs of the scan-enable
-  tree's top buffers, which the closing round built without repeaters.
-  The paragraphs below on partition timing describe the layouts of the
-  earlier RTL.
+- Partition layout on the mended RTL. The RTL of commit 8e0b5fd with the
+  clock tree balanced by register net (commit 9a71d08) places at +5.4 ps
+  of setup at SS and reads -25.7 ps after the tree (run P59), and its
+  global route ends with 613 edges of overflow after 30 extra iterations,
+  in the south around the filter macros and the lookup unit, so it has not
+  been routed in detail. P60_MISS The last routed partition, P57, is of
+  the RTL before this round. Its sign-off misses setup by 18.0 ps at SS, on
+  the egress's grant flops into the reader's ``chain_rd_cell``, and its
+  electrical check fails on the slew at the inputs of the scan-enable
+  tree's top buffers. The paragraphs below on partition timing describe
+  the layouts of the earlier RTL.
 - Mutant survivors. The group's mutant check catches 27 of 30 mutants and
   19 of 20 in control logic (commit 65ad0ff, section Verification). The
   partition's own check has not run on this RTL, and caught 29 of 30 (19 of

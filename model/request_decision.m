@@ -235,8 +235,8 @@ begin
 end;
 
 -- A new packet takes tag t, or a lookup ends for tag t.
-procedure cycle(e: event_t; done: boolean; route: boolean; room: boolean; t: tag_t; respond: boolean;
-                g: grant_t);
+procedure cycle(e: event_t; done: boolean; route: boolean; room: boolean; slots_full: boolean;
+                t: tag_t; respond: boolean; g: grant_t);
 var
   n: state_t;
   done_valid: boolean;
@@ -414,9 +414,10 @@ begin
   end;
 
   -- RESULT READS
-  -- Reads leave in decision order, and a read waits while lk_done writes
-  -- the RAM.
-  result_read := s.read_count != 0 & !(done_valid & !result_hold);
+  -- Reads leave in decision order. A result that is not held waits in a
+  -- write slot of the RAM, and a read waits only when that result finds
+  -- every slot taken, which packets outside the model can cause.
+  result_read := s.read_count != 0 & !(done_valid & !result_hold & slots_full);
   if result_read then
     n.result.valid := true;
     n.result.vl := s.reads[0].vl;
@@ -711,7 +712,7 @@ ruleset e: event_t; respond: boolean; g: grant_t do
   var no_tag: tag_t;
   begin
     undefine no_tag;
-    cycle(e, false, false, false, no_tag, respond, g);
+    cycle(e, false, false, false, false, no_tag, respond, g);
   end;
 end;
 
@@ -720,17 +721,17 @@ ruleset t: tag_t; v: vl_t; respond: boolean; g: grant_t do
     !s.draining & !s.tag[t].used & grant_allowed(g)
   ==>
   begin
-    cycle((v = 0 ? ARRIVE_VL0 : ARRIVE_VL1), false, false, false, t, respond, g);
+    cycle((v = 0 ? ARRIVE_VL0 : ARRIVE_VL1), false, false, false, false, t, respond, g);
   end;
 end;
 
-ruleset t: tag_t; route: boolean; room: boolean; respond: boolean; g: grant_t do
+ruleset t: tag_t; route: boolean; room: boolean; slots_full: boolean; respond: boolean; g: grant_t do
   rule "cycle with a lookup result"
     s.tag[t].used & !s.tag[t].resolved & grant_allowed(g)
     & (!room | (route & exists i: hold_t do !s.hold[i].valid end))
   ==>
   begin
-    cycle(NOTHING, true, route, room, t, respond, g);
+    cycle(NOTHING, true, route, room, slots_full, t, respond, g);
   end;
 end;
 

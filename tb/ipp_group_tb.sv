@@ -1125,10 +1125,9 @@ module ipp_group_tb;
   endfunction
 
   // STATUS
-  function automatic bit port_quiet(int p);
-    if (current[p] != null || command_queue[p].size() > 0 || unanswered[p] != 0 || sw_busy[p])
-      return 1'b0;
-    if (outstanding[p].size() > 0 || granted_list[p].size() > 0)
+  // nothing sent, requested, granted or waiting to be sent
+  function automatic bit port_drained(int p);
+    if (current[p] != null || sw_busy[p] || outstanding[p].size() > 0 || granted_list[p].size() > 0)
       return 1'b0;
     for (int v = 0; v < 16; v++)
       if (unrequested[p][v].size() > 0)
@@ -1136,7 +1135,13 @@ module ipp_group_tb;
     for (int v = 0; v < 8; v++)
       if (data_queue[p][v].size() > 0)
         return 1'b0;
-    return credits_home(p);
+    return 1'b1;
+  endfunction
+
+  function automatic bit port_quiet(int p);
+    if (command_queue[p].size() > 0 || unanswered[p] != 0)
+      return 1'b0;
+    return port_drained(p) && credits_home(p);
   endfunction
 
   function automatic bit all_quiet();
@@ -2446,17 +2451,6 @@ module ipp_group_tb;
       end
     endtask
 
-    function bit port_idle(int p);
-      if (current[p] != null || sw_busy[p] || outstanding[p].size() > 0 || granted_list[p].size() > 0)
-        return 1'b0;
-      for (int v = 0; v < 16; v++)
-        if (unrequested[p][v].size() > 0)
-          return 1'b0;
-      for (int v = 0; v < 8; v++)
-        if (data_queue[p][v].size() > 0)
-          return 1'b0;
-      return 1'b1;
-    endfunction
 
     // Arrangement 0 is the one in which the overflow was found: VL 5 and 3 held, 13 one-beat packets on the other six
     // VLs in turn and five drops. Arrangement r after it takes 10 + (r - 1) % 7 one-beat packets and 3 + r % 4
@@ -2562,7 +2556,7 @@ module ipp_group_tb;
           @(posedge clk);
           waiting = 1'b0;
           for (int p = 0; p < PORTS; p++) begin
-            if (!port_idle(p)) begin
+            if (!port_drained(p)) begin
               idle_since[p] = -1;
               waiting = 1'b1;
               continue;
