@@ -2620,7 +2620,9 @@ These are the known weaknesses of the design as it stands. Each is open.
   of setup at SS and reads -25.7 ps after the tree (run P59), and its
   global route ends with 613 edges of overflow after 30 extra iterations,
   in the south around the filter macros and the lookup unit, so it has not
-  been routed in detail. P60_MISS The last routed partition, P57, is of
+  been routed in detail. With the earlier tree the same placement reads
+  -7.3 ps after the tree and still overflows 410 edges (run P60). The last
+  routed partition, P57, is of
   the RTL before this round. Its sign-off misses setup by 18.0 ps at SS, on
   the egress's grant flops into the reader's ``chain_rd_cell``, and its
   electrical check fails on the slew at the inputs of the scan-enable

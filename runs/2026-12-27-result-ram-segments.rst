@@ -25,10 +25,10 @@ the arrangements were chosen among 30 sets of four drawn the same way, of
 which 12 fell short on that commit, in a private copy of the testbench.
 
 Commit 942e33b gave the read the RAM first and put a result that met a read
-in one of four write slots. After the clock tree of P58 (placement of that
-RTL, +5.4 ps... see the table) the worst path read -27.6 ps at SS, from the
-lookup's compare through the new select of the write data into the RAM's
-``wd_in``, since a result could still be written in the cycle it was done::
+in one of four write slots. After the clock tree of P58 (the placement of
+that RTL, at -2.8 ps) the worst path read -27.6 ps at SS, from the lookup's
+compare through the new select of the write data into the RAM's ``wd_in``,
+since a result could still be written in the cycle it was done::
 
     u_lookup.local_head[0]$_SDFFE_PN0P_/CLK   494.8
     ...
@@ -80,6 +80,14 @@ are ``port_parse.v:86``, ``spine_config.v:247``, ``port_queue.v:501`` and
 488.1 (eight VLs in turn, grants 19 cycles late), and ``rtl_simulation_s``
 36.1 s. ``make bench-cases`` refuses every case.
 
+The request decision model let a read wait whenever ``lk_done`` wrote the
+RAM. It now leaves each lookup result that is not held the choice of
+finding every write slot taken, in which cycle the read waits.
+``make model-request_decision`` ends without an error at 2,540,568 states
+in 267 s with four threads, and ``make model-cases`` refuses every case. A
+version in which reads never wait ran in 190 s but let
+``model_read_queue_full`` pass, since its read queue could no longer fill.
+
 Layout
 ------
 
@@ -87,9 +95,68 @@ P59 is the RTL of commit 8e0b5fd with the clock tree of commit 9a71d08
 (record "P58a to P58d: the partition's clock tree balanced by register
 net").
 
-LAYOUT_TABLE
+P59 places at +5.4 ps of setup at SS. After its tree the stage reads
+-25.7 ps of setup at SS, on the enable of a copy of a record gate
+(``u_queue.g_record[16].u_gate.u_icg_copy1/ENA``), and -0.4 ps of hold. The
+balance put 2,022 delay cells ahead of 278 gates and 4,968 ahead of 1,391
+register nets, and the latest register net stands at 581.7 ps. The port
+registers lie within 25.4 ps of the mean arrival of all registers (576.6 ps)
+at SS, by the stage's estimate with the placer's parasitics::
+
+    skew: SS 1900 port registers, mean 574.1 ps (all registers 576.6),
+    worst |arrival - mean of all| 25.4 ps at rsp_select[0], 0 over 47.1
+
+Its global route ended with overflow after 30 extra iterations, where
+P57's had none after 13::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2       1007813   544938     54.07%        2 /  0 /  94
+    M3       1359743   917468     67.47%        0 /  2 /  61
+    M4       1055748   352968     33.43%        3 /  1 / 114
+    M5        969196   374435     38.63%        2 /  4 / 344
+    Total    4392500  2189809     49.85%        7 /  7 / 613
+
+Its demand is 5.5% above P57's (2,075,689), with 126,239 nets against
+113,838. The tree's delay cells went from 2,245 (P57) to 6,990, and the
+synthesis netlist from 100,670 to 104,664 cells. Of the 234 regions in the
+congestion report, 231 lie at y 0 to 80 um and 215 of those at x 60 to
+120 um, around the filter macros and the lookup unit in the south, and 94%
+of the nets named in them are signal nets. In x 60 to
+100 um and y 0 to 80 um the placement holds 3,427 cells against P57's
+3,528 (115 clock delay cells against 19, 686 hold buffers against 582).
+
+P60 takes P59's placement with the clock-tree stage of commit 8e0b5fd,
+before the balance by register net, to separate the tree from the rest.
+Its tree reads -7.3 ps of setup and +5.0 ps of hold at SS, so the balance
+by register net cost P59 18.4 ps of setup on the gates' enables. Its global
+route also ends with overflow after 30 extra iterations, on the same
+layers::
+
+    M2 143, M3 28, M4 76, M5 163, total 410; demand 2,137,127, 117,116 nets
+
+so the mended RTL's placement overflows without the new tree too, and the
+tree's delay cells add the rest. Both global routes were stopped in their
+repairs, P59's after about two hours, once the overflow was known.
+
+The group (G29) was placed and its tree built on views written from P59's
+clock-tree database. It places at +96.3 ps of setup, and the tree is
+balanced on the mean, 963.4 ps at SS for the group's registers and
+949.7 ps for the partitions'. After the tree it reads -68.5 ps of setup and
+-86.5 ps of hold at SS, on paths into partitions whose views come from an
+unrouted database.
 
 What was not run
 ----------------
 
-LAYOUT_NOT_RUN
+- Detailed routing, the ECO rounds, the finish stage and sign-off of the
+  partition on the mended RTL, since its global route overflows.
+- The group's global and detailed route on this RTL, its sign-off and flat
+  timing over all four copies with the budgets of the interface.
+- The partition's own mutant check and gate-level simulation on the mended
+  RTL.
+- The cause of the overflow is not yet found. The cell counts above rule
+  out a denser placement in the region as the whole cause.
+
+The stage summaries and congestion reports are in
+``runs/excerpts/p59_p60_g29_stages.txt``, and the placement of P59 is
+``runs/ipp_port_placed.png``.
