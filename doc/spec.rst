@@ -2621,7 +2621,10 @@ These are the known weaknesses of the design as it stands. Each is open.
   global route ends with 613 edges of overflow after 30 extra iterations,
   in the south around the filter macros and the lookup unit, so it has not
   been routed in detail. With the earlier tree the same placement reads
-  -7.3 ps after the tree and still overflows 410 edges (run P60). The last
+  -7.3 ps after the tree and still overflows 410 edges (run P60). Part of
+  the lookup unit's key store was placed under filter 3, where the link
+  data runs north, which a reading of the databases points at as the
+  cause. The last
   routed partition, P57, is of
   the RTL before this round. Its sign-off misses setup by 18.0 ps at SS, on
   the egress's grant flops into the reader's ``chain_rd_cell``, and its

@@ -136,7 +136,50 @@ layers::
 
 so the mended RTL's placement overflows without the new tree too, and the
 tree's delay cells add the rest. Both global routes were stopped in their
-repairs, P59's after about two hours, once the overflow was known.
+repairs, P59's after about two hours, once the overflow was known. The
+figures of P59's congestion report above are those of its first global
+route, and the report was written again by the stage's later incremental
+routes.
+
+A reading of the databases and of P60's congestion report, which no other
+route rewrote, points at the lookup unit's key store (``u_lookup.g_key``,
+2,080 flops), not at the mends' logic. None of the nets of the result RAM,
+its write slots or the final segments appears in the overflowed regions,
+which lie in the south. The placer moved part of the key store into the
+band under and east of filter 3 (x 80 to 110 um, y 0 to 21.6 um), where the
+link data runs north and the filters take their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P57
+     - P59
+     - P60
+   * - Key store flops under the filters (x below 97.5, y below 21.6 um), placed
+     - 0
+     - 163
+     - 163
+   * - Wire demand at x 90 to 110, y 0 to 20 um, pin boxes (um)
+     - 5,128
+     - 8,133
+     - 7,953
+   * - Of which key store outputs (um)
+     - 1,240
+     - 3,014
+     - 3,032
+   * - Clock delay and hold cells at x 97.5 to 125, y below 84 um
+     - 297 and 322
+     - 746 and 502
+     - 186 and 271
+
+The demand figures spread each net over its pins' box and are an estimate.
+Placement also differs from P57's in the scan-enable tree built at
+placement since commit 338bc5a, about 1.5% of the signal demand there. The
+next run is to hold the key store east of the filters in a placement region
+(x from 99.5 um, y 0.5 to 84 um), which leaves the band under the filters
+to the link data, and to keep the tree's delay cells out of that corner.
+Neither has been tried.
 
 The group (G29) was placed and its tree built on views written from P59's
 clock-tree database. It places at +96.3 ps of setup, and the tree is
@@ -151,11 +194,12 @@ What was not run
 - Detailed routing, the ECO rounds, the finish stage and sign-off of the
   partition on the mended RTL, since its global route overflows.
 - The group's global and detailed route on this RTL, its sign-off and flat
-  timing over all four copies with the budgets of the interface.
+  timing over all four copies with the partition port budgets.
 - The partition's own mutant check and gate-level simulation on the mended
   RTL.
-- The cause of the overflow is not yet found. The cell counts above rule
-  out a denser placement in the region as the whole cause.
+- The cause of the overflow is a reading of the databases and of the
+  congestion reports, not shown by a route with the key store held east of
+  the filters.
 
 The stage summaries and congestion reports are in
 ``runs/excerpts/p59_p60_g29_stages.txt``, and the placement of P59 is

@@ -48,7 +48,11 @@ grew by 4,000 cells. Nine in ten of the nets in the overflowed regions,
 around the filter macros and the lookup unit in the south, are signal nets.
 The same placement with the earlier tree (run P60) reads -7.3 ps of setup
 after the tree and still overflows 410 edges, so the mends' placement
-overflows by itself and the new tree's delay cells add the rest.
+overflows by itself and the new tree's delay cells add the rest. A reading
+of the databases points at the placement, which moved part of the lookup
+unit's key store under filter 3, where the link data runs north, rather
+than at the mends' own logic (run record). A placement region for the key
+store east of the filters has not yet been tried.
 The layout of P57, on the RTL before this round, is the latest one routed
 and signed off (SIGNOFF FAIL on slack, electrical, clocks, IR drop and
 gate-level simulation), and the picture above shows it.
@@ -153,9 +157,10 @@ Open, each in `signoff/pending` with its figure:
   grants 19 cycles late, where the request loop has no cycle to spare.
 - The partition on the mended RTL: its global route overflows 613 edges
   with the tree balanced by register net (run P59) and 410 with the earlier
-  tree (run P60), around the filter macros and the lookup unit, and the
-  cause is not yet found. No detailed route, ECO round or sign-off has run
-  on this RTL. P59's tree puts the port registers within 25.4 ps of the
+  tree (run P60), around the filter macros and the lookup unit, where part
+  of the lookup's key store was placed under filter 3. A placement region
+  for it east of the filters is the next trial. No detailed route, ECO
+  round or sign-off has run on this RTL. P59's tree puts the port registers within 25.4 ps of the
   mean at SS before routing, and reads -25.7 ps of setup. The last routed
   partition, P57, is of the RTL before this round, and its sign-off fails
   slack (-18.0 ps at SS), electrical (the scan-enable tree's top level),
