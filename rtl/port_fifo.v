@@ -49,8 +49,8 @@ module port_fifo #(
   // every producer checks room or has a queue deep enough for its worst case
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push & ~pop & (count == (PTR+1)'(DEPTH))));
-      assert (!(pop & empty));
+      assert (port_checks::scan_since_reset | !(push & ~pop & (count == (PTR+1)'(DEPTH))));
+      assert (port_checks::scan_since_reset | !(pop & empty));
     end
   end
 

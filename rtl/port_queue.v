@@ -515,7 +515,7 @@ module port_queue #(
   // a cell is taken only from a cache that holds one
   always_ff @(posedge clk) begin
     if (rst_n & ~sweep_active)
-      assert (~need_cell | (cache_level != 4'd0));
+      assert (port_checks::scan_since_reset | ~need_cell | (cache_level != 4'd0));
   end
 
   always_ff @(posedge clk) begin
@@ -606,8 +606,8 @@ module port_queue #(
   // a final segment ends at the last cell of its packet's record
   always_ff @(posedge clk) begin
     if (rst_n & segment_valid & segment_final) begin
-      assert (segment_last == record_last[segment_tag]);
-      assert (~final_pending[segment_tag]);
+      assert (port_checks::scan_since_reset | (segment_last == record_last[segment_tag]));
+      assert (port_checks::scan_since_reset | ~final_pending[segment_tag]);
     end
   end
 
@@ -1270,6 +1270,18 @@ module port_queue #(
         link_credit_packets <= credit_packets[send_index];
       end
     end
+  end
+
+  // ASSERTION ENABLE
+  // scan_en holds the SRAM chip enables off and opens the clock gates, so
+  // the state is not functional from the first edge that finds scan_en high
+  // until the next reset, and the assertions are held off over that time.
+  // The flag is written in assertion actions, which synthesis drops, so the
+  // netlist does not change. The four ports share it, because scan_en and
+  // the reset reach every port in the same cycle.
+  always @(posedge clk) begin
+    assert (rst_n) else port_checks::scan_since_reset <= 1'b0;
+    assert (~rst_n | ~scan_en) else port_checks::scan_since_reset <= 1'b1;
   end
 
 endmodule
