@@ -53,6 +53,10 @@ module ipp_group_tb;
   localparam int CONTENTION_BLOCKS = 12;    // blocks a port, 252 keys
   localparam int CONTENTION_SETTLE = 300;   // traffic start to the first window
   localparam int CONTENTION_WINDOW = 1000;  // cycles of each window, one beat a cycle at line rate
+  localparam int SCAN_ARRANGEMENTS = 3;     // mid-traffic scan shifts, each followed by a reset
+  localparam int SCAN_SEED = 4000;          // $urandom seed of the first arrangement
+  localparam int SCAN_CYCLES = 80;          // scan_en high
+  localparam int SCAN_TO_RESET = 2;         // scan_en falling to rst_n falling
 
   // CLOCK, RESET AND PINS
   real period_ns;
@@ -238,6 +242,8 @@ module ipp_group_tb;
   longint reset_cycle;
   longint release_cycle;
   bit next_rst_n;
+  bit next_scan_en;
+  bit outputs_unchecked;                    // from scan_en rising to the next reset, when the outputs mean nothing
 
   // link layer
   offer data_queue[PORTS][8][$];
@@ -923,6 +929,7 @@ module ipp_group_tb;
 
   // BENCH RESET
   function automatic void clear_bench();
+    outputs_unchecked = 1'b0;
     model.reset();
     model.group_id = GROUP_ID;
     model_before = null;
@@ -992,6 +999,7 @@ module ipp_group_tb;
     reset_cycle = 0;
     release_cycle = 0;
     next_rst_n = 1'b1;
+    next_scan_en = 1'b0;
     traffic_depth = 2;
     traffic_hop = 64;
     traffic_retry_probes = 0;
@@ -1231,7 +1239,7 @@ module ipp_group_tb;
     end
 
     // pins of the cycle that just ended
-    if (ever_reset && now - 1 >= reset_cycle + OUTPUT_SETTLE)
+    if (ever_reset && now - 1 >= reset_cycle + OUTPUT_SETTLE && !outputs_unchecked)
       for (int p = 0; p < PORTS; p++)
         check_outputs(p);
 
@@ -1257,6 +1265,7 @@ module ipp_group_tb;
   always @(posedge clk) begin
     step();
     rst_n <= next_rst_n;
+    scan_en <= next_scan_en;
     for (int p = 0; p < PORTS; p++) begin
       link_valid[p] <= next_link_valid[p];
       link_data[p] <= next_link_data[p];
@@ -3373,7 +3382,110 @@ module ipp_group_tb;
       start_traffic();
       poll_commands(1000, '{REG_PORT_ID, REG_TX_PACKETS});
       check_counters();
+      scan_in_traffic();
       finish_run();
+    endtask
+
+    // SCAN SHIFT IN MID-TRAFFIC
+    // Route Sets go from port 2 to free entries of sub-table A, and route Gets to sub-table B, so that no Get
+    // meets a Set on one entry.
+    task route_commands(int cycles, int free_entries[$]);
+      int address;
+      logic [127:0] entry;
+      for (int c = 0; c < cycles; c++) begin
+        @(posedge clk);
+        for (int p = 0; p < PORTS; p++) begin
+          if (command_queue[p].size() > 0 || unanswered[p] >= command_limit[p] || $urandom_range(7) != 0)
+            continue;
+          if (p == 2 && free_entries.size() > 0 && $urandom_range(1) == 0) begin
+            address = free_entries.pop_front();
+            entry = {1'b1, 7'd100, $urandom, $urandom, $urandom, 2'($urandom)};
+            loader.route[address] = entry;
+            send(command(p, 1'b1, ATTR_ROUTE, 16'(address), entry));
+          end else begin
+            send(command(p, 1'b0, ATTR_ROUTE, 16'($urandom_range(1023, 512)), '0));
+          end
+        end
+      end
+    endtask
+
+    // The link layer stops at a packet's end while grants still come. scan_en is then high for SCAN_CYCLES
+    // with rst_n high, and rst_n falls SCAN_TO_RESET cycles after it.
+    task scan_then_reset();
+      bit sending;
+      int held;
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_on[p] = 1'b0;
+        data_paused[p] = 1'b1;
+        command_queue[p].delete();
+      end
+      do begin
+        @(negedge clk);
+        sending = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (current[p] != null)
+            sending = 1'b1;
+      end while (sending);
+
+      held = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        held += outstanding[p].size() + granted_list[p].size();
+        for (int v = 0; v < 16; v++)
+          held += unrequested[p][v].size();
+      end
+      if (held == 0)
+        fail("bench: no packet in the buffers when scan_en rises");
+      $display("info: scan_en rises in cycle %0d with %0d packets in the group", now + 1, held);
+
+      next_scan_en = 1'b1;
+      @(negedge clk);
+      outputs_unchecked = 1'b1;
+      repeat (SCAN_CYCLES - 1) @(negedge clk);
+      next_scan_en = 1'b0;
+      repeat (SCAN_TO_RESET) @(negedge clk);
+      reset_group(RESET_MIN);
+      for (int p = 0; p < PORTS; p++)
+        data_paused[p] = 1'b0;
+    endtask
+
+    // Each arrangement configures the group, loads routes and runs traffic of 2 to 10 beats on every VL with
+    // route commands, then shifts and resets in mid-traffic. Its traffic follows a seed of its own, so every
+    // arrangement is the same for every +seed. The traffic after the last reset drains and is counted.
+    task scan_in_traffic();
+      logic [63:0] keys[$];
+      int free_entries[$];
+      int resume_seed;
+      resume_seed = int'($urandom);
+      reset_group(RESET_MIN);
+      for (int a = 0; a <= SCAN_ARRANGEMENTS; a++) begin
+        void'($urandom(a < SCAN_ARRANGEMENTS ? SCAN_SEED + a : resume_seed));
+        loader = new(SCAN_SEED + a);
+        loader.set_lengths('{48, 40, 32, 24});
+        configure(loader.prefix_len_value(), 64'h1_0005_0555);
+        void'(loader.load_random(8));
+        load_routes(0);
+        free_entries = {};
+        for (int e = 0; e < 512; e++)
+          if (!loader.route[e][127])
+            free_entries.push_back(e);
+        free_entries.shuffle();
+        for (int p = 0; p < PORTS; p++) begin
+          route_keys(16, keys);
+          for (int i = 0; i < 4; i++)
+            keys.push_back({$urandom, $urandom});
+          keys.shuffle();
+          keys_for_all(p, keys);
+        end
+        traffic_setup('{0, 1, 2, 3, 4, 5, 6, 7}, 66, 638);
+        fastest = 1'b0;
+        grant_percent = int'($urandom_range(60, 20));
+        start_traffic();
+        route_commands(int'($urandom_range(300, 150)), free_entries);
+        if (a < SCAN_ARRANGEMENTS)
+          scan_then_reset();
+      end
+      check_counters();
+      compare_tables();
     endtask
 
     // RUN: MORE LENGTHS THAN FILTERS, AND THE RESULT CACHE
