@@ -627,6 +627,13 @@ No queue of the port takes an entry while it is full. A producer that can
 wait checks the queue's room, and a producer that cannot wait has a queue
 deep enough for its worst case. Every ``port_fifo`` asserts both in
 simulation, as does the cell cache for a cell taken while it is empty.
+These and the other assertions of the port are held off after the first
+clock edge that finds ``scan_en`` high, until the next reset. Over that
+time the SRAMs are held off and the clock gates are open, so functional
+operation does not build the state. The first edge still checks state
+built with ``scan_en`` low. A flag in package ``port_checks`` marks the
+time. It is written and read only by assertions, so synthesis, which
+leaves the assertions out, sees none of it.
 
 .. list-table::
    :header-rows: 1
@@ -2218,7 +2225,9 @@ ended. All runs together stay under 40 s.
      - ``grant_to_data_cycles``
    * - ``reset``
      - Reset of 16 cycles with probes in flight, in mid-traffic and while
-       routes load, and a packet in the first cycle after initialization
+       routes load, a packet in the first cycle after initialization, and
+       ``scan_en`` raised in mid-traffic ahead of a reset in three
+       arrangements
      - ``grant_to_data_cycles``
    * - ``lengths_and_cache``
      - Six enabled lengths on four filters, longer routes added for the
@@ -2581,6 +2590,26 @@ no stimulus within the interface specification can show at the pins:
   packet's chain writes set, and a pop reads a listed cell's word only when
   a later splice has written it as the list's tail or it lies inside a
   spliced chain.
+
+``reset`` ends with ``scan_en`` raised in mid-traffic. Each of three
+arrangements configures ``PREFIX_LEN`` and the default route, loads 8
+routes and sends packets of 2 to 10 beats on every VL of every port, with
+route Sets from port 2 to free entries of sub-table A and route Gets to
+sub-table B among them, while the arbiter grants in 20 to 60% of the
+cycles. After 150 to 300 cycles the link layer stops at a packet's end
+with 32 to 47 packets in the group, and grants still come. ``scan_en`` is
+then high for 80 cycles with ``rst_n`` high, and ``rst_n`` falls two cycles
+after it for 16 cycles. The bench judges no output from the first cycle
+with ``scan_en`` high until that reset, and everything from there on, as
+at any reset. The next arrangement's traffic follows the initialization,
+and after the last one the traffic is drained and the counters are read
+back. Each arrangement draws its traffic from a seed of its own,
+so it is the same for every ``+seed``. With the assertions of the port
+checked through the shift, the run stops in every arrangement a few cycles
+after ``scan_en`` rises, at the assertion that a final segment ends at its
+packet's last cell. The three arrangements add about 8,600 cycles to the
+run. They are part of ``reset`` because the sign-off command allows twelve
+runs and the bench has twelve.
 
 The project's own scripts cover what the sign-off command does not: a shift
 simulation through each chain, a four-state simulation in which no control
