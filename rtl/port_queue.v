@@ -1279,9 +1279,11 @@ module port_queue #(
   // The flag is written in assertion actions, which synthesis drops, so the
   // netlist does not change. The four ports share it, because scan_en and
   // the reset reach every port in the same cycle.
+  import port_checks::scan_since_reset;
+
   always @(posedge clk) begin
-    assert (rst_n) else port_checks::scan_since_reset <= 1'b0;
-    assert (~rst_n | ~scan_en) else port_checks::scan_since_reset <= 1'b1;
+    assert (rst_n) else scan_since_reset <= 1'b0;
+    assert (~rst_n | ~scan_en) else scan_since_reset <= 1'b1;
   end
 
 endmodule
