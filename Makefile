@@ -129,6 +129,14 @@ $(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow
 $(eval $(call eco_round,ipp_group,repaired,eco,$(GROUP)/routed.odb,constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib))
 $(eval $(call stage,ipp_group,final,$(GROUP)/eco.odb,flow/finish.tcl flow/one_corner.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,,,$(call final_readings,ipp_group)))
 
+# ROUTE PROBE
+# The placed partition routed globally without its tree, and the overflow in
+# 20 um squares (flow/route_probe.tcl, flow/congestion_map.py).
+.PHONY: route-probe-port
+route-probe-port: $(PORT)/placed.odb
+	LEVEL=ipp_port CORNERS=SS $(OPENROAD) flow/route_probe.tcl 2>&1 | tee $(PORT)/route_probe.log
+	$(PYTHON_EXE) flow/congestion_map.py $(PORT)/reports/route_probe.rpt | tee $(PORT)/reports/route_probe_map.txt
+
 # PARTITION ABSTRACT
 # One session a corner, because with several corners loaded every view gets
 # the slow clock-to-output. The views are written from the SDC without the
