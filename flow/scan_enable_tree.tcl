@@ -8,8 +8,8 @@
 # buffers below the port's own cells (always with a max_depth of -1, as at
 # placement, where the loads share one net), every buffer below those cells
 # is taken out. The loads then get a tree built by recursive bisection of
-# their pins' places: leaves of up to leaf_size loads, each driven by a
-# buffer at their centre, and branches of up to branch_size buffers above
+# their pins' places: leaves of up to leaf_size loads, each within one macro
+# column and driven by a buffer at their centre, and branches of up to branch_size buffers above
 # them, until the port's cells drive a single level. The port's own cells
 # are the single-load buffers right after the port (its hold buffer and port
 # buffer), and they stay so that the port keeps its minimum delay.
@@ -56,6 +56,30 @@ proc join_within_reach {block master name net from_x from_y item reach} {
   }
   $iterm connect $net
   return [expr {max($count, 0)}]
+}
+
+# Splits items between the macro columns: an item's column counts the macro
+# centres to its west. A leaf that spans a macro column crosses it on M2 or
+# M4, which have no track over the macros (run P64's global route).
+proc split_by_columns {items} {
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set columns [dict create]
+  foreach item $items {
+    set column 0
+    foreach centre $centres {
+      if {$centre < [lindex $item 1]} {
+        incr column
+      }
+    }
+    dict lappend columns $column $item
+  }
+  return [dict values $columns]
 }
 
 proc is_tree_buffer {inst} {
@@ -137,7 +161,14 @@ proc rebuild_scan_enable_tree {port max_depth leaf_size branch_size leaf_cell br
   set added 0
   while {[llength $items] > $branch_size} {
     set next {}
-    set groups [bisect_places $items $size]
+    if {$level == 0} {
+      set groups {}
+      foreach column [split_by_columns $items] {
+        lappend groups {*}[bisect_places $column $size]
+      }
+    } else {
+      set groups [bisect_places $items $size]
+    }
     foreach group $groups {
       set name ${prefix}_${level}_[llength $next]
       set buffer [odb::dbInst_create $block $master $name]
