@@ -109,7 +109,7 @@ endef
 
 $(eval $(call stage,ipp_port,floorplan,$(PORT)/synth.v,flow/ipp_port/floorplan.tcl flow/scan.tcl constraints/ipp_port.func.sdc))
 $(eval $(call stage,ipp_port,pdn,$(PORT)/floorplan.odb,flow/ipp_port/pdn.tcl))
-$(eval $(call stage,ipp_port,placed,$(PORT)/pdn.odb,flow/place.tcl flow/scan.tcl $(SESSION) constraints/ipp_port.func.sdc))
+$(eval $(call stage,ipp_port,placed,$(PORT)/pdn.odb,flow/place.tcl flow/scan.tcl flow/scan_enable_tree.tcl $(SESSION) constraints/ipp_port.func.sdc))
 $(eval $(call stage,ipp_port,cts,$(PORT)/placed.odb,flow/cts.tcl flow/input_hold.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 $(eval $(call stage,ipp_port,grt,$(PORT)/cts.odb,flow/route.tcl $(SESSION) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc,SS FF))
 $(eval $(call stage,ipp_port,routed,$(PORT)/grt.odb,flow/detail_route.tcl flow/ipp_port/settings.tcl))
@@ -122,7 +122,7 @@ $(eval $(call stage,ipp_port,final,$(PORT)/eco3.odb,flow/finish.tcl flow/one_cor
 
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))
-$(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.tcl $(SESSION) constraints/ipp_group.func.sdc))
+$(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.tcl flow/scan_enable_tree.tcl $(SESSION) constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl flow/input_hold.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS_cts.lib $(PORT)/views/ipp_port_FF_cts.lib,SS FF))
 $(eval $(call stage,ipp_group,grt,$(GROUP)/cts.odb,flow/route.tcl flow/route_capacity.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 $(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow/ipp_group/settings.tcl))
