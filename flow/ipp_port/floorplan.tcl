@@ -153,6 +153,18 @@ set filter_channel [odb::dbBlockage_create $block [expr {round($channel_west * $
 $filter_channel setSoft
 puts "floorplan: soft blockage $channel_west to $channel_east um over the east filter channel"
 
+# With the channel closed, the placer still set about a ninth of the key
+# store under filter 3, between the receive flops at the link pins and the
+# filter, where the link data runs north. After the tree the global route
+# overflowed there (run P70: 494 edges, every reported one in the south
+# band, most on the key store's output, key and clock nets). The strip under
+# filter 3 above the receive flops is kept free of cells as well, and the
+# first global route then ends without overflow (run P71).
+set filter_east_foot [odb::dbBlockage_create $block [expr {round(($channel_east + $macro_halo) * $dbu)}] [expr {round(6.0 * $dbu)}] \
+  [expr {round($filter_east * $dbu)}] [expr {round($filter_foot * $dbu)}]]
+$filter_east_foot setSoft
+puts "floorplan: soft blockage [expr {$channel_east + $macro_halo}] to $filter_east um under filter 3"
+
 # PINS
 # Link and scan on the south edge, the switch core on the north edge and
 # everything towards the spine on the east edge. Buses keep their bit order,
