@@ -1,4 +1,4 @@
-P61 to P68: placement trials on the mended RTL
+P61 to P72: placement trials on the mended RTL
 ==============================================
 
 The partition's global route on the mended RTL overflowed in P59 (613
@@ -109,6 +109,30 @@ Runs
      - 5,134
      - not run
      - not run
+   * - P69
+     - P67's placement, tree balanced by register net
+     - +5.4
+     - 1,045
+     - -25.1 ps, 124 hold buffers
+     - 1,062 (M2 312, M3 149, M4 267, M5 334), stopped in its repairs
+   * - P70
+     - P67's placement, the tree of commit 8e0b5fd
+     - +5.4
+     - 1,045
+     - -7.3 ps, 2,656 hold buffers
+     - 494 (M2 85, M3 70, M4 171, M5 168), stopped in its repairs
+   * - P71
+     - P67, and a soft blockage under filter 3 above the receive flops, x 80.8 to 99.5 um, y 6 to 19.6 um; tree balanced by register net
+     - +13.0
+     - 1,095
+     - -15.5 ps, 2,252 hold buffers
+     - none, after 15 extra iterations; -29.1 ps after the route stage's repair
+   * - P72
+     - P71's placement, the tree of commit 8e0b5fd
+     - +13.0
+     - 1,095
+     - +0.4 ps, 2,257 hold buffers
+     - none, after 12 extra iterations; -185.8 ps after the route stage's repair
 
 Key store in rows (P61, P62). Set bit by bit, each bit's 32 flops share
 three rows across 40 um, and each bit's two read multiplexers gather from
@@ -161,15 +185,60 @@ edges, 3,906 of them over the macros. Placement also read -54.9 ps on the
 configuration counters (``u_config.count_event[6]`` to
 ``u_config.g_counter[6].value[30]``). Not committed.
 
+After the tree (P69, P70). P67's placement was taken through the clock
+tree and the global route with 30 extra iterations, with the tree balanced
+by register net (P69, -25.1 ps of setup after the tree) and with the
+earlier tree (P70, -7.3 ps). The first global route overflowed 1,062 and
+494 edges, against P59's 613 and P60's 410 on P59's placement. The lane
+rows are now nearly clear, and the overflow lies in the south band over
+and under the filters. In P70 every one of the 297 reported edges is
+there, at x 60 to 120 um and y 0 to 80 um, and the nets named most are
+the key store's own (its flops' outputs in 277 gcells, ``lk_req_key`` in
+102, its gated clocks in 88), with the filters' write data and the
+receive flops. P67 set 237 of the 2,048 key flops at x 80 to 100 um, y 0
+to 40 um, that is under filter 3. So the earlier reading of P59 holds
+for what is left after the tree, while the probe's overflow over the
+lanes, which the extra iterations clear, was a different matter. With the
+tree balanced by register net the south band also carries its delay
+cells' nets and the key store's gated clocks, and the overflow spreads
+over filters 1 and 2.
+
+Soft blockage under filter 3 (P71, P72). With the strip under filter 3
+above the receive flops kept free of cells during global placement, the
+key store stands east of the filters, and placement reads +13.0 ps of
+setup at SS. The probe reads 1,095 edges, none of them in the south band,
+and the full global route after the tree ends with no overflow::
+
+    [INFO GRT-0096] Final congestion report:
+    M2             1007795        506440           50.25%             0 /  0 /  0
+    M3             1359743        855090           62.89%             0 /  0 /  0
+    M4             1055748        352564           33.39%             0 /  0 /  0
+    M5              969196        390367           40.28%             0 /  0 /  0
+    Total          4392482       2104461           47.91%             0 /  0 /  0
+
+That is P71, with the tree balanced by register net, after 15 extra
+iterations; P72, with the earlier tree, ends alike after 12. The
+blockage is committed, and the flow keeps the tree balanced by register
+net, which P59 showed to put the port registers within 25.4 ps of the
+mean.
+
+P71's route stage repairs against the global routes and ends at -29.1 ps
+of setup at SS (TNS -0.33 ns, ``arb_gnt_vl[0]`` into
+``u_egress.nonzero[2]``) and -20.5 ps of hold, which the stage leaves to the
+ECO rounds, with no overflow after its incremental routes. P57's route
+stage, on the RTL before, read -34.4 ps. With the earlier tree the stage
+reads -185.8 ps (P72) on wires that cross the lanes through the gap
+between the buffer rows: the store queue's read pointer logic stands at
+x 31 um, y 83 um, and one repeater wire from x 78.5 um, y 113.4 um to x 142
+um, y 199.5 um takes 298.6 ps.
+
 Not done
 --------
 
-No run here reached detailed routing. The command path's registers in the
-lane channels are the main lead. A fence cannot keep them out (see above),
-and setting them in rows cost more than it saved, for the key store and
-for the command path alike. The probe of P67 leaves 942 edges over the macros of the upper lane row.
-Each trial of a region or of rows moved other units into the lanes, so the
-next trials should change what the lane channels can hold rather than where
-one unit goes: the probe of a placement with fewer cells wedged beside the
-write-queue entries, for example by a placement padding on the entries. The clock tree's
-hold buffers at the write-queue entries come on top after the tree.
+P71's detailed route was started at the end of the session and stopped
+in its first iteration. No run of this RTL has been routed in detail, repaired in the
+ECO rounds or signed off, and the group has not been laid out on the
+partition's new views. The tree balanced by register net costs setup after
+the tree (-15.5 ps against +0.4 ps with the earlier tree on the same
+placement), and the ECO rounds must recover the -29.1 ps of the route
+stage. Port skew was not read on P71's tree.

@@ -34,20 +34,21 @@ The layout of the current RTL has not been finished at either level:
 
 | Level | Last finished layout | RTL of that layout | Its sign-off | Current RTL reached |
 | --- | --- | --- | --- | --- |
-| `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | placement at +5.4 ps (P59, repeated as P64), clock tree at -25.7 ps (P59); the global route overflows 613 edges (P59) and 410 with the earlier tree (P60); no detailed route |
+| `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | placement at +13.0 ps and clock tree at -15.5 ps (P71); the first global route ends without overflow (P71); the route stage ends at -29.1 ps of setup against the global routes, still without overflow; no detailed route |
 | `ipp_group` | G13: routed | commit f2841f3 | SIGNOFF FAIL on 10 checks, among them LVS (16 shorts) | placement and clock tree on views of P59's tree (G29): -68.5 ps of setup and -86.5 ps of hold at SS |
 | Flat, four copies | F3: P57's final partition in G28's netlist with its global routes' estimate | RTL before commit 942e33b | fails in both modes | not run |
 
-P59's placement overflows over the buffer macros, in the rows of the
-buffer lanes, where M2 and M4 have no track. The command path's registers
-stand partly in the upper row's lane channels, and their wires to each
-other cross the macros. The lookup key store, which an earlier reading of
-the databases blamed, accounts for about a tenth. The route probe of the
-placement (`make route-probe-port`) reads 1,322 overflowed edges, and 1,045
-since the scan-enable tree keeps each leaf within one macro column. Setting
-the key store or the command path in rows, or keeping either in a placement
-region, made the overflow worse (record "P61 to P68: placement trials on
-the mended RTL").
+The partition's first global route on the current RTL ends without
+overflow (run P71): placement reads +13.0 ps of setup at SS, the tree
+-15.5 ps, and the route stage -29.1 ps after its repairs against the global
+routes. Two changes of this round got it there. The scan-enable tree
+keeps each leaf within one macro column, and a soft blockage keeps the
+strip under filter 3 free of cells during global placement, so the lookup
+key store stands east of the filters instead of where the link data runs
+north. Setting the key store or the command path in rows, or keeping
+either in a placement region, made the overflow worse (record "P61 to P72:
+placement trials on the mended RTL"). `make route-probe-port` judges a
+placement in minutes, without its tree.
 
 ## Targets
 
@@ -59,18 +60,18 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 
 | Target | Current RTL | Last finished layout | Runs |
 | --- | --- | --- | --- |
-| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +5.4 ps, TNS 0; `ipp_group` +96.3 ps on views of P59's tree | | P67, P59, G29 |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Port registers within 25.4 ps of the mean at SS after the tree, by the stage's estimate before routing | Port skew 76.1 ps at SS and 53.7 ps at TT, clock slew 72.4 ps at TT on one pin, misses | P59, P57 |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | +5.4 ps placed, -25.7 ps after the tree (-7.3 ps with the earlier tree) | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P59, P60, P57 |
+| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +13.0 ps, TNS 0; `ipp_group` +96.3 ps on views of P59's tree | | P71, G29 |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Port registers within 25.4 ps of the mean at SS after the tree, by the stage's estimate before routing, on P59's placement; not read on P71's | Port skew 76.1 ps at SS and 53.7 ps at TT, clock slew 72.4 ps at TT on one pin, misses | P59, P57 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | +13.0 ps placed, -15.5 ps after the tree (+0.4 ps with the earlier tree); -29.1 ps after the route stage's repair, `arb_gnt_vl[0]` into `u_egress.nonzero[2]` (-185.8 ps with the earlier tree) | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P71, P72, P57 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | +96.3 ps placed, -68.5 ps after the tree | -235.5 ps at sign-off (G13); flat over both levels -41.7 ps (F3) | G29, G13, F3 |
-| Hold, 8 ps uncertainty, SS and FF | -0.4 ps at SS after the tree; `ipp_group` -86.5 ps at SS after its tree | `ipp_port` +11.4 ps at SS and +2.1 ps at FF at sign-off; `ipp_group` -65.2 ps at SS (G13); flat -62.7 ps at SS and -43.1 ps at FF (F3) | P59, G29, P57, G13, F3 |
+| Hold, 8 ps uncertainty, SS and FF | +5.0 ps at SS after the tree; `ipp_group` -86.5 ps at SS after its tree | `ipp_port` +11.4 ps at SS and +2.1 ps at FF at sign-off; `ipp_group` -65.2 ps at SS (G13); flat -62.7 ps at SS and -43.1 ps at FF (F3) | P71, G29, P57, G13, F3 |
 | `lookups_per_kcycle` at least 500 | 488.1, a miss, on eight VLs in turn with grants 19 cycles after the request; every setup with room in the request loop reads 500 | | workload, commit f3427d6 |
 | `retry_probe_pct` at least 5 | 9.82 | | workload, commit f3427d6 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | | commit f3427d6 |
 | `grant_to_data_cycles` at most 9, consecutive beats | 8, with no gap inside a packet in any run | | commit f3427d6 |
 | Mutants, at least 85% (control logic 70%) | 27 of 30 at the group (19 of 20 in control logic); the partition's own check has not run | 29 of 30 (19 of 20) in P57's sign-off | commit f3427d6, P57 |
 | Coverage of lines and branches, 90% | 99.94% and 99.71% (`ipp_group`) | | commit f3427d6 |
-| Cells, planned 90,000 per port (first estimate 25,000) | 104,664 (19,684 flops) from synthesis | | P64 |
+| Cells, planned 90,000 per port (first estimate 25,000) | 104,664 (19,684 flops) from synthesis | | P71 |
 | Cells, planned 408,000 in all (first estimate 117,000) | 465,888 from synthesis: 47,232 of the group's own and four partitions | | P64, G29 |
 | Sign-off size limit of `ipp_port`, 135,000 logic cells (1.5 x 90,000) | 104,664 from synthesis | | P64 |
 | 64 SRAM macros | 64 (14 per port, 8 in the spine) | | P64, G29 |
@@ -78,7 +79,7 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | | G10 |
 | Channels at most 10 um | 9.936 um | | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port` (LVT only) | 1% of the group's own cells | P64, G10 |
-| Global routing without overflow | `ipp_port` 613 edges (344 on M5) after 30 extra iterations with the tree balanced by register net, 410 with the earlier tree, a miss; 1,045 in the route probe of the placement (1,322 before the scan-enable leaves were kept within a macro column) | `ipp_port` none after 13 extra iterations (P57); `ipp_group` none after 3 (G28) | P59, P60, P67, P64, P57, G28 |
+| Global routing without overflow | `ipp_port` none after 15 extra iterations in the first global route, and none after the route stage's repairs | `ipp_port` none after 13 extra iterations (P57); `ipp_group` none after 3 (G28) | P71, P57, G28 |
 | Detailed routing without violations | not run | `ipp_port`: the closing ECO round's route converges with no violation (P57); `ipp_group` 259 (G13) | P57, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | not run | 0.524% on VDD in `ipp_port`, a miss (P57); 12.2% on VDD and 16.3% on VSS in `ipp_group` (G13) | P57, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | not run | Not signed off. `ipp_port` passes DRC, LVS, routing, rtl, equiv and the function checks, and fails slack, electrical, clocks, IR drop and gate-level simulation (P57). `ipp_group` fails 10 checks (G13) | P57, G13 |
@@ -116,16 +117,18 @@ Open, each in `signoff/pending` with its figure:
 
 - `lookups_per_kcycle` at 488.1 against 500, on eight VLs in turn with
   grants 19 cycles late, where the request loop has no cycle to spare.
-- The partition on the current RTL: its global route overflows over the
-  lane macros, so it has not been routed in detail, repaired in the ECO
-  rounds or signed off. P57, on the RTL of commit 5b42ee9, stays the last
+- The partition on the current RTL: its first global route ends without
+  overflow (P71), but it has not been routed in detail, repaired in the
+  ECO rounds or signed off. P57, on the RTL of commit 5b42ee9, stays the last
   finished partition, and its sign-off fails slack, electrical (the
   scan-enable tree's top level), clocks (port skew and one pin's clock
   slew), IR drop and gate-level simulation.
 - The group on the current RTL: placed and its tree built on views of
   P59's tree (G29). G13, on the RTL of commit f2841f3, is its last routed
   layout and sign-off.
-- Gate-level simulation on netlists of the current RTL, at both levels.
+- Gate-level simulation of the current RTL's final netlists, and of the
+  group's synthesis netlist. Every run passes on the partition's synthesis
+  netlist.
 - Flat timing over all four copies with the current budgets, last run on
   the RTL before commit 942e33b (F3), which fails in both modes.
 - A rebuild of every level from the committed files in one pass.
