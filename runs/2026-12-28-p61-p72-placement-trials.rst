@@ -126,7 +126,7 @@ Runs
      - +13.0
      - 1,095
      - -15.5 ps, 2,252 hold buffers
-     - none, after 15 extra iterations; -29.1 ps after the route stage's repair
+     - none, after 15 extra iterations; -29.1 ps after the route stage's repair; detailed route with no violation after 10 iterations
    * - P72
      - P71's placement, the tree of commit 8e0b5fd
      - +13.0
@@ -235,9 +235,21 @@ um, y 199.5 um takes 298.6 ps.
 Not done
 --------
 
-P71's detailed route was started at the end of the session and stopped
-in its first iteration. No run of this RTL has been routed in detail, repaired in the
-ECO rounds or signed off, and the group has not been laid out on the
+P71's detailed route converges with no violation after 10 iterations::
+
+    [INFO DRT-0199]   Number of violations = 50347.
+    [INFO DRT-0199]   Number of violations = 10370.
+    [INFO DRT-0199]   Number of violations = 8640.
+    [INFO DRT-0199]   Number of violations = 651.
+    [INFO DRT-0199]   Number of violations = 119.
+    [INFO DRT-0199]   Number of violations = 56.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed database was not extracted and timed here. It has not been
+repaired in the ECO rounds or signed off, and the group has not been laid out on the
 partition's new views. The tree balanced by register net costs setup after
 the tree (-15.5 ps against +0.4 ps with the earlier tree on the same
 placement), and the ECO rounds must recover the -29.1 ps of the route
