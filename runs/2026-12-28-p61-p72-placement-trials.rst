@@ -248,8 +248,11 @@ P71's detailed route converges with no violation after 10 iterations::
     [INFO DRT-0199]   Number of violations = 2.
     [INFO DRT-0199]   Number of violations = 0.
 
-The routed database was not extracted and timed here. It has not been
-repaired in the ECO rounds or signed off, and the group has not been laid out on the
+Extracted and timed in a one-corner session at SS (``flow/one_corner.tcl``
+with EXTRACT), the routed database reads -60.5 ps of setup (TNS -3.17 ns,
+``u_queue.request_tag[4][1]`` into ``u_egress.read_entry[0][5]``) and
+-4.9 ps of hold. P57, on the RTL before, read -58.2 ps at the same point.
+It has not been repaired in the ECO rounds or signed off, and the group has not been laid out on the
 partition's new views. The tree balanced by register net costs setup after
 the tree (-15.5 ps against +0.4 ps with the earlier tree on the same
 placement), and the ECO rounds must recover the -29.1 ps of the route

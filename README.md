@@ -35,7 +35,7 @@ The layout of the current RTL has not been finished at either level:
 
 | Level | Last finished layout | RTL of that layout | Its sign-off | Current RTL reached |
 | --- | --- | --- | --- | --- |
-| `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | placement at +13.0 ps and clock tree at -15.5 ps (P71); the first global route ends without overflow (P71); the route stage ends at -29.1 ps of setup against the global routes, still without overflow; the detailed route converges with no violation after 10 iterations, not yet timed or repaired in the ECO rounds |
+| `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | placement at +13.0 ps and clock tree at -15.5 ps (P71); the first global route ends without overflow (P71); the route stage ends at -29.1 ps of setup against the global routes, still without overflow; the detailed route converges with no violation after 10 iterations and reads -60.5 ps of setup and -4.9 ps of hold at SS once extracted; no ECO round |
 | `ipp_group` | G13: routed | commit f2841f3 | SIGNOFF FAIL on 10 checks, among them LVS (16 shorts) | placement and clock tree on views of P59's tree (G29): -68.5 ps of setup and -86.5 ps of hold at SS |
 | Flat, four copies | F3: P57's final partition in G28's netlist with its global routes' estimate | RTL before commit 942e33b | fails in both modes | not run |
 
@@ -43,7 +43,8 @@ The partition's first global route on the current RTL ends without
 overflow (run P71): placement reads +13.0 ps of setup at SS, the tree
 -15.5 ps, and the route stage -29.1 ps after its repairs against the global
 routes. Its detailed route converges with no violation after 10
-iterations. Two flow changes got it there. The scan-enable tree
+iterations, and extracted it reads -60.5 ps of setup and -4.9 ps of hold at
+SS, about where P57 stood before its ECO rounds. Two flow changes got it there. The scan-enable tree
 keeps each leaf within one macro column, and a soft blockage keeps the
 strip under filter 3 free of cells during global placement, so the lookup
 key store stands east of the filters instead of where the link data runs
@@ -64,7 +65,7 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 | --- | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +13.0 ps, TNS 0; `ipp_group` +96.3 ps on views of P59's tree | | P71, G29 |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Port registers within 25.4 ps of the mean at SS after the tree, by the stage's estimate before routing, on P59's placement; not read on P71's | Port skew 76.1 ps at SS and 53.7 ps at TT, clock slew 72.4 ps at TT on one pin, misses | P59, P57 |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | +13.0 ps placed, -15.5 ps after the tree (+0.4 ps with the earlier tree); -29.1 ps after the route stage's repair, `arb_gnt_vl[0]` into `u_egress.nonzero[2]` (-185.8 ps with the earlier tree) | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P71, P72, P57 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | +13.0 ps placed, -15.5 ps after the tree (+0.4 ps with the earlier tree); -29.1 ps after the route stage's repair, `arb_gnt_vl[0]` into `u_egress.nonzero[2]` (-185.8 ps with the earlier tree); -60.5 ps extracted after the detailed route | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P71, P72, P57 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | +96.3 ps placed, -68.5 ps after the tree | -235.5 ps at sign-off (G13); flat over both levels -41.7 ps (F3) | G29, G13, F3 |
 | Hold, 8 ps uncertainty, SS and FF | +5.0 ps at SS after the tree; `ipp_group` -86.5 ps at SS after its tree | `ipp_port` +11.4 ps at SS and +2.1 ps at FF at sign-off; `ipp_group` -65.2 ps at SS (G13); flat -62.7 ps at SS and -43.1 ps at FF (F3) | P71, G29, P57, G13, F3 |
 | `lookups_per_kcycle` at least 500 | 488.1, a miss, on eight VLs in turn with grants 19 cycles after the request; every setup with room in the request loop reads 500 | | workload, commit f3427d6 |
@@ -82,7 +83,7 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 | Channels at most 10 um | 9.936 um | | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port` (LVT only) | 1% of the group's own cells | P64, G10 |
 | Global routing without overflow | `ipp_port` none after 15 extra iterations in the first global route, and none after the route stage's repairs | `ipp_port` none after 13 extra iterations (P57); `ipp_group` none after 3 (G28) | P71, P57, G28 |
-| Detailed routing without violations | `ipp_port` none after 10 iterations (P71), not yet timed | `ipp_port`: the closing ECO round's route converges with no violation (P57); `ipp_group` 259 (G13) | P71, P57, G13 |
+| Detailed routing without violations | `ipp_port` none after 10 iterations (P71) | `ipp_port`: the closing ECO round's route converges with no violation (P57); `ipp_group` 259 (G13) | P71, P57, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | not run | 0.524% on VDD in `ipp_port`, a miss (P57); 12.2% on VDD and 16.3% on VSS in `ipp_group` (G13) | P57, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | not run | Not signed off. `ipp_port` passes DRC, LVS, routing, rtl, equiv and the function checks, and fails slack, electrical, clocks, IR drop and gate-level simulation (P57). `ipp_group` fails 10 checks (G13) | P57, G13 |
 
@@ -120,8 +121,9 @@ Open, each in `signoff/pending` with its figure:
 - `lookups_per_kcycle` at 488.1 against 500, on eight VLs in turn with
   grants 19 cycles late, where the request loop has no cycle to spare.
 - The partition on the current RTL: its first global route ends without
-  overflow and its detailed route without violation (P71), but the routed
-  database has not been timed, repaired in the ECO rounds or signed off. P57, on the RTL of commit 5b42ee9, stays the last
+  overflow and its detailed route without violation (P71), and extracted
+  it reads -60.5 ps of setup at SS; it has not been repaired in the ECO
+  rounds or signed off. P57, on the RTL of commit 5b42ee9, stays the last
   finished partition, and its sign-off fails slack, electrical (the
   scan-enable tree's top level), clocks (port skew and one pin's clock
   slew), IR drop and gate-level simulation.
