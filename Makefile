@@ -218,12 +218,14 @@ $(GROUP)/placed.png: $(PORT)/$(ABSTRACT_SOURCE).cells
 $(GROUP)/final.png: $(PORT)/final.cells
 
 # SIGN-OFF
-# Both levels from their sources to GDS and views, then the sign-off command
-# on each level and the project's own checks. Every step runs, and the target
-# fails if any of them fails.
+# Each level from its sources to GDS and views, the sign-off command on each
+# level and the project's own checks, as steps in this order. Every step
+# runs, whether an earlier one failed or not, and the target fails if any of
+# them fails: a fault in the group's flow leaves the partition's views and
+# sign-off standing.
 SIGNOFF_JOBS := 6
-SIGNOFF_STEPS := signoff-port signoff-group flat-timing scan-shift-port scan-shift-group four-state \
-  check-targets-port check-targets-group check-script-cases
+SIGNOFF_STEPS := views-port signoff-port views-group signoff-group flat-timing scan-shift-port scan-shift-group \
+  four-state hold-repair-case check-targets-port check-targets-group check-script-cases
 
 .PHONY: signoff views-port $(SIGNOFF_STEPS)
 
@@ -235,8 +237,12 @@ signoff-port: views-port
 signoff-group: views-port $(GROUP)/final.gds
 	signoff run signoff/ipp_group.toml -j $(SIGNOFF_JOBS)
 
-signoff: views
+# A level's sign-off is not started when its views failed, since it would
+# only run the failed stage again.
+signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  case "$$step $$failed " in signoff-*" views-$${step#signoff-} "*) \
+	    echo "signoff: $$step not run, since views-$${step#signoff-} failed"; failed="$$failed $$step"; continue;; esac; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"

@@ -8,13 +8,18 @@
 # pass, every input that misses hold gets one delay cell right after its port
 # buffer, if its own setup slack, over all its paths, exceeds the cell's
 # expected delay by the margin; the caller's refresh script then brings the
-# parasitics up to date.
+# parasitics up to date. A net that may not change takes no cell (see
+# may_change below), and the inputs left so are printed.
 proc repair_input_hold {cell cell_delay setup_margin passes refresh} {
   set block [ord::get_db_block]
   set added 0
+  set held {}
   for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
     foreach port [all_inputs -no_clocks] {
+      if {[dict exists $held [get_name $port]]} {
+        continue
+      }
       set hold [get_property $port slack_min]
       set setup [get_property $port slack_max]
       if {$hold eq "" || $setup eq "" || $hold >= 0 || $setup - $cell_delay < $setup_margin} {
@@ -24,6 +29,10 @@ proc repair_input_hold {cell cell_delay setup_margin passes refresh} {
       set loads [$net getITerms]
       if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      if {[$net isDoNotTouch]} {
+        dict set held [get_name $port] [$net getName]
+        continue
       }
       insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
         -buffer_name input_hold_$added -net_name input_hold_net_$added
@@ -36,7 +45,18 @@ proc repair_input_hold {cell cell_delay setup_margin passes refresh} {
     eval $refresh
   }
   puts "input hold: $added delay cells after input buffers in $pass passes"
+  if {[dict size $held]} {
+    puts "input hold: [dict size $held] inputs missing hold are left, their nets held by dont_touch: [lrange [dict keys $held] 0 9]"
+  }
   return $added
+}
+
+# A net held by dont_touch takes no cell: insert_buffer stops on it with
+# RSZ-3017. The group holds so each net that joins a group pin to one
+# partition pin alone (flow/place.tcl).
+proc may_change {pin} {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  return [expr {$net eq "" || ![[sta::sta_to_db_net $net] isDoNotTouch]}]
 }
 
 # PATH HOLD
@@ -59,8 +79,11 @@ proc repair_input_hold {cell cell_delay setup_margin passes refresh} {
 # cells: {cell fast-corner delay slow-corner delay ...} from the smallest,
 # delays and margins in the library's unit (ps).
 # share: 0 gives every cell one pin, whatever the other loads' setup.
+# A pin on a net that may not change (may_change above) takes no cell, and
+# the endpoints left with no pin that may take one are printed.
 proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh {share 1}} {
   set added 0
+  set held {}
   for {set pass 0} {$pass < $passes} {incr pass} {
     # The path objects do not survive another timing query, so each path's
     # pins are read first and their setup slack afterwards.
@@ -78,6 +101,21 @@ proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh {
       }
       lappend rows [list [get_property $path slack] $pins]
     }
+    set open_rows {}
+    foreach row $rows {
+      lassign $row slack pins
+      set open {}
+      foreach pin $pins {
+        if {[may_change $pin]} {
+          lappend open $pin
+        }
+      }
+      if {[llength $pins] > 0 && [llength $open] == 0} {
+        dict set held [lindex $pins end] $slack
+      }
+      lappend open_rows [list $slack $open]
+    }
+    set rows $open_rows
     set taken {}
     foreach row $rows {
       lassign $row slack pins
@@ -160,5 +198,11 @@ proc repair_path_hold {cells setup_margin hold_margin passes endpoints refresh {
     eval $refresh
   }
   puts "path hold: $added delay cells in $pass passes"
+  if {[dict size $held]} {
+    puts "path hold: [dict size $held] endpoints missing hold are left, every pin of their paths on a net held by dont_touch:"
+    dict for {pin slack} $held {
+      puts [format "path hold:   %s %.1f" $pin $slack]
+    }
+  }
   return $added
 }
