@@ -7,7 +7,7 @@ PORT_DB ?= $(PORT)/final.odb
 GROUP_DB ?= $(GROUP)/final.odb
 CHECK_OPENROAD := openroad -threads 3 -no_init -no_splash -exit
 
-.PHONY: scan-shift-port scan-shift-group four-state check-targets-port check-targets-group check-script-cases bench-cases
+.PHONY: scan-shift-port scan-shift-group four-state check-targets-port check-targets-group check-script-cases bench-cases hold-repair-case early-cases
 
 # NETLISTS AND CELL MODELS
 # A check never names a database as a prerequisite, so that it judges what is
@@ -108,12 +108,43 @@ define refuse
 	grep -m 1 '$(3)' $(CASES)/$(1).log || (tail -20 $(CASES)/$(1).log; echo "FAIL case $(1) failed without '$(3)'"; false)
 endef
 
+# CASES WITHOUT A DATABASE
+# The four-state check and the hold repairs' case need no database of the
+# flow, so CI runs them with the cases that each must refuse: an output
+# register without its reset; the free list's sweep index without its reset,
+# whose sweep then never ends from an unknown start (from all ones, the
+# testbench's workload reads a packet that differs, a bench case below); and
+# the hold repairs without their test of nets held by dont_touch, on which
+# insert_buffer stops.
+EARLY_CASES := $(CASES)/early
+
+hold-repair-case:
+	mkdir -p $(CHECKS)/hold_repair
+	$(CHECK_OPENROAD) scripts/hold_repair_case.tcl 2>&1 | tee $(CHECKS)/hold_repair/case.log
+	grep -q '^hold_repair_case: passed' $(CHECKS)/hold_repair/case.log
+
+# $(1) case: a copy of the RTL with the case's patch
+define rtl_case
+	mkdir -p $(EARLY_CASES)/$(1)
+	cp -r rtl $(EARLY_CASES)/$(1)/
+	patch -s -p1 -d $(EARLY_CASES)/$(1) < tests/cases/$(1).patch
+endef
+
+early-cases:
+	rm -rf $(EARLY_CASES)
+	mkdir -p $(EARLY_CASES)/hold_repair_unguarded/flow
+	$(call rtl_case,link_ready_no_reset)
+	$(call refuse,link_ready_no_reset,$(MAKE) --no-print-directory four-state FOUR_STATE_RTL=$(EARLY_CASES)/link_ready_no_reset/rtl FOUR_STATE=$(EARLY_CASES)/link_ready_no_reset/four_state,^FAIL link_ready is x)
+	$(call rtl_case,sweep_index_no_reset)
+	$(call refuse,sweep_index_no_reset,$(MAKE) --no-print-directory four-state FOUR_STATE_RTL=$(EARLY_CASES)/sweep_index_no_reset/rtl FOUR_STATE=$(EARLY_CASES)/sweep_index_no_reset/four_state,^FAIL link_ready never rose)
+	cp flow/input_hold.tcl $(EARLY_CASES)/hold_repair_unguarded/flow/
+	patch -s -p1 -d $(EARLY_CASES)/hold_repair_unguarded < tests/cases/hold_repair_unguarded.patch
+	$(call refuse,hold_repair_unguarded,INPUT_HOLD=$(EARLY_CASES)/hold_repair_unguarded/flow/input_hold.tcl $(CHECK_OPENROAD) scripts/hold_repair_case.tcl,^FAIL path hold stopped: RSZ-3017)
+	@echo "early-cases: every case refused"
+
 check-script-cases:
 	rm -rf $(CASES)
-	mkdir -p $(CASES)/rtl_copy
-	cp -r rtl $(CASES)/rtl_copy/
-	patch -s -p1 -d $(CASES)/rtl_copy < tests/cases/link_ready_no_reset.patch
-	$(call refuse,link_ready_no_reset,$(MAKE) --no-print-directory four-state FOUR_STATE_RTL=$(CASES)/rtl_copy/rtl FOUR_STATE=$(CASES)/four_state,^FAIL link_ready is x)
+	$(MAKE) --no-print-directory early-cases
 	$(call refuse,cells_slvt,LEVEL=ipp_group DATABASE=$(GROUP_DB) PATCH=tests/cases/cells_slvt.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL SLVT)
 	$(call refuse,channel_wide,LEVEL=ipp_group DATABASE=$(GROUP_DB) PATCH=tests/cases/channel_wide.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL channel)
 	$(call refuse,filter_flipped,LEVEL=ipp_port DATABASE=$(PORT_DB) PATCH=tests/cases/filter_flipped.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl,^FAIL macro u_filter)
@@ -159,4 +190,5 @@ bench-cases:
 	$(call bench_refuse,result_write_first,workload,^BENCH FAIL: one VL a port under bank contention$(comma) arrangement [0-3]$(comma) grant delay [13]: port [0-3] took)
 	$(call bench_refuse,result_slot_read_missed,bank_flows,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
 	$(call bench_refuse,final_segment_queued,blocked_vls,^BENCH FAIL: port [0-3] VL [0-7] holds credit for)
+	$(call bench_refuse,sweep_index_no_reset,workload,^BENCH FAIL: port [0-3] VL [0-7] packet differs)
 	@echo "bench-cases: every case refused"

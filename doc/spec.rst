@@ -2612,14 +2612,30 @@ run. They are part of ``reset`` because the sign-off command allows twelve
 runs and the bench has twelve.
 
 The project's own scripts cover what the sign-off command does not: a shift
-simulation through each chain, a four-state simulation in which no control
-output is unknown after reset, flat timing over both levels with each copy's
-parasitics, and the floorplan targets (utilization, channels, SLVT share,
-clock-gating share, pin sides, macro orientation). Each is seen to fail on a
-bad case in ``tests/cases/`` (``make check-script-cases``). The testbench
-is seen to fail on the RTL patches there (``make bench-cases``, which builds
-the testbench on a patched copy of the RTL for each, without the RTL's
-assertions, and runs the run that must fail).
+simulation through each chain, a four-state simulation from an unknown start
+in which no control output is unknown after reset and every port's
+``link_ready`` rises after initialization, flat timing over both levels with
+each copy's parasitics, the floorplan targets (utilization, channels, SLVT
+share, clock-gating share, pin sides, macro orientation), and a case of the
+flow's hold repairs in which a net held by ``dont_touch`` joins an input to a
+block's pin alone, as at the group's link pins. Each is seen to fail on a bad
+case in ``tests/cases/`` (``make check-script-cases``; the four-state
+simulation and the hold repairs' case need no database, and CI runs them with
+their cases, ``make early-cases``). The testbench is seen to fail on the RTL
+patches there (``make bench-cases``, which builds the testbench on a patched
+copy of the RTL for each, without the RTL's assertions, starts it with every
+register and memory bit at 1, and runs the run that must fail).
+
+The sign-off command's testbench starts from zeros. A lost reset on a
+register whose reset value is also where it rests after its count ends
+changes no output from that start. The free list's sweep index is one: it
+wraps to 0 at the end of the sweep, and a reset during the sweep leaves
+the words already written intact, so with the index not reset every run
+passes from zeros (``tests/cases/sweep_index_no_reset.patch``). From an
+unknown start its sweep never ends, and the four-state simulation fails
+with ``link_ready never rose`` at both levels. From all ones it ends at once
+with the link RAM and the cell cache unwritten, and ``workload`` reads a
+packet that differs at port 0.
 
 RTL freeze
 ----------

@@ -129,10 +129,14 @@ module four_state_tb;
   integer cycle;
   integer bit_index;
   integer faults = 0;
-  integer ready = 0;
+  integer ready [PORTS];
+  integer port;
+  integer never_ready = 0;
   string phase;
 
   initial begin
+    for (port = 0; port < PORTS; port = port + 1)
+      ready[port] = 0;
     for (cycle = 1; cycle <= RESET_CYCLES + INITIALIZATION + IDLE; cycle = cycle + 1) begin
       @(posedge clk);
       #0.25;
@@ -151,16 +155,19 @@ module four_state_tb;
             $display("FAIL %0s is %b at cycle %0d (%0s)", names[bit_index], control[bit_index], cycle, phase);
         end
       end
-      if (control[0] === 1'b1)
-        ready = ready + 1;
+      for (port = 0; port < PORTS; port = port + 1)
+        if (control[4*port] === 1'b1)
+          ready[port] = ready[port] + 1;
     end
 
-    if (ready == 0) begin
-      $display("FAIL link ready never rose");
-      faults = faults + 1;
-    end
-    if (faults > 0) begin
-      $display("four_state: FAILED with %0d unknown control outputs", faults);
+    for (port = 0; port < PORTS; port = port + 1)
+      if (ready[port] == 0) begin
+        $display("FAIL %0s never rose", names[4*port]);
+        never_ready = never_ready + 1;
+      end
+    if (faults > 0 || never_ready > 0) begin
+      $display("four_state: FAILED with %0d unknown control outputs and %0d ports whose link ready never rose",
+               faults, never_ready);
       $fatal(1);
     end
     $display("four_state: passed, %0d control outputs of %0d port(s) known from cycle %0d to %0d",

@@ -136,6 +136,14 @@ Open, each in `signoff/pending` with its figure:
 - Flat timing over all four copies with the current budgets, last run on
   the RTL before commit 942e33b (F3), which fails in both modes.
 - A rebuild of every level from the committed files in one pass.
+  `make signoff` has not been run through from a clean checkout on the
+  current flow. The group's ECO round hands no cell to a net held by
+  `dont_touch` (each net that joins a group pin to one partition pin
+  alone), in both hold repairs, and prints the endpoints that it leaves
+  so; a hold miss there is left to sign-off. That is shown on the hold
+  repairs' case (`make hold-repair-case`), not yet on the group.
+  `runs/signoff.csv` holds the figures of P57's sign-off (RTL of commit
+  5b42ee9), from `signoff run` on that run's final database.
 - The lookup latency at exactly its limit.
 - The cell cache behind a full queue of early segments, a weakness found
   by reasoning and without a test, and `splice_turn` stuck at 1, which no
@@ -151,11 +159,11 @@ Open, each in `signoff/pending` with its figure:
 | `tb/` | Reference model (`ipp_model_pkg`) and the self-checking testbench of `ipp_group` |
 | `constraints/` | SDC per level and mode, in ps |
 | `flow/` | Synthesis settings and the floorplan, power-grid, scan, placement, clock-tree, routing and finishing stages, the views and the GDS |
-| `scripts/` | Project checks (floorplan, targets, scan shift, four-state reset, flat timing) and the IR feed points |
+| `scripts/` | Project checks (floorplan, targets, scan shift, four-state reset, flat timing, the hold repairs' case) and the IR feed points |
 | `signoff/`, `designs/` | Sign-off configurations, the specification's limits, the generated feed points and the list of open items (`signoff/pending`) |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
-| `tests/cases/` | Inputs that the project's checks must refuse |
+| `tests/cases/` | Inputs that the project's checks must refuse, and the hold repairs' case |
 
 ## Tools
 
@@ -169,15 +177,15 @@ run` counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench, coverage and mutant checks, `ipp_port` through placement with the floorplan check, early constraint checks of both levels |
+| `make ci` | The test command: lock, design, bench, coverage and mutant checks, `ipp_port` through placement with the floorplan check, early constraint checks of both levels, and the checks that need no database (the four-state simulation, the hold repairs' case) with the cases that they must refuse |
 | `make place-port`, `cts-port`, `route-port`, `gds-port` | `ipp_port` through placement, clock tree, routing, the ECO stage (setup, then hold at SS, TT and FF, and an incremental route), finishing (fill, netlist, SPEF) and GDS |
 | `make route-probe-port` | The placed partition routed globally without its tree, with five congestion iterations, and the overflow in 20 um squares |
 | `make abstract-port` | LEF and one Liberty view per corner of the routed partition, each corner in a session of its own |
 | `make place-group` ... `gds-group` | The same for `ipp_group`, with the partition's views |
-| `make signoff` | Both levels to GDS and `make views`, `signoff run` on each level, flat timing and the project's checks |
+| `make signoff` | Steps in turn: the partition's views and GDS, its `signoff run`, the group's views and GDS, its `signoff run`, flat timing and the project's checks. Every step runs whether an earlier one failed or not, except a level's `signoff run` after its views failed, and the command fails if any step failed |
 | `make flat-timing` | Flat timing over both levels in modes func and shift at SS and FF, with each partition copy's SPEF, against the partition's port budgets of each mode; `make flat-cases` shows it refusing its bad cases |
-| `make scan-shift-port`, `scan-shift-group`, `four-state`, `check-targets-port`, `check-targets-group`, `check-script-cases` | The project's own checks, and the bad cases that each must refuse |
-| `make bench-cases` | The testbench on patched copies of the RTL in `tests/cases/`, each of which a named run must fail |
+| `make scan-shift-port`, `scan-shift-group`, `four-state`, `hold-repair-case`, `check-targets-port`, `check-targets-group`, `check-script-cases` | The project's own checks, and the bad cases that each must refuse; `make early-cases` runs those of the checks that need no database |
+| `make bench-cases` | The testbench on patched copies of the RTL in `tests/cases/`, started with every bit at 1, each of which a named run must fail |
 | `make power-sources` | The IR feed points of both levels from the group's power grid |
 | `make views` | The hand-off views of both levels: GDS (the group's with the partition merged), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make north-pins` | The table of the group's north pins (`doc/north_pins.rst`) from the routed group |
