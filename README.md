@@ -36,7 +36,7 @@ The layout of the current RTL has not been finished at either level:
 | Level | Last finished layout | RTL of that layout | Its sign-off | Current RTL reached |
 | --- | --- | --- | --- | --- |
 | `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | placement at +13.0 ps and clock tree at -15.5 ps (P71); the first global route ends without overflow (P71); the route stage ends at -29.1 ps of setup against the global routes, still without overflow; the detailed route converges with no violation after 10 iterations and reads -60.5 ps of setup and -4.9 ps of hold at SS once extracted; no ECO round |
-| `ipp_group` | G13: routed | commit f2841f3 | SIGNOFF FAIL on 10 checks, among them LVS (16 shorts) | placement and clock tree on views of P59's tree (G29): -68.5 ps of setup and -86.5 ps of hold at SS |
+| `ipp_group` | G13: routed | commit f2841f3 | SIGNOFF FAIL on 10 checks, among them LVS (16 shorts) | placement, clock tree and global route on views of P73's tree (G30): -99.0 ps of setup and -94.7 ps of hold at SS after the global route, no overflow; its ECO repair stage ran as a trial on the global routes' estimate |
 | Flat, four copies | F3: P57's final partition in G28's netlist with its global routes' estimate | RTL before commit 942e33b | fails in both modes | not run |
 
 The partition's first global route on the current RTL ends without
@@ -63,11 +63,11 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 
 | Target | Current RTL | Last finished layout | Runs |
 | --- | --- | --- | --- |
-| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +13.0 ps, TNS 0; `ipp_group` +96.3 ps on views of P59's tree | | P71, G29 |
+| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +13.0 ps, TNS 0; `ipp_group` +57.6 ps on views of P73's tree | | P71, G30 |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Port registers within 25.4 ps of the mean at SS after the tree, by the stage's estimate before routing, on P59's placement; not read on P71's | Port skew 76.1 ps at SS and 53.7 ps at TT, clock slew 72.4 ps at TT on one pin, misses | P59, P57 |
 | Clock 941.176 ps at SS with OCV, `ipp_port` | +13.0 ps placed, -15.5 ps after the tree (+0.4 ps with the earlier tree); -29.1 ps after the route stage's repair, `arb_gnt_vl[0]` into `u_egress.nonzero[2]` (-185.8 ps with the earlier tree); -60.5 ps extracted after the detailed route | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P71, P72, P57 |
-| Clock 941.176 ps at SS with OCV, `ipp_group` | +96.3 ps placed, -68.5 ps after the tree | -235.5 ps at sign-off (G13); flat over both levels -41.7 ps (F3) | G29, G13, F3 |
-| Hold, 8 ps uncertainty, SS and FF | +5.0 ps at SS after the tree; `ipp_group` -86.5 ps at SS after its tree | `ipp_port` +11.4 ps at SS and +2.1 ps at FF at sign-off; `ipp_group` -65.2 ps at SS (G13); flat -62.7 ps at SS and -43.1 ps at FF (F3) | P71, G29, P57, G13, F3 |
+| Clock 941.176 ps at SS with OCV, `ipp_group` | +57.6 ps placed, -45.9 ps after the tree, -99.0 ps after the global route | -235.5 ps at sign-off (G13); flat over both levels -41.7 ps (F3) | G30, G13, F3 |
+| Hold, 8 ps uncertainty, SS and FF | +5.0 ps at SS after the tree; `ipp_group` -94.7 ps at SS after its global route; in its ECO repairs (trial on the global routes' estimate) 220 partition link pins are left at up to -26.3 ps, since their nets are held by `dont_touch` | `ipp_port` +11.4 ps at SS and +2.1 ps at FF at sign-off; `ipp_group` -65.2 ps at SS (G13); flat -62.7 ps at SS and -43.1 ps at FF (F3) | P71, G30, P57, G13, F3 |
 | `lookups_per_kcycle` at least 500 | 488.1, a miss, on eight VLs in turn with grants 19 cycles after the request; every setup with room in the request loop reads 500 | | workload, commit f3427d6 |
 | `retry_probe_pct` at least 5 | 9.82 | | workload, commit f3427d6 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | | commit f3427d6 |
@@ -82,7 +82,7 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | | G10 |
 | Channels at most 10 um | 9.936 um | | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port` (LVT only) | 1% of the group's own cells | P64, G10 |
-| Global routing without overflow | `ipp_port` none after 15 extra iterations in the first global route, and none after the route stage's repairs | `ipp_port` none after 13 extra iterations (P57); `ipp_group` none after 3 (G28) | P71, P57, G28 |
+| Global routing without overflow | `ipp_port` none after 15 extra iterations in the first global route, and none after the route stage's repairs; `ipp_group` none on views of P73's tree (G30) | `ipp_port` none after 13 extra iterations (P57); `ipp_group` none after 3 (G28) | P71, G30, P57, G28 |
 | Detailed routing without violations | `ipp_port` none after 10 iterations (P71) | `ipp_port`: the closing ECO round's route converges with no violation (P57); `ipp_group` 259 (G13) | P71, P57, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | not run | 0.524% on VDD in `ipp_port`, a miss (P57); 12.2% on VDD and 16.3% on VSS in `ipp_group` (G13) | P57, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | not run | Not signed off. `ipp_port` passes DRC, LVS, routing, rtl, equiv and the function checks, and fails slack, electrical, clocks, IR drop and gate-level simulation (P57). `ipp_group` fails 10 checks (G13) | P57, G13 |
@@ -111,7 +111,10 @@ Closed:
   ECO rounds for the partition, a finish stage that times its own
   extracted parasitics, `make views`, the route probe of a placement, and
   the project's checks (scan shift, four-state reset, targets, floorplan,
-  flat timing), each seen to refuse its bad case.
+  flat timing, the hold repairs' case), each seen to refuse its bad case.
+  The stages ran to their end on earlier flows (P57; G13 without ECO
+  round); on the current flow the group has run to its global route and a
+  trial of its ECO repairs (G30), not further.
 - Partition port budgets derived from the paths that the group builds for
   every pin group, in both modes (specification, section Partition port
   budgets).
@@ -128,7 +131,7 @@ Open, each in `signoff/pending` with its figure:
   scan-enable tree's top level), clocks (port skew and one pin's clock
   slew), IR drop and gate-level simulation.
 - The group on the current RTL: placed and its tree built on views of
-  P59's tree (G29). G13, on the RTL of commit f2841f3, is its last routed
+  P73's tree, and routed globally (G30). G13, on the RTL of commit f2841f3, is its last routed
   layout and sign-off.
 - Gate-level simulation of the current RTL's final netlists, and of the
   group's synthesis netlist. Every run passes on the partition's synthesis
@@ -140,8 +143,13 @@ Open, each in `signoff/pending` with its figure:
   current flow. The group's ECO round hands no cell to a net held by
   `dont_touch` (each net that joins a group pin to one partition pin
   alone), in both hold repairs, and prints the endpoints that it leaves
-  so; a hold miss there is left to sign-off. That is shown on the hold
-  repairs' case (`make hold-repair-case`), not yet on the group.
+  so; a hold miss there is left to sign-off. On the hold repairs' case
+  (`make hold-repair-case`) and on the group's global-routed database (G30,
+  a trial on the global routes' estimate, record "G30: the group's ECO
+  repairs on the global routes") the repair stage runs to its end; on G30
+  it leaves 220 partition link pins missing hold by up to 26.3 ps, an open
+  miss. The round's route and the later group stages have not run on the
+  current flow.
   `runs/signoff.csv` holds the figures of P57's sign-off (RTL of commit
   5b42ee9), from `signoff run` on that run's final database.
 - The lookup latency at exactly its limit.
