@@ -53,8 +53,8 @@ proc repair_input_hold {cell cell_delay setup_margin passes refresh} {
 
 # A net held by dont_touch takes no cell: insert_buffer stops on it, with
 # RSZ-3017 before a load and RSZ-3003 after the driver (the hold repairs'
-# case, scripts/hold_repair_case.tcl). The group holds so each net that joins a group pin to one
-# partition pin alone (flow/place.tcl).
+# case, scripts/hold_repair_case.tcl). The group holds so each net that
+# joins a group pin to one partition pin alone (flow/place.tcl).
 proc may_change {pin} {
   set net [get_nets -quiet -of_objects [get_pins $pin]]
   return [expr {$net eq "" || ![[sta::sta_to_db_net $net] isDoNotTouch]}]
