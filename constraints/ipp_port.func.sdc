@@ -30,11 +30,16 @@ set outside [at_mean_arrival clk]
 # Each south and north pin joins the group's pin right above or below it by a
 # stub of M5 without a buffer, so it takes the group's own budget. The 20 ps
 # either side cover the copy's mean clock against the group's, which is why
-# the minimum is below 0.
+# the minimum is below 0. An input's minimum is 40 ps lower still: the group
+# times its pin from its reference register's early clock and the copy's
+# capture from its pin's late clock, each derated by 5% over the group's
+# whole tree, and at FF the group's delay buffers leave its registers ahead
+# of the copy's mean (run G30 missed hold at FF by up to 26.3 ps at -20).
+# The copy holds with delay of its own on the branches to its flops.
 set link_in [get_ports {link_valid link_sop link_eop link_mty[*] link_data[*]}]
 set link_out [get_ports {link_ready link_credit_*}]
 set_input_delay {*}$outside -max 400 $link_in
-set_input_delay {*}$outside -min -20 $link_in
+set_input_delay {*}$outside -min -60 $link_in
 set_output_delay {*}$outside -max 400 $link_out
 set_output_delay {*}$outside -min -20 $link_out
 
@@ -64,8 +69,9 @@ set_input_delay {*}$outside -max 420 $from_south
 set_input_delay {*}$outside -min 0 $from_south
 
 # SCAN, SOUTH EDGE
-# The chains' pins join the group's pins by stubs, as the link pins do.
+# The chains' pins join the group's pins by stubs, as the link pins do, and
+# the inputs take the link inputs' minimum.
 set_input_delay {*}$outside -max 400 [get_ports scan_in*]
-set_input_delay {*}$outside -min -20 [get_ports scan_in*]
+set_input_delay {*}$outside -min -60 [get_ports scan_in*]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min -20 [get_ports scan_out*]

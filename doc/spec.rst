@@ -843,7 +843,21 @@ The top's clock tree starts at the ``clk`` pin on the south edge under the
 spine. It drives the spine's flops and macros and the four partition clock
 pins, which stand at mid-height of each partition's spine-facing edge. The
 partition's insertion delay is taken from the partition's views, and the top
-balances its own flops against it.
+balances its own flops against it. The group's registers take the copies'
+mean latency of about 500 ps at SS through chains of lightly loaded buffers,
+which speed up more from SS to FF than the copy's own tree: an LVT
+``BUFx8`` so loaded is 1.68 times faster at FF than at SS in the kit's
+tables, against 1.53 for the copy's mean register latency in the views of
+run P73. On the LVT tree of run G30 the copies' mean registers stood 22 to
+118 ps ahead of the group's at SS and from 19 ps ahead to 21 ps behind them
+at FF. The group's tree is therefore built of SLVT buffers (1.54 to 1.60
+times faster). After the tree each copy's clock pin gets repeaters from its
+driver to a place beside the pin, at most 50 um apart, since on the first
+SLVT tree (run G31a) a leaf buffer drove ``u_port1``'s pin over 163 um with
+302 ps of slew. A copy whose mean register then stands more than 10 ps
+after the group's mean at SS takes its repeaters' input from nearer the
+tree's root, and one that stands more than 10 ps ahead gets a chain of SLVT
+``BUFx4`` cells beside its pin (``flow/partition_clock.tcl``).
 
 At both levels the SRAM clock pins are taken off the clock before the tree is
 built, because the tree builder would give them a macro tree of their own,
@@ -1765,7 +1779,7 @@ keep them within 20 ps at SS.
        ``link_data``, ``scan_in``
      - 380
      - 400
-     - -20
+     - -60
      - 511
      -
    * - ``link_ready``, ``link_credit_*``, ``scan_out``
@@ -1817,11 +1831,21 @@ keep them within 20 ps at SS.
   and its 5 fF through the stub, and a spine-facing output sees a repeater
   within 5 um. Inputs keep the ``BUFx4`` driver, which is also the group's
   driver at its own pins.
-- The minimum of a south or north pin is -20 ps. The group's minimum at its
-  pin is 0 and nothing lies between the pins, so with the copy's clock up to
-  20 ps late an input can change 20 ps before the copy's mean, and with it up
-  to 20 ps early an output must hold 20 ps past the copy's mean. The
-  partition meets both with delay of its own.
+- The minimum of a south or north output is -20 ps. The group's minimum at
+  its pin is 0 and nothing lies between the pins, so with the copy's clock
+  up to 20 ps early an output must hold 20 ps past the copy's mean. The
+  partition meets it with delay of its own.
+- The minimum of a south input (``link_*`` and ``scan_in``) is -60 ps. With
+  the copy's clock up to 20 ps late an input can change 20 ps before the
+  copy's mean, and the group's timing of these pins adds two terms that the
+  partition's own does not see: it launches the pin's data from its
+  reference register's clock derated early and captures at the copy's clock
+  pin derated late, each by 5% over the group's whole tree and with no
+  common path credited, and at FF its delay buffers leave its registers
+  ahead of the copy's mean (section Clocking and timing). With -20 ps the
+  link inputs of run G30 missed hold at FF by up to 26.3 ps at the group, at
+  220 pins whose stubs no cell may enter. The partition meets the minimum
+  with delay cells of its own.
 - A spine-facing input keeps a minimum of 0. At FF the spine flop's clock to
   output, its inverter (``INVx2``) and 10 um of wire to the nearer strip take
   32 ps in the chain model, so the pin holds while the launching flop is
@@ -1830,8 +1854,8 @@ keep them within 20 ps at SS.
   their own port skew. The group repairs hold on its own side of these pins,
   where its timing sees the partition's views.
 - In mode ``shift`` the functional pins keep these budgets. The scan chains
-  have 2,020 ps in and out with a minimum of -20 ps (the group's 2,000 ps and
-  the allowance). ``scan_en`` has 2,300 ps, the group's 2,000 ps, 228 ps and
+  have 2,020 ps in and out (the group's 2,000 ps and the allowance), with a
+  minimum of -60 ps in, as the link inputs have, and -20 ps out. ``scan_en`` has 2,300 ps, the group's 2,000 ps, 228 ps and
   the allowance, rounded up to leave room for the branches of its tree,
   which the chain does not have. Its minimum is 0, because at FF its port
   buffer and 175 um with repeaters take 59 ps in the chain model.

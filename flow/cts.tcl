@@ -638,6 +638,13 @@ if {[llength $blocks] > 0} {
     $group_latency [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
+# PARTITION CLOCK BALANCE
+# A level with partitions evens out their clock pins against its registers
+# (flow/partition_clock.tcl).
+if {[llength $blocks] > 0} {
+  source flow/partition_clock.tcl
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 read_constraints

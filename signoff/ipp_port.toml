@@ -30,7 +30,9 @@ sdc = ["constraints/ipp_port.shift.sdc"]
 # port budgets. A south or north pin joins the group's pin by a stub and takes
 # the group's own budget, and a spine-facing pin the spine's time from or to
 # its flops with the crossing's wires and repeaters. Each adds 20 ps for the
-# copy's clock against the group's, and the stubs' minimum is -20 ps for it.
+# copy's clock against the group's, and the stubs' minimum is -20 ps for it,
+# -60 ps at an input for the group's derate over its whole tree and its
+# registers' lead at FF (specification, section Partition port budgets).
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
@@ -41,7 +43,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.020, 2.02]
+input_ns = [-0.060, 2.02]
 output_ns = [-0.020, 2.02]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
@@ -56,7 +58,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.020, 0.400]
+input_ns = [-0.060, 0.400]
 output_ns = [-0.020, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
@@ -64,7 +66,7 @@ load_ff = 5
 [[timing.port]]
 name = "link*"
 modes = ["func", "shift"]
-input_ns = [-0.020, 0.400]
+input_ns = [-0.060, 0.400]
 output_ns = [-0.020, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

@@ -37,9 +37,28 @@ set blocks {ipp_port}
 # CLOCK TREE
 # Every SRAM input needs about 50 ps of hold at each corner, so hold is
 # repaired at SS and FF together.
-set sram_clock_buffer BUFx8_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree is built of SLVT buffers. The group's registers take the
+# partitions' mean latency of about 500 ps at SS through a chain of some 20
+# lightly loaded buffers. An LVT BUFx4, BUFx8 or BUFx12 so loaded is 1.65 to
+# 1.70 times faster at FF than at SS, against 1.53 for the partition's mean
+# register latency (views of run P73): on the LVT tree of run G30 the copies'
+# mean registers stood 22 to 118 ps ahead of the group's at SS and from 19
+# ahead to 21 ps behind them at FF. The SLVT ones are 1.54 to 1.60 times
+# faster (the kit's tables at 10 ps of slew and the second load index).
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set hold_margin 5
+
+# Each partition's clock pin then gets repeaters from its driver, and is
+# evened out against the group's registers at SS with chains of a smaller
+# buffer beside the pin (flow/partition_clock.tcl).
+set partition_clock_repeater BUFx8_ASAP7_75t_SL
+set partition_clock_wire_length 50
+set partition_clock_buffer BUFx4_ASAP7_75t_SL
+# About 27 ps at SS and 17 at FF, lightly loaded: 22 on the mean of both.
+set partition_clock_buffer_delay 22
+set partition_clock_target 0
+set partition_clock_window 10
 
 # HOLD REPAIR
 # Paths between gated branches of the tree need up to 200 ps of hold, so the
