@@ -854,10 +854,14 @@ at FF. The group's tree is therefore built of SLVT buffers (1.54 to 1.60
 times faster). After the tree each copy's clock pin gets repeaters from its
 driver to a place beside the pin, at most 50 um apart, since on the first
 SLVT tree (run G31a) a leaf buffer drove ``u_port1``'s pin over 163 um with
-302 ps of slew. A copy whose mean register then stands more than 10 ps
-after the group's mean at SS takes its repeaters' input from nearer the
-tree's root, and one that stands more than 10 ps ahead gets a chain of SLVT
-``BUFx4`` cells beside its pin (``flow/partition_clock.tcl``).
+302 ps of slew. The copies' mean registers are then set 10 ps after the
+group's mean at SS, within 15 ps either side, because at SS the link header
+bits' setup binds and at FF the link inputs hold with the 40 ps that the
+lower minimum adds (section Partition port budgets). A copy that stands
+later takes its repeaters' input from nearer the tree's root, and one that
+stands earlier gets a chain of SLVT ``BUFx4`` cells (about 27 ps each at
+SS) beside its pin (``flow/partition_clock.tcl``). The offsets are measured
+at the clock-tree stage only, on placement estimates.
 
 At both levels the SRAM clock pins are taken off the clock before the tree is
 built, because the tree builder would give them a macro tree of their own,

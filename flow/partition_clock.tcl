@@ -17,14 +17,14 @@
 #
 # A copy's offset is then its clock pin's arrival plus the view's mean
 # register latency, less the level's mean register arrival, at each loaded
-# corner, and it is judged by its mean over the corners. With the repeaters
+# corner, and it is judged at the first corner. With the repeaters
 # u_port1 stood 41.6 ps late at SS in run G31b, so a copy whose offset lies
 # more than partition_clock_window ps above partition_clock_target takes its
 # repeaters' input from nearer the tree's root. Each copy whose offset then
 # lies more than the window below the target gets a chain of
 # partition_clock_buffer cells ahead of its clock pin, one for each
 # partition_clock_buffer_delay ps, beside the pin; the arrivals are timed
-# again after each pass. A copy still late is reported.
+# again after each pass. A copy still outside the window is reported.
 
 proc partition_view_latency {block corner} {
   set file [open build/$block/views/${block}_${corner}_cts.lib]
@@ -66,13 +66,15 @@ proc partition_offsets {} {
   return $offsets
 }
 
-# The mean of a copy's offsets over the loaded corners: the group's
-# registers lead the copies by more at FF than at SS (by 4 to 29 ps once the
-# pins had repeaters in run G31b), and the copy's link inputs need setup at SS and
-# hold at FF.
+# A copy is judged by its offset at the first corner. At SS the link
+# header bits' setup binds: in run G31e, judged on the mean of SS and FF,
+# u_port3 stood 17.7 ps ahead at SS and its link inputs missed setup by
+# 19.3 ps after the global route, while at FF one link input missed hold,
+# by 2.1 ps, on views whose minimum was still -20 ps. The level's target
+# therefore sets the copies a little late at SS.
 proc offset_measure {by_corner} {
-  set values [dict values $by_corner]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  global corner
+  return [dict get $by_corner $corner]
 }
 
 proc print_offsets {label offsets} {
@@ -290,8 +292,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set offsets [partition_offsets]
 }
 dict for {name by_corner} $offsets {
-  if {[offset_measure $by_corner] > $partition_clock_target + $partition_clock_window} {
+  set offset [offset_measure $by_corner]
+  if {$offset > $partition_clock_target + $partition_clock_window} {
     puts "partition clock: $name stands late and is left"
+  } elseif {$offset < $partition_clock_target - $partition_clock_window} {
+    puts "partition clock: $name stands early and is left"
   }
 }
 print_offsets after $offsets

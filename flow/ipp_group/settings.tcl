@@ -55,10 +55,12 @@ set hold_margin 5
 set partition_clock_repeater BUFx8_ASAP7_75t_SL
 set partition_clock_wire_length 50
 set partition_clock_buffer BUFx4_ASAP7_75t_SL
-# About 27 ps at SS and 17 at FF, lightly loaded: 22 on the mean of both.
-set partition_clock_buffer_delay 22
-set partition_clock_target 0
-set partition_clock_window 10
+# About 27 ps at SS, lightly loaded, so the window is wider than half a
+# cell. The copies are set 10 ps late at SS, where the link inputs' setup
+# binds (flow/partition_clock.tcl).
+set partition_clock_buffer_delay 27
+set partition_clock_target 10
+set partition_clock_window 15
 
 # HOLD REPAIR
 # Paths between gated branches of the tree need up to 200 ps of hold, so the
