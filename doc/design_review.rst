@@ -5,7 +5,13 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it and recomputing its budgets. Rows R1 to R15
 are their findings. Rows R16 to R21 come from a second reading of the plan
 after those fixes. Rows R22 and R23 come from a review of the link hold that
-replaced the egress's read stall (specification, section Buffer halves). Each row gives the failing case, its severity, the fix in
+replaced the egress's read stall (specification, section Buffer halves).
+Rows R24 to R32 come from a reading, by a helper that had no part in it, of
+the partition's -60 ps minimum at the link and scan inputs and of the
+group's partition clock balance (specification, section Clocking and
+timing; run record "P74 and G31: the partitions' clocks at the group's link
+pins"); their last column gives what the trials G31e and G31f read, since no
+routed layout has run with them. Each row gives the failing case, its severity, the fix in
 this design (or the reason for none) and the testbench run or flow run that
 covers it. The runs are those of the specification, section Verification.
 The last column gives the outcome of the function run on commit 4a2f09d, in
@@ -282,6 +288,79 @@ in row R1, which gives the function run on commit df80dbf.
        egress keeps no queue for it.
      - None. The testbench's arbiter keeps the spacing.
      - Not tested.
+   * - R24
+     - At SS a copy set at the balance's target takes its link inputs in the
+       group 6 to 16 ps under the partition's own slack at those inputs, so
+       a partition that meets its budget can miss in the group.
+     - serious
+     - None yet. The target is 10 ps late at SS and the window 15 either
+       side (``flow/ipp_group/settings.tcl``).
+     - The group's sign-off (slack at SS) and flat timing
+     - Not run. G31e, judged on the mean of SS and FF, missed setup by
+       19.3 ps at ``u_port3/link_data[388]`` after the global route; G31f,
+       judged at SS, met +3.5 ps over the level.
+   * - R25
+     - At SS the link inputs' hold of a copy set late is read at its late
+       clock edge.
+     - minor
+     - None. The 60 ps minimum leaves 40 ps beyond the stubs' old figure.
+     - The group's sign-off (hold at SS) and flat timing
+     - G31e read +38 to +84 ps at the link pins at SS with the global
+       routes' estimate.
+   * - R26
+     - The balance judges each copy at SS only, and a copy that stands late
+       at FF loses hold at its link inputs by that much.
+     - serious
+     - None in the step: it prints the offsets at every loaded corner. The
+       partition's -60 ps minimum gives 40 ps beyond G30's figures.
+     - The group's sign-off (hold at FF) and flat timing
+     - Not run. G31f left the copies 0.6 to 29.6 ps late at FF; its
+       link-pin readings were not read.
+   * - R27
+     - The SLVT tree's SS to FF ratio was argued from the kit's tables and
+       the tree views; a routed partition (P32) reads 1.62, so the copies
+       move against the group's registers from SS to FF after the route.
+     - minor
+     - None.
+     - The group's sign-off at SS and FF
+     - Not run.
+   * - R28
+     - A delay cell of about 27 ps at SS is wider than a window of 10 ps
+       either side, so the step can step over the window.
+     - minor
+     - The window is 15 ps, and a copy left early is reported as well as
+       one left late.
+     - The step's report in the group's tree log
+     - Not run with the window of 15; G31f left ``u_port0`` one cell past a
+       window of 10.
+   * - R29
+     - The outer copies' clock repeaters cross the inner copies' strip.
+     - minor
+     - None.
+     - The group's routing and DRC checks
+     - Not run.
+   * - R30
+     - A copy set late launches its outputs late, against the group's
+       setup at its output pins.
+     - minor
+     - None. The outputs keep their budgets.
+     - The group's sign-off (slack at SS) and flat timing
+     - Not run.
+   * - R31
+     - The offsets are measured at the tree stage on placement estimates
+       and can move with the routes.
+     - serious
+     - None. The route stage and ECO round repair the group's own paths;
+       the link pins are held by ``dont_touch``.
+     - The group's sign-off and flat timing
+     - Not run.
+   * - R32
+     - The specification and the step's comments said the copies are
+       judged on the mean of both corners, where the code judged at SS.
+     - minor
+     - The specification's paragraph and the comments give the code's rule.
+     - Reading of the paragraph against the code
+     - Read: both say SS.
 
 The review also left smaller points to the specification, each settled there:
 credits in reserved and shared parts (R18), the result RAM at exactly one
