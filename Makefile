@@ -123,7 +123,7 @@ $(eval $(call stage,ipp_port,final,$(PORT)/eco3.odb,flow/finish.tcl flow/one_cor
 $(eval $(call stage,ipp_group,floorplan,$(GROUP)/synth.v $(PORT)/views/ipp_port.lef $(PORT)/views/ipp_port_SS.lib,flow/ipp_group/floorplan.tcl flow/scan.tcl constraints/ipp_group.func.sdc))
 $(eval $(call stage,ipp_group,pdn,$(GROUP)/floorplan.odb,flow/ipp_group/pdn.tcl))
 $(eval $(call stage,ipp_group,placed,$(GROUP)/pdn.odb,flow/place.tcl flow/scan.tcl flow/scan_enable_tree.tcl $(SESSION) constraints/ipp_group.func.sdc))
-$(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl flow/partition_clock.tcl flow/input_hold.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS_cts.lib $(PORT)/views/ipp_port_FF_cts.lib,SS FF))
+$(eval $(call stage,ipp_group,cts,$(GROUP)/placed.odb,flow/cts.tcl flow/partition_clock.tcl flow/route_capacity.tcl flow/input_hold.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS_cts.lib $(PORT)/views/ipp_port_FF_cts.lib,SS FF))
 $(eval $(call stage,ipp_group,grt,$(GROUP)/cts.odb,flow/route.tcl flow/route_capacity.tcl $(SESSION) flow/ipp_group/settings.tcl constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_FF.lib,SS FF))
 $(eval $(call stage,ipp_group,routed,$(GROUP)/grt.odb,flow/detail_route.tcl flow/ipp_group/settings.tcl))
 $(eval $(call eco_round,ipp_group,repaired,eco,$(GROUP)/routed.odb,constraints/ipp_group.func.sdc $(PORT)/views/ipp_port_SS.lib $(PORT)/views/ipp_port_TT.lib $(PORT)/views/ipp_port_FF.lib))

@@ -861,7 +861,11 @@ lower minimum adds (section Partition port budgets). A copy that stands
 later takes its repeaters' input from nearer the tree's root, and one that
 stands earlier gets a chain of SLVT ``BUFx4`` cells (about 27 ps each at
 SS) beside its pin (``flow/partition_clock.tcl``). The offsets are measured
-at the clock-tree stage only, on placement estimates.
+at the clock-tree stage only: for the late copies on placement estimates,
+and for the delay cells on a global route of the level made for the
+purpose, since placement estimates time the copies' long pin wires slower
+than the routes do (run G32: the copies moved 7 to 35 ps earlier at SS
+from the one estimate to the other).
 
 At both levels the SRAM clock pins are taken off the clock before the tree is
 built, because the tree builder would give them a macro tree of their own,

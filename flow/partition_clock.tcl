@@ -17,14 +17,17 @@
 #
 # A copy's offset is then its clock pin's arrival plus the view's mean
 # register latency, less the level's mean register arrival, at each loaded
-# corner, and it is judged at the first corner. With the repeaters
-# u_port1 stood 41.6 ps late at SS in run G31b, so a copy whose offset lies
-# more than partition_clock_window ps above partition_clock_target takes its
-# repeaters' input from nearer the tree's root. Each copy whose offset then
+# corner, and it is judged at the first corner, on placement estimates for
+# the late copies and on a global route for the balance (below). With the
+# repeaters u_port1 stood 41.6 ps late at SS in run G31b, so a copy whose
+# offset lies more than partition_clock_window ps above
+# partition_clock_target takes its repeaters' input from nearer the tree's
+# root. Each copy whose offset then
 # lies more than the window below the target gets a chain of
 # partition_clock_buffer cells ahead of its clock pin, one for each
 # partition_clock_buffer_delay ps, beside the pin; the arrivals are timed
 # again after each pass. A copy still outside the window is reported.
+set partition_clock_estimate -placement
 
 proc partition_view_latency {block corner} {
   set file [open build/$block/views/${block}_${corner}_cts.lib]
@@ -38,9 +41,9 @@ proc partition_view_latency {block corner} {
 
 # A dict of partition instance names, each a dict of corner and offset in ps.
 proc partition_offsets {} {
-  global blocks corners
+  global blocks corners partition_clock_estimate
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  estimate_parasitics $partition_clock_estimate
   # The means come first: they time the design, which the pins' arrivals
   # read.
   set means {}
@@ -258,6 +261,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
   global_connect
   detailed_placement
 }
+
+# Global route
+# The balance below times the copies on a global route of the level, made
+# here and made again by the route stage. Placement estimates time the
+# copies' long pin wires slower than the routes do: in run G32, balanced on
+# them, the four copies stood +14.9, +11.0, -0.2 and +2.7 ps from the
+# level's mean at SS after this step, and -7.2, +4.3, -15.2 and -32.0 ps on
+# the route stage's estimate, where u_port3's link inputs missed setup by
+# 24.4 ps. The repeaters and the late copies above are placed on
+# placement estimates, which is coarse enough for them.
+if {[info exists halved_layers]} {
+  source flow/route_capacity.tcl
+}
+pin_access
+global_route -congestion_iterations $congestion_iterations -allow_congestion
+set partition_clock_estimate -global_routing
 
 # Balance
 set offsets [partition_offsets]
