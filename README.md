@@ -35,23 +35,24 @@ The layout of the current RTL has not been finished at either level:
 
 | Level | Last finished layout | RTL of that layout | Its sign-off | Current RTL reached |
 | --- | --- | --- | --- | --- |
-| `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | placement at +13.0 ps and clock tree at -15.5 ps (P71); the first global route ends without overflow (P71); the route stage ends at -29.1 ps of setup against the global routes, still without overflow; the detailed route converges with no violation after 10 iterations and reads -60.5 ps of setup and -4.9 ps of hold at SS once extracted; no ECO round |
-| `ipp_group` | G13: routed | commit f2841f3 | SIGNOFF FAIL on 10 checks, among them LVS (16 shorts) | placement, clock tree and global route on views of P73's tree (G30): -99.0 ps of setup and -94.7 ps of hold at SS after the global route, no overflow; its ECO repair stage ran as a trial on the global routes' estimate |
+| `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | P75 (commit dc1b49e, the -60 ps minimum at the link and scan inputs): placed at +13.0 ps, tree -15.5 ps, detailed route with no violation and -49.6 ps of setup at SS once extracted; its first ECO round reads -43.9 ps of setup at SS and -22.3 ps of hold at FF once extracted, and its second was running when the session stopped. |
+| `ipp_group` | G13: routed | commit f2841f3 | SIGNOFF FAIL on 10 checks, among them LVS (16 shorts) | trial G33 on views of P75's tree, flow of commit 9d3bfb0: placed at +77.4 ps, +0.1 ps after the tree, +9.7 ps of setup and -74.0 ps of hold at SS after the route stage, no overflow; not routed in detail |
 | Flat, four copies | F3: P57's final partition in G28's netlist with its global routes' estimate | RTL before commit 942e33b | fails in both modes | not run |
 
-The partition's first global route on the current RTL ends without
-overflow (run P71): placement reads +13.0 ps of setup at SS, the tree
--15.5 ps, and the route stage -29.1 ps after its repairs against the global
-routes. Its detailed route converges with no violation after 10
-iterations, and extracted it reads -60.5 ps of setup and -4.9 ps of hold at
-SS, about where P57 stood before its ECO rounds. Two flow changes got it there. The scan-enable tree
-keeps each leaf within one macro column, and a soft blockage keeps the
-strip under filter 3 free of cells during global placement, so the lookup
-key store stands east of the filters instead of where the link data runs
-north. Setting the key store or the command path in rows, or keeping
-either in a placement region, made the overflow worse (record "P61 to P72:
-placement trials on the mended RTL"). `make route-probe-port` judges a
-placement in minutes, without its tree.
+The partition's input minimum at the link and scan inputs is -60 ps
+(commit cf0e89d), so that the partition supplies the hold that the group's
+stubs to its link pins cannot take. The group's tree is built of SLVT
+buffers, and each copy's clock pin is repeated and set 10 ps after the
+group's registers at SS, timed on a global route made at the tree stage
+(commit 9d3bfb0): on placement estimates alone the copies moved 7 to 35 ps
+earlier once routed and `u_port3`'s `link_sop` missed setup by 24.4 ps
+(trial G32). On P75's tree views (trial G33) every link input then meets
+setup at SS, and holds at SS and FF but at `link_data[500]`, the partition's
+own input-hold endpoint that its tree left short and its ECO rounds repair
+(record "P75, G32 and G33"). On commit dc1b49e the group's synthesis
+netlist passes 12 of 13 gate-level simulation items (the final netlist's
+item cannot run), and the partition's function checks catch 27 of 30
+mutants (18 of 20 in control logic).
 
 ## Targets
 
@@ -63,11 +64,11 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 
 | Target | Current RTL | Last finished layout | Runs |
 | --- | --- | --- | --- |
-| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +13.0 ps, TNS 0; `ipp_group` +57.6 ps on views of P73's tree | | P71, G30 |
+| Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +13.0 ps, TNS 0; `ipp_group` +77.4 ps on views of P75's tree | | P75, G33 |
 | Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Port registers within 25.4 ps of the mean at SS after the tree, by the stage's estimate before routing, on P59's placement; not read on P71's | Port skew 76.1 ps at SS and 53.7 ps at TT, clock slew 72.4 ps at TT on one pin, misses | P59, P57 |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | +13.0 ps placed, -15.5 ps after the tree (+0.4 ps with the earlier tree); -29.1 ps after the route stage's repair, `arb_gnt_vl[0]` into `u_egress.nonzero[2]` (-185.8 ps with the earlier tree); -60.5 ps extracted after the detailed route | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P71, P72, P57 |
-| Clock 941.176 ps at SS with OCV, `ipp_group` | +57.6 ps placed, -45.9 ps after the tree, -99.0 ps after the global route | -235.5 ps at sign-off (G13); flat over both levels -41.7 ps (F3) | G30, G13, F3 |
-| Hold, 8 ps uncertainty, SS and FF | +5.0 ps at SS after the tree; `ipp_group` -94.7 ps at SS after its global route; in its ECO repairs (trial on the global routes' estimate) 220 partition link pins are left at up to -26.3 ps, since their nets are held by `dont_touch` | `ipp_port` +11.4 ps at SS and +2.1 ps at FF at sign-off; `ipp_group` -65.2 ps at SS (G13); flat -62.7 ps at SS and -43.1 ps at FF (F3) | P71, G30, P57, G13, F3 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | +13.0 ps placed, -15.5 ps after the tree, -104.8 ps after the route stage's repair, -49.6 ps extracted after the detailed route; its first ECO round reads -43.9 ps of setup at SS and -22.3 ps of hold at FF once extracted, and its second was running when the session stopped. | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P75, P57 |
+| Clock 941.176 ps at SS with OCV, `ipp_group` | +77.4 ps placed, +0.1 ps after the tree, +9.7 ps after the route stage, on views of P75's tree | -235.5 ps at sign-off (G13); flat over both levels -41.7 ps (F3) | G33, G13, F3 |
+| Hold, 8 ps uncertainty, SS and FF | `ipp_port` (P75) -56.2 ps at FF after the tree, -63.7 ps extracted after the detailed route, repaired in the ECO rounds (see the clock row); `ipp_group` -74.0 ps at SS after its route stage, before its ECO round (G33); at the link pins on the global routes' estimate (G33) one or two pins a copy miss at `link_data[500]`, up to -29.3 ps at FF, on views of a partition that had not yet repaired its own input hold | `ipp_port` +11.4 ps at SS and +2.1 ps at FF at sign-off; `ipp_group` -65.2 ps at SS (G13); flat -62.7 ps at SS and -43.1 ps at FF (F3) | P75, G33, P57, G13, F3 |
 | `lookups_per_kcycle` at least 500 | 488.1, a miss, on eight VLs in turn with grants 19 cycles after the request; every setup with room in the request loop reads 500 | | workload, commit f3427d6 |
 | `retry_probe_pct` at least 5 | 9.82 | | workload, commit f3427d6 |
 | `lookup_latency_cycles` at most 16 | 16, with no margin | | commit f3427d6 |
@@ -81,9 +82,9 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 | Starting utilization 52% | 52.4% at the floorplan | | P59 |
 | Outline about 2.3:1 | 789.912 x 341.55 um, 2.31:1 | | G10 |
 | Channels at most 10 um | 9.936 um | | G10 |
-| SLVT at most 28% of cells | 0% in `ipp_port` (LVT only) | 1% of the group's own cells | P64, G10 |
-| Global routing without overflow | `ipp_port` none after 15 extra iterations in the first global route, and none after the route stage's repairs; `ipp_group` none on views of P73's tree (G30) | `ipp_port` none after 13 extra iterations (P57); `ipp_group` none after 3 (G28) | P71, G30, P57, G28 |
-| Detailed routing without violations | `ipp_port` none after 10 iterations (P71) | `ipp_port`: the closing ECO round's route converges with no violation (P57); `ipp_group` 259 (G13) | P71, P57, G13 |
+| SLVT at most 28% of cells | 0% in `ipp_port` (LVT only); 4.9% of the group's own cells with the SLVT tree (G32, after its global route) | 1% of the group's own cells | P75, G32, G10 |
+| Global routing without overflow | `ipp_port` none after 13 extra iterations (P75); `ipp_group` none on views of P75's tree (G33) | `ipp_port` none after 13 extra iterations (P57); `ipp_group` none after 3 (G28) | P75, G33, P57, G28 |
+| Detailed routing without violations | `ipp_port` none after 19 iterations (P75); its first ECO round's route left one | `ipp_port`: the closing ECO round's route converges with no violation (P57); `ipp_group` 259 (G13) | P75, P57, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | not run | 0.524% on VDD in `ipp_port`, a miss (P57); 12.2% on VDD and 16.3% on VSS in `ipp_group` (G13) | P57, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | not run | Not signed off. `ipp_port` passes DRC, LVS, routing, rtl, equiv and the function checks, and fails slack, electrical, clocks, IR drop and gate-level simulation (P57). `ipp_group` fails 10 checks (G13) | P57, G13 |
 
@@ -123,33 +124,39 @@ Open, each in `signoff/pending` with its figure:
 
 - `lookups_per_kcycle` at 488.1 against 500, on eight VLs in turn with
   grants 19 cycles late, where the request loop has no cycle to spare.
-- The partition on the current RTL: its first global route ends without
-  overflow and its detailed route without violation (P71), and extracted
-  it reads -60.5 ps of setup at SS; it has not been repaired in the ECO
-  rounds or signed off. P57, on the RTL of commit 5b42ee9, stays the last
+- The partition on the current RTL (P75): its detailed route ends without
+  violation and extracted reads -49.6 ps of setup at SS; its first ECO round reads -43.9 ps of setup at SS and -22.3 ps of hold at FF once extracted, and its second was running when the session stopped. It has
+  no final database and is not signed off. P57, on the RTL of commit 5b42ee9, stays the last
   finished partition, and its sign-off fails slack, electrical (the
   scan-enable tree's top level), clocks (port skew and one pin's clock
   slew), IR drop and gate-level simulation.
-- The group on the current RTL: placed and its tree built on views of
-  P73's tree, and routed globally (G30). G13, on the RTL of commit f2841f3, is its last routed
+- The group on the current RTL: placed, its tree built and routed
+  globally on views of P75's tree (trial G33), not on views of a finished
+  partition. G13, on the RTL of commit f2841f3, is its last routed
   layout and sign-off.
-- Gate-level simulation of the current RTL's final netlists, and of the
-  group's synthesis netlist. Every run passes on the partition's synthesis
-  netlist.
+- Gate-level simulation of the current RTL's final netlists. On the
+  synthesis netlists every run passes, at the partition and at the group
+  (12 of 13 items at the group, the thirteenth being the final netlist's).
+- Five mutants that survive the partition's own check (27 of 30, 18 of 20
+  in control logic, above the limits), with no better test yet.
 - Flat timing over all four copies with the current budgets, last run on
   the RTL before commit 942e33b (F3), which fails in both modes.
 - A rebuild of every level from the committed files in one pass.
   `make signoff` has not been run through from a clean checkout on the
-  current flow. The group's ECO round hands no cell to a net held by
+  current flow; on a fresh machine the partition alone takes most of a
+  session. The group's ECO round hands no cell to a net held by
   `dont_touch` (each net that joins a group pin to one partition pin
   alone), in both hold repairs, and prints the endpoints that it leaves
   so; a hold miss there is left to sign-off. On the hold repairs' case
   (`make hold-repair-case`) and on the group's global-routed database (G30,
   a trial on the global routes' estimate, record "G30: the group's ECO
-  repairs on the global routes") the repair stage runs to its end; on G30
-  it leaves 220 partition link pins missing hold by up to 26.3 ps, an open
-  miss. The round's route and the later group stages have not run on the
-  current flow.
+  repairs on the global routes") the repair stage runs to its end; on G30,
+  with the partition's old -20 ps input minimum, it left 220 partition link
+  pins missing hold by up to 26.3 ps. With the -60 ps minimum, on P75's
+  tree views (G33, before the group's ECO round), the link pins miss hold
+  only at `link_data[500]`, by up to 29.3 ps at FF, where the partition had
+  not yet repaired its own input hold. The group's ECO round and later
+  stages have not run on the current flow.
   `runs/signoff.csv` holds the figures of P57's sign-off (RTL of commit
   5b42ee9), from `signoff run` on that run's final database.
 - The lookup latency at exactly its limit.
