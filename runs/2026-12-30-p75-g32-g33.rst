@@ -51,7 +51,7 @@ exactly through its route stage.
        queue SRAM, then ``link_data[502]`` into ``u_parse.head_mapped_vl``
        (-19.9 ps against the -60 ps minimum)
 
-The second ECO round was running when the session stopped, so P75 has no final database, sign-off or gate-level simulation on a final netlist yet.
+The second round's repairs added 194 cells (8 long-wire repeaters; -18.6 ps of setup and +0.7 ps of hold by their own reading). Its route again left the one M4 spacing marker of ``net21139`` beside ``u_queue.g_half[1].g_macro[3]``'s macro, at (96.28, 252.82) um, after 60 iterations and a second route of that net. Extracted, at SS, setup -26.1 ps (TNS -0.85 ns), worst ``arb_gnt_vl[0]`` into ``u_egress.shared_used[1]`` and ``u_egress.nonzero``, and hold +8.9 ps; at FF hold -14.4 ps (TNS -0.03 ns), worst ``link_data[511]`` into ``u_parse.head_data`` (then ``link_data[500]``, -5.0 ps, and ``link_data[386]``, -3.2 ps, against the -60 ps minimum). The closing round, which repairs slew and hold only, was running when the session stopped, so P75 has no final database, sign-off or gate-level simulation on a final netlist yet; the figures of this section come from the rounds' one-corner readings, which extract the routed database.
 
 G32: the group on P75's tree views
 ----------------------------------

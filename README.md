@@ -35,7 +35,7 @@ The layout of the current RTL has not been finished at either level:
 
 | Level | Last finished layout | RTL of that layout | Its sign-off | Current RTL reached |
 | --- | --- | --- | --- | --- |
-| `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | P75 (commit dc1b49e, the -60 ps minimum at the link and scan inputs): placed at +13.0 ps, tree -15.5 ps, detailed route with no violation and -49.6 ps of setup at SS once extracted; its first ECO round reads -43.9 ps of setup at SS and -22.3 ps of hold at FF once extracted, and its second was running when the session stopped. |
+| `ipp_port` | P57: routed, three ECO rounds, final database | commit 5b42ee9 | SIGNOFF FAIL on slack (-18.04 ps at SS), electrical, clocks, IR drop (0.524%) and gate-level simulation | P75 (commit dc1b49e, the -60 ps minimum at the link and scan inputs): placed at +13.0 ps, tree -15.5 ps, detailed route with no violation and -49.6 ps of setup at SS once extracted; its second ECO round reads -26.1 ps of setup at SS and -14.4 ps of hold at FF once extracted, with one routing marker left, and its closing round was running when the session stopped. |
 | `ipp_group` | G13: routed | commit f2841f3 | SIGNOFF FAIL on 10 checks, among them LVS (16 shorts) | trial G33 on views of P75's tree, flow of commit 9d3bfb0: placed at +77.4 ps, +0.1 ps after the tree, +9.7 ps of setup and -74.0 ps of hold at SS after the route stage, no overflow; not routed in detail |
 | Flat, four copies | F3: P57's final partition in G28's netlist with its global routes' estimate | RTL before commit 942e33b | fails in both modes | not run |
 
@@ -65,8 +65,8 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 | Target | Current RTL | Last finished layout | Runs |
 | --- | --- | --- | --- |
 | Placed timing at SS within about 5% of the period (WNS no worse than -47 ps) | `ipp_port` +13.0 ps, TNS 0; `ipp_group` +77.4 ps on views of P75's tree | | P75, G33 |
-| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Port registers within 25.4 ps of the mean at SS after the tree, by the stage's estimate before routing, on P59's placement; not read on P71's | Port skew 76.1 ps at SS and 53.7 ps at TT, clock slew 72.4 ps at TT on one pin, misses | P59, P57 |
-| Clock 941.176 ps at SS with OCV, `ipp_port` | +13.0 ps placed, -15.5 ps after the tree, -104.8 ps after the route stage's repair, -49.6 ps extracted after the detailed route; its first ECO round reads -43.9 ps of setup at SS and -22.3 ps of hold at FF once extracted, and its second was running when the session stopped. | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P75, P57 |
+| Partition clock tree: port skew 47 ps, clock-pin slew 60 ps | Port registers within 25.4 ps of the mean at SS after the tree, by the stage's estimate before routing, on P59's placement; not read on P75's | Port skew 76.1 ps at SS and 53.7 ps at TT, clock slew 72.4 ps at TT on one pin, misses | P59, P57 |
+| Clock 941.176 ps at SS with OCV, `ipp_port` | +13.0 ps placed, -15.5 ps after the tree, -104.8 ps after the route stage's repair, -49.6 ps extracted after the detailed route; its second ECO round reads -26.1 ps of setup at SS and -14.4 ps of hold at FF once extracted, with one routing marker left, and its closing round was running when the session stopped. | -18.04 ps at sign-off, 8 endpoints, `u_egress.gnt_vl[0]` to `u_egress.chain_rd_cell[4]` | P75, P57 |
 | Clock 941.176 ps at SS with OCV, `ipp_group` | +77.4 ps placed, +0.1 ps after the tree, +9.7 ps after the route stage, on views of P75's tree | -235.5 ps at sign-off (G13); flat over both levels -41.7 ps (F3) | G33, G13, F3 |
 | Hold, 8 ps uncertainty, SS and FF | `ipp_port` (P75) -56.2 ps at FF after the tree, -63.7 ps extracted after the detailed route, repaired in the ECO rounds (see the clock row); `ipp_group` -74.0 ps at SS after its route stage, before its ECO round (G33); at the link pins on the global routes' estimate (G33) one or two pins a copy miss at `link_data[500]`, up to -29.3 ps at FF, on views of a partition that had not yet repaired its own input hold | `ipp_port` +11.4 ps at SS and +2.1 ps at FF at sign-off; `ipp_group` -65.2 ps at SS (G13); flat -62.7 ps at SS and -43.1 ps at FF (F3) | P75, G33, P57, G13, F3 |
 | `lookups_per_kcycle` at least 500 | 488.1, a miss, on eight VLs in turn with grants 19 cycles after the request; every setup with room in the request loop reads 500 | | workload, commit f3427d6 |
@@ -84,7 +84,7 @@ figures come from `signoff run --only lock,design,bench,coverage,mutants -j
 | Channels at most 10 um | 9.936 um | | G10 |
 | SLVT at most 28% of cells | 0% in `ipp_port` (LVT only); 4.9% of the group's own cells with the SLVT tree (G32, after its global route) | 1% of the group's own cells | P75, G32, G10 |
 | Global routing without overflow | `ipp_port` none after 13 extra iterations (P75); `ipp_group` none on views of P75's tree (G33) | `ipp_port` none after 13 extra iterations (P57); `ipp_group` none after 3 (G28) | P75, G33, P57, G28 |
-| Detailed routing without violations | `ipp_port` none after 19 iterations (P75); its first ECO round's route left one | `ipp_port`: the closing ECO round's route converges with no violation (P57); `ipp_group` 259 (G13) | P75, P57, G13 |
+| Detailed routing without violations | `ipp_port` none after 19 iterations (P75); its first and second ECO rounds' routes each left one M4 spacing marker beside a queue SRAM | `ipp_port`: the closing ECO round's route converges with no violation (P57); `ipp_group` 259 (G13) | P75, P57, G13 |
 | Static IR drop, 0.5% in the partition and 2.5% at the top | not run | 0.524% on VDD in `ipp_port`, a miss (P57); 12.2% on VDD and 16.3% on VSS in `ipp_group` (G13) | P57, G13 |
 | DRC, LVS, full sign-off (`SIGNOFF PASS` at every level) | not run | Not signed off. `ipp_port` passes DRC, LVS, routing, rtl, equiv and the function checks, and fails slack, electrical, clocks, IR drop and gate-level simulation (P57). `ipp_group` fails 10 checks (G13) | P57, G13 |
 
@@ -125,7 +125,7 @@ Open, each in `signoff/pending` with its figure:
 - `lookups_per_kcycle` at 488.1 against 500, on eight VLs in turn with
   grants 19 cycles late, where the request loop has no cycle to spare.
 - The partition on the current RTL (P75): its detailed route ends without
-  violation and extracted reads -49.6 ps of setup at SS; its first ECO round reads -43.9 ps of setup at SS and -22.3 ps of hold at FF once extracted, and its second was running when the session stopped. It has
+  violation and extracted reads -49.6 ps of setup at SS; its second ECO round reads -26.1 ps of setup at SS and -14.4 ps of hold at FF once extracted, with one routing marker left, and its closing round was running when the session stopped. It has
   no final database and is not signed off. P57, on the RTL of commit 5b42ee9, stays the last
   finished partition, and its sign-off fails slack, electrical (the
   scan-enable tree's top level), clocks (port skew and one pin's clock
